@@ -1,0 +1,13 @@
+# sf_slice build
+
+.PHONY: all sim model synth flow ci signoff clean
+
+all: flow
+
+include tools/tools.mk
+include tb/bench.mk
+include model/model.mk
+include flow/flow.mk
+
+clean:
+	rm -rf build/*

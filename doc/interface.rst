@@ -1,0 +1,379 @@
+Snoop filter slice interface
+============================
+
+The slice ``sf_slice`` tracks, for the lines that the chiplet's interleave maps to it, which of the chiplet's sixteen cores hold a copy. Four cluster ports carry requests in, invalidations and completions out, and acknowledges in. A credit-based flit link to the die-to-die adapter carries remote snoops and configuration accesses. This document gives everything that is visible at the ports and in the configuration registers. You can verify the slice from it without reading the RTL.
+
+All ``clk`` ports are sampled and driven on the rising edge of ``clk``. All ``fl_`` ports are sampled and driven on the rising edge of ``fclk``. Reserved fields must be driven as zero and are returned as zero.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - 1
+     - in
+     - 
+     - Filter clock, 943 ps
+   * - ``rst_n``
+     - 1
+     - in
+     - ``clk``
+     - Reset of the ``clk`` domain, active low, synchronized inside
+   * - ``fclk``
+     - 1
+     - in
+     - 
+     - Link clock from the die-to-die adapter, 1250 ps, asynchronous to ``clk``
+   * - ``frst_n``
+     - 1
+     - in
+     - ``fclk``
+     - Reset of the ``fclk`` domain, active low, synchronized inside
+   * - ``clN_req_valid``
+     - 1
+     - in
+     - ``clk``
+     - Request from cluster N (N is 0 to 3) is valid
+   * - ``clN_req_ready``
+     - 1
+     - out
+     - ``clk``
+     - The slice takes the request in this cycle if ``clN_req_valid`` is high
+   * - ``clN_req_data``
+     - 64
+     - in
+     - ``clk``
+     - Request word
+   * - ``clN_snp_valid``
+     - 1
+     - out
+     - ``clk``
+     - Snoop-out word is valid
+   * - ``clN_snp_ready``
+     - 1
+     - in
+     - ``clk``
+     - The cluster takes the snoop-out word in this cycle if ``clN_snp_valid`` is high
+   * - ``clN_snp_data``
+     - 64
+     - out
+     - ``clk``
+     - Snoop-out word, ``INV`` or ``CMP``
+   * - ``clN_ack_valid``
+     - 1
+     - in
+     - ``clk``
+     - Acknowledge of one ``INV``; always accepted, there is no ready
+   * - ``clN_ack_data``
+     - 16
+     - in
+     - ``clk``
+     - Acknowledge word
+   * - ``fl_rx_valid``
+     - 1
+     - in
+     - ``fclk``
+     - Flit from the adapter is valid; uses one credit
+   * - ``fl_rx_data``
+     - 128
+     - in
+     - ``fclk``
+     - Flit from the adapter
+   * - ``fl_rx_credit``
+     - 1
+     - out
+     - ``fclk``
+     - One receive credit returned to the adapter per cycle high
+   * - ``fl_tx_valid``
+     - 1
+     - out
+     - ``fclk``
+     - Flit to the adapter is valid; uses one credit
+   * - ``fl_tx_data``
+     - 128
+     - out
+     - ``fclk``
+     - Flit to the adapter
+   * - ``fl_tx_credit``
+     - 1
+     - in
+     - ``fclk``
+     - One transmit credit granted by the adapter per cycle high
+   * - ``fl_link_up``
+     - 1
+     - out
+     - ``fclk``
+     - The link is up: both domains are out of reset and the start-up write has ended
+   * - ``scan_en``
+     - 1
+     - in
+     - 
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - 1
+     - in
+     - 
+     - Test mode, 0 in functional mode; selects the raw reset pins
+   * - ``scan_in``
+     - 16
+     - in
+     - 
+     - Scan chain inputs
+   * - ``scan_out``
+     - 16
+     - out
+     - 
+     - Scan chain outputs, driven low in the RTL until the chains are stitched
+
+Line addresses
+--------------
+
+A line address is 40 bits, physical address bits 45 to 6. Bits 2 to 0 select the slice. They are carried and compared as received, so the slice works whatever interleave the chiplet uses. Bits 13 to 3 are the set index, and bits 39 to 14 are the 26-bit tag. Two line addresses are the same line when all 40 bits are equal.
+
+Cluster request
+---------------
+
+A request is taken in the cycle in which ``clN_req_valid`` and ``clN_req_ready`` are both high. The cluster must hold the word stable while valid is high and ready is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - opcode
+     - 0 ``RD_S``, 1 ``RD_U``, 2 ``EVICT``, 3 reserved (ignored, completed as ``EVICT`` of nothing)
+   * - 3:2
+     - core
+     - Requesting core within the cluster, 0 to 3
+   * - 11:4
+     - txn
+     - Transaction identifier, returned in the ``CMP``
+   * - 51:12
+     - line
+     - Line address
+   * - 63:52
+     - 
+     - Reserved
+
+Every request gets exactly one ``CMP`` with its transaction identifier. A core has at most one request outstanding for a given line, and a cluster has at most 256 requests outstanding. A core sends ``RD_S`` or ``RD_U`` only for a line that it does not hold, or ``RD_U`` for a line that it holds shared (an upgrade). A core sends ``EVICT`` when it has dropped the line, and the dropped line is gone from the core when the ``EVICT`` is sent.
+
+Snoop-out word
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - type
+     - 0 ``INV``, 1 ``CMP``
+   * - 2
+     - unique
+     - ``CMP`` only: 1 grants a unique copy, 0 a shared copy; 0 for a completed ``EVICT``
+   * - 7:4
+     - cores
+     - ``INV``: the cores of the cluster that must drop the line (at least one bit set). ``CMP``: one-hot requesting core
+   * - 15:8
+     - id
+     - ``INV``: tracker index, returned in the acknowledge. ``CMP``: transaction identifier of the request
+   * - 55:16
+     - line
+     - Line address
+   * - 63:56
+     - 
+     - Reserved
+
+The cluster must take every ``INV`` and acknowledge it without waiting for any of its own requests, because an ``INV`` can be what a ``CMP`` waits for. Snoop-out words of one cluster leave in the order in which the slice wrote them.
+
+Acknowledge word
+----------------
+
+One acknowledge is sent for each ``INV``, after every core listed in the ``INV`` has dropped the line. ``clN_ack_valid`` is high for one cycle per acknowledge, and acknowledges can come in back-to-back cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - id
+     - Tracker index of the ``INV``
+   * - 15:8
+     - 
+     - Reserved
+
+Flit link
+---------
+
+Each direction is 128 bits wide and flow-controlled by credits. The sender of a flit must hold a credit, and each flit uses one. In the receive direction the slice returns one credit per cycle of ``fl_rx_credit`` after it has taken a flit out of its receive buffer. In the transmit direction the adapter grants one credit per cycle of ``fl_tx_credit``.
+
+While ``fl_link_up`` is low, both ends of the link hold no credits. The adapter must not send flits, and must reset its own end of the link. Flits that the adapter sends while ``fl_link_up`` is low are dropped, and ``fl_tx_credit`` pulses are ignored. After ``fl_link_up`` rises, the slice grants its receive depth of 8 credits on ``fl_rx_credit`` and counts transmit credits from zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - opcode
+     - Received: 1 ``RSNP``, 2 ``CFG_WR``, 3 ``CFG_RD``; other values are dropped. Sent: 4 ``RSNP_RSP``, 5 ``CFG_RSP``
+   * - 15:8
+     - id
+     - Identifier chosen by the adapter and returned in the response
+   * - 55:16
+     - line
+     - ``RSNP`` and ``RSNP_RSP``: line address
+   * - 56
+     - hit
+     - ``RSNP_RSP``: 1 if a local copy of the line was invalidated
+   * - 71:64
+     - register
+     - ``CFG_WR``, ``CFG_RD`` and ``CFG_RSP``: register address
+   * - 103:72
+     - data
+     - ``CFG_WR``: write data. ``CFG_RSP``: read data, or zero after a write
+   * - 127:104
+     - 
+     - Reserved
+
+A remote snoop removes every local copy of its line. The slice sends ``INV`` to every cluster that holds the line, clears the line from both filter levels, and sends ``RSNP_RSP`` with hit set once every acknowledge has returned. A remote snoop that finds no copy is answered with hit clear. Every ``CFG_WR`` and ``CFG_RD`` is answered by one ``CFG_RSP``, in the order received. Responses of different kinds can leave in any order.
+
+Configuration registers
+-----------------------
+
+Registers are 32 bits, addressed by the register field of ``CFG_WR`` and ``CFG_RD``. An address that is not listed reads as zero and ignores writes. Counters count in the ``clk`` domain, saturate at all ones, and are cleared by any write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 12 58
+
+   * - Address
+     - Name
+     - Reset
+     - Fields
+   * - 0x00
+     - ``WAY_DISABLE``
+     - 0
+     - Bits 1:0 disable ways 1:0 of cluster 0's filter, bits 3:2 of cluster 1's, bits 5:4 of cluster 2's, bits 7:6 of cluster 3's, and bits 15:8 global ways 7:0. Setting a bit starts a flush of that way. Clearing it makes the way available again.
+   * - 0x04
+     - ``SCRUB_CTRL``
+     - 0x0000_0401
+     - Bit 0 scrub enable. Bits 31:8 scrub interval in cycles, at least 16 (a smaller value counts as 16).
+   * - 0x08
+     - ``STATUS``
+     - 
+     - Read only. Bit 0 start-up write done. Bit 1 flush in progress. Bits 12:8 live tracker entries.
+   * - 0x0C
+     - ``ERR_STATUS``
+     - 0
+     - Bit 0 a corrected error was seen. Bit 1 an uncorrectable error was seen. Bits 11:8 way of the last error (0 to 7 global ways, 8 to 15 cluster ways in the order cluster 0 way 0, cluster 0 way 1, cluster 1 way 0 and so on). Bits 22:12 set of the last error. Writing a 1 to bit 0 or 1 clears it.
+   * - 0x10
+     - ``ERR_INJECT``
+     - 0
+     - Bit 0 arm. Bit 1 double-bit error (0 single-bit). Bits 7:4 way, numbered as in ``ERR_STATUS``. Bits 13:8 first bit position (0 to 38); a double-bit error also flips the next position (38 wraps to 0). The next write-back of that way flips the chosen bits of the stored word, and bit 0 then clears.
+   * - 0x20
+     - ``CNT_REQ``
+     - 0
+     - Cluster requests completed
+   * - 0x24
+     - ``CNT_HIT``
+     - 0
+     - ``RD_S`` and ``RD_U`` requests that hit in both levels
+   * - 0x28
+     - ``CNT_CVICT``
+     - 0
+     - Cluster-level victims
+   * - 0x2C
+     - ``CNT_GVICT``
+     - 0
+     - Global-level victims
+   * - 0x30
+     - ``CNT_RSNP``
+     - 0
+     - Remote snoops
+   * - 0x34
+     - ``CNT_CORR``
+     - 0
+     - Corrected errors
+   * - 0x38
+     - ``CNT_UNCORR``
+     - 0
+     - Uncorrectable errors
+
+Filter operation
+----------------
+
+Each cluster filter holds, per line, the cores of its cluster that may hold the line and the state: shared (any number of cores) or unique (exactly one core). The global filter holds, per line, the clusters whose filter has an entry for the line. Both levels are inclusive: a cluster entry always has a global entry with that cluster's bit set. The slice never holds a line unique in one core while any other core holds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Request
+     - Outcome
+   * - ``RD_S``, no other holder is unique
+     - The core is added to the cluster entry and the cluster to the global entry. ``CMP`` shared.
+   * - ``RD_S``, another core holds the line unique
+     - ``INV`` to that core. ``CMP`` shared after its acknowledge. The line is then shared, held by the requester alone.
+   * - ``RD_U``
+     - ``INV`` to every other holder, one ``INV`` per cluster with the cores of that cluster. ``CMP`` unique after every acknowledge. The line is then unique in the requester, and no other cluster has an entry.
+   * - ``EVICT``
+     - The core is removed from the cluster entry. When no core is left, the cluster entry and the cluster's global bit are removed, and when no cluster is left, the global entry. ``CMP`` with unique clear. An ``EVICT`` of a line that the filter does not show in that core changes nothing.
+
+A new entry takes an invalid way that is not disabled. If there is none, a valid way is chosen as victim, among those that no tracker entry holds and that are not disabled. A cluster victim gets an ``INV`` to its cores, and its global bit is cleared after the last acknowledge. A global victim gets an ``INV`` to every cluster that holds it, and its cluster entries are removed at once. Which eligible way is chosen is free. When no way is eligible, the request waits and is tried again, and other requests go on.
+
+Ordering
+~~~~~~~~
+
+Requests from different clusters, remote snoops, scrub and flush steps are served in an order that is free, but each one takes effect as a whole, in one read and one write-back of its set. Requests of one cluster are taken in port order but can complete out of order. Two operations for the same line never overlap. The second waits until every ``INV`` of the first has been acknowledged and its ``CMP`` or ``RSNP_RSP`` has been written. An ``INV`` for a line and a ``CMP`` for the same line to the same cluster leave in the order in which their operations took effect, so a ``CMP`` is never overtaken by the ``INV`` of a later operation.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+The filter accepts one operation every two cycles. A request that hits in both levels and needs no ``INV`` gives its ``CMP`` at the port 7 cycles after the request was taken, or 8 when it waits for a slot, with no other traffic. The specification's limit is 10 cycles.
+
+Errors
+~~~~~~
+
+Every stored word carries a (39,32) Hsiao SEC-DED code. A single-bit error is corrected, counted in ``CNT_CORR`` and written back corrected. A double-bit error is counted in ``CNT_UNCORR``, the entry is treated as invalid and written back as invalid, and ``ERR_STATUS`` records the way and set. Copies that the lost entry tracked are then no longer known to the slice, so software must treat an uncorrectable error as fatal to coherence.
+
+Scrub and flush
+~~~~~~~~~~~~~~~
+
+While scrub is enabled, the slice reads and writes back one set per scrub interval, in increasing set order, and corrects single-bit errors in every way of that set. A flush victimizes every valid entry of a disabled way, with the same ``INV`` messages as a victim, at one set in eight operation slots, and ``STATUS`` bit 1 is high until it ends.
+
+Reset
+-----
+
+The slice has two reset domains. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Both filter levels are emptied, every waiting ``CMP`` and ``INV`` is dropped, configuration registers return to their reset values, and acknowledges are ignored. After ``rst_n`` rises, the slice writes every set of every way invalid (2048 cycles) before any ``clN_req_ready`` rises. The link goes down and comes up again after the start-up write. A ``clk`` reset is part of a reset of the chiplet's coherence domain, so the clusters' caches are reset with it.
+   * - ``frst_n`` alone
+     - The link goes down: ``fl_link_up`` falls, both link buffers are emptied, and the credits of both directions return to zero. Remote snoops and configuration reads in flight still finish their local work, and their responses are dropped. The filters and the cluster traffic are not touched.
+
+``fl_link_up`` is high only while both domains are out of reset and the start-up write has ended. ``clN_req_ready`` is low while ``rst_n`` or its synchronized copy is low and until the start-up write has ended.
