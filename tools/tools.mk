@@ -1,0 +1,2 @@
+# Tool commands and options, one fragment a step
+include $(sort $(wildcard tools/mk/*.mk))
