@@ -275,7 +275,7 @@ Registers are 32 bits, addressed by the register field of ``CFG_WR`` and ``CFG_R
      - Bits 1:0 disable ways 1:0 of cluster 0's filter, bits 3:2 of cluster 1's, bits 5:4 of cluster 2's, bits 7:6 of cluster 3's, and bits 15:8 global ways 7:0. Setting a bit starts a flush of that way. Clearing it makes the way available again.
    * - 0x04
      - ``SCRUB_CTRL``
-     - 0x0000_0401
+     - 0x0004_0001
      - Bit 0 scrub enable. Bits 31:8 scrub interval in cycles, at least 16 (a smaller value counts as 16).
    * - 0x08
      - ``STATUS``
