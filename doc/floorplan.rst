@@ -1,0 +1,168 @@
+Floorplan
+=========
+
+The slice is one flat block with sixteen ``fakeram7_2048x39`` macros in two tiers of eight. Each macro stands upright, and each pair of macros faces a vertical channel that holds the pins of both, so four channels run the full height of the block. The standard cells live in these channels. The way banks sit beside their macros, the ingress, tracker and decision logic sit in channels 2 and 3 around the centre line, and the link FIFOs sit at the south ends of channels 2 and 3.
+
+The north tier keeps its read pins at its south end. The south tier is flipped, so the read data of every macro leaves within 70 um of the centre line, and the address and enable pins face the north and south edges.
+
+Outline
+-------
+
+The floorplan script sizes the outline from the netlist. Utilization is the standard-cell area of the scan-inserted netlist over the core area that the macros leave free, and the target is 53%. The script counts every flip-flop at the area of its scan twin, so you get the figure before the swap is made.
+
+The height starts at the two tiers, 2 x 166.6 = 333.2 um, rounded up to whole rows of 0.27 um (1235 rows, 333.45 um). The width then follows from the target utilization. If that width would make the aspect ratio (height over width) larger than 1.6, the width is set to height / 1.6 and the utilization that results is reported as a miss. If the aspect ratio would fall below 1.2, the height grows instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Macro area, 16 x 20.33 x 166.6 um
+     - 54,191.6 um2
+   * - Least outline at aspect 1.6, 208.44 x 333.45 um
+     - 69,504.3 um2
+   * - Free core area at that outline
+     - 15,312.7 um2
+   * - Cell area that gives 53% there
+     - 8,115.7 um2
+   * - Channel width, (208.44 - 8 x 20.33) / 4
+     - 11.45 um
+
+The cell area must reach about 8,116 um2 for the least outline to hold 53%. The threshold is slightly above the plan's 8,055 um2 because the height is rounded to whole rows. A smaller netlist keeps the least outline, and no logic is added to reach a size. The script writes its arithmetic to ``reports/outline.txt`` and prints a ``MISS`` line when the target is not met.
+
+Macros
+------
+
+Macros are found by query. The way index in the instance name (``u_pipe.g_way[N]``) follows the numbering of the ``ERR_STATUS`` register: ways 0 to 7 are global, and way 8 + 2c + w is way w of cluster c. The floorplan stops if a macro is missing or two macros claim one place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel, west to east
+     - North tier
+     - South tier
+   * - 1
+     - cluster 0, ways 0 and 1
+     - cluster 1, ways 0 and 1
+   * - 2
+     - global ways 0 and 1
+     - global ways 4 and 5
+   * - 3
+     - global ways 2 and 3
+     - global ways 6 and 7
+   * - 4
+     - cluster 2, ways 0 and 1
+     - cluster 3, ways 0 and 1
+
+In each pair the lower-numbered way stands west of the channel. The north tier uses MY (west) and R0 (east), and the south tier uses R180 (west) and MX (east). The outer macros touch the west and east edges, and back-to-back macros of neighbouring pairs abut. The north tier's y is a multiple of the M4 pitch (0.048 um) and the south tier stands at y = 0.032 um, so that the M4 pins of both orientations land on M4 tracks.
+
+Every macro has a keep-out of 1 um, made by cutting the rows, so about 9.45 um of each channel row takes cells.
+
+Pins
+----
+
+Pins are placed by script in port order, because the pin placer finds no free slots along edges that macros touch. The macros block M1 to M4 only, so pins on M5 and above can stand over them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+   * - ``cl0_*``
+     - west, north half
+     - M6
+   * - ``cl1_*``
+     - west, south half
+     - M6
+   * - ``cl2_*``
+     - east, north half
+     - M6
+   * - ``cl3_*``
+     - east, south half
+     - M6
+   * - ``clk``, ``rst_n``
+     - west, at the centre line
+     - M6
+   * - ``fl_rx_*``
+     - south, under pair 2
+     - M5 and M7, alternating
+   * - ``fl_tx_*``, ``fl_link_up``
+     - south, under pair 3
+     - M5 and M7, alternating
+   * - ``fclk``, ``frst_n``
+     - south, between the receive and transmit pins
+     - M5
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
+     - south, under pair 1
+     - M5 and M7, alternating
+   * - ``scan_in[15:8]``, ``scan_out[15:8]``
+     - south, under pair 4
+     - M5 and M7, alternating
+
+``clk`` enters on the west edge at the centre line because that is the edge point nearest the read capture, decode and decision logic around the middle of the block (104 um, against 167 um from the south edge). ``fclk`` enters on the south edge between the link pins because the whole ``fclk`` domain is the link logic at the south ends of channels 2 and 3. Each reset pin stands next to its clock.
+
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry only power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width, pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018, one row
+   * - M5
+     - VDD and VSS straps over the channels and across every macro's M4 supply stripes
+     - 0.12, 2.16 per pair
+   * - M8
+     - horizontal mesh
+     - 1.6, 16
+   * - M9
+     - vertical mesh, block supply pins over the full length
+     - 1.6, 16
+
+The M5 straps over a macro belong to a macro grid that joins them to the macro's M4 stripes. The vias from M5 to M8 use a cut pitch of 0.078 um and those from M8 to M9 a cut pitch of 0.114 um, because the default via arrays above M6 break the rule deck's cut spacing. The grid stage stops if either supply net is not connected or any supply pin has no net.
+
+Taps
+----
+
+The tap cell is ``TAPCELL_ASAP7_75t_R``. Stock insertion puts one at each end of every row piece, with a step of 25 um, and drops taps in row pieces under 14 um, which every channel row is. The floorplan script then walks every row and adds a tap wherever a site is farther than 25 um from one, which keeps every cell inside the sign-off limit of 30 um.
+
+Scan
+----
+
+After the floorplan, every flip-flop is replaced by its scan twin (``DFFHQNx1`` by ``SDFHx1`` and so on) under the same name. A flop with Q only gets an inverter behind the twin's QN. ``SE`` goes to ``scan_en``, and timing repair gives that net its buffer tree.
+
+After the first global placement the flops are stitched into sixteen chains by location. Every flop is traced back to its clock port through buffers and clock gates, and the chains are shared between the domains by flop count, at least one each. Each domain's flops are ordered in a snake up and down 24 um columns and cut into chains whose lengths differ by at most one. A chain never ends on a synchronizer's first stage (a flop whose data comes from the other domain or from a reset pin). Chains run from SI to QN, so every stage inverts the shifted data. The chains are given to ``scan_in`` and ``scan_out`` from west to east, and the tie cells that drove ``scan_out`` are removed. ``reports/scan_chains.txt`` records each chain.
+
+Running the flow
+----------------
+
+The flow is a set of make targets. Each stage reads the database of the stage before it and writes its own database and DEF under ``build/flow``. Make redoes a stage only when the content of one of its inputs changes. ``tools/`` names the router that runs the scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make floorplan``
+     - ``1_floorplan``: outline, macros, taps and pins
+   * - ``make ci-place``
+     - ``2_scan``, ``3_pdn`` and ``4_gplace`` (global placement, chains, legal placement, netlist), then the floorplan check
+   * - ``make place``
+     - ``5_place``: design repair, setup repair at the slow corner with ideal clocks, timing and congestion reports, netlist
+   * - ``make check-floorplan``
+     - holds the placed design and ``flow/settings.tcl`` to the targets of this document
+   * - ``make check-floorplan-cases``
+     - shows that the check fails on the bad inputs in ``tests/cases``
+   * - ``make layout-picture``
+     - ``reports/placed.png`` from the placed DEF
+
+Global placement stops on an unconstrained endpoint or any other gap that ``check_setup`` finds, and every stage stops on a constraint that names an object the design does not have.
+
+The floorplan check reports each item as ``PASS`` or ``FAIL``. A miss that stands in ``signoff/pending`` under the item's name (for example ``floorplan_utilization``) is reported as ``PENDING`` and does not fail the check.

@@ -1,0 +1,80 @@
+# Layout flow
+
+FLOW_DIR ?= build/flow
+FLOW_THREADS ?= 4
+FLOW_NETLIST ?= build/synth/sf_slice.v
+FLOW_SDC ?= constraints/sf_slice.sdc
+FLOW_STAMPS := $(FLOW_DIR)/stamps
+PICTURE_TOOL ?= openroad
+
+export FLOW_DIR FLOW_THREADS FLOW_NETLIST FLOW_SDC
+
+.PHONY: flow floorplan ci-place place check-floorplan check-floorplan-cases layout-picture FORCE
+
+flow: place check-floorplan
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+place: $(FLOW_DIR)/5_place.odb
+ci-place: $(FLOW_DIR)/4_gplace.odb check-floorplan
+
+# Content stamps: a stamp is rewritten only when its file's sum changes, so make
+# redoes a stage for changed content and never for a newer date alone.
+$(FLOW_STAMPS)/%.md5: FORCE
+	@mkdir -p $(dir $@)
+	@test -f $* || { echo "missing input $*"; exit 1; }
+	@md5sum $* | cmp -s - $@ || md5sum $* > $@
+
+# A stage's own output is made before its stamp is taken
+$(FLOW_STAMPS)/$(FLOW_DIR)/%.odb.md5: $(FLOW_DIR)/%.odb FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+stamp = $(addprefix $(FLOW_STAMPS)/,$(addsuffix .md5,$(1)))
+
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/flow.mk tools/mk/layout.mk $(FLOW_SDC)
+
+# Run one stage script into its log
+define run_stage
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "layout stage $(1)"
+	@$(ROUTER_RUN) flow/$(1).tcl > $(FLOW_DIR)/logs/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/logs/$(2).log; echo "layout stage $(1) failed, log $(FLOW_DIR)/logs/$(2).log"; exit 1; }
+	@grep -h "^outline\|^utilization\|^MISS\|^channels\|^chains\|^WNS\|^TNS\|^overflow" $(FLOW_DIR)/logs/$(2).log || true
+endef
+
+$(FLOW_DIR)/1_floorplan.odb: $(call stamp,$(FLOW_COMMON) flow/floorplan.tcl $(FLOW_NETLIST))
+	$(call run_stage,floorplan,1_floorplan)
+
+$(FLOW_DIR)/2_scan.odb: $(call stamp,$(FLOW_COMMON) flow/scan_swap.tcl $(FLOW_DIR)/1_floorplan.odb)
+	$(call run_stage,scan_swap,2_scan)
+
+$(FLOW_DIR)/3_pdn.odb: $(call stamp,$(FLOW_COMMON) flow/pdn.tcl $(FLOW_DIR)/2_scan.odb)
+	$(call run_stage,pdn,3_pdn)
+
+$(FLOW_DIR)/4_gplace.odb: $(call stamp,$(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_DIR)/3_pdn.odb)
+	$(call run_stage,global_place,4_gplace)
+
+$(FLOW_DIR)/5_place.odb: $(call stamp,$(FLOW_COMMON) flow/place.tcl $(FLOW_DIR)/4_gplace.odb)
+	$(call run_stage,place,5_place)
+
+# Hold the placed design and the settings to the floorplan and scan targets
+CHECK_STAGE ?= 4_gplace
+check-floorplan: $(FLOW_DIR)/$(CHECK_STAGE).odb
+	CHECK_DESIGN=$(FLOW_DIR)/$(CHECK_STAGE).odb CHECK_SETTINGS=flow/settings.tcl \
+	CHECK_START=$(FLOW_DIR)/reports/outline.txt $(ROUTER_RUN) scripts/check_floorplan.tcl
+
+# Show that the check fails on known bad inputs
+check-floorplan-cases: $(FLOW_DIR)/$(CHECK_STAGE).odb
+	@for case in "$(FLOW_DIR)/$(CHECK_STAGE).odb tests/cases/floorplan_wrong_layer.tcl routing_layers" \
+	             "tests/cases/floorplan_tiny.def flow/settings.tcl macro_placement"; do \
+	  set -- $$case; \
+	  echo "bad case $$1 with $$2, expecting FAIL $$3"; \
+	  if CHECK_DESIGN=$$1 CHECK_SETTINGS=$$2 $(ROUTER_RUN) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/case.log 2>&1; then \
+	    echo "the check passed a bad case"; exit 1; fi; \
+	  grep -q "^FAIL $$3" $(FLOW_DIR)/logs/case.log || { tail -5 $(FLOW_DIR)/logs/case.log; echo "the check did not fail on $$3"; exit 1; }; \
+	  grep "^FAIL" $(FLOW_DIR)/logs/case.log; \
+	done
+	@echo "bad cases caught"
+
+# Draw the placed layout
+layout-picture: $(FLOW_DIR)/5_place.odb
+	PICTURE_DESIGN=$(FLOW_DIR)/5_place.def PICTURE_FILE=$(FLOW_DIR)/reports/placed.png \
+	QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init -threads $(FLOW_THREADS) scripts/layout_picture.tcl

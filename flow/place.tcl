@@ -1,0 +1,44 @@
+# Placement repair
+
+set stage_input 4_gplace
+source [file dirname [info script]]/setup.tcl
+
+# Repair slew, load and fanout, which also builds the scan_en buffer tree
+estimate_parasitics -placement
+repair_design
+set scan_enable_loads [llength [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]] -filter "direction == input"]]
+puts "scan_en drives $scan_enable_loads pins after repair"
+
+# Repair setup at the slow corner with ideal clocks
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin_ps
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report timing and congestion
+estimate_parasitics -placement
+flow_report place_timing.rpt {
+  report_worst_slack -max
+  report_tns
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout}
+}
+set wns [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+puts [format "WNS %.1f ps" $wns]
+puts [format "TNS %.1f ps" $tns]
+report_design_area
+
+# Estimate congestion by global routing, which the router redoes later
+sta::redirect_string_begin
+global_route -verbose -allow_congestion -congestion_report_file $report_dir/congestion.rpt
+set route_messages [sta::redirect_string_end]
+puts $route_messages
+set summary [open $report_dir/congestion_summary.txt w]
+foreach line [split $route_messages \n] {
+  if {[regexp {^(Layer|-|M[1-9]|Total)} $line]} { puts $summary $line }
+}
+close $summary
+
+save_stage 5_place 1

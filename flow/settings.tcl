@@ -1,0 +1,65 @@
+# Layout settings
+
+# Kit and libraries
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_master fakeram7_2048x39
+set macro_lef $platform_dir/lef/$macro_master.lef
+set macro_lib $lib_dir/$macro_master.lib
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
+                 OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+                 SEQ_${vt}_SS_nldm_220123.lib} {
+    lappend slow_libs $lib_dir/asap7sc7p5t_[subst $group]
+  }
+}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# Floorplan
+set target_utilization 0.53
+set aspect_min 1.2
+set aspect_max 1.6
+set tier_count 2
+set macro_halo 1.0
+set channel_count 4
+
+# Macro instances, by the way index in their name
+set macro_name_pattern {u_pipe\.g_way\[([0-9]+)\]\.}
+
+# Macro placement by channel, west to east, as {north tier} {south tier}
+set channel_ways {
+  {{cluster 0} {cluster 1}}
+  {{global 0 1} {global 4 5}}
+  {{global 2 3} {global 6 7}}
+  {{cluster 2} {cluster 3}}
+}
+set north_orientations {MY R0}
+set south_orientations {R180 MX}
+
+# Pins
+set cluster_pin_layer M6
+set south_pin_layers {M5 M7}
+set cluster_sides {0 west_north 1 west_south 2 east_north 3 east_south}
+set west_ports {clk rst_n}
+set south_ports {fl_* scan_* test_mode fclk frst_n}
+
+# Routing
+set signal_layers {M1 M7}
+set supply_layers {M8 M9}
+
+# Scan
+set chain_count 16
+set scan_clocks {clk fclk}
+set asynchronous_inputs {rst_n frst_n}
+
+# Placement
+set place_density 0.65
+set setup_margin_ps 0

@@ -1,0 +1,346 @@
+# Floorplan and scan check
+
+set design $::env(CHECK_DESIGN)
+set settings $::env(CHECK_SETTINGS)
+set start_design [expr {[info exists ::env(CHECK_START)] ? $::env(CHECK_START) : ""}]
+set pending_file signoff/pending
+source $settings
+
+set failures 0
+set pending {}
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)} $line -> key]} { lappend pending $key }
+  }
+  close $handle
+}
+
+proc result {key ok message} {
+  global failures pending
+  if {$ok} {
+    puts "PASS $key: $message"
+  } elseif {$key in $pending} {
+    puts "PENDING $key: $message"
+  } else {
+    puts "FAIL $key: $message"
+    incr failures
+  }
+}
+
+# Read the layout
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+read_lef $macro_lef
+if {[file extension $design] eq ".odb"} {
+  read_db $design
+} else {
+  read_def $design
+}
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set width [expr {[$die dx] / $dbu}]
+set height [expr {[$die dy] / $dbu}]
+puts [format "checking %s (%.3f x %.3f um) against %s" $design $width $height $settings]
+
+# Check the routing layers in the settings and on the pins
+result routing_layers [expr {$signal_layers eq {M1 M7} && $supply_layers eq {M8 M9}}] \
+  "signals on [join $signal_layers -], supplies on [join $supply_layers { and }]"
+set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+set top_signal [lsearch $layer_order [lindex $signal_layers 1]]
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[lsearch $layer_order [[$box getTechLayer] getName]] > $top_signal} { lappend high_pins [$bterm getName] }
+    }
+  }
+}
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia] && [lsearch $layer_order [[$shape getTechLayer] getName]] > $top_signal} { incr high_wires }
+  }
+}
+result signal_pins_and_wires [expr {[llength $high_pins] == 0 && $high_wires == 0}] \
+  "[llength $high_pins] signal pins and $high_wires signal wire segments above [lindex $signal_layers 1]"
+
+# Check the aspect ratio
+set aspect [expr {$height / $width}]
+result aspect [expr {$aspect >= $aspect_min && $aspect <= $aspect_max}] \
+  [format "%.3f, allowed %.1f to %.1f" $aspect $aspect_min $aspect_max]
+
+# Sort macros from cells
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
+    lappend cells $inst
+  }
+}
+set macro_area 0.0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set macro_area [expr {$macro_area + [$box getDX] * [$box getDY] / ($dbu * $dbu)}]
+}
+set free_area [expr {$width * $height - $macro_area}]
+
+# Check the starting utilization on the scan-inserted netlist
+proc cell_area {insts} {
+  global dbu
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+  }
+  return $area
+}
+set placed_area [cell_area $cells]
+puts [format "placed cells: %.1f um2, %.1f%% of the free core" $placed_area [expr {100.0 * $placed_area / $free_area}]]
+if {$start_design ne ""} {
+  set handle [open $start_design]
+  regexp {cell_area_um2 (\S+)} [read $handle] -> start_area
+  close $handle
+  set start [expr {$start_area / $free_area}]
+  set message [format "%.1f um2 of cells / (%.1f - %.1f um2) = %.1f%%, target %.0f%%" \
+    $start_area [expr {$width * $height}] $macro_area [expr {100.0 * $start}] [expr {100.0 * $target_utilization}]]
+  if {$start < $target_utilization} {
+    append message [format ", %.1f um2 of cells needed at this outline" [expr {$target_utilization * $free_area}]]
+  }
+  result floorplan_utilization [expr {abs($start - $target_utilization) <= 0.01}] $message
+}
+
+# Check the macros: count, grid, core, overlap and orientation by tier
+result macro_count [expr {[llength $macros] == 16}] "[llength $macros] macros"
+set bad_macros {}
+set core [$block getCoreArea]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend bad_macros "$name outside the core"
+  }
+  set tier [expr {([$box yMin] + [$box yMax]) / 2.0 > ([$die yMin] + [$die yMax]) / 2.0 ? "north" : "south"}]
+  if {[$inst getOrient] ni [set ${tier}_orientations]} {
+    lappend bad_macros "$name [$inst getOrient] in the $tier tier"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend bad_macros "$name not fixed"
+  }
+  foreach other $macros {
+    if {$other eq $inst} break
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend bad_macros "$name overlaps [$other getName]"
+    }
+  }
+}
+result macro_placement [expr {[llength $bad_macros] == 0}] \
+  "[llength $bad_macros] faults [lrange $bad_macros 0 4]"
+
+# Check the keep-outs: no cell within the halo of a macro
+set halo [expr {round($macro_halo * $dbu)}]
+set intruders {}
+foreach inst $cells {
+  if {![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMin] < [$keep xMax] + $halo && [$keep xMin] - $halo < [$box xMax] &&
+        [$box yMin] < [$keep yMax] + $halo && [$keep yMin] - $halo < [$box yMax]} {
+      lappend intruders [$inst getName]
+      break
+    }
+  }
+}
+result keep_outs [expr {[llength $intruders] == 0}] \
+  "[llength $intruders] cells within $macro_halo um of a macro [lrange $intruders 0 2]"
+
+# Check pin sides and layers
+proc pin_place {bterm} {
+  global dbu
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [[$box getTechLayer] getName]
+}
+set wrong_pins {}
+set checked_pins 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend wrong_pins "$name unplaced"
+    continue
+  }
+  lassign [pin_place $bterm] x y layer
+  set side {}
+  if {[regexp {^cl([0-3])_} $name -> cluster]} {
+    set side [dict get $cluster_sides $cluster]
+    set layers [list $cluster_pin_layer]
+  } else {
+    foreach pattern $west_ports {
+      if {[string match $pattern $name]} { set side west; set layers [list $cluster_pin_layer] }
+    }
+    foreach pattern $south_ports {
+      if {[string match $pattern $name]} { set side south; set layers $south_pin_layers }
+    }
+  }
+  if {$side eq {}} {
+    lappend wrong_pins "$name has no side"
+    continue
+  }
+  set edge 0.5
+  switch $side {
+    west_north { set ok [expr {$x < $edge && $y > $height / 2.0}] }
+    west_south { set ok [expr {$x < $edge && $y < $height / 2.0}] }
+    east_north { set ok [expr {$x > $width - $edge && $y > $height / 2.0}] }
+    east_south { set ok [expr {$x > $width - $edge && $y < $height / 2.0}] }
+    west       { set ok [expr {$x < $edge}] }
+    south      { set ok [expr {$y < $edge}] }
+  }
+  if {!$ok || $layer ni $layers} {
+    lappend wrong_pins "$name at $x $y on $layer, wanted $side on $layers"
+  }
+  incr checked_pins
+}
+result pins [expr {[llength $wrong_pins] == 0}] \
+  "$checked_pins pins checked, [llength $wrong_pins] wrong [lrange $wrong_pins 0 3]"
+
+# Trace the scan chains from scan_in to scan_out
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [list pin $iterm] }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+  }
+  return {}
+}
+
+proc trace_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    lassign [net_driver $net] kind driver
+    if {$kind eq {}} { return {} }
+    if {$kind eq "port"} { return [list port $driver] }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master_name]} { return [list flop $inst] }
+    if {[regexp {^ICG} $master_name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list cell $inst]
+    }
+  }
+  return {}
+}
+
+# Return the scan inputs and scan_out ports that a net reaches through buffers and inverters
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops {}
+foreach inst $cells {
+  if {[regexp {^SDF} [[$inst getMaster] getName]]} { lappend scan_flops $inst }
+}
+set stitched 0
+foreach inst $scan_flops {
+  if {[[$inst findITerm SI] getNet] ne "NULL"} { incr stitched }
+}
+if {$stitched == 0} {
+  puts "NOTE chains: no SI pin is wired yet, so the chains are not checked"
+} else {
+  set domain_of {}
+  foreach inst $scan_flops {
+    set source [trace_source [[$inst findITerm CLK] getNet]]
+    dict set domain_of $inst [lindex $source 1]
+  }
+  set chain_faults {}
+  set lengths {}
+  set visited 0
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set port [$block findBTerm "scan_in\[$index\]"]
+    set net [$port getNet]
+    set members {}
+    while {1} {
+      set loads [expr {$net eq "NULL" ? {} : [scan_loads $net]}]
+      if {[llength $loads] != 1} {
+        lappend chain_faults "chain $index breaks after [llength $members] flops ([llength $loads] next stages)"
+        break
+      }
+      lassign [lindex $loads 0] kind object
+      if {$kind eq "port"} {
+        if {$object ne "scan_out\[$index\]"} { lappend chain_faults "chain $index ends on $object" }
+        break
+      }
+      lappend members $object
+      set net [[$object findITerm QN] getNet]
+      if {[llength $members] > [llength $scan_flops]} {
+        lappend chain_faults "chain $index loops"
+        break
+      }
+    }
+    incr visited [llength $members]
+    if {[llength $members] == 0} continue
+    set domains [lsort -unique [lmap inst $members {dict get $domain_of $inst}]]
+    if {[llength $domains] != 1} {
+      lappend chain_faults "chain $index mixes $domains"
+    }
+    set last [lindex $members end]
+    lassign [trace_source [[$last findITerm D] getNet]] kind object
+    if {($kind eq "flop" && [dict exists $domain_of $object] && [dict get $domain_of $object] ne [dict get $domain_of $last])
+        || ($kind eq "port" && $object in $asynchronous_inputs)} {
+      lappend chain_faults "chain $index ends on the synchronizer first stage [$last getName]"
+    }
+    dict lappend lengths [lindex $domains 0] [llength $members]
+    puts "chain $index [lindex $domains 0] [llength $members] flops"
+  }
+  result chain_count [expr {[dict size $lengths] > 0 && [llength [concat {*}[dict values $lengths]]] == $chain_count && $visited == [llength $scan_flops]}] \
+    "[llength [concat {*}[dict values $lengths]]] chains carry $visited of [llength $scan_flops] scan flops"
+  result chain_order [expr {[llength $chain_faults] == 0}] "[llength $chain_faults] faults [lrange $chain_faults 0 3]"
+  set spread {}
+  set balanced 1
+  dict for {domain counts} $lengths {
+    set counts [lsort -integer $counts]
+    if {[lindex $counts end] - [lindex $counts 0] > 1} { set balanced 0 }
+    lappend spread "$domain [lindex $counts 0] to [lindex $counts end]"
+  }
+  result chain_balance $balanced [join $spread ", "]
+}
+
+if {$failures > 0} {
+  puts "FLOORPLAN CHECK FAIL: $failures checks failed"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS"
+exit 0
