@@ -136,7 +136,7 @@ Ports
 Line addresses
 --------------
 
-A line address is 40 bits, physical address bits 45 to 6. Bits 2 to 0 select the slice. They are carried and compared as received, so the slice works whatever interleave the chiplet uses. Bits 13 to 3 are the set index, and bits 39 to 14 are the 26-bit tag. Two line addresses are the same line when all 40 bits are equal.
+A line address is 40 bits, physical address bits 45 to 6. Bits 2 to 0 select the slice, bits 13 to 3 are the set index, and bits 39 to 14 are the 26-bit tag. Every line that reaches one slice must carry the same bits 2 to 0, as the chiplet's interleave ensures. The filter entries store only the tag, so an ``INV`` for a victim carries bits 2 to 0 of the operation that chose the victim. The tracker compares all 40 bits.
 
 Cluster request
 ---------------
@@ -376,4 +376,6 @@ The slice has two reset domains. No port accepts a transfer while the logic behi
    * - ``frst_n`` alone
      - The link goes down: ``fl_link_up`` falls, both link buffers are emptied, and the credits of both directions return to zero. Remote snoops and configuration reads in flight still finish their local work, and their responses are dropped. The filters and the cluster traffic are not touched.
 
-``fl_link_up`` is high only while both domains are out of reset and the start-up write has ended. ``clN_req_ready`` is low while ``rst_n`` or its synchronized copy is low and until the start-up write has ended.
+Each reset pin passes a two-stage synchronizer, so a reset takes effect at the third rising edge of its clock after the pin falls, and ends at the third edge after the pin rises. From the cycle in which it takes effect until the start-up write has ended, every ``clN_req_ready`` and ``clN_snp_valid`` is low and acknowledges are ignored. A transfer in the two cycles between the pin falling and the reset taking effect is lost with the reset, together with the cluster state that a ``clk`` reset clears. The same holds for ``frst_n`` and the ``fl_`` ports, counted in ``fclk`` cycles.
+
+``fl_link_up`` is high only while both domains are out of reset and the start-up write has ended.

@@ -1,0 +1,184 @@
+// Way bank
+
+module sf_way #(
+  parameter bit GLOBAL = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_enable,
+  input  logic        read_request,
+  input  logic [10:0] read_set,
+  input  logic [25:0] compare_tag,
+  output logic [31:0] entry_data,
+  output logic        entry_valid,
+  output logic        entry_hit,
+  output logic        entry_corrected,
+  output logic        entry_uncorrectable,
+  input  logic        write_request,
+  input  logic        write_new,
+  input  logic        write_clear,
+  input  logic [10:0] write_set,
+  input  logic [31:0] write_word,
+  input  logic [38:0] write_flip
+);
+
+  // Encode the write-back word
+  logic [31:0] write_data;
+  logic [38:0] encoded_word;
+
+  always_comb begin
+    if (write_clear) begin
+      write_data = '0;
+    end
+    else if (write_new) begin
+      write_data = write_word;
+    end
+    else begin
+      write_data = entry_data;
+    end
+  end
+
+  sf_ecc_enc u_encoder (
+    .data(write_data),
+    .word(encoded_word)
+  );
+
+  // Macro input registers. A read request comes in P1 and a write in P6, so
+  // both load the same registers and the pins come straight from flip-flops.
+  logic        macro_enable;
+  logic        macro_write;
+  logic [10:0] macro_address;
+  logic [38:0] macro_data;
+  logic        address_clk;
+  logic        data_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      macro_enable <= 1'b0;
+      macro_write <= 1'b0;
+    end
+    else begin
+      macro_enable <= read_request || write_request;
+      macro_write <= write_request;
+    end
+  end
+
+  sf_clock_gate u_address_gate (
+    .clk        (clk),
+    .enable     (read_request || write_request),
+    .test_enable(test_enable),
+    .gated_clk  (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    macro_address <= write_request ? write_set : read_set;
+  end
+
+  sf_clock_gate u_data_gate (
+    .clk        (clk),
+    .enable     (write_request),
+    .test_enable(test_enable),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    macro_data <= encoded_word ^ write_flip;
+  end
+
+  // Instance the macro
+  logic [38:0] read_data;
+
+  sf_sram_2048x39 u_sram (
+    .clk       (clk),
+    .enable    (macro_enable),
+    .write     (macro_write),
+    .address   (macro_address),
+    .write_data(macro_data),
+    .read_data (read_data)
+  );
+
+  // Track the read through P2 to P4
+  logic read_sampled;
+  logic read_returned;
+  logic read_captured;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_sampled <= 1'b0;
+      read_returned <= 1'b0;
+      read_captured <= 1'b0;
+    end
+    else begin
+      read_sampled <= read_request;
+      read_returned <= read_sampled;
+      read_captured <= read_returned;
+    end
+  end
+
+  // Capture read data beside the read pins
+  logic [38:0] raw_word;
+  logic        capture_clk;
+
+  sf_clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (read_returned),
+    .test_enable(test_enable),
+    .gated_clk  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    raw_word <= read_data;
+  end
+
+  // Correct and compare
+  logic [31:0] decoded_data;
+  logic        decoded_corrected;
+  logic        decoded_uncorrectable;
+  logic [31:0] checked_data;
+  logic        checked_valid;
+
+  sf_ecc_dec u_decoder (
+    .word         (raw_word),
+    .data         (decoded_data),
+    .corrected    (decoded_corrected),
+    .uncorrectable(decoded_uncorrectable)
+  );
+
+  // An uncorrectable word reads as an invalid entry
+  assign checked_data = decoded_uncorrectable ? '0 : decoded_data;
+
+  if (GLOBAL) begin : g_global_valid
+    assign checked_valid = checked_data[30];
+  end
+  else begin : g_cluster_valid
+    assign checked_valid = |checked_data[31:30];
+  end
+
+  // Register the result for P5. It is also the write-back data in P6, because
+  // the next read lands here only at the end of P6.
+  logic result_clk;
+
+  sf_clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (read_captured),
+    .test_enable(test_enable),
+    .gated_clk  (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    entry_data <= checked_data;
+    entry_valid <= checked_valid;
+    entry_hit <= checked_valid && checked_data[25:0] == compare_tag;
+    entry_corrected <= decoded_corrected;
+    entry_uncorrectable <= decoded_uncorrectable;
+  end
+
+  // Check the single port
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(read_request && write_request))
+        else $error("sf_way: read and write requested for the same edge");
+    end
+  end
+
+endmodule
