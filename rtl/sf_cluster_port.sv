@@ -93,97 +93,127 @@ module sf_cluster_port #(
   assign pending_valid = request_held[0];
   assign pending_data = request_head;
 
-  // Snoop-out queue control. Entry 0 is the head and drives the port, and the
-  // entries behind it move up by one on every word taken.
-  logic                   queue_pop;
-  logic                   push_any;
-  logic                   push_both;
-  logic [SNOOP_DEPTH-1:0] queue_held;
-  logic [SNOOP_DEPTH-1:0] moved_held;
-  logic [SNOOP_DEPTH-1:0] first_slot;
-  logic [SNOOP_DEPTH-1:0] second_slot;
-  logic [SNOOP_DEPTH-1:0] entry_enable;
-  logic [SNOOP_DEPTH-1:0] entry_clk;
-  logic [63:0]            queue_entry [SNOOP_DEPTH];
+  // Snoop-out queue. Words wait in a circular buffer behind the output
+  // register. Every push is written into the buffer, and when the buffer is
+  // empty the output register also takes the first pushed word directly and
+  // the read slot steps past it. This keeps snp_ready out of the buffer and
+  // leaves it only the output load enable and the read slot step.
+  localparam int BUFFER_DEPTH = SNOOP_DEPTH - 1;
 
-  assign queue_pop = queue_held[0] && snp_ready;
+  logic                    push_any;
+  logic                    push_both;
+  logic [63:0]             lead_word;
+  logic                    buffer_empty;
+  logic                    output_free;
+  logic                    output_load;
+  logic [BUFFER_DEPTH-1:0] read_slot;
+  logic [BUFFER_DEPTH-1:0] write_slot;
+  logic [BUFFER_DEPTH-1:0] write_slot_next;
+  logic [BUFFER_DEPTH-1:0] slot_write;
+  logic [BUFFER_DEPTH-1:0] slot_lead;
+  logic [63:0]             buffer_entry [BUFFER_DEPTH];
+  logic [63:0]             buffer_head;
+  logic                    queue_pop;
+
   assign push_any = push_first || push_second;
   assign push_both = push_first && push_second;
+  assign lead_word = push_first ? push_first_data : push_second_data;
 
+  // The buffer holds every word but the one in the output register.
+  assign buffer_empty = queue_used == USED_WIDTH'(snp_valid);
+
+  // Place pushes at the write slot and the one after it
   always_comb begin
-    for (int index = 0; index < SNOOP_DEPTH; index++) begin
-      if (index == SNOOP_DEPTH - 1) begin
-        moved_held[index] = queue_held[index] && !queue_pop;
-      end
-      else begin
-        moved_held[index] = queue_pop ? queue_held[index + 1] : queue_held[index];
-      end
+    for (int index = 0; index < BUFFER_DEPTH; index++) begin
+      write_slot_next[(index + 1) % BUFFER_DEPTH] = write_slot[index];
     end
-    for (int index = 0; index < SNOOP_DEPTH; index++) begin
-      if (index == 0) begin
-        first_slot[index] = !moved_held[index];
-        second_slot[index] = 1'b0;
-      end
-      else begin
-        first_slot[index] = !moved_held[index] && moved_held[index - 1];
-        second_slot[index] = first_slot[index - 1];
-      end
-    end
-    for (int index = 0; index < SNOOP_DEPTH; index++) begin
-      entry_enable[index] = (moved_held[index] && queue_pop) || (first_slot[index] && push_any) || (second_slot[index] && push_both);
-    end
+    slot_lead = write_slot & {BUFFER_DEPTH{push_first}};
+    slot_write = (write_slot & {BUFFER_DEPTH{push_any}}) | (write_slot_next & {BUFFER_DEPTH{push_both}});
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_held <= '0;
+      write_slot <= BUFFER_DEPTH'(1);
     end
-    else begin
-      queue_held <= moved_held | (first_slot & {SNOOP_DEPTH{push_any}}) | (second_slot & {SNOOP_DEPTH{push_both}});
+    else if (push_both) begin
+      for (int index = 0; index < BUFFER_DEPTH; index++) begin
+        write_slot[(index + 2) % BUFFER_DEPTH] <= write_slot[index];
+      end
+    end
+    else if (push_any) begin
+      write_slot <= write_slot_next;
     end
   end
 
-  // Snoop-out entries
-  for (genvar index = 0; index < SNOOP_DEPTH; index++) begin : g_entry
+  // Buffer entries
+  for (genvar index = 0; index < BUFFER_DEPTH; index++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] stored;
+
     sf_clock_gate u_entry_gate (
       .clk        (clk),
-      .enable     (entry_enable[index]),
+      .enable     (slot_write[index]),
       .test_enable(1'b0),
-      .gated_clk  (entry_clk[index])
+      .gated_clk  (entry_clk)
     );
 
-    logic [63:0] stored;
-    logic [63:0] behind;
-
-    if (index == SNOOP_DEPTH - 1) begin : g_last
-      assign behind = '0;
-    end
-    else begin : g_inner
-      assign behind = queue_entry[index + 1];
+    always_ff @(posedge entry_clk) begin
+      stored <= slot_lead[index] ? push_first_data : push_second_data;
     end
 
-    always_ff @(posedge entry_clk[index]) begin
-      if (moved_held[index]) begin
-        stored <= behind;
-      end
-      else if (push_both && second_slot[index]) begin
-        stored <= push_second_data;
-      end
-      else begin
-        stored <= push_first ? push_first_data : push_second_data;
-      end
-    end
-
-    assign queue_entry[index] = stored;
+    assign buffer_entry[index] = stored;
   end
 
-  assign snp_valid = queue_held[0];
-  assign snp_data = queue_entry[0];
+  // Select the buffer head
+  always_comb begin
+    buffer_head = '0;
+    for (int index = 0; index < BUFFER_DEPTH; index++) begin
+      buffer_head = buffer_head | (buffer_entry[index] & {64{read_slot[index]}});
+    end
+  end
 
-  // Count snoop-out entries
+  // Load the output register
+  assign queue_pop = snp_valid && snp_ready;
+  assign output_free = !snp_valid || snp_ready;
+  assign output_load = output_free && (!buffer_empty || push_any);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snp_valid <= 1'b0;
+      read_slot <= BUFFER_DEPTH'(1);
+    end
+    else begin
+      snp_valid <= !output_free || !buffer_empty || push_any;
+      if (output_load) begin
+        for (int index = 0; index < BUFFER_DEPTH; index++) begin
+          read_slot[(index + 1) % BUFFER_DEPTH] <= read_slot[index];
+        end
+      end
+    end
+  end
+
+  logic output_clk;
+
+  sf_clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (output_load),
+    .test_enable(1'b0),
+    .gated_clk  (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    snp_data <= buffer_empty ? lead_word : buffer_head;
+  end
+
+  // Count snoop-out words. Both sums are formed ahead of the pop so that
+  // snp_ready only selects between them.
+  logic [USED_WIDTH:0] used_kept;
+  logic [USED_WIDTH:0] used_popped;
   logic [USED_WIDTH:0] used_next;
 
-  assign used_next = (USED_WIDTH + 1)'(queue_used) + (USED_WIDTH + 1)'(push_first) + (USED_WIDTH + 1)'(push_second) - (USED_WIDTH + 1)'(queue_pop);
+  assign used_kept = (USED_WIDTH + 1)'(queue_used) + (USED_WIDTH + 1)'(push_first) + (USED_WIDTH + 1)'(push_second);
+  assign used_popped = used_kept - (USED_WIDTH + 1)'(1);
+  assign used_next = queue_pop ? used_popped : used_kept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -222,6 +252,8 @@ module sf_cluster_port #(
         else $error("sf_cluster_port: snoop-out queue overflow");
       assert (!request_take || !request_held[1] || pending_pop)
         else $error("sf_cluster_port: request buffer overflow");
+      assert (snp_valid == (queue_used != '0))
+        else $error("sf_cluster_port: output register out of step with the count");
     end
   end
 

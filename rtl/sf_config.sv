@@ -156,7 +156,8 @@ module sf_config (
   end
 
   // Event counters. A write clears a counter and wins over an event in the
-  // same cycle.
+  // same cycle. The increment is written as a carry lookahead over nibbles,
+  // because a plain adder was mapped as a ripple chain that missed the clock.
   logic [6:0]       count_event;
   logic [31:0]      counter [7];
 
@@ -166,8 +167,27 @@ module sf_config (
     logic        clear;
     logic        counter_clk;
     logic [31:0] value;
+    logic [7:0]  nibble_full;
+    logic [7:0]  lower_full;
+    logic [31:0] carry;
+    logic        saturated;
+    logic [31:0] value_next;
 
     assign clear = take && access_write && access_address == CNT_REQ + 8'(4 * index);
+
+    // Find the full nibbles and the bits that flip
+    for (genvar nibble = 0; nibble < 8; nibble++) begin : g_nibble
+      assign nibble_full[nibble] = &value[4 * nibble +: 4];
+      assign lower_full[nibble] = &(nibble_full | ~8'((1 << nibble) - 1));
+    end
+
+    for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_carry
+      assign carry[bit_index] = lower_full[bit_index / 4] && &(value[4 * (bit_index / 4) +: 4] | ~4'((1 << (bit_index % 4)) - 1));
+    end
+
+    // Hold at all ones
+    assign saturated = &nibble_full;
+    assign value_next = (value ^ carry) | {32{saturated}};
 
     sf_clock_gate u_gate (
       .clk        (clk),
@@ -180,8 +200,8 @@ module sf_config (
       if (rst || clear) begin
         value <= '0;
       end
-      else if (value != '1) begin
-        value <= value + 32'd1;
+      else begin
+        value <= value_next;
       end
     end
 
