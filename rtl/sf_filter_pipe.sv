@@ -12,7 +12,7 @@ module sf_filter_pipe
   output logic                        init_done,
   input  logic                        issue_valid,
   input  operation_t                  issue_operation,
-  input  logic [15:0]                 issue_held,
+  input  logic [15:0]                 held_ways,
   input  logic                        kill,
   input  logic                        free_event,
   output logic [6:2]                  stage_valid,
@@ -69,13 +69,11 @@ module sf_filter_pipe
     return index;
   endfunction
 
-  // Pick the first candidate at or after the start position
+  // Pick the first candidate at or after the start position, wrapping round
   function automatic logic [7:0] pick_from(logic [7:0] candidates, logic [2:0] start);
-    logic [7:0] rotated;
-    logic [7:0] picked;
-    rotated = lowest8((candidates >> start) | (candidates << (4'd8 - 4'(start))));
-    picked = (rotated << start) | (rotated >> (4'd8 - 4'(start)));
-    return picked;
+    logic [7:0] upper;
+    upper = candidates & (8'hff << start);
+    return upper != '0 ? lowest8(upper) : lowest8(candidates);
   endfunction
 
   logic [15:0] disabled;
@@ -149,7 +147,6 @@ module sf_filter_pipe
 
   // Register the operation for P2
   operation_t  operation2;
-  logic [15:0] held2;
   logic        stage2_clk;
 
   sf_clock_gate u_stage2_gate (
@@ -161,44 +158,6 @@ module sf_filter_pipe
 
   always_ff @(posedge stage2_clk) begin
     operation2 <= issue_operation;
-    held2 <= issue_held;
-  end
-
-  // Choose victim candidates ahead of P5, from the held and disabled ways
-  logic [2:0]  victim_turn;
-  logic [15:0] eligible2;
-  logic [7:0]  victim_global2;
-  logic [7:0]  victim_cluster2;
-  logic [1:0]  requester_eligible2;
-
-  assign eligible2 = ~held2 & ~disabled;
-  assign requester_eligible2 = eligible2[8 + 2 * operation2.cluster +: 2];
-
-  always_comb begin
-    victim_global2 = '0;
-    victim_cluster2 = '0;
-    if (operation2.kind == OP_FLUSH) begin
-      victim_global2 = operation2.flush_way[7:0];
-      victim_cluster2 = operation2.flush_way[15:8];
-    end
-    else if (operation2.kind == OP_READ_SHARED || operation2.kind == OP_READ_UNIQUE) begin
-      victim_global2 = pick_from(eligible2[7:0], victim_turn);
-      if (victim_turn[0]) begin
-        victim_cluster2[2 * operation2.cluster +: 2] = {requester_eligible2[1], requester_eligible2[0] && !requester_eligible2[1]};
-      end
-      else begin
-        victim_cluster2[2 * operation2.cluster +: 2] = lowest2(requester_eligible2);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      victim_turn <= '0;
-    end
-    else if (valid2) begin
-      victim_turn <= victim_turn + 3'd1;
-    end
   end
 
   // Keep the slice bits of the lines seen, for victim addresses
@@ -219,17 +178,16 @@ module sf_filter_pipe
     slice_bits <= operation2.line[2:0];
   end
 
-  // Carry the operation through P3 to P5
+  // Carry the operation through P3 to P5. The tracker's held ways arrive in
+  // P2 and are registered with the operation.
   operation_t  operation3;
   operation_t  operation4;
   operation_t  operation5;
   logic [15:0] held3;
   logic [15:0] held4;
   logic [15:0] held5;
-  logic [7:0]  victim_global3;
   logic [7:0]  victim_global4;
   logic [7:0]  victim_global5;
-  logic [7:0]  victim_cluster3;
   logic [7:0]  victim_cluster4;
   logic [7:0]  victim_cluster5;
   logic        stage3_clk;
@@ -242,6 +200,55 @@ module sf_filter_pipe
     .test_enable(test_enable),
     .gated_clk  (stage3_clk)
   );
+
+  always_ff @(posedge stage3_clk) begin
+    operation3 <= operation2;
+    held3 <= held_ways;
+  end
+
+  // Choose victim candidates in P3, from the held and disabled ways
+  logic [2:0]  victim_turn;
+  logic        turn_step;
+  logic [15:0] eligible3;
+  logic [7:0]  victim_global3;
+  logic [7:0]  victim_cluster3;
+  logic [1:0]  requester_eligible3;
+
+  assign eligible3 = ~held3 & ~disabled;
+  assign requester_eligible3 = eligible3[8 + 2 * operation3.cluster +: 2];
+
+  always_comb begin
+    victim_global3 = '0;
+    victim_cluster3 = '0;
+    if (operation3.kind == OP_FLUSH) begin
+      victim_global3 = operation3.flush_way[7:0];
+      victim_cluster3 = operation3.flush_way[15:8];
+    end
+    else if (operation3.kind == OP_READ_SHARED || operation3.kind == OP_READ_UNIQUE) begin
+      victim_global3 = pick_from(eligible3[7:0], victim_turn);
+      if (victim_turn[0]) begin
+        victim_cluster3[2 * operation3.cluster +: 2] = {requester_eligible3[1], requester_eligible3[0] && !requester_eligible3[1]};
+      end
+      else begin
+        victim_cluster3[2 * operation3.cluster +: 2] = lowest2(requester_eligible3);
+      end
+    end
+  end
+
+  // Step the turn once for every operation that leaves P2, killed ones
+  // included
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      victim_turn <= '0;
+      turn_step <= 1'b0;
+    end
+    else begin
+      turn_step <= valid2;
+      if (turn_step) begin
+        victim_turn <= victim_turn + 3'd1;
+      end
+    end
+  end
 
   sf_clock_gate u_stage4_gate (
     .clk        (clk),
@@ -257,13 +264,6 @@ module sf_filter_pipe
     .gated_clk  (stage5_clk)
   );
 
-  always_ff @(posedge stage3_clk) begin
-    operation3 <= operation2;
-    held3 <= held2;
-    victim_global3 <= victim_global2;
-    victim_cluster3 <= victim_cluster2;
-  end
-
   always_ff @(posedge stage4_clk) begin
     operation4 <= operation3;
     held4 <= held3;
@@ -271,17 +271,37 @@ module sf_filter_pipe
     victim_cluster4 <= victim_cluster3;
   end
 
+  // Decode the kind and the requester a stage early, because the decision
+  // fans them out to every way
+  logic       is_read;
+  logic       is_unique;
+  logic       is_evict;
+  logic       is_snoop;
+  logic       is_complete;
+  logic       is_flush;
+  logic [3:0] cluster_bit;
+  logic [3:0] core_bit;
+
   always_ff @(posedge stage5_clk) begin
     operation5 <= operation4;
     held5 <= held4;
     victim_global5 <= victim_global4;
     victim_cluster5 <= victim_cluster4;
+    is_read <= operation4.kind == OP_READ_SHARED || operation4.kind == OP_READ_UNIQUE;
+    is_unique <= operation4.kind == OP_READ_UNIQUE;
+    is_evict <= operation4.kind == OP_EVICT;
+    is_snoop <= operation4.kind == OP_SNOOP;
+    is_complete <= operation4.kind == OP_COMPLETE;
+    is_flush <= operation4.kind == OP_FLUSH;
+    cluster_bit <= 4'b0001 << operation4.cluster;
+    core_bit <= 4'b0001 << operation4.core;
   end
 
   // Way banks
   logic [31:0]     way_data [WAYS];
   logic [WAYS-1:0] way_valid;
   logic [WAYS-1:0] way_hit;
+  logic [WAYS-1:0] way_victim;
   logic [WAYS-1:0] way_corrected;
   logic [WAYS-1:0] way_uncorrectable;
   logic [WAYS-1:0] write_request;
@@ -305,9 +325,11 @@ module sf_filter_pipe
       .read_request       (issue_valid),
       .read_set           (issue_operation.line[13:3]),
       .compare_tag        (operation4.line[39:14]),
+      .victim_select      (way < GLOBAL_WAYS ? victim_global4[way % 8] : victim_cluster4[way % 8]),
       .entry_data         (way_data[way]),
       .entry_valid        (way_valid[way]),
       .entry_hit          (way_hit[way]),
+      .entry_victim       (way_victim[way]),
       .entry_corrected    (way_corrected[way]),
       .entry_uncorrectable(way_uncorrectable[way]),
       .write_request      (write_request[way]),
@@ -321,15 +343,7 @@ module sf_filter_pipe
 
   // Gather both levels in P5
   logic [1:0]      requester;
-  logic [3:0]      core_bit;
-  logic [3:0]      cluster_bit;
   logic [25:0]     tag;
-  logic            is_read;
-  logic            is_unique;
-  logic            is_evict;
-  logic            is_snoop;
-  logic            is_complete;
-  logic            is_flush;
   logic [3:0]      cluster_hit;
   logic [3:0][1:0] cluster_state;
   logic [3:0][3:0] cluster_presence;
@@ -337,15 +351,7 @@ module sf_filter_pipe
   logic [3:0]      global_presence;
 
   assign requester = operation5.cluster;
-  assign core_bit = 4'b0001 << operation5.core;
-  assign cluster_bit = 4'b0001 << operation5.cluster;
   assign tag = operation5.line[39:14];
-  assign is_read = operation5.kind == OP_READ_SHARED || operation5.kind == OP_READ_UNIQUE;
-  assign is_unique = operation5.kind == OP_READ_UNIQUE;
-  assign is_evict = operation5.kind == OP_EVICT;
-  assign is_snoop = operation5.kind == OP_SNOOP;
-  assign is_complete = operation5.kind == OP_COMPLETE;
-  assign is_flush = operation5.kind == OP_FLUSH;
 
   always_comb begin
     for (int cluster = 0; cluster < 4; cluster++) begin
@@ -362,6 +368,33 @@ module sf_filter_pipe
     end
   end
 
+  // Select the requester's cluster with the one-hot requester bits
+  logic       own_hit;
+  logic [1:0] own_state;
+  logic [3:0] own_presence;
+  logic [1:0] own_way_hit;
+  logic [1:0] own_valid;
+  logic [1:0] own_disabled;
+
+  always_comb begin
+    own_hit = 1'b0;
+    own_state = '0;
+    own_presence = '0;
+    own_way_hit = '0;
+    own_valid = '0;
+    own_disabled = '0;
+    for (int cluster = 0; cluster < 4; cluster++) begin
+      if (cluster_bit[cluster]) begin
+        own_hit = own_hit | cluster_hit[cluster];
+        own_state = own_state | cluster_state[cluster];
+        own_presence = own_presence | cluster_presence[cluster];
+        own_way_hit = own_way_hit | way_hit[8 + 2 * cluster +: 2];
+        own_valid = own_valid | way_valid[8 + 2 * cluster +: 2];
+        own_disabled = own_disabled | disabled[8 + 2 * cluster +: 2];
+      end
+    end
+  end
+
   // Find the other holders that a read or a remote snoop invalidates
   logic [3:0]      other_cores [4];
   logic [3:0]      read_invalidate;
@@ -371,7 +404,7 @@ module sf_filter_pipe
 
   always_comb begin
     for (int cluster = 0; cluster < 4; cluster++) begin
-      other_cores[cluster] = cluster_presence[cluster] & ~(requester == 2'(cluster) ? core_bit : 4'b0000);
+      other_cores[cluster] = cluster_presence[cluster] & ~(cluster_bit[cluster] ? core_bit : 4'b0000);
       read_invalidate[cluster] = is_read && cluster_hit[cluster] && global_hit && other_cores[cluster] != '0 && (is_unique || cluster_state[cluster] == STATE_UNIQUE);
       invalidate_line[cluster] = read_invalidate[cluster] || (is_snoop && cluster_hit[cluster]);
       line_cores[cluster] = is_snoop ? cluster_presence[cluster] : other_cores[cluster];
@@ -389,16 +422,18 @@ module sf_filter_pipe
   logic [7:0]  victim_cluster_global;
   logic [1:0]  victim_cluster_owner;
 
+  // A way bank passes an uncorrectable word on as decoded, with its valid
+  // low, so it marks a victim candidate only when the entry is valid
   always_comb begin
     victim_global_tag = '0;
     for (int way = 0; way < GLOBAL_WAYS; way++) begin
-      victim_global_tag = victim_global_tag | ({26{victim_global5[way]}} & way_data[way][25:0]);
+      victim_global_tag = victim_global_tag | ({26{way_victim[way]}} & way_data[way][25:0]);
     end
     victim_cluster_tag = '0;
     victim_cluster_presence = '0;
     for (int way = 0; way < 8; way++) begin
-      victim_cluster_tag = victim_cluster_tag | ({26{victim_cluster5[way]}} & way_data[8 + way][25:0]);
-      victim_cluster_presence = victim_cluster_presence | ({4{victim_cluster5[way]}} & way_data[8 + way][PRESENCE_LSB +: 4]);
+      victim_cluster_tag = victim_cluster_tag | ({26{way_victim[8 + way]}} & way_data[8 + way][25:0]);
+      victim_cluster_presence = victim_cluster_presence | ({4{way_victim[8 + way]}} & way_data[8 + way][PRESENCE_LSB +: 4]);
     end
     for (int way = 0; way < 8; way++) begin
       victim_global_match[way] = way_valid[8 + way] && way_data[8 + way][25:0] == victim_global_tag;
@@ -437,11 +472,20 @@ module sf_filter_pipe
   logic       overflow;
   logic [1:0] new_cluster_way;
 
-  assign requester_free_ways = ~way_valid[8 + 2 * requester +: 2] & ~disabled[8 + 2 * requester +: 2];
-  assign victim_in_requester = victim_global_match[2 * requester +: 2];
-  assign reuse_ways = victim_in_requester & ~disabled[8 + 2 * requester +: 2] & {2{read_global_victim}};
-  assign requester_victim = victim_cluster5[2 * requester +: 2];
-  assign need_cluster = is_read && !cluster_hit[requester];
+  assign requester_free_ways = ~own_valid & ~own_disabled;
+  always_comb begin
+    victim_in_requester = '0;
+    requester_victim = '0;
+    for (int cluster = 0; cluster < 4; cluster++) begin
+      if (cluster_bit[cluster]) begin
+        victim_in_requester = victim_in_requester | victim_global_match[2 * cluster +: 2];
+        requester_victim = requester_victim | victim_cluster5[2 * cluster +: 2];
+      end
+    end
+  end
+
+  assign reuse_ways = victim_in_requester & ~own_disabled & {2{read_global_victim}};
+  assign need_cluster = is_read && !own_hit;
   assign use_cluster_free = need_cluster && requester_free_ways != '0;
   assign use_cluster_reuse = need_cluster && requester_free_ways == '0 && reuse_ways != '0;
   assign read_cluster_victim = need_cluster && requester_free_ways == '0 && reuse_ways == '0 && requester_victim != '0;
@@ -517,9 +561,9 @@ module sf_filter_pipe
   logic [31:0] cluster_word;
   logic [31:0] global_word;
 
-  assign evict_remaining = cluster_presence[requester] & ~core_bit;
-  assign evict_clear = is_evict && cluster_hit[requester] && (cluster_presence[requester] & core_bit) != '0 && evict_remaining == '0;
-  assign evict_update = is_evict && cluster_hit[requester] && (cluster_presence[requester] & core_bit) != '0 && evict_remaining != '0;
+  assign evict_remaining = own_presence & ~core_bit;
+  assign evict_clear = is_evict && own_hit && (own_presence & core_bit) != '0 && evict_remaining == '0;
+  assign evict_update = is_evict && own_hit && (own_presence & core_bit) != '0 && evict_remaining != '0;
   assign removed_clusters = read_invalidate & ~cluster_bit;
 
   always_comb begin
@@ -529,11 +573,11 @@ module sf_filter_pipe
     else begin
       global_presence_next = global_presence & ~cluster_bit;
     end
-    if (is_unique || !cluster_hit[requester] || read_invalidate[requester]) begin
+    if (is_unique || !own_hit || (read_invalidate & cluster_bit) != '0) begin
       read_cluster_presence = core_bit;
     end
     else begin
-      read_cluster_presence = cluster_presence[requester] | core_bit;
+      read_cluster_presence = own_presence | core_bit;
     end
   end
 
@@ -541,9 +585,10 @@ module sf_filter_pipe
   assign global_update = (evict_clear || is_complete) && global_hit && global_presence_next != '0;
   assign global_word = {1'b0, 1'b1, global_presence_next, tag};
   assign cluster_word = is_read ? {is_unique ? STATE_UNIQUE : STATE_SHARED, read_cluster_presence, tag}
-                                : {cluster_state[requester], evict_remaining, tag};
+                                : {own_state, evict_remaining, tag};
 
-  // Command the way writes
+  // Command the way writes. A retry cancels them in P6, to keep it off this
+  // stage's longest paths.
   logic [WAYS-1:0] way_new;
   logic [WAYS-1:0] way_clear;
   logic [WAYS-1:0] way_write;
@@ -555,7 +600,7 @@ module sf_filter_pipe
     end
     for (int way = 0; way < 8; way++) begin
       logic own;
-      own = requester == 2'(way / 2);
+      own = cluster_bit[way / 2];
       way_new[8 + way] = own && ((is_read && (way_hit[8 + way] || new_cluster_way[way % 2])) || (evict_update && way_hit[8 + way]));
       way_clear[8 + way] = !way_new[8 + way] && ((!own && read_invalidate[way / 2] && way_hit[8 + way])
                                                || (own && evict_clear && way_hit[8 + way])
@@ -563,7 +608,7 @@ module sf_filter_pipe
                                                || (global_victim && victim_global_match[way])
                                                || (flush_cluster_victim && operation5.flush_way[8 + way]));
     end
-    way_write = {WAYS{done}} & (way_new | way_clear | way_corrected | way_uncorrectable);
+    way_write = way_new | way_clear | way_corrected | way_uncorrectable;
   end
 
   // Allocate tracker entries
@@ -576,7 +621,7 @@ module sf_filter_pipe
   assign allocate_victim = done && cluster_victim;
   assign allocate_other = done && (waiting || is_snoop || (global_victim && invalidate_global != '0));
   assign other_kind = waiting ? TRACK_WAIT_CMP : (is_snoop ? TRACK_SNOOP : TRACK_GLOBAL_VICTIM);
-  assign held_cluster_way = {requester, cluster_hit[requester] ? way_hit[9 + 2 * requester] : new_cluster_way[1]};
+  assign held_cluster_way = {requester, own_hit ? own_way_hit[1] : new_cluster_way[1]};
   assign held_global_way = encode8(global_hit ? way_hit[7:0] : new_global_way);
 
   // Report one error, an uncorrectable one first
@@ -601,12 +646,12 @@ module sf_filter_pipe
   logic [WAYS-1:0]        way_write6;
   logic [WAYS-1:0]        way_new6;
   logic [WAYS-1:0]        way_clear6;
-  logic [3:0]             invalidate_line6;
+  logic [3:0]             line_targets6;
   logic [3:0][3:0]        line_cores6;
-  logic [3:0]             invalidate_victim6;
+  logic [3:0]             victim_targets6;
   logic [3:0]             victim_cores6;
   logic [25:0]            victim_tag6;
-  logic [3:0]             invalidate_global6;
+  logic [3:0]             global_targets6;
   logic [3:0][3:0]        global_cores6;
   logic [25:0]            global_tag6;
   logic                   complete6;
@@ -644,12 +689,12 @@ module sf_filter_pipe
     way_clear6 <= way_clear;
     cluster_word6 <= cluster_word;
     global_word6 <= global_word;
-    invalidate_line6 <= invalidate_line & {4{done}};
+    line_targets6 <= invalidate_line;
     line_cores6 <= line_cores;
-    invalidate_victim6 <= invalidate_victim & {4{done}};
+    victim_targets6 <= invalidate_victim;
     victim_cores6 <= victim_cluster_presence;
     victim_tag6 <= victim_cluster_tag;
-    invalidate_global6 <= invalidate_global & {4{done}};
+    global_targets6 <= invalidate_global;
     global_cores6 <= global_cores;
     global_tag6 <= victim_global_tag;
     complete6 <= done && ((is_read && !waiting) || is_evict || operation5.kind == OP_IGNORE);
@@ -665,12 +710,21 @@ module sf_filter_pipe
     snoop_hit6 <= invalidate_line != '0;
     victim_index6 <= free_first;
     other_index6 <= free_second;
-    hit6 <= done && is_read && cluster_hit[requester] && global_hit;
+    hit6 <= done && is_read && own_hit && global_hit;
     global_victim6 <= done && global_victim;
     corrected6 <= done && way_corrected != '0;
     uncorrectable6 <= done && way_uncorrectable != '0;
     error_way6 <= error_way5;
   end
+
+  // Apply the retry to the invalidations in P6
+  logic [3:0] invalidate_line6;
+  logic [3:0] invalidate_victim6;
+  logic [3:0] invalidate_global6;
+
+  assign invalidate_line6 = line_targets6 & {4{!retry6}};
+  assign invalidate_victim6 = victim_targets6 & {4{!retry6}};
+  assign invalidate_global6 = global_targets6 & {4{!retry6}};
 
   // Write back in P6, with error injection
   logic [WAYS-1:0] inject_hit;
@@ -682,8 +736,8 @@ module sf_filter_pipe
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      inject_hit[way] = valid6 && way_write6[way] && inject_armed && inject_way == 4'(way);
-      write_request[way] = init_active || (valid6 && way_write6[way]);
+      inject_hit[way] = valid6 && !retry6 && way_write6[way] && inject_armed && inject_way == 4'(way);
+      write_request[way] = init_active || (valid6 && !retry6 && way_write6[way]);
       write_new[way] = !init_active && way_new6[way];
       write_clear[way] = init_active || way_clear6[way];
       write_flip[way] = inject_hit[way] ? inject_mask : '0;

@@ -66,30 +66,19 @@ module sf_ingress
     end
   end
 
-  // Count operations in flight
-  logic [2:0] allocating_flight;
-  logic [2:0] reserving_flight;
+  // Count operations in flight. The space that they need is registered from
+  // the next counts, so that the checks in P1 compare registered values.
+  function automatic logic allocates(op_kind_t kind);
+    return kind == OP_READ_SHARED || kind == OP_READ_UNIQUE || kind == OP_SNOOP || kind == OP_FLUSH;
+  endfunction
 
-  always_comb begin
-    allocating_flight = '0;
-    reserving_flight = '0;
-    for (int stage = 2; stage <= 6; stage++) begin
-      if (stage_valid[stage]) begin
-        case (stage_operation[stage].kind)
-          OP_READ_SHARED, OP_READ_UNIQUE, OP_SNOOP, OP_FLUSH: begin
-            allocating_flight = allocating_flight + 3'd1;
-            reserving_flight = reserving_flight + 3'd1;
-          end
-          OP_EVICT, OP_IGNORE: begin
-            reserving_flight = reserving_flight + 3'd1;
-          end
-          default: begin
-          end
-        endcase
-      end
-    end
-  end
+  function automatic logic reserves(op_kind_t kind);
+    return allocates(kind) || kind == OP_EVICT || kind == OP_IGNORE;
+  endfunction
 
+  logic [5:0]        tracker_need;
+  logic signed [6:0] snoop_room;
+  logic signed [6:0] queue_room;
   // Check tracker, snoop-out and link-out space
   logic       tracker_ok;
   logic [3:0] snoop_ok;
@@ -97,12 +86,16 @@ module sf_ingress
   logic [3:0] link_reserved;
   logic       link_ok;
 
-  assign tracker_ok = 6'(free_count) >= 6'({allocating_flight, 1'b0}) + 6'd2;
+  // An allocating operation needs two free entries for itself and two for
+  // every allocating operation in P2 to P6. Every reserving operation in P2
+  // to P6 holds two snoop-out words of every queue, and an issued one needs
+  // two more.
+  assign tracker_ok = 6'(free_count) >= tracker_need;
 
   always_comb begin
     for (int cluster = 0; cluster < 4; cluster++) begin
-      snoop_ok[cluster] = 6'(queue_used[cluster]) + 6'({reserving_flight, 1'b0}) + 6'd2 + 6'(action_push[cluster]) <= 6'(SNOOP_DEPTH);
-      queue_ok[cluster] = 6'(queue_used[cluster]) + 6'({reserving_flight, 1'b0}) + 6'd1 <= 6'(SNOOP_DEPTH);
+      snoop_ok[cluster] = $signed(7'(queue_used[cluster]) + 7'(action_push[cluster])) <= snoop_room;
+      queue_ok[cluster] = $signed(7'(queue_used[cluster])) <= queue_room;
     end
   end
 
@@ -145,7 +138,6 @@ module sf_ingress
   logic [SOURCES-1:0] eligible;
   logic [SOURCES-1:0] grant;
   logic [1:0]         cluster_turn;
-  logic               issue_compare;
 
   logic [3:0]         cluster_eligible;
   logic [3:0]         rotated_eligible;
@@ -190,7 +182,6 @@ module sf_ingress
   end
 
   assign issue_valid = |grant;
-  assign issue_compare = |grant[SOURCES-1:SOURCE_LINK];
   assign complete_taken = grant[SOURCE_COMPLETE];
 
   // Select the operation. Every term is zero without a grant, so the tracker
@@ -225,31 +216,106 @@ module sf_ingress
     end
   end
 
-  // Compare the set against operations in P2 to P6
+  // Count the next operations in flight. P3 to P5 are summed first, and the
+  // issued operation and the one in P2 are added last, because the grant and
+  // the kill come late.
+  logic [2:0] allocating_base;
+  logic [2:0] reserving_base;
+  logic [1:0] allocating_added;
+  logic [1:0] reserving_added;
+  logic [3:0] clusters_evicting;
+
+  always_comb begin
+    allocating_base = '0;
+    reserving_base = '0;
+    for (int stage = 3; stage <= 5; stage++) begin
+      if (stage_valid[stage]) begin
+        allocating_base = allocating_base + 3'(allocates(stage_operation[stage].kind));
+        reserving_base = reserving_base + 3'(reserves(stage_operation[stage].kind));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int cluster = 0; cluster < 4; cluster++) begin
+      clusters_evicting[cluster] = pending_data[cluster][1];
+    end
+  end
+
+  assign allocating_added[0] = stage_valid[2] && allocates(stage_operation[2].kind) && !kill;
+  assign reserving_added[0] = stage_valid[2] && reserves(stage_operation[2].kind) && !kill;
+  assign allocating_added[1] = grant[SOURCE_LINK] || (grant[SOURCE_WALKER] && walker_flush) || (grant[SOURCES-1:SOURCE_CLUSTER] & ~clusters_evicting) != '0;
+  assign reserving_added[1] = grant[SOURCE_LINK] || (grant[SOURCE_WALKER] && walker_flush) || grant[SOURCES-1:SOURCE_CLUSTER] != '0;
+
+  // Derive the registered space from the early sum, and select by the late
+  // additions at the end
+  logic [5:0]        need_base;
+  logic signed [6:0] snoop_room_base;
+  logic signed [6:0] queue_room_base;
+  logic [5:0]        need_next;
+  logic signed [6:0] snoop_room_next;
+  logic signed [6:0] queue_room_next;
+
+  assign need_base = 6'({allocating_base, 1'b0}) + 6'd2;
+  assign snoop_room_base = 7'(SNOOP_DEPTH - 2) - 7'({reserving_base, 1'b0});
+  assign queue_room_base = 7'(SNOOP_DEPTH - 1) - 7'({reserving_base, 1'b0});
+
+  always_comb begin
+    case (allocating_added)
+      2'b00:   need_next = need_base;
+      2'b11:   need_next = need_base + 6'd4;
+      default: need_next = need_base + 6'd2;
+    endcase
+    case (reserving_added)
+      2'b00: begin
+        snoop_room_next = snoop_room_base;
+        queue_room_next = queue_room_base;
+      end
+      2'b11: begin
+        snoop_room_next = snoop_room_base - 7'sd4;
+        queue_room_next = queue_room_base - 7'sd4;
+      end
+      default: begin
+        snoop_room_next = snoop_room_base - 7'sd2;
+        queue_room_next = queue_room_base - 7'sd2;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tracker_need <= 6'd2;
+      snoop_room <= 7'(SNOOP_DEPTH - 2);
+      queue_room <= 7'(SNOOP_DEPTH - 1);
+    end
+    else begin
+      tracker_need <= need_next;
+      snoop_room <= snoop_room_next;
+      queue_room <= queue_room_next;
+    end
+  end
+
+  // Compare the set in P2 against the operations that were in P2 to P6 at
+  // issue. Operations issue two cycles apart, so none of them was in P2 or P6
+  // then, and all of them are in P3 to P6 now.
   logic set_conflict;
+  logic line_compare;
+  logic kill_match;
 
   always_comb begin
     set_conflict = 1'b0;
-    for (int stage = 2; stage <= 6; stage++) begin
-      if (stage_valid[stage] && stage_operation[stage].line[13:3] == issue_operation.line[13:3]) begin
+    for (int stage = 3; stage <= 6; stage++) begin
+      if (stage_valid[stage] && stage_operation[stage].line[13:3] == stage_operation[2].line[13:3]) begin
         set_conflict = 1'b1;
       end
     end
   end
 
-  // Register the stall that kills the operation in P2
-  logic kill_match;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      kill <= 1'b0;
-      kill_match <= 1'b0;
-    end
-    else begin
-      kill <= issue_valid && (set_conflict || (issue_compare && tracker_match));
-      kill_match <= issue_valid && issue_compare && tracker_match;
-    end
-  end
+  // Kill a conflicting operation in P2. Completions and walker steps are not
+  // matched against the tracker.
+  assign line_compare = |stage_operation[2].source[SOURCES-1:SOURCE_LINK];
+  assign kill_match = stage_valid[2] && line_compare && tracker_match;
+  assign kill = (stage_valid[2] && set_conflict) || kill_match;
 
   // Follow each source's operation
   logic [SOURCES-1:0] killed;

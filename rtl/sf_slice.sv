@@ -177,7 +177,7 @@ module sf_slice
   logic                            complete_taken;
   logic                            issue_valid;
   operation_t                      issue_operation;
-  logic [15:0]                     issue_held;
+  logic [15:0]                     held_ways;
   logic                            tracker_match;
   logic                            kill;
   logic [6:2]                      stage_valid;
@@ -383,9 +383,9 @@ module sf_slice
     .clk                  (clk),
     .rst                  (rst),
     .test_enable          (scan_en),
-    .compare_line         (issue_operation.line),
+    .compare_line         (stage_operation[2].line),
     .line_match           (tracker_match),
-    .held_ways            (issue_held),
+    .held_ways            (held_ways),
     .allocate             (allocate),
     .allocate_index       (allocate_index),
     .allocate_entry       (allocate_entry),
@@ -449,7 +449,7 @@ module sf_slice
     .init_done           (init_done),
     .issue_valid         (issue_valid),
     .issue_operation     (issue_operation),
-    .issue_held          (issue_held),
+    .held_ways           (held_ways),
     .kill                (kill),
     .free_event          (free_event),
     .stage_valid         (stage_valid),

@@ -39,6 +39,8 @@ module sf_tracker
 );
 
   logic [ENTRIES-1:0] live;
+  logic [ENTRIES-1:0] live_next;
+  logic [ENTRIES-1:0] written;
   logic [ENTRIES-1:0] completing;
   logic [3:0]         pending [ENTRIES];
   track_entry_t       entry [ENTRIES];
@@ -75,6 +77,9 @@ module sf_tracker
 
     assign entry[index] = stored;
 
+    assign written[index] = |write_port;
+    assign live_next[index] = written[index] || (live[index] && !released);
+
     // Live, completion and acknowledge state. Acknowledges for an entry that
     // is not live are dropped.
     always_ff @(posedge clk) begin
@@ -83,15 +88,13 @@ module sf_tracker
         completing[index] <= 1'b0;
         pending[index] <= '0;
       end
-      else if (|write_port) begin
+      else if (written[index]) begin
         live[index] <= 1'b1;
         completing[index] <= 1'b0;
         pending[index] <= write_port[1] ? allocate_entry[1].pending : allocate_entry[0].pending;
       end
       else begin
-        if (released) begin
-          live[index] <= 1'b0;
-        end
+        live[index] <= live_next[index];
         if (completing_set && completing_set_index == INDEX_WIDTH'(index)) begin
           completing[index] <= 1'b1;
         end
@@ -120,27 +123,38 @@ module sf_tracker
 
   assign free_event = pipe_release || action_release;
 
-  // Compare the line against live entries and the registered allocations, and
-  // gather the ways that entries of the same set hold
+  // Keep the entries that were live, or written, in the issue cycle
+  logic [ENTRIES-1:0] issue_live;
+  logic [ENTRIES-1:0] issue_match_live;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_live <= '0;
+      issue_match_live <= '0;
+    end
+    else begin
+      issue_live <= live;
+      issue_match_live <= live | written;
+    end
+  end
+
+  // Compare the issued line in P2 against the entries as they stood at issue.
+  // An entry written at the end of the issue cycle is the allocation that P6
+  // registered then, so it takes part in the line match but holds no way.
   always_comb begin
     line_match = 1'b0;
     held_ways = '0;
     for (int index = 0; index < ENTRIES; index++) begin
-      if (live[index] && entry[index].line == compare_line) begin
+      if (issue_match_live[index] && entry[index].line == compare_line) begin
         line_match = 1'b1;
       end
-      if (live[index] && entry[index].line[13:3] == compare_line[13:3]) begin
+      if (issue_live[index] && entry[index].line[13:3] == compare_line[13:3]) begin
         if (entry[index].hold_global) begin
           held_ways[{1'b0, entry[index].global_way}] = 1'b1;
         end
         if (entry[index].hold_cluster) begin
           held_ways[{1'b1, entry[index].cluster_way}] = 1'b1;
         end
-      end
-    end
-    for (int port = 0; port < 2; port++) begin
-      if (allocate[port] && allocate_entry[port].line == compare_line) begin
-        line_match = 1'b1;
       end
     end
   end
@@ -157,14 +171,24 @@ module sf_tracker
     end
   end
 
-  always_comb begin
-    live_count = '0;
-    for (int index = 0; index < ENTRIES; index++) begin
-      live_count = live_count + COUNT_WIDTH'(live[index]);
+  // Count free entries up and down. Allocations take free entries and
+  // releases free live ones, as the checks below assert.
+  logic [1:0] allocations;
+  logic [1:0] releases;
+
+  assign allocations = 2'(allocate[0]) + 2'(allocate[1]);
+  assign releases = 2'(pipe_release) + 2'(action_release);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_count <= COUNT_WIDTH'(ENTRIES);
+    end
+    else begin
+      free_count <= free_count - COUNT_WIDTH'(allocations) + COUNT_WIDTH'(releases);
     end
   end
 
-  assign free_count = COUNT_WIDTH'(ENTRIES) - live_count;
+  assign live_count = COUNT_WIDTH'(ENTRIES) - free_count;
 
   // Read an entry for the back-invalidation engine
   always_comb begin
@@ -181,6 +205,12 @@ module sf_tracker
       end
       assert (!(allocate[0] && allocate[1] && allocate_index[0] == allocate_index[1]))
         else $error("sf_tracker: two allocations of one entry");
+      assert (!pipe_release || live[pipe_release_index])
+        else $error("sf_tracker: completion released a free entry");
+      assert (!action_release || live[action_release_index])
+        else $error("sf_tracker: action released a free entry");
+      assert (!(pipe_release && action_release && pipe_release_index == action_release_index))
+        else $error("sf_tracker: two releases of one entry");
     end
   end
 

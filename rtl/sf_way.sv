@@ -9,9 +9,11 @@ module sf_way #(
   input  logic        read_request,
   input  logic [10:0] read_set,
   input  logic [25:0] compare_tag,
+  input  logic        victim_select,
   output logic [31:0] entry_data,
   output logic        entry_valid,
   output logic        entry_hit,
+  output logic        entry_victim,
   output logic        entry_corrected,
   output logic        entry_uncorrectable,
   input  logic        write_request,
@@ -32,6 +34,9 @@ module sf_way #(
     end
     else if (write_new) begin
       write_data = write_word;
+    end
+    else if (entry_uncorrectable) begin
+      write_data = '0;
     end
     else begin
       write_data = entry_data;
@@ -115,9 +120,19 @@ module sf_way #(
     end
   end
 
-  // Capture read data beside the read pins
-  logic [38:0] raw_word;
+  // Capture read data beside the read pins, with its syndrome. The encoder
+  // gives the check bits of the data as read, and P3 has the time for it.
+  logic [31:0] raw_word;
+  logic [6:0]  raw_syndrome;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [38:0] read_encoded;
+  // verilator lint_on UNUSEDSIGNAL
   logic        capture_clk;
+
+  sf_ecc_enc u_syndrome (
+    .data(read_data[31:0]),
+    .word(read_encoded)
+  );
 
   sf_clock_gate u_capture_gate (
     .clk        (clk),
@@ -127,32 +142,43 @@ module sf_way #(
   );
 
   always_ff @(posedge capture_clk) begin
-    raw_word <= read_data;
+    raw_word <= read_data[31:0];
+    raw_syndrome <= read_encoded[38:32] ^ read_data[38:32];
   end
 
-  // Correct and compare
+  // Correct and compare. The decoder is given the syndrome as check bits and
+  // zero data, so its syndrome is the registered one and its data output is
+  // the correction mask.
+  logic [31:0] correction;
   logic [31:0] decoded_data;
   logic        decoded_corrected;
   logic        decoded_uncorrectable;
-  logic [31:0] checked_data;
-  logic        checked_valid;
 
   sf_ecc_dec u_decoder (
-    .word         (raw_word),
-    .data         (decoded_data),
+    .word         ({raw_syndrome, 32'd0}),
+    .data         (correction),
     .corrected    (decoded_corrected),
     .uncorrectable(decoded_uncorrectable)
   );
 
-  // An uncorrectable word reads as an invalid entry
-  assign checked_data = decoded_uncorrectable ? '0 : decoded_data;
+  assign decoded_data = raw_word ^ correction;
+
+  // An uncorrectable word reads as an invalid entry. Its data is passed on
+  // as decoded and cleared at the write-back, so that the wide select on the
+  // uncorrectable flag stays out of this stage.
+  logic decoded_valid;
+  logic checked_valid;
+  logic checked_hit;
 
   if (GLOBAL) begin : g_global_valid
-    assign checked_valid = checked_data[30];
+    assign decoded_valid = decoded_data[30];
   end
   else begin : g_cluster_valid
-    assign checked_valid = |checked_data[31:30];
+    assign decoded_valid = |decoded_data[31:30];
   end
+
+  assign checked_valid = decoded_valid && !decoded_uncorrectable;
+  assign checked_hit = checked_valid && decoded_data[25:0] == compare_tag;
 
   // Register the result for P5. It is also the write-back data in P6, because
   // the next read lands here only at the end of P6.
@@ -166,9 +192,10 @@ module sf_way #(
   );
 
   always_ff @(posedge result_clk) begin
-    entry_data <= checked_data;
+    entry_data <= decoded_data;
     entry_valid <= checked_valid;
-    entry_hit <= checked_valid && checked_data[25:0] == compare_tag;
+    entry_hit <= checked_hit;
+    entry_victim <= victim_select && checked_valid;
     entry_corrected <= decoded_corrected;
     entry_uncorrectable <= decoded_uncorrectable;
   end
