@@ -21,7 +21,7 @@
   "model": "tb/sf_ref_model.sv",
   "macros": ["fakeram7_2048x39"],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/sf_slice.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/sf_slice_func.sdc"]},
   "goal": {"figure": "bench_requests_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -23,3 +23,30 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into sixteen chains after placement"
+
+# Every port is driven by a 4x buffer and loads 10 fF, as the constraints set
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Shift mode keeps the functional port budgets, as the shift constraints do
+[[timing.port]]
+name = "cl*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "fl_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.56]
+
+# Scan pins get 30% of the 10 ns shift period at each end
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+optional = true

@@ -1,0 +1,73 @@
+Design review
+=============
+
+The architecture plan was reviewed once before design work, by reviewers who had only the requirements and the plan and who worked concrete cases through it. Each finding below is carried by the plan and by this specification. The last column names the test or run that covers it. Test names are runs of the testbench (``+test=NAME``), described in the verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A read driven in P2 and a write in P6 land four edges apart, on the same parity. At one operation every two cycles, one operation's read and an older operation's write meet at one macro's single address port on the same edge, so the rate halves.
+     - high
+     - The write word, address and enable are registered beside each macro and sampled at the end of P7, five edges after the read.
+     - The assertion in ``sf_way`` that a read and a write never share an edge, in every run, and ``FIGURE requests_per_cycle`` of the ``workload`` run.
+   * - R2
+     - A cluster victim's completion clears the global bit of line V, but V's own tracker entry blocks it, and after 16 victims ingress stops. If the entry were freed at the last acknowledge instead, a new ``RD_S`` for V could allocate first and the late completion would clear that cluster's bit, which breaks inclusion.
+     - high
+     - The completion carries its entry index, is exempt from matching that entry, and frees it at its own write-back.
+     - The ``victims`` run (cluster victim, last acknowledge, and an immediate request for the victim line from the same cluster, with inclusion checked by the reference model), and the pipeline model of the protocol model check.
+   * - R3
+     - ``RD_U`` of L holds a tracker entry while another cluster's acknowledge is pending. Two more misses in the requester's set choose L as victim, and the ``INV`` overtakes the waiting ``CMP``. The core then holds L unique with no filter entry, and a remote snoop misses.
+     - high
+     - Tracker entries keep their ways, P1's set match lets P5 mask those ways from victim choice, and an operation with no eligible way tries again.
+     - The ``victims`` run (a delayed acknowledge and two further misses to the same set), and the pipeline model.
+   * - R4
+     - The tracker-space stall counted only operations in P2 to P5. A ``RD_U`` that needed two entries reached P5 with no free entry.
+     - high
+     - Ingress stalls when free entries are fewer than two for every allocating operation in P1 to P5, the one in P1 included. Completions are exempt.
+     - The assertion in ``sf_tracker`` that allocation never finds the tracker full, in the ``victims`` run with slow acknowledges that fills the tracker, and the pipeline model.
+   * - R5
+     - A reset of one domain zeroed one end of a Gray-pointer FIFO, which the other end read as 11 entries, and credits were lost or doubled across a reset of either side.
+     - high
+     - Either reset takes the link down and ``fl_link_up`` tells the adapter. Each domain holds its FIFO ends until it has seen the other domain's reset, credits restart from zero, and the receive depth is granted after the link comes up. A ``clk`` reset alone is part of a coherence-domain reset, and acknowledges are ignored until the start-up write ends.
+     - The ``reset_clk`` and ``reset_fclk`` runs: each reset alone in mid-traffic and an access in the first cycle after it ends, with credits counted by the link model.
+   * - R6
+     - At about 50,000 ASAP7 instances the standard cells come to about 7,000 to 7,700 um2. Two tiers of macros need 333.2 um of height, so 53% utilization at an aspect of at most 1.6 needs at least 8,055 um2 of cells.
+     - high
+     - The threshold is stated, the trial synthesis area decides the outline, and a shortfall is listed as a miss with its arithmetic. No logic is added to reach a size.
+     - The trial synthesis record in runs/ and the floorplan check's utilization and aspect figures.
+   * - R7
+     - A scrub walker that took every idle slot ran at the full pipeline rate at idle, so idle power was near full load. Under saturation it never ran, so a disabled way was never flushed and a corrected word was never written back.
+     - medium
+     - Scrub takes one slot per programmed interval (1024 cycles from reset), flush one slot in eight, and corrected words are always written back.
+     - The ``idle`` run's power against the ``workload`` run's, the ``errors`` run (single-bit and double-bit errors through ``ERR_INJECT``) and the ``way_disable`` run.
+   * - R8
+     - A stage budget of 835 ps left out the flip-flop clock to output and took fast-corner gate delays. At the slow corner it is 744 ps, about 18 levels, and P1 with a same-cycle compare against P5's logic came to about 742 ps.
+     - medium
+     - The budget is corrected, and P1 compares against a registered allocation. The arbiter's grant moves a cycle earlier if P1 proves short.
+     - Placed timing at the slow corner with scan flip-flops, clock gates, OCV and uncertainty, recorded in runs/.
+
+Later changes to the pipeline went through the same review, working the failing case through the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9
+     - The first placement at the slow corner missed by 110 ps in P1. The path ran from the live bits of the tracker through a population count, the space stall, the 640-bit line compare and arbitration, about 30 levels against 18.
+     - high
+     - The free count and the needed space are registered. The line and set compares and the kill move to P2, on the registered operation, against the entries live at issue. Operations issue two cycles apart, so the operations in P2 to P6 at issue are those in P3 to P6 one cycle later, and the outcome does not change. Victim choice moves to P3. Hit latency stays at 7 cycles.
+     - Port traces of the previous and new RTL compared cycle by cycle over 12 seeds; the ``victims`` and ``random`` runs; placed timing recorded in runs/.
+
+Smaller points that the plan carries: the kit's SRAM model ORs writes, so the project simulates the macro with its own model; cluster pins go on M6 because the outer macros block M1 to M4 along the west and east edges; supply pins run the full length of the M9 stripes, since feeding from the edges alone drops about 3.3%; each macro input needs one or two hold delay cells at the fast corner; the link budgets include the 38 ps uncertainty of ``fclk``.

@@ -1,0 +1,220 @@
+Snoop filter slice specification
+================================
+
+``sf_slice`` is one of the eight snoop filter slices of a compute chiplet. It records, for every line that the chiplet's interleave maps to it, which of the chiplet's sixteen cores (four clusters of four) may hold a copy. A cluster asks the slice for a shared or unique copy and reports the lines that its cores drop. The slice answers with a completion, and first invalidates the copies that stand in the way. Another chiplet asks, through the die-to-die adapter, that every local copy of a line be removed. The ports, messages and registers are given in the interface specification. This document gives the structure behind them, the sizes and margins, the floorplan and the clocking.
+
+The slice is one flat level on ASAP7. It contains about 50,000 instances and sixteen ``fakeram7_2048x39`` SRAMs.
+
+Filter organization
+-------------------
+
+The slice keeps two inclusive levels, each set-associative with 2048 sets. Every level uses line address bits 13 to 3 as the set index and bits 39 to 14 as the tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - Level
+     - Ways
+     - Macros
+     - Entry (32 data bits under a (39,32) Hsiao code)
+   * - Cluster filter (one per cluster)
+     - 2
+     - 8
+     - tag (26), core presence (4), state (2): invalid, shared, unique
+   * - Global filter
+     - 8
+     - 8
+     - tag (26), cluster presence (4), valid (1), spare bit written as zero
+
+Each way is one macro, so the 2048 words of a macro are the 2048 sets of one way. Because every level uses the same set index, one read of one address in all sixteen macros gives every cluster entry and the global entry of a line together. The decision therefore sees the full state of the line, and one write-back updates both levels at once, which keeps inclusion at every write-back.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Module
+     - Function
+   * - ``sf_slice``
+     - Top level, reset synchronizers, unit wiring
+   * - ``sf_cluster_port`` (4)
+     - Request input register, snoop-out queue of ``INV`` and ``CMP``, acknowledge register
+   * - ``sf_ingress``
+     - Picks one operation per two-cycle slot from the back-invalidation engine, the scrub walker, the link and the four clusters
+   * - ``sf_tracker``
+     - ``TRACKER_ENTRIES`` operations in flight, each with line, set, ways held, kind and acknowledge count, searched by line address
+   * - ``sf_filter_pipe``
+     - Read, decode and compare, decision and write-back for all sixteen ways
+   * - ``sf_way`` (16)
+     - One macro with its address and write registers, read capture, ECC decode, tag compare and ECC encode
+   * - ``sf_backinv``
+     - Counts acknowledges per tracker entry and issues completions
+   * - ``sf_link``, ``sf_link_rx``, ``sf_link_tx``, ``sf_async_fifo``
+     - ``fclk`` side of the flit link, credits, and Gray-pointer FIFOs into and out of the ``clk`` domain
+   * - ``sf_config``
+     - Way-disable masks, scrub control, event counters, error status and error injection
+   * - ``sf_scrub``
+     - Scrub and flush walker
+   * - ``sf_ecc_enc``, ``sf_ecc_dec``
+     - Hsiao (39,32) SEC-DED encoder and decoder
+   * - ``sf_sram_2048x39``, ``sf_clock_gate``, ``sf_sync``
+     - Wrappers of the macro, the integrated clock gate and the two-stage synchronizer
+
+Pipeline
+--------
+
+Every operation (cluster request, remote snoop, completion, scrub or flush step) reads one set in all sixteen macros and writes back the ways that change. A corrected word always counts as changed. A macro samples a read on the edge that closes P2 and a write on the edge that closes P7. These are five edges apart, so with one operation every two cycles, reads fall on one parity of edges and writes on the other, and the single-port macros never see both on one edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - P0
+     - Request captured in the port's input register
+   * - P1
+     - Arbitration and address select against registered counts of free tracker entries and of free snoop-out and link-out space
+   * - P2
+     - The line is compared with every tracker entry that was live at issue and with the allocation that P5 registered, and the set with the operations then in P3 to P6 and with live tracker entries. A match kills the operation. Address and enable are registered beside each macro, and the read is sampled at the end of the cycle.
+   * - P3
+     - Read data and its ECC syndrome captured beside the read pins. Victim choice among the ways that no live entry holds.
+   * - P4
+     - ECC correction and tag compare in each way bank, result registered
+   * - P5
+     - Decision: hits of both levels, victims, new entries and ``INV`` targets. Tracker allocation registered.
+   * - P6
+     - ECC encode. Write word, address and enable registered beside each macro. Tracker entry written, and ``CMP`` or ``INV`` written into the snoop-out queue.
+   * - P7
+     - Write sampled at the end of the cycle. ``clN_snp_valid`` rises at the port.
+
+The first placement put the tracker compare, a population count of the live entries and the space stall into P1, about 30 levels, and missed by 110 ps. The compares therefore run in P2 on the registered operation, against the entries that were live when it issued, and kill it there. The result is the same as a P1 compare, because operations issue two cycles apart. The counts that the stalls compare are kept in registers.
+
+A request that hits in both levels and needs no invalidation gives its ``CMP`` 7 cycles after it is taken, or 8 when it waits for a slot. The specification's limit is 10 cycles.
+
+An operation that matches a live tracker entry, or whose set is still between P2 and P6, is not issued, and its source tries again in a later slot while other sources go on. A completion carries the index of its own tracker entry and is exempt from matching it. Each operation reserves the snoop-out space (two words in each cluster queue) and the link-out entry that it may need at issue, so a full queue stalls ingress and never the pipeline.
+
+Tracker
+-------
+
+A tracker entry holds the line, its set, the ways that it holds, its kind and its acknowledge count. Its kinds are cluster victim, global victim, waiting ``CMP`` and remote snoop. P5 never chooses as victim a way that a live entry holds, and an operation with no eligible way tries again later. One operation allocates at most two entries (a cluster victim together with either a global victim or a waiting ``CMP``). Ingress stalls every allocating source when the free entries are fewer than two for every allocating operation in P1 to P5, the one in P1 included. Completions allocate nothing and are exempt.
+
+A cluster victim holds its entry until its last acknowledge. The back-invalidation engine then issues a completion operation, which clears the cluster's bit in the global entry and frees the tracker entry at its own write-back. A global victim and a remote snoop free their entry at the last acknowledge. A waiting ``CMP`` is written into the requester's snoop-out queue at the last acknowledge, and its entry is freed then.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Domain
+   * - ``clk``
+     - 943 ps
+     - 28 ps, 8 ps
+     - Filters, tracker, cluster ports, configuration, the ``clk`` ends of both link FIFOs
+   * - ``fclk``
+     - 1250 ps
+     - 38 ps, 8 ps
+     - Flit link registers, credits, the ``fclk`` ends of both link FIFOs
+
+The two clocks are asynchronous. Only the Gray pointers of the two link FIFOs and the reset and status synchronizers cross between them. Each reset pin passes a two-stage synchronizer in its own domain, and every flip-flop uses a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. In test mode (``test_mode`` high) the raw reset pins reach the flip-flops directly.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - ``func``
+     - ``clk`` 943 ps, ``fclk`` 1250 ps
+     - ``scan_en`` and ``test_mode`` low
+   * - ``shift``
+     - both 10 ns
+     - ``scan_en`` and ``test_mode`` high. Sixteen chains carry every flip-flop.
+
+A chain never mixes the two clock domains and never ends on a synchronizer's first stage. Chain lengths are balanced within each domain. Clock gates take ``scan_en`` as their test enable, so every flip-flop is clocked during shift.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) a stage has the period less the setup uncertainty, the derate on the clock paths that are not shared and the flip-flop setup time, divided by the 1.05 late derate, less the scan flip-flop's clock to output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - ps
+   * - Period
+     - 943
+   * - Setup uncertainty
+     - -28
+   * - Derate on unshared clock paths
+     - -20
+   * - Setup time
+     - -28
+   * - Divided by 1.05 (late derate)
+     - 826
+   * - Scan flip-flop clock to output
+     - -82
+   * - Logic and wire per stage
+     - 744
+
+A loaded LVT inverter takes 21 to 23 ps at this corner and a 4-input gate 45 to 70 ps, so a stage holds about 18 levels of logic. The stages at risk are P3 (the macro's 218 ps clock to output plus the 10% derate of a typical-only view, then up to 60 um of wire to the capture flip-flops), P4 (about 14 levels of XOR, AND and compare), P5 (sixteen way results gathered over up to 170 um) and P1 (arbitration, select, the 40-bit address fanned out to 640 compare bits, then a 40-bit AND and the OR of all entries).
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 20 20 20
+
+   * - Ports
+     - Clock
+     - Outside delay
+     - Uncertainty
+     - Left inside
+   * - Cluster, in and out
+     - ``clk``
+     - 425 ps
+     - 28 ps
+     - 490 ps
+   * - Flit link, in
+     - ``fclk``
+     - 500 ps
+     - 38 ps
+     - 712 ps
+   * - Flit link, out
+     - ``fclk``
+     - 560 ps
+     - 38 ps
+     - 652 ps
+
+Every port is registered at the boundary, with nothing but buffers between the pin and the flip-flop.
+
+At the fast corner every macro input needs 58 ps of hold against about 35 ps of flip-flop clock to output, so one or two delay cells per macro input are placed in the channels.
+
+Buffer depths
+-------------
+
+The snoop-out queue of each cluster holds 8 words. An operation reserves two words in every cluster queue at issue, and at most three operations are in flight between P1 and P6 at one operation per two cycles. Six reserved words plus room for the back-invalidation engine's ``CMP`` writes fit in 8 while the cluster takes one word a cycle.
+
+The link receive buffer holds 8 flits, and the slice grants 8 credits. The credit loop (capture, FIFO write, two synchronizer stages into ``clk``, read, two stages back into ``fclk``, credit register, and the adapter's own turn-around) is about 10 ``fclk`` cycles, so 8 credits carry 0.8 flits per ``fclk`` cycle. That is far above the rate of remote snoops that the filter can serve, since they share its one operation every two cycles with the clusters. The transmit buffer also holds 8 flits, and every operation reserves its link-out entry at issue.
+
+Power
+-----
+
+Idle power is the standard-cell power with both clocks running and no traffic. The specification's limit is 15% of full load. Every register group behind a valid or enable is behind a clock gate, so at idle only the clock trunk to the gates, the synchronizers, the FIFO pointers, the scrub counter and leakage remain. The tracker's compare reads only the registered address of an issued operation, so it is static at idle apart from one scrub step every 1024 cycles.
