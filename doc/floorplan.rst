@@ -1,16 +1,18 @@
 Floorplan
 =========
 
-The slice is one flat block with sixteen ``fakeram7_2048x39`` macros in two tiers of eight. Each macro stands upright, and each pair of macros faces a vertical channel that holds the pins of both, so four channels run the full height of the block. The standard cells live in these channels. The way banks sit beside their macros, the ingress, tracker and decision logic sit in channels 2 and 3 around the centre line, and the link FIFOs sit at the south ends of channels 2 and 3.
+The slice is one flat block with sixteen ``fakeram7_2048x39`` macros in two tiers of eight. Each macro stands upright, and each pair of macros faces a vertical channel that holds the pins of both, so four channels run the full height of the block. Three further areas of rows carry the logic that the ways share: a centre channel between the tiers, a centre column between pairs 2 and 3 that runs the full height, and a south strip under the south tier. The way banks sit beside their macros. The ingress, tracker and decision logic sit in the centre column and the centre channel, and the link FIFOs sit in the south strip and the south end of the centre column, over their pins.
 
-The north tier keeps its read pins at its south end. The south tier is flipped, so the read data of every macro leaves within 70 um of the centre line, and the address and enable pins face the north and south edges.
+The north tier keeps its read pins at its south end. The south tier is flipped, so the read data of every macro leaves within 70 um of the centre channel, and the address and enable pins face the north and south edges.
+
+Macros block M1 to M4, so a signal can cross a macro horizontally only on M6. The first placement had the tiers flush with each other and with the south edge, and pairs 2 and 3 back to back. The shared logic was then split between channels 2 and 3, and all of its traffic crossed 40.7 um of macro on M6, which overflowed. The centre column puts that logic in one place with M2 and M4 available in both directions, and the centre channel and the south strip give the horizontal tracks that the read data, the address buses and the link pins need.
 
 Outline
 -------
 
 The floorplan script sizes the outline from the netlist. Utilization is the standard-cell area of the scan-inserted netlist over the core area that the macros leave free, and the target is 53%. The script counts every flip-flop at the area of its scan twin, so you get the figure before the swap is made.
 
-The height starts at the two tiers, 2 x 166.6 = 333.2 um, rounded up to whole rows of 0.27 um (1235 rows, 333.45 um). The width then follows from the target utilization. If that width would make the aspect ratio (height over width) larger than 1.6, the width is set to height / 1.6 and the utilization that results is reported as a miss. If the aspect ratio would fall below 1.2, the height grows instead.
+The height is the south strip, the two tiers and the centre channel, 5.408 + 2 x 166.6 + 10.8 = 349.408 um, rounded up to whole rows of 0.27 um (1295 rows, 349.65 um). The south strip is 5.4 um rounded up to 0.032 um above a multiple of the M4 pitch. The width then follows from the target utilization. If that width would make the aspect ratio (height over width) larger than 1.6, the width is set to height / 1.6 and the utilization that results is reported as a miss. If the aspect ratio would fall below 1.2, the height grows instead.
 
 .. list-table::
    :header-rows: 1
@@ -19,16 +21,28 @@ The height starts at the two tiers, 2 x 166.6 = 333.2 um, rounded up to whole ro
      - Value
    * - Macro area, 16 x 20.33 x 166.6 um
      - 54,191.6 um2
-   * - Least outline at aspect 1.6, 208.44 x 333.45 um
-     - 69,504.3 um2
+   * - Outline at aspect 1.6, 218.538 x 349.65 um
+     - 76,411.8 um2
    * - Free core area at that outline
-     - 15,312.7 um2
+     - 22,220.2 um2
+   * - Cell area after the scan swap
+     - 5,976.3 um2
+   * - Utilization
+     - 26.9%
    * - Cell area that gives 53% there
-     - 8,115.7 um2
-   * - Channel width, (208.44 - 8 x 20.33) / 4
-     - 11.45 um
+     - 11,776.7 um2
+   * - Width left beside the macros, 218.538 - 8 x 20.33
+     - 55.898 um
+   * - Channels 1 and 4, channels 2 and 3
+     - 9.0 um, 11.475 um
+   * - Centre column, 55.898 - 2 x 9.0 - 2 x 11.475
+     - 14.948 um
+   * - Centre channel, between y = 172.008 and 183.024 um
+     - 11.016 um
 
-The cell area must reach about 8,116 um2 for the least outline to hold 53%. The threshold is slightly above the plan's 8,055 um2 because the height is rounded to whole rows. A smaller netlist keeps the least outline, and no logic is added to reach a size. The script writes its arithmetic to ``reports/outline.txt`` and prints a ``MISS`` line when the target is not met.
+Every micrometre of height costs about 416 um2 of outline, because the aspect limit makes the width grow with it. The added rows take 6,907.5 um2 over the first outline (208.44 x 333.45 um, 39.0%), so the utilization miss grows from 39.0% to 26.9%. Without them the first global route overflowed by 28,171 tracks, and by 8,974 on the current netlist. The sizes are what routing needed on that netlist (see the run records), and no logic is added to reach a size. The script writes its arithmetic to ``reports/outline.txt`` and prints a ``MISS`` line when the target is not met.
+
+The channel widths follow the first placement's use of them. Channels 1 and 4 hold only the cluster way banks and the cluster ports, about 20% of their rows, so they are narrowed to 9.0 um, and the width left over goes to the centre column.
 
 Macros
 ------
@@ -54,14 +68,14 @@ Macros are found by query. The way index in the instance name (``u_pipe.g_way[N]
      - cluster 2, ways 0 and 1
      - cluster 3, ways 0 and 1
 
-In each pair the lower-numbered way stands west of the channel. The north tier uses MY (west) and R0 (east), and the south tier uses R180 (west) and MX (east). The outer macros touch the west and east edges, and back-to-back macros of neighbouring pairs abut. The north tier's y is a multiple of the M4 pitch (0.048 um) and the south tier stands at y = 0.032 um, so that the M4 pins of both orientations land on M4 tracks.
+In each pair the lower-numbered way stands west of the channel. The north tier uses MY (west) and R0 (east), and the south tier uses R180 (west) and MX (east). The outer macros touch the west and east edges, and back-to-back macros of pairs 1 and 2, and of pairs 3 and 4, abut. Pairs 2 and 3 stand on either side of the centre column. The north tier is flush with the north edge at a y that is a multiple of the M4 pitch (0.048 um), and the south tier stands on the south strip at y = 5.408 um (0.032 um above a multiple of the pitch), so that the M4 pins of both orientations land on M4 tracks.
 
-Every macro has a keep-out of 1 um, made by cutting the rows, so about 9.45 um of each channel row takes cells.
+Every macro has a keep-out of 1 um, made by cutting the rows, so 2 um of each channel, of the centre column and of the centre channel, and 1 um of the south strip, take no cells.
 
 Pins
 ----
 
-Pins are placed by script in port order, because the pin placer finds no free slots along edges that macros touch. The macros block M1 to M4 only, so pins on M5 and above can stand over them.
+Pins are placed by script in port order, because the pin placer finds no free slots along edges that macros touch. The macros block M1 to M4 only, so pins on M5 and above can stand over them. The south pins stand under the south strip, so none of them lies under a macro.
 
 .. list-table::
    :header-rows: 1
@@ -82,16 +96,16 @@ Pins are placed by script in port order, because the pin placer finds no free sl
      - east, south half
      - M6
    * - ``clk``, ``rst_n``
-     - west, at the centre line
+     - west, in the centre channel
      - M6
    * - ``fl_rx_*``
-     - south, under pair 2
+     - south, from pair 2 to the middle of the centre column
      - M5 and M7, alternating
    * - ``fl_tx_*``, ``fl_link_up``
-     - south, under pair 3
+     - south, from the middle of the centre column across pair 3
      - M5 and M7, alternating
    * - ``fclk``, ``frst_n``
-     - south, between the receive and transmit pins
+     - south, under the middle of the centre column
      - M5
    * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``
      - south, under pair 1
@@ -100,7 +114,7 @@ Pins are placed by script in port order, because the pin placer finds no free sl
      - south, under pair 4
      - M5 and M7, alternating
 
-``clk`` enters on the west edge at the centre line because that is the edge point nearest the read capture, decode and decision logic around the middle of the block (104 um, against 167 um from the south edge). ``fclk`` enters on the south edge between the link pins because the whole ``fclk`` domain is the link logic at the south ends of channels 2 and 3. Each reset pin stands next to its clock.
+``clk`` enters on the west edge in the centre channel because that is the edge point nearest the read capture, decode and decision logic around the middle of the block. ``fclk`` enters on the south edge under the centre column because the whole ``fclk`` domain is the link logic in the south strip and at the south end of the column. Each reset pin stands next to its clock.
 
 Power grid
 ----------
@@ -131,19 +145,24 @@ The M5 straps over a macro belong to a macro grid that joins them to the macro's
 Taps
 ----
 
-The tap cell is ``TAPCELL_ASAP7_75t_R``. Stock insertion puts one at each end of every row piece, with a step of 25 um, and drops taps in row pieces under 14 um, which every channel row is. The floorplan script then walks every row and adds a tap wherever a site is farther than 25 um from one, which keeps every cell inside the sign-off limit of 30 um.
+The tap cell is ``TAPCELL_ASAP7_75t_R``. Stock insertion puts one at each end of every row piece, with a step of 25 um, and drops taps in row pieces under 14 um, which every channel row and every row of the centre column is. The floorplan script then walks every row and adds a tap wherever a site is farther than 25 um from one, which keeps every cell inside the sign-off limit of 30 um.
 
 Scan
 ----
 
-After the floorplan, every flip-flop is replaced by its scan twin (``DFFHQNx1`` by ``SDFHx1`` and so on) under the same name. A flop with Q only gets an inverter behind the twin's QN. ``SE`` goes to ``scan_en``, and timing repair gives that net its buffer tree.
+After the floorplan, every flip-flop is replaced by its LVT scan twin (``DFFHQNx1`` by ``SDFHx1_ASAP7_75t_L`` and so on) under the same name, whatever the flop's own Vt. A flop with Q only gets an inverter behind the twin's QN. ``SE`` goes to ``scan_en``, and timing repair gives that net its buffer tree.
 
 After the first global placement the flops are stitched into sixteen chains by location. Every flop is traced back to its clock port through buffers and clock gates, and the chains are shared between the domains by flop count, at least one each. Each domain's flops are ordered in a snake up and down 24 um columns and cut into chains whose lengths differ by at most one. A chain never ends on a synchronizer's first stage (a flop whose data comes from the other domain or from a reset pin). Chains run from SI to QN, so every stage inverts the shifted data. The chains are given to ``scan_in`` and ``scan_out`` from west to east, and the tie cells that drove ``scan_out`` are removed. ``reports/scan_chains.txt`` records each chain.
+
+Barred cells
+------------
+
+The kit update bans every SLVT flip-flop, latch and clock gate and every ``xp33`` cell. Every layout stage marks them as not to be used (``banned_cells`` in ``flow/settings.tcl``), so that neither repair nor the scan swap can bring one in, and the floorplan check fails if one is placed. The first placement had 253 SLVT scan flops, put in by timing repair.
 
 Running the flow
 ----------------
 
-The flow is a set of make targets. Each stage reads the database of the stage before it and writes its own database and DEF under ``build/flow``. Make redoes a stage only when the content of one of its inputs changes. ``tools/`` names the router that runs the scripts.
+The flow is a set of make targets. Each stage reads the database of the stage before it and writes its own database and DEF under ``build/flow``, or the folder that you give as ``FLOW_DIR``. Make redoes a stage only when the content of one of its inputs changes. ``tools/`` names the router that runs the scripts.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +180,7 @@ The flow is a set of make targets. Each stage reads the database of the stage be
    * - ``make check-floorplan-cases``
      - shows that the check fails on the bad inputs in ``tests/cases``
    * - ``make layout-picture``
-     - ``reports/placed.png`` from the placed DEF
+     - ``reports/placed.png`` from the placed DEF, without the supply grid
 
 Global placement stops on an unconstrained endpoint or any other gap that ``check_setup`` finds, and every stage stops on a constraint that names an object the design does not have.
 

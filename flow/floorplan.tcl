@@ -36,10 +36,17 @@ if {$macro_count != 16} {
 }
 set macro_area [expr {$macro_count * $macro_width * $macro_height}]
 
+# Set the tiers' heights
+# The south tier is lifted by 0.032 um above a multiple of the M4 pitch so that
+# the pins of its flipped macros land on M4 tracks, as the north tier's do.
+set south_y [expr {ceil(($south_strip_height - 0.032) / 0.048) * 0.048 + 0.032}]
+set stack_height [expr {$south_y + $tier_count * $macro_height + $centre_channel_height}]
+
 # Size the outline
-# Height starts at the two tiers, and width follows from the utilization. Only a
-# netlist too small for the tallest allowed aspect leaves utilization short.
-set least_height [expr {ceil($tier_count * $macro_height / $row_height) * $row_height}]
+# Height starts at the two tiers and the rows around them, and width follows from
+# the utilization. Only a netlist too small for the tallest allowed aspect leaves
+# utilization short.
+set least_height [expr {ceil($stack_height / $row_height - 0.001) * $row_height}]
 set core_needed [expr {$cell_area / $target_utilization + $macro_area}]
 set height $least_height
 set width [expr {$core_needed / $height}]
@@ -67,6 +74,8 @@ puts $outline "cell_area_um2 [format %.1f $cell_area]"
 puts $outline "width_um [format %.3f $width]"
 puts $outline "height_um [format %.3f $height]"
 puts $outline "macro_area_um2 [format %.1f $macro_area]"
+puts $outline "south_strip_um [format %.3f $south_y]"
+puts $outline "centre_channel_um [format %.3f [expr {$height - $south_y - $tier_count * $macro_height}]]"
 puts $outline "utilization_pct [format %.2f [expr {100.0 * $utilization}]]"
 close $outline
 
@@ -104,19 +113,26 @@ foreach inst $macros {
 # Place the macros in pairs facing their channels
 # The north tier's y is a multiple of the M4 pitch and the south tier is lifted
 # by 0.032 um, so that the pins of both orientations land on M4 tracks.
-set channel_width [expr {($width - 2 * $channel_count * $macro_width) / $channel_count}]
-set pair_pitch [expr {2 * $macro_width + $channel_width}]
+set channel_widths [list $outer_channel_width $inner_channel_width $inner_channel_width $outer_channel_width]
+set centre_column_width [expr {$width - 2 * $channel_count * $macro_width - [tcl::mathop::+ {*}$channel_widths]}]
+if {$centre_column_width < 0} {
+  flow_fail "the channels need more than the outline's width"
+}
 set north_y [expr {floor(($height - $macro_height) / 0.048) * 0.048}]
-set south_y 0.032
+set centre_y [expr {($south_y + $macro_height + $north_y) / 2.0}]
 set channel_spans {}
+set pair_x 0.0
 for {set channel 0} {$channel < $channel_count} {incr channel} {
-  set west_x [expr {round($channel * $pair_pitch / $site_width) * $site_width}]
+  if {$channel == $channel_count / 2} {
+    set pair_x [expr {$pair_x + $centre_column_width}]
+  }
+  set west_x [expr {ceil($pair_x / $site_width - 1e-6) * $site_width}]
   if {$channel == $channel_count - 1} {
     set east_x [expr {$width - $macro_width}]
   } else {
-    set next_west [expr {round(($channel + 1) * $pair_pitch / $site_width) * $site_width}]
-    set east_x [expr {$next_west - $macro_width}]
+    set east_x [expr {round(($west_x + $macro_width + [lindex $channel_widths $channel]) / $site_width) * $site_width}]
   }
+  set pair_x [expr {$east_x + $macro_width}]
   lappend channel_spans [list [expr {$west_x + $macro_width}] $east_x]
   foreach tier {north south} group [lindex $channel_ways $channel] {
     if {[lindex $group 0] eq "cluster"} {
@@ -136,7 +152,8 @@ for {set channel 0} {$channel < $channel_count} {incr channel} {
     }
   }
 }
-puts [format "channels: %.3f um wide" $channel_width]
+puts [format "channels: %s um wide, centre column %.3f um wide, centre channel %.3f um high, south strip %.3f um high" \
+  [lmap span $channel_spans {format %.3f [expr {[lindex $span 1] - [lindex $span 0]}]}] $centre_column_width [expr {$north_y - $south_y - $macro_height}] $south_y]
 
 # Cut rows around the macros, and place taps and end caps
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
@@ -229,10 +246,11 @@ foreach {cluster side} $cluster_sides {
   }
 }
 
-# Put the link under channels 2 and 3, and the test pins under channels 1 and 4
+# Put the link under channels 2 and 3 on either side of the centre column, and
+# the test pins under channels 1 and 4
 set pair_2 [list [expr {[lindex $channel_spans 1 0] - $macro_width}] [expr {[lindex $channel_spans 1 1] + $macro_width}]]
 set pair_3 [list [expr {[lindex $channel_spans 2 0] - $macro_width}] [expr {[lindex $channel_spans 2 1] + $macro_width}]]
-set link_middle [lindex $pair_3 0]
+set link_middle [expr {([lindex $pair_2 1] + [lindex $pair_3 0]) / 2.0}]
 set receive_ports [concat fl_rx_valid fl_rx_credit [bus_ports fl_rx_data*]]
 set transmit_ports [concat fl_tx_valid fl_tx_credit fl_link_up [bus_ports fl_tx_data*]]
 place_pin_row $receive_ports south $south_pin_layers [lindex $pair_2 0] [expr {$link_middle - 2.0}]
@@ -250,11 +268,11 @@ place_pin_row $west_test_ports south $south_pin_layers $edge_gap [expr {[lindex 
 place_pin_row $east_test_ports south $south_pin_layers [expr {[lindex $pair_3 1] + $edge_gap}] [expr {$width - $edge_gap}]
 
 # Place the clock and reset pins
-# clk enters on the west edge at the centre line, the edge point nearest the read
-# capture and decision logic around the die's centre. fclk enters at the south
-# edge between the receive and transmit pins, under the link FIFOs.
-place_pin -pin_name clk -layer $cluster_pin_layer -location [list 0 $half] -force_to_die_boundary
-place_pin -pin_name rst_n -layer $cluster_pin_layer -location [list 0 [expr {$half - 1.0}]] -force_to_die_boundary
+# clk enters on the west edge in the centre channel, the edge point nearest the
+# read capture and decision logic. fclk enters at the south edge between the
+# receive and transmit pins, under the link FIFOs.
+place_pin -pin_name clk -layer $cluster_pin_layer -location [list 0 $centre_y] -force_to_die_boundary
+place_pin -pin_name rst_n -layer $cluster_pin_layer -location [list 0 [expr {$centre_y - 1.0}]] -force_to_die_boundary
 place_pin -pin_name fclk -layer [lindex $south_pin_layers 0] -location [list $link_middle 0] -force_to_die_boundary
 place_pin -pin_name frst_n -layer [lindex $south_pin_layers 0] -location [list [expr {$link_middle + 1.0}] 0] -force_to_die_boundary
 

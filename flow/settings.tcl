@@ -23,6 +23,15 @@ set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
+# Cells that the kit update bans, kept out of every stage
+# The update removes every SLVT flop, latch and clock gate and every xp33 cell,
+# so no repair may bring one in and the scan swap takes LVT twins.
+set banned_cells {
+  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+  *xp33_ASAP7_75t_*
+}
+set scan_flop_suffix ASAP7_75t_L
+
 # Floorplan
 set target_utilization 0.53
 set aspect_min 1.2
@@ -30,6 +39,13 @@ set aspect_max 1.6
 set tier_count 2
 set macro_halo 1.0
 set channel_count 4
+
+# Channel widths and the rows between the tiers and under the south tier, in um
+# The centre column between pairs 2 and 3 takes the width that is left.
+set outer_channel_width 9.0
+set inner_channel_width 11.475
+set centre_channel_height 10.8
+set south_strip_height 5.4
 
 # Macro instances, by the way index in their name
 set macro_name_pattern {u_pipe\.g_way\[([0-9]+)\]\.}

@@ -46,17 +46,18 @@ if {[regexp {not found} $sdc_messages]} {
 
 # Set wire values and cells to avoid
 source $platform_dir/setRC.tcl
-set_dont_use $dont_use
+set_dont_use [concat $dont_use $banned_cells]
 if {[info exists stage_input]} {
   set_routing_layers -signal [join $signal_layers -]
 }
 
-# Map each flip-flop master to its scan twin, or return nothing
+# Map each flip-flop master to its LVT scan twin, or return nothing
 proc scan_twin {master_name} {
-  if {![regexp {^DFF([HL])Q(N?)x(\d+)_(ASAP7_75t_\w+)$} $master_name -> edge negated drive suffix]} {
+  global scan_flop_suffix
+  if {![regexp {^DFF([HL])Q(N?)x(\d+)_ASAP7_75t_\w+$} $master_name -> edge negated drive]} {
     return {}
   }
-  return [list SDF${edge}x${drive}_$suffix [expr {$negated eq ""}]]
+  return [list SDF${edge}x${drive}_$scan_flop_suffix [expr {$negated eq ""}]]
 }
 
 # Save a stage as a database and a DEF, and the netlist where asked

@@ -165,6 +165,20 @@ foreach inst $cells {
 result keep_outs [expr {[llength $intruders] == 0}] \
   "[llength $intruders] cells within $macro_halo um of a macro [lrange $intruders 0 2]"
 
+# Check that no cell of the kit update's banned list is placed
+set banned {}
+foreach inst $cells {
+  set master_name [[$inst getMaster] getName]
+  foreach pattern $banned_cells {
+    if {[string match $pattern $master_name]} {
+      lappend banned "[$inst getName] ($master_name)"
+      break
+    }
+  }
+}
+result banned_cells [expr {[llength $banned] == 0}] \
+  "[llength $banned] SLVT sequential or xp33 cells [lrange $banned 0 2]"
+
 # Check pin sides and layers
 proc pin_place {bterm} {
   global dbu

@@ -10,6 +10,10 @@ foreach lef $cell_lefs { read_lef $lef }
 read_lef $macro_lef
 read_def $design
 
-# Save the picture
-save_image -width 600 $picture
+# Save the cells without the supply grid, which hides them
+set hidden {{{Nets/Power} false} {{Nets/Ground} false} {{Shape Types/Pins} false}}
+set options {}
+foreach option $hidden { lappend options -display_option $option }
+save_image -width 700 {*}$options $picture
 puts "wrote $picture"
+
