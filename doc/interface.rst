@@ -343,7 +343,7 @@ A new entry takes an invalid way that is not disabled. If there is none, a valid
 Ordering
 ~~~~~~~~
 
-Requests from different clusters, remote snoops, scrub and flush steps are served in an order that is free, but each one takes effect as a whole, in one read and one write-back of its set. Requests of one cluster are taken in port order but can complete out of order. Two operations for the same line never overlap. The second waits until every ``INV`` of the first has been acknowledged and its ``CMP`` or ``RSNP_RSP`` has been written. An ``INV`` for a line and a ``CMP`` for the same line to the same cluster leave in the order in which their operations took effect, so a ``CMP`` is never overtaken by the ``INV`` of a later operation.
+Requests from different clusters, remote snoops, scrub and flush steps are served in an order that is free, but each one takes effect as a whole, in one read and one write-back of its set. Requests of one cluster are taken in port order but can complete out of order. Two operations for the same line never overlap, with one exception. The second waits until every ``INV`` of the first has been acknowledged and its ``CMP`` or ``RSNP_RSP`` has been written. The exception is a line that is victimized in two clusters: each cluster's ``INV`` and the clearing of its global bit proceed on their own, because neither sends a ``CMP``. An ``INV`` for a line and a ``CMP`` for the same line to the same cluster leave in the order in which their operations took effect, so a ``CMP`` is never overtaken by the ``INV`` of a later operation.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
