@@ -1,0 +1,656 @@
+// Reference model of the slice
+
+`timescale 1ns/1ps
+
+module sf_ref_model
+  import sf_tb_pkg::*;
+(
+  input logic clk,
+  input logic rst_n,
+  input logic [3:0] req_valid,
+  input logic [3:0] req_ready,
+  input logic [3:0][63:0] req_data,
+  input logic [3:0] snp_valid,
+  input logic [3:0] snp_ready,
+  input logic [3:0][63:0] snp_data,
+  input logic [3:0] ack_valid,
+  input logic [3:0][15:0] ack_data
+);
+
+  // Copies held by the cores, two bits a core (0 invalid, 1 shared, 2 unique)
+  bit [31:0] copies [longint];
+  bit [15:0] pending [longint];
+  bit [15:0] evicting [longint];
+  realtime granted [longint];
+  bit lost [longint];
+
+  // Requests issued and not completed, keyed by cluster and txn
+  logic [63:0] requests [int];
+  bit taken [int];
+  longint taken_cycle [int];
+  logic [63:0] issued [4][$];
+  int next_txn [4];
+
+  // Invalidations not yet acknowledged, keyed by cluster and id
+  logic [39:0] inv_line [int];
+  bit [3:0] inv_cores [int];
+  realtime last_inv [longint];
+
+  // Activity by set
+  int set_outstanding [SETS];
+  realtime set_last_activity [SETS];
+
+  // Remote snoops in flight, keyed by link id
+  logic [39:0] rsnp_line [int];
+  realtime rsnp_time [int];
+  bit rsnp_quiet [int];
+  bit [15:0] rsnp_holders [int];
+
+  // Register shadow
+  logic [31:0] way_disable;
+  logic [31:0] settled_disable;
+  logic [31:0] scrub_ctrl;
+  bit way_disable_known;
+  bit scrub_ctrl_known;
+
+  // Figures
+  longint cycle;
+  longint accepted_total;
+  longint cmp_total;
+  longint inv_total;
+  longint ack_total;
+  longint rsnp_hits;
+  int latency_max;
+  int latency_min;
+  int last_latency;
+  int last_inv_cluster;
+  int last_inv_id;
+  bit [3:0] last_inv_cores;
+  logic [39:0] last_inv_line;
+  int live_max;
+  longint rise_cycle;
+  longint first_ready_cycle [4];
+  longint first_accept_cycle [4];
+  int latency_count;
+  bit reset_acted;
+  bit verbose;
+  int since_fall;
+  int since_rise;
+
+  // Samples of the cycle before
+  logic [3:0] ready_before;
+  logic [3:0] snp_valid_before;
+  logic [3:0][63:0] snp_data_before;
+
+  initial begin
+    cycle = 0;
+    accepted_total = 0;
+    cmp_total = 0;
+    inv_total = 0;
+    ack_total = 0;
+    rsnp_hits = 0;
+    latency_max = 0;
+    latency_min = 1000;
+    latency_count = 0;
+    last_latency = 0;
+    last_inv_cluster = -1;
+    last_inv_id = -1;
+    last_inv_cores = '0;
+    last_inv_line = '0;
+    live_max = 0;
+    rise_cycle = 0;
+    for (int c = 0; c < 4; c++) begin
+      first_ready_cycle[c] = -1;
+      first_accept_cycle[c] = -1;
+    end
+    reset_acted = 0;
+    verbose = $test$plusargs("verbose");
+    since_fall = 0;
+    since_rise = 0;
+    ready_before = '0;
+    snp_valid_before = '0;
+    snp_data_before = '0;
+    for (int c = 0; c < 4; c++) next_txn[c] = 0;
+    for (int s = 0; s < SETS; s++) begin
+      set_outstanding[s] = 0;
+      set_last_activity[s] = 0;
+    end
+    reset_registers();
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic int core_index(int cluster, int core);
+    return cluster * CORES + core;
+  endfunction
+
+  function automatic longint grant_key(logic [39:0] line, int index);
+    return (longint'(line) << 4) | longint'(index);
+  endfunction
+
+  // Core copies
+
+  function automatic int copy_state(logic [39:0] line, int cluster, int core);
+    if (!copies.exists(line)) return 0;
+    return int'(copies[line][2 * core_index(cluster, core) +: 2]);
+  endfunction
+
+  function automatic void set_copy(logic [39:0] line, int cluster, int core, int state);
+    bit [31:0] bits;
+    bits = copies.exists(line) ? copies[line] : '0;
+    bits[2 * core_index(cluster, core) +: 2] = state[1:0];
+    copies[line] = bits;
+  endfunction
+
+  function automatic bit core_busy(logic [39:0] line, int cluster, int core);
+    int index = core_index(cluster, core);
+    if (pending.exists(line) && pending[line][index]) return 1;
+    if (evicting.exists(line) && evicting[line][index]) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit [15:0] holders(logic [39:0] line);
+    bit [15:0] mask = '0;
+    if (copies.exists(line))
+      for (int i = 0; i < 16; i++)
+        mask[i] = copies[line][2 * i +: 2] != 0;
+    return mask;
+  endfunction
+
+  function automatic bit line_idle(logic [39:0] line);
+    if (pending.exists(line) && pending[line] != 0) return 0;
+    if (evicting.exists(line) && evicting[line] != 0) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit is_lost(logic [39:0] line);
+    return lost.exists(line);
+  endfunction
+
+  function automatic void mark_lost(logic [39:0] line);
+    lost[line] = 1;
+  endfunction
+
+  // Request issue
+
+  function automatic int allocate_txn(int cluster);
+    for (int i = 0; i < 256; i++) begin
+      int txn = (next_txn[cluster] + i) % 256;
+      if (!requests.exists(cluster * 256 + txn)) begin
+        next_txn[cluster] = (txn + 1) % 256;
+        return txn;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int outstanding_in(int cluster);
+    int count = 0;
+    foreach (requests[key])
+      if (key / 256 == cluster) count++;
+    return count;
+  endfunction
+
+  // Record a request that a core places in its cluster's queue
+  function automatic logic [63:0] issue(int cluster, int core, int op, logic [39:0] line, int txn);
+    logic [63:0] word;
+    int index = core_index(cluster, core);
+    bit [15:0] bits;
+    word = make_request(op, core, txn, line);
+    if (core_busy(line, cluster, core))
+      bench_error($sformatf("bench issued a second request of core %0d.%0d for line %h", cluster, core, line));
+    if (op == OP_EVICT) begin
+      set_copy(line, cluster, core, 0);
+      bits = evicting.exists(line) ? evicting[line] : '0;
+      bits[index] = 1;
+      evicting[line] = bits;
+    end else begin
+      bits = pending.exists(line) ? pending[line] : '0;
+      bits[index] = 1;
+      pending[line] = bits;
+    end
+    requests[cluster * 256 + txn] = word;
+    taken[cluster * 256 + txn] = 0;
+    issued[cluster].push_back(word);
+    set_outstanding[line_set(line)]++;
+    set_last_activity[line_set(line)] = $realtime;
+    foreach (rsnp_line[id])
+      if (rsnp_line[id] == line) rsnp_quiet[id] = 0;
+    return word;
+  endfunction
+
+  function automatic bit request_done(int cluster, int txn);
+    return !requests.exists(cluster * 256 + txn);
+  endfunction
+
+  function automatic int requests_outstanding();
+    return requests.num();
+  endfunction
+
+  function automatic int invs_unacked();
+    return inv_line.num();
+  endfunction
+
+  function automatic int rsnps_outstanding();
+    return rsnp_line.num();
+  endfunction
+
+  // Drop the clusters' state, as a clk reset resets their caches
+  function automatic void reset_clusters();
+    copies.delete();
+    pending.delete();
+    evicting.delete();
+    granted.delete();
+    lost.delete();
+    requests.delete();
+    taken.delete();
+    taken_cycle.delete();
+    for (int c = 0; c < 4; c++) issued[c].delete();
+    inv_line.delete();
+    inv_cores.delete();
+    for (int s = 0; s < SETS; s++) set_outstanding[s] = 0;
+  endfunction
+
+  function automatic void reset_registers();
+    way_disable = '0;
+    settled_disable = '0;
+    scrub_ctrl = SCRUB_CTRL_RESET;
+    way_disable_known = 1;
+    scrub_ctrl_known = 1;
+  endfunction
+
+  function automatic void clear_latency();
+    latency_max = 0;
+    latency_min = 1000;
+    latency_count = 0;
+  endfunction
+
+  // Port monitor
+
+  always @(negedge clk) begin
+    bit process;
+
+    // Track the clk reset
+    if (!rst_n) begin
+      since_rise = 0;
+      if (since_fall == 0) begin
+        reset_clusters();
+        reset_registers();
+      end
+      if (since_fall < 1000000) since_fall++;
+      if (since_fall >= RESET_LATENCY) reset_acted = 1;
+    end else begin
+      if (since_rise == 0) begin
+        rise_cycle = cycle;
+        for (int c = 0; c < 4; c++) begin
+          first_ready_cycle[c] = -1;
+          first_accept_cycle[c] = -1;
+        end
+      end
+      since_fall = 0;
+      if (since_rise < 1000000) since_rise++;
+    end
+    process = rst_n && since_rise > 1;
+
+    // Check outputs for unknown values
+    if (reset_acted)
+      for (int c = 0; c < 4; c++) begin
+        if ($isunknown(req_ready[c]) || $isunknown(snp_valid[c]))
+          bench_error($sformatf("cluster %0d control output unknown", c));
+        if (snp_valid[c] && $isunknown(snp_data[c]))
+          bench_error($sformatf("cluster %0d snoop word unknown while valid", c));
+      end
+
+    // Check that nothing moves while the clk domain is in reset or starting up
+    if ((!rst_n && since_fall > RESET_LATENCY) || (rst_n && reset_acted && since_rise <= STARTUP_CYCLES))
+      for (int c = 0; c < 4; c++) begin
+        if (req_ready[c])
+          bench_error($sformatf("cl%0d_req_ready high %s", c,
+                                rst_n ? $sformatf("%0d cycles after rst_n rose, before the start-up write ended", since_rise)
+                                      : "while rst_n is low"));
+        if (snp_valid[c])
+          bench_error($sformatf("cl%0d_snp_valid high %s", c, rst_n ? "during the start-up write" : "while rst_n is low"));
+      end
+
+    // Note when each port first takes requests after a reset
+    for (int c = 0; c < 4; c++)
+      if (rst_n && req_ready[c] && first_ready_cycle[c] < 0) first_ready_cycle[c] = cycle;
+
+    // Handle requests taken at the edge just passed
+    for (int c = 0; c < 4; c++)
+      if (req_valid[c] && ready_before[c] && process) accept(c, req_data[c]);
+
+    // Handle snoop-out words taken at the edge just passed
+    for (int c = 0; c < 4; c++)
+      if (snp_valid_before[c] && snp_ready[c] && process) snoop(c, snp_data_before[c]);
+
+    // Handle acknowledges
+    for (int c = 0; c < 4; c++)
+      if (ack_valid[c] && process && since_rise > STARTUP_CYCLES) acknowledge(c, ack_data[c]);
+
+    ready_before = req_ready;
+    snp_valid_before = snp_valid;
+    snp_data_before = snp_data;
+  end
+
+  function automatic void accept(int cluster, logic [63:0] word);
+    int key;
+    if (issued[cluster].size() == 0) begin
+      bench_error($sformatf("cluster %0d request taken that the bench never issued: %h", cluster, word));
+      return;
+    end
+    if (issued[cluster][0] !== word)
+      bench_error($sformatf("cluster %0d request taken out of order: %h, expected %h", cluster, word, issued[cluster][0]));
+    void'(issued[cluster].pop_front());
+    key = cluster * 256 + int'(word[11:4]);
+    if (verbose) $display("[%0t] cl%0d req  %s core %0d txn %0d line %h", $time, cluster, op_name(int'(word[1:0])),
+                          word[3:2], word[11:4], word[51:12]);
+    taken[key] = 1;
+    taken_cycle[key] = cycle - 1;
+    accepted_total++;
+    if (first_accept_cycle[cluster] < 0) first_accept_cycle[cluster] = cycle - 1;
+  endfunction
+
+  function automatic void snoop(int cluster, logic [63:0] word);
+    logic [39:0] line = word[55:16];
+    int id = int'(word[15:8]);
+    bit [3:0] cores = word[7:4];
+    if (verbose) $display("[%0t] cl%0d %s cores %b id %0d unique %0d line %h", $time, cluster,
+                          word[1:0] == 0 ? "INV" : "CMP", cores, id, word[2], line);
+    if (word[3] !== 1'b0 || word[63:56] !== 8'h00)
+      bench_error($sformatf("cluster %0d snoop word has reserved bits set: %h", cluster, word));
+    case (word[1:0])
+      SNP_INV: invalidate(cluster, id, cores, line);
+      SNP_CMP: complete(cluster, id, cores, word[2], line);
+      default: bench_error($sformatf("cluster %0d snoop word has type %0d: %h", cluster, word[1:0], word));
+    endcase
+  endfunction
+
+  function automatic void invalidate(int cluster, int id, bit [3:0] cores, logic [39:0] line);
+    int key = cluster * 256 + id;
+    inv_total++;
+    if (cores == 0)
+      bench_error($sformatf("INV to cluster %0d for line %h lists no core", cluster, line));
+    for (int k = 0; k < 4; k++)
+      if (cores[k]) begin
+        int index = core_index(cluster, k);
+        bit may_hold = copy_state(line, cluster, k) != 0 || (evicting.exists(line) && evicting[line][index]) || is_lost(line);
+        if (!may_hold)
+          bench_error($sformatf("INV %0d names core %0d.%0d for line %h, which neither holds it nor has an EVICT in flight",
+                                id, cluster, k, line));
+        set_copy(line, cluster, k, 0);
+      end
+    if (inv_line.exists(key))
+      bench_error($sformatf("INV id %0d sent to cluster %0d again before its acknowledge", id, cluster));
+    inv_line[key] = line;
+    inv_cores[key] = cores;
+    last_inv_cluster = cluster;
+    last_inv_id = id;
+    last_inv_cores = cores;
+    last_inv_line = line;
+    last_inv[line] = $realtime;
+    set_last_activity[line_set(line)] = $realtime;
+  endfunction
+
+  function automatic void complete(int cluster, int txn, bit [3:0] cores, bit unique_copy, logic [39:0] line);
+    int key = cluster * 256 + txn;
+    logic [63:0] word;
+    int op;
+    int core;
+    int index;
+    bit [15:0] others;
+    bit [15:0] bits;
+    int latency;
+    cmp_total++;
+    if (!requests.exists(key) || !taken[key]) begin
+      bench_error($sformatf("CMP to cluster %0d with txn %0d matches no request taken", cluster, txn));
+      return;
+    end
+    word = requests[key];
+    op = int'(word[1:0]);
+    core = int'(word[3:2]);
+    index = core_index(cluster, core);
+    if (cores != 4'(1 << core))
+      bench_error($sformatf("CMP txn %0d to cluster %0d has cores %b, request was from core %0d", txn, cluster, cores, core));
+    if (line !== word[51:12])
+      bench_error($sformatf("CMP txn %0d to cluster %0d has line %h, request had %h", txn, cluster, line, word[51:12]));
+    if (unique_copy !== (op == OP_RD_U))
+      bench_error($sformatf("CMP txn %0d (%s) to cluster %0d has unique %0d", txn, op_name(op), cluster, unique_copy));
+    latency = int'(cycle - 1 - taken_cycle[key]);
+    last_latency = latency;
+    if (latency > latency_max) latency_max = latency;
+    if (latency < latency_min) latency_min = latency;
+    latency_count++;
+    line = word[51:12];
+    others = holders(line);
+    others[index] = 0;
+    if (!is_lost(line))
+      case (op)
+        OP_RD_S:
+          for (int i = 0; i < 16; i++)
+            if (i != index && copies.exists(line) && copies[line][2 * i +: 2] == 2)
+              bench_error($sformatf("CMP shared for line %h to core %0d.%0d while core %0d.%0d holds it unique",
+                                    line, cluster, core, i / 4, i % 4));
+        OP_RD_U:
+          if (others != 0)
+            bench_error($sformatf("CMP unique for line %h to core %0d.%0d while cores %b still hold it",
+                                  line, cluster, core, others));
+        default: ;
+      endcase
+    case (op)
+      OP_RD_S, OP_RD_U: begin
+        set_copy(line, cluster, core, op == OP_RD_U ? 2 : 1);
+        granted[grant_key(line, index)] = $realtime;
+        bits = pending[line];
+        bits[index] = 0;
+        pending[line] = bits;
+      end
+      OP_EVICT: begin
+        bits = evicting[line];
+        bits[index] = 0;
+        evicting[line] = bits;
+      end
+      default: begin
+        bits = pending[line];
+        bits[index] = 0;
+        pending[line] = bits;
+      end
+    endcase
+    requests.delete(key);
+    taken.delete(key);
+    taken_cycle.delete(key);
+    set_outstanding[line_set(line)]--;
+    set_last_activity[line_set(line)] = $realtime;
+  endfunction
+
+  function automatic void acknowledge(int cluster, logic [15:0] word);
+    int key = cluster * 256 + int'(word[7:0]);
+    ack_total++;
+    if (verbose) $display("[%0t] cl%0d ack  id %0d", $time, cluster, word[7:0]);
+    if (!inv_line.exists(key)) begin
+      bench_error($sformatf("cluster %0d acknowledged id %0d, which has no INV waiting", cluster, word[7:0]));
+      return;
+    end
+    inv_line.delete(key);
+    inv_cores.delete(key);
+  endfunction
+
+  // Remote snoops
+
+  // Judge the hit bit exactly only where no request, INV or flush has touched
+  // the set for 100 fclk cycles, because a victim INV still queued in the
+  // slice can remove a copy ahead of the snoop.
+  function automatic void rsnp_sent(int id, logic [39:0] line);
+    int set = line_set(line);
+    bit quiet;
+    quiet = line_idle(line) && set_outstanding[set] == 0 && !is_lost(line)
+            && set_last_activity[set] + 100.0 * 1.25 < $realtime;
+    foreach (inv_line[key])
+      if (line_set(inv_line[key]) == set) quiet = 0;
+    foreach (rsnp_line[other])
+      if (rsnp_line[other] == line) begin
+        quiet = 0;
+        rsnp_quiet[other] = 0;
+      end
+    if (way_disable != settled_disable) quiet = 0;
+    rsnp_line[id] = line;
+    rsnp_time[id] = $realtime;
+    rsnp_quiet[id] = quiet;
+    rsnp_holders[id] = holders(line);
+  endfunction
+
+  function automatic void rsnp_response(int id, logic [39:0] line, bit hit);
+    realtime sent;
+    bit [15:0] now_holding;
+    if (!rsnp_line.exists(id)) begin
+      bench_error($sformatf("RSNP_RSP id %0d matches no remote snoop in flight", id));
+      return;
+    end
+    sent = rsnp_time[id];
+    if (hit) rsnp_hits++;
+    if (!is_lost(line)) begin
+      // Check that no copy from before the snoop is left
+      now_holding = holders(line);
+      for (int i = 0; i < 16; i++)
+        if (now_holding[i] && granted.exists(grant_key(line, i)) && granted[grant_key(line, i)] <= sent)
+          bench_error($sformatf("RSNP_RSP for line %h sent while core %0d.%0d still holds the copy it had before the snoop",
+                                line, i / 4, i % 4));
+      // Check that a hit was preceded by an invalidation
+      if (hit && !(last_inv.exists(line) && last_inv[line] > sent))
+        bench_error($sformatf("RSNP_RSP for line %h has hit set, but no INV for the line reached a cluster", line));
+      // Check the hit bit exactly where nothing else touched the line
+      if (rsnp_quiet[id] && hit != (rsnp_holders[id] != 0))
+        bench_error($sformatf("RSNP_RSP for line %h has hit %0d, cores holding it at the snoop were %b",
+                              line, hit, rsnp_holders[id]));
+    end
+    rsnp_line.delete(id);
+    rsnp_time.delete(id);
+    rsnp_quiet.delete(id);
+    rsnp_holders.delete(id);
+  endfunction
+
+  function automatic void rsnp_cancel(int id);
+    rsnp_line.delete(id);
+    rsnp_time.delete(id);
+    rsnp_quiet.delete(id);
+    rsnp_holders.delete(id);
+  endfunction
+
+  // Configuration registers
+
+  function automatic void cfg_write_sent(int address, logic [31:0] data);
+    case (address)
+      REG_WAY_DISABLE: begin
+        way_disable = data & 32'h0000_FFFF;
+        settled_disable = settled_disable & way_disable;
+        way_disable_known = 1;
+      end
+      REG_SCRUB_CTRL: begin
+        scrub_ctrl = data & 32'hFFFF_FF01;
+        scrub_ctrl_known = 1;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void cfg_write_lost(int address);
+    if (address == REG_WAY_DISABLE) way_disable_known = 0;
+    if (address == REG_SCRUB_CTRL) scrub_ctrl_known = 0;
+  endfunction
+
+  // Mark the way-disable setting as reached once STATUS shows no flush
+  function automatic void flush_settled();
+    settled_disable = way_disable;
+  endfunction
+
+  // Take the expected value when the read is sent, because reads and writes are served in order
+  logic [31:0] read_expected [int];
+  bit read_known [int];
+
+  function automatic void cfg_read_sent(int id, int address);
+    read_known[id] = 0;
+    read_expected[id] = '0;
+    if (address == REG_WAY_DISABLE) begin
+      read_known[id] = way_disable_known;
+      read_expected[id] = way_disable;
+    end
+    if (address == REG_SCRUB_CTRL) begin
+      read_known[id] = scrub_ctrl_known;
+      read_expected[id] = scrub_ctrl;
+    end
+  endfunction
+
+  function automatic void cfg_read_check(int id, int address, logic [31:0] data);
+    bit known = read_known.exists(id) && read_known[id];
+    logic [31:0] expected = read_expected.exists(id) ? read_expected[id] : '0;
+    read_known.delete(id);
+    read_expected.delete(id);
+    case (address)
+      REG_WAY_DISABLE:
+        if (known && data !== expected)
+          bench_error($sformatf("WAY_DISABLE read %h, expected %h", data, expected));
+      REG_SCRUB_CTRL:
+        if (known && data !== expected)
+          bench_error($sformatf("SCRUB_CTRL read %h, expected %h", data, expected));
+      REG_STATUS: begin
+        if (int'(data[12:8]) > live_max) live_max = int'(data[12:8]);
+        if (data[0] !== 1'b1)
+          bench_error($sformatf("STATUS read %h with the start-up write not done while the link is up", data));
+        if ((data & ~32'h0000_1F03) != 0)
+          bench_error($sformatf("STATUS read %h has reserved bits set", data));
+      end
+      REG_ERR_STATUS:
+        if ((data & ~32'h007F_FF03) != 0)
+          bench_error($sformatf("ERR_STATUS read %h has reserved bits set", data));
+      REG_ERR_INJECT:
+        if ((data & ~32'h0000_3FF3) != 0)
+          bench_error($sformatf("ERR_INJECT read %h has reserved bits set", data));
+      REG_CNT_REQ, REG_CNT_HIT, REG_CNT_CVICT, REG_CNT_GVICT, REG_CNT_RSNP, REG_CNT_CORR, REG_CNT_UNCORR: ;
+      default:
+        if (data !== 32'h0)
+          bench_error($sformatf("unlisted register %h read %h, expected zero", address, data));
+    endcase
+  endfunction
+
+  // Capacity at rest: every line that a cluster holds needs an enabled way in both levels
+  function automatic void check_capacity();
+    int cluster_lines [int];
+    int global_lines [int];
+    logic [31:0] disabled;
+    int cluster_ways;
+    int global_ways;
+    disabled = way_disable & settled_disable;
+    foreach (copies[line]) begin
+      bit any = 0;
+      if (is_lost(line)) continue;
+      for (int c = 0; c < 4; c++)
+        if (copies[line][8 * c +: 8] != 0) begin
+          int key = c * SETS + line_set(line);
+          cluster_lines[key] = cluster_lines.exists(key) ? cluster_lines[key] + 1 : 1;
+          any = 1;
+        end
+      if (any)
+        global_lines[line_set(line)] = global_lines.exists(line_set(line)) ? global_lines[line_set(line)] + 1 : 1;
+    end
+    foreach (cluster_lines[key]) begin
+      int c = key / SETS;
+      cluster_ways = 2 - int'(disabled[2 * c]) - int'(disabled[2 * c + 1]);
+      if (cluster_lines[key] > cluster_ways)
+        bench_error($sformatf("cluster %0d holds %0d lines of set %0d, its filter has %0d enabled ways",
+                              c, cluster_lines[key], key % SETS, cluster_ways));
+    end
+    global_ways = 8 - $countones(disabled[15:8]);
+    foreach (global_lines[set])
+      if (global_lines[set] > global_ways)
+        bench_error($sformatf("the clusters hold %0d lines of set %0d, the global filter has %0d enabled ways",
+                              global_lines[set], set, global_ways));
+  endfunction
+
+  function automatic int lines_held_in_set(int cluster, int set);
+    int count = 0;
+    foreach (copies[line])
+      if (line_set(line) == set && copies[line][8 * cluster +: 8] != 0) count++;
+    return count;
+  endfunction
+
+endmodule

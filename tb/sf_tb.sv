@@ -1,0 +1,1475 @@
+// Slice testbench
+
+`timescale 1ns/1ps
+
+module sf_tb;
+  import sf_tb_pkg::*;
+
+  // Clocks and resets
+  real clk_period;
+  real fclk_period;
+  real fclk_offset;
+  logic clk;
+  logic fclk;
+  logic rst_n;
+  logic frst_n;
+
+  // Cluster ports
+  logic [3:0] req_valid;
+  logic [3:0] req_ready;
+  logic [3:0][63:0] req_data;
+  logic [3:0] snp_valid;
+  logic [3:0] snp_ready;
+  logic [3:0][63:0] snp_data;
+  logic [3:0] ack_valid;
+  logic [3:0][15:0] ack_data;
+
+  // Flit link
+  logic fl_rx_valid;
+  logic [127:0] fl_rx_data;
+  logic fl_rx_credit;
+  logic fl_tx_valid;
+  logic [127:0] fl_tx_data;
+  logic fl_tx_credit;
+  logic fl_link_up;
+
+  // Test pins, held in functional mode
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  // Run settings
+  string test;
+  int seed;
+  realtime watchdog_ns;
+  longint cycle;
+  realtime rst_rise_time;
+  realtime frst_rise_time;
+
+  sf_slice dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .fclk         (fclk),
+    .frst_n       (frst_n),
+    .cl0_req_valid(req_valid[0]),
+    .cl0_req_ready(req_ready[0]),
+    .cl0_req_data (req_data[0]),
+    .cl0_snp_valid(snp_valid[0]),
+    .cl0_snp_ready(snp_ready[0]),
+    .cl0_snp_data (snp_data[0]),
+    .cl0_ack_valid(ack_valid[0]),
+    .cl0_ack_data (ack_data[0]),
+    .cl1_req_valid(req_valid[1]),
+    .cl1_req_ready(req_ready[1]),
+    .cl1_req_data (req_data[1]),
+    .cl1_snp_valid(snp_valid[1]),
+    .cl1_snp_ready(snp_ready[1]),
+    .cl1_snp_data (snp_data[1]),
+    .cl1_ack_valid(ack_valid[1]),
+    .cl1_ack_data (ack_data[1]),
+    .cl2_req_valid(req_valid[2]),
+    .cl2_req_ready(req_ready[2]),
+    .cl2_req_data (req_data[2]),
+    .cl2_snp_valid(snp_valid[2]),
+    .cl2_snp_ready(snp_ready[2]),
+    .cl2_snp_data (snp_data[2]),
+    .cl2_ack_valid(ack_valid[2]),
+    .cl2_ack_data (ack_data[2]),
+    .cl3_req_valid(req_valid[3]),
+    .cl3_req_ready(req_ready[3]),
+    .cl3_req_data (req_data[3]),
+    .cl3_snp_valid(snp_valid[3]),
+    .cl3_snp_ready(snp_ready[3]),
+    .cl3_snp_data (snp_data[3]),
+    .cl3_ack_valid(ack_valid[3]),
+    .cl3_ack_data (ack_data[3]),
+    .fl_rx_valid  (fl_rx_valid),
+    .fl_rx_data   (fl_rx_data),
+    .fl_rx_credit (fl_rx_credit),
+    .fl_tx_valid  (fl_tx_valid),
+    .fl_tx_data   (fl_tx_data),
+    .fl_tx_credit (fl_tx_credit),
+    .fl_link_up   (fl_link_up),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  for (genvar c = 0; c < 4; c++) begin : cluster
+    sf_cluster_model #(.ID(c)) u_model (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .req_valid(req_valid[c]),
+      .req_ready(req_ready[c]),
+      .req_data (req_data[c]),
+      .snp_valid(snp_valid[c]),
+      .snp_ready(snp_ready[c]),
+      .snp_data (snp_data[c]),
+      .ack_valid(ack_valid[c]),
+      .ack_data (ack_data[c])
+    );
+  end
+
+  sf_link_model u_link (
+    .fclk        (fclk),
+    .frst_n      (frst_n),
+    .rst_n       (rst_n),
+    .fl_rx_valid (fl_rx_valid),
+    .fl_rx_data  (fl_rx_data),
+    .fl_rx_credit(fl_rx_credit),
+    .fl_tx_valid (fl_tx_valid),
+    .fl_tx_data  (fl_tx_data),
+    .fl_tx_credit(fl_tx_credit),
+    .fl_link_up  (fl_link_up)
+  );
+
+  sf_ref_model u_ref (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data (req_data),
+    .snp_valid(snp_valid),
+    .snp_ready(snp_ready),
+    .snp_data (snp_data),
+    .ack_valid(ack_valid),
+    .ack_data (ack_data)
+  );
+
+  // Clocks
+
+  initial begin
+    clk_period = 0.943;
+    fclk_period = 1.25;
+    seed = 1;
+    test = "random";
+    if ($value$plusargs("period_ns=%f", clk_period)) ;
+    if ($value$plusargs("seed=%d", seed)) ;
+    if ($value$plusargs("test=%s", test)) ;
+    seed_random(seed);
+    fclk_offset = 0.211 + 0.097 * (seed % 7);
+    clk = 0;
+    fclk = 0;
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(fclk_offset);
+        forever #(fclk_period / 2.0) fclk = ~fclk;
+      end
+    join_none
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Cluster model access
+
+  function automatic void cluster_push(int c, logic [63:0] word);
+    case (c)
+      0: cluster[0].u_model.push(word);
+      1: cluster[1].u_model.push(word);
+      2: cluster[2].u_model.push(word);
+      default: cluster[3].u_model.push(word);
+    endcase
+  endfunction
+
+  function automatic void cluster_clear();
+    cluster[0].u_model.clear();
+    cluster[1].u_model.clear();
+    cluster[2].u_model.clear();
+    cluster[3].u_model.clear();
+  endfunction
+
+  function automatic void set_acks(int c, int minimum, int maximum);
+    case (c)
+      0: cluster[0].u_model.set_acks(minimum, maximum);
+      1: cluster[1].u_model.set_acks(minimum, maximum);
+      2: cluster[2].u_model.set_acks(minimum, maximum);
+      default: cluster[3].u_model.set_acks(minimum, maximum);
+    endcase
+  endfunction
+
+  function automatic void set_all_acks(int minimum, int maximum);
+    for (int c = 0; c < 4; c++) set_acks(c, minimum, maximum);
+  endfunction
+
+  function automatic void set_stalls(int snoop_percent, int gap_percent);
+    cluster[0].u_model.stall_percent = snoop_percent;
+    cluster[1].u_model.stall_percent = snoop_percent;
+    cluster[2].u_model.stall_percent = snoop_percent;
+    cluster[3].u_model.stall_percent = snoop_percent;
+    cluster[0].u_model.gap_percent = gap_percent;
+    cluster[1].u_model.gap_percent = gap_percent;
+    cluster[2].u_model.gap_percent = gap_percent;
+    cluster[3].u_model.gap_percent = gap_percent;
+  endfunction
+
+  function automatic void set_stale_acks(bit on);
+    cluster[0].u_model.stale_acks = on;
+    cluster[1].u_model.stale_acks = on;
+    cluster[2].u_model.stale_acks = on;
+    cluster[3].u_model.stale_acks = on;
+  endfunction
+
+  function automatic int cluster_waiting(int c);
+    case (c)
+      0: return cluster[0].u_model.waiting();
+      1: return cluster[1].u_model.waiting();
+      2: return cluster[2].u_model.waiting();
+      default: return cluster[3].u_model.waiting();
+    endcase
+  endfunction
+
+  function automatic int clusters_busy();
+    return cluster[0].u_model.waiting() + cluster[1].u_model.waiting() + cluster[2].u_model.waiting()
+         + cluster[3].u_model.waiting() + cluster[0].u_model.acks_waiting() + cluster[1].u_model.acks_waiting()
+         + cluster[2].u_model.acks_waiting() + cluster[3].u_model.acks_waiting();
+  endfunction
+
+  // Requests
+
+  function automatic int request(int c, int k, int op, logic [39:0] line);
+    int txn;
+    logic [63:0] word;
+    txn = u_ref.allocate_txn(c);
+    if (txn < 0) return -1;
+    word = u_ref.issue(c, k, op, line, txn);
+    cluster_push(c, word);
+    return txn;
+  endfunction
+
+  task automatic wait_request(int c, int txn, int limit = 20000);
+    int waited = 0;
+    while (!u_ref.request_done(c, txn) && errors == 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        bench_error($sformatf("request txn %0d of cluster %0d not completed after %0d cycles", txn, c, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic access(int c, int k, int op, logic [39:0] line);
+    int txn = request(c, k, op, line);
+    wait_request(c, txn);
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic fcycles(int count);
+    repeat (count) @(negedge fclk);
+  endtask
+
+  // Link accesses
+
+  task automatic wait_response(int id, int limit = 20000);
+    int waited = 0;
+    while (!(u_link.response_done.exists(id) && u_link.response_done[id]) && errors == 0) begin
+      @(negedge fclk);
+      waited++;
+      if (waited > limit) begin
+        bench_error($sformatf("no response to link id %0d after %0d fclk cycles", id, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int cfg_read_issue(int address);
+    int id = u_link.allocate_id();
+    u_link.push(make_cfg(FL_CFG_RD, id, address, 32'h0));
+    return id;
+  endfunction
+
+  function automatic int cfg_write_issue(int address, logic [31:0] data);
+    int id = u_link.allocate_id();
+    u_link.push(make_cfg(FL_CFG_WR, id, address, data));
+    return id;
+  endfunction
+
+  function automatic int rsnp_issue(logic [39:0] line);
+    int id = u_link.allocate_id();
+    u_link.push(make_rsnp(id, line));
+    return id;
+  endfunction
+
+  task automatic cfg_read(int address, output logic [31:0] data);
+    int id = cfg_read_issue(address);
+    wait_response(id);
+    data = u_link.response_data.exists(id) ? u_link.response_data[id] : 32'h0;
+  endtask
+
+  task automatic cfg_write(int address, logic [31:0] data);
+    int id = cfg_write_issue(address, data);
+    wait_response(id);
+  endtask
+
+  task automatic rsnp(logic [39:0] line, output bit hit);
+    int id = rsnp_issue(line);
+    wait_response(id);
+    hit = u_link.response_hit.exists(id) ? u_link.response_hit[id] : 0;
+  endtask
+
+  task automatic expect_register(int address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    cfg_read(address, data);
+    if ((data & mask) !== (value & mask))
+      bench_error($sformatf("%s: register %h read %h, expected %h under mask %h", what, address, data, value, mask));
+  endtask
+
+  // Traffic generator
+
+  bit traffic_on;
+  int issue_percent;
+  int rd_u_percent;
+  int reserved_percent;
+  int max_outstanding;
+  int rsnp_percent;
+  int cfg_percent;
+  logic [39:0] pool [$];
+  longint rsnp_sent_count;
+
+  initial begin
+    traffic_on = 0;
+    issue_percent = 20;
+    rd_u_percent = 30;
+    reserved_percent = 2;
+    max_outstanding = 16;
+    rsnp_percent = 0;
+    cfg_percent = 0;
+    rsnp_sent_count = 0;
+    cycle = 0;
+    rst_rise_time = 0;
+    frst_rise_time = 0;
+  end
+
+  // Fill the pool with tags over a few sets
+  function automatic void make_pool(int first_set, int set_count, int tags, int set_stride = 1);
+    pool.delete();
+    for (int s = 0; s < set_count; s++)
+      for (int t = 0; t < tags; t++)
+        pool.push_back(make_line(first_set + s * set_stride, 64'h100 + t * 64'h3B + s));
+  endfunction
+
+  function automatic void random_request(int c);
+    int k = random_below(4);
+    logic [39:0] line = pool[random_below(pool.size())];
+    int state;
+    int op;
+    if (u_ref.core_busy(line, c, k) || u_ref.is_lost(line)) return;
+    state = u_ref.copy_state(line, c, k);
+    if (random_percent(reserved_percent)) op = OP_RESERVED;
+    else if (state == 0) op = random_percent(rd_u_percent) ? OP_RD_U : OP_RD_S;
+    else if (state == 1) op = random_percent(50) ? OP_RD_U : OP_EVICT;
+    else op = OP_EVICT;
+    void'(request(c, k, op, line));
+  endfunction
+
+  always @(negedge clk)
+    if (traffic_on && rst_n && pool.size() > 0)
+      for (int c = 0; c < 4; c++)
+        if (random_percent(issue_percent) && u_ref.outstanding_in(c) < max_outstanding && cluster_waiting(c) < 3)
+          random_request(c);
+
+  // Remote snoops and configuration reads
+  always @(negedge fclk)
+    if (traffic_on && u_link.up && pool.size() > 0 && u_link.busy() < 6) begin
+      if (random_percent(rsnp_percent)) begin
+        void'(rsnp_issue(pool[random_below(pool.size())]));
+        rsnp_sent_count++;
+      end else if (random_percent(cfg_percent)) begin
+        case (random_below(6))
+          0: void'(cfg_read_issue(REG_STATUS));
+          1: void'(cfg_read_issue(REG_CNT_REQ));
+          2: void'(cfg_read_issue(REG_CNT_CVICT));
+          3: void'(cfg_read_issue(REG_SCRUB_CTRL));
+          4: void'(cfg_read_issue(REG_WAY_DISABLE));
+          default: void'(cfg_write_issue(REG_SCRUB_CTRL, random_percent(50) ? 32'h0000_1001 : SCRUB_CTRL_RESET));
+        endcase
+      end
+    end
+
+  // Wait until every request, INV and link access has finished, then check capacity
+  task automatic quiesce(string label, int limit = 100000);
+    int calm = 0;
+    int waited = 0;
+    traffic_on = 0;
+    while (calm < 64 && errors == 0) begin
+      @(negedge clk);
+      waited++;
+      if (clusters_busy() == 0 && u_ref.requests_outstanding() == 0 && u_ref.invs_unacked() == 0
+          && u_link.busy() == 0 && snp_valid == 0)
+        calm++;
+      else
+        calm = 0;
+      if (waited > limit) begin
+        bench_error($sformatf("%s: traffic did not drain in %0d cycles (requests %0d, INVs %0d, link %0d)", label, limit,
+                              u_ref.requests_outstanding(), u_ref.invs_unacked(), u_link.busy()));
+        return;
+      end
+    end
+    fcycles(16);
+    if (u_link.up && u_link.rx_credits != LINK_CREDITS)
+      bench_error($sformatf("%s: adapter holds %0d credits at rest, expected %0d", label, u_link.rx_credits, LINK_CREDITS));
+    u_ref.check_capacity();
+    $display("[%0t] %s: quiet after %0d cycles, %0d CMPs, %0d INVs so far", $time, label, waited, u_ref.cmp_total,
+             u_ref.inv_total);
+  endtask
+
+  // Reset and start-up
+
+  task automatic wait_link_up(int limit_cycles);
+    int waited = 0;
+    while (!u_link.up && errors == 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit_cycles) begin
+        bench_error($sformatf("link not up %0d cycles after reset", limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic start_up();
+    rst_n = 0;
+    frst_n = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    cycles(12);
+    rst_n <= 1;
+    frst_n <= 1;
+    rst_rise_time = $realtime;
+    $display("[%0t] phase start-up", $time);
+    wait_link_up(STARTUP_CYCLES + 400);
+    if ($realtime - rst_rise_time < STARTUP_CYCLES * clk_period)
+      bench_error($sformatf("link came up %0.1f ns after rst_n rose, before the start-up write could end",
+                            $realtime - rst_rise_time));
+    fcycles(20);
+    $display("[%0t] start-up done, adapter holds %0d credits", $time, u_link.rx_credits);
+  endtask
+
+  // Error monitor and watchdog
+
+  initial begin
+    wait (errors > 0);
+    repeat (20) @(negedge clk);
+    $display("BENCH FAIL %s", first_error);
+    $finish;
+  end
+
+  initial begin
+    watchdog_ns = 20000.0;
+    forever begin
+      #100;
+      if ($realtime > watchdog_ns) begin
+        $display("BENCH FAIL watchdog: test %s still running at %0t", test, $time);
+        $finish;
+      end
+    end
+  end
+
+  // Idle checks
+
+  bit idle_window;
+
+  initial idle_window = 0;
+
+  always @(negedge clk)
+    if (idle_window && (snp_valid != 0))
+      bench_error($sformatf("snoop-out word sent during the idle run: valid %b", snp_valid));
+
+  always @(negedge fclk)
+    if (idle_window && (fl_tx_valid || fl_rx_credit))
+      bench_error("link output active during the idle run");
+
+  // Saturated and mixed workload
+
+  logic [39:0] saturated_line [4][$];
+  int saturated_core [4][$];
+
+  function automatic void issue_saturated(int c);
+    int index = saturated_line[c].size();
+    int core = index % 4;
+    logic [39:0] line;
+    if (index >= 64 && index % 4 == 3) begin
+      logic [39:0] old_line = saturated_line[c][index - 64];
+      int old_core = saturated_core[c][index - 64];
+      if (u_ref.copy_state(old_line, c, old_core) == 1 && !u_ref.core_busy(old_line, c, old_core)) begin
+        void'(request(c, old_core, OP_EVICT, old_line));
+        saturated_line[c].push_back(old_line);
+        saturated_core[c].push_back(-1);
+        return;
+      end
+    end
+    line = make_line((index * 4 + c) % SETS, 64'h2_0000 + random_below(1 << 20));
+    void'(request(c, core, OP_RD_S, line));
+    saturated_line[c].push_back(line);
+    saturated_core[c].push_back(core);
+  endfunction
+
+  task automatic test_workload();
+    int window = 1600;
+    int lead = 100;
+    longint accepted_start;
+    longint accepted_end;
+    longint cmp_base;
+    longint rsnp_base;
+    real rate;
+    logic [31:0] data;
+    watchdog_ns = 30000 * clk_period;
+    start_up();
+
+    // Switch scrub off and clear the counters
+    cfg_write(REG_SCRUB_CTRL, 32'h0000_0400);
+    cfg_write(REG_CNT_REQ, 32'hFFFF_FFFF);
+    cfg_write(REG_CNT_RSNP, 32'h0);
+    quiesce("scrub off");
+    cmp_base = u_ref.cmp_total;
+    rsnp_base = u_link.rsnp_responses;
+    $display("FIGURE load_from_ns %0.1f", $realtime);
+
+    // Keep four requests waiting at every port
+    $display("[%0t] phase saturated", $time);
+    for (int n = 0; n <= lead + window; n++) begin
+      for (int c = 0; c < 4; c++)
+        while (cluster_waiting(c) < 4) issue_saturated(c);
+      if (n == lead) accepted_start = u_ref.accepted_total;
+      if (n == lead + window) accepted_end = u_ref.accepted_total;
+      @(negedge clk);
+    end
+    quiesce("saturated");
+    rate = real'(accepted_end - accepted_start) / real'(window);
+    $display("[%0t] saturated phase: %0d requests taken in %0d cycles", $time, accepted_end - accepted_start, window);
+    $display("FIGURE requests_per_cycle %0.3f", rate);
+
+    // Mix every kind of traffic
+    $display("[%0t] phase mixed", $time);
+    cfg_write(REG_SCRUB_CTRL, SCRUB_CTRL_RESET);
+    make_pool(1200, 6, 10);
+    for (int i = 0; i < 24; i++) pool.push_back(make_line(1300 + i * 3, 64'h4_0000 + i));
+    issue_percent = 35;
+    rd_u_percent = 35;
+    reserved_percent = 2;
+    max_outstanding = 16;
+    rsnp_percent = 5;
+    cfg_percent = 5;
+    set_all_acks(0, 24);
+    set_stalls(10, 10);
+    traffic_on = 1;
+    for (int i = 0; i < 6; i++) begin
+      cycles(500);
+      $display("[%0t] mixed: %0d requests taken, %0d INVs, %0d remote snoops", $time, u_ref.accepted_total,
+               u_ref.inv_total, u_link.rsnp_responses - rsnp_base);
+    end
+    quiesce("mixed");
+    $display("FIGURE load_to_ns %0.1f", $realtime);
+
+    // Check the counters against the traffic seen
+    cfg_read(REG_CNT_REQ, data);
+    if (data != 32'(u_ref.cmp_total - cmp_base))
+      bench_error($sformatf("CNT_REQ reads %0d, %0d requests were completed since it was cleared", data,
+                            u_ref.cmp_total - cmp_base));
+    cfg_read(REG_CNT_RSNP, data);
+    if (data != 32'(u_link.rsnp_responses - rsnp_base))
+      bench_error($sformatf("CNT_RSNP reads %0d, %0d remote snoops were answered since it was cleared", data,
+                            u_link.rsnp_responses - rsnp_base));
+    expect_register(REG_STATUS, 32'h0000_1F02, 32'h0, "STATUS at rest");
+  endtask
+
+  // Hit latency
+
+  task automatic test_latency();
+    logic [39:0] line [4];
+    int hits = 0;
+    int total = 0;
+    int max_latency = 0;
+    watchdog_ns = 12000 * clk_period;
+    start_up();
+    cfg_write(REG_SCRUB_CTRL, 32'h0000_0400);
+
+    // Place one line in each cluster
+    for (int c = 0; c < 4; c++) begin
+      line[c] = make_line(100 + 7 * c, 64'h3_0000 + c);
+      access(c, 0, OP_RD_S, line[c]);
+    end
+    quiesce("lines placed");
+    cfg_write(REG_CNT_HIT, 32'h0);
+    cfg_write(REG_CNT_REQ, 32'h0);
+    cfg_write(REG_CNT_CVICT, 32'h0);
+    cfg_write(REG_CNT_GVICT, 32'h0);
+    fcycles(20);
+    u_ref.clear_latency();
+
+    // Measure hits one at a time, at both slot phases
+    $display("[%0t] phase hits", $time);
+    for (int round = 0; round < 2; round++)
+      for (int c = 0; c < 4; c++)
+        for (int k = 1; k < 4; k++) begin
+          int latency;
+          cycles(12 + random_below(2));
+          if (round == 1) access(c, k, OP_EVICT, line[c]);
+          if (round == 1) begin
+            total++;
+            cycles(12 + random_below(2));
+          end
+          u_ref.clear_latency();
+          access(c, k, OP_RD_S, line[c]);
+          latency = u_ref.last_latency;
+          hits++;
+          total++;
+          if (latency > max_latency) max_latency = latency;
+          $display("[%0t] RD_S hit, cluster %0d core %0d: %0d cycles", $time, c, k, latency);
+          if (latency < 7 || latency > 8)
+            bench_error($sformatf("RD_S hit of core %0d.%0d took %0d cycles, expected 7, or 8 when it waits for a slot",
+                                  c, k, latency));
+        end
+
+    // Measure upgrades of a sole holder
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 1; k < 4; k++) begin
+        access(c, k, OP_EVICT, line[c]);
+        total++;
+      end
+      cycles(12 + random_below(2));
+      access(c, 0, OP_RD_U, line[c]);
+      hits++;
+      total++;
+      $display("[%0t] RD_U upgrade hit, cluster %0d core 0: %0d cycles", $time, c, u_ref.last_latency);
+      if (u_ref.last_latency < 7 || u_ref.last_latency > 8)
+        bench_error($sformatf("RD_U upgrade hit of core %0d.0 took %0d cycles, expected 7 or 8", c, u_ref.last_latency));
+      if (u_ref.last_latency > max_latency) max_latency = u_ref.last_latency;
+    end
+    quiesce("hits");
+
+    // Check the counters
+    expect_register(REG_CNT_HIT, 32'hFFFF_FFFF, hits, "CNT_HIT after the hits");
+    expect_register(REG_CNT_REQ, 32'hFFFF_FFFF, total, "CNT_REQ after the hits");
+    expect_register(REG_CNT_CVICT, 32'hFFFF_FFFF, 0, "CNT_CVICT after the hits");
+    expect_register(REG_CNT_GVICT, 32'hFFFF_FFFF, 0, "CNT_GVICT after the hits");
+    $display("FIGURE hit_latency_cycles %0d", max_latency);
+  endtask
+
+  // Idle
+
+  task automatic test_idle();
+    watchdog_ns = 9000 * clk_period;
+    start_up();
+    fcycles(40);
+    if (u_link.rx_credits != LINK_CREDITS)
+      bench_error($sformatf("adapter holds %0d credits after the link came up, expected %0d", u_link.rx_credits,
+                            LINK_CREDITS));
+    $display("[%0t] phase idle", $time);
+    $display("FIGURE idle_from_ns %0.1f", $realtime);
+    idle_window = 1;
+    for (int i = 0; i < 3; i++) begin
+      cycles(1100);
+      $display("[%0t] idle: %0d cycles, nothing sent", $time, (i + 1) * 1100);
+    end
+    idle_window = 0;
+    $display("FIGURE idle_to_ns %0.1f", $realtime);
+  endtask
+
+  // Reset of the clk domain in mid-traffic
+
+  function automatic void random_mix(int first_set);
+    make_pool(first_set, 4, 8);
+    issue_percent = 30;
+    rd_u_percent = 30;
+    reserved_percent = 2;
+    max_outstanding = 12;
+    rsnp_percent = 5;
+    cfg_percent = 3;
+    set_all_acks(0, 16);
+    set_stalls(10, 10);
+  endfunction
+
+  task automatic test_reset_clk();
+    logic [39:0] held [$];
+    logic [39:0] probe [4];
+    int probe_txn [4];
+    int id_scrub;
+    int id_way;
+    int id_status;
+    int id_count;
+    bit hit;
+    watchdog_ns = 16000 * clk_period;
+    start_up();
+    cfg_write(REG_SCRUB_CTRL, 32'h0000_1001);
+    cfg_write(REG_WAY_DISABLE, 32'h0000_0100);
+    expect_register(REG_STATUS, 32'h0000_0002, 32'h0000_0002, "STATUS after a way was disabled");
+
+    // Run traffic
+    $display("[%0t] phase traffic", $time);
+    random_mix(500);
+    traffic_on = 1;
+    cycles(1200 + random_below(200));
+    foreach (pool[i])
+      if (u_ref.holders(pool[i]) != 0) held.push_back(pool[i]);
+    $display("[%0t] %0d lines held, %0d requests and %0d INVs in flight", $time, held.size(),
+             u_ref.requests_outstanding(), u_ref.invs_unacked());
+
+    // Reset the clk domain and the clusters with it
+    $display("[%0t] phase rst_n", $time);
+    traffic_on = 0;
+    u_link.junk = 1;
+    set_stale_acks(1);
+    rst_n <= 0;
+    cluster_clear();
+    cycles(RESET_LATENCY + 2);
+
+    // Present a request at every port for the first cycle after the start-up write
+    for (int c = 0; c < 4; c++) begin
+      probe[c] = make_line(900 + c, 64'h7700 + c);
+      probe_txn[c] = request(c, c, OP_RD_S, probe[c]);
+    end
+    while (u_link.up) @(negedge clk);
+    id_scrub = cfg_read_issue(REG_SCRUB_CTRL);
+    id_way = cfg_read_issue(REG_WAY_DISABLE);
+    id_status = cfg_read_issue(REG_STATUS);
+    id_count = cfg_read_issue(REG_CNT_REQ);
+    cycles(16);
+    rst_n <= 1;
+    rst_rise_time = $realtime;
+    cycles(1900);
+    set_stale_acks(0);
+    u_link.junk = 0;
+
+    // Check the first accesses
+    for (int c = 0; c < 4; c++) begin
+      wait_request(c, probe_txn[c], 2000);
+      $display("[%0t] cluster %0d: req_ready rose %0d cycles after rst_n, request taken in cycle %0d", $time, c,
+               u_ref.first_ready_cycle[c] - u_ref.rise_cycle, u_ref.first_accept_cycle[c] - u_ref.rise_cycle);
+      if (u_ref.first_accept_cycle[c] != u_ref.first_ready_cycle[c])
+        bench_error($sformatf("cluster %0d request waiting since reset was not taken in the first ready cycle", c));
+    end
+    wait_link_up(2000);
+    if ($realtime - rst_rise_time < STARTUP_CYCLES * clk_period)
+      bench_error("link came up before the start-up write could end");
+    if (u_link.first_send_cycle != u_link.first_credit_cycle)
+      bench_error("first flit after the link came up was not sent with the first credit");
+    wait_response(id_scrub);
+    wait_response(id_way);
+    wait_response(id_status);
+    wait_response(id_count);
+    if (u_link.response_data[id_scrub] !== SCRUB_CTRL_RESET)
+      bench_error($sformatf("SCRUB_CTRL reads %h after rst_n, expected its reset value", u_link.response_data[id_scrub]));
+    if (u_link.response_data[id_way] !== 32'h0)
+      bench_error($sformatf("WAY_DISABLE reads %h after rst_n, expected zero", u_link.response_data[id_way]));
+    if (u_link.response_data[id_status][1] !== 1'b0)
+      bench_error("STATUS shows a flush after rst_n");
+    if (u_link.response_data[id_count] > 4)
+      bench_error($sformatf("CNT_REQ reads %0d after rst_n, only 4 requests were sent since", u_link.response_data[id_count]));
+
+    // Check that the filters were emptied
+    $display("[%0t] phase probe %0d lines held before the reset", $time, held.size());
+    foreach (held[i]) begin
+      if (i >= 8) break;
+      rsnp(held[i], hit);
+      if (hit) bench_error($sformatf("RSNP of line %h found a copy after rst_n emptied the filters", held[i]));
+    end
+    foreach (held[i]) begin
+      if (i >= 8) break;
+      access(i % 4, (i / 4) % 4, OP_RD_U, held[i]);
+    end
+    quiesce("after rst_n");
+
+    // Run traffic again
+    random_mix(520);
+    traffic_on = 1;
+    cycles(800);
+    quiesce("traffic after rst_n");
+  endtask
+
+  // Reset of the fclk domain in mid-traffic
+
+  task automatic test_reset_fclk();
+    logic [31:0] count_early;
+    logic [31:0] count_late;
+    int id_first;
+    int ids [16];
+    bit hit;
+    int checked;
+    watchdog_ns = 14000 * clk_period;
+    start_up();
+    cfg_write(REG_SCRUB_CTRL, 32'h0000_2001);
+
+    // Run traffic
+    $display("[%0t] phase traffic", $time);
+    random_mix(600);
+    rsnp_percent = 10;
+    cfg_percent = 0;
+    traffic_on = 1;
+    cycles(1000);
+    cfg_read(REG_CNT_REQ, count_early);
+    cycles(200 + random_below(100));
+
+    // Reset the fclk domain alone, with the clusters still busy
+    $display("[%0t] phase frst_n, %0d link accesses in flight", $time, u_link.busy());
+    u_link.junk = 1;
+    @(negedge fclk);
+    frst_n <= 0;
+    while (u_link.up) @(negedge fclk);
+    id_first = cfg_read_issue(REG_SCRUB_CTRL);
+    fcycles(12);
+    frst_n <= 1;
+    frst_rise_time = $realtime;
+    fcycles(1);
+    u_link.junk = 0;
+    wait_link_up(400);
+    $display("[%0t] link up %0.1f ns after frst_n rose", $time, $realtime - frst_rise_time);
+    if (u_link.first_send_cycle != u_link.first_credit_cycle)
+      bench_error("first flit after the link came up was not sent with the first credit");
+    wait_response(id_first);
+    if (u_link.response_data[id_first] !== 32'h0000_2001)
+      bench_error($sformatf("SCRUB_CTRL reads %h after frst_n, expected the value written before",
+                            u_link.response_data[id_first]));
+    cycles(800);
+    cfg_read(REG_CNT_REQ, count_late);
+    if (count_late < count_early)
+      bench_error($sformatf("CNT_REQ fell from %0d to %0d across frst_n", count_early, count_late));
+
+    // Throttle the transmit credits
+    $display("[%0t] phase one transmit credit", $time);
+    traffic_on = 0;
+    while (u_link.busy() > 0) @(negedge fclk);
+    u_link.tx_depth = 1;
+    u_link.process_max = 12;
+    for (int i = 0; i < 16; i++) ids[i] = cfg_read_issue(i % 2 ? REG_STATUS : REG_CNT_REQ);
+    for (int i = 0; i < 16; i++) wait_response(ids[i]);
+    u_link.tx_depth = LINK_CREDITS;
+    u_link.process_max = 3;
+    quiesce("after frst_n");
+
+    // Check that the filters kept every line
+    checked = 0;
+    foreach (pool[i])
+      if (u_ref.holders(pool[i]) != 0 && checked < 6) begin
+        rsnp(pool[i], hit);
+        if (!hit) bench_error($sformatf("RSNP of held line %h missed after frst_n", pool[i]));
+        checked++;
+      end
+    $display("[%0t] %0d held lines found by remote snoops", $time, checked);
+    quiesce("probes");
+  endtask
+
+  // Victims with slow acknowledges
+
+  task automatic wait_invs(longint count, int limit = 4000);
+    int waited = 0;
+    while (u_ref.inv_total < count && errors == 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        bench_error($sformatf("expected INV did not come within %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_acknowledged(int c, int id, int limit = 4000);
+    int waited = 0;
+    while (u_ref.inv_line.exists(c * 256 + id) && errors == 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        bench_error($sformatf("INV %0d of cluster %0d not acknowledged within %0d cycles", id, c, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Take a victim, and ask for its line again right after the last acknowledge
+  task automatic victim_then_request(string label, int trigger_cluster, int trigger_core, logic [39:0] trigger_line,
+                                     int delay);
+    longint invs = u_ref.inv_total;
+    int txn;
+    int victim_cluster;
+    int victim_id;
+    int victim_core;
+    logic [39:0] victim_line;
+    bit hit;
+    txn = request(trigger_cluster, trigger_core, OP_RD_S, trigger_line);
+    wait_invs(invs + 1);
+    victim_cluster = u_ref.last_inv_cluster;
+    victim_id = u_ref.last_inv_id;
+    victim_line = u_ref.last_inv_line;
+    victim_core = 0;
+    for (int k = 3; k >= 0; k--)
+      if (u_ref.last_inv_cores[k]) victim_core = k;
+    wait_acknowledged(victim_cluster, victim_id);
+    cycles(delay);
+    access(victim_cluster, victim_core, OP_RD_S, victim_line);
+    wait_request(trigger_cluster, txn);
+    $display("[%0t] %s: victim %h of core %0d.%0d asked for again %0d cycles after its acknowledge", $time, label,
+             victim_line, victim_cluster, victim_core, delay);
+
+    // Probe inclusion from another cluster and from the link
+    access((victim_cluster + 1) % 4, 3, OP_RD_U, victim_line);
+    rsnp(victim_line, hit);
+    if (!hit) bench_error($sformatf("%s: RSNP of line %h held unique by cluster %0d missed", label, victim_line,
+                                    (victim_cluster + 1) % 4));
+    quiesce(label);
+  endtask
+
+  task automatic test_victims();
+    logic [31:0] data;
+    watchdog_ns = 40000 * clk_period;
+    start_up();
+    cfg_write(REG_SCRUB_CTRL, 32'h0000_0400);
+
+    // Cluster victim, its last acknowledge and a new request for it
+    $display("[%0t] phase cluster victims", $time);
+    for (int i = 0; i < 6; i++) begin
+      int set = 200 + 8 * i;
+      int delays [6] = '{0, 1, 2, 3, 6, 10};
+      set_acks(0, 12 + i, 12 + i);
+      access(0, 0, OP_RD_S, make_line(set, 64'h500));
+      access(0, 1, OP_RD_S, make_line(set, 64'h501));
+      victim_then_request($sformatf("cluster victim %0d", i), 0, 2, make_line(set, 64'h502), delays[i]);
+    end
+
+    // Global victim, with every cluster's ways full
+    $display("[%0t] phase global victims", $time);
+    for (int i = 0; i < 3; i++) begin
+      int set = 300 + 8 * i;
+      set_all_acks(10 + 4 * i, 10 + 4 * i);
+      for (int g = 0; g < 8; g++) access(g / 2, g % 2, OP_RD_S, make_line(set, 64'h600 + g));
+      victim_then_request($sformatf("global victim %0d", i), i, 3, make_line(set, 64'h608), i);
+    end
+
+    // RD_U waiting for a slow acknowledge while two misses fill its cluster set
+    $display("[%0t] phase victim choice under a waiting CMP", $time);
+    for (int i = 0; i < 4; i++) begin
+      int set = 400 + 8 * i;
+      logic [39:0] waiting = make_line(set, 64'h700);
+      int txn [3];
+      bit hit;
+      set_all_acks(2, 2);
+      set_acks(1, 60, 60);
+      access(1, 0, OP_RD_S, waiting);
+      if (i % 2 == 1) access(0, 0, OP_RD_S, waiting);
+      txn[0] = request(0, 0, OP_RD_U, waiting);
+      cycles(i / 2 * 3);
+      txn[1] = request(0, 1, OP_RD_S, make_line(set, 64'h701));
+      cycles(i / 2 * 3);
+      txn[2] = request(0, 2, OP_RD_S, make_line(set, 64'h702));
+      for (int t = 0; t < 3; t++) wait_request(0, txn[t]);
+      if (u_ref.copy_state(waiting, 0, 0) == 2) begin
+        rsnp(waiting, hit);
+        if (!hit) bench_error($sformatf("RSNP of line %h held unique by core 0.0 missed", waiting));
+      end
+      quiesce($sformatf("waiting CMP %0d", i));
+    end
+
+    // Fill the tracker with victims that wait for slow acknowledges
+    make_pool(700, 3, 12, 5);
+    issue_percent = 45;
+    rd_u_percent = 60;
+    reserved_percent = 0;
+    max_outstanding = 24;
+    rsnp_percent = 4;
+    cfg_percent = 0;
+    set_all_acks(150, 400);
+    set_stalls(5, 0);
+    $display("[%0t] phase tracker full of victims", $time);
+    traffic_on = 1;
+    for (int i = 0; i < 24; i++) begin
+      cycles(250);
+      cfg_read(REG_STATUS, data);
+      $display("[%0t] tracker: %0d live entries, %0d requests and %0d INVs in flight", $time, data[12:8],
+               u_ref.requests_outstanding(), u_ref.invs_unacked());
+    end
+    quiesce("tracker", 200000);
+    $display("[%0t] most live tracker entries seen: %0d", $time, u_ref.live_max);
+    if (u_ref.live_max > 24)
+      bench_error($sformatf("STATUS showed %0d live tracker entries", u_ref.live_max));
+    expect_register(REG_STATUS, 32'h0000_1F02, 32'h0, "STATUS at rest");
+  endtask
+
+  // Error injection, scrub and registers
+
+  function automatic logic [31:0] inject_word(bit double_bit, int way, int position);
+    return (32'(position) << 8) | (32'(way) << 4) | (32'(double_bit) << 1) | 32'h1;
+  endfunction
+
+  task automatic expect_error_status(string label, bit uncorrectable, int way, int set);
+    logic [31:0] data;
+    logic [31:0] expected;
+    cfg_read(REG_ERR_STATUS, data);
+    expected = (32'(set) << 12) | (32'(way) << 8) | (uncorrectable ? 32'h2 : 32'h1);
+    if ((data & 32'h007F_FF00) !== (expected & 32'h007F_FF00) || data[uncorrectable ? 1 : 0] !== 1'b1)
+      bench_error($sformatf("%s: ERR_STATUS reads %h, expected way %0d set %0d and bit %0d", label, data, way, set,
+                            uncorrectable));
+  endtask
+
+  task automatic wait_flush_end(longint start_cycle, int limit_cycles);
+    logic [31:0] data;
+    data = 32'h2;
+    while (data[1] && errors == 0) begin
+      if (cycle - start_cycle > longint'(limit_cycles)) begin
+        bench_error($sformatf("flush still in progress %0d cycles after the ways were disabled", cycle - start_cycle));
+        return;
+      end
+      cycles(500);
+      cfg_read(REG_STATUS, data);
+    end
+    $display("[%0t] flush ended within %0d cycles of the way-disable write", $time, cycle - start_cycle);
+    u_ref.flush_settled();
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] data;
+    int unlisted [10] = '{'h14, 'h18, 'h1C, 'h3C, 'h40, 'h7C, 'h80, 'hFC, 'h01, 'h22};
+    logic [39:0] a;
+    logic [39:0] b;
+    logic [39:0] c3;
+    logic [39:0] d;
+    bit hit;
+    int waited;
+    int scrub_cycles;
+    longint flush_start;
+    watchdog_ns = 420000 * clk_period;
+    start_up();
+
+    // Check reset values and unlisted addresses
+    $display("[%0t] phase registers", $time);
+    expect_register(REG_WAY_DISABLE, 32'hFFFF_FFFF, 32'h0, "WAY_DISABLE at reset");
+    expect_register(REG_STATUS, 32'hFFFF_FFFF, 32'h1, "STATUS at reset");
+    expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, 32'h0, "ERR_STATUS at reset");
+    expect_register(REG_ERR_INJECT, 32'hFFFF_FFFF, 32'h0, "ERR_INJECT at reset");
+    for (int r = REG_CNT_REQ; r <= REG_CNT_UNCORR; r += 4)
+      expect_register(r, 32'hFFFF_FFFF, 32'h0, "counter at reset");
+    foreach (unlisted[i]) expect_register(unlisted[i], 32'hFFFF_FFFF, 32'h0, "unlisted register");
+    cfg_write('h14, 32'hFFFF_FFFF);
+    cfg_write(REG_STATUS, 32'hFFFF_FFFF);
+    expect_register('h14, 32'hFFFF_FFFF, 32'h0, "unlisted register after a write");
+    expect_register(REG_STATUS, 32'hFFFF_FFFF, 32'h1, "STATUS after a write");
+    cfg_write(REG_SCRUB_CTRL, 32'h0000_1000);
+    expect_register(REG_SCRUB_CTRL, 32'hFFFF_FFFF, 32'h0000_1000, "SCRUB_CTRL with scrub off");
+
+    // Leave one global way and one way of cluster 0
+    flush_start = cycle;
+    cfg_write(REG_WAY_DISABLE, 32'h0000_FE02);
+    expect_register(REG_STATUS, 32'h0000_0002, 32'h0000_0002, "STATUS after ways were disabled");
+
+    // Plant a single-bit error in global way 0
+    $display("[%0t] phase single-bit error, global way", $time);
+    a = make_line(300, 64'hA00);
+    access(0, 0, OP_RD_S, a);
+    cfg_write(REG_ERR_INJECT, inject_word(0, 0, 5));
+    expect_register(REG_ERR_INJECT, 32'h1, 32'h1, "ERR_INJECT armed");
+    access(1, 0, OP_RD_S, a);
+    expect_register(REG_ERR_INJECT, 32'h1, 32'h0, "ERR_INJECT after the write-back");
+    access(2, 0, OP_RD_S, a);
+    expect_register(REG_CNT_CORR, 32'hFFFF_FFFF, 32'h1, "CNT_CORR after a single-bit error");
+    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h0, "CNT_UNCORR after a single-bit error");
+    expect_error_status("single-bit error in global way 0", 0, 0, 300);
+    access(3, 0, OP_RD_U, a);
+    cfg_write(REG_ERR_STATUS, 32'h1);
+    expect_register(REG_ERR_STATUS, 32'h3, 32'h0, "ERR_STATUS after clearing bit 0");
+
+    // Plant a single-bit error in cluster 0 way 0
+    $display("[%0t] phase single-bit error, cluster way", $time);
+    b = make_line(301, 64'hB00);
+    cfg_write(REG_ERR_INJECT, inject_word(0, 8, 38));
+    access(0, 1, OP_RD_S, b);
+    access(0, 2, OP_RD_S, b);
+    expect_register(REG_CNT_CORR, 32'hFFFF_FFFF, 32'h2, "CNT_CORR after a second single-bit error");
+    expect_error_status("single-bit error in cluster 0 way 0", 0, 8, 301);
+    rsnp(b, hit);
+    if (!hit) bench_error("RSNP missed a line whose cluster entry was corrected");
+
+    // Plant a double-bit error in a global entry as it is freed
+    $display("[%0t] phase double-bit error", $time);
+    c3 = make_line(302, 64'hC00);
+    access(3, 1, OP_RD_S, c3);
+    cfg_write(REG_ERR_INJECT, inject_word(1, 0, 38));
+    access(3, 1, OP_EVICT, c3);
+    access(3, 2, OP_RD_S, c3);
+    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h1, "CNT_UNCORR after a double-bit error");
+    expect_register(REG_CNT_CORR, 32'hFFFF_FFFF, 32'h2, "CNT_CORR after a double-bit error");
+    expect_error_status("double-bit error in global way 0", 1, 0, 302);
+    rsnp(c3, hit);
+    if (!hit) bench_error("RSNP missed a line allocated over an uncorrectable word");
+    cfg_write(REG_ERR_STATUS, 32'h2);
+    expect_register(REG_ERR_STATUS, 32'h3, 32'h1, "ERR_STATUS after clearing bit 1 alone");
+    cfg_write(REG_ERR_STATUS, 32'h1);
+    expect_register(REG_ERR_STATUS, 32'h3, 32'h0, "ERR_STATUS after clearing bit 0");
+
+    // Let scrub find a single-bit error
+    $display("[%0t] phase scrub", $time);
+    d = make_line(303, 64'hD00);
+    cfg_write(REG_ERR_INJECT, inject_word(0, 8, 17));
+    access(0, 3, OP_RD_S, d);
+    cfg_write(REG_SCRUB_CTRL, 32'h0000_1001);
+    data = 2;
+    waited = 0;
+    while (data == 2 && errors == 0 && waited < 2 * SETS * 16 + 4000) begin
+      cycles(1000);
+      waited += 1000;
+      cfg_read(REG_CNT_CORR, data);
+    end
+    $display("[%0t] scrub: CNT_CORR %0d after %0d cycles", $time, data, waited);
+    scrub_cycles = waited;
+    if (data != 3) bench_error($sformatf("scrub did not correct the planted error: CNT_CORR reads %0d", data));
+    expect_error_status("single-bit error found by scrub", 0, 8, 303);
+    cfg_write(REG_SCRUB_CTRL, 32'h0000_1000);
+    access(0, 3, OP_EVICT, d);
+    access(0, 0, OP_RD_S, d);
+    expect_register(REG_CNT_CORR, 32'hFFFF_FFFF, 32'h3, "CNT_CORR after the scrubbed set was read again");
+
+    // Check the disabled ways once the flush is over. Eight ways are flushed
+    // one operation each a set. Scrub ran for part of the flush, so its time
+    // is allowed on top.
+    $display("[%0t] phase disabled ways", $time);
+    wait_flush_end(flush_start, SETS * 16 * 8 * 11 / 10 + scrub_cycles);
+    quiesce("flush over");
+    access(1, 0, OP_RD_S, make_line(304, 64'hE00));
+    access(2, 0, OP_RD_S, make_line(304, 64'hE01));
+    quiesce("one global way");
+    cfg_read(REG_CNT_GVICT, data);
+    $display("[%0t] CNT_GVICT %0d", $time, data);
+    if (data == 0) bench_error("CNT_GVICT reads zero after a global victim");
+    cfg_write(REG_CNT_GVICT, 32'hDEAD_BEEF);
+    expect_register(REG_CNT_GVICT, 32'hFFFF_FFFF, 32'h0, "CNT_GVICT after a write");
+
+    // Enable the ways again
+    cfg_write(REG_WAY_DISABLE, 32'h0);
+    u_ref.flush_settled();
+    access(0, 1, OP_RD_S, make_line(305, 64'hF00));
+    access(0, 2, OP_RD_S, make_line(305, 64'hF01));
+    quiesce("ways enabled");
+    if (u_ref.copy_state(make_line(305, 64'hF00), 0, 1) != 1 || u_ref.copy_state(make_line(305, 64'hF01), 0, 2) != 1)
+      bench_error("a line was victimized although an enabled way of its set was free");
+  endtask
+
+  // Ways disabled under traffic
+
+  task automatic test_way_disable();
+    logic [31:0] data;
+    logic [39:0] p;
+    logic [39:0] q;
+    longint flush_start;
+    watchdog_ns = 60000 * clk_period;
+    start_up();
+    make_pool(800, 8, 6, 3);
+    issue_percent = 25;
+    rd_u_percent = 25;
+    reserved_percent = 1;
+    max_outstanding = 12;
+    rsnp_percent = 3;
+    cfg_percent = 0;
+    set_all_acks(0, 16);
+    set_stalls(5, 10);
+    cfg_write(REG_SCRUB_CTRL, 32'h0000_1000);
+    $display("[%0t] phase traffic", $time);
+    traffic_on = 1;
+    cycles(1000);
+
+    // Disable cluster 0 way 1 and global way 2 under traffic
+    $display("[%0t] phase disable", $time);
+    flush_start = cycle;
+    cfg_write(REG_WAY_DISABLE, 32'h0000_0402);
+    expect_register(REG_STATUS, 32'h0000_0002, 32'h0000_0002, "STATUS after ways were disabled");
+    issue_percent = 10;
+
+    // One operation in eight slots takes 16 cycles a set for each of the two ways
+    wait_flush_end(flush_start, SETS * 16 * 2 * 11 / 10);
+    traffic_on = 1;
+    cycles(500);
+    quiesce("flush over");
+
+    // Two lines of one set in cluster 0 need a victim now
+    p = make_line(1000, 64'h1100);
+    q = make_line(1000, 64'h1101);
+    access(0, 0, OP_RD_S, p);
+    access(0, 1, OP_RD_S, q);
+    quiesce("one way in cluster 0");
+    if (u_ref.lines_held_in_set(0, 1000) != 1)
+      bench_error("cluster 0 holds two lines of one set with one way enabled");
+
+    // Enable the ways again
+    $display("[%0t] phase enable", $time);
+    cfg_write(REG_WAY_DISABLE, 32'h0);
+    u_ref.flush_settled();
+    p = make_line(1001, 64'h1200);
+    q = make_line(1001, 64'h1201);
+    access(0, 2, OP_RD_S, p);
+    access(0, 3, OP_RD_S, q);
+    quiesce("two ways in cluster 0");
+    if (u_ref.lines_held_in_set(0, 1001) != 2)
+      bench_error("a line was victimized although an enabled way of its set was free");
+    traffic_on = 1;
+    cycles(1000);
+    quiesce("traffic after enable");
+  endtask
+
+  // Random traffic
+
+  task automatic test_random();
+    logic [31:0] data;
+    longint cmp_base;
+    longint rsnp_base;
+    watchdog_ns = 30000 * clk_period;
+    start_up();
+    cfg_write(REG_SCRUB_CTRL, 32'h0000_1001);
+    cfg_write(REG_CNT_REQ, 32'h0);
+    cfg_write(REG_CNT_RSNP, 32'h0);
+    quiesce("start");
+    cmp_base = u_ref.cmp_total;
+    rsnp_base = u_link.rsnp_responses;
+    make_pool(random_below(1800), 5, 9, 1 + random_below(4));
+    for (int i = 0; i < 20; i++) pool.push_back(make_line(random_below(SETS), 64'h9_0000 + longint'(i)));
+    issue_percent = 20 + random_below(30);
+    rd_u_percent = 20 + random_below(40);
+    reserved_percent = 3;
+    max_outstanding = 8 + random_below(24);
+    rsnp_percent = 3 + random_below(6);
+    cfg_percent = 4;
+    set_all_acks(0, 10 + random_below(60));
+    set_stalls(random_below(25), random_below(25));
+    u_link.gap_percent = random_below(30);
+    u_link.tx_depth = 2 + random_below(7);
+    u_link.process_max = random_below(10);
+    $display("[%0t] phase random: issue %0d%%, RD_U %0d%%, snoops %0d%%", $time, issue_percent, rd_u_percent,
+             rsnp_percent);
+    traffic_on = 1;
+    for (int i = 0; i < 10; i++) begin
+      cycles(1000);
+      $display("[%0t] random: %0d requests taken, %0d INVs, %0d remote snoops answered", $time,
+               u_ref.accepted_total, u_ref.inv_total, u_link.rsnp_responses - rsnp_base);
+    end
+    quiesce("random");
+    cfg_read(REG_CNT_REQ, data);
+    if (data != 32'(u_ref.cmp_total - cmp_base))
+      bench_error($sformatf("CNT_REQ reads %0d, %0d requests were completed", data, u_ref.cmp_total - cmp_base));
+    cfg_read(REG_CNT_RSNP, data);
+    if (data != 32'(u_link.rsnp_responses - rsnp_base))
+      bench_error($sformatf("CNT_RSNP reads %0d, %0d remote snoops were answered", data, u_link.rsnp_responses - rsnp_base));
+    expect_register(REG_STATUS, 32'h0000_1F02, 32'h0, "STATUS at rest");
+  endtask
+
+  // Message races
+
+  task automatic test_protocol();
+    logic [39:0] line;
+    logic [39:0] a;
+    int txn [16];
+    bit hit;
+    int id;
+    watchdog_ns = 30000 * clk_period;
+    start_up();
+    cfg_write(REG_SCRUB_CTRL, 32'h0000_0400);
+
+    // Shrink the filters to the model's size: one way in every cluster, two global ways
+    cfg_write(REG_WAY_DISABLE, 32'h0000_FCAA);
+    set_all_acks(0, 6);
+
+    $display("[%0t] case_victim_line_in_two_clusters", $time);
+    a = make_line(1400, 64'h6100);
+    access(1, 0, OP_RD_S, a);
+    access(0, 0, OP_RD_S, a);
+    set_acks(0, 40, 40);
+    set_acks(1, 40, 40);
+    txn[0] = request(0, 1, OP_RD_S, make_line(1400, 64'h6101));
+    cycles(4);
+    txn[1] = request(1, 1, OP_RD_S, make_line(1400, 64'h6102));
+    wait_request(0, txn[0]);
+    wait_request(1, txn[1]);
+    set_all_acks(0, 6);
+    access(2, 0, OP_RD_U, a);
+    quiesce("case_victim_line_in_two_clusters");
+
+    $display("[%0t] case_r2_completion_race", $time);
+    access(0, 0, OP_RD_S, make_line(1401, 64'h6200));
+    set_acks(0, 20, 20);
+    victim_then_request("case_r2_completion_race", 0, 0, make_line(1401, 64'h6201), 0);
+    set_all_acks(0, 6);
+
+    $display("[%0t] case_r3_victim_of_waiting_line", $time);
+    a = make_line(1402, 64'h6300);
+    access(1, 0, OP_RD_S, a);
+    set_acks(1, 60, 60);
+    txn[0] = request(0, 0, OP_RD_U, a);
+    cycles(2);
+    txn[1] = request(0, 1, OP_RD_S, make_line(1402, 64'h6301));
+    txn[2] = request(0, 1, OP_RD_S, make_line(1402, 64'h6302));
+    for (int t = 0; t < 3; t++) wait_request(0, txn[t]);
+    set_all_acks(0, 6);
+    quiesce("case_r3_victim_of_waiting_line");
+
+    $display("[%0t] case_r4_tracker_space", $time);
+    for (int i = 0; i < 16; i++) access(0, 0, OP_RD_S, make_line(1410 + i, 64'h6400));
+    access(1, 0, OP_RD_S, make_line(1425, 64'h6500));
+    set_acks(0, 300, 300);
+    set_acks(1, 300, 300);
+    for (int i = 0; i < 15; i++) txn[i] = request(0, 1, OP_RD_S, make_line(1410 + i, 64'h6401));
+    txn[15] = request(0, 2, OP_RD_U, make_line(1425, 64'h6500));
+    for (int i = 0; i < 16; i++) wait_request(0, txn[i]);
+    set_all_acks(0, 6);
+    quiesce("case_r4_tracker_space");
+
+    $display("[%0t] case_cluster_victim_global_way", $time);
+    a = make_line(1430, 64'h6600);
+    access(1, 0, OP_RD_S, a);
+    access(0, 0, OP_RD_S, a);
+    access(2, 0, OP_RD_S, make_line(1430, 64'h6601));
+    set_acks(0, 60, 60);
+    txn[0] = request(0, 1, OP_RD_S, make_line(1430, 64'h6602));
+    cycles(6);
+    txn[1] = request(3, 0, OP_RD_S, make_line(1430, 64'h6603));
+    wait_request(0, txn[0]);
+    wait_request(3, txn[1]);
+    set_all_acks(0, 6);
+    quiesce("case_cluster_victim_global_way");
+
+    $display("[%0t] case_cmp_then_inv_order", $time);
+    a = make_line(1431, 64'h6700);
+    cluster[1].u_model.stall_percent = 100;
+    txn[0] = request(1, 0, OP_RD_S, a);
+    cycles(20);
+    txn[1] = request(0, 0, OP_RD_U, a);
+    cycles(20);
+    cluster[1].u_model.stall_percent = 0;
+    wait_request(1, txn[0]);
+    wait_request(0, txn[1]);
+    quiesce("case_cmp_then_inv_order");
+    if (u_ref.copy_state(a, 1, 0) != 0) bench_error("case_cmp_then_inv_order: cluster 1 kept its copy");
+
+    $display("[%0t] case_rsnp_waits_for_acks", $time);
+    a = make_line(1432, 64'h6800);
+    access(2, 1, OP_RD_S, a);
+    set_acks(2, 50, 50);
+    id = rsnp_issue(a);
+    wait_response(id);
+    if (!u_link.response_hit[id]) bench_error("case_rsnp_waits_for_acks: RSNP_RSP has hit clear");
+    if (u_ref.invs_unacked() != 0) bench_error("case_rsnp_waits_for_acks: RSNP_RSP left before the acknowledge");
+    set_all_acks(0, 6);
+    quiesce("case_rsnp_waits_for_acks");
+
+    // Give the ways back
+    cfg_write(REG_WAY_DISABLE, 32'h0);
+    u_ref.flush_settled();
+
+    // EVICT in flight meets RD_U of another core
+    $display("[%0t] phase EVICT against RD_U", $time);
+    for (int i = 0; i < 4; i++) begin
+      line = make_line(1500 + i, 64'h5100);
+      access(0, 0, OP_RD_S, line);
+      access(2, 1, OP_RD_S, line);
+      txn[0] = request(0, 0, OP_EVICT, line);
+      cycles(i);
+      txn[1] = request(1, 2, OP_RD_U, line);
+      wait_request(0, txn[0]);
+      wait_request(1, txn[1]);
+      quiesce("EVICT against RD_U");
+    end
+
+    // EVICT in flight meets a remote snoop
+    $display("[%0t] phase EVICT against RSNP", $time);
+    for (int i = 0; i < 4; i++) begin
+      line = make_line(1510 + i, 64'h5200);
+      access(3, 0, OP_RD_U, line);
+      txn[0] = request(3, 0, OP_EVICT, line);
+      id = rsnp_issue(line);
+      wait_request(3, txn[0]);
+      wait_response(id);
+      quiesce("EVICT against RSNP");
+    end
+
+    // Two upgrades at once
+    $display("[%0t] phase two upgrades", $time);
+    for (int i = 0; i < 4; i++) begin
+      line = make_line(1520 + i, 64'h5300);
+      access(0, 1, OP_RD_S, line);
+      access(i == 0 ? 0 : i, 2, OP_RD_S, line);
+      txn[0] = request(0, 1, OP_RD_U, line);
+      txn[1] = request(i == 0 ? 0 : i, 2, OP_RD_U, line);
+      wait_request(0, txn[0]);
+      wait_request(i == 0 ? 0 : i, txn[1]);
+      quiesce("two upgrades");
+    end
+
+    // RD_S meets a unique copy in the same and in another cluster
+    $display("[%0t] phase RD_S against a unique copy", $time);
+    for (int i = 0; i < 2; i++) begin
+      line = make_line(1530 + i, 64'h5400);
+      access(1, 0, OP_RD_U, line);
+      access(i == 0 ? 1 : 2, 3, OP_RD_S, line);
+      if (u_ref.copy_state(line, 1, 0) != 0) bench_error("unique holder kept its copy after another core read the line");
+      quiesce("RD_S against unique");
+    end
+
+    // Reserved opcode and EVICT of a line not held change nothing
+    $display("[%0t] phase reserved opcode", $time);
+    line = make_line(1540, 64'h5500);
+    access(2, 0, OP_RD_S, line);
+    access(2, 0, OP_RESERVED, line);
+    access(2, 1, OP_EVICT, line);
+    access(3, 3, OP_RD_U, line);
+    rsnp(line, hit);
+    if (!hit) bench_error("RSNP missed a line held unique after a reserved opcode and an EVICT of nothing");
+    quiesce("reserved opcode");
+
+    // Remote snoop against RD_S of the same line
+    $display("[%0t] phase RSNP against RD_S", $time);
+    for (int i = 0; i < 4; i++) begin
+      line = make_line(1550 + i, 64'h5600);
+      access(0, 0, OP_RD_S, line);
+      id = rsnp_issue(line);
+      fcycles(i);
+      txn[0] = request(1, 1, OP_RD_S, line);
+      wait_request(1, txn[0]);
+      wait_response(id);
+      quiesce("RSNP against RD_S");
+    end
+
+    // Every core asks for one line unique at once
+    $display("[%0t] phase sixteen RD_U", $time);
+    line = make_line(1560, 64'h5700);
+    for (int i = 0; i < 16; i++) txn[i] = request(i / 4, i % 4, OP_RD_U, line);
+    id = rsnp_issue(line);
+    for (int i = 0; i < 16; i++) wait_request(i / 4, txn[i]);
+    wait_response(id);
+    quiesce("sixteen RD_U");
+  endtask
+
+  initial begin
+    rst_n = 0;
+    frst_n = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    $timeformat(-9, 1, " ns", 0);
+    #2;
+    $display("[%0t] test %s seed %0d clk %0.3f ns fclk %0.3f ns offset %0.3f ns", $time, test, seed, clk_period,
+             fclk_period, fclk_offset);
+    case (test)
+      "workload": test_workload();
+      "latency": test_latency();
+      "idle": test_idle();
+      "reset_clk": test_reset_clk();
+      "reset_fclk": test_reset_fclk();
+      "victims": test_victims();
+      "errors": test_errors();
+      "way_disable": test_way_disable();
+      "random": test_random();
+      "protocol": test_protocol();
+      default: bench_error($sformatf("unknown test %s", test));
+    endcase
+    if (errors == 0) begin
+      $display("[%0t] test %s done: %0d requests taken, %0d CMPs, %0d INVs, %0d acks, %0d flits each way",
+               $time, test, u_ref.accepted_total, u_ref.cmp_total, u_ref.inv_total, u_ref.ack_total, u_link.flits_sent);
+      $display("BENCH PASS");
+    end else begin
+      repeat (2) @(negedge clk);
+      $display("BENCH FAIL %s", first_error);
+    end
+    $finish;
+  end
+
+endmodule
