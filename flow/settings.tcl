@@ -77,5 +77,7 @@ set scan_clocks {clk fclk}
 set asynchronous_inputs {rst_n frst_n}
 
 # Placement
-set place_density 0.65
+# Spread the central logic, because at 0.65 it packed the crossing of the
+# centre column and centre channel and overflowed there
+set place_density 0.50
 set setup_margin_ps 0
