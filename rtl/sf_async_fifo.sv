@@ -5,6 +5,7 @@ module sf_async_fifo #(
   parameter int DEPTH = 8
 ) (
   input  logic                     write_clk,
+  input  logic                     test_enable,
   input  logic                     write_flush,
   input  logic                     write_enable,
   input  logic [WIDTH-1:0]         write_data,
@@ -67,7 +68,7 @@ module sf_async_fifo #(
     sf_clock_gate u_gate (
       .clk        (write_clk),
       .enable     (write_enable && !write_flush && write_binary[ADDRESS_WIDTH-1:0] == ADDRESS_WIDTH'(index)),
-      .test_enable(1'b0),
+      .test_enable(test_enable),
       .gated_clk  (entry_clk)
     );
 

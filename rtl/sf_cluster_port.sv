@@ -5,6 +5,7 @@ module sf_cluster_port #(
 ) (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         test_enable,
   input  logic                         accept_enable,
   input  logic                         req_valid,
   output logic                         req_ready,
@@ -71,14 +72,14 @@ module sf_cluster_port #(
   sf_clock_gate u_head_gate (
     .clk        (clk),
     .enable     (head_enable),
-    .test_enable(1'b0),
+    .test_enable(test_enable),
     .gated_clk  (head_clk)
   );
 
   sf_clock_gate u_second_gate (
     .clk        (clk),
     .enable     (second_enable),
-    .test_enable(1'b0),
+    .test_enable(test_enable),
     .gated_clk  (second_clk)
   );
 
@@ -153,7 +154,7 @@ module sf_cluster_port #(
     sf_clock_gate u_entry_gate (
       .clk        (clk),
       .enable     (slot_write[index]),
-      .test_enable(1'b0),
+      .test_enable(test_enable),
       .gated_clk  (entry_clk)
     );
 
@@ -197,7 +198,7 @@ module sf_cluster_port #(
   sf_clock_gate u_output_gate (
     .clk        (clk),
     .enable     (output_load),
-    .test_enable(1'b0),
+    .test_enable(test_enable),
     .gated_clk  (output_clk)
   );
 
@@ -231,7 +232,7 @@ module sf_cluster_port #(
   sf_clock_gate u_ack_gate (
     .clk        (clk),
     .enable     (ack_valid),
-    .test_enable(1'b0),
+    .test_enable(test_enable),
     .gated_clk  (index_clk)
   );
 

@@ -3,6 +3,7 @@
 module sf_config (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
   input  logic         access_valid,
   input  logic         access_write,
   input  logic [7:0]   access_address,
@@ -63,7 +64,7 @@ module sf_config (
   sf_clock_gate u_control_gate (
     .clk        (clk),
     .enable     (rst || write_way_disable || write_scrub),
-    .test_enable(1'b0),
+    .test_enable(test_enable),
     .gated_clk  (control_clk)
   );
 
@@ -102,7 +103,7 @@ module sf_config (
   sf_clock_gate u_inject_gate (
     .clk        (clk),
     .enable     (rst || write_inject),
-    .test_enable(1'b0),
+    .test_enable(test_enable),
     .gated_clk  (inject_clk)
   );
 
@@ -140,7 +141,7 @@ module sf_config (
   sf_clock_gate u_error_gate (
     .clk        (clk),
     .enable     (rst || error_valid),
-    .test_enable(1'b0),
+    .test_enable(test_enable),
     .gated_clk  (error_clk)
   );
 
@@ -192,7 +193,7 @@ module sf_config (
     sf_clock_gate u_gate (
       .clk        (clk),
       .enable     (rst || clear || count_event[index]),
-      .test_enable(1'b0),
+      .test_enable(test_enable),
       .gated_clk  (counter_clk)
     );
 
@@ -238,7 +239,7 @@ module sf_config (
   sf_clock_gate u_response_gate (
     .clk        (clk),
     .enable     (take),
-    .test_enable(1'b0),
+    .test_enable(test_enable),
     .gated_clk  (response_clk)
   );
 

@@ -5,6 +5,7 @@ module sf_link (
   input  logic         rst,
   input  logic         fclk,
   input  logic         frst,
+  input  logic         test_enable,
   input  logic         init_done,
   input  logic         fl_rx_valid,
   input  logic [127:0] fl_rx_data,
@@ -52,6 +53,7 @@ module sf_link (
 
   sf_link_rx u_rx (
     .fclk        (fclk),
+    .test_enable (test_enable),
     .frst        (frst),
     .hold        (fclk_hold),
     .link_up     (fl_link_up),
@@ -64,6 +66,7 @@ module sf_link (
   );
 
   sf_async_fifo #(.WIDTH(128), .DEPTH(8)) u_rx_fifo (
+    .test_enable (test_enable),
     .write_clk   (fclk),
     .write_flush (fclk_flush),
     .write_enable(rx_write),
@@ -84,7 +87,7 @@ module sf_link (
   sf_clock_gate u_rx_gate (
     .clk        (clk),
     .enable     (rx_read),
-    .test_enable(1'b0),
+    .test_enable(test_enable),
     .gated_clk  (rx_data_clk)
   );
 
@@ -111,6 +114,7 @@ module sf_link (
   assign tx_write = tx_push && link_up && !clk_hold;
 
   sf_async_fifo #(.WIDTH(128), .DEPTH(8)) u_tx_fifo (
+    .test_enable (test_enable),
     .write_clk   (clk),
     .write_flush (clk_flush),
     .write_enable(tx_write),
@@ -124,6 +128,7 @@ module sf_link (
   );
 
   sf_link_tx u_tx (
+    .test_enable (test_enable),
     .fclk        (fclk),
     .frst        (frst),
     .hold        (fclk_hold),

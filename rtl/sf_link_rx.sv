@@ -3,6 +3,7 @@
 module sf_link_rx (
   input  logic         fclk,
   input  logic         frst,
+  input  logic         test_enable,
   input  logic         hold,
   input  logic         link_up,
   input  logic         fl_rx_valid,
@@ -22,7 +23,7 @@ module sf_link_rx (
   sf_clock_gate u_capture_gate (
     .clk        (fclk),
     .enable     (fl_rx_valid),
-    .test_enable(1'b0),
+    .test_enable(test_enable),
     .gated_clk  (capture_clk)
   );
 

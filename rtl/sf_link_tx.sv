@@ -3,6 +3,7 @@
 module sf_link_tx (
   input  logic         fclk,
   input  logic         frst,
+  input  logic         test_enable,
   input  logic         hold,
   input  logic         link_up,
   input  logic         fl_tx_credit,
@@ -54,7 +55,7 @@ module sf_link_tx (
   sf_clock_gate u_data_gate (
     .clk        (fclk),
     .enable     (read_enable),
-    .test_enable(1'b0),
+    .test_enable(test_enable),
     .gated_clk  (data_clk)
   );
 

@@ -3,6 +3,7 @@
 module sf_scrub (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
   input  logic        init_done,
   input  logic        scrub_enable,
   input  logic [23:0] scrub_interval,
@@ -102,7 +103,7 @@ module sf_scrub (
   sf_clock_gate u_request_gate (
     .clk        (clk),
     .enable     (rst || start_scrub || start_flush),
-    .test_enable(1'b0),
+    .test_enable(test_enable),
     .gated_clk  (request_clk)
   );
 

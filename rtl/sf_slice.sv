@@ -212,6 +212,7 @@ module sf_slice
       .SNOOP_DEPTH(SNOOP_DEPTH)
     ) u_port (
       .clk             (clk),
+      .test_enable     (scan_en),
       .rst             (rst),
       .accept_enable   (init_done),
       .req_valid       (req_valid[cluster]),
@@ -248,6 +249,7 @@ module sf_slice
 
   // Flit link
   sf_link u_link (
+    .test_enable         (scan_en),
     .clk         (clk),
     .rst         (rst),
     .fclk        (fclk),
@@ -275,6 +277,7 @@ module sf_slice
 
   // Configuration registers
   sf_config u_config (
+    .test_enable         (scan_en),
     .clk                 (clk),
     .rst                 (rst),
     .access_valid        (access_valid),
@@ -311,6 +314,7 @@ module sf_slice
 
   // Scrub and flush walker
   sf_scrub u_scrub (
+    .test_enable         (scan_en),
     .clk           (clk),
     .rst           (rst),
     .init_done     (init_done),
