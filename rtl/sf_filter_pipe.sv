@@ -213,10 +213,15 @@ module sf_filter_pipe
   logic [7:0]  victim_global3;
   logic [7:0]  victim_cluster3;
   logic [1:0]  requester_eligible3;
+  logic [1:0]  requester_victim3;
 
   assign eligible3 = ~held3 & ~disabled;
   assign requester_eligible3 = eligible3[8 + 2 * operation3.cluster +: 2];
+  assign requester_victim3 = victim_turn[0] ? {requester_eligible3[1], requester_eligible3[0] && !requester_eligible3[1]} : lowest2(requester_eligible3);
 
+  // Place the requester's pair with a shift. A variable part-select on the
+  // left is lowered by synthesis to a select that the simulator reads out of
+  // range, which loses the cluster victim.
   always_comb begin
     victim_global3 = '0;
     victim_cluster3 = '0;
@@ -226,12 +231,7 @@ module sf_filter_pipe
     end
     else if (operation3.kind == OP_READ_SHARED || operation3.kind == OP_READ_UNIQUE) begin
       victim_global3 = pick_from(eligible3[7:0], victim_turn);
-      if (victim_turn[0]) begin
-        victim_cluster3[2 * operation3.cluster +: 2] = {requester_eligible3[1], requester_eligible3[0] && !requester_eligible3[1]};
-      end
-      else begin
-        victim_cluster3[2 * operation3.cluster +: 2] = lowest2(requester_eligible3);
-      end
+      victim_cluster3 = 8'(requester_victim3) << {operation3.cluster, 1'b0};
     end
   end
 
