@@ -8,6 +8,8 @@ include tools/tools.mk
 include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
+include flow/route.mk
+include checks.mk
 
 clean:
 	rm -rf build/*

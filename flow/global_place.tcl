@@ -4,7 +4,11 @@ set stage_input 3_pdn
 source [file dirname [info script]]/setup.tcl
 
 # Place the cells
-global_placement -timing_driven -density $place_density
+set place_options [list -timing_driven -density $place_density]
+if {$place_routability} {
+  lappend place_options -routability_driven
+}
+global_placement {*}$place_options
 
 # Stitch the chains on the first placement, then legalize
 source [file dirname [info script]]/scan_stitch.tcl

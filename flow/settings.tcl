@@ -80,4 +80,8 @@ set asynchronous_inputs {rst_n frst_n}
 # Spread the central logic, because at 0.65 it packed the crossing of the
 # centre column and centre channel and overflowed there
 set place_density 0.50
+if {[info exists ::env(FLOW_PLACE_DENSITY)]} {
+  set place_density $::env(FLOW_PLACE_DENSITY)
+}
+set place_routability [expr {[info exists ::env(FLOW_PLACE_ROUTABILITY)] ? $::env(FLOW_PLACE_ROUTABILITY) : 0}]
 set setup_margin_ps 0

@@ -1,0 +1,56 @@
+# Fill and final database
+
+set stage_input 8_route
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/corners.tcl
+read_constraints_with_tree
+
+# Fill every gap in the rows
+# Plain fillers only, in every flavour that the rows hold, because decap cells
+# placed after routing can break spacing to the wires above them.
+set filler_cells {}
+foreach flavour {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $filler_cells
+check_placement -verbose
+
+# Join the supply pins of every cell, fillers included
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Check the wires once more
+set violations [router_violations $report_dir/final_drc.rpt]
+puts "router violations: $violations"
+set antenna_violations [check_antennas -report_file $report_dir/antenna_final.rpt]
+puts "antenna violations: $antenna_violations"
+
+# Save the database, the DEF and the netlist without taps and fillers
+# Extraction drops the router's patches, so everything is written before it.
+write_db $flow_dir/final.odb
+write_def $flow_dir/final.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $flow_dir/final.v
+puts "saved stage final"
+
+# Extract and report timing at both corners
+# Extraction refuses a layout with shorts, so a layout that the router left
+# with violations is timed on its global routes to give the figures anyway.
+if {$violations == 0} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $flow_dir/final.spef
+  read_spef $flow_dir/final.spef
+  puts "parasitics: extracted"
+} else {
+  estimate_parasitics -global_routing
+  puts "parasitics: global routes, because the layout has router violations"
+}
+report_corners final_timing.rpt
+report_design_area
+
+if {$violations > 0} {
+  flow_fail "the final layout has router violations ($violations)"
+}
+if {$antenna_violations > 0} {
+  flow_fail "the final layout has $antenna_violations antenna violations"
+}

@@ -1,0 +1,63 @@
+# Clock tree, routing and the final layout
+
+ROUTE_ITERATIONS ?=
+ROUTE_OVERFLOW_LIMIT ?= 0
+GDS_MERGE ?= klayout -zz -r scripts/gds_merge.py
+LAYOUT_KIT := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(LAYOUT_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(LAYOUT_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(LAYOUT_KIT)/lef/fakeram7_2048x39.lef
+GDS_CELLS := $(foreach vt,R L SL,$(LAYOUT_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The kit ships no layout of the SRAM macro, so it stays an abstract in the GDS
+GDS_ALLOW_EMPTY ?= ^fakeram7_
+CLOCK_STAGE ?= final
+
+export ROUTE_ITERATIONS ROUTE_OVERFLOW_LIMIT
+
+.PHONY: cts global-route route final gds clock-report clock-report-cases
+
+cts: $(FLOW_DIR)/6_cts.odb
+global-route: $(FLOW_DIR)/7_groute.odb
+route: $(FLOW_DIR)/8_route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+
+ROUTE_COMMON := $(FLOW_COMMON) flow/corners.tcl
+
+$(FLOW_DIR)/6_cts.odb: $(call stamp,$(ROUTE_COMMON) flow/cts.tcl $(FLOW_DIR)/5_place.odb)
+	$(call run_stage,cts,6_cts)
+	@CLOCK_STAGE=6_cts $(ROUTER_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_6_cts.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/clock_6_cts.log; exit 1; }
+	@grep -h "^clock \|^FAIL" $(FLOW_DIR)/logs/clock_6_cts.log
+
+$(FLOW_DIR)/7_groute.odb: $(call stamp,$(ROUTE_COMMON) flow/global_route.tcl $(FLOW_DIR)/6_cts.odb)
+	$(call run_stage,global_route,7_groute)
+
+$(FLOW_DIR)/8_route.odb: $(call stamp,$(ROUTE_COMMON) flow/route.tcl $(FLOW_DIR)/7_groute.odb)
+	$(call run_stage,route,8_route)
+
+$(FLOW_DIR)/final.odb: $(call stamp,$(ROUTE_COMMON) flow/finish.tcl $(FLOW_DIR)/8_route.odb)
+	$(call run_stage,finish,final)
+	@CLOCK_STAGE=final $(ROUTER_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_final.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/clock_final.log; exit 1; }
+	@grep -h "^clock \|^FAIL" $(FLOW_DIR)/logs/clock_final.log
+
+# Merge the cells' layouts into the routed DEF
+$(FLOW_DIR)/final.gds: $(call stamp,scripts/gds_merge.py $(FLOW_DIR)/final.odb)
+	@echo "GDS merge"
+	@$(GDS_MERGE) -rd design=$(FLOW_DIR)/final.def -rd out=$@ -rd tech=$(LAYOUT_KIT)/KLayout/asap7.lyt \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@grep -h "^vias\|^cells\|^pins\|^wrote" $(FLOW_DIR)/logs/gds.log
+
+# Report skew and insertion delay of any saved stage
+clock-report:
+	CLOCK_STAGE=$(CLOCK_STAGE) $(ROUTER_RUN) scripts/clock_report.tcl
+
+# Show that the clock report fails on a placement without a tree
+clock-report-cases: $(FLOW_DIR)/5_place.odb
+	@echo "bad case 5_place, expecting FAIL tree"
+	@if CLOCK_STAGE=5_place $(ROUTER_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_case.log 2>&1; then \
+	  echo "the clock report passed a placement without a tree"; exit 1; fi
+	@grep -q "^FAIL tree" $(FLOW_DIR)/logs/clock_case.log || { tail -5 $(FLOW_DIR)/logs/clock_case.log; echo "the clock report did not fail on the tree"; exit 1; }
+	@grep "^FAIL" $(FLOW_DIR)/logs/clock_case.log
+	@echo "bad case caught"
