@@ -1,0 +1,107 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps of setup uncertainty on ``clk``. Placement slack is with ideal clocks and parasitics estimated from placement. Hold is at the fast corner. Overflow is in tracks of global routing. Cell area is the standard cells' area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Router violations
+     - Cell area (um2)
+   * - Trial synthesis, commit 16cac61
+     - synth_trial.rst
+     - synthesis
+     - -264 (ideal wires, before buffering)
+     - -221,175
+     - 
+     - 
+     - 
+     - 5,295
+   * - First placement, flow of 3d62c36
+     - place_round2.rst
+     - placement
+     - -109.7
+     - -3,638.7
+     - 
+     - 28,171
+     - 
+     - 5,969
+   * - Round 2, run 1 (centre channel, south strip)
+     - place_round2.rst
+     - placement
+     - -31.4
+     - -84.9
+     - 
+     - 16,501
+     - 
+     - 5,976
+   * - Round 2, run 2 (centre column 10 um)
+     - place_round2.rst
+     - placement
+     - +15.9
+     - 0
+     - 
+     - 7,481
+     - 
+     - 5,976
+   * - Round 2, run 3 (column 14.9 um), commit 6a7f011
+     - place_round2.rst
+     - placement
+     - +28.4
+     - 0
+     - 
+     - 32
+     - 
+     - 5,976
+   * - Retimed netlist at density 0.65
+     - place_density.rst
+     - placement
+     - +42.0
+     - 0
+     - 
+     - 2,900
+     - 
+     - 5,907
+   * - Density 0.50, commit 08dc203
+     - place_density.rst
+     - placement
+     - +52.1
+     - 0
+     - 
+     - 12
+     - 
+     - 5,907
+   * - Density 0.50 after the mismatch fix
+     - place_density.rst
+     - placement
+     - +72.1
+     - 0
+     - 
+     - 2,663
+     - 
+     - 5,910
+   * - First clock tree and route, first placement
+     - route_first.rst
+     - detailed route, stopped
+     - -429.7 (global routes)
+     - -50,743
+     - -38.5
+     - 27,455
+     - 261,466
+     - 
+   * - Clock tree and route, round-2 placement
+     - route_first.rst
+     - detailed route, stopped
+     - -291.9 (global routes)
+     - 
+     - -13.6
+     - 4,020
+     - 238,462
+     - 
