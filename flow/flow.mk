@@ -76,6 +76,10 @@ check-floorplan-cases: $(FLOW_DIR)/$(CHECK_STAGE).odb
 	@echo "bad cases caught"
 
 # Draw the placed layout
-layout-picture: $(FLOW_DIR)/5_place.odb
-	PICTURE_DESIGN=$(FLOW_DIR)/5_place.def PICTURE_FILE=$(FLOW_DIR)/reports/placed.png \
+# The picture is scaled down with ImageMagick (Debian's imagemagick package).
+PICTURE_STAGE ?= 5_place
+layout-picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
+	PICTURE_DESIGN=$(FLOW_DIR)/$(PICTURE_STAGE).def PICTURE_FILE=$(FLOW_DIR)/reports/$(PICTURE_STAGE)_full.png \
 	QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init -threads $(FLOW_THREADS) scripts/layout_picture.tcl
+	/usr/bin/convert $(FLOW_DIR)/reports/$(PICTURE_STAGE)_full.png -resize 420x $(FLOW_DIR)/reports/$(PICTURE_STAGE).png
+	@echo "wrote $(FLOW_DIR)/reports/$(PICTURE_STAGE).png"

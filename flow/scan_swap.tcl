@@ -18,7 +18,7 @@ if {$scan_enable eq "NULL"} {
 }
 
 # Pick the inverter for flops whose twin has only QN
-set inverter_master [$db findMaster INVx2_ASAP7_75t_R]
+set inverter_master [$db findMaster INVx2_ASAP7_75t_L]
 
 # Swap every flop for its twin, keeping its name and nets
 set swapped 0

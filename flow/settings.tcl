@@ -23,6 +23,12 @@ set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
+# Keep logic in LVT and SLVT, as synthesis maps it
+# Timing-driven placement otherwise remapped about 26,000 LVT cells to RVT. RVT
+# stays for taps and fill alone.
+set barred_flavour_cells *_ASAP7_75t_R
+set kept_flavour_cells {^(TAPCELL|FILLER|DECAP)}
+
 # Cells that the kit update bans, kept out of every stage
 # The update removes every SLVT flop, latch and clock gate and every xp33 cell,
 # so no repair may bring one in and the scan swap takes LVT twins.

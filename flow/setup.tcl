@@ -46,7 +46,13 @@ if {[regexp {not found} $sdc_messages]} {
 
 # Set wire values and cells to avoid
 source $platform_dir/setRC.tcl
-set_dont_use [concat $dont_use $banned_cells]
+set barred_logic {}
+foreach cell [get_lib_cells */$barred_flavour_cells] {
+  if {![regexp $kept_flavour_cells [get_name $cell]]} {
+    lappend barred_logic [get_name $cell]
+  }
+}
+set_dont_use [concat $dont_use $banned_cells $barred_logic]
 if {[info exists stage_input]} {
   set_routing_layers -signal [join $signal_layers -]
 }

@@ -46,3 +46,32 @@ A lower target density lets the placer spread the central logic along the column
      - 0
 
 The density of 0.50 is kept in the flow. The overflow moves by thousands of tracks between netlists that differ by a few gates, so the estimate at placement is near its limit at the centre line, and neither a lower density nor routability-driven placement removes it. The clock tree and routing runs (runs/route_first.rst) show the same region failing in detailed routing. The cause is the number of wires that each way bank sends to and receives from the centre, each unique to its way, which all cross the macros on M6. The next step is in the RTL, forming the write word and the error flip inside the way bank from broadcast fields, and sending only the victim's tag, once per pair of ways.
+
+Cell flavours at placement
+--------------------------
+
+The cell counts of the placed design showed 30,070 RVT logic cells where the netlist had none: timing-driven global placement repairs the design as it goes, and it had taken RVT cells, the first library that the layout reads, in place of about 26,000 LVT cells. RVT is barred from logic in every layout stage now (taps and fill stay RVT), and the scan swap's output inverter is LVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - LVT
+     - RVT logic
+     - SLVT
+     - WNS (ps)
+     - Overflow
+   * - Density 0.50, RVT allowed
+     - 6,932
+     - 31,141
+     - 2,971
+     - +72.1
+     - 2,663
+   * - Density 0.50, RVT barred
+     - 37,465
+     - 0
+     - 2,193
+     - +78.4
+     - 4,735
+
+Slack improves a little and the SLVT count falls. The overflow moves by two thousand tracks again, which is the noise of this region that the paragraph above describes.

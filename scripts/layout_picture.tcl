@@ -10,10 +10,11 @@ foreach lef $cell_lefs { read_lef $lef }
 read_lef $macro_lef
 read_def $design
 
-# Save the cells without the supply grid, which hides them
-set hidden {{{Nets/Power} false} {{Nets/Ground} false} {{Shape Types/Pins} false}}
+# Draw cells and macros only
+# Cells are drawn only where a cell spans a few pixels, so the picture is made
+# at 0.08 um a pixel and scaled down afterwards.
+set hidden {{{Nets/Power} false} {{Nets/Ground} false} {{Nets/Signal} false} {{Nets/Clock} false} {{Shape Types/Pins} false} {{Layers/*} false}}
 set options {}
 foreach option $hidden { lappend options -display_option $option }
-save_image -width 700 {*}$options $picture
+save_image -resolution 0.08 {*}$options $picture
 puts "wrote $picture"
-
