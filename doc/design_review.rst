@@ -69,5 +69,10 @@ Later changes to the pipeline went through the same review, working the failing 
      - high
      - The free count and the needed space are registered. The line and set compares and the kill move to P2, on the registered operation, against the entries live at issue. Operations issue two cycles apart, so the operations in P2 to P6 at issue are those in P3 to P6 one cycle later, and the outcome does not change. Victim choice moves to P3. Hit latency stays at 7 cycles.
      - Port traces of the previous and new RTL compared cycle by cycle over 12 seeds; the ``victims`` and ``random`` runs; placed timing recorded in runs/.
+   * - R10
+     - The first routes of the placed slice ended with about 240,000 detailed-routing violations and -290 ps of setup slack at the centre line. Each of the sixteen way banks sent its decoded word to the centre and took a write word and an error-flip mask back, about 1,280 wires unique to one way, and every one of them crossed the macros on M6, the only horizontal signal layer above M4.
+     - high
+     - Each way bank forms its write word from the operation's tag, which it already receives on a shared bus, and a few status bits of its own, builds its error-flip mask from the shared bit index, compares its tag with the other level's victim tag locally, and sends only its status, flags and, from the chosen victim, its tag, merged per pair of ways in the channel. Wires unique to one way fall to 480. The pipeline stages and the ports do not change.
+     - All twelve testbench runs; global-route overflow at placement (runs/runs.rst); routed timing at the slow corner.
 
 Smaller points that the plan carries: the kit's SRAM model ORs writes, so the project simulates the macro with its own model; cluster pins go on M6 because the outer macros block M1 to M4 along the west and east edges; supply pins run the full length of the M9 stripes, since feeding from the edges alone drops about 3.3%; each macro input needs one or two hold delay cells at the fast corner; the link budgets include the 38 ps uncertainty of ``fclk``.

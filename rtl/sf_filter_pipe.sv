@@ -297,25 +297,39 @@ module sf_filter_pipe
     core_bit <= 4'b0001 << operation4.core;
   end
 
-  // Way banks
-  logic [31:0]     way_data [WAYS];
+  // Way banks. Each way sends the centre its status bits and flags, and
+  // the victim tag leaves the channel once a pair, merged by the odd way.
+  logic [5:0]      way_status [WAYS];
+  logic [25:0]     way_victim_tag [WAYS];
   logic [WAYS-1:0] way_valid;
   logic [WAYS-1:0] way_hit;
   logic [WAYS-1:0] way_victim;
+  logic [WAYS-1:0] way_match;
   logic [WAYS-1:0] way_corrected;
   logic [WAYS-1:0] way_uncorrectable;
   logic [WAYS-1:0] write_request;
   logic [WAYS-1:0] write_new;
   logic [WAYS-1:0] write_clear;
-  logic [38:0]     write_flip [WAYS];
+  logic [WAYS-1:0] write_inject;
   logic [10:0]     write_set;
-  logic [31:0]     cluster_word6;
-  logic [31:0]     global_word6;
+  logic [5:0]      cluster_status6;
+  logic [3:0]      global_presence6;
+  logic [25:0]     victim_global_tag;
+  logic [25:0]     victim_cluster_tag;
   operation_t      operation6;
 
   assign write_set = init_active ? init_set : operation6.line[13:3];
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way
+    logic [25:0] pair_tag;
+
+    if (way % 2 == 1) begin : g_second
+      assign pair_tag = way_victim_tag[way - 1];
+    end
+    else begin : g_first
+      assign pair_tag = '0;
+    end
+
     sf_way #(
       .GLOBAL(way < GLOBAL_WAYS)
     ) u_way (
@@ -326,24 +340,29 @@ module sf_filter_pipe
       .read_set           (issue_operation.line[13:3]),
       .compare_tag        (operation4.line[39:14]),
       .victim_select      (way < GLOBAL_WAYS ? victim_global4[way % 8] : victim_cluster4[way % 8]),
-      .entry_data         (way_data[way]),
+      .match_tag          (way < GLOBAL_WAYS ? victim_cluster_tag : victim_global_tag),
+      .pair_tag           (pair_tag),
+      .victim_tag         (way_victim_tag[way]),
+      .entry_status       (way_status[way]),
       .entry_valid        (way_valid[way]),
       .entry_hit          (way_hit[way]),
       .entry_victim       (way_victim[way]),
+      .entry_match        (way_match[way]),
       .entry_corrected    (way_corrected[way]),
       .entry_uncorrectable(way_uncorrectable[way]),
       .write_request      (write_request[way]),
       .write_new          (write_new[way]),
       .write_clear        (write_clear[way]),
       .write_set          (write_set),
-      .write_word         (way < GLOBAL_WAYS ? global_word6 : cluster_word6),
-      .write_flip         (write_flip[way])
+      .write_status       (way < GLOBAL_WAYS ? {2'b01, global_presence6} : cluster_status6),
+      .write_inject       (write_inject[way]),
+      .inject_double      (inject_double),
+      .inject_bit         (inject_bit)
     );
   end
 
   // Gather both levels in P5
   logic [1:0]      requester;
-  logic [25:0]     tag;
   logic [3:0]      cluster_hit;
   logic [3:0][1:0] cluster_state;
   logic [3:0][3:0] cluster_presence;
@@ -351,12 +370,11 @@ module sf_filter_pipe
   logic [3:0]      global_presence;
 
   assign requester = operation5.cluster;
-  assign tag = operation5.line[39:14];
 
   always_comb begin
     for (int cluster = 0; cluster < 4; cluster++) begin
       logic [5:0] entry;
-      entry = ({6{way_hit[8 + 2 * cluster]}} & way_data[8 + 2 * cluster][31:26]) | ({6{way_hit[9 + 2 * cluster]}} & way_data[9 + 2 * cluster][31:26]);
+      entry = ({6{way_hit[8 + 2 * cluster]}} & way_status[8 + 2 * cluster]) | ({6{way_hit[9 + 2 * cluster]}} & way_status[9 + 2 * cluster]);
       cluster_hit[cluster] = way_hit[8 + 2 * cluster] || way_hit[9 + 2 * cluster];
       cluster_state[cluster] = entry[5:4];
       cluster_presence[cluster] = entry[3:0];
@@ -364,7 +382,7 @@ module sf_filter_pipe
     global_hit = |way_hit[7:0];
     global_presence = '0;
     for (int way = 0; way < GLOBAL_WAYS; way++) begin
-      global_presence = global_presence | ({4{way_hit[way]}} & way_data[way][PRESENCE_LSB +: 4]);
+      global_presence = global_presence | ({4{way_hit[way]}} & way_status[way][3:0]);
     end
   end
 
@@ -414,32 +432,30 @@ module sf_filter_pipe
   assign waiting = |read_invalidate;
 
   // Look up the global victim's cluster entries and the cluster victim's
-  // global entry
-  logic [25:0] victim_global_tag;
-  logic [7:0]  victim_global_match;
-  logic [25:0] victim_cluster_tag;
-  logic [3:0]  victim_cluster_presence;
-  logic [7:0]  victim_cluster_global;
-  logic [1:0]  victim_cluster_owner;
+  // global entry. The victim tags go back out to the other level's ways,
+  // which compare them with their own entries.
+  logic [7:0] victim_global_match;
+  logic [3:0] victim_cluster_presence;
+  logic [7:0] victim_cluster_global;
+  logic [1:0] victim_cluster_owner;
 
   // A way bank passes an uncorrectable word on as decoded, with its valid
   // low, so it marks a victim candidate only when the entry is valid
   always_comb begin
     victim_global_tag = '0;
-    for (int way = 0; way < GLOBAL_WAYS; way++) begin
-      victim_global_tag = victim_global_tag | ({26{way_victim[way]}} & way_data[way][25:0]);
-    end
     victim_cluster_tag = '0;
+    for (int pair = 0; pair < 4; pair++) begin
+      victim_global_tag = victim_global_tag | way_victim_tag[2 * pair + 1];
+      victim_cluster_tag = victim_cluster_tag | way_victim_tag[9 + 2 * pair];
+    end
     victim_cluster_presence = '0;
     for (int way = 0; way < 8; way++) begin
-      victim_cluster_tag = victim_cluster_tag | ({26{way_victim[8 + way]}} & way_data[8 + way][25:0]);
-      victim_cluster_presence = victim_cluster_presence | ({4{way_victim[8 + way]}} & way_data[8 + way][PRESENCE_LSB +: 4]);
-    end
-    for (int way = 0; way < 8; way++) begin
-      victim_global_match[way] = way_valid[8 + way] && way_data[8 + way][25:0] == victim_global_tag;
-      victim_cluster_global[way] = way_valid[way] && way_data[way][25:0] == victim_cluster_tag;
+      victim_cluster_presence = victim_cluster_presence | ({4{way_victim[8 + way]}} & way_status[8 + way][3:0]);
     end
   end
+
+  assign victim_global_match = way_match[15:8];
+  assign victim_cluster_global = way_match[7:0];
 
   assign victim_cluster_owner = {|victim_cluster5[7:4], |victim_cluster5[3:2] || |victim_cluster5[7:6]};
 
@@ -543,8 +559,8 @@ module sf_filter_pipe
   always_comb begin
     for (int cluster = 0; cluster < 4; cluster++) begin
       invalidate_global[cluster] = global_victim && victim_global_match[2 * cluster +: 2] != '0;
-      global_cores[cluster] = ({4{victim_global_match[2 * cluster]}} & way_data[8 + 2 * cluster][PRESENCE_LSB +: 4])
-                            | ({4{victim_global_match[2 * cluster + 1]}} & way_data[9 + 2 * cluster][PRESENCE_LSB +: 4]);
+      global_cores[cluster] = ({4{victim_global_match[2 * cluster]}} & way_status[8 + 2 * cluster][3:0])
+                            | ({4{victim_global_match[2 * cluster + 1]}} & way_status[9 + 2 * cluster][3:0]);
       invalidate_victim[cluster] = cluster_victim && victim_cluster_owner == 2'(cluster);
     end
   end
@@ -558,8 +574,7 @@ module sf_filter_pipe
   logic        global_release;
   logic        global_update;
   logic [3:0]  read_cluster_presence;
-  logic [31:0] cluster_word;
-  logic [31:0] global_word;
+  logic [5:0]  cluster_status;
 
   assign evict_remaining = own_presence & ~core_bit;
   assign evict_clear = is_evict && own_hit && (own_presence & core_bit) != '0 && evict_remaining == '0;
@@ -583,9 +598,8 @@ module sf_filter_pipe
 
   assign global_release = (evict_clear || is_complete) && global_hit && global_presence_next == '0;
   assign global_update = (evict_clear || is_complete) && global_hit && global_presence_next != '0;
-  assign global_word = {1'b0, 1'b1, global_presence_next, tag};
-  assign cluster_word = is_read ? {is_unique ? STATE_UNIQUE : STATE_SHARED, read_cluster_presence, tag}
-                                : {own_state, evict_remaining, tag};
+  assign cluster_status = is_read ? {is_unique ? STATE_UNIQUE : STATE_SHARED, read_cluster_presence}
+                                  : {own_state, evict_remaining};
 
   // Command the way writes. A retry cancels them in P6, to keep it off this
   // stage's longest paths.
@@ -687,8 +701,8 @@ module sf_filter_pipe
     way_write6 <= way_write;
     way_new6 <= way_new;
     way_clear6 <= way_clear;
-    cluster_word6 <= cluster_word;
-    global_word6 <= global_word;
+    cluster_status6 <= cluster_status;
+    global_presence6 <= global_presence_next;
     line_targets6 <= invalidate_line;
     line_cores6 <= line_cores;
     victim_targets6 <= invalidate_victim;
@@ -726,25 +740,18 @@ module sf_filter_pipe
   assign invalidate_victim6 = victim_targets6 & {4{!retry6}};
   assign invalidate_global6 = global_targets6 & {4{!retry6}};
 
-  // Write back in P6, with error injection
-  logic [WAYS-1:0] inject_hit;
-  logic [38:0]     inject_mask;
-  logic [5:0]      inject_next_bit;
-
-  assign inject_next_bit = inject_bit == 6'd38 ? 6'd0 : inject_bit + 6'd1;
-  assign inject_mask = (39'd1 << inject_bit) | (inject_double ? 39'd1 << inject_next_bit : 39'd0);
-
+  // Write back in P6, with error injection. Each way forms its own flip
+  // mask from the bit position.
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      inject_hit[way] = valid6 && !retry6 && way_write6[way] && inject_armed && inject_way == 4'(way);
+      write_inject[way] = valid6 && !retry6 && way_write6[way] && inject_armed && inject_way == 4'(way);
       write_request[way] = init_active || (valid6 && !retry6 && way_write6[way]);
       write_new[way] = !init_active && way_new6[way];
       write_clear[way] = init_active || way_clear6[way];
-      write_flip[way] = inject_hit[way] ? inject_mask : '0;
     end
   end
 
-  assign inject_done = inject_hit != '0;
+  assign inject_done = write_inject != '0;
 
   // Push snoop-out words, an invalidation ahead of a completion
   logic [39:0] victim_line;

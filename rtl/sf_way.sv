@@ -1,6 +1,8 @@
 // Way bank
 
-module sf_way #(
+module sf_way
+  import sf_pkg::*;
+#(
   parameter bit GLOBAL = 1'b0
 ) (
   input  logic        clk,
@@ -10,21 +12,31 @@ module sf_way #(
   input  logic [10:0] read_set,
   input  logic [25:0] compare_tag,
   input  logic        victim_select,
-  output logic [31:0] entry_data,
+  input  logic [25:0] match_tag,
+  input  logic [25:0] pair_tag,
+  output logic [25:0] victim_tag,
+  output logic [5:0]  entry_status,
   output logic        entry_valid,
   output logic        entry_hit,
   output logic        entry_victim,
+  output logic        entry_match,
   output logic        entry_corrected,
   output logic        entry_uncorrectable,
   input  logic        write_request,
   input  logic        write_new,
   input  logic        write_clear,
   input  logic [10:0] write_set,
-  input  logic [31:0] write_word,
-  input  logic [38:0] write_flip
+  input  logic [5:0]  write_status,
+  input  logic        write_inject,
+  input  logic        inject_double,
+  input  logic [5:0]  inject_bit
 );
 
-  // Encode the write-back word
+  logic [31:0] entry_data;
+  logic [25:0] operation_tag;
+
+  // Encode the write-back word. A new entry takes the operation's tag from
+  // the copy registered in P4, so only its status bits come from the centre.
   logic [31:0] write_data;
   logic [38:0] encoded_word;
 
@@ -33,7 +45,7 @@ module sf_way #(
       write_data = '0;
     end
     else if (write_new) begin
-      write_data = write_word;
+      write_data = {write_status, operation_tag};
     end
     else if (entry_uncorrectable) begin
       write_data = '0;
@@ -85,6 +97,15 @@ module sf_way #(
     .test_enable(test_enable),
     .gated_clk  (data_clk)
   );
+
+  // Form the injected flip, one bit or two adjacent bits
+  logic [5:0]  inject_next_bit;
+  logic [38:0] inject_mask;
+  logic [38:0] write_flip;
+
+  assign inject_next_bit = inject_bit == 6'd38 ? 6'd0 : inject_bit + 6'd1;
+  assign inject_mask = (39'd1 << inject_bit) | (inject_double ? 39'd1 << inject_next_bit : 39'd0);
+  assign write_flip = write_inject ? inject_mask : '0;
 
   always_ff @(posedge data_clk) begin
     macro_data <= encoded_word ^ write_flip;
@@ -193,12 +214,21 @@ module sf_way #(
 
   always_ff @(posedge result_clk) begin
     entry_data <= decoded_data;
+    operation_tag <= compare_tag;
     entry_valid <= checked_valid;
     entry_hit <= checked_hit;
     entry_victim <= victim_select && checked_valid;
     entry_corrected <= decoded_corrected;
     entry_uncorrectable <= decoded_uncorrectable;
   end
+
+  // Send the centre the status bits and the flags
+  assign entry_status = entry_data[31:PRESENCE_LSB];
+  assign entry_match = entry_valid && entry_data[25:0] == match_tag;
+
+  // Merge the victim tag with the other way of the pair, so one tag bus a
+  // pair leaves the channel
+  assign victim_tag = pair_tag | ({26{entry_victim}} & entry_data[25:0]);
 
   // Check the single port
   always_ff @(posedge clk) begin
