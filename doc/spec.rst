@@ -3,7 +3,7 @@ Snoop filter slice specification
 
 ``sf_slice`` is one of the eight snoop filter slices of a compute chiplet. It records, for every line that the chiplet's interleave maps to it, which of the chiplet's sixteen cores (four clusters of four) may hold a copy. A cluster asks the slice for a shared or unique copy and reports the lines that its cores drop. The slice answers with a completion, and first invalidates the copies that stand in the way. Another chiplet asks, through the die-to-die adapter, that every local copy of a line be removed. The ports, messages and registers are given in the interface specification. This document gives the structure behind them, the sizes and margins, the floorplan and the clocking.
 
-The slice is one flat level on ASAP7. It contains about 50,000 instances and sixteen ``fakeram7_2048x39`` SRAMs.
+The slice is one flat level on ASAP7. It contains about 32,000 instances after synthesis and sixteen ``fakeram7_2048x39`` SRAMs.
 
 Filter organization
 -------------------
@@ -103,6 +103,24 @@ Tracker
 A tracker entry holds the line, its set, the ways that it holds, its kind and its acknowledge count. Its kinds are cluster victim, global victim, waiting ``CMP`` and remote snoop. P5 never chooses as victim a way that a live entry holds, and an operation with no eligible way tries again later. One operation allocates at most two entries (a cluster victim together with either a global victim or a waiting ``CMP``). Ingress stalls every allocating source when the free entries are fewer than two for every allocating operation in P1 to P5, the one in P1 included. Completions allocate nothing and are exempt.
 
 A cluster victim holds its entry until its last acknowledge. The back-invalidation engine then issues a completion operation, which clears the cluster's bit in the global entry and frees the tracker entry at its own write-back. A global victim and a remote snoop free their entry at the last acknowledge. A waiting ``CMP`` is written into the requester's snoop-out queue at the last acknowledge, and its entry is freed then.
+
+Memories
+--------
+
+Each way is one ``fakeram7_2048x39`` (20.33 um by 166.6 um) behind ``sf_sram_2048x39``. Its 92 signal pins sit on M4 along the west edge: read data in the 68 um next to the origin, then write data, then address, enable and clock in the far 26 um. The kit ships only a typical timing view, with 218 ps from clock to read data and 50 ps of setup and hold, so every figure that rests on the macro's timing is an estimate and carries a 10% derate. The kit's simulation model ORs a write into the stored word. The project simulates the macro with its own model of the same pins, in which a write replaces the word, and names it for sign-off.
+
+The macros are not reset. After ``rst_n`` ends, the slice writes every set of every way invalid, one set a cycle for 2048 cycles, before any cluster port raises ``clN_req_ready`` or the link comes up.
+
+Each way bank holds the macro's address and enable registers, the read capture and syndrome registers, the decoder and tag compare, and the write registers. It forms its own write word from the operation's tag, which every way receives on a shared bus, and a few status bits, and builds the error-injection flip from the shared bit index. It sends the centre only its status, flags and match, and the chosen victim's tag, merged with its pair's in the channel. This keeps the wires that each way alone needs to the centre at about 30, because every such wire crosses the macros on M6.
+
+Size and outline
+----------------
+
+The first synthesis (commit 16cac61, 16 tracker entries) gave 34,063 instances and 5,295 um2 of standard cells. A tracker entry costs about 350 instances, so no size between 12 and 24 comes near the 50,000 instances of the plan (24 entries give 36,775), and ``TRACKER_ENTRIES`` stays at 16. At the current commit synthesis gives about 32,100 instances and 5,313 um2.
+
+The outline follows from the macros. The two tiers need 2 x 166.6 = 333.2 um of height, so an aspect ratio of 1.6 needs at least 333.2 / 1.6 = 208.25 um of width and 69,390 um2 of outline. The macros take 16 x 20.33 x 166.6 = 54,192 um2 of it, which leaves 15,199 um2. At 53% utilization that holds 8,055 um2 of standard cells. The scan-inserted netlist has about 5,970 um2, so 53% cannot be reached at any allowed aspect ratio, and this is listed as a miss. No logic is added to reach a size.
+
+Routing needed three areas of rows more than the tiers and channels: a centre channel of 11.0 um between the tiers, a centre column of 14.9 um between pairs 2 and 3, and a south strip of 5.4 um under the link pins. The height becomes 349.65 um, the width at aspect 1.6 becomes 218.538 um, and the starting utilization is 5,910 / (76,412 - 54,192) = 26.6%. The floorplan document gives the details.
 
 Clocks and resets
 -----------------
