@@ -12,12 +12,6 @@ PLACED_DIR ?= build/flow
 
 GATE_KIT_FILES = $(filter-out %_SEQ_RVT_TT_220101.v,$(wildcard $(KIT_VERILOG)/asap7sc7p5t_*_RVT_*.v))
 
-# Leave C++ optimization off, because compiling 50,000 cell instances is the
-# slow part of the build and the runs are short.
-GATE_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	-j $(CHECKS_THREADS) --threads 1 --x-initial unique --x-assign unique \
-	-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
-
 # Scan shift through every chain
 
 SCAN_NETLIST ?= $(PLACED_DIR)/4_gplace.v
@@ -34,11 +28,11 @@ define scan_check
 	@echo "check-scan: building the simulation in $(3), log $(3)/build.log"
 	@test $(3)/scan_shift_tb -nt $(1) -a $(3)/scan_shift_tb -nt scripts/scan_shift_tb.sv -a $(3)/scan_shift_tb -nt $(3)/cell_models.v.stamp \
 	    && echo "check-scan: the simulation is up to date" || \
-	$(GATE_VERILATOR) --top-module scan_shift_tb --Mdir $(3)/obj -o ../scan_shift_tb \
+	$(GATE_SIM_BUILD) --top-module scan_shift_tb --Mdir $(3)/obj -o ../scan_shift_tb \
 	    $(GATE_KIT_FILES) $(3)/cell_models.v sim/fakeram7_2048x39.v $(1) scripts/scan_shift_tb.sv \
 	    > $(3)/build.log 2>&1 || { tail -20 $(3)/build.log; echo "FAIL check-scan: the simulation did not build"; exit 1; }
 	@echo "check-scan: shifting"
-	@$(3)/scan_shift_tb +expected=$(abspath $(3))/expected.txt +verilator+rand+reset+2 2>&1 | tee $(3)/shift.log | grep -v "^- "
+	@$(3)/scan_shift_tb +expected=$(abspath $(3))/expected.txt $(GATE_SIM_RUN_FLAGS) 2>&1 | tee $(3)/shift.log | grep -v "^- "
 	@grep -q "^SCAN PASS" $(3)/shift.log && echo "PASS check-scan $(1)" || { echo "FAIL check-scan $(1)"; exit 1; }
 endef
 
@@ -99,14 +93,14 @@ check-cells:
 # Idle against full-load standard-cell power
 
 IDLE_MAX_PERCENT = 15
+POWER_MATCH_MIN = 95
 POWER_DIR ?= $(CHECKS_DIR)/power
-POWER_NETLIST ?= $(PLACED_DIR)/5_place.v
-POWER_DEF ?= $(basename $(POWER_NETLIST)).def
+# Take the last layout from placement on, so the clock tree counts once it exists
+POWER_DEF ?= $(lastword $(sort $(wildcard $(PLACED_DIR)/[5-9]_*.def)))
 POWER_SPEF ?=
 POWER_SDC ?= constraints/sf_slice_func.sdc
-POWER_SCOPE ?= sf_tb/dut
-POWER_FULL ?= $(POWER_DIR)/workload.saif
-POWER_IDLE ?= $(POWER_DIR)/idle.saif
+POWER_FULL ?= $(POWER_DIR)/workload.act
+POWER_IDLE ?= $(POWER_DIR)/idle.act
 POWER_LIBERTY = $(foreach group,INVBUF_%_TT_nldm_220122.lib.gz SIMPLE_%_TT_nldm_211120.lib.gz AO_%_TT_nldm_211120.lib.gz \
 	OA_%_TT_nldm_211120.lib.gz SEQ_%_TT_nldm_220123.lib,$(foreach flavour,RVT LVT SLVT,$(KIT_LIBERTY)/asap7sc7p5t_$(subst %,$(flavour),$(group)))) \
 	$(KIT_LIBERTY)/fakeram7_2048x39.lib
@@ -115,32 +109,42 @@ POWER_LEF = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.l
 POWER_RC ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl
 POWER_TOOL ?= openroad
 
-# The testbench runs on the netlist with an activity dump bound into it
-$(POWER_DIR)/sf_tb: $(POWER_NETLIST) $(BENCH_FILES) scripts/power_dump.sv scripts/cell_models.tcl
+# Build the RTL testbench with the activity dump bound into it
+$(POWER_DIR)/sf_tb: $(BENCH_FILES) $(BENCH_RTL) scripts/power_dump.sv
 	@mkdir -p $(POWER_DIR)
-	grep -oE '^\s*\w+_ASAP7_75t_(R|L|SL)\b' $(POWER_NETLIST) | tr -d ' ' | sort -u > $(POWER_DIR)/cells.txt
-	tclsh scripts/cell_models.tcl $(POWER_DIR)/cells.txt $(KIT_VERILOG) $(POWER_DIR)/cell_models.v
-	@echo "check-power-ratio: building the testbench on $(POWER_NETLIST), log $(POWER_DIR)/build.log"
-	@$(GATE_VERILATOR) --trace-saif --trace-underscore --top-module sf_tb --Mdir $(POWER_DIR)/obj -o ../sf_tb \
-	    $(GATE_KIT_FILES) $(POWER_DIR)/cell_models.v sim/fakeram7_2048x39.v $(POWER_NETLIST) $(BENCH_FILES) \
-	    scripts/power_dump.sv > $(POWER_DIR)/build.log 2>&1 || { tail -20 $(POWER_DIR)/build.log; echo "FAIL check-power-ratio: the testbench did not build"; exit 1; }
+	$(call sim_cell_models,$(POWER_DIR)/cells.v)
+	@echo "check-power-ratio: building the testbench with the activity dump, log $(POWER_DIR)/build.log"
+	@$(SIM_COMPILE) $(SIM_FLAGS) $(POWER_SIM_TRACE) --top-module sf_tb --Mdir $(POWER_DIR)/obj -o ../sf_tb \
+	    $(BENCH_RTL) $(POWER_DIR)/cells.v $(BENCH_FILES) scripts/power_dump.sv > $(POWER_DIR)/build.log 2>&1 \
+	    || { tail -20 $(POWER_DIR)/build.log; echo "FAIL check-power-ratio: the testbench did not build"; exit 1; }
 
-# Dump one run: the bench's verdict is printed, but only the activity is used
-$(POWER_DIR)/%.saif: $(POWER_DIR)/sf_tb
-	@echo "check-power-ratio: +test=$* on the netlist"
-	@$(POWER_DIR)/sf_tb +test=$* +seed=1 +period_ns=$(BENCH_PERIOD) +dump=$(abspath $@) > $(POWER_DIR)/$*.log 2>&1; \
-	echo "check-power-ratio: +test=$* exit $$?, last line: $$(grep -v '^- ' $(POWER_DIR)/$*.log | tail -n 1)"
-	@test -s $@ || { echo "FAIL check-power-ratio: no activity in $@"; exit 1; }
+# Run once for the verdict and the window, then again to dump the window
+$(POWER_DIR)/%.act: $(POWER_DIR)/sf_tb scripts/vcd_activity.py
+	@echo "check-power-ratio: +test=$* on the RTL"
+	@$(POWER_DIR)/sf_tb +test=$* +seed=1 +period_ns=$(BENCH_PERIOD) > $(POWER_DIR)/$*.log 2>&1; \
+	last=$$(grep -v '^- ' $(POWER_DIR)/$*.log | tail -n 1); \
+	[ "$$last" = "BENCH PASS" ] || { echo "check-power-ratio: +test=$* ended with '$$last'"; echo "FAIL check-power-ratio"; exit 1; }
+	@from=$$(sed -n 's/^FIGURE [a-z]*_from_ns //p' $(POWER_DIR)/$*.log); \
+	to=$$(sed -n 's/^FIGURE [a-z]*_to_ns //p' $(POWER_DIR)/$*.log); \
+	[ -n "$$from" ] && [ -n "$$to" ] || { echo "check-power-ratio: no window in $(POWER_DIR)/$*.log"; echo "FAIL check-power-ratio"; exit 1; }; \
+	echo "check-power-ratio: +test=$* dumping $$from ns to $$to ns"; \
+	$(POWER_DIR)/sf_tb +test=$* +seed=1 +period_ns=$(BENCH_PERIOD) +dump=$(abspath $(POWER_DIR))/$*.vcd \
+	    +dump_from_ns=$$from +dump_to_ns=$$to > $(POWER_DIR)/$*_dump.log 2>&1 \
+	    || { tail -5 $(POWER_DIR)/$*_dump.log; echo "FAIL check-power-ratio: the dump run of +test=$* failed"; exit 1; }; \
+	python3 scripts/vcd_activity.py $(POWER_DIR)/$*.vcd sf_tb.dut $@ $$(awk "BEGIN { print $$to - $$from }")
 
 # Run: $(1) full-load activity, $(2) idle activity
 define power_check
-	POWER_DEF=$(POWER_DEF) POWER_SPEF='$(POWER_SPEF)' POWER_SDC=$(POWER_SDC) POWER_FULL=$(1) POWER_IDLE=$(2) \
-	POWER_SCOPE=$(POWER_SCOPE) POWER_LIMIT=$(IDLE_MAX_PERCENT) POWER_LIBERTY='$(POWER_LIBERTY)' POWER_LEF='$(POWER_LEF)' \
-	POWER_RC=$(POWER_RC) $(POWER_TOOL) -exit -no_init -threads $(CHECKS_THREADS) scripts/power_ratio.tcl
+	{ POWER_DEF=$(POWER_DEF) POWER_SPEF='$(POWER_SPEF)' POWER_SDC=$(POWER_SDC) POWER_FULL=$(1) POWER_IDLE=$(2) \
+	POWER_LIMIT=$(IDLE_MAX_PERCENT) POWER_MATCH_MIN=$(POWER_MATCH_MIN) POWER_LIBERTY='$(POWER_LIBERTY)' POWER_LEF='$(POWER_LEF)' \
+	POWER_RC=$(POWER_RC) $(POWER_TOOL) -exit -no_init -threads 1 scripts/power_ratio.tcl 2>&1; echo $$? > $(3).status; } \
+	| tee $(3) | grep --line-buffered -v '^\[\(WARNING STA-1212\|INFO ODB\)'; exit $$(cat $(3).status)
 endef
 
 check-power-ratio: $(POWER_FULL) $(POWER_IDLE)
-	$(call power_check,$(POWER_FULL),$(POWER_IDLE))
+	@test -n "$(POWER_DEF)" || { echo "check-power-ratio: no placed DEF in $(PLACED_DIR)"; echo "FAIL check-power-ratio"; exit 1; }
+	@echo "check-power-ratio: power of $(POWER_DEF), log $(POWER_DIR)/ratio.log"
+	@$(call power_check,$(POWER_FULL),$(POWER_IDLE),$(POWER_DIR)/ratio.log)
 
 # Every check on its bad input
 
@@ -150,10 +154,12 @@ CASES_LOG = $(CHECKS_DIR)/cases
 # Run: $(1) name, $(2) command, $(3) line that the failure must print
 define expect_failure
 	@mkdir -p $(CASES_LOG)
-	@echo "check-cases: $(1), expecting FAIL"
-	@if $(2) > $(CASES_LOG)/$(1).log 2>&1; then echo "check-cases: $(1) passed a bad input"; echo "FAIL check-cases"; exit 1; fi
-	@grep -q "$(3)" $(CASES_LOG)/$(1).log || { tail -5 $(CASES_LOG)/$(1).log; echo "check-cases: $(1) failed without '$(3)'"; echo "FAIL check-cases"; exit 1; }
-	@grep -m 4 "$(3)\|^FAIL" $(CASES_LOG)/$(1).log | sed 's/^/    /'
+	@echo "check-cases: $(1), expecting FAIL, log $(CASES_LOG)/$(1).log"
+	@start=$$(date +%s); \
+	if ( $(2) ) > $(CASES_LOG)/$(1).log 2>&1; then echo "check-cases: $(1) passed a bad input"; echo "FAIL check-cases"; exit 1; fi; \
+	grep -q "$(3)" $(CASES_LOG)/$(1).log || { tail -5 $(CASES_LOG)/$(1).log; echo "check-cases: $(1) failed without '$(3)'"; echo "FAIL check-cases"; exit 1; }; \
+	grep -m 4 "$(3)\|^FAIL" $(CASES_LOG)/$(1).log | sed 's/^/    /'; \
+	echo "check-cases: $(1) failed as expected in $$(( $$(date +%s) - start )) s"
 endef
 
 $(SCAN_CASE_DIR)/netlist.v: $(SCAN_NETLIST) tests/cases/check_scan_broken_chain.tcl
@@ -167,5 +173,5 @@ check-cases: $(SCAN_CASE_DIR)/netlist.v $(POWER_FULL) $(POWER_IDLE)
 	$(call expect_failure,xprop,$(MAKE) --no-print-directory check-xprop-case,outputs unknown in [1-9])
 	$(call expect_failure,scan,$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SCAN_CASE_DIR)/netlist.v SCAN_DIR=$(SCAN_CASE_DIR),^chain  5 .* FAIL)
 	@grep -q "^5 .* stops at" $(CASES_LOG)/scan.log || { echo "check-cases: the trace did not find the break in chain 5"; echo "FAIL check-cases"; exit 1; }
-	$(call expect_failure,power,$(call power_check,$(POWER_IDLE),$(POWER_FULL)),^idle is .* limit)
+	$(call expect_failure,power,$(call power_check,$(POWER_IDLE),$(POWER_FULL),$(CASES_LOG)/power_ratio.log),^idle is .* limit)
 	@echo "PASS check-cases"

@@ -6,8 +6,10 @@ the power grid. Four targets of the specification are outside it, and you check
 them with the make targets below. Each target prints its progress and ends with
 a ``PASS`` or ``FAIL`` line, and exits non-zero on ``FAIL``. A check that cannot
 run (a missing file, a tool that fails, an unparsed report) also ends in
-``FAIL``. Outputs go to ``build/checks/``. The simulator and its options are set
-in ``tools/mk/checks.mk``, and ``tools/README.rst`` names the tool for each step.
+``FAIL``. Outputs go to ``build/checks/``, or to the folder that you give in
+``CHECKS_DIR``. ``CHECKS_THREADS`` (2 by default) sets the build jobs of the
+simulator. The simulator's commands and options are set in
+``tools/mk/checks.mk``, and ``tools/README.rst`` names the tool for each step.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +33,8 @@ in ``tools/mk/checks.mk``, and ``tools/README.rst`` names the tool for each step
    * - ``check-power-ratio``
      - idle against full-load standard-cell power
      - idle at most 15% of full load
-     - ``build/flow/5_place.v`` and its DEF
+     - RTL activity of the testbench, on the last DEF in ``build/flow/`` from
+       placement on
 
 Run ``make check-cases`` to see every check fail on its bad input. It passes
 only if each check fails, and fails for the expected reason.
@@ -44,10 +47,10 @@ through the scan flops' ``QN`` and ``SI`` pins and any buffers and inverters,
 and compares each length with the stitcher's record
 (``build/flow/reports/scan_chains.txt``). ASAP7 scan flops have only ``QN``, so
 a chain of odd length delivers the inverted pattern, and the check expects
-that. The netlist is then simulated in Verilator with the kit's cell models,
-read from the installed platform at run time. The kit has Verilog for RVT cells
-only, so ``scripts/cell_models.tcl`` writes renamed LVT and SLVT copies into the
-build folder.
+that. The netlist is then simulated with the kit's cell models, read from the
+installed platform at run time. The kit has Verilog for RVT cells only, so
+``scripts/cell_models.tcl`` writes renamed LVT and SLVT copies into the build
+folder.
 
 The testbench holds ``scan_en`` and ``test_mode`` high and runs both clocks at
 10 ns. It shifts 0011 repeated, then zeros, then a single 1 and zeros again into
@@ -60,8 +63,8 @@ value of a flop on the ungated clock in the same time step. The generated
 models add 10 ps to every flop and latch output to avoid this race.
 
 To check another netlist, such as the final one, give ``SCAN_NETLIST``, and
-``SCAN_RECORD`` if its chain record is elsewhere. The build takes about eight
-minutes on two cores, and the shift itself about a second.
+``SCAN_RECORD`` if its chain record is elsewhere. The whole check takes about
+20 seconds: 8 for the build and 5 for the shift.
 
 Unknown outputs after reset
 ---------------------------
@@ -75,6 +78,16 @@ write of 2048 cycles. Every cycle after reset, each ``req_ready`` and
 ``fl_link_up`` on ``fclk``. The run also fails on any error that the design's
 own assertions report, because a run that ends in error proves nothing about the
 outputs.
+
+The design's assertions are switched off until the resets are released. The
+reset synchronizer takes three ``clk`` edges to reach the registers, so the
+macro enable and write of every way are unknown at the edges at 472, 1416 and
+2360 ps. The edge parity assertion in ``sf_sram_2048x39`` evaluates
+``$past()`` over those values and fails, once for each of the sixteen
+wrappers at each of the three edges. From the fourth edge on, both signals are
+0, and in the 5000 cycles after reset the assertion holds. A forced read and
+write two edges apart after reset still fails the run, so the assertion is
+checked.
 
 Vt mix and banned cells
 -----------------------
@@ -92,26 +105,55 @@ you give ``BANNED_MAX``, as the kit-update ECO does::
 Idle power
 ----------
 
-``make check-power-ratio`` builds the testbench on the placed netlist with an
-activity dump bound into it (``scripts/power_dump.sv``), runs ``+test=workload``
-and ``+test=idle`` with ``+dump=FILE``, and writes SAIF. The dump is made only
-when the plusarg is given, so the sign-off runs of the testbench write no file.
-``scripts/power_ratio.tcl`` then reads the typical-corner libraries, the DEF and
-the functional constraints in OpenROAD, annotates each run's activity under
-``sf_tb/dut`` and sums the power of every instance except the sixteen macros.
-The check fails if idle is above 15% of full load.
+``make check-power-ratio`` builds the testbench on the RTL with an activity
+dump bound into it (``scripts/power_dump.sv``). It runs ``+test=workload`` and
+``+test=idle`` once each without the dump, and each run must end in ``BENCH
+PASS``. The run prints its measuring window (``FIGURE load_from_ns`` and
+``load_to_ns``, or ``idle_from_ns`` and ``idle_to_ns``). The same run is then
+repeated with ``+dump=FILE``, ``+dump_from_ns`` and ``+dump_to_ns``, which
+dumps the values of ``sf_tb.dut`` alone within the window and ends the run at
+its end. The testbench writes no file without ``+dump``.
+``scripts/vcd_activity.py`` reduces each dump to a toggle count and a high time
+for every bit.
 
-Until a routed database with extracted parasitics exists, the check runs on
-``build/flow/5_place.v`` with parasitics estimated from the placement. Note that
-the testbench runs slowly on the netlist with the dump on (about 3 ns of
-simulated time a second), so the idle run alone takes about half an hour. Give
-``POWER_NETLIST`` and ``POWER_SPEF`` to run it on the final netlist, or
-``POWER_FULL`` and ``POWER_IDLE`` to use activity files from elsewhere. Because
-the figures rest on the typical SRAM view and estimated wires, they are
-estimates.
+``scripts/power_ratio.tcl`` then reads the typical-corner libraries, the DEF
+and the functional constraints in OpenROAD, with parasitics estimated from the
+placement, or read from ``POWER_SPEF`` when you give one. The DEF is the last
+one in ``build/flow/`` from placement on (``5_place.def`` or later), so the
+clock tree is counted as soon as it exists. Give ``POWER_DEF`` to choose
+another. Synthesis keeps each
+register's name in its flop's instance name (``u_link.u_tx.fl_tx_data[54]$_DFF_P_``),
+so each flop's ``QN`` gets its register's toggle rate and the complement of
+its duty. Each clock gate's ``ENA`` pin and every input port except the clocks
+are set from the dump in the same way. The timer propagates this activity
+through the logic and computes each gated clock from its enable. The check
+sums the power of every instance except the sixteen macros, for each run, and
+fails if idle is above 15% of full load. It also fails if fewer than 95% of the
+flops find their register in the dump, which happens when the netlist and the
+RTL have drifted apart.
+
+The figure rests on the RTL's activity at the register outputs, the clock gate
+enables and the inputs, propagated through the netlist by probability. It
+leaves out the following:
+
+* glitches, and any correlation between signals that the propagation cannot
+  see;
+* the clock tree buffers and the hold and timing repair, on a DEF from before
+  the clock tree;
+* the macros, whose power is reported beside the figure but not counted.
+
+Because the figures rest on the typical corner and estimated wires, they are
+estimates. Give ``POWER_SPEF`` with the final DEF to use extracted wires.
+The RTL runs and the reduction take about 40 seconds, and OpenROAD about four
+minutes, of which reading the design takes 40 seconds and each run's power
+about two minutes.
 
 Results
 -------
+
+These results are for the RTL and the layouts in ``build/flow/`` as they stood
+when the checks were last run. Run times are wall-clock times on one to three
+cores.
 
 .. list-table::
    :header-rows: 1
@@ -119,22 +161,41 @@ Results
    * - Check
      - Input
      - Result
+     - Run time
    * - ``check-scan``
      - ``4_gplace.v``
-     - FAIL: every chain traces cleanly, but no chain shifts, because most clock
-       gates have their test enable tied low in the RTL
+     - PASS: all 16 chains (9,787 flops) deliver the pattern after their
+       length, with their polarity
+     - 21 s
    * - ``check-xprop``
      - the RTL
-     - FAIL: no control output is unknown, but the macro wrapper's assertion
-       reports a write on the read parity at 472 ns and every 944 ns after
+     - PASS: no control output unknown in 5000 cycles after reset, and no
+       assertion fails
+     - 2 s
    * - ``check-cells``
-     - ``5_place.def``
-     - PASS: SLVT 5.7% of 40,310 cells, no banned cell
+     - ``8_route.def``
+     - PASS: SLVT 7.19% of 59,546 cells, no banned cell
+     - 3 s
    * - ``check-power-ratio``
-     - ``5_place.v``
-     - not run to the end: the idle activity was dumped, the workload run was
-       not, and OpenROAD stops reading the SAIF at the testbench package's
-       scope, which Verilator writes beside the design
+     - ``5_place.def``, no clock tree
+     - PASS: idle 1.123 mW, full load 10.302 mW, 10.9%
+     - 4 min 52 s
+   * - ``check-power-ratio``
+     - ``6_cts.def``
+     - FAIL: idle 3.522 mW, full load 14.430 mW, 24.4%
+     - 3 min 29 s
+   * - ``check-power-ratio``
+     - ``8_route.def``
+     - FAIL: idle 3.595 mW, full load 15.088 mW, 23.8%
+     - 4 min 15 s
+
+The clock tree decides the idle figure. On ``8_route.def`` the cells that
+OpenROAD counts as clock network (the tree's buffers and the clock gates) take
+2.46 mW at idle against 4.50 mW at full load, because the trunk up to every
+clock gate and to every ungated flop toggles in both runs. Before the tree is
+built, the same activity gives 10.9%. Every flop of these layouts found its
+register in the dump. No routed SPEF was available, so all three runs use wires
+estimated from the placement.
 
 Bad inputs
 ----------
@@ -148,7 +209,7 @@ Bad inputs
    * - ``check-scan``
      - the netlist with ``SI`` of the 100th flop of chain 5 tied low, written by
        ``tests/cases/check_scan_broken_chain.tcl``
-     - chain 5 fails
+     - the trace stops in chain 5, and chain 5 fails in the shift simulation
    * - ``check-xprop``
      - the RTL with the request buffer's occupancy left without reset, by
        ``tests/cases/check_xprop_no_reset.sed``
@@ -160,3 +221,7 @@ Bad inputs
    * - ``check-power-ratio``
      - the two activity files swapped
      - idle above 100% of full load
+
+``make check-cases`` took 3 min 37 s with the broken netlist already built, and
+5 min 4 s when it had to be written and built. Most of the time is the power
+case.

@@ -1,8 +1,4 @@
 # Idle against full-load standard-cell power
-#
-# Environment: POWER_DEF, POWER_SPEF (empty: parasitics estimated from the
-# placement), POWER_SDC, POWER_FULL and POWER_IDLE (VCD or SAIF), POWER_SCOPE,
-# POWER_LIMIT (percent), POWER_LIBERTY, POWER_LEF, POWER_RC (layer RC script).
 
 proc fail {message} {
   puts "check-power-ratio: $message"
@@ -10,7 +6,12 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {POWER_DEF POWER_SDC POWER_FULL POWER_IDLE POWER_SCOPE POWER_LIMIT POWER_LIBERTY POWER_LEF POWER_RC} {
+set start [clock seconds]
+proc progress {message} {
+  puts "check-power-ratio: [expr {[clock seconds] - $::start}] s, $message"
+}
+
+foreach name {POWER_DEF POWER_SDC POWER_FULL POWER_IDLE POWER_LIMIT POWER_LIBERTY POWER_LEF POWER_RC POWER_MATCH_MIN} {
   if {![info exists ::env($name)] || $::env($name) eq {}} { fail "$name is not set" }
 }
 foreach name {POWER_DEF POWER_SDC POWER_FULL POWER_IDLE POWER_RC} {
@@ -35,39 +36,106 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne {}} {
   source $::env(POWER_RC)
   estimate_parasitics -placement
 }
+progress "design read"
 
-# Sum standard-cell power, leaving out the macros
+# Find the pins that take activity from the RTL
+# Flops keep their register's name with a suffix such as $_DFF_P_, and each
+# clock gate's enable is the ENA pin of the cell inside sf_clock_gate. A scan
+# flop drives only QN, so its duty is the complement of the register's.
 set macros {}
+set targets {}
+set flop_count 0
 foreach inst [get_cells *] {
-  if {[string match fakeram* [get_property $inst ref_name]]} {
+  set cell [get_property $inst ref_name]
+  set name [string map {\\ {}} [get_property $inst full_name]]
+  if {[string match fakeram* $cell]} {
     lappend macros $inst
+  } elseif {[string match ICG* $cell]} {
+    foreach pin [get_pins -of_objects $inst] {
+      if {[get_property $pin lib_pin_name] eq "ENA"} { lappend targets $pin $name.ENA 0 }
+    }
+  } elseif {[regexp {^(.+)\$_[A-Z0-9_]+_$} $name -> register]} {
+    incr flop_count
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      lappend targets $pin $register [expr {[get_property $pin lib_pin_name] eq "QN"}]
+    }
   }
 }
-puts "check-power-ratio: [llength $macros] macros left out"
+set ports {}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_property $port full_name]
+  if {$name ni {clk fclk}} { lappend ports $port $name }
+}
+progress "$flop_count flops, [llength $macros] macros left out, [expr {[llength $ports] / 2}] input ports"
 
-proc cell_power {activity} {
-  set scope $::env(POWER_SCOPE)
-  if {[string match *.saif $activity]} {
-    read_saif -scope $scope $activity
-  } else {
-    read_vcd -scope $scope $activity
+set clock_period [get_property [get_clocks clk] period]
+
+# Set the activity of one run
+# A bit's activity is its toggle count per clk period over the window, and its
+# duty the share of the window that it was high.
+proc annotate {table} {
+  set channel [open $table r]
+  set window {}
+  set activity {}
+  while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line]} continue
+    if {[regexp {^window_ps (\d+)$} $line -> window]} continue
+    if {[llength $line] != 3} { fail "unparsed line in $table: $line" }
+    lassign $line name toggles high
+    dict set activity $name [list $toggles $high]
   }
-  set corner [sta::cmd_scene]
-  lassign [sta::design_power $corner] internal switching leakage total
+  close $channel
+  if {$window eq {} || $window <= 0} { fail "no window in $table" }
+
+  # Scale by the clock period in picoseconds
+  set period_ps [expr {[sta::time_ui_sta $::clock_period] * 1e12}]
+  set cycles [expr {$window / $period_ps}]
+  set matched 0
+  set flops_matched 0
+  foreach {pin key invert} $::targets {
+    if {![dict exists $activity $key]} continue
+    lassign [dict get $activity $key] toggles high
+    set duty [expr {double($high) / $window}]
+    if {$invert} { set duty [expr {1.0 - $duty}] }
+    set_power_activity -pins $pin -activity [expr {$toggles / $cycles}] -duty $duty -clock clk
+    incr matched
+    if {![string match *.ENA $key]} { incr flops_matched }
+  }
+  foreach {port key} $::ports {
+    if {![dict exists $activity $key]} { fail "no activity for input $key in $table" }
+    lassign [dict get $activity $key] toggles high
+    set_power_activity -input_ports $port -activity [expr {$toggles / $cycles}] -duty [expr {double($high) / $window}] -clock clk
+  }
+  set share [expr {100.0 * $flops_matched / $::flop_count}]
+  progress [format "%s, %.0f cycles, %d pins annotated, %d of %d flops (%.1f%%) matched" \
+          [file tail $table] $cycles $matched $flops_matched $::flop_count $share]
+  if {$share < $::env(POWER_MATCH_MIN)} {
+    fail [format "only %.1f%% of flops found their register, at least %s%% needed" $share $::env(POWER_MATCH_MIN)]
+  }
+}
+
+# Sum standard-cell power, leaving out the macros
+proc cell_power {} {
+  set scene [sta::cmd_scene]
+  lassign [sta::design_power $scene] internal switching leakage total
   set macro_total 0.0
   foreach inst $::macros {
-    set macro_total [expr {$macro_total + [lindex [sta::instance_power $inst $corner] 3]}]
+    set macro_total [expr {$macro_total + [lindex [sta::instance_power $inst $scene] 3]}]
   }
-  return [list $total $macro_total]
+  return [list [expr {$total - $macro_total}] $macro_total]
 }
 
 # Measure both runs
 puts "check-power-ratio: full load from $::env(POWER_FULL)"
-lassign [cell_power $::env(POWER_FULL)] full_total full_macro
+annotate $::env(POWER_FULL)
+lassign [cell_power] full full_macro
+progress "full load summed"
+report_power
 puts "check-power-ratio: idle from $::env(POWER_IDLE)"
-lassign [cell_power $::env(POWER_IDLE)] idle_total idle_macro
-set full [expr {$full_total - $full_macro}]
-set idle [expr {$idle_total - $idle_macro}]
+annotate $::env(POWER_IDLE)
+lassign [cell_power] idle idle_macro
+progress "idle summed"
+report_power
 if {$full <= 0.0} { fail "full-load standard-cell power is $full W" }
 
 set ratio [expr {100.0 * $idle / $full}]

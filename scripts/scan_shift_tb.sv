@@ -122,7 +122,10 @@ module scan_shift_tb;
                  inverted[chain] ? "inverted" : "direct", first_bad[chain], bad_count[chain], steps, lone_one_seen(chain));
       end
     end
-    $display(failures == 0 ? "SCAN PASS" : "SCAN FAIL");
+    // Print the verdict from two literals, because a conditional between two
+    // strings is printed as a number by the simulator
+    if (failures == 0) $display("SCAN PASS");
+    else $display("SCAN FAIL, %0d of %0d chains wrong", failures, CHAINS);
     $finish;
   end
 endmodule

@@ -107,13 +107,19 @@ module xprop_tb;
     end
   end
 
+  // Hold the design's assertions off until the resets are released
+  // The reset passes a two-stage synchronizer, so the macro controls stay
+  // unknown for the first three clk edges, and a $past() over unknown values
+  // fails the wrapper's edge parity assertion there.
   initial begin
-    $display("xprop: resets held for %0d cycles", RESET_CYCLES);
+    $assertoff(0, dut);
+    $display("xprop: resets held for %0d cycles, assertions off", RESET_CYCLES);
     repeat (RESET_CYCLES) @(posedge fclk);
     @(negedge clk);
     rst_n = 1;
     @(negedge fclk);
     frst_n = 1;
+    $asserton(0, dut);
     checking = 1;
     $display("xprop: resets released at %t, checking every cycle", $realtime);
     for (int cycle = 1; cycle <= RUN_CYCLES; cycle++) begin
