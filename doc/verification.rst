@@ -67,13 +67,13 @@ Runs
      - ``rst_n`` alone in mid-traffic, with a flush running. The cluster models are reset with it, stale acknowledges and link flits are sent during the reset, and every port presents a request throughout. Each request must be taken in the first ready cycle, and the first link access with the first credit. Registers read their reset values, and remote snoops of lines held before the reset miss.
      - R5
    * - ``reset_fclk``
-     - ``frst_n`` alone in mid-traffic, with remote snoops in flight and the clusters still busy. Flits and credits sent while the link is down must be dropped. ``SCRUB_CTRL`` keeps its value, ``CNT_REQ`` does not fall, and remote snoops of held lines hit afterwards. One transmit credit at a time is then granted.
+     - ``frst_n`` alone in mid-traffic, with remote snoops in flight and the clusters still busy. Flits and credits sent while the link is down must be dropped. ``SCRUB_CTRL`` keeps its value, ``CNT_REQ`` does not fall, and remote snoops of held lines hit afterwards. One transmit credit at a time is then granted. With ``test_mode`` high, ``frst_n`` and then ``rst_n`` are held low, and within two cycles of the pin falling ``fl_link_up``, ``fl_rx_credit``, ``fl_tx_valid``, every ``clN_req_ready`` and every ``clN_snp_valid`` must be low until the pin rises. Both domains must then come back up.
      - R5
    * - ``victims``
-     - Cluster and global victims whose line is requested again 0 to 10 cycles after the last acknowledge, then probed by ``RD_U`` from another cluster and by a remote snoop. ``RD_U`` waiting for a slow acknowledge while two misses fill its cluster set. A victim-heavy phase with acknowledges of 150 to 400 cycles that fills the tracker, with ``STATUS`` read under load.
+     - Sixteen sets (set 0, the eleven sets that differ from it in one address bit, and four more) are filled in all sixteen ways with lines of distinct tags, so a stuck macro address bit makes two of them share a word. A single-bit error is planted in a different way of each set, and ``ERR_STATUS`` must name that way and set. Every line is then taken unique by another core of its cluster and evicted, and the sets are filled again, which must need no victim. A set in which each cluster's copy is removed by ``RD_U`` from the next cluster, and a line removed by a remote snoop (a second snoop must miss), must also fill all eight global ways without a victim, and three lines in one cluster set must give one cluster victim. All seven counters are checked exactly after each of these cases. Eight sets then each take a global victim among lines of which a different one has tag bit 25 set, and every line still held is taken unique by another core of its cluster, which must invalidate its holder. Then cluster and global victims whose line is requested again 0 to 10 cycles after the last acknowledge, then probed by ``RD_U`` from another cluster and by a remote snoop. ``RD_U`` waiting for a slow acknowledge while two misses fill its cluster set. A victim-heavy phase with acknowledges of 150 to 400 cycles that fills the tracker, with ``STATUS`` read under load.
      - R2, R3, R4
    * - ``errors``
-     - Reset values, unlisted addresses and read-only ``STATUS``. Single-bit errors in a global way and a cluster way, a double-bit error planted as an entry is freed, and a single-bit error found by scrub, checked by ``CNT_CORR``, ``CNT_UNCORR``, ``ERR_STATUS`` (way, set and write-one-to-clear) and the traffic that follows. All ways but one are disabled, and the flush must end within 2048 sets at 16 cycles each plus the time scrub took. Counters clear on any write.
+     - Reset values, unlisted addresses and read-only ``STATUS``. All ways but global way 7 and way 0 of cluster 0 are disabled. Single-bit errors in both, a double-bit error planted as an entry is freed, and a single-bit error found by scrub, checked by ``CNT_CORR``, ``CNT_UNCORR``, ``ERR_STATUS`` (way, set and write-one-to-clear) and the traffic that follows. A single-bit error is then planted at each of the 39 positions of both ways in turn, each request correcting the previous one, and then a double-bit error at each position as the entry is freed, which the next request must count as uncorrectable. A line of cluster 0 in the only global way is victimized by a new line of cluster 0, which must take the freed cluster way without a cluster victim. All seven counters must match exactly after each of these cases. ``CNT_GVICT`` must read 1 after the one global victim of the run. The flush must end within 2048 sets at 16 cycles each plus the time scrub took. Counters clear on any write.
      - R7
    * - ``way_disable``
      - A cluster way and a global way are disabled under traffic. ``STATUS`` bit 1 must be set and must clear within 2048 sets at 16 cycles each. Afterwards two lines of one set in that cluster leave one held, and once the ways are enabled again both stay held.
@@ -82,7 +82,7 @@ Runs
      - Seeds 1, 2 and 3. Random requests over a small pool of lines, remote snoops, configuration reads and writes, random acknowledge delays, snoop-out stalls, link gaps and transmit depths.
      - R9
    * - ``protocol``
-     - Every counterexample case of the protocol models, with the filters cut to one way in each cluster and two global ways: ``case_victim_line_in_two_clusters``, ``case_r2_completion_race``, ``case_r3_victim_of_waiting_line``, ``case_r4_tracker_space``, ``case_cluster_victim_global_way``, ``case_cmp_then_inv_order`` and ``case_rsnp_waits_for_acks``. Then message races: ``EVICT`` against ``RD_U`` and against a remote snoop, two upgrades at once, ``RD_S`` against a unique copy, a reserved opcode and an ``EVICT`` of nothing, a remote snoop against ``RD_S``, and ``RD_U`` from all sixteen cores at once.
+     - Every counterexample case of the protocol models, with the filters cut to one way in each cluster and two global ways: ``case_victim_line_in_two_clusters``, ``case_r2_completion_race``, ``case_r3_victim_of_waiting_line``, ``case_r4_tracker_space``, ``case_cluster_victim_global_way``, ``case_cmp_then_inv_order``, ``case_rsnp_waits_for_acks`` and ``case_line_match_last_entry``. In the last, fourteen ``RD_U`` wait for acknowledges, so an ``RD_U`` of line A takes the last free tracker entry (``STATUS`` must show 15 live entries). ``RD_S`` of line A can issue once the other fourteen have completed, and must still wait for that ``CMP``. Then message races: ``EVICT`` against ``RD_U`` and against a remote snoop, two upgrades at once, ``RD_S`` against a unique copy, a reserved opcode and an ``EVICT`` of nothing, a remote snoop against ``RD_S``, and ``RD_U`` from all sixteen cores at once.
      - R2, R3, R4
 
 Decisions
@@ -94,8 +94,12 @@ The interface specification leaves the following open. The bench decides them as
 * Every line of a run has the same slice bits (line bits 2 to 0), chosen by the seed. An entry stores the 26-bit tag alone, so lines that differ only in those bits would share one entry.
 * The expected value of a register read is taken when the read is sent, because accesses are served in order.
 * A configuration write in flight when the link goes down leaves the register unknown to the bench until the next write.
+* In test mode a reset pin acts without its synchronizer, so the bench expects the ports held within two cycles of the pin falling.
+* The tracker has 16 entries, the size of the plan, and an ``RD_U`` that waits for acknowledges holds one of them. ``case_line_match_last_entry`` takes its size from ``TRACKER_ENTRIES`` in ``tb/sf_tb_pkg.sv``.
+* ``CNT_HIT`` counts a read whose own cluster filter and the global filter both have an entry for the line, whichever core of the cluster holds it.
+* ``CNT_RSNP`` counts every remote snoop, hit or miss, and ``CNT_CORR`` counts one for each operation that corrects a word.
 
 What is not checked
 -------------------
 
-The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. Counter saturation is not reached. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
+The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.

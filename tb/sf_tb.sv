@@ -256,6 +256,19 @@ module sf_tb;
     wait_request(c, txn);
   endtask
 
+  // Wait until every request issued so far has completed
+  task automatic wait_all_requests(int limit = 20000);
+    int waited = 0;
+    while (u_ref.requests_outstanding() != 0 && errors == 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        bench_error($sformatf("%0d requests not completed after %0d cycles", u_ref.requests_outstanding(), limit));
+        return;
+      end
+    end
+  endtask
+
   task automatic cycles(int count);
     repeat (count) @(negedge clk);
   endtask
@@ -318,6 +331,31 @@ module sf_tb;
     cfg_read(address, data);
     if ((data & mask) !== (value & mask))
       bench_error($sformatf("%s: register %h read %h, expected %h under mask %h", what, address, data, value, mask));
+  endtask
+
+  // Event counters, in register order from CNT_REQ
+  string counter_name [7] = '{"CNT_REQ", "CNT_HIT", "CNT_CVICT", "CNT_GVICT", "CNT_RSNP", "CNT_CORR", "CNT_UNCORR"};
+
+  task automatic clear_counters();
+    int ids [7];
+    for (int i = 0; i < 7; i++) ids[i] = cfg_write_issue(REG_CNT_REQ + 4 * i, 32'h0);
+    wait_response(ids[6]);
+  endtask
+
+  task automatic expect_counters(string label, int expected [7]);
+    int ids [7];
+    for (int i = 0; i < 7; i++) ids[i] = cfg_read_issue(REG_CNT_REQ + 4 * i);
+    wait_response(ids[6]);
+    for (int i = 0; i < 7; i++) begin
+      if (!u_link.response_data.exists(ids[i]))
+        bench_error($sformatf("%s: no data for %s", label, counter_name[i]));
+      else if (u_link.response_data[ids[i]] !== 32'(expected[i]))
+        bench_error($sformatf("%s: %s reads %0d (%h), expected %0d", label, counter_name[i],
+                              u_link.response_data[ids[i]], u_link.response_data[ids[i]], expected[i]));
+    end
+    if (errors == 0)
+      $display("[%0t] %s: counters %0d %0d %0d %0d %0d %0d %0d as expected", $time, label, expected[0], expected[1],
+             expected[2], expected[3], expected[4], expected[5], expected[6]);
   endtask
 
   // Traffic generator
@@ -854,6 +892,47 @@ module sf_tb;
       end
     $display("[%0t] %0d held lines found by remote snoops", $time, checked);
     quiesce("probes");
+
+    // Hold each domain in reset by its raw pin in test mode, where the reset
+    // acts at the first edge instead of the third
+    $display("[%0t] phase test-mode frst_n", $time);
+    @(negedge fclk);
+    test_mode = 1;
+    fcycles(2);
+    frst_n = 0;
+    fcycles(2);
+    for (int i = 0; i < 12; i++) begin
+      if (fl_link_up !== 1'b0 || fl_rx_credit !== 1'b0 || fl_tx_valid !== 1'b0)
+        bench_error($sformatf("link port active %0d fclk cycles after frst_n fell in test mode", i + 2));
+      @(negedge fclk);
+    end
+    frst_n = 1;
+    fcycles(4);
+    test_mode = 0;
+    wait_link_up(400);
+    expect_register(REG_SCRUB_CTRL, 32'hFFFF_FFFF, 32'h0000_2001, "SCRUB_CTRL after frst_n in test mode");
+
+    $display("[%0t] phase test-mode rst_n", $time);
+    @(negedge clk);
+    test_mode = 1;
+    cycles(2);
+    rst_n = 0;
+    cluster_clear();
+    cycles(2);
+    for (int i = 0; i < 12; i++) begin
+      if (req_ready !== 4'b0000 || snp_valid !== 4'b0000)
+        bench_error($sformatf("cluster port active %0d cycles after rst_n fell in test mode: ready %b, snoop valid %b",
+                              i + 2, req_ready, snp_valid));
+      @(negedge clk);
+    end
+    rst_n = 1;
+    rst_rise_time = $realtime;
+    cycles(4);
+    test_mode = 0;
+    wait_link_up(STARTUP_CYCLES + 400);
+    access(1, 2, OP_RD_U, make_line(650, 64'h7900));
+    expect_register(REG_SCRUB_CTRL, 32'hFFFF_FFFF, SCRUB_CTRL_RESET, "SCRUB_CTRL after rst_n in test mode");
+    quiesce("test-mode resets");
   endtask
 
   // Victims with slow acknowledges
@@ -915,11 +994,150 @@ module sf_tb;
     quiesce(label);
   endtask
 
+  // Set 0 and the sets that differ from it in one address bit, so that any
+  // macro address bit stuck at either value makes two of them share a word.
+  // Four more sets give one set for each of the sixteen ways.
+  function automatic int address_bit_set(int index);
+    int extra [4] = '{'h7FF, 'h555, 'h2AA, 'h0F0};
+    if (index == 0) return 0;
+    if (index <= 11) return 1 << (index - 1);
+    return extra[index - 12];
+  endfunction
+
+  // Lines of the sixteen sets, eight a set, held in the order core 0.0,
+  // core 0.1, core 1.0 and so on
+  logic [39:0] set_lines [$];
+
+  // Fill the eight global ways and both ways of every cluster in sixteen sets.
+  // Every line has its own tag, so that two sets sharing a word never look alike.
+  task automatic fill_address_bit_sets(longint tag_base, bit plant_errors);
+    set_lines.delete();
+    for (int i = 0; i < 16; i++) begin
+      int set = address_bit_set(i);
+      int first = set_lines.size();
+
+      // Plant a single-bit error in way i, which the fill writes once
+      if (plant_errors) cfg_write(REG_ERR_INJECT, inject_word(0, i, (7 * i + 1) % 39));
+
+      for (int g = 0; g < 8; g++) set_lines.push_back(make_line(set, tag_base + longint'(8 * i + g)));
+      for (int n = first; n < set_lines.size(); n++) void'(request((n % 8) / 2, n % 2, OP_RD_S, set_lines[n]));
+      wait_all_requests();
+
+      // Read the set once more, so that the error is found before the next set
+      if (plant_errors) begin
+        access(0, 2, OP_RD_S, set_lines[first]);
+        expect_error_status($sformatf("single-bit error planted in way %0d of set %0d", i, set), 0, i, set);
+      end
+    end
+  endtask
+
+  // Issue one request for each line of the sixteen sets and wait for all
+  task automatic request_address_bit_sets(int core, int op);
+    foreach (set_lines[n]) void'(request((n % 8) / 2, core, op, set_lines[n]));
+    wait_all_requests();
+  endtask
+
+  task automatic every_way_and_address_bit();
+    int expected [7];
+    $display("[%0t] phase every way and address bit", $time);
+    clear_counters();
+    fill_address_bit_sets(64'h1_0800, 1);
+
+    // Make every line's next step depend on its own entry
+    request_address_bit_sets(3, OP_RD_U);
+    quiesce("address bit sets probed");
+    request_address_bit_sets(3, OP_EVICT);
+    quiesce("address bit sets released");
+
+    // Released global entries leave their ways free for new lines
+    fill_address_bit_sets(64'h1_0A00, 0);
+    quiesce("address bit sets filled again");
+    expected = '{16 * 9 + 3 * 128, 16 + 128, 0, 0, 0, 16, 0};
+    expect_counters("every way and address bit", expected);
+  endtask
+
+  // Global entries must be freed by the last EVICT and by remote snoops
+  task automatic released_global_entries();
+    int expected [7];
+    logic [39:0] fill [$];
+    logic [39:0] line;
+    bit hit;
+    $display("[%0t] phase released global entries", $time);
+    clear_counters();
+
+    // Remove each cluster's copy by RD_U from the next cluster, which then evicts it
+    for (int c = 0; c < 4; c++) begin
+      line = make_line(1700, 64'h900 + c);
+      access(c, 0, OP_RD_S, line);
+      access((c + 1) % 4, 1, OP_RD_U, line);
+      access((c + 1) % 4, 1, OP_EVICT, line);
+    end
+
+    // Snoop a shared line twice
+    line = make_line(1700, 64'h910);
+    access(1, 2, OP_RD_S, line);
+    access(2, 2, OP_RD_S, line);
+    rsnp(line, hit);
+    if (!hit) bench_error("first RSNP of a line held in two clusters missed");
+    rsnp(line, hit);
+    if (hit) bench_error("second RSNP of a line hit after the first removed every copy");
+
+    // Fill all eight global ways of the set, which needs no victim
+    for (int g = 0; g < 8; g++) fill.push_back(make_line(1700, 64'h920 + g));
+    foreach (fill[g]) void'(request(g / 2, g % 2, OP_RD_S, fill[g]));
+    wait_all_requests();
+    quiesce("released global entries");
+    expected = '{12 + 2 + 8, 0, 0, 0, 2, 0, 0};
+    expect_counters("released global entries", expected);
+
+    // Take exactly one cluster victim
+    for (int i = 0; i < 3; i++) access(0, 2, OP_RD_S, make_line(1701, 64'h940 + i));
+    quiesce("one cluster victim");
+    expected = '{12 + 2 + 8 + 3, 0, 1, 0, 2, 0, 0};
+    expect_counters("one cluster victim", expected);
+  endtask
+
+  // Global victims among lines of which one has tag bit 25 set, a different
+  // line in each of eight sets, so that every way once holds the high bit
+  task automatic high_tag_victims();
+    logic [39:0] lines [$];
+    longint tag;
+    $display("[%0t] phase global victims with a high tag bit", $time);
+    cfg_write(REG_CNT_GVICT, 32'h0);
+    for (int k = 0; k < 8; k++)
+      for (int g = 0; g < 8; g++) begin
+        tag = 64'h1_0C00 + 8 * k + g;
+        if (g == k) tag = tag | 64'h200_0000;
+        lines.push_back(make_line(1710 + k, tag));
+      end
+
+    // Fill each set one line at a time, then take a ninth line
+    foreach (lines[n]) begin
+      void'(request((n % 8) / 2, n % 2, OP_RD_S, lines[n]));
+      wait_all_requests();
+      if (n % 8 == 7) begin
+        void'(request((n / 8) % 4, 2, OP_RD_S, make_line(1710 + n / 8, 64'h1_0CF0 + n / 8)));
+        wait_all_requests();
+      end
+    end
+    quiesce("global victims with a high tag bit");
+    expect_register(REG_CNT_GVICT, 32'hFFFF_FFFF, 32'd8, "CNT_GVICT after eight global victims");
+
+    // Every line still held must still have its global entry
+    foreach (lines[n])
+      if (u_ref.holders(lines[n]) != 0) void'(request((n % 8) / 2, 3, OP_RD_U, lines[n]));
+    wait_all_requests();
+    quiesce("lines beside the high tag victims");
+  endtask
+
   task automatic test_victims();
     logic [31:0] data;
     watchdog_ns = 40000 * clk_period;
     start_up();
     cfg_write(REG_SCRUB_CTRL, 32'h0000_0400);
+    every_way_and_address_bit();
+    released_global_entries();
+    high_tag_victims();
 
     // Cluster victim, its last acknowledge and a new request for it
     $display("[%0t] phase cluster victims", $time);
@@ -1028,6 +1246,8 @@ module sf_tb;
     logic [39:0] b;
     logic [39:0] c3;
     logic [39:0] d;
+    logic [39:0] e;
+    int expected [7];
     bit hit;
     int waited;
     int scrub_cycles;
@@ -1051,23 +1271,23 @@ module sf_tb;
     cfg_write(REG_SCRUB_CTRL, 32'h0000_1000);
     expect_register(REG_SCRUB_CTRL, 32'hFFFF_FFFF, 32'h0000_1000, "SCRUB_CTRL with scrub off");
 
-    // Leave one global way and one way of cluster 0
+    // Leave global way 7 and way 0 of cluster 0
     flush_start = cycle;
-    cfg_write(REG_WAY_DISABLE, 32'h0000_FE02);
+    cfg_write(REG_WAY_DISABLE, 32'h0000_7F02);
     expect_register(REG_STATUS, 32'h0000_0002, 32'h0000_0002, "STATUS after ways were disabled");
 
-    // Plant a single-bit error in global way 0
+    // Plant a single-bit error in global way 7
     $display("[%0t] phase single-bit error, global way", $time);
     a = make_line(300, 64'hA00);
     access(0, 0, OP_RD_S, a);
-    cfg_write(REG_ERR_INJECT, inject_word(0, 0, 5));
+    cfg_write(REG_ERR_INJECT, inject_word(0, 7, 5));
     expect_register(REG_ERR_INJECT, 32'h1, 32'h1, "ERR_INJECT armed");
     access(1, 0, OP_RD_S, a);
     expect_register(REG_ERR_INJECT, 32'h1, 32'h0, "ERR_INJECT after the write-back");
     access(2, 0, OP_RD_S, a);
     expect_register(REG_CNT_CORR, 32'hFFFF_FFFF, 32'h1, "CNT_CORR after a single-bit error");
     expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h0, "CNT_UNCORR after a single-bit error");
-    expect_error_status("single-bit error in global way 0", 0, 0, 300);
+    expect_error_status("single-bit error in global way 7", 0, 7, 300);
     access(3, 0, OP_RD_U, a);
     cfg_write(REG_ERR_STATUS, 32'h1);
     expect_register(REG_ERR_STATUS, 32'h3, 32'h0, "ERR_STATUS after clearing bit 0");
@@ -1087,12 +1307,12 @@ module sf_tb;
     $display("[%0t] phase double-bit error", $time);
     c3 = make_line(302, 64'hC00);
     access(3, 1, OP_RD_S, c3);
-    cfg_write(REG_ERR_INJECT, inject_word(1, 0, 38));
+    cfg_write(REG_ERR_INJECT, inject_word(1, 7, 38));
     access(3, 1, OP_EVICT, c3);
     access(3, 2, OP_RD_S, c3);
     expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h1, "CNT_UNCORR after a double-bit error");
     expect_register(REG_CNT_CORR, 32'hFFFF_FFFF, 32'h2, "CNT_CORR after a double-bit error");
-    expect_error_status("double-bit error in global way 0", 1, 0, 302);
+    expect_error_status("double-bit error in global way 7", 1, 7, 302);
     rsnp(c3, hit);
     if (!hit) bench_error("RSNP missed a line allocated over an uncorrectable word");
     cfg_write(REG_ERR_STATUS, 32'h2);
@@ -1122,6 +1342,59 @@ module sf_tb;
     access(0, 0, OP_RD_S, d);
     expect_register(REG_CNT_CORR, 32'hFFFF_FFFF, 32'h3, "CNT_CORR after the scrubbed set was read again");
 
+    // Plant a single-bit error at every position of global way 7, then of
+    // cluster 0 way 0. Each request corrects the error planted before it and
+    // carries the next one into its write-back.
+    $display("[%0t] phase every bit position", $time);
+    e = make_line(310, 64'hD80);
+    access(0, 0, OP_RD_S, e);
+    clear_counters();
+    for (int position = 0; position < 39; position++) begin
+      cfg_write(REG_ERR_INJECT, inject_word(0, 7, position));
+      access(1, 0, position % 2 ? OP_EVICT : OP_RD_S, e);
+    end
+    access(1, 0, OP_EVICT, e);
+    expect_error_status("last error planted in global way 7", 0, 7, 310);
+    for (int position = 0; position < 39; position++) begin
+      cfg_write(REG_ERR_INJECT, inject_word(0, 8, position));
+      access(0, 1, position % 2 ? OP_EVICT : OP_RD_S, e);
+    end
+    access(0, 1, OP_EVICT, e);
+    expect_error_status("last error planted in cluster 0 way 0", 0, 8, 310);
+
+    // The entry must still be held by core 0.0 alone
+    access(2, 0, OP_RD_U, e);
+    if (u_ref.copy_state(e, 0, 0) != 0) bench_error("RD_U left core 0.0 holding a line after 78 corrected errors");
+    expected = '{2 * 40 + 1, 20, 0, 0, 0, 78, 0};
+    expect_counters("every bit position", expected);
+    cfg_write(REG_ERR_STATUS, 32'h3);
+
+    // Plant a double-bit error at every position of both ways as the entry
+    // is freed. The next request finds the word uncorrectable and takes the
+    // way again.
+    $display("[%0t] phase every double-bit position", $time);
+    clear_counters();
+    e = make_line(311, 64'hD90);
+    access(0, 3, OP_RD_S, e);
+    for (int way = 7; way <= 8; way++)
+      for (int position = 0; position < 39; position++) begin
+        cfg_write(REG_ERR_INJECT, inject_word(1, way, position));
+        access(0, 3, OP_EVICT, e);
+        access(0, 3, OP_RD_S, e);
+      end
+    expect_error_status("last double-bit error planted in cluster 0 way 0", 1, 8, 311);
+
+    // The only global way holds a line of cluster 0, whose only way is full,
+    // so the global victim frees the way that the new line takes
+    e = make_line(312, 64'hDA0);
+    access(0, 0, OP_RD_S, e);
+    access(0, 1, OP_RD_S, make_line(312, 64'hDA1));
+    if (u_ref.copy_state(e, 0, 0) != 0) bench_error("global victim left its line in core 0.0");
+    expected = '{1 + 4 * 39 + 2, 0, 0, 1, 0, 0, 78};
+    expect_counters("every double-bit position", expected);
+    cfg_write(REG_ERR_STATUS, 32'h3);
+    clear_counters();
+
     // Check the disabled ways once the flush is over. Eight ways are flushed
     // one operation each a set. Scrub ran for part of the flush, so its time
     // is allowed on top.
@@ -1133,7 +1406,7 @@ module sf_tb;
     quiesce("one global way");
     cfg_read(REG_CNT_GVICT, data);
     $display("[%0t] CNT_GVICT %0d", $time, data);
-    if (data == 0) bench_error("CNT_GVICT reads zero after a global victim");
+    if (data != 1) bench_error($sformatf("CNT_GVICT reads %0d after one global victim", data));
     cfg_write(REG_CNT_GVICT, 32'hDEAD_BEEF);
     expect_register(REG_CNT_GVICT, 32'hFFFF_FFFF, 32'h0, "CNT_GVICT after a write");
 
@@ -1261,6 +1534,8 @@ module sf_tb;
     int txn [16];
     bit hit;
     int id;
+    longint invs;
+    logic [39:0] fillers [$];
     watchdog_ns = 30000 * clk_period;
     start_up();
     cfg_write(REG_SCRUB_CTRL, 32'h0000_0400);
@@ -1350,6 +1625,32 @@ module sf_tb;
     if (u_ref.invs_unacked() != 0) bench_error("case_rsnp_waits_for_acks: RSNP_RSP left before the acknowledge");
     set_all_acks(0, 6);
     quiesce("case_rsnp_waits_for_acks");
+
+    // All but two tracker entries wait for acknowledges of RD_U, so the RD_U
+    // of line a takes the last entry. The others are freed without a pipeline
+    // pass, and RD_S of line a must then still wait for its CMP.
+    $display("[%0t] case_line_match_last_entry", $time);
+    a = make_line(1470, 64'h6A00);
+    access(1, 0, OP_RD_S, a);
+    for (int i = 0; i < TRACKER_ENTRIES - 2; i++) fillers.push_back(make_line(1440 + i, 64'h6900));
+    foreach (fillers[i]) void'(request(3, 0, OP_RD_S, fillers[i]));
+    quiesce("fillers placed");
+    set_acks(3, 250, 250);
+    set_acks(1, 600, 600);
+    invs = u_ref.inv_total;
+    foreach (fillers[i]) void'(request(2, 0, OP_RD_U, fillers[i]));
+    wait_invs(invs + TRACKER_ENTRIES - 2);
+    txn[0] = request(0, 0, OP_RD_U, a);
+    wait_invs(invs + TRACKER_ENTRIES - 1);
+    expect_register(REG_STATUS, 32'h0000_1F00, 32'(TRACKER_ENTRIES - 1) << 8, "STATUS with every RD_U waiting");
+    txn[1] = request(3, 1, OP_RD_S, a);
+    wait_request(3, txn[1]);
+    if (!u_ref.request_done(0, txn[0]))
+      bench_error("case_line_match_last_entry: RD_S completed before the RD_U of the same line");
+    if (u_ref.copy_state(a, 0, 0) != 0 || u_ref.copy_state(a, 3, 1) != 1)
+      bench_error("case_line_match_last_entry: line not held shared by core 3.1 alone");
+    set_all_acks(0, 6);
+    quiesce("case_line_match_last_entry");
 
     // Give the ways back
     cfg_write(REG_WAY_DISABLE, 32'h0);
