@@ -50,3 +50,11 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 optional = true
+
+# In functional mode the scan pins keep 30% of their chain's clock period at each end
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.28]
+output_ns = [0.0, 0.28]
+optional = true
