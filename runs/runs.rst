@@ -105,3 +105,21 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 4,020
      - 238,462
      - 
+   * - Way banks form their own words, commit 11bfc8b
+     - place_density.rst, design_review.rst (R10)
+     - placement
+     - +80.9
+     - 0
+     - 
+     - 498
+     - 
+     - 6,027
+   * - Clock tree, global and detailed route of 11bfc8b
+     - this table; reports in build/flow
+     - detailed route, stopped
+     - +20.0 after the tree; -181.5 on global routes
+     - -9,994 on global routes
+     - +15.0 after the tree; +4.1 on global routes
+     - 590
+     - 191,281
+     - 
