@@ -1,6 +1,6 @@
 # sf_slice build
 
-.PHONY: all sim model synth flow ci signoff clean
+.PHONY: all sim model synth flow signoff clean
 
 all: flow
 
@@ -13,3 +13,15 @@ include checks.mk
 
 clean:
 	rm -rf build/*
+
+# Rebuild every result to the GDS, then run the sign-off command and the own checks
+SIGNOFF_CORES ?= 8
+signoff:
+	$(MAKE) synth
+	$(MAKE) gds
+	signoff run signoff/sf_slice.toml -j $(SIGNOFF_CORES)
+	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) check-xprop
+	$(MAKE) check-cells
+	$(MAKE) check-power-ratio
+	$(MAKE) check-cases
