@@ -68,7 +68,7 @@ Macros are found by query. The way index in the instance name (``u_pipe.g_way[N]
      - cluster 2, ways 0 and 1
      - cluster 3, ways 0 and 1
 
-In each pair the lower-numbered way stands west of the channel. The north tier uses MY (west) and R0 (east), and the south tier uses R180 (west) and MX (east). The outer macros touch the west and east edges, and back-to-back macros of pairs 1 and 2, and of pairs 3 and 4, abut. Pairs 2 and 3 stand on either side of the centre column. The north tier is flush with the north edge at a y that is a multiple of the M4 pitch (0.048 um), and the south tier stands on the south strip at y = 5.408 um (0.032 um above a multiple of the pitch), so that the M4 pins of both orientations land on M4 tracks.
+In each pair the lower-numbered way stands west of the channel. The north tier uses MY (west) and R0 (east), and the south tier uses R180 (west) and MX (east). The outer macros touch the west and east edges, and back-to-back macros of pairs 1 and 2, and of pairs 3 and 4, abut. The abutting macros share an edge exactly, and of the pairs that follow another, only the pair after the centre column is moved onto the site grid, because a gap of 0.028 um between the M4 obstructions of two macros breaks the M4 spacing rule. Pairs 2 and 3 stand on either side of the centre column. The north tier is flush with the north edge at a y that is a multiple of the M4 pitch (0.048 um), and the south tier stands on the south strip at y = 5.408 um (0.032 um above a multiple of the pitch), so that the M4 pins of both orientations land on M4 tracks.
 
 Every macro has a keep-out of 1 um, made by cutting the rows, so 2 um of each channel, of the centre column and of the centre channel, and 1 um of the south strip, take no cells.
 
@@ -141,6 +141,23 @@ Signals route on M1 to M7, and M8 and M9 carry only power.
      - 1.6, 16
 
 The M5 straps over a macro belong to a macro grid that joins them to the macro's M4 stripes. The vias from M5 to M8 use a cut pitch of 0.078 um and those from M8 to M9 a cut pitch of 0.114 um, because the default via arrays above M6 break the rule deck's cut spacing. The grid stage stops if either supply net is not connected or any supply pin has no net.
+
+Every M5 strap meets every M8 strap of its net, so there is a via stack through M6 and M7 every 2.16 um along each M8 strap, over the channels and the macros alike. The stacks are kept to two rows of cuts (``supply_stack_rows`` in ``flow/settings.tcl``) and aligned to the M6 and M7 tracks, so that each one takes about 0.11 um of M6 height. A stack as tall as the M8 strap (1.6 um) would cut every M6 track under the strap every 2.16 um, which is 20% of the M6 tracks and the only horizontal layer over the macros. Global routing does not count those tracks as lost, and the detailed route of such a grid does not converge (see the run record *Detailed route convergence*). The rail vias from M2 to M5 have one cut on each layer, so each takes a single M3 track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Via stack
+     - Cuts
+     - Resistance (ohm)
+   * - M2 to M5, at each rail and M5 strap
+     - one on each of V2, V3 and V4
+     - 46.2
+   * - M5 to M8, at each M5 and M8 strap
+     - one on V5, two on V6 and V7
+     - 20.0
+
+The resistances are those of the kit's via values in ``setRC.tcl``. A macro draws 7.1 mA at 5 mW and 0.7 V through about 95 stacks of each net, which is about 1.5 mV across a stack, well inside the 21 mV that 3% allows.
 
 Taps
 ----

@@ -8,6 +8,11 @@ read_constraints_with_tree
 # Keep clock trunks on M5 and above, where the tree was priced
 set_routing_layers -clock $clock_wire_layer-[lindex $signal_layers 1]
 
+# Hold back the tracks that the detailed router cannot use
+foreach {layer share} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
 # Route and return the overflow of the last congestion table
 proc route_globally {args} {
   global report_dir

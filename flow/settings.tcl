@@ -77,6 +77,10 @@ set south_ports {fl_* scan_* test_mode fclk frst_n}
 set signal_layers {M1 M7}
 set supply_layers {M8 M9}
 
+# Supply grid
+# Rows of cuts in each via stack from an M5 strap to M8
+set supply_stack_rows 2
+
 # Scan
 set chain_count 16
 set scan_clocks {clk fclk}
@@ -86,8 +90,20 @@ set asynchronous_inputs {rst_n frst_n}
 # Spread the central logic, because at 0.65 it packed the crossing of the
 # centre column and centre channel and overflowed there
 set place_density 0.50
+
+# Cap the cells where the centre column crosses the centre channel
+set crossing_margin 20.0
+set crossing_density 35
 if {[info exists ::env(FLOW_PLACE_DENSITY)]} {
   set place_density $::env(FLOW_PLACE_DENSITY)
 }
 set place_routability [expr {[info exists ::env(FLOW_PLACE_ROUTABILITY)] ? $::env(FLOW_PLACE_ROUTABILITY) : 0}]
 set setup_margin_ps 0
+
+# Global routing
+# Track share that global routing holds back on each layer, so that its capacity
+# matches what the detailed router can reach past the supply grid and pin access.
+set route_layer_adjustments {}
+if {[info exists ::env(FLOW_ROUTE_ADJUSTMENTS)]} {
+  set route_layer_adjustments $::env(FLOW_ROUTE_ADJUSTMENTS)
+}

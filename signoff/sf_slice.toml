@@ -1,10 +1,14 @@
 include = "signoff/sf_slice.limits.toml"
 design = "design.json"
 
+# The layout folder can be set for a run of another build: -D layout=FOLDER
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/sf_slice.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "fakeram7_2048x39"
