@@ -167,6 +167,7 @@ set crossing_box [list \
   [expr {round(($column_east + $crossing_margin) * $dbu)}] \
   [expr {round(($north_y + $crossing_margin) * $dbu)}]]
 set crossing [odb::dbBlockage_create $block {*}$crossing_box]
+$crossing setSoft
 $crossing setMaxDensity $crossing_density
 puts [format "crossing blockage: %.3f %.3f %.3f %.3f um, at most %d%% cells" \
   {*}[lmap value $crossing_box {expr {$value / double($dbu)}}] $crossing_density]
