@@ -123,13 +123,10 @@ set centre_y [expr {($south_y + $macro_height + $north_y) / 2.0}]
 set channel_spans {}
 set pair_x 0.0
 for {set channel 0} {$channel < $channel_count} {incr channel} {
-  # Abut a pair on the pair before it, and start the pair after the centre column on a site
-  # Rounding an abutted macro to the site grid left a 0.028 um gap between the M4
-  # obstructions of two macros, which breaks the M4 spacing rule.
   if {$channel == $channel_count / 2} {
-    set pair_x [expr {ceil(($pair_x + $centre_column_width) / $site_width - 1e-6) * $site_width}]
+    set pair_x [expr {$pair_x + $centre_column_width}]
   }
-  set west_x $pair_x
+  set west_x [expr {ceil($pair_x / $site_width - 1e-6) * $site_width}]
   if {$channel == $channel_count - 1} {
     set east_x [expr {$width - $macro_width}]
   } else {
@@ -155,23 +152,6 @@ for {set channel 0} {$channel < $channel_count} {incr channel} {
     }
   }
 }
-# Thin the cells where the centre column crosses the centre channel
-# Detailed routing converged last, or not at all, at this crossing, where the
-# read data of both tiers meets the decision logic. A partial blockage caps the
-# cells there below the density of the rest.
-set column_west [expr {[lindex $channel_spans 1 1] + $macro_width}]
-set column_east [expr {[lindex $channel_spans 2 0] - $macro_width}]
-set crossing_box [list \
-  [expr {round(($column_west - $crossing_margin) * $dbu)}] \
-  [expr {round(($south_y + $macro_height - $crossing_margin) * $dbu)}] \
-  [expr {round(($column_east + $crossing_margin) * $dbu)}] \
-  [expr {round(($north_y + $crossing_margin) * $dbu)}]]
-set crossing [odb::dbBlockage_create $block {*}$crossing_box]
-$crossing setSoft
-$crossing setMaxDensity $crossing_density
-puts [format "crossing blockage: %.3f %.3f %.3f %.3f um, at most %d%% cells" \
-  {*}[lmap value $crossing_box {expr {$value / double($dbu)}}] $crossing_density]
-
 puts [format "channels: %s um wide, centre column %.3f um wide, centre channel %.3f um high, south strip %.3f um high" \
   [lmap span $channel_spans {format %.3f [expr {[lindex $span 1] - [lindex $span 0]}]}] $centre_column_width [expr {$north_y - $south_y - $macro_height}] $south_y]
 

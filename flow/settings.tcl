@@ -91,9 +91,6 @@ set asynchronous_inputs {rst_n frst_n}
 # centre column and centre channel and overflowed there
 set place_density 0.50
 
-# Cap the cells where the centre column crosses the centre channel
-set crossing_margin 20.0
-set crossing_density 35
 if {[info exists ::env(FLOW_PLACE_DENSITY)]} {
   set place_density $::env(FLOW_PLACE_DENSITY)
 }
