@@ -204,6 +204,15 @@ module sf_link_model
     if (frst_acted && fl_tx_valid === 1'b1 && $isunknown(fl_tx_data))
       bench_error("fl_tx_data unknown while valid");
 
+    // Judge nothing at the link before the fclk reset has acted
+    // A run may start with every register at one, so fl_link_up and
+    // fl_tx_valid can be high until the synchronized reset reaches them.
+    if (!frst_acted) begin
+      fl_rx_valid <= 0;
+      fl_rx_data <= '0;
+      fl_tx_credit <= 0;
+    end else begin
+
     // Check that the link is down while the fclk domain is in reset
     if (!frst_n && since_frst_fall > RESET_LATENCY && fl_link_up)
       bench_error("fl_link_up high while frst_n is low");
@@ -295,6 +304,7 @@ module sf_link_model
       fl_tx_credit <= random_percent(50);
     end else begin
       fl_tx_credit <= 0;
+    end
     end
   end
 
