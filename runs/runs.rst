@@ -123,3 +123,12 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 590
      - 191,281
      - 
+   * - Shortened supply stacks, converged route, first whole sign-off
+     - route_converge.rst, signoff_first.rst
+     - sign-off (FAIL, 22 of 29 checks pass)
+     - -31.4 (extracted, sign-off)
+     - -77.6 (sign-off)
+     - +13.5 (sign-off)
+     - 0
+     - 0 by sign-off (4 by the router, between macros)
+     - 8,326
