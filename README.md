@@ -8,31 +8,33 @@ The picture is the placed layout of commit 834b74d, drawn by `make layout-pictur
 
 ## Status
 
-The design is **not signed off**, and no whole sign-off run has been made yet. Closed: the specification, interface and review table; the protocol models; the RTL and its testbench, which pass the sign-off command's design, bench, coverage and mutant checks; synthesis with equivalence to the RTL; the floorplan, scan and placement, which meet the clock at placement; the early sign-off check of the placed layout; and the project's own checks. Open: detailed routing does not converge (about 191,000 router violations at the centre line), so there is no clean routed database, GDS, extraction, DRC, LVS or IR-drop figure; the idle power ratio misses its limit; the starting utilization misses its target, which the outline of the macros rules out. The kit-update ECO has not started. Every open item is in signoff/pending.
+The design is **not signed off**. The first whole run of the sign-off command, on the first layout that routed, gave `SIGNOFF FAIL` with 22 of 29 checks passing (runs/signoff_first.rst). Closed: the specification, interface and review table; the protocol models; the RTL and its testbench, which pass the sign-off command's design, bench, coverage and mutant checks; synthesis and equivalence; the floorplan, scan, placement, clock tree and routing, which pass the command's placement, routing, grid, LVS, IR-drop, clock and constraint checks; and the project's own checks but the power ratio. Open, each in signoff/pending with its figure: setup misses by 31 ps at a port into a clock gate's enable; slew on long scan-stitch nets and 36 unbuffered ports; 853 DRC markers at the supply via stacks; the gate-level runs, whose bench fault is fixed but not rerun; the run record; the idle power ratio; and the starting utilization, which the macros' outline rules out. The layout that routed was built by the flow at commit fec9f90, whose rerun in `build/flow` is not yet recorded. The kit-update ECO has not started.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| `clk` setup at SS with OCV | 943 ps, slack at least 0 | +80.9 ps at placement (ideal clocks); +20.0 ps after the clock tree; -181.5 ps on global routes | build/flow at 11bfc8b |
-| `clk` hold at FF | slack at least 0 | +15.0 ps after the clock tree; +4.1 ps on global routes | build/flow at 11bfc8b |
-| `fclk` | 1250 ps | met at every stage so far | build/flow at 11bfc8b |
-| Detailed routing | no violation | 191,281 violations | build/flow at 11bfc8b, runs/runs.rst |
+| `clk` setup at SS with OCV | 943 ps, slack at least 0 | -31.4 ps, 7 endpoints (extracted, sign-off) | runs/signoff_first.rst |
+| Hold at FF | slack at least 0 | +13.5 ps (extracted, sign-off) | runs/signoff_first.rst |
+| `fclk` | 1250 ps | met | runs/signoff_first.rst |
+| Routing | no violation | 0 by the sign-off routing check | runs/signoff_first.rst |
+| DRC | no class beyond a stock block's | 853 markers of V7.M7.EN.1 | runs/signoff_first.rst |
+| LVS | clean | passes | runs/signoff_first.rst |
+| Static IR drop | at most 3% per rail | 0.94% | runs/signoff_first.rst |
 | Hit latency | at most 10 cycles | 8 | bench run `latency`, 97d5d99 |
 | Sustained rate | at least 0.5 requests a cycle | 0.500 | bench run `workload`, 97d5d99 |
 | Outline aspect | 1.2 to 1.6 | 1.600 (218.538 x 349.650 um) | build/flow at 11bfc8b |
 | Starting utilization | 53% | 27.1% (miss) | build/flow at 11bfc8b |
-| Signal layers | M1 to M7, M8 and M9 for power | held by the flow and the floorplan check | build/flow at 11bfc8b |
+| Signal layers | M1 to M7, M8 and M9 for power | held by the flow, the floorplan check and the sign-off routing check | runs/signoff_first.rst |
 | Scan | 16 chains, domains apart | 14 chains of 626 to 627 in `clk`, 2 of 510 to 511 in `fclk`, all flushed | check-scan at 11bfc8b |
 | SLVT share | at most 35% of cells | 7.2% | check-cells on the routed layout, 11bfc8b |
 | Cells banned by the kit update | none after the ECO | 0 SLVT sequential, 0 xp33 | check-cells, 11bfc8b |
 | Idle power | at most 15% of full load | 23.8% (3.60 against 15.09 mW, estimate, miss) | check-power-ratio on the routed layout, 11bfc8b |
-| Static IR drop | at most 3% per rail | not run | |
-| Instances | about 50,000 planned | 32,100 at synthesis (16 tracker entries) | `make synth` at 11bfc8b |
-| Equivalence, placed netlist to RTL | proved | proved | CI at 97d5d99 |
+| Instances | about 50,000 planned | 32,100 at synthesis (16 tracker entries) | sign-off size check |
+| Equivalence | proved | proved, placed netlist in CI and final netlist in sign-off | runs/signoff_first.rst |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | sign-off mutant check, 97d5d99 |
-| Coverage | 90% of lines and branches | passes | sign-off coverage check, 834b74d |
+| Coverage | 90% of lines and branches | passes | runs/signoff_first.rst |
 | Protocol model check | no error, no deadlock | passes; found one fault, fixed in the RTL and the interface | `make model` |
 
-The bench figures come from the sign-off command's bench check and `make sim`. The layout figures come from `make place`, `make cts global-route route` and the checks in `build/flow`. Older runs are listed in runs/runs.rst with their records. The design is one flat level, so flat timing across a hierarchy does not apply.
+Older runs are listed in runs/runs.rst with their records. The design is one flat level, so flat timing across a hierarchy does not apply.
 
 ## What you need
 
