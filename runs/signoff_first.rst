@@ -42,7 +42,7 @@ Causes and fixes
 
 ``structure`` and ``crossings`` failed on the configuration alone: the reserved bits of the port words are unread by design, and the link's handshake, Gray pointers, FIFO words and reset synchronizers had no entry. Both now have entries with reasons, and a run of those two checks alone on the same layout passes them.
 
-``gatesim`` failed because the testbench's link model judged ``fl_tx_valid`` before any reset, and a start of all ones leaves it high until the synchronized reset arrives. The model now waits for the reset. The gate-level runs have not been repeated since.
+``gatesim`` failed because the testbench's link model judged ``fl_tx_valid`` before any reset, and a start of all ones leaves it high until the synchronized reset arrives. The model now waits for the reset, and a run of the gatesim check alone on the same layout passes all 24 of its items.
 
 ``drc`` found 853 markers of V7 enclosure by M7 at the supply via stacks that the routing fix shortened to two rows of cuts. They lie on the grid alone, so the next change is in the grid script's connection from M5 to M8.
 

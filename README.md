@@ -8,7 +8,7 @@ The picture is the placed layout of commit 834b74d, drawn by `make layout-pictur
 
 ## Status
 
-The design is **not signed off**. The first whole run of the sign-off command, on the first layout that routed, gave `SIGNOFF FAIL` with 22 of 29 checks passing (runs/signoff_first.rst). Closed: the specification, interface and review table; the protocol models; the RTL and its testbench, which pass the sign-off command's design, bench, coverage and mutant checks; synthesis and equivalence; the floorplan, scan, placement, clock tree and routing, which pass the command's placement, routing, grid, LVS, IR-drop, clock and constraint checks; and the project's own checks but the power ratio. Open, each in signoff/pending with its figure: setup misses by 31 ps at a port into a clock gate's enable; slew on long scan-stitch nets and 36 unbuffered ports; 853 DRC markers at the supply via stacks; the gate-level runs, whose bench fault is fixed but not rerun; the run record; the idle power ratio; and the starting utilization, which the macros' outline rules out. The layout that routed was built by the flow at commit fec9f90, whose rerun in `build/flow` is not yet recorded. The kit-update ECO has not started.
+The design is **not signed off**. The first whole run of the sign-off command, on the first layout that routed, gave `SIGNOFF FAIL` with 22 of 29 checks passing (runs/signoff_first.rst). Closed: the specification, interface and review table; the protocol models; the RTL and its testbench, which pass the sign-off command's design, bench, coverage and mutant checks; synthesis and equivalence; the floorplan, scan, placement, clock tree and routing, which pass the command's placement, routing, grid, LVS, IR-drop, clock and constraint checks; and the project's own checks but the power ratio. Open, each in signoff/pending with its figure: setup misses by 31 ps at a port into a clock gate's enable; slew on long scan-stitch nets and 36 unbuffered ports; 853 DRC markers at the supply via stacks; the run record; the idle power ratio; and the starting utilization, which the macros' outline rules out. The layout that routed was built by the flow at commit fec9f90, whose rerun in `build/flow` is not yet recorded. The kit-update ECO has not started.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -32,6 +32,7 @@ The design is **not signed off**. The first whole run of the sign-off command, o
 | Equivalence | proved | proved, placed netlist in CI and final netlist in sign-off | runs/signoff_first.rst |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | sign-off mutant check, 97d5d99 |
 | Coverage | 90% of lines and branches | passes | runs/signoff_first.rst |
+| Gate-level runs | every run from three random starts and all ones, synthesized and final netlists | 24 of 24 pass after the bench fix | sign-off gatesim check on the routed layout, 99dbf34 |
 | Protocol model check | no error, no deadlock | passes; found one fault, fixed in the RTL and the interface | `make model` |
 
 Older runs are listed in runs/runs.rst with their records. The design is one flat level, so flat timing across a hierarchy does not apply.
