@@ -149,3 +149,5 @@ Crossing of the centre column and the centre channel
 A second full run with the exact abutment (``build/droute/main2``) read -190.5 ps of setup at SS after repair on the global routes and no overflow, but its detailed route levelled off at 29,911, 12,997, 4,765, 4,620 and 4,628 violations, at x = 80 to 130 and y = 150 to 200 um, where the centre column crosses the centre channel. That is also where the last few hundred violations of the converged run lay. The grid no longer limits routing there, but the crossing is close to full, and a change of a few hundredths of a micrometre in the macro places decided whether it closed. The floorplan now puts a partial placement blockage over the crossing, 20 um beyond the column and the channel on each side, which caps the cells there at 35% against the 50% target of the rest. The run of the flow with it is recorded in runs/runs.rst.
 
 The run with the soft crossing blockage (``build/flow``, 1,339 cells in the crossing window against 3,551) was worse: setup at SS on the global routes read -166.4 ps after repair, and detailed routing ended at 17,811 violations (115,532 after its first pass). Pushing the crossing's cells outwards lengthened the wires that meet there. The blockage and the exact abutment were both taken out again, so the flow now builds the layout that converged. Its four markers between macros were not counted by the sign-off command's routing check, which passed on that layout (runs/signoff_first.rst).
+
+A rerun of the whole flow at commit fec9f90 in ``build/flow``, on four threads, repeated the converged run round by round (27,260, 5,690, 3,205 and on to 4) and wrote a final DEF identical to the one that the first whole sign-off run read. The flow therefore rebuilds that layout from the netlist.

@@ -8,7 +8,7 @@ The picture is the placed layout of commit 834b74d, drawn by `make layout-pictur
 
 ## Status
 
-The design is **not signed off**. The first whole run of the sign-off command, on the first layout that routed, gave `SIGNOFF FAIL` with 22 of 29 checks passing (runs/signoff_first.rst). Closed: the specification, interface and review table; the protocol models; the RTL and its testbench, which pass the sign-off command's design, bench, coverage and mutant checks; synthesis and equivalence; the floorplan, scan, placement, clock tree and routing, which pass the command's placement, routing, grid, LVS, IR-drop, clock and constraint checks; and the project's own checks but the power ratio. Open, each in signoff/pending with its figure: setup misses by 31 ps at a port into a clock gate's enable; slew on long scan-stitch nets and 36 unbuffered ports; 853 DRC markers at the supply via stacks; the run record; the idle power ratio; and the starting utilization, which the macros' outline rules out. The layout that routed was built by the flow at commit fec9f90, whose rerun in `build/flow` is not yet recorded. The kit-update ECO has not started.
+The design is **not signed off**. The first whole run of the sign-off command, on the first layout that routed, gave `SIGNOFF FAIL` with 22 of 29 checks passing (runs/signoff_first.rst). Closed: the specification, interface and review table; the protocol models; the RTL and its testbench, which pass the sign-off command's design, bench, coverage and mutant checks; synthesis and equivalence; the floorplan, scan, placement, clock tree and routing, which pass the command's placement, routing, grid, LVS, IR-drop, clock and constraint checks; and the project's own checks but the power ratio. Open, each in signoff/pending with its figure: setup misses by 31 ps at a port into a clock gate's enable; slew on long scan-stitch nets and 36 unbuffered ports; 853 DRC markers at the supply via stacks; the run record; the idle power ratio; and the starting utilization, which the macros' outline rules out. The flow at commit fec9f90 rebuilds that layout exactly from the netlist: a rerun in `build/flow` gave a final DEF identical to the one that was signed off. The kit-update ECO has not started.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
