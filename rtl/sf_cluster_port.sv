@@ -40,9 +40,13 @@ module sf_cluster_port #(
   logic        head_clk;
   logic        second_clk;
 
+  // Keep req_valid one gate from the clock gates' enables. Their clock
+  // arrives well ahead of the registers' mean, so a port path into an enable
+  // has little room. A register that is empty, or about to be, may load a
+  // word that is not taken, because request_held decides what is valid.
   assign request_take = req_valid && req_ready;
-  assign head_enable = (!request_held[0] || pending_pop) && (request_held[1] || request_take);
-  assign second_enable = request_take && request_held[0] && (!pending_pop || request_held[1]);
+  assign head_enable = (pending_pop && (request_held[1] || req_ready)) || (req_valid && !request_held[0]);
+  assign second_enable = req_ready && request_held[0];
 
   always_comb begin
     case ({request_held[1], pending_pop, request_take})
