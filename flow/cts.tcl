@@ -132,7 +132,7 @@ detailed_placement
 read_constraints_with_tree
 estimate_parasitics -placement
 report_corners cts_before_repair.rpt
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps
 detailed_placement
 check_placement -verbose

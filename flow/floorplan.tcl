@@ -51,8 +51,8 @@ set core_needed [expr {$cell_area / $target_utilization + $macro_area}]
 set height $least_height
 set width [expr {$core_needed / $height}]
 set too_small 0
-if {$height / $width > $aspect_max} {
-  set width [expr {$height / $aspect_max}]
+if {$height / $width > $outline_aspect} {
+  set width [expr {$height / $outline_aspect}]
   set too_small 1
 } elseif {$height / $width < $aspect_min} {
   set height [expr {ceil(sqrt($core_needed * $aspect_min) / $row_height) * $row_height}]
@@ -67,7 +67,7 @@ puts [format "utilization: %.1f um2 of cells / (%.1f - %.1f um2 of macros) = %.1
   $cell_area [expr {$width * $height}] $macro_area [expr {100.0 * $utilization}]]
 if {$too_small} {
   puts [format "MISS utilization: %.1f um2 of cells is below the %.1f um2 that %.0f%% needs at aspect %.1f and %.2f um of height" \
-    $cell_area [expr {$target_utilization * $free_area}] [expr {100 * $target_utilization}] $aspect_max $height]
+    $cell_area [expr {$target_utilization * $free_area}] [expr {100 * $target_utilization}] $outline_aspect $height]
 }
 set outline [open $report_dir/outline.txt w]
 puts $outline "cell_area_um2 [format %.1f $cell_area]"
@@ -125,6 +125,9 @@ set pair_x 0.0
 for {set channel 0} {$channel < $channel_count} {incr channel} {
   if {$channel == $channel_count / 2} {
     set pair_x [expr {$pair_x + $centre_column_width}]
+  }
+  if {$pair_x > 0} {
+    set pair_x [expr {$pair_x + $macro_spacing}]
   }
   set west_x [expr {ceil($pair_x / $site_width - 1e-6) * $site_width}]
   if {$channel == $channel_count - 1} {

@@ -38,7 +38,7 @@ puts "overflow after the first route: $overflow"
 estimate_parasitics -global_routing
 report_corners groute_before_repair.rpt
 
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps
 detailed_placement
 check_placement -verbose

@@ -25,15 +25,17 @@ add_pdn_connect -grid core -layers {M2 M5} -max_columns 1
 # Keep the stacks from M5 to M8 short and on the M6 and M7 tracks
 # A stack as tall as the M8 strap cuts every M6 track under the strap every
 # 2.16 um, which global routing does not see, so the detailed route of the
-# first layout did not converge. Space the cuts as the rule deck needs.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $supply_stack_rows -ongrid {M6 M7}
+# first layout did not converge. Space the cuts as the rule deck needs. The
+# kit's generated M7 to M8 via leaves V7 without M7 enclosure, which the deck
+# wants on two opposite sides, so the stacks take the kit's fixed V7 via.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $supply_stack_rows -ongrid {M6 M7} -fixed_vias $supply_v7_via
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid: M5 straps across each macro's M4 supply stripes
 define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE -halo $macro_halo
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows $supply_stack_rows -ongrid {M6 M7}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows $supply_stack_rows -ongrid {M6 M7} -fixed_vias $supply_v7_via
 
 pdngen
 

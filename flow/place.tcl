@@ -3,9 +3,13 @@
 set stage_input 4_gplace
 source [file dirname [info script]]/setup.tcl
 
+# Buffer every signal port, so that no port meets logic directly
+# Clock ports are left to the tree builder.
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout, which also builds the scan_en buffer tree
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set scan_enable_loads [llength [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]] -filter "direction == input"]]
 puts "scan_en drives $scan_enable_loads pins after repair"
 

@@ -42,8 +42,22 @@ set scan_flop_suffix ASAP7_75t_L
 set target_utilization 0.53
 set aspect_min 1.2
 set aspect_max 1.6
+
+# Aspect of an outline that the netlist is too small to fill
+# The tallest allowed aspect left a centre column of 14.9 um, where detailed
+# routing converged on one placement and not on the next. At 1.5 the column is
+# twice as wide, for 2 points less utilization, which misses either way.
+set outline_aspect 1.5
+if {[info exists ::env(FLOW_OUTLINE_ASPECT)]} {
+  set outline_aspect $::env(FLOW_OUTLINE_ASPECT)
+}
 set tier_count 2
 set macro_halo 1.0
+
+# Gap between back-to-back macros, in um
+# The macros' M4 blockages are wide metal, which needs 0.072 um to any other
+# M4 shape. A gap left by the site grid alone came to 0.028 um.
+set macro_spacing 0.072
 set channel_count 4
 
 # Channel widths and the rows between the tiers and under the south tier, in um
@@ -81,6 +95,9 @@ set supply_layers {M8 M9}
 # Rows of cuts in each via stack from an M5 strap to M8
 set supply_stack_rows 2
 
+# Fixed V7 via of the kit, whose M7 encloses the cut at both ends
+set supply_v7_via VIA78
+
 # Scan
 set chain_count 16
 set scan_clocks {clk fclk}
@@ -95,7 +112,16 @@ if {[info exists ::env(FLOW_PLACE_DENSITY)]} {
   set place_density $::env(FLOW_PLACE_DENSITY)
 }
 set place_routability [expr {[info exists ::env(FLOW_PLACE_ROUTABILITY)] ? $::env(FLOW_PLACE_ROUTABILITY) : 0}]
-set setup_margin_ps 0
+set setup_margin_ps 10
+
+# Slew and load margins of every repair, in percent
+# Scan-stitch nets that met the limit on placement estimates were up to 80%
+# over it on the routed wires.
+set repair_slew_margin 20
+set repair_cap_margin 10
+
+# Slew margin of the repair on the routed layout, in percent
+set eco_slew_margin 5
 
 # Global routing
 # Track share that global routing holds back on each layer, so that its capacity
