@@ -1,6 +1,6 @@
 # Fill and final database
 
-set stage_input 8_route
+set stage_input 9_eco
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
 read_constraints_with_tree
@@ -37,6 +37,7 @@ puts "saved stage final"
 # Extraction refuses a layout with shorts, so a layout that the router left
 # with violations is timed on its global routes to give the figures anyway.
 if {$violations == 0} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $flow_dir/final.spef
   read_spef $flow_dir/final.spef

@@ -37,7 +37,7 @@ define run_stage
 	@mkdir -p $(FLOW_DIR)/logs
 	@echo "layout stage $(1)"
 	@$(ROUTER_RUN) flow/$(1).tcl > $(FLOW_DIR)/logs/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/logs/$(2).log; echo "layout stage $(1) failed, log $(FLOW_DIR)/logs/$(2).log"; exit 1; }
-	@grep -h "^outline\|^utilization\|^MISS\|^channels\|^chains\|^WNS\|^TNS\|^overflow" $(FLOW_DIR)/logs/$(2).log || true
+	@grep -h "^outline\|^utilization\|^MISS\|^channels\|^chains\|^WNS\|^TNS\|^overflow\|^eco:\|^router violations" $(FLOW_DIR)/logs/$(2).log || true
 endef
 
 $(FLOW_DIR)/1_floorplan.odb: $(call stamp,$(FLOW_COMMON) flow/floorplan.tcl $(FLOW_NETLIST))

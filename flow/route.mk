@@ -15,11 +15,12 @@ CLOCK_STAGE ?= final
 
 export ROUTE_ITERATIONS ROUTE_OVERFLOW_LIMIT
 
-.PHONY: cts global-route route final gds clock-report clock-report-cases
+.PHONY: cts global-route route eco final gds clock-report clock-report-cases
 
 cts: $(FLOW_DIR)/6_cts.odb
 global-route: $(FLOW_DIR)/7_groute.odb
 route: $(FLOW_DIR)/8_route.odb
+eco: $(FLOW_DIR)/9_eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -36,7 +37,11 @@ $(FLOW_DIR)/7_groute.odb: $(call stamp,$(ROUTE_COMMON) flow/global_route.tcl $(F
 $(FLOW_DIR)/8_route.odb: $(call stamp,$(ROUTE_COMMON) flow/route.tcl $(FLOW_DIR)/7_groute.odb)
 	$(call run_stage,route,8_route)
 
-$(FLOW_DIR)/final.odb: $(call stamp,$(ROUTE_COMMON) flow/finish.tcl $(FLOW_DIR)/8_route.odb)
+# Repair the last misses on the extracted wires and route the touched nets again
+$(FLOW_DIR)/9_eco.odb: $(call stamp,$(ROUTE_COMMON) flow/eco.tcl $(FLOW_DIR)/8_route.odb)
+	$(call run_stage,eco,9_eco)
+
+$(FLOW_DIR)/final.odb: $(call stamp,$(ROUTE_COMMON) flow/finish.tcl $(FLOW_DIR)/9_eco.odb)
 	$(call run_stage,finish,final)
 	@CLOCK_STAGE=final $(ROUTER_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_final.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/clock_final.log; exit 1; }
 	@grep -h "^clock \|^FAIL" $(FLOW_DIR)/logs/clock_final.log
