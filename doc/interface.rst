@@ -184,6 +184,9 @@ Snoop-out word
    * - 2
      - unique
      - ``CMP`` only: 1 grants a unique copy, 0 a shared copy; 0 for a completed ``EVICT``
+   * - 3
+     - error
+     - ``CMP`` only: 1 if the request found an uncorrectable word in its set (see Errors). 0 in an ``INV``
    * - 7:4
      - cores
      - ``INV``: the cores of the cluster that must drop the line (at least one bit set). ``CMP``: one-hot requesting core
@@ -234,27 +237,32 @@ While ``fl_link_up`` is low, both ends of the link hold no credits. The adapter 
      - Meaning
    * - 3:0
      - opcode
-     - Received: 1 ``RSNP``, 2 ``CFG_WR``, 3 ``CFG_RD``; other values are dropped. Sent: 4 ``RSNP_RSP``, 5 ``CFG_RSP``
+     - Received: 1 ``RSNP``, 2 ``CFG_WR``, 3 ``CFG_RD``; other values are dropped. Sent: 4 ``RSNP_RSP``, 5 ``CFG_RSP``, 6 ``ERR``
    * - 15:8
      - id
-     - Identifier chosen by the adapter and returned in the response
+     - Identifier chosen by the adapter and returned in the response. 0 in ``ERR``
    * - 55:16
      - line
      - ``RSNP`` and ``RSNP_RSP``: line address
    * - 56
      - hit
      - ``RSNP_RSP``: 1 if a local copy of the line was invalidated
+   * - 57
+     - error
+     - ``RSNP_RSP``: 1 if the snoop found an uncorrectable word in its set (see Errors)
    * - 71:64
      - register
      - ``CFG_WR``, ``CFG_RD`` and ``CFG_RSP``: register address
    * - 103:72
      - data
-     - ``CFG_WR``: write data. ``CFG_RSP``: read data, or zero after a write
+     - ``CFG_WR``: write data. ``CFG_RSP``: read data, or zero after a write. ``ERR``: the value of ``ERR_STATUS``
    * - 127:104
      - 
      - Reserved
 
-A remote snoop removes every local copy of its line. The slice sends ``INV`` to every cluster that holds the line, clears the line from both filter levels, and sends ``RSNP_RSP`` with hit set once every acknowledge has returned. A remote snoop that finds no copy is answered with hit clear. Every ``CFG_WR`` and ``CFG_RD`` is answered by one ``CFG_RSP``, in the order received. Responses of different kinds can leave in any order.
+A remote snoop removes every local copy of its line. The slice sends ``INV`` to every cluster that holds the line, clears the line from both filter levels, and sends ``RSNP_RSP`` with hit set once every acknowledge has returned. A remote snoop that finds no copy is answered with hit clear. Every ``CFG_WR`` and ``CFG_RD`` is answered by one ``CFG_RSP``, in the order received. The slice also sends ``ERR`` on its own, as described under Errors. Responses and ``ERR`` can leave in any order relative to each other.
+
+The slice keeps one entry of its 8-entry transmit buffer for ``ERR``, so responses never occupy more than 7. An ``ERR`` waits until the transmit buffer has emptied once after the ``ERR`` before it, so that no two share the entry.
 
 Configuration registers
 -----------------------
@@ -284,11 +292,11 @@ Registers are 32 bits, addressed by the register field of ``CFG_WR`` and ``CFG_R
    * - 0x0C
      - ``ERR_STATUS``
      - 0
-     - Bit 0 a corrected error was seen. Bit 1 an uncorrectable error was seen. Bits 11:8 way of the last error (0 to 7 global ways, 8 to 15 cluster ways in the order cluster 0 way 0, cluster 0 way 1, cluster 1 way 0 and so on). Bits 22:12 set of the last error. Writing a 1 to bit 0 or 1 clears it.
+     - Bit 0 a corrected error was seen. Bit 1 an uncorrectable error was seen. Bits 11:8 way of the last error (0 to 7 global ways, 8 to 15 cluster ways in the order cluster 0 way 0, cluster 0 way 1, cluster 1 way 0 and so on). Bits 22:12 set of the last error. An operation that finds errors in several ways records one of them, an uncorrectable one first, in the lowest such way. Writing a 1 to bit 0 or 1 clears it. A new error in the same cycle as the write wins.
    * - 0x10
      - ``ERR_INJECT``
      - 0
-     - Bit 0 arm. Bit 1 double-bit error (0 single-bit). Bits 7:4 way, numbered as in ``ERR_STATUS``. Bits 13:8 first bit position (0 to 38); a double-bit error also flips the next position (38 wraps to 0). The next write-back of that way flips the chosen bits of the stored word, and bit 0 then clears.
+     - Bit 0 arm. Bit 1 double-bit error (0 single-bit). Bits 7:4 way, numbered as in ``ERR_STATUS``. Bits 13:8 first bit position (0 to 38); a double-bit error also flips the next position (38 wraps to 0). The next write-back of that way, in any set, flips the chosen bits of the stored word, and bit 0 then clears.
    * - 0x20
      - ``CNT_REQ``
      - 0
@@ -316,7 +324,7 @@ Registers are 32 bits, addressed by the register field of ``CFG_WR`` and ``CFG_R
    * - 0x38
      - ``CNT_UNCORR``
      - 0
-     - Uncorrectable errors
+     - Operations that found an uncorrectable word, each counted once
 
 Filter operation
 ----------------
@@ -353,7 +361,15 @@ The filter accepts one operation every two cycles. A request that hits in both l
 Errors
 ~~~~~~
 
-Every stored word carries a (39,32) Hsiao SEC-DED code. A single-bit error is corrected, counted in ``CNT_CORR`` and written back corrected. A double-bit error is counted in ``CNT_UNCORR``, the entry is treated as invalid and written back as invalid, and ``ERR_STATUS`` records the way and set. Copies that the lost entry tracked are then no longer known to the slice, so software must treat an uncorrectable error as fatal to coherence.
+Every stored word carries a (39,32) Hsiao SEC-DED code. A single-bit error is corrected, counted in ``CNT_CORR`` and written back corrected.
+
+A word with an uncorrectable error is never a hit, never a free way and never a victim, and no request, completion, remote snoop or scrub step writes it. It stays as stored, so every later read of the set finds it again. For the choice of a new entry's way it counts as a way that is not eligible, so a request whose level then has no eligible way waits and is tried again, as for held or disabled ways.
+
+Every operation whose set read finds an uncorrectable word in any of the sixteen ways, whether it is a request, a completion, a remote snoop, a scrub step or a flush step, counts once in ``CNT_UNCORR`` and records the way and set in ``ERR_STATUS`` with bit 1 set. An operation that is tried again counts only when it takes effect. The ``CMP`` of such a request has its error bit (bit 3) set, and so does the ``RSNP_RSP`` of such a snoop (bit 57). The error bit means that the filter could not read every entry of the set, so copies of the line may be left that the slice no longer tracks. The other fields keep their meaning. For example, a snoop whose global entry is damaged still invalidates the copies that the cluster entries show and answers with hit set.
+
+When ``ERR_STATUS`` bit 1 goes from 0 to 1, the slice sends one ``ERR`` flit with id 0 and the new value of ``ERR_STATUS`` in the data field. Another ``ERR`` follows only after software has cleared bit 1 and a new uncorrectable error sets it again. If bit 1 is set again before the first ``ERR`` has entered the transmit buffer, that flit carries the newer value and no second one is sent. An ``ERR`` waits while the link is down and is sent after it comes up, but one already in the transmit buffer is lost when the link goes down. Software must treat an uncorrectable error as fatal to coherence.
+
+A damaged word is cleared in two ways. The flush step of a disabled way reports the error like any other operation and writes the word invalid, so you can clear a damaged way by setting its ``WAY_DISABLE`` bit, waiting for ``STATUS`` bit 1 to fall, and clearing the bit again. A ``clk`` reset clears every word with its start-up write.
 
 Scrub and flush
 ~~~~~~~~~~~~~~~

@@ -12,6 +12,9 @@ module sf_config (
   output logic         access_ready,
   output logic         response_valid,
   output logic [127:0] response_flit,
+  output logic         report_valid,
+  output logic [127:0] report_flit,
+  input  logic         report_taken,
   input  logic         init_done,
   input  logic         flush_busy,
   input  logic [4:0]   tracker_live,
@@ -123,9 +126,14 @@ module sf_config (
   // Error status. A new error wins over a clear in the same cycle.
   logic        seen_corrected;
   logic        seen_uncorrectable;
+  logic        corrected_next;
+  logic        uncorrectable_next;
   logic [3:0]  last_way;
   logic [10:0] last_set;
   logic        error_clk;
+
+  assign corrected_next = (error_valid && !error_uncorrectable) || (seen_corrected && !(write_status && access_data[0]));
+  assign uncorrectable_next = (error_valid && error_uncorrectable) || (seen_uncorrectable && !(write_status && access_data[1]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -133,8 +141,8 @@ module sf_config (
       seen_uncorrectable <= 1'b0;
     end
     else begin
-      seen_corrected <= (error_valid && !error_uncorrectable) || (seen_corrected && !(write_status && access_data[0]));
-      seen_uncorrectable <= (error_valid && error_uncorrectable) || (seen_uncorrectable && !(write_status && access_data[1]));
+      seen_corrected <= corrected_next;
+      seen_uncorrectable <= uncorrectable_next;
     end
   end
 
@@ -155,6 +163,36 @@ module sf_config (
       last_set <= error_set;
     end
   end
+
+  // Report a new uncorrectable error on the link with the status that it
+  // sets. A second one before the first has left updates the waiting flit.
+  logic        report_start;
+  logic [31:0] report_status;
+  logic        report_clk;
+
+  assign report_start = uncorrectable_next && !seen_uncorrectable;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      report_valid <= 1'b0;
+    end
+    else begin
+      report_valid <= report_start || (report_valid && !report_taken);
+    end
+  end
+
+  sf_clock_gate u_report_gate (
+    .clk        (clk),
+    .enable     (report_start),
+    .test_enable(test_enable),
+    .gated_clk  (report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    report_status <= {9'd0, error_set, error_way, 6'd0, 1'b1, corrected_next};
+  end
+
+  assign report_flit = {24'd0, report_status, 68'd0, 4'd6};
 
   // Event counters. A write clears a counter and wins over an event in the
   // same cycle. The increment is written as a carry lookahead over nibbles,

@@ -302,6 +302,7 @@ module sf_filter_pipe
   logic [5:0]      way_status [WAYS];
   logic [25:0]     way_victim_tag [WAYS];
   logic [WAYS-1:0] way_valid;
+  logic [WAYS-1:0] way_used;
   logic [WAYS-1:0] way_hit;
   logic [WAYS-1:0] way_victim;
   logic [WAYS-1:0] way_match;
@@ -345,6 +346,7 @@ module sf_filter_pipe
       .victim_tag         (way_victim_tag[way]),
       .entry_status       (way_status[way]),
       .entry_valid        (way_valid[way]),
+      .entry_used         (way_used[way]),
       .entry_hit          (way_hit[way]),
       .entry_victim       (way_victim[way]),
       .entry_match        (way_match[way]),
@@ -391,24 +393,30 @@ module sf_filter_pipe
   logic [1:0] own_state;
   logic [3:0] own_presence;
   logic [1:0] own_way_hit;
-  logic [1:0] own_valid;
+  logic [1:0] own_used;
   logic [1:0] own_disabled;
+  logic [1:0] own_held;
+  logic [1:0] own_uncorrectable;
 
   always_comb begin
     own_hit = 1'b0;
     own_state = '0;
     own_presence = '0;
     own_way_hit = '0;
-    own_valid = '0;
+    own_used = '0;
     own_disabled = '0;
+    own_held = '0;
+    own_uncorrectable = '0;
     for (int cluster = 0; cluster < 4; cluster++) begin
       if (cluster_bit[cluster]) begin
         own_hit = own_hit | cluster_hit[cluster];
         own_state = own_state | cluster_state[cluster];
         own_presence = own_presence | cluster_presence[cluster];
         own_way_hit = own_way_hit | way_hit[8 + 2 * cluster +: 2];
-        own_valid = own_valid | way_valid[8 + 2 * cluster +: 2];
+        own_used = own_used | way_used[8 + 2 * cluster +: 2];
         own_disabled = own_disabled | disabled[8 + 2 * cluster +: 2];
+        own_held = own_held | held5[8 + 2 * cluster +: 2];
+        own_uncorrectable = own_uncorrectable | way_uncorrectable[8 + 2 * cluster +: 2];
       end
     end
   end
@@ -439,8 +447,8 @@ module sf_filter_pipe
   logic [7:0] victim_cluster_global;
   logic [1:0] victim_cluster_owner;
 
-  // A way bank passes an uncorrectable word on as decoded, with its valid
-  // low, so it marks a victim candidate only when the entry is valid
+  // A way bank marks a victim candidate only when its entry is valid, so an
+  // uncorrectable word gives no victim tag
   always_comb begin
     victim_global_tag = '0;
     victim_cluster_tag = '0;
@@ -465,13 +473,15 @@ module sf_filter_pipe
   logic       use_global_free;
   logic       read_global_victim;
   logic       global_stuck;
+  logic       global_other;
   logic [7:0] new_global_way;
 
-  assign global_free_ways = ~way_valid[7:0] & ~disabled[7:0];
+  assign global_free_ways = ~way_used[7:0] & ~disabled[7:0];
   assign need_global = is_read && !global_hit;
   assign use_global_free = need_global && global_free_ways != '0;
-  assign read_global_victim = need_global && global_free_ways == '0 && victim_global5 != '0;
-  assign global_stuck = need_global && global_free_ways == '0 && victim_global5 == '0;
+  assign read_global_victim = need_global && global_free_ways == '0 && (victim_global5 & ~way_uncorrectable[7:0]) != '0;
+  assign global_stuck = need_global && global_free_ways == '0 && (victim_global5 & ~way_uncorrectable[7:0]) == '0;
+  assign global_other = (~held5[7:0] & ~disabled[7:0] & ~way_uncorrectable[7:0]) != '0;
   assign new_global_way = use_global_free ? lowest8(global_free_ways) : (read_global_victim ? victim_global5 : 8'd0);
 
   // Place the requester's cluster entry. A way that the global victim
@@ -485,10 +495,11 @@ module sf_filter_pipe
   logic       use_cluster_reuse;
   logic       read_cluster_victim;
   logic       cluster_stuck;
+  logic       cluster_other;
   logic       overflow;
   logic [1:0] new_cluster_way;
 
-  assign requester_free_ways = ~own_valid & ~own_disabled;
+  assign requester_free_ways = ~own_used & ~own_disabled;
   always_comb begin
     victim_in_requester = '0;
     requester_victim = '0;
@@ -504,8 +515,9 @@ module sf_filter_pipe
   assign need_cluster = is_read && !own_hit;
   assign use_cluster_free = need_cluster && requester_free_ways != '0;
   assign use_cluster_reuse = need_cluster && requester_free_ways == '0 && reuse_ways != '0;
-  assign read_cluster_victim = need_cluster && requester_free_ways == '0 && reuse_ways == '0 && requester_victim != '0;
-  assign cluster_stuck = need_cluster && requester_free_ways == '0 && reuse_ways == '0 && requester_victim == '0;
+  assign read_cluster_victim = need_cluster && requester_free_ways == '0 && reuse_ways == '0 && (requester_victim & ~own_uncorrectable) != '0;
+  assign cluster_stuck = need_cluster && requester_free_ways == '0 && reuse_ways == '0 && (requester_victim & ~own_uncorrectable) == '0;
+  assign cluster_other = (~own_held & ~own_disabled & ~own_uncorrectable) != '0;
 
   // A global victim in a disabled way of the requester's cluster, beside a
   // cluster victim, would need three snoop-out words. The read retries, and
@@ -533,7 +545,9 @@ module sf_filter_pipe
   logic flush_global_victim;
   logic flush_cluster_victim;
   logic flush_retry;
+  logic [WAYS-1:0] flush_damaged;
 
+  assign flush_damaged = {WAYS{is_flush}} & operation5.flush_way & way_uncorrectable;
   assign flush_target_valid = (operation5.flush_way & way_valid) != '0;
   assign flush_target_held = (operation5.flush_way & held5) != '0;
   assign flush_global_victim = is_flush && flush_target_valid && !flush_target_held && operation5.flush_way[7:0] != '0;
@@ -542,11 +556,17 @@ module sf_filter_pipe
 
   // Retry or take effect
   logic retry;
+  logic retry_soon;
   logic done;
   logic global_victim;
   logic cluster_victim;
 
   assign retry = (is_read && (global_stuck || cluster_stuck || overflow)) || flush_retry;
+
+  // A victim pick that found an uncorrectable word tries again at once while
+  // another way of that level is eligible, because the next pick differs.
+  // Only a level with no eligible way waits for a tracker entry to be freed.
+  assign retry_soon = is_read && (global_stuck || cluster_stuck) && !(global_stuck && !global_other) && !(cluster_stuck && !cluster_other);
   assign done = valid5 && !retry;
   assign global_victim = read_global_victim || flush_global_victim;
   assign cluster_victim = read_cluster_victim || flush_cluster_victim;
@@ -610,7 +630,8 @@ module sf_filter_pipe
   always_comb begin
     for (int way = 0; way < GLOBAL_WAYS; way++) begin
       way_new[way] = (is_read && (way_hit[way] || new_global_way[way])) || (global_update && way_hit[way]);
-      way_clear[way] = !way_new[way] && (((global_release || is_snoop) && way_hit[way]) || (flush_global_victim && operation5.flush_way[way]));
+      way_clear[way] = !way_new[way] && (((global_release || is_snoop) && way_hit[way]) || (flush_global_victim && operation5.flush_way[way])
+                                         || flush_damaged[way]);
     end
     for (int way = 0; way < 8; way++) begin
       logic own;
@@ -620,9 +641,10 @@ module sf_filter_pipe
                                                || (own && evict_clear && way_hit[8 + way])
                                                || (is_snoop && way_hit[8 + way])
                                                || (global_victim && victim_global_match[way])
-                                               || (flush_cluster_victim && operation5.flush_way[8 + way]));
+                                               || (flush_cluster_victim && operation5.flush_way[8 + way])
+                                               || flush_damaged[8 + way]);
     end
-    way_write = way_new | way_clear | way_corrected | way_uncorrectable;
+    way_write = way_new | way_clear | way_corrected;
   end
 
   // Allocate tracker entries
@@ -657,6 +679,7 @@ module sf_filter_pipe
 
   // Register the decision for P6
   logic                   retry6;
+  logic                   retry_soon6;
   logic [WAYS-1:0]        way_write6;
   logic [WAYS-1:0]        way_new6;
   logic [WAYS-1:0]        way_clear6;
@@ -698,6 +721,7 @@ module sf_filter_pipe
   always_ff @(posedge stage6_clk) begin
     operation6 <= operation5;
     retry6 <= retry;
+    retry_soon6 <= retry_soon;
     way_write6 <= way_write;
     way_new6 <= way_new;
     way_clear6 <= way_clear;
@@ -762,7 +786,8 @@ module sf_filter_pipe
   assign victim_line = {victim_tag6, operation6.line[13:3], slice_bits};
   assign global_line = {global_tag6, operation6.line[13:3], slice_bits};
   assign victim_word = snoop_word(SNOOP_INV, 1'b0, victim_cores6, 8'(victim_index6), victim_line);
-  assign complete_word = snoop_word(SNOOP_CMP, complete_unique6, 4'b0001 << operation6.core, operation6.id, operation6.line);
+  assign complete_word = snoop_word(SNOOP_CMP, complete_unique6, 4'b0001 << operation6.core, operation6.id, operation6.line)
+                       | (64'(uncorrectable6) << SNOOP_ERROR_BIT);
 
   always_comb begin
     for (int cluster = 0; cluster < 4; cluster++) begin
@@ -836,7 +861,7 @@ module sf_filter_pipe
   assign stage_valid = {valid6, valid5, valid4, valid3, valid2};
   assign stage_operation = {operation6, operation5, operation4, operation3, operation2};
   assign stage2_free_seen = free_seen2;
-  assign stage6_free_seen = free_seen6;
+  assign stage6_free_seen = free_seen6 || retry_soon6;
   assign stage6_retry = retry6;
 
   // Check the pipeline
@@ -847,6 +872,10 @@ module sf_filter_pipe
       for (int cluster = 0; cluster < 4; cluster++) begin
         assert (!valid6 || 3'(invalidate_line6[cluster]) + 3'(invalidate_victim6[cluster]) + 3'(invalidate_global6[cluster]) + 3'(complete6 && operation6.cluster == 2'(cluster)) <= 3'd2)
           else $error("sf_filter_pipe: more than two snoop-out words for one cluster");
+      end
+      for (int way = 0; way < WAYS; way++) begin
+        assert (!(write_request[way] && !init_active && way_uncorrectable[way] && !(operation6.kind == OP_FLUSH && operation6.flush_way[way])))
+          else $error("sf_filter_pipe: uncorrectable word in way %0d written back by an operation other than its flush", way);
       end
     end
   end

@@ -20,6 +20,9 @@ module sf_link (
   input  logic         tx_push,
   input  logic [127:0] tx_data,
   output logic [4:0]   tx_used,
+  input  logic         report_valid,
+  input  logic [127:0] report_data,
+  output logic         report_taken,
   output logic         link_up
 );
 
@@ -104,21 +107,26 @@ module sf_link (
     end
   end
 
-  // Transmit
+  // Transmit. An error report goes in a cycle with no response to push.
   logic         tx_write;
+  logic [127:0] tx_write_data;
   logic [3:0]   tx_write_used;
   logic         tx_read;
   logic [127:0] tx_read_data;
   logic [3:0]   tx_read_count;
+  logic [4:0]   tx_count;
+  logic         report_queued;
 
-  assign tx_write = tx_push && link_up && !clk_hold;
+  assign report_taken = report_valid && !tx_push && link_up && !clk_hold && !report_queued;
+  assign tx_write = (tx_push && link_up && !clk_hold) || report_taken;
+  assign tx_write_data = tx_push ? tx_data : report_data;
 
   sf_async_fifo #(.WIDTH(128), .DEPTH(8)) u_tx_fifo (
     .test_enable (test_enable),
     .write_clk   (clk),
     .write_flush (clk_flush),
     .write_enable(tx_write),
-    .write_data  (tx_data),
+    .write_data  (tx_write_data),
     .write_used  (tx_write_used),
     .read_clk    (fclk),
     .read_flush  (fclk_flush),
@@ -144,10 +152,28 @@ module sf_link (
   // Count transmit entries, the push of this cycle included
   always_ff @(posedge clk) begin
     if (rst || clk_hold) begin
-      tx_used <= '0;
+      tx_count <= '0;
     end
     else begin
-      tx_used <= 5'(tx_write_used) + 5'(tx_write);
+      tx_count <= 5'(tx_write_used) + 5'(tx_write);
+    end
+  end
+
+  // Show ingress one entry more than the buffer holds. Responses then never
+  // take the last entry, which is kept for one error report. A report waits
+  // until the buffer has drained after the one before it, so that no two
+  // share the entry.
+  assign tx_used = tx_count + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst || clk_hold) begin
+      report_queued <= 1'b0;
+    end
+    else if (report_taken) begin
+      report_queued <= 1'b1;
+    end
+    else if (tx_count == '0) begin
+      report_queued <= 1'b0;
     end
   end
 

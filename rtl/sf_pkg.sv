@@ -70,6 +70,11 @@ package sf_pkg;
   localparam logic [3:0] FLIT_CFG_WR = 4'd2;
   localparam logic [3:0] FLIT_CFG_RD = 4'd3;
   localparam logic [3:0] FLIT_RSNP_RSP = 4'd4;
+  localparam logic [3:0] FLIT_ERR = 4'd6;
+
+  // Error bits of the CMP word and of the RSNP_RSP flit
+  localparam int SNOOP_ERROR_BIT = 3;
+  localparam int FLIT_ERROR_BIT = 57;
 
   // Map WAY_DISABLE bits to way numbers
   function automatic logic [15:0] ways_from_disable(logic [15:0] disable_bits);

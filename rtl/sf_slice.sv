@@ -142,6 +142,9 @@ module sf_slice
   logic                            access_ready;
   logic                            response_valid;
   logic [127:0]                    response_flit;
+  logic                            report_valid;
+  logic [127:0]                    report_flit;
+  logic                            report_taken;
   logic                            flush_busy;
   logic [COUNT_WIDTH-1:0]          live_count;
   logic [COUNT_WIDTH-1:0]          free_count;
@@ -236,12 +239,31 @@ module sf_slice
     );
   end
 
+  // Keep the error flag of every tracker entry that ends in a CMP or an
+  // RSNP_RSP, and add it to the word when the engine sends it
+  logic [TRACKER_ENTRIES-1:0] entry_error;
+  logic                       entry_error_clk;
+  logic                       action_error;
+
+  sf_clock_gate u_entry_error_gate (
+    .clk        (clk),
+    .enable     (allocate[1]),
+    .test_enable(scan_en),
+    .gated_clk  (entry_error_clk)
+  );
+
+  always_ff @(posedge entry_error_clk) begin
+    entry_error[allocate_index[1]] <= count_uncorrectable;
+  end
+
+  assign action_error = entry_error[action_release_index];
+
   // Merge waiting completions into the snoop-out queues. They are pushed only
   // in issue cycles, when P6 is empty.
   always_comb begin
     for (int cluster = 0; cluster < 4; cluster++) begin
       push_first[cluster] = pipe_push_first[cluster] || action_push[cluster];
-      push_first_data[cluster] = action_push[cluster] ? cmp_word : pipe_push_first_data[cluster];
+      push_first_data[cluster] = action_push[cluster] ? cmp_word | (64'(action_error) << SNOOP_ERROR_BIT) : pipe_push_first_data[cluster];
     end
   end
 
@@ -268,12 +290,15 @@ module sf_slice
     .tx_push     (tx_push),
     .tx_data     (tx_data),
     .tx_used     (tx_used),
+    .report_valid(report_valid),
+    .report_data (report_flit),
+    .report_taken(report_taken),
     .link_up     ()
   );
 
   // Configuration responses go first, and a snoop response waits a cycle
   assign tx_push = response_valid || link_push;
-  assign tx_data = response_valid ? response_flit : link_flit;
+  assign tx_data = response_valid ? response_flit : link_flit | (128'(action_error) << FLIT_ERROR_BIT);
 
   // Configuration registers
   sf_config u_config (
@@ -288,6 +313,9 @@ module sf_slice
     .access_ready        (access_ready),
     .response_valid      (response_valid),
     .response_flit       (response_flit),
+    .report_valid        (report_valid),
+    .report_flit         (report_flit),
+    .report_taken        (report_taken),
     .init_done           (init_done),
     .flush_busy          (flush_busy),
     .tracker_live        (5'(live_count)),

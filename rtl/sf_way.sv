@@ -17,6 +17,7 @@ module sf_way
   output logic [25:0] victim_tag,
   output logic [5:0]  entry_status,
   output logic        entry_valid,
+  output logic        entry_used,
   output logic        entry_hit,
   output logic        entry_victim,
   output logic        entry_match,
@@ -37,6 +38,8 @@ module sf_way
 
   // Encode the write-back word. A new entry takes the operation's tag from
   // the copy registered in P4, so only its status bits come from the centre.
+  // An uncorrectable word is never written back as read, so its flag stays
+  // out of this select.
   logic [31:0] write_data;
   logic [38:0] encoded_word;
 
@@ -46,9 +49,6 @@ module sf_way
     end
     else if (write_new) begin
       write_data = {write_status, operation_tag};
-    end
-    else if (entry_uncorrectable) begin
-      write_data = '0;
     end
     else begin
       write_data = entry_data;
@@ -184,9 +184,8 @@ module sf_way
 
   assign decoded_data = raw_word ^ correction;
 
-  // An uncorrectable word reads as an invalid entry. Its data is passed on
-  // as decoded and cleared at the write-back, so that the wide select on the
-  // uncorrectable flag stays out of this stage.
+  // An uncorrectable word is neither valid nor free. Its data is passed on
+  // as decoded, and the centre never writes it back as read.
   logic decoded_valid;
   logic checked_valid;
   logic checked_hit;
@@ -216,6 +215,7 @@ module sf_way
     entry_data <= decoded_data;
     operation_tag <= compare_tag;
     entry_valid <= checked_valid;
+    entry_used <= decoded_valid || decoded_uncorrectable;
     entry_hit <= checked_hit;
     entry_victim <= victim_select && checked_valid;
     entry_corrected <= decoded_corrected;

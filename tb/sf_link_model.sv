@@ -28,6 +28,7 @@ module sf_link_model
   // Responses, keyed by id
   logic [31:0] response_data [int];
   bit response_hit [int];
+  bit response_error [int];
   bit response_done [int];
   bit response_lost [int];
 
@@ -56,6 +57,7 @@ module sf_link_model
   longint flits_sent;
   longint flits_received;
   longint rsnp_responses;
+  int error_reports;
   int since_frst_fall;
   bit frst_acted;
 
@@ -83,6 +85,7 @@ module sf_link_model
     flits_sent = 0;
     flits_received = 0;
     rsnp_responses = 0;
+    error_reports = 0;
     since_frst_fall = 0;
     frst_acted = 0;
   end
@@ -143,7 +146,17 @@ module sf_link_model
     int op = int'(flit[3:0]);
     if (verbose) $display("[%0t] link in  %h", $time, flit);
     flits_received++;
-    if (flit[7:4] !== 4'h0 || flit[63:57] !== 7'h00 || flit[127:104] !== 24'h0)
+
+    // Take an error report, which answers nothing
+    if (op == FL_ERR) begin
+      if (flit[127:104] !== 24'h0 || flit[71:4] !== 68'h0)
+        bench_error($sformatf("ERR flit has bits set outside its data field: %h", flit));
+      error_reports++;
+      $display("[%0t] ERR flit with status %h", $time, flit[103:72]);
+      sf_tb.u_ref.error_report(flit[103:72]);
+      return;
+    end
+    if (flit[7:4] !== 4'h0 || flit[63:58] !== 6'h00 || flit[127:104] !== 24'h0 || (op != FL_RSNP_RSP && flit[57] !== 1'b0))
       bench_error($sformatf("flit from the slice has reserved bits set: %h", flit));
     if (!in_flight.exists(id)) begin
       bench_error($sformatf("flit from the slice with id %0d answers nothing in flight: %h", id, flit));
@@ -156,9 +169,10 @@ module sf_link_model
         else if (flit[55:16] !== in_flight[id][55:16])
           bench_error($sformatf("RSNP_RSP id %0d has line %h, the snoop had %h", id, flit[55:16], in_flight[id][55:16]));
         else
-          sf_tb.u_ref.rsnp_response(id, flit[55:16], flit[56]);
+          sf_tb.u_ref.rsnp_response(id, flit[55:16], flit[56], flit[57]);
         rsnp_responses++;
         response_hit[id] = flit[56];
+        response_error[id] = flit[57];
       end
       FL_CFG_RSP: begin
         if (int'(in_flight[id][3:0]) == FL_RSNP) begin

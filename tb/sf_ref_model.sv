@@ -46,6 +46,15 @@ module sf_ref_model
   bit rsnp_quiet [int];
   bit [15:0] rsnp_holders [int];
 
+  // Words with an uncorrectable error, keyed by set and way: 1 while the
+  // word is known to be stored, 2 while a flush of its way may clear it
+  int damage [int];
+  int inject_way;
+  bit inject_double;
+  bit status_uncorrectable;
+  longint uncorrectable_responses;
+  int error_reports;
+
   // Register shadow
   logic [31:0] way_disable;
   logic [31:0] settled_disable;
@@ -89,6 +98,8 @@ module sf_ref_model
     inv_total = 0;
     ack_total = 0;
     rsnp_hits = 0;
+    uncorrectable_responses = 0;
+    error_reports = 0;
     latency_max = 0;
     latency_min = 1000;
     latency_count = 0;
@@ -249,9 +260,13 @@ module sf_ref_model
     inv_line.delete();
     inv_cores.delete();
     for (int s = 0; s < SETS; s++) set_outstanding[s] = 0;
+    damage.delete();
   endfunction
 
   function automatic void reset_registers();
+    inject_way = -1;
+    inject_double = 0;
+    status_uncorrectable = 0;
     way_disable = '0;
     settled_disable = '0;
     scrub_ctrl = SCRUB_CTRL_RESET;
@@ -357,11 +372,11 @@ module sf_ref_model
     bit [3:0] cores = word[7:4];
     if (verbose) $display("[%0t] cl%0d %s cores %b id %0d unique %0d line %h", $time, cluster,
                           word[1:0] == 0 ? "INV" : "CMP", cores, id, word[2], line);
-    if (word[3] !== 1'b0 || word[63:56] !== 8'h00)
+    if ((word[1:0] == SNP_INV && word[3:2] !== 2'b00) || word[63:56] !== 8'h00)
       bench_error($sformatf("cluster %0d snoop word has reserved bits set: %h", cluster, word));
     case (word[1:0])
       SNP_INV: invalidate(cluster, id, cores, line);
-      SNP_CMP: complete(cluster, id, cores, word[2], line);
+      SNP_CMP: complete(cluster, id, cores, word[2], word[3], line);
       default: bench_error($sformatf("cluster %0d snoop word has type %0d: %h", cluster, word[1:0], word));
     endcase
   endfunction
@@ -392,7 +407,7 @@ module sf_ref_model
     set_last_activity[line_set(line)] = $realtime;
   endfunction
 
-  function automatic void complete(int cluster, int txn, bit [3:0] cores, bit unique_copy, logic [39:0] line);
+  function automatic void complete(int cluster, int txn, bit [3:0] cores, bit unique_copy, bit error, logic [39:0] line);
     int key = cluster * 256 + txn;
     logic [63:0] word;
     int op;
@@ -424,6 +439,11 @@ module sf_ref_model
     line = word[51:12];
     others = holders(line);
     others[index] = 0;
+    check_error_bit($sformatf("CMP txn %0d to cluster %0d", txn, cluster), line, error);
+    if (error && !is_lost(line) && others != 0) begin
+      if (verbose) $display("[%0t] line %h may have copies that the slice no longer tracks", $time, line);
+      mark_lost(line);
+    end
     if (!is_lost(line))
       case (op)
         OP_RD_S:
@@ -499,7 +519,7 @@ module sf_ref_model
     rsnp_holders[id] = holders(line);
   endfunction
 
-  function automatic void rsnp_response(int id, logic [39:0] line, bit hit);
+  function automatic void rsnp_response(int id, logic [39:0] line, bit hit, bit error);
     realtime sent;
     bit [15:0] now_holding;
     if (!rsnp_line.exists(id)) begin
@@ -508,6 +528,8 @@ module sf_ref_model
     end
     sent = rsnp_time[id];
     if (hit) rsnp_hits++;
+    check_error_bit($sformatf("RSNP_RSP id %0d", id), line, error);
+    if (error && !is_lost(line) && holders(line) != 0) mark_lost(line);
     if (!is_lost(line)) begin
       // Check that no copy from before the snoop is left
       now_holding = holders(line);
@@ -549,8 +571,18 @@ module sf_ref_model
         scrub_ctrl = data & 32'hFFFF_FF01;
         scrub_ctrl_known = 1;
       end
+      REG_ERR_STATUS:
+        if (data[1]) status_uncorrectable = 0;
+      REG_ERR_INJECT: begin
+        inject_way = data[0] ? int'(data[7:4]) : -1;
+        inject_double = data[1];
+      end
       default: ;
     endcase
+
+    // A word in a way that is now disabled may be cleared by its flush
+    foreach (damage[key])
+      if (way_disabled(key % 16)) damage[key] = 2;
   endfunction
 
   function automatic void cfg_write_lost(int address);
@@ -561,6 +593,73 @@ module sf_ref_model
   // Mark the way-disable setting as reached once STATUS shows no flush
   function automatic void flush_settled();
     settled_disable = way_disable;
+    foreach (damage[key])
+      if (damage[key] == 2 && way_disabled(key % 16)) damage.delete(key);
+  endfunction
+
+  // Uncorrectable words
+
+  // Ways are numbered as in ERR_STATUS: 0 to 7 global, then 8 + 2 * cluster + way
+  function automatic bit way_disabled(int way);
+    return way < 8 ? way_disable[8 + way] : way_disable[way - 8];
+  endfunction
+
+  // Note the word that an armed double-bit injection has just written. The
+  // bench calls this once the operation that wrote the way has completed,
+  // with the line that the entry held, so that its copies count as untracked.
+  function automatic void damage_planted(int set, logic [39:0] line);
+    if (inject_way < 0 || !inject_double) begin
+      bench_error($sformatf("bench noted a damaged word in set %0d with no double-bit injection armed", set));
+      return;
+    end
+    damage[set * 16 + inject_way] = 1;
+    if (holders(line) != 0) mark_lost(line);
+    if (verbose) $display("[%0t] model: way %0d of set %0d holds an uncorrectable word", $time, inject_way, set);
+    inject_way = -1;
+  endfunction
+
+  // 0 for a set with no damaged word, 1 for one with a known damaged word,
+  // and 2 where only a flush still in progress decides
+  function automatic int set_damage(int set);
+    int state = 0;
+    for (int way = 0; way < 16; way++)
+      if (damage.exists(set * 16 + way)) begin
+        if (damage[set * 16 + way] == 1) return 1;
+        state = 2;
+      end
+    return state;
+  endfunction
+
+  function automatic int damaged_ways(int set, int first, int count);
+    int found = 0;
+    for (int way = first; way < first + count; way++)
+      if (damage.exists(set * 16 + way) && damage[set * 16 + way] == 1) found++;
+    return found;
+  endfunction
+
+  // Check the error bit of a response against the damaged words of its set
+  function automatic void check_error_bit(string what, logic [39:0] line, bit error);
+    int state = set_damage(line_set(line));
+    if (state == 1 && !error)
+      bench_error($sformatf("%s for line %h has the error bit clear, but its set holds an uncorrectable word", what, line));
+    if (state == 0 && error)
+      bench_error($sformatf("%s for line %h has the error bit set, but its set holds no uncorrectable word", what, line));
+    if (error) uncorrectable_responses++;
+  endfunction
+
+  // Check an ERR flit. ERR_STATUS bit 1 must have been clear before it, and
+  // the way and set must hold a damaged word.
+  function automatic void error_report(logic [31:0] status);
+    int way = int'(status[11:8]);
+    int set = int'(status[22:12]);
+    error_reports++;
+    if (status[1] !== 1'b1 || (status & ~32'h007F_FF03) != 0)
+      bench_error($sformatf("ERR flit carries status %h", status));
+    if (status_uncorrectable)
+      bench_error($sformatf("ERR flit with status %h, but ERR_STATUS bit 1 was not cleared since the last one", status));
+    if (!damage.exists(set * 16 + way))
+      bench_error($sformatf("ERR flit names way %0d of set %0d, which holds no uncorrectable word", way, set));
+    status_uncorrectable = 1;
   endfunction
 
   // Take the expected value when the read is sent, because reads and writes are served in order
@@ -634,16 +733,27 @@ module sf_ref_model
     end
     foreach (cluster_lines[key]) begin
       int c = key / SETS;
-      cluster_ways = 2 - int'(disabled[2 * c]) - int'(disabled[2 * c + 1]);
+      cluster_ways = 2 - int'(disabled[2 * c]) - int'(disabled[2 * c + 1])
+                   - damaged_ways(key % SETS, 8 + 2 * c, 2) + damaged_disabled(key % SETS, 8 + 2 * c, 2, disabled);
       if (cluster_lines[key] > cluster_ways)
         bench_error($sformatf("cluster %0d holds %0d lines of set %0d, its filter has %0d enabled ways",
                               c, cluster_lines[key], key % SETS, cluster_ways));
     end
-    global_ways = 8 - $countones(disabled[15:8]);
-    foreach (global_lines[set])
+    foreach (global_lines[set]) begin
+      global_ways = 8 - $countones(disabled[15:8]) - damaged_ways(set, 0, 8) + damaged_disabled(set, 0, 8, disabled);
       if (global_lines[set] > global_ways)
         bench_error($sformatf("the clusters hold %0d lines of set %0d, the global filter has %0d enabled ways",
                               global_lines[set], set, global_ways));
+    end
+  endfunction
+
+  // Count damaged words in ways that the capacity check already takes as disabled
+  function automatic int damaged_disabled(int set, int first, int count, logic [31:0] disabled);
+    int found = 0;
+    for (int way = first; way < first + count; way++)
+      if (damage.exists(set * 16 + way) && damage[set * 16 + way] == 1 && (way < 8 ? disabled[8 + way] : disabled[way - 8]))
+        found++;
+    return found;
   endfunction
 
   function automatic int lines_held_in_set(int cluster, int set);

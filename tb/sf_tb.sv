@@ -1239,6 +1239,33 @@ module sf_tb;
     u_ref.flush_settled();
   endtask
 
+  // Arm a double-bit injection, which the next write-back of the way takes
+  task automatic plant_double(int way, int position);
+    cfg_write(REG_ERR_INJECT, inject_word(1, way, position));
+  endtask
+
+  // Check that the injection was written, and tell the model which word it damaged
+  task automatic damage_written(int set, logic [39:0] line);
+    expect_register(REG_ERR_INJECT, 32'h1, 32'h0, $sformatf("ERR_INJECT after the write-back in set %0d", set));
+    u_ref.damage_planted(set, line);
+  endtask
+
+  task automatic rsnp_error(logic [39:0] line, output bit hit, output bit error);
+    int id = rsnp_issue(line);
+    wait_response(id);
+    hit = u_link.response_hit.exists(id) ? u_link.response_hit[id] : 0;
+    error = u_link.response_error.exists(id) ? u_link.response_error[id] : 0;
+  endtask
+
+  // Check the number of ERR flits, after time for the last one to arrive
+  task automatic expect_error_reports(string label, int count);
+    fcycles(40);
+    if (u_link.error_reports != count)
+      bench_error($sformatf("%s: %0d ERR flits so far, expected %0d", label, u_link.error_reports, count));
+    else
+      $display("[%0t] %s: %0d ERR flits so far, as expected", $time, label, count);
+  endtask
+
   task automatic test_errors();
     logic [31:0] data;
     int unlisted [10] = '{'h14, 'h18, 'h1C, 'h3C, 'h40, 'h7C, 'h80, 'hFC, 'h01, 'h22};
@@ -1249,6 +1276,8 @@ module sf_tb;
     logic [39:0] e;
     int expected [7];
     bit hit;
+    bit error;
+    logic [39:0] fill [$];
     int waited;
     int scrub_cycles;
     longint flush_start;
@@ -1303,23 +1332,6 @@ module sf_tb;
     rsnp(b, hit);
     if (!hit) bench_error("RSNP missed a line whose cluster entry was corrected");
 
-    // Plant a double-bit error in a global entry as it is freed
-    $display("[%0t] phase double-bit error", $time);
-    c3 = make_line(302, 64'hC00);
-    access(3, 1, OP_RD_S, c3);
-    cfg_write(REG_ERR_INJECT, inject_word(1, 7, 38));
-    access(3, 1, OP_EVICT, c3);
-    access(3, 2, OP_RD_S, c3);
-    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h1, "CNT_UNCORR after a double-bit error");
-    expect_register(REG_CNT_CORR, 32'hFFFF_FFFF, 32'h2, "CNT_CORR after a double-bit error");
-    expect_error_status("double-bit error in global way 7", 1, 7, 302);
-    rsnp(c3, hit);
-    if (!hit) bench_error("RSNP missed a line allocated over an uncorrectable word");
-    cfg_write(REG_ERR_STATUS, 32'h2);
-    expect_register(REG_ERR_STATUS, 32'h3, 32'h1, "ERR_STATUS after clearing bit 1 alone");
-    cfg_write(REG_ERR_STATUS, 32'h1);
-    expect_register(REG_ERR_STATUS, 32'h3, 32'h0, "ERR_STATUS after clearing bit 0");
-
     // Let scrub find a single-bit error
     $display("[%0t] phase scrub", $time);
     d = make_line(303, 64'hD00);
@@ -1369,20 +1381,52 @@ module sf_tb;
     expect_counters("every bit position", expected);
     cfg_write(REG_ERR_STATUS, 32'h3);
 
-    // Plant a double-bit error at every position of both ways as the entry
-    // is freed. The next request finds the word uncorrectable and takes the
-    // way again.
+    // Let the flush of the disabled ways end before any uncorrectable word is
+    // planted, because such a word stays and every flush step in its set
+    // would count it. Eight ways are flushed one operation each a set. Scrub
+    // ran for part of the flush, so its time is allowed on top.
+    $display("[%0t] phase disabled ways", $time);
+    wait_flush_end(flush_start, SETS * 16 * 8 * 11 / 10 + scrub_cycles);
+    quiesce("flush over");
+
+    // Plant a double-bit error in a global entry as it is freed. The word
+    // stays, and global way 7 is the only enabled way of the set, so a remote
+    // snoop is the only operation that can still complete there.
+    $display("[%0t] phase double-bit error", $time);
+    clear_counters();
+    c3 = make_line(302, 64'hC00);
+    access(3, 1, OP_RD_S, c3);
+    plant_double(7, 38);
+    access(3, 1, OP_EVICT, c3);
+    damage_written(302, c3);
+    rsnp_error(c3, hit, error);
+    if (hit || !error) bench_error($sformatf("RSNP of a line over an uncorrectable word: hit %0d error %0d, expected 0 and 1", hit, error));
+    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h1, "CNT_UNCORR after a double-bit error");
+    expect_register(REG_CNT_CORR, 32'hFFFF_FFFF, 32'h0, "CNT_CORR after a double-bit error");
+    expect_error_status("double-bit error in global way 7", 1, 7, 302);
+    expect_error_reports("double-bit error in global way 7", 1);
+    cfg_write(REG_ERR_STATUS, 32'h2);
+    expect_register(REG_ERR_STATUS, 32'h3, 32'h0, "ERR_STATUS after clearing bit 1");
+
+    // Plant a double-bit error at every position of both ways as an entry is
+    // freed, each in a set of its own, and find it with a remote snoop. Only
+    // the first sets ERR_STATUS bit 1, so only the first is reported.
     $display("[%0t] phase every double-bit position", $time);
     clear_counters();
-    e = make_line(311, 64'hD90);
-    access(0, 3, OP_RD_S, e);
     for (int way = 7; way <= 8; way++)
       for (int position = 0; position < 39; position++) begin
-        cfg_write(REG_ERR_INJECT, inject_word(1, way, position));
-        access(0, 3, OP_EVICT, e);
+        int set = 400 + 40 * (way - 7) + position;
+        e = make_line(set, 64'hD90 + position);
         access(0, 3, OP_RD_S, e);
+        plant_double(way, position);
+        access(0, 3, OP_EVICT, e);
+        damage_written(set, e);
+        rsnp_error(e, hit, error);
+        if (hit || !error)
+          bench_error($sformatf("RSNP after a double-bit error at bit %0d of way %0d: hit %0d error %0d", position, way, hit, error));
       end
-    expect_error_status("last double-bit error planted in cluster 0 way 0", 1, 8, 311);
+    expect_error_status("last double-bit error planted in cluster 0 way 0", 1, 8, 478);
+    expect_error_reports("every double-bit position", 2);
 
     // The only global way holds a line of cluster 0, whose only way is full,
     // so the global victim frees the way that the new line takes
@@ -1390,17 +1434,14 @@ module sf_tb;
     access(0, 0, OP_RD_S, e);
     access(0, 1, OP_RD_S, make_line(312, 64'hDA1));
     if (u_ref.copy_state(e, 0, 0) != 0) bench_error("global victim left its line in core 0.0");
-    expected = '{1 + 4 * 39 + 2, 0, 0, 1, 0, 0, 78};
+    expected = '{4 * 39 + 2, 0, 0, 1, 78, 0, 78};
     expect_counters("every double-bit position", expected);
+    if (u_ref.uncorrectable_responses != 79)
+      bench_error($sformatf("%0d responses carried the error bit, expected 79", u_ref.uncorrectable_responses));
     cfg_write(REG_ERR_STATUS, 32'h3);
     clear_counters();
 
-    // Check the disabled ways once the flush is over. Eight ways are flushed
-    // one operation each a set. Scrub ran for part of the flush, so its time
-    // is allowed on top.
-    $display("[%0t] phase disabled ways", $time);
-    wait_flush_end(flush_start, SETS * 16 * 8 * 11 / 10 + scrub_cycles);
-    quiesce("flush over");
+    // Check the disabled ways
     access(1, 0, OP_RD_S, make_line(304, 64'hE00));
     access(2, 0, OP_RD_S, make_line(304, 64'hE01));
     quiesce("one global way");
@@ -1410,6 +1451,37 @@ module sf_tb;
     cfg_write(REG_CNT_GVICT, 32'hDEAD_BEEF);
     expect_register(REG_CNT_GVICT, 32'hFFFF_FFFF, 32'h0, "CNT_GVICT after a write");
 
+    // Core 0.0 holds a line unique and its global entry turns uncorrectable.
+    // The remote snoop still finds the cluster entry, and must say that the
+    // filter lost an entry of the set.
+    $display("[%0t] phase double-bit error in the global entry of a unique line", $time);
+    clear_counters();
+    a = make_line(320, 64'hA20);
+    plant_double(7, 11);
+    access(0, 0, OP_RD_U, a);
+    damage_written(320, a);
+    rsnp_error(a, hit, error);
+    if (!error) bench_error($sformatf("RSNP_RSP over an uncorrectable global entry has the error bit clear (hit %0d)", hit));
+    if (!hit) bench_error("RSNP_RSP over an uncorrectable global entry missed the cluster entry of core 0.0");
+    if (u_ref.copy_state(a, 0, 0) != 0) bench_error("core 0.0 kept its unique copy after the remote snoop");
+    expect_error_status("double-bit error in the global entry of a unique line", 1, 7, 320);
+    expect_error_reports("double-bit error in the global entry of a unique line", 3);
+
+    // The same with the cluster entry, where the snoop cannot find the core
+    // that holds the line. ERR_STATUS bit 1 is still set, so no ERR flit follows.
+    b = make_line(321, 64'hA21);
+    plant_double(10, 20);
+    access(1, 0, OP_RD_U, b);
+    damage_written(321, b);
+    rsnp_error(b, hit, error);
+    if (!hit && !error) bench_error("RSNP_RSP over an uncorrectable cluster entry has hit and error clear");
+    if (!error) bench_error("RSNP_RSP over an uncorrectable cluster entry has the error bit clear");
+    expect_error_status("double-bit error in the cluster entry of a unique line", 1, 10, 321);
+    expect_error_reports("double-bit error in the cluster entry of a unique line", 3);
+    expected = '{2, 0, 0, 0, 2, 0, 2};
+    expect_counters("double-bit errors under unique lines", expected);
+    cfg_write(REG_ERR_STATUS, 32'h3);
+
     // Enable the ways again
     cfg_write(REG_WAY_DISABLE, 32'h0);
     u_ref.flush_settled();
@@ -1418,6 +1490,57 @@ module sf_tb;
     quiesce("ways enabled");
     if (u_ref.copy_state(make_line(305, 64'hF00), 0, 1) != 1 || u_ref.copy_state(make_line(305, 64'hF01), 0, 2) != 1)
       bench_error("a line was victimized although an enabled way of its set was free");
+
+    // A double-bit error in cluster 1 way 0. The damaged way is never taken
+    // again, so the lines that follow share way 1 as victims, and every
+    // request in the set reports the error.
+    $display("[%0t] phase double-bit error in a cluster way", $time);
+    clear_counters();
+    fill.delete();
+    for (int n = 0; n < 4; n++) fill.push_back(make_line(330, 64'hB30 + n));
+    access(1, 0, OP_RD_S, fill[0]);
+    plant_double(10, 3);
+    access(1, 1, OP_RD_S, fill[0]);
+    damage_written(330, fill[0]);
+    access(1, 2, OP_RD_S, fill[1]);
+    access(1, 3, OP_RD_S, fill[2]);
+    access(1, 0, OP_RD_S, fill[3]);
+    quiesce("cluster way with a double-bit error");
+    if (u_ref.copy_state(fill[1], 1, 2) != 0 || u_ref.copy_state(fill[2], 1, 3) != 0 || u_ref.copy_state(fill[3], 1, 0) != 1)
+      bench_error("the damaged cluster way was taken for a new line");
+    access(2, 0, OP_RD_S, fill[1]);
+    expect_error_status("double-bit error in cluster 1 way 0", 1, 10, 330);
+    expect_error_reports("double-bit error in cluster 1 way 0", 4);
+
+    // Four requests and the two completions after the victims' acknowledges
+    // find the damaged word
+    expected = '{6, 1, 2, 0, 0, 0, 6};
+    expect_counters("double-bit error in a cluster way", expected);
+    if (u_ref.uncorrectable_responses != 79 + 2 + 4)
+      bench_error($sformatf("%0d responses carried the error bit, expected %0d", u_ref.uncorrectable_responses, 79 + 2 + 4));
+    cfg_write(REG_ERR_STATUS, 32'h3);
+
+    // Disable and enable cluster 1 way 0. Its flush writes the damaged words
+    // invalid, and finds the words that stay in the other ways.
+    $display("[%0t] phase clear a damaged way", $time);
+    flush_start = cycle;
+    cfg_write(REG_WAY_DISABLE, 32'h0000_0004);
+    wait_flush_end(flush_start, SETS * 16 * 11 / 10);
+    quiesce("damaged way flushed");
+    expect_error_reports("flush of a damaged way", 5);
+    cfg_write(REG_WAY_DISABLE, 32'h0);
+    u_ref.flush_settled();
+    cfg_write(REG_ERR_STATUS, 32'h3);
+    clear_counters();
+    access(1, 1, OP_RD_S, fill[2]);
+    access(1, 2, OP_RD_S, make_line(321, 64'hA22));
+    quiesce("damaged way cleared");
+    if (u_ref.copy_state(fill[3], 1, 0) != 1 || u_ref.copy_state(fill[2], 1, 1) != 1)
+      bench_error("cluster 1 does not use both ways of set 330 after its damaged way was cleared");
+    expected = '{2, 0, 0, 0, 0, 0, 0};
+    expect_counters("damaged way cleared", expected);
+    expect_register(REG_ERR_STATUS, 32'h3, 32'h0, "ERR_STATUS after the damaged way was cleared");
+    expect_error_reports("damaged way cleared", 5);
   endtask
 
   // Ways disabled under traffic

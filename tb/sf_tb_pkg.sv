@@ -20,6 +20,7 @@ package sf_tb_pkg;
   localparam int FL_CFG_RD = 3;
   localparam int FL_RSNP_RSP = 4;
   localparam int FL_CFG_RSP = 5;
+  localparam int FL_ERR = 6;
 
   // Register addresses
   localparam int REG_WAY_DISABLE = 'h00;
