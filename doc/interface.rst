@@ -136,7 +136,7 @@ Ports
 Line addresses
 --------------
 
-A line address is 40 bits, physical address bits 45 to 6. Bits 2 to 0 select the slice, bits 13 to 3 are the set index, and bits 39 to 14 are the 26-bit tag. Every line that reaches one slice must carry the same bits 2 to 0, as the chiplet's interleave ensures. The filter entries store only the tag, so an ``INV`` for a victim carries bits 2 to 0 of the operation that chose the victim. The tracker compares all 40 bits.
+A line address is 40 bits, physical address bits 45 to 6. Bits 2 to 0 select the slice, bits 13 to 3 are the set index, and bits 39 to 14 are the 26-bit tag. Every line that reaches one slice must carry the same bits 2 to 0, as the chiplet's interleave ensures. The filter entries store only the tag, and the set gives bits 13 to 3, so an ``INV`` for a victim carries bits 2 to 0 of the last request or remote snoop that the slice served. This holds for the victims of a flush as well, which has no line of its own. The tracker compares all 40 bits.
 
 Cluster request
 ---------------
@@ -200,7 +200,7 @@ Snoop-out word
      - 
      - Reserved
 
-The cluster must take every ``INV`` and acknowledge it without waiting for any of its own requests, because an ``INV`` can be what a ``CMP`` waits for. Snoop-out words of one cluster leave in the order in which the slice wrote them.
+The cluster must take every snoop-out word, ``CMP`` included, and acknowledge every ``INV``, without waiting for any of its own requests. An ``INV`` can be what a request waits for, and it can stand behind a ``CMP`` in the queue. A cluster that holds back a ``CMP`` until the slice has served one of its own requests (an ``EVICT`` of a line that a victim ``INV`` behind the ``CMP`` removes, for example) can therefore stop the slice. Snoop-out words of one cluster leave in the order in which the slice wrote them.
 
 Acknowledge word
 ----------------

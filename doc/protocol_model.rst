@@ -27,7 +27,7 @@ Both models use the smallest size at which requests collide. Lines, clusters, co
      - 2, 1
      - 2, 1
    * - Tracker entries
-     - 2
+     - 4
      - 3
    * - Snoop-out queue per cluster (words)
      - 4
@@ -45,13 +45,13 @@ Both models use the smallest size at which requests collide. Lines, clusters, co
      - Rules fired
      - Run time
    * - messages
-     - 595,599
-     - 2,613,905
-     - 69 s
+     - 699,489
+     - 3,147,821
+     - 95 s
    * - pipeline
      - 1,359,247
      - 4,271,748
-     - 148 s
+     - 127 s
 
 Run times are from ``make model`` on two threads of the build machine, including the liveness pass.
 
@@ -92,7 +92,9 @@ Every property below holds in every reachable state of both models, unless the t
 Message model
 -------------
 
-Each core issues ``RD_S``, ``RD_U`` (also as an upgrade of a shared copy) and ``EVICT``. A request enters its cluster's request register, and the slice serves it in one step that reads and writes back the set, when its line matches no live tracker entry and the tracker has as many free entries as the operation allocates. The snoop-out queue of each cluster is a FIFO, as the interface requires. The cluster takes the head word, drops the listed cores' copies for an ``INV`` and acknowledges it. The remote chiplet sends one ``RSNP`` at a time for any line and takes the ``RSNP_RSP``.
+Each core issues ``RD_S``, ``RD_U`` (also as an upgrade of a shared copy) and ``EVICT``, and a cluster has one request in flight. A request enters its cluster's request register, and the slice serves it in one step that reads and writes back the set, when its line matches no live tracker entry and the tracker has as many free entries as the operation allocates. The snoop-out queue of each cluster is a FIFO, as the interface requires. The cluster takes the head word whatever its own requests are doing, drops the listed cores' copies for an ``INV`` and acknowledges it. The remote chiplet sends one ``RSNP`` at a time for any line and takes the ``RSNP_RSP``.
+
+Two constants widen the model, and ``make model`` runs with both clear. ``EVICT_BESIDE_READ`` lets one core send an ``EVICT`` while another core of its cluster has a read in flight, so a ``CMP`` can wait in the queue while an ``EVICT`` of the same cluster waits in the request register. ``WITHHOLD_CMP`` lets a cluster hold back a ``CMP`` at the head of its queue while its own ``EVICT`` waits in the request register, which the interface forbids.
 
 Pipeline model
 --------------
@@ -116,9 +118,9 @@ The plan leaves the following open. Each model decides them as stated, and the s
 What the models leave out
 -------------------------
 
-Both models leave out configuration, scrub, flush and way disable, errors, link credits and resets. In the message model a cluster has one request in flight, so a cluster's requests never queue behind each other. The pipeline model lets each core have one request in flight, with at most two in all, which is the least that reaches a second request of a cluster while its first waits for acknowledges. An acknowledge reaches the slice in the step in which the cluster takes its ``INV``. For the slice this is the same as an ``INV`` that waits longer in the queue. The liveness property shows that the slice can always drain. It does not show that the arbiter serves every source in the end.
+Both models leave out configuration, scrub, flush and way disable, errors, link credits and resets. In the message model a cluster has one request in flight, so a cluster's requests never queue behind each other, and no ``CMP`` waits in a queue while an ``EVICT`` of the same cluster waits to be served. With ``EVICT_BESIDE_READ`` set, which adds that case, the model passed once with 1,772,701 states and 7,683,369 rules fired in 261 s, too close to the limit to be part of ``make model``. The pipeline model lets each core have one request in flight, with at most two in all, which is the least that reaches a second request of a cluster while its first waits for acknowledges. An acknowledge reaches the slice in the step in which the cluster takes its ``INV``. For the slice this is the same as an ``INV`` that waits longer in the queue. The liveness property shows that the slice can always drain. It does not show that the arbiter serves every source in the end.
 
-The pipeline model has no remote snoop, which the message model covers. With one set, the set compare admits one operation to P2 to P6 at a time, so the tracker compare against the allocation that P5 registers never decides an outcome. The filter is written at the edge that closes P6, one edge early, and the set hazard property checks that no read falls between that edge and the real write. At two tracker entries the tracker-space rule admits a request only when the tracker is empty, and then no two operations on tracked lines can collide, so the model uses three entries.
+The pipeline model has no remote snoop, which the message model covers. With one set, the set compare admits one operation to P2 to P6 at a time, so the tracker compare against the allocation that P5 registers never decides an outcome. The filter is written at the edge that closes P6, one edge early, and the set hazard property checks that no read falls between that edge and the real write. At two tracker entries the tracker-space rule admits a request only when the tracker is empty, and then no two operations on tracked lines can collide. With three, a request that allocates two entries is admitted while one other entry is live, which is the least that reaches every case of the tracker. With four entries the pipeline model passed once with 1,845,701 states in 260 s and ran past the limit in a second run on a loaded machine, so it keeps three. The message model uses four.
 
 Deliberate faults
 -----------------
@@ -180,6 +182,8 @@ Counterexamples
 
 The pipeline model, built as the plan states it, fails its liveness property. This is a fault in the plan. A cluster victim masks only the ways that live entries keep, so a line that one cluster is already giving up can be chosen as a victim in a second cluster. Two entries then hold the same line, and the completion of each matches the other entry, so neither is ever issued and ingress stops once the tracker fills. The smallest fix is to exempt completion operations from the tracker compare altogether (decision 5). The interface's rule that two operations for one line never overlap then needs one exception: cluster victims of one line in different clusters run independently, because neither sends a ``CMP``.
 
+The message model with ``EVICT_BESIDE_READ`` and ``WITHHOLD_CMP`` both set stops with a deadlock (a state without successors) nine rules after the start state, after 10,352 states in under a second. Core 1 of cluster 1 reads line A, and core 0 of that cluster then reads A, which hits and queues a ``CMP``. Core 1 drops A and sends ``EVICT``. A remote snoop of A is served before the ``EVICT`` and queues an ``INV`` behind the ``CMP``. The cluster holds the ``CMP`` back until its ``EVICT`` is served, the ``EVICT`` waits for the remote snoop's tracker entry, and the entry waits for the acknowledge of the ``INV``. A global victim in place of the remote snoop closes the same loop. The interface therefore requires a cluster to take every snoop-out word, ``CMP`` included, without waiting for any of its own requests. The testbench's cluster models follow that rule, so this counterexample has no testbench case.
+
 The testbench must contain each case below. The first is the counterexample of the model as the plan states it. The R3, R4 and global way cases follow the traces of the deliberate faults above. The others are sequences that the models pass and that the design review or the deliberate faults point to.
 
 .. list-table::
@@ -189,7 +193,7 @@ The testbench must contain each case below. The first is the counterexample of t
    * - Case
      - Sequence and check
    * - ``case_victim_line_in_two_clusters``
-     - Clusters 1 and 0 read line A shared. Cluster 1 reads line B in the same set, so A becomes its cluster victim, and its acknowledge returns. Cluster 0 then sends ``RD_U`` of B, which invalidates B in cluster 1 and makes A a cluster victim in cluster 0 as well. Both acknowledges return. Both completions must run, the global entry of A must be removed, and a later ``RD_U`` of A must complete.
+     - Clusters 1 and 0 read line A shared. Cluster 0 reads line B and cluster 1 line C in the same set, so A becomes a cluster victim in both, and both acknowledges are held back. While both ``INV`` of A wait, a remote snoop of A and an ``RD_U`` of A from cluster 2 arrive. Both completions must run, the remote snoop must be answered and the ``RD_U`` must complete. If cluster 2 then holds A, a second remote snoop must hit, and at rest ``STATUS`` must show no live entry.
    * - ``case_r2_completion_race``
      - Cluster 0 holds line A and reads line B, so A is a cluster victim. The acknowledge returns, and cluster 0 immediately reads A again. The completion must run first, and A must end with a cluster entry and the global bit of cluster 0.
    * - ``case_r3_victim_of_waiting_line``
@@ -202,3 +206,7 @@ The testbench must contain each case below. The first is the counterexample of t
      - Cluster 1 reads line A shared, and cluster 0 then sends ``RD_U`` of A before cluster 1 takes its snoop-out words. Cluster 1 must receive the ``CMP`` before the ``INV``, and must end without a copy.
    * - ``case_rsnp_waits_for_acks``
      - A cluster holds line A and a remote snoop for A arrives. ``RSNP_RSP`` must leave with hit set, and only after the acknowledge.
+   * - ``case_waiting_entry_global_way``
+     - Cluster 1 holds line V shared, and core 0 of cluster 0 sends ``RD_U`` of V while cluster 1's acknowledge is held back. Clusters 2 and 3 then read four more lines of V's set, so each read after the first needs a global victim. The waiting entry must keep V's global way, so no ``INV`` of V reaches core 0 before its ``CMP``. V must end unique in core 0, and a remote snoop of V must hit.
+   * - ``case_waiting_entry_cluster_way``
+     - As above with both ways of cluster 0 enabled, one of them holding a line of core 2. Cores 1, 3 and 2 of cluster 0 read three more lines of V's set, so each needs a cluster victim. The waiting entry must keep V's cluster way.

@@ -1,7 +1,7 @@
 Verification plan
 =================
 
-The self-checking testbench ``sf_tb`` drives every port of ``sf_slice`` and checks what comes out against a reference model written from the interface specification. Four cluster models present requests, take snoop-out words and acknowledge each ``INV``. A link model acts as the die-to-die adapter and counts credits in both directions. The reference model ``sf_ref_model`` holds the copy of every line that each of the sixteen cores has (invalid, shared or unique), every request, ``INV`` and remote snoop in flight, and the configuration registers that software can predict. It checks every cycle. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the first failed check.
+The self-checking testbench ``sf_tb`` drives every port of ``sf_slice`` and checks what comes out against a reference model written from the interface specification. Four cluster models present requests, take snoop-out words and acknowledge each ``INV``. They take every snoop-out word, ``CMP`` included, without waiting for any of their own requests, as the interface requires, and stall the snoop-out port only at random or where a test case asks for it. A link model acts as the die-to-die adapter and counts credits in both directions. The reference model ``sf_ref_model`` holds the copy of every line that each of the sixteen cores has (invalid, shared or unique), every request, ``INV`` and remote snoop in flight, and the configuration registers that software can predict. It checks every cycle. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the first failed check.
 
 The bench never reaches inside the design and overrides no parameter, so the same runs judge the RTL and the netlists.
 
@@ -76,13 +76,13 @@ Runs
      - Reset values, unlisted addresses and read-only ``STATUS``. All ways but global way 7 and way 0 of cluster 0 are disabled. Single-bit errors in both, a double-bit error planted as an entry is freed, and a single-bit error found by scrub, checked by ``CNT_CORR``, ``CNT_UNCORR``, ``ERR_STATUS`` (way, set and write-one-to-clear) and the traffic that follows. A single-bit error is then planted at each of the 39 positions of both ways in turn, each request correcting the previous one, and then a double-bit error at each position as the entry is freed, which the next request must count as uncorrectable. A line of cluster 0 in the only global way is victimized by a new line of cluster 0, which must take the freed cluster way without a cluster victim. All seven counters must match exactly after each of these cases. ``CNT_GVICT`` must read 1 after the one global victim of the run. The flush must end within 2048 sets at 16 cycles each plus the time scrub took. Counters clear on any write.
      - R7
    * - ``way_disable``
-     - A cluster way and a global way are disabled under traffic. ``STATUS`` bit 1 must be set and must clear within 2048 sets at 16 cycles each. Afterwards two lines of one set in that cluster leave one held, and once the ways are enabled again both stay held.
+     - One set that the traffic never touches is filled in all sixteen ways. A cluster way and a global way are then disabled under traffic. ``STATUS`` bit 1 must be set and must clear within 2048 sets at 16 cycles each. The flush must victimize the lines of the full set in both disabled ways, with ``INV`` addresses that the reference model checks, and cluster 0 must keep one line of that set. Afterwards two lines of one set in that cluster leave one held, and once the ways are enabled again both stay held.
      - R7
    * - ``random``
      - Seeds 1, 2 and 3. Random requests over a small pool of lines, remote snoops, configuration reads and writes, random acknowledge delays, snoop-out stalls, link gaps and transmit depths.
      - R9
    * - ``protocol``
-     - Every counterexample case of the protocol models, with the filters cut to one way in each cluster and two global ways: ``case_victim_line_in_two_clusters``, ``case_r2_completion_race``, ``case_r3_victim_of_waiting_line``, ``case_r4_tracker_space``, ``case_cluster_victim_global_way``, ``case_cmp_then_inv_order``, ``case_rsnp_waits_for_acks`` and ``case_line_match_last_entry``. In the last, fourteen ``RD_U`` wait for acknowledges, so an ``RD_U`` of line A takes the last free tracker entry (``STATUS`` must show 15 live entries). ``RD_S`` of line A can issue once the other fourteen have completed, and must still wait for that ``CMP``. Then message races: ``EVICT`` against ``RD_U`` and against a remote snoop, two upgrades at once, ``RD_S`` against a unique copy, a reserved opcode and an ``EVICT`` of nothing, a remote snoop against ``RD_S``, and ``RD_U`` from all sixteen cores at once.
+     - Every counterexample case of the protocol models, all but the last with the filters cut to one way in each cluster and two global ways: ``case_victim_line_in_two_clusters``, ``case_r2_completion_race``, ``case_r3_victim_of_waiting_line``, ``case_r4_tracker_space``, ``case_cluster_victim_global_way``, ``case_cmp_then_inv_order``, ``case_rsnp_waits_for_acks``, ``case_line_match_last_entry``, ``case_waiting_entry_global_way`` and ``case_waiting_entry_cluster_way``. In the first, a remote snoop and an ``RD_U`` of the line arrive while both cluster victims of it wait, and both must finish. In ``case_line_match_last_entry``, fourteen ``RD_U`` wait for acknowledges, so an ``RD_U`` of line A takes the last free tracker entry (``STATUS`` must show 15 live entries). ``RD_S`` of line A can issue once the other fourteen have completed, and must still wait for that ``CMP``. Then message races: ``EVICT`` against ``RD_U`` and against a remote snoop, two upgrades at once, ``RD_S`` against a unique copy, a reserved opcode and an ``EVICT`` of nothing, a remote snoop against ``RD_S``, and ``RD_U`` from all sixteen cores at once.
      - R2, R3, R4
 
 Decisions
@@ -91,7 +91,7 @@ Decisions
 The interface specification leaves the following open. The bench decides them as stated.
 
 * A reset pin reaches the logic behind it within 4 cycles of its own clock. Transfers in that window are not judged.
-* Every line of a run has the same slice bits (line bits 2 to 0), chosen by the seed. An entry stores the 26-bit tag alone, so lines that differ only in those bits would share one entry.
+* Every line of a run has the same slice bits (line bits 2 to 0), chosen by the seed. An entry stores the 26-bit tag alone, so lines that differ only in those bits would share one entry. The ``way_disable`` run takes slice bits 5 where the seed gives 0, because a flush that formed its victim addresses with zero slice bits would otherwise pass.
 * The expected value of a register read is taken when the read is sent, because accesses are served in order.
 * A configuration write in flight when the link goes down leaves the register unknown to the bench until the next write.
 * In test mode a reset pin acts without its synchronizer, so the bench expects the ports held within two cycles of the pin falling.

@@ -6,8 +6,17 @@ const
   LINES: 3;
   GLOBAL_WAYS: 2;
   CLUSTER_WAYS: 1;
-  TRACKER_ENTRIES: 2;
+  TRACKER_ENTRIES: 4;
   SNOOP_DEPTH: 4;
+
+  -- Set to let one core send an EVICT while another core of its cluster has
+  -- a read in flight. make model leaves it clear to stay within its time limit.
+  EVICT_BESIDE_READ: false;
+
+  -- Set to let a cluster hold back a CMP while its own EVICT waits in the
+  -- request register. The interface forbids this, and with EVICT_BESIDE_READ
+  -- also set the model deadlocks.
+  WITHHOLD_CMP: false;
 
 type
   Cluster: scalarset(CLUSTERS);
@@ -248,11 +257,25 @@ begin
   return n;
 end;
 
--- One request in flight per cluster keeps the state space within the run time
+-- One read in flight per cluster keeps the state space within the run time
 function noOutstanding(c: Cluster): boolean;
 begin
   for k: Core do
     if outstanding[c][k].valid then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- An EVICT beside another core's read lets a CMP wait ahead of it
+function evictRoom(c: Cluster; k: Core): boolean;
+begin
+  if !EVICT_BESIDE_READ then
+    return noOutstanding(c);
+  endif;
+  for j: Core do
+    if outstanding[c][j].valid & (j = k | outstanding[c][j].opcode = EVICT) then
       return false;
     endif;
   endfor;
@@ -505,7 +528,7 @@ ruleset c: Cluster; k: Core; l: Line do
   end;
 
   rule "core drops line"
-    !requestValid[c] & held[c][k][l] != NONE & noOutstanding(c)
+    !requestValid[c] & held[c][k][l] != NONE & evictRoom(c, k)
   ==>
   begin
     held[c][k][l] := NONE;
@@ -573,6 +596,7 @@ end;
 ruleset c: Cluster do
   rule "cluster takes snoop-out word"
     snoopCount[c] > 0
+    & !(WITHHOLD_CMP & snoopQueue[c][0].kind = CMP & requestValid[c] & request[c].opcode = EVICT)
   ==>
   var s: Snoop;
   begin

@@ -1550,8 +1550,20 @@ module sf_tb;
     logic [39:0] p;
     logic [39:0] q;
     longint flush_start;
+    logic [39:0] full_set [$];
+    int kept;
     watchdog_ns = 60000 * clk_period;
+
+    // Keep the slice bits nonzero, or a flush INV formed without them would pass
+    if (slice_bits == 3'd0) slice_bits = 3'd5;
+    $display("[%0t] slice bits %0d", $time, slice_bits);
     start_up();
+
+    // Fill every way of one set that the traffic never touches, so that the
+    // flush must victimize lines there
+    for (int n = 0; n < 8; n++) full_set.push_back(make_line(1002, 64'h1300 + n));
+    foreach (full_set[n]) void'(request(n / 2, n % 2, OP_RD_S, full_set[n]));
+    wait_all_requests();
     make_pool(800, 8, 6, 3);
     issue_percent = 25;
     rd_u_percent = 25;
@@ -1578,6 +1590,15 @@ module sf_tb;
     traffic_on = 1;
     cycles(500);
     quiesce("flush over");
+
+    // Check that the flush emptied both disabled ways of the full set
+    kept = 0;
+    foreach (full_set[n])
+      if (u_ref.holders(full_set[n]) != 0) kept++;
+    $display("[%0t] full set: %0d of 8 lines still held, %0d in cluster 0", $time, kept,
+             u_ref.lines_held_in_set(0, 1002));
+    if (kept > 7 || u_ref.lines_held_in_set(0, 1002) != 1)
+      bench_error("the flush left a line of the full set in a disabled way");
 
     // Two lines of one set in cluster 0 need a victim now
     p = make_line(1000, 64'h1100);
@@ -1651,6 +1672,49 @@ module sf_tb;
 
   // Message races
 
+  function automatic int invs_waiting_for(logic [39:0] line);
+    int count = 0;
+    foreach (u_ref.inv_line[key])
+      if (u_ref.inv_line[key] == line) count++;
+    return count;
+  endfunction
+
+  // Cluster 0 takes line v unique from cluster 1, whose acknowledge is held
+  // back, while misses in v's set need victims. The waiting entry must keep
+  // v's global way from the misses of other clusters (global_half) and v's
+  // cluster way from the misses of cluster 0. The reference model fails any
+  // INV of v to core 0.0 before its CMP.
+  task automatic waiting_read_unique(string label, int set, longint tag, bit global_half);
+    logic [39:0] v = make_line(set, tag);
+    longint invs;
+    int txn;
+    int cores [3] = '{1, 3, 2};
+    bit hit;
+    $display("[%0t] %s", $time, label);
+    access(1, 0, OP_RD_S, v);
+    if (!global_half) access(0, 2, OP_RD_S, make_line(set, tag + 1));
+    set_acks(1, 400, 400);
+    invs = u_ref.inv_total;
+    txn = request(0, 0, OP_RD_U, v);
+    wait_invs(invs + 1);
+
+    // Send misses that each need a victim in v's set
+    if (global_half)
+      for (int i = 0; i < 4; i++) access(2 + i % 2, i / 2, OP_RD_S, make_line(set, tag + 2 + i));
+    else
+      foreach (cores[i]) access(0, cores[i], OP_RD_S, make_line(set, tag + 2 + i));
+    if (u_ref.request_done(0, txn))
+      bench_error($sformatf("%s: RD_U of v completed before the misses, so they never met its entry", label));
+
+    // Check that v ends unique in core 0.0 with its filter entries
+    wait_request(0, txn);
+    if (u_ref.copy_state(v, 0, 0) != 2) bench_error($sformatf("%s: core 0.0 does not hold v unique", label));
+    rsnp(v, hit);
+    if (!hit) bench_error($sformatf("%s: RSNP missed v held unique by core 0.0", label));
+    set_all_acks(0, 6);
+    quiesce(label);
+  endtask
+
   task automatic test_protocol();
     logic [39:0] line;
     logic [39:0] a;
@@ -1667,20 +1731,32 @@ module sf_tb;
     cfg_write(REG_WAY_DISABLE, 32'h0000_FCAA);
     set_all_acks(0, 6);
 
+    // Two live cluster victims of line a. A remote snoop and an RD_U of a
+    // from a third cluster arrive while both wait, and must both finish.
     $display("[%0t] case_victim_line_in_two_clusters", $time);
     a = make_line(1400, 64'h6100);
     access(1, 0, OP_RD_S, a);
     access(0, 0, OP_RD_S, a);
-    set_acks(0, 40, 40);
-    set_acks(1, 40, 40);
+    set_acks(0, 120, 120);
+    set_acks(1, 120, 120);
     txn[0] = request(0, 1, OP_RD_S, make_line(1400, 64'h6101));
     cycles(4);
     txn[1] = request(1, 1, OP_RD_S, make_line(1400, 64'h6102));
     wait_request(0, txn[0]);
     wait_request(1, txn[1]);
+    if (invs_waiting_for(a) != 2)
+      bench_error($sformatf("case_victim_line_in_two_clusters: %0d INVs of line a wait, expected 2", invs_waiting_for(a)));
+    id = rsnp_issue(a);
+    txn[2] = request(2, 0, OP_RD_U, a);
     set_all_acks(0, 6);
-    access(2, 0, OP_RD_U, a);
+    wait_response(id);
+    wait_request(2, txn[2]);
+    if (u_ref.copy_state(a, 2, 0) == 2) begin
+      rsnp(a, hit);
+      if (!hit) bench_error("case_victim_line_in_two_clusters: RSNP missed line a held unique by core 2.0");
+    end
     quiesce("case_victim_line_in_two_clusters");
+    expect_register(REG_STATUS, 32'h0000_1F00, 32'h0, "case_victim_line_in_two_clusters: STATUS at rest");
 
     $display("[%0t] case_r2_completion_race", $time);
     access(0, 0, OP_RD_S, make_line(1401, 64'h6200));
@@ -1775,9 +1851,14 @@ module sf_tb;
     set_all_acks(0, 6);
     quiesce("case_line_match_last_entry");
 
+    waiting_read_unique("case_waiting_entry_global_way", 1480, 64'h6B00, 1);
+
     // Give the ways back
     cfg_write(REG_WAY_DISABLE, 32'h0);
     u_ref.flush_settled();
+
+    // Cluster 0 needs both ways, so that a miss can choose between v and another line
+    waiting_read_unique("case_waiting_entry_cluster_way", 1570, 64'h6C00, 0);
 
     // EVICT in flight meets RD_U of another core
     $display("[%0t] phase EVICT against RD_U", $time);
