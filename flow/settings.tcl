@@ -92,6 +92,13 @@ set signal_layers {M1 M7}
 set supply_layers {M8 M9}
 
 # Supply grid
+# Pitch of the M5 straps, in um
+# Every strap takes M5 tracks, and its stack to M8 takes M6 and M7, over the
+# macros too, where M6 is the only horizontal signal layer. At 2.16 um the
+# router named the wires over the macros as the cause of a repair that did
+# not converge. The first routed layout dropped 0.94% at that pitch.
+set supply_m5_pitch 4.32
+
 # Rows of cuts in each via stack from an M5 strap to M8
 set supply_stack_rows 2
 
