@@ -18,10 +18,12 @@ clean:
 SIGNOFF_CORES ?= 8
 signoff:
 	$(MAKE) synth
-	$(MAKE) gds
-	signoff run signoff/sf_slice.toml -j $(SIGNOFF_CORES)
-	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_DIR)/final.v
-	$(MAKE) check-xprop
-	$(MAKE) check-cells
-	$(MAKE) check-power-ratio
-	$(MAKE) check-cases
+	$(MAKE) gds handoff
+	@status=0; \
+	signoff run signoff/sf_slice.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	$(MAKE) check-xprop || status=1; \
+	$(MAKE) check-cells || status=1; \
+	$(MAKE) check-power-ratio || status=1; \
+	$(MAKE) check-cases || status=1; \
+	exit $$status

@@ -106,13 +106,15 @@ if {[llength $touched] > 0} {
 set violations [router_violations $report_dir/eco_check.rpt]
 puts "router violations: $violations"
 
+# Save before judging, so that a failed repair can be studied
+save_stage 9_eco
+if {$violations > 0} {
+  flow_fail "$violations router violations are left after the repair, listed in $report_dir/eco_check.rpt"
+}
+
 # Time the repaired layout on its own extraction
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $report_dir/eco_after.spef
 read_spef $report_dir/eco_after.spef
 report_corners eco_timing.rpt
 report_design_area
-save_stage 9_eco
-if {$violations > 0} {
-  flow_fail "$violations router violations are left after the repair, listed in $report_dir/eco_check.rpt"
-}

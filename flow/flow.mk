@@ -1,7 +1,7 @@
 # Layout flow
 
 FLOW_DIR ?= build/flow
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 FLOW_NETLIST ?= build/synth/sf_slice.v
 FLOW_SDC ?= constraints/sf_slice.sdc
 FLOW_STAMPS := $(FLOW_DIR)/stamps

@@ -15,7 +15,7 @@ CLOCK_STAGE ?= final
 
 export ROUTE_ITERATIONS ROUTE_OVERFLOW_LIMIT
 
-.PHONY: cts global-route route eco final gds clock-report clock-report-cases
+.PHONY: cts global-route route eco final gds handoff clock-report clock-report-cases
 
 cts: $(FLOW_DIR)/6_cts.odb
 global-route: $(FLOW_DIR)/7_groute.odb
@@ -53,6 +53,21 @@ $(FLOW_DIR)/final.gds: $(call stamp,scripts/gds_merge.py $(FLOW_DIR)/final.odb)
 	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; rm -f $@; exit 1; }
 	@grep -h "^vias\|^cells\|^pins\|^wrote" $(FLOW_DIR)/logs/gds.log
+
+# Gather the views that chip integration takes
+# Each Liberty view is written in a session of its own corner.
+HANDOFF_DIR := $(FLOW_DIR)/handoff
+handoff: $(HANDOFF_DIR)/sf_slice_slow.lib $(HANDOFF_DIR)/sf_slice_fast.lib $(FLOW_DIR)/final.gds
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/sf_slice.gds
+	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/sf_slice.v
+	cp $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/sf_slice.spef
+	cp constraints/sf_slice.sdc constraints/sf_slice_func.sdc constraints/sf_slice_shift.sdc $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
+
+$(HANDOFF_DIR)/sf_slice_%.lib: $(call stamp,flow/handoff.tcl flow/settings.tcl constraints/sf_slice_func.sdc $(FLOW_DIR)/final.odb)
+	@mkdir -p $(HANDOFF_DIR) $(FLOW_DIR)/logs
+	@echo "hand-off view at the $* corner"
+	@HANDOFF_CORNER=$* $(ROUTER_RUN) flow/handoff.tcl > $(FLOW_DIR)/logs/handoff_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/handoff_$*.log; exit 1; }
 
 # Report skew and insertion delay of any saved stage
 clock-report:
