@@ -75,4 +75,41 @@ Later changes to the pipeline went through the same review, working the failing 
      - Each way bank forms its write word from the operation's tag, which it already receives on a shared bus, and a few status bits of its own, builds its error-flip mask from the shared bit index, compares its tag with the other level's victim tag locally, and sends only its status, flags and, from the chosen victim, its tag, merged per pair of ways in the channel. Wires unique to one way fall to 480. The pipeline stages and the ports do not change.
      - All twelve testbench runs; global-route overflow at placement (runs/runs.rst); routed timing at the slow corner.
 
+A second review of the plan worked five more cases through it. Four held on the design as it stood, and each now has a test that fails on the fault. The fifth needed a change of the design and of the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - Line V is shared by clusters 0 and 1, and misses in V's set make it a cluster victim in both, so two tracker entries hold V. If a completion were exempt only from its own entry, each completion would match the other's entry, neither would issue, and a remote snoop of V would wait for ever.
+     - high
+     - None needed. Completions are never compared against tracker lines, only against the sets in P3 to P6. The protocol models now have enough tracker entries for a second allocation while one is live (four in the message model, three in the pipeline model).
+     - ``case_victim_line_in_two_clusters`` in the ``protocol`` run, which sends a remote snoop and a third cluster's ``RD_U`` of V while both victims wait. It hangs when completions are matched against other entries.
+   * - R12
+     - An ``RD_U`` of V waits for another cluster's acknowledge. If its tracker entry protected only one of V's two ways, a miss in the same set could make the other way a victim, and the core would own V with no filter entry once its ``CMP`` arrived.
+     - high
+     - None needed. A waiting ``RD_U`` entry holds both its cluster way and its global way, and P5 masks both from victim choice.
+     - ``case_waiting_entry_global_way`` and ``case_waiting_entry_cluster_way`` in the ``protocol`` run. Each fails when its hold bit is cleared.
+   * - R13
+     - A flush rebuilds a victim's address from the stored tag and the set, and has no request of its own for bits 2 to 0. Formed as zero, the ``INV`` would name a line of another slice, and a bench with slice bits 0 would not see it.
+     - medium
+     - None needed. The filter keeps bits 2 to 0 of the last request or remote snoop, and the interface says so.
+     - The ``way_disable`` run, which fills one set in every way before the flush and always uses nonzero slice bits. With the bits forced to zero it fails on the reference model's ``INV`` check, where the old run passed.
+   * - R14
+     - A cluster holds ``snp_ready`` low on a ``CMP`` until its own ``EVICT`` of A is taken. An ``INV`` of A waits behind that ``CMP``, the ``EVICT`` waits for A's tracker entry, and the entry waits for the ``INV``'s acknowledge, so the slice deadlocks although the cluster obeyed the stated rule for ``INV``.
+     - high
+     - The interface requires a cluster to take every snoop-out word, ``CMP`` included, without waiting for its own requests.
+     - The message model's ``WITHHOLD_CMP`` setting, whose counterexample is a deadlock after 9 rules. With the rule followed the model passes.
+   * - R15
+     - Two bits flip in the global entry of a line that a core holds unique, and a remote snoop arrives. A word that decodes as uncorrectable was taken as invalid and written back so, which answered the snoop as a miss while the core kept the line, or freed the way for a new line without an ``INV``.
+     - high
+     - An uncorrectable word is never a hit, a free way or a victim, and only a flush step of its disabled way or the start-up write replaces it. The operation that reads it sets an error bit in its ``CMP`` or ``RSNP_RSP``, and the first such error after ``ERR_STATUS`` bit 1 is cleared sends an ``ERR`` flit on the link.
+     - The ``errors`` run (the case at both levels, a damaged way under a full set, and the clear by disabling the way) and the assertion in ``sf_filter_pipe`` that no operation but a flush step writes an uncorrectable word back.
+
 Smaller points that the plan carries: the kit's SRAM model ORs writes, so the project simulates the macro with its own model; cluster pins go on M6 because the outer macros block M1 to M4 along the west and east edges; supply pins run the full length of the M9 stripes, since feeding from the edges alone drops about 3.3%; each macro input needs one or two hold delay cells at the fast corner; the link budgets include the 38 ps uncertainty of ``fclk``.

@@ -73,17 +73,17 @@ Runs
      - Sixteen sets (set 0, the eleven sets that differ from it in one address bit, and four more) are filled in all sixteen ways with lines of distinct tags, so a stuck macro address bit makes two of them share a word. A single-bit error is planted in a different way of each set, and ``ERR_STATUS`` must name that way and set. Every line is then taken unique by another core of its cluster and evicted, and the sets are filled again, which must need no victim. A set in which each cluster's copy is removed by ``RD_U`` from the next cluster, and a line removed by a remote snoop (a second snoop must miss), must also fill all eight global ways without a victim, and three lines in one cluster set must give one cluster victim. All seven counters are checked exactly after each of these cases. Eight sets then each take a global victim among lines of which a different one has tag bit 25 set, and every line still held is taken unique by another core of its cluster, which must invalidate its holder. Then cluster and global victims whose line is requested again 0 to 10 cycles after the last acknowledge, then probed by ``RD_U`` from another cluster and by a remote snoop. ``RD_U`` waiting for a slow acknowledge while two misses fill its cluster set. A victim-heavy phase with acknowledges of 150 to 400 cycles that fills the tracker, with ``STATUS`` read under load.
      - R2, R3, R4
    * - ``errors``
-     - Reset values, unlisted addresses and read-only ``STATUS``. All ways but global way 7 and way 0 of cluster 0 are disabled. Single-bit errors in both, a double-bit error planted as an entry is freed, and a single-bit error found by scrub, checked by ``CNT_CORR``, ``CNT_UNCORR``, ``ERR_STATUS`` (way, set and write-one-to-clear) and the traffic that follows. A single-bit error is then planted at each of the 39 positions of both ways in turn, each request correcting the previous one, and then a double-bit error at each position as the entry is freed, which the next request must count as uncorrectable. A line of cluster 0 in the only global way is victimized by a new line of cluster 0, which must take the freed cluster way without a cluster victim. All seven counters must match exactly after each of these cases. ``CNT_GVICT`` must read 1 after the one global victim of the run. The flush must end within 2048 sets at 16 cycles each plus the time scrub took. Counters clear on any write.
-     - R7
+     - Reset values, unlisted addresses and read-only ``STATUS``. All ways but global way 7 and way 0 of cluster 0 are disabled. Single-bit errors in both, a double-bit error planted as an entry is freed, and a single-bit error found by scrub, checked by ``CNT_CORR``, ``CNT_UNCORR``, ``ERR_STATUS`` (way, set and write-one-to-clear) and the traffic that follows. A single-bit error is then planted at each of the 39 positions of both ways in turn, each request correcting the previous one, and then a double-bit error at each position as the entry is freed, which the next request must count as uncorrectable. A line of cluster 0 in the only global way is victimized by a new line of cluster 0, which must take the freed cluster way without a cluster victim. All seven counters must match exactly after each of these cases. ``CNT_GVICT`` must read 1 after the one global victim of the run. The flush must end within 2048 sets at 16 cycles each plus the time scrub took. Counters clear on any write. Uncorrectable words are then planted where a core holds a line unique, in its global entry and in its cluster entry, and a remote snoop of the line must be answered with the error bit, with one ``ERR`` flit for the first error. A damaged cluster way must give every ``CMP`` of its set the error bit and must never take a new line while other requests fill the set. Disabling and enabling that way clears the word, after which the set uses both ways again with no error reported. The reference model predicts every error bit, every ``ERR`` flit and ``CNT_UNCORR``.
+     - R7, R15
    * - ``way_disable``
      - One set that the traffic never touches is filled in all sixteen ways. A cluster way and a global way are then disabled under traffic. ``STATUS`` bit 1 must be set and must clear within 2048 sets at 16 cycles each. The flush must victimize the lines of the full set in both disabled ways, with ``INV`` addresses that the reference model checks, and cluster 0 must keep one line of that set. Afterwards two lines of one set in that cluster leave one held, and once the ways are enabled again both stay held.
-     - R7
+     - R7, R13
    * - ``random``
      - Seeds 1, 2 and 3. Random requests over a small pool of lines, remote snoops, configuration reads and writes, random acknowledge delays, snoop-out stalls, link gaps and transmit depths.
      - R9
    * - ``protocol``
      - Every counterexample case of the protocol models, all but the last with the filters cut to one way in each cluster and two global ways: ``case_victim_line_in_two_clusters``, ``case_r2_completion_race``, ``case_r3_victim_of_waiting_line``, ``case_r4_tracker_space``, ``case_cluster_victim_global_way``, ``case_cmp_then_inv_order``, ``case_rsnp_waits_for_acks``, ``case_line_match_last_entry``, ``case_waiting_entry_global_way`` and ``case_waiting_entry_cluster_way``. In the first, a remote snoop and an ``RD_U`` of the line arrive while both cluster victims of it wait, and both must finish. In ``case_line_match_last_entry``, fourteen ``RD_U`` wait for acknowledges, so an ``RD_U`` of line A takes the last free tracker entry (``STATUS`` must show 15 live entries). ``RD_S`` of line A can issue once the other fourteen have completed, and must still wait for that ``CMP``. Then message races: ``EVICT`` against ``RD_U`` and against a remote snoop, two upgrades at once, ``RD_S`` against a unique copy, a reserved opcode and an ``EVICT`` of nothing, a remote snoop against ``RD_S``, and ``RD_U`` from all sixteen cores at once.
-     - R2, R3, R4
+     - R2, R3, R4, R11, R12, R14
 
 Decisions
 ---------
