@@ -7,6 +7,14 @@ source [file dirname [info script]]/setup.tcl
 # Clock ports are left to the tree builder.
 buffer_ports -inputs -outputs
 
+# Keep each port net to its buffer alone
+# Timing repair otherwise rewires loads onto the port net, as it did to
+# cl0_ack_valid on the first layout with port buffers.
+foreach port [get_ports -filter "direction != inout"] {
+  if {[get_name $port] in {clk fclk}} continue
+  set_dont_touch [get_nets -of_objects $port]
+}
+
 # Repair slew, load and fanout, which also builds the scan_en buffer tree
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin

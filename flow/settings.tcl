@@ -128,7 +128,8 @@ set repair_slew_margin 20
 set repair_cap_margin 10
 
 # Slew margin of the repair on the routed layout, in percent
-set eco_slew_margin 5
+# At 5% one pin stayed 1.3% over the limit by the sign-off command's extraction.
+set eco_slew_margin 10
 
 # Global routing
 # Track share that global routing holds back on each layer, so that its capacity
