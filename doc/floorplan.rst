@@ -12,7 +12,7 @@ Outline
 
 The floorplan script sizes the outline from the netlist. Utilization is the standard-cell area of the scan-inserted netlist over the core area that the macros leave free, and the target is 53%. The script counts every flip-flop at the area of its scan twin, so you get the figure before the swap is made.
 
-The height is the south strip, the two tiers and the centre channel, 5.408 + 2 x 166.6 + 10.8 = 349.408 um, rounded up to whole rows of 0.27 um (1295 rows, 349.65 um). The south strip is 5.4 um rounded up to 0.032 um above a multiple of the M4 pitch. The width then follows from the target utilization. If that width would make the aspect ratio (height over width) larger than 1.6, the width is set to height / 1.6 and the utilization that results is reported as a miss. If the aspect ratio would fall below 1.2, the height grows instead.
+The height is the south strip, the two tiers and the centre channel, 5.408 + 2 x 166.6 + 10.8 = 349.408 um, rounded up to whole rows of 0.27 um (1295 rows, 349.65 um). The south strip is 5.4 um rounded up to 0.032 um above a multiple of the M4 pitch. The width then follows from the target utilization. If that width would make the aspect ratio (height over width) larger than the allowed 1.6, the netlist cannot fill any allowed outline. The width is then set to height / 1.5 (``outline_aspect`` in ``flow/settings.tcl``) and the utilization that results is reported as a miss. The tallest allowed aspect would give the higher utilization, but it left a centre column of 14.9 um, where detailed routing converged on one placement and not on the next (see the run record *Wider centre column and thinner M5 straps*). If the aspect ratio would fall below 1.2, the height grows instead.
 
 .. list-table::
    :header-rows: 1
@@ -21,26 +21,26 @@ The height is the south strip, the two tiers and the centre channel, 5.408 + 2 x
      - Value
    * - Macro area, 16 x 20.33 x 166.6 um
      - 54,191.6 um2
-   * - Outline at aspect 1.6, 218.538 x 349.65 um
-     - 76,411.8 um2
+   * - Outline at aspect 1.5, 233.118 x 349.65 um
+     - 81,509.7 um2
    * - Free core area at that outline
-     - 22,220.2 um2
+     - 27,318.1 um2
    * - Cell area after the scan swap
-     - 5,976.3 um2
+     - 6,083.3 um2
    * - Utilization
-     - 26.9%
+     - 22.3%
    * - Cell area that gives 53% there
-     - 11,776.7 um2
-   * - Width left beside the macros, 218.538 - 8 x 20.33
-     - 55.898 um
+     - 14,478.6 um2
+   * - Width left beside the macros, 233.118 - 8 x 20.33
+     - 70.478 um
    * - Channels 1 and 4, channels 2 and 3
-     - 9.0 um, 11.475 um
-   * - Centre column, 55.898 - 2 x 9.0 - 2 x 11.475
-     - 14.948 um
+     - 9.0 um and 8.75 um, 11.475 um
+   * - Centre column, what the channels and the macro gaps leave
+     - 29.528 um
    * - Centre channel, between y = 172.008 and 183.024 um
      - 11.016 um
 
-Every micrometre of height costs about 416 um2 of outline, because the aspect limit makes the width grow with it. The added rows take 6,907.5 um2 over the first outline (208.44 x 333.45 um, 39.0%), so the utilization miss grows from 39.0% to 26.9%. Without them the first global route overflowed by 28,171 tracks, and by 8,974 on the current netlist. The sizes are what routing needed on that netlist (see the run records), and no logic is added to reach a size. The script writes its arithmetic to ``reports/outline.txt`` and prints a ``MISS`` line when the target is not met.
+Every micrometre of height costs about 444 um2 of outline, because the aspect makes the width grow with it. The added rows and the lower aspect take 12,005 um2 over the first outline (208.44 x 333.45 um, 39.0%), so the utilization miss grows from 39.0% to 22.3%. Without them the first global route overflowed by 28,171 tracks, and by 8,974 on the current netlist. The sizes are what routing needed on that netlist (see the run records), and no logic is added to reach a size. The script writes its arithmetic to ``reports/outline.txt`` and prints a ``MISS`` line when the target is not met.
 
 The channel widths follow the first placement's use of them. Channels 1 and 4 hold only the cluster way banks and the cluster ports, about 20% of their rows, so they are narrowed to 9.0 um, and the width left over goes to the centre column.
 
@@ -68,7 +68,7 @@ Macros are found by query. The way index in the instance name (``u_pipe.g_way[N]
      - cluster 2, ways 0 and 1
      - cluster 3, ways 0 and 1
 
-In each pair the lower-numbered way stands west of the channel. The north tier uses MY (west) and R0 (east), and the south tier uses R180 (west) and MX (east). The outer macros touch the west and east edges, and back-to-back macros of pairs 1 and 2, and of pairs 3 and 4, abut. The abutting macros share an edge exactly, and of the pairs that follow another, only the pair after the centre column is moved onto the site grid, because a gap of 0.028 um between the M4 obstructions of two macros breaks the M4 spacing rule. Pairs 2 and 3 stand on either side of the centre column. The north tier is flush with the north edge at a y that is a multiple of the M4 pitch (0.048 um), and the south tier stands on the south strip at y = 5.408 um (0.032 um above a multiple of the pitch), so that the M4 pins of both orientations land on M4 tracks.
+In each pair the lower-numbered way stands west of the channel. The north tier uses MY (west) and R0 (east), and the south tier uses R180 (west) and MX (east). The outer macros touch the west and east edges. Back-to-back macros of pairs 1 and 2, and of pairs 3 and 4, stand at least 0.072 um apart, rounded up to the site grid, because their M4 obstructions are wide metal and need that spacing to any other M4 shape. A gap of 0.028 um, which the site grid alone gave, left four router markers between them. The last pair stands against the east edge, so channel 4 is 8.75 um wide. Pairs 2 and 3 stand on either side of the centre column. The north tier is flush with the north edge at a y that is a multiple of the M4 pitch (0.048 um), and the south tier stands on the south strip at y = 5.408 um (0.032 um above a multiple of the pitch), so that the M4 pins of both orientations land on M4 tracks.
 
 Every macro has a keep-out of 1 um, made by cutting the rows, so 2 um of each channel, of the centre column and of the centre channel, and 1 um of the south strip, take no cells.
 
@@ -132,7 +132,7 @@ Signals route on M1 to M7, and M8 and M9 carry only power.
      - 0.018, one row
    * - M5
      - VDD and VSS straps over the channels and across every macro's M4 supply stripes
-     - 0.12, 2.16 per pair
+     - 0.12, 4.32 per pair
    * - M8
      - horizontal mesh
      - 1.6, 16
@@ -140,9 +140,9 @@ Signals route on M1 to M7, and M8 and M9 carry only power.
      - vertical mesh, block supply pins over the full length
      - 1.6, 16
 
-The M5 straps over a macro belong to a macro grid that joins them to the macro's M4 stripes. The vias from M5 to M8 use a cut pitch of 0.078 um and those from M8 to M9 a cut pitch of 0.114 um, because the default via arrays above M6 break the rule deck's cut spacing. The grid stage stops if either supply net is not connected or any supply pin has no net.
+The M5 straps over a macro belong to a macro grid that joins them to the macro's M4 stripes. The vias from M5 to M8 use a cut pitch of 0.078 um and those from M8 to M9 a cut pitch of 0.114 um, because the default via arrays above M6 break the rule deck's cut spacing. The V7 cuts use the kit's fixed via ``VIA78``, whose M7 extends 11 nm past the cut at both ends, because the generated via leaves V7 without the M7 enclosure that the deck requires on two opposite sides (853 markers of V7.M7.EN.1 on the first routed layout). The grid stage stops if either supply net is not connected or any supply pin has no net.
 
-Every M5 strap meets every M8 strap of its net, so there is a via stack through M6 and M7 every 2.16 um along each M8 strap, over the channels and the macros alike. The stacks are kept to two rows of cuts (``supply_stack_rows`` in ``flow/settings.tcl``) and aligned to the M6 and M7 tracks, so that each one takes about 0.11 um of M6 height. A stack as tall as the M8 strap (1.6 um) would cut every M6 track under the strap every 2.16 um, which is 20% of the M6 tracks and the only horizontal layer over the macros. Global routing does not count those tracks as lost, and the detailed route of such a grid does not converge (see the run record *Detailed route convergence*). The rail vias from M2 to M5 have one cut on each layer, so each takes a single M3 track.
+Every M5 strap meets every M8 strap of its net, so there is a via stack through M6 and M7 every 4.32 um along each M8 strap, over the channels and the macros alike. The pitch was 2.16 um until a repair on the routed layout did not converge and the router named the wires over the macros as the cause. The stacks are kept to two rows of cuts (``supply_stack_rows`` in ``flow/settings.tcl``) and aligned to the M6 and M7 tracks, so that each one takes about 0.11 um of M6 height. A stack as tall as the M8 strap (1.6 um) would cut every M6 track under the strap every 2.16 um, which is 20% of the M6 tracks and the only horizontal layer over the macros. Global routing does not count those tracks as lost, and the detailed route of such a grid does not converge (see the run record *Detailed route convergence*). The rail vias from M2 to M5 have one cut on each layer, so each takes a single M3 track.
 
 .. list-table::
    :header-rows: 1
@@ -154,10 +154,10 @@ Every M5 strap meets every M8 strap of its net, so there is a via stack through 
      - one on each of V2, V3 and V4
      - 46.2
    * - M5 to M8, at each M5 and M8 strap
-     - one on V5, two on V6 and V7
-     - 20.0
+     - one on V5 and V6, two on V7
+     - 24.1
 
-The resistances are those of the kit's via values in ``setRC.tcl``. A macro draws 7.1 mA at 5 mW and 0.7 V through about 95 stacks of each net, which is about 1.5 mV across a stack, well inside the 21 mV that 3% allows.
+The resistances are those of the kit's via values in ``setRC.tcl``. A macro draws 7.1 mA at 5 mW and 0.7 V through about 48 stacks of each net, which is about 3.6 mV across a stack, well inside the 21 mV that 3% allows.
 
 Taps
 ----

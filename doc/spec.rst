@@ -116,11 +116,11 @@ Each way bank holds the macro's address and enable registers, the read capture a
 Size and outline
 ----------------
 
-The first synthesis (commit 16cac61, 16 tracker entries) gave 34,063 instances and 5,295 um2 of standard cells. A tracker entry costs about 350 instances, so no size between 12 and 24 comes near the 50,000 instances of the plan (24 entries give 36,775), and ``TRACKER_ENTRIES`` stays at 16. At the current commit synthesis gives about 32,100 instances and 5,313 um2.
+The first synthesis (commit 16cac61, 16 tracker entries) gave 34,063 instances and 5,295 um2 of standard cells. A tracker entry costs about 350 instances, so no size between 12 and 24 comes near the 50,000 instances of the plan (24 entries give 36,775), and ``TRACKER_ENTRIES`` stays at 16. At the RTL freeze synthesis gives 32,527 instances and 5,365 um2.
 
 The outline follows from the macros. The two tiers need 2 x 166.6 = 333.2 um of height, so an aspect ratio of 1.6 needs at least 333.2 / 1.6 = 208.25 um of width and 69,390 um2 of outline. The macros take 16 x 20.33 x 166.6 = 54,192 um2 of it, which leaves 15,199 um2. At 53% utilization that holds 8,055 um2 of standard cells. The scan-inserted netlist has about 5,970 um2, so 53% cannot be reached at any allowed aspect ratio, and this is listed as a miss. No logic is added to reach a size.
 
-Routing needed three areas of rows more than the tiers and channels: a centre channel of 11.0 um between the tiers, a centre column of 14.9 um between pairs 2 and 3, and a south strip of 5.4 um under the link pins. The height becomes 349.65 um, the width at aspect 1.6 becomes 218.538 um, and the starting utilization is 5,910 / (76,412 - 54,192) = 26.6%. The floorplan document gives the details.
+Routing needed three areas of rows more than the tiers and channels: a centre channel of 11.0 um between the tiers, a centre column between pairs 2 and 3, and a south strip of 5.4 um under the link pins. The height becomes 349.65 um. At aspect 1.6 the width would be 218.538 um and the centre column 14.9 um, which routed on one placement and not on the next, so an outline that the netlist cannot fill is sized at aspect 1.5. The width becomes 233.118 um, the centre column 29.5 um, and the starting utilization of the frozen netlist is 6,083 / (81,510 - 54,192) = 22.3%. The floorplan document gives the details.
 
 Clocks and resets
 -----------------
