@@ -49,11 +49,13 @@ proc clock_port {net} {
   return $port
 }
 
-# Take the macros off the clock
-# The tree builder gives macros a tree of their own, which clocks them far
-# from their way banks' registers and costs hold buffers on every input. Each
-# gets a buffer of its own on the register tree once that is built.
+# Take the macros that hang on a port's clock off it
+# The tree builder gives such macros a tree of their own, which clocks them
+# far from their way banks' registers and costs hold buffers on every input.
+# Each gets a buffer of its own on the register tree once that is built. A
+# macro behind its own clock gate is a leaf of that gate like any register.
 set macros {}
+set gated_macros 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set clock_pin [$inst findITerm clk]
@@ -63,12 +65,13 @@ foreach inst [$block getInsts] {
   }
   set port [clock_port $clock_net]
   if {$port eq {}} {
-    flow_fail "the clock of macro [$inst getName] comes from no port"
+    incr gated_macros
+    continue
   }
   lappend macros [list $inst $port]
   $clock_pin disconnect
 }
-puts "macros taken off the clock: [llength $macros]"
+puts "macros taken off the clock: [llength $macros], behind clock gates: $gated_macros"
 
 # Build the trees of clk and fclk
 # Keep clock edges at the registers under 45 ps at SS
