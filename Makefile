@@ -21,6 +21,7 @@ signoff:
 	$(MAKE) gds handoff
 	@status=0; \
 	signoff run signoff/sf_slice.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(MAKE) check-floorplan CHECK_STAGE=9_eco || status=1; \
 	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) check-xprop || status=1; \
 	$(MAKE) check-cells || status=1; \

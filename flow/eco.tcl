@@ -44,7 +44,7 @@ set pins_before [net_pins]
 # of +9 ps to +17 ps, and 9,200 nets had to be routed again.
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin 0
-repair_timing -setup_margin 0 -hold_margin 0
+repair_timing -setup_margin 0 -hold_margin $eco_hold_margin_ps
 
 # Place new and resized cells only
 set locked {}
@@ -99,12 +99,22 @@ foreach net $touched {
     odb::dbWire_destroy $wire
   }
 }
+set route_options [list -output_drc $report_dir/eco_drc.rpt -verbose 1 \
+  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]]
 if {[llength $touched] > 0} {
-  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 \
-    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
+  detailed_route {*}$route_options
 }
 set violations [router_violations $report_dir/eco_check.rpt]
 puts "router violations: $violations"
+
+# Route again from the wires left, where the router stopped short
+# The router ends a call when its count stops falling, and a further call
+# that starts from its wires can close the last few knots.
+for {set call 2} {$violations > 0 && $call <= $eco_route_calls} {incr call} {
+  detailed_route {*}$route_options
+  set violations [router_violations $report_dir/eco_check.rpt]
+  puts "router violations after call $call: $violations"
+}
 
 # Save before judging, so that a failed repair can be studied
 save_stage 9_eco

@@ -131,6 +131,14 @@ set repair_cap_margin 10
 # At 5% one pin stayed 1.3% over the limit by the sign-off command's extraction.
 set eco_slew_margin 10
 
+# Hold margin of the repair on the routed layout, in ps
+# Just under zero, so that hold that is met is not padded further, because
+# every padded pin is another net to route in the crowded centre.
+set eco_hold_margin_ps -0.001
+
+# Calls of the detailed router in the repair stage
+set eco_route_calls 3
+
 # Global routing
 # Track share that global routing holds back on each layer, so that its capacity
 # matches what the detailed router can reach past the supply grid and pin access.
