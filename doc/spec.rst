@@ -144,6 +144,33 @@ Clocks and resets
 
 The two clocks are asynchronous. Only the Gray pointers of the two link FIFOs and the reset and status synchronizers cross between them. Each reset pin passes a two-stage synchronizer in its own domain, and every flip-flop uses a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. In test mode (``test_mode`` high) the raw reset pins reach the flip-flops directly.
 
+Inside the slice ``clk`` has two branches. The free branch drives the SRAM macros' clock pins and the registers that must watch for new work or count time. Everything else runs on ``core_clk``, which the block-level gate ``u_active_gate`` stops while the slice is idle (see "Power"). The gate's test enable is ``scan_en``, like that of every leaf gate, so every flip-flop is clocked during shift. The macros take the free clock because the layout flow hangs each macro clock pin on the ungated tree, and a macro's own enable keeps it still at idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - On the free ``clk``
+     - Reason
+   * - ``active`` and its hold-off register
+     - They decide when ``core_clk`` runs.
+   * - Request buffer control, ``clN_req_ready``, and the request registers behind their own leaf gates
+     - A request is taken in the cycle that it arrives, before ``core_clk`` has opened.
+   * - Acknowledge strobe and index registers
+     - The same, for acknowledges.
+   * - Issue slot (``slot``)
+     - A request waits for the same slot phase as in a design without the gate.
+   * - Scrub interval counter and the waiting scrub flag
+     - They count time from reset.
+   * - Reset synchronizer, link reset handshake and its synchronizers
+     - They follow the other domain, whose changes cannot be seen a cycle ahead.
+   * - ``clk`` ends of both link FIFOs, the received flit register and the transmit count
+     - Arrivals and the drain of the transmit buffer are seen only through the pointer synchronizers.
+   * - SRAM macro clock pins
+     - The layout flow requires it.
+
+Because ``core_clk`` opens one cycle after a reset begins, the core registers see the reset from its second cycle on. ``rst_n`` must therefore be held low for at least two ``clk`` cycles.
+
 Modes
 ~~~~~
 
@@ -235,4 +262,56 @@ The link receive buffer holds 8 flits, and the slice grants 8 credits. The credi
 Power
 -----
 
-Idle power is the standard-cell power with both clocks running and no traffic. The specification's limit is 15% of full load. Every register group behind a valid or enable is behind a clock gate, so at idle only the clock trunk to the gates, the synchronizers, the FIFO pointers, the scrub counter and leakage remain. The tracker's compare reads only the registered address of an issued operation, so it is static at idle apart from one scrub step every 1024 cycles.
+Idle power is the standard-cell power with both clocks running and no traffic. The specification's limit is 15% of full load.
+
+Every register group behind a valid or enable sits behind a leaf clock gate. That alone is not enough, because the tree builder balances the short branches of the registers that run on every edge against the deep subtrees under the leaf gates with chains of large buffers, and those toggle every cycle. The core of the slice therefore runs on ``core_clk``, the output of one block-level gate (``u_active_gate``) at the root of ``clk``. At idle the gate is closed, and only the free part of the tree, the registers listed under "Clocks and resets", the ``fclk`` domain and leakage remain. In the ``idle`` run the gate is open for about 30 of the 3303 cycles of the window, for the scrub steps.
+
+The gate's enable is the flip-flop ``active``, with no logic between. The gate's clock arrives well ahead of the registers' mean, so a path from a port or from logic into the enable leaves almost no setup time. ``active`` is set during reset, and otherwise in the cycle after any of the terms below is seen, and it stays set for one more cycle after the last of them. Every term is known a cycle before a core register acts on it, which is why the valid pins of the cluster ports go into ``active`` directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Term
+     - Work that it covers
+   * - ``clN_req_valid``, ``clN_ack_valid``
+     - A request or acknowledge that the free-clock input registers take at this edge, and that ingress or the tracker sees in the next cycle
+   * - Request held in a port buffer
+     - A request waiting for an issue slot, including one that was killed or retried
+   * - ``clN_snp_valid``
+     - A snoop-out word waiting in a queue or being taken
+   * - Link receive
+     - A flit held for ingress, or flits in the receive FIFO that the free-clock read side is about to take
+   * - Configuration
+     - A configuration response or an error report waiting for the link
+   * - Start-up write
+     - The 2048 writes after reset, until the cluster ports may raise ``clN_req_ready``
+   * - Scrub and flush walker
+     - The scrub interval expiring, a scrub waiting for its slot, a walker request in flight, and a flush with ways or spacing left
+   * - Pipeline
+     - Any operation in P2 to P6. An operation in P6 holds the gate open through P7, when the way banks drop the macro enable.
+   * - Tracker and back-invalidation
+     - Any live tracker entry, a completion offered to ingress, and a ``CMP`` or ``RSNP_RSP`` being pushed
+
+The ``sim-gate-compare`` target of the testbench checks the terms. It runs every bench run once as designed and once with ``active`` forced high, and requires the port traces to match cycle for cycle. The same build checks at every edge that no gate under ``core_clk`` is enabled while ``u_active_gate`` is closed, outside reset and scan shift.
+
+The tracker's compare reads only the registered address of an issued operation, so it is static at idle apart from one scrub step every 1024 cycles.
+
+The figures below are standard-cell power at the typical corner from ``make check-power-ratio``, with the activity of the ``idle`` and ``workload`` runs. The figures before the change are from the routed layout and those after it from the layout after clock tree synthesis, so the later ones leave out the routed wire load and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Layout
+     - Idle
+     - Full load
+     - Idle share
+   * - Leaf gates only, routed
+     - 3.60 mW
+     - 15.09 mW
+     - 23.8%
+   * - Block-level gate, after clock tree
+     - 1.74 mW
+     - 14.99 mW
+     - 11.6%

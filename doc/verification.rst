@@ -3,7 +3,7 @@ Verification plan
 
 The self-checking testbench ``sf_tb`` drives every port of ``sf_slice`` and checks what comes out against a reference model written from the interface specification. Four cluster models present requests, take snoop-out words and acknowledge each ``INV``. They take every snoop-out word, ``CMP`` included, without waiting for any of their own requests, as the interface requires, and stall the snoop-out port only at random or where a test case asks for it. A link model acts as the die-to-die adapter and counts credits in both directions. The reference model ``sf_ref_model`` holds the copy of every line that each of the sixteen cores has (invalid, shared or unique), every request, ``INV`` and remote snoop in flight, and the configuration registers that software can predict. It checks every cycle. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the first failed check.
 
-The bench never reaches inside the design and overrides no parameter, so the same runs judge the RTL and the netlists.
+The bench never reaches inside the design and overrides no parameter, so the same runs judge the RTL and the netlists. The one exception is the gate comparison below, whose code is compiled only with ``SF_GATE_COMPARE`` defined.
 
 Running the bench
 -----------------
@@ -11,6 +11,8 @@ Running the bench
 You run all twelve runs with ``make sim`` and one run with ``make sim-NAME`` (add ``SEED=N`` for another seed). The build and the logs are kept in ``build/bench/``. The simulator and its options are set in ``tools/mk/sim.mk``, where ``SIMULATOR=verilator`` selects plain Verilator, as sign-off uses. Each run takes ``+test=NAME``, ``+seed=N`` and ``+period_ns=P`` (the ``clk`` period, 0.943 by default). ``fclk`` runs at 1.25 ns, with a start offset that depends on the seed. ``+verbose`` prints every transfer at the cluster ports and on the link.
 
 The clock gate model is taken from the PDK at build time, and the macro model is ``sim/fakeram7_2048x39.v``, whose writes replace the stored word.
+
+You check the block-level clock gate with ``make sim-gate-compare``. It builds the bench with ``SF_GATE_COMPARE`` into ``build/bench/gate_compare/`` and runs each of the twelve runs twice, once as designed and once with ``+gate_open``, which forces ``active`` high. Each run writes every output port at every ``clk`` and every ``fclk`` falling edge to a trace, and the target fails at the first line where the two traces differ, printing both lines. In the same build, a checker bound into every ``sf_clock_gate`` fails the run when a gate under ``core_clk`` is enabled at a ``clk`` edge for which ``u_active_gate`` is closed, outside reset and scan shift. The target also fails when either run does not pass. A copy of the RTL with ``clN_req_valid`` left out of ``active`` fails it in the ``workload`` run: the checker reports ``u_pipe.u_stage2_gate`` enabled at 2094.0 ns, and the traces first differ at ``clk`` cycle 2224, where ``cl0_req_ready`` and ``cl0_snp_valid`` stay low in the gated run. The bench's own checks pass on that copy, because the request is only served a slot later, so the comparison is the check that catches such a fault.
 
 Checks
 ------
@@ -61,7 +63,7 @@ Runs
      - Requests that hit in both levels and need no ``INV``, one at a time at both slot phases, and upgrades of a sole holder. Each must take 7 cycles, or 8 when it waits for a slot. The run prints ``FIGURE hit_latency_cycles``. ``CNT_HIT`` and ``CNT_REQ`` must match.
      - Latency target
    * - ``idle``
-     - No traffic for 3300 cycles with scrub at its reset setting. Nothing leaves any port. ``FIGURE idle_from_ns`` and ``FIGURE idle_to_ns`` bound the idle window.
+     - No traffic for 3300 cycles with scrub at its reset setting. Nothing leaves any port. ``FIGURE idle_from_ns`` and ``FIGURE idle_to_ns`` bound the idle window, in which the block-level clock gate opens only for the scrub steps.
      - R7, idle power
    * - ``reset_clk``
      - ``rst_n`` alone in mid-traffic, with a flush running. The cluster models are reset with it, stale acknowledges and link flits are sent during the reset, and every port presents a request throughout. Each request must be taken in the first ready cycle, and the first link access with the first credit. Registers read their reset values, and remote snoops of lines held before the reset miss.

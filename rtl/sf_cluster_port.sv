@@ -4,6 +4,7 @@ module sf_cluster_port #(
   parameter int SNOOP_DEPTH = 8
 ) (
   input  logic                         clk,
+  input  logic                         free_clk,
   input  logic                         rst,
   input  logic                         test_enable,
   input  logic                         accept_enable,
@@ -30,6 +31,8 @@ module sf_cluster_port #(
   localparam int USED_WIDTH = $clog2(SNOOP_DEPTH) + 1;
 
   // Request buffer control. Two entries let req_ready come from a flip-flop.
+  // The request and acknowledge registers run on the free clock, so that a
+  // request is taken in the cycle that the core clock is still off.
   logic        request_take;
   logic [1:0]  request_held;
   logic [1:0]  request_held_next;
@@ -61,7 +64,7 @@ module sf_cluster_port #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (rst) begin
       request_held <= 2'b00;
       req_ready <= 1'b0;
@@ -74,14 +77,14 @@ module sf_cluster_port #(
 
   // Request registers
   sf_clock_gate u_head_gate (
-    .clk        (clk),
+    .clk        (free_clk),
     .enable     (head_enable),
     .test_enable(test_enable),
     .gated_clk  (head_clk)
   );
 
   sf_clock_gate u_second_gate (
-    .clk        (clk),
+    .clk        (free_clk),
     .enable     (second_enable),
     .test_enable(test_enable),
     .gated_clk  (second_clk)
@@ -234,13 +237,13 @@ module sf_cluster_port #(
   logic index_clk;
 
   sf_clock_gate u_ack_gate (
-    .clk        (clk),
+    .clk        (free_clk),
     .enable     (ack_valid),
     .test_enable(test_enable),
     .gated_clk  (index_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     ack_strobe <= !rst && accept_enable && ack_valid;
   end
 
@@ -249,7 +252,7 @@ module sf_cluster_port #(
   end
 
   // Check flow control
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (!rst) begin
       assert (!pending_pop || request_held[0])
         else $error("sf_cluster_port: pop with no request held");

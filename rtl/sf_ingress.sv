@@ -11,6 +11,7 @@ module sf_ingress
   localparam int USED_WIDTH = $clog2(SNOOP_DEPTH) + 1
 ) (
   input  logic                             clk,
+  input  logic                             free_clk,
   input  logic                             rst,
   input  logic                             init_done,
   output logic                             slot,
@@ -56,8 +57,10 @@ module sf_ingress
   input  logic                             stage6_retry
 );
 
-  // Alternate issue and idle cycles so that reads and writes keep their parity
-  always_ff @(posedge clk) begin
+  // Alternate issue and idle cycles so that reads and writes keep their
+  // parity. The slot runs on the free clock, so that a request waits for the
+  // same slot whether or not the core clock was gated.
+  always_ff @(posedge free_clk) begin
     if (rst) begin
       slot <= 1'b0;
     end

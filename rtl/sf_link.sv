@@ -23,6 +23,7 @@ module sf_link (
   input  logic         report_valid,
   input  logic [127:0] report_data,
   output logic         report_taken,
+  output logic         rx_waiting,
   output logic         link_up
 );
 
@@ -86,6 +87,7 @@ module sf_link (
   logic rx_data_clk;
 
   assign rx_read = !clk_hold && rx_read_count != '0 && (!rx_valid || rx_pop);
+  assign rx_waiting = rx_read_count != '0;
 
   sf_clock_gate u_rx_gate (
     .clk        (clk),

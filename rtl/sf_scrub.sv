@@ -2,6 +2,7 @@
 
 module sf_scrub (
   input  logic        clk,
+  input  logic        free_clk,
   input  logic        rst,
   input  logic        test_enable,
   input  logic        init_done,
@@ -13,7 +14,8 @@ module sf_scrub (
   output logic [10:0] request_set,
   output logic [15:0] request_ways,
   input  logic        request_done,
-  output logic        flush_busy
+  output logic        flush_busy,
+  output logic        busy
 );
 
   // Count the scrub interval from reset. Intervals below 16 count as 16.
@@ -25,7 +27,9 @@ module sf_scrub (
   assign interval = scrub_interval < 24'd16 ? 24'd16 : scrub_interval;
   assign expired = scrub_enable && elapsed >= interval - 24'd1;
 
-  always_ff @(posedge clk) begin
+  // Count on the free clock. The expiry opens the core clock a cycle ahead of
+  // the walker's start.
+  always_ff @(posedge free_clk) begin
     if (rst || !scrub_enable || expired) begin
       elapsed <= '0;
     end
@@ -56,9 +60,17 @@ module sf_scrub (
   assign scrub_done = request_valid && request_done && !request_flush;
   assign flush_done = request_valid && request_done && request_flush;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (rst) begin
       scrub_pending <= 1'b0;
+    end
+    else begin
+      scrub_pending <= expired || (scrub_pending && !start_scrub);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       request_valid <= 1'b0;
       disable_before <= '0;
       flush_ways <= '0;
@@ -67,7 +79,6 @@ module sf_scrub (
       flush_spacing <= '0;
     end
     else begin
-      scrub_pending <= expired || (scrub_pending && !start_scrub);
       request_valid <= start_scrub || start_flush || (request_valid && !request_done);
       disable_before <= way_disable;
       if (newly_disabled != '0) begin
@@ -137,5 +148,8 @@ module sf_scrub (
       flush_busy <= (flush_ways & way_disable) != '0 || newly_disabled != '0;
     end
   end
+
+  // Show pending and running work to the core clock gate
+  assign busy = expired || scrub_pending || request_valid || flush_ways != '0 || flush_spacing != '0 || newly_disabled != '0;
 
 endmodule

@@ -208,13 +208,54 @@ module sf_slice
   logic [3:0]                      action_push;
   logic                            link_push;
   logic [127:0]                    link_flit;
+  logic                            rx_waiting;
+  logic                            walker_busy;
+
+  // Gate the core clock at idle. The enable comes straight from a flip-flop,
+  // because the gate's clock arrives well ahead of the registers' and leaves
+  // no room for logic. Each term must be seen a cycle before the core
+  // registers act on it, so the ports' valid pins go into the flip-flop.
+  logic core_clk;
+  logic active;
+  logic work;
+  logic work_last;
+
+  assign work = req_valid != '0
+             || ack_valid != '0
+             || pending_valid != '0
+             || snp_valid != '0
+             || rx_valid
+             || rx_waiting
+             || response_valid
+             || report_valid
+             || !init_done
+             || walker_busy
+             || stage_valid != '0
+             || live_count != '0
+             || complete_valid
+             || cmp_push
+             || link_push;
+
+  // Hold the gate open a cycle after the last work, and through reset
+  always_ff @(posedge clk) begin
+    work_last <= work;
+    active <= rst || work || work_last;
+  end
+
+  sf_clock_gate u_active_gate (
+    .clk        (clk),
+    .enable     (active),
+    .test_enable(scan_en),
+    .gated_clk  (core_clk)
+  );
 
   // Cluster ports
   for (genvar cluster = 0; cluster < 4; cluster++) begin : g_port
     sf_cluster_port #(
       .SNOOP_DEPTH(SNOOP_DEPTH)
     ) u_port (
-      .clk             (clk),
+      .clk             (core_clk),
+      .free_clk        (clk),
       .test_enable     (scan_en),
       .rst             (rst),
       .accept_enable   (init_done),
@@ -246,7 +287,7 @@ module sf_slice
   logic                       action_error;
 
   sf_clock_gate u_entry_error_gate (
-    .clk        (clk),
+    .clk        (core_clk),
     .enable     (allocate[1]),
     .test_enable(scan_en),
     .gated_clk  (entry_error_clk)
@@ -293,6 +334,7 @@ module sf_slice
     .report_valid(report_valid),
     .report_data (report_flit),
     .report_taken(report_taken),
+    .rx_waiting  (rx_waiting),
     .link_up     ()
   );
 
@@ -303,7 +345,7 @@ module sf_slice
   // Configuration registers
   sf_config u_config (
     .test_enable         (scan_en),
-    .clk                 (clk),
+    .clk                 (core_clk),
     .rst                 (rst),
     .access_valid        (access_valid),
     .access_write        (access_write),
@@ -342,8 +384,9 @@ module sf_slice
 
   // Scrub and flush walker
   sf_scrub u_scrub (
-    .test_enable         (scan_en),
-    .clk           (clk),
+    .test_enable   (scan_en),
+    .clk           (core_clk),
+    .free_clk      (clk),
     .rst           (rst),
     .init_done     (init_done),
     .scrub_enable  (scrub_enable),
@@ -354,7 +397,8 @@ module sf_slice
     .request_set   (walker_set),
     .request_ways  (walker_ways),
     .request_done  (walker_done),
-    .flush_busy    (flush_busy)
+    .flush_busy    (flush_busy),
+    .busy          (walker_busy)
   );
 
   // Arbiter and ingress
@@ -362,7 +406,8 @@ module sf_slice
     .TRACKER_ENTRIES(TRACKER_ENTRIES),
     .SNOOP_DEPTH    (SNOOP_DEPTH)
   ) u_ingress (
-    .clk             (clk),
+    .clk             (core_clk),
+    .free_clk        (clk),
     .rst             (rst),
     .init_done       (init_done),
     .slot            (slot),
@@ -412,7 +457,7 @@ module sf_slice
   sf_tracker #(
     .ENTRIES(TRACKER_ENTRIES)
   ) u_tracker (
-    .clk                  (clk),
+    .clk                  (core_clk),
     .rst                  (rst),
     .test_enable          (scan_en),
     .compare_line         (stage_operation[2].line),
@@ -447,7 +492,7 @@ module sf_slice
   sf_backinv #(
     .ENTRIES(TRACKER_ENTRIES)
   ) u_backinv (
-    .clk             (clk),
+    .clk             (core_clk),
     .rst             (rst),
     .test_enable     (scan_en),
     .slot            (slot),
@@ -475,7 +520,8 @@ module sf_slice
   sf_filter_pipe #(
     .TRACKER_ENTRIES(TRACKER_ENTRIES)
   ) u_pipe (
-    .clk                 (clk),
+    .clk                 (core_clk),
+    .macro_clk           (clk),
     .rst                 (rst),
     .test_enable         (scan_en),
     .init_done           (init_done),

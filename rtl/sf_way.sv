@@ -6,6 +6,7 @@ module sf_way
   parameter bit GLOBAL = 1'b0
 ) (
   input  logic        clk,
+  input  logic        macro_clk,
   input  logic        rst,
   input  logic        test_enable,
   input  logic        read_request,
@@ -114,8 +115,10 @@ module sf_way
   // Instance the macro
   logic [38:0] read_data;
 
+  // The macro takes the free clock, because layout hangs every macro clock
+  // pin on the ungated tree. Its own enable keeps it still at idle.
   sf_sram_2048x39 u_sram (
-    .clk       (clk),
+    .clk       (macro_clk),
     .enable    (macro_enable),
     .write     (macro_write),
     .address   (macro_address),

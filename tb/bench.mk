@@ -35,3 +35,51 @@ sim-%: $(BENCH_DIR)/$(BENCH_TOP)
 
 sim: $(BENCH_DIR)/$(BENCH_TOP)
 	tb/run.sh $(BENCH_DIR)/$(BENCH_TOP) $(BENCH_DIR)/logs $(BENCH_PERIOD) $(foreach run,$(BENCH_RUNS),"+test=$(firstword $(subst :, ,$(run))) +seed=$(or $(word 2,$(subst :, ,$(run))),1)")
+
+# Compare every run's port trace with the core clock gate as designed and
+# forced open, and stop at the first difference. The bench is built apart,
+# with the traces and the leaf gate check that reach inside the design.
+GATE_COMPARE_DIR ?= $(BENCH_DIR)/gate_compare
+GATE_COMPARE_BENCH ?= $(GATE_COMPARE_DIR)/$(BENCH_TOP)
+
+.PHONY: sim-gate-compare
+
+$(GATE_COMPARE_DIR)/$(BENCH_TOP): $(BENCH_FILES) $(BENCH_RTL) $(BENCH_CELLS)
+	mkdir -p $(GATE_COMPARE_DIR)
+	$(call sim_build,$(BENCH_TOP),$(GATE_COMPARE_DIR),+define+SF_GATE_COMPARE $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES))
+
+sim-gate-compare: $(GATE_COMPARE_BENCH)
+	@mkdir -p $(GATE_COMPARE_DIR)
+	@test -x $(GATE_COMPARE_BENCH) || { echo "sim-gate-compare: no bench at $(GATE_COMPARE_BENCH)"; echo "FAIL sim-gate-compare"; exit 1; }
+	@for run in $(BENCH_RUNS); do \
+	  test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" = "$$run" ] && seed=1; \
+	  name=$$test-$$seed; \
+	  for mode in gated open; do \
+	    option=; [ $$mode = open ] && option=+gate_open; \
+	    rm -f $(GATE_COMPARE_DIR)/$$name.$$mode.trace; \
+	    $(GATE_COMPARE_BENCH) +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD) $$option +gate_check_report \
+	        +trace=$(GATE_COMPARE_DIR)/$$name.$$mode.trace > $(GATE_COMPARE_DIR)/$$name.$$mode.log 2>&1; \
+	    test -s $(GATE_COMPARE_DIR)/$$name.$$mode.trace \
+	        || { echo "sim-gate-compare: $$name wrote no trace with the gate $$mode"; echo "FAIL sim-gate-compare"; exit 1; }; \
+	  done; \
+	  lines=$$(wc -l < $(GATE_COMPARE_DIR)/$$name.open.trace); \
+	  if ! difference=$$(cmp $(GATE_COMPARE_DIR)/$$name.gated.trace $(GATE_COMPARE_DIR)/$$name.open.trace 2>&1); then \
+	    line=$$(echo "$$difference" | sed -n 's/.* line \([0-9]*\).*/\1/p'); \
+	    echo "sim-gate-compare: $$name differs at trace line $${line:-?} of $$lines"; \
+	    [ -n "$$line" ] && echo "  gated: $$(sed -n "$${line}p" $(GATE_COMPARE_DIR)/$$name.gated.trace | cut -c1-160)"; \
+	    [ -n "$$line" ] && echo "  open:  $$(sed -n "$${line}p" $(GATE_COMPARE_DIR)/$$name.open.trace | cut -c1-160)"; \
+	    [ -n "$$line" ] || echo "  $$difference"; \
+	    grep -m 1 "%Error\|BENCH FAIL\|sf_gate_check" $(GATE_COMPARE_DIR)/$$name.gated.log | sed 's/^/  gated run: /'; \
+	    echo "FAIL sim-gate-compare"; exit 1; \
+	  fi; \
+	  closed=$$(grep -c "sf_gate_check" $(GATE_COMPARE_DIR)/$$name.gated.log); \
+	  [ "$$closed" = 0 ] || { grep -m 1 "sf_gate_check" $(GATE_COMPARE_DIR)/$$name.gated.log; \
+	      echo "sim-gate-compare: $$name enabled $$closed leaf gates under the closed core gate"; echo "FAIL sim-gate-compare"; exit 1; }; \
+	  for mode in gated open; do \
+	    last=$$(grep -v '^- ' $(GATE_COMPARE_DIR)/$$name.$$mode.log | tail -n 1); \
+	    [ "$$last" = "BENCH PASS" ] \
+	        || { echo "sim-gate-compare: $$name with the gate $$mode ended with '$$last'"; echo "FAIL sim-gate-compare"; exit 1; }; \
+	  done; \
+	  echo "sim-gate-compare: $$name same in $$lines trace lines"; \
+	done; \
+	echo "PASS sim-gate-compare"

@@ -1943,6 +1943,45 @@ module sf_tb;
     quiesce("sixteen RD_U");
   endtask
 
+  // Port traces, with the core clock gate open or as designed. This part
+  // reaches inside the design and writes files, so it is built only for the
+  // gate comparison and never for the runs that judge RTL and netlists.
+`ifdef SF_GATE_COMPARE
+
+  int trace_file;
+  longint fcycle;
+
+  initial begin
+    string trace_path;
+    trace_file = 0;
+    fcycle = 0;
+    if ($test$plusargs("gate_open")) begin
+      $display("core clock gate forced open");
+      force dut.active = 1'b1;
+    end
+    if ($value$plusargs("trace=%s", trace_path)) begin
+      trace_file = $fopen(trace_path, "w");
+      if (trace_file == 0) bench_error($sformatf("cannot write the trace %s", trace_path));
+    end
+  end
+
+  always @(posedge fclk) fcycle <= fcycle + 1;
+
+  // Sample mid-cycle, after every register output has settled
+  always @(negedge clk)
+    if (trace_file != 0)
+      $fwrite(trace_file, "clk %0d ready %b snp %b %h %h %h %h link %b %b %b %h scan %h\n", cycle, req_ready, snp_valid,
+              snp_data[0], snp_data[1], snp_data[2], snp_data[3], fl_link_up, fl_rx_credit, fl_tx_valid, fl_tx_data,
+              scan_out);
+
+  always @(negedge fclk)
+    if (trace_file != 0)
+      $fwrite(trace_file, "fclk %0d link %b %b %b %h\n", fcycle, fl_link_up, fl_rx_credit, fl_tx_valid, fl_tx_data);
+
+  final
+    if (trace_file != 0) $fclose(trace_file);
+`endif
+
   initial begin
     rst_n = 0;
     frst_n = 0;
@@ -1978,3 +2017,58 @@ module sf_tb;
   end
 
 endmodule
+
+`ifdef SF_GATE_COMPARE
+
+// Leaf clock gate check
+
+// Bound into every clock gate. A gate whose clock input follows the core clock
+// at every sample is taken to hang under the block-level gate, so free-clock
+// and fclk gates drop out of the check at the first sample where they differ.
+// Reset cycles are left out, because the block-level gate opens a cycle after
+// the reset does.
+module sf_gate_check (
+  input logic clk,
+  input logic enable,
+  input logic test_enable
+);
+
+  bit   follows_core;
+  logic enable_before;
+  logic test_before;
+  logic core_before;
+  logic reset_before;
+  bit   keep_going;
+
+  // Report and go on with +gate_check_report, so that a trace runs to its end
+  initial begin
+    follows_core = 1'b1;
+    keep_going = $test$plusargs("gate_check_report");
+  end
+
+  // Sample the enables as the free clock rises, then judge a fifth of a
+  // period later, when the core clock has either risen or stayed low
+  always @(posedge sf_tb.clk) begin
+    enable_before = enable;
+    test_before = test_enable;
+    core_before = sf_tb.dut.active;
+    reset_before = sf_tb.dut.rst;
+    #0.2;
+    if (clk !== sf_tb.dut.core_clk) follows_core = 1'b0;
+    if (follows_core && core_before === 1'b0 && test_before === 1'b0 && reset_before === 1'b0 && enable_before === 1'b1) begin
+      if (keep_going)
+        $display("[%0t] sf_gate_check: %m enabled while the core clock gate is closed", $time);
+      else
+        $error("sf_gate_check: %m enabled while the core clock gate is closed");
+    end
+  end
+
+endmodule
+
+bind sf_clock_gate sf_gate_check u_gate_check (
+  .clk        (clk),
+  .enable     (enable),
+  .test_enable(test_enable)
+);
+
+`endif
