@@ -7,7 +7,6 @@ module sf_filter_pipe
   localparam int INDEX_WIDTH = $clog2(TRACKER_ENTRIES)
 ) (
   input  logic                        clk,
-  input  logic                        macro_clk,
   input  logic                        rst,
   input  logic                        test_enable,
   output logic                        init_done,
@@ -336,7 +335,6 @@ module sf_filter_pipe
       .GLOBAL(way < GLOBAL_WAYS)
     ) u_way (
       .clk                (clk),
-      .macro_clk          (macro_clk),
       .rst                (rst),
       .test_enable        (test_enable),
       .read_request       (issue_valid),

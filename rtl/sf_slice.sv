@@ -521,7 +521,6 @@ module sf_slice
     .TRACKER_ENTRIES(TRACKER_ENTRIES)
   ) u_pipe (
     .clk                 (core_clk),
-    .macro_clk           (clk),
     .rst                 (rst),
     .test_enable         (scan_en),
     .init_done           (init_done),

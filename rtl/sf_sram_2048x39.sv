@@ -2,6 +2,7 @@
 
 module sf_sram_2048x39 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [10:0] address,
@@ -9,8 +10,20 @@ module sf_sram_2048x39 (
   output logic [38:0] read_data
 );
 
+  // Clock the macro only on its access edges
+  // The enable is the same registered chip enable that the macro samples, and
+  // a macro without it neither reads nor writes, so nothing else changes.
+  logic macro_clk;
+
+  sf_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (enable),
+    .test_enable(test_enable),
+    .gated_clk  (macro_clk)
+  );
+
   fakeram7_2048x39 u_macro (
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (enable),
     .we_in  (write),
     .addr_in(address),

@@ -6,7 +6,6 @@ module sf_way
   parameter bit GLOBAL = 1'b0
 ) (
   input  logic        clk,
-  input  logic        macro_clk,
   input  logic        rst,
   input  logic        test_enable,
   input  logic        read_request,
@@ -118,12 +117,13 @@ module sf_way
   // The macro takes the free clock, because layout hangs every macro clock
   // pin on the ungated tree. Its own enable keeps it still at idle.
   sf_sram_2048x39 u_sram (
-    .clk       (macro_clk),
-    .enable    (macro_enable),
-    .write     (macro_write),
-    .address   (macro_address),
-    .write_data(macro_data),
-    .read_data (read_data)
+    .clk        (clk),
+    .test_enable(test_enable),
+    .enable     (macro_enable),
+    .write      (macro_write),
+    .address    (macro_address),
+    .write_data (macro_data),
+    .read_data  (read_data)
   );
 
   // Track the read through P2 to P4
