@@ -20,6 +20,19 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
+# Stop on any supply pin that is left without a net
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  flow_fail "$unconnected supply pins have no net after the fill"
+}
+
 # Check the wires once more
 set violations [router_violations $report_dir/final_drc.rpt]
 puts "router violations: $violations"

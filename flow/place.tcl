@@ -10,9 +10,12 @@ buffer_ports -inputs -outputs
 # Keep each port net to its buffer alone
 # Timing repair otherwise rewires loads onto the port net, as it did to
 # cl0_ack_valid on the first layout with port buffers.
-foreach port [get_ports -filter "direction != inout"] {
-  if {[get_name $port] in {clk fclk}} continue
-  set_dont_touch [get_nets -of_objects $port]
+# Supply nets stay free, so that later cells can join them.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] in {clk fclk}} continue
+  $net setDoNotTouch 1
 }
 
 # Repair slew, load and fanout, which also builds the scan_en buffer tree
