@@ -26,9 +26,9 @@ The height is the south strip, the two tiers and the centre channel, 5.408 + 2 x
    * - Free core area at that outline
      - 27,318.1 um2
    * - Cell area after the scan swap
-     - 6,083.3 um2
+     - 6,073.5 um2
    * - Utilization
-     - 22.3%
+     - 22.2%
    * - Cell area that gives 53% there
      - 14,478.6 um2
    * - Width left beside the macros, 233.118 - 8 x 20.33
@@ -40,7 +40,7 @@ The height is the south strip, the two tiers and the centre channel, 5.408 + 2 x
    * - Centre channel, between y = 172.008 and 183.024 um
      - 11.016 um
 
-Every micrometre of height costs about 444 um2 of outline, because the aspect makes the width grow with it. The added rows and the lower aspect take 12,005 um2 over the first outline (208.44 x 333.45 um, 39.0%), so the utilization miss grows from 39.0% to 22.3%. Without them the first global route overflowed by 28,171 tracks, and by 8,974 on the current netlist. The sizes are what routing needed on that netlist (see the run records), and no logic is added to reach a size. The script writes its arithmetic to ``reports/outline.txt`` and prints a ``MISS`` line when the target is not met.
+Every micrometre of height costs about 444 um2 of outline, because the aspect makes the width grow with it. The added rows and the lower aspect take 12,005 um2 over the first outline (208.44 x 333.45 um, 39.0%), so the utilization miss grows from 39.0% to 22.2%. Without them the first global route overflowed by 28,171 tracks, and by 8,974 on the current netlist. The sizes are what routing needed on that netlist (see the run records), and no logic is added to reach a size. The script writes its arithmetic to ``reports/outline.txt`` and prints a ``MISS`` line when the target is not met.
 
 The channel widths follow the first placement's use of them. Channels 1 and 4 hold only the cluster way banks and the cluster ports, about 20% of their rows, so they are narrowed to 9.0 um, and the width left over goes to the centre column.
 

@@ -95,7 +95,7 @@ The first placement put the tracker compare, a population count of the live entr
 
 A request that hits in both levels and needs no invalidation gives its ``CMP`` 7 cycles after it is taken, or 8 when it waits for a slot. The specification's limit is 10 cycles.
 
-An operation that matches a live tracker entry, or whose set is still between P2 and P6, is not issued, and its source tries again in a later slot while other sources go on. A completion carries the index of its own tracker entry and is exempt from matching it. Each operation reserves the snoop-out space (two words in each cluster queue) and the link-out entry that it may need at issue, so a full queue stalls ingress and never the pipeline.
+An operation that matches a live tracker entry, or whose set is still between P2 and P6, is not issued, and its source tries again in a later slot while other sources go on. A completion carries the index of its own tracker entry, and completions and walker steps are never compared against tracker lines, only against the sets in P3 to P6, because two cluster victims of one line would otherwise each wait for the other's entry. Each operation reserves the snoop-out space (two words in each cluster queue) and the link-out entry that it may need at issue, so a full queue stalls ingress and never the pipeline.
 
 Tracker
 -------
@@ -113,14 +113,19 @@ The macros are not reset. After ``rst_n`` ends, the slice writes every set of ev
 
 Each way bank holds the macro's address and enable registers, the read capture and syndrome registers, the decoder and tag compare, and the write registers. It forms its own write word from the operation's tag, which every way receives on a shared bus, and a few status bits, and builds the error-injection flip from the shared bit index. It sends the centre only its status, flags and match, and the chosen victim's tag, merged with its pair's in the channel. This keeps the wires that each way alone needs to the centre at about 30, because every such wire crosses the macros on M6.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 77d3ade. The last changes before it came from the sign-off reports, the second review of the plan and the power check: the request buffer's clock-gate enables (a setup miss at a port), the handling of uncorrectable words (review case R15), and the block-level clock gate with a gate on each macro's clock (the idle power check). A later change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit.
+
 Size and outline
 ----------------
 
-The first synthesis (commit 16cac61, 16 tracker entries) gave 34,063 instances and 5,295 um2 of standard cells. A tracker entry costs about 350 instances, so no size between 12 and 24 comes near the 50,000 instances of the plan (24 entries give 36,775), and ``TRACKER_ENTRIES`` stays at 16. At the RTL freeze synthesis gives 32,527 instances and 5,365 um2.
+The first synthesis (commit 16cac61, 16 tracker entries) gave 34,063 instances and 5,295 um2 of standard cells. A tracker entry costs about 350 instances, so no size between 12 and 24 comes near the 50,000 instances of the plan (24 entries give 36,775), and ``TRACKER_ENTRIES`` stays at 16. At the RTL freeze synthesis gives 32,605 instances, 9,856 registers, 182 clock gates and 5,355 um2.
 
 The outline follows from the macros. The two tiers need 2 x 166.6 = 333.2 um of height, so an aspect ratio of 1.6 needs at least 333.2 / 1.6 = 208.25 um of width and 69,390 um2 of outline. The macros take 16 x 20.33 x 166.6 = 54,192 um2 of it, which leaves 15,199 um2. At 53% utilization that holds 8,055 um2 of standard cells. The scan-inserted netlist has about 5,970 um2, so 53% cannot be reached at any allowed aspect ratio, and this is listed as a miss. No logic is added to reach a size.
 
-Routing needed three areas of rows more than the tiers and channels: a centre channel of 11.0 um between the tiers, a centre column between pairs 2 and 3, and a south strip of 5.4 um under the link pins. The height becomes 349.65 um. At aspect 1.6 the width would be 218.538 um and the centre column 14.9 um, which routed on one placement and not on the next, so an outline that the netlist cannot fill is sized at aspect 1.5. The width becomes 233.118 um, the centre column 29.5 um, and the starting utilization of the frozen netlist is 6,083 / (81,510 - 54,192) = 22.3%. The floorplan document gives the details.
+Routing needed three areas of rows more than the tiers and channels: a centre channel of 11.0 um between the tiers, a centre column between pairs 2 and 3, and a south strip of 5.4 um under the link pins. The height becomes 349.65 um. At aspect 1.6 the width would be 218.538 um and the centre column 14.9 um, which routed on one placement and not on the next, so an outline that the netlist cannot fill is sized at aspect 1.5. The width becomes 233.118 um, the centre column 29.5 um, and the starting utilization of the frozen netlist is 6,074 / (81,510 - 54,192) = 22.2%. The floorplan document gives the details.
 
 Clocks and resets
 -----------------

@@ -132,3 +132,48 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 0
      - 0 by sign-off (4 by the router, between macros)
      - 8,326
+   * - Trial A: sign-off fixes at aspect 1.6, netlist of d46c3e9
+     - route_widened.rst
+     - detailed route, stopped
+     - -133.8 (global routes)
+     - 
+     - +10.3 (global routes)
+     - 0
+     - 18,996 after 9 iterations
+     - 
+   * - Control: trial A with repair margins at zero
+     - route_widened.rst
+     - detailed route, stopped
+     - -252.9 (global routes)
+     - 
+     - +15.7 (global routes)
+     - 0
+     - 59,213 after 4 iterations
+     - 
+   * - Run B: aspect 1.5, M5 straps at 4.32 um
+     - route_widened.rst
+     - detailed route, clean
+     - -32.7 (extracted, flow)
+     - 
+     - +11.5 (extracted, flow)
+     - 0
+     - 0
+     - 
+   * - Run C, commit 0062e4d, second whole sign-off
+     - route_widened.rst, signoff_second.rst
+     - sign-off (FAIL on three stale pending rows; 25 checks pass, electrical open)
+     - +23.9 (extracted, sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - 0
+     - 0
+     - 8,127
+   * - Block-level gate, macros on the free clock
+     - signoff_final.rst
+     - repair stage, 5 router violations left
+     - -27.2 before repair (extracted, flow)
+     - 
+     - +5.7 before repair (extracted, flow)
+     - 0
+     - 5 after the repair stage
+     - 
