@@ -136,8 +136,13 @@ set eco_slew_margin 10
 # every padded pin is another net to route in the crowded centre.
 set eco_hold_margin_ps -0.001
 
-# Calls of the detailed router in the repair stage
+# Calls of the detailed router in each round of the repair stage
 set eco_route_calls 3
+
+# Rounds of the repair stage
+# A round's rerouted nets can take detours, as one did from 10 fF to 46 fF,
+# so a further round repairs what the first one's wires show.
+set eco_rounds 5
 
 # Global routing
 # Track share that global routing holds back on each layer, so that its capacity
