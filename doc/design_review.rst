@@ -112,4 +112,26 @@ A second review of the plan worked five more cases through it. Four held on the 
      - An uncorrectable word is never a hit, a free way or a victim, and only a flush step of its disabled way or the start-up write replaces it. The operation that reads it sets an error bit in its ``CMP`` or ``RSNP_RSP``, and the first such error after ``ERR_STATUS`` bit 1 is cleared sends an ``ERR`` flit on the link.
      - The ``errors`` run (the case at both levels, a damaged way under a full set, and the clear by disabling the way) and the assertion in ``sf_filter_pipe`` that no operation but a flush step writes an uncorrectable word back.
 
+Two later changes to the clocking and the floorplan were reviewed in the same way, by working the failing case through the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - With every register group behind a leaf clock gate, 714 ``clk`` flip-flops still ran free, and the tree builder balanced their short branches against the deep subtrees under the leaf gates with chains of large buffers. At idle that tree toggled every cycle, and idle power came to 23.8% of full load against 15%.
+     - high
+     - A block-level clock gate clocks every register and leaf gate that cannot change at idle. Its enable is one flip-flop, set a cycle ahead of any work and held a cycle after it, so no port reaches a gate's enable. Each macro's clock passes a gate on its own chip enable, which keeps it a leaf of the gated tree beside its way bank.
+     - ``make check-power-ratio`` (8.9% on the repaired layout), ``make sim-gate-compare`` (port traces of every run equal with the gate forced open) and the checker that no leaf gate is enabled while the block gate is closed.
+   * - R17
+     - At aspect 1.6 the centre column was 14.9 um wide, and every way bank's wires to the shared logic cross an inner macro on M6 to reach it. A netlist a few gates different began detailed routing with 135,000 violations around the column and did not converge.
+     - high
+     - An outline that the netlist cannot fill takes aspect 1.5, which doubles the column, and the M5 straps and their stacks to M8 are halved to a 4.32 um pitch. Utilization falls from 27% to 22%, which misses the 53% target either way.
+     - runs/route_widened.rst: four netlists since then routed clean, each starting with 8,900 to 10,200 violations.
+
 Smaller points that the plan carries: the kit's SRAM model ORs writes, so the project simulates the macro with its own model; cluster pins go on M6 because the outer macros block M1 to M4 along the west and east edges; supply pins run the full length of the M9 stripes, since feeding from the edges alone drops about 3.3%; each macro input needs one or two hold delay cells at the fast corner; the link budgets include the 38 ps uncertainty of ``fclk``.
