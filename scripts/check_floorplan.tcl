@@ -63,8 +63,12 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [lsearch $layer_order [[$shape getTechLayer] getName]] > $top_signal} { incr high_wires }
+  # Walk the routed wire's paths, each of which starts on one layer
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+    if {$op ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} continue
+    if {[lsearch $layer_order [[$decoder getLayer] getName]] > $top_signal} { incr high_wires }
   }
 }
 result signal_pins_and_wires [expr {[llength $high_pins] == 0 && $high_wires == 0}] \
@@ -250,7 +254,7 @@ proc trace_source {net} {
     if {[regexp {^(SDF|DFF)} $master_name]} { return [list flop $inst] }
     if {[regexp {^ICG} $master_name]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINVDC)} $master_name]} {
       set net [[$inst findITerm A] getNet]
     } else {
       return [list cell $inst]
@@ -274,7 +278,7 @@ proc scan_loads {net} {
       set master_name [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINVDC)} $master_name]} {
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
       }

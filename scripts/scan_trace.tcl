@@ -97,7 +97,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
       incr length
       set inverted [expr {!$inverted}]
       lappend members $instance
-    } elseif {[regexp {^INV} $cell]} {
+    } elseif {[regexp {^(INV|CKINVDC)} $cell]} {
       set inverted [expr {!$inverted}]
     } elseif {![regexp {^(BUF|HB)} $cell]} {
       set status "stops at $cell $instance"
