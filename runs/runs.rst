@@ -177,3 +177,21 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 0
      - 5 after the repair stage
      - 
+   * - make signoff at 5a5bdc6 (frozen netlist, block clock gate)
+     - signoff_third.rst
+     - sign-off (FAIL, 26 checks pass; electrical and drc)
+     - +28.0 (extracted, sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 8,230
+   * - Repair in rounds, flow of 7b427b5, last sign-off run
+     - signoff_final.rst
+     - sign-off (FAIL, 26 checks pass; 2 slew pins, 2 DRC markers)
+     - +29.5 (extracted, sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 8,232
