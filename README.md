@@ -4,7 +4,7 @@
 
 <img src="doc/images/sf_slice_placed.png" width="260" alt="Repaired layout of sf_slice: sixteen macros in two tiers, cells in the four channels, the centre column, the centre channel and the south strip">
 
-The picture is the repaired layout of the frozen netlist (cells and macros, without wires), drawn by `make layout-picture PICTURE_STAGE=9_eco` at commit 5a5bdc6.
+The picture is the repaired layout of the frozen netlist (cells and macros, without wires), drawn by `make layout-picture PICTURE_STAGE=9_eco` from the layout of commit 7b427b5 that the last sign-off run read.
 
 ## Status
 
