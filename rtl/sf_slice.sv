@@ -3,7 +3,7 @@
 module sf_slice
   import sf_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 16
+  parameter int TRACKER_ENTRIES = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -47,7 +47,7 @@ package sf_tb_pkg;
   localparam int STARTUP_CYCLES = 2048;
 
   // Tracker size of the plan, which one protocol case fills exactly
-  localparam int TRACKER_ENTRIES = 16;
+  localparam int TRACKER_ENTRIES = 24;
 
   // Cycles that a reset pin takes to reach the logic behind it
   localparam int RESET_LATENCY = 4;
