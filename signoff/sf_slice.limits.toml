@@ -83,3 +83,11 @@ min = 0.5
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 10
+
+# Outline, from the RTL freeze on
+# At 53% utilization the frozen netlist needs less room than the two tiers of
+# macros, so the outline is the least that holds them, with the centre channel
+# and south strip, at an aspect of 1.6 (218.5 x 349.7 um).
+[[goal]]
+figure = "die_area_um2"
+max = 76500
