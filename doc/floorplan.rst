@@ -167,15 +167,14 @@ The tap cell is ``TAPCELL_ASAP7_75t_R``. Stock insertion puts one at each end of
 Scan
 ----
 
-After the floorplan, every flip-flop is replaced by its LVT scan twin (``DFFHQNx1`` by ``SDFHx1_ASAP7_75t_L`` and so on) under the same name, whatever the flop's own Vt. A flop with Q only gets an inverter behind the twin's QN. ``SE`` goes to ``scan_en``, and timing repair gives that net its buffer tree.
+After the floorplan, every flip-flop is replaced by its scan twin of the same Vt (``DFFHQNx1_ASAP7_75t_L`` by ``SDFHx1_ASAP7_75t_L`` and so on) under the same name. A flop with Q only gets an inverter behind the twin's QN. ``SE`` goes to ``scan_en``, and timing repair gives that net its buffer tree.
 
 After the first global placement the flops are stitched into sixteen chains by location. Every flop is traced back to its clock port through buffers and clock gates, and the chains are shared between the domains by flop count, at least one each. Each domain's flops are ordered in a snake up and down 24 um columns and cut into chains whose lengths differ by at most one. A chain never ends on a synchronizer's first stage (a flop whose data comes from the other domain or from a reset pin). Chains run from SI to QN, so every stage inverts the shifted data. The chains are given to ``scan_in`` and ``scan_out`` from west to east, and the tie cells that drove ``scan_out`` are removed. ``reports/scan_chains.txt`` records each chain.
 
 Barred cells
 ------------
 
-The kit update bans every SLVT flip-flop, latch and clock gate and every ``xp33`` cell. Every layout stage marks them as not to be used (``banned_cells`` in ``flow/settings.tcl``), so that neither repair nor the scan swap can bring one in, and the floorplan check fails if one is placed. The first placement had 253 SLVT scan flops, put in by timing repair.
-
+Every stage marks as not to be used the drives below 1x (``*x1p*`` and ``*xp*``), which the stock flow bars, and RVT logic (taps and fill aside), which timing-driven placement otherwise brought in. The floorplan check fails if one is placed. The base layout is built on the installed kit, so SLVT flip-flops, latches and clock gates are allowed there. The kit update bans them, and every ``xp33`` cell, later, and the ECO replaces what the base layout holds.
 Running the flow
 ----------------
 

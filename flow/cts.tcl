@@ -7,19 +7,6 @@ source [file dirname [info script]]/corners.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Replace banned sequential cells that placement left with their LVT twins
-set replaced 0
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {![regexp $sequential_pattern $name] || ![string match *_ASAP7_75t_SL $name]} continue
-  set twin [$db findMaster [regsub {_SL$} $name _L]]
-  if {$twin eq "NULL"} {
-    flow_fail "[$inst getName] ($name) has no LVT twin"
-  }
-  $inst swapMaster $twin
-  incr replaced
-}
-puts "banned sequential cells replaced: $replaced"
 report_cell_counts
 
 # Return the clock port behind a net through buffers, or nothing behind a

@@ -21,6 +21,7 @@ foreach vt {RVT LVT SLVT} {
 }
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
+# Drives below 1x, which the stock flow bars
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
 # Keep logic in LVT and SLVT, as synthesis maps it
@@ -28,15 +29,6 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 # stays for taps and fill alone.
 set barred_flavour_cells *_ASAP7_75t_R
 set kept_flavour_cells {^(TAPCELL|FILLER|DECAP)}
-
-# Cells that the kit update bans, kept out of every stage
-# The update removes every SLVT flop, latch and clock gate and every xp33 cell,
-# so no repair may bring one in and the scan swap takes LVT twins.
-set banned_cells {
-  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
-  *xp33_ASAP7_75t_*
-}
-set scan_flop_suffix ASAP7_75t_L
 
 # Floorplan
 set target_utilization 0.53

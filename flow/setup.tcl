@@ -52,18 +52,17 @@ foreach cell [get_lib_cells */$barred_flavour_cells] {
     lappend barred_logic [get_name $cell]
   }
 }
-set_dont_use [concat $dont_use $banned_cells $barred_logic]
+set_dont_use [concat $dont_use $barred_logic]
 if {[info exists stage_input]} {
   set_routing_layers -signal [join $signal_layers -]
 }
 
-# Map each flip-flop master to its LVT scan twin, or return nothing
+# Map each flip-flop master to its scan twin of the same flavour, or return nothing
 proc scan_twin {master_name} {
-  global scan_flop_suffix
-  if {![regexp {^DFF([HL])Q(N?)x(\d+)_ASAP7_75t_\w+$} $master_name -> edge negated drive]} {
+  if {![regexp {^DFF([HL])Q(N?)x(\d+)_(ASAP7_75t_\w+)$} $master_name -> edge negated drive flavour]} {
     return {}
   }
-  return [list SDF${edge}x${drive}_$scan_flop_suffix [expr {$negated eq ""}]]
+  return [list SDF${edge}x${drive}_$flavour [expr {$negated eq ""}]]
 }
 
 # Save a stage as a database and a DEF, and the netlist where asked

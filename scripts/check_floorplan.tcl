@@ -169,19 +169,20 @@ foreach inst $cells {
 result keep_outs [expr {[llength $intruders] == 0}] \
   "[llength $intruders] cells within $macro_halo um of a macro [lrange $intruders 0 2]"
 
-# Check that no cell of the kit update's banned list is placed
-set banned {}
+# Check that no cell that the flow bars is placed
+set barred {}
 foreach inst $cells {
   set master_name [[$inst getMaster] getName]
-  foreach pattern $banned_cells {
+  if {[regexp $kept_flavour_cells $master_name]} continue
+  foreach pattern [concat $dont_use [list $barred_flavour_cells]] {
     if {[string match $pattern $master_name]} {
-      lappend banned "[$inst getName] ($master_name)"
+      lappend barred "[$inst getName] ($master_name)"
       break
     }
   }
 }
-result banned_cells [expr {[llength $banned] == 0}] \
-  "[llength $banned] SLVT sequential or xp33 cells [lrange $banned 0 2]"
+result barred_cells [expr {[llength $barred] == 0}] \
+  "[llength $barred] cells below 1x drive or in RVT logic [lrange $barred 0 2]"
 
 # Check pin sides and layers
 proc pin_place {bterm} {
