@@ -16,9 +16,7 @@ DESIGN_FILES := $(or $(shell python3 -c 'import json; print(" ".join(json.load(o
 DESIGN_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))' 2>/dev/null)
 
 # Slow corner libraries
-# LVT is read first, so that its units (ps, fF) hold. SLVT is read for
-# combinational cells only, because the kit update bans SLVT flops, latches and
-# clock gates. The macro comes last.
+# LVT is read first, so that its units (ps, fF) hold. The macro comes last.
 ASAP7_LIB = $(ASAP7_DIR)/lib/NLDM
 SYNTH_LIBERTY = \
 	$(ASAP7_LIB)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
@@ -30,6 +28,7 @@ SYNTH_LIBERTY = \
 	$(ASAP7_LIB)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
 	$(ASAP7_LIB)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
 	$(ASAP7_LIB)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
 	$(ASAP7_LIB)/fakeram7_2048x39.lib
 SYNTH_LEF = \
 	$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
