@@ -93,19 +93,73 @@ foreach clock [lrange $scan_clocks 1 end] {
 }
 dict set domain_chains [lindex $scan_clocks 0] $chains_left
 
-# Order each domain's flops in a snake up and down the channels, and cut it into equal chains
-set band [expr {round(24.0 * $dbu)}]
+# Find the columns of rows between the macros, west to east, and the middle of the centre channel
+set die [$block getDieArea]
+set macro_spans {}
+set south_tops {}
+set north_bottoms {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_spans [list [$box xMin] [$box xMax]]
+  if {[$box yMin] < [$die yMax] / 2} {
+    lappend south_tops [$box yMax]
+  } else {
+    lappend north_bottoms [$box yMin]
+  }
+}
+set centre_y [expr {([tcl::mathfunc::max {*}$south_tops] + [tcl::mathfunc::min {*}$north_bottoms]) / 2}]
+set columns {}
+set free_start [$die xMin]
+foreach span [lsort -integer -index 0 $macro_spans] {
+  lassign $span left right
+  if {$left - $free_start > $dbu} { lappend columns [list $free_start $left] }
+  set free_start [expr {max($free_start, $right)}]
+}
+if {[$die xMax] - $free_start > $dbu} { lappend columns [list $free_start [$die xMax]] }
+puts "scan columns: [llength $columns], centre channel at y = [expr {$centre_y / double($dbu)}] um"
+
+# Return the column that holds a point, or the nearest one
+proc column_of {x} {
+  global columns
+  set best 0
+  set best_distance {}
+  set index 0
+  foreach column $columns {
+    lassign $column left right
+    set distance [expr {$x < $left ? $left - $x : ($x > $right ? $x - $right : 0)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+# Order each domain's flops column by column, west to east
+# Each column is taken as a north and a south half, and each half in a loop
+# out from the centre channel along its west side and back along its east
+# side. Hops between halves and columns then run along the centre channel,
+# and no hop crosses a macro inside a tier, where M6 is the only horizontal
+# layer and the router detoured such wires.
 set chains {}
 foreach clock $scan_clocks {
   set keyed {}
   foreach inst [dict get $domain_flops $clock] {
-    lassign [$inst getLocation] x y
-    set column [expr {$x / $band}]
-    set along [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $along $inst]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set column [column_of $x]
+    lassign [lindex $columns $column] left right
+    set half [expr {$y >= $centre_y ? 0 : 1}]
+    set lane [expr {2 * $x >= $left + $right ? 1 : 0}]
+    set away [expr {abs($y - $centre_y)}]
+    set along [expr {$lane ? -$away : $away}]
+    lappend keyed [list [expr {4 * $column + 2 * $half + $lane}] $along $inst]
   }
   set ordered {}
-  foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
   }
   set count [dict get $domain_chains $clock]

@@ -39,7 +39,7 @@ set aspect_max 1.6
 # The tallest allowed aspect left a centre column of 14.9 um, where detailed
 # routing converged on one placement and not on the next. At 1.5 the column is
 # twice as wide, for 2 points less utilization, which misses either way.
-set outline_aspect 1.5
+set outline_aspect 1.6
 if {[info exists ::env(FLOW_OUTLINE_ASPECT)]} {
   set outline_aspect $::env(FLOW_OUTLINE_ASPECT)
 }
@@ -80,7 +80,9 @@ set west_ports {clk rst_n}
 set south_ports {fl_* scan_* test_mode fclk frst_n}
 
 # Routing
-set signal_layers {M1 M7}
+# M1 is left to the cells' pins. Router wires on M1 widened pins beside the
+# cells' V0 cuts, which the kit's rules forbid (V0.M1.AUX.3).
+set signal_layers {M2 M7}
 set supply_layers {M8 M9}
 
 # Supply grid
@@ -101,6 +103,10 @@ set supply_v7_via VIA78
 set chain_count 16
 set scan_clocks {clk fclk}
 set asynchronous_inputs {rst_n frst_n}
+
+# Longest hop between neighbouring flops of a chain, in um
+# Hops between columns run along the centre channel, past two macros at most.
+set scan_hop_max 60.0
 
 # Placement
 # Spread the central logic, because at 0.65 it packed the crossing of the

@@ -45,9 +45,10 @@ set height [expr {[$die dy] / $dbu}]
 puts [format "checking %s (%.3f x %.3f um) against %s" $design $width $height $settings]
 
 # Check the routing layers in the settings and on the pins
-result routing_layers [expr {$signal_layers eq {M1 M7} && $supply_layers eq {M8 M9}}] \
-  "signals on [join $signal_layers -], supplies on [join $supply_layers { and }]"
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+set lowest_signal [lsearch $layer_order [lindex $signal_layers 0]]
+result routing_layers [expr {$lowest_signal >= 0 && $lowest_signal <= 1 && [lindex $signal_layers 1] eq "M7" && $supply_layers eq {M8 M9}}] \
+  "signals on [join $signal_layers -], supplies on [join $supply_layers { and }]"
 set top_signal [lsearch $layer_order [lindex $signal_layers 1]]
 set high_pins {}
 foreach bterm [$block getBTerms] {
@@ -307,6 +308,8 @@ if {$stitched == 0} {
   set chain_faults {}
   set lengths {}
   set visited 0
+  set longest_hop 0.0
+  set longest_hop_at {}
   for {set index 0} {$index < $chain_count} {incr index} {
     set port [$block findBTerm "scan_in\[$index\]"]
     set net [$port getNet]
@@ -342,11 +345,30 @@ if {$stitched == 0} {
       lappend chain_faults "chain $index ends on the synchronizer first stage [$last getName]"
     }
     dict lappend lengths [lindex $domains 0] [llength $members]
-    puts "chain $index [lindex $domains 0] [llength $members] flops"
+
+    # Measure the longest hop between neighbouring flops
+    set chain_hop 0.0
+    set previous {}
+    foreach inst $members {
+      set box [$inst getBBox]
+      set point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      if {$previous ne {}} {
+        set hop [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+        if {$hop > $chain_hop} { set chain_hop $hop }
+        if {$hop > $longest_hop} {
+          set longest_hop $hop
+          set longest_hop_at "chain $index at [$inst getName]"
+        }
+      }
+      set previous $point
+    }
+    puts [format "chain %d %s %d flops, longest hop %.1f um" $index [lindex $domains 0] [llength $members] $chain_hop]
   }
   result chain_count [expr {[dict size $lengths] > 0 && [llength [concat {*}[dict values $lengths]]] == $chain_count && $visited == [llength $scan_flops]}] \
     "[llength [concat {*}[dict values $lengths]]] chains carry $visited of [llength $scan_flops] scan flops"
   result chain_order [expr {[llength $chain_faults] == 0}] "[llength $chain_faults] faults [lrange $chain_faults 0 3]"
+  result chain_hops [expr {$longest_hop <= $scan_hop_max}] \
+    [format "longest hop %.1f um (%s), at most %.1f um" $longest_hop $longest_hop_at $scan_hop_max]
   set spread {}
   set balanced 1
   dict for {domain counts} $lengths {
