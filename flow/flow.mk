@@ -9,7 +9,7 @@ PICTURE_TOOL ?= openroad
 
 export FLOW_DIR FLOW_THREADS FLOW_NETLIST FLOW_SDC
 
-.PHONY: flow floorplan ci-place place check-floorplan check-floorplan-cases layout-picture FORCE
+.PHONY: flow floorplan ci-place place check-floorplan check-floorplan-cases layout-picture crossings FORCE
 
 flow: place check-floorplan
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -83,3 +83,9 @@ layout-picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 	QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init -threads $(FLOW_THREADS) scripts/layout_picture.tcl
 	/usr/bin/convert $(FLOW_DIR)/reports/$(PICTURE_STAGE)_full.png -resize 420x $(FLOW_DIR)/reports/$(PICTURE_STAGE).png
 	@echo "wrote $(FLOW_DIR)/reports/$(PICTURE_STAGE).png"
+
+# Count the nets that cross the macro columns, by unit and bus
+CROSSINGS_STAGE ?= 5_place
+crossings: $(FLOW_DIR)/$(CROSSINGS_STAGE).odb
+	CROSSINGS_DESIGN=$< CROSSINGS_REPORT=$(FLOW_DIR)/reports/crossings_$(CROSSINGS_STAGE).txt \
+	$(ROUTER_RUN) scripts/macro_crossings.tcl
