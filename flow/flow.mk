@@ -75,14 +75,13 @@ check-floorplan-cases: $(FLOW_DIR)/$(CHECK_STAGE).odb
 	done
 	@echo "bad cases caught"
 
-# Draw the placed layout
-# The picture is scaled down with ImageMagick (Debian's imagemagick package).
+# Draw the layout with its cells coloured by unit
 PICTURE_STAGE ?= 5_place
+PICTURE_WIDTH ?= 420
 layout-picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
-	PICTURE_DESIGN=$(FLOW_DIR)/$(PICTURE_STAGE).def PICTURE_FILE=$(FLOW_DIR)/reports/$(PICTURE_STAGE)_full.png \
+	PICTURE_DESIGN=$(FLOW_DIR)/$(PICTURE_STAGE).def PICTURE_BOXES=$(FLOW_DIR)/reports/$(PICTURE_STAGE)_boxes.txt \
 	QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init -threads $(FLOW_THREADS) scripts/layout_picture.tcl
-	/usr/bin/convert $(FLOW_DIR)/reports/$(PICTURE_STAGE)_full.png -resize 420x $(FLOW_DIR)/reports/$(PICTURE_STAGE).png
-	@echo "wrote $(FLOW_DIR)/reports/$(PICTURE_STAGE).png"
+	python3 scripts/draw_layout.py $(FLOW_DIR)/reports/$(PICTURE_STAGE)_boxes.txt $(FLOW_DIR)/reports/$(PICTURE_STAGE).png $(PICTURE_WIDTH)
 
 # Count the nets that cross the macro columns, by unit and bus
 CROSSINGS_STAGE ?= 5_place

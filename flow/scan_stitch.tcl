@@ -93,10 +93,11 @@ foreach clock [lrange $scan_clocks 1 end] {
 }
 dict set domain_chains [lindex $scan_clocks 0] $chains_left
 
-# Find the columns of rows between the macros, west to east, and the middle of the centre channel
+# Find the columns of rows between the macros, west to east, the south strip and the centre channel
 set die [$block getDieArea]
 set macro_spans {}
 set south_tops {}
+set south_bottoms {}
 set north_bottoms {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -104,11 +105,14 @@ foreach inst [$block getInsts] {
   lappend macro_spans [list [$box xMin] [$box xMax]]
   if {[$box yMin] < [$die yMax] / 2} {
     lappend south_tops [$box yMax]
+    lappend south_bottoms [$box yMin]
   } else {
     lappend north_bottoms [$box yMin]
   }
 }
-set centre_y [expr {([tcl::mathfunc::max {*}$south_tops] + [tcl::mathfunc::min {*}$north_bottoms]) / 2}]
+set gap_low [tcl::mathfunc::max {*}$south_tops]
+set gap_high [tcl::mathfunc::min {*}$north_bottoms]
+set south_floor [tcl::mathfunc::min {*}$south_bottoms]
 set columns {}
 set free_start [$die xMin]
 foreach span [lsort -integer -index 0 $macro_spans] {
@@ -117,7 +121,8 @@ foreach span [lsort -integer -index 0 $macro_spans] {
   set free_start [expr {max($free_start, $right)}]
 }
 if {[$die xMax] - $free_start > $dbu} { lappend columns [list $free_start [$die xMax]] }
-puts "scan columns: [llength $columns], centre channel at y = [expr {$centre_y / double($dbu)}] um"
+puts [format "scan columns: %d, south strip below y = %.3f um, centre channel from %.3f to %.3f um" \
+  [llength $columns] [expr {$south_floor / double($dbu)}] [expr {$gap_low / double($dbu)}] [expr {$gap_high / double($dbu)}]]
 
 # Return the column that holds a point, or the nearest one
 proc column_of {x} {
@@ -137,31 +142,68 @@ proc column_of {x} {
   return $best
 }
 
-# Order each domain's flops column by column, west to east
-# Each column is taken as a north and a south half, and each half in a loop
-# out from the centre channel along its west side and back along its east
-# side. Hops between halves and columns then run along the centre channel,
-# and no hop crosses a macro inside a tier, where M6 is the only horizontal
-# layer and the router detoured such wires.
+# Return a loop through a column's flops, out along its west half and back along its east half
+# Each item is {x y inst}. The loop starts and ends at the low end of y when
+# rising is 1, and at the high end otherwise.
+proc column_loop {items rising} {
+  set by_x [lsort -integer -index 0 $items]
+  set split [expr {[llength $by_x] / 2}]
+  set out [lrange $by_x 0 [expr {$split - 1}]]
+  set back [lrange $by_x $split end]
+  if {$rising} {
+    return [concat [lsort -integer -index 1 $out] [lsort -integer -decreasing -index 1 $back]]
+  }
+  return [concat [lsort -integer -decreasing -index 1 $out] [lsort -integer -index 1 $back]]
+}
+
+# Order each domain's flops in one tour of the block
+# The tour runs west to east along the south strip, loops up and back down
+# each column of the south tier from east to west, climbs the west column,
+# runs east along the centre channel, and loops up and back each column of
+# the north tier from east to west. Hops between columns then run along the
+# south strip or the centre channel, and no hop crosses a macro inside a tier,
+# where M6 is the only horizontal layer and the router detoured such wires.
 set chains {}
 foreach clock $scan_clocks {
-  set keyed {}
+  set strip {}
+  set gap {}
+  set south {}
+  set north {}
   foreach inst [dict get $domain_flops $clock] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set column [column_of $x]
-    lassign [lindex $columns $column] left right
-    set half [expr {$y >= $centre_y ? 0 : 1}]
-    set lane [expr {2 * $x >= $left + $right ? 1 : 0}]
-    set away [expr {abs($y - $centre_y)}]
-    set along [expr {$lane ? -$away : $away}]
-    lappend keyed [list [expr {4 * $column + 2 * $half + $lane}] $along $inst]
+    set item [list $x $y $inst]
+    if {$y < $south_floor} {
+      lappend strip $item
+    } elseif {$y > $gap_low && $y < $gap_high} {
+      lappend gap $item
+    } elseif {$y <= $gap_low} {
+      dict lappend south [column_of $x] $item
+    } else {
+      dict lappend north [column_of $x] $item
+    }
   }
-  set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  set tour [lsort -integer -index 0 $strip]
+  set west_column [expr {[llength $columns] - 1}]
+  for {set column [expr {[llength $columns] - 1}]} {$column >= 0} {incr column -1} {
+    if {[dict exists $south $column]} { set west_column $column }
   }
+  for {set column [expr {[llength $columns] - 1}]} {$column >= 0} {incr column -1} {
+    if {![dict exists $south $column]} continue
+    if {$column == $west_column} {
+      lappend tour {*}[lsort -integer -index 1 [dict get $south $column]]
+    } else {
+      lappend tour {*}[column_loop [dict get $south $column] 1]
+    }
+  }
+  lappend tour {*}[lsort -integer -index 0 $gap]
+  for {set column [expr {[llength $columns] - 1}]} {$column >= 0} {incr column -1} {
+    if {[dict exists $north $column]} {
+      lappend tour {*}[column_loop [dict get $north $column] 1]
+    }
+  }
+  set ordered [lmap item $tour {lindex $item 2}]
   set count [dict get $domain_chains $clock]
   set total [llength $ordered]
   set start 0

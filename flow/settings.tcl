@@ -105,8 +105,13 @@ set scan_clocks {clk fclk}
 set asynchronous_inputs {rst_n frst_n}
 
 # Longest hop between neighbouring flops of a chain, in um
-# Hops between columns run along the centre channel, past two macros at most.
-set scan_hop_max 60.0
+# A domain with few flops in a column, as fclk has, hops far along it.
+set scan_hop_max 180.0
+
+# Reach from the south strip and the centre channel, in um, within which a hop
+# may cross a macro column
+# Hops elsewhere in a tier would cross the macros on M6 alone.
+set scan_crossing_reach 12.0
 
 # Placement
 # Spread the central logic, because at 0.65 it packed the crossing of the

@@ -60,20 +60,37 @@ foreach bterm [$block getBTerms] {
   }
 }
 set high_wires 0
+set low_wires 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
+
   # Walk the routed wire's paths, each of which starts on one layer
+  # A path that starts on a pin below the lowest signal layer and goes straight
+  # up a via is pin access. A second point on that layer, or a patch there,
+  # is a wire.
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
+  set level -1
+  set points 0
   for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
-    if {$op ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} continue
-    if {[lsearch $layer_order [[$decoder getLayer] getName]] > $top_signal} { incr high_wires }
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set level [lsearch $layer_order [[$decoder getLayer] getName]]
+      set points 0
+      if {$level > $top_signal} { incr high_wires }
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      incr points
+      if {$points == 2 && $level >= 0 && $level < $lowest_signal} { incr low_wires }
+    } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set level -1
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      if {[lsearch $layer_order [[$decoder getLayer] getName]] < $lowest_signal} { incr low_wires }
+    }
   }
 }
-result signal_pins_and_wires [expr {[llength $high_pins] == 0 && $high_wires == 0}] \
-  "[llength $high_pins] signal pins and $high_wires signal wire segments above [lindex $signal_layers 1]"
+result signal_pins_and_wires [expr {[llength $high_pins] == 0 && $high_wires == 0 && $low_wires == 0}] \
+  "[llength $high_pins] signal pins and $high_wires signal wire segments above [lindex $signal_layers 1], $low_wires signal wires or patches below [lindex $signal_layers 0]"
 
 # Check the aspect ratio
 set aspect [expr {$height / $width}]
@@ -310,6 +327,38 @@ if {$stitched == 0} {
   set visited 0
   set longest_hop 0.0
   set longest_hop_at {}
+  set crossing_hops {}
+
+  # Find the macro columns, and the part of each tier that is more than
+  # scan_crossing_reach from the south strip and the centre channel
+  set spans {}
+  set south_tops {}
+  set south_bottoms {}
+  set north_bottoms {}
+  set north_tops {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    lappend spans [list [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}]]
+    if {[$box yMin] < [$die yMax] / 2} {
+      lappend south_bottoms [expr {[$box yMin] / $dbu}]
+      lappend south_tops [expr {[$box yMax] / $dbu}]
+    } else {
+      lappend north_bottoms [expr {[$box yMin] / $dbu}]
+      lappend north_tops [expr {[$box yMax] / $dbu}]
+    }
+  }
+  set macro_columns {}
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span left right
+    if {[llength $macro_columns] > 0 && $left - [lindex $macro_columns end 1] < 1.0} {
+      lset macro_columns end 1 [expr {max([lindex $macro_columns end 1], $right)}]
+    } else {
+      lappend macro_columns [list $left $right]
+    }
+  }
+  set tier_bands [list \
+    [list [expr {[tcl::mathfunc::min {*}$south_bottoms] + $scan_crossing_reach}] [expr {[tcl::mathfunc::max {*}$south_tops] - $scan_crossing_reach}]] \
+    [list [expr {[tcl::mathfunc::min {*}$north_bottoms] + $scan_crossing_reach}] [expr {[tcl::mathfunc::max {*}$north_tops]}]]]
   for {set index 0} {$index < $chain_count} {incr index} {
     set port [$block findBTerm "scan_in\[$index\]"]
     set net [$port getNet]
@@ -346,18 +395,31 @@ if {$stitched == 0} {
     }
     dict lappend lengths [lindex $domains 0] [llength $members]
 
-    # Measure the longest hop between neighbouring flops
+    # Measure the hops between neighbouring flops, and find those that cross a macro inside a tier
     set chain_hop 0.0
     set previous {}
     foreach inst $members {
       set box [$inst getBBox]
       set point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
       if {$previous ne {}} {
-        set hop [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+        lassign $previous x1 y1
+        lassign $point x2 y2
+        set hop [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
         if {$hop > $chain_hop} { set chain_hop $hop }
         if {$hop > $longest_hop} {
           set longest_hop $hop
           set longest_hop_at "chain $index at [$inst getName]"
+        }
+        foreach band $tier_bands {
+          lassign $band low high
+          if {$y1 < $low || $y1 > $high || $y2 < $low || $y2 > $high} continue
+          foreach span $macro_columns {
+            lassign $span left right
+            if {$left > min($x1, $x2) && $right < max($x1, $x2)} {
+              lappend crossing_hops "chain $index at [$inst getName]"
+              break
+            }
+          }
         }
       }
       set previous $point
@@ -369,6 +431,8 @@ if {$stitched == 0} {
   result chain_order [expr {[llength $chain_faults] == 0}] "[llength $chain_faults] faults [lrange $chain_faults 0 3]"
   result chain_hops [expr {$longest_hop <= $scan_hop_max}] \
     [format "longest hop %.1f um (%s), at most %.1f um" $longest_hop $longest_hop_at $scan_hop_max]
+  result chain_crossings [expr {[llength $crossing_hops] == 0}] \
+    "[llength $crossing_hops] hops cross a macro column more than $scan_crossing_reach um inside a tier [lrange $crossing_hops 0 2]"
   set spread {}
   set balanced 1
   dict for {domain counts} $lengths {

@@ -33,17 +33,37 @@ foreach span [lsort -integer -index 0 $spans] {
   }
 }
 
-# Name a net's unit by its driver's first two levels of hierarchy
+# Name a net's unit by the first two levels of hierarchy of its source
+# Synthesis names only registers and clock gates by hierarchy, so the search
+# goes back through unnamed logic and buffers, breadth first, to the nearest
+# named cell.
 proc unit_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set parts [split [[$iterm getInst] getName] .]
-      if {[llength $parts] < 2} { return top }
-      set unit [join [lrange $parts 0 [expr {min(1, [llength $parts] - 2)}]] .]
-      return [regsub -all {\\?\[[0-9]+\\?\]} $unit {[*]}]
+  set nets [list $net]
+  set seen {}
+  for {set depth 0} {$depth < 12 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set parts [split [$driver getName] .]
+        if {[llength $parts] >= 2} {
+          set unit [join [lrange $parts 0 [expr {min(1, [llength $parts] - 2)}]] .]
+          return [regsub -all {\\?\[[0-9]+\\?\]} $unit {[*]}]
+        }
+        foreach input [$driver getITerms] {
+          if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+          set input_net [$input getNet]
+          if {[dict exists $seen [$input_net getId]]} continue
+          dict set seen [$input_net getId] 1
+          lappend next $input_net
+        }
+      }
+      if {[llength [$current getBTerms]] > 0 && [llength $next] == 0} { return ports }
     }
+    set nets $next
   }
-  return ports
+  return unnamed
 }
 
 # Tell scan-stitch nets from functional ones
