@@ -169,7 +169,7 @@ Scan
 
 After the floorplan, every flip-flop is replaced by its scan twin of the same Vt (``DFFHQNx1_ASAP7_75t_L`` by ``SDFHx1_ASAP7_75t_L`` and so on) under the same name. A flop with Q only gets an inverter behind the twin's QN. ``SE`` goes to ``scan_en``, and timing repair gives that net its buffer tree.
 
-After the first global placement the flops are stitched into sixteen chains by location. Every flop is traced back to its clock port through buffers and clock gates, and the chains are shared between the domains by flop count, at least one each. Each domain's flops are ordered in a snake up and down 24 um columns and cut into chains whose lengths differ by at most one. A chain never ends on a synchronizer's first stage (a flop whose data comes from the other domain or from a reset pin). Chains run from SI to QN, so every stage inverts the shifted data. The chains are given to ``scan_in`` and ``scan_out`` from west to east, and the tie cells that drove ``scan_out`` are removed. ``reports/scan_chains.txt`` records each chain.
+After the first global placement the flops are stitched into sixteen chains by location. Every flop is traced back to its clock port through buffers and clock gates, and the chains are shared between the domains by flop count, at least one each. Each domain's flops are ordered in one tour of the block. The tour runs west to east along the south strip, loops up and back down each column of the south tier from east to west, climbs the west column, runs east along the centre channel, and loops up and back each column of the north tier from east to west. A column here is a channel or the centre column, and a loop goes out along the west half of its flops and back along the east half. Hops between columns therefore run along the south strip or the centre channel, and no hop crosses a macro inside a tier, where M6 is the only horizontal layer. The tour is cut into chains whose lengths differ by at most one. A chain never ends on a synchronizer's first stage (a flop whose data comes from the other domain or from a reset pin). Chains run from SI to QN, so every stage inverts the shifted data. The chains are given to ``scan_in`` and ``scan_out`` from west to east, and the tie cells that drove ``scan_out`` are removed. ``reports/scan_chains.txt`` records each chain.
 
 Barred cells
 ------------
