@@ -12,7 +12,9 @@ Outline
 
 The floorplan script sizes the outline from the netlist. Utilization is the standard-cell area of the scan-inserted netlist over the core area that the macros leave free, and the target is 53%. The script counts every flip-flop at the area of its scan twin, so you get the figure before the swap is made.
 
-The height is the south strip, the two tiers and the centre channel, 5.408 + 2 x 166.6 + 10.8 = 349.408 um, rounded up to whole rows of 0.27 um (1295 rows, 349.65 um). The south strip is 5.4 um rounded up to 0.032 um above a multiple of the M4 pitch. The width then follows from the target utilization. If that width would make the aspect ratio (height over width) larger than the allowed 1.6, the netlist cannot fill any allowed outline. The width is then set to height / 1.5 (``outline_aspect`` in ``flow/settings.tcl``) and the utilization that results is reported as a miss. The tallest allowed aspect would give the higher utilization, but it left a centre column of 14.9 um, where detailed routing converged on one placement and not on the next (see the run record *Wider centre column and thinner M5 straps*). If the aspect ratio would fall below 1.2, the height grows instead.
+The height is the south strip, the two tiers and the centre channel, 5.408 + 2 x 166.6 + 10.8 = 349.408 um, rounded up to whole rows of 0.27 um (1295 rows, 349.65 um). The south strip is 5.4 um rounded up to 0.032 um above a multiple of the M4 pitch. The width then follows from the target utilization. If that width would make the aspect ratio (height over width) larger than the allowed 1.6, the netlist cannot fill any allowed outline. The width is then set to height / 1.6 (``outline_aspect`` in ``flow/settings.tcl``), the tallest allowed aspect, which gives the highest utilization, and the utilization that results is reported as a miss. If the aspect ratio would fall below 1.2, the height grows instead.
+
+An earlier outline at aspect 1.5 widened the centre column to 29.5 um, because detailed routing at 1.6 converged on one placement and not on the next (run record *Wider centre column and thinner M5 straps*). The cause was the scan stitching, whose chains hopped across the inner macros inside the tiers, and with chains ordered column by column two placements at 1.6 routed clean (run record *Aspect 1.6 with column-ordered scan chains*).
 
 .. list-table::
    :header-rows: 1
@@ -21,26 +23,26 @@ The height is the south strip, the two tiers and the centre channel, 5.408 + 2 x
      - Value
    * - Macro area, 16 x 20.33 x 166.6 um
      - 54,191.6 um2
-   * - Outline at aspect 1.5, 233.118 x 349.65 um
-     - 81,509.7 um2
+   * - Outline at aspect 1.6, 218.538 x 349.65 um
+     - 76,411.8 um2
    * - Free core area at that outline
-     - 27,318.1 um2
+     - 22,220.2 um2
    * - Cell area after the scan swap
-     - 6,073.5 um2
+     - 6,568.1 um2
    * - Utilization
-     - 22.2%
+     - 29.6%
    * - Cell area that gives 53% there
-     - 14,478.6 um2
-   * - Width left beside the macros, 233.118 - 8 x 20.33
-     - 70.478 um
+     - 11,776.7 um2
+   * - Width left beside the macros, 218.538 - 8 x 20.33
+     - 55.898 um
    * - Channels 1 and 4, channels 2 and 3
      - 9.0 um and 8.75 um, 11.475 um
    * - Centre column, what the channels and the macro gaps leave
-     - 29.528 um
+     - 14.948 um
    * - Centre channel, between y = 172.008 and 183.024 um
      - 11.016 um
 
-Every micrometre of height costs about 444 um2 of outline, because the aspect makes the width grow with it. The added rows and the lower aspect take 12,005 um2 over the first outline (208.44 x 333.45 um, 39.0%), so the utilization miss grows from 39.0% to 22.2%. Without them the first global route overflowed by 28,171 tracks, and by 8,974 on the current netlist. The sizes are what routing needed on that netlist (see the run records), and no logic is added to reach a size. The script writes its arithmetic to ``reports/outline.txt`` and prints a ``MISS`` line when the target is not met.
+Every micrometre of height costs about 437 um2 of outline, because the aspect makes the width grow with it. The added rows take 6,907 um2 over the first outline (208.44 x 333.45 um, 69,504.3 um2), so the utilization falls from 42.9% to 29.6% on the netlist of 24 tracker entries. Without them the first global route overflowed by 28,171 tracks, and by 8,974 on the netlist of the RTL freeze. The sizes are what routing needed on that netlist (see the run records), and no logic is added to reach a size. The script writes its arithmetic to ``reports/outline.txt`` and prints a ``MISS`` line when the target is not met.
 
 The channel widths follow the first placement's use of them. Channels 1 and 4 hold only the cluster way banks and the cluster ports, about 20% of their rows, so they are narrowed to 9.0 um, and the width left over goes to the centre column.
 
@@ -119,7 +121,7 @@ Pins are placed by script in port order, because the pin placer finds no free sl
 Power grid
 ----------
 
-Signals route on M1 to M7, and M8 and M9 carry only power.
+Signals route on M2 to M7, M1 holds the cells' pins and rails, and M8 and M9 carry only power.
 
 .. list-table::
    :header-rows: 1
