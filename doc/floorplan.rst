@@ -198,8 +198,10 @@ The flow is a set of make targets. Each stage reads the database of the stage be
    * - ``make check-floorplan-cases``
      - shows that the check fails on the bad inputs in ``tests/cases``
    * - ``make layout-picture``
-     - ``reports/placed.png`` from the placed DEF, without the supply grid
+     - ``reports/PICTURE_STAGE.png``, the cells of a DEF coloured by unit over the macros
+   * - ``make crossings``
+     - ``reports/crossings_5_place.txt``, the nets whose pins lie on both sides of a column of macros within a tier, by unit and kind
 
 Global placement stops on an unconstrained endpoint or any other gap that ``check_setup`` finds, and every stage stops on a constraint that names an object the design does not have.
 
-The floorplan check reports each item as ``PASS`` or ``FAIL``. A miss that stands in ``signoff/pending`` under the item's name (for example ``floorplan_utilization``) is reported as ``PENDING`` and does not fail the check.
+The floorplan check holds the routing layers (signals on M2 to M7, no signal pin or wire above M7, and no signal wire or router patch on M1 once the layout is routed), the aspect, the starting utilization, the macros' count, places and orientations, the keep-outs, barred cells, pin sides and layers, and the scan chains (count, order, domains, balance, the longest hop of 180 um, and no hop that crosses a macro column more than 12 um inside a tier). It reports each item as ``PASS`` or ``FAIL``. A miss that stands in ``signoff/pending`` under the item's name (for example ``floorplan_utilization``) is reported as ``PENDING`` and does not fail the check.

@@ -65,7 +65,9 @@ check-floorplan: $(FLOW_DIR)/$(CHECK_STAGE).odb
 check-floorplan-cases: $(FLOW_DIR)/$(CHECK_STAGE).odb
 	@for case in "$(FLOW_DIR)/$(CHECK_STAGE).odb tests/cases/floorplan_wrong_layer.tcl routing_layers" \
 	             "tests/cases/floorplan_tiny.def flow/settings.tcl macro_placement" \
-	             "tests/cases/floorplan_barred_cells.def flow/settings.tcl barred_cells"; do \
+	             "tests/cases/floorplan_barred_cells.def flow/settings.tcl barred_cells" \
+	             "$(FLOW_DIR)/$(CHECK_STAGE).odb tests/cases/floorplan_short_hops.tcl chain_hops" \
+	             "$(FLOW_DIR)/$(CHECK_STAGE).odb tests/cases/floorplan_no_reach.tcl chain_crossings"; do \
 	  set -- $$case; \
 	  echo "bad case $$1 with $$2, expecting FAIL $$3"; \
 	  if CHECK_DESIGN=$$1 CHECK_SETTINGS=$$2 $(ROUTER_RUN) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/case.log 2>&1; then \
