@@ -195,3 +195,30 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 0
      - 0
      - 8,232
+   * - t1, scan chains by column, signals from M2, aspect 1.6, flow of f1d1f45
+     - closure_aspect16.rst
+     - GDS, repair stage clean
+     - +64.4 (extracted, flow)
+     - 0
+     - +11.5 (extracted, flow)
+     - 0
+     - 0
+     - 
+   * - t4, scan tour, flow of 9b9e542
+     - closure_aspect16.rst
+     - GDS, repair stage clean
+     - +65.3 (extracted, flow)
+     - 0
+     - +12.1 (extracted, flow)
+     - 0
+     - 0
+     - 
+   * - Sign-off of t4
+     - signoff_t4.rst
+     - sign-off (FAIL on three pending rows with nothing under them, 25 checks pass)
+     - +49.7 (extracted, sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - 0
+     - 9,216
