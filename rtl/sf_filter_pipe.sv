@@ -20,6 +20,8 @@ module sf_filter_pipe
   output logic                        stage2_free_seen,
   output logic                        stage6_free_seen,
   output logic                        stage6_retry,
+  output logic [15:0]                 stage6_damaged,
+  output logic                        stage6_damaged_pick,
   input  logic [15:0]                 way_disable,
   input  logic                        inject_armed,
   input  logic                        inject_double,
@@ -206,7 +208,8 @@ module sf_filter_pipe
     held3 <= held_ways;
   end
 
-  // Choose victim candidates in P3, from the held and disabled ways
+  // Choose victim candidates in P3, from the held and disabled ways. A read
+  // that tries again also skips the ways that it found damaged before.
   logic [2:0]  victim_turn;
   logic        turn_step;
   logic [15:0] eligible3;
@@ -216,7 +219,7 @@ module sf_filter_pipe
   logic [1:0]  requester_victim3;
 
   assign eligible3 = ~held3 & ~disabled;
-  assign requester_eligible3 = eligible3[8 + 2 * operation3.cluster +: 2];
+  assign requester_eligible3 = eligible3[8 + 2 * operation3.cluster +: 2] & ~operation3.damaged_ways[9:8];
   assign requester_victim3 = victim_turn[0] ? {requester_eligible3[1], requester_eligible3[0] && !requester_eligible3[1]} : lowest2(requester_eligible3);
 
   // Place the requester's pair with a shift. A variable part-select on the
@@ -230,7 +233,7 @@ module sf_filter_pipe
       victim_cluster3 = operation3.flush_way[15:8];
     end
     else if (operation3.kind == OP_READ_SHARED || operation3.kind == OP_READ_UNIQUE) begin
-      victim_global3 = pick_from(eligible3[7:0], victim_turn);
+      victim_global3 = pick_from(eligible3[7:0] & ~operation3.damaged_ways[7:0], victim_turn);
       victim_cluster3 = 8'(requester_victim3) << {operation3.cluster, 1'b0};
     end
   end
@@ -564,9 +567,14 @@ module sf_filter_pipe
   assign retry = (is_read && (global_stuck || cluster_stuck || overflow)) || flush_retry;
 
   // A victim pick that found an uncorrectable word tries again at once while
-  // another way of that level is eligible, because the next pick differs.
-  // Only a level with no eligible way waits for a tracker entry to be freed.
+  // another way of that level is eligible. Ingress keeps the damaged ways
+  // with the request, so the next pick skips them. Only a level with no
+  // eligible way waits for a tracker entry to be freed.
+  logic damaged_pick;
+
   assign retry_soon = is_read && (global_stuck || cluster_stuck) && !(global_stuck && !global_other) && !(cluster_stuck && !cluster_other);
+  assign damaged_pick = (global_stuck && (victim_global5 & way_uncorrectable[7:0]) != '0)
+                     || (cluster_stuck && (requester_victim & own_uncorrectable) != '0);
   assign done = valid5 && !retry;
   assign global_victim = read_global_victim || flush_global_victim;
   assign cluster_victim = read_cluster_victim || flush_cluster_victim;
@@ -680,6 +688,7 @@ module sf_filter_pipe
   // Register the decision for P6
   logic                   retry6;
   logic                   retry_soon6;
+  logic                   damaged_pick6;
   logic [WAYS-1:0]        way_write6;
   logic [WAYS-1:0]        way_new6;
   logic [WAYS-1:0]        way_clear6;
@@ -722,6 +731,7 @@ module sf_filter_pipe
     operation6 <= operation5;
     retry6 <= retry;
     retry_soon6 <= retry_soon;
+    damaged_pick6 <= retry_soon && damaged_pick;
     way_write6 <= way_write;
     way_new6 <= way_new;
     way_clear6 <= way_clear;
@@ -863,6 +873,11 @@ module sf_filter_pipe
   assign stage2_free_seen = free_seen2;
   assign stage6_free_seen = free_seen6 || retry_soon6;
   assign stage6_retry = retry6;
+  assign stage6_damaged_pick = damaged_pick6;
+
+  // The way banks hold their flags until the next read is captured at the
+  // end of P6, so the flags in P6 are still this operation's.
+  assign stage6_damaged = way_uncorrectable;
 
   // Check the pipeline
   always_ff @(posedge clk) begin

@@ -54,7 +54,9 @@ module sf_ingress
   input  operation_t [6:2]                 stage_operation,
   input  logic                             stage2_free_seen,
   input  logic                             stage6_free_seen,
-  input  logic                             stage6_retry
+  input  logic                             stage6_retry,
+  input  logic [15:0]                      stage6_damaged,
+  input  logic                             stage6_damaged_pick
 );
 
   // Alternate issue and idle cycles so that reads and writes keep their
@@ -187,6 +189,10 @@ module sf_ingress
   assign issue_valid = |grant;
   assign complete_taken = grant[SOURCE_COMPLETE];
 
+  // Ways that each cluster's request found damaged at its earlier tries,
+  // global ways 7:0 and the cluster's own pair above them
+  logic [3:0][9:0] damaged_ways;
+
   // Select the operation. Every term is zero without a grant, so the tracker
   // compare behind it stays still at idle.
   always_comb begin
@@ -215,6 +221,7 @@ module sf_ingress
         issue_operation.core = pending_data[cluster][3:2];
         issue_operation.id = pending_data[cluster][11:4];
         issue_operation.line = pending_data[cluster][51:12];
+        issue_operation.damaged_ways = damaged_ways[cluster];
       end
     end
   end
@@ -364,6 +371,26 @@ module sf_ingress
     end
   end
 
+  // Record the damaged ways of a cluster's request at each try, so that the
+  // next victim pick skips them. A damaged word changes only through the
+  // flush of its disabled way, so the record is dropped when WAY_DISABLE
+  // changes, and when the request takes effect.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      damaged_ways <= '0;
+    end
+    else begin
+      for (int cluster = 0; cluster < 4; cluster++) begin
+        if (done[SOURCE_CLUSTER + cluster] || disable_changed) begin
+          damaged_ways[cluster] <= '0;
+        end
+        else if (retried[SOURCE_CLUSTER + cluster]) begin
+          damaged_ways[cluster] <= damaged_ways[cluster] | {stage6_damaged[8 + 2 * cluster +: 2], stage6_damaged[7:0]};
+        end
+      end
+    end
+  end
+
   // Release the source once its operation has taken effect
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -422,6 +449,36 @@ module sf_ingress
       link_pushed_last <= link_pushed;
       response_last <= response_valid;
       link_reserved <= link_reserved + 4'(grant[SOURCE_LINK]) + 4'(config_take) - 4'(killed[SOURCE_LINK]) - 4'(link_pushed_last) - 4'(response_last);
+    end
+  end
+
+  // Count the tries at once after a damaged pick. Each adds a way to the
+  // request's damaged ways, so a request makes at most ten, one for each
+  // way that it can pick.
+  logic [3:0][3:0] damaged_tries;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      damaged_tries <= '0;
+    end
+    else begin
+      for (int cluster = 0; cluster < 4; cluster++) begin
+        if (done[SOURCE_CLUSTER + cluster] || disable_changed) begin
+          damaged_tries[cluster] <= '0;
+        end
+        else if (retried[SOURCE_CLUSTER + cluster] && stage6_damaged_pick) begin
+          damaged_tries[cluster] <= damaged_tries[cluster] + 4'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int cluster = 0; cluster < 4; cluster++) begin
+        assert (damaged_tries[cluster] <= 4'd10)
+          else $error("sf_ingress: request of cluster %0d tried again at once after %0d damaged picks", cluster, damaged_tries[cluster]);
+      end
     end
   end
 

@@ -29,6 +29,7 @@ package sf_pkg;
     logic [7:0]         id;
     logic [39:0]        line;
     logic [15:0]        flush_way;
+    logic [9:0]         damaged_ways;
   } operation_t;
 
   // Ways are numbered as in ERR_STATUS: 0 to 7 global, then 8 + 2 * cluster + way
