@@ -1266,6 +1266,42 @@ module sf_tb;
       $display("[%0t] %s: %0d ERR flits so far, as expected", $time, label, count);
   endtask
 
+  // Keep cluster 1 busy with hits and EVICTs of lines that core 1.0 holds,
+  // one request waiting behind another, so that it takes every third slot
+  bit hit_stream_on;
+  logic [39:0] hit_stream_lines [$];
+  int hit_stream_turn;
+
+  initial begin
+    hit_stream_on = 0;
+    hit_stream_turn = 0;
+  end
+
+  always @(negedge clk)
+    if (hit_stream_on && cluster_waiting(1) < 3)
+      for (int i = 0; i < 3 * hit_stream_lines.size(); i++) begin
+        automatic int core = 1 + hit_stream_turn % 3;
+        automatic logic [39:0] line = hit_stream_lines[(hit_stream_turn / 3) % hit_stream_lines.size()];
+        hit_stream_turn++;
+        if (!u_ref.core_busy(line, 1, core)) begin
+          void'(request(1, core, u_ref.copy_state(line, 1, core) != 0 ? OP_EVICT : OP_RD_S, line));
+          break;
+        end
+      end
+
+  // Ask for a new line in set 340 from core 0.2 while cluster 1 streams. Way 0
+  // of cluster 0 is damaged and way 1 holds the last line, so the read needs a
+  // cluster victim and its first pick can land on the damaged way.
+  task automatic damaged_pick_under_traffic(logic [39:0] line, int delay, output int latency);
+    longint start;
+    int txn;
+    cycles(delay);
+    start = cycle;
+    txn = request(0, 2, OP_RD_S, line);
+    wait_request(0, txn, 4000);
+    latency = int'(cycle - start);
+  endtask
+
   task automatic test_errors();
     logic [31:0] data;
     int unlisted [10] = '{'h14, 'h18, 'h1C, 'h3C, 'h40, 'h7C, 'h80, 'hFC, 'h01, 'h22};
@@ -1541,6 +1577,34 @@ module sf_tb;
     expect_counters("damaged way cleared", expected);
     expect_register(REG_ERR_STATUS, 32'h3, 32'h0, "ERR_STATUS after the damaged way was cleared");
     expect_error_reports("damaged way cleared", 5);
+
+    // A read whose victim pick lands on a damaged word tries again at once.
+    // Cluster 1 takes every third slot meanwhile, so the victim turn steps by
+    // two between the tries, and each read must still complete promptly.
+    $display("[%0t] phase damaged pick under traffic", $time);
+    fill.delete();
+    for (int n = 0; n < 6; n++) fill.push_back(make_line(340, 64'hC40 + n));
+    plant_double(8, 9);
+    access(0, 0, OP_RD_S, fill[0]);
+    damage_written(340, fill[0]);
+    access(0, 1, OP_RD_S, fill[1]);
+    expect_error_reports("damaged pick under traffic", 6);
+    hit_stream_lines.delete();
+    for (int n = 0; n < 4; n++) begin
+      hit_stream_lines.push_back(make_line(342 + n, 64'hC50 + n));
+      access(1, 0, OP_RD_S, hit_stream_lines[n]);
+    end
+    hit_stream_on = 1;
+    cycles(30);
+    for (int n = 2; n < 6; n++) begin
+      int latency;
+      damaged_pick_under_traffic(fill[n], n - 2, latency);
+      $display("[%0t] read of line %h over the damaged way took %0d cycles", $time, fill[n], latency);
+      if (latency > 40)
+        bench_error($sformatf("read of line %h over a damaged way took %0d cycles under traffic", fill[n], latency));
+    end
+    hit_stream_on = 0;
+    quiesce("damaged pick under traffic");
   endtask
 
   // Ways disabled under traffic
