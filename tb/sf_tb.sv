@@ -1317,6 +1317,7 @@ module sf_tb;
     int waited;
     int scrub_cycles;
     longint flush_start;
+    int txn [2];
     watchdog_ns = 420000 * clk_period;
     start_up();
 
@@ -1605,6 +1606,51 @@ module sf_tb;
     end
     hit_stream_on = 0;
     quiesce("damaged pick under traffic");
+
+    // Both ways of cluster 2 in set 350 turn uncorrectable, so a read of a
+    // new line there has no way to take. It must wait without reporting,
+    // hold the cluster's next request behind it, and let other clusters go
+    // on. Another operation in the set reports the error, and disabling a
+    // damaged way lets the read take it once the flush has cleared it.
+    $display("[%0t] phase every way of a cluster set damaged", $time);
+    cfg_write(REG_ERR_STATUS, 32'h3);
+    fill.delete();
+    for (int n = 0; n < 3; n++) fill.push_back(make_line(350, 64'hC60 + n));
+    plant_double(12, 4);
+    access(2, 0, OP_RD_S, fill[0]);
+    damage_written(350, fill[0]);
+    plant_double(13, 30);
+    access(2, 1, OP_RD_S, fill[1]);
+    damage_written(350, fill[1]);
+    expect_error_reports("second damaged way of cluster 2", 7);
+    cfg_write(REG_ERR_STATUS, 32'h3);
+    txn[0] = request(2, 2, OP_RD_S, fill[2]);
+    txn[1] = request(2, 3, OP_RD_S, make_line(352, 64'hC68));
+    cycles(500);
+    access(3, 0, OP_RD_S, make_line(351, 64'hC69));
+    cycles(1500);
+    if (u_ref.request_done(2, txn[0]) || u_ref.request_done(2, txn[1]))
+      bench_error("a read of cluster 2 completed although every way of its set is damaged");
+    expect_register(REG_ERR_STATUS, 32'h3, 32'h0, "ERR_STATUS while a read waits over damaged ways");
+    expect_error_reports("read waiting over damaged ways", 7);
+    rsnp_error(fill[2], hit, error);
+    if (hit || !error) bench_error($sformatf("RSNP in a set with every cluster way damaged: hit %0d error %0d", hit, error));
+    expect_error_reports("remote snoop over damaged ways", 8);
+
+    // Clear way 0 of cluster 2 by its flush, then give the way back
+    flush_start = cycle;
+    cfg_write(REG_WAY_DISABLE, 32'h0000_0010);
+    wait_flush_end(flush_start, SETS * 16 * 11 / 10);
+    if (u_ref.request_done(2, txn[0])) bench_error("the waiting read completed while its cluster's way was disabled");
+    flush_start = cycle;
+    cfg_write(REG_WAY_DISABLE, 32'h0);
+    u_ref.flush_settled();
+    wait_request(2, txn[0], 200);
+    wait_request(2, txn[1], 200);
+    $display("[%0t] waiting read completed %0d cycles after the way was enabled", $time, cycle - flush_start);
+    if (u_ref.copy_state(fill[2], 2, 2) != 1) bench_error("core 2.2 does not hold the line that waited over damaged ways");
+    quiesce("every way of a cluster set damaged");
+    expect_error_reports("every way of a cluster set damaged", 8);
   endtask
 
   // Ways disabled under traffic
