@@ -81,6 +81,11 @@ module sf_cluster_model
     ack_max = maximum;
   endfunction
 
+  // Make the oldest waiting acknowledges due now, all of them for a negative count
+  function automatic void release_acks(int count);
+    for (int i = 0; i < ack_id.size() && (count < 0 || i < count); i++) ack_due[i] = cycle;
+  endfunction
+
   function automatic int waiting();
     return queue.size() + int'(req_valid);
   endfunction

@@ -190,6 +190,15 @@ module sf_tb;
     endcase
   endfunction
 
+  function automatic void release_acks(int c, int count);
+    case (c)
+      0: cluster[0].u_model.release_acks(count);
+      1: cluster[1].u_model.release_acks(count);
+      2: cluster[2].u_model.release_acks(count);
+      default: cluster[3].u_model.release_acks(count);
+    endcase
+  endfunction
+
   function automatic void set_all_acks(int minimum, int maximum);
     for (int c = 0; c < 4; c++) set_acks(c, minimum, maximum);
   endfunction
@@ -1130,6 +1139,174 @@ module sf_tb;
     quiesce("lines beside the high tag victims");
   endtask
 
+  // Tracker space at its boundary. Every filler is an RD_U of cluster 2 that
+  // waits for a held acknowledge of cluster 3, so it holds exactly one entry.
+  // Hits of cores c.1 allocate nothing but count as allocating operations, so
+  // the gaps between their CMPs show when ingress let each one issue.
+  logic [39:0] boundary_fillers [$];
+  logic [39:0] boundary_hits [3][$];
+  int boundary_next [3];
+  int boundary_live;
+
+  // Send RD_U of the next fillers until the given number of entries is live
+  task automatic fill_tracker_to(int live);
+    while (boundary_live < live && errors == 0) begin
+      longint invs = u_ref.inv_total;
+      void'(request(2, 0, OP_RD_U, boundary_fillers[boundary_live]));
+      wait_invs(invs + 1);
+      boundary_live++;
+    end
+    cycles(20);
+    expect_register(REG_STATUS, 32'h0000_1F00, 32'(boundary_live) << 8, $sformatf("STATUS with %0d fillers waiting", live));
+  endtask
+
+  // Send one hit from each of the first count clusters in the same cycle and
+  // return the cycles between their CMPs, in order of completion
+  task automatic boundary_hits_gaps(int count, output int gaps [$], output int first_latency);
+    int txn [3];
+    longint done_cycle [$];
+    bit seen [3];
+    int waited = 0;
+    for (int c = 0; c < count; c++) begin
+      txn[c] = request(c, 1, OP_RD_S, boundary_hits[c][boundary_next[c]]);
+      boundary_next[c]++;
+      seen[c] = 0;
+    end
+    first_latency = -1;
+    while (done_cycle.size() < count && errors == 0 && waited < 200) begin
+      @(negedge clk);
+      #(clk_period / 4.0);
+      waited++;
+      for (int c = 0; c < count; c++)
+        if (!seen[c] && u_ref.request_done(c, txn[c])) begin
+          seen[c] = 1;
+          done_cycle.push_back(cycle);
+          if (first_latency < 0) first_latency = u_ref.last_latency;
+        end
+    end
+    if (done_cycle.size() < count) bench_error($sformatf("%0d hits with %0d live entries: only %0d completed in 200 cycles",
+                                                         count, boundary_live, done_cycle.size()));
+    gaps.delete();
+    for (int i = 1; i < done_cycle.size(); i++) gaps.push_back(int'(done_cycle[i] - done_cycle[i - 1]));
+  endtask
+
+  function automatic string gaps_text(int gaps [$]);
+    string text = "";
+    foreach (gaps[i]) text = {text, i == 0 ? "" : " ", $sformatf("%0d", gaps[i])};
+    return gaps.size() == 0 ? "none" : text;
+  endfunction
+
+  task automatic expect_hit_gaps(int count, int expected [$]);
+    int gaps [$];
+    int latency;
+    boundary_hits_gaps(count, gaps, latency);
+    $display("[%0t] %0d live entries, %0d hits at once: first CMP after %0d cycles, gaps %s", $time, boundary_live, count,
+             latency, gaps_text(gaps));
+    if (gaps != expected)
+      bench_error($sformatf("%0d hits at once with %0d live entries: CMP gaps %s, expected %s", count, boundary_live,
+                            gaps_text(gaps), gaps_text(expected)));
+    if (latency < 7 || latency > 8)
+      bench_error($sformatf("first of %0d hits with %0d live entries took %0d cycles, expected 7 or 8", count,
+                            boundary_live, latency));
+  endtask
+
+  task automatic tracker_boundary();
+    int gaps [$];
+    int latency;
+    int txn;
+    int filler_txn;
+    longint released;
+    longint filler_done;
+    logic [39:0] full [3];
+    $display("[%0t] phase tracker boundary", $time);
+    set_all_acks(1, 4);
+    boundary_fillers.delete();
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      boundary_fillers.push_back(make_line(1800 + i, 64'h7800));
+      void'(request(3, 0, OP_RD_S, boundary_fillers[i]));
+    end
+    for (int c = 0; c < 3; c++) begin
+      boundary_hits[c].delete();
+      boundary_next[c] = 0;
+      for (int j = 0; j < 8; j++) begin
+        boundary_hits[c].push_back(make_line(1840 + 8 * c + j, 64'h7810 + c));
+        void'(request(c, 0, OP_RD_S, boundary_hits[c][j]));
+      end
+    end
+    for (int n = 0; n < 3; n++) full[n] = make_line(1830, 64'h7820 + n);
+    void'(request(0, 0, OP_RD_S, full[0]));
+    void'(request(0, 1, OP_RD_S, full[1]));
+    void'(request(3, 0, OP_RD_S, full[2]));
+    wait_all_requests();
+    quiesce("tracker boundary set up");
+    set_acks(3, 1000000, 1000000);
+    boundary_live = 0;
+
+    // Three allocating operations need six free entries, two need four
+    fill_tracker_to(TRACKER_ENTRIES - 6);
+    expect_hit_gaps(3, '{2, 2});
+    fill_tracker_to(TRACKER_ENTRIES - 5);
+    expect_hit_gaps(3, '{2, 4});
+    fill_tracker_to(TRACKER_ENTRIES - 4);
+    expect_hit_gaps(2, '{2});
+    fill_tracker_to(TRACKER_ENTRIES - 3);
+    expect_hit_gaps(2, '{6});
+
+    // One needs two: it issues with two free entries and stalls with one
+    fill_tracker_to(TRACKER_ENTRIES - 2);
+    expect_hit_gaps(1, '{});
+    fill_tracker_to(TRACKER_ENTRIES - 1);
+    txn = request(1, 1, OP_RD_S, boundary_hits[1][boundary_next[1]]);
+    boundary_next[1]++;
+    cycles(300);
+    if (u_ref.request_done(1, txn)) bench_error("a hit issued with one free tracker entry");
+
+    // Free the first filler's entry. Its CMP leaves as the entry is freed, and
+    // the stalled hit must issue in the next slot, 7 cycles ahead of its CMP.
+    filler_txn = -1;
+    foreach (u_ref.requests[key])
+      if (key / 256 == 2 && u_ref.requests[key][51:12] == boundary_fillers[0]) filler_txn = key % 256;
+    release_acks(3, 1);
+    filler_done = -1;
+    released = -1;
+    for (int waited = 0; waited < 400 && released < 0 && errors == 0; waited++) begin
+      @(negedge clk);
+      #(clk_period / 4.0);
+      if (filler_done < 0 && u_ref.request_done(2, filler_txn)) filler_done = cycle;
+      if (u_ref.request_done(1, txn)) released = cycle;
+    end
+    $display("[%0t] stalled hit completed %0d cycles after the CMP that freed an entry", $time, released - filler_done);
+    if (filler_done < 0 || released - filler_done != 7)
+      bench_error($sformatf("stalled hit completed %0d cycles after the CMP that freed an entry, expected 7",
+                            released - filler_done));
+    boundary_live--;
+
+    // Fill the last two entries with one RD_U that also takes a cluster victim
+    set_acks(0, 1000000, 1000000);
+    begin
+      longint invs = u_ref.inv_total;
+      void'(request(0, 2, OP_RD_U, full[2]));
+      wait_invs(invs + 2);
+    end
+    boundary_live += 2;
+    cycles(20);
+    expect_register(REG_STATUS, 32'h0000_1F00, 32'(TRACKER_ENTRIES) << 8, "STATUS with every tracker entry live");
+
+    // Nothing that allocates issues now, but an EVICT of another cluster does
+    txn = request(1, 1, OP_RD_S, boundary_hits[1][boundary_next[1]]);
+    boundary_next[1]++;
+    access(2, 0, OP_EVICT, boundary_hits[2][7]);
+    cycles(300);
+    if (u_ref.request_done(1, txn)) bench_error("a hit issued with the tracker full");
+    release_acks(0, -1);
+    release_acks(3, -1);
+    set_all_acks(1, 4);
+    wait_request(1, txn, 2000);
+    wait_all_requests(4000);
+    quiesce("tracker boundary");
+    expect_register(REG_STATUS, 32'h0000_1F00, 32'h0, "STATUS after the tracker drained");
+  endtask
+
   task automatic test_victims();
     logic [31:0] data;
     watchdog_ns = 40000 * clk_period;
@@ -1138,6 +1315,7 @@ module sf_tb;
     every_way_and_address_bit();
     released_global_entries();
     high_tag_victims();
+    tracker_boundary();
 
     // Cluster victim, its last acknowledge and a new request for it
     $display("[%0t] phase cluster victims", $time);
@@ -1203,7 +1381,7 @@ module sf_tb;
     end
     quiesce("tracker", 200000);
     $display("[%0t] most live tracker entries seen: %0d", $time, u_ref.live_max);
-    if (u_ref.live_max > 24)
+    if (u_ref.live_max > TRACKER_ENTRIES)
       bench_error($sformatf("STATUS showed %0d live tracker entries", u_ref.live_max));
     expect_register(REG_STATUS, 32'h0000_1F02, 32'h0, "STATUS at rest");
   endtask

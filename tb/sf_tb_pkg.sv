@@ -46,7 +46,7 @@ package sf_tb_pkg;
   localparam int LINK_CREDITS = 8;
   localparam int STARTUP_CYCLES = 2048;
 
-  // Tracker size of the plan, which one protocol case fills exactly
+  // Tracker size, which the victims run and one protocol case fill exactly
   localparam int TRACKER_ENTRIES = 24;
 
   // Cycles that a reset pin takes to reach the logic behind it
