@@ -54,6 +54,7 @@ module sf_ref_model
   bit status_uncorrectable;
   longint uncorrectable_responses;
   int error_reports;
+  logic [31:0] last_report;
 
   // Register shadow
   logic [31:0] way_disable;
@@ -100,6 +101,7 @@ module sf_ref_model
     rsnp_hits = 0;
     uncorrectable_responses = 0;
     error_reports = 0;
+    last_report = '0;
     latency_max = 0;
     latency_min = 1000;
     latency_count = 0;
@@ -653,6 +655,7 @@ module sf_ref_model
     int way = int'(status[11:8]);
     int set = int'(status[22:12]);
     error_reports++;
+    last_report = status;
     if (status[1] !== 1'b1 || (status & ~32'h007F_FF03) != 0)
       bench_error($sformatf("ERR flit carries status %h", status));
     if (status_uncorrectable)

@@ -833,6 +833,89 @@ module sf_tb;
 
   // Reset of the fclk domain in mid-traffic
 
+  // Use up the transmit credits that the slice holds and grant no more, so
+  // that what the slice sends next stays in its transmit buffer
+  task automatic hold_transmit();
+    int ids [$];
+    u_link.tx_depth = 0;
+    fcycles(2);
+    while (ids.size() < u_link.tx_credits) ids.push_back(cfg_read_issue(REG_STATUS));
+    foreach (ids[i]) wait_response(ids[i]);
+    if (u_link.tx_credits != 0) bench_error($sformatf("slice still holds %0d transmit credits", u_link.tx_credits));
+  endtask
+
+  // Take the link down by frst_n alone and bring it up again
+  task automatic link_down_and_up(int down_cycles);
+    @(negedge fclk);
+    frst_n <= 0;
+    while (u_link.up) @(negedge fclk);
+    fcycles(down_cycles);
+    frst_n <= 1;
+    u_link.tx_depth = LINK_CREDITS;
+    wait_link_up(400);
+  endtask
+
+  // An ERR flit waits while the link is down, is lost with the link from the
+  // transmit buffer, and takes the transmit entry kept for it when
+  // responses fill the rest. Global way 0 of set 660 holds an uncorrectable
+  // word, so every request in the set finds it.
+  task automatic error_reports_and_link();
+    logic [39:0] damaged = make_line(660, 64'h7A00);
+    int reports;
+    int ids [LINK_CREDITS];
+    logic [31:0] data;
+    $display("[%0t] phase ERR while the link is down", $time);
+    cfg_write(REG_SCRUB_CTRL, 32'h0000_2000);
+    plant_double(0, 21);
+    access(0, 0, OP_RD_S, damaged);
+    damage_written(660, damaged);
+    reports = u_link.error_reports;
+
+    // The first request after the link goes down finds the word
+    @(negedge fclk);
+    frst_n <= 0;
+    while (u_link.up) @(negedge fclk);
+    access(1, 0, OP_RD_S, make_line(660, 64'h7A01));
+    fcycles(60);
+    if (u_link.error_reports != reports) bench_error("ERR flit sent while the link was down");
+    frst_n <= 1;
+    wait_link_up(400);
+    expect_error_reports("ERR sent after the link came up", reports + 1);
+    expect_error_status("ERR while the link is down", 1, 0, 660);
+    expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, u_ref.last_report, "ERR_STATUS against the ERR flit sent after the link came up");
+
+    // An ERR in the transmit buffer is lost when the link goes down, and
+    // ERR_STATUS keeps the error
+    $display("[%0t] phase ERR lost with the link", $time);
+    cfg_write(REG_ERR_STATUS, 32'h2);
+    hold_transmit();
+    access(2, 0, OP_RD_S, make_line(660, 64'h7A02));
+    fcycles(60);
+    link_down_and_up(12);
+    expect_error_reports("ERR in the transmit buffer as the link went down", reports + 1);
+    expect_error_status("ERR lost with the link", 1, 0, 660);
+
+    // Seven responses leave the last transmit entry to the ERR, and the
+    // eighth read waits in the receive buffer until credits return
+    $display("[%0t] phase ERR beside a full transmit buffer", $time);
+    cfg_write(REG_ERR_STATUS, 32'h2);
+    hold_transmit();
+    for (int i = 0; i < LINK_CREDITS; i++) ids[i] = cfg_read_issue(REG_CNT_REQ);
+    fcycles(60);
+    access(3, 0, OP_RD_S, make_line(660, 64'h7A03));
+    fcycles(60);
+    if (u_link.error_reports != reports + 1) bench_error("ERR flit sent without a transmit credit");
+    u_link.tx_depth = LINK_CREDITS;
+    for (int i = 0; i < LINK_CREDITS; i++) wait_response(ids[i]);
+    expect_error_reports("ERR beside a full transmit buffer", reports + 2);
+    cfg_read(REG_ERR_STATUS, data);
+    if (data !== u_ref.last_report)
+      bench_error($sformatf("ERR_STATUS reads %h, the ERR flit beside a full buffer carried %h", data, u_ref.last_report));
+    cfg_write(REG_ERR_STATUS, 32'h3);
+    cfg_write(REG_SCRUB_CTRL, 32'h0000_2001);
+    quiesce("ERR flits and the link");
+  endtask
+
   task automatic test_reset_fclk();
     logic [31:0] count_early;
     logic [31:0] count_late;
@@ -901,6 +984,7 @@ module sf_tb;
       end
     $display("[%0t] %0d held lines found by remote snoops", $time, checked);
     quiesce("probes");
+    error_reports_and_link();
 
     // Hold each domain in reset by its raw pin in test mode, where the reset
     // acts at the first edge instead of the third
