@@ -1228,7 +1228,7 @@ module sf_tb;
   // Hits of cores c.1 allocate nothing but count as allocating operations, so
   // the gaps between their CMPs show when ingress let each one issue.
   logic [39:0] boundary_fillers [$];
-  logic [39:0] boundary_hits [3][$];
+  logic [39:0] boundary_hits [$];
   int boundary_next [3];
   int boundary_live;
 
@@ -1252,7 +1252,7 @@ module sf_tb;
     bit seen [3];
     int waited = 0;
     for (int c = 0; c < count; c++) begin
-      txn[c] = request(c, 1, OP_RD_S, boundary_hits[c][boundary_next[c]]);
+      txn[c] = request(c, 1, OP_RD_S, boundary_hits[8 * c + boundary_next[c]]);
       boundary_next[c]++;
       seen[c] = 0;
     end
@@ -1309,12 +1309,12 @@ module sf_tb;
       boundary_fillers.push_back(make_line(1800 + i, 64'h7800));
       void'(request(3, 0, OP_RD_S, boundary_fillers[i]));
     end
+    boundary_hits.delete();
     for (int c = 0; c < 3; c++) begin
-      boundary_hits[c].delete();
       boundary_next[c] = 0;
       for (int j = 0; j < 8; j++) begin
-        boundary_hits[c].push_back(make_line(1840 + 8 * c + j, 64'h7810 + c));
-        void'(request(c, 0, OP_RD_S, boundary_hits[c][j]));
+        boundary_hits.push_back(make_line(1840 + 8 * c + j, 64'h7810 + c));
+        void'(request(c, 0, OP_RD_S, boundary_hits[8 * c + j]));
       end
     end
     for (int n = 0; n < 3; n++) full[n] = make_line(1830, 64'h7820 + n);
@@ -1340,7 +1340,7 @@ module sf_tb;
     fill_tracker_to(TRACKER_ENTRIES - 2);
     expect_hit_gaps(1, '{});
     fill_tracker_to(TRACKER_ENTRIES - 1);
-    txn = request(1, 1, OP_RD_S, boundary_hits[1][boundary_next[1]]);
+    txn = request(1, 1, OP_RD_S, boundary_hits[8 + boundary_next[1]]);
     boundary_next[1]++;
     cycles(300);
     if (u_ref.request_done(1, txn)) bench_error("a hit issued with one free tracker entry");
@@ -1377,9 +1377,9 @@ module sf_tb;
     expect_register(REG_STATUS, 32'h0000_1F00, 32'(TRACKER_ENTRIES) << 8, "STATUS with every tracker entry live");
 
     // Nothing that allocates issues now, but an EVICT of another cluster does
-    txn = request(1, 1, OP_RD_S, boundary_hits[1][boundary_next[1]]);
+    txn = request(1, 1, OP_RD_S, boundary_hits[8 + boundary_next[1]]);
     boundary_next[1]++;
-    access(2, 0, OP_EVICT, boundary_hits[2][7]);
+    access(2, 0, OP_EVICT, boundary_hits[23]);
     cycles(300);
     if (u_ref.request_done(1, txn)) bench_error("a hit issued with the tracker full");
     release_acks(0, -1);
