@@ -126,3 +126,7 @@ to = ["u_frst_sync.first_stage"]
 modes = ["func"]
 reason = "asynchronous reset pin of the fclk domain"
 
+# The transmit entry kept for the ERR flit, without which the reset_fclk run fails
+[[fault]]
+patch = "tests/faults/no_error_entry.patch"
+fails = "bench:run/test=reset_fclk"
