@@ -134,4 +134,36 @@ Two later changes to the clocking and the floorplan were reviewed in the same wa
      - An outline that the netlist cannot fill takes aspect 1.5, which doubles the column, and the M5 straps and their stacks to M8 are halved to a 4.32 um pitch. Utilization falls from 27% to 22%, which misses the 53% target either way.
      - runs/route_widened.rst: four netlists since then routed clean, each starting with 8,900 to 10,200 violations.
 
+Four cases came up after the RTL freeze, from the size rule of the requirements and from the handling of uncorrectable words and of the link. Each was worked through the design in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - The requirements plan 16 tracker entries and about 50,000 instances, and accept 12 to 24 entries once trial synthesis gives the area. Synthesis of the frozen RTL gave 32,605 instances, and an entry costs about 335, so no accepted size reaches the plan. The specification kept 16 entries, which is not the accepted size nearest the planned count.
+     - medium
+     - ``TRACKER_ENTRIES`` is 24. The specification gives the measured synthesis figures (35,288 instances at 24 entries, 35,580 with R19's record) as the planned size, and the 50,000 as an estimate that the complete function does not reach. No logic is added to reach a size.
+     - The tracker boundary of the ``victims`` run (gaps of the stall at 18 to 23 live entries, all 24 live) and ``case_line_match_last_entry`` at 23 live entries in the ``protocol`` run.
+   * - R19
+     - Way 0 of cluster 0 holds an uncorrectable word in a full set, and core 0.2 reads a new line there while cluster 1 issues in every third slot. The victim turn moves by two between the read's tries, so its cluster-level pick lands on the damaged way on every try, and the read had not completed after 4,000 cycles. When both ways of a cluster's set are damaged, what the read does was not specified.
+     - high
+     - Ingress records the ways that a read's tries found uncorrectable and victim choice skips them, so a read tries again at once at most ten times, in practice once. A read with every way damaged waits without a report until a way is cleared, and the specification and the interface say so, with the recovery.
+     - The ``errors`` run (four reads under cluster 1's traffic within 40 cycles each, and the read over two damaged ways through its recovery), and the assertion in ``sf_ingress``, which fails after 11 tries without the record.
+   * - R20
+     - An uncorrectable word is found while ``frst_n`` holds the link down, and in another case while an ``ERR`` waits in the transmit buffer without a credit when the link goes down. Neither case had a test.
+     - medium
+     - None needed. The ``ERR`` waits and is sent once after the link comes up, and one already in the transmit buffer is lost, with ``ERR_STATUS`` keeping the error, as the interface states.
+     - The ``reset_fclk`` run.
+   * - R21
+     - With the transmit entry kept for ``ERR`` taken away, responses fill all eight entries while the adapter withholds credits, and the next ``ERR`` overwrites the oldest response. Every run passed with that fault.
+     - medium
+     - A test that withholds credits, fills the transmit buffer with responses and raises an ``ERR``.
+     - The ``reset_fclk`` run, and the sign-off fault that removes the entry, which must fail that run.
+
 Smaller points that the plan carries: the kit's SRAM model ORs writes, so the project simulates the macro with its own model; cluster pins go on M6 because the outer macros block M1 to M4 along the west and east edges; supply pins run the full length of the M9 stripes, since feeding from the edges alone drops about 3.3%; each macro input needs one or two hold delay cells at the fast corner; the link budgets include the 38 ps uncertainty of ``fclk``.

@@ -288,7 +288,7 @@ Registers are 32 bits, addressed by the register field of ``CFG_WR`` and ``CFG_R
    * - 0x08
      - ``STATUS``
      - 
-     - Read only. Bit 0 start-up write done. Bit 1 flush in progress. Bits 12:8 live tracker entries.
+     - Read only. Bit 0 start-up write done. Bit 1 flush in progress. Bits 12:8 live tracker entries, 0 to 24.
    * - 0x0C
      - ``ERR_STATUS``
      - 0
@@ -370,6 +370,14 @@ Every operation whose set read finds an uncorrectable word in any of the sixteen
 When ``ERR_STATUS`` bit 1 goes from 0 to 1, the slice sends one ``ERR`` flit with id 0 and the new value of ``ERR_STATUS`` in the data field. Another ``ERR`` follows only after software has cleared bit 1 and a new uncorrectable error sets it again. If bit 1 is set again before the first ``ERR`` has entered the transmit buffer, that flit carries the newer value and no second one is sent. An ``ERR`` waits while the link is down and is sent after it comes up, but one already in the transmit buffer is lost when the link goes down. Software must treat an uncorrectable error as fatal to coherence.
 
 A damaged word is cleared in two ways. The flush step of a disabled way reports the error like any other operation and writes the word invalid, so you can clear a damaged way by setting its ``WAY_DISABLE`` bit, waiting for ``STATUS`` bit 1 to fall, and clearing the bit again. A ``clk`` reset clears every word with its start-up write.
+
+A request can find every way that could take its line damaged, at the cluster level or the global level, with none free and none held by the tracker. It then waits until a way is cleared, and while it waits:
+
+* it is not counted and does not record its error, so it sends no ``ERR`` flit,
+* the later requests of its cluster wait behind it, and the other clusters go on,
+* the next operation in the set that takes effect reports the error (a request of another cluster, a remote snoop, or a scrub or flush step).
+
+To let it complete, you set the ``WAY_DISABLE`` bit of one damaged way, wait for ``STATUS`` bit 1 to fall, and clear the bit. The request then takes the cleared way, and its ``CMP`` has the error bit set while a damaged word remains in the set.
 
 Scrub and flush
 ~~~~~~~~~~~~~~~

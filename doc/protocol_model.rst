@@ -55,6 +55,8 @@ Both models use the smallest size at which requests collide. Lines, clusters, co
 
 Run times are from ``make model`` on two threads of the build machine, including the liveness pass.
 
+The slice itself has 24 tracker entries. The models keep four and three whatever the slice's size, because their size is set by the collisions that they must reach, and the tracker-space rule is the same at any size.
+
 Properties
 ----------
 

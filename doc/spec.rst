@@ -3,7 +3,7 @@ Snoop filter slice specification
 
 ``sf_slice`` is one of the eight snoop filter slices of a compute chiplet. It records, for every line that the chiplet's interleave maps to it, which of the chiplet's sixteen cores (four clusters of four) may hold a copy. A cluster asks the slice for a shared or unique copy and reports the lines that its cores drop. The slice answers with a completion, and first invalidates the copies that stand in the way. Another chiplet asks, through the die-to-die adapter, that every local copy of a line be removed. The ports, messages and registers are given in the interface specification. This document gives the structure behind them, the sizes and margins, the floorplan and the clocking.
 
-The slice is one flat level on ASAP7. It contains about 32,000 instances after synthesis and sixteen ``fakeram7_2048x39`` SRAMs.
+The slice is one flat level on ASAP7. It contains about 35,600 instances after synthesis, sixteen ``fakeram7_2048x39`` SRAMs among them.
 
 Filter organization
 -------------------
@@ -100,9 +100,24 @@ An operation that matches a live tracker entry, or whose set is still between P2
 Tracker
 -------
 
-A tracker entry holds the line, its set, the ways that it holds, its kind and its acknowledge count. Its kinds are cluster victim, global victim, waiting ``CMP`` and remote snoop. P5 never chooses as victim a way that a live entry holds, and an operation with no eligible way tries again later. One operation allocates at most two entries (a cluster victim together with either a global victim or a waiting ``CMP``). Ingress stalls every allocating source when the free entries are fewer than two for every allocating operation in P1 to P5, the one in P1 included. Completions allocate nothing and are exempt.
+The tracker has ``TRACKER_ENTRIES`` entries, 24 in this slice (see "Size and outline"). A tracker entry holds the line, its set, the ways that it holds, its kind and its acknowledge count. Its kinds are cluster victim, global victim, waiting ``CMP`` and remote snoop. P5 never chooses as victim a way that a live entry holds, and an operation with no eligible way tries again later. One operation allocates at most two entries (a cluster victim together with either a global victim or a waiting ``CMP``).
+
+Ingress stalls every allocating source when the free entries are fewer than two for every allocating operation in P1 to P5, the one in P1 included. ``RD_S``, ``RD_U``, remote snoops and flush steps count as allocating, whether or not they allocate in the end. ``EVICT``, reserved opcodes, scrub steps and completions allocate nothing and are exempt. Operations issue two cycles apart, so the operations that the rule counts beside the one in P1 are those in P3 and P5. A request therefore issues with two free entries when nothing that allocates is in flight, needs four with one such operation in P3 or P5, and six with both. The counts are registered, and an entry freed in one cycle lets a stalled request issue in the next slot.
 
 A cluster victim holds its entry until its last acknowledge. The back-invalidation engine then issues a completion operation, which clears the cluster's bit in the global entry and frees the tracker entry at its own write-back. A global victim and a remote snoop free their entry at the last acknowledge. A waiting ``CMP`` is written into the requester's snoop-out queue at the last acknowledge, and its entry is freed then.
+
+Victims over uncorrectable words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Victim choice runs in P3, before the words of the set are decoded in P4, so it can pick a way whose word turns out uncorrectable. Such a word is never a victim. The read then writes nothing, allocates nothing and tries again. While another way of that level is eligible, it tries again at once, without waiting for a tracker entry to be freed.
+
+Ingress keeps, for each cluster's request, the ways that its tries have found uncorrectable among the ten that it can take (the eight global ways and the two of its own cluster), and the request carries them into P3 on its next try. Victim choice skips them there. The record is cleared when the request takes effect and whenever ``WAY_DISABLE`` changes, because an uncorrectable word changes only through the flush of its disabled way.
+
+This bounds the tries at once. Such a try follows only a pick that landed on an uncorrectable word. Victim choice skips the recorded ways, so that word was not recorded, and the try adds it. The record holds at most ten ways, so no request tries again at once more than ten times between two changes of ``WAY_DISABLE``. In practice it is once, because the first try records every uncorrectable word of the set, and a second needs a word of the set to turn uncorrectable while the request waits. An assertion in ``sf_ingress`` counts these tries for each cluster's request and fails above ten.
+
+The victim turn alone does not give such a bound. It steps once for every operation that leaves P2, so the ways that a retried read picks depend on the other traffic. When one other cluster issues in every third slot, the turn moves by two between the read's tries, and the cluster-level pick, which follows the turn's lowest bit, lands on the same damaged way every time (case R19 of the design review).
+
+A level whose eligible ways all hold uncorrectable words has nothing left to pick. The read then waits like one whose ways are all held. It is tried again when a tracker entry is freed or ``WAY_DISABLE`` changes, and waits again while the words stay. An operation that is tried again neither counts nor records its error, so the waiting read reports nothing. The next operation in the set that takes effect reports the error, whether it is a request of another cluster, a remote snoop, or a scrub or flush step. With scrub enabled, a scrub step reaches the set within 2048 scrub intervals (about 2 ms at the reset interval). A cluster port issues its requests in order, so the cluster's later requests wait behind the read, while the other clusters go on. The interface specification gives the recovery, by disabling a damaged way until its flush ends.
 
 Memories
 --------
@@ -118,14 +133,57 @@ RTL freeze
 
 The RTL is frozen at commit 77d3ade. The last changes before it came from the sign-off reports, the second review of the plan and the power check: the request buffer's clock-gate enables (a setup miss at a port), the handling of uncorrectable words (review case R15), and the block-level clock gate with a gate on each macro's clock (the idle power check). A later change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit.
 
+Two changes came after the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - 94620c4
+     - ``TRACKER_ENTRIES`` from 16 to 24
+     - The size rule of the requirements (case R18 of the design review)
+   * - d26f2f4
+     - Ingress records the ways that a read found uncorrectable, and victim choice skips them on its next try
+     - A retry after a damaged victim pick that did not end under steady traffic (case R19)
+
 Size and outline
 ----------------
 
-The first synthesis (commit 16cac61, 16 tracker entries) gave 34,063 instances and 5,295 um2 of standard cells. A tracker entry costs about 350 instances, so no size between 12 and 24 comes near the 50,000 instances of the plan (24 entries give 36,775), and ``TRACKER_ENTRIES`` stays at 16. At the RTL freeze synthesis gives 32,605 instances, 9,856 registers, 182 clock gates and 5,355 um2.
+The requirements plan 16 tracker entries and accept 12 to 24 once trial synthesis gives the area. They also give the slice as about 50,000 instances, an estimate made before any synthesis. The tracker takes 24 entries, the value in the accepted range nearest that size. An entry costs about 335 instances, so no accepted value reaches 50,000. The slice does not reach the requirements' estimate with its function complete, and no logic is added to reach a size.
 
-The outline follows from the macros. The two tiers need 2 x 166.6 = 333.2 um of height, so an aspect ratio of 1.6 needs at least 333.2 / 1.6 = 208.25 um of width and 69,390 um2 of outline. The macros take 16 x 20.33 x 166.6 = 54,192 um2 of it, which leaves 15,199 um2. At 53% utilization that holds 8,055 um2 of standard cells. The scan-inserted netlist has about 5,970 um2, so 53% cannot be reached at any allowed aspect ratio, and this is listed as a miss. No logic is added to reach a size.
+The planned size is the one that synthesis measures, which replaces the estimate. The figures below are from ``make synth`` at the slow corner on four threads, run on each commit named, and instances count the sixteen macros.
 
-Routing needed three areas of rows more than the tiers and channels: a centre channel of 11.0 um between the tiers, a centre column between pairs 2 and 3, and a south strip of 5.4 um under the link pins. The height becomes 349.65 um. At aspect 1.6 the width would be 218.538 um and the centre column 14.9 um, which routed on one placement and not on the next, so an outline that the netlist cannot fill is sized at aspect 1.5. The width becomes 233.118 um, the centre column 29.5 um, and the starting utilization of the frozen netlist is 6,074 / (81,510 - 54,192) = 22.2%. The floorplan document gives the details.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 14 20
+
+   * - RTL
+     - Instances
+     - Registers
+     - Clock gates
+     - Standard cells
+   * - 77d3ade, RTL freeze, 16 entries
+     - 32,605
+     - 9,856
+     - 182
+     - 5,355 um2
+   * - 94620c4, 24 entries
+     - 35,288
+     - 10,436
+     - 190
+     - 5,770 um2
+   * - d26f2f4, 24 entries with the record of damaged ways
+     - 35,580
+     - 10,496
+     - 190
+     - 5,789 um2
+
+The outline follows from the macros. The two tiers need 2 x 166.6 = 333.2 um of height, so an aspect ratio of 1.6 needs at least 333.2 / 1.6 = 208.25 um of width and 69,390 um2 of outline. The macros take 16 x 20.33 x 166.6 = 54,192 um2 of it, which leaves 15,199 um2. At 53% utilization that holds 8,055 um2 of standard cells. The scan-inserted netlist of the frozen RTL has about 5,970 um2, and the 24-entry netlist has 5,789 um2 before scan, so 53% cannot be reached at any allowed aspect ratio, and this is listed as a miss.
+
+Routing needed three areas of rows more than the tiers and channels: a centre channel of 11.0 um between the tiers, a centre column between pairs 2 and 3, and a south strip of 5.4 um under the link pins. The height becomes 349.65 um. At aspect 1.6 the width would be 218.538 um and the centre column 14.9 um, which routed on one placement and not on the next, so an outline that the netlist cannot fill is sized at aspect 1.5. The width becomes 233.118 um, the centre column 29.5 um, and the starting utilization of the frozen netlist is 6,074 / (81,510 - 54,192) = 22.2%. These layout figures are of the frozen netlist, because the 24-entry netlist has not been laid out yet. The floorplan document gives the details.
 
 Clocks and resets
 -----------------

@@ -69,14 +69,14 @@ Runs
      - ``rst_n`` alone in mid-traffic, with a flush running. The cluster models are reset with it, stale acknowledges and link flits are sent during the reset, and every port presents a request throughout. Each request must be taken in the first ready cycle, and the first link access with the first credit. Registers read their reset values, and remote snoops of lines held before the reset miss.
      - R5
    * - ``reset_fclk``
-     - ``frst_n`` alone in mid-traffic, with remote snoops in flight and the clusters still busy. Flits and credits sent while the link is down must be dropped. ``SCRUB_CTRL`` keeps its value, ``CNT_REQ`` does not fall, and remote snoops of held lines hit afterwards. One transmit credit at a time is then granted. With ``test_mode`` high, ``frst_n`` and then ``rst_n`` are held low, and within two cycles of the pin falling ``fl_link_up``, ``fl_rx_credit``, ``fl_tx_valid``, every ``clN_req_ready`` and every ``clN_snp_valid`` must be low until the pin rises. Both domains must then come back up.
-     - R5
+     - ``frst_n`` alone in mid-traffic, with remote snoops in flight and the clusters still busy. Flits and credits sent while the link is down must be dropped. ``SCRUB_CTRL`` keeps its value, ``CNT_REQ`` does not fall, and remote snoops of held lines hit afterwards. One transmit credit at a time is then granted. Global way 0 of a set is then given an uncorrectable word. A request that finds it while ``frst_n`` holds the link down must give one ``ERR`` flit after the link comes up, carrying the value that ``ERR_STATUS`` reads. An ``ERR`` held in the transmit buffer without a credit must be lost when the link goes down, with ``ERR_STATUS`` bit 1 kept. With credits withheld and eight configuration reads waiting, seven responses fill the transmit buffer, and the ``ERR`` must take the eighth entry, after which every response and the ``ERR`` must arrive once credits return. With ``test_mode`` high, ``frst_n`` and then ``rst_n`` are held low, and within two cycles of the pin falling ``fl_link_up``, ``fl_rx_credit``, ``fl_tx_valid``, every ``clN_req_ready`` and every ``clN_snp_valid`` must be low until the pin rises. Both domains must then come back up.
+     - R5, R20, R21
    * - ``victims``
-     - Sixteen sets (set 0, the eleven sets that differ from it in one address bit, and four more) are filled in all sixteen ways with lines of distinct tags, so a stuck macro address bit makes two of them share a word. A single-bit error is planted in a different way of each set, and ``ERR_STATUS`` must name that way and set. Every line is then taken unique by another core of its cluster and evicted, and the sets are filled again, which must need no victim. A set in which each cluster's copy is removed by ``RD_U`` from the next cluster, and a line removed by a remote snoop (a second snoop must miss), must also fill all eight global ways without a victim, and three lines in one cluster set must give one cluster victim. All seven counters are checked exactly after each of these cases. Eight sets then each take a global victim among lines of which a different one has tag bit 25 set, and every line still held is taken unique by another core of its cluster, which must invalidate its holder. Then cluster and global victims whose line is requested again 0 to 10 cycles after the last acknowledge, then probed by ``RD_U`` from another cluster and by a remote snoop. ``RD_U`` waiting for a slow acknowledge while two misses fill its cluster set. A victim-heavy phase with acknowledges of 150 to 400 cycles that fills the tracker, with ``STATUS`` read under load.
-     - R2, R3, R4
+     - Sixteen sets (set 0, the eleven sets that differ from it in one address bit, and four more) are filled in all sixteen ways with lines of distinct tags, so a stuck macro address bit makes two of them share a word. A single-bit error is planted in a different way of each set, and ``ERR_STATUS`` must name that way and set. Every line is then taken unique by another core of its cluster and evicted, and the sets are filled again, which must need no victim. A set in which each cluster's copy is removed by ``RD_U`` from the next cluster, and a line removed by a remote snoop (a second snoop must miss), must also fill all eight global ways without a victim, and three lines in one cluster set must give one cluster victim. All seven counters are checked exactly after each of these cases. Eight sets then each take a global victim among lines of which a different one has tag bit 25 set, and every line still held is taken unique by another core of its cluster, which must invalidate its holder. Then cluster and global victims whose line is requested again 0 to 10 cycles after the last acknowledge, then probed by ``RD_U`` from another cluster and by a remote snoop. ``RD_U`` waiting for a slow acknowledge while two misses fill its cluster set. The tracker boundary follows, with cluster 3's acknowledges held so that each ``RD_U`` of cluster 2 keeps exactly one entry. Hits from one to three clusters, sent in the same cycle, count as allocating operations, and the cycles between their ``CMP`` words show when each one issued. They must be 2 and 2 with 18 live entries, 2 and 4 with 19, 2 with 20 and 6 with 21. A single hit must take 7 or 8 cycles with 22, and must stall with 23 until an entry is freed, then complete 7 cycles after the ``CMP`` that freed it. One ``RD_U`` that also takes a cluster victim fills all 24 entries, ``STATUS`` must show 24, a hit must wait and an ``EVICT`` of another cluster must complete. A victim-heavy phase with acknowledges of 150 to 400 cycles then fills the tracker, with ``STATUS`` read under load.
+     - R2, R3, R4, R18
    * - ``errors``
-     - Reset values, unlisted addresses and read-only ``STATUS``. All ways but global way 7 and way 0 of cluster 0 are disabled. Single-bit errors in both, a double-bit error planted as an entry is freed, and a single-bit error found by scrub, checked by ``CNT_CORR``, ``CNT_UNCORR``, ``ERR_STATUS`` (way, set and write-one-to-clear) and the traffic that follows. A single-bit error is then planted at each of the 39 positions of both ways in turn, each request correcting the previous one, and then a double-bit error at each position as the entry is freed, which the next request must count as uncorrectable. A line of cluster 0 in the only global way is victimized by a new line of cluster 0, which must take the freed cluster way without a cluster victim. All seven counters must match exactly after each of these cases. ``CNT_GVICT`` must read 1 after the one global victim of the run. The flush must end within 2048 sets at 16 cycles each plus the time scrub took. Counters clear on any write. Uncorrectable words are then planted where a core holds a line unique, in its global entry and in its cluster entry, and a remote snoop of the line must be answered with the error bit, with one ``ERR`` flit for the first error. A damaged cluster way must give every ``CMP`` of its set the error bit and must never take a new line while other requests fill the set. Disabling and enabling that way clears the word, after which the set uses both ways again with no error reported. The reference model predicts every error bit, every ``ERR`` flit and ``CNT_UNCORR``.
-     - R7, R15
+     - Reset values, unlisted addresses and read-only ``STATUS``. All ways but global way 7 and way 0 of cluster 0 are disabled. Single-bit errors in both, a double-bit error planted as an entry is freed, and a single-bit error found by scrub, checked by ``CNT_CORR``, ``CNT_UNCORR``, ``ERR_STATUS`` (way, set and write-one-to-clear) and the traffic that follows. A single-bit error is then planted at each of the 39 positions of both ways in turn, each request correcting the previous one, and then a double-bit error at each position as the entry is freed, which the next request must count as uncorrectable. A line of cluster 0 in the only global way is victimized by a new line of cluster 0, which must take the freed cluster way without a cluster victim. All seven counters must match exactly after each of these cases. ``CNT_GVICT`` must read 1 after the one global victim of the run. The flush must end within 2048 sets at 16 cycles each plus the time scrub took. Counters clear on any write. Uncorrectable words are then planted where a core holds a line unique, in its global entry and in its cluster entry, and a remote snoop of the line must be answered with the error bit, with one ``ERR`` flit for the first error. A damaged cluster way must give every ``CMP`` of its set the error bit and must never take a new line while other requests fill the set. Disabling and enabling that way clears the word, after which the set uses both ways again with no error reported. Way 0 of cluster 0 is then damaged in a full set, and four reads of core 0.2 that need a cluster victim there must each complete within 40 cycles while cluster 1 issues in every third slot. Both ways of cluster 2 are damaged in another set, and a read of a new line there must wait without a report, hold cluster 2's next request behind it while cluster 3 goes on, and complete once the flush of one of the ways has ended and the way is enabled. A remote snoop of that set meanwhile must carry the error bit and send the ``ERR`` flit. The reference model predicts every error bit, every ``ERR`` flit and ``CNT_UNCORR``.
+     - R7, R15, R19
    * - ``way_disable``
      - One set that the traffic never touches is filled in all sixteen ways. A cluster way and a global way are then disabled under traffic. ``STATUS`` bit 1 must be set and must clear within 2048 sets at 16 cycles each. The flush must victimize the lines of the full set in both disabled ways, with ``INV`` addresses that the reference model checks, and cluster 0 must keep one line of that set. Afterwards two lines of one set in that cluster leave one held, and once the ways are enabled again both stay held.
      - R7, R13
@@ -84,7 +84,7 @@ Runs
      - Seeds 1, 2 and 3. Random requests over a small pool of lines, remote snoops, configuration reads and writes, random acknowledge delays, snoop-out stalls, link gaps and transmit depths.
      - R9
    * - ``protocol``
-     - Every counterexample case of the protocol models, all but the last with the filters cut to one way in each cluster and two global ways: ``case_victim_line_in_two_clusters``, ``case_r2_completion_race``, ``case_r3_victim_of_waiting_line``, ``case_r4_tracker_space``, ``case_cluster_victim_global_way``, ``case_cmp_then_inv_order``, ``case_rsnp_waits_for_acks``, ``case_line_match_last_entry``, ``case_waiting_entry_global_way`` and ``case_waiting_entry_cluster_way``. In the first, a remote snoop and an ``RD_U`` of the line arrive while both cluster victims of it wait, and both must finish. In ``case_line_match_last_entry``, fourteen ``RD_U`` wait for acknowledges, so an ``RD_U`` of line A takes the last free tracker entry (``STATUS`` must show 15 live entries). ``RD_S`` of line A can issue once the other fourteen have completed, and must still wait for that ``CMP``. Then message races: ``EVICT`` against ``RD_U`` and against a remote snoop, two upgrades at once, ``RD_S`` against a unique copy, a reserved opcode and an ``EVICT`` of nothing, a remote snoop against ``RD_S``, and ``RD_U`` from all sixteen cores at once.
+     - Every counterexample case of the protocol models, all but the last with the filters cut to one way in each cluster and two global ways: ``case_victim_line_in_two_clusters``, ``case_r2_completion_race``, ``case_r3_victim_of_waiting_line``, ``case_r4_tracker_space``, ``case_cluster_victim_global_way``, ``case_cmp_then_inv_order``, ``case_rsnp_waits_for_acks``, ``case_line_match_last_entry``, ``case_waiting_entry_global_way`` and ``case_waiting_entry_cluster_way``. In the first, a remote snoop and an ``RD_U`` of the line arrive while both cluster victims of it wait, and both must finish. In ``case_line_match_last_entry``, twenty-two ``RD_U`` wait for acknowledges, so an ``RD_U`` of line A takes the last entry that a request may take (``STATUS`` must show 23 live entries). ``RD_S`` of line A can issue once the other twenty-two have completed, and must still wait for that ``CMP``. Then message races: ``EVICT`` against ``RD_U`` and against a remote snoop, two upgrades at once, ``RD_S`` against a unique copy, a reserved opcode and an ``EVICT`` of nothing, a remote snoop against ``RD_S``, and ``RD_U`` from all sixteen cores at once.
      - R2, R3, R4, R11, R12, R14
 
 Decisions
@@ -97,11 +97,11 @@ The interface specification leaves the following open. The bench decides them as
 * The expected value of a register read is taken when the read is sent, because accesses are served in order.
 * A configuration write in flight when the link goes down leaves the register unknown to the bench until the next write.
 * In test mode a reset pin acts without its synchronizer, so the bench expects the ports held within two cycles of the pin falling.
-* The tracker has 16 entries, the size of the plan, and an ``RD_U`` that waits for acknowledges holds one of them. ``case_line_match_last_entry`` takes its size from ``TRACKER_ENTRIES`` in ``tb/sf_tb_pkg.sv``.
+* The tracker has 24 entries, and an ``RD_U`` that waits for acknowledges holds one of them. The tracker boundary of the ``victims`` run and ``case_line_match_last_entry`` take the size from ``TRACKER_ENTRIES`` in ``tb/sf_tb_pkg.sv``.
 * ``CNT_HIT`` counts a read whose own cluster filter and the global filter both have an entry for the line, whichever core of the cluster holds it.
 * ``CNT_RSNP`` counts every remote snoop, hit or miss, and ``CNT_CORR`` counts one for each operation that corrects a word.
 
 What is not checked
 -------------------
 
-The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
+The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. A request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
