@@ -190,6 +190,15 @@ module sf_tb;
     endcase
   endfunction
 
+  function automatic void release_acks(int c, int count);
+    case (c)
+      0: cluster[0].u_model.release_acks(count);
+      1: cluster[1].u_model.release_acks(count);
+      2: cluster[2].u_model.release_acks(count);
+      default: cluster[3].u_model.release_acks(count);
+    endcase
+  endfunction
+
   function automatic void set_all_acks(int minimum, int maximum);
     for (int c = 0; c < 4; c++) set_acks(c, minimum, maximum);
   endfunction
@@ -824,6 +833,89 @@ module sf_tb;
 
   // Reset of the fclk domain in mid-traffic
 
+  // Use up the transmit credits that the slice holds and grant no more, so
+  // that what the slice sends next stays in its transmit buffer
+  task automatic hold_transmit();
+    int ids [$];
+    u_link.tx_depth = 0;
+    fcycles(2);
+    while (ids.size() < u_link.tx_credits) ids.push_back(cfg_read_issue(REG_STATUS));
+    foreach (ids[i]) wait_response(ids[i]);
+    if (u_link.tx_credits != 0) bench_error($sformatf("slice still holds %0d transmit credits", u_link.tx_credits));
+  endtask
+
+  // Take the link down by frst_n alone and bring it up again
+  task automatic link_down_and_up(int down_cycles);
+    @(negedge fclk);
+    frst_n <= 0;
+    while (u_link.up) @(negedge fclk);
+    fcycles(down_cycles);
+    frst_n <= 1;
+    u_link.tx_depth = LINK_CREDITS;
+    wait_link_up(400);
+  endtask
+
+  // An ERR flit waits while the link is down, is lost with the link from the
+  // transmit buffer, and takes the transmit entry kept for it when
+  // responses fill the rest. Global way 0 of set 660 holds an uncorrectable
+  // word, so every request in the set finds it.
+  task automatic error_reports_and_link();
+    logic [39:0] damaged = make_line(660, 64'h7A00);
+    int reports;
+    int ids [LINK_CREDITS];
+    logic [31:0] data;
+    $display("[%0t] phase ERR while the link is down", $time);
+    cfg_write(REG_SCRUB_CTRL, 32'h0000_2000);
+    plant_double(0, 21);
+    access(0, 0, OP_RD_S, damaged);
+    damage_written(660, damaged);
+    reports = u_link.error_reports;
+
+    // The first request after the link goes down finds the word
+    @(negedge fclk);
+    frst_n <= 0;
+    while (u_link.up) @(negedge fclk);
+    access(1, 0, OP_RD_S, make_line(660, 64'h7A01));
+    fcycles(60);
+    if (u_link.error_reports != reports) bench_error("ERR flit sent while the link was down");
+    frst_n <= 1;
+    wait_link_up(400);
+    expect_error_reports("ERR sent after the link came up", reports + 1);
+    expect_error_status("ERR while the link is down", 1, 0, 660);
+    expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, u_ref.last_report, "ERR_STATUS against the ERR flit sent after the link came up");
+
+    // An ERR in the transmit buffer is lost when the link goes down, and
+    // ERR_STATUS keeps the error
+    $display("[%0t] phase ERR lost with the link", $time);
+    cfg_write(REG_ERR_STATUS, 32'h2);
+    hold_transmit();
+    access(2, 0, OP_RD_S, make_line(660, 64'h7A02));
+    fcycles(60);
+    link_down_and_up(12);
+    expect_error_reports("ERR in the transmit buffer as the link went down", reports + 1);
+    expect_error_status("ERR lost with the link", 1, 0, 660);
+
+    // Seven responses leave the last transmit entry to the ERR, and the
+    // eighth read waits in the receive buffer until credits return
+    $display("[%0t] phase ERR beside a full transmit buffer", $time);
+    cfg_write(REG_ERR_STATUS, 32'h2);
+    hold_transmit();
+    for (int i = 0; i < LINK_CREDITS; i++) ids[i] = cfg_read_issue(REG_CNT_REQ);
+    fcycles(60);
+    access(3, 0, OP_RD_S, make_line(660, 64'h7A03));
+    fcycles(60);
+    if (u_link.error_reports != reports + 1) bench_error("ERR flit sent without a transmit credit");
+    u_link.tx_depth = LINK_CREDITS;
+    for (int i = 0; i < LINK_CREDITS; i++) wait_response(ids[i]);
+    expect_error_reports("ERR beside a full transmit buffer", reports + 2);
+    cfg_read(REG_ERR_STATUS, data);
+    if (data !== u_ref.last_report)
+      bench_error($sformatf("ERR_STATUS reads %h, the ERR flit beside a full buffer carried %h", data, u_ref.last_report));
+    cfg_write(REG_ERR_STATUS, 32'h3);
+    cfg_write(REG_SCRUB_CTRL, 32'h0000_2001);
+    quiesce("ERR flits and the link");
+  endtask
+
   task automatic test_reset_fclk();
     logic [31:0] count_early;
     logic [31:0] count_late;
@@ -892,6 +984,7 @@ module sf_tb;
       end
     $display("[%0t] %0d held lines found by remote snoops", $time, checked);
     quiesce("probes");
+    error_reports_and_link();
 
     // Hold each domain in reset by its raw pin in test mode, where the reset
     // acts at the first edge instead of the third
@@ -1130,6 +1223,174 @@ module sf_tb;
     quiesce("lines beside the high tag victims");
   endtask
 
+  // Tracker space at its boundary. Every filler is an RD_U of cluster 2 that
+  // waits for a held acknowledge of cluster 3, so it holds exactly one entry.
+  // Hits of cores c.1 allocate nothing but count as allocating operations, so
+  // the gaps between their CMPs show when ingress let each one issue.
+  logic [39:0] boundary_fillers [$];
+  logic [39:0] boundary_hits [$];
+  int boundary_next [3];
+  int boundary_live;
+
+  // Send RD_U of the next fillers until the given number of entries is live
+  task automatic fill_tracker_to(int live);
+    while (boundary_live < live && errors == 0) begin
+      longint invs = u_ref.inv_total;
+      void'(request(2, 0, OP_RD_U, boundary_fillers[boundary_live]));
+      wait_invs(invs + 1);
+      boundary_live++;
+    end
+    cycles(20);
+    expect_register(REG_STATUS, 32'h0000_1F00, 32'(boundary_live) << 8, $sformatf("STATUS with %0d fillers waiting", live));
+  endtask
+
+  // Send one hit from each of the first count clusters in the same cycle and
+  // return the cycles between their CMPs, in order of completion
+  task automatic boundary_hits_gaps(int count, output int gaps [$], output int first_latency);
+    int txn [3];
+    longint done_cycle [$];
+    bit seen [3];
+    int waited = 0;
+    for (int c = 0; c < count; c++) begin
+      txn[c] = request(c, 1, OP_RD_S, boundary_hits[8 * c + boundary_next[c]]);
+      boundary_next[c]++;
+      seen[c] = 0;
+    end
+    first_latency = -1;
+    while (done_cycle.size() < count && errors == 0 && waited < 200) begin
+      @(negedge clk);
+      #(clk_period / 4.0);
+      waited++;
+      for (int c = 0; c < count; c++)
+        if (!seen[c] && u_ref.request_done(c, txn[c])) begin
+          seen[c] = 1;
+          done_cycle.push_back(cycle);
+          if (first_latency < 0) first_latency = u_ref.last_latency;
+        end
+    end
+    if (done_cycle.size() < count) bench_error($sformatf("%0d hits with %0d live entries: only %0d completed in 200 cycles",
+                                                         count, boundary_live, done_cycle.size()));
+    gaps.delete();
+    for (int i = 1; i < done_cycle.size(); i++) gaps.push_back(int'(done_cycle[i] - done_cycle[i - 1]));
+  endtask
+
+  function automatic string gaps_text(int gaps [$]);
+    string text = "";
+    foreach (gaps[i]) text = {text, i == 0 ? "" : " ", $sformatf("%0d", gaps[i])};
+    return gaps.size() == 0 ? "none" : text;
+  endfunction
+
+  task automatic expect_hit_gaps(int count, int expected [$]);
+    int gaps [$];
+    int latency;
+    boundary_hits_gaps(count, gaps, latency);
+    $display("[%0t] %0d live entries, %0d hits at once: first CMP after %0d cycles, gaps %s", $time, boundary_live, count,
+             latency, gaps_text(gaps));
+    if (gaps != expected)
+      bench_error($sformatf("%0d hits at once with %0d live entries: CMP gaps %s, expected %s", count, boundary_live,
+                            gaps_text(gaps), gaps_text(expected)));
+    if (latency < 7 || latency > 8)
+      bench_error($sformatf("first of %0d hits with %0d live entries took %0d cycles, expected 7 or 8", count,
+                            boundary_live, latency));
+  endtask
+
+  task automatic tracker_boundary();
+    int gaps [$];
+    int latency;
+    int txn;
+    int filler_txn;
+    longint released;
+    longint filler_done;
+    logic [39:0] full [3];
+    $display("[%0t] phase tracker boundary", $time);
+    set_all_acks(1, 4);
+    boundary_fillers.delete();
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      boundary_fillers.push_back(make_line(1800 + i, 64'h7800));
+      void'(request(3, 0, OP_RD_S, boundary_fillers[i]));
+    end
+    boundary_hits.delete();
+    for (int c = 0; c < 3; c++) begin
+      boundary_next[c] = 0;
+      for (int j = 0; j < 8; j++) begin
+        boundary_hits.push_back(make_line(1840 + 8 * c + j, 64'h7810 + c));
+        void'(request(c, 0, OP_RD_S, boundary_hits[8 * c + j]));
+      end
+    end
+    for (int n = 0; n < 3; n++) full[n] = make_line(1830, 64'h7820 + n);
+    void'(request(0, 0, OP_RD_S, full[0]));
+    void'(request(0, 1, OP_RD_S, full[1]));
+    void'(request(3, 0, OP_RD_S, full[2]));
+    wait_all_requests();
+    quiesce("tracker boundary set up");
+    set_acks(3, 1000000, 1000000);
+    boundary_live = 0;
+
+    // Three allocating operations need six free entries, two need four
+    fill_tracker_to(TRACKER_ENTRIES - 6);
+    expect_hit_gaps(3, '{2, 2});
+    fill_tracker_to(TRACKER_ENTRIES - 5);
+    expect_hit_gaps(3, '{2, 4});
+    fill_tracker_to(TRACKER_ENTRIES - 4);
+    expect_hit_gaps(2, '{2});
+    fill_tracker_to(TRACKER_ENTRIES - 3);
+    expect_hit_gaps(2, '{6});
+
+    // One needs two: it issues with two free entries and stalls with one
+    fill_tracker_to(TRACKER_ENTRIES - 2);
+    expect_hit_gaps(1, '{});
+    fill_tracker_to(TRACKER_ENTRIES - 1);
+    txn = request(1, 1, OP_RD_S, boundary_hits[8 + boundary_next[1]]);
+    boundary_next[1]++;
+    cycles(300);
+    if (u_ref.request_done(1, txn)) bench_error("a hit issued with one free tracker entry");
+
+    // Free the first filler's entry. Its CMP leaves as the entry is freed, and
+    // the stalled hit must issue in the next slot, 7 cycles ahead of its CMP.
+    filler_txn = -1;
+    foreach (u_ref.requests[key])
+      if (key / 256 == 2 && u_ref.requests[key][51:12] == boundary_fillers[0]) filler_txn = key % 256;
+    release_acks(3, 1);
+    filler_done = -1;
+    released = -1;
+    for (int waited = 0; waited < 400 && released < 0 && errors == 0; waited++) begin
+      @(negedge clk);
+      #(clk_period / 4.0);
+      if (filler_done < 0 && u_ref.request_done(2, filler_txn)) filler_done = cycle;
+      if (u_ref.request_done(1, txn)) released = cycle;
+    end
+    $display("[%0t] stalled hit completed %0d cycles after the CMP that freed an entry", $time, released - filler_done);
+    if (filler_done < 0 || released - filler_done != 7)
+      bench_error($sformatf("stalled hit completed %0d cycles after the CMP that freed an entry, expected 7",
+                            released - filler_done));
+    boundary_live--;
+
+    // Fill the last two entries with one RD_U that also takes a cluster victim
+    set_acks(0, 1000000, 1000000);
+    begin
+      longint invs = u_ref.inv_total;
+      void'(request(0, 2, OP_RD_U, full[2]));
+      wait_invs(invs + 2);
+    end
+    boundary_live += 2;
+    cycles(20);
+    expect_register(REG_STATUS, 32'h0000_1F00, 32'(TRACKER_ENTRIES) << 8, "STATUS with every tracker entry live");
+
+    // Nothing that allocates issues now, but an EVICT of another cluster does
+    txn = request(1, 1, OP_RD_S, boundary_hits[8 + boundary_next[1]]);
+    boundary_next[1]++;
+    access(2, 0, OP_EVICT, boundary_hits[23]);
+    cycles(300);
+    if (u_ref.request_done(1, txn)) bench_error("a hit issued with the tracker full");
+    release_acks(0, -1);
+    release_acks(3, -1);
+    set_all_acks(1, 4);
+    wait_request(1, txn, 2000);
+    wait_all_requests(4000);
+    quiesce("tracker boundary");
+    expect_register(REG_STATUS, 32'h0000_1F00, 32'h0, "STATUS after the tracker drained");
+  endtask
+
   task automatic test_victims();
     logic [31:0] data;
     watchdog_ns = 40000 * clk_period;
@@ -1138,6 +1399,7 @@ module sf_tb;
     every_way_and_address_bit();
     released_global_entries();
     high_tag_victims();
+    tracker_boundary();
 
     // Cluster victim, its last acknowledge and a new request for it
     $display("[%0t] phase cluster victims", $time);
@@ -1203,7 +1465,7 @@ module sf_tb;
     end
     quiesce("tracker", 200000);
     $display("[%0t] most live tracker entries seen: %0d", $time, u_ref.live_max);
-    if (u_ref.live_max > 24)
+    if (u_ref.live_max > TRACKER_ENTRIES)
       bench_error($sformatf("STATUS showed %0d live tracker entries", u_ref.live_max));
     expect_register(REG_STATUS, 32'h0000_1F02, 32'h0, "STATUS at rest");
   endtask
@@ -1266,6 +1528,42 @@ module sf_tb;
       $display("[%0t] %s: %0d ERR flits so far, as expected", $time, label, count);
   endtask
 
+  // Keep cluster 1 busy with hits and EVICTs of lines that core 1.0 holds,
+  // one request waiting behind another, so that it takes every third slot
+  bit hit_stream_on;
+  logic [39:0] hit_stream_lines [$];
+  int hit_stream_turn;
+
+  initial begin
+    hit_stream_on = 0;
+    hit_stream_turn = 0;
+  end
+
+  always @(negedge clk)
+    if (hit_stream_on && cluster_waiting(1) < 3)
+      for (int i = 0; i < 3 * hit_stream_lines.size(); i++) begin
+        automatic int core = 1 + hit_stream_turn % 3;
+        automatic logic [39:0] line = hit_stream_lines[(hit_stream_turn / 3) % hit_stream_lines.size()];
+        hit_stream_turn++;
+        if (!u_ref.core_busy(line, 1, core)) begin
+          void'(request(1, core, u_ref.copy_state(line, 1, core) != 0 ? OP_EVICT : OP_RD_S, line));
+          break;
+        end
+      end
+
+  // Ask for a new line in set 340 from core 0.2 while cluster 1 streams. Way 0
+  // of cluster 0 is damaged and way 1 holds the last line, so the read needs a
+  // cluster victim and its first pick can land on the damaged way.
+  task automatic damaged_pick_under_traffic(logic [39:0] line, int delay, output int latency);
+    longint start;
+    int txn;
+    cycles(delay);
+    start = cycle;
+    txn = request(0, 2, OP_RD_S, line);
+    wait_request(0, txn, 4000);
+    latency = int'(cycle - start);
+  endtask
+
   task automatic test_errors();
     logic [31:0] data;
     int unlisted [10] = '{'h14, 'h18, 'h1C, 'h3C, 'h40, 'h7C, 'h80, 'hFC, 'h01, 'h22};
@@ -1281,6 +1579,7 @@ module sf_tb;
     int waited;
     int scrub_cycles;
     longint flush_start;
+    int txn [2];
     watchdog_ns = 420000 * clk_period;
     start_up();
 
@@ -1541,6 +1840,79 @@ module sf_tb;
     expect_counters("damaged way cleared", expected);
     expect_register(REG_ERR_STATUS, 32'h3, 32'h0, "ERR_STATUS after the damaged way was cleared");
     expect_error_reports("damaged way cleared", 5);
+
+    // A read whose victim pick lands on a damaged word tries again at once.
+    // Cluster 1 takes every third slot meanwhile, so the victim turn steps by
+    // two between the tries, and each read must still complete promptly.
+    $display("[%0t] phase damaged pick under traffic", $time);
+    fill.delete();
+    for (int n = 0; n < 6; n++) fill.push_back(make_line(340, 64'hC40 + n));
+    plant_double(8, 9);
+    access(0, 0, OP_RD_S, fill[0]);
+    damage_written(340, fill[0]);
+    access(0, 1, OP_RD_S, fill[1]);
+    expect_error_reports("damaged pick under traffic", 6);
+    hit_stream_lines.delete();
+    for (int n = 0; n < 4; n++) begin
+      hit_stream_lines.push_back(make_line(342 + n, 64'hC50 + n));
+      access(1, 0, OP_RD_S, hit_stream_lines[n]);
+    end
+    hit_stream_on = 1;
+    cycles(30);
+    for (int n = 2; n < 6; n++) begin
+      int latency;
+      damaged_pick_under_traffic(fill[n], n - 2, latency);
+      $display("[%0t] read of line %h over the damaged way took %0d cycles", $time, fill[n], latency);
+      if (latency > 40)
+        bench_error($sformatf("read of line %h over a damaged way took %0d cycles under traffic", fill[n], latency));
+    end
+    hit_stream_on = 0;
+    quiesce("damaged pick under traffic");
+
+    // Both ways of cluster 2 in set 350 turn uncorrectable, so a read of a
+    // new line there has no way to take. It must wait without reporting,
+    // hold the cluster's next request behind it, and let other clusters go
+    // on. Another operation in the set reports the error, and disabling a
+    // damaged way lets the read take it once the flush has cleared it.
+    $display("[%0t] phase every way of a cluster set damaged", $time);
+    cfg_write(REG_ERR_STATUS, 32'h3);
+    fill.delete();
+    for (int n = 0; n < 3; n++) fill.push_back(make_line(350, 64'hC60 + n));
+    plant_double(12, 4);
+    access(2, 0, OP_RD_S, fill[0]);
+    damage_written(350, fill[0]);
+    plant_double(13, 30);
+    access(2, 1, OP_RD_S, fill[1]);
+    damage_written(350, fill[1]);
+    expect_error_reports("second damaged way of cluster 2", 7);
+    cfg_write(REG_ERR_STATUS, 32'h3);
+    txn[0] = request(2, 2, OP_RD_S, fill[2]);
+    txn[1] = request(2, 3, OP_RD_S, make_line(352, 64'hC68));
+    cycles(500);
+    access(3, 0, OP_RD_S, make_line(351, 64'hC69));
+    cycles(1500);
+    if (u_ref.request_done(2, txn[0]) || u_ref.request_done(2, txn[1]))
+      bench_error("a read of cluster 2 completed although every way of its set is damaged");
+    expect_register(REG_ERR_STATUS, 32'h3, 32'h0, "ERR_STATUS while a read waits over damaged ways");
+    expect_error_reports("read waiting over damaged ways", 7);
+    rsnp_error(fill[2], hit, error);
+    if (hit || !error) bench_error($sformatf("RSNP in a set with every cluster way damaged: hit %0d error %0d", hit, error));
+    expect_error_reports("remote snoop over damaged ways", 8);
+
+    // Clear way 0 of cluster 2 by its flush, then give the way back
+    flush_start = cycle;
+    cfg_write(REG_WAY_DISABLE, 32'h0000_0010);
+    wait_flush_end(flush_start, SETS * 16 * 11 / 10);
+    if (u_ref.request_done(2, txn[0])) bench_error("the waiting read completed while its cluster's way was disabled");
+    flush_start = cycle;
+    cfg_write(REG_WAY_DISABLE, 32'h0);
+    u_ref.flush_settled();
+    wait_request(2, txn[0], 200);
+    wait_request(2, txn[1], 200);
+    $display("[%0t] waiting read completed %0d cycles after the way was enabled", $time, cycle - flush_start);
+    if (u_ref.copy_state(fill[2], 2, 2) != 1) bench_error("core 2.2 does not hold the line that waited over damaged ways");
+    quiesce("every way of a cluster set damaged");
+    expect_error_reports("every way of a cluster set damaged", 8);
   endtask
 
   // Ways disabled under traffic
