@@ -166,4 +166,31 @@ Four cases came up after the RTL freeze, from the size rule of the requirements 
      - A test that withholds credits, fills the transmit buffer with responses and raises an ``ERR``.
      - The ``reset_fclk`` run, and the sign-off fault that removes the entry, which must fail that run.
 
+The layout was then taken back to the outline that the specification's die-area limit allows, and the last two sign-off misses were traced to their causes. No macro or unit moved, so the floorplan itself was not reviewed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - The scan stitching sorted each domain's flops by height before column, so neighbours in a chain alternated between columns and crossed the inner macros inside the tiers on M6. Those hops were three quarters of the nets that crossed the inner columns (988 of 1,139 over global way 1 in the south tier), which R17 had put down to width. Two of them left pins over the slew limit at sign-off, where the router detoured them round the centre crossing.
+     - high
+     - Each domain is ordered in one tour along the south strip and the centre channel, looping through each column of each tier, and the outline goes back to aspect 1.6 (76,412 um2 against at most 76,500).
+     - The floorplan check (no hop across a macro column more than 12 um inside a tier, longest hop at most 180 um, each seen to fail on a bad case) and runs/closure_aspect16.rst: three placements at aspect 1.6 on two netlists routed clean, starting at 3,430 to 3,754 violations.
+   * - R23
+     - The router drew M1 wires and patches on cell pins, 29,868 on the layout of a0babaa. Two of them widened M1 over a cell's own V0 cut, which V0.M1.AUX.3 forbids, and the deck samples a fifth of the die, so more were likely.
+     - medium
+     - Signals route on M2 to M7, and M1 is left to the cells' pins. Global routing shows the vertical capacity that M1 gave up is not needed (M3, the busiest layer, at 29.6%).
+     - The floorplan check's count of signal wires and patches below M2 (none on the routed layouts since, 29,868 on the old one) and the drc check of the sign-off runs since (runs/signoff_t4.rst).
+   * - R24
+     - The base layout kept the kit update's banned cells out of every stage, so the block closed on a kit that it was not yet built for, and the ECO had nothing to replace.
+     - low
+     - The base flow bars only the stock flow's drives below 1x and RVT logic, each for its own reason, and synthesis and repair may use SLVT flip-flops and clock gates. The ECO takes the update's bans.
+     - check-cells on the base layout, which reports the banned count as it comes out (210 SLVT sequential cells on t4).
+
 Smaller points that the plan carries: the kit's SRAM model ORs writes, so the project simulates the macro with its own model; cluster pins go on M6 because the outer macros block M1 to M4 along the west and east edges; supply pins run the full length of the M9 stripes, since feeding from the edges alone drops about 3.3%; each macro input needs one or two hold delay cells at the fast corner; the link budgets include the 38 ps uncertainty of ``fclk``.

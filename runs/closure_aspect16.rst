@@ -51,7 +51,7 @@ The outline goes back to aspect 1.6 (218.538 x 349.650 um, 76,411.8 um2), with t
 Runs
 ----
 
-All three runs started from the floorplan on the same netlist. Figures are from the flow's own extraction, which named the rules' first corner and came within 2 ps of the sign-off command before.
+Every run started from the floorplan, t1 to t4 on the netlist of c568b94 and t5 on that of a3e9d17. Figures are from the flow's own extraction, which named the rules' first corner and came within 2 ps of the sign-off command before.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +76,13 @@ All three runs started from the floorplan on the same netlist. Figures are from 
      - +65.3
      - +12.1
      - no miss to repair
+   * - t5, as t4 on the netlist of a3e9d17 (damaged-way record, 36,516 instances), 8 threads
+     - 3,717, 819, 316, 124, 72, 5, 4, 0
+     - +63.4
+     - +10.9
+     - no miss to repair
 
-The first pass left 3,430 to 3,754 violations against 8,894 to 9,468 at aspect 1.5 before, and 135,143 in the trial at aspect 1.6 that did not converge. Detailed routing took under a minute and a half on eight threads. t2 repeated t1 exactly, so the thread count does not change the placement; t1 and t4 are two different placements, since the stitching differs, and both converged with the same margin. Global routing had no overflow in either, and its usage per layer for t4 was:
+The first pass left 3,430 to 3,754 violations against 8,894 to 9,468 at aspect 1.5 before, and 135,143 in the trial at aspect 1.6 that did not converge. Detailed routing took under a minute and a half on eight threads. t2 repeated t1 exactly, so the thread count does not change the placement. t1, t4 and t5 are three different placements on two netlists, and all three converged with the same margin. Global routing had no overflow in either, and its usage per layer for t4 was:
 
 .. code-block:: none
 

@@ -222,3 +222,12 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 0
      - 0
      - 9,216
+   * - t5, netlist of a3e9d17 (damaged-way record)
+     - closure_aspect16.rst
+     - GDS, repair stage clean
+     - +63.4 (extracted, flow)
+     - 0
+     - +10.9 (extracted, flow)
+     - 0
+     - 0
+     - 
