@@ -95,9 +95,10 @@ check-cells:
 IDLE_MAX_PERCENT = 15
 POWER_MATCH_MIN = 95
 POWER_DIR ?= $(CHECKS_DIR)/power
-# Take the last layout from placement on, so the clock tree counts once it exists
-POWER_DEF ?= $(lastword $(sort $(wildcard $(PLACED_DIR)/[5-9]_*.def)))
-POWER_SPEF ?=
+# Take the final layout with its extracted wires, or else the last one from
+# placement on, so the clock tree counts once it exists
+POWER_DEF ?= $(or $(wildcard $(PLACED_DIR)/final.def),$(lastword $(sort $(wildcard $(PLACED_DIR)/[5-9]_*.def))))
+POWER_SPEF ?= $(if $(filter %/final.def,$(POWER_DEF)),$(dir $(POWER_DEF))final.spef)
 POWER_SDC ?= constraints/sf_slice_func.sdc
 POWER_FULL ?= $(POWER_DIR)/workload.act
 POWER_IDLE ?= $(POWER_DIR)/idle.act
@@ -137,7 +138,7 @@ $(POWER_DIR)/%.act: $(POWER_DIR)/sf_tb scripts/vcd_activity.py
 define power_check
 	{ POWER_DEF=$(POWER_DEF) POWER_SPEF='$(POWER_SPEF)' POWER_SDC=$(POWER_SDC) POWER_FULL=$(1) POWER_IDLE=$(2) \
 	POWER_LIMIT=$(IDLE_MAX_PERCENT) POWER_MATCH_MIN=$(POWER_MATCH_MIN) POWER_LIBERTY='$(POWER_LIBERTY)' POWER_LEF='$(POWER_LEF)' \
-	POWER_RC=$(POWER_RC) $(POWER_TOOL) -exit -no_init -threads 1 scripts/power_ratio.tcl 2>&1; echo $$? > $(3).status; } \
+	POWER_RC=$(POWER_RC) POWER_WORK=$(dir $(3))liberty $(POWER_TOOL) -exit -no_init -threads 1 scripts/power_ratio.tcl 2>&1; echo $$? > $(3).status; } \
 	| tee $(3) | grep --line-buffered -v '^\[\(WARNING STA-1212\|INFO ODB\)'; exit $$(cat $(3).status)
 endef
 
@@ -167,11 +168,22 @@ $(SCAN_CASE_DIR)/netlist.v: $(SCAN_NETLIST) tests/cases/check_scan_broken_chain.
 	tclsh scripts/scan_trace.tcl $(SCAN_NETLIST) none $(SCAN_CASE_DIR)/good > /dev/null
 	tclsh tests/cases/check_scan_broken_chain.tcl $(SCAN_NETLIST) $(SCAN_CASE_DIR)/good/members.txt $@
 
-check-cases: $(SCAN_CASE_DIR)/netlist.v $(POWER_FULL) $(POWER_IDLE)
+# Copy the full-load activity without the macros' read data, or without the
+# clock gates' outputs
+$(CASES_LOG)/power_%.act: tests/cases/check_power_%.sed $(POWER_FULL)
+	@mkdir -p $(dir $@)
+	sed -f $< $(POWER_FULL) > $@
+	@cmp -s $(POWER_FULL) $@ && { echo "the case $< changed nothing"; exit 1; } || true
+
+POWER_CASES = $(CASES_LOG)/power_no_macro_outputs.act $(CASES_LOG)/power_no_gated_clocks.act
+
+check-cases: $(SCAN_CASE_DIR)/netlist.v $(POWER_FULL) $(POWER_IDLE) $(POWER_CASES)
 	$(call expect_failure,cells,tclsh scripts/check_cells.tcl tests/cases/check_cells_slvt.def $(SLVT_MAX_PERCENT) 0,SLVT share .* above)
 	@grep -q "banned cells, at most 0" $(CASES_LOG)/cells.log || { echo "check-cases: cells did not count the banned cells"; echo "FAIL check-cases"; exit 1; }
 	$(call expect_failure,xprop,$(MAKE) --no-print-directory check-xprop-case,outputs unknown in [1-9])
 	$(call expect_failure,scan,$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SCAN_CASE_DIR)/netlist.v SCAN_DIR=$(SCAN_CASE_DIR),^chain  5 .* FAIL)
 	@grep -q "^5 .* stops at" $(CASES_LOG)/scan.log || { echo "check-cases: the trace did not find the break in chain 5"; echo "FAIL check-cases"; exit 1; }
 	$(call expect_failure,power,$(call power_check,$(POWER_IDLE),$(POWER_FULL),$(CASES_LOG)/power_ratio.log),^idle is .* limit)
+	$(call expect_failure,power_macros,$(call power_check,$(CASES_LOG)/power_no_macro_outputs.act,$(POWER_IDLE),$(CASES_LOG)/power_macros_ratio.log),no activity for macro output)
+	$(call expect_failure,power_clocks,$(call power_check,$(CASES_LOG)/power_no_gated_clocks.act,$(POWER_IDLE),$(CASES_LOG)/power_clocks_ratio.log),no activity for gated clock)
 	@echo "PASS check-cases"

@@ -33,8 +33,8 @@ simulator. The simulator's commands and options are set in
    * - ``check-power-ratio``
      - idle against full-load standard-cell power
      - idle at most 15% of full load
-     - RTL activity of the testbench, on the last DEF in ``build/flow/`` from
-       placement on
+     - RTL activity of the testbench, on ``final.def`` and ``final.spef`` in
+       ``build/flow/``, or else the last DEF from placement on
 
 Run ``make check-cases`` to see every check fail on its bad input. It passes
 only if each check fails, and fails for the expected reason.
@@ -117,36 +117,54 @@ its end. The testbench writes no file without ``+dump``.
 for every bit.
 
 ``scripts/power_ratio.tcl`` then reads the typical-corner libraries, the DEF
-and the functional constraints in OpenROAD, with parasitics estimated from the
-placement, or read from ``POWER_SPEF`` when you give one. The DEF is the last
-one in ``build/flow/`` from placement on (``5_place.def`` or later), so the
-clock tree is counted as soon as it exists. Give ``POWER_DEF`` to choose
-another. Synthesis keeps each
-register's name in its flop's instance name (``u_link.u_tx.fl_tx_data[54]$_DFF_P_``),
-so each flop's ``QN`` gets its register's toggle rate and the complement of
-its duty. Each clock gate's ``ENA`` pin and every input port except the clocks
-are set from the dump in the same way. The timer propagates this activity
-through the logic and computes each gated clock from its enable. The check
-sums the power of every instance except the sixteen macros, for each run, and
-fails if idle is above 15% of full load. It also fails if fewer than 95% of the
-flops find their register in the dump, which happens when the netlist and the
-RTL have drifted apart.
+and the functional constraints in OpenROAD. The DEF is ``final.def`` in
+``build/flow/`` where it exists, read with the extracted ``final.spef`` beside
+it, and otherwise the last DEF from placement on (``5_place.def`` or later),
+with parasitics estimated from the placement. Give ``POWER_DEF`` and
+``POWER_SPEF`` to choose others, or ``PLACED_DIR`` for another layout folder.
+Synthesis keeps each register's name in its flop's instance name
+(``u_link.u_tx.fl_tx_data[54]$_DFF_P_``), so each flop's ``QN`` gets its
+register's toggle rate and the complement of its duty. Each clock gate's
+``ENA`` and ``GCLK`` pins, every macro output and every input port except the
+clocks are set from the dump in the same way. The timer propagates this
+activity through the logic and the clock trees.
 
-The figure rests on the RTL's activity at the register outputs, the clock gate
-enables and the inputs, propagated through the netlist by probability. It
-leaves out the following:
+The timer drops the activity set on a macro's read data, because the macro's
+Liberty times ``rd_out`` from the clock edge and the macro has no register
+function. The check therefore reads the macro's Liberty with that arc made
+combinational, from a copy that it writes into its folder. The gate outputs
+are set from the dump because the timer's own estimate from the enable's duty
+gave the gated clocks up to half as many edges again as the run had.
 
-* glitches, and any correlation between signals that the propagation cannot
-  see;
-* the clock tree buffers and the hold and timing repair, on a DEF from before
-  the clock tree;
-* the macros, whose power is reported beside the figure but not counted.
+The check sums the power of every instance except the sixteen macros, for each
+run, and fails if idle is above 15% of full load. It also fails if fewer than
+95% of the flops find their register in the dump, which happens when the
+netlist and the RTL have drifted apart, and if any macro output or gate output
+has no activity, or the timer drops it. Note that a layout keeps matching when
+the RTL has gained registers (more tracker entries, for example), so build the
+testbench from the RTL that the layout was made from (``BENCH_RTL`` and
+``BENCH_FILES``).
 
-Because the figures rest on the typical corner and estimated wires, they are
-estimates. Give ``POWER_SPEF`` with the final DEF to use extracted wires.
+The figure rests on the RTL's activity at the register outputs, the clock
+gates, the macro outputs and the inputs, propagated through the netlist by
+probability. It leaves out glitches, and any correlation between signals that
+the propagation cannot see. On the base layout of commit a0babaa that puts its
+full-load figure 13% and its idle figure 4% above the sign-off command's power
+check on the same runs and windows, so its idle share reads about one point
+low (run record *Power figures of the base layout*). The macros' power is
+reported beside the figure but not counted. Because the figures rest on the
+typical corner, they are estimates.
+
+The sign-off command gives the figures that the hand-off quotes. Its power
+check takes the ``workload`` run's load window, and the same check gives the
+idle figure with::
+
+   signoff run signoff/sf_slice.toml --only power --out build/signoff/power_idle \
+       -D power_run=test=idle -D power_from=idle_from_ns -D power_to=idle_to_ns
+
 The RTL runs and the reduction take about 40 seconds, and OpenROAD about four
-minutes, of which reading the design takes 40 seconds and each run's power
-about two minutes.
+minutes with the SPEF, of which reading the design takes one minute and each
+run's power about a minute and a half.
 
 Results
 -------
@@ -188,6 +206,11 @@ cores.
      - ``8_route.def``
      - FAIL: idle 3.595 mW, full load 15.088 mW, 23.8%
      - 4 min 15 s
+   * - ``check-power-ratio``
+     - ``final.def`` and ``final.spef`` of the base layout of a0babaa, RTL
+       activity of a0babaa
+     - PASS: idle 1.497 mW, full load 15.357 mW, 9.7%
+     - 4 min 4 s
 
 The clock tree decides the idle figure. On ``8_route.def`` the cells that
 OpenROAD counts as clock network (the tree's buffers and the clock gates) take
@@ -195,7 +218,9 @@ OpenROAD counts as clock network (the tree's buffers and the clock gates) take
 clock gate and to every ungated flop toggles in both runs. Before the tree is
 built, the same activity gives 10.9%. Every flop of these layouts found its
 register in the dump. No routed SPEF was available, so all three runs use wires
-estimated from the placement.
+estimated from the placement. They also ran before the check set the macros'
+read data and the gate outputs from the dump. The last row is the check as it
+stands, on the layout that the last whole sign-off run read.
 
 Bad inputs
 ----------
@@ -221,7 +246,17 @@ Bad inputs
    * - ``check-power-ratio``
      - the two activity files swapped
      - idle above 100% of full load
+   * - ``check-power-ratio``
+     - the full-load activity without the macros' read data, by
+       ``tests/cases/check_power_no_macro_outputs.sed``
+     - no activity for a macro output
+   * - ``check-power-ratio``
+     - the full-load activity without the clock gates' outputs, by
+       ``tests/cases/check_power_no_gated_clocks.sed``
+     - no activity for a gated clock
 
-``make check-cases`` took 3 min 37 s with the broken netlist already built, and
-5 min 4 s when it had to be written and built. Most of the time is the power
-case.
+``make check-cases`` took 6 min 35 s on the base layout of commit a0babaa, with
+the final SPEF, the broken netlist written and built, and the activity files
+already made. Most of the time is the three power cases, of which the swapped
+files take about four minutes and the other two about a minute each, because
+they stop at the first missing pin.

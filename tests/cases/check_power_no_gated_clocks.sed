@@ -1,0 +1,2 @@
+# Activity without the clock gates' outputs
+/\.u_cell\.GCLK /d

@@ -1,0 +1,2 @@
+# Activity without the macros' read data
+/\.u_macro\.rd_out\[/d
