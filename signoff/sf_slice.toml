@@ -2,8 +2,14 @@ include = "signoff/sf_slice.limits.toml"
 design = "design.json"
 
 # The layout folder can be set for a run of another build: -D layout=FOLDER
+# Power is measured over the window that the run prints. The idle figure is
+# the same check on the idle run:
+#   -D power_run=test=idle -D power_from=idle_from_ns -D power_to=idle_to_ns
 [vars]
 layout = "build/flow"
+power_run = "test=workload"
+power_from = "load_from_ns"
+power_to = "load_to_ns"
 
 [files]
 synth = "build/synth/sf_slice.v"
@@ -13,6 +19,12 @@ gds = "$layout/final.gds"
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["sim/fakeram7_2048x39.v"]
+
+# Leave out reset and the start-up write, which the load window does not hold
+[power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [[mode]]
 name = "func"
