@@ -320,3 +320,5 @@ The figures below are standard-cell power at the typical corner from ``make chec
      - 1.74 mW
      - 14.99 mW
      - 11.6%
+
+These figures come from the project's check before it took the macros' read data and the clock gates' outputs from the testbench, and they are estimates. The figures that the hand-off quotes come from the sign-off command's power check on the ``idle`` and ``workload`` runs, over the windows that the runs print. On the base layout of commit a0babaa they are 1.434 mW of standard cells at idle against 13.590 mW at full load, 10.6% (run record *Power figures of the base layout*).

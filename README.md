@@ -26,8 +26,8 @@ Closed: the specification, interface and review table (R1 to R17, with the secon
 | Static IR drop | at most 3% per rail | 1.19% VDD, 1.41% VSS | runs/signoff_final.rst |
 | Hit latency | at most 10 cycles | 8 | bench run `latency`, 77d3ade |
 | Sustained rate | at least 0.5 requests a cycle | 0.500 | bench run `workload`, 77d3ade |
-| Idle power | at most 15% of full load | 8.9% (1.305 against 14.629 mW, estimate from RTL activity on the repaired layout) | check-power-ratio, runs/signoff_final.rst |
-| Power at full load | (no limit) | 123.3 mW, 5.0 mW of it in the clock network (typical corner, macros at 5 mW each) | runs/signoff_final.rst |
+| Idle power | at most 15% of full load | 10.6% (1.434 against 13.590 mW of standard cells, sign-off power check on the `idle` and `workload` runs), 9.7% by check-power-ratio | sign-off power check on the base layout of a0babaa, runs/power_reconciliation.rst |
+| Power at full load | (no limit) | 120.0 mW in the load window: 13.6 mW of standard cells (5.2 mW of it in the clock network), 26.4 mW of macros by their Liberty (estimate) and the 5 mW a macro that IR drop is judged at | sign-off power check on the base layout of a0babaa, runs/power_reconciliation.rst |
 | Outline aspect | 1.2 to 1.6 | 1.500 (233.118 x 349.650 um) | check-floorplan, 7b427b5 |
 | Starting utilization | 53% | 22.2% (miss: the macros set the outline) | check-floorplan, 7b427b5 |
 | Final utilization | (plan's definition) | 30.1% (8,232 um2 of placed cells) | check-floorplan on the repaired layout, 7b427b5 |
