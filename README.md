@@ -74,5 +74,6 @@ The sign-off command `signoff` is the project's sign-off; only `SIGNOFF PASS` fr
 - doc/protocol_model.rst: the protocol models, their findings and the cases they gave the testbench.
 - doc/verification.rst: the testbench runs and what each checks.
 - doc/checks.rst: the project's own checks beside the sign-off command.
+- doc/integration.rst: how you place, connect and time the block, with the hand-off views, outline, pins, supply, clocks, resets, scan, port budgets, power and open items.
 - runs/runs.rst: the table of runs, with a record of each run that decided something.
 - signoff/pending: every open item with its figure.
