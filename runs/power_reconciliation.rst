@@ -1,7 +1,7 @@
 Power figures of the base layout
 ================================
 
-The last whole sign-off run gave 123.3 mW at full load, and ``make check-power-ratio`` on the same layout gave 14.629 mW of standard cells at full load and 1.305 mW at idle (8.9%). Both were measured again on the routed base layout that the flow of commit a0babaa built from the frozen netlist. It is the layout that the last whole run read: the unchanged check gives exactly the figures above on it. The sign-off command's power check ran alone on it (``signoff run signoff/sf_slice.toml --only power -D layout=build/base -j 4``), once as configured and once on each window, and the project's check ran with ``PLACED_DIR=build/base``. The testbench for the check's RTL activity was built from the RTL and testbench of a0babaa, because the checkout has moved to 24 tracker entries since and the layout holds 16.
+The last whole sign-off run gave 123.3 mW at full load, and ``make check-power-ratio`` on the same layout gave 14.629 mW of standard cells at full load and 1.305 mW at idle (8.9%). Both were measured again on the routed base layout that the flow of commit a0babaa built from the frozen netlist. It is the layout that the last whole run read, and on it the unchanged check gives exactly the figures above and the sign-off power check again gives 123.29 mW. The sign-off command's power check ran alone on it (``signoff run signoff/sf_slice.toml --only power -D layout=build/base -j 4``), first as configured then, then on the load and idle windows from a copy of the configuration with the ``[power]`` table that is now committed, and last with the committed configuration. The project's check ran with ``PLACED_DIR=build/base``. The testbench for the check's RTL activity was built from the RTL and testbench of a0babaa, because the checkout has moved to 24 tracker entries since and the layout holds 16.
 
 The two figures
 ---------------
