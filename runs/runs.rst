@@ -230,6 +230,7 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - +10.9 (extracted, flow)
      - 0
      - 0
+     - 
    * - Power on the base layout of a0babaa (the last sign-off run's layout), own check fixed
      - power_reconciliation.rst
      - sign-off power check alone (PASS), on the load and idle windows
