@@ -299,7 +299,16 @@ module sf_slice
     entry_error[allocate_index[1]] <= count_uncorrectable;
   end
 
-  assign action_error = entry_error[action_release_index];
+  // Select by comparing each index, so that no index past the last entry
+  // reads an undefined bit
+  always_comb begin
+    action_error = 1'b0;
+    for (int index = 0; index < TRACKER_ENTRIES; index++) begin
+      if (action_release_index == INDEX_WIDTH'(index)) begin
+        action_error = entry_error[index];
+      end
+    end
+  end
 
   // Merge waiting completions into the snoop-out queues. They are pushed only
   // in issue cycles, when P6 is empty.

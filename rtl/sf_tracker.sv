@@ -190,10 +190,17 @@ module sf_tracker
 
   assign live_count = COUNT_WIDTH'(ENTRIES) - free_count;
 
-  // Read an entry for the back-invalidation engine
+  // Read an entry for the back-invalidation engine. The select compares each
+  // index, because an entry count that is not a power of two leaves index
+  // values past the end, which a plain array read leaves undefined.
   always_comb begin
-    read_entry = entry[read_index];
-    read_entry.pending = pending[read_index];
+    read_entry = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (read_index == INDEX_WIDTH'(index)) begin
+        read_entry = entry[index];
+        read_entry.pending = pending[index];
+      end
+    end
   end
 
   // Check allocation
