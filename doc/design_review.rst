@@ -146,10 +146,10 @@ Four cases came up after the RTL freeze, from the size rule of the requirements 
      - Fix
      - Covered by
    * - R18
-     - The requirements plan 16 tracker entries and about 50,000 instances, and accept 12 to 24 entries once trial synthesis gives the area. Synthesis of the frozen RTL gave 32,605 instances, and an entry costs about 335, so no accepted size reaches the plan. The specification kept 16 entries, which is not the accepted size nearest the planned count.
+     - The requirements plan 16 tracker entries and about 50,000 instances, and accept 12 to 24 entries once trial synthesis gives the area. Synthesis of the frozen RTL gave 32,605 instances, and an entry costs about 335, so no accepted size reaches the plan. The specification kept 16 entries, which is not the accepted size nearest the planned count. At 24 entries the 5-bit tracker index also has values past the last entry, where two array reads were undefined, and the equivalence check of the placed netlist ended without a proof.
      - medium
-     - ``TRACKER_ENTRIES`` is 24. The specification gives the measured synthesis figures (35,288 instances at 24 entries, 35,580 with R19's record) as the planned size, and the 50,000 as an estimate that the complete function does not reach. No logic is added to reach a size.
-     - The tracker boundary of the ``victims`` run (gaps of the stall at 18 to 23 live entries, all 24 live) and ``case_line_match_last_entry`` at 23 live entries in the ``protocol`` run.
+     - ``TRACKER_ENTRIES`` is 24. The specification gives the measured synthesis figures (35,288 instances at 24 entries, 35,524 with R19's record) as the planned size, and the 50,000 as an estimate that the complete function does not reach. No logic is added to reach a size. Both reads select by index compare, which reads zero past the last entry.
+     - The tracker boundary of the ``victims`` run (gaps of the stall at 18 to 23 live entries, all 24 live), ``case_line_match_last_entry`` at 23 live entries in the ``protocol`` run, and the equivalence check of the placed netlist in CI.
    * - R19
      - Way 0 of cluster 0 holds an uncorrectable word in a full set, and core 0.2 reads a new line there while cluster 1 issues in every third slot. The victim turn moves by two between the read's tries, so its cluster-level pick lands on the damaged way on every try, and the read had not completed after 4,000 cycles. When both ways of a cluster's set are damaged, what the read does was not specified.
      - high

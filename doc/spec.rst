@@ -3,7 +3,7 @@ Snoop filter slice specification
 
 ``sf_slice`` is one of the eight snoop filter slices of a compute chiplet. It records, for every line that the chiplet's interleave maps to it, which of the chiplet's sixteen cores (four clusters of four) may hold a copy. A cluster asks the slice for a shared or unique copy and reports the lines that its cores drop. The slice answers with a completion, and first invalidates the copies that stand in the way. Another chiplet asks, through the die-to-die adapter, that every local copy of a line be removed. The ports, messages and registers are given in the interface specification. This document gives the structure behind them, the sizes and margins, the floorplan and the clocking.
 
-The slice is one flat level on ASAP7. It contains about 35,600 instances after synthesis, sixteen ``fakeram7_2048x39`` SRAMs among them.
+The slice is one flat level on ASAP7. It contains about 35,500 instances after synthesis, sixteen ``fakeram7_2048x39`` SRAMs among them.
 
 Filter organization
 -------------------
@@ -133,7 +133,7 @@ RTL freeze
 
 The RTL is frozen at commit 77d3ade. The last changes before it came from the sign-off reports, the second review of the plan and the power check: the request buffer's clock-gate enables (a setup miss at a port), the handling of uncorrectable words (review case R15), and the block-level clock gate with a gate on each macro's clock (the idle power check). A later change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit.
 
-Two changes came after the freeze.
+Three changes came after the freeze.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +148,9 @@ Two changes came after the freeze.
    * - d26f2f4
      - Ingress records the ways that a read found uncorrectable, and victim choice skips them on its next try
      - A retry after a damaged victim pick that did not end under steady traffic (case R19)
+   * - d3dd5a1
+     - The tracker entry read and the entry error flag select by index compare
+     - At 24 entries the 5-bit index has values past the last entry, where the array reads were undefined and the equivalence check found no proof (case R18)
 
 Size and outline
 ----------------
@@ -175,13 +178,13 @@ The planned size is the one that synthesis measures, which replaces the estimate
      - 10,436
      - 190
      - 5,770 um2
-   * - d26f2f4, 24 entries with the record of damaged ways
-     - 35,580
+   * - d3dd5a1, 24 entries with the record of damaged ways
+     - 35,524
      - 10,496
      - 190
-     - 5,789 um2
+     - 5,783 um2
 
-The outline follows from the macros. The two tiers need 2 x 166.6 = 333.2 um of height, so an aspect ratio of 1.6 needs at least 333.2 / 1.6 = 208.25 um of width and 69,390 um2 of outline. The macros take 16 x 20.33 x 166.6 = 54,192 um2 of it, which leaves 15,199 um2. At 53% utilization that holds 8,055 um2 of standard cells. The scan-inserted netlist of the frozen RTL has about 5,970 um2, and the 24-entry netlist has 5,789 um2 before scan, so 53% cannot be reached at any allowed aspect ratio, and this is listed as a miss.
+The outline follows from the macros. The two tiers need 2 x 166.6 = 333.2 um of height, so an aspect ratio of 1.6 needs at least 333.2 / 1.6 = 208.25 um of width and 69,390 um2 of outline. The macros take 16 x 20.33 x 166.6 = 54,192 um2 of it, which leaves 15,199 um2. At 53% utilization that holds 8,055 um2 of standard cells. The scan-inserted netlist of the frozen RTL has about 5,970 um2, and the 24-entry netlist has 5,783 um2 before scan, so 53% cannot be reached at any allowed aspect ratio, and this is listed as a miss.
 
 Routing needed three areas of rows more than the tiers and channels: a centre channel of 11.0 um between the tiers, a centre column between pairs 2 and 3, and a south strip of 5.4 um under the link pins. The height becomes 349.65 um. At aspect 1.6 the width would be 218.538 um and the centre column 14.9 um, which routed on one placement and not on the next, so an outline that the netlist cannot fill is sized at aspect 1.5. The width becomes 233.118 um, the centre column 29.5 um, and the starting utilization of the frozen netlist is 6,074 / (81,510 - 54,192) = 22.2%. These layout figures are of the frozen netlist, because the 24-entry netlist has not been laid out yet. The floorplan document gives the details.
 
