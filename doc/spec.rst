@@ -183,10 +183,15 @@ The planned size is the one that synthesis measures, which replaces the estimate
      - 10,496
      - 190
      - 5,783 um2
+   * - 4c57489, as d3dd5a1, with SLVT flip-flops allowed in synthesis (c568b94)
+     - 35,575
+     - 10,496
+     - 190
+     - 5,787 um2
 
 The outline follows from the macros. The two tiers need 2 x 166.6 = 333.2 um of height, so an aspect ratio of 1.6 needs at least 333.2 / 1.6 = 208.25 um of width and 69,390 um2 of outline. The macros take 16 x 20.33 x 166.6 = 54,192 um2 of it, which leaves 15,199 um2. At 53% utilization that holds 8,055 um2 of standard cells. The scan-inserted netlist of the frozen RTL has about 5,970 um2, and the 24-entry netlist has 5,783 um2 before scan, so 53% cannot be reached at any allowed aspect ratio, and this is listed as a miss.
 
-Routing needed three areas of rows more than the tiers and channels: a centre channel of 11.0 um between the tiers, a centre column between pairs 2 and 3, and a south strip of 5.4 um under the link pins. The height becomes 349.65 um. At aspect 1.6 the width would be 218.538 um and the centre column 14.9 um, which routed on one placement and not on the next, so an outline that the netlist cannot fill is sized at aspect 1.5. The width becomes 233.118 um, the centre column 29.5 um, and the starting utilization of the frozen netlist is 6,074 / (81,510 - 54,192) = 22.2%. These layout figures are of the frozen netlist, because the 24-entry netlist has not been laid out yet. The floorplan document gives the details.
+Routing needed three areas of rows more than the tiers and channels: a centre channel of 11.0 um between the tiers, a centre column between pairs 2 and 3, and a south strip of 5.4 um under the link pins. The height becomes 349.65 um and, at aspect 1.6, the width 218.538 um, which leaves a centre column of 14.9 um. The starting utilization of the 24-entry netlist is 6,568 / (76,412 - 54,192) = 29.6% (runs/closure_aspect16.rst, on the netlist of c568b94). An earlier outline at aspect 1.5 had doubled the centre column, because scan chains that hopped across the macros kept routing at 1.6 from converging; with the chains ordered by column, three placements at 1.6 routed. The floorplan document gives the details.
 
 Clocks and resets
 -----------------
