@@ -14,6 +14,8 @@ The clock gate model is taken from the PDK at build time, and the macro model is
 
 You check the block-level clock gate with ``make sim-gate-compare``. It builds the bench with ``SF_GATE_COMPARE`` into ``build/bench/gate_compare/`` and runs each of the twelve runs twice, once as designed and once with ``+gate_open``, which forces ``active`` high. Each run writes every output port at every ``clk`` and every ``fclk`` falling edge to a trace, and the target fails at the first line where the two traces differ, printing both lines. In the same build, a checker bound into every ``sf_clock_gate`` fails the run when a gate under ``core_clk`` is enabled at a ``clk`` edge for which ``u_active_gate`` is closed, outside reset and scan shift. The target also fails when either run does not pass. A copy of the RTL with ``clN_req_valid`` left out of ``active`` fails it in the ``workload`` run: the checker reports ``u_pipe.u_stage2_gate`` enabled at 2094.0 ns, and the traces first differ at ``clk`` cycle 2224, where ``cl0_req_ready`` and ``cl0_snp_valid`` stay low in the gated run. The bench's own checks pass on that copy, because the request is only served a slot later, so the comparison is the check that catches such a fault.
 
+The sign-off configuration also plants one fault of the project's own. ``tests/faults/no_error_entry.patch`` lets responses take every transmit entry, so none is kept for ``ERR``, and the ``reset_fclk`` run must fail on the patched copy and pass on the clean one. You run it with ``signoff run signoff/sf_slice.toml --only faults``. On the patched copy the run stops at the assertion of ``sf_async_fifo`` on a write to the full transmit FIFO, and with that assertion left out the bench fails on a ``CFG_RSP`` out of order.
+
 Checks
 ------
 
