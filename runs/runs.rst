@@ -195,3 +195,12 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 0
      - 0
      - 8,232
+   * - 24 tracker entries, commit d3dd5a1, CI placement
+     - tracker24.rst
+     - global placement, equivalence proved
+     - -400.5 (ideal clocks, before repair)
+     - -4,978
+     - 
+     - 
+     - 
+     - 6,548
