@@ -24,8 +24,8 @@ Closed: the specification, interface and review table (R1 to R17, with the secon
 | DRC | no class beyond a stock block's | 2 markers of V0.M1.AUX.3 (miss) | runs/signoff_final.rst |
 | LVS | clean | passes | runs/signoff_final.rst |
 | Static IR drop | at most 3% per rail | 1.19% VDD, 1.41% VSS | runs/signoff_final.rst |
-| Hit latency | at most 10 cycles | 8 | bench run `latency`, 77d3ade |
-| Sustained rate | at least 0.5 requests a cycle | 0.500 | bench run `workload`, 77d3ade |
+| Hit latency | at most 10 cycles | 8 | bench run `latency` (`make sim`), d3dd5a1 |
+| Sustained rate | at least 0.5 requests a cycle | 0.500 | bench run `workload` (`make sim`), d3dd5a1 |
 | Idle power | at most 15% of full load | 8.9% (1.305 against 14.629 mW, estimate from RTL activity on the repaired layout) | check-power-ratio, runs/signoff_final.rst |
 | Power at full load | (no limit) | 123.3 mW, 5.0 mW of it in the clock network (typical corner, macros at 5 mW each) | runs/signoff_final.rst |
 | Outline aspect | 1.2 to 1.6 | 1.500 (233.118 x 349.650 um) | check-floorplan, 7b427b5 |
@@ -34,10 +34,10 @@ Closed: the specification, interface and review table (R1 to R17, with the secon
 | Scan | 16 chains, domains apart | 14 chains of 631 to 632 in `clk`, 2 of 510 and 511 in `fclk`, all flushed | check-scan on the final netlist, 7b427b5 |
 | SLVT share | at most 35% of cells | 6.57% | check-cells on the repaired layout, 7b427b5 |
 | Cells banned by the kit update | none after the ECO | 0 SLVT sequential, 0 xp33 (before the ECO) | check-cells, 7b427b5 |
-| Instances | about 50,000 planned | 32,605 at synthesis (16 tracker entries), 55,397 placed | sign-off size check |
+| Instances | planned size from synthesis (50,000 was an estimate) | 35,524 at synthesis with 24 tracker entries (`make synth`, d3dd5a1); 55,397 placed with 16 entries (7b427b5) | sign-off size check |
 | Equivalence | proved | proved, placed netlist in CI and final netlist in sign-off | runs/signoff_final.rst |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | runs/signoff_final.rst |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.5% of branches, no exclusion | runs/signoff_final.rst |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, d3dd5a1 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches, no exclusion | `signoff run --only lock,design,bench,coverage,mutants`, d3dd5a1 |
 | Gate-level runs | every run, synthesized and final netlists | 24 of 24 | runs/signoff_final.rst |
 | Protocol model check | no error, no deadlock | passes (`make model`) | doc/protocol_model.rst |
 
