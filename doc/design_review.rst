@@ -192,5 +192,15 @@ The layout was then taken back to the outline that the specification's die-area 
      - low
      - The base flow bars only the stock flow's drives below 1x and RVT logic, each for its own reason, and synthesis and repair may use SLVT flip-flops and clock gates. The ECO takes the update's bans.
      - check-cells on the base layout, which reports the banned count as it comes out (210 SLVT sequential cells on t4).
+   * - R25
+     - The interface gave a flush at most one operation slot in eight, about 2048 x 16 x N cycles for N ways. The walker spaces its flush steps by eight cycles, which is one slot in four, and a one-way flush in the ``errors`` run ended in 16,908 cycles.
+     - low
+     - The interface now states the rate that the design has, one flush step every eight cycles and about 2048 x 8 x N cycles for N ways. The design was not changed, because requests keep three slots in four during a flush and the sustained-rate target is measured without one.
+     - The ``errors`` run's one-way flush (16,908 cycles). No run checks the spacing cycle by cycle.
+   * - R26
+     - The sign-off run gave 123.3 mW at full load and the own power check 14.63 mW of standard cells, with no account of the difference. The own check, whose figures set the idle ratio, lost the activity of the macros' read data and of every gated clock, and read the routed layout with estimated wires.
+     - medium
+     - The own check takes both activities from the testbench, fails when one is missing, and reads the extracted wires. The hand-off quotes the sign-off command's power check on the load and idle windows of the bench, at TT.
+     - runs/power_reconciliation.rst, and two bad cases in ``make check-cases`` (activity without the macros' read data, and without the clock gates' outputs).
 
 Smaller points that the plan carries: the kit's SRAM model ORs writes, so the project simulates the macro with its own model; cluster pins go on M6 because the outer macros block M1 to M4 along the west and east edges; supply pins run the full length of the M9 stripes, since feeding from the edges alone drops about 3.3%; each macro input needs one or two hold delay cells at the fast corner; the link budgets include the 38 ps uncertainty of ``fclk``.

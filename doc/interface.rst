@@ -382,7 +382,7 @@ To let it complete, you set the ``WAY_DISABLE`` bit of one damaged way, wait for
 Scrub and flush
 ~~~~~~~~~~~~~~~
 
-While scrub is enabled, the slice reads and writes back one set per scrub interval, in increasing set order, and corrects single-bit errors in every way of that set. A flush victimizes every valid entry of a disabled way, with the same ``INV`` messages as a victim. It takes at most one operation slot in eight, and each flush operation clears one disabled way of one set, so a flush of N ways ends within 2048 x N flush operations (about 2048 x 16 x N cycles when nothing else waits for the tracker). ``STATUS`` bit 1 is high until it ends.
+While scrub is enabled, the slice reads and writes back one set per scrub interval, in increasing set order, and corrects single-bit errors in every way of that set. A flush victimizes every valid entry of a disabled way, with the same ``INV`` messages as a victim. It starts at most one flush operation every eight cycles, which is one operation slot in four, and each flush operation clears one disabled way of one set, so a flush of N ways ends within 2048 x N flush operations (about 2048 x 8 x N cycles when nothing else waits for the tracker). ``STATUS`` bit 1 is high until it ends.
 
 Reset
 -----
