@@ -249,3 +249,12 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 
      - 
      - 6,548
+   * - make signoff from a clean clone of a250430
+     - signoff_closing.rst
+     - sign-off (PASS, 28 checks), own checks pass
+     - +102.9 (extracted, sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - 0
+     - 0
+     - 9,200

@@ -5,16 +5,16 @@ sf_slice,bench_idle_to_ns,5143.9
 sf_slice,bench_load_from_ns,2092.8
 sf_slice,bench_load_to_ns,6831.6
 sf_slice,bench_requests_per_cycle,0.5
-sf_slice,cell_area_um2,9215.76
+sf_slice,cell_area_um2,9200.32
 sf_slice,core_area_um2,76411.8
 sf_slice,die_area_um2,76411.8
-sf_slice,excepted_endpoints,2880
+sf_slice,excepted_endpoints,2958
 sf_slice,exceptions,12
-sf_slice,hold_slack_ns,0.011138
+sf_slice,hold_slack_ns,0.010353
 sf_slice,max_delays_ns,12.193
 sf_slice,period_ns,0.943
-sf_slice,power_mw,123.456
-sf_slice,setup_slack_ns,0.049745
-sf_slice,synth_cells,36060
-sf_slice,timed_endpoints,43491
-sf_slice,wire_length_um,730523
+sf_slice,power_mw,120.265
+sf_slice,setup_slack_ns,0.102909
+sf_slice,synth_cells,35559
+sf_slice,timed_endpoints,43730
+sf_slice,wire_length_um,730836
