@@ -10,6 +10,7 @@ include model/model.mk
 include flow/flow.mk
 include flow/route.mk
 include checks.mk
+include eco/eco.mk
 
 clean:
 	rm -rf build/*
