@@ -8,7 +8,8 @@ ECO_BASE_DIR ?= $(FLOW_DIR)
 ECO_THREADS ?= 4
 ECO_STAMPS = $(ECO_DIR)/stamps
 
-.PHONY: kit-update kit-update-case eco-swap eco-db eco-timing
+.PHONY: kit-update kit-update-case eco-swap eco-db eco-timing eco-gds eco-handoff base-handoff eco-banned \
+  eco-power-ratio eco-cases eco-checks signoff-eco
 
 # Content stamps of the ECO's inputs, as in the flow
 $(ECO_STAMPS)/%.md5: FORCE
@@ -49,21 +50,26 @@ kit-update-case:
 # Run one ECO stage on the updated kit
 # The flow's scripts read the kit from FLOW_HOME, so the stage points it at the copy.
 ECO_ENV = FLOW_HOME=$(abspath $(KIT_HOME)) FLOW_DIR=$(ECO_DIR) FLOW_THREADS=$(ECO_THREADS) FLOW_SDC=$(FLOW_SDC)
+ECO_RUN = $(subst -threads $(FLOW_THREADS),-threads $(ECO_THREADS),$(ROUTER_RUN))
 define eco_stage
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "eco stage $(1)"
-	@$(ECO_ENV) $(ROUTER_RUN) eco/$(1).tcl > $(ECO_DIR)/logs/$(2).log 2>&1 || { tail -30 $(ECO_DIR)/logs/$(2).log; echo "eco stage $(1) failed, log $(ECO_DIR)/logs/$(2).log"; exit 1; }
+	@$(ECO_ENV) $(ECO_RUN) eco/$(1).tcl > $(ECO_DIR)/logs/$(2).log 2>&1 || { tail -30 $(ECO_DIR)/logs/$(2).log; echo "eco stage $(1) failed, log $(ECO_DIR)/logs/$(2).log"; exit 1; }
 	@grep -h "^eco:\|^WNS\|^TNS\|^cells:\|^banned\|^wire values\|^MISS\|^router violations" $(ECO_DIR)/logs/$(2).log || true
 endef
 
-ECO_COMMON := flow/settings.tcl flow/setup.tcl flow/corners.tcl eco/kit.tcl eco/eco.mk $(FLOW_SDC) $(KIT_DIR)/banned_cells.txt
+ECO_COMMON := flow/settings.tcl flow/setup.tcl flow/corners.tcl tools/mk/layout.mk eco/kit.tcl $(FLOW_SDC) $(KIT_DIR)/banned_cells.txt
 
-# Take the closed layout of the base build
+# Take the closed layout of the base build, with its outline and scan records
 $(ECO_DIR)/0_base.odb: $(ECO_BASE_DIR)/final.odb $(ECO_BASE_DIR)/final.def $(ECO_BASE_DIR)/final.v
 	@mkdir -p $(ECO_DIR)
 	cp $(ECO_BASE_DIR)/final.odb $(ECO_DIR)/0_base.odb
 	cp $(ECO_BASE_DIR)/final.def $(ECO_DIR)/0_base.def
 	cp $(ECO_BASE_DIR)/final.v $(ECO_DIR)/0_base.v
+
+$(ECO_DIR)/reports/base_%.txt: $(ECO_BASE_DIR)/reports/%.txt
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 eco-swap: $(ECO_DIR)/1_swap.odb
 $(ECO_DIR)/1_swap.odb: $(call eco_stamp,$(ECO_COMMON) eco/swap.tcl $(ECO_DIR)/0_base.odb)
@@ -84,7 +90,105 @@ eco-timing: $(ECO_DIR)/$(ECO_TIMING_STAGE).odb
 	@for mode in func shift; do \
 	  echo "eco timing $(ECO_TIMING_STAGE), $$mode mode"; \
 	  $(ECO_ENV) TIMING_STAGE=$(ECO_TIMING_STAGE) TIMING_MODE=$$mode TIMING_SPEF=$(ECO_TIMING_SPEF) \
-	    $(ROUTER_RUN) eco/timing.tcl > $(ECO_DIR)/logs/timing_$(ECO_TIMING_STAGE)_$$mode.log 2>&1 \
+	    $(ECO_RUN) eco/timing.tcl > $(ECO_DIR)/logs/timing_$(ECO_TIMING_STAGE)_$$mode.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/logs/timing_$(ECO_TIMING_STAGE)_$$mode.log; exit 1; }; \
 	  grep -h "^timing \|^MISS\|^PASS" $(ECO_DIR)/logs/timing_$(ECO_TIMING_STAGE)_$$mode.log; \
 	done
+
+# Merge the cells' layouts into the ECO's DEF
+# The updated kit's LEFs lack the banned cells, so a banned instance stops the merge.
+# Paths are absolute, because the reader takes a relative LEF path from the
+# DEF's folder.
+ECO_GDS_LEFS = $(abspath $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/fakeram7_2048x39.lef)
+ECO_GDS_CELLS = $(abspath $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds))
+eco-gds: $(ECO_DIR)/final.gds
+$(ECO_DIR)/final.gds: $(call eco_stamp,scripts/gds_merge.py $(ECO_DIR)/final.odb)
+	@echo "eco GDS merge"
+	@$(GDS_MERGE) -rd design=$(ECO_DIR)/final.def -rd out=$@ -rd tech=$(KIT_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(ECO_GDS_LEFS)" -rd cells="$(ECO_GDS_CELLS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@grep -h "^vias\|^cells\|^pins\|^wrote" $(ECO_DIR)/logs/gds.log
+
+# Hand-off views of a final layout: GDS, abstract, Liberty at SS, TT and FF,
+# netlist, parasitics and the constraints by mode
+# Run: $(1) layout folder, $(2) kit home, $(3) view folder
+define handoff_views
+	@mkdir -p $(3) $(1)/view_sdc $(1)/logs
+	@grep -v "^set_driving_cell" constraints/sf_slice.sdc > $(1)/view_sdc/sf_slice.sdc
+	@test $$(( $$(wc -l < constraints/sf_slice.sdc) - $$(wc -l < $(1)/view_sdc/sf_slice.sdc) )) -eq 1 \
+	  || { echo "the constraints do not have exactly one set_driving_cell line"; exit 1; }
+	@cp constraints/sf_slice_func.sdc $(1)/view_sdc/
+	@for corner in SS TT FF; do \
+	  echo "hand-off view of $(1) at $$corner"; \
+	  FLOW_HOME=$(abspath $(2)) FLOW_DIR=$(1) FLOW_THREADS=$(ECO_THREADS) VIEW_DIR=$(3) VIEW_CORNER=$$corner \
+	  VIEW_SDC=$(1)/view_sdc/sf_slice_func.sdc $(ECO_RUN) eco/views.tcl > $(1)/logs/views_$$corner.log 2>&1 \
+	    || { tail -20 $(1)/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp $(1)/final.gds $(3)/sf_slice.gds
+	cp $(1)/final.v $(3)/sf_slice.v
+	cp $(1)/final.spef $(3)/sf_slice.spef
+	cp constraints/sf_slice.sdc constraints/sf_slice_func.sdc constraints/sf_slice_shift.sdc $(3)/
+	@ls $(3)
+endef
+
+eco-handoff: $(ECO_DIR)/final.gds
+	$(call handoff_views,$(ECO_DIR),$(KIT_HOME),$(ECO_DIR)/handoff)
+
+# The closed base layout's views, on the installed kit
+BASE_VIEW_DIR ?= $(ECO_BASE_DIR)/handoff_views
+base-handoff: $(ECO_BASE_DIR)/final.gds
+	$(call handoff_views,$(ECO_BASE_DIR),$(FLOW_HOME),$(BASE_VIEW_DIR))
+
+# Banned cells by group, before and after the ECO
+eco-banned: $(ECO_DIR)/final.odb
+	tclsh eco/banned_table.tcl $(KIT_DIR)/banned_cells.txt $(ECO_DIR)/reports/banned_cells.rst \
+	  "closed layout=$(ECO_DIR)/0_base.def" "ECO=$(ECO_DIR)/final.def"
+
+# Idle against full-load standard-cell power of the ECO layout, on the updated kit
+eco-power-ratio: KIT_LIBERTY = $(KIT_DIR)/lib/NLDM
+eco-power-ratio: POWER_LEF = $(addprefix $(KIT_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_2048x39.lef)
+eco-power-ratio: POWER_RC = $(KIT_DIR)/setRC.tcl
+eco-power-ratio: POWER_DEF = $(ECO_DIR)/final.def
+eco-power-ratio: POWER_SPEF = $(ECO_DIR)/final.spef
+eco-power-ratio: $(ECO_DIR)/final.odb $(POWER_FULL) $(POWER_IDLE)
+	@echo "check-power-ratio: power of $(POWER_DEF), log $(ECO_DIR)/reports/power_ratio.log"
+	@$(call power_check,$(POWER_FULL),$(POWER_IDLE),$(ECO_DIR)/reports/power_ratio.log)
+
+# The checks' bad inputs: a layout with banned cells, and a kit without a value
+ECO_CASE_DIR ?= build/eco_case
+$(ECO_CASE_DIR)/base/final.def: $(ECO_DIR)/0_base.odb tests/cases/eco_banned_cells.tcl
+	@mkdir -p $(ECO_CASE_DIR)
+	CASE_BASE=$(ECO_DIR)/0_base.odb CASE_DIR=$(ECO_CASE_DIR)/base $(ECO_RUN) tests/cases/eco_banned_cells.tcl \
+	  > $(ECO_CASE_DIR)/case.log 2>&1 || { tail -20 $(ECO_CASE_DIR)/case.log; exit 1; }
+	@grep -c "^case: .* -> " $(ECO_CASE_DIR)/case.log | sed 's/$$/ instances swapped to banned cells/'
+
+eco-cases: $(ECO_CASE_DIR)/base/final.def
+	$(call expect_failure,eco_cells,tclsh scripts/check_cells.tcl $(ECO_CASE_DIR)/base/final.def $(SLVT_MAX_PERCENT) 0,banned cells, at most 0)
+	@$(MAKE) --no-print-directory kit-update-case
+	@echo "PASS eco-cases"
+
+# The own checks on the ECO layout
+# Scan chains and the four-state run are those of the base, since the ECO
+# changes neither the stitching nor the RTL.
+eco-checks: $(ECO_DIR)/final.odb $(ECO_DIR)/reports/base_outline.txt $(ECO_DIR)/reports/base_scan_chains.txt
+	@status=0; \
+	echo "check-floorplan on $(ECO_DIR)/final.odb"; \
+	$(ECO_ENV) CHECK_DESIGN=$(ECO_DIR)/final.odb CHECK_SETTINGS=flow/settings.tcl CHECK_START=$(ECO_DIR)/reports/base_outline.txt \
+	  $(ECO_RUN) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_RECORD=$(ECO_DIR)/reports/base_scan_chains.txt \
+	  SCAN_DIR=$(CHECKS_DIR)/scan/eco_final || status=1; \
+	$(MAKE) --no-print-directory check-xprop || status=1; \
+	$(MAKE) --no-print-directory check-cells CELLS_DESIGN=$(ECO_DIR)/final.def BANNED_MAX=0 || status=1; \
+	$(MAKE) --no-print-directory eco-power-ratio || status=1; \
+	$(MAKE) --no-print-directory eco-cases || status=1; \
+	exit $$status
+
+# Rebuild the ECO layout and its views, then run the sign-off command and the own checks
+signoff-eco:
+	$(MAKE) eco-db eco-gds eco-handoff eco-banned
+	@status=0; \
+	signoff run signoff/sf_slice_eco.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status

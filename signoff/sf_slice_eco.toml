@@ -64,11 +64,18 @@ lib = [
 ]
 
 # What the ECO keeps of the closed layout
-# Fill cells are taken out before the repair and laid again after it, so they
-# keep neither names nor places.
 [frozen]
 start = "$base/final.def"
 keep = ["pins", "pin_order", "outline", "logic", "placement"]
+
+# The ECO moves and removes no cell of the closed layout
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [[macro]]
 name = "fakeram7_2048x39"
