@@ -9,7 +9,7 @@ ECO_THREADS ?= 4
 ECO_STAMPS = $(ECO_DIR)/stamps
 
 .PHONY: kit-update kit-update-case eco-swap eco-db eco-timing eco-gds eco-handoff base-handoff eco-banned \
-  eco-power-ratio eco-cases eco-checks signoff-eco
+  eco-power-ratio base-power-ratio eco-power-table eco-cases eco-checks signoff-eco
 
 # Content stamps of the ECO's inputs, as in the flow
 $(ECO_STAMPS)/%.md5: FORCE
@@ -19,6 +19,10 @@ $(ECO_STAMPS)/%.md5: FORCE
 
 # A stage's own output is made before its stamp is taken
 $(ECO_STAMPS)/$(ECO_DIR)/%.odb.md5: $(ECO_DIR)/%.odb FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+$(ECO_STAMPS)/$(KIT_DIR)/banned_cells.txt.md5: $(KIT_DIR)/banned_cells.txt FORCE
 	@mkdir -p $(dir $@)
 	@md5sum $< | cmp -s - $@ || md5sum $< > $@
 
@@ -155,6 +159,25 @@ eco-power-ratio: POWER_SPEF = $(ECO_DIR)/final.spef
 eco-power-ratio: $(ECO_DIR)/final.odb $(POWER_FULL) $(POWER_IDLE)
 	@echo "check-power-ratio: power of $(POWER_DEF), log $(ECO_DIR)/reports/power_ratio.log"
 	@$(call power_check,$(POWER_FULL),$(POWER_IDLE),$(ECO_DIR)/reports/power_ratio.log)
+
+# The same figures of the closed layout, on the installed kit
+base-power-ratio: POWER_DEF = $(ECO_DIR)/0_base.def
+base-power-ratio: POWER_SPEF = $(ECO_BASE_DIR)/final.spef
+base-power-ratio: $(ECO_DIR)/0_base.odb $(POWER_FULL) $(POWER_IDLE)
+	@echo "check-power-ratio: power of $(POWER_DEF), log $(ECO_DIR)/reports/base_power_ratio.log"
+	@mkdir -p $(ECO_DIR)/reports
+	@$(call power_check,$(POWER_FULL),$(POWER_IDLE),$(ECO_DIR)/reports/base_power_ratio.log)
+
+# Idle and full-load standard-cell power of both layouts in one table
+eco-power-table: eco-power-ratio base-power-ratio
+	@{ printf '%-16s %12s %12s %8s\n' layout "full (mW)" "idle (mW)" "idle"; \
+	  for item in "closed layout:base_power_ratio" "ECO:power_ratio"; do \
+	    log=$(ECO_DIR)/reports/$${item#*:}.log; \
+	    full=$$(awk '/^full load/ { print $$3 }' $$log); idle=$$(awk '/^idle  / { print $$2 }' $$log); \
+	    share=$$(sed -n 's/^idle is \([0-9.]*%\).*/\1/p' $$log); \
+	    [ -n "$$full" ] && [ -n "$$idle" ] && [ -n "$$share" ] || { echo "no figures in $$log"; exit 1; }; \
+	    printf '%-16s %12s %12s %8s\n' "$${item%%:*}" $$full $$idle $$share; \
+	  done; } | tee $(ECO_DIR)/reports/power_table.txt
 
 # The checks' bad inputs: a layout with banned cells, and a kit without a value
 ECO_CASE_DIR ?= build/eco_case

@@ -138,11 +138,6 @@ foreach key [concat [dict keys $cap_factors] signal clock] {
 }
 write_text $out_dir/setRC.tcl [join $lines \n]
 
-# Show the clock wire value that the flow takes from M5
-set m5_line [lsearch -inline -regexp $lines {set_layer_rc\s.*-layer\s+M5\s}]
-regexp {\-capacitance\s+(\S+)} $m5_line -> clock_after
-puts [format "  clock wires priced on M5 by the flow: %.5E -> %s" [expr {$clock_after / [dict get $cap_factors M5]}] $clock_after]
-
 # Raise capacitance in the extraction rules
 # Each DIST row of a coupling table holds distance, coupling, fringe and
 # resistance. RESOVER tables give resistance by the two neighbours' distances,

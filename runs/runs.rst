@@ -195,3 +195,21 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 0
      - 0
      - 8,232
+   * - Closed layout of a0babaa on the updated kit (before the ECO)
+     - eco_kit_update.rst
+     - routed, timed (sign-off FAIL on electrical, 3 slew pins)
+     - -14.9 (extracted, flow); +8.9 (sign-off)
+     - -38.0 (flow)
+     - +11.3 (flow); +10.6 (sign-off)
+     - 
+     - 0
+     - 8,232
+   * - Kit-update ECO on that layout, four threads
+     - eco_kit_update.rst
+     - ECO GDS and views; sign-off timing, layout and frozen pass
+     - +1.5 (extracted, flow); +26.9 (sign-off)
+     - 0
+     - +7.8 (flow); +7.6 (sign-off)
+     - 
+     - 0
+     - 8,241

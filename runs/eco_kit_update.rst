@@ -1,0 +1,92 @@
+Kit update by ECO on the closed layout
+======================================
+
+The kit update was applied by ``make kit-update`` to the installed ASAP7 platform, and the ECO ran with ``make eco-db`` on the closed layout of commit a0babaa (16 tracker entries, aspect 1.5), copied from that commit's base build. The ECO ran on four threads. The closed layout was built with the flow's bans, so it holds no banned cell. The swap was exercised on a copy of it into which ``tests/cases/eco_banned_cells.tcl`` put 27 SLVT sequential cells and 4 ``xp33`` cells.
+
+Kit update
+----------
+
+The script raised the capacitance of M1 to M4 by 12% and of M5 to M7 by 8%, in the layer values and in the extraction rules (3,050 coupling and fringe values), and marked 126 cells ``dont_use`` in the Liberty files and took them out of the cell LEFs: 17 SLVT flip-flops, 6 SLVT latches, 10 SLVT clock gates and 30 ``xp33`` cells of each flavour. The wire values that the layout sessions use for estimates rose from 0.1733 to 0.1941 fF/um for signal wires and from 0.1472 to 0.1600 fF/um for clock wires. ``make kit-update-case`` shows the script stopping on a platform whose ``setRC.tcl`` lacks M4.
+
+.. code-block:: text
+
+   kit-update: setRC.tcl, capacitance per um, before and after
+     M2      1.84542E-01 -> 2.06687E-01
+     M5      1.71593E-01 -> 1.85320E-01
+   kit-update: rcx_patterns.rules, coupling and fringe capacitance
+     M4    514 values raised by 12%
+     M5    546 values raised by 8%
+
+Failing paths
+-------------
+
+Timed on the updated extraction rules, the closed layout missed setup at SS on five endpoints, and three scan-stitch pins broke the slew limit. The worst path runs from a way's read data through ECC decode and the 8-way compare to the write-back decision, where the specification expects the added capacitance to land.
+
+.. code-block:: text
+
+   Startpoint: u_pipe.g_way[11].u_way.entry_data[26]$_DFF_P_
+   Endpoint: u_pipe.way_write6[3]$_DFF_P_
+                               -14.85   slack (VIOLATED)
+   load_slew26317/A                      320.00  391.04  -71.04 (VIOLATED)
+   g_port[0].u_port.request_second[12]$_DFF_P_/SI  320.00  366.04  -46.04 (VIOLATED)
+   u_pipe.g_way[11].u_way.raw_word[26]$_DFF_P_/SI  320.00  357.47  -37.47 (VIOLATED)
+
+The sign-off command read the closed layout on the updated kit with +8.9 ps of setup slack at SS and failed ``electrical`` on the same three pins (0.3763 ns at most, against 0.32).
+
+Fix
+---
+
+The repair stage runs the rounds of the base flow's repair stage on the updated kit, with three changes that keep the closed layout's cells in place. Repair moves no cell and rebuilds no logic. A resized cell is put back at its old origin and orientation, because repair shifts it to keep it centred, and a new size that overlaps a neighbour is taken back and the cell is left alone after that. The first trial without these let four resized buffers move, and the sign-off command's frozen check failed on them.
+
+The slew misses lie on two-pin nets whose router detours cross the inner macros. Repair's own buffer lands beside one end of the net, so the detour stays on one net. Each round now splits such a net with a buffer at the midpoint of its ends, which the legalizer moves into the nearest row. That took the slew misses from three to one after three rounds.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closed layout, installed kit
+     - Closed layout, updated kit
+     - ECO layout, updated kit
+   * - Setup slack at SS, flow's extraction
+     - +10.9 ps
+     - -14.9 ps (TNS -38.0 ps)
+     - +1.5 ps
+   * - Hold slack at FF, flow's extraction
+     - +10.7 ps
+     - +11.3 ps
+     - +7.8 ps
+   * - Setup and hold slack, sign-off (func, SS and FF)
+     - (not run here)
+     - +8.9 ps, +10.6 ps
+     - +26.9 ps, +7.6 ps
+   * - Pins over the slew limit at SS, flow's extraction and sign-off
+     - 
+     - 3 and 3
+     - 1 and 0
+   * - Standard cells, SLVT share
+     - 55,397, 6.57%
+     - 55,397, 6.57%
+     - 55,514, 6.64%
+   * - Banned instances
+     - 0
+     - 0
+     - 0
+
+The repair added 117 cells (13 of them midpoint buffers) and resized 49, and the router took 6,313 nets again by the sign-off command's count. The ECO's own timing run (``make eco-timing``) gave +1.5 ps of setup and +22.3 ps of hold at SS, +145.2 and +16.3 ps at TT and +200.4 and +7.8 ps at FF in the functional mode, and +537.5 ps of setup at SS in the shift mode, with the one slew pin (``eco_split_1326434/A``, 325 ps against 320) in both modes.
+
+On the copy with banned cells, the swap took 24 ``SDFHx1`` and 2 ``SDFHx2`` flops and one ``ICGx3`` clock gate to their LVT twins in place, and two ``NAND2xp33`` and two ``NOR2xp33`` cells to the ``x1`` drive of their flavour. The four cells with a new footprint were legalized and their nets routed again with no router violation.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/sf_slice_eco.toml --only timing,frozen`` and ``--only lock,layout,frozen,goals``, with ``-D base=`` naming the copy of the closed layout, passed frozen (0 cells moved or removed), parasitics, electrical, slack, corners, clocks, sdc, constrained, exceptions, placement, grid and macros. ``lock`` failed because this branch's limits file predates the locked one, which adds the outline goal.
+
+``make eco-checks`` passed: floorplan (banned cells 0, scan chains 16), scan flush of ``final.v``, the four-state run, cells (6.64% SLVT, 0 banned) and the power ratio (idle 1.508 mW against 17.283 mW at full load, 8.7%). The cell check failed on the copy with banned cells (31 banned cells, at most 0), and the kit update on the platform without M4.
+
+Not done
+--------
+
+The flow's own extraction still shows one scan-stitch pin 1.7% over the slew limit, on a net that the router detours round the centre column however often it is split. The sign-off command does not see it. DRC, LVS, equivalence, the RTL comparison, the gate-level runs, routing and IR drop of the ECO layout were not run by the sign-off command for this record.
