@@ -24,7 +24,7 @@ Updated kit
    * - Technology LEF, macro views, KLayout files, GDS
      - linked to the installed files
 
-A cell counts as sequential when its Liberty cell has an ``ff`` or ``latch`` group or the clock gating attribute, whatever its name. It prints every changed layer value and the banned cells by group, lists every changed value of the extraction rules in ``kit_update.txt``, and stops on a file or a value that it expects and does not find. M8, M9 and all resistances stay as they are.
+A cell counts as sequential when its Liberty cell has an ``ff`` or ``latch`` group or the clock gating attribute, whatever its name. The script prints every changed layer value and the banned cells by group, lists every changed value of the extraction rules in ``kit_update.txt``, and stops on a file or a value that it expects and does not find. M8, M9 and all resistances stay as they are.
 
 The values that hold for all layers are raised by the larger factor, because a mix of layers never rises by more than 12%.
 

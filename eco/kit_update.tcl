@@ -49,14 +49,17 @@ proc read_text {path} {
   return $text
 }
 
+# Write a file under a temporary name and then rename it, so that a tool that
+# reads the kit meanwhile never sees half a file
 proc write_text {path text} {
   file mkdir [file dirname $path]
-  set channel [open $path w]
+  set channel [open $path.part w]
   if {[string match *.gz $path]} {
     zlib push gzip $channel
   }
   puts -nonewline $channel $text
   close $channel
+  file rename -force $path.part $path
 }
 
 # Check the inputs
