@@ -82,11 +82,54 @@ On the copy with banned cells, the swap took 24 ``SDFHx1`` and 2 ``SDFHx2`` flop
 Sign-off and own checks
 -----------------------
 
-``signoff run signoff/sf_slice_eco.toml --only timing,frozen`` and ``--only lock,layout,frozen,goals``, with ``-D base=`` naming the copy of the closed layout, passed frozen (0 cells moved or removed), parasitics, electrical, slack, corners, clocks, sdc, constrained, exceptions, placement, grid and macros. ``lock`` failed because this branch's limits file predates the locked one, which adds the outline goal.
+The sign-off command ran on the ECO layout in parts, each with ``--only`` on four cores and with ``-D base=`` naming the copy of the closed layout: ``timing,frozen``, ``lock,layout,frozen,goals``, ``drc,lvs``, ``equiv,structure,crossings,size`` (``crossings`` again on its own, after the first try read a Liberty file that make was writing at the time), all against ``signoff/sf_slice_eco.toml``. The synthesized netlist that ``equiv`` and ``size`` read was made again from commit a0babaa, and its sum equals the one that the base build recorded.
 
-``make eco-checks`` passed: floorplan (banned cells 0, scan chains 16), scan flush of ``final.v``, the four-state run, cells (6.64% SLVT, 0 banned) and the power ratio (idle 1.508 mW against 17.283 mW at full load, 8.7%). The cell check failed on the copy with banned cells (31 banned cells, at most 0), and the kit update on the platform without M4.
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Result
+   * - slack, electrical, clocks, sdc, constrained, exceptions, corners, parasitics
+     - pass: setup +26.9 ps at SS and hold +7.6 ps at FF in the functional mode, setup +567.7 ps at SS in the shift mode, clock skew at the port registers 24.4 ps, clock slew 38.3 ps at TT
+   * - frozen and its goals
+     - pass: 117 cells added, 49 resized, 0 moved, 0 removed, 6,313 nets routed again
+   * - placement, macros, grid, routing, power, ir
+     - pass: 55,514 cells, 8,241 um2, 1,119,530 um of wire, no router marker, 123.6 mW at TT with 5 mW in each macro, IR drop 1.60%
+   * - equiv, structure, crossings, size
+     - pass
+   * - lvs
+     - pass
+   * - drc
+     - fails on the two V0.M1.AUX.3 markers of the closed layout, at (114.60, 138.92) and (108.08, 228.56), where the router's M1 patch meets a cell's V0 in the centre column; the ECO did not touch those nets (168 of 840 windows)
+   * - lock
+     - fails, because this branch's limits file predates the locked one, which adds the outline goal
+   * - goals of the bench
+     - not measured, because the bench was not run in these parts
+
+``make eco-checks`` passed: floorplan (banned cells 0, 16 chains), scan flush of ``final.v``, the four-state run, cells (6.64% SLVT, 0 banned) and the power ratio. The cell check failed on the copy with banned cells (31 banned cells, at most 0), and the kit update on the platform without M4. ``make eco-db`` from that copy swapped all 31 instances and ended with +0.9 ps of setup at SS and no banned cell.
+
+Power
+-----
+
+Both layouts were measured by the power check on one basis: standard cells alone at TT, with the RTL activity of the testbench's workload and idle runs on each layout's flops and inputs, and parasitics extracted from the layout, each on its own kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Full load
+     - Idle
+     - Idle share
+   * - Closed layout, installed kit
+     - 16.840 mW
+     - 1.490 mW
+     - 8.8%
+   * - ECO layout, updated kit
+     - 17.283 mW
+     - 1.508 mW
+     - 8.7%
 
 Not done
 --------
 
-The flow's own extraction still shows one scan-stitch pin 1.7% over the slew limit, on a net that the router detours round the centre column however often it is split. The sign-off command does not see it. DRC, LVS, equivalence, the RTL comparison, the gate-level runs, routing and IR drop of the ECO layout were not run by the sign-off command for this record.
+The flow's own extraction still shows one scan-stitch pin 1.7% over the slew limit, on a net that the router detours round the centre column however often it is split. The sign-off command does not see it. The branch's RTL has 24 tracker entries and the closed layout 16, so the RTL comparison, the gate-level runs and the bench were not run on this layout. They need a closed layout built from the same commit.
