@@ -54,6 +54,7 @@ kit-update-case:
 # Run one ECO stage on the updated kit
 # The flow's scripts read the kit from FLOW_HOME, so the stage points it at the copy.
 ECO_ENV = FLOW_HOME=$(abspath $(KIT_HOME)) FLOW_DIR=$(ECO_DIR) FLOW_THREADS=$(ECO_THREADS) FLOW_SDC=$(FLOW_SDC)
+# Give the router the ECO's own thread count, whatever the flow's is
 ECO_RUN = $(subst -threads $(FLOW_THREADS),-threads $(ECO_THREADS),$(ROUTER_RUN))
 define eco_stage
 	@mkdir -p $(ECO_DIR)/logs
@@ -188,7 +189,7 @@ $(ECO_CASE_DIR)/base/final.def: $(ECO_DIR)/0_base.odb tests/cases/eco_banned_cel
 	@grep -c "^case: .* -> " $(ECO_CASE_DIR)/case.log | sed 's/$$/ instances swapped to banned cells/'
 
 eco-cases: $(ECO_CASE_DIR)/base/final.def
-	$(call expect_failure,eco_cells,tclsh scripts/check_cells.tcl $(ECO_CASE_DIR)/base/final.def $(SLVT_MAX_PERCENT) 0,banned cells, at most 0)
+	$(call expect_failure,eco_cells,tclsh scripts/check_cells.tcl $(ECO_CASE_DIR)/base/final.def $(SLVT_MAX_PERCENT) 0,banned cells.*at most 0)
 	@$(MAKE) --no-print-directory kit-update-case
 	@echo "PASS eco-cases"
 
