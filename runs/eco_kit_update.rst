@@ -97,6 +97,8 @@ The sign-off command ran on the ECO layout in parts, each with ``--only`` on fou
      - pass: 55,514 cells, 8,241 um2, 1,119,530 um of wire, no router marker, 123.6 mW at TT with 5 mW in each macro, IR drop 1.60%
    * - equiv, structure, crossings, size
      - pass
+   * - rtl, gatesim
+     - pass (24 of 24 gate-level runs), run from a copy of commit a0babaa's sources with this configuration, because this branch's RTL differs from the closed layout's
    * - lvs
      - pass
    * - drc
@@ -132,4 +134,4 @@ Both layouts were measured by the power check on one basis: standard cells alone
 Not done
 --------
 
-The flow's own extraction still shows one scan-stitch pin 1.7% over the slew limit, on a net that the router detours round the centre column however often it is split. The sign-off command does not see it. The branch's RTL has 24 tracker entries and the closed layout 16, so the RTL comparison, the gate-level runs and the bench were not run on this layout. They need a closed layout built from the same commit.
+The flow's own extraction still shows one scan-stitch pin 1.7% over the slew limit, on a net that the router detours round the centre column however often it is split. The sign-off command does not see it. The bench, coverage and mutants were not run, since they read the RTL alone, which the ECO leaves as it is. The ECO stages also ran with the flow scripts of the later commit b4f8967 (signals from M2, no bans in the flow) on the same closed layout, and ended with +2.1 ps of setup at SS, +7.4 ps of hold at FF and no banned cell. A closed layout from that flow, which keeps SLVT flip-flops, has not been through the ECO.
