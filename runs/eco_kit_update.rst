@@ -82,7 +82,7 @@ On the copy with banned cells, the swap took 24 ``SDFHx1`` and 2 ``SDFHx2`` flop
 Sign-off and own checks
 -----------------------
 
-The sign-off command ran on the ECO layout in parts, each with ``--only`` on four cores and with ``-D base=`` naming the copy of the closed layout: ``timing,frozen``, ``lock,layout,frozen,goals``, ``drc,lvs``, ``equiv,structure,crossings,size`` (``crossings`` again on its own, after the first try read a Liberty file that make was writing at the time), all against ``signoff/sf_slice_eco.toml``. The synthesized netlist that ``equiv`` and ``size`` read was made again from commit a0babaa, and its sum equals the one that the base build recorded.
+The sign-off command ran on the ECO layout in parts, each with ``--only`` on three or four cores and with ``-D base=`` naming the copy of the closed layout: ``timing,frozen``, ``lock,layout,frozen,goals``, ``drc,lvs``, ``equiv,structure,crossings,size`` (``crossings`` again on its own, after the first try read a Liberty file that make was writing at the time), all against ``signoff/sf_slice_eco.toml``. The synthesized netlist that ``equiv`` and ``size`` read was made again from commit a0babaa, and its sum equals the one that the base build recorded.
 
 .. list-table::
    :header-rows: 1
