@@ -54,12 +54,10 @@ kit-update-case:
 # Run one ECO stage on the updated kit
 # The flow's scripts read the kit from FLOW_HOME, so the stage points it at the copy.
 ECO_ENV = FLOW_HOME=$(abspath $(KIT_HOME)) FLOW_DIR=$(ECO_DIR) FLOW_THREADS=$(ECO_THREADS) FLOW_SDC=$(FLOW_SDC)
-# Give the router the ECO's own thread count, whatever the flow's is
-ECO_RUN = $(subst -threads $(FLOW_THREADS),-threads $(ECO_THREADS),$(ROUTER_RUN))
 define eco_stage
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "eco stage $(1)"
-	@$(ECO_ENV) $(ECO_RUN) eco/$(1).tcl > $(ECO_DIR)/logs/$(2).log 2>&1 || { tail -30 $(ECO_DIR)/logs/$(2).log; echo "eco stage $(1) failed, log $(ECO_DIR)/logs/$(2).log"; exit 1; }
+	@$(ECO_ENV) $(ROUTER_RUN) eco/$(1).tcl > $(ECO_DIR)/logs/$(2).log 2>&1 || { tail -30 $(ECO_DIR)/logs/$(2).log; echo "eco stage $(1) failed, log $(ECO_DIR)/logs/$(2).log"; exit 1; }
 	@grep -h "^eco:\|^WNS\|^TNS\|^cells:\|^banned\|^wire values\|^MISS\|^router violations" $(ECO_DIR)/logs/$(2).log || true
 endef
 
@@ -95,7 +93,7 @@ eco-timing: $(ECO_DIR)/$(ECO_TIMING_STAGE).odb
 	@for mode in func shift; do \
 	  echo "eco timing $(ECO_TIMING_STAGE), $$mode mode"; \
 	  $(ECO_ENV) TIMING_STAGE=$(ECO_TIMING_STAGE) TIMING_MODE=$$mode TIMING_SPEF=$(ECO_TIMING_SPEF) \
-	    $(ECO_RUN) eco/timing.tcl > $(ECO_DIR)/logs/timing_$(ECO_TIMING_STAGE)_$$mode.log 2>&1 \
+	    $(ROUTER_RUN) eco/timing.tcl > $(ECO_DIR)/logs/timing_$(ECO_TIMING_STAGE)_$$mode.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/logs/timing_$(ECO_TIMING_STAGE)_$$mode.log; exit 1; }; \
 	  grep -h "^timing \|^MISS\|^PASS" $(ECO_DIR)/logs/timing_$(ECO_TIMING_STAGE)_$$mode.log; \
 	done
@@ -127,7 +125,7 @@ define handoff_views
 	@for corner in SS TT FF; do \
 	  echo "hand-off view of $(1) at $$corner"; \
 	  FLOW_HOME=$(abspath $(2)) FLOW_DIR=$(1) FLOW_THREADS=$(ECO_THREADS) VIEW_DIR=$(3) VIEW_CORNER=$$corner \
-	  VIEW_SDC=$(1)/view_sdc/sf_slice_func.sdc $(ECO_RUN) eco/views.tcl > $(1)/logs/views_$$corner.log 2>&1 \
+	  VIEW_SDC=$(1)/view_sdc/sf_slice_func.sdc $(ROUTER_RUN) eco/views.tcl > $(1)/logs/views_$$corner.log 2>&1 \
 	    || { tail -20 $(1)/logs/views_$$corner.log; exit 1; }; \
 	done
 	cp $(1)/final.gds $(3)/sf_slice.gds
@@ -184,7 +182,7 @@ eco-power-table: eco-power-ratio base-power-ratio
 ECO_CASE_DIR ?= build/eco_case
 $(ECO_CASE_DIR)/base/final.def: $(ECO_DIR)/0_base.odb tests/cases/eco_banned_cells.tcl
 	@mkdir -p $(ECO_CASE_DIR)
-	CASE_BASE=$(ECO_DIR)/0_base.odb CASE_DIR=$(ECO_CASE_DIR)/base $(ECO_RUN) tests/cases/eco_banned_cells.tcl \
+	CASE_BASE=$(ECO_DIR)/0_base.odb CASE_DIR=$(ECO_CASE_DIR)/base $(ROUTER_RUN) tests/cases/eco_banned_cells.tcl \
 	  > $(ECO_CASE_DIR)/case.log 2>&1 || { tail -20 $(ECO_CASE_DIR)/case.log; exit 1; }
 	@grep -c "^case: .* -> " $(ECO_CASE_DIR)/case.log | sed 's/$$/ instances swapped to banned cells/'
 
@@ -200,7 +198,7 @@ eco-checks: $(ECO_DIR)/final.odb $(ECO_DIR)/reports/base_outline.txt $(ECO_DIR)/
 	@status=0; \
 	echo "check-floorplan on $(ECO_DIR)/final.odb"; \
 	$(ECO_ENV) CHECK_DESIGN=$(ECO_DIR)/final.odb CHECK_SETTINGS=flow/settings.tcl CHECK_START=$(ECO_DIR)/reports/base_outline.txt \
-	  $(ECO_RUN) scripts/check_floorplan.tcl || status=1; \
+	  $(ROUTER_RUN) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_RECORD=$(ECO_DIR)/reports/base_scan_chains.txt \
 	  SCAN_DIR=$(CHECKS_DIR)/scan/eco_final || status=1; \
 	$(MAKE) --no-print-directory check-xprop || status=1; \
@@ -216,3 +214,10 @@ signoff-eco:
 	signoff run signoff/sf_slice_eco.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
+
+# Run the ECO's layout sessions on its own thread count
+# The setting is private, so that a base layout built on the way keeps the
+# flow's count and repeats exactly.
+ECO_LAYOUT_TARGETS = $(ECO_DIR)/1_swap.odb $(ECO_DIR)/2_repair.odb $(ECO_DIR)/final.odb eco-timing eco-handoff \
+  base-handoff eco-checks $(ECO_CASE_DIR)/base/final.def
+$(ECO_LAYOUT_TARGETS): private FLOW_THREADS = $(ECO_THREADS)

@@ -29,9 +29,9 @@ proc report_wire_values {} {
 }
 
 # Extract the routed wires with the updated rules and time them
-proc extract_updated {name args} {
+proc extract_updated {name} {
   global platform_dir report_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$args
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $report_dir/$name.spef
   read_spef $report_dir/$name.spef
 }
@@ -61,4 +61,17 @@ proc check_banned {} {
 proc slvt_share {} {
   lassign [count_cells] cells slvt
   return [expr {100.0 * $slvt / max($cells, 1)}]
+}
+
+# Signal nets with two pins or more and no wires
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }

@@ -8,6 +8,12 @@ read_constraints_with_tree
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 
+# Options that only the router's repair takes, from its hook
+set repair_tool_options {}
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/eco_repair_options.tcl]} {
+  source $::env(FLOW_HOOKS)/eco_repair_options.tcl
+}
+
 # SLVT share at which repair stops picking SLVT cells, in percent
 # Repair can add a few hundred cells in one round, so it stops two points
 # short of the limit.
@@ -173,8 +179,8 @@ for {set round 1} {$misses > 0 && $round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   split_slow_nets
   repair_design -slew_margin $eco_slew_margin -cap_margin 0
-  repair_timing -setup_margin 0 -hold_margin $eco_hold_margin_ps \
-    -skip_cell_moves -skip_buffer_removal -skip_remap {*}$vt_options
+  repair_timing -setup_margin 0 -hold_margin $eco_hold_margin_ps -skip_buffer_removal \
+    {*}$repair_tool_options {*}$vt_options
   keep_start_places $masters_before
 
   # Place new and resized cells only
@@ -241,7 +247,7 @@ for {set round 1} {$misses > 0 && $round <= $eco_rounds} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  if {[llength $touched] > 0} {
+  if {[llength $touched] > 0 || [llength [unrouted_nets]] > 0} {
     detailed_route {*}$route_options
   }
   set violations [router_violations $report_dir/repair_check.rpt]
@@ -252,6 +258,10 @@ for {set round 1} {$misses > 0 && $round <= $eco_rounds} {incr round} {
     puts "router violations after call $call: $violations"
   }
   if {$violations > 0} break
+  set unrouted [unrouted_nets]
+  if {[llength $unrouted] > 0} {
+    flow_fail "[llength $unrouted] nets have no wires after round $round, such as [[lindex $unrouted 0] getName]"
+  }
 
   # Judge the round on its own wires
   check_banned

@@ -10,10 +10,13 @@ set db [ord::get_db]
 report_wire_values
 
 # Time the closed layout on the updated extraction rules
-# Faults are let through here, because a banned cell whose pins differ from
-# its replacement's leaves opens until the swap is routed.
+# A layout whose banned cells were put in after routing has opens, which
+# extraction refuses, so such a layout is timed on its global routes.
 define_process_corner -ext_model_index 0 X
-extract_updated swap_before -allow_connection_faults
+if {[catch {extract_updated swap_before} message]} {
+  puts "eco: the closed layout was not extracted ($message), so it is timed on its global routes"
+  estimate_parasitics -global_routing
+}
 report_corners swap_before.rpt
 
 # Take out the fill, so that cells that grow can be legalized
@@ -73,10 +76,8 @@ proc same_footprint {old new} {
   return 1
 }
 
-# Swap every banned instance
-global_route -start_incremental
-set swapped {}
-set regrown {}
+# Plan a replacement for every banned instance
+set plan {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -86,13 +87,64 @@ foreach inst [$block getInsts] {
   if {$new_master eq "NULL"} {
     flow_fail "the layout has no master $new_name for [$inst getName]"
   }
-  set in_place [same_footprint $master $new_master]
-  if {![$inst swapMaster $new_master]} {
-    flow_fail "[$inst getName] could not take $new_name"
-  }
-  dict lappend swapped "[dict get $banned_groups $name] -> $new_name" [$inst getName]
+  lappend plan [list $inst $new_master [same_footprint $master $new_master] "[dict get $banned_groups $name] -> $new_name"]
+}
+
+# Swap in place where the footprint is the same
+# This is done outside an incremental global route, because such a session
+# takes the wires off every net whose cells change, and these keep their pins.
+set swapped {}
+set regrown {}
+foreach item $plan {
+  lassign $item inst new_master in_place key
   if {!$in_place} {
-    lappend regrown $inst
+    lappend regrown $item
+    continue
+  }
+  if {![$inst swapMaster $new_master]} {
+    flow_fail "[$inst getName] could not take [$new_master getName]"
+  }
+  dict lappend swapped $key [$inst getName]
+}
+
+# Swap the rest, legalize them and route their nets again
+if {[llength $regrown] > 0} {
+  global_route -start_incremental
+  set moved {}
+  foreach item $regrown {
+    lassign $item inst new_master in_place key
+    if {![$inst swapMaster $new_master]} {
+      flow_fail "[$inst getName] could not take [$new_master getName]"
+    }
+    dict lappend swapped $key [$inst getName]
+    lappend moved $inst
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $moved} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set nets {}
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  global_route -end_incremental
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
 set total 0
@@ -103,37 +155,10 @@ foreach key [lsort [dict keys $swapped]] {
 }
 puts "eco: $total banned instances swapped, [llength $regrown] of them with a new footprint"
 
-# Legalize cells whose footprint changed and route their nets again
-if {[llength $regrown] > 0} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $regrown} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  set nets {}
-  foreach inst $regrown {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-}
-global_route -end_incremental
-if {[llength $regrown] > 0} {
-  foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+# Route every net that has lost its wires
+set unrouted [unrouted_nets]
+puts "eco: [llength $unrouted] nets to route after the swap"
+if {[llength $unrouted] > 0} {
   detailed_route -output_drc $report_dir/swap_drc.rpt -verbose 1 \
     -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
   set violations [router_violations $report_dir/swap_check.rpt]
@@ -141,6 +166,10 @@ if {[llength $regrown] > 0} {
   if {$violations > 0} {
     save_stage 1_swap
     flow_fail "$violations router violations after the swap, listed in $report_dir/swap_check.rpt"
+  }
+  set unrouted [unrouted_nets]
+  if {[llength $unrouted] > 0} {
+    flow_fail "[llength $unrouted] nets have no wires after the swap, such as [[lindex $unrouted 0] getName]"
   }
 }
 

@@ -40,6 +40,8 @@ The repair stage runs the rounds of the base flow's repair stage on the updated 
 
 The slew misses lie on two-pin nets whose router detours cross the inner macros. Repair's own buffer lands beside one end of the net, so the detour stays on one net. Each round now splits such a net with a buffer at the midpoint of its ends, which the legalizer moves into the nearest row. That took the slew misses from three to one after three rounds.
 
+On the copy with banned cells, the first swap ran inside an incremental global route, and the router took the wires off the 146 nets of all 31 swapped cells (GRT-1278). It routed them again only because four of the cells had a new footprint, so a layout whose banned cells all swap in place would have been left with open nets. Swaps in place now run outside that session, the stage routes every net that has lost its wires, and it fails on any that are still open. The same copy then gave 12 nets to route, those of the four cells with a new footprint.
+
 Results
 -------
 
