@@ -110,7 +110,7 @@ The sign-off command ran on the ECO layout in parts, each with ``--only`` on thr
    * - goals of the bench
      - not measured, because the bench was not run in these parts
 
-``make eco-checks`` passed: floorplan (banned cells 0, 16 chains), scan flush of ``final.v``, the four-state run, cells (6.64% SLVT, 0 banned) and the power ratio. The cell check failed on the copy with banned cells (31 banned cells, at most 0), and the kit update on the platform without M4. ``make eco-db`` from that copy swapped all 31 instances and ended with +0.9 ps of setup at SS and no banned cell.
+``make eco-checks`` passed: floorplan (banned cells 0, 16 chains), scan flush of ``final.v``, the four-state run, cells (6.64% SLVT, 0 banned) and the power ratio. The cell check failed on the copy with banned cells (31 banned cells, at most 0), and the kit update on the platform without M4. ``make eco-db`` from that copy swapped all 31 instances and ended with +2.4 ps of setup at SS and no banned cell.
 
 Power
 -----
