@@ -139,7 +139,7 @@ eco-handoff: $(ECO_DIR)/final.gds
 	$(call handoff_views,$(ECO_DIR),$(KIT_HOME),$(ECO_DIR)/handoff)
 
 # The closed base layout's views, on the installed kit
-BASE_VIEW_DIR ?= $(ECO_BASE_DIR)/handoff_views
+BASE_VIEW_DIR ?= $(ECO_BASE_DIR)/handoff
 base-handoff: $(ECO_BASE_DIR)/final.gds
 	$(call handoff_views,$(ECO_BASE_DIR),$(FLOW_HOME),$(BASE_VIEW_DIR))
 

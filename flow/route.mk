@@ -54,20 +54,9 @@ $(FLOW_DIR)/final.gds: $(call stamp,scripts/gds_merge.py $(FLOW_DIR)/final.odb)
 	  > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; rm -f $@; exit 1; }
 	@grep -h "^vias\|^cells\|^pins\|^wrote" $(FLOW_DIR)/logs/gds.log
 
-# Gather the views that chip integration takes
-# Each Liberty view is written in a session of its own corner.
-HANDOFF_DIR := $(FLOW_DIR)/handoff
-handoff: $(HANDOFF_DIR)/sf_slice_slow.lib $(HANDOFF_DIR)/sf_slice_fast.lib $(FLOW_DIR)/final.gds
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/sf_slice.gds
-	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/sf_slice.v
-	cp $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/sf_slice.spef
-	cp constraints/sf_slice.sdc constraints/sf_slice_func.sdc constraints/sf_slice_shift.sdc $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
-
-$(HANDOFF_DIR)/sf_slice_%.lib: $(call stamp,flow/handoff.tcl flow/settings.tcl constraints/sf_slice_func.sdc $(FLOW_DIR)/final.odb)
-	@mkdir -p $(HANDOFF_DIR) $(FLOW_DIR)/logs
-	@echo "hand-off view at the $* corner"
-	@HANDOFF_CORNER=$* $(ROUTER_RUN) flow/handoff.tcl > $(FLOW_DIR)/logs/handoff_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/handoff_$*.log; exit 1; }
+# Gather the views that chip integration takes, of the base layout and of the ECO's
+# The recipes stand in eco/eco.mk, which writes both sets the same way.
+handoff: base-handoff eco-handoff
 
 # Report skew and insertion delay of any saved stage
 clock-report:
