@@ -276,3 +276,12 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 
      - 0
      - 8,241
+   * - Kit-update ECO on the closed base of a250430, and its sign-off
+     - eco_closed_base.rst
+     - sign-off of the ECO configuration (PASS, 29 checks), own checks pass
+     - +76.9 (extracted, sign-off, updated kit)
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0
+     - 9,200

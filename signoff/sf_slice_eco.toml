@@ -3,10 +3,16 @@ design = "design.json"
 
 # The layout, the closed base layout and the updated kit can be set for a run of
 # another build: -D layout=FOLDER -D base=FOLDER -D kit=FOLDER
+# Power is measured over the window that the run prints, as for the base. The
+# idle figure is the same check on the idle run:
+#   -D power_run=test=idle -D power_from=idle_from_ns -D power_to=idle_to_ns
 [vars]
 layout = "build/eco"
 base = "build/flow"
 kit = "build/kit/platforms/asap7"
+power_run = "test=workload"
+power_from = "load_from_ns"
+power_to = "load_to_ns"
 
 [files]
 synth = "build/synth/sf_slice.v"
@@ -80,6 +86,12 @@ max = 0
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["sim/fakeram7_2048x39.v"]
+
+# Leave out reset and the start-up write, which the load window does not hold
+[power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [[mode]]
 name = "func"

@@ -1,51 +1,54 @@
 # sf_slice: two-level snoop filter slice
 
-`sf_slice` is one of the eight snoop filter slices of a server compute chiplet. It records which of the chiplet's sixteen cores (four clusters of four) may hold each line that the interleave maps to it, in a 2-way, 2048-set filter per cluster and an 8-way, 2048-set global filter, every entry under a (39,32) SEC-DED code in its own `fakeram7_2048x39` macro. Four cluster ports bring requests in and send invalidations and completions out. A 128-bit credit-based flit link to the die-to-die adapter carries remote snoops, configuration and error reports. The block is one flat level on ASAP7 with a 943 ps `clk` and an 800 MHz `fclk`.
+`sf_slice` is one of the eight snoop filter slices of a server compute chiplet. It records which of the chiplet's sixteen cores (four clusters of four) may hold each line that the interleave maps to it, in a 2-way, 2048-set filter per cluster and an 8-way, 2048-set global filter, every entry under a (39,32) SEC-DED code in its own `fakeram7_2048x39` macro. Four cluster ports bring requests in and send invalidations and completions out. A 128-bit credit-based flit link to the die-to-die adapter carries remote snoops, configuration and error reports. A tracker of 24 entries holds the lines whose victims are in flight. The block is one flat level on ASAP7 with a 943 ps `clk` and an 800 MHz `fclk`.
 
-<img src="doc/images/sf_slice_placed.png" width="260" alt="Repaired layout of sf_slice: sixteen macros in two tiers, cells in the four channels, the centre column, the centre channel and the south strip">
+<img src="doc/images/sf_slice_layout.png" width="260" alt="Closed layout of sf_slice: sixteen macros in two tiers, with the cells of each unit coloured in the four channels, the centre column, the centre channel and the south strip">
 
-The picture is the repaired layout of the frozen netlist (cells and macros, without wires), drawn by `make layout-picture PICTURE_STAGE=9_eco` from the layout of commit 7b427b5 that the last sign-off run read.
+The picture is the closed base layout, drawn by `make layout-picture PICTURE_STAGE=final` from the layout that `make signoff` built at commit a250430. Macros are dark grey. Cells are coloured by unit: cluster ports orange, way banks light blue, the filter pipeline green, ingress and tracker yellow, the flit link pink, configuration and scrub red, back-invalidation dark blue, and the few cells that trace to no unit grey. Each way bank sits in the channel beside its macros, the shared pipeline, ingress and tracker fill the centre column and the centre channel, and the link runs along the south strip under its pins.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 77d3ade (doc/spec.rst, RTL freeze). The last whole run of the sign-off command, on the layout that the flow of commit 7b427b5 built, gave `SIGNOFF FAIL` (runs/signoff_final.rst). Of its 28 judged checks 26 pass, including setup and hold in both modes at three corners, routing, LVS, IR drop, equivalence, gate-level runs, coverage and mutants. Two fail, and both are listed: two pins 3% and 9% over the slew limit at SS, and two DRC markers of one rule at cell pins. `make signoff` has run once in full, at commit 5a5bdc6 (runs/signoff_third.rst), and the project's own checks pass on the final layout, with the utilization miss pending.
+This commit is the candidate for release 1.0. The sign-off command was run on both databases at its parent commits, and `make signoff` runs again from a clean clone of it.
 
-Closed: the specification, interface and review table (R1 to R17, with the second review's five cases and the later clocking and outline changes); the protocol models; the RTL and its testbench, which pass the sign-off command's design, bench, coverage, mutant, equivalence and gate-level checks; scan, clock trees, routing, the repair stage on the routed layout, fill, GDS and the hand-off views; setup and hold in both modes at three corners; the power grid and IR drop; the idle power target, met by a block-level clock gate. Open, each in signoff/pending with its figure: the two slew pins on long scan-stitch hops that the router detours round the centre crossing, the two V0.M1.AUX.3 markers, and the starting utilization, which the macros' outline rules out. The kit-update ECO has not started.
+The base database is **signed off**. `make signoff` from a clean clone of commit a250430 gave `SIGNOFF PASS` (28 checks), and the project's own checks passed (runs/signoff_closing.rst). The RTL was frozen at 77d3ade and changed three times since, each for a reason named in its commit (doc/spec.rst, RTL freeze): the tracker went to 24 entries, a read records the damaged ways that its tries found, and tracker entries are selected by index compare.
 
-| Target | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| `clk` setup at SS with OCV | 943 ps, slack at least 0 | +29.5 ps (extracted, sign-off) | runs/signoff_final.rst |
-| Hold at FF | slack at least 0 | +10.1 ps (extracted, sign-off) | runs/signoff_final.rst |
-| `fclk` | 1250 ps | met | runs/signoff_final.rst |
-| Scan shift at 100 MHz | met | +582 ps setup at SS | runs/signoff_final.rst |
-| Port budgets, skew at port registers | as specified | met; `clk` port skew 23.0 ps at SS (at most 47.2 ps) | runs/signoff_final.rst |
-| Slew, load, port buffers | Liberty limits, a buffer at every port | 2 pins over at SS (0.3476 and 0.3288 ns against 0.32, miss); every port buffered | runs/signoff_final.rst |
-| Routing | M1 to M7, no violation | 0 | runs/signoff_final.rst |
-| DRC | no class beyond a stock block's | 2 markers of V0.M1.AUX.3 (miss) | runs/signoff_final.rst |
-| LVS | clean | passes | runs/signoff_final.rst |
-| Static IR drop | at most 3% per rail | 1.19% VDD, 1.41% VSS | runs/signoff_final.rst |
-| Hit latency | at most 10 cycles | 8 | bench run `latency` (`make sim`), d3dd5a1 |
-| Sustained rate | at least 0.5 requests a cycle | 0.500 | bench run `workload` (`make sim`), d3dd5a1 |
-| Idle power | at most 15% of full load | 10.6% (1.434 against 13.590 mW of standard cells, sign-off power check on the `idle` and `workload` runs), 9.7% by check-power-ratio | sign-off power check on the base layout of a0babaa, runs/power_reconciliation.rst |
-| Power at full load | (no limit) | 120.0 mW in the load window: 13.6 mW of standard cells (5.2 mW of it in the clock network), 26.4 mW of macros by their Liberty (estimate) and the 5 mW a macro that IR drop is judged at | sign-off power check on the base layout of a0babaa, runs/power_reconciliation.rst |
-| Outline aspect | 1.2 to 1.6 | 1.500 (233.118 x 349.650 um) | check-floorplan, 7b427b5 |
-| Starting utilization | 53% | 22.2% (miss: the macros set the outline) | check-floorplan, 7b427b5 |
-| Final utilization | (plan's definition) | 30.1% (8,232 um2 of placed cells) | check-floorplan on the repaired layout, 7b427b5 |
-| Scan | 16 chains, domains apart | 14 chains of 631 to 632 in `clk`, 2 of 510 and 511 in `fclk`, all flushed | check-scan on the final netlist, 7b427b5 |
-| SLVT share | at most 35% of cells | 6.57% | check-cells on the repaired layout, 7b427b5 |
-| Cells banned by the kit update | none after the ECO | 0 SLVT sequential, 0 xp33 (before the ECO) | check-cells, 7b427b5 |
-| Instances | planned size from synthesis (50,000 was an estimate) | 35,524 at synthesis with 24 tracker entries (`make synth`, d3dd5a1); 55,397 placed with 16 entries (7b427b5) | sign-off size check |
-| Equivalence | proved | proved, placed netlist in CI and final netlist in sign-off | runs/signoff_final.rst |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, d3dd5a1 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches, no exclusion | `signoff run --only lock,design,bench,coverage,mutants`, d3dd5a1 |
-| Gate-level runs | every run, synthesized and final netlists | 24 of 24 | runs/signoff_final.rst |
-| Protocol model check | no error, no deadlock | passes (`make model`) | doc/protocol_model.rst |
+The ECO database, the base after the kit update, is **signed off** too. The ECO swapped all 172 banned cells in place and needed no repair, and `signoff run signoff/sf_slice_eco.toml` gave `SIGNOFF PASS` (29 checks, the frozen check included) under the new wire capacitance, with the own checks passing (runs/eco_closed_base.rst).
 
-Every run that decided something is in runs/runs.rst with its record, and runs/signoff.csv holds the figures of the last recorded sign-off run. The design is one flat level, so flat timing across a hierarchy does not apply.
+Closed: the specification, interface and review table (R1 to R26); the protocol models; the RTL and its testbench, which pass the sign-off command's design, bench, coverage, mutant, fault, equivalence and gate-level checks; scan, clock trees, routing, the repair stage on the routed layout, fill, GDS and the hand-off views of both databases; setup and hold in both modes at three corners; slew, load and DRC; the power grid and IR drop; the idle power target; the outline at aspect 1.6 within the specification's die area; the kit update and the ECO. Open, in signoff/pending with its figure and cause: the starting utilization, 29.5% against 53%, which the macros' outline rules out.
+
+| Target | Limit | Base database | ECO database (updated kit) | Run |
+| --- | --- | --- | --- | --- |
+| `clk` setup at SS with OCV | 943 ps, slack at least 0 | +102.9 ps | +76.9 ps | runs/signoff_closing.rst, runs/eco_closed_base.rst |
+| Hold at FF | slack at least 0 | +10.4 ps | +9.8 ps | as above |
+| `fclk` | 1250 ps | met | met | as above |
+| Scan shift at 100 MHz | met | +680 ps setup at SS | +675 ps setup at SS | as above |
+| Port budgets, skew at port registers | as specified | met; `clk` port skew 12.9 ps at SS (at most 47.2 ps) | met; `clk` port skew 16.3 ps at SS | as above |
+| Slew, load, port buffers | Liberty limits, a buffer at every port | 0 pins over; worst slew 0.210 ns at SS (at most 0.32) | 0 pins over; worst slew 0.226 ns at SS | as above |
+| Routing | M2 to M7 (M1 for pins), no violation | 0 | 0 | as above |
+| DRC | no class beyond a stock block's | 0 judged markers | 0 judged markers | as above |
+| LVS | clean | passes | passes | as above |
+| Static IR drop | at most 3% per rail | 1.17% VDD, 1.66% VSS | 1.09% VDD, 1.54% VSS | as above |
+| Die area | at most 76,500 um2 | 76,412 um2 (218.538 x 349.650 um, aspect 1.600) | same outline | as above |
+| Starting utilization | 53% | 29.5% (miss: the macros set the outline) | same | check-floorplan, a250430 |
+| Hit latency | at most 10 cycles | 8 | same RTL | sign-off bench, a250430 |
+| Sustained rate | at least 0.5 requests a cycle | 0.500 | same RTL | sign-off bench, a250430 |
+| Idle power | at most 15% of full load | 11.9% (1.665 against 13.962 mW of standard cells); 11.0% by check-power-ratio | 11.8% (1.670 against 14.165 mW); 10.8% by check-power-ratio | sign-off power check at TT on the bench's idle and load windows, runs/eco_closed_base.rst |
+| Power at full load | (no limit) | 120.3 mW: 14.0 mW of standard cells (6.2 mW in the clock network) and 106.3 mW of macros (estimate) | 120.5 mW: 14.2 mW of standard cells (6.2 mW in the clock network) | sign-off power check at TT on the bench's idle and load windows, runs/eco_closed_base.rst |
+| SLVT share | at most 35% of cells | 2.89% | 2.62% | check-cells |
+| Cells banned by the kit update | none after the ECO | 172 (62 SLVT flip-flops, 110 SLVT clock gates) | 0 | eco-banned, runs/eco_closed_base.rst |
+| Scan | 16 chains, domains apart | 14 chains of 676 and 677 in `clk`, 2 of 510 and 511 in `fclk`, all flushed | same chains, flushed | check-scan |
+| Instances | about 50,000 planned | 35,575 at synthesis (24 tracker entries), 62,925 placed with taps and fill | same cells, 172 resized by the swap, none added, moved or removed | sign-off size check |
+| Equivalence | proved | proved, placed netlist in CI and final netlist in sign-off | proved in sign-off | as above |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | same RTL | runs/signoff_closing.rst |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches, no exclusion | same RTL | runs/signoff_closing.rst |
+| Gate-level runs | every run, synthesized and final netlists | 24 of 24 | 24 of 24 | as above |
+| Protocol model check | no error, no deadlock | passes (`make model`) | same RTL | doc/protocol_model.rst |
+
+Every run that decided something is in runs/runs.rst with its record, and runs/signoff.csv holds the figures of the last recorded sign-off run of each configuration. The design is one flat level, so flat timing across a hierarchy does not apply. Timing through a macro rests on the kit's typical-only SRAM view, derated by 10%, and the macros' power on their Liberty and the specification's 5 mW each, so those figures are estimates.
 
 ## What you need
 
-The sign-off command `signoff` is the project's sign-off; only `SIGNOFF PASS` from it is signed off. The flow also uses the team's synthesis, place-and-route, simulation and equivalence tools, which tools/README.rst lists with their versions and the steps that they run. Open tools: Verilator, Yosys, OpenROAD, KLayout, ImageMagick for the picture, and Debian's `rumur` for the protocol models. The ASAP7 kit is read in place from `$FLOW_HOME/platforms/asap7`.
+The sign-off command `signoff` is the project's sign-off; only `SIGNOFF PASS` from it is signed off. The flow also uses the team's synthesis, place-and-route, simulation and equivalence tools, which tools/README.rst lists with their versions and the steps that they run. Open tools: Verilator, Yosys, OpenROAD, KLayout, Python 3 with NumPy for the layout picture, and Debian's `rumur` for the protocol models. The ASAP7 kit is read in place from `$FLOW_HOME/platforms/asap7`, and the kit update writes its updated copy into build/kit.
 
 ## How to run
 
@@ -58,22 +61,27 @@ The sign-off command `signoff` is the project's sign-off; only `SIGNOFF PASS` fr
 | `make synth` | synthesis at the slow corner into build/synth |
 | `make place` | floorplan, scan, power grid, placement and repair into build/flow |
 | `make cts route eco final gds` | clock tree, routing, the repair stage on the routed layout, the final database and the GDS |
-| `make handoff` | GDS, netlist, SPEF, constraints, abstract LEF and a Liberty view for each corner in build/flow/handoff |
-| `make signoff` | all of the above from a clean checkout, then the sign-off command with `--record` and the own checks |
+| `make kit-update` | the updated kit in build/kit |
+| `make eco-db eco-gds` | the ECO on the closed layout into build/eco, and its GDS |
+| `make handoff` | GDS, netlist, SPEF, constraints by mode, abstract LEF and Liberty at SS, TT and FF, of the base layout in build/flow/handoff and of the ECO layout in build/eco/handoff |
+| `make signoff` | all of the above from a clean checkout, then the sign-off command with `--record` on signoff/sf_slice.toml and signoff/sf_slice_eco.toml and the own checks of both layouts |
 | `make check-floorplan` | the floorplan and scan check |
 | `make check-scan check-xprop check-cells check-power-ratio` | the project's own checks, and `make check-cases` shows each failing on its bad input |
+| `make eco-checks eco-banned eco-power-table` | the own checks of the ECO layout, the banned cells by group in both layouts, and idle and full-load power of both |
+| `make crossings` | the nets that cross each column of macros, by unit |
 
-`build/` holds every result and is never committed. Make redoes a stage when the content of its inputs changes. The flow runs on eight threads, and a run repeats exactly at the same thread count.
+`build/` holds every result and is never committed. Make redoes a stage when the content of its inputs changes. The flow runs on eight threads and the ECO on four, and a run repeats exactly at the same thread count.
 
 ## Documents
 
 - doc/spec.rst: the specification, with its sizes, budgets, clocking, power and the RTL freeze.
 - doc/interface.rst: ports, messages, registers, ordering, errors and reset, complete enough to verify from.
-- doc/floorplan.rst: the floorplan, pins and grid, with their arithmetic.
+- doc/floorplan.rst: the floorplan, pins, grid and scan chains, with their arithmetic.
+- doc/eco.rst: the kit update and the ECO, with their targets and sign-off.
+- doc/integration.rst: how you place, connect and time the block, with the hand-off views, outline, pins, supply, clocks, resets, scan, port budgets, power and open items.
 - doc/design_review.rst: the review findings and the tests or runs that cover them.
 - doc/protocol_model.rst: the protocol models, their findings and the cases they gave the testbench.
 - doc/verification.rst: the testbench runs and what each checks.
 - doc/checks.rst: the project's own checks beside the sign-off command.
-- doc/integration.rst: how you place, connect and time the block, with the hand-off views, outline, pins, supply, clocks, resets, scan, port budgets, power and open items.
 - runs/runs.rst: the table of runs, with a record of each run that decided something.
 - signoff/pending: every open item with its figure.
