@@ -1,7 +1,7 @@
 Kit update and ECO
 ==================
 
-The late kit update bans every SLVT sequential cell and every ``xp33`` cell, and raises wire capacitance per unit length by 12% on M1 to M4 and by 8% on M5 to M7. The slice takes it as an ECO on the closed layout of the base flow. The ECO keeps the outline, pins, macros and the place of every cell of that layout, and leaves the RTL, the constraints and the flow's scripts as they are. It reads them, with the updated kit in place of the installed one. No RTL or testbench change is needed, so ``eco/`` holds no patch.
+The late kit update bans every SLVT sequential cell and every ``xp33`` cell, and raises wire capacitance per unit length by 12% on M1 to M4 and by 8% on M5 to M7. The slice takes it as an ECO on the closed layout of the base flow, and the signed-off ECO database was made from the closed base layout of commit a250430. The ECO keeps the outline, pins, macros and the place of every cell of that layout, and leaves the RTL, the constraints and the flow's scripts as they are. It reads them, with the updated kit in place of the installed one. No RTL or testbench change is needed, so ``eco/`` holds no patch.
 
 Updated kit
 -----------
@@ -44,7 +44,7 @@ Each stage runs the router on four threads (``ECO_THREADS``) with ``FLOW_HOME`` 
      - the base build's ``final.odb``, ``final.def`` and ``final.v`` from ``ECO_BASE_DIR`` (``build/flow``)
    * - ``1_swap``
      - ``eco/swap.tcl``
-     - times the closed layout on the updated rules, takes out the fill, and swaps each banned instance for its LVT twin or, for an ``xp33`` cell, the smallest allowed drive of the same function; cells whose footprint changes are legalized and their nets routed again
+     - times the closed layout on the updated rules, takes out the fill, and swaps each banned instance for its LVT twin or, for an ``xp33`` cell, the smallest allowed drive of the same function. A cell of the same footprint is swapped in place. Cells whose footprint changes are legalized and their nets routed again, and every net left without wires is routed.
    * - ``2_repair``
      - ``eco/repair.tcl``
      - repairs slew, load, setup and hold on the extracted wires in rounds, each round placing only new cells and routing only the nets that changed
@@ -71,7 +71,7 @@ Targets
    * - ``make eco-gds``
      - merges the GDS with the updated kit's LEFs, so a banned instance stops it
    * - ``make eco-handoff``, ``make base-handoff``
-     - GDS, abstract LEF, Liberty at SS, TT and FF, netlist, parasitics and constraints by mode, of the ECO layout in ``build/eco/handoff`` and of the closed layout in ``build/flow/handoff``
+     - GDS, abstract LEF, Liberty at SS, TT and FF, netlist, parasitics and constraints by mode, of the ECO layout in ``build/eco/handoff`` and of the closed layout in ``build/flow/handoff``. ``make handoff`` runs both.
    * - ``make eco-banned``
      - counts banned instances by group in both layouts
    * - ``make eco-power-table``
@@ -79,18 +79,68 @@ Targets
    * - ``make eco-checks``
      - the floorplan, scan, four-state, cell (no banned cell allowed) and power checks on the ECO layout, and ``make eco-cases``
    * - ``make signoff-eco``
-     - all of the above, then the sign-off command on ``signoff/sf_slice_eco.toml``
+     - ``make eco-db eco-gds eco-handoff eco-banned``, then the sign-off command on ``signoff/sf_slice_eco.toml`` and ``make eco-checks``
+   * - ``make signoff``
+     - builds the base layout and the ECO with both sets of views, runs the sign-off command on ``signoff/sf_slice.toml`` and ``signoff/sf_slice_eco.toml``, then the own checks of the base and ``make eco-checks eco-banned eco-power-table``
 
 Each Liberty view is written in a session of its own corner, from a copy of the constraints without ``set_driving_cell``. With several corners loaded, a view would take the slow corner's clock to output at the others too, and a driving cell would be counted into every input arc.
 
 Sign-off
 --------
 
-``signoff/sf_slice_eco.toml`` includes the locked limits, names the updated Liberty files and extraction rules for the SS, TT and FF corners, and keeps pins, pin order, outline, logic and placement of the closed layout in its ``[frozen]`` table. Its goals allow no moved and no removed cell of the closed layout. To judge another build, set the folders on the command line, for example ``-D layout=build/eco_trial -D base=build/base``.
+``signoff/sf_slice_eco.toml`` includes the locked limits, names the updated Liberty files and extraction rules for the SS, TT and FF corners, and keeps pins, pin order, outline, logic and placement of the closed layout in its ``[frozen]`` table. Its goals allow no moved and no removed cell of the closed layout. Like the base configuration, it measures power over the load window that the ``workload`` run prints. The idle figure is the same check with ``-D power_run=test=idle -D power_from=idle_from_ns -D power_to=idle_to_ns``. To judge another build, set the folders on the command line, for example ``-D layout=build/eco_trial -D base=build/base``.
 
 Bad inputs
 ----------
 
-``make eco-cases`` shows the cell check failing on a copy of the closed layout into which ``tests/cases/eco_banned_cells.tcl`` puts 26 SLVT flip-flops, one SLVT clock gate and four ``xp33`` cells, and the kit update stopping on a platform whose ``setRC.tcl`` lacks M4 (``tests/cases/kit_update_no_m4.sed``). The same copy serves as a start for the ECO (``make eco-db ECO_BASE_DIR=build/eco_case/base ECO_DIR=build/eco_case/eco``), which swaps all 31 instances.
+``make eco-cases`` shows the cell check failing on a copy of the closed layout into which ``tests/cases/eco_banned_cells.tcl`` puts 26 SLVT flip-flops, one SLVT clock gate and four ``xp33`` cells, and the kit update stopping on a platform whose ``setRC.tcl`` lacks M4 (``tests/cases/kit_update_no_m4.sed``). On the closed base layout the copy holds 203 banned cells, the layout's own 172 and these 31, and the check fails on them.
 
-The figures of the first ECO are in the run record *Kit update by ECO on the closed layout*.
+The same copy can serve as a start for the ECO (``make eco-db ECO_BASE_DIR=build/eco_case/base ECO_DIR=build/eco_case/eco``). That was run only on the older base of commit a0babaa, which had no banned cell of its own, and there the ECO swapped all 31 instances and legalized and routed again the four whose footprint changed (run record *Kit update by ECO on the closed layout*). No run of it on a copy of the closed base layout is recorded.
+
+Results on the closed base layout
+---------------------------------
+
+The ECO ran on the closed base layout of commit a250430, which the closing sign-off run had read (run record *Kit-update ECO on the closed base layout*). Synthesis and repair had used SLVT flip-flops and clock gates there, and each has an LVT twin of the same footprint. The swap stage therefore changed all 172 banned instances in place, moved no cell and left no net to route. Timed on the updated extraction rules, the swapped layout had no setup or hold miss, so the repair rounds changed nothing.
+
+The sign-off command gave ``SIGNOFF PASS sf_slice_eco`` with 29 checks. The frozen check found pins, pin order, outline, logic and placement unchanged, with 172 cells resized, none added, moved or removed, and no net routed again. ``make eco-checks`` passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Closed base layout, installed kit
+     - ECO layout, updated kit
+   * - SLVT flip-flops, latches and clock gates (``make eco-banned``)
+     - 62, 0, 110
+     - 0, 0, 0
+   * - ``xp33`` cells of any flavour
+     - 0
+     - 0
+   * - SLVT share (check-cells)
+     - 2.89%
+     - 2.62%
+   * - Setup slack at SS, hold slack at FF, functional mode
+     - +102.9 ps, +10.4 ps
+     - +76.9 ps, +9.8 ps
+   * - Setup slack at SS, shift mode
+     - +680 ps
+     - +675 ps
+   * - ``clk`` skew at the port registers, SS
+     - 12.9 ps
+     - 16.3 ps
+   * - Static IR drop, VDD and VSS
+     - 1.17%, 1.66%
+     - 1.09%, 1.54%
+   * - Standard-cell power, idle and full load (sign-off power check at TT)
+     - 1.665 mW, 13.962 mW (11.9%)
+     - 1.670 mW, 14.165 mW (11.8%)
+   * - Standard-cell power, idle and full load (``make eco-power-table``)
+     - 1.726 mW, 15.735 mW (11.0%)
+     - 1.733 mW, 16.005 mW (10.8%)
+   * - Sign-off verdict
+     - ``SIGNOFF PASS``, 28 checks
+     - ``SIGNOFF PASS``, 29 checks
+
+The base's timing, drop and full-load power come from the run record *Closing sign-off of the base layout*. Slack on paths through a macro rests on the SRAM's typical-only view, and the drop on the macros' Liberty power plus the specification's 5 mW each, so those figures are estimates. The ECO's sign-off run judged the drop at 123.7 mW, the power of the whole ``workload`` run, and the base's at 120.3 mW over the load window. The ECO's full-load standard-cell power is 1.5% above the base's.
+
+The swap's legalizing and rerouting and the repair's buffers had no work on this base. They were exercised on the older base and its test copy, in the run record *Kit update by ECO on the closed layout*.

@@ -3,12 +3,12 @@ Integration notes
 
 ``sf_slice`` is a hard block of the compute chiplet, one flat level on ASAP7 with sixteen ``fakeram7_2048x39`` macros. The chiplet places eight of them. Each slice talks to the four clusters over its west and east edges and to the die-to-die adapter over its south edge, and it takes its supply from M9. The interface specification gives the behaviour at the ports.
 
-Figures marked *base layout* come from the layout that the flow of commit a0babaa built. It is the layout that the last whole sign-off run read (run record *Sign-off run of the frozen netlist*), and the base database of the hand-off. The block is not signed off (see Open items).
+Two databases are handed off, and both are signed off. The base database is the closed base layout that ``make signoff`` built from a clean clone of commit a250430, with 24 tracker entries. The sign-off command gave ``SIGNOFF PASS`` on it with 28 checks (run record *Closing sign-off of the base layout*). The ECO database is the same layout after the kit update, on which the command gave ``SIGNOFF PASS`` with 29 checks, the frozen and lock checks included (run record *Kit-update ECO on the closed base layout*). Figures marked *base* come from the first run and figures marked *ECO* from the second. The ECO keeps the outline, pins, supply straps, macros and the place of every cell, so the outline, pins, supply straps and scan chains below hold for both databases.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/flow/handoff/``. The Liberty views are written from the final layout with its extracted wires and propagated clocks, in the functional mode, each in a session with only its own corner's libraries.
+``make handoff`` writes the views of the base layout into ``build/flow/handoff/`` and those of the ECO layout into ``build/eco/handoff/``, under the same file names. Each Liberty view is written from the final layout with its extracted wires and propagated clocks, in the functional mode, in a session that reads only its own corner's libraries. The ECO's views are written on the updated kit.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ Views
      - Content
      - Corner
    * - ``sf_slice.gds``
-     - Final layout with the kit's cell layouts merged in
+     - Final layout with the kit's cell layouts merged in (the updated kit's for the ECO)
      - 
    * - ``sf_slice.lef``
      - Abstract: size, pins, and obstructions on M1 to M9 over the whole outline
@@ -28,47 +28,54 @@ Views
      - 
    * - ``sf_slice.spef``
      - Parasitics extracted from the final layout
-     - the kit's one set of extraction rules
-   * - ``sf_slice_slow.lib``
+     - the kit's one set of extraction rules (the updated rules for the ECO)
+   * - ``sf_slice_SS.lib``
      - Timing model, functional mode
      - SS, 0.63 V, 100 C
-   * - ``sf_slice_fast.lib``
+   * - ``sf_slice_TT.lib``
+     - Timing model, functional mode
+     - TT, 0.7 V, 25 C
+   * - ``sf_slice_FF.lib``
      - Timing model, functional mode
      - FF, 0.77 V, 0 C
    * - ``sf_slice.sdc``, ``sf_slice_func.sdc``, ``sf_slice_shift.sdc``
      - The block's constraints: layout, functional mode and scan shift
      - 
 
-The kit ships no layout of the SRAM macro, so the GDS holds each macro as the abstract from its LEF. You must merge the macro's own layout at the chip level. The kit's macro has a typical timing view only, which the block's constraints derate by 10%, so every arc of the Liberty views that passes through a macro is an estimate. The inputs of the Liberty views have no driving cell, and you apply your own drivers. Scan shift is not in the Liberty views. Time it with the netlist, the SPEF and ``sf_slice_shift.sdc``.
+The kit ships no layout of the SRAM macro, so the GDS holds each macro as the abstract from its LEF. You must merge the macro's own layout at the chip level. The kit's macro has a typical timing view only, which the block's constraints derate by 10%, and the views of all three corners read that same view, so every arc that passes through a macro is an estimate. The Liberty views are written from a copy of the constraints without ``set_driving_cell``, so their inputs have no driving cell and you apply your own drivers. Scan shift is not in the Liberty views. Time it with the netlist, the SPEF and ``sf_slice_shift.sdc``.
 
 The constraints take the mean clock arrival at the registers from the sign-off command's ``sdc.tcl``, which ``sf_slice.sdc`` sources from the command's installed place. Read them where that command is installed.
 
 Outline and placement
 ---------------------
 
+The figures are those of the base. The ECO's frozen check found the outline, the pins and the placement unchanged.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Item
-     - Value (base layout)
+     - Value
    * - Outline, origin at the lower left corner
-     - 233.118 x 349.650 um, aspect 1.500
+     - 218.538 x 349.650 um, aspect 1.600
    * - Area
-     - 81,509.7 um2, of which the macros take 54,191.6 um2
+     - 76,411.8 um2, of which the macros take 54,191.6 um2
    * - Orientation
      - R0, as built. The clusters' pins are on the west and east edges and the link on the south edge.
+   * - Cells
+     - 62,925 standard cells besides taps and fill, and the 16 macros. The ECO resized 172 of them in place.
    * - Signal layers
-     - M1 to M7
-   * - Supply layers
-     - M8 and M9 only
+     - M2 to M7, with M1 used only for cell pins and rails
+   * - Supply pins
+     - M9 only
 
 The abstract obstructs M1 to M9 over the whole outline, so no chip wire can cross the block. The outer macros stand against the west and east edges and the north tier against the north edge. Their M4 obstructions are wide metal and need 0.072 um to any other M4 shape, so keep your M4 at least that far from those three edges.
 
 Pins
 ----
 
-Every signal pin is on the die edge, placed by script in port order. Within a group the first name in the table is nearest the origin, and a bus runs from bit 0 upwards. The pins were read from the base layout's DEF.
+Every signal pin is on the die edge, placed by script in port order. Within a group the first name in the table is nearest the origin, and a bus runs from bit 0 upwards. The pins of a group are spread evenly and snapped to the routing tracks, so each pitch in the table is a mean. The pins were read from the DEF of the base.
 
 .. list-table::
    :header-rows: 1
@@ -105,26 +112,26 @@ Every signal pin is on the die edge, placed by script in port order. Within a gr
    * - ``fl_rx_valid``, ``fl_rx_credit``, ``fl_rx_data[127:0]``
      - south
      - M5, M7 alternating
-     - x = 49.980 to 114.448, pitch 0.484
+     - x = 49.980 to 107.152, pitch 0.443
    * - ``fclk``, ``frst_n``
      - south
      - M5
-     - x = 116.700 and 117.660
+     - x = 109.404 and 110.412
    * - ``fl_tx_valid``, ``fl_tx_credit``, ``fl_link_up``, ``fl_tx_data[127:0]``
      - south
      - M5, M7 alternating
-     - x = 118.908 to 183.372, pitch 0.484
+     - x = 111.612 to 168.828, pitch 0.440
    * - ``scan_in[8]``, ``scan_out[8]`` to ``scan_in[15]``, ``scan_out[15]``
      - south
      - M5 (``scan_in``), M7 (``scan_out``)
-     - x = 188.940 to 227.792
+     - x = 174.348 to 213.264
 
 No pin is on the north edge. An M6 pin is 0.070 um deep and 0.032 um wide, an M5 pin 0.024 um wide and 0.084 um deep, and an M7 pin 0.032 um wide and 0.070 um deep. Every port has a buffer between its pin and its register.
 
 Supply
 ------
 
-VDD and VSS are pins on M9 over the full height of the block, 1.6 um wide, 15 straps of each on a pitch of 16 um. Connect your grid to every strap, from above through V9 or by M9 straps that meet them at the north or south edge.
+VDD and VSS are pins on M9 over the full height of the block, 1.6 um wide, 14 straps of each on a pitch of 16 um. Connect your grid to every strap, from above through V9 or by M9 straps that meet them at the north or south edge.
 
 .. list-table::
    :header-rows: 1
@@ -135,14 +142,33 @@ VDD and VSS are pins on M9 over the full height of the block, 1.6 um wide, 15 st
      - Last strap (x, um)
    * - VSS
      - 3.2 to 4.8
-     - 227.2 to 228.8
+     - 211.2 to 212.8
    * - VDD
      - 6.4 to 8.0
-     - 230.4 to 232.0
+     - 214.4 to 216.0
 
 The abstract also shows short VDD and VSS pieces on M8 at the west and east edges, where the block's M8 straps end. They are not meant as connections, and the sign-off command fed the grid at the M9 pins alone.
 
-The last whole sign-off run gave a static drop of 1.19% on VDD and 1.41% on VSS, fed over the M9 pins, at 123.3 mW (run record *Sign-off run of the frozen netlist*). That power counts each macro at its Liberty power plus the specification's 5 mW, so the drop and the block's current of about 176 mA at 0.7 V are estimates. The drop in your grid up to the M9 pins adds to the block's own. With the specification's 3% for the whole path, your grid may drop at most 1.81% on VDD and 1.59% on VSS at the block's pins.
+The sign-off command judged the static drop at the power of the ``workload`` run. The base's run took the power of the load window and the ECO's run that of the whole run, with reset and the start-up write. Both counted each macro at its Liberty power plus the specification's 5 mW, so the drops and the block's current of about 172 mA (177 mA for the ECO's figure) at 0.7 V are estimates. The drop in your grid up to the M9 pins adds to the block's own, and the specification allows 3% for the whole path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base
+     - ECO
+   * - Power at which the drop was judged
+     - 120.3 mW
+     - 123.7 mW
+   * - Static drop in the block, VDD and VSS
+     - 1.17%, 1.66%
+     - 1.09%, 1.54%
+   * - Left for your grid at the block's pins, VDD and VSS
+     - 1.83%, 1.34%
+     - 1.91%, 1.46%
+
+If your grid keeps within the base's share, it serves both databases.
 
 Clocks
 ------
@@ -156,20 +182,20 @@ The two clocks are asynchronous to each other, and only the two link FIFOs and t
    * - Clock
      - Period
      - Uncertainty (setup, hold)
-     - Mean arrival at the port registers, SS and FF (base layout)
+     - Mean arrival at the port registers, SS and FF (base, ECO)
      - Domain
    * - ``clk``
      - 943 ps
      - 28 ps, 8 ps
-     - 300.2 ps, 178.7 ps
+     - 447.2 ps, 273.7 ps (base), 462.7 ps, 280.9 ps (ECO)
      - Filters, tracker, cluster ports, configuration
    * - ``fclk``
      - 1250 ps
      - 38 ps, 8 ps
-     - 126.3 ps, 74.6 ps
+     - 161.4 ps, 97.0 ps (base), 167.9 ps, 99.6 ps (ECO)
      - Flit link registers and credits
 
-The arrival times are from the flow's clock report of the final stage, with extracted wires. The skew of ``clk`` at the port registers was 23.0 ps at SS in the last whole sign-off run, against 47.2 ps allowed. In scan shift both clocks run at 10 ns. Inside the block ``clk`` passes a clock gate that stops the core while the slice is idle, so the idle figures under Power assume that both clocks keep running.
+The arrival times are the sign-off command's, with extracted wires, from which the constraints take the mean for the port budgets. The skew of ``clk`` at the port registers, the largest distance of a register's arrival from the mean, was 12.9 ps at SS on the base and 16.3 ps on the ECO, against 47.15 ps allowed. In scan shift both clocks run at 10 ns. Inside the block ``clk`` passes a clock gate that stops the core while the slice is idle, so the idle figures under Power assume that both clocks keep running.
 
 Resets
 ------
@@ -208,31 +234,31 @@ Every flip-flop is on one of 16 scan chains, which never mix the two clock domai
 
    * - Chains (``scan_in[N]`` to ``scan_out[N]``)
      - Clock
-     - Length (base layout)
+     - Length
      - Output
-   * - 0
-     - ``fclk``
-     - 510
-     - as shifted in
-   * - 3
+   * - 4
      - ``fclk``
      - 511
      - inverted
-   * - 7
-     - ``clk``
-     - 632
+   * - 5
+     - ``fclk``
+     - 510
      - as shifted in
-   * - 1, 2, 4 to 6, 8 to 15
+   * - 8, 11, 13
      - ``clk``
-     - 631
+     - 676
+     - as shifted in
+   * - 0 to 3, 6, 7, 9, 10, 12, 14, 15
+     - ``clk``
+     - 677
      - inverted
 
-The lengths are from the chain record of the base layout, 9,856 flip-flops in all, and ``make check-scan`` shifted every chain of the final netlist with its length and polarity (run record *Sign-off run of the frozen netlist*). To shift, hold ``scan_en`` and ``test_mode`` high and run both clocks at 10 ns (100 MHz). Every clock gate takes ``scan_en`` as its test enable, so every flip-flop is clocked during shift. The shift constraints give the tester 3 ns, 30% of the period, at each end of a chain. In functional mode hold ``scan_en`` and ``test_mode`` low, and the scan inputs are ignored.
+The lengths are from the chain record of the base, 10,496 flip-flops in all, and the ECO keeps its stitching. ``make check-scan`` shifted every chain of each database's final netlist with its length and polarity. To shift, hold ``scan_en`` and ``test_mode`` high and run both clocks at 10 ns (100 MHz). Every clock gate takes ``scan_en`` as its test enable, so every flip-flop is clocked during shift. The shift constraints give the tester 3 ns, 30% of the period, at each end of a chain. In functional mode hold ``scan_en`` and ``test_mode`` low, and the scan inputs are ignored.
 
 Port budgets
 ------------
 
-Port delays count from the mean clock arrival at the block's port registers (see Clocks). The figures below are the outside delays of the specification, as the constraints set them. Every port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF in the constraints. The last whole sign-off run met every budget in both modes at SS, TT and FF.
+Port delays count from the mean clock arrival at the block's port registers (see Clocks). The figures below are the outside delays of the specification, as the constraints set them. Every port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF in the constraints. Both sign-off runs met every budget in both modes at SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -274,67 +300,80 @@ An outside minimum of 0 ps means that your logic must hold each input until the 
 Power
 -----
 
-The figures are those of the sign-off command's power check on the base layout: the typical corner (TT, 0.7 V, 25 C), extracted wires, and the activity of every pin from the testbench run on the final netlist, without glitches (run record *Power figures of the base layout*). Full load is the ``workload`` run over its load window, with all four clusters busy and traffic on the link. Idle is the ``idle`` run, with both clocks running and no requests.
+The figures are those of the sign-off command's power check on the final layouts, on the basis set out in the run record *Power figures of the base layout*: the typical corner (TT, 0.7 V, 25 C), extracted wires, and the activity of every pin from the testbench run on the final netlist, without glitches. Full load is the ``workload`` run over its load window, with all four clusters busy and traffic on the link. Idle is the ``idle`` run over its idle window, with both clocks running and no requests. Standard-cell power is the total less the macros. The base's full-load figures come from the run record *Closing sign-off of the base layout*, and the other three columns from *Kit-update ECO on the closed base layout*.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 36 16 16 16 16
 
-   * - Base layout, sign-off power check
-     - Idle
-     - Full load
+   * - Sign-off power check (mW)
+     - Base, idle
+     - Base, full load
+     - ECO, idle
+     - ECO, full load
    * - Standard cells
-     - 1.434 mW
-     - 13.590 mW
+     - 1.665
+     - 13.962
+     - 1.670
+     - 14.165
    * - of which the clock network
-     - 1.059 mW
-     - 5.212 mW
+     - 1.253
+     - 6.166
+     - 1.259
+     - 6.226
    * - Macros by the kit's Liberty (estimate)
-     - 2.104 mW
-     - 26.443 mW
-   * - Total with the specification's 5 mW a macro added
-     - 83.54 mW
-     - 120.03 mW
+     - 2.104
+     - 26.303
+     - 2.104
+     - 26.307
+   * - Total with the specification's 5 mW a macro added (estimate)
+     - 83.77
+     - 120.26
+     - 83.77
+     - 120.47
 
-Idle standard-cell power is 10.6% of full load, against the specification's 15%. The macro figures rest on the kit's abstract, typical-only model.
+Idle standard-cell power is 11.9% of full load on the base and 11.8% on the ECO, against the specification's 15%. The macro figures rest on the kit's abstract, typical-only model.
 
 Kit-update ECO
 --------------
 
-The kit update bans every SLVT flip-flop, latch and clock gate and every ``xp33`` cell, and raises wire capacitance by 12% on M1 to M4 and 8% on M5 to M7. It is applied by an ECO on the closed database, which keeps the outline, the pins and the macros in place. The ECO database is the second hand-off. It has the same outline, pins and macros, so your placement and connections stay as they are, and you take its netlist, SPEF, Liberty views and GDS in place of the base's.
-
-The figures of the ECO are not yet known. The table is to be filled from the ECO's sign-off run.
+The kit update bans every SLVT flip-flop, latch and clock gate and every ``xp33`` cell, and raises wire capacitance by 12% on M1 to M4 and 8% on M5 to M7. It is applied by an ECO on the base database, which keeps the outline, the pins, the macros and the place of every cell. On the base every banned cell had an LVT twin of the same footprint, so the ECO swapped all 172 in place, and the repair found no miss to repair. Your placement and connections stay as they are, and you take the ECO's netlist, SPEF, Liberty views and GDS in place of the base's. doc/eco.rst describes the ECO.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Base layout
-     - ECO database (to be filled from the ECO's run)
+     - Base
+     - ECO
    * - SLVT flip-flops, latches and clock gates
-     - 0 (check-cells, 7b427b5)
-     - 
+     - 62, 0, 110
+     - 0, 0, 0
    * - ``xp33`` cells
-     - 0 (check-cells, 7b427b5)
+     - 0
+     - 0
+   * - SLVT share of the standard cells
+     - 2.89%
+     - 2.62%
+   * - Changes against the base (frozen check)
      - 
-   * - Setup slack at SS, hold slack at FF
-     - +29.5 ps, +10.1 ps (last whole sign-off run, estimates where a path passes a macro)
-     - 
-   * - Static IR drop, VDD and VSS
-     - 1.19%, 1.41% (last whole sign-off run, estimates)
-     - 
-   * - Standard-cell power, idle and full load
-     - 1.434 mW, 13.590 mW (sign-off power check, base layout)
-     - 
+     - 172 cells resized, none added, moved or removed, no net routed again
+   * - Setup slack at SS, hold slack at FF, functional mode (estimates where a path passes a macro)
+     - +102.9 ps, +10.4 ps
+     - +76.9 ps, +9.8 ps
+   * - Setup slack at SS, shift mode
+     - +680 ps
+     - +675 ps
    * - Sign-off verdict
-     - ``SIGNOFF FAIL``, two items open (last whole sign-off run)
-     - 
+     - ``SIGNOFF PASS``, 28 checks
+     - ``SIGNOFF PASS``, 29 checks
+
+The cell counts are from ``make eco-banned`` and the SLVT shares from ``make check-cells``, each on the layout named.
 
 Open items
 ----------
 
-The block is not signed off. The first three items below are listed in ``signoff/pending`` with their figures, and the README's status names the fourth.
+Both databases are signed off. One target of the specification is missed and stays listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -343,16 +382,10 @@ The block is not signed off. The first three items below are listed in ``signoff
    * - Item
      - State
    * - Starting utilization
-     - 22.2% against 53%. The two tiers of macros set the outline, and the netlist cannot fill any outline that the aspect limits allow.
-   * - Slew
-     - Two pins at SS over the 0.32 ns limit, 0.3476 and 0.3288 ns, on long scan-stitch hops over the inner macros (last whole sign-off run).
-   * - DRC
-     - Two ``V0.M1.AUX.3`` markers where the router's M1 patch meets a cell's ``V0`` in the centre column. The deck ran on 168 of 840 windows, so others may exist (last whole sign-off run).
-   * - Kit-update ECO
-     - No sign-off run yet.
+     - 29.5% against 53%, by the floorplan check in the closing sign-off run. The two tiers of macros set the outline, and the netlist cannot fill any outline that the aspect limit of 1.6 allows.
 
 Note also the following:
 
-* The checkout has 24 tracker entries since commit 94620c4, and the base layout holds 16. The cell count, the scan chain lengths and the timing of the next build of the flow will differ from the figures here, while the outline, pins and supply straps are set by script and stay.
-* The project's own power check reads 13% high at full load and 4% high at idle against the sign-off figures above.
-* Only the typical corner was used for power, and no view exists at TT.
+* The DRC deck ran on 154 of the die's 770 windows in each sign-off run, as the command samples them, and found no judged marker. It does not judge the 48,050 markers of the 13 rules that the kit's stock blocks break too.
+* The project's own power check (``make check-power-ratio``) reads about 13% high at full load and 4% high at idle against the figures under Power. It gave 15.735 mW and 1.726 mW (11.0%) on the base and 16.005 mW and 1.733 mW (10.8%) on the ECO.
+* Power was measured at the typical corner only.

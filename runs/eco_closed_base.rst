@@ -1,7 +1,7 @@
 Kit-update ECO on the closed base layout
 ========================================
 
-``make eco-db eco-gds eco-banned`` ran the ECO on the closed base layout of commit a250430, the layout that the closing sign-off run read (run record *Closing sign-off of the base layout*), on the updated kit that ``make kit-update`` wrote. The ECO ran on four threads and took two minutes. ``signoff run signoff/sf_slice_eco.toml -j 8 --record`` then read the ECO layout, and ``make eco-checks`` ran the own checks on it. The run record *Kit-update ECO on the closed layout*, on an older base without banned cells, gives the development of the stages.
+``make eco-db eco-gds eco-banned`` ran the ECO on the closed base layout of commit a250430, the layout that the closing sign-off run read (run record *Closing sign-off of the base layout*), on the updated kit that ``make kit-update`` wrote. The ECO ran on four threads and took two minutes. ``signoff run signoff/sf_slice_eco.toml -j 8 --record`` then read the ECO layout, and ``make eco-checks`` ran the own checks on it. The run record *Kit update by ECO on the closed layout*, on an older base without banned cells, gives the development of the stages.
 
 Swap and repair
 ---------------
@@ -66,7 +66,7 @@ Sign-off
      - +10.4
      - +9.8
    * - Shift setup slack at SS (ps)
-     - +680.0
+     - +679.9
      - +674.7
    * - Worst slew at SS (ns)
      - 0.210
@@ -98,7 +98,7 @@ Both layouts were measured on one basis, the sign-off command's power check at T
      - 13.962 mW
      - 1.665 mW
      - 11.9%
-     - 120.27 mW, 83.77 mW
+     - 120.26 mW, 83.77 mW
    * - ECO layout
      - 14.165 mW
      - 1.670 mW
@@ -115,4 +115,4 @@ Own checks
 Not covered
 -----------
 
-The swap needed no new footprint on this base, so the legalization and rerouting path of the swap ran only on the test copy of the older record. The DRC deck ran on a sample of the die's windows, as the command draws them.
+The IR drop of the ECO layout was judged at the power of the whole workload run (123.7 mW), because the ECO configuration took the load window only after this run, and the base's at the load window (120.3 mW). The swap needed no new footprint on this base, so the legalization and rerouting path of the swap ran only on the test copy of the older record. The DRC deck ran on a sample of the die's windows, as the command draws them.

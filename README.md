@@ -37,7 +37,7 @@ Closed: the specification, interface and review table (R1 to R26); the protocol 
 | SLVT share | at most 35% of cells | 2.89% | 2.62% | check-cells |
 | Cells banned by the kit update | none after the ECO | 172 (62 SLVT flip-flops, 110 SLVT clock gates) | 0 | eco-banned, runs/eco_closed_base.rst |
 | Scan | 16 chains, domains apart | 14 chains of 676 and 677 in `clk`, 2 of 510 and 511 in `fclk`, all flushed | same chains, flushed | check-scan |
-| Instances | about 50,000 planned | 35,575 at synthesis (24 tracker entries), 62,925 placed with taps and fill | same cells, 172 resized by the swap, none added, moved or removed | sign-off size check |
+| Instances | about 50,000 planned | 35,575 at synthesis (24 tracker entries), 62,925 standard cells placed, taps and fill aside | same cells, 172 resized by the swap, none added, moved or removed | sign-off size check |
 | Equivalence | proved | proved, placed netlist in CI and final netlist in sign-off | proved in sign-off | as above |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | same RTL | runs/signoff_closing.rst |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.5% of branches, no exclusion | same RTL | runs/signoff_closing.rst |
