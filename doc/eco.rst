@@ -128,9 +128,9 @@ The sign-off command gave ``SIGNOFF PASS sf_slice_eco`` with 29 checks. The froz
    * - ``clk`` skew at the port registers, SS
      - 12.9 ps
      - 16.3 ps
-   * - Static IR drop, VDD and VSS
+   * - Static IR drop, VDD and VSS (load window)
      - 1.17%, 1.66%
-     - 1.09%, 1.54%
+     - 1.18%, 1.69%
    * - Standard-cell power, idle and full load (sign-off power check at TT)
      - 1.665 mW, 13.962 mW (11.9%)
      - 1.670 mW, 14.165 mW (11.8%)
@@ -141,6 +141,6 @@ The sign-off command gave ``SIGNOFF PASS sf_slice_eco`` with 29 checks. The froz
      - ``SIGNOFF PASS``, 28 checks
      - ``SIGNOFF PASS``, 29 checks
 
-The base's timing, drop and full-load power come from the run record *Closing sign-off of the base layout*. Slack on paths through a macro rests on the SRAM's typical-only view, and the drop on the macros' Liberty power plus the specification's 5 mW each, so those figures are estimates. The ECO's sign-off run judged the drop at 123.7 mW, the power of the whole ``workload`` run, and the base's at 120.3 mW over the load window. The ECO's full-load standard-cell power is 1.5% above the base's.
+The base's timing, drop and full-load power come from the run record *Closing sign-off of the base layout*. Slack on paths through a macro rests on the SRAM's typical-only view, and the drop on the macros' Liberty power plus the specification's 5 mW each, so those figures are estimates. Both drops were judged over the ``workload`` run's load window, the ECO's in the run record *Release 1.0*, at 120.5 mW and 120.3 mW. The ECO's full-load standard-cell power is 1.5% above the base's.
 
 The swap's legalizing and rerouting and the repair's buffers had no work on this base. They were exercised on the older base and its test copy, in the run record *Kit update by ECO on the closed layout*.

@@ -149,7 +149,7 @@ VDD and VSS are pins on M9 over the full height of the block, 1.6 um wide, 14 st
 
 The abstract also shows short VDD and VSS pieces on M8 at the west and east edges, where the block's M8 straps end. They are not meant as connections, and the sign-off command fed the grid at the M9 pins alone.
 
-The sign-off command judged the static drop at the power of the ``workload`` run. The base's run took the power of the load window and the ECO's run that of the whole run, with reset and the start-up write. Both counted each macro at its Liberty power plus the specification's 5 mW, so the drops and the block's current of about 172 mA (177 mA for the ECO's figure) at 0.7 V are estimates. The drop in your grid up to the M9 pins adds to the block's own, and the specification allows 3% for the whole path.
+The sign-off command judged the static drop at the power of the ``workload`` run's load window (run record *Release 1.0*). It counted each macro at its Liberty power plus the specification's 5 mW, so the drops and the block's current of about 172 mA at 0.7 V are estimates. The drop in your grid up to the M9 pins adds to the block's own, and the specification allows 3% for the whole path.
 
 .. list-table::
    :header-rows: 1
@@ -160,15 +160,15 @@ The sign-off command judged the static drop at the power of the ``workload`` run
      - ECO
    * - Power at which the drop was judged
      - 120.3 mW
-     - 123.7 mW
+     - 120.5 mW
    * - Static drop in the block, VDD and VSS
      - 1.17%, 1.66%
-     - 1.09%, 1.54%
+     - 1.18%, 1.69%
    * - Left for your grid at the block's pins, VDD and VSS
      - 1.83%, 1.34%
-     - 1.91%, 1.46%
+     - 1.82%, 1.31%
 
-If your grid keeps within the base's share, it serves both databases.
+If your grid keeps within the ECO's share, it serves both databases.
 
 Clocks
 ------

@@ -115,4 +115,4 @@ Own checks
 Not covered
 -----------
 
-The IR drop of the ECO layout was judged at the power of the whole workload run (123.7 mW), because the ECO configuration took the load window only after this run, and the base's at the load window (120.3 mW). The swap needed no new footprint on this base, so the legalization and rerouting path of the swap ran only on the test copy of the older record. The DRC deck ran on a sample of the die's windows, as the command draws them.
+The IR drop of the ECO layout was judged at the power of the whole workload run (123.7 mW), because the ECO configuration took the load window only after this run, and the base's at the load window (120.3 mW). At the load window the release run gave 1.18% on VDD and 1.69% on VSS for the ECO layout (run record *Release 1.0*). The swap needed no new footprint on this base, so the legalization and rerouting path of the swap ran only on the test copy of the older record. The DRC deck ran on a sample of the die's windows, as the command draws them.

@@ -285,3 +285,12 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 0
      - 0
      - 9,200
+   * - Release 1.0, make signoff from a clean clone of fca1e31
+     - release_1_0.rst
+     - sign-off of both configurations (PASS, PASS), own checks pass
+     - +102.9 base, +76.9 ECO (extracted, sign-off)
+     - 0
+     - +10.4 base, +9.8 ECO (sign-off)
+     - 0
+     - 0
+     - 9,200

@@ -32,7 +32,7 @@ sf_slice_eco,exceptions,12
 sf_slice_eco,hold_slack_ns,0.009783
 sf_slice_eco,max_delays_ns,12.193
 sf_slice_eco,period_ns,0.943
-sf_slice_eco,power_mw,123.711
+sf_slice_eco,power_mw,120.472
 sf_slice_eco,setup_slack_ns,0.076853
 sf_slice_eco,synth_cells,35559
 sf_slice_eco,timed_endpoints,43730

@@ -8,7 +8,7 @@ The picture is the closed base layout, drawn by `make layout-picture PICTURE_STA
 
 ## Status
 
-This commit is the candidate for release 1.0. The sign-off command was run on both databases at its parent commits, and `make signoff` runs again from a clean clone of it.
+**Release 1.0 is commit fca1e31.** `make signoff` from a clean clone of it rebuilt both databases and gave `SIGNOFF PASS` on both configurations, and every own check passed (runs/release_1_0.rst). The figures below come from the layouts of that run, which are identical to those of the named records.
 
 The base database is **signed off**. `make signoff` from a clean clone of commit a250430 gave `SIGNOFF PASS` (28 checks), and the project's own checks passed (runs/signoff_closing.rst). The RTL was frozen at 77d3ade and changed three times since, each for a reason named in its commit (doc/spec.rst, RTL freeze): the tracker went to 24 entries, a read records the damaged ways that its tries found, and tracker entries are selected by index compare.
 
@@ -27,7 +27,7 @@ Closed: the specification, interface and review table (R1 to R26); the protocol 
 | Routing | M2 to M7 (M1 for pins), no violation | 0 | 0 | as above |
 | DRC | no class beyond a stock block's | 0 judged markers | 0 judged markers | as above |
 | LVS | clean | passes | passes | as above |
-| Static IR drop | at most 3% per rail | 1.17% VDD, 1.66% VSS | 1.09% VDD, 1.54% VSS | as above |
+| Static IR drop | at most 3% per rail | 1.17% VDD, 1.66% VSS | 1.18% VDD, 1.69% VSS | as above, runs/release_1_0.rst |
 | Die area | at most 76,500 um2 | 76,412 um2 (218.538 x 349.650 um, aspect 1.600) | same outline | as above |
 | Starting utilization | 53% | 29.5% (miss: the macros set the outline) | same | check-floorplan, a250430 |
 | Hit latency | at most 10 cycles | 8 | same RTL | sign-off bench, a250430 |
