@@ -2,7 +2,7 @@
 
 # Swap flip-flops, one clock gate and a few gates to banned masters of the same
 # function, spread over the block by taking every n-th instance by name.
-# Usage: CASE_BASE=ODB CASE_DIR=FOLDER laypnr -exit tests/cases/eco_banned_cells.tcl
+# Run by make eco-cases, with CASE_BASE=ODB and CASE_DIR=FOLDER
 set swaps {
   SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL 24
   SDFHx2_ASAP7_75t_L SDFHx2_ASAP7_75t_SL 2
