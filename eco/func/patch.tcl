@@ -1,0 +1,485 @@
+# Functional patch of the kit-update layout
+
+set stage_input 0_start
+source flow/setup.tcl
+source flow/corners.tcl
+source eco/kit.tcl
+read_constraints_with_tree
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Note every cell's place, master and status, and each net's pins
+set start_places {}
+set start_status {}
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set pins_before [net_pins]
+
+# Read the patch
+set patch_cells {}
+set patch_registers {}
+set patch_rewires {}
+source $::env(FUNC_PATCH)
+puts "eco: patch of [llength $patch_cells] logic cells, [llength $patch_registers] registers, [llength $patch_rewires] rewired pins"
+
+# Take out the fill, so that new cells find room, and hold the global routes
+# so that only the patch's nets are routed again
+remove_fillers
+global_route -start_incremental
+
+# Pick the master of a new cell
+# A banned cell takes its LVT twin, and a flip-flop takes its scan twin.
+proc patch_master {name} {
+  global db banned_groups
+  if {[dict exists $banned_groups $name]} {
+    set name [regsub {_ASAP7_75t_SL$} $name _ASAP7_75t_L]
+  }
+  if {[dict exists $banned_groups $name]} {
+    flow_fail "$name is banned and has no LVT twin"
+  }
+  set master [$db findMaster $name]
+  if {$master eq "NULL"} {
+    flow_fail "no master $name"
+  }
+  return $master
+}
+
+# Find or make the net that a patch reference names
+proc patch_net {reference} {
+  global block
+  lassign $reference kind first second
+  switch $kind {
+    new {
+      set net [$block findNet $first]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $first]
+      }
+    }
+    net {
+      set net [$block findNet $first]
+    }
+    pin {
+      set inst [$block findInst $first]
+      if {$inst eq "NULL"} {
+        flow_fail "the patch reads $first, which the layout lacks"
+      }
+      set iterm [$inst findITerm $second]
+      if {$iterm eq "NULL"} {
+        flow_fail "$first has no pin $second"
+      }
+      set net [$iterm getNet]
+    }
+    port {
+      set bterm [$block findBTerm $first]
+      if {$bterm eq "NULL"} {
+        flow_fail "the layout has no port $first"
+      }
+      set net [$bterm getNet]
+    }
+    default {
+      flow_fail "unknown patch reference $reference"
+    }
+  }
+  if {$net eq "NULL"} {
+    flow_fail "no net for $reference"
+  }
+  return $net
+}
+
+proc connect_pin {inst pin reference} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    flow_fail "[$inst getName] has no pin $pin"
+  }
+  $iterm connect [patch_net $reference]
+}
+
+# Note the cells that drive nothing before the patch
+proc output_iterms {inst} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    }
+  }
+  return $outputs
+}
+
+proc is_dead {inst} {
+  set outputs [output_iterms $inst]
+  if {[llength $outputs] == 0} { return 0 }
+  if {[[$inst getMaster] getType] ne "CORE"} { return 0 }
+  if {[[$inst getMaster] isSequential]} { return 0 }
+  foreach iterm $outputs {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]] > 0} { return 0 }
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} { return 0 }
+    }
+  }
+  return 1
+}
+
+set dead_before {}
+foreach inst [$block getInsts] {
+  if {[is_dead $inst]} {
+    dict set dead_before [$inst getName] 1
+  }
+}
+
+# Add the logic cells
+set new_cells {}
+foreach item $patch_cells {
+  lassign $item name cell pins
+  set inst [odb::dbInst_create $block [patch_master $cell] $name]
+  if {$inst eq "NULL"} {
+    flow_fail "could not add $name"
+  }
+  foreach pin_item $pins {
+    connect_pin $inst {*}$pin_item
+  }
+  lappend new_cells $inst
+}
+
+# Add the registers as scan flops
+set new_registers {}
+foreach item $patch_registers {
+  lassign $item name cell pins outputs siblings
+  set lvt [regsub {_ASAP7_75t_SL$} $cell _ASAP7_75t_L]
+  lassign [scan_twin $lvt] scan_cell inverted
+  if {$scan_cell eq "" || $inverted} {
+    flow_fail "$name ($cell) has no scan twin of its polarity"
+  }
+  set inst [odb::dbInst_create $block [patch_master $scan_cell] $name]
+  foreach pin_item $pins {
+    connect_pin $inst {*}$pin_item
+  }
+  foreach pin_item $outputs {
+    connect_pin $inst {*}$pin_item
+  }
+  lappend new_registers [list $inst $siblings]
+  lappend new_cells $inst
+}
+
+# Move the changed pins to their new logic
+foreach item $patch_rewires {
+  lassign $item owner pin reference
+  set inst [$block findInst $owner]
+  if {$inst eq "NULL"} {
+    flow_fail "the patch rewires $owner, which the layout lacks"
+  }
+  set iterm [$inst findITerm $pin]
+  $iterm disconnect
+  $iterm connect [patch_net $reference]
+  puts "eco: $owner/$pin now reads [[patch_net $reference] getName]"
+}
+
+# Sweep the logic that nothing reads any more
+set swept {}
+set report [open $report_dir/removed_cells.txt w]
+while 1 {
+  set dead {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_places [$inst getName]] && ![dict exists $dead_before [$inst getName]] && [is_dead $inst]} {
+      lappend dead $inst
+    }
+  }
+  if {[llength $dead] == 0} break
+  foreach inst $dead {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    puts $report "[$inst getName] [[$inst getMaster] getName]"
+    lappend swept [$inst getName]
+    odb::dbInst_destroy $inst
+    foreach net [lsort -unique $nets] {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+close $report
+puts "eco: [llength $swept] cells swept"
+
+# Place each new cell at the middle of the cells that it connects
+proc neighbour_centre {inst placed} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set others [$net getITerms]
+    if {[llength $others] > 24} continue
+    foreach other $others {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst || ![dict exists $placed [$other_inst getName]]} continue
+      lassign [$other_inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        set sum_x [expr {$sum_x + [$box xMin]}]
+        set sum_y [expr {$sum_y + [$box yMin]}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} { return {} }
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+set placed $start_places
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $new_cells {
+    set centre [neighbour_centre $inst $placed]
+    if {$centre eq {}} continue
+    $inst setLocation {*}$centre
+    $inst setPlacementStatus PLACED
+    dict set placed [$inst getName] $centre
+  }
+}
+foreach inst $new_cells {
+  if {![dict exists $placed [$inst getName]]} {
+    flow_fail "[$inst getName] connects to nothing placed"
+  }
+}
+
+# Clock each new register from the leaf net of its nearest sibling
+proc distance {first second} {
+  lassign [$first getLocation] x0 y0
+  lassign [$second getLocation] x1 y1
+  return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+}
+
+set register_sibling {}
+foreach item $new_registers {
+  lassign $item inst siblings
+  set best {}
+  foreach name $siblings {
+    set sibling [$block findInst $name]
+    if {$sibling eq "NULL"} continue
+    if {$best eq {} || [distance $inst $sibling] < [distance $inst $best]} {
+      set best $sibling
+    }
+  }
+  if {$best eq {}} {
+    flow_fail "no sibling of [$inst getName] is in the layout"
+  }
+  foreach pin {CLK SE} {
+    set net [[$best findITerm $pin] getNet]
+    [$inst findITerm $pin] connect $net
+  }
+  dict set register_sibling [$inst getName] [$best getName]
+  puts "eco: [$inst getName] takes the clock [[[$best findITerm CLK] getNet] getName] of [$best getName]"
+}
+
+# Legalize the new cells only
+foreach inst [$block getInsts] {
+  if {[dict exists $start_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_status $name]} {
+    $inst setPlacementStatus [dict get $start_status $name]
+  }
+}
+check_placement -verbose
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_places $name] && [dict get $start_places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    puts "eco: $name of the kit-update layout moved"
+    incr moved
+  }
+}
+if {$moved > 0} {
+  flow_fail "$moved cells of the kit-update layout moved"
+}
+
+# Trace each scan chain back from its output port
+# A chain runs from SI to QN through scan flops, and may pass buffers, hold
+# buffers and inverters.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+proc trace_chains {} {
+  global block
+  set chains {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set members {}
+    while {$net ne $in_net} {
+      set inst [net_driver $net]
+      if {$inst eq {}} {
+        flow_fail "scan chain $chain stops at net [$net getName]"
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master]} {
+        lappend members $inst
+        set net [[$inst findITerm SI] getNet]
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        set net [[$inst findITerm A] getNet]
+      } else {
+        flow_fail "scan chain $chain passes $master [$inst getName]"
+      }
+      if {$net eq "NULL" || [llength $members] > 20000} {
+        flow_fail "scan chain $chain is open or loops"
+      }
+    }
+    dict set chains $chain [lreverse $members]
+  }
+  return $chains
+}
+
+# Put each new flop into the shortest chain of its clock that runs nearest
+# The chains of one clock stay within one flop of each other.
+set chains [trace_chains]
+set chain_of {}
+dict for {chain members} $chains {
+  foreach member $members {
+    dict set chain_of [$member getName] $chain
+  }
+}
+set chain_clock {}
+foreach line [split [string trim [read [open $::env(FUNC_SCAN_RECORD)]]] \n] {
+  if {[regexp {^chain (\d+) (\w+) (\d+)} $line -> chain clock length]} {
+    dict set chain_clock $chain $clock
+    if {[llength [dict get $chains $chain]] != $length} {
+      flow_fail "chain $chain has [llength [dict get $chains $chain]] flops, and its record says $length"
+    }
+  }
+}
+foreach item $new_registers {
+  set inst [lindex $item 0]
+  set sibling [dict get $register_sibling [$inst getName]]
+  if {![dict exists $chain_of $sibling]} {
+    flow_fail "$sibling, the clock sibling of [$inst getName], is on no scan chain"
+  }
+  set clock [dict get $chain_clock [dict get $chain_of $sibling]]
+  set shortest {}
+  dict for {chain members} $chains {
+    if {[dict get $chain_clock $chain] ne $clock} continue
+    if {$shortest eq {} || [llength $members] < $shortest} {
+      set shortest [llength $members]
+    }
+  }
+  set best {}
+  dict for {chain members} $chains {
+    if {[dict get $chain_clock $chain] ne $clock || [llength $members] != $shortest} continue
+    foreach member [lrange $members 0 end-1] {
+      if {$best eq {} || [distance $inst $member] < [lindex $best 2]} {
+        set best [list $chain $member [distance $inst $member]]
+      }
+    }
+  }
+  lassign $best chain member
+  set members [dict get $chains $chain]
+  set index [lsearch -exact $members $member]
+  set next [lindex $members [expr {$index + 1}]]
+
+  # Hand the next stage's input to the new flop
+  set next_input [$next findITerm SI]
+  set driver_net [$next_input getNet]
+  $next_input disconnect
+  $next_input connect [[$inst findITerm QN] getNet]
+  [$inst findITerm SI] connect $driver_net
+  dict set chains $chain [linsert $members [expr {$index + 1}] $inst]
+  puts "eco: [$inst getName] joins chain $chain after [$member getName]"
+}
+
+# Write the chain record of the patched layout
+set chains [trace_chains]
+set record [open $report_dir/scan_chains.txt w]
+dict for {chain members} $chains {
+  puts $record "chain $chain [dict get $chain_clock $chain] [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
+}
+close $record
+
+# Find the nets whose pins or cells changed
+set pins_after [net_pins]
+set touched {}
+set new_names {}
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $pins_after $name]} continue
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+  if {$changed} {
+    lappend touched $net
+  }
+}
+puts "eco: [llength $new_cells] cells added, [llength $swept] removed, [llength $touched] nets to route again"
+set handle [open $report_dir/patch_nets.txt w]
+foreach net $touched {
+  puts $handle [$net getName]
+}
+close $handle
+
+# Route the touched nets again, globally and then in detail
+set route_options [list -output_drc $report_dir/patch_drc.rpt -verbose 1 \
+  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]]
+global_route -end_incremental
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+detailed_route {*}$route_options
+set violations [router_violations $report_dir/patch_check.rpt]
+puts "router violations: $violations"
+for {set call 2} {$violations > 0 && $call <= $eco_route_calls} {incr call} {
+  detailed_route {*}$route_options
+  set violations [router_violations $report_dir/patch_check.rpt]
+  puts "router violations after call $call: $violations"
+}
+set unrouted [unrouted_nets]
+if {[llength $unrouted] > 0} {
+  flow_fail "[llength $unrouted] nets have no wires, such as [[lindex $unrouted 0] getName]"
+}
+
+# Time the patched layout on its extracted wires
+check_banned
+define_process_corner -ext_model_index 0 X
+extract_updated patch
+report_corners patch_timing.rpt
+save_stage 1_patch 1
+if {$violations > 0} {
+  flow_fail "$violations router violations are left after the patch, listed in $report_dir/patch_check.rpt"
+}
