@@ -365,19 +365,70 @@ Every stored word carries a (39,32) Hsiao SEC-DED code. A single-bit error is co
 
 A word with an uncorrectable error is never a hit, never a free way and never a victim, and no request, completion, remote snoop or scrub step writes it. It stays as stored, so every later read of the set finds it again. For the choice of a new entry's way it counts as a way that is not eligible, so a request whose level then has no eligible way waits and is tried again, as for held or disabled ways.
 
-Every operation whose set read finds an uncorrectable word in any of the sixteen ways, whether it is a request, a completion, a remote snoop, a scrub step or a flush step, counts once in ``CNT_UNCORR`` and records the way and set in ``ERR_STATUS`` with bit 1 set. An operation that is tried again counts only when it takes effect. The ``CMP`` of such a request has its error bit (bit 3) set, and so does the ``RSNP_RSP`` of such a snoop (bit 57). The error bit means that the filter could not read every entry of the set, so copies of the line may be left that the slice no longer tracks. The other fields keep their meaning. For example, a snoop whose global entry is damaged still invalidates the copies that the cluster entries show and answers with hit set.
+Every operation whose set read finds an uncorrectable word in any of the sixteen ways, whether it is a request, a completion, a remote snoop, a scrub step or a flush step, counts once in ``CNT_UNCORR`` and records the way and set in ``ERR_STATUS`` with bit 1 set. An operation that is tried again counts only when it takes effect, except for a request that waits over damaged ways, which reports at the try described below. The ``CMP`` of such a request has its error bit (bit 3) set, and so does the ``RSNP_RSP`` of such a snoop (bit 57). The error bit means that the filter could not read every entry of the set, so copies of the line may be left that the slice no longer tracks. The other fields keep their meaning. For example, a snoop whose global entry is damaged still invalidates the copies that the cluster entries show and answers with hit set.
 
 When ``ERR_STATUS`` bit 1 goes from 0 to 1, the slice sends one ``ERR`` flit with id 0 and the new value of ``ERR_STATUS`` in the data field. Another ``ERR`` follows only after software has cleared bit 1 and a new uncorrectable error sets it again. If bit 1 is set again before the first ``ERR`` has entered the transmit buffer, that flit carries the newer value and no second one is sent. An ``ERR`` waits while the link is down and is sent after it comes up, but one already in the transmit buffer is lost when the link goes down. Software must treat an uncorrectable error as fatal to coherence.
 
 A damaged word is cleared in two ways. The flush step of a disabled way reports the error like any other operation and writes the word invalid, so you can clear a damaged way by setting its ``WAY_DISABLE`` bit, waiting for ``STATUS`` bit 1 to fall, and clearing the bit again. A ``clk`` reset clears every word with its start-up write.
 
-A request can find every way that could take its line damaged, at the cluster level or the global level, with none free and none held by the tracker. It then waits until a way is cleared, and while it waits:
+Requests over damaged ways
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-* it is not counted and does not record its error, so it sends no ``ERR`` flit,
-* the later requests of its cluster wait behind it, and the other clusters go on,
-* the next operation in the set that takes effect reports the error (a request of another cluster, a remote snoop, or a scrub or flush step).
+A ``RD_S`` or ``RD_U`` that needs a new entry takes it in the requester's cluster level (two ways) or in the global level (eight ways). A try of the request can find that level with no eligible way, none of its ways held by the tracker, and at least one of its ways holding an uncorrectable word in this try's read. The request then reports its error at that try, unless it has reported already. It counts once in ``CNT_UNCORR`` and records the way and set in ``ERR_STATUS`` with bit 1 set, exactly as an operation that takes effect records, in the lowest uncorrectable way of the sixteen. If bit 1 was clear, the ``ERR`` flit follows by the rule above. The try writes no way and allocates no tracker entry, and the request waits and is tried again when a tracker entry is freed or ``WAY_DISABLE`` changes.
 
-To let it complete, you set the ``WAY_DISABLE`` bit of one damaged way, wait for ``STATUS`` bit 1 to fall, and clear the bit. The request then takes the cleared way, and its ``CMP`` has the error bit set while a damaged word remains in the set.
+A request reports at most once, however many times it is tried. When a request that has reported later takes effect, it neither counts in ``CNT_UNCORR`` nor writes ``ERR_STATUS`` if its read finds an uncorrectable word, and its ``CMP`` has the error bit set in that case. Corrected words that this read finds are counted in ``CNT_CORR`` as usual. If the read finds corrected words and no uncorrectable one, the request records the corrected error in ``ERR_STATUS`` like any other operation.
+
+A try does not report early in these cases, and the request reports when it takes effect, or at a later try that meets the rule above:
+
+* another way of the level is still eligible, as in the try at once after a victim pick that landed on an uncorrectable word,
+* a way of the level is held by the tracker, so the request waits for that entry,
+* every way of the level is disabled or held and none holds an uncorrectable word.
+
+The wait lasts until software clears a damaged way of the level, which the ``ERR`` flit tells it to do. The later requests of the cluster wait behind the request, and the other clusters go on. To let it complete, you set the ``WAY_DISABLE`` bit of one damaged way, wait for ``STATUS`` bit 1 to fall, and clear the bit. The request then takes the cleared way, and its ``CMP`` has the error bit set while a damaged word remains in the set.
+
+The ``ERR`` flit of a request that reports at its first try leaves within a fixed time. Cycle 0 is the cycle in which the request is taken at its port (``clN_req_valid`` and ``clN_req_ready`` high), at an idle slice with the link up, at least one transmit credit held, the transmit buffer empty and ``ERR_STATUS`` bit 1 clear. The table gives the path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cycle
+     - Step
+   * - 0
+     - The request is taken into the port's input register
+   * - 1 or 2
+     - The request issues in the next issue slot (P1)
+   * - 6 or 7
+     - The try decides in P5 and reports in P6. ``CNT_UNCORR`` and ``ERR_STATUS`` take the report at the end of the cycle.
+   * - 7 or 8
+     - The ``ERR`` flit is written into the transmit buffer
+   * - up to 4 ``fclk`` cycles
+     - The write pointer passes the two-stage synchronizer into ``fclk``, which can take one ``fclk`` cycle more for the phase of ``fclk`` and one for a missed sampling edge. The link then reads the flit and registers it onto ``fl_tx``.
+
+The buffer's write pointer therefore changes at the latest at the ``clk`` edge that ends cycle 8, which is 9 ``clk`` periods after the edge that begins cycle 0, and ``fl_tx_valid`` rises with the ``ERR`` flit at most 4 ``fclk`` periods later. At 943 ps and 1250 ps this is 9 x 943 + 4 x 1250 = 13,487 ps, so the ``fclk`` edge that raises ``fl_tx_valid`` with the ``ERR`` flit comes no later than 15 ``clk`` periods (14,145 ps) after the edge that begins cycle 0. Other traffic can delay the flit, because it enters the transmit buffer only in a cycle in which no response is written.
+
+The report meets other events as follows. The report cycle is the P6 cycle of the try, at whose end ``ERR_STATUS`` and ``CNT_UNCORR`` change. No two operations report in the same cycle, because they reach P6 at least two cycles apart, and two operations in one set never overlap, so the request and a scrub or flush step in its set take effect in the order of their reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Event
+     - Outcome
+   * - Write of ``ERR_STATUS`` that clears bit 1
+     - A write that takes effect before the report cycle clears the bit, and the report sets it again and sends an ``ERR`` flit. A write in the report cycle loses: bit 1 stays set with the request's way and set, and no ``ERR`` flit is sent, because the bit never fell. A later write clears the report, and the request does not report again. After you clear bit 1, read ``ERR_STATUS`` again, because a set bit 1 then means an error that came with the clear and sends no flit.
+   * - Write of ``CNT_UNCORR``
+     - The write wins over the count in the same cycle, as for every counter, and the request does not count again.
+   * - Write of ``WAY_DISABLE``
+     - The try decides with the ``WAY_DISABLE`` value in force in its P5 cycle, the cycle before the report cycle. A write that takes effect two or more cycles before the report cycle is seen by the try and has decided it. A write in the cycle before or in the report cycle is not seen, and the change sends the request to be tried again. The request keeps the fact that it has reported in both cases. Setting the bit of a damaged way also starts its flush.
+   * - Flush step in the set
+     - A flush step counts and records its own error, as every operation does, and writes the damaged word of its way invalid. If it comes first, the way is still disabled, so the request still has no eligible way. It reports at its next try if an uncorrectable word is left in its level and it has not reported, and otherwise waits with nothing to report until the bit is cleared. If the request reports first, the flush step counts and records again. The second report sends no ``ERR`` flit unless bit 1 was cleared between them.
+   * - Scrub step in the set
+     - A scrub step counts and records its own error and leaves the word as stored. The request counts once of its own, before or after it. Whichever sets bit 1 first sends the ``ERR`` flit.
+   * - ``rst_n``
+     - The waiting request is dropped with the port's buffer, together with the fact that it has reported. ``ERR_STATUS`` and the counters return to zero, and a report in the cycle in which the reset takes effect is lost. An ``ERR`` flit that has not yet been driven on ``fl_tx`` is lost, because the link goes down. The start-up write then clears every damaged word.
+   * - ``frst_n``
+     - The report is counted and recorded as usual, because the filters are not touched. An ``ERR`` flit that has not yet entered the transmit buffer waits and is sent after the link comes up. One already in the transmit buffer is lost, and the request does not report again, so after the link comes up you should read ``ERR_STATUS``. Bit 1 set with no ``ERR`` flit seen means that a report was lost.
 
 Scrub and flush
 ~~~~~~~~~~~~~~~

@@ -117,7 +117,11 @@ This bounds the tries at once. Such a try follows only a pick that landed on an 
 
 The victim turn alone does not give such a bound. It steps once for every operation that leaves P2, so the ways that a retried read picks depend on the other traffic. When one other cluster issues in every third slot, the turn moves by two between the read's tries, and the cluster-level pick, which follows the turn's lowest bit, lands on the same damaged way every time (case R19 of the design review).
 
-A level whose eligible ways all hold uncorrectable words has nothing left to pick. The read then waits like one whose ways are all held. It is tried again when a tracker entry is freed or ``WAY_DISABLE`` changes, and waits again while the words stay. An operation that is tried again neither counts nor records its error, so the waiting read reports nothing. The next operation in the set that takes effect reports the error, whether it is a request of another cluster, a remote snoop, or a scrub or flush step. With scrub enabled, a scrub step reaches the set within 2048 scrub intervals (about 2 ms at the reset interval). A cluster port issues its requests in order, so the cluster's later requests wait behind the read, while the other clusters go on. The interface specification gives the recovery, by disabling a damaged way until its flush ends.
+A level whose eligible ways all hold uncorrectable words has nothing left to pick. The read then waits like one whose ways are all held. It is tried again when a tracker entry is freed or ``WAY_DISABLE`` changes, and waits again while the words stay. A cluster port issues its requests in order, so the cluster's later requests wait behind the read, while the other clusters go on.
+
+Such a read reports its error at once, because nothing else may read the set while it waits (scrub can be disabled). P5 marks the try to report when the level that needs the new entry has no eligible way, no way of it is held by the tracker, and at least one of its ways holds an uncorrectable word in this read. P6 then counts the try in ``CNT_UNCORR`` and records the way and set in ``ERR_STATUS``, with the same way choice as an operation that takes effect, and the configuration block sends the ``ERR`` flit when bit 1 rises. A level with a way held by the tracker does not report early, because the way can be freed without software, and neither does a try with another eligible way, because it is tried again at once.
+
+Ingress keeps a reported flag for each cluster's request, beside its record of damaged ways, and the request carries it into the pipeline with the operation. A request that has reported neither counts nor records an uncorrectable error again, at a later try or when it takes effect, but its ``CMP`` still has the error bit set when its read finds an uncorrectable word. The flag is cleared only when the request takes effect and by a ``clk`` reset, and never when ``WAY_DISABLE`` changes, so each request counts exactly once. Assertions in ``sf_ingress`` and ``sf_filter_pipe`` check that a request that has reported never counts again and that only a read that waits reports at a try. The interface specification gives the recovery, by disabling a damaged way until its flush ends, and the bound on the time to the ``ERR`` flit.
 
 Memories
 --------
@@ -151,6 +155,8 @@ Three changes came after the freeze.
    * - d3dd5a1
      - The tracker entry read and the entry error flag select by index compare
      - At 24 entries the 5-bit index has values past the last entry, where the array reads were undefined and the equivalence check found no proof (case R18)
+
+Release 1.1 adds the early report of a read that waits over damaged ways (cases R27 to R31 of the design review). It is a functional ECO, so ``rtl/`` stays as released and still rebuilds the release 1.0 databases. The change is the patch ``eco/func/rtl.patch``, which ``make func-src`` applies to a copy of the sources in ``build/func/src``. ``make func-sim`` runs the testbench on that copy and ``make func-synth`` synthesizes it.
 
 Size and outline
 ----------------
