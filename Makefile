@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/route.mk
 include checks.mk
 include eco/eco.mk
+include eco/func/func.mk
 
 clean:
 	rm -rf build/*
