@@ -203,4 +203,51 @@ The layout was then taken back to the outline that the specification's die-area 
      - The own check takes both activities from the testbench, fails when one is missing, and reads the extracted wires. The hand-off quotes the sign-off command's power check on the load and idle windows of the bench, at TT.
      - runs/power_reconciliation.rst, and two bad cases in ``make check-cases`` (activity without the macros' read data, and without the clock gates' outputs).
 
+Release 1.1 changes how a read that waits over damaged ways reports its error. The cases below were worked through the changed rule and the patched RTL while the change was written, and were not reviewed again by anyone outside it. Runs named here that the release 1.0 bench does not have yet are listed as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R27
+     - Both ways of cluster 2 in set 350 hold uncorrectable words and scrub is disabled. Core 2.2 reads a new line there. In release 1.0 the read waits without counting or recording, so no ``ERR`` flit is sent, cluster 2's later requests wait behind it, and nothing reports until another operation reads the set. In the ``errors`` run on release 1.0 the bench read ``ERR_STATUS`` as clear 2,000 cycles after the read was taken.
+     - high
+     - The try whose level has no eligible way, no way held by the tracker and an uncorrectable word reports at once. It counts in ``CNT_UNCORR`` and records ``ERR_STATUS``, so the ``ERR`` flit leaves within 15 ``clk`` periods of the take cycle at an idle slice. On the patched RTL the ``errors`` run reads ``0x0015EC02`` there (way 12, set 350).
+     - ``+test=damaged_cluster``, not yet in the bench. The ``errors`` run checks the release 1.0 wait and fails on the patched RTL until the bench patch changes that phase.
+   * - R28
+     - Every global way of a set holds an uncorrectable word, none is held, and a read needs a new global entry. The read waits silently as in R27, and a cluster-level check alone would not report it.
+     - high
+     - The same rule applies to the global level, with its eight ways, held ways and uncorrectable words taken from this try's read.
+     - ``+test=damaged_global``, not yet in the bench.
+   * - R29
+     - A request that reports at a try is tried again whenever a tracker entry is freed or ``WAY_DISABLE`` changes. Reporting at every try would count it many times, and again when it takes effect over the word that is still damaged.
+     - high
+     - Ingress keeps a reported flag for each cluster's request, the operation carries it, and a request that has reported neither counts nor records its uncorrectable error again. The flag is cleared only when the request takes effect and by a ``clk`` reset, not when ``WAY_DISABLE`` changes.
+     - Assertions in ``sf_ingress`` and ``sf_filter_pipe``, both seen to fire in the ``errors`` run on a copy that drops the flag from the report, and the ``CNT_UNCORR`` checks of ``+test=damaged_cluster`` and ``+test=damaged_global``, not yet in the bench.
+   * - R30
+     - Software clears ``ERR_STATUS`` bit 1 in the cycle in which a waiting read reports. The report wins and bit 1 stays set, so no ``ERR`` flit is sent, and the read does not report again.
+     - medium
+     - None in the design, because the rule that a new error wins over a clear is kept. The interface states the order and tells software to read ``ERR_STATUS`` after a clear.
+     - Not covered. No run places a clear in the report cycle.
+   * - R31
+     - ``frst_n`` takes the link down while the ``ERR`` flit of a read's early report is in the transmit buffer. The flit is lost and the read has reported, so it waits with nothing more sent.
+     - medium
+     - None in the design. The count and the record stay, and the interface tells software to read ``ERR_STATUS`` after the link comes up.
+     - ``+test=damaged_reset_fclk``, not yet in the bench.
+   * - R32
+     - ``rst_n`` falls while a read waits over damaged ways, after it has reported. A reported flag that survived the reset would keep the next request of the cluster from reporting.
+     - medium
+     - The flag is reset with ingress, and the port's buffer drops the request. The start-up write clears every damaged word.
+     - ``+test=damaged_reset_clk``, not yet in the bench.
+   * - R33
+     - ``WAY_DISABLE`` is written in the cycle before a waiting read's report cycle, to start the flush that will clear a damaged way. The try decided without the change, and if ingress set the read waiting after the change was seen, the read would never be tried again once the way came back.
+     - medium
+     - None needed. Ingress sees the change in the first cycle of the new value, and a change in the try's P6 cycle or the cycle after clears the wait, so the read is tried again. The interface gives the cycles.
+     - ``+test=damaged_cluster``, not yet in the bench. No run places the write in those two cycles.
+
 Smaller points that the plan carries: the kit's SRAM model ORs writes, so the project simulates the macro with its own model; cluster pins go on M6 because the outer macros block M1 to M4 along the west and east edges; supply pins run the full length of the M9 stripes, since feeding from the edges alone drops about 3.3%; each macro input needs one or two hold delay cells at the fast corner; the link budgets include the 38 ps uncertainty of ``fclk``.

@@ -156,7 +156,7 @@ Three changes came after the freeze.
      - The tracker entry read and the entry error flag select by index compare
      - At 24 entries the 5-bit index has values past the last entry, where the array reads were undefined and the equivalence check found no proof (case R18)
 
-Release 1.1 adds the early report of a read that waits over damaged ways (cases R27 to R31 of the design review). It is a functional ECO, so ``rtl/`` stays as released and still rebuilds the release 1.0 databases. The change is the patch ``eco/func/rtl.patch``, which ``make func-src`` applies to a copy of the sources in ``build/func/src``. ``make func-sim`` runs the testbench on that copy and ``make func-synth`` synthesizes it.
+Release 1.1 adds the early report of a read that waits over damaged ways (cases R27 to R31 of the design review). It is a functional ECO, so ``rtl/`` stays as released and still rebuilds the release 1.0 databases. The change is the patch ``eco/func/rtl.patch``, which ``make func-src`` applies to a copy of the sources in ``build/func/src``. ``make func-sim`` runs the testbench on that copy and ``make func-synth`` synthesizes it. The patch adds nine registers to the netlist: the four reported flags in ingress, the flag carried in P2 to P5, and the report decision in P6. The flag in P6 serves only an assertion, so synthesis removes it.
 
 Size and outline
 ----------------
@@ -194,6 +194,11 @@ The planned size is the one that synthesis measures, which replaces the estimate
      - 10,496
      - 190
      - 5,787 um2
+   * - 766d768, release 1.1 patch on 4c57489's settings (``make func-synth``)
+     - 35,604
+     - 10,505
+     - 190
+     - 5,788 um2
 
 The outline follows from the macros. The two tiers need 2 x 166.6 = 333.2 um of height, so an aspect ratio of 1.6 needs at least 333.2 / 1.6 = 208.25 um of width and 69,390 um2 of outline. The macros take 16 x 20.33 x 166.6 = 54,192 um2 of it, which leaves 15,199 um2. At 53% utilization that holds 8,055 um2 of standard cells. The scan-inserted netlist of the frozen RTL has about 5,970 um2, and the 24-entry netlist has 5,783 um2 before scan, so 53% cannot be reached at any allowed aspect ratio, and this is listed as a miss.
 
