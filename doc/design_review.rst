@@ -217,7 +217,7 @@ Release 1.1 changes how a read that waits over damaged ways reports its error. T
    * - R27
      - Both ways of cluster 2 in set 350 hold uncorrectable words and scrub is disabled. Core 2.2 reads a new line there. In release 1.0 the read waits without counting or recording, so no ``ERR`` flit is sent, cluster 2's later requests wait behind it, and nothing reports until another operation reads the set. In the ``errors`` run on release 1.0 the bench read ``ERR_STATUS`` as clear 2,000 cycles after the read was taken.
      - high
-     - The try whose level has no eligible way, no way held by the tracker and an uncorrectable word reports at once. It counts in ``CNT_UNCORR`` and records ``ERR_STATUS``, so the ``ERR`` flit leaves within 15 ``clk`` periods of the take cycle at an idle slice. On the patched RTL the ``errors`` run reads ``0x0015EC02`` there (way 12, set 350).
+     - The try whose level has no eligible way, no way held by the tracker and an uncorrectable word reports at once. It counts in ``CNT_UNCORR`` and records ``ERR_STATUS``, so the adapter sees the ``ERR`` flit within 16 ``clk`` periods of the take cycle at an idle slice. On the patched RTL the ``errors`` run reads ``0x0015EC02`` there (way 12, set 350).
      - ``+test=damaged_cluster``, not yet in the bench. The ``errors`` run checks the release 1.0 wait and fails on the patched RTL until the bench patch changes that phase.
    * - R28
      - Every global way of a set holds an uncorrectable word, none is held, and a read needs a new global entry. The read waits silently as in R27, and a cluster-level check alone would not report it.

@@ -49,8 +49,8 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
 -  assign count_uncorrectable = valid6 && uncorrectable6;
 -  assign error_valid = valid6 && (corrected6 || uncorrectable6);
 -  assign error_uncorrectable = uncorrectable6;
-+  // A request that has reported records nothing while its read still finds
-+  // an uncorrectable word, so its corrected words are counted only
++  // A request that has reported writes no record while its read still finds
++  // an uncorrectable word. Its corrected words are still counted.
 +  assign count_uncorrectable = valid6 && report6;
 +  assign error_valid = valid6 && (report6 || (corrected6 && !uncorrectable6));
 +  assign error_uncorrectable = report6;
@@ -109,8 +109,8 @@ diff -ruN a/rtl/sf_ingress.sv b/rtl/sf_ingress.sv
      end
    end
  
-+  // Note that a waiting request has reported its error. Unlike the damaged
-+  // ways, the flag survives a WAY_DISABLE change, so the request counts once.
++  // Mark a waiting request that has reported its error. Unlike the damaged
++  // ways, the mark survives a WAY_DISABLE change, so the request counts once.
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      reported <= '0;
