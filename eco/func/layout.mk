@@ -14,6 +14,11 @@ $(FUNC_ECO_STAMPS)/%.md5: FORCE
 	@test -f $* || { echo "missing input $*"; exit 1; }
 	@md5sum $* | cmp -s - $@ || md5sum $* > $@
 
+# A stage's own output is made before its stamp is taken
+$(FUNC_ECO_STAMPS)/$(FUNC_ECO_DIR)/%.odb.md5: $(FUNC_ECO_DIR)/%.odb FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
 func_eco_stamp = $(addprefix $(FUNC_ECO_STAMPS)/,$(addsuffix .md5,$(1)))
 
 define func_eco_stage
@@ -83,3 +88,11 @@ func-eco-banned: $(FUNC_ECO_DIR)/final.odb
 FUNC_ECO_LAYOUT_TARGETS = $(FUNC_ECO_DIR)/1_patch.odb $(FUNC_ECO_DIR)/2_repair.odb $(FUNC_ECO_DIR)/final.odb \
   func-eco-timing func-eco-handoff
 $(FUNC_ECO_LAYOUT_TARGETS): private FLOW_THREADS = $(ECO_THREADS)
+
+# Synthesize the patched copy when its sources change
+# The synthesis call itself names this netlist as its own target, and keeps
+# its own recipe.
+ifneq ($(SYNTH_NETLIST),$(FUNC_ECO_NETLIST))
+$(FUNC_ECO_NETLIST): $(FUNC_JSON)
+	$(MAKE) func-synth
+endif

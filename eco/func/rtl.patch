@@ -9,7 +9,15 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
    input  logic [15:0]                 way_disable,
    input  logic                        inject_armed,
    input  logic                        inject_double,
-@@ -579,6 +580,16 @@
+@@ -46,6 +47,7 @@
+   output logic                        count_remote_snoop,
+   output logic                        count_corrected,
+   output logic                        count_uncorrectable,
++  output logic                        completion_error,
+   output logic                        error_valid,
+   output logic                        error_uncorrectable,
+   output logic [3:0]                  error_way,
+@@ -579,6 +581,16 @@
    assign global_victim = read_global_victim || flush_global_victim;
    assign cluster_victim = read_cluster_victim || flush_cluster_victim;
  
@@ -26,7 +34,7 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
    // Invalidate victims
    logic [3:0]      invalidate_global;
    logic [3:0][3:0] global_cores;
-@@ -717,6 +728,7 @@
+@@ -717,6 +729,7 @@
    logic                   global_victim6;
    logic                   corrected6;
    logic                   uncorrectable6;
@@ -34,7 +42,7 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
    logic [3:0]             error_way6;
    logic                   stage6_clk;
  
-@@ -762,6 +774,7 @@
+@@ -762,6 +775,7 @@
      global_victim6 <= done && global_victim;
      corrected6 <= done && way_corrected != '0;
      uncorrectable6 <= done && way_uncorrectable != '0;
@@ -42,7 +50,7 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
      error_way6 <= error_way5;
    end
  
-@@ -861,9 +874,11 @@
+@@ -861,9 +875,12 @@
    assign count_global_victim = valid6 && global_victim6;
    assign count_remote_snoop = valid6 && !retry6 && operation6.kind == OP_SNOOP;
    assign count_corrected = valid6 && corrected6;
@@ -52,12 +60,13 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
 +  // A request that has reported writes no record while its read still finds
 +  // an uncorrectable word. Its corrected words are still counted.
 +  assign count_uncorrectable = valid6 && report6;
++  assign completion_error = valid6 && uncorrectable6;
 +  assign error_valid = valid6 && (report6 || (corrected6 && !uncorrectable6));
 +  assign error_uncorrectable = report6;
    assign error_way = error_way6;
    assign error_set = operation6.line[13:3];
  
-@@ -874,6 +889,7 @@
+@@ -874,6 +891,7 @@
    assign stage6_free_seen = free_seen6 || retry_soon6;
    assign stage6_retry = retry6;
    assign stage6_damaged_pick = damaged_pick6;
@@ -65,7 +74,7 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
  
    // The way banks hold their flags until the next read is captured at the
    // end of P6, so the flags in P6 are still this operation's.
-@@ -892,6 +908,10 @@
+@@ -892,6 +910,10 @@
          assert (!(write_request[way] && !init_active && way_uncorrectable[way] && !(operation6.kind == OP_FLUSH && operation6.flush_way[way])))
            else $error("sf_filter_pipe: uncorrectable word in way %0d written back by an operation other than its flush", way);
        end
@@ -142,18 +151,28 @@ diff -ruN a/rtl/sf_ingress.sv b/rtl/sf_ingress.sv
 diff -ruN a/rtl/sf_pkg.sv b/rtl/sf_pkg.sv
 --- a/rtl/sf_pkg.sv
 +++ b/rtl/sf_pkg.sv
-@@ -30,6 +30,7 @@
-     logic [39:0]        line;
-     logic [15:0]        flush_way;
-     logic [9:0]         damaged_ways;
-+    logic               reported;
-   } operation_t;
+@@ -22,6 +22,9 @@
+   localparam int SOURCE_CLUSTER = 3;
  
-   // Ways are numbered as in ERR_STATUS: 0 to 7 global, then 8 + 2 * cluster + way
+   typedef struct packed {
++    // Kept first, so that every other field keeps its bit positions and the
++    // layout's register names
++    logic               reported;
+     op_kind_t           kind;
+     logic [SOURCES-1:0] source;
+     logic [1:0]         cluster;
 diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
 --- a/rtl/sf_slice.sv
 +++ b/rtl/sf_slice.sv
-@@ -190,6 +190,7 @@
+@@ -164,6 +164,7 @@
+   logic                            count_remote_snoop;
+   logic                            count_corrected;
+   logic                            count_uncorrectable;
++  logic                            completion_error;
+   logic                            error_valid;
+   logic                            error_uncorrectable;
+   logic [3:0]                      error_way;
+@@ -190,6 +191,7 @@
    logic                            stage6_retry;
    logic [15:0]                     stage6_damaged;
    logic                            stage6_damaged_pick;
@@ -161,7 +180,16 @@ diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
    logic [INDEX_WIDTH-1:0]          free_first;
    logic [INDEX_WIDTH-1:0]          free_second;
    logic [1:0]                      allocate;
-@@ -463,7 +464,8 @@
+@@ -296,7 +298,7 @@
+   );
+ 
+   always_ff @(posedge entry_error_clk) begin
+-    entry_error[allocate_index[1]] <= count_uncorrectable;
++    entry_error[allocate_index[1]] <= completion_error;
+   end
+ 
+   // Select by comparing each index, so that no index past the last entry
+@@ -463,7 +465,8 @@
      .stage6_free_seen   (stage6_free_seen),
      .stage6_retry       (stage6_retry),
      .stage6_damaged     (stage6_damaged),
@@ -171,7 +199,7 @@ diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
    );
  
    // Tracker
-@@ -549,6 +551,7 @@
+@@ -549,6 +552,7 @@
      .stage6_retry        (stage6_retry),
      .stage6_damaged      (stage6_damaged),
      .stage6_damaged_pick (stage6_damaged_pick),
@@ -179,3 +207,11 @@ diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
      .way_disable         (way_disable),
      .inject_armed        (inject_armed),
      .inject_double       (inject_double),
+@@ -573,6 +577,7 @@
+     .count_remote_snoop  (count_remote_snoop),
+     .count_corrected     (count_corrected),
+     .count_uncorrectable (count_uncorrectable),
++    .completion_error    (completion_error),
+     .error_valid         (error_valid),
+     .error_uncorrectable (error_uncorrectable),
+     .error_way           (error_way),
