@@ -96,3 +96,35 @@ ifneq ($(SYNTH_NETLIST),$(FUNC_ECO_NETLIST))
 $(FUNC_ECO_NETLIST): $(FUNC_JSON)
 	$(MAKE) func-synth
 endif
+
+# The own checks on the functional ECO's layout
+# The four-state run, the scan shift and the power ratio read the patched
+# RTL and the functional ECO's own chain record.
+FUNC_ECO_CHECKS_DIR ?= $(CHECKS_DIR)/funceco
+FUNC_ECO_POWER_DIR ?= $(FUNC_ECO_CHECKS_DIR)/power
+
+func-eco-floorplan: $(FUNC_ECO_DIR)/final.odb
+	@echo "check-floorplan on $(FUNC_ECO_DIR)/final.odb"
+	@$(FUNC_ECO_ENV) CHECK_DESIGN=$(FUNC_ECO_DIR)/final.odb CHECK_SETTINGS=flow/settings.tcl \
+	  CHECK_START=$(FUNC_ECO_START_DIR)/reports/base_outline.txt $(ROUTER_RUN) scripts/check_floorplan.tcl
+
+func-eco-power-ratio: $(FUNC_ECO_DIR)/final.odb $(FUNC_JSON)
+	@$(MAKE) --no-print-directory check-power-ratio POWER_DIR=$(FUNC_ECO_POWER_DIR) \
+	  BENCH_RTL="$(FUNC_DESIGN_FILES) $(FUNC_SRC)/sim/fakeram7_2048x39.v" BENCH_FILES="$(FUNC_BENCH_FILES)" \
+	  KIT_LIBERTY=$(KIT_DIR)/lib/NLDM POWER_RC=$(KIT_DIR)/setRC.tcl \
+	  POWER_LEF="$(addprefix $(KIT_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_2048x39.lef)" \
+	  POWER_DEF=$(FUNC_ECO_DIR)/final.def POWER_SPEF=$(FUNC_ECO_DIR)/final.spef
+
+func-eco-checks: $(FUNC_ECO_DIR)/final.odb $(FUNC_JSON)
+	@status=0; \
+	$(MAKE) --no-print-directory func-eco-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FUNC_ECO_DIR)/final.v SCAN_RECORD=$(FUNC_ECO_DIR)/reports/scan_chains.txt \
+	  SCAN_DIR=$(FUNC_ECO_CHECKS_DIR)/scan || status=1; \
+	$(MAKE) --no-print-directory check-xprop XPROP_RTL="$(FUNC_DESIGN_FILES) $(FUNC_SRC)/sim/fakeram7_2048x39.v" \
+	  XPROP_DIR=$(FUNC_ECO_CHECKS_DIR)/xprop || status=1; \
+	$(MAKE) --no-print-directory check-cells CELLS_DESIGN=$(FUNC_ECO_DIR)/final.def BANNED_MAX=0 || status=1; \
+	$(MAKE) --no-print-directory func-eco-power-ratio || status=1; \
+	exit $$status
+
+.PHONY: func-eco-floorplan func-eco-power-ratio
+func-eco-floorplan func-eco-checks: private FLOW_THREADS = $(ECO_THREADS)

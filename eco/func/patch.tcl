@@ -365,8 +365,7 @@ proc trace_chains {} {
   return $chains
 }
 
-# Put each new flop into the shortest chain of its clock that runs nearest
-# The chains of one clock stay within one flop of each other.
+# Read each chain's clock from the record, and check its length
 set chains [trace_chains]
 set chain_of {}
 dict for {chain members} $chains {
@@ -375,7 +374,8 @@ dict for {chain members} $chains {
   }
 }
 set chain_clock {}
-foreach line [split [string trim [read [open $::env(FUNC_SCAN_RECORD)]]] \n] {
+set handle [open $::env(FUNC_SCAN_RECORD)]
+foreach line [split [string trim [read $handle]] \n] {
   if {[regexp {^chain (\d+) (\w+) (\d+)} $line -> chain clock length]} {
     dict set chain_clock $chain $clock
     if {[llength [dict get $chains $chain]] != $length} {
@@ -383,32 +383,157 @@ foreach line [split [string trim [read [open $::env(FUNC_SCAN_RECORD)]]] \n] {
     }
   }
 }
+close $handle
+if {[dict size $chain_clock] != 16} {
+  flow_fail "the chain record $::env(FUNC_SCAN_RECORD) lists [dict size $chain_clock] chains"
+}
+
+# Find the macro columns, and the part of each tier that a chain hop may not
+# cross, as the floorplan check draws them
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set spans {}
+set south {}
+set north {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  if {[$box yMin] < [$die yMax] / 2} {
+    lappend south [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+  } else {
+    lappend north [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+  }
+}
+set macro_columns {}
+foreach span [lsort -real -index 0 $spans] {
+  lassign $span left right
+  if {[llength $macro_columns] > 0 && $left - [lindex $macro_columns end 1] < 1.0} {
+    lset macro_columns end 1 [expr {max([lindex $macro_columns end 1], $right)}]
+  } else {
+    lappend macro_columns [list $left $right]
+  }
+}
+set tier_bands [list \
+  [list [expr {[tcl::mathfunc::min {*}$south] + $scan_crossing_reach}] [expr {[tcl::mathfunc::max {*}$south] - $scan_crossing_reach}]] \
+  [list [expr {[tcl::mathfunc::min {*}$north] + $scan_crossing_reach}] [tcl::mathfunc::max {*}$north]]]
+
+proc centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Measure a hop, or return nothing for one that the floorplan check forbids
+proc hop_length {first second} {
+  global tier_bands macro_columns scan_hop_max
+  lassign [centre $first] x1 y1
+  lassign [centre $second] x2 y2
+  set hop [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  if {$hop > $scan_hop_max} { return {} }
+  foreach band $tier_bands {
+    lassign $band low high
+    if {$y1 < $low || $y1 > $high || $y2 < $low || $y2 > $high} continue
+    foreach span $macro_columns {
+      lassign $span left right
+      if {$left > min($x1, $x2) && $right < max($x1, $x2)} { return {} }
+    }
+  }
+  return $hop
+}
+
+# Find where a flop adds the least wire between two neighbours of a chain
+proc best_place {inst members} {
+  set best {}
+  for {set index 0} {$index < [llength $members] - 1} {incr index} {
+    set member [lindex $members $index]
+    set next [lindex $members [expr {$index + 1}]]
+    set into [hop_length $member $inst]
+    if {$into eq {}} continue
+    set out [hop_length $inst $next]
+    if {$out eq {}} continue
+    lassign [centre $member] x1 y1
+    lassign [centre $next] x2 y2
+    set cost [expr {$into + $out - abs($x2 - $x1) - abs($y2 - $y1)}]
+    if {$best eq {} || $cost < [lindex $best 1]} {
+      set best [list $index $cost]
+    }
+  }
+  return $best
+}
+
+# Work out how many flops each chain may take, so that the chains of one
+# clock end within one flop of each other
+set clock_of {}
 foreach item $new_registers {
   set inst [lindex $item 0]
   set sibling [dict get $register_sibling [$inst getName]]
   if {![dict exists $chain_of $sibling]} {
     flow_fail "$sibling, the clock sibling of [$inst getName], is on no scan chain"
   }
-  set clock [dict get $chain_clock [dict get $chain_of $sibling]]
-  set shortest {}
+  dict set clock_of [$inst getName] [dict get $chain_clock [dict get $chain_of $sibling]]
+}
+set floor {}
+set extras {}
+foreach clock [lsort -unique [dict values $chain_clock]] {
+  set total 0
+  set count 0
   dict for {chain members} $chains {
     if {[dict get $chain_clock $chain] ne $clock} continue
-    if {$shortest eq {} || [llength $members] < $shortest} {
-      set shortest [llength $members]
+    incr total [llength $members]
+    incr count
+  }
+  foreach name [dict keys $clock_of] {
+    if {[dict get $clock_of $name] eq $clock} { incr total }
+  }
+  dict set floor $clock [expr {$total / $count}]
+  dict set extras $clock [expr {$total % $count}]
+  dict for {chain members} $chains {
+    if {[dict get $chain_clock $chain] eq $clock && [llength $members] > $total / $count + 1} {
+      flow_fail "chain $chain is already longer than the $clock chains can end"
     }
   }
+}
+
+proc may_take {chain clock waiting} {
+  global chains chain_clock floor extras
+  set length [llength [dict get $chains $chain]]
+  set low [dict get $floor $clock]
+  if {$length >= $low + 1} { return 0 }
+  set long 0
+  set short 0
+  dict for {other members} $chains {
+    if {[dict get $chain_clock $other] ne $clock} continue
+    set other_length [expr {[llength $members] + ($other eq $chain)}]
+    if {$other_length > $low} { incr long }
+    if {$other_length < $low} { incr short [expr {$low - $other_length}] }
+  }
+  return [expr {$long <= [dict get $extras $clock] && $short <= $waiting - 1}]
+}
+
+# Put each new flop where it adds the least wire, cheapest first
+# No hop crosses a macro column inside a tier or passes the longest hop.
+set waiting [lmap item $new_registers {lindex $item 0}]
+while {[llength $waiting] > 0} {
   set best {}
-  dict for {chain members} $chains {
-    if {[dict get $chain_clock $chain] ne $clock || [llength $members] != $shortest} continue
-    foreach member [lrange $members 0 end-1] {
-      if {$best eq {} || [distance $inst $member] < [lindex $best 2]} {
-        set best [list $chain $member [distance $inst $member]]
+  foreach inst $waiting {
+    set clock [dict get $clock_of [$inst getName]]
+    dict for {chain members} $chains {
+      if {[dict get $chain_clock $chain] ne $clock} continue
+      if {![may_take $chain $clock [llength $waiting]]} continue
+      set place [best_place $inst $members]
+      if {$place eq {}} continue
+      if {$best eq {} || [lindex $place 1] < [lindex $best 3]} {
+        set best [list $inst $chain {*}$place]
       }
     }
   }
-  lassign $best chain member
+  if {$best eq {}} {
+    flow_fail "no chain can take [[lindex $waiting 0] getName] without a long or crossing hop"
+  }
+  lassign $best inst chain index cost
   set members [dict get $chains $chain]
-  set index [lsearch -exact $members $member]
+  set member [lindex $members $index]
   set next [lindex $members [expr {$index + 1}]]
 
   # Hand the next stage's input to the new flop
@@ -418,7 +543,9 @@ foreach item $new_registers {
   $next_input connect [[$inst findITerm QN] getNet]
   [$inst findITerm SI] connect $driver_net
   dict set chains $chain [linsert $members [expr {$index + 1}] $inst]
-  puts "eco: [$inst getName] joins chain $chain after [$member getName]"
+  dict set chain_of [$inst getName] $chain
+  set waiting [lsearch -all -inline -not -exact $waiting $inst]
+  puts [format "eco: %s joins chain %d between %s and %s, %.1f um more" [$inst getName] $chain [$member getName] [$next getName] $cost]
 }
 
 # Write the chain record of the patched layout
