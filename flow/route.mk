@@ -12,6 +12,7 @@ GDS_CELLS := $(foreach vt,R L SL,$(LAYOUT_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.
 # The kit ships no layout of the SRAM macro, so it stays an abstract in the GDS
 GDS_ALLOW_EMPTY ?= ^fakeram7_
 CLOCK_STAGE ?= final
+CLOCK_SPEF ?=
 
 export ROUTE_ITERATIONS ROUTE_OVERFLOW_LIMIT
 
@@ -28,7 +29,7 @@ ROUTE_COMMON := $(FLOW_COMMON) flow/corners.tcl
 
 $(FLOW_DIR)/6_cts.odb: $(call stamp,$(ROUTE_COMMON) flow/cts.tcl $(FLOW_DIR)/5_place.odb)
 	$(call run_stage,cts,6_cts)
-	@CLOCK_STAGE=6_cts $(ROUTER_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_6_cts.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/clock_6_cts.log; exit 1; }
+	@CLOCK_STAGE=6_cts CLOCK_SPEF= $(ROUTER_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_6_cts.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/clock_6_cts.log; exit 1; }
 	@grep -h "^clock \|^FAIL" $(FLOW_DIR)/logs/clock_6_cts.log
 
 $(FLOW_DIR)/7_groute.odb: $(call stamp,$(ROUTE_COMMON) flow/global_route.tcl $(FLOW_DIR)/6_cts.odb)
@@ -43,7 +44,7 @@ $(FLOW_DIR)/9_eco.odb: $(call stamp,$(ROUTE_COMMON) flow/eco.tcl $(FLOW_DIR)/8_r
 
 $(FLOW_DIR)/final.odb: $(call stamp,$(ROUTE_COMMON) flow/finish.tcl $(FLOW_DIR)/9_eco.odb)
 	$(call run_stage,finish,final)
-	@CLOCK_STAGE=final $(ROUTER_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_final.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/clock_final.log; exit 1; }
+	@CLOCK_STAGE=final CLOCK_SPEF= $(ROUTER_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_final.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/clock_final.log; exit 1; }
 	@grep -h "^clock \|^FAIL" $(FLOW_DIR)/logs/clock_final.log
 
 # Merge the cells' layouts into the routed DEF
@@ -58,15 +59,21 @@ $(FLOW_DIR)/final.gds: $(call stamp,scripts/gds_merge.py $(FLOW_DIR)/final.odb)
 # The recipes stand in eco/eco.mk, which writes both sets the same way.
 handoff: base-handoff eco-handoff
 
-# Report skew and insertion delay of any saved stage
+# Report skew and insertion delay of any saved stage, on its own wires or on CLOCK_SPEF
 clock-report:
-	CLOCK_STAGE=$(CLOCK_STAGE) $(ROUTER_RUN) scripts/clock_report.tcl
+	CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_SPEF=$(CLOCK_SPEF) $(ROUTER_RUN) scripts/clock_report.tcl
 
-# Show that the clock report fails on a placement without a tree
-clock-report-cases: $(FLOW_DIR)/5_place.odb
+# Show that the clock report fails on a placement without a tree, and on a tree
+# whose wires the timer does not see
+clock-report-cases: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/6_cts.odb
 	@echo "bad case 5_place, expecting FAIL tree"
-	@if CLOCK_STAGE=5_place $(ROUTER_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_case.log 2>&1; then \
+	@if CLOCK_STAGE=5_place CLOCK_SPEF= $(ROUTER_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_case.log 2>&1; then \
 	  echo "the clock report passed a placement without a tree"; exit 1; fi
 	@grep -q "^FAIL tree" $(FLOW_DIR)/logs/clock_case.log || { tail -5 $(FLOW_DIR)/logs/clock_case.log; echo "the clock report did not fail on the tree"; exit 1; }
 	@grep "^FAIL" $(FLOW_DIR)/logs/clock_case.log
-	@echo "bad case caught"
+	@echo "bad case 6_cts with a SPEF without nets, expecting FAIL parasitics"
+	@if CLOCK_STAGE=6_cts CLOCK_SPEF=tests/cases/clock_report_no_wires.spef $(ROUTER_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_case_wires.log 2>&1; then \
+	  echo "the clock report passed a tree without wires"; exit 1; fi
+	@grep -q "^FAIL parasitics" $(FLOW_DIR)/logs/clock_case_wires.log || { tail -5 $(FLOW_DIR)/logs/clock_case_wires.log; echo "the clock report did not fail on the wires"; exit 1; }
+	@grep "^FAIL" $(FLOW_DIR)/logs/clock_case_wires.log
+	@echo "bad cases caught"

@@ -36,8 +36,24 @@ foreach net [$block getNets] {
 }
 
 # Extract a routed layout, or time one with shorts on its global routes
-if {$routed && ![catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+# The timer sees extracted wires only once a SPEF brings them, so the extraction
+# is written to a scratch file and read back. CLOCK_SPEF times the stage on a
+# SPEF of your own instead.
+set annotated 0
+set scratch_spef $report_dir/clock_$stage_input.spef
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics "SPEF $::env(CLOCK_SPEF)"
+  set annotated 1
+} elseif {$routed && ![catch {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  } message]} {
+  write_spef $scratch_spef
+  read_spef $scratch_spef
+  file delete $scratch_spef
   set parasitics extracted
+  set annotated 1
 } elseif {$routed} {
   puts "extraction failed: $message"
   set parasitics global_routing
@@ -47,6 +63,36 @@ if {$routed && ![catch {extract_parasitics -ext_model_file $platform_dir/rcx_pat
   estimate_parasitics -placement
 }
 puts "parasitics: $parasitics"
+
+# Check that every driver in the clock tree has its wires in the timer
+if {$annotated} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found \d+ unannotated drivers} $text]} {
+    fail parasitics "the annotation report could not be read"
+  } else {
+    set bare {}
+    foreach line [split $text \n] {
+      dict set bare [string map {\\ {}} [string trim $line]] 1
+    }
+    set clock_drivers 0
+    set bare_drivers 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        incr clock_drivers
+        set name [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[dict exists $bare $name]} { incr bare_drivers }
+      }
+    }
+    puts "clock tree drivers: $clock_drivers, without wires: $bare_drivers"
+    if {$clock_drivers == 0} {
+      fail parasitics "no clock net found in the layout"
+    } elseif {$bare_drivers > 0} {
+      fail parasitics "$bare_drivers of $clock_drivers clock tree drivers have no wires in the timer"
+    }
+  }
+}
 
 # Return the middle of the early and late arrival of a clock's rising edge at a pin
 proc arrival {pin clock scene} {
@@ -92,6 +138,24 @@ foreach clock $clocks {
   }
 }
 
+# Find every register that the constraints' mean counts, by clock
+# The port budgets count from the mean over every rising-edge register of the
+# clock, with macros and clock gates left out, not over the port registers alone.
+set register_pins {}
+foreach clock $clocks {
+  dict set register_pins $clock {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    set gate 0
+    foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+      if {[sta::is_clock $output]} { set gate 1 }
+    }
+    if {!$gate} { dict lappend register_pins $clock $pin }
+  }
+  puts "registers of $clock: [llength [dict get $register_pins $clock]]"
+}
+
 # Find the macros' clock pins
 set macro_pins {}
 foreach inst [$block getInsts] {
@@ -113,21 +177,25 @@ puts $report [format "%-6s %-5s %-15s %6s %8s %8s %8s %8s %8s" \
   clock scene group pins least mean largest skew off_mean]
 foreach scene $scenes {
   foreach clock $clocks {
-    set times {}
-    foreach pin [dict get $port_pins $clock] {
-      set time [arrival $pin $clock $scene]
-      if {$time eq {}} {
-        fail arrivals "no $clock arrival at [get_full_name $pin] in $scene"
-        continue
+    foreach {group pin_sets} {port_registers port_pins registers register_pins} {
+      set times {}
+      foreach pin [dict get [set $pin_sets] $clock] {
+        set time [arrival $pin $clock $scene]
+        if {$time eq {}} {
+          fail arrivals "no $clock arrival at [get_full_name $pin] in $scene"
+          continue
+        }
+        lappend times $time
       }
-      lappend times $time
+      if {![llength $times]} continue
+      lassign [spread $times] count least mean most off
+      if {$group eq "port_registers"} {
+        set register_mean($clock,$scene) $mean
+      }
+      set line [format $row_format $clock $scene $group $count $least $mean $most [expr {$most - $least}] $off]
+      puts $report $line
+      puts "clock $line"
     }
-    if {![llength $times]} continue
-    lassign [spread $times] count least mean most off
-    set register_mean($clock,$scene) $mean
-    set line [format $row_format $clock $scene port_registers $count $least $mean $most [expr {$most - $least}] $off]
-    puts $report $line
-    puts "clock $line"
   }
 
   # Macros hang on clk, so their offset is taken from the clk registers' mean
