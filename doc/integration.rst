@@ -182,7 +182,7 @@ The two clocks are asynchronous to each other, and only the two link FIFOs and t
    * - Clock
      - Period
      - Uncertainty (setup, hold)
-     - Mean arrival at the port registers, SS and FF (base, ECO)
+     - Mean arrival at the registers, SS and FF (base, ECO)
      - Domain
    * - ``clk``
      - 943 ps
@@ -195,7 +195,9 @@ The two clocks are asynchronous to each other, and only the two link FIFOs and t
      - 161.4 ps, 97.0 ps (base), 167.9 ps, 99.6 ps (ECO)
      - Flit link registers and credits
 
-The arrival times are the sign-off command's, with extracted wires, from which the constraints take the mean for the port budgets. The skew of ``clk`` at the port registers, the largest distance of a register's arrival from the mean, was 12.9 ps at SS on the base and 16.3 ps on the ECO, against 47.15 ps allowed. In scan shift both clocks run at 10 ns. Inside the block ``clk`` passes a clock gate that stops the core while the slice is idle, so the idle figures under Power assume that both clocks keep running.
+Balance your tree on these figures. They are the sign-off command's, on its extracted wires, and each is the mean over every rising-edge register of the clock with macros and clock gates left out (9,475 registers of ``clk`` and 1,021 of ``fclk``). The port budgets in the constraints count from the register nearest this mean, and both sign-off runs met them on that basis. The 795 ``clk`` port registers average 445.8 ps at SS on the base, 1.4 ps before the mean of every register. The skew of ``clk`` at the port registers, the largest distance of a port register's arrival from that mean, was 12.9 ps at SS on the base and 16.3 ps on the ECO, against 47.15 ps allowed. In scan shift both clocks run at 10 ns. Inside the block ``clk`` passes a clock gate that stops the core while the slice is idle, so the idle figures under Power assume that both clocks keep running.
+
+The flow's clock report of release 1.0 gave 331.4 ps at SS on the base, because its extraction never reached the timer and the tree was timed without wires. The report now reads its extraction back and gives 439.3 ps at the port registers and 442.2 ps over every register. The 5 ps left to the sign-off figure comes from the extraction, chiefly the via resistance that the sign-off command gives the cut layers, so use the flow's figure only to compare layouts. The run record *Clock arrival of the flow and of the sign-off command* measures each factor.
 
 Resets
 ------
@@ -258,7 +260,7 @@ The lengths are from the chain record of the base, 10,496 flip-flops in all, and
 Port budgets
 ------------
 
-Port delays count from the mean clock arrival at the block's port registers (see Clocks). The figures below are the outside delays of the specification, as the constraints set them. Every port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF in the constraints. Both sign-off runs met every budget in both modes at SS, TT and FF.
+Port delays count from the clock arrival at the register nearest the mean arrival over every register of the clock (see Clocks). The figures below are the outside delays of the specification, as the constraints set them. Every port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF in the constraints. Both sign-off runs met every budget in both modes at SS, TT and FF.
 
 .. list-table::
    :header-rows: 1

@@ -294,3 +294,12 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 0
      - 0
      - 9,200
+   * - Clock arrival of the flow's clock report against the sign-off command's, base layout of release 1.0
+     - clock_arrival.rst
+     - timing of the final layout (clock report fixed, no stage run)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
