@@ -17,15 +17,17 @@ include eco/func/layout.mk
 clean:
 	rm -rf build/*
 
-# Rebuild every result to the GDS, the ECO's included, then run the sign-off
-# command on both layouts and the own checks
+# Rebuild every result to the GDS, both ECOs included, then run the sign-off
+# command on the three layouts and the own checks
 SIGNOFF_CORES ?= 8
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds handoff
+	$(MAKE) func-eco-gds func-eco-banned
 	@status=0; \
 	signoff run signoff/sf_slice.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	signoff run signoff/sf_slice_eco.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	signoff run signoff/sf_slice_func_eco.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) check-floorplan CHECK_STAGE=9_eco || status=1; \
 	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) check-xprop || status=1; \
@@ -33,4 +35,5 @@ signoff:
 	$(MAKE) check-power-ratio || status=1; \
 	$(MAKE) check-cases || status=1; \
 	$(MAKE) eco-checks eco-banned eco-power-table || status=1; \
+	$(MAKE) func-eco-checks || status=1; \
 	exit $$status

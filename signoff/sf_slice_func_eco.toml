@@ -77,6 +77,26 @@ lib = [
 [frozen]
 start = "$start/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
+# The patch sweeps the cells that drove only the changed registers' old
+# inputs (build/funceco/reports/removed_cells.txt): nine logic cells of
+# synthesis, and two hold buffers and four inverters that repair had added.
+except = [
+    "_40916_",
+    "_40920_",
+    "_40922_",
+    "_40933_",
+    "_57563_",
+    "_57564_",
+    "_61570_",
+    "_61571_",
+    "_61586_",
+    "hold30427",
+    "hold30901",
+    "rebuffer3263",
+    "rebuffer3264",
+    "rebuffer8260",
+    "rebuffer8261"
+]
 
 # No cell of the kit-update layout moves
 [[goal]]

@@ -43,7 +43,8 @@ func-eco-patch: $(FUNC_ECO_DIR)/patch_cells.tcl
 $(FUNC_ECO_DIR)/patch_cells.tcl: eco/func/patch_cones.py $(SYNTH_NETLIST) $(FUNC_ECO_NETLIST) $(FUNC_ECO_DIR)/0_start.odb
 	@mkdir -p $(FUNC_ECO_DIR)/reports
 	python3 eco/func/patch_cones.py --old $(SYNTH_NETLIST) --new $(FUNC_ECO_NETLIST) --layout $(FUNC_ECO_DIR)/0_start.v \
-	  --liberty $(SYNTH_LIBERTY) --out $@.tmp --report $(FUNC_ECO_DIR)/reports/patch.json
+	  --liberty $(SYNTH_LIBERTY) --out $@.tmp --report $(FUNC_ECO_DIR)/reports/patch.json \
+	  --proof $(FUNC_ECO_DIR)/proof
 	mv $@.tmp $@
 
 FUNC_ECO_COMMON := flow/settings.tcl flow/setup.tcl flow/corners.tcl tools/mk/layout.mk eco/kit.tcl $(FLOW_SDC) $(KIT_DIR)/banned_cells.txt
@@ -128,3 +129,6 @@ func-eco-checks: $(FUNC_ECO_DIR)/final.odb $(FUNC_JSON)
 
 .PHONY: func-eco-floorplan func-eco-power-ratio
 func-eco-floorplan func-eco-checks: private FLOW_THREADS = $(ECO_THREADS)
+
+# Write the functional ECO's views with the other two
+handoff: func-eco-handoff

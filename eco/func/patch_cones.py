@@ -5,7 +5,9 @@ import argparse
 import gzip
 import hashlib
 import json
+import os
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -330,6 +332,162 @@ def sinks(netlist, cells):
     return found
 
 
+# Combinational proof of pairs of nets, the released netlist against the
+# patched one, with registers, macros and ports as shared free inputs
+
+def cone_instances(evaluation, nets):
+    found = set()
+    stack = list(nets)
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen or evaluation.is_source(net):
+            continue
+        seen.add(net)
+        name = evaluation.driver[net][0]
+        if name in found:
+            continue
+        found.add(name)
+        instance = evaluation.netlist.instances[name]
+        for pin, pin_nets in instance["pins"].items():
+            if pin in evaluation.cells[instance["cell"]]["inputs"]:
+                stack.extend(pin_nets[:1])
+    return found
+
+
+def write_module(path, module, evaluation, outputs, inputs, prefix):
+    netlist = evaluation.netlist
+    names = {}
+
+    def wire(net):
+        if net in ("1'b0", "1'h0", "1'b1", "1'h1"):
+            return net
+        if net not in names:
+            names[net] = f"{prefix}w{len(names)}"
+        return names[net]
+
+    instances = cone_instances(evaluation, [net for _, net in outputs])
+    lines = []
+    for index, name in enumerate(sorted(instances)):
+        instance = netlist.instances[name]
+        cell = evaluation.cells[instance["cell"]]
+        pins = ", ".join(f".{pin}({wire(nets[0])})" for pin, nets in sorted(instance["pins"].items())
+                         if nets and (pin in cell["inputs"] or pin in cell["outputs"]))
+        lines.append(f"  {instance['cell']} {prefix}c{index} ({pins});")
+    assigns = []
+    for net in list(names):
+        if evaluation.is_source(net):
+            assigns.append(f"  assign {names[net]} = {inputs[evaluation.source_key(net)]};")
+    for port, net in outputs:
+        if evaluation.is_source(net):
+            assigns.append(f"  assign {port} = {inputs[evaluation.source_key(net)]};")
+        else:
+            assigns.append(f"  assign {port} = {wire(net)};")
+    with open(path, "w") as handle:
+        ports = [f"input {port}" for port in sorted(inputs.values())] + [f"output {port}" for port, _ in outputs]
+        handle.write(f"module {module} ({', '.join(ports)});\n")
+        for net in names.values():
+            handle.write(f"  wire {net};\n")
+        handle.write("\n".join(lines + assigns) + "\nendmodule\n")
+
+
+def prove_group(pairs, old_eval, new_eval, libraries, folder):
+    os.makedirs(folder, exist_ok=True)
+    keys = set()
+    for old_net, new_net in pairs:
+        for evaluation, net in ((old_eval, old_net), (new_eval, new_net)):
+            for name in cone_instances(evaluation, [net]):
+                instance = evaluation.netlist.instances[name]
+                for pin, nets in instance["pins"].items():
+                    if pin in evaluation.cells[instance["cell"]]["inputs"] and evaluation.is_source(nets[0]):
+                        keys.add(evaluation.source_key(nets[0]))
+            if evaluation.is_source(net):
+                keys.add(evaluation.source_key(net))
+    inputs = {key: f"i{index}" for index, key in enumerate(sorted(keys))}
+    write_module(f"{folder}/released.v", "released", old_eval,
+                 [(f"p{index}", pair[0]) for index, pair in enumerate(pairs)], inputs, "a")
+    write_module(f"{folder}/patched.v", "patched", new_eval,
+                 [(f"p{index}", pair[1]) for index, pair in enumerate(pairs)], inputs, "b")
+    script = "".join(f"read_liberty -ignore_miss_func {path}; " for path in libraries)
+    script += (f"read_verilog {folder}/released.v {folder}/patched.v; "
+               "flatten released patched; equiv_make released patched proof; hierarchy -top proof; "
+               "equiv_simple; equiv_status")
+    log = open(f"{folder}/proof.log", "w")
+    process = subprocess.Popen(["yosys", "-p", script], stdout=log, stderr=subprocess.STDOUT,
+                               env=dict(os.environ, TMPDIR="/tmp"))
+    return process, log
+
+
+def prove_pairs(pairs, old_eval, new_eval, liberty, folder, jobs):
+    os.makedirs(folder, exist_ok=True)
+    libraries = []
+    for index, path in enumerate(liberty):
+        if re.search(r"_(AO|OA|SIMPLE|INVBUF)_", os.path.basename(path)):
+            copy = f"{folder}/cells{index}.lib"
+            with open(copy, "w") as handle:
+                handle.write(open_text(path).read())
+            libraries.append(copy)
+    if not pairs:
+        return set()
+    print(f"patch: proving {len(pairs)} pairs of nets in {jobs} runs, logs in {folder}")
+    groups = [list(range(start, len(pairs), jobs)) for start in range(jobs)]
+    running = []
+    for number, members in enumerate(groups):
+        if members:
+            process, log = prove_group([pairs[index] for index in members], old_eval, new_eval, libraries,
+                                       f"{folder}/run{number}")
+            running.append((number, members, process, log))
+    unproven = set()
+    for number, members, process, log in running:
+        process.wait()
+        log.close()
+        path = f"{folder}/run{number}/proof.log"
+        text = open(path).read()
+        if process.returncode != 0:
+            fail(f"the proof did not run, see {path}")
+        summary = re.search(r"Found (\d+) \$equiv cells in proof:\s*Of those cells (\d+) are proven and (\d+) are unproven",
+                            text)
+        if not summary:
+            fail(f"no proof summary in {path}")
+        found = [int(index) for index in re.findall(r"Unproven \$equiv .*?\\p(\d+)_gold", text)]
+        if int(summary.group(1)) != len(members) or len(found) != int(summary.group(3)):
+            fail(f"{path} does not account for every pair: {summary.group(0)}")
+        unproven.update(members[index] for index in found)
+    return unproven
+
+
+def structure_hashes(evaluation):
+    memo = {}
+    netlist = evaluation.netlist
+
+    def shash(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            if evaluation.is_source(current):
+                memo[current] = hashlib.sha1(evaluation.source_key(current).encode()).hexdigest()
+                stack.pop()
+                continue
+            name, pin, key = evaluation.driver[current]
+            instance = netlist.instances[name]
+            inputs = [(input_pin, nets[0]) for input_pin, nets in instance["pins"].items()
+                      if input_pin in evaluation.cells[instance["cell"]]["inputs"]]
+            pending = [input_net for _, input_net in inputs if input_net not in memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            text = instance["cell"] + "/" + pin + "|" + "|".join(f"{input_pin}={memo[input_net]}"
+                                                                 for input_pin, input_net in sorted(inputs))
+            memo[current] = hashlib.sha1(text.encode()).hexdigest()
+            stack.pop()
+        return memo[net]
+
+    return shash
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="netlist of the released RTL")
@@ -338,6 +496,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="patch file for the layout session")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--proof", required=True, help="folder for the equivalence proof")
+    parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
 
     print(f"patch: reading {arguments.old}, {arguments.new} and {arguments.layout}")
@@ -355,10 +515,15 @@ def main():
     removed = sorted(set(old_sinks) - set(new_sinks))
     added = sorted(set(new_sinks) - set(old_sinks))
     changed = []
+    alike = []
     for key in sorted(set(old_sinks) & set(new_sinks)):
         if old_eval.signature(old_sinks[key]) != new_eval.signature(new_sinks[key]):
             changed.append(key)
-    print(f"patch: {len(new_sinks)} sinks compared, {len(changed)} changed, {len(added)} added, {len(removed)} removed")
+        else:
+            alike.append(key)
+    print(f"patch: {len(new_sinks)} sinks compared, {len(changed)} differ in simulation, {len(added)} added, "
+          f"{len(removed)} removed")
+
     if removed:
         fail(f"the patched netlist lacks sinks of the released one, such as {removed[0]}")
     new_registers = sorted({key.rsplit("/", 1)[0] for key in added if not key.startswith("port/")})
@@ -369,20 +534,59 @@ def main():
             fail(f"{name} is a new instance that is neither a register nor a clock gate")
     if any(key.startswith("port/") for key in added):
         fail("the patched netlist adds ports")
+
+    # Prove the sinks that simulation found alike, unless their cones are built
+    # alike, and take every unproven one as changed
+    old_shape = structure_hashes(old_eval)
+    new_shape = structure_hashes(new_eval)
+    to_prove = [key for key in alike if old_shape(old_sinks[key]) != new_shape(new_sinks[key])]
+    print(f"patch: {len(alike) - len(to_prove)} alike sinks have cones built alike")
+    unproven = prove_pairs([(old_sinks[key], new_sinks[key]) for key in to_prove], old_eval, new_eval,
+                           arguments.liberty, f"{arguments.proof}/sinks", arguments.jobs)
+    unproven_sinks = sorted(to_prove[index] for index in unproven)
+    changed = sorted(changed + unproven_sinks)
+    print(f"patch: {len(changed)} sinks changed, {len(unproven_sinks)} of them unproven though alike in simulation")
     if any(key.startswith("port/") for key in changed):
         fail("the patched netlist changes an output port's logic")
 
-    # Find nets of the layout that equal a net of the patched netlist
+    # Find nets of the layout that the patch's cones may take, by simulation,
+    # and keep those that are proved equal
     layout_nets = set()
     for instance in layout.instances.values():
         for nets in instance["pins"].values():
             layout_nets.update(layout.bus_bits(nets))
-    known = {}
+    candidates = {}
     for net in sorted(old_eval.driver):
         name, pin, key = old_eval.driver[net]
-        if net in layout_nets and cells[old.instances[name]["cell"]]["kind"] == "comb" and name in layout.instances:
-            known.setdefault(old_eval.signature(net), net)
-    print(f"patch: {len(known)} logic nets of the layout can be reused")
+        if cells[old.instances[name]["cell"]]["kind"] == "comb" and net in layout_nets and name in layout.instances:
+            candidates.setdefault(old_eval.signature(net), net)
+    roots = [new_sinks[key] for key in changed]
+    for name in new_registers:
+        instance = new.instances[name]
+        roots.extend(nets[0] for pin, nets in instance["pins"].items()
+                     if pin in cells[instance["cell"]]["inputs"] and pin not in CLOCK_PINS)
+    cone_nets = set()
+    for name in cone_instances(new_eval, roots):
+        instance = new.instances[name]
+        cone_nets.update(nets[0] for pin, nets in instance["pins"].items()
+                         if pin in cells[instance["cell"]]["outputs"] and nets)
+    reuse_pairs = []
+    known = {}
+    for net in sorted(cone_nets):
+        signature = new_eval.signature(net)
+        if signature not in candidates:
+            continue
+        if old_shape(candidates[signature]) == new_shape(net):
+            known[net] = candidates[signature]
+        else:
+            reuse_pairs.append((candidates[signature], net))
+    unproven = prove_pairs(reuse_pairs, old_eval, new_eval, arguments.liberty, f"{arguments.proof}/nets",
+                           arguments.jobs)
+    for index, (old_net, new_net) in enumerate(reuse_pairs):
+        if index not in unproven:
+            known[new_net] = old_net
+    print(f"patch: {len(known)} nets of the layout proved equal to nets of the patch's cones, "
+          f"{len(unproven)} candidates unproven")
 
     # Copy the cone of every changed or added sink, up to registers, ports,
     # macros and nets that the layout already has
@@ -411,9 +615,8 @@ def main():
                     fail(f"{owner} drives the patch but is not in the layout")
                 boundary[net] = ["pin", owner, pin]
             return boundary[net]
-        signature = new_eval.signature(net)
-        if signature in known:
-            reused[net] = known[signature]
+        if net in known:
+            reused[net] = known[net]
             return ["net", reused[net]]
         name, pin, key = new_eval.driver[net]
         if name not in created:
