@@ -11,6 +11,10 @@ const
   REQUEST_WORDS: 2;
   REQUESTS_IN_FLIGHT: 2;
 
+  -- Most ways damaged at once. make model runs a second copy with two lines
+  -- and two damaged ways, because damage at three lines runs past its limit.
+  DAMAGED_WAYS: 0;
+
 type
   Cluster: scalarset(CLUSTERS);
   Core: scalarset(CORES);
@@ -30,9 +34,13 @@ type
   CoreMask: array[Core] of boolean;
   ClusterMask: array[Cluster] of boolean;
 
+  -- counted is the model's own count of the request's error reports
   Request: record
     valid: boolean;
     issued: boolean;
+    waiting: boolean;
+    reported: boolean;
+    counted: boolean;
     core: Core;
     opcode: Opcode;
     line: Line;
@@ -87,6 +95,7 @@ type
     cluster: Cluster;
     entry: Entry;
     kill: boolean;
+    reported: boolean;
     globalMask: array[GlobalWay] of boolean;
     clusterMask: array[ClusterWay] of boolean;
   end;
@@ -99,6 +108,8 @@ var
   snoopQueue: array[Cluster] of array[0..SNOOP_DEPTH-1] of Snoop;
   clusterFilter: array[Cluster] of array[ClusterWay] of ClusterEntry;
   globalFilter: array[GlobalWay] of GlobalEntry;
+  globalDamaged: array[GlobalWay] of boolean;
+  clusterDamaged: array[Cluster] of array[ClusterWay] of boolean;
   tracker: array[Entry] of TrackerEntry;
   pipe: array[Stage] of Operation;
   slot: boolean;
@@ -120,7 +131,7 @@ end;
 function freeGlobalWay(): GlobalSlot;
 begin
   for g: GlobalWay do
-    if !globalFilter[g].valid then
+    if !globalFilter[g].valid & !globalDamaged[g] then
       return g;
     endif;
   endfor;
@@ -142,7 +153,7 @@ end;
 function freeClusterWay(c: Cluster): ClusterSlot;
 begin
   for w: ClusterWay do
-    if clusterFilter[c][w].state = NONE then
+    if clusterFilter[c][w].state = NONE & !clusterDamaged[c][w] then
       return w;
     endif;
   endfor;
@@ -207,6 +218,65 @@ begin
     endif;
   endfor;
   return true;
+end;
+
+-- Uncorrectable words
+
+function damagedWays(): 0..GLOBAL_WAYS+CLUSTERS*CLUSTER_WAYS;
+var n: 0..GLOBAL_WAYS+CLUSTERS*CLUSTER_WAYS;
+begin
+  n := 0;
+  for g: GlobalWay do
+    if globalDamaged[g] then
+      n := n + 1;
+    endif;
+  endfor;
+  for c: Cluster do
+    for w: ClusterWay do
+      if clusterDamaged[c][w] then
+        n := n + 1;
+      endif;
+    endfor;
+  endfor;
+  return n;
+end;
+
+-- All ways are in the one set of the model
+function setDamaged(): boolean;
+begin
+  return damagedWays() > 0;
+end;
+
+-- A level that must take the request's line, with every way damaged and none
+-- held in the try's view. A damaged way is never free or valid, and the model
+-- has no disabled ways, so this is a level with no eligible way, none held
+-- and at least one damaged.
+function damagedLevel(c: Cluster; op: Operation): boolean;
+var all: boolean;
+begin
+  if findGlobal(request[c].line) = -1 then
+    all := true;
+    for g: GlobalWay do
+      if op.globalMask[g] | !globalDamaged[g] then
+        all := false;
+      endif;
+    endfor;
+    if all then
+      return true;
+    endif;
+  endif;
+  if findCluster(c, request[c].line) = -1 then
+    all := true;
+    for w: ClusterWay do
+      if op.clusterMask[w] | !clusterDamaged[c][w] then
+        all := false;
+      endif;
+    endfor;
+    if all then
+      return true;
+    endif;
+  endif;
+  return false;
 end;
 
 -- P1 checks
@@ -345,6 +415,39 @@ begin
   tracker[t].issued := false;
 end;
 
+procedure wakeRequests();
+begin
+  for c: Cluster do
+    if request[c].valid then
+      request[c].waiting := false;
+    endif;
+  endfor;
+end;
+
+procedure entryFreed(t: Entry);
+begin
+  release(t);
+  wakeRequests();
+end;
+
+procedure freeRequest(c: Cluster);
+begin
+  undefine request[c];
+  request[c].valid := false;
+  request[c].issued := false;
+  request[c].waiting := false;
+  request[c].reported := false;
+  request[c].counted := false;
+end;
+
+procedure countError(c: Cluster);
+begin
+  if request[c].counted then
+    error "request counted twice";
+  endif;
+  request[c].counted := true;
+end;
+
 procedure clearClusterEntry(c: Cluster; w: ClusterWay);
 begin
   undefine clusterFilter[c][w];
@@ -435,7 +538,7 @@ begin
   freed := false;
   if findGlobal(r.line) = -1 & freeGlobalWay() = -1 then
     for g: GlobalWay do
-      if gway = -1 & !op.globalMask[g] then
+      if gway = -1 & !op.globalMask[g] & !globalDamaged[g] then
         gway := g;
       endif;
     endfor;
@@ -446,7 +549,7 @@ begin
   endif;
   if findCluster(c, r.line) = -1 & freeClusterWay(c) = -1 & !freed then
     for w: ClusterWay do
-      if cway = -1 & !op.clusterMask[w] then
+      if cway = -1 & !op.clusterMask[w] & !clusterDamaged[c][w] then
         cway := w;
       endif;
     endfor;
@@ -571,7 +674,7 @@ begin
   else
     sendComplete(tracker[t].cluster, tracker[t].core, tracker[t].line, tracker[t].unique);
   endif;
-  release(t);
+  entryFreed(t);
 end;
 
 -- One clock edge
@@ -579,6 +682,7 @@ end;
 procedure writeBack(op: Operation);
 var
   c: Cluster;
+  done: boolean;
 begin
   if op.completion then
     writeCompletion(op.entry);
@@ -586,15 +690,24 @@ begin
     c := op.cluster;
     if request[c].opcode = EVICT then
       writeEvict(c);
-      undefine request[c];
-      request[c].issued := false;
-      request[c].valid := false;
-    elsif writeRead(c, op) then
-      undefine request[c];
-      request[c].issued := false;
-      request[c].valid := false;
+      done := true;
     else
+      done := writeRead(c, op);
+    endif;
+
+    -- report an uncorrectable word once per request
+    if done then
+      if setDamaged() & !op.reported then
+        countError(c);
+      endif;
+      freeRequest(c);
+    else
+      if damagedLevel(c, op) & !op.reported then
+        countError(c);
+        request[c].reported := true;
+      endif;
       request[c].issued := false;
+      request[c].waiting := true;
     endif;
   endif;
 end;
@@ -613,6 +726,7 @@ begin
     op.kill := setBusy() | !snoopSpace(tracker[op.entry].cluster, 1);
   else
     l := request[op.cluster].line;
+    op.reported := request[op.cluster].reported;
     allocating := allocatingInFlight() + 1;
     op.kill := lineMatch(l) | setBusy()
                | freeEntries() < 2 * allocating;
@@ -643,6 +757,7 @@ begin
     endif;
   endfor;
   if op.completion then
+    undefine op.reported;
     undefine op.globalMask;
     undefine op.clusterMask;
   endif;
@@ -687,7 +802,7 @@ end;
 
 rule "clock, no issue"
   !slot
-  | (forall c: Cluster do !request[c].valid | request[c].issued endforall
+  | (forall c: Cluster do !request[c].valid | request[c].issued | request[c].waiting endforall
      & forall t: Entry do !tracker[t].valid | !tracker[t].done | tracker[t].issued endforall)
 ==>
 var op: Operation;
@@ -699,7 +814,7 @@ end;
 
 ruleset c: Cluster do
   rule "clock, issue request"
-    slot & request[c].valid & !request[c].issued
+    slot & request[c].valid & !request[c].issued & !request[c].waiting
   ==>
   var op: Operation;
   begin
@@ -791,7 +906,7 @@ begin
   tracker[t].acks[c] := false;
   if noClusters(tracker[t].acks) then
     if tracker[t].kind = GLOBAL_VICTIM then
-      release(t);
+      entryFreed(t);
     else
       tracker[t].done := true;
     endif;
@@ -844,6 +959,45 @@ ruleset c: Cluster do
   end;
 endruleset;
 
+-- Damage and its clear by software
+
+-- A word turns uncorrectable only in a free way. Under a live entry it would
+-- lose copies that the filter tracks, which the error bit reports and no
+-- invariant of the model can hold across.
+ruleset g: GlobalWay do
+  rule "global word turns uncorrectable"
+    damagedWays() < DAMAGED_WAYS & !globalDamaged[g] & !globalFilter[g].valid
+  ==>
+  begin
+    globalDamaged[g] := true;
+  end;
+
+  rule "software clears damaged global way"
+    globalDamaged[g]
+  ==>
+  begin
+    globalDamaged[g] := false;
+    wakeRequests();
+  end;
+endruleset;
+
+ruleset c: Cluster; w: ClusterWay do
+  rule "cluster word turns uncorrectable"
+    damagedWays() < DAMAGED_WAYS & !clusterDamaged[c][w] & clusterFilter[c][w].state = NONE
+  ==>
+  begin
+    clusterDamaged[c][w] := true;
+  end;
+
+  rule "software clears damaged cluster way"
+    clusterDamaged[c][w]
+  ==>
+  begin
+    clusterDamaged[c][w] := false;
+    wakeRequests();
+  end;
+endruleset;
+
 startstate
 begin
   for c: Cluster do
@@ -852,9 +1006,7 @@ begin
         held[c][k][l] := NONE;
       endfor;
     endfor;
-    undefine request[c];
-    request[c].valid := false;
-    request[c].issued := false;
+    freeRequest(c);
     for k: Core do
       undefine outstanding[c][k];
       outstanding[c][k].valid := false;
@@ -863,10 +1015,12 @@ begin
     undefine snoopQueue[c];
     for w: ClusterWay do
       clearClusterEntry(c, w);
+      clusterDamaged[c][w] := false;
     endfor;
   endfor;
   for g: GlobalWay do
     clearGlobalEntry(g);
+    globalDamaged[g] := false;
   endfor;
   for t: Entry do
     release(t);
@@ -999,8 +1153,45 @@ begin
   return true;
 end;
 
+function flagsCarried(): boolean;
+begin
+  for s: 2..6 do
+    if pipe[s].valid & !pipe[s].kill & !pipe[s].completion then
+      if pipe[s].reported != request[pipe[s].cluster].reported then
+        return false;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- A request that waits over damaged ways has reported, unless a live entry
+-- will wake it for a try that reports. A way can turn uncorrectable while the
+-- request waits for a held way of its other level, and that does not wake it.
+function damagedWaitsReported(): boolean;
+var none: Operation;
+begin
+  undefine none;
+  for g: GlobalWay do
+    none.globalMask[g] := false;
+  endfor;
+  for w: ClusterWay do
+    none.clusterMask[w] := false;
+  endfor;
+  for c: Cluster do
+    if request[c].valid & request[c].waiting & !request[c].counted then
+      if damagedLevel(c, none) & freeEntries() = TRACKER_ENTRIES then
+        return false;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
 invariant "single writer" singleWriter();
 invariant "inclusion of every copy" copiesIncluded();
 invariant "inclusion of cluster entries" entriesIncluded();
 invariant "stale global bit only under a cluster victim" staleBitsTracked();
+invariant "operation carries the reported flag of its request" flagsCarried();
+invariant "request waiting over damaged ways has reported or will retry" damagedWaitsReported();
 liveness "slice can always drain" drained();

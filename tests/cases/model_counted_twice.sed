@@ -1,0 +1,2 @@
+# Keep no reported flag for the waiting request
+/^        request\[c\]\.reported := true;$/d
