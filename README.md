@@ -57,7 +57,8 @@ The sign-off command `signoff` is the project's sign-off; only `SIGNOFF PASS` fr
 | `bash .ci/run` | the test command: the CI steps, ending in a pass and fail count |
 | `make sim` | the twelve testbench runs |
 | `make sim-gate-compare` | every run with the block clock gate working and forced open, port traces compared |
-| `make model` | both protocol models (outside CI) |
+| `make model` | the protocol models, and the pipeline model with damaged ways (outside CI) |
+| `make model-cases` | the pipeline model with damaged ways, once for each fault in tests/cases, each expected to fail |
 | `make synth` | synthesis at the slow corner into build/synth |
 | `make place` | floorplan, scan, power grid, placement and repair into build/flow |
 | `make cts route eco final gds` | clock tree, routing, the repair stage on the routed layout, the final database and the GDS |
