@@ -248,7 +248,7 @@ Each property was seen to fail once on a copy of a model with one fault put in. 
      - No damaged way is ever cleared (by hand, not kept)
      - deadlock (liveness)
 
-In the run of ``make model-cases`` recorded here, the first three copies stopped within a second, after 23,584, 2,634 and 1,314 states. ``model_clear_without_wake`` stopped in its liveness pass after 1,343,948 states in 102 s. The copy without a clear stopped in its liveness pass after 915,730 states in 178 s.
+In the run of ``make model-cases`` recorded here, the first three copies stopped within a second, after 23,584, 2,634 and 1,314 states. ``model_clear_without_wake`` stopped in its liveness pass after 1,343,948 states in 102 s. The copy without a clear stopped in its liveness pass after 896,826 states in 188 s.
 
 Counterexamples
 ---------------
