@@ -280,7 +280,7 @@ Registers are 32 bits, addressed by the register field of ``CFG_WR`` and ``CFG_R
    * - 0x00
      - ``WAY_DISABLE``
      - 0
-     - Bits 1:0 disable ways 1:0 of cluster 0's filter, bits 3:2 of cluster 1's, bits 5:4 of cluster 2's, bits 7:6 of cluster 3's, and bits 15:8 global ways 7:0. Setting a bit starts a flush of that way. Clearing it makes the way available again.
+     - Bits 1:0 disable ways 1:0 of cluster 0's filter, bits 3:2 of cluster 1's, bits 5:4 of cluster 2's, bits 7:6 of cluster 3's, and bits 15:8 global ways 7:0. Setting a bit starts a flush of that way. Clearing it makes the way available again. A request in flight decides with the value in force in its P5 cycle and never takes a way that is disabled then (see Filter operation). A change wakes every waiting request.
    * - 0x04
      - ``SCRUB_CTRL``
      - 0x0004_0001
@@ -292,7 +292,7 @@ Registers are 32 bits, addressed by the register field of ``CFG_WR`` and ``CFG_R
    * - 0x0C
      - ``ERR_STATUS``
      - 0
-     - Bit 0 a corrected error was seen. Bit 1 an uncorrectable error was seen. Bits 11:8 way of the last error (0 to 7 global ways, 8 to 15 cluster ways in the order cluster 0 way 0, cluster 0 way 1, cluster 1 way 0 and so on). Bits 22:12 set of the last error. An operation that finds errors in several ways records one of them, an uncorrectable one first, in the lowest such way. Writing a 1 to bit 0 or 1 clears it. A new error in the same cycle as the write wins.
+     - Bit 0 a corrected error was seen. Bit 1 an uncorrectable error was seen. Bits 11:8 way of the last error (0 to 7 global ways, 8 to 15 cluster ways in the order cluster 0 way 0, cluster 0 way 1, cluster 1 way 0 and so on). Bits 22:12 set of the last error. An operation that finds errors in several ways records one of them, an uncorrectable one first, in the lowest such way. The early report of a request that waits over damaged ways names a way of the level that blocks it instead (see Requests over damaged ways). Writing a 1 to bit 0 or 1 clears it. A new error in the same cycle as the write wins. Writing a 1 to bit 1 also wakes every waiting request.
    * - 0x10
      - ``ERR_INJECT``
      - 0
@@ -348,6 +348,8 @@ Each cluster filter holds, per line, the cores of its cluster that may hold the 
 
 A new entry takes an invalid way that is not disabled. If there is none, a valid way is chosen as victim, among those that no tracker entry holds and that are not disabled. A cluster victim gets an ``INV`` to its cores, and its global bit is cleared after the last acknowledge. A global victim gets an ``INV`` to every cluster that holds it, and its cluster entries are removed at once. Which eligible way is chosen is free. When no way is eligible, the request waits and is tried again, and other requests go on.
 
+A request decides its ways with the ``WAY_DISABLE`` value in force in its P5 cycle (Requests over damaged ways gives the cycles of a try). It never writes a new entry into a way that is disabled then, and it never takes as victim a way that is disabled then or that holds no valid entry. A ``WAY_DISABLE`` write that disables the way that the request was about to take sends it to be tried again, at once while another way of the level is eligible. A victim therefore always holds a line.
+
 Ordering
 ~~~~~~~~
 
@@ -374,9 +376,11 @@ A damaged word is cleared in two ways. The flush step of a disabled way reports 
 Requests over damaged ways
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A ``RD_S`` or ``RD_U`` that needs a new entry takes it in the requester's cluster level (two ways) or in the global level (eight ways). A try of the request can find that level with no eligible way, none of its ways held by the tracker, and at least one of its ways holding an uncorrectable word in this try's read. The request then reports its error at that try, unless it has reported already. It counts once in ``CNT_UNCORR`` and records the way and set in ``ERR_STATUS`` with bit 1 set, exactly as an operation that takes effect records, in the lowest uncorrectable way of the sixteen. If bit 1 was clear, the ``ERR`` flit follows by the rule above. The try writes no way and allocates no tracker entry, and the request waits and is tried again when a tracker entry is freed or ``WAY_DISABLE`` changes.
+A ``RD_S`` or ``RD_U`` that needs a new entry takes it in the requester's cluster level (two ways) or in the global level (eight ways). A try of the request can find that level with no eligible way, none of its ways held by the tracker, and at least one of its ways holding an uncorrectable word in this try's read. The request then reports its error at that try, unless it has reported already. It counts once in ``CNT_UNCORR`` and records the way and set in ``ERR_STATUS`` with bit 1 set. The way is the lowest uncorrectable way of the level that blocks the request, the global level when both levels block, so clearing the named way lets the request go on at that level. This can differ from the way that an operation that takes effect records, which is the lowest uncorrectable way of the sixteen. If bit 1 was clear, the ``ERR`` flit follows by the rule above. The try writes no way and allocates no tracker entry, and the request waits. It is tried again when a tracker entry is freed, when ``WAY_DISABLE`` changes and when a write of ``ERR_STATUS`` clears bit 1.
 
-A request reports at most once, however many times it is tried. When a request that has reported later takes effect, it neither counts in ``CNT_UNCORR`` nor writes ``ERR_STATUS`` if its read finds an uncorrectable word, and its ``CMP`` has the error bit set in that case. Corrected words that this read finds are counted in ``CNT_CORR`` as usual. If the read finds corrected words and no uncorrectable one, the request records the corrected error in ``ERR_STATUS`` like any other operation.
+A request counts at most once, however many times it is tried, but it can record more than once. A request that has reported records again, without counting, at every later try that meets the rule above in a report cycle in which ``ERR_STATUS`` bit 1 is clear. The record names the way by the same rule, sets bit 1 and so sends an ``ERR`` flit. Because a clear of bit 1 wakes every waiting request, each clear of bit 1 while requests wait over damaged ways is followed by one record and one ``ERR`` flit that name one of them. Which of them records is free, and the same request can be named after several clears until its way is cleared. ``ERR_STATUS`` keeps only the last record, so a request that reports while bit 1 is set sends no ``ERR`` flit of its own and is named after a later clear.
+
+When a request that has reported later takes effect, it neither counts in ``CNT_UNCORR`` nor writes ``ERR_STATUS`` if its read finds an uncorrectable word, and its ``CMP`` has the error bit set in that case. Corrected words that this read finds are counted in ``CNT_CORR`` as usual. If the read finds corrected words and no uncorrectable one, the request records the corrected error in ``ERR_STATUS`` like any other operation.
 
 A try does not report early in these cases, and the request reports when it takes effect, or at a later try that meets the rule above:
 
@@ -384,7 +388,9 @@ A try does not report early in these cases, and the request reports when it take
 * a way of the level is held by the tracker, so the request waits for that entry,
 * every way of the level is disabled or held and none holds an uncorrectable word.
 
-The wait lasts until software clears a damaged way of the level, which the ``ERR`` flit tells it to do. The later requests of the cluster wait behind the request, and the other clusters go on. To let it complete, you set the ``WAY_DISABLE`` bit of one damaged way, wait for ``STATUS`` bit 1 to fall, and clear the bit. The request then takes the cleared way, and its ``CMP`` has the error bit set while a damaged word remains in the set.
+The wait lasts until software clears a damaged way of the level, which the ``ERR`` flit names. The later requests of the cluster wait behind the request, and the other clusters go on. To let it complete, you set the ``WAY_DISABLE`` bit of the named way, wait for ``STATUS`` bit 1 to fall, and clear the bit. The request then takes the cleared way, and its ``CMP`` has the error bit set while a damaged word remains in the set. A request that waits at both levels is named first at the global level. Once that way is cleared, it waits at its cluster level and records again, naming the cluster way, at its next try in which bit 1 is clear.
+
+Several requests can wait over damaged ways at once. After each recovery, read ``ERR_STATUS`` and write a 1 to bit 1. If a request still waits over damaged ways, it records and an ``ERR`` flit follows, and you repeat the recovery for the way that it names. When no ``ERR`` flit follows the clear, no request waits over damaged ways. At an idle slice whose transmit buffer has emptied since the last ``ERR`` flit, the flit follows by the path in the table below, with the cycle in which the configuration block takes the write as cycle 0.
 
 The ``ERR`` flit of a request that reports at its first try leaves within a fixed time. Cycle 0 is the cycle in which the request is taken at its port (``clN_req_valid`` and ``clN_req_ready`` high), at an idle slice with the link up, at least one transmit credit held, the transmit buffer empty and ``ERR_STATUS`` bit 1 clear. The table gives the path.
 
@@ -416,19 +422,19 @@ The report meets other events as follows. The report cycle is the P6 cycle of th
    * - Event
      - Outcome
    * - Write of ``ERR_STATUS`` that clears bit 1
-     - A write that takes effect before the report cycle clears the bit, and the report sets it again and sends an ``ERR`` flit. A write in the report cycle loses: bit 1 stays set with the request's way and set, and no ``ERR`` flit is sent, because the bit never fell. A later write clears the report, and the request does not report again. After you clear bit 1, read ``ERR_STATUS`` again, because a set bit 1 then means an error that came with the clear and sends no flit.
+     - The write clears the bit at the end of the cycle in which it is taken, and wakes every waiting request in that cycle. A write taken before the report cycle clears the bit, and the report sets it again and sends an ``ERR`` flit. A write taken in the report cycle loses to a report: bit 1 stays set with the request's way and set, and no ``ERR`` flit is sent, because the bit never fell. A request that would record again in that cycle sees bit 1 set and does not record, but the wake sends it to be tried again at once, so it records at that try. A write taken after the report cycle wakes the request, which records again at its next try. After you clear bit 1, read ``ERR_STATUS`` again, because a set bit 1 then means an error that came with the clear and sends no flit.
    * - Write of ``CNT_UNCORR``
      - The write wins over the count in the same cycle, as for every counter, and the request does not count again.
    * - Write of ``WAY_DISABLE``
-     - The try decides with the ``WAY_DISABLE`` value in force in its P5 cycle, the cycle before the report cycle. A write that takes effect two or more cycles before the report cycle is seen by the try and has decided it. A write in the cycle before or in the report cycle is not seen, and the change sends the request to be tried again. The request keeps the fact that it has reported in both cases. Setting the bit of a damaged way also starts its flush.
+     - The try decides with the ``WAY_DISABLE`` value in force in its P5 cycle, the cycle before the report cycle, for its victim as well as for its wait. A write that takes effect two or more cycles before the report cycle is seen by the try and has decided it. A way that the write has disabled is never taken, even one that the try had chosen before the write. A write in the cycle before or in the report cycle is not seen, and the change sends the request to be tried again. The request keeps the fact that it has reported in both cases. Setting the bit of a damaged way also starts its flush.
    * - Flush step in the set
-     - A flush step counts and records its own error, as every operation does, and writes the damaged word of its way invalid. If it comes first, the way is still disabled, so the request still has no eligible way. It reports at its next try if an uncorrectable word is left in its level and it has not reported, and otherwise waits with nothing to report until the bit is cleared. If the request reports first, the flush step counts and records again. The second report sends no ``ERR`` flit unless bit 1 was cleared between them.
+     - A flush step counts and records its own error, as every operation does, and writes the damaged word of its way invalid. If it comes first, the way is still disabled, so the request still has no eligible way. It reports at its next try if an uncorrectable word is left in its level and it has not reported, or records again if it has reported and bit 1 is clear then. Otherwise it waits with nothing to report until the bit is cleared. If the request reports first, the flush step counts and records again. The second report sends no ``ERR`` flit unless bit 1 was cleared between them.
    * - Scrub step in the set
      - A scrub step counts and records its own error and leaves the word as stored. The request counts once of its own, before or after it. Whichever sets bit 1 first sends the ``ERR`` flit.
    * - ``rst_n``
      - The waiting request is dropped with the port's buffer, together with the fact that it has reported. ``ERR_STATUS`` and the counters return to zero, and a report in the cycle in which the reset takes effect is lost. An ``ERR`` flit that has not yet been driven on ``fl_tx`` is lost, because the link goes down. The start-up write then clears every damaged word.
    * - ``frst_n``
-     - The report is counted and recorded as usual, because the filters are not touched. An ``ERR`` flit that has not yet entered the transmit buffer waits and is sent after the link comes up. One already in the transmit buffer is lost, and the request does not report again, so after the link comes up you should read ``ERR_STATUS``. Bit 1 set with no ``ERR`` flit seen means that a report was lost.
+     - The report is counted and recorded as usual, because the filters are not touched. An ``ERR`` flit that has not yet entered the transmit buffer waits and is sent after the link comes up. One already in the transmit buffer is lost, and the request records again only after bit 1 is cleared, so after the link comes up you should read ``ERR_STATUS``. Bit 1 set with no ``ERR`` flit seen means that a report was lost, and a clear of bit 1 then brings a new record and ``ERR`` flit from a request that still waits.
 
 Scrub and flush
 ~~~~~~~~~~~~~~~

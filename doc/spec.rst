@@ -117,11 +117,15 @@ This bounds the tries at once. Such a try follows only a pick that landed on an 
 
 The victim turn alone does not give such a bound. It steps once for every operation that leaves P2, so the ways that a retried read picks depend on the other traffic. When one other cluster issues in every third slot, the turn moves by two between the read's tries, and the cluster-level pick, which follows the turn's lowest bit, lands on the same damaged way every time (case R19 of the design review).
 
+P5 takes the pick of P3 as victim only when the way bank flags it as a victim, which needs a valid word, and the way is enabled in P5. Otherwise the read tries again, at once while another way of the level is eligible. A ``WAY_DISABLE`` write taken in the read's P3 or P4 cycle can disable the picked way, or leave it empty, after the pick, and without this check P5 would take it (case R42 of the design review). The check makes the try decide its victim with the value in force in its P5 cycle, as it decides its free ways and its wait. An assertion in ``sf_filter_pipe`` checks that every victim that a read takes in P5 is valid and enabled.
+
 A level whose eligible ways all hold uncorrectable words has nothing left to pick. The read then waits like one whose ways are all held. It is tried again when a tracker entry is freed or ``WAY_DISABLE`` changes, and waits again while the words stay. A cluster port issues its requests in order, so the cluster's later requests wait behind the read, while the other clusters go on.
 
-Such a read reports its error at once, because nothing else may read the set while it waits (scrub can be disabled). P5 marks the try to report when the level that needs the new entry has no eligible way, no way of it is held by the tracker, and at least one of its ways holds an uncorrectable word in this read. P6 then counts the try in ``CNT_UNCORR`` and records the way and set in ``ERR_STATUS``, with the same way choice as an operation that takes effect, and the configuration block sends the ``ERR`` flit when bit 1 rises. A level with a way held by the tracker does not report early, because the way can be freed without software, and neither does a try with another eligible way, because it is tried again at once.
+Such a read reports its error at once, because nothing else may read the set while it waits (scrub can be disabled). P5 marks the try to report when the level that needs the new entry has no eligible way, no way of it is held by the tracker, and at least one of its ways holds an uncorrectable word in this read. P6 then counts the try in ``CNT_UNCORR`` and records the way and set in ``ERR_STATUS``, and the configuration block sends the ``ERR`` flit when bit 1 rises. The record names the lowest uncorrectable way of the level that blocks the read, the global level when both do, so that the way that software clears is one that releases the read (case R40). Whenever the global level blocks, that way is also the lowest uncorrectable way of the sixteen, so the record departs from the choice of an operation that takes effect only for a read that the cluster level alone blocks. A level with a way held by the tracker does not report early, because the way can be freed without software, and neither does a try with another eligible way, because it is tried again at once.
 
-Ingress keeps a reported flag for each cluster's request, beside its record of damaged ways, and the request carries it into the pipeline with the operation. A request that has reported neither counts nor records an uncorrectable error again, at a later try or when it takes effect, but its ``CMP`` still has the error bit set when its read finds an uncorrectable word. The flag is cleared only when the request takes effect and by a ``clk`` reset, and never when ``WAY_DISABLE`` changes, so each request counts exactly once. Assertions in ``sf_ingress`` and ``sf_filter_pipe`` check that a request that has reported never counts again and that only a read that waits reports at a try. The interface specification gives the recovery, by disabling a damaged way until its flush ends, and the bound on the time to the ``ERR`` flit.
+Ingress keeps a reported flag for each cluster's request, beside its record of damaged ways, and the request carries it into the pipeline with the operation. A request that has reported neither counts nor records an uncorrectable error again, at a later try or when it takes effect, but its ``CMP`` still has the error bit set when its read finds an uncorrectable word. The flag is cleared only when the request takes effect and by a ``clk`` reset, and never when ``WAY_DISABLE`` changes, so each request counts exactly once.
+
+A request that has reported records again, without counting, at a later try that meets the early-report rule while ``ERR_STATUS`` bit 1 is clear (case R41). P5 marks such a try, and P6 reads bit 1 in the report cycle, so a clear taken in any cycle before the report cycle counts. A write that clears bit 1 also clears the waiting flags of every source in ingress, in the same way as a ``WAY_DISABLE`` change, so a request that waits over damaged ways tries again and names its set after each clear. Without the repeat, several reads that report while bit 1 is set leave only the last record, and after software clears the bit the others wait with no report. Assertions in ``sf_ingress`` and ``sf_filter_pipe`` check that a request that has reported never counts again and that only a read that waits reports at a try. The interface specification gives the recovery, by disabling a damaged way until its flush ends, and the bound on the time to the ``ERR`` flit.
 
 Memories
 --------
@@ -156,7 +160,7 @@ Three changes came after the freeze.
      - The tracker entry read and the entry error flag select by index compare
      - At 24 entries the 5-bit index has values past the last entry, where the array reads were undefined and the equivalence check found no proof (case R18)
 
-Release 1.1 adds the early report of a read that waits over damaged ways (cases R27 to R31 of the design review). It is a functional ECO, so ``rtl/`` stays as released and still rebuilds the release 1.0 databases. The change is the patch ``eco/func/rtl.patch``, which ``make func-src`` applies to a copy of the sources in ``build/func/src``. ``make func-sim`` runs the testbench on that copy and ``make func-synth`` synthesizes it. The patch adds nine registers to the netlist: the four reported flags in ingress, the flag carried in P2 to P5, and the report decision in P6. The flag in P6 serves only an assertion, so synthesis removes it.
+Release 1.1 adds the early report of a read that waits over damaged ways (cases R27 to R31 of the design review) and fixes the three faults of its first patch that cases R40 to R42 show. It is a functional ECO, so ``rtl/`` stays as released and still rebuilds the release 1.0 databases. Case R42 is also a fault of release 1.0, and its RTL and databases keep it: a ``WAY_DISABLE`` write taken in a read's P3 or P4 cycle can let the read take an empty or newly disabled way as victim. The change is the patch ``eco/func/rtl.patch``, which ``make func-src`` applies to a copy of the sources in ``build/func/src``. ``make func-sim`` runs the testbench on that copy and ``make func-synth`` synthesizes it. The patch adds nine registers to the netlist: the four reported flags in ingress, the flag carried in P2 to P5, and the report decision in P6. The flag in P6 serves only an assertion, so synthesis removes it.
 
 Size and outline
 ----------------
