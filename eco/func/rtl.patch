@@ -1,3 +1,26 @@
+diff -ruN a/rtl/sf_config.sv b/rtl/sf_config.sv
+--- a/rtl/sf_config.sv
++++ b/rtl/sf_config.sv
+@@ -36,7 +36,9 @@
+   input  logic         error_valid,
+   input  logic         error_uncorrectable,
+   input  logic [3:0]   error_way,
+-  input  logic [10:0]  error_set
++  input  logic [10:0]  error_set,
++  output logic         uncorrectable_seen,
++  output logic         uncorrectable_clear
+ );
+ 
+   localparam logic [7:0] WAY_DISABLE = 8'h00;
+@@ -171,6 +173,8 @@
+   logic        report_clk;
+ 
+   assign report_start = uncorrectable_next && !seen_uncorrectable;
++  assign uncorrectable_seen = seen_uncorrectable;
++  assign uncorrectable_clear = write_status && access_data[1];
+ 
+   always_ff @(posedge clk) begin
+     if (rst) begin
 diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
 --- a/rtl/sf_filter_pipe.sv
 +++ b/rtl/sf_filter_pipe.sv
@@ -9,48 +32,136 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
    input  logic [15:0]                 way_disable,
    input  logic                        inject_armed,
    input  logic                        inject_double,
-@@ -46,6 +47,7 @@
+@@ -46,6 +47,8 @@
    output logic                        count_remote_snoop,
    output logic                        count_corrected,
    output logic                        count_uncorrectable,
 +  output logic                        completion_error,
++  input  logic                        uncorrectable_seen,
    output logic                        error_valid,
    output logic                        error_uncorrectable,
    output logic [3:0]                  error_way,
-@@ -579,6 +581,16 @@
+@@ -400,6 +403,7 @@
+   logic [1:0] own_disabled;
+   logic [1:0] own_held;
+   logic [1:0] own_uncorrectable;
++  logic [1:0] own_victim;
+ 
+   always_comb begin
+     own_hit = 1'b0;
+@@ -410,6 +414,7 @@
+     own_disabled = '0;
+     own_held = '0;
+     own_uncorrectable = '0;
++    own_victim = '0;
+     for (int cluster = 0; cluster < 4; cluster++) begin
+       if (cluster_bit[cluster]) begin
+         own_hit = own_hit | cluster_hit[cluster];
+@@ -420,6 +425,7 @@
+         own_disabled = own_disabled | disabled[8 + 2 * cluster +: 2];
+         own_held = own_held | held5[8 + 2 * cluster +: 2];
+         own_uncorrectable = own_uncorrectable | way_uncorrectable[8 + 2 * cluster +: 2];
++        own_victim = own_victim | way_victim[8 + 2 * cluster +: 2];
+       end
+     end
+   end
+@@ -482,8 +488,14 @@
+   assign global_free_ways = ~way_used[7:0] & ~disabled[7:0];
+   assign need_global = is_read && !global_hit;
+   assign use_global_free = need_global && global_free_ways != '0;
+-  assign read_global_victim = need_global && global_free_ways == '0 && (victim_global5 & ~way_uncorrectable[7:0]) != '0;
+-  assign global_stuck = need_global && global_free_ways == '0 && (victim_global5 & ~way_uncorrectable[7:0]) == '0;
++  logic global_victim_ok;
++
++  // Take the pick only while its way is enabled and its word valid. A
++  // WAY_DISABLE write after P3 can leave an empty or disabled pick, and the
++  // read then tries again with the new value.
++  assign global_victim_ok = (way_victim[7:0] & ~disabled[7:0]) != '0;
++  assign read_global_victim = need_global && global_free_ways == '0 && global_victim_ok;
++  assign global_stuck = need_global && global_free_ways == '0 && !global_victim_ok;
+   assign global_other = (~held5[7:0] & ~disabled[7:0] & ~way_uncorrectable[7:0]) != '0;
+   assign new_global_way = use_global_free ? lowest8(global_free_ways) : (read_global_victim ? victim_global5 : 8'd0);
+ 
+@@ -518,8 +530,11 @@
+   assign need_cluster = is_read && !own_hit;
+   assign use_cluster_free = need_cluster && requester_free_ways != '0;
+   assign use_cluster_reuse = need_cluster && requester_free_ways == '0 && reuse_ways != '0;
+-  assign read_cluster_victim = need_cluster && requester_free_ways == '0 && reuse_ways == '0 && (requester_victim & ~own_uncorrectable) != '0;
+-  assign cluster_stuck = need_cluster && requester_free_ways == '0 && reuse_ways == '0 && (requester_victim & ~own_uncorrectable) == '0;
++  logic cluster_victim_ok;
++
++  assign cluster_victim_ok = (own_victim & ~own_disabled) != '0;
++  assign read_cluster_victim = need_cluster && requester_free_ways == '0 && reuse_ways == '0 && cluster_victim_ok;
++  assign cluster_stuck = need_cluster && requester_free_ways == '0 && reuse_ways == '0 && !cluster_victim_ok;
+   assign cluster_other = (~own_held & ~own_disabled & ~own_uncorrectable) != '0;
+ 
+   // A global victim in a disabled way of the requester's cluster, beside a
+@@ -579,6 +594,25 @@
    assign global_victim = read_global_victim || flush_global_victim;
    assign cluster_victim = read_cluster_victim || flush_cluster_victim;
  
 +  // Report at this try when the level that needs the new entry is left with
 +  // damaged and disabled ways only. Scrub may be off, so nothing else would
 +  // read the set while the read waits. A held way is left to the tracker.
++  logic report_global;
++  logic report_cluster;
 +  logic report_early;
 +  logic report;
++  logic report_again;
 +
-+  assign report_early = (global_stuck && !global_other && held5[7:0] == '0 && way_uncorrectable[7:0] != '0)
-+                     || (cluster_stuck && !cluster_other && own_held == '0 && own_uncorrectable != '0);
++  assign report_global = global_stuck && !global_other && held5[7:0] == '0 && way_uncorrectable[7:0] != '0;
++  assign report_cluster = cluster_stuck && !cluster_other && own_held == '0 && own_uncorrectable != '0;
++  assign report_early = report_global || report_cluster;
 +  assign report = !operation5.reported && way_uncorrectable != '0 && (done || report_early);
++
++  // A request that has reported records again, uncounted, while ERR_STATUS
++  // bit 1 is clear. P6 reads the bit, so a clear taken before the report
++  // cycle counts.
++  assign report_again = operation5.reported && report_early;
 +
    // Invalidate victims
    logic [3:0]      invalidate_global;
    logic [3:0][3:0] global_cores;
-@@ -717,6 +729,7 @@
+@@ -668,7 +702,9 @@
+   assign held_cluster_way = {requester, own_hit ? own_way_hit[1] : new_cluster_way[1]};
+   assign held_global_way = encode8(global_hit ? way_hit[7:0] : new_global_way);
+ 
+-  // Report one error, an uncorrectable one first
++  // Report one error, an uncorrectable one first. An early report names a
++  // way of the level that blocks the read. When the global level blocks,
++  // its lowest damaged way is already the lowest of all.
+   logic [3:0] error_way5;
+ 
+   always_comb begin
+@@ -683,6 +719,9 @@
+         error_way5 = 4'(way);
+       end
+     end
++    if (report_cluster && !report_global) begin
++      error_way5 = {1'b1, requester, !own_uncorrectable[0]};
++    end
+   end
+ 
+   // Register the decision for P6
+@@ -717,6 +756,8 @@
    logic                   global_victim6;
    logic                   corrected6;
    logic                   uncorrectable6;
 +  logic                   report6;
++  logic                   report_again6;
    logic [3:0]             error_way6;
    logic                   stage6_clk;
  
-@@ -762,6 +775,7 @@
+@@ -762,6 +803,8 @@
      global_victim6 <= done && global_victim;
      corrected6 <= done && way_corrected != '0;
      uncorrectable6 <= done && way_uncorrectable != '0;
 +    report6 <= report;
++    report_again6 <= report_again;
      error_way6 <= error_way5;
    end
  
-@@ -861,9 +875,12 @@
+@@ -861,9 +904,15 @@
    assign count_global_victim = valid6 && global_victim6;
    assign count_remote_snoop = valid6 && !retry6 && operation6.kind == OP_SNOOP;
    assign count_corrected = valid6 && corrected6;
@@ -59,14 +170,17 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
 -  assign error_uncorrectable = uncorrectable6;
 +  // A request that has reported writes no record while its read still finds
 +  // an uncorrectable word. Its corrected words are still counted.
++  logic record_again;
++
++  assign record_again = valid6 && report_again6 && !uncorrectable_seen;
 +  assign count_uncorrectable = valid6 && report6;
 +  assign completion_error = valid6 && uncorrectable6;
-+  assign error_valid = valid6 && (report6 || (corrected6 && !uncorrectable6));
-+  assign error_uncorrectable = report6;
++  assign error_valid = valid6 && (report6 || record_again || (corrected6 && !uncorrectable6));
++  assign error_uncorrectable = report6 || record_again;
    assign error_way = error_way6;
    assign error_set = operation6.line[13:3];
  
-@@ -874,6 +891,7 @@
+@@ -874,6 +923,7 @@
    assign stage6_free_seen = free_seen6 || retry_soon6;
    assign stage6_retry = retry6;
    assign stage6_damaged_pick = damaged_pick6;
@@ -74,7 +188,7 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
  
    // The way banks hold their flags until the next read is captured at the
    // end of P6, so the flags in P6 are still this operation's.
-@@ -892,6 +910,10 @@
+@@ -892,6 +942,20 @@
          assert (!(write_request[way] && !init_active && way_uncorrectable[way] && !(operation6.kind == OP_FLUSH && operation6.flush_way[way])))
            else $error("sf_filter_pipe: uncorrectable word in way %0d written back by an operation other than its flush", way);
        end
@@ -82,23 +196,34 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
 +        else $error("sf_filter_pipe: request of cluster %0d reported its uncorrectable error again", operation6.cluster);
 +      assert (!(valid6 && report6 && retry6 && (retry_soon6 || !(operation6.kind == OP_READ_SHARED || operation6.kind == OP_READ_UNIQUE))))
 +        else $error("sf_filter_pipe: a try that does not wait reported an uncorrectable error");
++      assert (!(valid6 && report_again6 && (!retry6 || retry_soon6 || report6 || !operation6.reported)))
++        else $error("sf_filter_pipe: request of cluster %0d recorded again at a try that does not wait over damaged ways", operation6.cluster);
++      for (int way = 0; way < GLOBAL_WAYS; way++) begin
++        assert (!(valid5 && read_global_victim && victim_global5[way] && (!way_valid[way] || disabled[way])))
++          else $error("sf_filter_pipe: global way %0d taken as victim while empty or disabled", way);
++      end
++      for (int way = 0; way < 8; way++) begin
++        assert (!(valid5 && read_cluster_victim && victim_cluster5[way] && (!way_valid[8 + way] || disabled[8 + way])))
++          else $error("sf_filter_pipe: cluster way %0d taken as victim while empty or disabled", 8 + way);
++      end
      end
    end
  
 diff -ruN a/rtl/sf_ingress.sv b/rtl/sf_ingress.sv
 --- a/rtl/sf_ingress.sv
 +++ b/rtl/sf_ingress.sv
-@@ -56,7 +56,8 @@
+@@ -56,7 +56,9 @@
    input  logic                             stage6_free_seen,
    input  logic                             stage6_retry,
    input  logic [15:0]                      stage6_damaged,
 -  input  logic                             stage6_damaged_pick
 +  input  logic                             stage6_damaged_pick,
-+  input  logic                             stage6_report
++  input  logic                             stage6_report,
++  input  logic                             uncorrectable_clear
  );
  
    // Alternate issue and idle cycles so that reads and writes keep their
-@@ -192,6 +193,7 @@
+@@ -192,6 +194,7 @@
    // Ways that each cluster's request found damaged at its earlier tries,
    // global ways 7:0 and the cluster's own pair above them
    logic [3:0][9:0] damaged_ways;
@@ -106,7 +231,7 @@ diff -ruN a/rtl/sf_ingress.sv b/rtl/sf_ingress.sv
  
    // Select the operation. Every term is zero without a grant, so the tracker
    // compare behind it stays still at idle.
-@@ -222,6 +224,7 @@
+@@ -222,6 +225,7 @@
          issue_operation.id = pending_data[cluster][11:4];
          issue_operation.line = pending_data[cluster][51:12];
          issue_operation.damaged_ways = damaged_ways[cluster];
@@ -114,7 +239,20 @@ diff -ruN a/rtl/sf_ingress.sv b/rtl/sf_ingress.sv
        end
      end
    end
-@@ -391,6 +394,24 @@
+@@ -353,8 +357,10 @@
+       disable_seen <= way_disable;
+ 
+       // Wait for a free entry after a tracker match or a retry, unless one was
+-      // freed while the operation was in flight
+-      if (free_event || disable_changed) begin
++      // freed while the operation was in flight. A clear of ERR_STATUS bit 1
++      // also wakes them, so that a read waiting over damaged ways records
++      // again.
++      if (free_event || disable_changed || uncorrectable_clear) begin
+         waiting <= '0;
+       end
+       else begin
+@@ -391,6 +397,24 @@
      end
    end
  
@@ -139,7 +277,7 @@ diff -ruN a/rtl/sf_ingress.sv b/rtl/sf_ingress.sv
    // Release the source once its operation has taken effect
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -478,6 +499,8 @@
+@@ -478,6 +502,8 @@
        for (int cluster = 0; cluster < 4; cluster++) begin
          assert (damaged_tries[cluster] <= 4'd10)
            else $error("sf_ingress: request of cluster %0d tried again at once after %0d damaged picks", cluster, damaged_tries[cluster]);
@@ -164,15 +302,17 @@ diff -ruN a/rtl/sf_pkg.sv b/rtl/sf_pkg.sv
 diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
 --- a/rtl/sf_slice.sv
 +++ b/rtl/sf_slice.sv
-@@ -164,6 +164,7 @@
+@@ -164,6 +164,9 @@
    logic                            count_remote_snoop;
    logic                            count_corrected;
    logic                            count_uncorrectable;
 +  logic                            completion_error;
++  logic                            uncorrectable_seen;
++  logic                            uncorrectable_clear;
    logic                            error_valid;
    logic                            error_uncorrectable;
    logic [3:0]                      error_way;
-@@ -190,6 +191,7 @@
+@@ -190,6 +193,7 @@
    logic                            stage6_retry;
    logic [15:0]                     stage6_damaged;
    logic                            stage6_damaged_pick;
@@ -180,7 +320,7 @@ diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
    logic [INDEX_WIDTH-1:0]          free_first;
    logic [INDEX_WIDTH-1:0]          free_second;
    logic [1:0]                      allocate;
-@@ -296,7 +298,7 @@
+@@ -296,7 +300,7 @@
    );
  
    always_ff @(posedge entry_error_clk) begin
@@ -189,17 +329,29 @@ diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
    end
  
    // Select by comparing each index, so that no index past the last entry
-@@ -463,7 +465,8 @@
+@@ -390,7 +394,9 @@
+     .error_valid         (error_valid),
+     .error_uncorrectable (error_uncorrectable),
+     .error_way           (error_way),
+-    .error_set           (error_set)
++    .error_set           (error_set),
++    .uncorrectable_seen  (uncorrectable_seen),
++    .uncorrectable_clear (uncorrectable_clear)
+   );
+ 
+   // Scrub and flush walker
+@@ -463,7 +469,9 @@
      .stage6_free_seen   (stage6_free_seen),
      .stage6_retry       (stage6_retry),
      .stage6_damaged     (stage6_damaged),
 -    .stage6_damaged_pick(stage6_damaged_pick)
 +    .stage6_damaged_pick(stage6_damaged_pick),
-+    .stage6_report      (stage6_report)
++    .stage6_report      (stage6_report),
++    .uncorrectable_clear(uncorrectable_clear)
    );
  
    // Tracker
-@@ -549,6 +552,7 @@
+@@ -549,6 +557,7 @@
      .stage6_retry        (stage6_retry),
      .stage6_damaged      (stage6_damaged),
      .stage6_damaged_pick (stage6_damaged_pick),
@@ -207,11 +359,12 @@ diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
      .way_disable         (way_disable),
      .inject_armed        (inject_armed),
      .inject_double       (inject_double),
-@@ -573,6 +577,7 @@
+@@ -573,6 +582,8 @@
      .count_remote_snoop  (count_remote_snoop),
      .count_corrected     (count_corrected),
      .count_uncorrectable (count_uncorrectable),
 +    .completion_error    (completion_error),
++    .uncorrectable_seen  (uncorrectable_seen),
      .error_valid         (error_valid),
      .error_uncorrectable (error_uncorrectable),
      .error_way           (error_way),
