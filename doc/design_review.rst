@@ -250,7 +250,7 @@ Release 1.1 changes how a read that waits over damaged ways reports its error. T
      - None needed. Ingress sees the change in the first cycle of the new value, and a change in the try's P6 cycle or the cycle after clears the wait, so the read is tried again. The interface gives the cycles.
      - ``+test=damaged_cluster``, not yet in the bench. No run places the write in those two cycles.
 
-The rows below come from an independent review pass of the release 1.1 patch, made from the requirements, the interface specification and the patch alone, with no part in the change. It read the interface specification in full, the specification, and the patched RTL of the pipeline, ingress, tracker, back-invalidation engine, configuration block, scrub walker and transmit link, and worked each case cycle by cycle through that RTL. It ran the bench on the patched copy (``make func-sim``), where eleven runs pass and ``errors`` fails at the release 1.0 wait as R27 says, and ran directed cases in a scratch copy of the testbench that the repository does not keep. Each row says whether its case was demonstrated in those runs or argued from the RTL alone. Fixes are proposed and not applied.
+The rows below come from an independent review pass of the release 1.1 patch, made from the requirements, the interface specification and the patch alone, with no part in the change. It read the interface specification in full, the specification, and the patched RTL of the pipeline, ingress, tracker, back-invalidation engine, configuration block, scrub walker and transmit link, and worked each case cycle by cycle through that RTL. It ran the bench on the patched copy (``make func-sim``), where eleven runs pass and ``errors`` fails at the release 1.0 wait as R27 says, and ran directed cases in a scratch copy of the testbench that the repository does not keep. Each row says whether its case was demonstrated in those runs or argued from the RTL alone. The fixes were proposed there, and the fix column says how each was then applied to the patch.
 
 .. list-table::
    :header-rows: 1
@@ -264,17 +264,17 @@ The rows below come from an independent review pass of the release 1.1 patch, ma
    * - R40
      - Global way 0 and both ways of cluster 2 in set 360 hold uncorrectable words, scrub is off, and a global way is free. Core 2.2 reads a new line in set 360 and waits at the cluster level. Its try reports at once, but the record takes the lowest uncorrectable way of the sixteen, so ``ERR_STATUS`` and the ERR flit read ``0x00168002`` (global way 0, set 360), a way outside the level that blocks the read. You follow the recovery of the interface specification (Requests over damaged ways) and disable, flush and enable global way 0. The flush step counts and names way 0 again. The read then waits with bit 1 clear and no further ERR flit, because it has reported and nothing else reads the set, and ways 12 and 13 are never named. Argued from the RTL, the same happens beside any damaged global way or damaged way of a lower-numbered cluster, and to a read that waits at both levels.
      - high
-     - Proposed. The early report names the lowest uncorrectable way of the level that blocks the read, which departs from the rule that it records as an operation that takes effect does. The fix proposed in R41 also covers this case, because with bit 1 clear the read's first try after global way 0 is cleared names way 12. Until either is made, the interface must not say that the ERR flit names a way that releases the read, and must tell you to read the set again after each recovery, with scrub or with the flush of another way.
-     - Demonstrated in a directed run on the patched RTL. The read was still waiting 5,000 cycles after global way 0 was enabled again, with ``CNT_UNCORR`` at 2 (the read and the flush step) and three ERR flits, and it completed only after way 12, which no report had named, was flushed. Not covered by the bench. A run that adds the damaged global word to ``+test=damaged_cluster`` and recovers by the named way would cover it.
+     - Fixed in the patch at 91de731. The early report names the lowest uncorrectable way of the level that blocks the read, the global level when both levels block, and an operation that takes effect keeps the lowest uncorrectable way of the sixteen. With the fix of R41, a read that waits at both levels is named again at its cluster level once its global way is cleared and bit 1 is clear. The interface specification (Requests over damaged ways) gives the rule and the recovery by the named way.
+     - The review demonstrated the case in a directed run on the first patch. ``+test=damaged_way_choice``, not yet in the bench. A directed run of this case on the patched RTL of 91de731, in a scratch copy of the testbench that is not kept, read ``0x00168C02`` (way 12, set 360) with one count and one ``ERR`` flit, and the read completed once way 12 alone was disabled, flushed and enabled. The same run on the first patch read ``0x00168002`` and failed. No run covers a read that waits at both levels.
    * - R41
      - Both ways of cluster 2 in set 350, of cluster 3 in set 370 and of cluster 1 in set 380 hold uncorrectable words, and scrub is off. Reads of new lines from the three clusters, taken 40 cycles apart, each report once, and ``CNT_UNCORR`` reads 3. Only the first raises bit 1, so one ERR flit is sent (``0x0015EC02``, set 350), and ``ERR_STATUS`` keeps the last report (``0x0017CA02``, way 10, set 380). You read both and clear bit 1. Set 370 has then been named nowhere, the read of cluster 3 has reported, and in the next 8,000 cycles nothing more is sent while all three reads wait. Argued from the RTL, two reports are enough when bit 1 is still set from an earlier error.
      - medium
-     - Proposed. A read that has reported records again, without counting, at a later try that meets the rule while bit 1 is clear, and a clear of bit 1 wakes the waiting reads as a ``WAY_DISABLE`` change does. The count then stays at one per request as the change requires, and only the record repeats. If the design stays, the interface must say that ``ERR_STATUS`` keeps only the last report and that a waiting read never repeats it, and that a ``CNT_UNCORR`` above the reports you have seen means a report was lost, which you find only by reading every set again with scrub.
-     - Demonstrated in a directed run on the patched RTL, with the figures given here. Not covered by the bench. A run with reads waiting in three sets and a clear of bit 1 after the first ERR flit would cover it.
+     - Fixed in the patch at 91de731, as proposed. A read that has reported records again, without counting, at a try that meets the early-report rule while bit 1 is clear in its report cycle (one new register, ``report_again6``), and a write that clears bit 1 wakes the waiting requests as a ``WAY_DISABLE`` change does. The count stays at one per request. Which waiting read records after a clear is free, and the arbiter can name the same read after several clears until its way is cleared, so the interface tells you to recover the named way and clear bit 1 until no ``ERR`` flit follows.
+     - The review demonstrated the case in a directed run on the first patch, with the figures given here. ``+test=damaged_many``, not yet in the bench. A directed run of this case on the patched RTL of 91de731 counted 3 with one ``ERR`` flit, and each of two clears of bit 1 was followed, 6 cycles after the write was taken, by a record and an ``ERR`` flit with ``CNT_UNCORR`` unchanged. Three rounds of recovering the named way and clearing bit 1 let all three reads complete, and the last clear sent no flit. The same run on the first patch got no flit after the clear and failed. The assertion in ``sf_filter_pipe`` on a repeated record fired on a copy that also repeats it when the read takes effect. No run places a clear in a report cycle.
    * - R42
      - Way 12 of cluster 2 in set 601 holds a line and way 13 is free. Core 2.1 reads a new line there, and a ``WAY_DISABLE`` write that disables way 13 is taken in the read's P4 cycle, two cycles before its P6. Victim choice in P3 used the old value and picked way 13. P5 sees way 13 disabled and no free way, so it takes that pick as a cluster victim although the way holds nothing. The slice writes the new line into the disabled way, counts ``CNT_CVICT``, allocates a cluster victim entry for the line with tag 0, and sends cluster 2 the ``INV`` ``0x0000000012CD0000``, which lists no core. The row on ``WAY_DISABLE`` in the interface specification (Requests over damaged ways) says that such a write is seen by the try, and release 1.0 behaves the same. Argued from the RTL only, a write taken in the P3 cycle has the same effect, and if a line with tag 0 is held in the set, the victim entry holds its global way, and the completion after the acknowledge clears the cluster's bit there while the cluster still holds the line. At the global level the same window takes a free way as a victim and counts a false ``CNT_GVICT``.
      - medium
-     - Proposed. P5 takes a victim only when the picked way is still enabled and its word valid (the way bank's victim flag), and otherwise tries again at once, so that the try decides with the value in force in its P5 cycle as the interface states. Until then, the interface row must say that a write taken in the try's P3 or P4 cycle reaches the decision but not the victim choice.
-     - Demonstrated on the patched RTL and on release 1.0 in a directed run that steps the read against the take cycle of the write, which hit the window at the second of 48 tries. Not covered by the bench. R33 places the write in the report cycle and the one before, which is outside this window.
+     - Fixed in the patch at 91de731, as proposed, at both levels. P5 takes the pick as victim only when the way bank flags it, which needs a valid word, and the way is enabled in P5. Otherwise the read tries again, at once while another way of the level is eligible. An assertion in ``sf_filter_pipe`` checks that every victim that a read takes in P5 is valid and enabled. Release 1.0's RTL and databases keep the fault, as the specification says.
+     - The review demonstrated the case in a directed run on the first patch and on release 1.0. ``+test=disable_window``, not yet in the bench. A directed run on the patched RTL of 91de731 stepped the read against the write in 48 tries at the cluster level and 64 at the global level, with the victim turn stepped. The write landed in P3 or P4 with the pick on the way that it disabled in four cluster tries (one in P3) and four global tries (all in P4). Each such read tried again at once and took a valid victim, ``CNT_CVICT`` or ``CNT_GVICT`` rose by exactly one in every try with the flush included, and the reference model found no ``INV`` without a core. The cluster run failed at its seventh try on the first patch, with an ``INV`` that lists no core, and the new assertion fired there on a copy without the P5 check. No global try hit P3.
 
 Smaller points that the plan carries: the kit's SRAM model ORs writes, so the project simulates the macro with its own model; cluster pins go on M6 because the outer macros block M1 to M4 along the west and east edges; supply pins run the full length of the M9 stripes, since feeding from the edges alone drops about 3.3%; each macro input needs one or two hold delay cells at the fast corner; the link budgets include the 38 ps uncertainty of ``fclk``.

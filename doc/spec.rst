@@ -160,7 +160,7 @@ Three changes came after the freeze.
      - The tracker entry read and the entry error flag select by index compare
      - At 24 entries the 5-bit index has values past the last entry, where the array reads were undefined and the equivalence check found no proof (case R18)
 
-Release 1.1 adds the early report of a read that waits over damaged ways (cases R27 to R31 of the design review) and fixes the three faults of its first patch that cases R40 to R42 show. It is a functional ECO, so ``rtl/`` stays as released and still rebuilds the release 1.0 databases. Case R42 is also a fault of release 1.0, and its RTL and databases keep it: a ``WAY_DISABLE`` write taken in a read's P3 or P4 cycle can let the read take an empty or newly disabled way as victim. The change is the patch ``eco/func/rtl.patch``, which ``make func-src`` applies to a copy of the sources in ``build/func/src``. ``make func-sim`` runs the testbench on that copy and ``make func-synth`` synthesizes it. The patch adds nine registers to the netlist: the four reported flags in ingress, the flag carried in P2 to P5, and the report decision in P6. The flag in P6 serves only an assertion, so synthesis removes it.
+Release 1.1 adds the early report of a read that waits over damaged ways (cases R27 to R31 of the design review) and fixes the three faults of its first patch that cases R40 to R42 show. It is a functional ECO, so ``rtl/`` stays as released and still rebuilds the release 1.0 databases. Case R42 is also a fault of release 1.0, and its RTL and databases keep it: a ``WAY_DISABLE`` write taken in a read's P3 or P4 cycle can let the read take an empty or newly disabled way as victim. The change is the patch ``eco/func/rtl.patch``, which ``make func-src`` applies to a copy of the sources in ``build/func/src``. ``make func-sim`` runs the testbench on that copy and ``make func-synth`` synthesizes it. The patch adds ten registers to the netlist: the four reported flags in ingress, the flag carried in P2 to P5, and the report decision and the repeated record's decision in P6. The flag in P6 serves only an assertion, so synthesis removes it. Synthesis of the patched copy at 91de731, run on two threads, gives 10,506 registers and 35,642 instances, against 10,505 and 35,511 for the first patch on two threads. The table in Size and outline keeps the four-thread figures.
 
 Size and outline
 ----------------
