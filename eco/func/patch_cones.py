@@ -391,7 +391,9 @@ def write_module(path, module, evaluation, outputs, inputs, prefix):
         handle.write("\n".join(lines + assigns) + "\nendmodule\n")
 
 
-def prove_group(pairs, old_eval, new_eval, libraries, folder):
+def prove_pairs(pairs, old_eval, new_eval, liberty, folder):
+    if not pairs:
+        return set()
     os.makedirs(folder, exist_ok=True)
     keys = set()
     for old_net, new_net in pairs:
@@ -408,18 +410,21 @@ def prove_group(pairs, old_eval, new_eval, libraries, folder):
                  [(f"p{index}", pair[0]) for index, pair in enumerate(pairs)], inputs, "a")
     write_module(f"{folder}/patched.v", "patched", new_eval,
                  [(f"p{index}", pair[1]) for index, pair in enumerate(pairs)], inputs, "b")
-    script = "".join(f"read_liberty -ignore_miss_func {path}; " for path in libraries)
-    script += (f"read_verilog {folder}/released.v {folder}/patched.v; "
-               "flatten released patched; equiv_make released patched proof; hierarchy -top proof; "
-               "equiv_simple; equiv_status")
-    log = open(f"{folder}/proof.log", "w")
-    process = subprocess.Popen(["yosys", "-p", script], stdout=log, stderr=subprocess.STDOUT,
-                               env=dict(os.environ, TMPDIR="/tmp"))
-    return process, log
 
+    # Join the two into a miter whose outputs are the pairs' differences
+    ports = sorted(inputs.values())
+    with open(f"{folder}/miter.v", "w") as handle:
+        handle.write(f"module miter ({', '.join(f'input {port}' for port in ports)}, output [{len(pairs) - 1}:0] differ);\n")
+        handle.write(f"  wire [{len(pairs) - 1}:0] released_out, patched_out;\n")
+        connections = ", ".join(f".{port}({port})" for port in ports)
+        outputs = ", ".join(f".p{index}(released_out[{index}])" for index in range(len(pairs)))
+        handle.write(f"  released released_copy ({connections}, {outputs});\n")
+        outputs = ", ".join(f".p{index}(patched_out[{index}])" for index in range(len(pairs)))
+        handle.write(f"  patched patched_copy ({connections}, {outputs});\n")
+        handle.write("  assign differ = released_out ^ patched_out;\nendmodule\n")
 
-def prove_pairs(pairs, old_eval, new_eval, liberty, folder, jobs):
-    os.makedirs(folder, exist_ok=True)
+    # Write the miter as an and-inverter graph, sweep it with SAT, and read
+    # which differences are constant zero
     libraries = []
     for index, path in enumerate(liberty):
         if re.search(r"_(AO|OA|SIMPLE|INVBUF)_", os.path.basename(path)):
@@ -427,32 +432,38 @@ def prove_pairs(pairs, old_eval, new_eval, liberty, folder, jobs):
             with open(copy, "w") as handle:
                 handle.write(open_text(path).read())
             libraries.append(copy)
-    if not pairs:
-        return set()
-    print(f"patch: proving {len(pairs)} pairs of nets in {jobs} runs, logs in {folder}")
-    groups = [list(range(start, len(pairs), jobs)) for start in range(jobs)]
-    running = []
-    for number, members in enumerate(groups):
-        if members:
-            process, log = prove_group([pairs[index] for index in members], old_eval, new_eval, libraries,
-                                       f"{folder}/run{number}")
-            running.append((number, members, process, log))
-    unproven = set()
-    for number, members, process, log in running:
-        process.wait()
-        log.close()
-        path = f"{folder}/run{number}/proof.log"
-        text = open(path).read()
-        if process.returncode != 0:
-            fail(f"the proof did not run, see {path}")
-        summary = re.search(r"Found (\d+) \$equiv cells in proof:\s*Of those cells (\d+) are proven and (\d+) are unproven",
-                            text)
-        if not summary:
-            fail(f"no proof summary in {path}")
-        found = [int(index) for index in re.findall(r"Unproven \$equiv .*?\\p(\d+)_gold", text)]
-        if int(summary.group(1)) != len(members) or len(found) != int(summary.group(3)):
-            fail(f"{path} does not account for every pair: {summary.group(0)}")
-        unproven.update(members[index] for index in found)
+    script = "".join(f"read_liberty -ignore_miss_func {path}; " for path in libraries)
+    script += (f"read_verilog {folder}/released.v {folder}/patched.v {folder}/miter.v; hierarchy -top miter; "
+               f"flatten; techmap; opt_clean; aigmap; write_aiger -map {folder}/miter.map {folder}/miter.aig")
+    print(f"patch: proving {len(pairs)} pairs of nets, logs in {folder}")
+    with open(f"{folder}/miter.log", "w") as log:
+        result = subprocess.run(["yosys", "-q", "-p", script], stdout=log, stderr=subprocess.STDOUT,
+                                env=dict(os.environ, TMPDIR="/tmp"))
+    if result.returncode != 0 or not os.path.exists(f"{folder}/miter.aig"):
+        fail(f"the miter was not written, see {folder}/miter.log")
+    with open(f"{folder}/sweep.log", "w") as log:
+        result = subprocess.run(["yosys-abc", "-c", f"read_aiger {folder}/miter.aig; strash; dc2; fraig; "
+                                 f"print_stats; write_aiger {folder}/swept.aig"],
+                                stdout=log, stderr=subprocess.STDOUT, env=dict(os.environ, TMPDIR="/tmp"))
+    if result.returncode != 0 or not os.path.exists(f"{folder}/swept.aig"):
+        fail(f"the sweep did not run, see {folder}/sweep.log")
+
+    # Map each output of the swept graph back to its pair
+    order = {}
+    for line in open(f"{folder}/miter.map"):
+        words = line.split()
+        if words and words[0] == "output":
+            order[int(words[1])] = int(words[2])
+    with open(f"{folder}/swept.aig", "rb") as handle:
+        header = handle.readline().split()
+        if header[0] != b"aig":
+            fail(f"{folder}/swept.aig is not a binary graph")
+        latches, outputs = int(header[3]), int(header[4])
+        if latches != 0 or outputs != len(pairs) or len(order) != len(pairs):
+            fail(f"{folder}/swept.aig has {outputs} outputs and {latches} latches for {len(pairs)} pairs")
+        literals = [int(handle.readline()) for _ in range(outputs)]
+    unproven = {order[index] for index, literal in enumerate(literals) if literal != 0}
+    print(f"patch: {len(pairs) - len(unproven)} pairs proved equal, {len(unproven)} not")
     return unproven
 
 
@@ -497,7 +508,6 @@ def main():
     parser.add_argument("--out", required=True, help="patch file for the layout session")
     parser.add_argument("--report", required=True)
     parser.add_argument("--proof", required=True, help="folder for the equivalence proof")
-    parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
 
     print(f"patch: reading {arguments.old}, {arguments.new} and {arguments.layout}")
@@ -541,9 +551,15 @@ def main():
     new_shape = structure_hashes(new_eval)
     to_prove = [key for key in alike if old_shape(old_sinks[key]) != new_shape(new_sinks[key])]
     print(f"patch: {len(alike) - len(to_prove)} alike sinks have cones built alike")
-    unproven = prove_pairs([(old_sinks[key], new_sinks[key]) for key in to_prove], old_eval, new_eval,
-                           arguments.liberty, f"{arguments.proof}/sinks", arguments.jobs)
-    unproven_sinks = sorted(to_prove[index] for index in unproven)
+    # The sinks that simulation found different go into the same run, and
+    # each of them must stay unproven, or the run proves nothing
+    differing = list(changed)
+    unproven = prove_pairs([(old_sinks[key], new_sinks[key]) for key in to_prove + differing], old_eval, new_eval,
+                           arguments.liberty, f"{arguments.proof}/sinks")
+    for index, key in enumerate(differing):
+        if len(to_prove) + index not in unproven:
+            fail(f"the proof took {key} as unchanged, which simulation showed to differ")
+    unproven_sinks = sorted(to_prove[index] for index in unproven if index < len(to_prove))
     changed = sorted(changed + unproven_sinks)
     print(f"patch: {len(changed)} sinks changed, {len(unproven_sinks)} of them unproven though alike in simulation")
     if any(key.startswith("port/") for key in changed):
@@ -580,8 +596,7 @@ def main():
             known[net] = candidates[signature]
         else:
             reuse_pairs.append((candidates[signature], net))
-    unproven = prove_pairs(reuse_pairs, old_eval, new_eval, arguments.liberty, f"{arguments.proof}/nets",
-                           arguments.jobs)
+    unproven = prove_pairs(reuse_pairs, old_eval, new_eval, arguments.liberty, f"{arguments.proof}/nets")
     for index, (old_net, new_net) in enumerate(reuse_pairs):
         if index not in unproven:
             known[new_net] = old_net
