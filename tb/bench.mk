@@ -83,3 +83,49 @@ sim-gate-compare: $(GATE_COMPARE_BENCH)
 	  echo "sim-gate-compare: $$name same in $$lines trace lines"; \
 	done; \
 	echo "PASS sim-gate-compare"
+
+# Check the spacing and progress of flush operations cycle by cycle, in a
+# bench built apart with a checker bound into the slice. The bad case is a
+# copy of the RTL whose walker spaces its flush steps by sixteen cycles.
+FLUSH_CHECK_DIR ?= $(BENCH_DIR)/flush_check
+FLUSH_CHECK_RTL ?= $(BENCH_RTL)
+FLUSH_CHECK_RUNS ?= reset_clk errors way_disable
+FLUSH_CASE ?= tests/cases/flush_spacing_sixteen.sed
+FLUSH_CASE_FILE ?= rtl/sf_scrub.sv
+FLUSH_CASE_DIR ?= $(BENCH_DIR)/flush_case
+
+.PHONY: sim-flush-check sim-flush-case
+
+$(FLUSH_CHECK_DIR)/$(BENCH_TOP): $(BENCH_FILES) $(FLUSH_CHECK_RTL) $(BENCH_CELLS)
+	mkdir -p $(FLUSH_CHECK_DIR)
+	$(call sim_build,$(BENCH_TOP),$(FLUSH_CHECK_DIR),+define+SF_FLUSH_CHECK $(FLUSH_CHECK_RTL) $(BENCH_CELLS) $(BENCH_FILES))
+
+sim-flush-check: $(FLUSH_CHECK_DIR)/$(BENCH_TOP)
+	tb/run.sh $(FLUSH_CHECK_DIR)/$(BENCH_TOP) $(FLUSH_CHECK_DIR)/logs $(BENCH_PERIOD) $(foreach run,$(FLUSH_CHECK_RUNS),"+test=$(run) +seed=1")
+
+# Copy the RTL with the case applied to one file
+$(FLUSH_CASE_DIR)/rtl/stamp: $(BENCH_RTL) $(FLUSH_CASE)
+	@mkdir -p $(FLUSH_CASE_DIR)/rtl
+	cp $(BENCH_RTL) $(FLUSH_CASE_DIR)/rtl/
+	sed -f $(FLUSH_CASE) $(FLUSH_CASE_FILE) > $(FLUSH_CASE_DIR)/rtl/$(notdir $(FLUSH_CASE_FILE))
+	@cmp -s $(FLUSH_CASE_FILE) $(FLUSH_CASE_DIR)/rtl/$(notdir $(FLUSH_CASE_FILE)) \
+	    && { echo "the case $(FLUSH_CASE) changed nothing"; exit 1; } || true
+	@touch $@
+
+# way_disable opens with a one-way flush while nothing else waits. On the
+# copy, the flush check must fail the run there, and the bench's own flush
+# time must fail the second run, in which the check only reports.
+FLUSH_CASE_LOGS = $(FLUSH_CASE_DIR)/logs
+
+sim-flush-case: $(FLUSH_CASE_DIR)/rtl/stamp
+	@$(MAKE) --no-print-directory $(FLUSH_CASE_DIR)/$(BENCH_TOP) FLUSH_CHECK_DIR=$(FLUSH_CASE_DIR) \
+	    FLUSH_CHECK_RTL="$(addprefix $(FLUSH_CASE_DIR)/rtl/,$(notdir $(BENCH_RTL)))"
+	@echo "bad case $(FLUSH_CASE), expecting way_disable to fail twice"
+	@if tb/run.sh $(FLUSH_CASE_DIR)/$(BENCH_TOP) $(FLUSH_CASE_LOGS) $(BENCH_PERIOD) "+test=way_disable +seed=1" \
+	    "+test=way_disable +seed=1 +flush_check_report"; then echo "way_disable passed the case"; echo "FAIL sim-flush-case"; exit 1; fi
+	@grep -q "CHECK FAILED: flush operation started .* with nothing else waiting" $(FLUSH_CASE_LOGS)/test=way_disable,seed=1.log \
+	    || { echo "the flush check did not fail the run"; echo "FAIL sim-flush-case"; exit 1; }
+	@grep -q "CHECK FAILED: one-way flush still running" $(FLUSH_CASE_LOGS)/test=way_disable,seed=1,flush_check_report.log \
+	    || { echo "the bench did not fail the slow flush"; echo "FAIL sim-flush-case"; exit 1; }
+	@grep -h -m 1 "CHECK FAILED" $(FLUSH_CASE_LOGS)/*.log
+	@echo "PASS sim-flush-case"

@@ -1924,12 +1924,37 @@ module sf_tb;
     longint flush_start;
     logic [39:0] full_set [$];
     int kept;
-    watchdog_ns = 60000 * clk_period;
+    int flush_cycles;
+    watchdog_ns = 80000 * clk_period;
 
     // Keep the slice bits nonzero, or a flush INV formed without them would pass
     if (slice_bits == 3'd0) slice_bits = 3'd5;
     $display("[%0t] slice bits %0d", $time, slice_bits);
     start_up();
+
+    // Time a one-way flush with scrub off and nothing else to do. The walker
+    // then starts one flush operation every eight cycles, so STATUS bit 1 must
+    // stay high for at least 2048 x 8 cycles less one step, and must fall
+    // within 2048 x 8 cycles plus FLUSH_RATE_MARGIN. The polling reads add at
+    // most one read round trip to the time seen.
+    $display("[%0t] phase flush rate", $time);
+    cfg_write(REG_SCRUB_CTRL, 32'h0000_1000);
+    cfg_write(REG_WAY_DISABLE, 32'h0000_0040);
+    flush_start = cycle;
+    data = 32'h2;
+    while (data[1] && errors == 0 && cycle - flush_start <= longint'(SETS * 8 + FLUSH_RATE_MARGIN))
+      cfg_read(REG_STATUS, data);
+    flush_cycles = int'(cycle - flush_start);
+    $display("[%0t] one-way flush seen to end %0d cycles after the way-disable write", $time, flush_cycles);
+    if (data[1])
+      bench_error($sformatf("one-way flush still running %0d cycles after the way-disable write, bound %0d", flush_cycles,
+                            SETS * 8 + FLUSH_RATE_MARGIN));
+    else if (flush_cycles < SETS * 8 - 8)
+      bench_error($sformatf("one-way flush ended %0d cycles after the way-disable write, faster than one set every eight cycles",
+                            flush_cycles));
+    u_ref.flush_settled();
+    cfg_write(REG_WAY_DISABLE, 32'h0);
+    u_ref.flush_settled();
 
     // Fill every way of one set that the traffic never touches, so that the
     // flush must victimize lines there
@@ -1995,6 +2020,7 @@ module sf_tb;
     traffic_on = 1;
     cycles(1000);
     quiesce("traffic after enable");
+
   endtask
 
   // Random traffic
@@ -2377,6 +2403,9 @@ module sf_tb;
       "protocol": test_protocol();
       default: bench_error($sformatf("unknown test %s", test));
     endcase
+`ifdef SF_FLUSH_CHECK
+    dut.u_flush_check.report();
+`endif
     if (errors == 0) begin
       $display("[%0t] test %s done: %0d requests taken, %0d CMPs, %0d INVs, %0d acks, %0d flits each way",
                $time, test, u_ref.accepted_total, u_ref.cmp_total, u_ref.inv_total, u_ref.ack_total, u_link.flits_sent);
@@ -2441,6 +2470,118 @@ bind sf_clock_gate sf_gate_check u_gate_check (
   .clk        (clk),
   .enable     (enable),
   .test_enable(test_enable)
+);
+
+`endif
+
+`ifdef SF_FLUSH_CHECK
+
+// Flush spacing check
+
+// Bound into the slice. Every issue of a flush operation counts as a start,
+// a retried or killed one included, because each takes an operation slot.
+// The progress bound applies only to a gap that follows a flush operation
+// that took effect, while flush work remained and no other operation
+// issued, and the walker was never held back for tracker or snoop-out space.
+module sf_flush_check
+  import sf_tb_pkg::*;
+(
+  input logic clk,
+  input logic rst,
+  input logic flush_issue,
+  input logic other_issue,
+  input logic flush_pending,
+  input logic flush_held,
+  input logic flush_done,
+  input logic flush_undone
+);
+
+  longint cycle;
+  longint last_start;
+  longint starts;
+  longint short_gaps;
+  int     gap;
+  int     least_gap;
+  int     most_clean_gap;
+  bit     took_effect;
+  bit     disturbed;
+
+  // Report and go on with +flush_check_report, so that a run gives its
+  // whole count
+  bit keep_going;
+
+  function automatic void complain(string message);
+    if (keep_going)
+      $display("flush check: %s", message);
+    else
+      bench_error(message);
+  endfunction
+
+  initial begin
+    keep_going = $test$plusargs("flush_check_report");
+    cycle = 0;
+    last_start = -1;
+    starts = 0;
+    short_gaps = 0;
+    least_gap = 1 << 30;
+    most_clean_gap = 0;
+    took_effect = 0;
+    disturbed = 1;
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+    if (rst) begin
+      last_start = -1;
+      disturbed = 1;
+    end
+    else begin
+      // Judge the gap to the flush operation before
+      if (flush_issue && last_start >= 0) begin
+        gap = int'(cycle - last_start);
+        if (gap < least_gap) least_gap = gap;
+        if (gap < FLUSH_SPACING) begin
+          short_gaps++;
+          complain($sformatf("flush operations started %0d cycles apart, at free-clock cycles %0d and %0d", gap, last_start,
+                             cycle));
+        end
+        if (took_effect && !disturbed) begin
+          if (gap > most_clean_gap) most_clean_gap = gap;
+          if (gap > FLUSH_SPACING)
+            complain($sformatf("flush operation started %0d cycles after the one before, with nothing else waiting", gap));
+        end
+      end
+
+      // Follow the gap that starts here
+      if (flush_issue) begin
+        starts++;
+        last_start = cycle;
+        took_effect = 0;
+        disturbed = 0;
+      end
+      else begin
+        if (flush_done) took_effect = 1;
+        if (flush_undone || other_issue || flush_held || !flush_pending) disturbed = 1;
+      end
+    end
+  end
+
+  function automatic void report();
+    $display("flush check: %0d flush operations started, least gap %0d cycles, %0d gaps under %0d, most %0d cycles with nothing else waiting",
+             starts, starts > 1 ? least_gap : 0, short_gaps, FLUSH_SPACING, most_clean_gap);
+  endfunction
+
+endmodule
+
+bind sf_slice sf_flush_check u_flush_check (
+  .clk          (clk),
+  .rst          (u_ingress.rst),
+  .flush_issue  (u_ingress.grant[1] && u_ingress.walker_flush),
+  .other_issue  (u_ingress.issue_valid && !(u_ingress.grant[1] && u_ingress.walker_flush)),
+  .flush_pending(u_scrub.flush_ways != '0),
+  .flush_held   (u_ingress.walker_valid && u_ingress.walker_flush && !u_ingress.ready[1]),
+  .flush_done   (u_ingress.done[1] && u_ingress.stage_operation[6].kind == sf_pkg::OP_FLUSH),
+  .flush_undone (u_ingress.killed[1] || u_ingress.retried[1])
 );
 
 `endif

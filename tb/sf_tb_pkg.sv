@@ -52,6 +52,14 @@ package sf_tb_pkg;
   // Cycles that a reset pin takes to reach the logic behind it
   localparam int RESET_LATENCY = 4;
 
+  // Cycles beyond 2048 x 8 that a one-way flush may take in the way_disable
+  // run, for its first step and the STATUS reads that see its end
+  localparam int FLUSH_RATE_MARGIN = 160;
+
+  // Least cycles between two flush operations, and the most after one that
+  // took effect while nothing else waited
+  localparam int FLUSH_SPACING = 8;
+
   // Error record
   int errors = 0;
   string first_error = "";
