@@ -3,7 +3,7 @@ Verification plan
 
 The self-checking testbench ``sf_tb`` drives every port of ``sf_slice`` and checks what comes out against a reference model written from the interface specification. Four cluster models present requests, take snoop-out words and acknowledge each ``INV``. They take every snoop-out word, ``CMP`` included, without waiting for any of their own requests, as the interface requires, and stall the snoop-out port only at random or where a test case asks for it. A link model acts as the die-to-die adapter and counts credits in both directions. The reference model ``sf_ref_model`` holds the copy of every line that each of the sixteen cores has (invalid, shared or unique), every request, ``INV`` and remote snoop in flight, and the configuration registers that software can predict. It checks every cycle. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the first failed check.
 
-The bench never reaches inside the design and overrides no parameter, so the same runs judge the RTL and the netlists. The one exception is the gate comparison below, whose code is compiled only with ``SF_GATE_COMPARE`` defined.
+The bench never reaches inside the design and overrides no parameter, so the same runs judge the RTL and the netlists. The exceptions are the gate comparison and the flush check below, whose code is compiled only with ``SF_GATE_COMPARE`` or ``SF_FLUSH_CHECK`` defined.
 
 Running the bench
 -----------------
@@ -13,6 +13,37 @@ You run all twelve runs with ``make sim`` and one run with ``make sim-NAME`` (ad
 The clock gate model is taken from the PDK at build time, and the macro model is ``sim/fakeram7_2048x39.v``, whose writes replace the stored word.
 
 You check the block-level clock gate with ``make sim-gate-compare``. It builds the bench with ``SF_GATE_COMPARE`` into ``build/bench/gate_compare/`` and runs each of the twelve runs twice, once as designed and once with ``+gate_open``, which forces ``active`` high. Each run writes every output port at every ``clk`` and every ``fclk`` falling edge to a trace, and the target fails at the first line where the two traces differ, printing both lines. In the same build, a checker bound into every ``sf_clock_gate`` fails the run when a gate under ``core_clk`` is enabled at a ``clk`` edge for which ``u_active_gate`` is closed, outside reset and scan shift. The target also fails when either run does not pass. A copy of the RTL with ``clN_req_valid`` left out of ``active`` fails it in the ``workload`` run: the checker reports ``u_pipe.u_stage2_gate`` enabled at 2094.0 ns, and the traces first differ at ``clk`` cycle 2224, where ``cl0_req_ready`` and ``cl0_snp_valid`` stay low in the gated run. The bench's own checks pass on that copy, because the request is only served a slot later, so the comparison is the check that catches such a fault.
+
+You check the flush rate with ``make sim-flush-check``. It builds the bench with ``SF_FLUSH_CHECK`` into ``build/bench/flush_check/``, which binds a checker into ``sf_slice``, and runs ``reset_clk``, ``errors`` and ``way_disable``. Every issue of a flush operation into the pipeline counts as a start, a killed or retried one included, because each takes an operation slot. The checker fails the run when a flush operation starts less than 8 cycles after the one before. It also fails the run when a flush operation starts more than 8 cycles after one that took effect, if flush work remained, no other operation issued and the walker was never held back for tracker or snoop-out space in between. With ``+flush_check_report`` the checker prints each miss and lets the run go on, and each run prints its count of starts, its least gap and its largest gap with nothing else waiting.
+
+The target fails on the released RTL, and the miss is listed under What is not checked. The table gives the runs of commit ff3ed24 with ``+flush_check_report``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Run
+     - Flush operations
+     - Least gap (cycles)
+     - Gaps under 8
+     - Largest gap with nothing else waiting
+   * - ``reset_clk``
+     - 91
+     - 8
+     - 0
+     - none
+   * - ``errors``
+     - 20,480
+     - 6
+     - 14,336
+     - 8
+   * - ``way_disable``
+     - 6,147
+     - 4
+     - 1,824
+     - 8
+
+``make sim-flush-case`` shows both flush checks failing on a bad input. It copies the RTL with ``tests/cases/flush_spacing_sixteen.sed`` applied to ``sf_scrub``, whose walker then spaces its flush steps by 16 cycles, and runs ``way_disable`` twice. The checker fails the first run in its opening one-way flush (``flush operation started 16 cycles after the one before, with nothing else waiting`` at 2013 ns). In the second run, with ``+flush_check_report``, the bench's own flush time fails it (``one-way flush still running 16554 cycles after the way-disable write, bound 16544``). A copy with the walker's spacing cut to four cycles would not serve as the bad input, because an operation takes 8 cycles from one issue slot through the pipeline to the walker's next step, so the issue gaps would stay the same.
 
 The sign-off configuration also plants one fault of the project's own. ``tests/faults/no_error_entry.patch`` lets responses take every transmit entry, so none is kept for ``ERR``, and the ``reset_fclk`` run must fail on the patched copy and pass on the clean one. You run it with ``signoff run signoff/sf_slice.toml --only faults``. On the patched copy the run stops at the assertion of ``sf_async_fifo`` on a write to the full transmit FIFO, and with that assertion left out the bench fails on a ``CFG_RSP`` out of order.
 
@@ -80,7 +111,7 @@ Runs
      - Reset values, unlisted addresses and read-only ``STATUS``. All ways but global way 7 and way 0 of cluster 0 are disabled. Single-bit errors in both, a double-bit error planted as an entry is freed, and a single-bit error found by scrub, checked by ``CNT_CORR``, ``CNT_UNCORR``, ``ERR_STATUS`` (way, set and write-one-to-clear) and the traffic that follows. A single-bit error is then planted at each of the 39 positions of both ways in turn, each request correcting the previous one, and then a double-bit error at each position as the entry is freed, which the next request must count as uncorrectable. A line of cluster 0 in the only global way is victimized by a new line of cluster 0, which must take the freed cluster way without a cluster victim. All seven counters must match exactly after each of these cases. ``CNT_GVICT`` must read 1 after the one global victim of the run. The flush must end within 2048 sets at 16 cycles each plus the time scrub took. Counters clear on any write. Uncorrectable words are then planted where a core holds a line unique, in its global entry and in its cluster entry, and a remote snoop of the line must be answered with the error bit, with one ``ERR`` flit for the first error. A damaged cluster way must give every ``CMP`` of its set the error bit and must never take a new line while other requests fill the set. Disabling and enabling that way clears the word, after which the set uses both ways again with no error reported. Way 0 of cluster 0 is then damaged in a full set, and four reads of core 0.2 that need a cluster victim there must each complete within 40 cycles while cluster 1 issues in every third slot. Both ways of cluster 2 are damaged in another set, and a read of a new line there must wait without a report, hold cluster 2's next request behind it while cluster 3 goes on, and complete once the flush of one of the ways has ended and the way is enabled. A remote snoop of that set meanwhile must carry the error bit and send the ``ERR`` flit. The reference model predicts every error bit, every ``ERR`` flit and ``CNT_UNCORR``.
      - R7, R15, R19
    * - ``way_disable``
-     - One set that the traffic never touches is filled in all sixteen ways. A cluster way and a global way are then disabled under traffic. ``STATUS`` bit 1 must be set and must clear within 2048 sets at 16 cycles each. The flush must victimize the lines of the full set in both disabled ways, with ``INV`` addresses that the reference model checks, and cluster 0 must keep one line of that set. Afterwards two lines of one set in that cluster leave one held, and once the ways are enabled again both stay held.
+     - With scrub off and no traffic, one cluster way is disabled, and ``STATUS`` bit 1 must stay high for at least 2048 x 8 - 8 cycles after the write's response and fall within 2048 x 8 + 160 cycles (``FLUSH_RATE_MARGIN``), which allows for the first step and for the reads that poll ``STATUS``. The flush was seen to end after 16,387 cycles at commit ff3ed24. One set that the traffic never touches is then filled in all sixteen ways. A cluster way and a global way are then disabled under traffic. ``STATUS`` bit 1 must be set and must clear within 2048 sets at 16 cycles each. The flush must victimize the lines of the full set in both disabled ways, with ``INV`` addresses that the reference model checks, and cluster 0 must keep one line of that set. Afterwards two lines of one set in that cluster leave one held, and once the ways are enabled again both stay held.
      - R7, R13
    * - ``random``
      - Seeds 1, 2 and 3. Random requests over a small pool of lines, remote snoops, configuration reads and writes, random acknowledge delays, snoop-out stalls, link gaps and transmit depths.
@@ -107,3 +138,5 @@ What is not checked
 -------------------
 
 The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. A request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
+
+The interface states that a flush starts at most one flush operation every eight cycles. The released RTL does not meet that when a set has more than one disabled way: the walker starts one step per set no sooner than every 8 cycles, but ingress issues the step's operations, one per way, 6 cycles apart. ``make sim-flush-check`` therefore fails ``errors`` (eight ways disabled) and ``way_disable`` (two ways), and passes ``reset_clk``, whose flush is one way wide. ``way_disable`` also showed two gaps of 4 cycles, whose cause was not examined. By these gaps, requests keep 5 operation slots in 7 during a two-way flush and 17 in 25 during an eight-way one, not three in four. The signed-off runs judge only the one-way flush time in ``way_disable``.

@@ -57,6 +57,7 @@ The sign-off command `signoff` is the project's sign-off; only `SIGNOFF PASS` fr
 | `bash .ci/run` | the test command: the CI steps, ending in a pass and fail count |
 | `make sim` | the twelve testbench runs |
 | `make sim-gate-compare` | every run with the block clock gate working and forced open, port traces compared |
+| `make sim-flush-check` | the cycle-by-cycle flush spacing check on the runs that flush (fails on the released RTL, see doc/verification.rst), and `make sim-flush-case` shows it failing on a slowed walker |
 | `make model` | both protocol models (outside CI) |
 | `make synth` | synthesis at the slow corner into build/synth |
 | `make place` | floorplan, scan, power grid, placement and repair into build/flow |
