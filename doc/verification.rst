@@ -120,6 +120,34 @@ Runs
      - Every counterexample case of the protocol models, all but the last with the filters cut to one way in each cluster and two global ways: ``case_victim_line_in_two_clusters``, ``case_r2_completion_race``, ``case_r3_victim_of_waiting_line``, ``case_r4_tracker_space``, ``case_cluster_victim_global_way``, ``case_cmp_then_inv_order``, ``case_rsnp_waits_for_acks``, ``case_line_match_last_entry``, ``case_waiting_entry_global_way`` and ``case_waiting_entry_cluster_way``. In the first, a remote snoop and an ``RD_U`` of the line arrive while both cluster victims of it wait, and both must finish. In ``case_line_match_last_entry``, twenty-two ``RD_U`` wait for acknowledges, so an ``RD_U`` of line A takes the last entry that a request may take (``STATUS`` must show 23 live entries). ``RD_S`` of line A can issue once the other twenty-two have completed, and must still wait for that ``CMP``. Then message races: ``EVICT`` against ``RD_U`` and against a remote snoop, two upgrades at once, ``RD_S`` against a unique copy, a reserved opcode and an ``EVICT`` of nothing, a remote snoop against ``RD_S``, and ``RD_U`` from all sixteen cores at once.
      - R2, R3, R4, R11, R12, R14
 
+Release 1.1 bench
+-----------------
+
+Release 1.1 changes what a read over damaged ways reports (interface, Requests over damaged ways). Its bench is ``eco/func/bench.patch``, which ``make func-src`` applies to the copy of ``tb/`` after the RTL patch, so ``tb/`` keeps the behaviour of release 1.0. ``eco/func/bench_runs.txt`` lists the four runs that it adds, and ``make func-sim`` runs all sixteen on the copy.
+
+The patch brings the reference model to the new rule. A ``RD_S`` or ``RD_U`` is flagged when it is taken while every way of its cluster level, or every global way, is damaged or disabled, at least one of them is known to be damaged, no core of that level holds the line and no flush is running. Such a read must report at once. If no earlier request of its cluster is waiting, the link is up and ``ERR_STATUS`` bit 1 is clear, the model expects its ``ERR`` flit within ``ERR_REPORT_CYCLES`` (16) cycles of the cycle in which the read was taken, the interface's bound, and the flit must name the set and its lowest damaged way. The model counts the flagged reads, and each run compares the count and ``CNT_UNCORR`` with what it expects. A read whose level has a way held by the tracker is never flagged. The error bit of every ``CMP`` is checked as before. In the ``errors`` run, the read that waits over both damaged ways of cluster 2 now sends the eighth ``ERR`` flit at once, with ``ERR_STATUS`` naming way 12 of set 350, and the remote snoop that follows finds bit 1 set and sends none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Sequence and checks
+   * - ``damaged_cluster``
+     - Scrub is off. Core 3.0 holds a line of set 500, and both ways of cluster 2 in that set are then damaged. ``RD_U`` of the line from core 2.2 must give its ``ERR`` flit within 16 cycles, with ``ERR_STATUS`` naming way 12 of set 500 and ``CNT_UNCORR`` at 1. Cluster 2's next request must wait behind it while cluster 3 goes on. ``ERR_STATUS`` bit 1 is then cleared and cluster victims of cluster 3 in another set free tracker entries, so the read is tried again, and ``ERR_STATUS`` and ``CNT_UNCORR`` must not change. Way 12 is cleared by setting its ``WAY_DISABLE`` bit, waiting for ``STATUS`` bit 1 to fall and clearing the bit. The read must then invalidate core 3.0 and complete with the error bit, and ``CNT_UNCORR`` must read 2 (the read once and the flush step of set 500). The tracker sends that ``CMP`` without reading the set again, so it counts nothing. In set 510, way 0 of cluster 1 is damaged and way 1 is held by an ``RD_U`` waiting for an acknowledge that cluster 1 holds back. A read of a new line there must wait 300 cycles with no report, no count and no ``ERR`` flit while entries are freed. Once the acknowledge is released, both requests must complete, and ``CNT_UNCORR`` must read 2 (the read once, and the completion of the cluster victim that it takes in way 1).
+   * - ``damaged_global``
+     - Scrub is off. All eight global ways of set 520 are damaged, each as an ``EVICT`` frees the entry, so no level holds a valid entry. ``RD_S`` of a new line from core 1.3 must give its ``ERR`` flit within 16 cycles, with ``ERR_STATUS`` naming way 0 of set 520 and ``CNT_UNCORR`` at 1, while cluster 2 goes on. Tries after bit 1 is cleared must not report. Global way 3 is then cleared by the same procedure, and the read must complete with the error bit, with ``CNT_UNCORR`` at 2 (the read once and its flush step).
+   * - ``damaged_reset_clk``
+     - A read of cluster 2 reports over both damaged ways of set 530, and ``rst_n`` alone is then asserted while it waits, with stale acknowledges and link flits during the reset. The same read, presented again, must be taken in the first ready cycle after the start-up write and complete without the error bit. ``ERR_STATUS`` and ``CNT_UNCORR`` must read zero, no ``ERR`` flit may follow, and a second read in the cleared set must count nothing. Both ways of cluster 2 in set 531 are then damaged, and a new read there must report at once again, which shows that the reset cleared the fact that a request had reported.
+   * - ``damaged_reset_fclk``
+     - A read of cluster 2 reports over set 540, and ``frst_n`` alone is then asserted. The read must still wait, ``ERR_STATUS`` and ``CNT_UNCORR`` must keep the report, and no second ``ERR`` flit may come. With the link down, a read of cluster 1 over both damaged ways of set 542 must send no ``ERR`` flit, and must send one once the link is up, with ``ERR_STATUS`` naming way 10 of set 542. Clearing way 0 of both clusters then lets both reads complete with the error bit. ``CNT_UNCORR`` must read 5: the second read once and four flush operations, one for each disabled way in each of the two sets.
+
+The sign-off command takes at most twelve runs in ``design.json``, and release 1.0 has twelve, so a release 1.1 configuration that adds the four runs to that list fails its ``design`` check. The configuration can carry them as an extra bench of ``sf_tb`` instead, which coverage and mutants count but a ``--release`` run does not.
+
+``tests/faults/no_early_report.patch`` is the fault of the release 1.1 configuration. It applies to the copy in ``build/func/src`` and takes the early report out of the read's decision, so a read over damaged ways reports only when it takes effect, as in release 1.0. The ``damaged_cluster`` run must fail on it, because no ``ERR`` flit comes within 16 cycles.
+
+The runs above were made before the RTL patch of release 1.1 was committed, on a copy of the RTL changed by hand to the rule. All sixteen runs passed there, and the ``ERR`` flit came 12 or 13 cycles after the read was taken. On an earlier version of the change, in which a request that had reported set no error flag in its tracker entry, ``damaged_cluster`` failed on the ``CMP`` of the waiting ``RD_U`` (``has the error bit clear, but its set holds an uncorrectable word``).
+
 Decisions
 ---------
 
@@ -137,6 +165,6 @@ The interface specification leaves the following open. The bench decides them as
 What is not checked
 -------------------
 
-The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. A request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
+The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. In release 1.0, a request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. The release 1.1 bench tests both levels. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
 
 The interface states that a flush starts at most one flush operation every eight cycles. The released RTL does not meet that when a set has more than one disabled way: the walker starts one step per set no sooner than every 8 cycles, but ingress issues the step's operations, one per way, 6 cycles apart. ``make sim-flush-check`` therefore fails ``errors`` (eight ways disabled) and ``way_disable`` (two ways), and passes ``reset_clk``, whose flush is one way wide. ``way_disable`` also showed two gaps of 4 cycles, whose cause was not examined. By these gaps, requests keep 5 operation slots in 7 during a two-way flush and 17 in 25 during an eight-way one, not three in four. The signed-off runs judge only the one-way flush time in ``way_disable``.
