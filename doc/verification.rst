@@ -134,17 +134,17 @@ The patch brings the reference model to the new rule. A ``RD_S`` or ``RD_U`` is 
    * - Run
      - Sequence and checks
    * - ``damaged_cluster``
-     - Scrub is off. Core 3.0 holds a line of set 500, and both ways of cluster 2 in that set are then damaged. ``RD_U`` of the line from core 2.2 must give its ``ERR`` flit within 16 cycles, with ``ERR_STATUS`` naming way 12 of set 500 and ``CNT_UNCORR`` at 1. Cluster 2's next request must wait behind it while cluster 3 goes on. ``ERR_STATUS`` bit 1 is then cleared and cluster victims of cluster 3 in another set free tracker entries, so the read is tried again, and ``ERR_STATUS`` and ``CNT_UNCORR`` must not change. Way 12 is cleared by setting its ``WAY_DISABLE`` bit, waiting for ``STATUS`` bit 1 to fall and clearing the bit. The read must then invalidate core 3.0 and complete with the error bit, and ``CNT_UNCORR`` must read 2 (the read once and the flush step of set 500). The tracker sends that ``CMP`` without reading the set again, so it counts nothing. In set 510, way 0 of cluster 1 is damaged and way 1 is held by an ``RD_U`` waiting for an acknowledge that cluster 1 holds back. A read of a new line there must wait 300 cycles with no report, no count and no ``ERR`` flit while entries are freed. Once the acknowledge is released, both requests must complete, and ``CNT_UNCORR`` must read 2 (the read once, and the completion of the cluster victim that it takes in way 1).
+     - Scrub is off. Core 3.0 holds a line of set 500, and both ways of cluster 2 in that set are then damaged. ``RD_U`` of the line from core 2.2 must give its ``ERR`` flit within 16 cycles, with ``ERR_STATUS`` naming way 12 of set 500 and ``CNT_UNCORR`` at 1. Cluster 2's next request must wait behind it while cluster 3 goes on. ``ERR_STATUS`` bit 1 is then cleared and cluster victims of cluster 3 in another set free tracker entries, so the read is tried again, and ``ERR_STATUS`` and ``CNT_UNCORR`` must not change. Way 12 is cleared by setting its ``WAY_DISABLE`` bit, waiting for ``STATUS`` bit 1 to fall and clearing the bit. The read must then invalidate core 3.0 and complete with the error bit, and ``CNT_UNCORR`` must read 2 (the read once and the flush step of set 500). The tracker sends that ``CMP`` without reading the set again, so it counts nothing. An ``EVICT`` of the line by core 2.2 must then count, because the request that reported has gone. In set 510, way 0 of cluster 1 is damaged and way 1 is held by an ``RD_U`` waiting for an acknowledge that cluster 1 holds back. A read of a new line there must wait 300 cycles with no report, no count and no ``ERR`` flit while entries are freed. Once the acknowledge is released, both requests must complete, and ``CNT_UNCORR`` must read 2 (the read once, and the completion of the cluster victim that it takes in way 1).
    * - ``damaged_global``
      - Scrub is off. All eight global ways of set 520 are damaged, each as an ``EVICT`` frees the entry, so no level holds a valid entry. ``RD_S`` of a new line from core 1.3 must give its ``ERR`` flit within 16 cycles, with ``ERR_STATUS`` naming way 0 of set 520 and ``CNT_UNCORR`` at 1, while cluster 2 goes on. Tries after bit 1 is cleared must not report. Global way 3 is then cleared by the same procedure, and the read must complete with the error bit, with ``CNT_UNCORR`` at 2 (the read once and its flush step).
    * - ``damaged_reset_clk``
-     - A read of cluster 2 reports over both damaged ways of set 530, and ``rst_n`` alone is then asserted while it waits, with stale acknowledges and link flits during the reset. The same read, presented again, must be taken in the first ready cycle after the start-up write and complete without the error bit. ``ERR_STATUS`` and ``CNT_UNCORR`` must read zero, no ``ERR`` flit may follow, and a second read in the cleared set must count nothing. Both ways of cluster 2 in set 531 are then damaged, and a new read there must report at once again, which shows that the reset cleared the fact that a request had reported.
+     - A read of cluster 2 reports over both damaged ways of set 530, and ``rst_n`` alone is then asserted while it waits, with stale acknowledges and link flits during the reset. A read of the same line from core 0.0, presented throughout, must be taken in the first ready cycle after the start-up write and complete without the error bit. ``ERR_STATUS`` and ``CNT_UNCORR`` must read zero, no ``ERR`` flit may follow, and a read of cluster 1 in the cleared set must count nothing. Clusters 0, 1 and 3 then damage all global ways of set 531, and the first request of cluster 2 after the reset, a read of a new line there, must report at once. That shows that the reset cleared the fact that the dropped read had reported.
    * - ``damaged_reset_fclk``
      - A read of cluster 2 reports over set 540, and ``frst_n`` alone is then asserted. The read must still wait, ``ERR_STATUS`` and ``CNT_UNCORR`` must keep the report, and no second ``ERR`` flit may come. With the link down, a read of cluster 1 over both damaged ways of set 542 must send no ``ERR`` flit, and must send one once the link is up, with ``ERR_STATUS`` naming way 10 of set 542. Clearing way 0 of both clusters then lets both reads complete with the error bit. ``CNT_UNCORR`` must read 5: the second read once and four flush operations, one for each disabled way in each of the two sets.
 
 The sign-off command takes at most twelve runs in ``design.json``, and release 1.0 has twelve, so a release 1.1 configuration that adds the four runs to that list fails its ``design`` check. The configuration can carry them as an extra bench of ``sf_tb`` instead, which coverage and mutants count but a ``--release`` run does not.
 
-``tests/faults/no_early_report.patch`` is the fault of the release 1.1 configuration. It applies to the copy in ``build/func/src`` and takes the early report out of the read's decision, so a read over damaged ways reports only when it takes effect, as in release 1.0. The ``damaged_cluster`` run must fail on it, because no ``ERR`` flit comes within 16 cycles.
+``tests/faults/no_early_report.patch`` is the fault of the release 1.1 configuration. It applies to the copy in ``build/func/src`` and takes the early report out of the read's decision, so a read over damaged ways reports only when it takes effect, as in release 1.0. Each of the four new runs fails on it because no ``ERR`` flit comes within 16 cycles, and so does ``errors``, where the model expects the flit of the read over set 350. With the four runs in an extra bench, the sign-off ``bench`` check runs only the twelve, so the fault names ``errors``.
 
 The runs above were made before the RTL patch of release 1.1 was committed, on a copy of the RTL changed by hand to the rule. All sixteen runs passed there, and the ``ERR`` flit came 12 or 13 cycles after the read was taken. On an earlier version of the change, in which a request that had reported set no error flag in its tracker entry, ``damaged_cluster`` failed on the ``CMP`` of the waiting ``RD_U`` (``has the error bit clear, but its set holds an uncorrectable word``).
 

@@ -172,7 +172,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
      rsnp_error(fill[2], hit, error);
      if (hit || !error) bench_error($sformatf("RSNP in a set with every cluster way damaged: hit %0d error %0d", hit, error));
      expect_error_reports("remote snoop over damaged ways", 8);
-@@ -1915,6 +1915,319 @@
+@@ -1915,6 +1915,332 @@
      expect_error_reports("every way of a cluster set damaged", 8);
    endtask
  
@@ -194,13 +194,17 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +
 +  // Damage all eight global ways of a set. Each way is written by an EVICT
 +  // that frees the entry, so the set ends with no valid entry in any level.
-+  task automatic damage_global_set(int set, longint tag);
++  // The requests come from the clusters in the mask, in turn.
++  task automatic damage_global_set(int set, longint tag, bit [3:0] clusters = 4'b1111);
++    int c = 0;
 +    for (int way = 0; way < 8; way++) begin
 +      logic [39:0] line = make_line(set, tag + way);
-+      access(way % 4, 0, OP_RD_S, line);
++      while (!clusters[c % 4]) c++;
++      access(c % 4, 0, OP_RD_S, line);
 +      plant_double(way, 5 + way);
-+      access(way % 4, 0, OP_EVICT, line);
++      access(c % 4, 0, OP_EVICT, line);
 +      damage_written(set, line);
++      c++;
 +    end
 +    fcycles(40);
 +    cfg_write(REG_ERR_STATUS, 32'h3);
@@ -292,6 +296,12 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h2, "CNT_UNCORR: the read once and its flush step");
 +    expect_error_reports("read over damaged cluster ways", reports + 1);
 +    expect_error_status("flush step after the read over damaged cluster ways", 1, 12, 500);
++
++    // The next request of cluster 2 in the set has not reported, so its
++    // read of way 1 counts
++    access(2, 2, OP_EVICT, line);
++    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h3, "CNT_UNCORR after an EVICT in the set");
++
 +    if (u_ref.early_reports != 1) bench_error($sformatf("the model flagged %0d reads to report at once, expected 1", u_ref.early_reports));
 +
 +    // A level with its other way held by the tracker does not report early.
@@ -390,15 +400,15 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +    request_reporting(2, 0, OP_RD_S, line, txn);
 +    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h1, "CNT_UNCORR after the read reported");
 +
-+    // Reset the clk domain and the clusters with it, and present the same
-+    // read for the first cycle after the start-up write
++    // Reset the clk domain and the clusters with it, and present the line
++    // from cluster 0 for the first cycle after the start-up write
 +    $display("[%0t] phase rst_n", $time);
 +    u_link.junk = 1;
 +    set_stale_acks(1);
 +    rst_n <= 0;
 +    cluster_clear();
 +    cycles(RESET_LATENCY + 2);
-+    probe_txn = request(2, 0, OP_RD_S, line);
++    probe_txn = request(0, 0, OP_RD_S, line);
 +    while (u_link.up) @(negedge clk);
 +    reports = u_link.error_reports;
 +    id_error = cfg_read_issue(REG_ERR_STATUS);
@@ -412,8 +422,8 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +
 +    // The read must be taken in the first ready cycle and complete without
 +    // the error bit, which the model checks, and nothing may be reported
-+    wait_request(2, probe_txn, 2000);
-+    if (u_ref.first_accept_cycle[2] != u_ref.first_ready_cycle[2])
++    wait_request(0, probe_txn, 2000);
++    if (u_ref.first_accept_cycle[0] != u_ref.first_ready_cycle[0])
 +      bench_error("the read waiting since reset was not taken in the first ready cycle");
 +    wait_link_up(2000);
 +    wait_response(id_error);
@@ -422,16 +432,19 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +      bench_error($sformatf("ERR_STATUS reads %h after rst_n, expected zero", u_link.response_data[id_error]));
 +    if (u_link.response_data[id_count] !== 32'h0)
 +      bench_error($sformatf("CNT_UNCORR reads %0d after rst_n, expected zero", u_link.response_data[id_count]));
-+    access(2, 1, OP_RD_S, make_line(530, 64'h7200));
++    access(1, 1, OP_RD_S, make_line(530, 64'h7200));
 +    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h0, "CNT_UNCORR after reads in the cleared set");
 +    expect_error_reports("after rst_n", reports);
 +
-+    // A read over damaged ways after the reset must report again
++    // The global ways of another set are damaged by the other clusters, so
++    // that cluster 2's first request after the reset reads over them. It
++    // must report at once, which shows that the reset cleared the fact that
++    // the dropped read had reported.
 +    $display("[%0t] phase report after rst_n", $time);
-+    damage_cluster_set(2, 531, 64'h7300);
++    damage_global_set(531, 64'h7300, 4'b1011);
 +    request_reporting(2, 2, OP_RD_S, make_line(531, 64'h7400), txn);
 +    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h1, "CNT_UNCORR after the read reported after rst_n");
-+    expect_error_status("read over damaged ways after rst_n", 1, 12, 531);
++    expect_error_status("read over damaged ways after rst_n", 1, 0, 531);
 +  endtask
 +
 +  // An fclk reset leaves the filters and the waiting reads alone. A report
@@ -492,7 +505,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
    // Ways disabled under traffic
  
    task automatic test_way_disable();
-@@ -2401,6 +2714,10 @@
+@@ -2401,6 +2727,10 @@
        "way_disable": test_way_disable();
        "random": test_random();
        "protocol": test_protocol();
