@@ -146,7 +146,26 @@ The sign-off command takes at most twelve runs in ``design.json``, and release 1
 
 ``tests/faults/no_early_report.patch`` is the fault of the release 1.1 configuration. It applies to the copy in ``build/func/src`` and takes the early report out of the read's decision, so a read over damaged ways reports only when it takes effect, as in release 1.0. Each of the four new runs fails on it because no ``ERR`` flit comes within 16 cycles, and so does ``errors``, where the model expects the flit of the read over set 350. With the four runs in an extra bench, the sign-off ``bench`` check runs only the twelve, so the fault names ``errors``.
 
-The runs above were made before the RTL patch of release 1.1 was committed, on a copy of the RTL changed by hand to the rule. All sixteen runs passed there, and the ``ERR`` flit came 12 or 13 cycles after the read was taken. On an earlier version of the change, in which a request that had reported set no error flag in its tracker entry, ``damaged_cluster`` failed on the ``CMP`` of the waiting ``RD_U`` (``has the error bit clear, but its set holds an uncorrectable word``).
+The runs above were made before the RTL patch of release 1.1 was committed, on a copy of the RTL changed by hand to the rule, with the bench patch of commit 71d1c55. All sixteen runs passed there, and the ``ERR`` flit came 12 or 13 cycles after the read was taken. On an earlier version of the change, in which a request that had reported set no error flag in its tracker entry, ``damaged_cluster`` failed on the ``CMP`` of the waiting ``RD_U`` (``has the error bit clear, but its set holds an uncorrectable word``). Two copies whose ingress kept the reported flag after the request took effect, or through ``rst_n``, failed ``damaged_cluster`` and ``damaged_reset_clk``.
+
+The sign-off command was run on that copy with ``--only bench,coverage,mutants,faults``, the twelve runs in ``design.json`` and the four new ones as an extra bench. It gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - ``bench``
+     - the twelve runs passed
+   * - ``coverage``
+     - lines 99.4% (930 of 936), branches 98.6% (340 of 345)
+   * - ``mutants``
+     - 30 of 30 and 20 of 20 in control logic caught. None of the 50 was drawn in the logic of the early report.
+   * - ``faults``
+     - ``no_early_report`` caught by ``errors``
+
+This was not a sign-off of release 1.1, whose RTL patch was not final.
 
 Decisions
 ---------
@@ -165,6 +184,6 @@ The interface specification leaves the following open. The bench decides them as
 What is not checked
 -------------------
 
-The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. In release 1.0, a request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. The release 1.1 bench tests both levels. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
+The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. In release 1.0, a request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. The release 1.1 bench tests both levels. It does not test a global level whose only undamaged way is held by the tracker, a level in which every way is disabled or held with none damaged, or the races that the interface lists for the report cycle (writes of ``ERR_STATUS``, ``CNT_UNCORR`` and ``WAY_DISABLE`` there, and a scrub step in the set). A try at once after a damaged victim pick must not report early, but a report at that try and one a slot later at the next try count the same, so the ports cannot tell them apart. The ``ERR`` flit's time is checked only with the slice idle and a transmit credit held. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
 
 The interface states that a flush starts at most one flush operation every eight cycles. The released RTL does not meet that when a set has more than one disabled way: the walker starts one step per set no sooner than every 8 cycles, but ingress issues the step's operations, one per way, 6 cycles apart. ``make sim-flush-check`` therefore fails ``errors`` (eight ways disabled) and ``way_disable`` (two ways), and passes ``reset_clk``, whose flush is one way wide. ``way_disable`` also showed two gaps of 4 cycles, whose cause was not examined. By these gaps, requests keep 5 operation slots in 7 during a two-way flush and 17 in 25 during an eight-way one, not three in four. The signed-off runs judge only the one-way flush time in ``way_disable``.
