@@ -43,7 +43,7 @@ The target fails on the released RTL, and the miss is listed under What is not c
      - 1,824
      - 8
 
-``make sim-flush-case`` shows both flush checks failing on a bad input. It copies the RTL with ``tests/cases/flush_spacing_sixteen.sed`` applied to ``sf_scrub``, whose walker then spaces its flush steps by 16 cycles, and runs ``way_disable`` twice. The checker fails the first run in its opening one-way flush (``flush operation started 16 cycles after the one before, with nothing else waiting`` at 2013 ns). In the second run, with ``+flush_check_report``, the bench's own flush time fails it (``one-way flush still running 16554 cycles after the way-disable write, bound 16544``). A copy with the walker's spacing cut to four cycles would not serve as the bad input, because an operation takes 8 cycles from one issue slot through the pipeline to the walker's next step, so the issue gaps would stay the same.
+``make sim-flush-case`` shows both flush checks failing on a bad input. It copies the RTL with ``tests/cases/flush_spacing_sixteen.sed`` applied to ``sf_scrub``, whose walker then spaces its flush steps by 16 cycles, and runs ``way_disable`` twice. The checker fails the first run in its opening one-way flush (``flush operation started 16 cycles after the one before, with nothing else waiting`` at 2013 ns). In the second run, with ``+flush_check_report``, the bench's own flush time fails it (``one-way flush still running 16554 cycles after the way-disable write, bound 16544``). A copy with the walker's spacing cut to four cycles was not used and not run. By the pipeline's timing, an operation takes 8 cycles from its issue slot to the walker's next step, so the issue gaps of such a copy would stay the same.
 
 The sign-off configuration also plants one fault of the project's own. ``tests/faults/no_error_entry.patch`` lets responses take every transmit entry, so none is kept for ``ERR``, and the ``reset_fclk`` run must fail on the patched copy and pass on the clean one. You run it with ``signoff run signoff/sf_slice.toml --only faults``. On the patched copy the run stops at the assertion of ``sf_async_fifo`` on a write to the full transmit FIFO, and with that assertion left out the bench fails on a ``CFG_RSP`` out of order.
 
