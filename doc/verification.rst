@@ -3,7 +3,7 @@ Verification plan
 
 The self-checking testbench ``sf_tb`` drives every port of ``sf_slice`` and checks what comes out against a reference model written from the interface specification. Four cluster models present requests, take snoop-out words and acknowledge each ``INV``. They take every snoop-out word, ``CMP`` included, without waiting for any of their own requests, as the interface requires, and stall the snoop-out port only at random or where a test case asks for it. A link model acts as the die-to-die adapter and counts credits in both directions. The reference model ``sf_ref_model`` holds the copy of every line that each of the sixteen cores has (invalid, shared or unique), every request, ``INV`` and remote snoop in flight, and the configuration registers that software can predict. It checks every cycle. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the first failed check.
 
-The bench never reaches inside the design and overrides no parameter, so the same runs judge the RTL and the netlists. The one exception is the gate comparison below, whose code is compiled only with ``SF_GATE_COMPARE`` defined.
+The bench never reaches inside the design and overrides no parameter, so the same runs judge the RTL and the netlists. The exceptions are the gate comparison and the flush check below, whose code is compiled only with ``SF_GATE_COMPARE`` or ``SF_FLUSH_CHECK`` defined.
 
 Running the bench
 -----------------
@@ -13,6 +13,37 @@ You run all twelve runs with ``make sim`` and one run with ``make sim-NAME`` (ad
 The clock gate model is taken from the PDK at build time, and the macro model is ``sim/fakeram7_2048x39.v``, whose writes replace the stored word.
 
 You check the block-level clock gate with ``make sim-gate-compare``. It builds the bench with ``SF_GATE_COMPARE`` into ``build/bench/gate_compare/`` and runs each of the twelve runs twice, once as designed and once with ``+gate_open``, which forces ``active`` high. Each run writes every output port at every ``clk`` and every ``fclk`` falling edge to a trace, and the target fails at the first line where the two traces differ, printing both lines. In the same build, a checker bound into every ``sf_clock_gate`` fails the run when a gate under ``core_clk`` is enabled at a ``clk`` edge for which ``u_active_gate`` is closed, outside reset and scan shift. The target also fails when either run does not pass. A copy of the RTL with ``clN_req_valid`` left out of ``active`` fails it in the ``workload`` run: the checker reports ``u_pipe.u_stage2_gate`` enabled at 2094.0 ns, and the traces first differ at ``clk`` cycle 2224, where ``cl0_req_ready`` and ``cl0_snp_valid`` stay low in the gated run. The bench's own checks pass on that copy, because the request is only served a slot later, so the comparison is the check that catches such a fault.
+
+You check the flush rate with ``make sim-flush-check``. It builds the bench with ``SF_FLUSH_CHECK`` into ``build/bench/flush_check/``, which binds a checker into ``sf_slice``, and runs ``reset_clk``, ``errors`` and ``way_disable``. Every issue of a flush operation into the pipeline counts as a start, a killed or retried one included, because each takes an operation slot. The checker fails the run when a flush operation starts less than 8 cycles after the one before. It also fails the run when a flush operation starts more than 8 cycles after one that took effect, if flush work remained, no other operation issued and the walker was never held back for tracker or snoop-out space in between. With ``+flush_check_report`` the checker prints each miss and lets the run go on, and each run prints its count of starts, its least gap and its largest gap with nothing else waiting.
+
+The target fails on the released RTL, and the miss is listed under What is not checked. The table gives the runs of commit ff3ed24 with ``+flush_check_report``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Run
+     - Flush operations
+     - Least gap (cycles)
+     - Gaps under 8
+     - Largest gap with nothing else waiting
+   * - ``reset_clk``
+     - 91
+     - 8
+     - 0
+     - none
+   * - ``errors``
+     - 20,480
+     - 6
+     - 14,336
+     - 8
+   * - ``way_disable``
+     - 6,147
+     - 4
+     - 1,824
+     - 8
+
+``make sim-flush-case`` shows both flush checks failing on a bad input. It copies the RTL with ``tests/cases/flush_spacing_sixteen.sed`` applied to ``sf_scrub``, whose walker then spaces its flush steps by 16 cycles, and runs ``way_disable`` twice. The checker fails the first run in its opening one-way flush (``flush operation started 16 cycles after the one before, with nothing else waiting`` at 2013 ns). In the second run, with ``+flush_check_report``, the bench's own flush time fails it (``one-way flush still running 16554 cycles after the way-disable write, bound 16544``). A copy with the walker's spacing cut to four cycles was not used and not run. By the pipeline's timing, an operation takes 8 cycles from its issue slot to the walker's next step, so the issue gaps of such a copy would stay the same.
 
 The sign-off configuration also plants one fault of the project's own. ``tests/faults/no_error_entry.patch`` lets responses take every transmit entry, so none is kept for ``ERR``, and the ``reset_fclk`` run must fail on the patched copy and pass on the clean one. You run it with ``signoff run signoff/sf_slice.toml --only faults``. On the patched copy the run stops at the assertion of ``sf_async_fifo`` on a write to the full transmit FIFO, and with that assertion left out the bench fails on a ``CFG_RSP`` out of order.
 
@@ -80,7 +111,7 @@ Runs
      - Reset values, unlisted addresses and read-only ``STATUS``. All ways but global way 7 and way 0 of cluster 0 are disabled. Single-bit errors in both, a double-bit error planted as an entry is freed, and a single-bit error found by scrub, checked by ``CNT_CORR``, ``CNT_UNCORR``, ``ERR_STATUS`` (way, set and write-one-to-clear) and the traffic that follows. A single-bit error is then planted at each of the 39 positions of both ways in turn, each request correcting the previous one, and then a double-bit error at each position as the entry is freed, which the next request must count as uncorrectable. A line of cluster 0 in the only global way is victimized by a new line of cluster 0, which must take the freed cluster way without a cluster victim. All seven counters must match exactly after each of these cases. ``CNT_GVICT`` must read 1 after the one global victim of the run. The flush must end within 2048 sets at 16 cycles each plus the time scrub took. Counters clear on any write. Uncorrectable words are then planted where a core holds a line unique, in its global entry and in its cluster entry, and a remote snoop of the line must be answered with the error bit, with one ``ERR`` flit for the first error. A damaged cluster way must give every ``CMP`` of its set the error bit and must never take a new line while other requests fill the set. Disabling and enabling that way clears the word, after which the set uses both ways again with no error reported. Way 0 of cluster 0 is then damaged in a full set, and four reads of core 0.2 that need a cluster victim there must each complete within 40 cycles while cluster 1 issues in every third slot. Both ways of cluster 2 are damaged in another set, and a read of a new line there must wait without a report, hold cluster 2's next request behind it while cluster 3 goes on, and complete once the flush of one of the ways has ended and the way is enabled. A remote snoop of that set meanwhile must carry the error bit and send the ``ERR`` flit. The reference model predicts every error bit, every ``ERR`` flit and ``CNT_UNCORR``.
      - R7, R15, R19
    * - ``way_disable``
-     - One set that the traffic never touches is filled in all sixteen ways. A cluster way and a global way are then disabled under traffic. ``STATUS`` bit 1 must be set and must clear within 2048 sets at 16 cycles each. The flush must victimize the lines of the full set in both disabled ways, with ``INV`` addresses that the reference model checks, and cluster 0 must keep one line of that set. Afterwards two lines of one set in that cluster leave one held, and once the ways are enabled again both stay held.
+     - With scrub off and no traffic, one cluster way is disabled, and ``STATUS`` bit 1 must stay high for at least 2048 x 8 - 8 cycles after the write's response and fall within 2048 x 8 + 160 cycles (``FLUSH_RATE_MARGIN``), which allows for the first step and for the reads that poll ``STATUS``. The flush was seen to end after 16,387 cycles at commit ff3ed24. One set that the traffic never touches is then filled in all sixteen ways. A cluster way and a global way are then disabled under traffic. ``STATUS`` bit 1 must be set and must clear within 2048 sets at 16 cycles each. The flush must victimize the lines of the full set in both disabled ways, with ``INV`` addresses that the reference model checks, and cluster 0 must keep one line of that set. Afterwards two lines of one set in that cluster leave one held, and once the ways are enabled again both stay held.
      - R7, R13
    * - ``random``
      - Seeds 1, 2 and 3. Random requests over a small pool of lines, remote snoops, configuration reads and writes, random acknowledge delays, snoop-out stalls, link gaps and transmit depths.
@@ -88,6 +119,53 @@ Runs
    * - ``protocol``
      - Every counterexample case of the protocol models, all but the last with the filters cut to one way in each cluster and two global ways: ``case_victim_line_in_two_clusters``, ``case_r2_completion_race``, ``case_r3_victim_of_waiting_line``, ``case_r4_tracker_space``, ``case_cluster_victim_global_way``, ``case_cmp_then_inv_order``, ``case_rsnp_waits_for_acks``, ``case_line_match_last_entry``, ``case_waiting_entry_global_way`` and ``case_waiting_entry_cluster_way``. In the first, a remote snoop and an ``RD_U`` of the line arrive while both cluster victims of it wait, and both must finish. In ``case_line_match_last_entry``, twenty-two ``RD_U`` wait for acknowledges, so an ``RD_U`` of line A takes the last entry that a request may take (``STATUS`` must show 23 live entries). ``RD_S`` of line A can issue once the other twenty-two have completed, and must still wait for that ``CMP``. Then message races: ``EVICT`` against ``RD_U`` and against a remote snoop, two upgrades at once, ``RD_S`` against a unique copy, a reserved opcode and an ``EVICT`` of nothing, a remote snoop against ``RD_S``, and ``RD_U`` from all sixteen cores at once.
      - R2, R3, R4, R11, R12, R14
+
+Release 1.1 bench
+-----------------
+
+Release 1.1 changes what a read over damaged ways reports (interface, Requests over damaged ways). Its bench is ``eco/func/bench.patch``, which ``make func-src`` applies to the copy of ``tb/`` after the RTL patch, so ``tb/`` keeps the behaviour of release 1.0. ``eco/func/bench_runs.txt`` lists the four runs that it adds, and ``make func-sim`` runs all sixteen on the copy.
+
+The patch brings the reference model to the new rule. A ``RD_S`` or ``RD_U`` is flagged when it is taken while every way of its cluster level, or every global way, is damaged or disabled, at least one of them is known to be damaged, no core of that level holds the line and no flush is running. Such a read must report at once. If no earlier request of its cluster is waiting, the link is up and ``ERR_STATUS`` bit 1 is clear, the model expects its ``ERR`` flit within ``ERR_REPORT_CYCLES`` (16) cycles of the cycle in which the read was taken, the interface's bound, and the flit must name the set and its lowest damaged way. The model counts the flagged reads, and each run compares the count and ``CNT_UNCORR`` with what it expects. A read whose level has a way held by the tracker is never flagged. The error bit of every ``CMP`` is checked as before. In the ``errors`` run, the read that waits over both damaged ways of cluster 2 now sends the eighth ``ERR`` flit at once, with ``ERR_STATUS`` naming way 12 of set 350, and the remote snoop that follows finds bit 1 set and sends none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Sequence and checks
+   * - ``damaged_cluster``
+     - Scrub is off. Core 3.0 holds a line of set 500, and both ways of cluster 2 in that set are then damaged. ``RD_U`` of the line from core 2.2 must give its ``ERR`` flit within 16 cycles, with ``ERR_STATUS`` naming way 12 of set 500 and ``CNT_UNCORR`` at 1. Cluster 2's next request must wait behind it while cluster 3 goes on. ``ERR_STATUS`` bit 1 is then cleared and cluster victims of cluster 3 in another set free tracker entries, so the read is tried again, and ``ERR_STATUS`` and ``CNT_UNCORR`` must not change. Way 12 is cleared by setting its ``WAY_DISABLE`` bit, waiting for ``STATUS`` bit 1 to fall and clearing the bit. The read must then invalidate core 3.0 and complete with the error bit, and ``CNT_UNCORR`` must read 2 (the read once and the flush step of set 500). The tracker sends that ``CMP`` without reading the set again, so it counts nothing. An ``EVICT`` of the line by core 2.2 must then count, because the request that reported has gone. In set 510, way 0 of cluster 1 is damaged and way 1 is held by an ``RD_U`` waiting for an acknowledge that cluster 1 holds back. A read of a new line there must wait 300 cycles with no report, no count and no ``ERR`` flit while entries are freed. Once the acknowledge is released, both requests must complete, and ``CNT_UNCORR`` must read 2 (the read once, and the completion of the cluster victim that it takes in way 1).
+   * - ``damaged_global``
+     - Scrub is off. All eight global ways of set 520 are damaged, each as an ``EVICT`` frees the entry, so no level holds a valid entry. ``RD_S`` of a new line from core 1.3 must give its ``ERR`` flit within 16 cycles, with ``ERR_STATUS`` naming way 0 of set 520 and ``CNT_UNCORR`` at 1, while cluster 2 goes on. Tries after bit 1 is cleared must not report. Global way 3 is then cleared by the same procedure, and the read must complete with the error bit, with ``CNT_UNCORR`` at 2 (the read once and its flush step).
+   * - ``damaged_reset_clk``
+     - A read of cluster 2 reports over both damaged ways of set 530, and ``rst_n`` alone is then asserted while it waits, with stale acknowledges and link flits during the reset. A read of the same line from core 0.0, presented throughout, must be taken in the first ready cycle after the start-up write and complete without the error bit. ``ERR_STATUS`` and ``CNT_UNCORR`` must read zero, no ``ERR`` flit may follow, and a read of cluster 1 in the cleared set must count nothing. Clusters 0, 1 and 3 then damage all global ways of set 531, and the first request of cluster 2 after the reset, a read of a new line there, must report at once. That shows that the reset cleared the fact that the dropped read had reported.
+   * - ``damaged_reset_fclk``
+     - A read of cluster 2 reports over set 540, and ``frst_n`` alone is then asserted. The read must still wait, ``ERR_STATUS`` and ``CNT_UNCORR`` must keep the report, and no second ``ERR`` flit may come. With the link down, a read of cluster 1 over both damaged ways of set 542 must send no ``ERR`` flit, and must send one once the link is up, with ``ERR_STATUS`` naming way 10 of set 542. Clearing way 0 of both clusters then lets both reads complete with the error bit. ``CNT_UNCORR`` must read 5: the second read once and four flush operations, one for each disabled way in each of the two sets.
+
+The sign-off command takes at most twelve runs in ``design.json``, and release 1.0 has twelve, so a release 1.1 configuration that adds the four runs to that list fails its ``design`` check. The configuration can carry them as an extra bench of ``sf_tb`` instead, which coverage and mutants count but a ``--release`` run does not.
+
+``tests/faults/no_early_report.patch`` is the fault of the release 1.1 configuration. It applies to the copy in ``build/func/src`` and takes the early report out of the read's decision, so a read over damaged ways reports only when it takes effect, as in release 1.0. Each of the four new runs fails on it because no ``ERR`` flit comes within 16 cycles, and so does ``errors``, where the model expects the flit of the read over set 350. With the four runs in an extra bench, the sign-off ``bench`` check runs only the twelve, so the fault names ``errors``.
+
+The runs above were made before the RTL patch of release 1.1 was committed, on a copy of the RTL changed by hand to the rule, with the bench patch of commit 71d1c55. All sixteen runs passed there, and the ``ERR`` flit came 12 or 13 cycles after the read was taken. On an earlier version of the change, in which a request that had reported set no error flag in its tracker entry, ``damaged_cluster`` failed on the ``CMP`` of the waiting ``RD_U`` (``has the error bit clear, but its set holds an uncorrectable word``). Two copies whose ingress kept the reported flag after the request took effect, or through ``rst_n``, failed ``damaged_cluster`` and ``damaged_reset_clk``.
+
+The sign-off command was run on that copy with ``--only bench,coverage,mutants,faults``, the twelve runs in ``design.json`` and the four new ones as an extra bench. It gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - ``bench``
+     - the twelve runs passed
+   * - ``coverage``
+     - lines 99.4% (930 of 936), branches 98.6% (340 of 345)
+   * - ``mutants``
+     - 30 of 30 and 20 of 20 in control logic caught. None of the 50 was drawn in the logic of the early report.
+   * - ``faults``
+     - ``no_early_report`` caught by ``errors``
+
+This was not a sign-off of release 1.1, whose RTL patch was not final.
 
 Decisions
 ---------
@@ -106,4 +184,6 @@ The interface specification leaves the following open. The bench decides them as
 What is not checked
 -------------------
 
-The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. A request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
+The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. In release 1.0, a request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. The release 1.1 bench tests both levels. It does not test a global level whose only undamaged way is held by the tracker, a level in which every way is disabled or held with none damaged, or the races that the interface lists for the report cycle (writes of ``ERR_STATUS``, ``CNT_UNCORR`` and ``WAY_DISABLE`` there, and a scrub step in the set). A try at once after a damaged victim pick must not report early, but a report at that try and one a slot later at the next try count the same, so the ports cannot tell them apart. The ``ERR`` flit's time is checked only with the slice idle and a transmit credit held. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
+
+The interface states that a flush starts at most one flush operation every eight cycles. The released RTL does not meet that when a set has more than one disabled way: the walker starts one step per set no sooner than every 8 cycles, but ingress issues the step's operations, one per way, 6 cycles apart. ``make sim-flush-check`` therefore fails ``errors`` (eight ways disabled) and ``way_disable`` (two ways), and passes ``reset_clk``, whose flush is one way wide. ``way_disable`` also showed two gaps of 4 cycles, whose cause was not examined. By these gaps, requests keep 5 operation slots in 7 during a two-way flush and 17 in 25 during an eight-way one, not three in four. The signed-off runs judge only the one-way flush time in ``way_disable``.
