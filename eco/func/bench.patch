@@ -1,44 +1,48 @@
 diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
 --- a/tb/sf_ref_model.sv
 +++ b/tb/sf_ref_model.sv
-@@ -56,6 +56,16 @@
+@@ -56,6 +56,18 @@
    int error_reports;
    logic [31:0] last_report;
  
 +  // Reads taken over a level in which every way that could take the line is
 +  // damaged or disabled. Each must report at once, and one taken with the
 +  // link up and ERR_STATUS bit 1 clear is owed an ERR flit within
-+  // ERR_REPORT_CYCLES.
++  // ERR_REPORT_CYCLES. A clear of bit 1 while such reads wait is owed a
++  // record that names one of them.
 +  bit early_report [int];
 +  longint early_reports;
 +  int report_owed;
-+  int report_set;
++  int report_key;
 +  longint report_cycles;
++  bit record_owed;
 +
    // Register shadow
    logic [31:0] way_disable;
    logic [31:0] settled_disable;
-@@ -102,6 +112,10 @@
+@@ -102,6 +114,11 @@
      uncorrectable_responses = 0;
      error_reports = 0;
      last_report = '0;
 +    early_reports = 0;
 +    report_owed = -1;
-+    report_set = -1;
++    report_key = -1;
 +    report_cycles = 0;
++    record_owed = 0;
      latency_max = 0;
      latency_min = 1000;
      latency_count = 0;
-@@ -263,6 +277,8 @@
+@@ -263,6 +280,9 @@
      inv_cores.delete();
      for (int s = 0; s < SETS; s++) set_outstanding[s] = 0;
      damage.delete();
 +    early_report.delete();
 +    report_owed = -1;
++    record_owed = 0;
    endfunction
  
    function automatic void reset_registers();
-@@ -345,6 +361,17 @@
+@@ -345,6 +365,17 @@
      for (int c = 0; c < 4; c++)
        if (ack_valid[c] && process && since_rise > STARTUP_CYCLES) acknowledge(c, ack_data[c]);
  
@@ -49,14 +53,14 @@ diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
 +      report_cycles++;
 +      if (report_owed == 0)
 +        bench_error($sformatf("no ERR flit within %0d cycles of a read over the damaged ways of set %0d", ERR_REPORT_CYCLES,
-+                              report_set));
++                              request_set(report_key)));
 +      report_owed--;
 +    end
 +
      ready_before = req_ready;
      snp_valid_before = snp_valid;
      snp_data_before = snp_data;
-@@ -365,6 +392,7 @@
+@@ -365,6 +396,7 @@
      taken[key] = 1;
      taken_cycle[key] = cycle - 1;
      accepted_total++;
@@ -64,7 +68,7 @@ diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
      if (first_accept_cycle[cluster] < 0) first_accept_cycle[cluster] = cycle - 1;
    endfunction
  
-@@ -481,6 +509,7 @@
+@@ -481,6 +513,7 @@
      requests.delete(key);
      taken.delete(key);
      taken_cycle.delete(key);
@@ -72,7 +76,19 @@ diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
      set_outstanding[line_set(line)]--;
      set_last_activity[line_set(line)] = $realtime;
    endfunction
-@@ -639,6 +668,54 @@
+@@ -574,7 +607,10 @@
+         scrub_ctrl_known = 1;
+       end
+       REG_ERR_STATUS:
+-        if (data[1]) status_uncorrectable = 0;
++        if (data[1]) begin
++          status_uncorrectable = 0;
++          if (early_report.num() > 0) record_owed = 1;
++        end
+       REG_ERR_INJECT: begin
+         inject_way = data[0] ? int'(data[7:4]) : -1;
+         inject_double = data[1];
+@@ -639,6 +675,82 @@
      return found;
    endfunction
  
@@ -87,11 +103,39 @@ diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
 +    return known;
 +  endfunction
 +
-+  // The lowest damaged way of a set, which ERR_STATUS names
-+  function automatic int first_damaged_way(int set);
-+    for (int way = 0; way < 16; way++)
++  function automatic int request_set(int key);
++    return requests.exists(key) ? line_set(requests[key][51:12]) : -1;
++  endfunction
++
++  // The way that a waiting read names when it records: the lowest damaged way
++  // of the global level while that level blocks it, else of its cluster level
++  function automatic int blocking_way(int key);
++    logic [39:0] line = requests[key][51:12];
++    int set = line_set(line);
++    int first = 8 + 2 * (key / 256);
++    int count = 2;
++    if (holders(line) == 0 && level_blocked(set, 0, 8)) begin
++      first = 0;
++      count = 8;
++    end
++    for (int way = first; way < first + count; way++)
 +      if (damage.exists(set * 16 + way) && damage[set * 16 + way] == 1) return way;
 +    return -1;
++  endfunction
++
++  // Sets that hold a damaged word, each of which a flush step counts
++  function automatic int damaged_sets();
++    bit found [int];
++    foreach (damage[key]) found[key / 16] = 1;
++    return found.num();
++  endfunction
++
++  // Lines of a set that any cluster holds, each of which needs a global way
++  function automatic int lines_held_in_global(int set);
++    int count = 0;
++    foreach (copies[line])
++      if (line_set(line) == set && copies[line] != 0) count++;
++    return count;
 +  endfunction
 +
 +  // Flag a read that must report at once. The level must take a new entry,
@@ -119,7 +163,7 @@ diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
 +                          key % 256, cluster, set);
 +    if (!status_uncorrectable && report_owed < 0 && ahead == 0 && sf_tb.u_link.up) begin
 +      report_owed = ERR_REPORT_CYCLES;
-+      report_set = set;
++      report_key = key;
 +      report_cycles = 0;
 +    end
 +  endfunction
@@ -127,26 +171,75 @@ diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
    // Check the error bit of a response against the damaged words of its set
    function automatic void check_error_bit(string what, logic [39:0] line, bit error);
      int state = set_damage(line_set(line));
-@@ -663,6 +740,15 @@
+@@ -663,6 +775,30 @@
      if (!damage.exists(set * 16 + way))
        bench_error($sformatf("ERR flit names way %0d of set %0d, which holds no uncorrectable word", way, set));
      status_uncorrectable = 1;
 +
-+    // Settle a report that a read owes, which names the set's lowest damaged way
++    // Settle a report that a read owes, which names the lowest damaged way of
++    // the level that blocks it
 +    if (report_owed >= 0) begin
-+      if (set == report_set && way != first_damaged_way(set))
-+        bench_error($sformatf("ERR flit for the read over set %0d names way %0d, expected way %0d", set, way,
-+                              first_damaged_way(set)));
-+      if (verbose) $display("[%0t] model: ERR flit %0d cycles after the read over set %0d", $time, report_cycles, report_set);
++      if (!requests.exists(report_key))
++        bench_error("ERR flit owed by a read that has gone");
++      else if (set != request_set(report_key) || way != blocking_way(report_key))
++        bench_error($sformatf("ERR flit names way %0d of set %0d, the read over set %0d must name way %0d", way, set,
++                              request_set(report_key), blocking_way(report_key)));
++      if (verbose) $display("[%0t] model: ERR flit %0d cycles after the read over set %0d", $time, report_cycles,
++                            set);
 +      report_owed = -1;
 +    end
++
++    // Settle the record owed after a clear, which names one waiting read
++    else if (record_owed) begin
++      bit named = 0;
++      foreach (early_report[key])
++        if (set == request_set(key) && way == blocking_way(key)) named = 1;
++      if (!named)
++        bench_error($sformatf("ERR flit after a clear names way %0d of set %0d, which blocks no read that has reported",
++                              way, set));
++    end
++    record_owed = 0;
    endfunction
  
    // Take the expected value when the read is sent, because reads and writes are served in order
 diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 --- a/tb/sf_tb.sv
 +++ b/tb/sf_tb.sv
-@@ -1870,10 +1870,10 @@
+@@ -743,7 +743,7 @@
+     int id_status;
+     int id_count;
+     bit hit;
+-    watchdog_ns = 16000 * clk_period;
++    watchdog_ns = 24000 * clk_period;
+     start_up();
+     cfg_write(REG_SCRUB_CTRL, 32'h0000_1001);
+     cfg_write(REG_WAY_DISABLE, 32'h0000_0100);
+@@ -829,6 +829,7 @@
+     traffic_on = 1;
+     cycles(800);
+     quiesce("traffic after rst_n");
++    damaged_read_and_rst();
+   endtask
+ 
+   // Reset of the fclk domain in mid-traffic
+@@ -923,7 +924,7 @@
+     int ids [16];
+     bit hit;
+     int checked;
+-    watchdog_ns = 14000 * clk_period;
++    watchdog_ns = 60000 * clk_period;
+     start_up();
+     cfg_write(REG_SCRUB_CTRL, 32'h0000_2001);
+ 
+@@ -1026,6 +1027,7 @@
+     access(1, 2, OP_RD_U, make_line(650, 64'h7900));
+     expect_register(REG_SCRUB_CTRL, 32'hFFFF_FFFF, SCRUB_CTRL_RESET, "SCRUB_CTRL after rst_n in test mode");
+     quiesce("test-mode resets");
++    damaged_reads_and_frst();
+   endtask
+ 
+   // Victims with slow acknowledges
+@@ -1870,10 +1872,10 @@
      quiesce("damaged pick under traffic");
  
      // Both ways of cluster 2 in set 350 turn uncorrectable, so a read of a
@@ -161,7 +254,15 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
      $display("[%0t] phase every way of a cluster set damaged", $time);
      cfg_write(REG_ERR_STATUS, 32'h3);
      fill.delete();
-@@ -1893,8 +1893,8 @@
+@@ -1886,15 +1888,15 @@
+     damage_written(350, fill[1]);
+     expect_error_reports("second damaged way of cluster 2", 7);
+     cfg_write(REG_ERR_STATUS, 32'h3);
+-    txn[0] = request(2, 2, OP_RD_S, fill[2]);
++    request_reporting(2, 2, OP_RD_S, fill[2], txn[0]);
+     txn[1] = request(2, 3, OP_RD_S, make_line(352, 64'hC68));
+     cycles(500);
+     access(3, 0, OP_RD_S, make_line(351, 64'hC69));
      cycles(1500);
      if (u_ref.request_done(2, txn[0]) || u_ref.request_done(2, txn[1]))
        bench_error("a read of cluster 2 completed although every way of its set is damaged");
@@ -172,24 +273,35 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
      rsnp_error(fill[2], hit, error);
      if (hit || !error) bench_error($sformatf("RSNP in a set with every cluster way damaged: hit %0d error %0d", hit, error));
      expect_error_reports("remote snoop over damaged ways", 8);
-@@ -1915,6 +1915,332 @@
+@@ -1913,6 +1915,494 @@
+     if (u_ref.copy_state(fill[2], 2, 2) != 1) bench_error("core 2.2 does not hold the line that waited over damaged ways");
+     quiesce("every way of a cluster set damaged");
      expect_error_reports("every way of a cluster set damaged", 8);
-   endtask
- 
++
++    // Start again from a slice without damaged words
++    restart("reads before the restart");
++    reads_over_damaged_ways();
++    damaged_way_beside_held_way();
++  endtask
++
 +  // Requests over damaged ways
 +
 +  // Damage both ways of a cluster in a set, each as a new line is written
 +  // there, and leave ERR_STATUS and the counters clear
 +  task automatic damage_cluster_set(int c, int set, longint tag);
++    plant_cluster_set(c, set, tag);
++    fcycles(40);
++    cfg_write(REG_ERR_STATUS, 32'h3);
++    clear_counters();
++  endtask
++
++  task automatic plant_cluster_set(int c, int set, longint tag);
 +    plant_double(8 + 2 * c, 4);
 +    access(c, 0, OP_RD_S, make_line(set, tag));
 +    damage_written(set, make_line(set, tag));
 +    plant_double(9 + 2 * c, 30);
 +    access(c, 1, OP_RD_S, make_line(set, tag + 1));
 +    damage_written(set, make_line(set, tag + 1));
-+    fcycles(40);
-+    cfg_write(REG_ERR_STATUS, 32'h3);
-+    clear_counters();
 +  endtask
 +
 +  // Damage all eight global ways of a set. Each way is written by an EVICT
@@ -227,14 +339,40 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +               ERR_REPORT_CYCLES);
 +  endtask
 +
++  // WAY_DISABLE bit of a way numbered as in ERR_STATUS
++  function automatic logic [31:0] disable_bit(int way);
++    return way < 8 ? 32'h100 << way : 32'h1 << (way - 8);
++  endfunction
++
 +  // Clear one damaged way as the interface describes: disable it, wait for
-+  // STATUS bit 1 to fall, and enable it again
-+  task automatic clear_damaged_way(logic [31:0] disable_bit);
++  // STATUS bit 1 to fall, and enable it again. Every flush step in a set
++  // with a damaged word counts. The read that waits over the way must then
++  // complete without counting or recording again.
++  task automatic recover_way(int way, int c, int txn);
 +    longint flush_start = cycle;
-+    cfg_write(REG_WAY_DISABLE, disable_bit);
-+    wait_flush_end(flush_start, SETS * 8 * $countones(disable_bit) + 1000);
++    logic [31:0] count_before;
++    logic [31:0] count_after;
++    logic [31:0] status_before;
++    logic [31:0] status_after;
++    int steps = u_ref.damaged_sets();
++    cfg_read(REG_CNT_UNCORR, count_before);
++    $display("[%0t] recover way %0d, %0d sets hold a damaged word", $time, way, steps);
++    cfg_write(REG_WAY_DISABLE, disable_bit(way));
++    wait_flush_end(flush_start, SETS * 8 + 1000);
++    if (u_ref.request_done(c, txn)) bench_error($sformatf("read of cluster %0d completed while way %0d was disabled", c, way));
++    cfg_read(REG_CNT_UNCORR, count_after);
++    if (count_after != count_before + 32'(steps))
++      bench_error($sformatf("CNT_UNCORR rose by %0d over the flush of way %0d, expected one for each of %0d damaged sets",
++                            count_after - count_before, way, steps));
++    cfg_read(REG_ERR_STATUS, status_before);
 +    cfg_write(REG_WAY_DISABLE, 32'h0);
 +    u_ref.flush_settled();
++    wait_request(c, txn, 400);
++    cfg_read(REG_CNT_UNCORR, count_before);
++    cfg_read(REG_ERR_STATUS, status_after);
++    if (count_before != count_after || status_after !== status_before)
++      bench_error($sformatf("read that had reported counted or recorded as it completed: CNT_UNCORR %0d to %0d, ERR_STATUS %h to %h",
++                            count_after, count_before, status_before, status_after));
 +  endtask
 +
 +  // Free tracker entries with cluster victims of cluster 3 in another set, so
@@ -244,69 +382,141 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +    cycles(100);
 +  endtask
 +
-+  task automatic test_damaged_cluster();
-+    logic [39:0] line;
-+    logic [39:0] shared_line;
-+    logic [39:0] other_line;
-+    int txn [2];
-+    int reports;
-+    watchdog_ns = 40000 * clk_period;
++  // Reset both domains at rest, so that the start-up write clears every
++  // damaged word
++  task automatic restart(string label);
++    quiesce(label);
++    cluster_clear();
++    $display("[%0t] phase restart", $time);
 +    start_up();
++  endtask
++
++  // Three reads wait over damaged ways: core 0.3 at the global level of set
++  // 520, core 2.2 at its cluster level of set 500, and core 1.2 at its
++  // cluster level of set 360, where global way 0 is damaged too. Each counts
++  // once. Every clear of ERR_STATUS bit 1 then brings one record and one ERR
++  // flit that name a waiting read, until the named ways are cleared.
++  task automatic reads_over_damaged_ways();
++    logic [39:0] line [3];
++    int owner [3] = '{0, 2, 1};
++    int txn [3];
++    int behind;
++    int reports;
++    int flagged;
++    int done;
++    int completed;
++    logic [31:0] count;
 +    cfg_write(REG_SCRUB_CTRL, 32'h0000_1000);
 +
-+    // Core 3.0 holds the line that core 2.2 will ask for unique
-+    $display("[%0t] phase damage cluster 2", $time);
-+    line = make_line(500, 64'h5100);
-+    access(3, 0, OP_RD_S, line);
-+    damage_cluster_set(2, 500, 64'h5000);
++    // Damage the sets. Core 3.0 holds the line that core 2.2 will ask for
++    // unique, in a global way that no flush below clears.
++    $display("[%0t] phase damage sets 520, 500 and 360", $time);
++    line[0] = make_line(520, 64'h6100);
++    line[1] = make_line(500, 64'h5100);
++    line[2] = make_line(360, 64'h5800);
++    damage_global_set(520, 64'h6000);
++    plant_cluster_set(2, 500, 64'h5000);
++    access(3, 0, OP_RD_S, line[1]);
++    access(0, 1, OP_RD_S, make_line(360, 64'h5700));
++    plant_double(0, 9);
++    access(0, 1, OP_EVICT, make_line(360, 64'h5700));
++    damage_written(360, make_line(360, 64'h5700));
++    damage_cluster_set(1, 360, 64'h5900);
 +    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h0, "CNT_UNCORR after clearing");
 +
-+    // The read finds both cluster ways damaged and must report at once
-+    $display("[%0t] phase read over damaged cluster ways", $time);
-+    request_reporting(2, 2, OP_RD_U, line, txn[0]);
-+    txn[1] = request(2, 3, OP_RD_S, make_line(502, 64'h5200));
-+    access(3, 1, OP_RD_S, make_line(501, 64'h5300));
-+    expect_error_status("read over damaged cluster ways", 1, 12, 500);
-+    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h1, "CNT_UNCORR after the read reported");
-+
-+    // Clear bit 1 and have the read tried again. It must not report again.
-+    $display("[%0t] phase tries after the report", $time);
-+    cfg_write(REG_ERR_STATUS, 32'h2);
++    // The global-level read reports at once while cluster 2 goes on
++    $display("[%0t] phase reads over damaged ways", $time);
 +    reports = u_link.error_reports;
++    flagged = u_ref.early_reports;
++    request_reporting(0, 3, OP_RD_S, line[0], txn[0]);
++    access(2, 0, OP_RD_S, make_line(521, 64'h6200));
++    expect_error_status("read over damaged global ways", 1, 0, 520);
++    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h1, "CNT_UNCORR after the first read reported");
++
++    // The other two report while bit 1 is set, so each counts and sends no
++    // ERR flit. Cluster 2's next request waits behind its read, and cluster
++    // 3 goes on. ERR_STATUS keeps the last report, which names the cluster
++    // way of set 360 and not its damaged global way.
++    txn[1] = request(2, 2, OP_RD_U, line[1]);
++    behind = request(2, 3, OP_RD_S, make_line(502, 64'h5200));
++    access(3, 1, OP_RD_S, make_line(501, 64'h5300));
++    txn[2] = request(1, 2, OP_RD_S, line[2]);
++    cycles(100);
++    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h3, "CNT_UNCORR after three reads reported");
++    expect_error_status("last of three reads over damaged ways", 1, 10, 360);
++    expect_error_reports("three reads over damaged ways", reports + 1);
++    if (u_ref.early_reports != flagged + 3)
++      bench_error($sformatf("the model flagged %0d reads to report at once, expected 3", u_ref.early_reports - flagged));
++
++    // Tries woken by freed entries record nothing while bit 1 is set
 +    free_entries(503, 64'h5400, 6);
-+    cycles(200);
-+    if (u_ref.request_done(2, txn[0]) || u_ref.request_done(2, txn[1]))
-+      bench_error("a read of cluster 2 completed although both ways of its set are damaged");
-+    expect_register(REG_ERR_STATUS, 32'h2, 32'h0, "ERR_STATUS after the read was tried again");
-+    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h1, "CNT_UNCORR after the read was tried again");
-+    expect_error_reports("tries after the report", reports);
++    for (int i = 0; i < 3; i++)
++      if (u_ref.request_done(owner[i], txn[i])) bench_error($sformatf("read of cluster %0d over damaged ways completed", owner[i]));
++    if (u_ref.request_done(2, behind)) bench_error("request of cluster 2 completed ahead of its waiting read");
++    expect_error_status("tries after the reports", 1, 10, 360);
++    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h3, "CNT_UNCORR after the reads were tried again");
++    expect_error_reports("tries after the reports", reports + 1);
 +
-+    // The flush step of way 0 counts and reports itself, and the read then
-+    // takes the cleared way without counting. Its RD_U invalidates core 3.0,
-+    // and the tracker sends the CMP after that acknowledge without reading
-+    // the set again. Way 1 stays damaged, so the CMP carries the error bit,
-+    // which the model checks.
-+    $display("[%0t] phase clear way 0 of cluster 2", $time);
-+    clear_damaged_way(32'h0000_0010);
-+    wait_request(2, txn[0], 400);
-+    wait_request(2, txn[1], 400);
-+    if (u_ref.copy_state(line, 2, 2) != 2) bench_error("core 2.2 does not hold unique the line that waited over damaged ways");
-+    if (u_ref.copy_state(line, 3, 0) != 0) bench_error("core 3.0 kept the line after the RD_U that waited");
-+    quiesce("read over damaged cluster ways");
-+    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h2, "CNT_UNCORR: the read once and its flush step");
-+    expect_error_reports("read over damaged cluster ways", reports + 1);
-+    expect_error_status("flush step after the read over damaged cluster ways", 1, 12, 500);
++    // Each clear of bit 1 brings one record and one ERR flit, uncounted. The
++    // model checks that the flit names a waiting read's blocking way.
++    $display("[%0t] phase clears while three reads wait", $time);
++    for (int n = 0; n < 2; n++) begin
++      cfg_write(REG_ERR_STATUS, 32'h2);
++      expect_error_reports("clear of bit 1 while three reads wait", reports + 2 + n);
++      expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, u_ref.last_report, "ERR_STATUS against the ERR flit after a clear");
++      expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h3, "CNT_UNCORR after a clear of bit 1");
++    end
 +
-+    // The next request of cluster 2 in the set has not reported, so its
-+    // read of way 1 counts
-+    access(2, 2, OP_EVICT, line);
-+    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h3, "CNT_UNCORR after an EVICT in the set");
++    // Clear the way that the last ERR flit names, then clear bit 1, until
++    // no read waits. The last clear must bring no ERR flit.
++    done = 0;
++    for (int round = 0; round < 3 && errors == 0; round++) begin
++      int way = int'(u_ref.last_report[11:8]);
++      int set = int'(u_ref.last_report[22:12]);
++      int named = -1;
++      for (int i = 0; i < 3; i++)
++        if (line_set(line[i]) == set && !u_ref.request_done(owner[i], txn[i])) named = i;
++      $display("[%0t] round %0d: the ERR flit names way %0d of set %0d", $time, round, way, set);
++      if (named < 0) begin
++        bench_error($sformatf("ERR flit names set %0d, where no read waits", set));
++        break;
++      end
++      recover_way(way, owner[named], txn[named]);
++      done++;
++      completed = 0;
++      for (int i = 0; i < 3; i++)
++        if (u_ref.request_done(owner[i], txn[i])) completed++;
++      if (completed != done)
++        bench_error($sformatf("%0d reads over damaged ways completed after %0d recoveries", completed, done));
++      reports = u_link.error_reports;
++      cfg_read(REG_CNT_UNCORR, count);
++      cfg_write(REG_ERR_STATUS, 32'h2);
++      expect_error_reports("clear of bit 1 after a recovery", done < 3 ? reports + 1 : reports);
++      expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, count, "CNT_UNCORR after a clear of bit 1");
++    end
++    wait_request(2, behind, 400);
++    quiesce("reads over damaged ways");
 +
-+    if (u_ref.early_reports != 1) bench_error($sformatf("the model flagged %0d reads to report at once, expected 1", u_ref.early_reports));
++    // The RD_U invalidated core 3.0. The request that reported has gone, so
++    // an EVICT in set 500, where way 13 stays damaged, counts.
++    if (u_ref.copy_state(line[1], 2, 2) != 2) bench_error("core 2.2 does not hold unique the line that waited over damaged ways");
++    if (u_ref.copy_state(line[1], 3, 0) != 0) bench_error("core 3.0 kept the line after the RD_U that waited");
++    if (u_ref.copy_state(line[0], 0, 3) != 1) bench_error("core 0.3 does not hold the line that waited over damaged global ways");
++    if (u_ref.copy_state(line[2], 1, 2) != 1) bench_error("core 1.2 does not hold the line that waited in set 360");
++    cfg_read(REG_CNT_UNCORR, count);
++    access(2, 2, OP_EVICT, line[1]);
++    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, count + 1, "CNT_UNCORR after an EVICT in set 500");
++    if (u_ref.early_reports != flagged + 3)
++      bench_error($sformatf("the model flagged %0d reads to report at once, expected 3", u_ref.early_reports - flagged));
++  endtask
 +
-+    // A level with its other way held by the tracker does not report early.
-+    // Way 0 of cluster 1 is damaged and way 1 holds a line that core 1.1
-+    // takes unique while core 1.2's acknowledge is held back.
++  // A level whose other way is held by the tracker does not report early.
++  // Way 0 of cluster 1 in set 510 is damaged, and way 1 holds a line that
++  // core 1.1 takes unique while core 1.2's acknowledge is held back.
++  task automatic damaged_way_beside_held_way();
++    logic [39:0] shared_line;
++    int txn [2];
++    int reports;
 +    $display("[%0t] phase damaged way beside a held way", $time);
 +    cfg_write(REG_ERR_STATUS, 32'h3);
 +    plant_double(10, 7);
@@ -322,8 +532,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +    cfg_write(REG_ERR_STATUS, 32'h3);
 +    clear_counters();
 +    reports = u_link.error_reports;
-+    other_line = make_line(510, 64'h5502);
-+    txn[1] = request(1, 3, OP_RD_S, other_line);
++    txn[1] = request(1, 3, OP_RD_S, make_line(510, 64'h5502));
 +    free_entries(511, 64'h5600, 6);
 +    cycles(300);
 +    if (u_ref.request_done(1, txn[1])) bench_error("a read completed while its only undamaged way was held");
@@ -342,58 +551,16 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +    expect_error_reports("damaged way beside a held way", reports + 1);
 +  endtask
 +
-+  task automatic test_damaged_global();
-+    logic [39:0] line;
-+    int txn;
-+    int reports;
-+    watchdog_ns = 40000 * clk_period;
-+    start_up();
-+    cfg_write(REG_SCRUB_CTRL, 32'h0000_1000);
-+
-+    // Every global way of set 520 turns uncorrectable
-+    $display("[%0t] phase damage the global ways", $time);
-+    damage_global_set(520, 64'h6000);
-+
-+    // A read of a new line finds no global way to take and must report at once
-+    $display("[%0t] phase read over damaged global ways", $time);
-+    line = make_line(520, 64'h6100);
-+    request_reporting(1, 3, OP_RD_S, line, txn);
-+    access(2, 0, OP_RD_S, make_line(521, 64'h6200));
-+    expect_error_status("read over damaged global ways", 1, 0, 520);
-+    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h1, "CNT_UNCORR after the read reported");
-+
-+    // Tries after the report must not report again
-+    cfg_write(REG_ERR_STATUS, 32'h2);
-+    reports = u_link.error_reports;
-+    free_entries(522, 64'h6300, 6);
-+    cycles(200);
-+    if (u_ref.request_done(1, txn)) bench_error("a read completed although every global way of its set is damaged");
-+    expect_register(REG_ERR_STATUS, 32'h2, 32'h0, "ERR_STATUS after the read was tried again");
-+    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h1, "CNT_UNCORR after the read was tried again");
-+
-+    // Clear global way 3. Its flush step counts and reports itself, and the
-+    // read then takes the way, with the error bit for the seven left.
-+    $display("[%0t] phase clear global way 3", $time);
-+    clear_damaged_way(32'h0000_0800);
-+    wait_request(1, txn, 400);
-+    if (u_ref.copy_state(line, 1, 3) != 1) bench_error("core 1.3 does not hold the line that waited over damaged global ways");
-+    quiesce("read over damaged global ways");
-+    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h2, "CNT_UNCORR: the read once and its flush step");
-+    expect_error_reports("read over damaged global ways", reports + 1);
-+    if (u_ref.early_reports != 1) bench_error($sformatf("the model flagged %0d reads to report at once, expected 1", u_ref.early_reports));
-+  endtask
-+
 +  // A clk reset while a read waits over damaged ways drops the read with the
 +  // clusters' state, and the start-up write clears the damaged words
-+  task automatic test_damaged_reset_clk();
++  task automatic damaged_read_and_rst();
 +    logic [39:0] line;
 +    int txn;
 +    int probe_txn;
 +    int id_error;
 +    int id_count;
 +    int reports;
-+    watchdog_ns = 16000 * clk_period;
-+    start_up();
++    $display("[%0t] phase read over damaged ways", $time);
 +    cfg_write(REG_SCRUB_CTRL, 32'h0000_1000);
 +    line = make_line(530, 64'h7000);
 +    damage_cluster_set(2, 530, 64'h7100);
@@ -402,7 +569,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +
 +    // Reset the clk domain and the clusters with it, and present the line
 +    // from cluster 0 for the first cycle after the start-up write
-+    $display("[%0t] phase rst_n", $time);
++    $display("[%0t] phase rst_n while the read waits", $time);
 +    u_link.junk = 1;
 +    set_stale_acks(1);
 +    rst_n <= 0;
@@ -441,21 +608,30 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +    // must report at once, which shows that the reset cleared the fact that
 +    // the dropped read had reported.
 +    $display("[%0t] phase report after rst_n", $time);
++    cfg_write(REG_SCRUB_CTRL, 32'h0000_1000);
 +    damage_global_set(531, 64'h7300, 4'b1011);
 +    request_reporting(2, 2, OP_RD_S, make_line(531, 64'h7400), txn);
 +    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h1, "CNT_UNCORR after the read reported after rst_n");
 +    expect_error_status("read over damaged ways after rst_n", 1, 0, 531);
++
++    // A clear of bit 1 brings a record of the waiting read, uncounted. The
++    // read is left waiting at the end of the run.
++    reports = u_link.error_reports;
++    cfg_write(REG_ERR_STATUS, 32'h2);
++    expect_error_reports("clear of bit 1 while the read waits", reports + 1);
++    expect_error_status("record after the clear", 1, 0, 531);
++    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h1, "CNT_UNCORR after the record");
 +  endtask
 +
 +  // An fclk reset leaves the filters and the waiting reads alone. A report
-+  // made before it is not repeated, and one made while the link is down
++  // made before it is not repeated, a record lost with the transmit buffer
++  // is made again after a clear, and a report made while the link is down
 +  // leaves once the link is up.
-+  task automatic test_damaged_reset_fclk();
++  task automatic damaged_reads_and_frst();
 +    logic [39:0] line [2];
 +    int txn [2];
 +    int reports;
-+    watchdog_ns = 40000 * clk_period;
-+    start_up();
++    $display("[%0t] phase read over damaged ways", $time);
 +    cfg_write(REG_SCRUB_CTRL, 32'h0000_1000);
 +    line[0] = make_line(540, 64'h7800);
 +    line[1] = make_line(542, 64'h7900);
@@ -472,9 +648,26 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h1, "CNT_UNCORR after frst_n");
 +    expect_error_reports("frst_n after the report", reports);
 +
-+    // A second read reports while the link is down. Its ERR flit must wait
-+    // and leave after the link comes up, within the bound that the model
-+    // counts over cycles with the link up.
++    // With no transmit credit, a clear of bit 1 makes the read record again
++    // into the transmit buffer, and the link then goes down. ERR_STATUS
++    // keeps the record, and the next clear brings another with its ERR flit.
++    $display("[%0t] phase record lost with the link", $time);
++    hold_transmit();
++    void'(cfg_write_issue(REG_ERR_STATUS, 32'h2));
++    fcycles(60);
++    link_down_and_up(12);
++    expect_error_reports("record in the transmit buffer as the link went down", reports);
++    expect_error_status("record lost with the link", 1, 12, 540);
++    cfg_write(REG_ERR_STATUS, 32'h2);
++    expect_error_reports("clear after the record was lost", reports + 1);
++    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h1, "CNT_UNCORR after the records");
++
++    // Clear way 12, so that the read completes and nothing waits
++    recover_way(12, 2, txn[0]);
++    quiesce("read over set 540");
++
++    // A read reports while the link is down. Its ERR flit must wait and
++    // leave after the link comes up.
 +    $display("[%0t] phase report while the link is down", $time);
 +    damage_cluster_set(1, 542, 64'h7B00);
 +    reports = u_link.error_reports;
@@ -489,43 +682,128 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +    expect_error_reports("report made while the link was down", reports + 1);
 +    expect_error_status("report made while the link was down", 1, 10, 542);
 +    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h1, "CNT_UNCORR after the report made while the link was down");
-+
-+    // Clear way 0 of both clusters. Each set gets a flush operation for each
-+    // of the two ways, and all four count. The reads then complete with the
-+    // error bit without counting.
-+    $display("[%0t] phase clear the damaged ways", $time);
-+    clear_damaged_way(32'h0000_0014);
-+    wait_request(2, txn[0], 400);
-+    wait_request(1, txn[1], 400);
-+    quiesce("reads over damaged ways after frst_n");
-+    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h5, "CNT_UNCORR: one read and four flush operations");
-+    if (u_ref.early_reports != 2) bench_error($sformatf("the model flagged %0d reads to report at once, expected 2", u_ref.early_reports));
++    recover_way(10, 1, txn[1]);
++    quiesce("reads over damaged ways and frst_n");
 +  endtask
 +
-   // Ways disabled under traffic
++  // A WAY_DISABLE write that disables the only way that a read's victim
++  // choice in P3 can pick: way 13 at the cluster level, global way 7 at the
++  // global level. Every other way that the read could take holds a line
++  // that another core of its cluster takes unique, with the INV not yet
++  // acknowledged, so the tracker holds the way and the pick does not depend
++  // on the victim turn. The write is stepped against the read over
++  // DISABLE_WINDOW cycles, from two cycles behind it, so that some tries
++  // take it in the read's P3 or P4 cycle. The read must either take the
++  // free way before the write, or wait for a held entry and take its line
++  // as a victim. It must never take the disabled way, which would count a
++  // victim without a line and keep one line too many in the set.
++  task automatic disable_window(bit global_level, int tries);
++    int holders = global_level ? 7 : 1;
++    int reader = global_level ? 3 : 2;
++    int counter = global_level ? REG_CNT_GVICT : REG_CNT_CVICT;
++    logic [31:0] ways = global_level ? 32'h0000_8000 : 32'h0000_0020;
++    int victims = 0;
++    for (int k = 0; k < tries && errors == 0; k++) begin
++      int set = (global_level ? 1400 : 1200) + k;
++      int lead = k % DISABLE_WINDOW - 2;
++      logic [39:0] held [7];
++      int unique_txn [7];
++      logic [39:0] line = make_line(set, 64'hE800 + k);
++      logic [31:0] first_count;
++      logic [31:0] last_count;
++      longint invs;
++      int lines;
++      int txn;
++      int id;
++
++      // Hold the other ways
++      for (int n = 0; n < holders; n++) begin
++        held[n] = make_line(set, 64'hE000 + 16 * k + n);
++        access(global_level ? n / 2 : reader, n % 2, OP_RD_S, held[n]);
++      end
++      set_all_acks(100000, 100000);
++      invs = u_ref.inv_total;
++      for (int n = 0; n < holders; n++) unique_txn[n] = request(global_level ? n / 2 : reader, n % 2 + 2, OP_RD_U, held[n]);
++      wait_invs(invs + holders);
++      cfg_read(counter, first_count);
++      invs = u_ref.inv_total;
++
++      // Step the write against the read. The write crosses into clk and
++      // so reaches the slice a few cycles after a read sent with it.
++      if (lead < 0) begin
++        txn = request(reader, 1, OP_RD_S, line);
++        cycles(-lead);
++        id = cfg_write_issue(REG_WAY_DISABLE, ways);
++      end
++      else begin
++        id = cfg_write_issue(REG_WAY_DISABLE, ways);
++        cycles(lead);
++        txn = request(reader, 1, OP_RD_S, line);
++      end
++      wait_response(id);
++      cycles(40);
++
++      // Let the RD_U finish, then give the way back, which stops the flush
++      // before it reaches the set
++      set_all_acks(0, 8);
++      for (int c = 0; c < 4; c++) release_acks(c, -1);
++      for (int n = 0; n < holders; n++) wait_request(global_level ? n / 2 : reader, unique_txn[n], 400);
++      wait_request(reader, txn, 400);
++      cfg_write(REG_WAY_DISABLE, 32'h0);
++      u_ref.flush_settled();
++      quiesce($sformatf("disable window, try %0d", k));
++      cfg_read(counter, last_count);
++
++      // A victim removes a held line, and the free way keeps them all
++      lines = global_level ? u_ref.lines_held_in_global(set) : u_ref.lines_held_in_set(reader, set);
++      $display("[%0t] try %0d, write sent %0d cycles ahead of the read: %0d victims, %0d INVs, %0d lines in the set", $time,
++               k, lead, last_count - first_count, u_ref.inv_total - invs, lines);
++      if (last_count - first_count > 1 || lines + int'(last_count - first_count) != holders + 1
++          || u_ref.inv_total - invs != longint'(last_count - first_count))
++        bench_error($sformatf("read beside a WAY_DISABLE write sent %0d cycles ahead of it: %0d victims, %0d INVs, %0d lines held in set %0d",
++                              lead, last_count - first_count, u_ref.inv_total - invs, lines, set));
++      victims += int'(last_count - first_count);
++    end
++    $display("[%0t] %s level: %0d of %0d reads took a victim", $time, global_level ? "global" : "cluster", victims, tries);
+   endtask
  
-   task automatic test_way_disable();
-@@ -2401,6 +2727,10 @@
-       "way_disable": test_way_disable();
-       "random": test_random();
-       "protocol": test_protocol();
-+      "damaged_cluster": test_damaged_cluster();
-+      "damaged_global": test_damaged_global();
-+      "damaged_reset_clk": test_damaged_reset_clk();
-+      "damaged_reset_fclk": test_damaged_reset_fclk();
-       default: bench_error($sformatf("unknown test %s", test));
-     endcase
- `ifdef SF_FLUSH_CHECK
+   // Ways disabled under traffic
+@@ -1925,7 +2415,7 @@
+     logic [39:0] full_set [$];
+     int kept;
+     int flush_cycles;
+-    watchdog_ns = 80000 * clk_period;
++    watchdog_ns = 130000 * clk_period;
+ 
+     // Keep the slice bits nonzero, or a flush INV formed without them would pass
+     if (slice_bits == 3'd0) slice_bits = 3'd5;
+@@ -2021,6 +2511,12 @@
+     cycles(1000);
+     quiesce("traffic after enable");
+ 
++    // Step a way-disable write against a read at both levels
++    $display("[%0t] phase disable window", $time);
++    set_stalls(0, 0);
++    disable_window(0, 4 * DISABLE_WINDOW);
++    disable_window(1, 4 * DISABLE_WINDOW);
++
+   endtask
+ 
+   // Random traffic
 diff -ruN a/tb/sf_tb_pkg.sv b/tb/sf_tb_pkg.sv
 --- a/tb/sf_tb_pkg.sv
 +++ b/tb/sf_tb_pkg.sv
-@@ -56,6 +56,10 @@
+@@ -56,6 +56,14 @@
    // run, for its first step and the STATUS reads that see its end
    localparam int FLUSH_RATE_MARGIN = 160;
  
 +  // Cycles from taking a read that reports at its first try to its ERR flit,
 +  // with the link up and the slice idle
 +  localparam int ERR_REPORT_CYCLES = 16;
++
++  // Cycles over which a way-disable write is stepped against a read, which
++  // cover the read's P3 and P4 cycles with the link's crossing
++  localparam int DISABLE_WINDOW = 8;
 +
    // Least cycles between two flush operations, and the most after one that
    // took effect while nothing else waited
