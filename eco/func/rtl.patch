@@ -41,62 +41,33 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
    output logic                        error_valid,
    output logic                        error_uncorrectable,
    output logic [3:0]                  error_way,
-@@ -400,6 +403,7 @@
-   logic [1:0] own_disabled;
-   logic [1:0] own_held;
-   logic [1:0] own_uncorrectable;
-+  logic [1:0] own_victim;
+@@ -564,7 +567,15 @@
+   logic global_victim;
+   logic cluster_victim;
  
-   always_comb begin
-     own_hit = 1'b0;
-@@ -410,6 +414,7 @@
-     own_disabled = '0;
-     own_held = '0;
-     own_uncorrectable = '0;
-+    own_victim = '0;
-     for (int cluster = 0; cluster < 4; cluster++) begin
-       if (cluster_bit[cluster]) begin
-         own_hit = own_hit | cluster_hit[cluster];
-@@ -420,6 +425,7 @@
-         own_disabled = own_disabled | disabled[8 + 2 * cluster +: 2];
-         own_held = own_held | held5[8 + 2 * cluster +: 2];
-         own_uncorrectable = own_uncorrectable | way_uncorrectable[8 + 2 * cluster +: 2];
-+        own_victim = own_victim | way_victim[8 + 2 * cluster +: 2];
-       end
-     end
-   end
-@@ -482,8 +488,14 @@
-   assign global_free_ways = ~way_used[7:0] & ~disabled[7:0];
-   assign need_global = is_read && !global_hit;
-   assign use_global_free = need_global && global_free_ways != '0;
--  assign read_global_victim = need_global && global_free_ways == '0 && (victim_global5 & ~way_uncorrectable[7:0]) != '0;
--  assign global_stuck = need_global && global_free_ways == '0 && (victim_global5 & ~way_uncorrectable[7:0]) == '0;
-+  logic global_victim_ok;
+-  assign retry = (is_read && (global_stuck || cluster_stuck || overflow)) || flush_retry;
++  // A WAY_DISABLE write taken in P3 or P4 can disable the picked way, or
++  // leave it empty, after the pick. Such a try is retried at once like any
++  // other retry, which cancels its writes in P6 and keeps the check off the
++  // way commands.
++  logic stale_victim;
 +
-+  // Take the pick only while its way is enabled and its word valid. A
-+  // WAY_DISABLE write after P3 can leave an empty or disabled pick, and the
-+  // read then tries again with the new value.
-+  assign global_victim_ok = (way_victim[7:0] & ~disabled[7:0]) != '0;
-+  assign read_global_victim = need_global && global_free_ways == '0 && global_victim_ok;
-+  assign global_stuck = need_global && global_free_ways == '0 && !global_victim_ok;
-   assign global_other = (~held5[7:0] & ~disabled[7:0] & ~way_uncorrectable[7:0]) != '0;
-   assign new_global_way = use_global_free ? lowest8(global_free_ways) : (read_global_victim ? victim_global5 : 8'd0);
++  assign stale_victim = (read_global_victim && (victim_global5 & (disabled[7:0] | ~way_valid[7:0])) != '0)
++                     || (read_cluster_victim && (victim_cluster5 & (disabled[15:8] | ~way_valid[15:8])) != '0);
++  assign retry = (is_read && (global_stuck || cluster_stuck || overflow || stale_victim)) || flush_retry;
  
-@@ -518,8 +530,11 @@
-   assign need_cluster = is_read && !own_hit;
-   assign use_cluster_free = need_cluster && requester_free_ways != '0;
-   assign use_cluster_reuse = need_cluster && requester_free_ways == '0 && reuse_ways != '0;
--  assign read_cluster_victim = need_cluster && requester_free_ways == '0 && reuse_ways == '0 && (requester_victim & ~own_uncorrectable) != '0;
--  assign cluster_stuck = need_cluster && requester_free_ways == '0 && reuse_ways == '0 && (requester_victim & ~own_uncorrectable) == '0;
-+  logic cluster_victim_ok;
-+
-+  assign cluster_victim_ok = (own_victim & ~own_disabled) != '0;
-+  assign read_cluster_victim = need_cluster && requester_free_ways == '0 && reuse_ways == '0 && cluster_victim_ok;
-+  assign cluster_stuck = need_cluster && requester_free_ways == '0 && reuse_ways == '0 && !cluster_victim_ok;
-   assign cluster_other = (~own_held & ~own_disabled & ~own_uncorrectable) != '0;
+   // A victim pick that found an uncorrectable word tries again at once while
+   // another way of that level is eligible. Ingress keeps the damaged ways
+@@ -572,13 +583,33 @@
+   // eligible way waits for a tracker entry to be freed.
+   logic damaged_pick;
  
-   // A global victim in a disabled way of the requester's cluster, beside a
-@@ -579,6 +594,25 @@
+-  assign retry_soon = is_read && (global_stuck || cluster_stuck) && !(global_stuck && !global_other) && !(cluster_stuck && !cluster_other);
++  assign retry_soon = (is_read && (global_stuck || cluster_stuck) && !(global_stuck && !global_other) && !(cluster_stuck && !cluster_other))
++                   || stale_victim;
+   assign damaged_pick = (global_stuck && (victim_global5 & way_uncorrectable[7:0]) != '0)
+                      || (cluster_stuck && (requester_victim & own_uncorrectable) != '0);
+   assign done = valid5 && !retry;
    assign global_victim = read_global_victim || flush_global_victim;
    assign cluster_victim = read_cluster_victim || flush_cluster_victim;
  
@@ -111,7 +82,7 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
 +
 +  assign report_global = global_stuck && !global_other && held5[7:0] == '0 && way_uncorrectable[7:0] != '0;
 +  assign report_cluster = cluster_stuck && !cluster_other && own_held == '0 && own_uncorrectable != '0;
-+  assign report_early = report_global || report_cluster;
++  assign report_early = (report_global || report_cluster) && !stale_victim;
 +  assign report = !operation5.reported && way_uncorrectable != '0 && (done || report_early);
 +
 +  // A request that has reported records again, uncounted, while ERR_STATUS
@@ -122,7 +93,7 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
    // Invalidate victims
    logic [3:0]      invalidate_global;
    logic [3:0][3:0] global_cores;
-@@ -668,7 +702,9 @@
+@@ -668,7 +699,9 @@
    assign held_cluster_way = {requester, own_hit ? own_way_hit[1] : new_cluster_way[1]};
    assign held_global_way = encode8(global_hit ? way_hit[7:0] : new_global_way);
  
@@ -133,7 +104,7 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
    logic [3:0] error_way5;
  
    always_comb begin
-@@ -683,6 +719,9 @@
+@@ -683,6 +716,9 @@
          error_way5 = 4'(way);
        end
      end
@@ -143,25 +114,29 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
    end
  
    // Register the decision for P6
-@@ -717,6 +756,8 @@
+@@ -717,7 +753,10 @@
    logic                   global_victim6;
    logic                   corrected6;
    logic                   uncorrectable6;
 +  logic                   report6;
 +  logic                   report_again6;
    logic [3:0]             error_way6;
++  logic [15:0]            disabled6;
    logic                   stage6_clk;
  
-@@ -762,6 +803,8 @@
+   sf_clock_gate u_stage6_gate (
+@@ -762,7 +801,10 @@
      global_victim6 <= done && global_victim;
      corrected6 <= done && way_corrected != '0;
      uncorrectable6 <= done && way_uncorrectable != '0;
 +    report6 <= report;
 +    report_again6 <= report_again;
      error_way6 <= error_way5;
++    disabled6 <= disabled;
    end
  
-@@ -861,9 +904,15 @@
+   // Apply the retry to the invalidations in P6
+@@ -861,9 +903,15 @@
    assign count_global_victim = valid6 && global_victim6;
    assign count_remote_snoop = valid6 && !retry6 && operation6.kind == OP_SNOOP;
    assign count_corrected = valid6 && corrected6;
@@ -180,7 +155,7 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
    assign error_way = error_way6;
    assign error_set = operation6.line[13:3];
  
-@@ -874,6 +923,7 @@
+@@ -874,6 +922,7 @@
    assign stage6_free_seen = free_seen6 || retry_soon6;
    assign stage6_retry = retry6;
    assign stage6_damaged_pick = damaged_pick6;
@@ -188,7 +163,7 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
  
    // The way banks hold their flags until the next read is captured at the
    // end of P6, so the flags in P6 are still this operation's.
-@@ -892,6 +942,20 @@
+@@ -892,6 +941,23 @@
          assert (!(write_request[way] && !init_active && way_uncorrectable[way] && !(operation6.kind == OP_FLUSH && operation6.flush_way[way])))
            else $error("sf_filter_pipe: uncorrectable word in way %0d written back by an operation other than its flush", way);
        end
@@ -198,13 +173,16 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
 +        else $error("sf_filter_pipe: a try that does not wait reported an uncorrectable error");
 +      assert (!(valid6 && report_again6 && (!retry6 || retry_soon6 || report6 || !operation6.reported)))
 +        else $error("sf_filter_pipe: request of cluster %0d recorded again at a try that does not wait over damaged ways", operation6.cluster);
++
++      // Check a read's victim where its take is final, against the
++      // WAY_DISABLE value of P5 that disabled6 keeps for this check alone
 +      for (int way = 0; way < GLOBAL_WAYS; way++) begin
-+        assert (!(valid5 && read_global_victim && victim_global5[way] && (!way_valid[way] || disabled[way])))
++        assert (!(valid6 && !retry6 && global_victim6 && operation6.kind != OP_FLUSH && way_new6[way] && (!way_valid[way] || disabled6[way])))
 +          else $error("sf_filter_pipe: global way %0d taken as victim while empty or disabled", way);
 +      end
-+      for (int way = 0; way < 8; way++) begin
-+        assert (!(valid5 && read_cluster_victim && victim_cluster5[way] && (!way_valid[8 + way] || disabled[8 + way])))
-+          else $error("sf_filter_pipe: cluster way %0d taken as victim while empty or disabled", 8 + way);
++      for (int way = 8; way < WAYS; way++) begin
++        assert (!(valid6 && !retry6 && allocate_victim6 && operation6.kind != OP_FLUSH && way_new6[way] && (!way_valid[way] || disabled6[way])))
++          else $error("sf_filter_pipe: cluster way %0d taken as victim while empty or disabled", way);
 +      end
      end
    end
