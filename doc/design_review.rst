@@ -274,7 +274,7 @@ The rows below come from an independent review pass of the release 1.1 patch, ma
    * - R42
      - Way 12 of cluster 2 in set 601 holds a line and way 13 is free. Core 2.1 reads a new line there, and a ``WAY_DISABLE`` write that disables way 13 is taken in the read's P4 cycle, two cycles before its P6. Victim choice in P3 used the old value and picked way 13. P5 sees way 13 disabled and no free way, so it takes that pick as a cluster victim although the way holds nothing. The slice writes the new line into the disabled way, counts ``CNT_CVICT``, allocates a cluster victim entry for the line with tag 0, and sends cluster 2 the ``INV`` ``0x0000000012CD0000``, which lists no core. The row on ``WAY_DISABLE`` in the interface specification (Requests over damaged ways) says that such a write is seen by the try, and release 1.0 behaves the same. Argued from the RTL only, a write taken in the P3 cycle has the same effect, and if a line with tag 0 is held in the set, the victim entry holds its global way, and the completion after the acknowledge clears the cluster's bit there while the cluster still holds the line. At the global level the same window takes a free way as a victim and counts a false ``CNT_GVICT``.
      - medium
-     - Fixed in the patch at 91de731, as proposed, at both levels. P5 takes the pick as victim only when the way bank flags it, which needs a valid word, and the way is enabled in P5. Otherwise the read tries again, at once while another way of the level is eligible. An assertion in ``sf_filter_pipe`` checks that every victim that a read takes in P5 is valid and enabled. Release 1.0's RTL and databases keep the fault, as the specification says.
-     - The review demonstrated the case in a directed run on the first patch and on release 1.0. ``+test=disable_window``, not yet in the bench. A directed run on the patched RTL of 91de731 stepped the read against the write in 48 tries at the cluster level and 64 at the global level, with the victim turn stepped. The write landed in P3 or P4 with the pick on the way that it disabled in four cluster tries (one in P3) and four global tries (all in P4). Each such read tried again at once and took a valid victim, ``CNT_CVICT`` or ``CNT_GVICT`` rose by exactly one in every try with the flush included, and the reference model found no ``INV`` without a core. The cluster run failed at its seventh try on the first patch, with an ``INV`` that lists no core, and the new assertion fired there on a copy without the P5 check. No global try hit P3.
+     - Fixed in the patch at 91de731 at both levels, and reshaped at a7aff56. P5 decides the victim as release 1.0 does, and a pick that is disabled or holds no valid word in P5 makes the try retry at once through ``retry`` and ``retry_soon``. P6 then cancels its writes and invalidations as for any retry, and the try allocates, counts, reports and completes nothing. The first form put the test into the victim terms, which feed the way commands of all sixteen ways, and the functional ECO had to copy 86 changed register cones. The reshaped patch changes 26. An assertion in ``sf_filter_pipe`` checks in P6 that every victim that a read takes is valid and enabled by the value of its P5 cycle. Release 1.0's RTL and databases keep the fault, as the specification says.
+     - The review demonstrated the case in a directed run on the first patch and on release 1.0. ``+test=disable_window``, not yet in the bench. A directed run on the patched RTL of 91de731 stepped the read against the write in 48 tries at the cluster level and 64 at the global level, with the victim turn stepped. The write landed in P3 or P4 with the pick on the way that it disabled in four cluster tries (one in P3) and four global tries (all in P4). Each such read tried again at once and took a valid victim, ``CNT_CVICT`` or ``CNT_GVICT`` rose by exactly one in every try with the flush included, and the reference model found no ``INV`` without a core. The cluster run failed at its seventh try on the first patch, with an ``INV`` that lists no core, and the new assertion fired there on a copy without the P5 check. No global try hit P3. A directed run of the reshaped patch at a7aff56, again in a scratch copy, issued the read two or three cycles after the write's flit in 32 cluster tries (way 12 holding a line, way 13 disabled) and 64 global tries (ways 0 to 5 holding lines, ways 6 and 7 disabled). The write was taken in the read's P3 or P4 cycle in 27 cluster and 40 global tries, and in 22 and 16 of them P5 found the pick on the disabled, empty way. Each of them was in P3 again 6 cycles after its P5, wrote no way in P6, and then took a valid victim. ``CNT_CVICT`` or ``CNT_GVICT`` rose by exactly one in every try with the flush included, and the bench passed. On a copy without the retry term, the P6 assertion fired at the first such try of each run.
 
 Smaller points that the plan carries: the kit's SRAM model ORs writes, so the project simulates the macro with its own model; cluster pins go on M6 because the outer macros block M1 to M4 along the west and east edges; supply pins run the full length of the M9 stripes, since feeding from the edges alone drops about 3.3%; each macro input needs one or two hold delay cells at the fast corner; the link budgets include the 38 ps uncertainty of ``fclk``.

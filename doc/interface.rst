@@ -348,7 +348,7 @@ Each cluster filter holds, per line, the cores of its cluster that may hold the 
 
 A new entry takes an invalid way that is not disabled. If there is none, a valid way is chosen as victim, among those that no tracker entry holds and that are not disabled. A cluster victim gets an ``INV`` to its cores, and its global bit is cleared after the last acknowledge. A global victim gets an ``INV`` to every cluster that holds it, and its cluster entries are removed at once. Which eligible way is chosen is free. When no way is eligible, the request waits and is tried again, and other requests go on.
 
-A request decides its ways with the ``WAY_DISABLE`` value in force in its P5 cycle (Requests over damaged ways gives the cycles of a try). It never writes a new entry into a way that is disabled then, and it never takes as victim a way that is disabled then or that holds no valid entry. A ``WAY_DISABLE`` write that disables the way that the request was about to take sends it to be tried again, at once while another way of the level is eligible. A victim therefore always holds a line.
+A request decides its ways with the ``WAY_DISABLE`` value in force in its P5 cycle (Requests over damaged ways gives the cycles of a try). It never writes a new entry into a way that is disabled then, and it never takes as victim a way that is disabled then or that holds no valid entry. A ``WAY_DISABLE`` write that disables the way that the request had chosen as victim sends it to be tried again at once, and that try writes, counts and reports nothing. A victim therefore always holds a line.
 
 Ordering
 ~~~~~~~~
@@ -385,6 +385,7 @@ When a request that has reported later takes effect, it neither counts in ``CNT_
 A try does not report early in these cases, and the request reports when it takes effect, or at a later try that meets the rule above:
 
 * another way of the level is still eligible, as in the try at once after a victim pick that landed on an uncorrectable word,
+* a ``WAY_DISABLE`` write has disabled the way that the try had chosen as victim, so the request is tried again at once,
 * a way of the level is held by the tracker, so the request waits for that entry,
 * every way of the level is disabled or held and none holds an uncorrectable word.
 
@@ -426,7 +427,7 @@ The report meets other events as follows. The report cycle is the P6 cycle of th
    * - Write of ``CNT_UNCORR``
      - The write wins over the count in the same cycle, as for every counter, and the request does not count again.
    * - Write of ``WAY_DISABLE``
-     - The try decides with the ``WAY_DISABLE`` value in force in its P5 cycle, the cycle before the report cycle, for its victim as well as for its wait. A write that takes effect two or more cycles before the report cycle is seen by the try and has decided it. A way that the write has disabled is never taken, even one that the try had chosen before the write. A write in the cycle before or in the report cycle is not seen, and the change sends the request to be tried again. The request keeps the fact that it has reported in both cases. Setting the bit of a damaged way also starts its flush.
+     - The try decides with the ``WAY_DISABLE`` value in force in its P5 cycle, the cycle before the report cycle, for its victim as well as for its wait. A write that takes effect two or more cycles before the report cycle is seen by the try and has decided it, unless it disables the way that the try had already chosen as victim. That try is tried again at once without a report, and the next try decides. A way that the write has disabled is never taken. A write in the cycle before or in the report cycle is not seen, and the change sends the request to be tried again. The request keeps the fact that it has reported in both cases. Setting the bit of a damaged way also starts its flush.
    * - Flush step in the set
      - A flush step counts and records its own error, as every operation does, and writes the damaged word of its way invalid. If it comes first, the way is still disabled, so the request still has no eligible way. It reports at its next try if an uncorrectable word is left in its level and it has not reported, or records again if it has reported and bit 1 is clear then. Otherwise it waits with nothing to report until the bit is cleared. If the request reports first, the flush step counts and records again. The second report sends no ``ERR`` flit unless bit 1 was cleared between them.
    * - Scrub step in the set

@@ -117,11 +117,11 @@ This bounds the tries at once. Such a try follows only a pick that landed on an 
 
 The victim turn alone does not give such a bound. It steps once for every operation that leaves P2, so the ways that a retried read picks depend on the other traffic. When one other cluster issues in every third slot, the turn moves by two between the read's tries, and the cluster-level pick, which follows the turn's lowest bit, lands on the same damaged way every time (case R19 of the design review).
 
-P5 takes the pick of P3 as victim only when the way bank flags it as a victim, which needs a valid word, and the way is enabled in P5. Otherwise the read tries again, at once while another way of the level is eligible. A ``WAY_DISABLE`` write taken in the read's P3 or P4 cycle can disable the picked way, or leave it empty, after the pick, and without this check P5 would take it (case R42 of the design review). The check makes the try decide its victim with the value in force in its P5 cycle, as it decides its free ways and its wait. An assertion in ``sf_filter_pipe`` checks that every victim that a read takes in P5 is valid and enabled.
+A ``WAY_DISABLE`` write taken in the read's P3 or P4 cycle can disable the picked way after the pick, and the way can be empty (case R42 of the design review). P5 decides the victim by the same terms as release 1.0, so it would take that way. A separate test therefore sends the try to be tried again at once. It ANDs the pick of each level that takes a victim with the ways that are disabled or hold no valid word in P5, and ORs the result into ``retry`` and ``retry_soon``. P6 then cancels the try's way writes and invalidations as for any retry, and the try allocates, counts, reports and completes nothing. The next try picks with the new value. The test is kept out of the way commands and the allocation, which keep the release's logic, because they feed all sixteen ways and the functional ECO copies the logic of every register whose next state changes into the routed layout. An assertion in ``sf_filter_pipe`` checks in P6, where the take is final, that every victim that a read takes holds a valid word and is enabled by the value of the read's P5 cycle.
 
 A level whose eligible ways all hold uncorrectable words has nothing left to pick. The read then waits like one whose ways are all held. It is tried again when a tracker entry is freed or ``WAY_DISABLE`` changes, and waits again while the words stay. A cluster port issues its requests in order, so the cluster's later requests wait behind the read, while the other clusters go on.
 
-Such a read reports its error at once, because nothing else may read the set while it waits (scrub can be disabled). P5 marks the try to report when the level that needs the new entry has no eligible way, no way of it is held by the tracker, and at least one of its ways holds an uncorrectable word in this read. P6 then counts the try in ``CNT_UNCORR`` and records the way and set in ``ERR_STATUS``, and the configuration block sends the ``ERR`` flit when bit 1 rises. The record names the lowest uncorrectable way of the level that blocks the read, the global level when both do, so that the way that software clears is one that releases the read (case R40). Whenever the global level blocks, that way is also the lowest uncorrectable way of the sixteen, so the record departs from the choice of an operation that takes effect only for a read that the cluster level alone blocks. A level with a way held by the tracker does not report early, because the way can be freed without software, and neither does a try with another eligible way, because it is tried again at once.
+Such a read reports its error at once, because nothing else may read the set while it waits (scrub can be disabled). P5 marks the try to report when the level that needs the new entry has no eligible way, no way of it is held by the tracker, and at least one of its ways holds an uncorrectable word in this read. P6 then counts the try in ``CNT_UNCORR`` and records the way and set in ``ERR_STATUS``, and the configuration block sends the ``ERR`` flit when bit 1 rises. The record names the lowest uncorrectable way of the level that blocks the read, the global level when both do, so that the way that software clears is one that releases the read (case R40). Whenever the global level blocks, that way is also the lowest uncorrectable way of the sixteen, so the record departs from the choice of an operation that takes effect only for a read that the cluster level alone blocks. A level with a way held by the tracker does not report early, because the way can be freed without software, and neither does a try with another eligible way, because it is tried again at once. A try that is tried again for a disabled pick reports nothing either, and the next try decides.
 
 Ingress keeps a reported flag for each cluster's request, beside its record of damaged ways, and the request carries it into the pipeline with the operation. A request that has reported neither counts nor records an uncorrectable error again, at a later try or when it takes effect, but its ``CMP`` still has the error bit set when its read finds an uncorrectable word. The flag is cleared only when the request takes effect and by a ``clk`` reset, and never when ``WAY_DISABLE`` changes, so each request counts exactly once.
 
@@ -160,7 +160,40 @@ Three changes came after the freeze.
      - The tracker entry read and the entry error flag select by index compare
      - At 24 entries the 5-bit index has values past the last entry, where the array reads were undefined and the equivalence check found no proof (case R18)
 
-Release 1.1 adds the early report of a read that waits over damaged ways (cases R27 to R31 of the design review) and fixes the three faults of its first patch that cases R40 to R42 show. It is a functional ECO, so ``rtl/`` stays as released and still rebuilds the release 1.0 databases. Case R42 is also a fault of release 1.0, and its RTL and databases keep it: a ``WAY_DISABLE`` write taken in a read's P3 or P4 cycle can let the read take an empty or newly disabled way as victim. The change is the patch ``eco/func/rtl.patch``, which ``make func-src`` applies to a copy of the sources in ``build/func/src``. ``make func-sim`` runs the testbench on that copy and ``make func-synth`` synthesizes it. The patch adds ten registers to the netlist: the four reported flags in ingress, the flag carried in P2 to P5, and the report decision and the repeated record's decision in P6. The flag in P6 serves only an assertion, so synthesis removes it. Synthesis of the patched copy at 91de731, run on two threads, gives 10,506 registers and 35,642 instances, against 10,505 and 35,511 for the first patch on two threads. The table in Size and outline keeps the four-thread figures.
+Release 1.1 adds the early report of a read that waits over damaged ways (cases R27 to R31 of the design review) and fixes the three faults of its first patch that cases R40 to R42 show. It is a functional ECO, so ``rtl/`` stays as released and still rebuilds the release 1.0 databases. Case R42 is also a fault of release 1.0, and its RTL and databases keep it: a ``WAY_DISABLE`` write taken in a read's P3 or P4 cycle can let the read take an empty or newly disabled way as victim. The change is the patch ``eco/func/rtl.patch``, which ``make func-src`` applies to a copy of the sources in ``build/func/src``. ``make func-sim`` runs the testbench on that copy and ``make func-synth`` synthesizes it. The patch adds ten registers to the netlist: the four reported flags in ingress, the flag carried in P2 to P5, and the report decision and the repeated record's decision in P6. The flag in P6 and a copy of the P5 ``WAY_DISABLE`` value in P6 serve only assertions, so synthesis removes them. Synthesis of the patched copy at 91de731, run on two threads, gives 10,506 registers and 35,642 instances, against 10,505 and 35,511 for the first patch on two threads. The table in Size and outline keeps the four-thread figures.
+
+The first fix of R42 put the test into the victim terms of P5, so the ECO had to copy the logic of the 48 way command registers and the allocation. With the test in the retry, ``eco/func/patch_cones.py`` finds 26 changed sinks against the release netlist instead of 86, with the same ten new registers. The table gives both patches, each synthesized on four threads with ``make func-synth`` and compared by the script with the netlist of ``make synth`` and the kit-update layout's netlist. Slack is synthesis's estimate at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 18 18
+
+   * - Netlist
+     - Changed sinks
+     - New registers
+     - Logic cells
+     - Worst slack
+     - P5 decision slack
+   * - Release (``make synth``)
+     - none
+     - none
+     - none
+     - -90.2 ps
+     - +29.8 ps
+   * - Patch at 91de731
+     - 86
+     - 10
+     - 388
+     - -100.6 ps
+     - -12.8 ps
+   * - Patch at a7aff56
+     - 26
+     - 10
+     - 629
+     - -75.6 ps
+     - +56.8 ps
+
+The reshaped patch needs more logic cells although it changes fewer sinks. Of its 629 cells, 403 serve only the seven ingress waiting flags, whose change came with R41 and is the same in both patches. In this netlist, synthesis has grouped the terms of the tracker compare behind the flags differently from the release netlist, so the script finds no layout net equal to a net of the compare and copies it. The cones of the other sinks and the new registers need 226 cells, against 347 for the patch of 91de731.
 
 Size and outline
 ----------------
@@ -203,6 +236,11 @@ The planned size is the one that synthesis measures, which replaces the estimate
      - 10,505
      - 190
      - 5,788 um2
+   * - a7aff56, release 1.1 patch with the retry for a disabled pick (``make func-synth``)
+     - 35,542
+     - 10,506
+     - 190
+     - 5,790 um2
 
 The outline follows from the macros. The two tiers need 2 x 166.6 = 333.2 um of height, so an aspect ratio of 1.6 needs at least 333.2 / 1.6 = 208.25 um of width and 69,390 um2 of outline. The macros take 16 x 20.33 x 166.6 = 54,192 um2 of it, which leaves 15,199 um2. At 53% utilization that holds 8,055 um2 of standard cells. The scan-inserted netlist of the frozen RTL has about 5,970 um2, and the 24-entry netlist has 5,783 um2 before scan, so 53% cannot be reached at any allowed aspect ratio, and this is listed as a miss.
 

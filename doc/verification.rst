@@ -167,6 +167,8 @@ The sign-off command was run on that copy with ``--only bench,coverage,mutants,f
 
 This was not a sign-off of release 1.1, whose RTL patch was not final.
 
+On the committed RTL patch, at 91de731 and at a7aff56 alike, ``make func-sim`` passes thirteen of the sixteen runs. ``damaged_cluster`` and ``damaged_global`` fail on ``ERR_STATUS after the read was tried again`` (``001f4c02`` and ``00208002``), because the bench patch still expects a read that has reported to record nothing after bit 1 is cleared, which was the rule before case R41 of the design review. ``damaged_reset_fclk`` fails with ``report made while the link was down: 3 ERR flits so far, expected 4``, which has not been diagnosed. The three runs stay listed as misses until the bench patch follows R41.
+
 Decisions
 ---------
 
