@@ -273,7 +273,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
      rsnp_error(fill[2], hit, error);
      if (hit || !error) bench_error($sformatf("RSNP in a set with every cluster way damaged: hit %0d error %0d", hit, error));
      expect_error_reports("remote snoop over damaged ways", 8);
-@@ -1913,6 +1915,494 @@
+@@ -1913,6 +1915,495 @@
      if (u_ref.copy_state(fill[2], 2, 2) != 1) bench_error("core 2.2 does not hold the line that waited over damaged ways");
      quiesce("every way of a cluster set damaged");
      expect_error_reports("every way of a cluster set damaged", 8);
@@ -702,6 +702,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +    int reader = global_level ? 3 : 2;
 +    int counter = global_level ? REG_CNT_GVICT : REG_CNT_CVICT;
 +    logic [31:0] ways = global_level ? 32'h0000_8000 : 32'h0000_0020;
++    string level = global_level ? "global" : "cluster";
 +    int victims = 0;
 +    for (int k = 0; k < tries && errors == 0; k++) begin
 +      int set = (global_level ? 1400 : 1200) + k;
@@ -764,11 +765,11 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +                              lead, last_count - first_count, u_ref.inv_total - invs, lines, set));
 +      victims += int'(last_count - first_count);
 +    end
-+    $display("[%0t] %s level: %0d of %0d reads took a victim", $time, global_level ? "global" : "cluster", victims, tries);
++    $display("[%0t] %s level: %0d of %0d reads took a victim", $time, level, victims, tries);
    endtask
  
    // Ways disabled under traffic
-@@ -1925,7 +2415,7 @@
+@@ -1925,7 +2416,7 @@
      logic [39:0] full_set [$];
      int kept;
      int flush_cycles;
@@ -777,7 +778,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
  
      // Keep the slice bits nonzero, or a flush INV formed without them would pass
      if (slice_bits == 3'd0) slice_bits = 3'd5;
-@@ -2021,6 +2511,12 @@
+@@ -2021,6 +2512,12 @@
      cycles(1000);
      quiesce("traffic after enable");
  
