@@ -144,3 +144,46 @@ The sign-off command gave ``SIGNOFF PASS sf_slice_eco`` with 29 checks. The froz
 The base's timing, drop and full-load power come from the run record *Closing sign-off of the base layout*. Slack on paths through a macro rests on the SRAM's typical-only view, and the drop on the macros' Liberty power plus the specification's 5 mW each, so those figures are estimates. Both drops were judged over the ``workload`` run's load window, the ECO's in the run record *Release 1.0*, at 120.5 mW and 120.3 mW. The ECO's full-load standard-cell power is 1.5% above the base's.
 
 The swap's legalizing and rerouting and the repair's buffers had no work on this base. They were exercised on the older base and its test copy, in the run record *Kit update by ECO on the closed layout*.
+
+Functional ECO of release 1.1
+=============================
+
+Release 1.1 changes how a read over damaged ways reports its error (interface specification, Errors). The change is taken into the signed-off kit-update layout by a functional ECO, as a late logic change is taken into a closed block: the layout keeps its outline, pins, macros and the place of every cell, and only the logic that the change needs is added beside it. ``rtl/``, ``tb/``, the flow and the release 1.0 scripts stay as they are, so ``make`` still rebuilds both release 1.0 databases.
+
+Patched sources
+---------------
+
+The change is two patches in ``eco/func``: ``rtl.patch`` against ``rtl/`` and ``bench.patch`` against ``tb/``. ``make func-src`` copies ``rtl/``, ``tb/`` and ``sim/`` to ``build/func/src`` and applies both with ``patch --fuzz=0``, and writes ``build/func/design.json``, the design description of the patched copy. ``make func-sim`` runs the testbench on the copy, and ``make func-synth`` synthesizes it with the release's settings into ``build/func/synth``.
+
+The patch keeps the register names of the released logic. The new field of the operation word is its first field, so every other field keeps its bit positions, and the new registers have names of their own. The ECO matches registers by name, so a renamed register would count as a removed one and a new one.
+
+Finding the patch
+-----------------
+
+``eco/func/patch_cones.py`` reads the released synthesis netlist, the patched one and the netlist of the kit-update layout, and finds the sinks that change: the data pins of registers, clock gates and macros, and the output ports. Every sink is first compared by random evaluation of its cone from the registers, macros and ports, which finds most changes at once. A sink that evaluates alike is taken as unchanged only when its cone is built alike in both netlists or when a SAT sweep of a miter of the two cones proves it equal. The sinks that evaluation already showed to differ go into the same miter and must stay unproven, so each run shows that the proof can fail.
+
+The script then copies the cone of every changed sink and every new register from the patched netlist, cut at registers, macros, ports, and at nets of the layout that it proves equal to a net of the cone. It writes the cells, the new registers with a list of registers that share their clock, and the pins to move, for the layout session.
+
+Stages
+------
+
+Each stage runs the router on four threads with the updated kit, and saves a database and a DEF in ``build/funceco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - What it does
+   * - ``0_start``
+     - (copy)
+     - the kit-update layout's ``final.odb``, ``final.def``, ``final.v`` and its scan chain record, from ``build/eco``
+   * - ``1_patch``
+     - ``eco/func/patch.tcl``
+     - takes out the fill, adds the patch's cells and registers, moves the changed pins to the new logic, and sweeps every cell of the layout that then drives nothing. Each new cell is placed at the middle of the cells that it connects and legalized with every other cell locked. A new register is a scan flop of its clock, taken from the leaf net of its nearest register on the same clock, and joins a chain of that clock between the two neighbours where it adds the least wire, with the chains of each clock kept within one flop of each other and no hop across a macro column. The touched nets are routed again, globally and in detail.
+   * - ``2_repair``
+     - ``eco/func/repair.tcl``
+     - the kit-update ECO's repair rounds, on the patched layout, with the patch's cells free to be sized and legalized again
+   * - ``final``
+     - ``eco/finish.tcl``
+     - fill, supply pins, wire and antenna checks, and the database, DEF, netlist and parasitics

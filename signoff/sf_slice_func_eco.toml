@@ -103,6 +103,12 @@ except = [
 figure = "cells_moved"
 max = 0
 
+# The early report of a read over damaged ways, without which the errors run
+# fails
+[[fault]]
+patch = "tests/faults/no_early_report.patch"
+fails = "bench:run/test=errors"
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["sim/fakeram7_2048x39.v"]

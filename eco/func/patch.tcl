@@ -571,7 +571,16 @@ foreach net [$block getNets] {
     lappend touched $net
   }
 }
-puts "eco: [llength $new_cells] cells added, [llength $swept] removed, [llength $touched] nets to route again"
+set added 0
+set handle [open $report_dir/added_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_places [$inst getName]]} {
+    puts $handle "[$inst getName] [[$inst getMaster] getName]"
+    incr added
+  }
+}
+close $handle
+puts "eco: $added cells added ([llength $new_cells] of the patch, [expr {$added - [llength $new_cells]}] of its repair), [llength $swept] removed, [llength $touched] nets to route again"
 set handle [open $report_dir/patch_nets.txt w]
 foreach net $touched {
   puts $handle [$net getName]
