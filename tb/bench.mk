@@ -84,15 +84,11 @@ sim-gate-compare: $(GATE_COMPARE_BENCH)
 	done; \
 	echo "PASS sim-gate-compare"
 
-# Check the spacing and progress of flush operations cycle by cycle, in a
-# bench built apart with a checker bound into the slice. The bad case is a
-# copy of the RTL whose walker spaces its flush steps by sixteen cycles.
+# Check the flush rate cycle by cycle, in a bench built apart with a checker
+# bound into the slice, on every run that flushes
 FLUSH_CHECK_DIR ?= $(BENCH_DIR)/flush_check
 FLUSH_CHECK_RTL ?= $(BENCH_RTL)
-FLUSH_CHECK_RUNS ?= reset_clk errors way_disable
-FLUSH_CASE ?= tests/cases/flush_spacing_sixteen.sed
-FLUSH_CASE_FILE ?= rtl/sf_scrub.sv
-FLUSH_CASE_DIR ?= $(BENCH_DIR)/flush_case
+FLUSH_CHECK_RUNS ?= reset_clk errors way_disable protocol
 
 .PHONY: sim-flush-check sim-flush-case
 
@@ -103,29 +99,47 @@ $(FLUSH_CHECK_DIR)/$(BENCH_TOP): $(BENCH_FILES) $(FLUSH_CHECK_RTL) $(BENCH_CELLS
 sim-flush-check: $(FLUSH_CHECK_DIR)/$(BENCH_TOP)
 	tb/run.sh $(FLUSH_CHECK_DIR)/$(BENCH_TOP) $(FLUSH_CHECK_DIR)/logs $(BENCH_PERIOD) $(foreach run,$(FLUSH_CHECK_RUNS),"+test=$(run) +seed=1")
 
-# Copy the RTL with the case applied to one file
-$(FLUSH_CASE_DIR)/rtl/stamp: $(BENCH_RTL) $(FLUSH_CASE)
-	@mkdir -p $(FLUSH_CASE_DIR)/rtl
-	cp $(BENCH_RTL) $(FLUSH_CASE_DIR)/rtl/
-	sed -f $(FLUSH_CASE) $(FLUSH_CASE_FILE) > $(FLUSH_CASE_DIR)/rtl/$(notdir $(FLUSH_CASE_FILE))
-	@cmp -s $(FLUSH_CASE_FILE) $(FLUSH_CASE_DIR)/rtl/$(notdir $(FLUSH_CASE_FILE)) \
-	    && { echo "the case $(FLUSH_CASE) changed nothing"; exit 1; } || true
-	@touch $@
+# The bad cases are copies of the RTL whose walker starts its steps too late
+# or too early, or whose ingress ends a step after its first way. Each names
+# the file that it changes and the message with which the flush check must
+# fail way_disable. The first two also name the message with which the bench's
+# own one-way flush time must fail the run when the check only reports.
+FLUSH_CASES := flush_spacing_sixteen flush_step_at_once flush_step_ends_early
+FLUSH_CASE_DIR := $(BENCH_DIR)/flush_case
 
-# way_disable opens with a one-way flush while nothing else waits. On the
-# copy, the flush check must fail the run there, and the bench's own flush
-# time must fail the second run, in which the check only reports.
-FLUSH_CASE_LOGS = $(FLUSH_CASE_DIR)/logs
+flush_spacing_sixteen_FILE := rtl/sf_scrub.sv
+flush_spacing_sixteen_CHECK := flush operation due at free-clock cycle [0-9]* not started at cycle [0-9]*, with nothing else waiting
+flush_spacing_sixteen_BENCH := one-way flush still running
+flush_step_at_once_FILE := rtl/sf_scrub.sv
+flush_step_at_once_CHECK := flush operation of set [0-9]* started 6 cycles after the walker's operation before, least 8
+flush_step_at_once_BENCH := one-way flush ended [0-9]* cycles after the way-disable write, faster than one set every eight cycles
+flush_step_ends_early_FILE := rtl/sf_ingress.sv
+flush_step_ends_early_CHECK := flush step of set [0-9]* ended with ways [0-9a-f]* of [0-9a-f]*
 
-sim-flush-case: $(FLUSH_CASE_DIR)/rtl/stamp
-	@$(MAKE) --no-print-directory $(FLUSH_CASE_DIR)/$(BENCH_TOP) FLUSH_CHECK_DIR=$(FLUSH_CASE_DIR) \
-	    FLUSH_CHECK_RTL="$(addprefix $(FLUSH_CASE_DIR)/rtl/,$(notdir $(BENCH_RTL)))"
-	@echo "bad case $(FLUSH_CASE), expecting way_disable to fail twice"
-	@if tb/run.sh $(FLUSH_CASE_DIR)/$(BENCH_TOP) $(FLUSH_CASE_LOGS) $(BENCH_PERIOD) "+test=way_disable +seed=1" \
-	    "+test=way_disable +seed=1 +flush_check_report"; then echo "way_disable passed the case"; echo "FAIL sim-flush-case"; exit 1; fi
-	@grep -q "CHECK FAILED: flush operation started .* with nothing else waiting" $(FLUSH_CASE_LOGS)/test=way_disable,seed=1.log \
-	    || { echo "the flush check did not fail the run"; echo "FAIL sim-flush-case"; exit 1; }
-	@grep -q "CHECK FAILED: one-way flush still running" $(FLUSH_CASE_LOGS)/test=way_disable,seed=1,flush_check_report.log \
-	    || { echo "the bench did not fail the slow flush"; echo "FAIL sim-flush-case"; exit 1; }
-	@grep -h -m 1 "CHECK FAILED" $(FLUSH_CASE_LOGS)/*.log
+# Copy the RTL with the case applied, keeping the copy's dates while it
+# stays the same, then build the bench on it and run way_disable
+define flush_case_run
+	@mkdir -p $(FLUSH_CASE_DIR)/$(1)/rtl
+	@for file in $(BENCH_RTL); do cmp -s $$file $(FLUSH_CASE_DIR)/$(1)/rtl/$${file##*/} || cp $$file $(FLUSH_CASE_DIR)/$(1)/rtl/; done
+	@sed -f tests/cases/$(1).sed $($(1)_FILE) > $(FLUSH_CASE_DIR)/$(1)/case.sv
+	@! cmp -s $($(1)_FILE) $(FLUSH_CASE_DIR)/$(1)/case.sv || { echo "the case tests/cases/$(1).sed changed nothing"; echo "FAIL sim-flush-case"; exit 1; }
+	@cmp -s $(FLUSH_CASE_DIR)/$(1)/case.sv $(FLUSH_CASE_DIR)/$(1)/rtl/$(notdir $($(1)_FILE)) \
+	    || cp $(FLUSH_CASE_DIR)/$(1)/case.sv $(FLUSH_CASE_DIR)/$(1)/rtl/$(notdir $($(1)_FILE))
+	@$(MAKE) --no-print-directory $(FLUSH_CASE_DIR)/$(1)/$(BENCH_TOP) FLUSH_CHECK_DIR=$(FLUSH_CASE_DIR)/$(1) \
+	    FLUSH_CHECK_RTL="$(addprefix $(FLUSH_CASE_DIR)/$(1)/rtl/,$(notdir $(BENCH_RTL)))"
+	@echo "bad case tests/cases/$(1).sed on $($(1)_FILE), expecting way_disable to fail"
+	@if tb/run.sh $(FLUSH_CASE_DIR)/$(1)/$(BENCH_TOP) $(FLUSH_CASE_DIR)/$(1)/logs $(BENCH_PERIOD) "+test=way_disable +seed=1" \
+	    $(if $($(1)_BENCH),"+test=way_disable +seed=1 +flush_check_report"); then \
+	  echo "way_disable passed the case $(1)"; echo "FAIL sim-flush-case"; exit 1; fi
+	@grep -q "CHECK FAILED: $($(1)_CHECK)" $(FLUSH_CASE_DIR)/$(1)/logs/test=way_disable,seed=1.log \
+	    || { echo "the flush check did not fail the case $(1)"; echo "FAIL sim-flush-case"; exit 1; }
+	$(if $($(1)_BENCH),@grep -q "CHECK FAILED: $($(1)_BENCH)" $(FLUSH_CASE_DIR)/$(1)/logs/test=way_disable$(,)seed=1$(,)flush_check_report.log \
+	    || { echo "the bench's flush time did not fail the case $(1)"; echo "FAIL sim-flush-case"; exit 1; })
+
+endef
+
+, := ,
+
+sim-flush-case:
+	$(foreach case,$(FLUSH_CASES),$(call flush_case_run,$(case)))
 	@echo "PASS sim-flush-case"

@@ -2476,112 +2476,228 @@ bind sf_clock_gate sf_gate_check u_gate_check (
 
 `ifdef SF_FLUSH_CHECK
 
-// Flush spacing check
+// Flush rate check
 
-// Bound into the slice. Every issue of a flush operation counts as a start,
-// a retried or killed one included, because each takes an operation slot.
-// The progress bound applies only to a gap that follows a flush operation
-// that took effect, while flush work remained and no other operation
-// issued, and the walker was never held back for tracker or snoop-out space.
+// Bound into the slice. Every operation of the walker, scrub steps included,
+// sets the cycle at which the next one is due, and each flush operation is
+// judged against it. A due slot counts as excused when a completion took it,
+// or the walker lacked space or waited for a freed tracker entry.
 module sf_flush_check
   import sf_tb_pkg::*;
 (
-  input logic clk,
-  input logic rst,
-  input logic flush_issue,
-  input logic other_issue,
-  input logic flush_pending,
-  input logic flush_held,
-  input logic flush_done,
-  input logic flush_undone
+  input logic        clk,
+  input logic        rst,
+  input logic        slot,
+  input logic        walker_issue,
+  input logic        walker_flush,
+  input logic [10:0] walker_set,
+  input logic [15:0] walker_ways,
+  input logic [15:0] issue_way,
+  input logic        walker_killed,
+  input logic        walker_finished,
+  input logic        walker_retried,
+  input logic        step_done,
+  input logic        finished_flush,
+  input logic [15:0] finished_way,
+  input logic        flush_pending,
+  input logic        completion_issue,
+  input logic        walker_held,
+  input logic        walker_waiting
 );
 
   longint cycle;
-  longint last_start;
-  longint starts;
-  longint short_gaps;
+  longint last_issue;
+  longint due;
+  bit     in_flight;
+  bit     armed;
   int     gap;
+
+  // Step being followed
+  bit          step_open;
+  bit          step_before;
+  logic [10:0] step_set;
+  logic [10:0] last_step_set;
+  logic [15:0] step_ways;
+  logic [15:0] step_taken;
+  logic [15:0] expected_way;
+
+  // Run totals
+  longint starts;
+  longint steps;
+  longint kills;
+  longint retries;
+  longint on_time;
+  longint delayed;
+  longint excused;
+  longint misses;
   int     least_gap;
-  int     most_clean_gap;
-  bit     took_effect;
-  bit     disturbed;
 
   // Report and go on with +flush_check_report, so that a run gives its
   // whole count
   bit keep_going;
 
   function automatic void complain(string message);
+    misses++;
     if (keep_going)
       $display("flush check: %s", message);
     else
       bench_error(message);
   endfunction
 
+  function automatic void clear();
+    last_issue = -1;
+    due = -1;
+    in_flight = 0;
+    armed = 0;
+    step_open = 0;
+    step_before = 0;
+  endfunction
+
   initial begin
     keep_going = $test$plusargs("flush_check_report");
     cycle = 0;
-    last_start = -1;
     starts = 0;
-    short_gaps = 0;
+    steps = 0;
+    kills = 0;
+    retries = 0;
+    on_time = 0;
+    delayed = 0;
+    excused = 0;
+    misses = 0;
     least_gap = 1 << 30;
-    most_clean_gap = 0;
-    took_effect = 0;
-    disturbed = 1;
+    clear();
   end
 
   always @(posedge clk) begin
     cycle++;
     if (rst) begin
-      last_start = -1;
-      disturbed = 1;
+      clear();
     end
     else begin
-      // Judge the gap to the flush operation before
-      if (flush_issue && last_start >= 0) begin
-        gap = int'(cycle - last_start);
-        if (gap < least_gap) least_gap = gap;
-        if (gap < FLUSH_SPACING) begin
-          short_gaps++;
-          complain($sformatf("flush operations started %0d cycles apart, at free-clock cycles %0d and %0d", gap, last_start,
-                             cycle));
+      // Drop the progress bound while no flush work is left
+      if (!flush_pending) armed = 0;
+
+      // Judge a due slot that the walker did not take
+      if (armed && !in_flight && cycle >= due && slot && !walker_issue) begin
+        if (completion_issue || walker_held || walker_waiting) begin
+          excused++;
         end
-        if (took_effect && !disturbed) begin
-          if (gap > most_clean_gap) most_clean_gap = gap;
-          if (gap > FLUSH_SPACING)
-            complain($sformatf("flush operation started %0d cycles after the one before, with nothing else waiting", gap));
+        else begin
+          complain($sformatf("flush operation due at free-clock cycle %0d not started at cycle %0d, with nothing else waiting",
+                             due, cycle));
+          armed = 0;
         end
       end
 
-      // Follow the gap that starts here
-      if (flush_issue) begin
+      // Judge a flush operation against the walker's operation before
+      if (walker_issue && walker_flush) begin
         starts++;
-        last_start = cycle;
-        took_effect = 0;
-        disturbed = 0;
+        if (in_flight) begin
+          complain($sformatf("flush operation of set %0d started at free-clock cycle %0d while the walker's operation of cycle %0d was in flight",
+                             walker_set, cycle, last_issue));
+        end
+        else if (last_issue >= 0) begin
+          gap = int'(cycle - last_issue);
+          if (gap < least_gap) least_gap = gap;
+          if (cycle < due)
+            complain($sformatf("flush operation of set %0d started %0d cycles after the walker's operation before, least %0d",
+                               walker_set, gap, int'(due - last_issue)));
+          else if (armed && cycle == due)
+            on_time++;
+          else if (armed)
+            delayed++;
+        end
+
+        // Open a step, or follow the open one
+        if (!step_open) begin
+          if (step_before && walker_set != last_step_set + 11'd1 && walker_set != 11'd0)
+            complain($sformatf("flush step of set %0d followed the step of set %0d", walker_set, last_step_set));
+          step_open = 1;
+          step_set = walker_set;
+          step_ways = walker_ways;
+          step_taken = '0;
+          steps++;
+        end
+        else if (walker_set != step_set || walker_ways != step_ways) begin
+          complain($sformatf("flush operation of set %0d ways %h inside the step of set %0d ways %h", walker_set, walker_ways,
+                             step_set, step_ways));
+        end
+
+        // Take the step's ways one at a time, lowest first
+        expected_way = (step_ways & ~step_taken) & (~(step_ways & ~step_taken) + 16'd1);
+        if (issue_way != expected_way)
+          complain($sformatf("flush operation of set %0d took ways %h, expected way %h of the step's ways %h", walker_set,
+                             issue_way, expected_way, step_ways));
       end
-      else begin
-        if (flush_done) took_effect = 1;
-        if (flush_undone || other_issue || flush_held || !flush_pending) disturbed = 1;
+
+      // Follow the walker's operation from its issue
+      if (walker_issue) begin
+        last_issue = cycle;
+        in_flight = 1;
+        armed = 0;
+      end
+
+      // Set the next due cycle by how the operation ended
+      if (walker_killed) begin
+        kills++;
+        in_flight = 0;
+        due = last_issue + FLUSH_AFTER_KILL;
+        armed = flush_pending;
+      end
+      if (walker_finished) begin
+        in_flight = 0;
+        if (walker_retried) retries++;
+        due = last_issue + ((step_done && !walker_retried) ? FLUSH_BETWEEN_STEPS : FLUSH_WITHIN_STEP);
+        armed = flush_pending;
+      end
+
+      // Close the step once its last way has taken effect
+      if (walker_finished && !walker_retried && finished_flush) begin
+        if ((step_taken & finished_way) != '0)
+          complain($sformatf("flush way %h of set %0d took effect twice", finished_way, step_set));
+        step_taken = step_taken | finished_way;
+        if (step_done) begin
+          if (step_taken != step_ways)
+            complain($sformatf("flush step of set %0d ended with ways %h of %h", step_set, step_taken, step_ways));
+          step_open = 0;
+          step_before = 1;
+          last_step_set = step_set;
+        end
       end
     end
   end
 
+  // Fail a run that gave the check nothing to judge
   function automatic void report();
-    $display("flush check: %0d flush operations started, least gap %0d cycles, %0d gaps under %0d, most %0d cycles with nothing else waiting",
-             starts, starts > 1 ? least_gap : 0, short_gaps, FLUSH_SPACING, most_clean_gap);
+    $display("flush check: %0d flush operations in %0d steps, %0d sent back in P2, %0d tried again, least gap %0d cycles",
+             starts, steps, kills, retries, starts > 1 ? least_gap : 0);
+    $display("flush check: %0d issued when due, %0d later after %0d excused slots, %0d misses", on_time, delayed, excused,
+             misses);
+    if (starts == 0 || on_time == 0)
+      bench_error("flush check: no flush operation was judged against its due cycle");
   endfunction
 
 endmodule
 
 bind sf_slice sf_flush_check u_flush_check (
-  .clk          (clk),
-  .rst          (u_ingress.rst),
-  .flush_issue  (u_ingress.grant[1] && u_ingress.walker_flush),
-  .other_issue  (u_ingress.issue_valid && !(u_ingress.grant[1] && u_ingress.walker_flush)),
-  .flush_pending(u_scrub.flush_ways != '0),
-  .flush_held   (u_ingress.walker_valid && u_ingress.walker_flush && !u_ingress.ready[1]),
-  .flush_done   (u_ingress.done[1] && u_ingress.stage_operation[6].kind == sf_pkg::OP_FLUSH),
-  .flush_undone (u_ingress.killed[1] || u_ingress.retried[1])
+  .clk             (clk),
+  .rst             (u_ingress.rst),
+  .slot            (u_ingress.slot),
+  .walker_issue    (u_ingress.grant[sf_pkg::SOURCE_WALKER]),
+  .walker_flush    (u_ingress.walker_flush),
+  .walker_set      (u_ingress.walker_set),
+  .walker_ways     (u_ingress.walker_targets),
+  .issue_way       (u_ingress.flush_way),
+  .walker_killed   (u_ingress.killed[sf_pkg::SOURCE_WALKER]),
+  .walker_finished (u_ingress.finished[sf_pkg::SOURCE_WALKER]),
+  .walker_retried  (u_ingress.retried[sf_pkg::SOURCE_WALKER]),
+  .step_done       (u_ingress.walker_done),
+  .finished_flush  (u_ingress.stage_operation[6].kind == sf_pkg::OP_FLUSH),
+  .finished_way    (u_ingress.stage_operation[6].flush_way),
+  .flush_pending   (u_scrub.flush_ways != '0),
+  .completion_issue(u_ingress.grant[sf_pkg::SOURCE_COMPLETE]),
+  .walker_held     (u_ingress.walker_valid && !u_ingress.ready[sf_pkg::SOURCE_WALKER]),
+  .walker_waiting  (u_ingress.waiting[sf_pkg::SOURCE_WALKER])
 );
 
 `endif

@@ -56,9 +56,11 @@ package sf_tb_pkg;
   // run, for its first step and the STATUS reads that see its end
   localparam int FLUSH_RATE_MARGIN = 160;
 
-  // Least cycles between two flush operations, and the most after one that
-  // took effect while nothing else waited
-  localparam int FLUSH_SPACING = 8;
+  // Cycles from the walker's operation to its next, after a kill in P2, after
+  // one that reached P6 with ways left in its step, and after a step's last
+  localparam int FLUSH_AFTER_KILL = 4;
+  localparam int FLUSH_WITHIN_STEP = 6;
+  localparam int FLUSH_BETWEEN_STEPS = 8;
 
   // Error record
   int errors = 0;

@@ -527,6 +527,6 @@ diff -ruN a/tb/sf_tb_pkg.sv b/tb/sf_tb_pkg.sv
 +  // with the link up and the slice idle
 +  localparam int ERR_REPORT_CYCLES = 16;
 +
-   // Least cycles between two flush operations, and the most after one that
-   // took effect while nothing else waited
-   localparam int FLUSH_SPACING = 8;
+   // Cycles from the walker's operation to its next, after a kill in P2, after
+   // one that reached P6 with ways left in its step, and after a step's last
+   localparam int FLUSH_AFTER_KILL = 4;
