@@ -195,8 +195,8 @@ The layout was then taken back to the outline that the specification's die-area 
    * - R25
      - The interface gave a flush at most one operation slot in eight, about 2048 x 16 x N cycles for N ways. The walker spaces its flush steps by eight cycles, which is one slot in four, and a one-way flush in the ``errors`` run ended in 16,908 cycles.
      - low
-     - The interface now states the rate that the design has, one flush step every eight cycles and about 2048 x 8 x N cycles for N ways. The design was not changed, because requests keep three slots in four during a flush and the sustained-rate target is measured without one.
-     - The ``errors`` run's one-way flush (16,908 cycles). No run checks the spacing cycle by cycle.
+     - The interface now states the rate that the design has. A flush takes one step per set with one flush operation per way, the next operation due 6 cycles after the one before within a step and 8 cycles after the last of a step, so N ways take 2048 x (6N + 2) cycles and requests keep 2N + 1 of every 3N + 1 slots. Release 1.1 corrects the release 1.0 statement, one flush operation every eight cycles and about 2048 x 8 x N cycles, which held for one-way flushes only and was found wrong when the cycle-by-cycle flush check failed the two-way and eight-way flushes of the ``way_disable`` and ``errors`` runs. The design was not changed, because requests keep more than two slots in three during any flush and the sustained-rate target is measured without one.
+     - ``make sim-flush-check``, which judges the flush operations of the ``reset_clk``, ``errors``, ``way_disable`` and ``protocol`` runs against their due slots, the ``way_disable`` run's one-way flush time (16,387 cycles) and the ``errors`` run's one-way flush (16,908 cycles).
    * - R26
      - The sign-off run gave 123.3 mW at full load and the own power check 14.63 mW of standard cells, with no account of the difference. The own check, whose figures set the idle ratio, lost the activity of the macros' read data and of every gated clock, and read the routed layout with estimated wires.
      - medium

@@ -439,7 +439,30 @@ The report meets other events as follows. The report cycle is the P6 cycle of th
 Scrub and flush
 ~~~~~~~~~~~~~~~
 
-While scrub is enabled, the slice reads and writes back one set per scrub interval, in increasing set order, and corrects single-bit errors in every way of that set. A flush victimizes every valid entry of a disabled way, with the same ``INV`` messages as a victim. It starts at most one flush operation every eight cycles, which is one operation slot in four, and each flush operation clears one disabled way of one set, so a flush of N ways ends within 2048 x N flush operations (about 2048 x 8 x N cycles when nothing else waits for the tracker). ``STATUS`` bit 1 is high until it ends.
+While scrub is enabled, the slice reads and writes back one set per scrub interval, in increasing set order, and corrects single-bit errors in every way of that set. A flush victimizes every valid entry of a disabled way, with the same ``INV`` messages as a victim. ``STATUS`` bit 1 is high until it ends.
+
+A flush takes one flush step per set, from set 0 upwards. A step has one flush operation for each way that the flush clears, in increasing way number (the numbering of ``ERR_STATUS``), and every operation of the step reads and writes back the step's set. The walker that issues scrub and flush steps has one operation in the pipeline at a time. While a flush runs, the walker's next operation is due in the operation slot given below, counted from the issue (P1) of its last one. The time from the ``WAY_DISABLE`` write to the first flush operation is not specified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Last operation of the walker
+     - Next operation due
+   * - Took effect in P6, and ways of its step are left
+     - 6 cycles after
+   * - Took effect in P6, the last of its step
+     - 8 cycles after
+   * - Tried again in P6, because the tracker holds the entry of its way
+     - 6 cycles after
+   * - Sent back in P2, because its set was in P3 to P6
+     - 4 cycles after
+
+The next operation issues in the slot in which it is due. It issues in a later slot only when, in every slot from the due one on, a completion issued, or the walker lacked tracker or snoop-out space, which a flush operation reserves as a request does, or an operation that was tried again waited for a freed tracker entry. A scrub step that falls due while a flush runs is issued between two flush steps as one operation of its own. The operation that is sent back in P2 has used its slot, and it is issued again, so flush operations can issue 4 cycles apart. Otherwise they are at least 6 cycles apart within a step and 8 cycles apart between steps.
+
+A flush of N ways therefore takes 6N + 2 cycles per set at an otherwise idle slice, 2048 x (6N + 2) cycles in all (16,384 cycles for one way, 28,672 for two and 102,400 for eight), and each scrub step adds 8 cycles. It uses N of every 3N + 1 operation slots, so requests keep the other 2N + 1 (3 in 4 for one way, 5 in 7 for two and 17 in 25 for eight).
+
+A ``WAY_DISABLE`` write that disables another way during a flush lets the running step end and restarts the flush at set 0, with the new way and the ways that were still being flushed. A way that is enabled again during a flush is still flushed by the running step and is dropped from the next step on.
 
 Reset
 -----

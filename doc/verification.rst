@@ -14,36 +14,81 @@ The clock gate model is taken from the PDK at build time, and the macro model is
 
 You check the block-level clock gate with ``make sim-gate-compare``. It builds the bench with ``SF_GATE_COMPARE`` into ``build/bench/gate_compare/`` and runs each of the twelve runs twice, once as designed and once with ``+gate_open``, which forces ``active`` high. Each run writes every output port at every ``clk`` and every ``fclk`` falling edge to a trace, and the target fails at the first line where the two traces differ, printing both lines. In the same build, a checker bound into every ``sf_clock_gate`` fails the run when a gate under ``core_clk`` is enabled at a ``clk`` edge for which ``u_active_gate`` is closed, outside reset and scan shift. The target also fails when either run does not pass. A copy of the RTL with ``clN_req_valid`` left out of ``active`` fails it in the ``workload`` run: the checker reports ``u_pipe.u_stage2_gate`` enabled at 2094.0 ns, and the traces first differ at ``clk`` cycle 2224, where ``cl0_req_ready`` and ``cl0_snp_valid`` stay low in the gated run. The bench's own checks pass on that copy, because the request is only served a slot later, so the comparison is the check that catches such a fault.
 
-You check the flush rate with ``make sim-flush-check``. It builds the bench with ``SF_FLUSH_CHECK`` into ``build/bench/flush_check/``, which binds a checker into ``sf_slice``, and runs ``reset_clk``, ``errors`` and ``way_disable``. Every issue of a flush operation into the pipeline counts as a start, a killed or retried one included, because each takes an operation slot. The checker fails the run when a flush operation starts less than 8 cycles after the one before. It also fails the run when a flush operation starts more than 8 cycles after one that took effect, if flush work remained, no other operation issued and the walker was never held back for tracker or snoop-out space in between. With ``+flush_check_report`` the checker prints each miss and lets the run go on, and each run prints its count of starts, its least gap and its largest gap with nothing else waiting.
+You check the flush rate with ``make sim-flush-check``. It builds the bench with ``SF_FLUSH_CHECK`` into ``build/bench/flush_check/``, which binds a checker into ``sf_slice``, and runs ``reset_clk``, ``errors``, ``way_disable`` and ``protocol``, the four runs that flush. The checker follows every operation of the walker, scrub steps included, and sets the slot in which the next one is due by the table of the interface specification (Scrub and flush). An issue that is sent back in P2 counts as an operation of its own. The checker fails the run when a flush operation issues before its due slot, or while the walker's operation before it is still in the pipeline. While a flush runs, it also fails the run at a due slot in which the walker issues nothing, unless a completion issued there, the walker lacked tracker or snoop-out space, or it waited for a freed tracker entry. Such a slot is counted as excused, and the next slot is then due. For every step, the checker requires one flush operation for each of the step's ways, lowest way first, all on the step's set, and each way taking effect exactly once before the step ends. A step must take the set after that of the step before, or set 0. A run in which no flush operation was judged against its due slot fails. With ``+flush_check_report`` the checker prints each miss and lets the run go on. Each run prints its counts.
 
-The target fails on the released RTL, and the miss is listed under What is not checked. The table gives the runs of commit ff3ed24 with ``+flush_check_report``.
+The target passes on the released RTL. The table gives the runs of commit ff70f65. The operations that are judged are those that follow another operation of the walker while a flush runs, so the first of each flush is not judged, and neither are the four of ``protocol`` that are left of a step after its ways were enabled again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 16 14 12 12 10 14 12 10
 
    * - Run
      - Flush operations
+     - Steps
+     - Sent back in P2
      - Least gap (cycles)
-     - Gaps under 8
-     - Largest gap with nothing else waiting
+     - Issued when due
+     - Issued later
+     - Excused slots
    * - ``reset_clk``
      - 91
-     - 8
+     - 91
      - 0
-     - none
+     - 8
+     - 73
+     - 17
+     - 37
    * - ``errors``
      - 20,480
+     - 6,144
+     - 0
      - 6
-     - 14,336
-     - 8
+     - 20,477
+     - 0
+     - 0
    * - ``way_disable``
      - 6,147
+     - 4,096
+     - 3
      - 4
-     - 1,824
-     - 8
+     - 5,506
+     - 639
+     - 639
+   * - ``protocol``
+     - 580
+     - 58
+     - 0
+     - 6
+     - 572
+     - 3
+     - 25
 
-``make sim-flush-case`` shows both flush checks failing on a bad input. It copies the RTL with ``tests/cases/flush_spacing_sixteen.sed`` applied to ``sf_scrub``, whose walker then spaces its flush steps by 16 cycles, and runs ``way_disable`` twice. The checker fails the first run in its opening one-way flush (``flush operation started 16 cycles after the one before, with nothing else waiting`` at 2013 ns). In the second run, with ``+flush_check_report``, the bench's own flush time fails it (``one-way flush still running 16554 cycles after the way-disable write, bound 16544``). A copy with the walker's spacing cut to four cycles was not used and not run. By the pipeline's timing, an operation takes 8 cycles from its issue slot to the walker's next step, so the issue gaps of such a copy would stay the same.
+On the release 1.1 copy (``make func-src``), built with the same checker from the copy's files, the four runs gave the same figures and passed. Of the runs that release 1.1 adds, ``damaged_reset_clk`` never writes ``WAY_DISABLE``, so the checker fails it for want of a flush. ``damaged_cluster``, ``damaged_global`` and ``damaged_reset_fclk`` stop at their first failed check, on ``ERR_STATUS`` and ``CNT_UNCORR`` after the early report, before they flush, and they fail in the same way in ``make func-sim`` at commit 2f2d8a6 without the checker. The checker therefore judged none of their flush operations.
+
+``make sim-flush-case`` shows the flush check failing on bad inputs. Each case is a copy of the RTL with a script from ``tests/cases/`` applied to one file, and ``way_disable`` runs on it. For the first two, a second run with ``+flush_check_report`` must fail on the bench's own time for the opening one-way flush. The target fails if a run passes or gives another message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 28 24
+
+   * - Case
+     - Change
+     - Flush check
+     - Bench's flush time
+   * - ``flush_spacing_sixteen.sed``
+     - The walker spaces its flush steps by 16 cycles in place of 8.
+     - ``flush operation due at free-clock cycle 2125 not started at cycle 2125, with nothing else waiting`` at 2006 ns
+     - ``one-way flush still running 16554 cycles after the way-disable write, bound 16544``
+   * - ``flush_step_at_once.sed``
+     - The walker starts its next step in the cycle in which its last operation takes effect, with no spacing counter.
+     - ``flush operation of set 1 started 6 cycles after the walker's operation before, least 8`` at 2004 ns
+     - ``one-way flush ended 12299 cycles after the way-disable write, faster than one set every eight cycles``
+   * - ``flush_step_ends_early.sed``
+     - Ingress ends the walker's step when the step's first operation takes effect.
+     - ``flush step of set 0 ended with ways 0004 of 0204`` at 18500 ns, in the two-way flush
+     - not run
+
+The walker's own spacing counter does not set the rate. Two copies in which it was loaded with 3 and with 0 in place of 7 gave logs identical to those of the released RTL in the four runs. The walker's next step cannot start before its last operation has left P6, and the first slot after that comes 8 cycles after that operation's issue.
 
 The sign-off configuration also plants one fault of the project's own. ``tests/faults/no_error_entry.patch`` lets responses take every transmit entry, so none is kept for ``ERR``, and the ``reset_fclk`` run must fail on the patched copy and pass on the clean one. You run it with ``signoff run signoff/sf_slice.toml --only faults``. On the patched copy the run stops at the assertion of ``sf_async_fifo`` on a write to the full transmit FIFO, and with that assertion left out the bench fails on a ``CFG_RSP`` out of order.
 
@@ -186,4 +231,4 @@ What is not checked
 
 The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. In release 1.0, a request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. The release 1.1 bench tests both levels. It does not test a global level whose only undamaged way is held by the tracker, a level in which every way is disabled or held with none damaged, or the races that the interface lists for the report cycle (writes of ``ERR_STATUS``, ``CNT_UNCORR`` and ``WAY_DISABLE`` there, and a scrub step in the set). A try at once after a damaged victim pick must not report early, but a report at that try and one a slot later at the next try count the same, so the ports cannot tell them apart. The ``ERR`` flit's time is checked only with the slice idle and a transmit credit held. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
 
-The interface states that a flush starts at most one flush operation every eight cycles. The released RTL does not meet that when a set has more than one disabled way: the walker starts one step per set no sooner than every 8 cycles, but ingress issues the step's operations, one per way, 6 cycles apart. ``make sim-flush-check`` therefore fails ``errors`` (eight ways disabled) and ``way_disable`` (two ways), and passes ``reset_clk``, whose flush is one way wide. ``way_disable`` also showed two gaps of 4 cycles, whose cause was not examined. By these gaps, requests keep 5 operation slots in 7 during a two-way flush and 17 in 25 during an eight-way one, not three in four. The signed-off runs judge only the one-way flush time in ``way_disable``.
+The flush check is not part of the sign-off bench, because its checker reaches inside the design. No run has a flush operation tried again in P6, so that row of the interface's flush table is checked by no run, and only ``way_disable`` sends flush operations back in P2 (three times). The time from a ``WAY_DISABLE`` write to the first flush operation is not specified and not checked. No run disables a way while a flush runs, so the restart at set 0 is not checked either. The checker takes its excuses from the grant, the space check and the waiting flag of ingress, so a fault that holds the walker back for space that it has, or for an entry that it does not need, is excused and not caught.

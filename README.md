@@ -57,7 +57,7 @@ The sign-off command `signoff` is the project's sign-off; only `SIGNOFF PASS` fr
 | `bash .ci/run` | the test command: the CI steps, ending in a pass and fail count |
 | `make sim` | the twelve testbench runs |
 | `make sim-gate-compare` | every run with the block clock gate working and forced open, port traces compared |
-| `make sim-flush-check` | the cycle-by-cycle flush spacing check on the runs that flush (fails on the released RTL, see doc/verification.rst), and `make sim-flush-case` shows it failing on a slowed walker |
+| `make sim-flush-check` | the cycle-by-cycle check of the flush rate that the interface states, on the four runs that flush (passes on the released RTL), and `make sim-flush-case` shows it failing on a slowed walker, a fast walker and an ingress that ends a step early |
 | `make model` | the protocol models, and the pipeline model with damaged ways (outside CI) |
 | `make model-cases` | the pipeline model with damaged ways, once for each fault in tests/cases, each expected to fail |
 | `make synth` | synthesis at the slow corner into build/synth |
