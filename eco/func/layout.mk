@@ -14,8 +14,12 @@ $(FUNC_ECO_STAMPS)/%.md5: FORCE
 	@test -f $* || { echo "missing input $*"; exit 1; }
 	@md5sum $* | cmp -s - $@ || md5sum $* > $@
 
-# A stage's own output is made before its stamp is taken
+# A stage's own output, and the patch, are made before their stamps are taken
 $(FUNC_ECO_STAMPS)/$(FUNC_ECO_DIR)/%.odb.md5: $(FUNC_ECO_DIR)/%.odb FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+$(FUNC_ECO_STAMPS)/$(FUNC_ECO_DIR)/patch_cells.tcl.md5: $(FUNC_ECO_DIR)/patch_cells.tcl FORCE
 	@mkdir -p $(dir $@)
 	@md5sum $< | cmp -s - $@ || md5sum $< > $@
 
