@@ -1,7 +1,15 @@
 diff -ruN a/rtl/sf_config.sv b/rtl/sf_config.sv
 --- a/rtl/sf_config.sv
 +++ b/rtl/sf_config.sv
-@@ -36,7 +36,9 @@
+@@ -19,6 +19,7 @@
+   input  logic         flush_busy,
+   input  logic [4:0]   tracker_live,
+   output logic [15:0]  way_disable,
++  output logic [15:0]  way_disable_next,
+   output logic         scrub_enable,
+   output logic [23:0]  scrub_interval,
+   output logic         inject_armed,
+@@ -36,7 +37,9 @@
    input  logic         error_valid,
    input  logic         error_uncorrectable,
    input  logic [3:0]   error_way,
@@ -12,7 +20,21 @@ diff -ruN a/rtl/sf_config.sv b/rtl/sf_config.sv
  );
  
    localparam logic [7:0] WAY_DISABLE = 8'h00;
-@@ -171,6 +173,8 @@
+@@ -61,9 +64,12 @@
+ 
+   assign access_ready = !rst;
+ 
+-  // Control registers
++  // Control registers. The pipeline drops a victim pick that the next value
++  // disables, so that a read decides with the value in force in its P5.
+   logic control_clk;
+ 
++  assign way_disable_next = write_way_disable ? access_data[15:0] : way_disable;
++
+   sf_clock_gate u_control_gate (
+     .clk        (clk),
+     .enable     (rst || write_way_disable || write_scrub),
+@@ -171,6 +177,8 @@
    logic        report_clk;
  
    assign report_start = uncorrectable_next && !seen_uncorrectable;
@@ -24,15 +46,17 @@ diff -ruN a/rtl/sf_config.sv b/rtl/sf_config.sv
 diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
 --- a/rtl/sf_filter_pipe.sv
 +++ b/rtl/sf_filter_pipe.sv
-@@ -22,6 +22,7 @@
+@@ -22,7 +22,9 @@
    output logic                        stage6_retry,
    output logic [15:0]                 stage6_damaged,
    output logic                        stage6_damaged_pick,
 +  output logic                        stage6_report,
    input  logic [15:0]                 way_disable,
++  input  logic [15:0]                 way_disable_next,
    input  logic                        inject_armed,
    input  logic                        inject_double,
-@@ -46,6 +47,8 @@
+   input  logic [3:0]                  inject_way,
+@@ -46,6 +48,8 @@
    output logic                        count_remote_snoop,
    output logic                        count_corrected,
    output logic                        count_uncorrectable,
@@ -41,33 +65,31 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
    output logic                        error_valid,
    output logic                        error_uncorrectable,
    output logic [3:0]                  error_way,
-@@ -564,7 +567,15 @@
-   logic global_victim;
-   logic cluster_victim;
+@@ -285,11 +289,21 @@
+   logic [3:0] cluster_bit;
+   logic [3:0] core_bit;
  
--  assign retry = (is_read && (global_stuck || cluster_stuck || overflow)) || flush_retry;
-+  // A WAY_DISABLE write taken in P3 or P4 can disable the picked way, or
-+  // leave it empty, after the pick. Such a try is retried at once like any
-+  // other retry, which cancels its writes in P6 and keeps the check off the
-+  // way commands.
-+  logic stale_victim;
++  // Drop a read's victim pick that WAY_DISABLE disables in P5. A write taken
++  // in P3 or P4 comes after the pick, and the read must decide with the value
++  // in force in P5, which then finds the level without that candidate. A
++  // flush keeps its way, which is always disabled.
++  logic [15:0] disabled_next;
++  logic        read4;
 +
-+  assign stale_victim = (read_global_victim && (victim_global5 & (disabled[7:0] | ~way_valid[7:0])) != '0)
-+                     || (read_cluster_victim && (victim_cluster5 & (disabled[15:8] | ~way_valid[15:8])) != '0);
-+  assign retry = (is_read && (global_stuck || cluster_stuck || overflow || stale_victim)) || flush_retry;
- 
-   // A victim pick that found an uncorrectable word tries again at once while
-   // another way of that level is eligible. Ingress keeps the damaged ways
-@@ -572,13 +583,33 @@
-   // eligible way waits for a tracker entry to be freed.
-   logic damaged_pick;
- 
--  assign retry_soon = is_read && (global_stuck || cluster_stuck) && !(global_stuck && !global_other) && !(cluster_stuck && !cluster_other);
-+  assign retry_soon = (is_read && (global_stuck || cluster_stuck) && !(global_stuck && !global_other) && !(cluster_stuck && !cluster_other))
-+                   || stale_victim;
-   assign damaged_pick = (global_stuck && (victim_global5 & way_uncorrectable[7:0]) != '0)
-                      || (cluster_stuck && (requester_victim & own_uncorrectable) != '0);
-   assign done = valid5 && !retry;
++  assign disabled_next = ways_from_disable(way_disable_next);
++  assign read4 = operation4.kind == OP_READ_SHARED || operation4.kind == OP_READ_UNIQUE;
++
+   always_ff @(posedge stage5_clk) begin
+     operation5 <= operation4;
+     held5 <= held4;
+-    victim_global5 <= victim_global4;
+-    victim_cluster5 <= victim_cluster4;
++    victim_global5 <= victim_global4 & ~(disabled_next[7:0] & {8{read4}});
++    victim_cluster5 <= victim_cluster4 & ~(disabled_next[15:8] & {8{read4}});
+     is_read <= operation4.kind == OP_READ_SHARED || operation4.kind == OP_READ_UNIQUE;
+     is_unique <= operation4.kind == OP_READ_UNIQUE;
+     is_evict <= operation4.kind == OP_EVICT;
+@@ -579,6 +593,25 @@
    assign global_victim = read_global_victim || flush_global_victim;
    assign cluster_victim = read_cluster_victim || flush_cluster_victim;
  
@@ -82,7 +104,7 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
 +
 +  assign report_global = global_stuck && !global_other && held5[7:0] == '0 && way_uncorrectable[7:0] != '0;
 +  assign report_cluster = cluster_stuck && !cluster_other && own_held == '0 && own_uncorrectable != '0;
-+  assign report_early = (report_global || report_cluster) && !stale_victim;
++  assign report_early = report_global || report_cluster;
 +  assign report = !operation5.reported && way_uncorrectable != '0 && (done || report_early);
 +
 +  // A request that has reported records again, uncounted, while ERR_STATUS
@@ -93,56 +115,40 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
    // Invalidate victims
    logic [3:0]      invalidate_global;
    logic [3:0][3:0] global_cores;
-@@ -668,7 +699,9 @@
-   assign held_cluster_way = {requester, own_hit ? own_way_hit[1] : new_cluster_way[1]};
-   assign held_global_way = encode8(global_hit ? way_hit[7:0] : new_global_way);
- 
--  // Report one error, an uncorrectable one first
-+  // Report one error, an uncorrectable one first. An early report names a
-+  // way of the level that blocks the read. When the global level blocks,
-+  // its lowest damaged way is already the lowest of all.
-   logic [3:0] error_way5;
- 
-   always_comb begin
-@@ -683,6 +716,9 @@
-         error_way5 = 4'(way);
-       end
-     end
-+    if (report_cluster && !report_global) begin
-+      error_way5 = {1'b1, requester, !own_uncorrectable[0]};
-+    end
-   end
- 
-   // Register the decision for P6
-@@ -717,7 +753,10 @@
+@@ -717,7 +750,12 @@
    logic                   global_victim6;
    logic                   corrected6;
    logic                   uncorrectable6;
 +  logic                   report6;
 +  logic                   report_again6;
++  logic                   report_cluster6;
++  logic                   cluster_way6;
    logic [3:0]             error_way6;
 +  logic [15:0]            disabled6;
    logic                   stage6_clk;
  
    sf_clock_gate u_stage6_gate (
-@@ -762,7 +801,10 @@
+@@ -762,7 +800,12 @@
      global_victim6 <= done && global_victim;
      corrected6 <= done && way_corrected != '0;
      uncorrectable6 <= done && way_uncorrectable != '0;
 +    report6 <= report;
 +    report_again6 <= report_again;
++    report_cluster6 <= report_cluster && !report_global;
++    cluster_way6 <= !own_uncorrectable[0];
      error_way6 <= error_way5;
 +    disabled6 <= disabled;
    end
  
    // Apply the retry to the invalidations in P6
-@@ -861,9 +903,15 @@
+@@ -861,10 +904,20 @@
    assign count_global_victim = valid6 && global_victim6;
    assign count_remote_snoop = valid6 && !retry6 && operation6.kind == OP_SNOOP;
    assign count_corrected = valid6 && corrected6;
 -  assign count_uncorrectable = valid6 && uncorrectable6;
 -  assign error_valid = valid6 && (corrected6 || uncorrectable6);
 -  assign error_uncorrectable = uncorrectable6;
+-  assign error_way = error_way6;
 +  // A request that has reported writes no record while its read still finds
 +  // an uncorrectable word. Its corrected words are still counted.
 +  logic record_again;
@@ -152,10 +158,15 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
 +  assign completion_error = valid6 && uncorrectable6;
 +  assign error_valid = valid6 && (report6 || record_again || (corrected6 && !uncorrectable6));
 +  assign error_uncorrectable = report6 || record_again;
-   assign error_way = error_way6;
++
++  // An early report names the lowest damaged way of the level that blocks
++  // the read. Only the cluster level needs a new choice, because the lowest
++  // damaged way of all is global whenever the global level blocks.
++  assign error_way = report_cluster6 ? {1'b1, operation6.cluster, cluster_way6} : error_way6;
    assign error_set = operation6.line[13:3];
  
-@@ -874,6 +922,7 @@
+   // Show the stages to ingress
+@@ -874,6 +927,7 @@
    assign stage6_free_seen = free_seen6 || retry_soon6;
    assign stage6_retry = retry6;
    assign stage6_damaged_pick = damaged_pick6;
@@ -163,7 +174,7 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
  
    // The way banks hold their flags until the next read is captured at the
    // end of P6, so the flags in P6 are still this operation's.
-@@ -892,6 +941,23 @@
+@@ -892,6 +946,27 @@
          assert (!(write_request[way] && !init_active && way_uncorrectable[way] && !(operation6.kind == OP_FLUSH && operation6.flush_way[way])))
            else $error("sf_filter_pipe: uncorrectable word in way %0d written back by an operation other than its flush", way);
        end
@@ -173,6 +184,10 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
 +        else $error("sf_filter_pipe: a try that does not wait reported an uncorrectable error");
 +      assert (!(valid6 && report_again6 && (!retry6 || retry_soon6 || report6 || !operation6.reported)))
 +        else $error("sf_filter_pipe: request of cluster %0d recorded again at a try that does not wait over damaged ways", operation6.cluster);
++
++      // Check that no read reaches P5 with a pick that is disabled there
++      assert (!(valid5 && is_read && ((victim_global5 & disabled[7:0]) != '0 || (victim_cluster5 & disabled[15:8]) != '0)))
++        else $error("sf_filter_pipe: read of cluster %0d reached P5 with a disabled victim pick", operation5.cluster);
 +
 +      // Check a read's victim where its take is final, against the
 +      // WAY_DISABLE value of P5 that disabled6 keeps for this check alone
@@ -280,7 +295,15 @@ diff -ruN a/rtl/sf_pkg.sv b/rtl/sf_pkg.sv
 diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
 --- a/rtl/sf_slice.sv
 +++ b/rtl/sf_slice.sv
-@@ -164,6 +164,9 @@
+@@ -149,6 +149,7 @@
+   logic [COUNT_WIDTH-1:0]          live_count;
+   logic [COUNT_WIDTH-1:0]          free_count;
+   logic [15:0]                     way_disable;
++  logic [15:0]                     way_disable_next;
+   logic                            scrub_enable;
+   logic [23:0]                     scrub_interval;
+   logic                            inject_armed;
+@@ -164,6 +165,9 @@
    logic                            count_remote_snoop;
    logic                            count_corrected;
    logic                            count_uncorrectable;
@@ -290,7 +313,7 @@ diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
    logic                            error_valid;
    logic                            error_uncorrectable;
    logic [3:0]                      error_way;
-@@ -190,6 +193,7 @@
+@@ -190,6 +194,7 @@
    logic                            stage6_retry;
    logic [15:0]                     stage6_damaged;
    logic                            stage6_damaged_pick;
@@ -298,7 +321,7 @@ diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
    logic [INDEX_WIDTH-1:0]          free_first;
    logic [INDEX_WIDTH-1:0]          free_second;
    logic [1:0]                      allocate;
-@@ -296,7 +300,7 @@
+@@ -296,7 +301,7 @@
    );
  
    always_ff @(posedge entry_error_clk) begin
@@ -307,7 +330,15 @@ diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
    end
  
    // Select by comparing each index, so that no index past the last entry
-@@ -390,7 +394,9 @@
+@@ -373,6 +378,7 @@
+     .flush_busy          (flush_busy),
+     .tracker_live        (5'(live_count)),
+     .way_disable         (way_disable),
++    .way_disable_next    (way_disable_next),
+     .scrub_enable        (scrub_enable),
+     .scrub_interval      (scrub_interval),
+     .inject_armed        (inject_armed),
+@@ -390,7 +396,9 @@
      .error_valid         (error_valid),
      .error_uncorrectable (error_uncorrectable),
      .error_way           (error_way),
@@ -318,7 +349,7 @@ diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
    );
  
    // Scrub and flush walker
-@@ -463,7 +469,9 @@
+@@ -463,7 +471,9 @@
      .stage6_free_seen   (stage6_free_seen),
      .stage6_retry       (stage6_retry),
      .stage6_damaged     (stage6_damaged),
@@ -329,15 +360,17 @@ diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
    );
  
    // Tracker
-@@ -549,6 +557,7 @@
+@@ -549,7 +559,9 @@
      .stage6_retry        (stage6_retry),
      .stage6_damaged      (stage6_damaged),
      .stage6_damaged_pick (stage6_damaged_pick),
 +    .stage6_report       (stage6_report),
      .way_disable         (way_disable),
++    .way_disable_next    (way_disable_next),
      .inject_armed        (inject_armed),
      .inject_double       (inject_double),
-@@ -573,6 +582,8 @@
+     .inject_way          (inject_way),
+@@ -573,6 +585,8 @@
      .count_remote_snoop  (count_remote_snoop),
      .count_corrected     (count_corrected),
      .count_uncorrectable (count_uncorrectable),
