@@ -232,20 +232,56 @@ diff -ruN a/rtl/sf_ingress.sv b/rtl/sf_ingress.sv
        end
      end
    end
-@@ -353,8 +357,10 @@
+@@ -341,6 +345,25 @@
+   assign retried = finished & {SOURCES{stage6_retry}};
+   assign disable_changed = disable_seen != way_disable;
+ 
++  // Wait for a free entry after a tracker match or a retry, unless one was
++  // freed while the operation was in flight. The next value keeps its own
++  // net, reset included, so that the functional ECO finds it in the layout.
++  (* keep *) logic [SOURCES-1:0] waiting_next;
++
++  always_comb begin
++    if (rst || free_event || disable_changed) begin
++      waiting_next = '0;
++    end
++    else begin
++      waiting_next = waiting
++                   | (killed & {SOURCES{kill_match && !stage2_free_seen}})
++                   | (retried & {SOURCES{!stage6_free_seen}});
++    end
++    if (!rx_valid) begin
++      waiting_next[SOURCE_LINK] = 1'b0;
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       busy <= '0;
+@@ -352,19 +375,9 @@
+       busy <= (busy | grant) & ~killed & ~finished;
        disable_seen <= way_disable;
  
-       // Wait for a free entry after a tracker match or a retry, unless one was
+-      // Wait for a free entry after a tracker match or a retry, unless one was
 -      // freed while the operation was in flight
 -      if (free_event || disable_changed) begin
-+      // freed while the operation was in flight. A clear of ERR_STATUS bit 1
-+      // also wakes them, so that a read waiting over damaged ways records
-+      // again.
-+      if (free_event || disable_changed || uncorrectable_clear) begin
-         waiting <= '0;
-       end
-       else begin
-@@ -391,6 +397,24 @@
+-        waiting <= '0;
+-      end
+-      else begin
+-        waiting <= waiting
+-                 | (killed & {SOURCES{kill_match && !stage2_free_seen}})
+-                 | (retried & {SOURCES{!stage6_free_seen}});
+-      end
+-      if (!rx_valid) begin
+-        waiting[SOURCE_LINK] <= 1'b0;
+-      end
++      // Wake every source when ERR_STATUS bit 1 is cleared, so that a read
++      // that waits over damaged ways records again
++      waiting <= waiting_next & ~{SOURCES{uncorrectable_clear}};
+ 
+       // Skip one slot after a set conflict
+       backoff <= (backoff & {SOURCES{!slot}}) | (killed & {SOURCES{!kill_match}});
+@@ -391,6 +404,24 @@
      end
    end
  
@@ -270,7 +306,7 @@ diff -ruN a/rtl/sf_ingress.sv b/rtl/sf_ingress.sv
    // Release the source once its operation has taken effect
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -478,6 +502,8 @@
+@@ -478,6 +509,8 @@
        for (int cluster = 0; cluster < 4; cluster++) begin
          assert (damaged_tries[cluster] <= 4'd10)
            else $error("sf_ingress: request of cluster %0d tried again at once after %0d damaged picks", cluster, damaged_tries[cluster]);
