@@ -78,19 +78,45 @@ lib = [
 start = "$start/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 # The patch sweeps the cells that drove only the changed registers' old
-# inputs (build/funceco/reports/removed_cells.txt): nine logic cells of
-# synthesis, and two hold buffers and four inverters that repair had added.
+# inputs, 41 in all, as build/funceco/reports/removed_cells.txt lists them:
+# 12 logic cells of synthesis and 21 buffers and 8 inverters of repair.
 except = [
+    "_40912_",
     "_40916_",
     "_40920_",
     "_40922_",
     "_40933_",
     "_57563_",
     "_57564_",
+    "_57565_",
+    "_57568_",
+    "_57624_",
+    "_57625_",
+    "_57626_",
+    "_57627_",
     "_61570_",
     "_61571_",
     "_61586_",
+    "hold16828",
+    "hold18494",
+    "hold18498",
+    "hold20118",
+    "hold20141",
+    "hold26597",
+    "hold26745",
+    "hold26874",
+    "hold26881",
+    "hold28713",
+    "hold28777",
+    "hold28873",
+    "hold28893",
+    "hold29004",
+    "hold29012",
+    "hold29042",
+    "hold29812",
+    "hold30235",
     "hold30427",
+    "hold30496",
     "hold30901",
     "rebuffer3263",
     "rebuffer3264",
@@ -98,10 +124,17 @@ except = [
     "rebuffer8261"
 ]
 
-# No cell of the kit-update layout moves
+# No cell of the kit-update layout moves, and the patch adds no more cells
+# than stated before its layout run: 135 from the patched synthesis (123
+# logic cells and 12 flip-flops, eco/func/patch_cones.py) and at most 15
+# buffers of repair
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 150
 
 # The early report of a read over damaged ways, without which the errors run
 # fails
