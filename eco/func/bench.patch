@@ -1,6 +1,6 @@
-diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
---- a/tb/sf_ref_model.sv
-+++ b/tb/sf_ref_model.sv
+diff -ruN a2/tb/sf_ref_model.sv b2/tb/sf_ref_model.sv
+--- a2/tb/sf_ref_model.sv
++++ b2/tb/sf_ref_model.sv
 @@ -56,6 +56,18 @@
    int error_reports;
    logic [31:0] last_report;
@@ -202,9 +202,9 @@ diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
    endfunction
  
    // Take the expected value when the read is sent, because reads and writes are served in order
-diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
---- a/tb/sf_tb.sv
-+++ b/tb/sf_tb.sv
+diff -ruN a2/tb/sf_tb.sv b2/tb/sf_tb.sv
+--- a2/tb/sf_tb.sv
++++ b2/tb/sf_tb.sv
 @@ -743,7 +743,7 @@
      int id_status;
      int id_count;
@@ -791,9 +791,9 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
    endtask
  
    // Random traffic
-diff -ruN a/tb/sf_tb_pkg.sv b/tb/sf_tb_pkg.sv
---- a/tb/sf_tb_pkg.sv
-+++ b/tb/sf_tb_pkg.sv
+diff -ruN a2/tb/sf_tb_pkg.sv b2/tb/sf_tb_pkg.sv
+--- a2/tb/sf_tb_pkg.sv
++++ b2/tb/sf_tb_pkg.sv
 @@ -56,6 +56,14 @@
    // run, for its first step and the STATUS reads that see its end
    localparam int FLUSH_RATE_MARGIN = 160;
@@ -806,6 +806,6 @@ diff -ruN a/tb/sf_tb_pkg.sv b/tb/sf_tb_pkg.sv
 +  // cover the read's P3 and P4 cycles with the link's crossing
 +  localparam int DISABLE_WINDOW = 8;
 +
-   // Least cycles between two flush operations, and the most after one that
-   // took effect while nothing else waited
-   localparam int FLUSH_SPACING = 8;
+   // Cycles from the walker's operation to its next, after a kill in P2, after
+   // one that reached P6 with ways left in its step, and after a step's last
+   localparam int FLUSH_AFTER_KILL = 4;
