@@ -1,6 +1,6 @@
-diff -ruN a2/tb/sf_ref_model.sv b2/tb/sf_ref_model.sv
---- a2/tb/sf_ref_model.sv
-+++ b2/tb/sf_ref_model.sv
+diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
+--- a/tb/sf_ref_model.sv
++++ b/tb/sf_ref_model.sv
 @@ -56,6 +56,18 @@
    int error_reports;
    logic [31:0] last_report;
@@ -202,9 +202,9 @@ diff -ruN a2/tb/sf_ref_model.sv b2/tb/sf_ref_model.sv
    endfunction
  
    // Take the expected value when the read is sent, because reads and writes are served in order
-diff -ruN a2/tb/sf_tb.sv b2/tb/sf_tb.sv
---- a2/tb/sf_tb.sv
-+++ b2/tb/sf_tb.sv
+diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
+--- a/tb/sf_tb.sv
++++ b/tb/sf_tb.sv
 @@ -743,7 +743,7 @@
      int id_status;
      int id_count;
@@ -687,28 +687,28 @@ diff -ruN a2/tb/sf_tb.sv b2/tb/sf_tb.sv
 +  endtask
 +
 +  // A WAY_DISABLE write that disables the only way that a read's victim
-+  // choice in P3 can pick: way 13 at the cluster level, global way 7 at the
-+  // global level. Every other way that the read could take holds a line
-+  // that another core of its cluster takes unique, with the INV not yet
-+  // acknowledged, so the tracker holds the way and the pick does not depend
-+  // on the victim turn. The write is stepped against the read over
-+  // DISABLE_WINDOW cycles, from two cycles behind it, so that some tries
-+  // take it in the read's P3 or P4 cycle. The read must either take the
-+  // free way before the write, or wait for a held entry and take its line
-+  // as a victim. It must never take the disabled way, which would count a
-+  // victim without a line and keep one line too many in the set.
++  // choice in P3 can pick. The level's other ways hold lines that another
++  // core of their cluster takes unique, with the INV not yet acknowledged,
++  // so the tracker holds them and the pick does not depend on the victim
++  // turn. The free way is the one that an EVICT has just emptied, and it
++  // steps over all sixteen ways. The write is sent from 0 to 3 cycles ahead
++  // of the read, so that some tries take it in the read's P3 or P4 cycle.
++  // The read must either take the free way before the write, or wait for a
++  // held entry and take its line as a victim. It must never take the
++  // disabled way, which would count a victim without a line and keep one
++  // line too many in the set.
 +  task automatic disable_window(bit global_level, int tries);
-+    int holders = global_level ? 7 : 1;
-+    int reader = global_level ? 3 : 2;
-+    int counter = global_level ? REG_CNT_GVICT : REG_CNT_CVICT;
-+    logic [31:0] ways = global_level ? 32'h0000_8000 : 32'h0000_0020;
 +    string level = global_level ? "global" : "cluster";
++    int lines_before = global_level ? 8 : 2;
++    int counter = global_level ? REG_CNT_GVICT : REG_CNT_CVICT;
 +    int victims = 0;
 +    for (int k = 0; k < tries && errors == 0; k++) begin
 +      int set = (global_level ? 1400 : 1200) + k;
-+      int lead = k % DISABLE_WINDOW - 2;
-+      logic [39:0] held [7];
-+      int unique_txn [7];
++      int free_way = global_level ? k % 8 : 8 + k % 8;
++      int lead = k / 8 % DISABLE_WINDOW;
++      int reader = global_level ? free_way / 2 : (free_way - 8) / 2;
++      logic [39:0] held [8];
++      int unique_txn [8];
 +      logic [39:0] line = make_line(set, 64'hE800 + k);
 +      logic [31:0] first_count;
 +      logic [31:0] last_count;
@@ -717,30 +717,28 @@ diff -ruN a2/tb/sf_tb.sv b2/tb/sf_tb.sv
 +      int txn;
 +      int id;
 +
-+      // Hold the other ways
-+      for (int n = 0; n < holders; n++) begin
++      // Fill the level, in way order, and empty the free way
++      for (int n = 0; n < lines_before; n++) begin
 +        held[n] = make_line(set, 64'hE000 + 16 * k + n);
 +        access(global_level ? n / 2 : reader, n % 2, OP_RD_S, held[n]);
 +      end
++      access(reader, free_way % 2, OP_EVICT, held[global_level ? free_way : free_way % 2]);
++
++      // Hold the other ways
 +      set_all_acks(100000, 100000);
 +      invs = u_ref.inv_total;
-+      for (int n = 0; n < holders; n++) unique_txn[n] = request(global_level ? n / 2 : reader, n % 2 + 2, OP_RD_U, held[n]);
-+      wait_invs(invs + holders);
++      for (int n = 0; n < lines_before; n++)
++        if (n != (global_level ? free_way : free_way % 2))
++          unique_txn[n] = request(global_level ? n / 2 : reader, n % 2 + 2, OP_RD_U, held[n]);
++      wait_invs(invs + lines_before - 1);
 +      cfg_read(counter, first_count);
 +      invs = u_ref.inv_total;
 +
-+      // Step the write against the read. The write crosses into clk and
-+      // so reaches the slice a few cycles after a read sent with it.
-+      if (lead < 0) begin
-+        txn = request(reader, 1, OP_RD_S, line);
-+        cycles(-lead);
-+        id = cfg_write_issue(REG_WAY_DISABLE, ways);
-+      end
-+      else begin
-+        id = cfg_write_issue(REG_WAY_DISABLE, ways);
-+        cycles(lead);
-+        txn = request(reader, 1, OP_RD_S, line);
-+      end
++      // Send the write ahead of the read. It crosses into clk, and so
++      // reaches the slice a few cycles after a read sent with it.
++      id = cfg_write_issue(REG_WAY_DISABLE, disable_bit(free_way));
++      cycles(lead);
++      txn = request(reader, free_way % 2, OP_RD_S, line);
 +      wait_response(id);
 +      cycles(40);
 +
@@ -748,7 +746,9 @@ diff -ruN a2/tb/sf_tb.sv b2/tb/sf_tb.sv
 +      // before it reaches the set
 +      set_all_acks(0, 8);
 +      for (int c = 0; c < 4; c++) release_acks(c, -1);
-+      for (int n = 0; n < holders; n++) wait_request(global_level ? n / 2 : reader, unique_txn[n], 400);
++      for (int n = 0; n < lines_before; n++)
++        if (n != (global_level ? free_way : free_way % 2))
++          wait_request(global_level ? n / 2 : reader, unique_txn[n], 400);
 +      wait_request(reader, txn, 400);
 +      cfg_write(REG_WAY_DISABLE, 32'h0);
 +      u_ref.flush_settled();
@@ -757,12 +757,12 @@ diff -ruN a2/tb/sf_tb.sv b2/tb/sf_tb.sv
 +
 +      // A victim removes a held line, and the free way keeps them all
 +      lines = global_level ? u_ref.lines_held_in_global(set) : u_ref.lines_held_in_set(reader, set);
-+      $display("[%0t] try %0d, write sent %0d cycles ahead of the read: %0d victims, %0d INVs, %0d lines in the set", $time,
-+               k, lead, last_count - first_count, u_ref.inv_total - invs, lines);
-+      if (last_count - first_count > 1 || lines + int'(last_count - first_count) != holders + 1
++      $display("[%0t] try %0d, way %0d disabled %0d cycles ahead of the read: %0d victims, %0d INVs, %0d lines in the set",
++               $time, k, free_way, lead, last_count - first_count, u_ref.inv_total - invs, lines);
++      if (last_count - first_count > 1 || lines + int'(last_count - first_count) != lines_before
 +          || u_ref.inv_total - invs != longint'(last_count - first_count))
-+        bench_error($sformatf("read beside a WAY_DISABLE write sent %0d cycles ahead of it: %0d victims, %0d INVs, %0d lines held in set %0d",
-+                              lead, last_count - first_count, u_ref.inv_total - invs, lines, set));
++        bench_error($sformatf("read beside a write that disables way %0d %0d cycles ahead of it: %0d victims, %0d INVs, %0d lines held in set %0d",
++                              free_way, lead, last_count - first_count, u_ref.inv_total - invs, lines, set));
 +      victims += int'(last_count - first_count);
 +    end
 +    $display("[%0t] %s level: %0d of %0d reads took a victim", $time, level, victims, tries);
@@ -785,15 +785,15 @@ diff -ruN a2/tb/sf_tb.sv b2/tb/sf_tb.sv
 +    // Step a way-disable write against a read at both levels
 +    $display("[%0t] phase disable window", $time);
 +    set_stalls(0, 0);
-+    disable_window(0, 4 * DISABLE_WINDOW);
-+    disable_window(1, 4 * DISABLE_WINDOW);
++    disable_window(0, 8 * DISABLE_WINDOW);
++    disable_window(1, 8 * DISABLE_WINDOW);
 +
    endtask
  
    // Random traffic
-diff -ruN a2/tb/sf_tb_pkg.sv b2/tb/sf_tb_pkg.sv
---- a2/tb/sf_tb_pkg.sv
-+++ b2/tb/sf_tb_pkg.sv
+diff -ruN a/tb/sf_tb_pkg.sv b/tb/sf_tb_pkg.sv
+--- a/tb/sf_tb_pkg.sv
++++ b/tb/sf_tb_pkg.sv
 @@ -56,6 +56,14 @@
    // run, for its first step and the STATUS reads that see its end
    localparam int FLUSH_RATE_MARGIN = 160;
@@ -802,9 +802,9 @@ diff -ruN a2/tb/sf_tb_pkg.sv b2/tb/sf_tb_pkg.sv
 +  // with the link up and the slice idle
 +  localparam int ERR_REPORT_CYCLES = 16;
 +
-+  // Cycles over which a way-disable write is stepped against a read, which
++  // Cycles over which a way-disable write is stepped ahead of a read, which
 +  // cover the read's P3 and P4 cycles with the link's crossing
-+  localparam int DISABLE_WINDOW = 8;
++  localparam int DISABLE_WINDOW = 4;
 +
    // Cycles from the walker's operation to its next, after a kill in P2, after
    // one that reached P6 with ways left in its step, and after a step's last
