@@ -7,8 +7,8 @@ diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
  
 +  // Reads taken over a level in which every way that could take the line is
 +  // damaged or disabled. Each must report at once, and one taken with the
-+  // link up and ERR_STATUS bit 1 clear is owed an ERR flit within
-+  // ERR_REPORT_CYCLES. A clear of bit 1 while such reads wait is owed a
++  // link up, a transmit credit held and ERR_STATUS bit 1 clear is owed an
++  // ERR flit within ERR_REPORT_CYCLES. A clear of bit 1 while such reads wait is owed a
 +  // record that names one of them.
 +  bit early_report [int];
 +  longint early_reports;
@@ -161,7 +161,7 @@ diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
 +    early_reports++;
 +    if (verbose) $display("[%0t] model: read txn %0d of cluster %0d must report the damaged ways of set %0d", $time,
 +                          key % 256, cluster, set);
-+    if (!status_uncorrectable && report_owed < 0 && ahead == 0 && sf_tb.u_link.up) begin
++    if (!status_uncorrectable && report_owed < 0 && ahead == 0 && sf_tb.u_link.up && sf_tb.u_link.tx_credits > 0) begin
 +      report_owed = ERR_REPORT_CYCLES;
 +      report_key = key;
 +      report_cycles = 0;
@@ -273,7 +273,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
      rsnp_error(fill[2], hit, error);
      if (hit || !error) bench_error($sformatf("RSNP in a set with every cluster way damaged: hit %0d error %0d", hit, error));
      expect_error_reports("remote snoop over damaged ways", 8);
-@@ -1913,6 +1915,495 @@
+@@ -1913,6 +1915,496 @@
      if (u_ref.copy_state(fill[2], 2, 2) != 1) bench_error("core 2.2 does not hold the line that waited over damaged ways");
      quiesce("every way of a cluster set damaged");
      expect_error_reports("every way of a cluster set damaged", 8);
@@ -624,8 +624,8 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +  endtask
 +
 +  // An fclk reset leaves the filters and the waiting reads alone. A report
-+  // made before it is not repeated, a record lost with the transmit buffer
-+  // is made again after a clear, and a report made while the link is down
++  // lost with the transmit buffer is made again after a clear, a report is
++  // not repeated across frst_n, and a report made while the link is down
 +  // leaves once the link is up.
 +  task automatic damaged_reads_and_frst();
 +    logic [39:0] line [2];
@@ -636,7 +636,22 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +    line[0] = make_line(540, 64'h7800);
 +    line[1] = make_line(542, 64'h7900);
 +    damage_cluster_set(2, 540, 64'h7A00);
-+    request_reporting(2, 0, OP_RD_S, line[0], txn[0]);
++
++    // With no transmit credit, the read's ERR flit waits in the transmit
++    // buffer and is lost when frst_n takes the link down. ERR_STATUS keeps
++    // the report, and a clear of bit 1 brings a record with its ERR flit.
++    $display("[%0t] phase report lost with the link", $time);
++    reports = u_link.error_reports;
++    hold_transmit();
++    txn[0] = request(2, 0, OP_RD_S, line[0]);
++    fcycles(60);
++    link_down_and_up(12);
++    expect_error_reports("report in the transmit buffer as the link went down", reports);
++    expect_error_status("report lost with the link", 1, 12, 540);
++    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h1, "CNT_UNCORR after the report was lost");
++    cfg_write(REG_ERR_STATUS, 32'h2);
++    expect_error_reports("clear after the report was lost", reports + 1);
++    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h1, "CNT_UNCORR after the record");
 +
 +    // Reset fclk alone while the read waits
 +    $display("[%0t] phase frst_n after the report", $time);
@@ -647,20 +662,6 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +    expect_error_status("read over damaged ways after frst_n", 1, 12, 540);
 +    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h1, "CNT_UNCORR after frst_n");
 +    expect_error_reports("frst_n after the report", reports);
-+
-+    // With no transmit credit, a clear of bit 1 makes the read record again
-+    // into the transmit buffer, and the link then goes down. ERR_STATUS
-+    // keeps the record, and the next clear brings another with its ERR flit.
-+    $display("[%0t] phase record lost with the link", $time);
-+    hold_transmit();
-+    void'(cfg_write_issue(REG_ERR_STATUS, 32'h2));
-+    fcycles(60);
-+    link_down_and_up(12);
-+    expect_error_reports("record in the transmit buffer as the link went down", reports);
-+    expect_error_status("record lost with the link", 1, 12, 540);
-+    cfg_write(REG_ERR_STATUS, 32'h2);
-+    expect_error_reports("clear after the record was lost", reports + 1);
-+    expect_register(REG_CNT_UNCORR, 32'hFFFF_FFFF, 32'h1, "CNT_UNCORR after the records");
 +
 +    // Clear way 12, so that the read completes and nothing waits
 +    recover_way(12, 2, txn[0]);
@@ -769,7 +770,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
    endtask
  
    // Ways disabled under traffic
-@@ -1925,7 +2416,7 @@
+@@ -1925,7 +2417,7 @@
      logic [39:0] full_set [$];
      int kept;
      int flush_cycles;
@@ -778,7 +779,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
  
      // Keep the slice bits nonzero, or a flush INV formed without them would pass
      if (slice_bits == 3'd0) slice_bits = 3'd5;
-@@ -2021,6 +2512,12 @@
+@@ -2021,6 +2513,12 @@
      cycles(1000);
      quiesce("traffic after enable");
  
