@@ -203,7 +203,7 @@ The layout was then taken back to the outline that the specification's die-area 
      - The own check takes both activities from the testbench, fails when one is missing, and reads the extracted wires. The hand-off quotes the sign-off command's power check on the load and idle windows of the bench, at TT.
      - runs/power_reconciliation.rst, and two bad cases in ``make check-cases`` (activity without the macros' read data, and without the clock gates' outputs).
 
-Release 1.1 changes how a read that waits over damaged ways reports its error. The cases below were worked through the changed rule and the patched RTL while the change was written, and were not reviewed again by anyone outside it. Runs named here that the release 1.0 bench does not have yet are listed as such.
+Release 1.1 changes how a read that waits over damaged ways reports its error. The cases below were worked through the changed rule and the patched RTL while the change was written, and were not reviewed again by anyone outside it. The runs named here are those of the release 1.1 bench (verification plan, Release 1.1 bench).
 
 .. list-table::
    :header-rows: 1
@@ -218,17 +218,17 @@ Release 1.1 changes how a read that waits over damaged ways reports its error. T
      - Both ways of cluster 2 in set 350 hold uncorrectable words and scrub is disabled. Core 2.2 reads a new line there. In release 1.0 the read waits without counting or recording, so no ``ERR`` flit is sent, cluster 2's later requests wait behind it, and nothing reports until another operation reads the set. In the ``errors`` run on release 1.0 the bench read ``ERR_STATUS`` as clear 2,000 cycles after the read was taken.
      - high
      - The try whose level has no eligible way, no way held by the tracker and an uncorrectable word reports at once. It counts in ``CNT_UNCORR`` and records ``ERR_STATUS``, so the adapter sees the ``ERR`` flit within 16 ``clk`` periods of the take cycle at an idle slice. On the patched RTL the ``errors`` run reads ``0x0015EC02`` there (way 12, set 350).
-     - ``+test=damaged_cluster``, not yet in the bench. The ``errors`` run checks the release 1.0 wait and fails on the patched RTL until the bench patch changes that phase.
+     - ``+test=errors``: the read over set 350 must give its ``ERR`` flit within 16 cycles of the take, naming way 12 of set 350, and so must the global-level read over set 520 later in the run. The configuration's fault ``no_early_report`` fails ``errors`` there.
    * - R28
      - Every global way of a set holds an uncorrectable word, none is held, and a read needs a new global entry. The read waits silently as in R27, and a cluster-level check alone would not report it.
      - high
      - The same rule applies to the global level, with its eight ways, held ways and uncorrectable words taken from this try's read.
-     - ``+test=damaged_global``, not yet in the bench.
+     - ``+test=errors``: the read of core 0.3 over the eight damaged global ways of set 520 must give its ``ERR`` flit within 16 cycles, naming global way 0, and completes once that way is recovered. ``+test=reset_clk`` repeats the global case in set 531 after ``rst_n``.
    * - R29
      - A request that reports at a try is tried again whenever a tracker entry is freed or ``WAY_DISABLE`` changes. Reporting at every try would count it many times, and again when it takes effect over the word that is still damaged.
      - high
      - Ingress keeps a reported flag for each cluster's request, the operation carries it, and a request that has reported neither counts nor records its uncorrectable error again. The flag is cleared only when the request takes effect and by a ``clk`` reset, not when ``WAY_DISABLE`` changes.
-     - Assertions in ``sf_ingress`` and ``sf_filter_pipe``, both seen to fire in the ``errors`` run on a copy that drops the flag from the report, and the ``CNT_UNCORR`` checks of ``+test=damaged_cluster`` and ``+test=damaged_global``, not yet in the bench.
+     - Assertions in ``sf_ingress`` and ``sf_filter_pipe``, both seen to fire in the ``errors`` run on a copy that drops the flag from the report, and the ``CNT_UNCORR`` checks of ``+test=errors``: three reads count 3, and tries, clears of bit 1 and each read's completion leave the count as it was. ``+test=reset_fclk`` checks the same across ``frst_n``.
    * - R30
      - Software clears ``ERR_STATUS`` bit 1 in the cycle in which a waiting read reports. The report wins and bit 1 stays set, so no ``ERR`` flit is sent, and the read does not report again.
      - medium
@@ -238,17 +238,17 @@ Release 1.1 changes how a read that waits over damaged ways reports its error. T
      - ``frst_n`` takes the link down while the ``ERR`` flit of a read's early report is in the transmit buffer. The flit is lost and the read has reported, so it waits with nothing more sent.
      - medium
      - None in the design. The count and the record stay, and the interface tells software to read ``ERR_STATUS`` after the link comes up.
-     - ``+test=damaged_reset_fclk``, not yet in the bench.
+     - ``+test=reset_fclk``: the read's ``ERR`` flit waits without a transmit credit and is lost with the link. No flit may arrive, ``ERR_STATUS`` keeps the report with one count, and a clear of bit 1 brings one record and its flit, uncounted.
    * - R32
      - ``rst_n`` falls while a read waits over damaged ways, after it has reported. A reported flag that survived the reset would keep the next request of the cluster from reporting.
      - medium
      - The flag is reset with ingress, and the port's buffer drops the request. The start-up write clears every damaged word.
-     - ``+test=damaged_reset_clk``, not yet in the bench.
+     - ``+test=reset_clk``: after ``rst_n`` drops a read that had reported, cluster 2's first read over damaged ways must report and count. A copy that keeps the flag through the reset fails there.
    * - R33
      - ``WAY_DISABLE`` is written in the cycle before a waiting read's report cycle, to start the flush that will clear a damaged way. The try decided without the change, and if ingress set the read waiting after the change was seen, the read would never be tried again once the way came back.
      - medium
      - None needed. Ingress sees the change in the first cycle of the new value, and a change in the try's P6 cycle or the cycle after clears the wait, so the read is tried again. The interface gives the cycles.
-     - ``+test=damaged_cluster``, not yet in the bench. No run places the write in those two cycles.
+     - Not covered. ``+test=errors`` and ``+test=reset_fclk`` recover each waiting read by ``WAY_DISABLE`` writes taken while it waits, but no run places a write in those two cycles.
 
 The rows below come from an independent review pass of the release 1.1 patch, made from the requirements, the interface specification and the patch alone, with no part in the change. It read the interface specification in full, the specification, and the patched RTL of the pipeline, ingress, tracker, back-invalidation engine, configuration block, scrub walker and transmit link, and worked each case cycle by cycle through that RTL. It ran the bench on the patched copy (``make func-sim``), where eleven runs pass and ``errors`` fails at the release 1.0 wait as R27 says, and ran directed cases in a scratch copy of the testbench that the repository does not keep. Each row says whether its case was demonstrated in those runs or argued from the RTL alone. The fixes were proposed there, and the fix column says how each was then applied to the patch.
 
@@ -265,16 +265,16 @@ The rows below come from an independent review pass of the release 1.1 patch, ma
      - Global way 0 and both ways of cluster 2 in set 360 hold uncorrectable words, scrub is off, and a global way is free. Core 2.2 reads a new line in set 360 and waits at the cluster level. Its try reports at once, but the record takes the lowest uncorrectable way of the sixteen, so ``ERR_STATUS`` and the ERR flit read ``0x00168002`` (global way 0, set 360), a way outside the level that blocks the read. You follow the recovery of the interface specification (Requests over damaged ways) and disable, flush and enable global way 0. The flush step counts and names way 0 again. The read then waits with bit 1 clear and no further ERR flit, because it has reported and nothing else reads the set, and ways 12 and 13 are never named. Argued from the RTL, the same happens beside any damaged global way or damaged way of a lower-numbered cluster, and to a read that waits at both levels.
      - high
      - Fixed in the patch at 91de731. The early report names the lowest uncorrectable way of the level that blocks the read, the global level when both levels block, and an operation that takes effect keeps the lowest uncorrectable way of the sixteen. With the fix of R41, a read that waits at both levels is named again at its cluster level once its global way is cleared and bit 1 is clear. The interface specification (Requests over damaged ways) gives the rule and the recovery by the named way.
-     - The review demonstrated the case in a directed run on the first patch. ``+test=damaged_way_choice``, not yet in the bench. A directed run of this case on the patched RTL of 91de731, in a scratch copy of the testbench that is not kept, read ``0x00168C02`` (way 12, set 360) with one count and one ``ERR`` flit, and the read completed once way 12 alone was disabled, flushed and enabled. The same run on the first patch read ``0x00168002`` and failed. No run covers a read that waits at both levels.
+     - The review demonstrated the case in a directed run on the first patch. ``+test=errors``: global way 0 and both ways of cluster 1 in set 360 are damaged, and the report of core 1.2's read there must leave ``ERR_STATUS`` at ``0x00168A02`` (way 10, set 360). The read completes once way 10 alone is recovered. On the first patch ``errors`` fails there, reading ``0x00168002``. No run covers a read that waits at both levels.
    * - R41
      - Both ways of cluster 2 in set 350, of cluster 3 in set 370 and of cluster 1 in set 380 hold uncorrectable words, and scrub is off. Reads of new lines from the three clusters, taken 40 cycles apart, each report once, and ``CNT_UNCORR`` reads 3. Only the first raises bit 1, so one ERR flit is sent (``0x0015EC02``, set 350), and ``ERR_STATUS`` keeps the last report (``0x0017CA02``, way 10, set 380). You read both and clear bit 1. Set 370 has then been named nowhere, the read of cluster 3 has reported, and in the next 8,000 cycles nothing more is sent while all three reads wait. Argued from the RTL, two reports are enough when bit 1 is still set from an earlier error.
      - medium
      - Fixed in the patch at 91de731, as proposed. A read that has reported records again, without counting, at a try that meets the early-report rule while bit 1 is clear in its report cycle (one new register, ``report_again6``), and a write that clears bit 1 wakes the waiting requests as a ``WAY_DISABLE`` change does. The count stays at one per request. Which waiting read records after a clear is free, and the arbiter can name the same read after several clears until its way is cleared, so the interface tells you to recover the named way and clear bit 1 until no ``ERR`` flit follows.
-     - The review demonstrated the case in a directed run on the first patch, with the figures given here. ``+test=damaged_many``, not yet in the bench. A directed run of this case on the patched RTL of 91de731 counted 3 with one ``ERR`` flit, and each of two clears of bit 1 was followed, 6 cycles after the write was taken, by a record and an ``ERR`` flit with ``CNT_UNCORR`` unchanged. Three rounds of recovering the named way and clearing bit 1 let all three reads complete, and the last clear sent no flit. The same run on the first patch got no flit after the clear and failed. The assertion in ``sf_filter_pipe`` on a repeated record fired on a copy that also repeats it when the read takes effect. No run places a clear in a report cycle.
+     - The review demonstrated the case in a directed run on the first patch, with the figures given here. ``+test=errors``: reads in sets 520, 500 and 360 count 3 with one ``ERR`` flit, each of two clears of bit 1 must bring one record and ``ERR`` flit that name a waiting read with ``CNT_UNCORR`` unchanged, and three rounds of recovering the named way and clearing bit 1 must let all three complete, with no flit after the last clear. Copies without the wake and the second record, and with the second record counted, fail ``errors``. The assertion in ``sf_filter_pipe`` on a repeated record fired on a copy that also repeats it when the read takes effect. No run places a clear in a report cycle.
    * - R42
      - Way 12 of cluster 2 in set 601 holds a line and way 13 is free. Core 2.1 reads a new line there, and a ``WAY_DISABLE`` write that disables way 13 is taken in the read's P4 cycle, two cycles before its P6. Victim choice in P3 used the old value and picked way 13. P5 sees way 13 disabled and no free way, so it takes that pick as a cluster victim although the way holds nothing. The slice writes the new line into the disabled way, counts ``CNT_CVICT``, allocates a cluster victim entry for the line with tag 0, and sends cluster 2 the ``INV`` ``0x0000000012CD0000``, which lists no core. The row on ``WAY_DISABLE`` in the interface specification (Requests over damaged ways) says that such a write is seen by the try, and release 1.0 behaves the same. Argued from the RTL only, a write taken in the P3 cycle has the same effect, and if a line with tag 0 is held in the set, the victim entry holds its global way, and the completion after the acknowledge clears the cluster's bit there while the cluster still holds the line. At the global level the same window takes a free way as a victim and counts a false ``CNT_GVICT``.
      - medium
      - Fixed in the patch at 91de731 at both levels, and reshaped at a7aff56. P5 decides the victim as release 1.0 does, and a pick that is disabled or holds no valid word in P5 makes the try retry at once through ``retry`` and ``retry_soon``. P6 then cancels its writes and invalidations as for any retry, and the try allocates, counts, reports and completes nothing. The first form put the test into the victim terms, which feed the way commands of all sixteen ways, and the functional ECO had to copy 86 changed register cones. The reshaped patch changes 26. An assertion in ``sf_filter_pipe`` checks in P6 that every victim that a read takes is valid and enabled by the value of its P5 cycle. Release 1.0's RTL and databases keep the fault, as the specification says.
-     - The review demonstrated the case in a directed run on the first patch and on release 1.0. ``+test=disable_window``, not yet in the bench. A directed run on the patched RTL of 91de731 stepped the read against the write in 48 tries at the cluster level and 64 at the global level, with the victim turn stepped. The write landed in P3 or P4 with the pick on the way that it disabled in four cluster tries (one in P3) and four global tries (all in P4). Each such read tried again at once and took a valid victim, ``CNT_CVICT`` or ``CNT_GVICT`` rose by exactly one in every try with the flush included, and the reference model found no ``INV`` without a core. The cluster run failed at its seventh try on the first patch, with an ``INV`` that lists no core, and the new assertion fired there on a copy without the P5 check. No global try hit P3. A directed run of the reshaped patch at a7aff56, again in a scratch copy, issued the read two or three cycles after the write's flit in 32 cluster tries (way 12 holding a line, way 13 disabled) and 64 global tries (ways 0 to 5 holding lines, ways 6 and 7 disabled). The write was taken in the read's P3 or P4 cycle in 27 cluster and 40 global tries, and in 22 and 16 of them P5 found the pick on the disabled, empty way. Each of them was in P3 again 6 cycles after its P5, wrote no way in P6, and then took a valid victim. ``CNT_CVICT`` or ``CNT_GVICT`` rose by exactly one in every try with the flush included, and the bench passed. On a copy without the retry term, the P6 assertion fired at the first such try of each run.
+     - The review demonstrated the case in a directed run on the first patch and on release 1.0. ``+test=way_disable``: 32 tries at each level send a write that disables the only way that a read's P3 pick can take, 0 to 3 cycles ahead of the read, with the way stepped over the eight cluster ways and the eight global ways. The victim count, the ``INV`` count and the lines kept in the set must agree, and the reference model fails an ``INV`` that lists no core. In a monitored copy of the seed 1 run, which is not kept, the write was taken in the read's P3 or P4 cycle with the pick on the disabled way in 38 of the 64 tries, 19 in each, and on every way at least once. The first patch, copies without the P5 mask at either level, and a copy with one bit of the mask stuck at 0 fail ``way_disable``.
 
 Smaller points that the plan carries: the kit's SRAM model ORs writes, so the project simulates the macro with its own model; cluster pins go on M6 because the outer macros block M1 to M4 along the west and east edges; supply pins run the full length of the M9 stripes, since feeding from the edges alone drops about 3.3%; each macro input needs one or two hold delay cells at the fast corner; the link budgets include the 38 ps uncertainty of ``fclk``.

@@ -63,7 +63,44 @@ The target passes on the released RTL. The table gives the runs of commit ff70f6
      - 3
      - 25
 
-On the release 1.1 copy (``make func-src``), built with the same checker from the copy's files, the four runs gave the same figures and passed. Of the runs that release 1.1 adds, ``damaged_reset_clk`` never writes ``WAY_DISABLE``, so the checker fails it for want of a flush. ``damaged_cluster``, ``damaged_global`` and ``damaged_reset_fclk`` stop at their first failed check, on ``ERR_STATUS`` and ``CNT_UNCORR`` after the early report, before they flush, and they fail in the same way in ``make func-sim`` at commit 2f2d8a6 without the checker. The checker therefore judged none of their flush operations.
+On the release 1.1 copy (``make func-src``), built with the same checker from the copy's files, ``reset_clk`` and ``protocol`` gave the same figures and passed at commit f811038. ``errors`` and ``way_disable`` carry the release 1.1 cases, which add the three one-way flushes of the recovery to ``errors`` and 64 flushes that the window stops early to ``way_disable``. ``reset_fclk`` flushes only in release 1.1, so it was run on the copy with ``FLUSH_CHECK_RUNS=reset_fclk``. All three passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 12 12 10 14 12 10
+
+   * - Run
+     - Flush operations
+     - Steps
+     - Sent back in P2
+     - Least gap (cycles)
+     - Issued when due
+     - Issued later
+     - Excused slots
+   * - ``errors``
+     - 26,624
+     - 12,288
+     - 0
+     - 6
+     - 26,617
+     - 1
+     - 1
+   * - ``way_disable``
+     - 6,721
+     - 4,670
+     - 3
+     - 4
+     - 6,010
+     - 642
+     - 644
+   * - ``reset_fclk``
+     - 4,096
+     - 4,096
+     - 0
+     - 8
+     - 4,093
+     - 1
+     - 1
 
 ``make sim-flush-case`` shows the flush check failing on bad inputs. Each case is a copy of the RTL with a script from ``tests/cases/`` applied to one file, and ``way_disable`` runs on it. For the first two, a second run with ``+flush_check_report`` must fail on the bench's own time for the opening one-way flush. The target fails if a run passes or gives another message.
 
@@ -168,32 +205,72 @@ Runs
 Release 1.1 bench
 -----------------
 
-Release 1.1 changes what a read over damaged ways reports (interface, Requests over damaged ways). Its bench is ``eco/func/bench.patch``, which ``make func-src`` applies to the copy of ``tb/`` after the RTL patch, so ``tb/`` keeps the behaviour of release 1.0. ``eco/func/bench_runs.txt`` lists the four runs that it adds, and ``make func-sim`` runs all sixteen on the copy.
+Release 1.1 changes what a read over damaged ways reports (interface, Requests over damaged ways). Its bench is ``eco/func/bench.patch``, which ``make func-src`` applies to the copy of ``tb/`` after the RTL patch, so ``tb/`` keeps the behaviour of release 1.0. The patch adds its cases to four of the twelve runs and adds no run, because the sign-off command takes at most twelve runs in ``design.json``, and a run kept outside them would be neither run by the ``bench`` check nor counted at ``--release``. ``eco/func/bench_runs.txt`` lists the runs that a patch adds, and it is empty for release 1.1. ``make func-sim`` runs the twelve on the copy.
 
-The patch brings the reference model to the new rule. A ``RD_S`` or ``RD_U`` is flagged when it is taken while every way of its cluster level, or every global way, is damaged or disabled, at least one of them is known to be damaged, no core of that level holds the line and no flush is running. Such a read must report at once. If no earlier request of its cluster is waiting, the link is up and ``ERR_STATUS`` bit 1 is clear, the model expects its ``ERR`` flit within ``ERR_REPORT_CYCLES`` (16) cycles of the cycle in which the read was taken, the interface's bound, and the flit must name the set and its lowest damaged way. The model counts the flagged reads, and each run compares the count and ``CNT_UNCORR`` with what it expects. A read whose level has a way held by the tracker is never flagged. The error bit of every ``CMP`` is checked as before. In the ``errors`` run, the read that waits over both damaged ways of cluster 2 now sends the eighth ``ERR`` flit at once, with ``ERR_STATUS`` naming way 12 of set 350, and the remote snoop that follows finds bit 1 set and sends none.
+The patch brings the reference model to the new rule. A ``RD_S`` or ``RD_U`` is flagged when it is taken while every way of its cluster level, or every global way, is damaged or disabled, at least one of them is known to be damaged, no core of that level holds the line and no flush is running. Such a read must report at once. If no earlier request of its cluster is waiting, the link is up, a transmit credit is held and ``ERR_STATUS`` bit 1 is clear, the model expects its ``ERR`` flit within ``ERR_REPORT_CYCLES`` (16) cycles of the take cycle, the interface's bound. The flit must name the set and the lowest damaged way of the level that blocks the read, which is the global level while that level blocks. A write that clears bit 1 while flagged reads wait is owed a record, and the next ``ERR`` flit must name one of those reads by the same rule. The runs compare the flagged count and ``CNT_UNCORR`` with what they expect. A read whose level has a way held by the tracker is never flagged. The error bit of every ``CMP`` is checked as before.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 14 64 22
 
    * - Run
-     - Sequence and checks
-   * - ``damaged_cluster``
-     - Scrub is off. Core 3.0 holds a line of set 500, and both ways of cluster 2 in that set are then damaged. ``RD_U`` of the line from core 2.2 must give its ``ERR`` flit within 16 cycles, with ``ERR_STATUS`` naming way 12 of set 500 and ``CNT_UNCORR`` at 1. Cluster 2's next request must wait behind it while cluster 3 goes on. ``ERR_STATUS`` bit 1 is then cleared and cluster victims of cluster 3 in another set free tracker entries, so the read is tried again, and ``ERR_STATUS`` and ``CNT_UNCORR`` must not change. Way 12 is cleared by setting its ``WAY_DISABLE`` bit, waiting for ``STATUS`` bit 1 to fall and clearing the bit. The read must then invalidate core 3.0 and complete with the error bit, and ``CNT_UNCORR`` must read 2 (the read once and the flush step of set 500). The tracker sends that ``CMP`` without reading the set again, so it counts nothing. An ``EVICT`` of the line by core 2.2 must then count, because the request that reported has gone. In set 510, way 0 of cluster 1 is damaged and way 1 is held by an ``RD_U`` waiting for an acknowledge that cluster 1 holds back. A read of a new line there must wait 300 cycles with no report, no count and no ``ERR`` flit while entries are freed. Once the acknowledge is released, both requests must complete, and ``CNT_UNCORR`` must read 2 (the read once, and the completion of the cluster victim that it takes in way 1).
-   * - ``damaged_global``
-     - Scrub is off. All eight global ways of set 520 are damaged, each as an ``EVICT`` frees the entry, so no level holds a valid entry. ``RD_S`` of a new line from core 1.3 must give its ``ERR`` flit within 16 cycles, with ``ERR_STATUS`` naming way 0 of set 520 and ``CNT_UNCORR`` at 1, while cluster 2 goes on. Tries after bit 1 is cleared must not report. Global way 3 is then cleared by the same procedure, and the read must complete with the error bit, with ``CNT_UNCORR`` at 2 (the read once and its flush step).
-   * - ``damaged_reset_clk``
-     - A read of cluster 2 reports over both damaged ways of set 530, and ``rst_n`` alone is then asserted while it waits, with stale acknowledges and link flits during the reset. A read of the same line from core 0.0, presented throughout, must be taken in the first ready cycle after the start-up write and complete without the error bit. ``ERR_STATUS`` and ``CNT_UNCORR`` must read zero, no ``ERR`` flit may follow, and a read of cluster 1 in the cleared set must count nothing. Clusters 0, 1 and 3 then damage all global ways of set 531, and the first request of cluster 2 after the reset, a read of a new line there, must report at once. That shows that the reset cleared the fact that the dropped read had reported.
-   * - ``damaged_reset_fclk``
-     - A read of cluster 2 reports over set 540, and ``frst_n`` alone is then asserted. The read must still wait, ``ERR_STATUS`` and ``CNT_UNCORR`` must keep the report, and no second ``ERR`` flit may come. With the link down, a read of cluster 1 over both damaged ways of set 542 must send no ``ERR`` flit, and must send one once the link is up, with ``ERR_STATUS`` naming way 10 of set 542. Clearing way 0 of both clusters then lets both reads complete with the error bit. ``CNT_UNCORR`` must read 5: the second read once and four flush operations, one for each disabled way in each of the two sets.
+     - Release 1.1 cases, after the run's release 1.0 sequence unless stated
+     - Bounds
+   * - ``errors``
+     - In the last release 1.0 case, the read of core 2.2 over both damaged ways of cluster 2 in set 350 must give its ``ERR`` flit at once, with ``ERR_STATUS`` naming way 12 of set 350, and the remote snoop that follows finds bit 1 set and sends none. The slice is then reset, which clears every damaged word. Core 3.0 holds a line of set 500, and the run damages all eight global ways of set 520, both ways of cluster 2 in set 500, and both ways of cluster 1 and global way 0 in set 360. ``RD_S`` of a new line by core 0.3 in set 520 must give its ``ERR`` flit at once, naming global way 0 of set 520, while cluster 2 goes on. ``RD_U`` of the held line by core 2.2 and ``RD_S`` of a new line by core 1.2 in set 360 then report while bit 1 is set, so ``CNT_UNCORR`` reads 3 after one ``ERR`` flit, and ``ERR_STATUS`` keeps the last report, which must name way 10 of set 360 and not global way 0 (R40). Cluster 2's next request waits behind its read while cluster 3 goes on, and tries woken by freed entries change nothing. Each of two clears of bit 1 must bring one ``ERR`` flit that names a waiting read, with ``ERR_STATUS`` equal to it and ``CNT_UNCORR`` unchanged (R41). Three times, the way that the last ``ERR`` flit names is then disabled until ``STATUS`` bit 1 falls and enabled again. The flush must add one count for each set that holds a damaged word, the named read must complete with neither a count nor a record while the others still wait, and a clear of bit 1 must bring one ``ERR`` flit while a read waits and none after the last. The ``RD_U`` must have invalidated core 3.0, and an ``EVICT`` in set 500 must then count. Last, way 0 of cluster 1 in set 510 is damaged and way 1 is held by an ``RD_U`` waiting for a held acknowledge. A read of a new line there must wait 300 cycles with no report, count or ``ERR`` flit, and must count twice (the read and its victim's completion) once the acknowledge is released.
+     - ``ERR`` flit within 16 cycles of the take. Each flush within 2048 x 8 + 1000 cycles, each read within 400 cycles of its way's enable. ``ERR`` flits are counted 40 ``fclk`` cycles after each step.
+   * - ``reset_clk``
+     - A read of cluster 2 reports at once over both damaged ways of set 530, and ``rst_n`` alone is asserted while it waits, with stale acknowledges and link flits during the reset. A read of the same line from core 0.0, presented throughout, must be taken in the first ready cycle after the start-up write and complete without the error bit. ``ERR_STATUS`` and ``CNT_UNCORR`` must read zero, no ``ERR`` flit may follow, and a read of cluster 1 in the cleared set must count nothing. Clusters 0, 1 and 3 then damage all global ways of set 531, and cluster 2's first request after the reset, a read of a new line there, must report at once and count (R32). A clear of bit 1 must then bring one record, uncounted. The run ends with that read waiting.
+     - ``ERR`` flit within 16 cycles of the take. Read after the reset within 2000 cycles.
+   * - ``reset_fclk``
+     - Both ways of cluster 2 in set 540 are damaged, and a read of cluster 2 reports while the adapter grants no transmit credit, so its ``ERR`` flit waits in the transmit buffer. ``frst_n`` alone then takes the link down. No ``ERR`` flit may arrive, ``ERR_STATUS`` must keep way 12 of set 540 and ``CNT_UNCORR`` 1, and a clear of bit 1 must bring one record and its ``ERR`` flit, uncounted (R31). A second ``frst_n`` while the read waits must change nothing. Way 12 is then recovered as in ``errors``, and the read must complete without counting. With the link down, a read of cluster 1 over both damaged ways of set 542 must send no ``ERR`` flit, and must send one once the link is up, naming way 10 of set 542, before way 10 is recovered the same way.
+     - Each flush within 2048 x 8 + 1000 cycles, each read within 400 cycles of its way's enable.
+   * - ``way_disable``
+     - 32 tries at each level step a ``WAY_DISABLE`` write against a read whose victim pick in P3 can only be the way that the write disables (R42). Each try fills a level of a new set in way order, empties one way by an ``EVICT``, and has every other line taken unique by another core of its cluster with the ``INV`` not acknowledged, so the tracker holds those ways. The emptied way steps over the eight cluster ways and the eight global ways, and the write is sent 0 to 3 cycles ahead of the read (``DISABLE_WINDOW``, 4). The read must either take the free way before the write, with no victim, or wait for a held entry and take its line as a victim. ``CNT_CVICT`` or ``CNT_GVICT`` must rise by at most one, by exactly the ``INV`` count of the try, and by the number of lines that the set lost. A read that took the disabled way would count a victim with no ``INV`` or with one that lists no core, and keep one line too many.
+     - Each read within 400 cycles of the acknowledges' release.
 
-The sign-off command takes at most twelve runs in ``design.json``, and release 1.0 has twelve, so a release 1.1 configuration that adds the four runs to that list fails its ``design`` check. The configuration can carry them as an extra bench of ``sf_tb`` instead, which coverage and mutants count but a ``--release`` run does not.
+Each of these checks was seen to fail on a copy of the patched RTL made for it, which the repository does not keep, with the bench as committed. Where a copy breaks the choice of a victim, the assertions on a read's victim pick in ``sf_filter_pipe`` were taken out of it too, so that the bench's own checks are the ones judged.
 
-``tests/faults/no_early_report.patch`` is the fault of the release 1.1 configuration. It applies to the copy in ``build/func/src`` and takes the early report out of the read's decision, so a read over damaged ways reports only when it takes effect, as in release 1.0. Each of the four new runs fails on it because no ``ERR`` flit comes within 16 cycles, and so does ``errors``, where the model expects the flit of the read over set 350. With the four runs in an extra bench, the sign-off ``bench`` check runs only the twelve, so the fault names ``errors``.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
 
-The runs above were made before the RTL patch of release 1.1 was committed, on a copy of the RTL changed by hand to the rule, with the bench patch of commit 71d1c55. All sixteen runs passed there, and the ``ERR`` flit came 12 or 13 cycles after the read was taken. On an earlier version of the change, in which a request that had reported set no error flag in its tracker entry, ``damaged_cluster`` failed on the ``CMP`` of the waiting ``RD_U`` (``has the error bit clear, but its set holds an uncorrectable word``). Two copies whose ingress kept the reported flag after the request took effect, or through ``rst_n``, failed ``damaged_cluster`` and ``damaged_reset_clk``.
+   * - Copy of the RTL
+     - Run
+     - First failure
+   * - ``tests/faults/no_early_report.patch``: no report before the read takes effect
+     - ``errors``
+     - ``no ERR flit 17 cycles after the read of line 0003188af5 was taken, bound 16`` (set 350)
+   * - The first RTL patch, before the fixes of R40 to R42
+     - ``errors``
+     - ``last of three reads over damaged ways: ERR_STATUS reads 00168002, expected way 10 set 360``
+   * - The first RTL patch
+     - ``way_disable``
+     - ``INV to cluster 0 for line 000000258d lists no core``
+   * - No wake on a clear of bit 1 and no second record
+     - ``errors``
+     - ``clear of bit 1 while three reads wait: 11 ERR flits so far, expected 12``
+   * - A second record counted
+     - ``errors``
+     - ``CNT_UNCORR after a clear of bit 1: ... read 00000004, expected 00000003``
+   * - The reported flag kept through ``rst_n``
+     - ``reset_clk``
+     - ``CNT_UNCORR after the read reported after rst_n: ... read 00000000, expected 00000001``
+   * - No P5 mask of a disabled victim pick
+     - ``way_disable``
+     - ``INV to cluster 0 for line 000000258d lists no core``
+   * - No P5 mask at the global level alone
+     - ``way_disable``
+     - ``read beside a write that disables way 0 0 cycles ahead of it: 1 victims, 0 INVs, 8 lines held in set 1400``
+   * - ``disabled_next[11]`` stuck at 0, the surviving mutant of an earlier sign-off run
+     - ``way_disable``
+     - ``INV to cluster 1 for line 000000259d lists no core``
 
-The sign-off command was run on that copy with ``--only bench,coverage,mutants,faults``, the twelve runs in ``design.json`` and the four new ones as an extra bench. It gave:
+The bench cannot see in which cycle the slice takes a ``WAY_DISABLE`` write. A copy of the bench with a monitor bound into the slice, which the repository does not keep, counted the ``way_disable`` tries of seed 1 in which the write was taken in the read's P3 or P4 cycle with the pick on the way that it disables: 38 of the 64 (19 in P3 and 19 in P4), and at least one on each of the sixteen ways. Seeds 2 and 3, whose ``fclk`` phase differs, gave 34 and 34.
+
+In the sign-off ``bench`` check, each ``ERR`` flit that a read owes came 12 or 13 cycles after the take, and the runs with release 1.1 cases took 3.8 s (``errors``), 1.4 s (``way_disable``), 0.8 s (``reset_fclk``) and 0.3 s (``reset_clk``) in Verilator. In ``errors`` the three rounds of recovery cleared the read over set 520, then set 360, then set 500, and in ``way_disable`` 27 of the 32 cluster tries and 30 of the 32 global tries took a victim.
+
+The sign-off command was run on the merged patch of commit f811038 with ``--only design,bench,coverage,mutants,faults``:
 
 .. list-table::
    :header-rows: 1
@@ -201,18 +278,18 @@ The sign-off command was run on that copy with ``--only bench,coverage,mutants,f
 
    * - Check
      - Result
+   * - ``design``
+     - 14 of 14 items, the twelve runs of ``design.json``
    * - ``bench``
      - the twelve runs passed
    * - ``coverage``
-     - lines 99.4% (930 of 936), branches 98.6% (340 of 345)
+     - lines 99.4% (938 of 944), branches 98.6% (344 of 349), no exclusion
    * - ``mutants``
-     - 30 of 30 and 20 of 20 in control logic caught. None of the 50 was drawn in the logic of the early report.
+     - 30 of 30, and 20 of 20 in control logic, caught. ``disabled_next[11]`` stuck at 0 was caught by ``way_disable``.
    * - ``faults``
-     - ``no_early_report`` caught by ``errors``
+     - ``no_early_report`` caught by ``errors`` (``no ERR flit 17 cycles after the read of line 0003188af5 was taken``)
 
-This was not a sign-off of release 1.1, whose RTL patch was not final.
-
-On the committed RTL patch, at 91de731 and at a7aff56 alike, ``make func-sim`` passes thirteen of the sixteen runs. ``damaged_cluster`` and ``damaged_global`` fail on ``ERR_STATUS after the read was tried again`` (``001f4c02`` and ``00208002``), because the bench patch still expects a read that has reported to record nothing after bit 1 is cleared, which was the rule before case R41 of the design review. ``damaged_reset_fclk`` fails with ``report made while the link was down: 3 ERR flits so far, expected 4``, which has not been diagnosed. The three runs stay listed as misses until the bench patch follows R41.
+This was not a sign-off of release 1.1. An earlier run of the same checks, before the ``way_disable`` window stepped over every way, left one mutant alive, ``disabled_next[11]`` stuck at 0 in the P5 pick mask, because the window then tried way 13 and global way 7 alone.
 
 Decisions
 ---------
@@ -231,6 +308,6 @@ The interface specification leaves the following open. The bench decides them as
 What is not checked
 -------------------
 
-The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. In release 1.0, a request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. The release 1.1 bench tests both levels. It does not test a global level whose only undamaged way is held by the tracker, a level in which every way is disabled or held with none damaged, or the races that the interface lists for the report cycle (writes of ``ERR_STATUS``, ``CNT_UNCORR`` and ``WAY_DISABLE`` there, and a scrub step in the set). A try at once after a damaged victim pick must not report early, but a report at that try and one a slot later at the next try count the same, so the ports cannot tell them apart. The ``ERR`` flit's time is checked only with the slice idle and a transmit credit held. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
+The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. In release 1.0, a request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. The release 1.1 bench tests both levels. It does not test a global level whose only undamaged way is held by the tracker, a level in which every way is disabled or held with none damaged, a read that waits at both levels, or the races that the interface lists for the report cycle (writes of ``ERR_STATUS``, ``CNT_UNCORR`` and ``WAY_DISABLE`` there, and a scrub step in the set). A try at once after a damaged victim pick must not report early, but a report at that try and one a slot later at the next try count the same, so the ports cannot tell them apart. The ``ERR`` flit's time is checked only with the slice idle and a transmit credit held, and the flit that follows a clear of bit 1 is counted but not timed. Which ``way_disable`` tries take the write in the read's P3 or P4 cycle rests on the monitored copy described under Release 1.1 bench. A change of the pipeline's or the link's timing can move every try out of that window without failing a run, so the count should be taken again after such a change. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
 
 The flush check is not part of the sign-off bench, because its checker reaches inside the design. No run has a flush operation tried again in P6, so that row of the interface's flush table is checked by no run, and only ``way_disable`` sends flush operations back in P2 (three times). The time from a ``WAY_DISABLE`` write to the first flush operation is not specified and not checked. No run disables a way while a flush runs, so the restart at set 0 is not checked either. The checker takes its excuses from the grant, the space check and the waiting flag of ingress, so a fault that holds the walker back for space that it has, or for an entry that it does not need, is excused and not caught.
