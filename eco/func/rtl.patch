@@ -46,17 +46,18 @@ diff -ruN a/rtl/sf_config.sv b/rtl/sf_config.sv
 diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
 --- a/rtl/sf_filter_pipe.sv
 +++ b/rtl/sf_filter_pipe.sv
-@@ -22,7 +22,9 @@
+@@ -22,7 +22,10 @@
    output logic                        stage6_retry,
    output logic [15:0]                 stage6_damaged,
    output logic                        stage6_damaged_pick,
 +  output logic                        stage6_report,
++  output logic                        stage6_stale,
    input  logic [15:0]                 way_disable,
 +  input  logic [15:0]                 way_disable_next,
    input  logic                        inject_armed,
    input  logic                        inject_double,
    input  logic [3:0]                  inject_way,
-@@ -46,6 +48,8 @@
+@@ -46,6 +49,8 @@
    output logic                        count_remote_snoop,
    output logic                        count_corrected,
    output logic                        count_uncorrectable,
@@ -65,16 +66,18 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
    output logic                        error_valid,
    output logic                        error_uncorrectable,
    output logic [3:0]                  error_way,
-@@ -285,11 +289,21 @@
+@@ -285,11 +290,25 @@
    logic [3:0] cluster_bit;
    logic [3:0] core_bit;
  
 +  // Drop a read's victim pick that WAY_DISABLE disables in P5. A write taken
-+  // in P3 or P4 comes after the pick, and the read must decide with the value
-+  // in force in P5, which then finds the level without that candidate. A
-+  // flush keeps its way, which is always disabled.
++  // in P3 or P4 comes after the pick, and the read must not take the way, so
++  // P5 finds the level without it. A flush keeps its way, which is always
++  // disabled. The pick as made is kept beside it for P5.
 +  logic [15:0] disabled_next;
 +  logic        read4;
++  logic [7:0]  pick_global5;
++  logic [7:0]  pick_cluster5;
 +
 +  assign disabled_next = ways_from_disable(way_disable_next);
 +  assign read4 = operation4.kind == OP_READ_SHARED || operation4.kind == OP_READ_UNIQUE;
@@ -86,13 +89,26 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
 -    victim_cluster5 <= victim_cluster4;
 +    victim_global5 <= victim_global4 & ~(disabled_next[7:0] & {8{read4}});
 +    victim_cluster5 <= victim_cluster4 & ~(disabled_next[15:8] & {8{read4}});
++    pick_global5 <= victim_global4;
++    pick_cluster5 <= victim_cluster4;
      is_read <= operation4.kind == OP_READ_SHARED || operation4.kind == OP_READ_UNIQUE;
      is_unique <= operation4.kind == OP_READ_UNIQUE;
      is_evict <= operation4.kind == OP_EVICT;
-@@ -579,6 +593,25 @@
+@@ -579,6 +598,36 @@
    assign global_victim = read_global_victim || flush_global_victim;
    assign cluster_victim = read_cluster_victim || flush_cluster_victim;
  
++  // A level whose pick was dropped is stuck only for that reason, unless the
++  // pick was damaged, which P5 never takes. Such a try is tried again at once
++  // and reports nothing, and the next try decides.
++  logic [7:0] dropped_global;
++  logic [7:0] dropped_cluster;
++  logic       stale;
++
++  assign dropped_global = pick_global5 & ~victim_global5 & ~way_uncorrectable[7:0];
++  assign dropped_cluster = pick_cluster5 & ~victim_cluster5 & ~way_uncorrectable[15:8];
++  assign stale = (global_stuck && dropped_global != '0) || (cluster_stuck && dropped_cluster != '0);
++
 +  // Report at this try when the level that needs the new entry is left with
 +  // damaged and disabled ways only. Scrub may be off, so nothing else would
 +  // read the set while the read waits. A held way is left to the tracker.
@@ -115,10 +131,12 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
    // Invalidate victims
    logic [3:0]      invalidate_global;
    logic [3:0][3:0] global_cores;
-@@ -717,7 +750,12 @@
+@@ -717,7 +766,14 @@
    logic                   global_victim6;
    logic                   corrected6;
    logic                   uncorrectable6;
++  logic                   stale6;
++  logic                   damaged_stale6;
 +  logic                   report6;
 +  logic                   report_again6;
 +  logic                   report_cluster6;
@@ -128,12 +146,14 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
    logic                   stage6_clk;
  
    sf_clock_gate u_stage6_gate (
-@@ -762,7 +800,12 @@
+@@ -762,7 +818,14 @@
      global_victim6 <= done && global_victim;
      corrected6 <= done && way_corrected != '0;
      uncorrectable6 <= done && way_uncorrectable != '0;
-+    report6 <= report;
-+    report_again6 <= report_again;
++    stale6 <= stale;
++    damaged_stale6 <= stale && damaged_pick;
++    report6 <= report && !stale;
++    report_again6 <= report_again && !stale;
 +    report_cluster6 <= report_cluster && !report_global;
 +    cluster_way6 <= !own_uncorrectable[0];
      error_way6 <= error_way5;
@@ -141,7 +161,7 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
    end
  
    // Apply the retry to the invalidations in P6
-@@ -861,10 +904,20 @@
+@@ -861,10 +924,20 @@
    assign count_global_victim = valid6 && global_victim6;
    assign count_remote_snoop = valid6 && !retry6 && operation6.kind == OP_SNOOP;
    assign count_corrected = valid6 && corrected6;
@@ -166,15 +186,19 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
    assign error_set = operation6.line[13:3];
  
    // Show the stages to ingress
-@@ -874,6 +927,7 @@
+@@ -872,8 +945,10 @@
+   assign stage_operation = {operation6, operation5, operation4, operation3, operation2};
+   assign stage2_free_seen = free_seen2;
    assign stage6_free_seen = free_seen6 || retry_soon6;
++  assign stage6_stale = stale6;
    assign stage6_retry = retry6;
-   assign stage6_damaged_pick = damaged_pick6;
+-  assign stage6_damaged_pick = damaged_pick6;
++  assign stage6_damaged_pick = damaged_pick6 || damaged_stale6;
 +  assign stage6_report = report6;
  
    // The way banks hold their flags until the next read is captured at the
    // end of P6, so the flags in P6 are still this operation's.
-@@ -892,6 +946,27 @@
+@@ -892,6 +967,29 @@
          assert (!(write_request[way] && !init_active && way_uncorrectable[way] && !(operation6.kind == OP_FLUSH && operation6.flush_way[way])))
            else $error("sf_filter_pipe: uncorrectable word in way %0d written back by an operation other than its flush", way);
        end
@@ -188,6 +212,8 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
 +      // Check that no read reaches P5 with a pick that is disabled there
 +      assert (!(valid5 && is_read && ((victim_global5 & disabled[7:0]) != '0 || (victim_cluster5 & disabled[15:8]) != '0)))
 +        else $error("sf_filter_pipe: read of cluster %0d reached P5 with a disabled victim pick", operation5.cluster);
++      assert (!(valid6 && stale6 && (!retry6 || report6 || report_again6)))
++        else $error("sf_filter_pipe: a try with a dropped victim pick took effect or reported");
 +
 +      // Check a read's victim where its take is final, against the
 +      // WAY_DISABLE value of P5 that disabled6 keeps for this check alone
@@ -205,18 +231,19 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
 diff -ruN a/rtl/sf_ingress.sv b/rtl/sf_ingress.sv
 --- a/rtl/sf_ingress.sv
 +++ b/rtl/sf_ingress.sv
-@@ -56,7 +56,9 @@
+@@ -56,7 +56,10 @@
    input  logic                             stage6_free_seen,
    input  logic                             stage6_retry,
    input  logic [15:0]                      stage6_damaged,
 -  input  logic                             stage6_damaged_pick
 +  input  logic                             stage6_damaged_pick,
 +  input  logic                             stage6_report,
++  input  logic                             stage6_stale,
 +  input  logic                             uncorrectable_clear
  );
  
    // Alternate issue and idle cycles so that reads and writes keep their
-@@ -192,6 +194,7 @@
+@@ -192,6 +195,7 @@
    // Ways that each cluster's request found damaged at its earlier tries,
    // global ways 7:0 and the cluster's own pair above them
    logic [3:0][9:0] damaged_ways;
@@ -224,7 +251,7 @@ diff -ruN a/rtl/sf_ingress.sv b/rtl/sf_ingress.sv
  
    // Select the operation. Every term is zero without a grant, so the tracker
    // compare behind it stays still at idle.
-@@ -222,6 +225,7 @@
+@@ -222,6 +226,7 @@
          issue_operation.id = pending_data[cluster][11:4];
          issue_operation.line = pending_data[cluster][51:12];
          issue_operation.damaged_ways = damaged_ways[cluster];
@@ -232,7 +259,7 @@ diff -ruN a/rtl/sf_ingress.sv b/rtl/sf_ingress.sv
        end
      end
    end
-@@ -341,6 +345,25 @@
+@@ -341,6 +346,25 @@
    assign retried = finished & {SOURCES{stage6_retry}};
    assign disable_changed = disable_seen != way_disable;
  
@@ -258,7 +285,7 @@ diff -ruN a/rtl/sf_ingress.sv b/rtl/sf_ingress.sv
    always_ff @(posedge clk) begin
      if (rst) begin
        busy <= '0;
-@@ -352,19 +375,9 @@
+@@ -352,19 +376,10 @@
        busy <= (busy | grant) & ~killed & ~finished;
        disable_seen <= way_disable;
  
@@ -276,12 +303,13 @@ diff -ruN a/rtl/sf_ingress.sv b/rtl/sf_ingress.sv
 -        waiting[SOURCE_LINK] <= 1'b0;
 -      end
 +      // Wake every source when ERR_STATUS bit 1 is cleared, so that a read
-+      // that waits over damaged ways records again
-+      waiting <= waiting_next & ~{SOURCES{uncorrectable_clear}};
++      // that waits over damaged ways records again. A try whose victim pick
++      // was dropped is tried again at once.
++      waiting <= waiting_next & ~{SOURCES{uncorrectable_clear}} & ~(retried & {SOURCES{stage6_stale}});
  
        // Skip one slot after a set conflict
        backoff <= (backoff & {SOURCES{!slot}}) | (killed & {SOURCES{!kill_match}});
-@@ -391,6 +404,24 @@
+@@ -391,6 +406,24 @@
      end
    end
  
@@ -306,7 +334,7 @@ diff -ruN a/rtl/sf_ingress.sv b/rtl/sf_ingress.sv
    // Release the source once its operation has taken effect
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -478,6 +509,8 @@
+@@ -478,6 +511,8 @@
        for (int cluster = 0; cluster < 4; cluster++) begin
          assert (damaged_tries[cluster] <= 4'd10)
            else $error("sf_ingress: request of cluster %0d tried again at once after %0d damaged picks", cluster, damaged_tries[cluster]);
@@ -349,15 +377,16 @@ diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
    logic                            error_valid;
    logic                            error_uncorrectable;
    logic [3:0]                      error_way;
-@@ -190,6 +194,7 @@
+@@ -190,6 +194,8 @@
    logic                            stage6_retry;
    logic [15:0]                     stage6_damaged;
    logic                            stage6_damaged_pick;
 +  logic                            stage6_report;
++  logic                            stage6_stale;
    logic [INDEX_WIDTH-1:0]          free_first;
    logic [INDEX_WIDTH-1:0]          free_second;
    logic [1:0]                      allocate;
-@@ -296,7 +301,7 @@
+@@ -296,7 +302,7 @@
    );
  
    always_ff @(posedge entry_error_clk) begin
@@ -366,7 +395,7 @@ diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
    end
  
    // Select by comparing each index, so that no index past the last entry
-@@ -373,6 +378,7 @@
+@@ -373,6 +379,7 @@
      .flush_busy          (flush_busy),
      .tracker_live        (5'(live_count)),
      .way_disable         (way_disable),
@@ -374,7 +403,7 @@ diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
      .scrub_enable        (scrub_enable),
      .scrub_interval      (scrub_interval),
      .inject_armed        (inject_armed),
-@@ -390,7 +396,9 @@
+@@ -390,7 +397,9 @@
      .error_valid         (error_valid),
      .error_uncorrectable (error_uncorrectable),
      .error_way           (error_way),
@@ -385,28 +414,30 @@ diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
    );
  
    // Scrub and flush walker
-@@ -463,7 +471,9 @@
+@@ -463,7 +472,10 @@
      .stage6_free_seen   (stage6_free_seen),
      .stage6_retry       (stage6_retry),
      .stage6_damaged     (stage6_damaged),
 -    .stage6_damaged_pick(stage6_damaged_pick)
 +    .stage6_damaged_pick(stage6_damaged_pick),
 +    .stage6_report      (stage6_report),
++    .stage6_stale       (stage6_stale),
 +    .uncorrectable_clear(uncorrectable_clear)
    );
  
    // Tracker
-@@ -549,7 +559,9 @@
+@@ -549,7 +561,10 @@
      .stage6_retry        (stage6_retry),
      .stage6_damaged      (stage6_damaged),
      .stage6_damaged_pick (stage6_damaged_pick),
 +    .stage6_report       (stage6_report),
++    .stage6_stale        (stage6_stale),
      .way_disable         (way_disable),
 +    .way_disable_next    (way_disable_next),
      .inject_armed        (inject_armed),
      .inject_double       (inject_double),
      .inject_way          (inject_way),
-@@ -573,6 +585,8 @@
+@@ -573,6 +588,8 @@
      .count_remote_snoop  (count_remote_snoop),
      .count_corrected     (count_corrected),
      .count_uncorrectable (count_uncorrectable),
