@@ -77,6 +77,7 @@ lib = [
 [frozen]
 start = "$start/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
+reason = "the functional patch sweeps the cells that drove only the changed registers' old inputs"
 # The patch sweeps the cells that drove only the changed registers' old
 # inputs, 41 in all, as build/funceco/reports/removed_cells.txt lists them:
 # 12 logic cells of synthesis and 21 buffers and 8 inverters of repair.
