@@ -47,7 +47,7 @@ func-eco-patch: $(FUNC_ECO_DIR)/patch_cells.tcl
 $(FUNC_ECO_DIR)/patch_cells.tcl: eco/func/patch_cones.py $(SYNTH_NETLIST) $(FUNC_ECO_NETLIST) $(FUNC_ECO_DIR)/0_start.odb
 	@mkdir -p $(FUNC_ECO_DIR)/reports
 	python3 eco/func/patch_cones.py --old $(SYNTH_NETLIST) --new $(FUNC_ECO_NETLIST) --layout $(FUNC_ECO_DIR)/0_start.v \
-	  --liberty $(SYNTH_LIBERTY) --out $@.tmp --report $(FUNC_ECO_DIR)/reports/patch.json \
+	  --liberty $(EQUIV_LIBERTY) --out $@.tmp --report $(FUNC_ECO_DIR)/reports/patch.json \
 	  --proof $(FUNC_ECO_DIR)/proof
 	mv $@.tmp $@
 

@@ -514,8 +514,9 @@ def main():
     old = Netlist(arguments.old)
     new = Netlist(arguments.new)
     layout = Netlist(arguments.layout)
-    wanted = {instance["cell"] for netlist in (old, new) for instance in netlist.instances.values()}
+    wanted = {instance["cell"] for netlist in (old, new, layout) for instance in netlist.instances.values()}
     cells = read_liberty(arguments.liberty, wanted)
+    layout_eval = Evaluation(layout, cells)
     old_eval = Evaluation(old, cells)
     new_eval = Evaluation(new, cells)
 
@@ -565,17 +566,15 @@ def main():
     if any(key.startswith("port/") for key in changed):
         fail("the patched netlist changes an output port's logic")
 
-    # Find nets of the layout that the patch's cones may take, by simulation,
-    # and keep those that are proved equal
-    layout_nets = set()
-    for instance in layout.instances.values():
-        for nets in instance["pins"].values():
-            layout_nets.update(layout.bus_bits(nets))
+    # Find nets of the layout that the patch's cones may take, by simulation
+    # of the layout netlist itself, and keep those that are proved equal
+    # Repair renames, splits and inverts nets of the synthesis netlist, so a
+    # net is taken only as the layout has it.
     candidates = {}
-    for net in sorted(old_eval.driver):
-        name, pin, key = old_eval.driver[net]
-        if cells[old.instances[name]["cell"]]["kind"] == "comb" and net in layout_nets and name in layout.instances:
-            candidates.setdefault(old_eval.signature(net), net)
+    for net in sorted(layout_eval.driver):
+        name, pin, key = layout_eval.driver[net]
+        if cells[layout.instances[name]["cell"]]["kind"] == "comb":
+            candidates.setdefault(layout_eval.signature(net), net)
     roots = [new_sinks[key] for key in changed]
     for name in new_registers:
         instance = new.instances[name]
@@ -590,16 +589,12 @@ def main():
     known = {}
     for net in sorted(cone_nets):
         signature = new_eval.signature(net)
-        if signature not in candidates:
-            continue
-        if old_shape(candidates[signature]) == new_shape(net):
-            known[net] = candidates[signature]
-        else:
+        if signature in candidates:
             reuse_pairs.append((candidates[signature], net))
-    unproven = prove_pairs(reuse_pairs, old_eval, new_eval, arguments.liberty, f"{arguments.proof}/nets")
-    for index, (old_net, new_net) in enumerate(reuse_pairs):
+    unproven = prove_pairs(reuse_pairs, layout_eval, new_eval, arguments.liberty, f"{arguments.proof}/nets")
+    for index, (layout_net, new_net) in enumerate(reuse_pairs):
         if index not in unproven:
-            known[new_net] = old_net
+            known[new_net] = layout_net
     print(f"patch: {len(known)} nets of the layout proved equal to nets of the patch's cones, "
           f"{len(unproven)} candidates unproven")
 
