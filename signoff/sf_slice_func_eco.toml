@@ -126,7 +126,7 @@ except = [
 ]
 
 # No cell of the kit-update layout moves, and the patch adds no more cells
-# than stated before its layout run: 135 from the patched synthesis (123
+# than stated before its layout run: 130 from the patched synthesis (118
 # logic cells and 12 flip-flops, eco/func/patch_cones.py) and at most 15
 # buffers of repair
 [[goal]]
