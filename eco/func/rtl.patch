@@ -161,7 +161,7 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
    end
  
    // Apply the retry to the invalidations in P6
-@@ -861,10 +924,20 @@
+@@ -861,10 +924,21 @@
    assign count_global_victim = valid6 && global_victim6;
    assign count_remote_snoop = valid6 && !retry6 && operation6.kind == OP_SNOOP;
    assign count_corrected = valid6 && corrected6;
@@ -169,6 +169,7 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
 -  assign error_valid = valid6 && (corrected6 || uncorrectable6);
 -  assign error_uncorrectable = uncorrectable6;
 -  assign error_way = error_way6;
++
 +  // A request that has reported writes no record while its read still finds
 +  // an uncorrectable word. Its corrected words are still counted.
 +  logic record_again;
@@ -186,7 +187,7 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
    assign error_set = operation6.line[13:3];
  
    // Show the stages to ingress
-@@ -872,8 +945,10 @@
+@@ -872,8 +946,10 @@
    assign stage_operation = {operation6, operation5, operation4, operation3, operation2};
    assign stage2_free_seen = free_seen2;
    assign stage6_free_seen = free_seen6 || retry_soon6;
@@ -198,7 +199,7 @@ diff -ruN a/rtl/sf_filter_pipe.sv b/rtl/sf_filter_pipe.sv
  
    // The way banks hold their flags until the next read is captured at the
    // end of P6, so the flags in P6 are still this operation's.
-@@ -892,6 +967,29 @@
+@@ -892,6 +968,29 @@
          assert (!(write_request[way] && !init_active && way_uncorrectable[way] && !(operation6.kind == OP_FLUSH && operation6.flush_way[way])))
            else $error("sf_filter_pipe: uncorrectable word in way %0d written back by an operation other than its flush", way);
        end
