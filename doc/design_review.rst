@@ -264,8 +264,8 @@ The rows below come from an independent review pass of the release 1.1 patch, ma
    * - R40
      - Global way 0 and both ways of cluster 2 in set 360 hold uncorrectable words, scrub is off, and a global way is free. Core 2.2 reads a new line in set 360 and waits at the cluster level. Its try reports at once, but the record takes the lowest uncorrectable way of the sixteen, so ``ERR_STATUS`` and the ERR flit read ``0x00168002`` (global way 0, set 360), a way outside the level that blocks the read. You follow the recovery of the interface specification (Requests over damaged ways) and disable, flush and enable global way 0. The flush step counts and names way 0 again. The read then waits with bit 1 clear and no further ERR flit, because it has reported and nothing else reads the set, and ways 12 and 13 are never named. Argued from the RTL, the same happens beside any damaged global way or damaged way of a lower-numbered cluster, and to a read that waits at both levels.
      - high
-     - Fixed in the patch at 91de731. The early report names the lowest uncorrectable way of the level that blocks the read, the global level when both levels block, and an operation that takes effect keeps the lowest uncorrectable way of the sixteen. With the fix of R41, a read that waits at both levels is named again at its cluster level once its global way is cleared and bit 1 is clear. The interface specification (Requests over damaged ways) gives the rule and the recovery by the named way.
-     - The review demonstrated the case in a directed run on the first patch. ``+test=damaged_way_choice``, not yet in the bench. A directed run of this case on the patched RTL of 91de731, in a scratch copy of the testbench that is not kept, read ``0x00168C02`` (way 12, set 360) with one count and one ``ERR`` flit, and the read completed once way 12 alone was disabled, flushed and enabled. The same run on the first patch read ``0x00168002`` and failed. No run covers a read that waits at both levels.
+     - Fixed in the patch at 91de731. The early report names the lowest uncorrectable way of the level that blocks the read, the global level when both levels block, and an operation that takes effect keeps the lowest uncorrectable way of the sixteen. With the fix of R41, a read that waits at both levels is named again at its cluster level once its global way is cleared and bit 1 is clear. The interface specification (Requests over damaged ways) gives the rule and the recovery by the named way. The way was first chosen in P5, inside the error record's way choice, whose whole cone the functional ECO then copied into the layout. Since f21b9cc, P5 registers only that the cluster level alone blocks the read and the lowest damaged way of the requester's pair, and P6 puts that way into the record.
+     - The review demonstrated the case in a directed run on the first patch. ``+test=damaged_way_choice``, not yet in the bench. A directed run of this case on the patched RTL of 91de731, in a scratch copy of the testbench that is not kept, read ``0x00168C02`` (way 12, set 360) with one count and one ``ERR`` flit, and the read completed once way 12 alone was disabled, flushed and enabled. The same run on the first patch read ``0x00168002`` and failed. The same directed run on the patch at 90d0acb, in a scratch copy that also compared every output port with a7aff56's patch cycle by cycle, read ``0x00168C02`` with one count and one ``ERR`` flit 12 cycles after the read was taken, completed once way 12 alone was cleared, and showed no port difference. No run covers a read that waits at both levels.
    * - R41
      - Both ways of cluster 2 in set 350, of cluster 3 in set 370 and of cluster 1 in set 380 hold uncorrectable words, and scrub is off. Reads of new lines from the three clusters, taken 40 cycles apart, each report once, and ``CNT_UNCORR`` reads 3. Only the first raises bit 1, so one ERR flit is sent (``0x0015EC02``, set 350), and ``ERR_STATUS`` keeps the last report (``0x0017CA02``, way 10, set 380). You read both and clear bit 1. Set 370 has then been named nowhere, the read of cluster 3 has reported, and in the next 8,000 cycles nothing more is sent while all three reads wait. Argued from the RTL, two reports are enough when bit 1 is still set from an earlier error.
      - medium
@@ -274,7 +274,7 @@ The rows below come from an independent review pass of the release 1.1 patch, ma
    * - R42
      - Way 12 of cluster 2 in set 601 holds a line and way 13 is free. Core 2.1 reads a new line there, and a ``WAY_DISABLE`` write that disables way 13 is taken in the read's P4 cycle, two cycles before its P6. Victim choice in P3 used the old value and picked way 13. P5 sees way 13 disabled and no free way, so it takes that pick as a cluster victim although the way holds nothing. The slice writes the new line into the disabled way, counts ``CNT_CVICT``, allocates a cluster victim entry for the line with tag 0, and sends cluster 2 the ``INV`` ``0x0000000012CD0000``, which lists no core. The row on ``WAY_DISABLE`` in the interface specification (Requests over damaged ways) says that such a write is seen by the try, and release 1.0 behaves the same. Argued from the RTL only, a write taken in the P3 cycle has the same effect, and if a line with tag 0 is held in the set, the victim entry holds its global way, and the completion after the acknowledge clears the cluster's bit there while the cluster still holds the line. At the global level the same window takes a free way as a victim and counts a false ``CNT_GVICT``.
      - medium
-     - Fixed in the patch at 91de731 at both levels, and reshaped at a7aff56. P5 decides the victim as release 1.0 does, and a pick that is disabled or holds no valid word in P5 makes the try retry at once through ``retry`` and ``retry_soon``. P6 then cancels its writes and invalidations as for any retry, and the try allocates, counts, reports and completes nothing. The first form put the test into the victim terms, which feed the way commands of all sixteen ways, and the functional ECO had to copy 86 changed register cones. The reshaped patch changes 26. An assertion in ``sf_filter_pipe`` checks in P6 that every victim that a read takes is valid and enabled by the value of its P5 cycle. Release 1.0's RTL and databases keep the fault, as the specification says.
-     - The review demonstrated the case in a directed run on the first patch and on release 1.0. ``+test=disable_window``, not yet in the bench. A directed run on the patched RTL of 91de731 stepped the read against the write in 48 tries at the cluster level and 64 at the global level, with the victim turn stepped. The write landed in P3 or P4 with the pick on the way that it disabled in four cluster tries (one in P3) and four global tries (all in P4). Each such read tried again at once and took a valid victim, ``CNT_CVICT`` or ``CNT_GVICT`` rose by exactly one in every try with the flush included, and the reference model found no ``INV`` without a core. The cluster run failed at its seventh try on the first patch, with an ``INV`` that lists no core, and the new assertion fired there on a copy without the P5 check. No global try hit P3. A directed run of the reshaped patch at a7aff56, again in a scratch copy, issued the read two or three cycles after the write's flit in 32 cluster tries (way 12 holding a line, way 13 disabled) and 64 global tries (ways 0 to 5 holding lines, ways 6 and 7 disabled). The write was taken in the read's P3 or P4 cycle in 27 cluster and 40 global tries, and in 22 and 16 of them P5 found the pick on the disabled, empty way. Each of them was in P3 again 6 cycles after its P5, wrote no way in P6, and then took a valid victim. ``CNT_CVICT`` or ``CNT_GVICT`` rose by exactly one in every try with the flush included, and the bench passed. On a copy without the retry term, the P6 assertion fired at the first such try of each run.
+     - Fixed in the patch at 91de731 at both levels, and reshaped at a7aff56. P5 decides the victim as release 1.0 does, and a pick that is disabled or holds no valid word in P5 makes the try retry at once through ``retry`` and ``retry_soon``. P6 then cancels its writes and invalidations as for any retry, and the try allocates, counts, reports and completes nothing. The first form put the test into the victim terms, which feed the way commands of all sixteen ways, and the functional ECO had to copy 86 changed register cones. The reshaped patch changes 26. An assertion in ``sf_filter_pipe`` checks in P6 that every victim that a read takes is valid and enabled by the value of its P5 cycle. Since 5e63652 the ports behave as at a7aff56, but the retry no longer enters the decision registers of P6, whose cones the functional ECO copied whole. The pick is masked as it is registered for P5, with the ``WAY_DISABLE`` value that will be in force in P5, so P5 finds the level without that way, and a mark of the dropped pick, registered for P6, clears the try's report and makes ingress try the read again at once. Assertions check that no read reaches P5 with a disabled pick and that a marked try neither takes effect nor reports. Release 1.0's RTL and databases keep the fault, as the specification says.
+     - The review demonstrated the case in a directed run on the first patch and on release 1.0. ``+test=disable_window``, not yet in the bench. A directed run on the patched RTL of 91de731 stepped the read against the write in 48 tries at the cluster level and 64 at the global level, with the victim turn stepped. The write landed in P3 or P4 with the pick on the way that it disabled in four cluster tries (one in P3) and four global tries (all in P4). Each such read tried again at once and took a valid victim, ``CNT_CVICT`` or ``CNT_GVICT`` rose by exactly one in every try with the flush included, and the reference model found no ``INV`` without a core. The cluster run failed at its seventh try on the first patch, with an ``INV`` that lists no core, and the new assertion fired there on a copy without the P5 check. No global try hit P3. A directed run of the reshaped patch at a7aff56, again in a scratch copy, issued the read two or three cycles after the write's flit in 32 cluster tries (way 12 holding a line, way 13 disabled) and 64 global tries (ways 0 to 5 holding lines, ways 6 and 7 disabled). The write was taken in the read's P3 or P4 cycle in 27 cluster and 40 global tries, and in 22 and 16 of them P5 found the pick on the disabled, empty way. Each of them was in P3 again 6 cycles after its P5, wrote no way in P6, and then took a valid victim. ``CNT_CVICT`` or ``CNT_GVICT`` rose by exactly one in every try with the flush included, and the bench passed. On a copy without the retry term, the P6 assertion fired at the first such try of each run. The patch at 90d0acb ran directed cases in a scratch copy that compared every output port with a7aff56's patch cycle by cycle, with the read issued 0 to 2 cycles after the write's flit and the victim turn stepped. The pick was dropped in 10 of 48 cluster tries (all with the write in P4) and 16 of 160 global tries (9 in P3). No output port differed from a7aff56's patch in any cycle, so each such read was tried again at once as there, and it then took a valid victim. ``CNT_CVICT`` or ``CNT_GVICT`` rose by exactly one in every try with the flush included, and the bench's checks passed. With way 12 damaged instead, 12 of 24 tries dropped the pick (1 in P3), each step sent one ``ERR`` flit, and again no port differed. On copies without the mask or without the mark's clear of the report, the new assertions fired at the first dropped pick.
 
 Smaller points that the plan carries: the kit's SRAM model ORs writes, so the project simulates the macro with its own model; cluster pins go on M6 because the outer macros block M1 to M4 along the west and east edges; supply pins run the full length of the M9 stripes, since feeding from the edges alone drops about 3.3%; each macro input needs one or two hold delay cells at the fast corner; the link budgets include the 38 ps uncertainty of ``fclk``.

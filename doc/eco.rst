@@ -157,6 +157,8 @@ The change is two patches in ``eco/func``: ``rtl.patch`` against ``rtl/`` and ``
 
 The patch keeps the register names of the released logic. The new field of the operation word is its first field, so every other field keeps its bit positions, and the new registers have names of their own. The ECO matches registers by name, so a renamed register would count as a removed one and a new one.
 
+The patch also keeps the released logic in front of the released registers wherever it can, because the ECO copies the whole cone of every register whose next state changes. The decisions that P5 registers for P6 are the release's, and the new decisions reach P6 in new registers and are applied there. Where a new term must enter a released register's next state, as the wake of ingress's waiting flags on a clear of ``ERR_STATUS`` bit 1 does, the released next value, reset included, is a net that synthesis keeps (``waiting_next``), and the register takes it through the new term. The script finds that net in the layout and copies only the new term. Without it, synthesis folded the term into the released logic in the other polarity, and the script copied the tracker compare behind each waiting flag, about 430 cells.
+
 Finding the patch
 -----------------
 

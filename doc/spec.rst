@@ -117,11 +117,13 @@ This bounds the tries at once. Such a try follows only a pick that landed on an 
 
 The victim turn alone does not give such a bound. It steps once for every operation that leaves P2, so the ways that a retried read picks depend on the other traffic. When one other cluster issues in every third slot, the turn moves by two between the read's tries, and the cluster-level pick, which follows the turn's lowest bit, lands on the same damaged way every time (case R19 of the design review).
 
-A ``WAY_DISABLE`` write taken in the read's P3 or P4 cycle can disable the picked way after the pick, and the way can be empty (case R42 of the design review). P5 decides the victim by the same terms as release 1.0, so it would take that way. A separate test therefore sends the try to be tried again at once. It ANDs the pick of each level that takes a victim with the ways that are disabled or hold no valid word in P5, and ORs the result into ``retry`` and ``retry_soon``. P6 then cancels the try's way writes and invalidations as for any retry, and the try allocates, counts, reports and completes nothing. The next try picks with the new value. The test is kept out of the way commands and the allocation, which keep the release's logic, because they feed all sixteen ways and the functional ECO copies the logic of every register whose next state changes into the routed layout. An assertion in ``sf_filter_pipe`` checks in P6, where the take is final, that every victim that a read takes holds a valid word and is enabled by the value of the read's P5 cycle.
+A ``WAY_DISABLE`` write taken in the read's P3 or P4 cycle can disable the picked way after the pick, and the way can be empty (case R42 of the design review). P5 decides the victim by the same terms as release 1.0, so it would take that way. The pick is therefore masked as it is registered for P5, with the ``WAY_DISABLE`` value that will be in force in P5, which the configuration block gives a cycle ahead (its next value). P5 then finds the level without that way, so the try writes, allocates, counts and completes nothing. An enabled pick is never empty when P5 takes it, because an empty enabled way is a free way, which P5 takes first. A flush keeps its pick, which is a disabled way by design.
+
+Such a try must still be tried again at once, report nothing, and leave the decision to the next try, which picks with the new value. P5 therefore also keeps the pick as made, and marks a try whose level is stuck only because a pick that was not damaged was dropped. The mark clears the try's report decisions and is registered for P6, where ingress takes the try as one that is tried again at once. A damaged pick that the write disables leaves no mark, because P5 never takes a damaged way and decides as for any damaged pick. None of this enters the decision registers that P5 fills for P6, which keep the release's logic, because the functional ECO copies the logic of every register whose next state changes into the routed layout. Assertions in ``sf_filter_pipe`` check that no read reaches P5 with a disabled pick, that a marked try neither takes effect nor reports, and, in P6 where the take is final, that every victim that a read takes holds a valid word and is enabled by the value of the read's P5 cycle.
 
 A level whose eligible ways all hold uncorrectable words has nothing left to pick. The read then waits like one whose ways are all held. It is tried again when a tracker entry is freed or ``WAY_DISABLE`` changes, and waits again while the words stay. A cluster port issues its requests in order, so the cluster's later requests wait behind the read, while the other clusters go on.
 
-Such a read reports its error at once, because nothing else may read the set while it waits (scrub can be disabled). P5 marks the try to report when the level that needs the new entry has no eligible way, no way of it is held by the tracker, and at least one of its ways holds an uncorrectable word in this read. P6 then counts the try in ``CNT_UNCORR`` and records the way and set in ``ERR_STATUS``, and the configuration block sends the ``ERR`` flit when bit 1 rises. The record names the lowest uncorrectable way of the level that blocks the read, the global level when both do, so that the way that software clears is one that releases the read (case R40). Whenever the global level blocks, that way is also the lowest uncorrectable way of the sixteen, so the record departs from the choice of an operation that takes effect only for a read that the cluster level alone blocks. A level with a way held by the tracker does not report early, because the way can be freed without software, and neither does a try with another eligible way, because it is tried again at once. A try that is tried again for a disabled pick reports nothing either, and the next try decides.
+Such a read reports its error at once, because nothing else may read the set while it waits (scrub can be disabled). P5 marks the try to report when the level that needs the new entry has no eligible way, no way of it is held by the tracker, and at least one of its ways holds an uncorrectable word in this read. P6 then counts the try in ``CNT_UNCORR`` and records the way and set in ``ERR_STATUS``, and the configuration block sends the ``ERR`` flit when bit 1 rises. The record names the lowest uncorrectable way of the level that blocks the read, the global level when both do, so that the way that software clears is one that releases the read (case R40). Whenever the global level blocks, that way is also the lowest uncorrectable way of the sixteen, so the record departs from the choice of an operation that takes effect only for a read that the cluster level alone blocks. P5 registers that case and the lowest damaged way of the requester's pair in registers of their own, and P6 puts that way into the record, so the way choice of P5 keeps the release's logic. A level with a way held by the tracker does not report early, because the way can be freed without software, and neither does a try with another eligible way, because it is tried again at once. A try that is tried again for a disabled pick reports nothing either, and the next try decides.
 
 Ingress keeps a reported flag for each cluster's request, beside its record of damaged ways, and the request carries it into the pipeline with the operation. A request that has reported neither counts nor records an uncorrectable error again, at a later try or when it takes effect, but its ``CMP`` still has the error bit set when its read finds an uncorrectable word. The flag is cleared only when the request takes effect and by a ``clk`` reset, and never when ``WAY_DISABLE`` changes, so each request counts exactly once.
 
@@ -160,7 +162,7 @@ Three changes came after the freeze.
      - The tracker entry read and the entry error flag select by index compare
      - At 24 entries the 5-bit index has values past the last entry, where the array reads were undefined and the equivalence check found no proof (case R18)
 
-Release 1.1 adds the early report of a read that waits over damaged ways (cases R27 to R31 of the design review) and fixes the three faults of its first patch that cases R40 to R42 show. It is a functional ECO, so ``rtl/`` stays as released and still rebuilds the release 1.0 databases. Case R42 is also a fault of release 1.0, and its RTL and databases keep it: a ``WAY_DISABLE`` write taken in a read's P3 or P4 cycle can let the read take an empty or newly disabled way as victim. The change is the patch ``eco/func/rtl.patch``, which ``make func-src`` applies to a copy of the sources in ``build/func/src``. ``make func-sim`` runs the testbench on that copy and ``make func-synth`` synthesizes it. The patch adds ten registers to the netlist: the four reported flags in ingress, the flag carried in P2 to P5, and the report decision and the repeated record's decision in P6. The flag in P6 and a copy of the P5 ``WAY_DISABLE`` value in P6 serve only assertions, so synthesis removes them. Synthesis of the patched copy at 91de731, run on two threads, gives 10,506 registers and 35,642 instances, against 10,505 and 35,511 for the first patch on two threads. The table in Size and outline keeps the four-thread figures.
+Release 1.1 adds the early report of a read that waits over damaged ways (cases R27 to R31 of the design review) and fixes the three faults of its first patch that cases R40 to R42 show. It is a functional ECO, so ``rtl/`` stays as released and still rebuilds the release 1.0 databases. Case R42 is also a fault of release 1.0, and its RTL and databases keep it: a ``WAY_DISABLE`` write taken in a read's P3 or P4 cycle can let the read take an empty or newly disabled way as victim. The change is the patch ``eco/func/rtl.patch``, which ``make func-src`` applies to a copy of the sources in ``build/func/src``. ``make func-sim`` runs the testbench on that copy and ``make func-synth`` synthesizes it. The patch adds 29 registers to the netlist: the four reported flags in ingress, the flag carried in P2 to P5, the picks as made in P5 (eight for each level), and in P6 the report decision, the repeated record's decision, the mark of a dropped pick, the flag that the cluster level alone blocks the read and the way of the requester's pair that the record then names. The flag in P6, a copy of the P5 ``WAY_DISABLE`` value in P6 and the mark's copy for the count of damaged picks serve only assertions, so synthesis removes them. Synthesis of the patched copy at 91de731, run on two threads, gives 10,506 registers and 35,642 instances, against 10,505 and 35,511 for the first patch on two threads. The table in Size and outline keeps the four-thread figures.
 
 The first fix of R42 put the test into the victim terms of P5, so the ECO had to copy the logic of the 48 way command registers and the allocation. With the test in the retry, ``eco/func/patch_cones.py`` finds 26 changed sinks against the release netlist instead of 86, with the same ten new registers. The table gives both patches, each synthesized on four threads with ``make func-synth`` and compared by the script with the netlist of ``make synth`` and the kit-update layout's netlist. Slack is synthesis's estimate at the slow corner.
 
@@ -192,8 +194,16 @@ The first fix of R42 put the test into the victim terms of P5, so the ECO had to
      - 629
      - -75.6 ps
      - +56.8 ps
+   * - Patch at 90d0acb
+     - 38
+     - 29
+     - 124
+     - -92.1 ps
+     - release logic kept
 
 The reshaped patch needs more logic cells although it changes fewer sinks. Of its 629 cells, 403 serve only the seven ingress waiting flags, whose change came with R41 and is the same in both patches. In this netlist, synthesis has grouped the terms of the tracker compare behind the flags differently from the release netlist, so the script finds no layout net equal to a net of the compare and copies it. The cones of the other sinks and the new registers need 226 cells, against 347 for the patch of 91de731.
+
+The patch at 90d0acb keeps the release's logic in front of every decision register that P5 fills for P6. Its changed sinks are the configuration block's error record and counter enables (15), the waiting flags (7) and the picks registered for P5 (16). The waiting flags take the released next value from a net that synthesis keeps, so the script stops there and copies only the wake (Kit update and ECO, Patched sources). The script of 55ff5bc, which proves reused nets on the layout's own netlist, gives its 124 logic cells. Its worst synthesis slack lies in a counter of the configuration block, which the patch does not change and the ECO keeps from the layout. The patch and repair stages of the functional ECO, run on the kit-update layout, end with +9.3 ps of setup slack at the slow corner and +2.5 ps of hold slack at the fast corner by the flow's timing (run record *Release 1.1 patch shaped for the functional ECO*).
 
 Size and outline
 ----------------
@@ -241,6 +251,11 @@ The planned size is the one that synthesis measures, which replaces the estimate
      - 10,506
      - 190
      - 5,790 um2
+   * - 90d0acb, release 1.1 patch shaped for the functional ECO (``make func-synth``)
+     - 35,701
+     - 10,525
+     - 190
+     - 5,804 um2
 
 The outline follows from the macros. The two tiers need 2 x 166.6 = 333.2 um of height, so an aspect ratio of 1.6 needs at least 333.2 / 1.6 = 208.25 um of width and 69,390 um2 of outline. The macros take 16 x 20.33 x 166.6 = 54,192 um2 of it, which leaves 15,199 um2. At 53% utilization that holds 8,055 um2 of standard cells. The scan-inserted netlist of the frozen RTL has about 5,970 um2, and the 24-entry netlist has 5,783 um2 before scan, so 53% cannot be reached at any allowed aspect ratio, and this is listed as a miss.
 

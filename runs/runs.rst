@@ -303,3 +303,12 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 
      - 
      - 
+   * - Release 1.1 patch of 90d0acb, functional ECO on the kit-update layout of release 1.0
+     - func_patch_shape.rst
+     - repair stage of the functional ECO (final stage and sign-off not run)
+     - +9.3 (flow's timing, before extraction)
+     - 0
+     - +2.5 (FF, flow's timing)
+     - 
+     - 0
+     - 
