@@ -79,10 +79,9 @@ start = "$start/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 reason = "the functional patch sweeps the cells that drove only the changed registers' old inputs"
 # The patch sweeps the cells that drove only the changed registers' old
-# inputs, 41 in all, as build/funceco/reports/removed_cells.txt lists them:
-# 12 logic cells of synthesis and 21 buffers and 8 inverters of repair.
+# inputs, 40 in all, as build/funceco/reports/removed_cells.txt lists them:
+# 12 logic cells of synthesis and 21 buffers and 7 inverters of repair.
 except = [
-    "_40912_",
     "_40916_",
     "_40920_",
     "_40922_",
@@ -126,8 +125,8 @@ except = [
 ]
 
 # No cell of the kit-update layout moves, and the patch adds no more cells
-# than stated before its layout run: 130 from the patched synthesis (118
-# logic cells and 12 flip-flops, eco/func/patch_cones.py) and at most 15
+# than stated before its layout run: 153 from the patched synthesis (124
+# logic cells and 29 flip-flops, eco/func/patch_cones.py) and at most 15
 # buffers of repair
 [[goal]]
 figure = "cells_moved"
@@ -135,7 +134,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 168
 
 # The early report of a read over damaged ways, without which the errors run
 # fails
