@@ -87,4 +87,4 @@ The changed sinks of 90d0acb are the configuration block's error record and coun
 Not run
 -------
 
-The ``final`` stage, the GDS merge and the sign-off of the functional ECO were not run for any of these patches, so no extracted or sign-off figure is given. The +9.3 ps is the flow's estimate and leaves little margin. The functional ECO's sign-off configuration still lists the 41 cells that e0501f8's patch sweeps and bounds the added cells at 150. The patch of 90d0acb sweeps 40 cells and adds 153 before repair, so that list and bound must follow it before its sign-off run. The repair stage stopped with DPL-0033 on a7aff56's patch and, in a trial of a form not kept, once on this branch: a resized cell that did not fit in place kept its size and still overlapped its neighbour. That is a fault of the repair script's handling, which this record does not fix.
+The ``final`` stage, the GDS merge and the sign-off of the functional ECO were not run for any of these patches, so no extracted or sign-off figure is given. The +9.3 ps is the flow's estimate and leaves little margin. The patch of 90d0acb sweeps 40 cells and adds 153 before repair, and the functional ECO's sign-off configuration lists those 40 cells and bounds the added cells at 168 since a331416. The repair stage stopped with DPL-0033 on a7aff56's patch and, in a trial of a form not kept, once on this branch: a resized cell that did not fit in place kept its size and still overlapped its neighbour. That is a fault of the repair script's handling, which this record does not fix.
