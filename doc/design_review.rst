@@ -264,7 +264,7 @@ The rows below come from an independent review pass of the release 1.1 patch, ma
    * - R40
      - Global way 0 and both ways of cluster 2 in set 360 hold uncorrectable words, scrub is off, and a global way is free. Core 2.2 reads a new line in set 360 and waits at the cluster level. Its try reports at once, but the record takes the lowest uncorrectable way of the sixteen, so ``ERR_STATUS`` and the ERR flit read ``0x00168002`` (global way 0, set 360), a way outside the level that blocks the read. You follow the recovery of the interface specification (Requests over damaged ways) and disable, flush and enable global way 0. The flush step counts and names way 0 again. The read then waits with bit 1 clear and no further ERR flit, because it has reported and nothing else reads the set, and ways 12 and 13 are never named. Argued from the RTL, the same happens beside any damaged global way or damaged way of a lower-numbered cluster, and to a read that waits at both levels.
      - high
-     - Fixed in the patch at 91de731. The early report names the lowest uncorrectable way of the level that blocks the read, the global level when both levels block, and an operation that takes effect keeps the lowest uncorrectable way of the sixteen. With the fix of R41, a read that waits at both levels is named again at its cluster level once its global way is cleared and bit 1 is clear. The interface specification (Requests over damaged ways) gives the rule and the recovery by the named way.
+     - Fixed in the patch at 91de731. The early report names the lowest uncorrectable way of the level that blocks the read, the global level when both levels block, and an operation that takes effect keeps the lowest uncorrectable way of the sixteen. With the fix of R41, a read that waits at both levels is named again at its cluster level once its global way is cleared and bit 1 is clear. The interface specification (Requests over damaged ways) gives the rule and the recovery by the named way. The way was first chosen in P5, inside the error record's way choice, whose whole cone the functional ECO then copied into the layout. Since f21b9cc, P5 registers only that the cluster level alone blocks the read and the lowest damaged way of the requester's pair, and P6 puts that way into the record.
      - The review demonstrated the case in a directed run on the first patch. ``+test=errors``: global way 0 and both ways of cluster 1 in set 360 are damaged, and the report of core 1.2's read there must leave ``ERR_STATUS`` at ``0x00168A02`` (way 10, set 360). The read completes once way 10 alone is recovered. On the first patch ``errors`` fails there, reading ``0x00168002``. No run covers a read that waits at both levels.
    * - R41
      - Both ways of cluster 2 in set 350, of cluster 3 in set 370 and of cluster 1 in set 380 hold uncorrectable words, and scrub is off. Reads of new lines from the three clusters, taken 40 cycles apart, each report once, and ``CNT_UNCORR`` reads 3. Only the first raises bit 1, so one ERR flit is sent (``0x0015EC02``, set 350), and ``ERR_STATUS`` keeps the last report (``0x0017CA02``, way 10, set 380). You read both and clear bit 1. Set 370 has then been named nowhere, the read of cluster 3 has reported, and in the next 8,000 cycles nothing more is sent while all three reads wait. Argued from the RTL, two reports are enough when bit 1 is still set from an earlier error.
@@ -274,7 +274,7 @@ The rows below come from an independent review pass of the release 1.1 patch, ma
    * - R42
      - Way 12 of cluster 2 in set 601 holds a line and way 13 is free. Core 2.1 reads a new line there, and a ``WAY_DISABLE`` write that disables way 13 is taken in the read's P4 cycle, two cycles before its P6. Victim choice in P3 used the old value and picked way 13. P5 sees way 13 disabled and no free way, so it takes that pick as a cluster victim although the way holds nothing. The slice writes the new line into the disabled way, counts ``CNT_CVICT``, allocates a cluster victim entry for the line with tag 0, and sends cluster 2 the ``INV`` ``0x0000000012CD0000``, which lists no core. The row on ``WAY_DISABLE`` in the interface specification (Requests over damaged ways) says that such a write is seen by the try, and release 1.0 behaves the same. Argued from the RTL only, a write taken in the P3 cycle has the same effect, and if a line with tag 0 is held in the set, the victim entry holds its global way, and the completion after the acknowledge clears the cluster's bit there while the cluster still holds the line. At the global level the same window takes a free way as a victim and counts a false ``CNT_GVICT``.
      - medium
-     - Fixed in the patch at 91de731 at both levels, and reshaped at a7aff56. P5 decides the victim as release 1.0 does, and a pick that is disabled or holds no valid word in P5 makes the try retry at once through ``retry`` and ``retry_soon``. P6 then cancels its writes and invalidations as for any retry, and the try allocates, counts, reports and completes nothing. The first form put the test into the victim terms, which feed the way commands of all sixteen ways, and the functional ECO had to copy 86 changed register cones. The reshaped patch changes 26. An assertion in ``sf_filter_pipe`` checks in P6 that every victim that a read takes is valid and enabled by the value of its P5 cycle. Release 1.0's RTL and databases keep the fault, as the specification says.
+     - Fixed in the patch at 91de731 at both levels, and reshaped at a7aff56. P5 decides the victim as release 1.0 does, and a pick that is disabled or holds no valid word in P5 makes the try retry at once through ``retry`` and ``retry_soon``. P6 then cancels its writes and invalidations as for any retry, and the try allocates, counts, reports and completes nothing. The first form put the test into the victim terms, which feed the way commands of all sixteen ways, and the functional ECO had to copy 86 changed register cones. The reshaped patch changes 26. An assertion in ``sf_filter_pipe`` checks in P6 that every victim that a read takes is valid and enabled by the value of its P5 cycle. Since 5e63652 the ports behave as at a7aff56, but the retry no longer enters the decision registers of P6, whose cones the functional ECO copied whole. The pick is masked as it is registered for P5, with the ``WAY_DISABLE`` value that will be in force in P5, so P5 finds the level without that way, and a mark of the dropped pick, registered for P6, clears the try's report and makes ingress try the read again at once. Assertions check that no read reaches P5 with a disabled pick and that a marked try neither takes effect nor reports. Release 1.0's RTL and databases keep the fault, as the specification says.
      - The review demonstrated the case in a directed run on the first patch and on release 1.0. ``+test=way_disable``: 32 tries at each level send a write that disables the only way that a read's P3 pick can take, 0 to 3 cycles ahead of the read, with the way stepped over the eight cluster ways and the eight global ways. The victim count, the ``INV`` count and the lines kept in the set must agree, and the reference model fails an ``INV`` that lists no core. In a monitored copy of the seed 1 run, which is not kept, the write was taken in the read's P3 or P4 cycle with the pick on the disabled way in 38 of the 64 tries, 19 in each, and on every way at least once. The first patch, copies without the P5 mask at either level, and a copy with one bit of the mask stuck at 0 fail ``way_disable``.
 
 Smaller points that the plan carries: the kit's SRAM model ORs writes, so the project simulates the macro with its own model; cluster pins go on M6 because the outer macros block M1 to M4 along the west and east edges; supply pins run the full length of the M9 stripes, since feeding from the edges alone drops about 3.3%; each macro input needs one or two hold delay cells at the fast corner; the link budgets include the 38 ps uncertainty of ``fclk``.
