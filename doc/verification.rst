@@ -229,7 +229,7 @@ The patch brings the reference model to the new rule. A ``RD_S`` or ``RD_U`` is 
      - 32 tries at each level step a ``WAY_DISABLE`` write against a read whose victim pick in P3 can only be the way that the write disables (R42). Each try fills a level of a new set in way order, empties one way by an ``EVICT``, and has every other line taken unique by another core of its cluster with the ``INV`` not acknowledged, so the tracker holds those ways. The emptied way steps over the eight cluster ways and the eight global ways, and the write is sent 0 to 3 cycles ahead of the read (``DISABLE_WINDOW``, 4). The read must either take the free way before the write, with no victim, or wait for a held entry and take its line as a victim. ``CNT_CVICT`` or ``CNT_GVICT`` must rise by at most one, by exactly the ``INV`` count of the try, and by the number of lines that the set lost. A read that took the disabled way would count a victim with no ``INV`` or with one that lists no core, and keep one line too many.
      - Each read within 400 cycles of the acknowledges' release.
 
-Each of these checks was seen to fail on a copy of the patched RTL made for it, which the repository does not keep, with the bench as committed. Where a copy breaks the choice of a victim, the assertions on a read's victim pick in ``sf_filter_pipe`` were taken out of it too, so that the bench's own checks are the ones judged.
+Each of these checks was seen to fail on a copy of the patched RTL of commit f811038 made for it, which the repository does not keep, with the bench as committed. The copy without the P5 mask fails in the same way on the patch of commit da8def5. Where a copy breaks the choice of a victim, the assertions on a read's victim pick in ``sf_filter_pipe`` were taken out of it too, so that the bench's own checks are the ones judged.
 
 .. list-table::
    :header-rows: 1
@@ -268,9 +268,9 @@ Each of these checks was seen to fail on a copy of the patched RTL made for it, 
 
 The bench cannot see in which cycle the slice takes a ``WAY_DISABLE`` write. A copy of the bench with a monitor bound into the slice, which the repository does not keep, counted the ``way_disable`` tries of seed 1 in which the write was taken in the read's P3 or P4 cycle with the pick on the way that it disables: 38 of the 64 (19 in P3 and 19 in P4), and at least one on each of the sixteen ways. Seeds 2 and 3, whose ``fclk`` phase differs, gave 34 and 34.
 
-In the sign-off ``bench`` check, each ``ERR`` flit that a read owes came 12 or 13 cycles after the take, and the runs with release 1.1 cases took 3.8 s (``errors``), 1.4 s (``way_disable``), 0.8 s (``reset_fclk``) and 0.3 s (``reset_clk``) in Verilator. In ``errors`` the three rounds of recovery cleared the read over set 520, then set 360, then set 500, and in ``way_disable`` 27 of the 32 cluster tries and 30 of the 32 global tries took a victim.
+In the sign-off ``bench`` check, each ``ERR`` flit that a read owes came 12 or 13 cycles after the take, and the runs with release 1.1 cases took 4.4 s (``errors``), 1.6 s (``way_disable``), 1.1 s (``reset_fclk``) and 0.3 s (``reset_clk``) in Verilator. In ``errors`` the three rounds of recovery cleared the read over set 520, then set 360, then set 500, and in ``way_disable`` 27 of the 32 cluster tries and 30 of the 32 global tries took a victim.
 
-The sign-off command was run on the merged patch of commit f811038 with ``--only design,bench,coverage,mutants,faults``:
+The sign-off command was run on the patch of commit da8def5 with ``--only design,bench,coverage,mutants,faults``, and gave the same results at f811038, with 938 of 944 lines:
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +283,7 @@ The sign-off command was run on the merged patch of commit f811038 with ``--only
    * - ``bench``
      - the twelve runs passed
    * - ``coverage``
-     - lines 99.4% (938 of 944), branches 98.6% (344 of 349), no exclusion
+     - lines 99.4% (942 of 948), branches 98.6% (344 of 349), no exclusion
    * - ``mutants``
      - 30 of 30, and 20 of 20 in control logic, caught. ``disabled_next[11]`` stuck at 0 was caught by ``way_disable``.
    * - ``faults``
