@@ -706,7 +706,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +    for (int k = 0; k < tries && errors == 0; k++) begin
 +      int set = (global_level ? 1400 : 1200) + k;
 +      int free_way = global_level ? k % 8 : 8 + k % 8;
-+      int lead = k / 8 % DISABLE_WINDOW;
++      int ahead = k / 8 % DISABLE_WINDOW;
 +      int reader = global_level ? free_way / 2 : (free_way - 8) / 2;
 +      logic [39:0] held [8];
 +      int unique_txn [8];
@@ -738,7 +738,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +      // Send the write ahead of the read. It crosses into clk, and so
 +      // reaches the slice a few cycles after a read sent with it.
 +      id = cfg_write_issue(REG_WAY_DISABLE, disable_bit(free_way));
-+      cycles(lead);
++      cycles(ahead);
 +      txn = request(reader, free_way % 2, OP_RD_S, line);
 +      wait_response(id);
 +      cycles(40);
@@ -759,11 +759,11 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +      // A victim removes a held line, and the free way keeps them all
 +      lines = global_level ? u_ref.lines_held_in_global(set) : u_ref.lines_held_in_set(reader, set);
 +      $display("[%0t] try %0d, way %0d disabled %0d cycles ahead of the read: %0d victims, %0d INVs, %0d lines in the set",
-+               $time, k, free_way, lead, last_count - first_count, u_ref.inv_total - invs, lines);
++               $time, k, free_way, ahead, last_count - first_count, u_ref.inv_total - invs, lines);
 +      if (last_count - first_count > 1 || lines + int'(last_count - first_count) != lines_before
 +          || u_ref.inv_total - invs != longint'(last_count - first_count))
 +        bench_error($sformatf("read beside a write that disables way %0d %0d cycles ahead of it: %0d victims, %0d INVs, %0d lines held in set %0d",
-+                              free_way, lead, last_count - first_count, u_ref.inv_total - invs, lines, set));
++                              free_way, ahead, last_count - first_count, u_ref.inv_total - invs, lines, set));
 +      victims += int'(last_count - first_count);
 +    end
 +    $display("[%0t] %s level: %0d of %0d reads took a victim", $time, level, victims, tries);
