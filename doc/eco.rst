@@ -146,12 +146,12 @@ The base's timing, drop and full-load power come from the run record *Closing si
 The swap's legalizing and rerouting and the repair's buffers had no work on this base. They were exercised on the older base and its test copy, in the run record *Kit update by ECO on the closed layout*.
 
 Functional ECO of release 1.1
-=============================
+-----------------------------
 
 Release 1.1 changes how a read over damaged ways reports its error (interface specification, Errors). The change is taken into the signed-off kit-update layout by a functional ECO, as a late logic change is taken into a closed block: the layout keeps its outline, pins, macros and the place of every cell, and only the logic that the change needs is added beside it. ``rtl/``, ``tb/``, the flow and the release 1.0 scripts stay as they are, so ``make`` still rebuilds both release 1.0 databases.
 
 Patched sources
----------------
+~~~~~~~~~~~~~~~
 
 The change is two patches in ``eco/func``: ``rtl.patch`` against ``rtl/`` and ``bench.patch`` against ``tb/``. ``make func-src`` copies ``rtl/``, ``tb/`` and ``sim/`` to ``build/func/src`` and applies both with ``patch --fuzz=0``, and writes ``build/func/design.json``, the design description of the patched copy. ``make func-sim`` runs the testbench on the copy, and ``make func-synth`` synthesizes it with the release's settings into ``build/func/synth``.
 
@@ -160,14 +160,14 @@ The patch keeps the register names of the released logic. The new field of the o
 The patch also keeps the released logic in front of the released registers wherever it can, because the ECO copies the whole cone of every register whose next state changes. The decisions that P5 registers for P6 are the release's, and the new decisions reach P6 in new registers and are applied there. Where a new term must enter a released register's next state, as the wake of ingress's waiting flags on a clear of ``ERR_STATUS`` bit 1 does, the released next value, reset included, is a net that synthesis keeps (``waiting_next``), and the register takes it through the new term. The script finds that net in the layout and copies only the new term. Without it, synthesis folded the term into the released logic in the other polarity, and the script copied the tracker compare behind each waiting flag, about 430 cells.
 
 Finding the patch
------------------
+~~~~~~~~~~~~~~~~~
 
 ``eco/func/patch_cones.py`` reads the released synthesis netlist, the patched one and the netlist of the kit-update layout, and finds the sinks that change: the data pins of registers, clock gates and macros, and the output ports. Every sink is first compared by random evaluation of its cone from the registers, macros and ports, which finds most changes at once. A sink that evaluates alike is taken as unchanged only when its cone is built alike in both netlists or when a SAT sweep of a miter of the two cones proves it equal. The sinks that evaluation already showed to differ go into the same miter and must stay unproven, so each run shows that the proof can fail.
 
 The script then copies the cone of every changed sink and every new register from the patched netlist, cut at registers, macros, ports, and at nets of the layout that it proves equal to a net of the cone. It writes the cells, the new registers with a list of registers that share their clock, and the pins to move, for the layout session.
 
 Stages
-------
+~~~~~~
 
 Each stage runs the router on four threads with the updated kit, and saves a database and a DEF in ``build/funceco``.
 
@@ -189,3 +189,40 @@ Each stage runs the router on four threads with the updated kit, and saves a dat
    * - ``final``
      - ``eco/finish.tcl``
      - fill, supply pins, wire and antenna checks, and the database, DEF, netlist and parasitics
+
+A new register's clock is the leaf net of a register that the patched netlist clocks from the same clock gate, so it joins the existing tree, and ``make signoff`` times it with the rest. The new flip-flops are scan flops of the updated kit's LVT flavour, and the patch stage writes the chain record of the patched layout (``build/funceco/reports/scan_chains.txt``), which ``make func-eco-checks`` shifts.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make func-src``, ``make func-sim``, ``make func-synth``
+     - the patched copy of the sources, its testbench runs, and its synthesis
+   * - ``make func-eco-patch``
+     - the patch script, into ``build/funceco/patch_cells.tcl``, with its proof in ``build/funceco/proof``
+   * - ``make func-eco-db``, ``make func-eco-gds``
+     - the stages to ``build/funceco/final.odb``, and the GDS merged with the updated kit's cells
+   * - ``make func-eco-timing``
+     - times the final layout in the functional and shift modes at SS, TT and FF
+   * - ``make func-eco-handoff``
+     - the hand-off views of the functional ECO layout in ``build/funceco/handoff``, as for the other two layouts. ``make handoff`` writes all three.
+   * - ``make func-eco-banned``
+     - banned instances by group in the kit-update layout and the functional ECO layout
+   * - ``make func-eco-checks``
+     - the floorplan and scan check, the scan shift with the new chain record, the four-state run of the patched RTL, the cell check (no banned cell allowed) and the power ratio on the updated kit with the patched testbench's activity
+   * - ``make signoff``
+     - builds all three layouts with their views, runs the sign-off command with ``--record`` on ``signoff/sf_slice.toml``, ``signoff/sf_slice_eco.toml`` and ``signoff/sf_slice_func_eco.toml``, then the own checks of each layout
+
+Sign-off of the functional ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/sf_slice_func_eco.toml`` includes the locked limits, reads the patched copy's design description (``build/func/design.json``) and synthesis netlist, and names the updated kit's corners as ``signoff/sf_slice_eco.toml`` does. Its ``[frozen]`` table starts from the kit-update layout and keeps pins, pin order, outline and placement. The cells that the patch sweeps are listed under ``except`` with their reason, and the list must match the sweep exactly, because the frozen check fails a listed name that matches no change. The logic changes by design, so the equivalence check proves the final netlist equal to the patched synthesis and the RTL check equal to the patched RTL. Its goals allow no moved cell and at most 168 added cells: the 153 that the patch script gives before the layout run, and 15 for repair. Its ``[[fault]]`` removes the early report from the patched RTL, which the ``errors`` run must catch. The four release 1.1 scenarios run inside the twelve released run names, because the command allows twelve runs.
+
+Bad inputs
+~~~~~~~~~~
+
+Each run of the patch script includes the sinks that simulation found different in its proof, and stops if the proof takes one of them as equal. The run record *Functional ECO on the kit-update layout* gives the two layouts that the sign-off equivalence check failed while the script was being written, on 56 and then 13 registers.

@@ -18,6 +18,7 @@ COLOURS = {
     "6": (0, 114, 178),     # back-invalidation
     "other": (150, 150, 150),
     "macro": (55, 55, 65),
+    "mark": (255, 255, 255),
 }
 
 
@@ -49,12 +50,13 @@ def main():
     image = numpy.zeros((height, width, 3), dtype=numpy.uint8)
     image[:, :] = (15, 15, 20)
 
-    # Draw macros first, then cells
+    # Draw macros first, then cells, then marked cells two pixels larger so
+    # that a single cell shows
     counts = {}
-    for layer in ("macro", "cells"):
+    for layer in ("macro", "cells", "mark"):
         for row in rows[1:]:
             kind = row[0]
-            if (kind == "macro") != (layer == "macro"):
+            if kind != layer and not (layer == "cells" and kind not in ("macro", "mark")):
                 continue
             if kind not in COLOURS:
                 sys.exit(f"draw_layout: unknown unit {kind}")
@@ -63,6 +65,9 @@ def main():
             column1 = max(column0 + 1, int((x1 - left) * scale))
             row0 = int((top - y1) * scale)
             row1 = max(row0 + 1, int((top - y0) * scale))
+            if kind == "mark":
+                column0, row0 = max(0, column0 - 2), max(0, row0 - 2)
+                column1, row1 = min(width, column1 + 2), min(height, row1 + 2)
             image[row0:row1, column0:column1] = COLOURS[kind]
             counts[kind] = counts.get(kind, 0) + 1
     write_png(picture_path, image)

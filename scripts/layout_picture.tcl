@@ -68,6 +68,16 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set handle [open $boxes w]
 set die [$block getDieArea]
 puts $handle [format "die %.3f %.3f %.3f %.3f" [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+# Note the cells to mark, such as those that a functional ECO added
+set marked {}
+if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
+  set mark_handle [open $::env(PICTURE_MARK)]
+  foreach line [split [read $mark_handle] \n] {
+    if {[regexp {^(\S+)} $line -> name]} { dict set marked $name 1 }
+  }
+  close $mark_handle
+  puts "marking [dict size $marked] cells of $::env(PICTURE_MARK)"
+}
 set counts {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -82,6 +92,7 @@ foreach inst [$block getInsts] {
     if {$kind eq {}} { set kind other }
     dict set group_of [$inst getName] $kind
   }
+  if {[dict exists $marked [$inst getName]]} { set kind mark }
   dict incr counts $kind
   puts $handle [format "%s %.3f %.3f %.3f %.3f" $kind [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
 }

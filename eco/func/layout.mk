@@ -136,3 +136,18 @@ func-eco-floorplan func-eco-checks: private FLOW_THREADS = $(ECO_THREADS)
 
 # Write the functional ECO's views with the other two
 handoff: func-eco-handoff
+
+# Draw the functional ECO layout with the cells that the patch and its repair
+# added marked in white
+func-eco-picture: $(FUNC_ECO_DIR)/final.odb
+	@for stage in 0_start final; do \
+	  awk '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } inside && $$1 == "-" && $$3 !~ /^(FILLER|TAPCELL|DECAP)/ { print $$2 }' \
+	    $(FUNC_ECO_DIR)/$$stage.def | sort > $(FUNC_ECO_DIR)/reports/$${stage}_cells.txt; \
+	done
+	comm -13 $(FUNC_ECO_DIR)/reports/0_start_cells.txt $(FUNC_ECO_DIR)/reports/final_cells.txt > $(FUNC_ECO_DIR)/reports/final_added_cells.txt
+	@echo "func-eco-picture: $$(wc -l < $(FUNC_ECO_DIR)/reports/final_added_cells.txt) cells added since the kit-update layout"
+	PICTURE_DESIGN=$(FUNC_ECO_DIR)/final.def PICTURE_BOXES=$(FUNC_ECO_DIR)/reports/final_boxes.txt \
+	PICTURE_MARK=$(FUNC_ECO_DIR)/reports/final_added_cells.txt \
+	QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init -threads $(ECO_THREADS) scripts/layout_picture.tcl
+	python3 scripts/draw_layout.py $(FUNC_ECO_DIR)/reports/final_boxes.txt $(FUNC_ECO_DIR)/reports/final.png $(PICTURE_WIDTH)
+.PHONY: func-eco-picture
