@@ -3,12 +3,12 @@ Integration notes
 
 ``sf_slice`` is a hard block of the compute chiplet, one flat level on ASAP7 with sixteen ``fakeram7_2048x39`` macros. The chiplet places eight of them. Each slice talks to the four clusters over its west and east edges and to the die-to-die adapter over its south edge, and it takes its supply from M9. The interface specification gives the behaviour at the ports.
 
-Two databases are handed off, and both are signed off. The base database is the closed base layout that ``make signoff`` built from a clean clone of commit a250430, with 24 tracker entries. The sign-off command gave ``SIGNOFF PASS`` on it with 28 checks (run record *Closing sign-off of the base layout*). The ECO database is the same layout after the kit update, on which the command gave ``SIGNOFF PASS`` with 29 checks, the frozen and lock checks included (run record *Kit-update ECO on the closed base layout*). Figures marked *base* come from the first run and figures marked *ECO* from the second. The ECO keeps the outline, pins, supply straps, macros and the place of every cell, so the outline, pins, supply straps and scan chains below hold for both databases.
+Three databases are handed off, and all three are signed off. The base database is the closed base layout, with 24 tracker entries. The ECO database is the same layout after the kit update. The functional ECO database is the ECO database after the functional change of release 1.1, which makes a read that waits over damaged ways report its error at once (interface specification, Errors). ``make signoff`` built all three from a clean clone of commit bbd0bd9, and the sign-off command gave ``SIGNOFF PASS`` on each (run record *Release 1.1*). Figures marked *base*, *ECO* and *functional ECO* come from the three layouts of that run. Both ECOs keep the outline, pins, supply straps, macros and the place of every cell of the layout that they start from, so the outline, pins and supply straps below hold for all three databases. The functional ECO adds flip-flops to the scan chains (see Scan).
 
 Views
 -----
 
-``make handoff`` writes the views of the base layout into ``build/flow/handoff/`` and those of the ECO layout into ``build/eco/handoff/``, under the same file names. Each Liberty view is written from the final layout with its extracted wires and propagated clocks, in the functional mode, in a session that reads only its own corner's libraries. The ECO's views are written on the updated kit.
+``make handoff`` writes the views of the base layout into ``build/flow/handoff/``, those of the ECO layout into ``build/eco/handoff/`` and those of the functional ECO layout into ``build/funceco/handoff/``, under the same file names. Each Liberty view is written from the final layout with its extracted wires and propagated clocks, in the functional mode, in a session that reads only its own corner's libraries. The views of both ECO layouts are written on the updated kit.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +255,34 @@ Every flip-flop is on one of 16 scan chains, which never mix the two clock domai
      - 677
      - inverted
 
-The lengths are from the chain record of the base, 10,496 flip-flops in all, and the ECO keeps its stitching. ``make check-scan`` shifted every chain of each database's final netlist with its length and polarity. To shift, hold ``scan_en`` and ``test_mode`` high and run both clocks at 10 ns (100 MHz). Every clock gate takes ``scan_en`` as its test enable, so every flip-flop is clocked during shift. The shift constraints give the tester 3 ns, 30% of the period, at each end of a chain. In functional mode hold ``scan_en`` and ``test_mode`` low, and the scan inputs are ignored.
+The lengths are from the chain record of the base, 10,496 flip-flops in all, and the ECO keeps its stitching. The functional ECO adds 29 flip-flops, each to a ``clk`` chain where it adds the least wire, with the ``clk`` chains kept within one flop of each other. Its chain record (``build/funceco/reports/scan_chains.txt``) gives these lengths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Chains of the functional ECO
+     - Clock
+     - Length
+     - Output
+   * - 4
+     - ``fclk``
+     - 511
+     - inverted
+   * - 5
+     - ``fclk``
+     - 510
+     - as shifted in
+   * - 11, 14
+     - ``clk``
+     - 678
+     - as shifted in
+   * - 0 to 3, 6 to 10, 12, 13, 15
+     - ``clk``
+     - 679
+     - inverted
+
+ ``make check-scan`` shifted every chain of each database's final netlist with its length and polarity, the functional ECO's through ``make func-eco-checks``. To shift, hold ``scan_en`` and ``test_mode`` high and run both clocks at 10 ns (100 MHz). Every clock gate takes ``scan_en`` as its test enable, so every flip-flop is clocked during shift. The shift constraints give the tester 3 ns, 30% of the period, at each end of a chain. In functional mode hold ``scan_en`` and ``test_mode`` low, and the scan inputs are ignored.
 
 Port budgets
 ------------
@@ -372,10 +399,40 @@ The kit update bans every SLVT flip-flop, latch and clock gate and every ``xp33`
 
 The cell counts are from ``make eco-banned`` and the SLVT shares from ``make check-cells``, each on the layout named.
 
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.1 changes the behaviour at the ports in the Errors rules of the interface specification only: a read that waits over damaged ways counts and records its error at once, so an ``ERR`` flit goes out, records again after each clear of ``ERR_STATUS`` bit 1 while it waits, and a ``WAY_DISABLE`` write that disables a read's victim pick in flight makes the read try again instead of writing into the disabled way. The ports, their names, pins, budgets and the register map are unchanged. The change was taken into the ECO database by a functional ECO (doc/eco.rst), which kept the place of every cell and added 29 flip-flops and their logic in the centre column beside the pipeline, ingress and the configuration block.
+
+.. image:: images/sf_slice_func_eco_layout.png
+   :width: 260
+   :alt: The functional ECO layout, with the cells that it added marked in white
+
+The picture is drawn by ``make func-eco-picture`` from the layout of the release run. The added flip-flops are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Registers
+     - Purpose
+   * - ``u_ingress.reported[0]`` to ``[3]``
+     - a cluster's waiting read has reported
+   * - ``u_pipe.operation2[88]`` to ``operation5[88]``
+     - the reported flag carried with the operation
+   * - ``u_pipe.pick_global5[7:0]``, ``u_pipe.pick_cluster5[7:0]``
+     - the victim pick as made, before the ``WAY_DISABLE`` mask
+   * - ``u_pipe.report6``, ``u_pipe.report_again6``, ``u_pipe.report_cluster6``, ``u_pipe.cluster_way6``, ``u_pipe.stale6``
+     - the early report, its repeat, the way that it names, and a try to repeat at once
+
+{FE_TABLE}
+
+Take the functional ECO database's netlist, SPEF, Liberty views and GDS in place of the ECO database's. The scan chains change as given under Scan.
+
 Open items
 ----------
 
-Both databases are signed off. One target of the specification is missed and stays listed in ``signoff/pending``.
+All three databases are signed off. One target of the specification is missed and stays listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

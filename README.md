@@ -65,11 +65,14 @@ The sign-off command `signoff` is the project's sign-off; only `SIGNOFF PASS` fr
 | `make cts route eco final gds` | clock tree, routing, the repair stage on the routed layout, the final database and the GDS |
 | `make kit-update` | the updated kit in build/kit |
 | `make eco-db eco-gds` | the ECO on the closed layout into build/eco, and its GDS |
-| `make handoff` | GDS, netlist, SPEF, constraints by mode, abstract LEF and Liberty at SS, TT and FF, of the base layout in build/flow/handoff and of the ECO layout in build/eco/handoff |
-| `make signoff` | all of the above from a clean checkout, then the sign-off command with `--record` on signoff/sf_slice.toml and signoff/sf_slice_eco.toml and the own checks of both layouts |
+| `make func-src func-sim func-synth` | the release 1.1 patches applied to a copy of rtl/, tb/ and sim/ in build/func/src, its testbench runs, and its synthesis |
+| `make func-eco-db func-eco-gds` | the functional ECO of release 1.1 on the kit-update layout into build/funceco, and its GDS |
+| `make handoff` | GDS, netlist, SPEF, constraints by mode, abstract LEF and Liberty at SS, TT and FF, of the base layout in build/flow/handoff, the ECO layout in build/eco/handoff and the functional ECO layout in build/funceco/handoff |
+| `make signoff` | all of the above from a clean checkout, then the sign-off command with `--record` on signoff/sf_slice.toml, signoff/sf_slice_eco.toml and signoff/sf_slice_func_eco.toml, and the own checks of the three layouts |
 | `make check-floorplan` | the floorplan and scan check |
 | `make check-scan check-xprop check-cells check-power-ratio` | the project's own checks, and `make check-cases` shows each failing on its bad input |
 | `make eco-checks eco-banned eco-power-table` | the own checks of the ECO layout, the banned cells by group in both layouts, and idle and full-load power of both |
+| `make func-eco-checks func-eco-banned func-eco-picture` | the own checks of the functional ECO layout, its banned cells, and its picture with the added cells marked |
 | `make crossings` | the nets that cross each column of macros, by unit |
 
 `build/` holds every result and is never committed. Make redoes a stage when the content of its inputs changes. The flow runs on eight threads and the ECO on four, and a run repeats exactly at the same thread count.
@@ -79,7 +82,7 @@ The sign-off command `signoff` is the project's sign-off; only `SIGNOFF PASS` fr
 - doc/spec.rst: the specification, with its sizes, budgets, clocking, power and the RTL freeze.
 - doc/interface.rst: ports, messages, registers, ordering, errors and reset, complete enough to verify from.
 - doc/floorplan.rst: the floorplan, pins, grid and scan chains, with their arithmetic.
-- doc/eco.rst: the kit update and the ECO, with their targets and sign-off.
+- doc/eco.rst: the kit update and the ECO, and the functional ECO of release 1.1, with their targets and sign-off.
 - doc/integration.rst: how you place, connect and time the block, with the hand-off views, outline, pins, supply, clocks, resets, scan, port budgets, power and open items.
 - doc/design_review.rst: the review findings and the tests or runs that cover them.
 - doc/protocol_model.rst: the protocol models, their findings and the cases they gave the testbench.
