@@ -249,6 +249,16 @@ Release 1.1 changes how a read that waits over damaged ways reports its error. T
      - medium
      - None needed. Ingress sees the change in the first cycle of the new value, and a change in the try's P6 cycle or the cycle after clears the wait, so the read is tried again. The interface gives the cycles.
      - Not covered. ``+test=errors`` and ``+test=reset_fclk`` recover each waiting read by ``WAY_DISABLE`` writes taken while it waits, but no run places a write in those two cycles.
+   * - R34
+     - Core 3.0 holds a line shared, both ways of cluster 2 in its set hold uncorrectable words, and core 2.2 reads it unique. The read reports at its first try, waits, and takes effect after a way is cleared. Because it must invalidate core 3.0, its ``CMP`` leaves later from a tracker entry, whose error flag the first patch took from the count of the uncorrectable error. A request that has reported does not count again, so that ``CMP`` would leave without its error bit.
+     - high
+     - Fixed in the patch at 2067ba0. The tracker entry's flag takes the take-effect error (``completion_error``), as in release 1.0, and not the count. The case was found when the first functional ECO listed the tracker's error flags among the changed registers.
+     - ``+test=errors``: the unique read in set 500 must invalidate core 3.0, and its ``CMP`` must carry the error bit.
+   * - R35
+     - A read waits for a global way that the tracker holds, and the only other global way is damaged. Meanwhile the last free way of its cluster level is damaged too. The read now waits over a level in which every way is damaged, but it reports only at its next try, which follows the free of the tracker entry, because a new damaged word wakes no request.
+     - low
+     - None in the design. The report is made at a try, as the interface states. The pipeline model with damaged ways allows a live tracker entry to stand for the try that will come (*Protocol models*, Decisions, item 9).
+     - ``make model`` (``pipeline_damage``). No testbench run places the damage while the read waits.
 
 The rows below come from an independent review pass of the release 1.1 patch, made from the requirements, the interface specification and the patch alone, with no part in the change. It read the interface specification in full, the specification, and the patched RTL of the pipeline, ingress, tracker, back-invalidation engine, configuration block, scrub walker and transmit link, and worked each case cycle by cycle through that RTL. It ran the bench on the patched copy (``make func-sim``), where eleven runs pass and ``errors`` fails at the release 1.0 wait as R27 says, and ran directed cases in a scratch copy of the testbench that the repository does not keep. Each row says whether its case was demonstrated in those runs or argued from the RTL alone. The fixes were proposed there, and the fix column says how each was then applied to the patch.
 
