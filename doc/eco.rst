@@ -226,3 +226,8 @@ Bad inputs
 ~~~~~~~~~~
 
 Each run of the patch script includes the sinks that simulation found different in its proof, and stops if the proof takes one of them as equal. The run record *Functional ECO on the kit-update layout* gives the two layouts that the sign-off equivalence check failed while the script was being written, on 56 and then 13 registers.
+
+Results of the functional ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch of release 1.1 (commit bbd0bd9) changed 38 sinks of the release netlist: the record and count registers and clock gates of the configuration block, the seven waiting flags of ingress, and the sixteen victim picks that P5 registers. It added 29 flip-flops. The patch script copied 124 logic cells and reused 101 nets of the layout, so the patch stage added 153 cells and swept 40, and repair added 10 hold buffers (run record *Functional ECO on the kit-update layout*). In the clean-clone run of bbd0bd9 the functional ECO layout passed the sign-off checks that had ended when this was written, but for the clock slew limit at TT: seven of the new flip-flops had joined one leaf net, which rose to 64.4 ps against 60 ps on four pins. The layout is not signed off, and the run record *Functional ECO on the kit-update layout* gives the fix tried so far.

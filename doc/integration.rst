@@ -3,7 +3,7 @@ Integration notes
 
 ``sf_slice`` is a hard block of the compute chiplet, one flat level on ASAP7 with sixteen ``fakeram7_2048x39`` macros. The chiplet places eight of them. Each slice talks to the four clusters over its west and east edges and to the die-to-die adapter over its south edge, and it takes its supply from M9. The interface specification gives the behaviour at the ports.
 
-Three databases are handed off, and all three are signed off. The base database is the closed base layout, with 24 tracker entries. The ECO database is the same layout after the kit update. The functional ECO database is the ECO database after the functional change of release 1.1, which makes a read that waits over damaged ways report its error at once (interface specification, Errors). ``make signoff`` built all three from a clean clone of commit bbd0bd9, and the sign-off command gave ``SIGNOFF PASS`` on each (run record *Release 1.1*). Figures marked *base*, *ECO* and *functional ECO* come from the three layouts of that run. Both ECOs keep the outline, pins, supply straps, macros and the place of every cell of the layout that they start from, so the outline, pins and supply straps below hold for all three databases. The functional ECO adds flip-flops to the scan chains (see Scan).
+Three databases are built. The base database is the closed base layout, with 24 tracker entries. The ECO database is the same layout after the kit update. Both are signed off: the sign-off command gave ``SIGNOFF PASS`` on the base with 28 checks (run record *Closing sign-off of the base layout*) and on the ECO with 29 checks (run record *Kit-update ECO on the closed base layout*), and ``make signoff`` from a clean clone of commit bbd0bd9 rebuilt both with the same DEF checksums and gave ``SIGNOFF PASS`` on both again (run record *Release 1.1*). Figures marked *base* and *ECO* come from those layouts. The functional ECO database is the ECO database after the functional change of release 1.1, which makes a read that waits over damaged ways report its error at once (interface specification, Errors). It is not signed off yet: it misses the clock slew limit at TT on four pins (see Open items). Both ECOs keep the outline, pins, supply straps, macros and the place of every cell of the layout that they start from, so the outline, pins and supply straps below hold for all three databases. The functional ECO adds flip-flops to the scan chains (see Scan).
 
 Views
 -----
@@ -425,14 +425,14 @@ The picture is drawn by ``make func-eco-picture`` from the layout of the release
    * - ``u_pipe.report6``, ``u_pipe.report_again6``, ``u_pipe.report_cluster6``, ``u_pipe.cluster_way6``, ``u_pipe.stale6``
      - the early report, its repeat, the way that it names, and a try to repeat at once
 
-{FE_TABLE}
+The functional ECO layout passed every sign-off check of the release run that had ended when these notes were written, and failed the clock slew limit at TT (64.4 ps against 60 ps) on four pins of the ``clk`` leaf net that seven of the new flip-flops load. Its figures will be given here once it is signed off.
 
 Take the functional ECO database's netlist, SPEF, Liberty views and GDS in place of the ECO database's. The scan chains change as given under Scan.
 
 Open items
 ----------
 
-All three databases are signed off. One target of the specification is missed and stays listed in ``signoff/pending``.
+The base and ECO databases are signed off. One target of the specification is missed and stays listed in ``signoff/pending``, and so does the clock slew of the functional ECO database.
 
 .. list-table::
    :header-rows: 1
@@ -440,6 +440,8 @@ All three databases are signed off. One target of the specification is missed an
 
    * - Item
      - State
+   * - Clock slew of the functional ECO database
+     - 64.4 ps against 60 ps at TT, on four pins of one ``clk`` leaf net, in the clean-clone run of bbd0bd9. The functional ECO clocks each new flip-flop from the leaf net of its nearest register on the same clock, and seven of them joined one leaf net whose tree was sized for its own sinks. Spreading the flops over leaf nets that no new flop loads took some far leaves and gave 165.8 ps on three pins, so the fix is open.
    * - Starting utilization
      - 29.5% against 53%, by the floorplan check in the closing sign-off run. The two tiers of macros set the outline, and the netlist cannot fill any outline that the aspect limit of 1.6 allows.
 

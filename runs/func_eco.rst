@@ -1,12 +1,12 @@
 Functional ECO on the kit-update layout
 ======================================
 
-``make func-eco-db func-eco-gds`` took the release 1.1 patch into the kit-update layout of release 1.0 (``build/eco/final.def``, checksum 8e62db93). The stages ran on four threads and took under four minutes, the proof in the patch script one minute of it. The sign-off figures of the final layout are in the run record *Release 1.1*. The run record *Release 1.1 patch shaped for the functional ECO* gives how the RTL patch was shaped for it.
+``make func-eco-db func-eco-gds`` took the release 1.1 patch into the kit-update layout of release 1.0 (``build/eco/final.def``, checksum 8e62db93). The stages ran on four threads and took under four minutes, the proof in the patch script one minute of it. The sign-off run of the final layout is in the run record *Release 1.1*. The run record *Release 1.1 patch shaped for the functional ECO* gives how the RTL patch was shaped for it.
 
 Final run
 ---------
 
-The patch of commit a331416 changed 38 sinks of the release netlist and added 29 flip-flops. The script copied 124 logic cells, reused 101 nets of the layout that it proved equal to nets of the copied cones, and swept 40 cells that then drove nothing. Each new flop joined a chain of its clock at the place of least added wire. The repair stage added two hold buffers.
+The patch of commit bbd0bd9 (the same as a331416) changed 38 sinks of the release netlist and added 29 flip-flops. The script copied 124 logic cells, reused 101 nets of the layout that it proved equal to nets of the copied cones, and swept 40 cells that then drove nothing. Each new flop joined a chain of its clock at the place of least added wire, and took its clock from the leaf net of its nearest register on the same clock. The repair stage added ten hold buffers.
 
 .. code-block:: none
 
@@ -20,7 +20,9 @@ The patch of commit a331416 changed 38 sinks of the release netlist and added 29
    WNS slow setup 9.3 ps, hold 22.9 ps
    WNS fast setup 263.6 ps, hold 2.5 ps
 
-The sign-off command's frozen check counted 155 cells added, 40 removed, none moved or resized, and the nets routed again (run record *Release 1.1*). ``make func-eco-checks`` passed on the layout: the floorplan check (16 chains carry 10,525 flops, clk chains of 677 and 678 flops, longest hop 151.8 um, no hop across a macro column), the scan shift of the final netlist with its new chain record, the four-state run of the patched RTL, the cell check (2.62% SLVT, no banned cell), and the power ratio (10.8% idle).
+The final layout has 163 cells that the kit-update layout lacks, the 153 of the patch and the ten hold buffers, and 40 fewer; the frozen check found no start cell moved or resized. ``make func-eco-checks`` passed on the layout of the earlier patch e0501f8 in the working checkout (the floorplan check with 10,508 flops on 16 chains, the scan shift with its new chain record, the four-state run of the patched RTL, the cell check at 2.62% SLVT with no banned cell, and the power ratio at 10.8% idle). On the final layout the release run makes the same checks after its sign-off runs (run record *Release 1.1*).
+
+The sign-off command failed the clock slew limit at TT on four pins: seven of the new flops had joined one leaf net (``clknet_leaf_5__11159_``), whose tree was sized for its own sinks, and its slew rose to 64.4 ps against 60 ps. A trial that clocked each new flop from a leaf net that no new flop loaded yet, nearest first, took some far leaves instead and gave 165.8 ps on three pins, with a hold miss of 1.5 ps at FF, so it was not kept. The fix, a leaf net chosen by its load and distance or a clock buffer for the new flops, is open.
 
 Development
 -----------

@@ -312,3 +312,21 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 
      - 0
      - 
+   * - Functional ECO of the release 1.1 patch on the kit-update layout, from the first patch to the final one
+     - func_eco.rst
+     - final layout and GDS of the functional ECO
+     - +9.3 (flow's timing, final patch)
+     - 0
+     - +2.5 (FF, flow's timing)
+     - 
+     - 0
+     - 
+   * - Release 1.1 in progress, make signoff from a clean clone of bbd0bd9
+     - release_1_1.rst
+     - sign-off of the base and ECO configurations (PASS, PASS); the functional ECO's fails clock slew at TT
+     - +102.9 base, +76.9 ECO (extracted, sign-off)
+     - 0
+     - +10.4 base, +9.8 ECO (sign-off)
+     - 
+     - 0
+     - 

@@ -8,13 +8,15 @@ The picture is the closed base layout, drawn by `make layout-picture PICTURE_STA
 
 ## Status
 
+**Release 1.1 is in progress at commit bbd0bd9.** It adds a functional ECO to the two databases of release 1.0: a read that waits over damaged ways now counts and records its error at once, so an `ERR` flit reports it (doc/interface.rst, Errors). `make signoff` from a clean clone of bbd0bd9 rebuilt the base and kit-update layouts with the DEF checksums of release 1.0 and gave `SIGNOFF PASS` on both again, so the two release 1.0 databases still rebuild unchanged and their figures below hold (runs/release_1_1.rst). The functional ECO layout passed the sign-off checks of that run except the clock slew limit at TT: 64.4 ps against 60 ps on four pins of one `clk` leaf net, which seven of the ECO's 29 new flip-flops load. It is **not signed off**, and the miss is open in signoff/pending. A first attempt to spread the new flops over other leaf nets took some far leaves and gave 165.8 ps, so the fix is still to be found (runs/func_eco.rst).
+
 **Release 1.0 is commit fca1e31.** `make signoff` from a clean clone of it rebuilt both databases and gave `SIGNOFF PASS` on both configurations, and every own check passed (runs/release_1_0.rst). The figures below come from the layouts of that run, which are identical to those of the named records.
 
 The base database is **signed off**. `make signoff` from a clean clone of commit a250430 gave `SIGNOFF PASS` (28 checks), and the project's own checks passed (runs/signoff_closing.rst). The RTL was frozen at 77d3ade and changed three times since, each for a reason named in its commit (doc/spec.rst, RTL freeze): the tracker went to 24 entries, a read records the damaged ways that its tries found, and tracker entries are selected by index compare.
 
 The ECO database, the base after the kit update, is **signed off** too. The ECO swapped all 172 banned cells in place and needed no repair, and `signoff run signoff/sf_slice_eco.toml` gave `SIGNOFF PASS` (29 checks, the frozen check included) under the new wire capacitance, with the own checks passing (runs/eco_closed_base.rst).
 
-Closed: the specification, interface and review table (R1 to R26); the protocol models; the RTL and its testbench, which pass the sign-off command's design, bench, coverage, mutant, fault, equivalence and gate-level checks; scan, clock trees, routing, the repair stage on the routed layout, fill, GDS and the hand-off views of both databases; setup and hold in both modes at three corners; slew, load and DRC; the power grid and IR drop; the idle power target; the outline at aspect 1.6 within the specification's die area; the kit update and the ECO. Open, in signoff/pending with its figure and cause: the starting utilization, 29.5% against 53%, which the macros' outline rules out.
+Closed: the specification, interface and review table (R1 to R35, R40 to R42); the protocol models, with damaged ways; the RTL and its testbench, which pass the sign-off command's design, bench, coverage, mutant, fault, equivalence and gate-level checks; scan, clock trees, routing, the repair stage on the routed layout, fill, GDS and the hand-off views of both databases; setup and hold in both modes at three corners; slew, load and DRC; the power grid and IR drop; the idle power target; the outline at aspect 1.6 within the specification's die area; the kit update and the ECO. Open, in signoff/pending with its figure and cause: the starting utilization, 29.5% against 53%, which the macros' outline rules out, and the clock slew of the functional ECO layout of release 1.1.
 
 | Target | Limit | Base database | ECO database (updated kit) | Run |
 | --- | --- | --- | --- | --- |
