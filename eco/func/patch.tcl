@@ -268,7 +268,10 @@ foreach inst $new_cells {
   }
 }
 
-# Clock each new register from the leaf net of its nearest sibling
+# Clock each new register from the leaf net of a nearby sibling, counting
+# each new register that a leaf net already took as 10 um more distance
+# Seven new flops on the leaf net nearest to them broke the clock slew limit at
+# TT, and leaf nets taken by load alone lay too far away.
 proc distance {first second} {
   lassign [$first getLocation] x0 y0
   lassign [$second getLocation] x1 y1
@@ -276,14 +279,21 @@ proc distance {first second} {
 }
 
 set register_sibling {}
+set leaf_added {}
+set leaf_penalty [expr {10 * [$block getDbUnitsPerMicron]}]
 foreach item $new_registers {
   lassign $item inst siblings
   set best {}
+  set best_cost {}
   foreach name $siblings {
     set sibling [$block findInst $name]
     if {$sibling eq "NULL"} continue
-    if {$best eq {} || [distance $inst $sibling] < [distance $inst $best]} {
+    set leaf [[[$sibling findITerm CLK] getNet] getName]
+    set added [expr {[dict exists $leaf_added $leaf] ? [dict get $leaf_added $leaf] : 0}]
+    set cost [expr {[distance $inst $sibling] + $added * $leaf_penalty}]
+    if {$best eq {} || $cost < $best_cost} {
       set best $sibling
+      set best_cost $cost
     }
   }
   if {$best eq {}} {
@@ -293,6 +303,7 @@ foreach item $new_registers {
     set net [[$best findITerm $pin] getNet]
     [$inst findITerm $pin] connect $net
   }
+  dict incr leaf_added [[[$best findITerm CLK] getNet] getName]
   dict set register_sibling [$inst getName] [$best getName]
   puts "eco: [$inst getName] takes the clock [[[$best findITerm CLK] getNet] getName] of [$best getName]"
 }

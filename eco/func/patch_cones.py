@@ -664,7 +664,7 @@ def main():
             fail(f"no register of the layout shares the clock of {name}")
         outputs = {pin: nets[0] for pin, nets in instance["pins"].items() if pin in cells[instance["cell"]]["outputs"]}
         registers.append({"name": name, "cell": instance["cell"], "pins": connections,
-                          "siblings": siblings[:64], "outputs": {pin: f"eco_net_{net}" for pin, net in outputs.items()}})
+                          "siblings": siblings, "outputs": {pin: f"eco_net_{net}" for pin, net in outputs.items()}})
         for net in outputs.values():
             created_nets.add(net)
 
