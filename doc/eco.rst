@@ -230,4 +230,33 @@ Each run of the patch script includes the sinks that simulation found different 
 Results of the functional ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The patch of release 1.1 (commit bbd0bd9) changed 38 sinks of the release netlist: the record and count registers and clock gates of the configuration block, the seven waiting flags of ingress, and the sixteen victim picks that P5 registers. It added 29 flip-flops. The patch script copied 124 logic cells and reused 101 nets of the layout, so the patch stage added 153 cells and swept 40, and repair added 10 hold buffers (run record *Functional ECO on the kit-update layout*). In the clean-clone run of bbd0bd9 the functional ECO layout passed the sign-off checks that had ended when this was written, but for the clock slew limit at TT: seven of the new flip-flops had joined one leaf net, which rose to 64.4 ps against 60 ps on four pins. The layout is not signed off, and the run record *Functional ECO on the kit-update layout* gives the fix tried so far.
+The patch of release 1.1 (commit bbd0bd9) changed 38 sinks of the release netlist: the record and count registers and clock gates of the configuration block, the seven waiting flags of ingress, and the sixteen victim picks that P5 registers. It added 29 flip-flops. The patch script copied 124 logic cells and reused 101 nets of the layout, so the patch stage added 153 cells and swept 40, and repair added 10 hold buffers (run record *Functional ECO on the kit-update layout*). The patch stage first clocked each new flip-flop from the leaf net of its nearest register on the same clock, and seven of them joined one leaf net, which missed the clock slew limit at TT in the clean-clone run of bbd0bd9 (64.4 ps against 60 ps on four pins). At 7eb380c each leaf net that already took a new flip-flop counts as 10 um farther, so the new flops spread over the nearby leaves, at most three to one. The layout of 7eb380c added 156 cells (the 153 of the patch and three hold buffers of repair), swept 40, and gave ``SIGNOFF PASS`` (run record *Release 1.1*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Kit-update ECO layout
+     - Functional ECO layout
+   * - Setup slack at SS, hold slack at FF, functional mode
+     - +76.9 ps, +9.8 ps
+     - +20.7 ps, +2.6 ps
+   * - Setup slack at SS, shift mode
+     - +675 ps
+     - +675 ps
+   * - ``clk`` skew at the port registers, SS
+     - 16.3 ps
+     - 16.6 ps
+   * - Static IR drop, worst rail, load window
+     - 1.69%
+     - 1.70%
+   * - Standard-cell power at full load, and idle share (sign-off power check at TT)
+     - 14.165 mW, 11.8%
+     - 14.233 mW, 11.7%
+   * - Changes against the start (frozen check)
+     - 172 cells resized, none added, moved or removed
+     - 156 added, 40 removed, 0 resized, 0 moved, 463 nets routed again
+   * - Sign-off verdict
+     - ``SIGNOFF PASS``, 29 checks
+     - ``SIGNOFF PASS``, 30 checks

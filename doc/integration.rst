@@ -3,7 +3,7 @@ Integration notes
 
 ``sf_slice`` is a hard block of the compute chiplet, one flat level on ASAP7 with sixteen ``fakeram7_2048x39`` macros. The chiplet places eight of them. Each slice talks to the four clusters over its west and east edges and to the die-to-die adapter over its south edge, and it takes its supply from M9. The interface specification gives the behaviour at the ports.
 
-Three databases are built. The base database is the closed base layout, with 24 tracker entries. The ECO database is the same layout after the kit update. Both are signed off: the sign-off command gave ``SIGNOFF PASS`` on the base with 28 checks (run record *Closing sign-off of the base layout*) and on the ECO with 29 checks (run record *Kit-update ECO on the closed base layout*), and ``make signoff`` from a clean clone of commit bbd0bd9 rebuilt both with the same DEF checksums and gave ``SIGNOFF PASS`` on both again (run record *Release 1.1*). Figures marked *base* and *ECO* come from those layouts. The functional ECO database is the ECO database after the functional change of release 1.1, which makes a read that waits over damaged ways report its error at once (interface specification, Errors). It is not signed off yet: it misses the clock slew limit at TT on four pins (see Open items). Both ECOs keep the outline, pins, supply straps, macros and the place of every cell of the layout that they start from, so the outline, pins and supply straps below hold for all three databases. The functional ECO adds flip-flops to the scan chains (see Scan).
+Three databases are handed off, and all three are signed off. The base database is the closed base layout, with 24 tracker entries. The ECO database is the same layout after the kit update. The sign-off command gave ``SIGNOFF PASS`` on the base with 28 checks (run record *Closing sign-off of the base layout*) and on the ECO with 29 checks (run record *Kit-update ECO on the closed base layout*), and ``make signoff`` from a clean clone of commit bbd0bd9 rebuilt both with the same DEF checksums and gave ``SIGNOFF PASS`` on both again. The functional ECO database is the ECO database after the functional change of release 1.1, which makes a read that waits over damaged ways report its error at once (interface specification, Errors). The sign-off command gave ``SIGNOFF PASS`` on it at commit 7eb380c (run record *Release 1.1*). Figures marked *base*, *ECO* and *functional ECO* come from those runs. Both ECOs keep the outline, pins, supply straps, macros and the place of every cell of the layout that they start from, so the outline, pins and supply straps below hold for all three databases. The functional ECO adds flip-flops to the scan chains (see Scan).
 
 Views
 -----
@@ -182,20 +182,20 @@ The two clocks are asynchronous to each other, and only the two link FIFOs and t
    * - Clock
      - Period
      - Uncertainty (setup, hold)
-     - Mean arrival at the registers, SS and FF (base, ECO)
+     - Mean arrival at the registers, SS and FF (base, ECO, functional ECO)
      - Domain
    * - ``clk``
      - 943 ps
      - 28 ps, 8 ps
-     - 447.2 ps, 273.7 ps (base), 462.7 ps, 280.9 ps (ECO)
+     - 447.2 ps, 273.7 ps (base), 462.7 ps, 280.9 ps (ECO), 462.9 ps, 281.0 ps (functional ECO)
      - Filters, tracker, cluster ports, configuration
    * - ``fclk``
      - 1250 ps
      - 38 ps, 8 ps
-     - 161.4 ps, 97.0 ps (base), 167.9 ps, 99.6 ps (ECO)
+     - 161.4 ps, 97.0 ps (base), 167.9 ps, 99.6 ps (ECO), 167.9 ps, 99.6 ps (functional ECO)
      - Flit link registers and credits
 
-Balance your tree on these figures. They are the sign-off command's, on its extracted wires, and each is the mean over every rising-edge register of the clock with macros and clock gates left out (9,475 registers of ``clk`` and 1,021 of ``fclk``). The port budgets in the constraints count from the register nearest this mean, and both sign-off runs met them on that basis. The 795 ``clk`` port registers average 445.8 ps at SS on the base, 1.4 ps before the mean of every register. The skew of ``clk`` at the port registers, the largest distance of a port register's arrival from that mean, was 12.9 ps at SS on the base and 16.3 ps on the ECO, against 47.15 ps allowed. In scan shift both clocks run at 10 ns. Inside the block ``clk`` passes a clock gate that stops the core while the slice is idle, so the idle figures under Power assume that both clocks keep running.
+Balance your tree on these figures. They are the sign-off command's, on its extracted wires, and each is the mean over every rising-edge register of the clock with macros and clock gates left out (9,475 registers of ``clk`` and 1,021 of ``fclk``). The port budgets in the constraints count from the register nearest this mean, and both sign-off runs met them on that basis. The 795 ``clk`` port registers average 445.8 ps at SS on the base, 1.4 ps before the mean of every register. The skew of ``clk`` at the port registers, the largest distance of a port register's arrival from that mean, was 12.9 ps at SS on the base, 16.3 ps on the ECO and 16.6 ps on the functional ECO, against 47.15 ps allowed. In scan shift both clocks run at 10 ns. Inside the block ``clk`` passes a clock gate that stops the core while the slice is idle, so the idle figures under Power assume that both clocks keep running.
 
 The flow's clock report of release 1.0 gave 331.4 ps at SS on the base, because its extraction never reached the timer and the tree was timed without wires. The report now reads its extraction back and gives 439.3 ps at the port registers and 442.2 ps over every register. The 5 ps left to the sign-off figure comes from the extraction, chiefly the via resistance that the sign-off command gives the cut layers, so use the flow's figure only to compare layouts. The run record *Clock arrival of the flow and of the sign-off command* measures each factor.
 
@@ -425,14 +425,43 @@ The picture is drawn by ``make func-eco-picture`` from the layout of the release
    * - ``u_pipe.report6``, ``u_pipe.report_again6``, ``u_pipe.report_cluster6``, ``u_pipe.cluster_way6``, ``u_pipe.stale6``
      - the early report, its repeat, the way that it names, and a try to repeat at once
 
-The functional ECO layout passed every sign-off check of the release run that had ended when these notes were written, and failed the clock slew limit at TT (64.4 ps against 60 ps) on four pins of the ``clk`` leaf net that seven of the new flip-flops load. Its figures will be given here once it is signed off.
+Each new flip-flop takes its clock from a leaf net of the existing tree near it, at most three to a leaf net, so the tree needs no change at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ECO
+     - Functional ECO
+   * - Setup slack at SS, hold slack at FF, functional mode (estimates where a path passes a macro)
+     - +76.9 ps, +9.8 ps
+     - +20.7 ps, +2.6 ps
+   * - Setup slack at SS, shift mode
+     - +675 ps
+     - +675 ps
+   * - Static IR drop, worst rail, load window
+     - 1.69%
+     - 1.70%
+   * - Standard-cell power at full load, idle share (sign-off power check at TT)
+     - 14.165 mW, 11.8%
+     - 14.233 mW, 11.7%
+   * - Flip-flops
+     - 10,496
+     - 10,525
+   * - Changes against the ECO (frozen check)
+     - 
+     - 156 cells added, 40 removed, 0 resized, 0 moved, 463 nets routed again
+   * - Sign-off verdict
+     - ``SIGNOFF PASS``, 29 checks
+     - ``SIGNOFF PASS``, 30 checks
 
 Take the functional ECO database's netlist, SPEF, Liberty views and GDS in place of the ECO database's. The scan chains change as given under Scan.
 
 Open items
 ----------
 
-The base and ECO databases are signed off. One target of the specification is missed and stays listed in ``signoff/pending``, and so does the clock slew of the functional ECO database.
+All three databases are signed off. One target of the specification is missed and stays listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -440,8 +469,6 @@ The base and ECO databases are signed off. One target of the specification is mi
 
    * - Item
      - State
-   * - Clock slew of the functional ECO database
-     - 64.4 ps against 60 ps at TT, on four pins of one ``clk`` leaf net, in the clean-clone run of bbd0bd9. The functional ECO clocks each new flip-flop from the leaf net of its nearest register on the same clock, and seven of them joined one leaf net whose tree was sized for its own sinks. Spreading the flops over leaf nets that no new flop loads took some far leaves and gave 165.8 ps on three pins, so the fix is open.
    * - Starting utilization
      - 29.5% against 53%, by the floorplan check in the closing sign-off run. The two tiers of macros set the outline, and the netlist cannot fill any outline that the aspect limit of 1.6 allows.
 

@@ -6,23 +6,23 @@ Functional ECO on the kit-update layout
 Final run
 ---------
 
-The patch of commit bbd0bd9 (the same as a331416) changed 38 sinks of the release netlist and added 29 flip-flops. The script copied 124 logic cells, reused 101 nets of the layout that it proved equal to nets of the copied cones, and swept 40 cells that then drove nothing. Each new flop joined a chain of its clock at the place of least added wire, and took its clock from the leaf net of its nearest register on the same clock. The repair stage added ten hold buffers.
+The patch of commit 7eb380c (the same RTL patch as a331416 and bbd0bd9) changed 38 sinks of the release netlist and added 29 flip-flops. The script copied 124 logic cells, reused 101 nets of the layout that it proved equal to nets of the copied cones, and swept 40 cells that then drove nothing. Each new flop joined a chain of its clock at the place of least added wire, and took its clock from a nearby leaf net of the same clock gate (see below). The repair stage added three hold buffers at 7eb380c and ten at bbd0bd9.
 
 .. code-block:: none
 
    patch: 12148 sinks compared, 38 differ in simulation, 29 added, 0 removed
    patch: 38 sinks changed, 0 of them unproven though alike in simulation
    patch: 1249 nets of the layout proved equal to nets of the patch's cones, 56 candidates unproven
-   eco: 153 cells added (153 of the patch, 0 of its repair), 40 removed, 368 nets to route again
+   eco: 153 cells added (153 of the patch, 0 of its repair), 40 removed, 377 nets to route again
    router violations: 0
    eco: 2 misses before the repair
    eco: 0 misses after round 1, 2.62% SLVT
-   WNS slow setup 9.3 ps, hold 22.9 ps
-   WNS fast setup 263.6 ps, hold 2.5 ps
+   WNS slow setup 6.9 ps, hold 24.7 ps
+   WNS fast setup 263.7 ps, hold 4.8 ps
 
-The final layout has 163 cells that the kit-update layout lacks, the 153 of the patch and the ten hold buffers, and 40 fewer; the frozen check found no start cell moved or resized. ``make func-eco-checks`` passed on the layout of the earlier patch e0501f8 in the working checkout (the floorplan check with 10,508 flops on 16 chains, the scan shift with its new chain record, the four-state run of the patched RTL, the cell check at 2.62% SLVT with no banned cell, and the power ratio at 10.8% idle). On the final layout the release run makes the same checks after its sign-off runs (run record *Release 1.1*).
+The final layout of 7eb380c has 156 cells that the kit-update layout lacks, the 153 of the patch and the three hold buffers, and 40 fewer; the frozen check found no start cell moved or resized. ``make func-eco-checks`` passed on the final layout of 7eb380c (run record *Release 1.1*).
 
-The sign-off command failed the clock slew limit at TT on four pins: seven of the new flops had joined one leaf net (``clknet_leaf_5__11159_``), whose tree was sized for its own sinks, and its slew rose to 64.4 ps against 60 ps. A trial that clocked each new flop from a leaf net that no new flop loaded yet, nearest first, took some far leaves instead and gave 165.8 ps on three pins, with a hold miss of 1.5 ps at FF, so it was not kept. The fix, a leaf net chosen by its load and distance or a clock buffer for the new flops, is open.
+At bbd0bd9 the sign-off command failed the clock slew limit at TT on four pins: seven of the new flops had joined one leaf net (``clknet_leaf_5__11159_``), whose tree was sized for its own sinks, and its slew rose to 64.4 ps against 60 ps. A trial that clocked each new flop from a leaf net that no new flop loaded yet, nearest first, took some far leaves instead and gave 165.8 ps on three pins, with a hold miss of 1.5 ps at FF, so it was not kept. At 7eb380c each leaf net that already took a new flop counts as 10 um farther. The flops then spread over nearby leaves, at most three to one, the repair added three hold buffers, and the clock checks passed, with setup +20.7 ps at SS and hold +2.6 ps at FF by the sign-off command (run record *Release 1.1*).
 
 Development
 -----------

@@ -321,12 +321,12 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 
      - 0
      - 
-   * - Release 1.1 in progress, make signoff from a clean clone of bbd0bd9
+   * - Release 1.1: make signoff from a clean clone of bbd0bd9 (base and ECO), and the functional ECO's sign-off at 7eb380c
      - release_1_1.rst
-     - sign-off of the base and ECO configurations (PASS, PASS); the functional ECO's fails clock slew at TT
-     - +102.9 base, +76.9 ECO (extracted, sign-off)
+     - sign-off of the base and ECO configurations (PASS, PASS, clean clone) and of the functional ECO configuration (PASS, working checkout)
+     - +102.9 base, +76.9 ECO, +20.7 functional ECO (extracted, sign-off)
      - 0
-     - +10.4 base, +9.8 ECO (sign-off)
+     - +10.4 base, +9.8 ECO, +2.6 functional ECO (sign-off)
      - 
      - 0
      - 

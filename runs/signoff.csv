@@ -37,3 +37,22 @@ sf_slice_eco,setup_slack_ns,0.076853
 sf_slice_eco,synth_cells,35559
 sf_slice_eco,timed_endpoints,43730
 sf_slice_eco,wire_length_um,730836
+sf_slice_func_eco,bench_hit_latency_cycles,8
+sf_slice_func_eco,bench_idle_from_ns,2029.1
+sf_slice_func_eco,bench_idle_to_ns,5143.9
+sf_slice_func_eco,bench_load_from_ns,2092.8
+sf_slice_func_eco,bench_load_to_ns,6831.6
+sf_slice_func_eco,bench_requests_per_cycle,0.5
+sf_slice_func_eco,cell_area_um2,9220
+sf_slice_func_eco,core_area_um2,76411.8
+sf_slice_func_eco,die_area_um2,76411.8
+sf_slice_func_eco,excepted_endpoints,3000
+sf_slice_func_eco,exceptions,12
+sf_slice_func_eco,hold_slack_ns,0.002588
+sf_slice_func_eco,max_delays_ns,12.193
+sf_slice_func_eco,period_ns,0.943
+sf_slice_func_eco,power_mw,120.54
+sf_slice_func_eco,setup_slack_ns,0.020716
+sf_slice_func_eco,synth_cells,35685
+sf_slice_func_eco,timed_endpoints,43846
+sf_slice_func_eco,wire_length_um,740269

@@ -8,7 +8,27 @@ The picture is the closed base layout, drawn by `make layout-picture PICTURE_STA
 
 ## Status
 
-**Release 1.1 is in progress at commit bbd0bd9.** It adds a functional ECO to the two databases of release 1.0: a read that waits over damaged ways now counts and records its error at once, so an `ERR` flit reports it (doc/interface.rst, Errors). `make signoff` from a clean clone of bbd0bd9 rebuilt the base and kit-update layouts with the DEF checksums of release 1.0 and gave `SIGNOFF PASS` on both again, so the two release 1.0 databases still rebuild unchanged and their figures below hold (runs/release_1_1.rst). The functional ECO layout passed the sign-off checks of that run except the clock slew limit at TT: 64.4 ps against 60 ps on four pins of one `clk` leaf net, which seven of the ECO's 29 new flip-flops load. It is **not signed off**, and the miss is open in signoff/pending. A first attempt to spread the new flops over other leaf nets took some far leaves and gave 165.8 ps, so the fix is still to be found (runs/func_eco.rst).
+**Release 1.1 is commit 7eb380c.** It adds a functional ECO to the two databases of release 1.0: a read that waits over damaged ways now counts and records its error at once, so an `ERR` flit reports it (doc/interface.rst, Errors). The functional ECO database is **signed off**: `signoff run signoff/sf_slice_func_eco.toml --record` on the layout that `make` built at 7eb380c gave `SIGNOFF PASS` (30 checks passed), and the own checks of the layout passed (runs/release_1_1.rst). `make signoff` from a clean clone of bbd0bd9, whose patch and flow differ from 7eb380c only in how the ECO clocks its new flip-flops, rebuilt the base and kit-update layouts with the DEF checksums of release 1.0 and gave `SIGNOFF PASS` on both again, so the release 1.0 databases still rebuild unchanged and their figures below hold. No clean-clone run of 7eb380c was made, and `signoff run --release` was not run on the new configuration.
+
+<img src="doc/images/sf_slice_func_eco_layout.png" width="260" alt="The functional ECO layout, with the cells that the ECO added marked in white in the centre column">
+
+The ECO added 29 flip-flops and their logic beside the pipeline and the configuration block (marked in white, drawn by `make func-eco-picture`), swept 40 cells that then drove nothing, moved no cell, and kept the pins and outline (runs/func_eco.rst). The change is a patch in eco/func that `make` applies to a copy of the sources, so rtl/ and the release 1.0 flow are unchanged.
+
+| Target | Limit | Functional ECO database (release 1.1) |
+| --- | --- | --- |
+| `clk` setup at SS with OCV | 943 ps, slack at least 0 | +20.7 ps |
+| Hold at FF | slack at least 0 | +2.6 ps |
+| Scan shift at 100 MHz | met | +675 ps setup at SS |
+| Port budgets, skew at port registers | as specified | met; `clk` port skew 16.6 ps at SS |
+| Slew, load, clock slew, routing, DRC, LVS | as for release 1.0 | met; 0 router violations, 0 judged DRC markers |
+| Static IR drop | at most 3% per rail | 1.70% on the worst rail |
+| Idle power | at most 15% of full load | 11.7% (1.671 against 14.233 mW of standard cells); 10.8% by check-power-ratio |
+| Power at full load | (no limit) | 120.5 mW, 14.233 mW of standard cells (6.2 mW in the clock network) |
+| SLVT share, banned cells | at most 35%, none | 2.62%, 0 |
+| Changes against the kit-update layout | ECO goals: no cell moved, at most 168 added | 156 added, 40 removed, 0 resized, 0 moved, 463 nets routed again |
+| Scan | 16 chains, domains apart, balanced | 14 chains of 678 and 679 in `clk`, 2 of 510 and 511 in `fclk`, flushed |
+| Equivalence | proved | final netlist proved equal to the patched synthesis and RTL |
+| Coverage, mutants of the patched RTL | 90%; 85% and 70% | 99.4% of lines, 98.6% of branches; 100%, 100% in control |
 
 **Release 1.0 is commit fca1e31.** `make signoff` from a clean clone of it rebuilt both databases and gave `SIGNOFF PASS` on both configurations, and every own check passed (runs/release_1_0.rst). The figures below come from the layouts of that run, which are identical to those of the named records.
 
@@ -16,7 +36,7 @@ The base database is **signed off**. `make signoff` from a clean clone of commit
 
 The ECO database, the base after the kit update, is **signed off** too. The ECO swapped all 172 banned cells in place and needed no repair, and `signoff run signoff/sf_slice_eco.toml` gave `SIGNOFF PASS` (29 checks, the frozen check included) under the new wire capacitance, with the own checks passing (runs/eco_closed_base.rst).
 
-Closed: the specification, interface and review table (R1 to R35, R40 to R42); the protocol models, with damaged ways; the RTL and its testbench, which pass the sign-off command's design, bench, coverage, mutant, fault, equivalence and gate-level checks; scan, clock trees, routing, the repair stage on the routed layout, fill, GDS and the hand-off views of both databases; setup and hold in both modes at three corners; slew, load and DRC; the power grid and IR drop; the idle power target; the outline at aspect 1.6 within the specification's die area; the kit update and the ECO. Open, in signoff/pending with its figure and cause: the starting utilization, 29.5% against 53%, which the macros' outline rules out, and the clock slew of the functional ECO layout of release 1.1.
+Closed: the specification, interface and review table (R1 to R35, R40 to R42); the protocol models, with damaged ways; the RTL and its testbench, which pass the sign-off command's design, bench, coverage, mutant, fault, equivalence and gate-level checks; scan, clock trees, routing, the repair stage on the routed layout, fill, GDS and the hand-off views of both databases; setup and hold in both modes at three corners; slew, load and DRC; the power grid and IR drop; the idle power target; the outline at aspect 1.6 within the specification's die area; the kit update and the ECO. Open, in signoff/pending with its figure and cause: the starting utilization, 29.5% against 53%, which the macros' outline rules out.
 
 | Target | Limit | Base database | ECO database (updated kit) | Run |
 | --- | --- | --- | --- | --- |
