@@ -67,9 +67,11 @@ Each leaf net that already took a new flip-flop now counts as 10 um farther, and
    * - Coverage and mutants of the patched RTL
      - 99.4% of lines, 98.6% of branches; 100%, 100% in control
 
+``signoff run signoff/sf_slice_func_eco.toml --release -j 14`` then ran on the same layout in the working checkout at 40c4057, whose inputs to the command equal 7eb380c's apart from the recorded figures, and gave ``SIGNOFF PASS sf_slice_func_eco: 31 passed; not applicable: antenna, rebuilt, levels``, with lock and record included.
+
 ``make func-eco-checks`` passed on the layout of 7eb380c: the floorplan check (10,525 flops on 16 chains, ``clk`` chains of 678 and 679, longest hop 136.5 um, no hop across a macro column), the scan shift of the final netlist with its new chain record, the four-state run of the patched RTL, the cell check (2.62% SLVT, no banned cell) and the power ratio (10.8% idle on the updated kit). ``make func-eco-handoff`` wrote its views.
 
 Not run
 -------
 
-No ``make signoff`` from a clean clone of 7eb380c was made, so the three layouts were not rebuilt together at the release commit, and ``signoff run --release`` was not run on the new configuration. The idle power figure was measured on the layout of bbd0bd9. The sign-off command does not trace scan chains, so the chains rest on the own scan check. Timing through a macro and the macros' power are estimates, as in release 1.0, and power was measured at the typical corner only.
+No ``make signoff`` from a clean clone of 7eb380c was made, so the three layouts were not rebuilt together at the release commit. ``signoff run --release`` was run on the new configuration only, not again on the two release 1.0 configurations. The idle power figure was measured on the layout of bbd0bd9. The sign-off command does not trace scan chains, so the chains rest on the own scan check. Timing through a macro and the macros' power are estimates, as in release 1.0, and power was measured at the typical corner only.

@@ -8,7 +8,7 @@ The picture is the closed base layout, drawn by `make layout-picture PICTURE_STA
 
 ## Status
 
-**Release 1.1 is commit 7eb380c.** It adds a functional ECO to the two databases of release 1.0: a read that waits over damaged ways now counts and records its error at once, so an `ERR` flit reports it (doc/interface.rst, Errors). The functional ECO database is **signed off**: `signoff run signoff/sf_slice_func_eco.toml --record` on the layout that `make` built at 7eb380c gave `SIGNOFF PASS` (30 checks passed), and the own checks of the layout passed (runs/release_1_1.rst). `make signoff` from a clean clone of bbd0bd9, whose patch and flow differ from 7eb380c only in how the ECO clocks its new flip-flops, rebuilt the base and kit-update layouts with the DEF checksums of release 1.0 and gave `SIGNOFF PASS` on both again, so the release 1.0 databases still rebuild unchanged and their figures below hold. No clean-clone run of 7eb380c was made, and `signoff run --release` was not run on the new configuration.
+**Release 1.1 is commit 7eb380c.** It adds a functional ECO to the two databases of release 1.0: a read that waits over damaged ways now counts and records its error at once, so an `ERR` flit reports it (doc/interface.rst, Errors). The functional ECO database is **signed off**: `signoff run signoff/sf_slice_func_eco.toml --record` on the layout that `make` built at 7eb380c gave `SIGNOFF PASS` (30 checks passed), and the own checks of the layout passed (runs/release_1_1.rst). `make signoff` from a clean clone of bbd0bd9, whose patch and flow differ from 7eb380c only in how the ECO clocks its new flip-flops, rebuilt the base and kit-update layouts with the DEF checksums of release 1.0 and gave `SIGNOFF PASS` on both again, so the release 1.0 databases still rebuild unchanged and their figures below hold. `signoff run --release` on the new configuration then gave `SIGNOFF PASS` (31 checks, lock and record included). No clean-clone run of 7eb380c was made.
 
 <img src="doc/images/sf_slice_func_eco_layout.png" width="260" alt="The functional ECO layout, with the cells that the ECO added marked in white in the centre column">
 
