@@ -13,6 +13,7 @@ include checks.mk
 include eco/eco.mk
 include eco/func/func.mk
 include eco/func/layout.mk
+include flow/fast/fast.mk
 
 clean:
 	rm -rf build/*

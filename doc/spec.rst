@@ -456,3 +456,178 @@ The figures below are standard-cell power at the typical corner from ``make chec
      - 11.6%
 
 These figures come from the project's check before it took the macros' read data and the clock gates' outputs from the testbench, and they are estimates. The figures that the hand-off quotes come from the sign-off command's power check on the ``idle`` and ``workload`` runs, over the windows that the runs print. On the base layout of commit a0babaa they are 1.434 mW of standard cells at idle against 13.590 mW at full load, 10.6% (run record *Power figures of the base layout*).
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is a second implementation of the release 1.1 function for the chiplet's faster bin. It runs ``clk`` at 833 ps and keeps everything else: the outline (218.538 x 349.650 um), the pins in the same places and order, the macro placement and orientation, the grid, 16 scan chains, ``fclk``, the modes, resets, OCV and uncertainties. It is built on the updated kit, so no banned cell (SLVT sequential, any xp33 cell) may appear and every stage prices wires with the updated capacitance. A chiplet can therefore take either grade in the same place. The three released databases are built beside it and do not change.
+
+The grade synthesizes the release 1.1 sources (the patched copy of ``make func-src``) at 833 ps, and then runs the release's floorplan, scan, placement, clock tree, routing, repair, fill and GDS stages with its own constraints (``constraints/fast/``) and a settings file that is read over the release's where they differ (``flow/fast/settings.tcl``). The floorplan script is the release's, so macros, pins, grid and channels are found and placed by the same queries, and the sign-off configuration's frozen table proves that pins, pin order and outline equal the release 1.1 layout's.
+
+Clocking and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 18 22 22
+
+   * - Clock or ports
+     - Mode
+     - Period or outside delay
+     - Uncertainty (setup, hold)
+     - Left inside
+   * - ``clk``
+     - ``func``
+     - 833 ps
+     - 28 ps, 8 ps
+     - 
+   * - ``fclk``
+     - ``func``
+     - 1250 ps
+     - 38 ps, 8 ps
+     - 
+   * - Both clocks
+     - ``shift``
+     - 10 ns
+     - as in ``func``
+     - 
+   * - Cluster ports, in and out
+     - ``func``
+     - 375 ps
+     - 28 ps
+     - 430 ps
+   * - Flit link, in
+     - ``func``
+     - 500 ps
+     - 38 ps
+     - 712 ps
+   * - Flit link, out
+     - ``func``
+     - 560 ps
+     - 38 ps
+     - 652 ps
+   * - Scan ports
+     - ``func``
+     - 30% of the chain's clock period (250 ps in ``clk``)
+     - as the clock
+     - 
+
+The cluster budget is 45% of the period at each end, as 425 ps is at 943 ps. Port delays count from the mean clock arrival at the registers, as in the release, so the tree's insertion delay does not shorten a port path, but the spread of arrivals at the port registers does. The bounds on the reset pins, the static test pins and the clock-domain crossings are one ``clk`` period and follow it to 833 ps.
+
+Timing budget at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage budget is worked out as for the release (Timing budget above).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - 943 ps, ps
+     - 833 ps, ps
+   * - Period
+     - 943
+     - 833
+   * - Setup uncertainty
+     - -28
+     - -28
+   * - Derate on unshared clock paths
+     - -20
+     - -20
+   * - Setup time
+     - -28
+     - -28
+   * - Divided by 1.05 (late derate)
+     - 826
+     - 721
+   * - Scan flip-flop clock to output
+     - -82
+     - -82
+   * - Logic and wire per stage
+     - 744
+     - 639
+
+A stage loses 105 ps, about 14% of its logic. An LVT gate of the slow corner takes 21 to 70 ps and its SLVT twin about a fifth less, so a stage holds about 15 levels of LVT logic or 18 of SLVT. The table gives each class of long path that the released runs name, its worst slack on the release 1.1 layout at 943 ps (the flow's own extraction, ``make path-classes`` on ``build/funceco``), the slack that the same path would have at 833 ps, and the plan for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Class
+     - Release slack at 943 ps
+     - Same path at 833 ps
+     - Plan
+   * - Tracker check, from the registered line address through the compare of all 24 entries to the registered ingress stall (P2)
+     - +66.8 ps
+     - -43 ps
+     - Stays one cycle, as the pipeline fixes it. Synthesis at 833 ps with SLVT logic on the compare tree and the stall OR, then timing repair. Budget 639 ps of logic and wire.
+   * - Macro read data to its capture flip-flops (P3)
+     - +192.6 ps
+     - +83 ps
+     - Fits. The macro's 218 ps clock to output with its 10% derate (240 ps) and up to 60 um of wire leave about 350 ps.
+   * - ECC decode and 8-way compare (P4)
+     - +156.7 ps
+     - +47 ps
+     - Fits with LVT logic.
+   * - Write-back decision and report (P5 into P6)
+     - +6.9 ps
+     - -103 ps
+     - The class that needs most. Synthesis at 833 ps restructures the sixteen way results and the report terms, with SLVT where it needs it. Budget 639 ps.
+   * - Cluster port inputs to their registers
+     - +72.7 ps
+     - +13 ps
+     - The outside budget shrinks by 50 ps with the period, so the path loses only 60 ps. Port buffers and registers stay at the edge.
+   * - Register to cluster port outputs
+     - +126.4 ps
+     - +66 ps
+     - Fits.
+   * - Link, ``clk`` side, and the crossings
+     - +116.9 ps
+     - +7 ps
+     - Held by the crossing bound, which follows the period. The ``fclk`` side does not change.
+   * - Configuration counters and scrub interval (the rest)
+     - +10.3 ps
+     - -100 ps
+     - Synthesis at 833 ps, which the release ran at 943 ps with a ripple chain of ORs on the scrub counter.
+
+If a class cannot fit 833 ps by implementation, an RTL change may follow only as a patch applied after the release 1.1 patch, named with the path report that calls for it, with every behaviour at the ports and registers as the interface specification states and the tracker check in one cycle. The released bench must pass on it unchanged.
+
+Threshold voltages and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flip-flops, latches, clock gates and clock buffers stay LVT, because the update bans SLVT sequential cells and an LVT tree keeps its skew and leakage low. Logic is LVT and SLVT, as in the release, with SLVT where synthesis and timing repair need it. The specification's limit is 35% of cells. The release layouts use 2.6% SLVT, and synthesis at 833 ps maps 3.1% of cells to SLVT (``make fast-synth``), so the plan expects well under 10% after repair.
+
+Leakage is small at TT, where power is judged. On the release 1.1 layout the sign-off power check gives 0.101 mW of LVT leakage over about 56,000 logic cells and 0.022 mW of SLVT leakage over 7,771 (about 1.8 and 2.8 nW a cell) at full load, and 0.117 and 0.026 mW at idle. The estimate for the grade scales the release's dynamic power with the clock and adds the leakage of the planned mix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Standard-cell power at TT
+     - Idle
+     - Full load
+     - Idle share
+   * - Release 1.1 at 943 ps (sign-off power check)
+     - 1.671 mW
+     - 14.233 mW
+     - 11.7%
+   * - Grade, 10% SLVT (estimate)
+     - 1.87 mW
+     - 16.1 mW
+     - 11.6%
+   * - Grade, 35% SLVT (estimate)
+     - 1.89 mW
+     - 16.1 mW
+     - 11.7%
+
+Dynamic power is 1.53 mW at idle and 14.1 mW at full load in the release, and both grow by 943 / 833 = 1.13, because the free part of the clock tree toggles every cycle and the load run keeps its requests per cycle. Leakage adds 0.14 mW at idle at 10% SLVT and 0.16 mW at 35%, with 63,000 logic cells and each SLVT cell leaking 3.3 nW against 2.1 nW for LVT in the idle run. The idle share stays near 12% at any allowed mix, against the specification's 15%. More repair buffers for timing count at full load more than at idle. These figures rest on the release's activity and wires, so they are estimates, and the grade's sign-off power check on its own layout replaces them.
+
+Hold, supply and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is judged at every corner with 8 ps of uncertainty, as in the release. Faster logic shortens short paths as well, so the grade keeps the release's 15 ps hold margin in every repair, and the delay cells in front of the macro inputs (about 58 ps of hold at FF) stay.
+
+Static IR drop is judged with 5.7 mW in each macro, the 5 mW at 1.06 GHz scaled with the clock. The release's worst rail dropped 1.70% with 80 mW of macros and 14.2 mW of cells. With 91.2 mW and about 16 mW the current grows by 14%, so the drop is expected near 1.95%, against the specification's 3%, on the same grid.
+
+The clock tree is built as in the release, with LVT buffers and the SRAM clock pins on the register tree. The release's mean ``clk`` arrival was 463 ps at SS with 16.6 ps of skew at the port registers. Because the port budgets count from the mean arrival, the insertion delay itself does not enter them. The skew at the port registers does, and it must stay within the sign-off check's bound.

@@ -80,7 +80,7 @@ puts $outline "utilization_pct [format %.2f [expr {100.0 * $utilization}]]"
 close $outline
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
-source $platform_dir/openRoad/make_tracks.tcl
+source $tracks_script
 set_routing_layers -signal [join $signal_layers -]
 
 # Find each macro's way from its instance name

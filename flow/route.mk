@@ -16,7 +16,7 @@ CLOCK_SPEF ?=
 
 export ROUTE_ITERATIONS ROUTE_OVERFLOW_LIMIT
 
-.PHONY: cts global-route route eco final gds handoff clock-report clock-report-cases
+.PHONY: cts global-route route eco final gds handoff clock-report clock-report-cases path-classes
 
 cts: $(FLOW_DIR)/6_cts.odb
 global-route: $(FLOW_DIR)/7_groute.odb
@@ -77,3 +77,12 @@ clock-report-cases: $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/6_cts.odb
 	@grep -q "^FAIL parasitics" $(FLOW_DIR)/logs/clock_case_wires.log || { tail -5 $(FLOW_DIR)/logs/clock_case_wires.log; echo "the clock report did not fail on the wires"; exit 1; }
 	@grep "^FAIL" $(FLOW_DIR)/logs/clock_case_wires.log
 	@echo "bad cases caught"
+
+# Report the worst setup slack of each class of long path at a saved stage, on
+# its placement estimate or on CLASS_SPEF
+CLASS_STAGE ?= final
+CLASS_SPEF ?=
+path-classes: $(FLOW_DIR)/$(CLASS_STAGE).odb
+	@CLASS_STAGE=$(CLASS_STAGE) CLASS_SPEF=$(CLASS_SPEF) $(ROUTER_RUN) scripts/path_classes.tcl > $(FLOW_DIR)/logs/classes_$(CLASS_STAGE).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/classes_$(CLASS_STAGE).log; exit 1; }
+	@grep "^class" $(FLOW_DIR)/logs/classes_$(CLASS_STAGE).log

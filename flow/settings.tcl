@@ -20,6 +20,7 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 set site asap7sc7p5t
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set tap_master TAPCELL_ASAP7_75t_R
 # Drives below 1x, which the stock flow bars
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}

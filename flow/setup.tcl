@@ -2,6 +2,11 @@
 
 source [file dirname [info script]]/settings.tcl
 
+# Read a grade's own settings over the release's, where FLOW_SETTINGS_EXTRA names them
+if {[info exists ::env(FLOW_SETTINGS_EXTRA)] && $::env(FLOW_SETTINGS_EXTRA) ne ""} {
+  source $::env(FLOW_SETTINGS_EXTRA)
+}
+
 set flow_dir $::env(FLOW_DIR)
 set report_dir $flow_dir/reports
 file mkdir $report_dir

@@ -63,7 +63,7 @@ Each leaf net that already took a new flip-flop now counts as 10 um farther, and
    * - Power at full load (TT, load window), standard cells, clock network
      - 120.5 mW, 14.233 mW, 6.2 mW
    * - Idle standard-cell power, share of full load
-     - 1.671 mW, 11.7% (idle window, run at -j 2 on the layout of bbd0bd9, whose cells differ only in the leaf nets of the new flops)
+     - 1.671 mW, 11.7% (idle window, on the layout of 7eb380c; see *Idle power on the release layout* below)
    * - Coverage and mutants of the patched RTL
      - 99.4% of lines, 98.6% of branches; 100%, 100% in control
 
@@ -71,7 +71,36 @@ Each leaf net that already took a new flip-flop now counts as 10 um farther, and
 
 ``make func-eco-checks`` passed on the layout of 7eb380c: the floorplan check (10,525 flops on 16 chains, ``clk`` chains of 678 and 679, longest hop 136.5 um, no hop across a macro column), the scan shift of the final netlist with its new chain record, the four-state run of the patched RTL, the cell check (2.62% SLVT, no banned cell) and the power ratio (10.8% idle on the updated kit). ``make func-eco-handoff`` wrote its views.
 
+Idle power on the release layout
+--------------------------------
+
+The idle figure was first measured on the functional ECO layout of bbd0bd9, whose cells differ from 7eb380c's only in the leaf nets of the new flops. It was measured again on the layout of 7eb380c (DEF checksum 3862abbf...) with the sign-off command's power check alone::
+
+   signoff run signoff/sf_slice_func_eco.toml --only power --out build/signoff/func_idle_7eb -j 2 \
+       -D power_run=test=idle -D power_from=idle_from_ns -D power_to=idle_to_ns
+
+It gave 83.775 mW in all, of which 82.104 mW are the macros, so 1.671 mW of standard cells, against 14.233 mW at full load on the same layout: 11.7%, as on bbd0bd9 to the stated precision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Idle, all (mW)
+     - Idle, macros (mW)
+     - Idle, standard cells (mW)
+     - Share of full load
+   * - bbd0bd9
+     - 83.775
+     - 82.104
+     - 1.671
+     - 11.7%
+   * - 7eb380c
+     - 83.775
+     - 82.104
+     - 1.671
+     - 11.7%
+
 Not run
 -------
 
-No ``make signoff`` from a clean clone of 7eb380c was made, so the three layouts were not rebuilt together at the release commit. ``signoff run --release`` was run on the new configuration only, not again on the two release 1.0 configurations. The idle power figure was measured on the layout of bbd0bd9. The sign-off command does not trace scan chains, so the chains rest on the own scan check. Timing through a macro and the macros' power are estimates, as in release 1.0, and power was measured at the typical corner only.
+No ``make signoff`` from a clean clone of 7eb380c was made, so the three layouts were not rebuilt together at the release commit. ``signoff run --release`` was run on the new configuration only, not again on the two release 1.0 configurations. The sign-off command does not trace scan chains, so the chains rest on the own scan check. Timing through a macro and the macros' power are estimates, as in release 1.0, and power was measured at the typical corner only.

@@ -1,0 +1,81 @@
+# 1.2 GHz grade: the release 1.1 sources at 833 ps on the updated kit
+#
+# The grade has its own build folder, constraints and layout settings, and runs
+# the release's synthesis and layout stages with them. The released databases
+# and their folders are untouched.
+
+FAST_DIR := build/fast
+FAST_KIT := $(abspath $(KIT_HOME))
+FAST_TRACKS_KIT := $(KIT_SOURCE)
+FAST_SDC := constraints/fast/sf_slice.sdc
+FAST_SYNTH_SDC := constraints/fast/sf_slice_func.sdc
+FAST_SETTINGS := flow/fast/settings.tcl
+FAST_THREADS ?= 8
+FAST_SYNTH_EFFORT ?= high
+FAST_NETLIST := $(FAST_DIR)/synth/sf_slice.v
+FAST_SYNTH_DONE := $(FAST_DIR)/synth.done
+FAST_JSON := $(FAST_DIR)/design.json
+FAST_PERIOD_NS := 0.833
+
+# Slow corner of the updated kit, LVT first so that its units hold. SLVT
+# sequential cells are banned by the update, so SLVT comes without SEQ.
+FAST_LIB = $(FAST_KIT)/platforms/asap7/lib/NLDM
+FAST_SYNTH_LIBERTY = \
+	$(FAST_LIB)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+	$(FAST_LIB)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+	$(FAST_LIB)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+	$(FAST_LIB)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+	$(FAST_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	$(FAST_LIB)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+	$(FAST_LIB)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+	$(FAST_LIB)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+	$(FAST_LIB)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+	$(FAST_LIB)/fakeram7_2048x39.lib
+
+# The layout stages' variables for the grade
+FAST_FLOW_VARS = FLOW_DIR=$(FAST_DIR)/flow FLOW_NETLIST=$(FAST_NETLIST) FLOW_SDC=$(FAST_SDC) \
+  FLOW_HOME=$(FAST_KIT) FLOW_SETTINGS_EXTRA=$(FAST_SETTINGS) FLOW_THREADS=$(FAST_THREADS) \
+  FLOW_TRACKS_KIT=$(FAST_TRACKS_KIT)
+
+.PHONY: fast-json fast-synth fast-floorplan fast-gplace fast-place fast-cts fast-groute fast-route fast-eco fast-final fast-gds
+
+# Describe the grade: the release 1.1 description with clk at 833 ps
+fast-json: $(FAST_JSON)
+$(FAST_JSON): $(FUNC_JSON) flow/fast/design_json.py
+	@mkdir -p $(FAST_DIR)
+	python3 flow/fast/design_json.py $(FUNC_JSON) $(FAST_PERIOD_NS) $@
+
+# Synthesize the release 1.1 sources at 833 ps
+# The release's synthesis rule follows dates, so the grade's rule removes the
+# netlist before it calls it, whenever the grade's inputs change.
+fast-synth: $(FAST_SYNTH_DONE)
+$(FAST_SYNTH_DONE): $(FUNC_STAMP) $(FUNC_JSON) constraints/fast/sf_slice.sdc $(FAST_SYNTH_SDC) tools/synth.tcl tools/mk/synth.mk \
+  flow/fast/fast.mk $(KIT_DIR)/banned_cells.txt
+	@test -n "$(FUNC_DESIGN_FILES)" || { echo "fast-synth: no design files in $(FUNC_JSON)"; exit 1; }
+	@rm -f $@ $(FAST_NETLIST)
+	$(MAKE) synth DESIGN_FILES="$(FUNC_DESIGN_FILES)" SYNTH_DIR=$(FAST_DIR)/synth SYNTH_THREADS=4 \
+	  SYNTH_SDC=$(FAST_SYNTH_SDC) SYNTH_EFFORT=$(FAST_SYNTH_EFFORT) SYNTH_LIBERTY="$(FAST_SYNTH_LIBERTY)"
+	@cat $(FAST_DIR)/synth/stages.txt
+	@touch $@
+
+# Layout, stage by stage, with the release's scripts
+fast-floorplan: $(FAST_SYNTH_DONE)
+	$(MAKE) floorplan $(FAST_FLOW_VARS)
+fast-gplace: $(FAST_SYNTH_DONE)
+	$(MAKE) $(FAST_DIR)/flow/4_gplace.odb $(FAST_FLOW_VARS)
+fast-place: $(FAST_SYNTH_DONE)
+	$(MAKE) place $(FAST_FLOW_VARS)
+fast-cts: $(FAST_SYNTH_DONE)
+	$(MAKE) cts $(FAST_FLOW_VARS)
+fast-groute: $(FAST_SYNTH_DONE)
+	$(MAKE) global-route $(FAST_FLOW_VARS)
+fast-route: $(FAST_SYNTH_DONE)
+	$(MAKE) route $(FAST_FLOW_VARS)
+fast-eco: $(FAST_SYNTH_DONE)
+	$(MAKE) eco $(FAST_FLOW_VARS)
+fast-final: $(FAST_SYNTH_DONE)
+	$(MAKE) final $(FAST_FLOW_VARS)
+fast-gds: $(FAST_SYNTH_DONE)
+	$(MAKE) gds $(FAST_FLOW_VARS)
+fast-path-classes: $(FAST_SYNTH_DONE)
+	$(MAKE) path-classes $(FAST_FLOW_VARS) CLASS_STAGE=$(CLASS_STAGE) CLASS_SPEF=$(CLASS_SPEF)
