@@ -18,17 +18,19 @@ include flow/fast/fast.mk
 clean:
 	rm -rf build/*
 
-# Rebuild every result to the GDS, both ECOs included, then run the sign-off
-# command on the three layouts and the own checks
+# Rebuild every result to the GDS, both ECOs and the 1.2 GHz grade included,
+# then run the sign-off command on the four layouts and the own checks
 SIGNOFF_CORES ?= 8
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds handoff
 	$(MAKE) func-eco-gds func-eco-banned
+	$(MAKE) fast-json fast-gds
 	@status=0; \
 	signoff run signoff/sf_slice.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	signoff run signoff/sf_slice_eco.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	signoff run signoff/sf_slice_func_eco.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	signoff run signoff/sf_slice_fast.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) check-floorplan CHECK_STAGE=9_eco || status=1; \
 	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) check-xprop || status=1; \
@@ -37,4 +39,5 @@ signoff:
 	$(MAKE) check-cases || status=1; \
 	$(MAKE) eco-checks eco-banned eco-power-table || status=1; \
 	$(MAKE) func-eco-checks || status=1; \
+	$(MAKE) fast-checks || status=1; \
 	exit $$status

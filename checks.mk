@@ -45,6 +45,7 @@ XPROP_DIR ?= $(CHECKS_DIR)/xprop
 XPROP_RTL ?= $(filter-out sim/%,$(DESIGN_FILES)) sim/fakeram7_2048x39.v
 XPROP_CASE ?= tests/cases/check_xprop_no_reset.sed
 XPROP_CASE_FILE ?= rtl/sf_cluster_port.sv
+XPROP_PLUSARGS ?=
 
 # The clock gate cell is the LVT one, so its model is renamed from the kit's RVT model
 $(XPROP_DIR)/cells.v:
@@ -56,7 +57,7 @@ $(XPROP_DIR)/cells.v:
 # run that ends in error proves nothing about the outputs.
 define xprop_check
 	@mkdir -p $(2)
-	@printf '%s\n' $(1) $(abspath $(XPROP_DIR))/cells.v scripts/xprop_tb.sv > $(2)/files.f
+	@printf '%s\n' $(XPROP_PLUSARGS) $(1) $(abspath $(XPROP_DIR))/cells.v scripts/xprop_tb.sv > $(2)/files.f
 	@echo "check-xprop: four-state run of $(words $(1)) files, log $(2)/run.log"
 	@$(call xprop_sim,$(2)/files.f,xprop_tb,$(2)/run.log) | grep "^xprop\|XPROP"
 	@errors=$$(grep -c "^ERROR" $(2)/run.log); status=$$(cat $(2)/run.log.status); \

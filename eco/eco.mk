@@ -115,13 +115,13 @@ $(ECO_DIR)/final.gds: $(call eco_stamp,scripts/gds_merge.py $(ECO_DIR)/final.odb
 
 # Hand-off views of a final layout: GDS, abstract, Liberty at SS, TT and FF,
 # netlist, parasitics and the constraints by mode
-# Run: $(1) layout folder, $(2) kit home, $(3) view folder
+# Run: $(1) layout folder, $(2) kit home, $(3) view folder, $(4) constraints folder if not constraints/
 define handoff_views
 	@mkdir -p $(3) $(1)/view_sdc $(1)/logs
-	@grep -v "^set_driving_cell" constraints/sf_slice.sdc > $(1)/view_sdc/sf_slice.sdc
-	@test $$(( $$(wc -l < constraints/sf_slice.sdc) - $$(wc -l < $(1)/view_sdc/sf_slice.sdc) )) -eq 1 \
+	@grep -v "^set_driving_cell" $(or $(4),constraints)/sf_slice.sdc > $(1)/view_sdc/sf_slice.sdc
+	@test $$(( $$(wc -l < $(or $(4),constraints)/sf_slice.sdc) - $$(wc -l < $(1)/view_sdc/sf_slice.sdc) )) -eq 1 \
 	  || { echo "the constraints do not have exactly one set_driving_cell line"; exit 1; }
-	@cp constraints/sf_slice_func.sdc $(1)/view_sdc/
+	@cp $(or $(4),constraints)/sf_slice_func.sdc $(1)/view_sdc/
 	@for corner in SS TT FF; do \
 	  echo "hand-off view of $(1) at $$corner"; \
 	  FLOW_HOME=$(abspath $(2)) FLOW_DIR=$(1) FLOW_THREADS=$(ECO_THREADS) VIEW_DIR=$(3) VIEW_CORNER=$$corner \
@@ -131,7 +131,7 @@ define handoff_views
 	cp $(1)/final.gds $(3)/sf_slice.gds
 	cp $(1)/final.v $(3)/sf_slice.v
 	cp $(1)/final.spef $(3)/sf_slice.spef
-	cp constraints/sf_slice.sdc constraints/sf_slice_func.sdc constraints/sf_slice_shift.sdc $(3)/
+	cp $(or $(4),constraints)/sf_slice.sdc $(or $(4),constraints)/sf_slice_func.sdc $(or $(4),constraints)/sf_slice_shift.sdc $(3)/
 	@ls $(3)
 endef
 

@@ -3,11 +3,11 @@
 `timescale 1ns/1ps
 
 module xprop_tb;
-  localparam real CLK_PERIOD = 0.943;
   localparam real FCLK_PERIOD = 1.25;
   localparam int RESET_CYCLES = 16;
   localparam int RUN_CYCLES = 5000;
 
+  real clk_period = 0.943;
   logic clk = 0;
   logic fclk = 0;
   logic rst_n = 0;
@@ -72,7 +72,12 @@ module xprop_tb;
     .scan_out     (scan_out)
   );
 
-  always #(CLK_PERIOD / 2.0) clk = ~clk;
+  // Take the clk period of a grade from +period_ns
+  initial begin
+    if ($value$plusargs("period_ns=%f", clk_period)) ;
+    $display("xprop: clk period %.3f ns", clk_period);
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
   initial begin
     #0.211;
     forever #(FCLK_PERIOD / 2.0) fclk = ~fclk;

@@ -79,3 +79,63 @@ fast-gds: $(FAST_SYNTH_DONE)
 	$(MAKE) gds $(FAST_FLOW_VARS)
 fast-path-classes: $(FAST_SYNTH_DONE)
 	$(MAKE) path-classes $(FAST_FLOW_VARS) CLASS_STAGE=$(CLASS_STAGE) CLASS_SPEF=$(CLASS_SPEF)
+
+# The grade's own checks on its final layout
+# The four-state run, the scan shift and the power ratio read the release 1.1
+# RTL and bench at the grade's clock, and the grade's own chain record.
+FAST_FLOW := $(FAST_DIR)/flow
+FAST_CHECKS_DIR ?= $(CHECKS_DIR)/fast
+FAST_ENV = FLOW_HOME=$(FAST_KIT) FLOW_DIR=$(FAST_FLOW) FLOW_THREADS=$(FAST_THREADS) FLOW_SDC=$(FAST_SDC) \
+  FLOW_SETTINGS_EXTRA=$(FAST_SETTINGS) FLOW_TRACKS_KIT=$(FAST_TRACKS_KIT)
+FAST_KIT_DIR = $(FAST_KIT)/platforms/asap7
+FAST_CHECK_STAGE ?= final
+
+.PHONY: fast-json fast-floorplan-check fast-power-ratio fast-clock-report fast-checks fast-handoff fast-picture fast-path-classes
+
+fast-floorplan-check: $(FAST_FLOW)/$(FAST_CHECK_STAGE).odb
+	@echo "check-floorplan on $(FAST_FLOW)/$(FAST_CHECK_STAGE).odb"
+	@$(FAST_ENV) CHECK_DESIGN=$(FAST_FLOW)/$(FAST_CHECK_STAGE).odb CHECK_SETTINGS=flow/settings.tcl \
+	  CHECK_START=$(FAST_FLOW)/reports/outline.txt $(ROUTER_RUN) scripts/check_floorplan.tcl
+
+fast-power-ratio: fast-final $(FUNC_JSON)
+	@$(MAKE) --no-print-directory check-power-ratio POWER_DIR=$(FAST_CHECKS_DIR)/power BENCH_PERIOD=$(FAST_PERIOD_NS) \
+	  BENCH_RTL="$(FUNC_DESIGN_FILES) $(FUNC_SRC)/sim/fakeram7_2048x39.v" BENCH_FILES="$(FUNC_BENCH_FILES)" \
+	  KIT_LIBERTY=$(FAST_KIT_DIR)/lib/NLDM POWER_RC=$(FAST_KIT_DIR)/setRC.tcl POWER_SDC=$(FAST_SYNTH_SDC) \
+	  POWER_LEF="$(addprefix $(FAST_KIT_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_2048x39.lef)" \
+	  POWER_DEF=$(FAST_FLOW)/final.def POWER_SPEF=$(FAST_FLOW)/final.spef
+
+# Insertion delay and skew at the port registers, on the final layout's own extraction
+fast-clock-report: fast-final
+	@$(MAKE) --no-print-directory clock-report $(FAST_FLOW_VARS) CLOCK_STAGE=final CLOCK_SPEF=$(FAST_FLOW)/final.spef
+
+fast-checks: fast-final $(FUNC_JSON)
+	@status=0; \
+	$(MAKE) --no-print-directory fast-floorplan-check || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FAST_FLOW)/final.v SCAN_RECORD=$(FAST_FLOW)/reports/scan_chains.txt \
+	  SCAN_DIR=$(FAST_CHECKS_DIR)/scan || status=1; \
+	$(MAKE) --no-print-directory check-xprop XPROP_RTL="$(FUNC_DESIGN_FILES) $(FUNC_SRC)/sim/fakeram7_2048x39.v" \
+	  XPROP_DIR=$(FAST_CHECKS_DIR)/xprop XPROP_PLUSARGS=+period_ns=$(FAST_PERIOD_NS) || status=1; \
+	$(MAKE) --no-print-directory check-cells CELLS_DESIGN=$(FAST_FLOW)/final.def BANNED_MAX=0 || status=1; \
+	$(MAKE) --no-print-directory fast-power-ratio || status=1; \
+	$(MAKE) --no-print-directory fast-clock-report || status=1; \
+	exit $$status
+
+# The grade's views for chip integration, on the updated kit
+fast-handoff: fast-gds
+	$(call handoff_views,$(FAST_FLOW),$(KIT_HOME),$(FAST_FLOW)/handoff,constraints/fast)
+
+# Draw the grade's layout with its cells coloured by unit
+fast-picture: fast-final
+	$(MAKE) layout-picture $(FAST_FLOW_VARS) PICTURE_STAGE=final
+
+# Prove a saved stage's netlist of the grade equal to the release 1.1 RTL
+FAST_EQUIV_STAGE ?= 4_gplace
+FAST_EQUIV_THREADS ?= 8
+FAST_EQUIV_WALL_S ?= 1200
+fast-equiv: $(FAST_SYNTH_DONE)
+	$(MAKE) equiv EQUIV_NETLIST=$(FAST_FLOW)/$(FAST_EQUIV_STAGE).v EQUIV_NAME=fast_$(FAST_EQUIV_STAGE) \
+	  EQUIV_STAGES=$(FAST_DIR)/synth/stages DESIGN_FILES="$(FUNC_DESIGN_FILES)" SYNTH_LIBERTY="$(FAST_SYNTH_LIBERTY)" \
+	  EQUIV_THREADS=$(FAST_EQUIV_THREADS) EQUIV_WALL_S=$(FAST_EQUIV_WALL_S)
+
+# Write the grade's views with the released ones
+handoff: fast-handoff
