@@ -287,4 +287,66 @@ The rows below come from an independent review pass of the release 1.1 patch, ma
      - Fixed in the patch at 91de731 at both levels, and reshaped at a7aff56. P5 decides the victim as release 1.0 does, and a pick that is disabled or holds no valid word in P5 makes the try retry at once through ``retry`` and ``retry_soon``. P6 then cancels its writes and invalidations as for any retry, and the try allocates, counts, reports and completes nothing. The first form put the test into the victim terms, which feed the way commands of all sixteen ways, and the functional ECO had to copy 86 changed register cones. The reshaped patch changes 26. An assertion in ``sf_filter_pipe`` checks in P6 that every victim that a read takes is valid and enabled by the value of its P5 cycle. Since 5e63652 the ports behave as at a7aff56, but the retry no longer enters the decision registers of P6, whose cones the functional ECO copied whole. The pick is masked as it is registered for P5, with the ``WAY_DISABLE`` value that will be in force in P5, so P5 finds the level without that way, and a mark of the dropped pick, registered for P6, clears the try's report and makes ingress try the read again at once. Assertions check that no read reaches P5 with a disabled pick and that a marked try neither takes effect nor reports. Release 1.0's RTL and databases keep the fault, as the specification says.
      - The review demonstrated the case in a directed run on the first patch and on release 1.0. ``+test=way_disable``: 32 tries at each level send a write that disables the only way that a read's P3 pick can take, 0 to 3 cycles ahead of the read, with the way stepped over the eight cluster ways and the eight global ways. The victim count, the ``INV`` count and the lines kept in the set must agree, and the reference model fails an ``INV`` that lists no core. In a monitored copy of the seed 1 run, which is not kept, the write was taken in the read's P3 or P4 cycle with the pick on the disabled way in 38 of the 64 tries, 19 in each, and on every way at least once. The first patch, copies without the P5 mask at either level, and a copy with one bit of the mask stuck at 0 fail ``way_disable``.
 
+The rows below come from an independent review of the 1.2 GHz grade's plan (specification, 1.2 GHz grade), made from the requirements, the specification and the grade's constraints, settings and sign-off configuration by a reviewer with no part in the plan. It measured the grade's first routed layout with its own timing sessions at SS and FF on the final netlist and extracted wires, the project's power check and four-state run at 833 ps, and seven ``errors`` runs at 833 ps. Each row says whether its case was measured or argued.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R50
+     - The plan as first written left the grade without its own checks. The four-state run held a 943 ps clock, and neither ``make signoff`` nor CI built or checked the grade.
+     - medium
+     - The four-state run takes its period from a plusarg, and ``make fast-checks`` runs the floorplan and scan check, the scan shift, the four-state run at 833 ps, the cell check, the power ratio and the clock report on the grade. ``make signoff`` and CI build and check it.
+     - ``make fast-checks`` (measured: the four-state run printed an 833 ps clock and passed), the CI steps of the grade.
+   * - R51
+     - The plan's idle estimate took the SLVT fillers for logic cells, which put an SLVT cell's leakage at 3 nW instead of 15.5 nW, and it scaled idle and full load alike with the clock. The grade's first layout measured 12.4% idle by the project's check against 10.8% for release 1.1, because its tree holds 2,265 clock buffers against 1,912. At the specification's 35% of SLVT the share would come to about 14.7% on the sign-off basis, against 15%.
+     - medium
+     - The plan's power section gives the measured figures. The grade holds SLVT to 15% of cells by its own cell check, and the sign-off power check is run on the idle run as well as the load run.
+     - ``make fast-checks`` (cell check at 15%, power ratio), the sign-off power check on the ``idle`` run of the grade.
+   * - R52
+     - The grade's mean ``clk`` arrival is about 395 ps at SS and 245 ps at FF, against 463 ps and 281 ps for release 1.1. A chip balanced for release 1.1 would clock the grade's registers 63 ps early at SS and 32 ps early at FF, which breaks hold at the chip's registers against the outside minimum of 0 ps. Measured by the flow's clock report.
+     - medium
+     - The integration notes give the grade's own arrivals and port skew, and say that a chip balances to them. No delay is added to the grade's root, which would cost clock power at idle.
+     - The sign-off clock figures of the grade, in the integration notes.
+   * - R53
+     - The interface gives the ``ERR`` flit bound as 16 ``clk`` periods, from a sum at 943 ps. At 833 ps the same sum is 13,747 ps, 16.5 periods. Seven ``errors`` runs at 833 ps measured 12 to 14 cycles and passed, but the bound cannot be proved, and the release 1.1 bench checks 16.
+     - low
+     - The interface states 17 periods for the grade. The bench that judges the grade is the released one, so its 16 stands, and the item is listed as open.
+     - ``+test=errors`` at 833 ps in the grade's sign-off (passes). Listed in the open items.
+   * - R54
+     - The plan said that every repair keeps a 15 ps hold margin. The repair on the routed layout mends only missed hold, and the first layout ended at +11.8 ps on a macro address pin of way 10.
+     - low
+     - The plan states the margins as they are. Sign-off judges hold with its own 8 ps uncertainty.
+     - The sign-off hold figure at FF.
+   * - R55
+     - The sign-off configuration asked 250 ps for the scan ports in functional mode, where the constraints set 249.9 ps, so the check passed only within its rounding. The same entry holds the ``fclk`` chains' ports to 250 ps where their constraints give 375 ps.
+     - low
+     - The configuration asks 240 ps, rounded down as for the release. It stays stricter than the ``fclk`` chains' 375 ps, and both are met.
+     - The sign-off constraints and slack checks in functional mode.
+   * - R56
+     - The plan's IR estimate left out the macros' own Liberty power, 26.3 mW in release 1.1 and about 29.6 mW in the grade. Corrected, the drop is about 1.95%, and up to about 2.3% at a clock buffer. Argued from the reports.
+     - low
+     - The plan gives the corrected basis.
+     - The sign-off IR check of the grade.
+   * - R57
+     - The plan's P3 budget named only the capture of the read word (+482.7 ps on the first layout). The longer branch computes the syndrome (about 300 ps at SS), and the macro clock arrives up to 63 ps after its capture register's, so the worst P3 path is the syndrome at +192.0 ps. Measured.
+     - low
+     - The plan's class table names the syndrome, and the class report counts it with P3.
+     - ``make fast-path-classes``.
+   * - R58
+     - The grade's worst path was not in the plan: ``cl2_snp_ready`` through six cells into the enable of the port's output clock gate, whose clock arrives about 200 ps before the port registers. It had +53.3 ps by the review's query.
+     - low
+     - The plan's class table names port inputs into clock gate enables, and the class report counts gate enables.
+     - ``make fast-path-classes``, the sign-off setup figure at SS.
+   * - R59
+     - The documents carried release figures for the grade: ``clk`` at 943 ps in the interface, the 425 ps budgets and the release's insertion delays in the integration notes, and a plan sentence that put ``frst_n`` on the ``clk`` period.
+     - low
+     - The interface gives the grade's clock and ``ERR`` bound, the integration notes have a section on the grade, and the plan's sentence is corrected.
+     - Reading of the documents.
+
 Smaller points that the plan carries: the kit's SRAM model ORs writes, so the project simulates the macro with its own model; cluster pins go on M6 because the outer macros block M1 to M4 along the west and east edges; supply pins run the full length of the M9 stripes, since feeding from the edges alone drops about 3.3%; each macro input needs one or two hold delay cells at the fast corner; the link budgets include the 38 ps uncertainty of ``fclk``.

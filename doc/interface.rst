@@ -21,7 +21,7 @@ Ports
      - 1
      - in
      - 
-     - Filter clock, 943 ps
+     - Filter clock, 943 ps (833 ps in the 1.2 GHz grade)
    * - ``rst_n``
      - 1
      - in
@@ -412,7 +412,7 @@ The ``ERR`` flit of a request that reports at its first try leaves within a fixe
    * - up to 4 ``fclk`` cycles
      - The write pointer passes the two-stage synchronizer into ``fclk``, which can take one ``fclk`` cycle more for the phase of ``fclk`` and one for a missed sampling edge. The link then reads the flit and registers it onto ``fl_tx``.
 
-The buffer's write pointer therefore changes at the latest at the ``clk`` edge that ends cycle 8, which is 9 ``clk`` periods after the edge that begins cycle 0, and the ``fclk`` edge that drives ``fl_tx_valid`` high with the ``ERR`` flit comes at most 4 ``fclk`` periods later. At 943 ps and 1250 ps this is 9 x 943 + 4 x 1250 = 13,487 ps. The adapter samples the flit at the next ``fclk`` edge, at most 14,737 ps after the edge that begins cycle 0, so the ``ERR`` flit is seen on ``fl_tx`` within 16 ``clk`` periods (15,088 ps). Other traffic can delay the flit, because it enters the transmit buffer only in a cycle in which no response is written.
+The buffer's write pointer therefore changes at the latest at the ``clk`` edge that ends cycle 8, which is 9 ``clk`` periods after the edge that begins cycle 0, and the ``fclk`` edge that drives ``fl_tx_valid`` high with the ``ERR`` flit comes at most 4 ``fclk`` periods later. At 943 ps and 1250 ps this is 9 x 943 + 4 x 1250 = 13,487 ps. The adapter samples the flit at the next ``fclk`` edge, at most 14,737 ps after the edge that begins cycle 0, so the ``ERR`` flit is seen on ``fl_tx`` within 16 ``clk`` periods (15,088 ps). In the 1.2 GHz grade, with ``clk`` at 833 ps, the same sum is 9 x 833 + 5 x 1250 = 13,747 ps, so the bound there is 17 ``clk`` periods (14,161 ps). Other traffic can delay the flit, because it enters the transmit buffer only in a cycle in which no response is written.
 
 The report meets other events as follows. The report cycle is the P6 cycle of the try, at whose end ``ERR_STATUS`` and ``CNT_UNCORR`` change. No two operations report in the same cycle, because they reach P6 at least two cycles apart, and two operations in one set never overlap, so the request and a scrub or flush step in its set take effect in the order of their reads.
 

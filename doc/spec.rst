@@ -512,7 +512,7 @@ Clocking and port budgets
      - as the clock
      - 
 
-The cluster budget is 45% of the period at each end, as 425 ps is at 943 ps. Port delays count from the mean clock arrival at the registers, as in the release, so the tree's insertion delay does not shorten a port path, but the spread of arrivals at the port registers does. The bounds on the reset pins, the static test pins and the clock-domain crossings are one ``clk`` period and follow it to 833 ps.
+The cluster budget is 45% of the period at each end, as 425 ps is at 943 ps. Port delays count from the mean clock arrival at the registers, as in the release, so the tree's insertion delay does not shorten a port path, but the spread of arrivals at the port registers does. The bounds on ``rst_n``, the static test pins and the clock-domain crossings are one ``clk`` period and follow it to 833 ps. ``frst_n`` keeps its bound of one ``fclk`` period. The scan ports keep 30% of their chain's period, and the sign-off configuration times every scan port against 240 ps, the ``clk`` chains' 249.9 ps rounded down as the release rounds 282.9 ps to 280 ps, which is stricter than the 375 ps of the ``fclk`` chains.
 
 Timing budget at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -562,10 +562,10 @@ A stage loses 105 ps, about 14% of its logic. An LVT gate of the slow corner tak
      - +66.8 ps
      - -43 ps
      - Stays one cycle, as the pipeline fixes it. Synthesis at 833 ps with SLVT logic on the compare tree and the stall OR, then timing repair. Budget 639 ps of logic and wire.
-   * - Macro read data to its capture flip-flops (P3)
+   * - Macro read data to its capture flip-flops and to the registered syndrome (P3)
      - +192.6 ps
      - +83 ps
-     - Fits. The macro's 218 ps clock to output with its 10% derate (240 ps) and up to 60 um of wire leave about 350 ps.
+     - Fits. The macro's 218 ps clock to output with its 10% derate (240 ps) and up to 60 um of wire leave about 350 ps for the capture. The syndrome (an XNOR and three full adders, about 300 ps at SS) is the longer branch, and the macro clock pin arrives up to 63 ps after its capture register's.
    * - ECC decode and 8-way compare (P4)
      - +156.7 ps
      - +47 ps
@@ -590,44 +590,52 @@ A stage loses 105 ps, about 14% of its logic. An LVT gate of the slow corner tak
      - +10.3 ps
      - -100 ps
      - Synthesis at 833 ps, which the release ran at 943 ps with a ripple chain of ORs on the scrub counter.
+   * - Cluster port inputs into the enables of the port clock gates (``clN_snp_ready`` into the output gate)
+     - not named
+     - 
+     - The gate's clock arrives about 200 ps before the port registers' mean, so the path has less than the 430 ps left inside. It is timed as any other path and watched in the class report.
 
 If a class cannot fit 833 ps by implementation, an RTL change may follow only as a patch applied after the release 1.1 patch, named with the path report that calls for it, with every behaviour at the ports and registers as the interface specification states and the tracker check in one cycle. The released bench must pass on it unchanged.
 
 Threshold voltages and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Flip-flops, latches, clock gates and clock buffers stay LVT, because the update bans SLVT sequential cells and an LVT tree keeps its skew and leakage low. Logic is LVT and SLVT, as in the release, with SLVT where synthesis and timing repair need it. The specification's limit is 35% of cells. The release layouts use 2.6% SLVT, and synthesis at 833 ps maps 3.1% of cells to SLVT (``make fast-synth``), so the plan expects well under 10% after repair.
+Flip-flops, latches, clock gates and clock buffers stay LVT, because the update bans SLVT sequential cells and an LVT tree keeps its skew and leakage low. Logic is LVT and SLVT, as in the release, with SLVT where synthesis and timing repair need it. The specification's limit is 35% of cells. The release layouts use 2.6% SLVT, and synthesis at 833 ps maps 3.1% of cells to SLVT (``make fast-synth``), so the plan expects about 10% after repair, and holds the grade to 15% (see below).
 
-Leakage is small at TT, where power is judged. On the release 1.1 layout the sign-off power check gives 0.101 mW of LVT leakage over about 56,000 logic cells and 0.022 mW of SLVT leakage over 7,771 (about 1.8 and 2.8 nW a cell) at full load, and 0.117 and 0.026 mW at idle. The estimate for the grade scales the release's dynamic power with the clock and adds the leakage of the planned mix.
+Leakage is small at TT, where power is judged, but an SLVT logic cell leaks several times an LVT one. On the release 1.1 layout the sign-off power check gives 1,652 SLVT logic cells leaking 15.5 nW each at idle against 1.9 nW for an LVT cell (the SLVT fillers leak nothing). The first estimate of this plan counted the fillers as logic cells and scaled idle and full load alike with the clock, and gave an idle share near 12% at any allowed mix. The independent review (design review table, R51) measured the grade's first layout with the project's own check instead: idle grew by 1.41 and full load by 1.22 against release 1.1, because the tree built on the updated kit holds 18% more clock buffers, whose free part toggles every cycle.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Standard-cell power at TT
+   * - Standard-cell power at TT, project's check
      - Idle
      - Full load
      - Idle share
-   * - Release 1.1 at 943 ps (sign-off power check)
-     - 1.671 mW
-     - 14.233 mW
-     - 11.7%
-   * - Grade, 10% SLVT (estimate)
-     - 1.87 mW
-     - 16.1 mW
-     - 11.6%
-   * - Grade, 35% SLVT (estimate)
-     - 1.89 mW
-     - 16.1 mW
-     - 11.7%
+   * - Release 1.1 at 943 ps
+     - 1.734 mW
+     - 16.087 mW
+     - 10.8%
+   * - Grade, first layout, 8.7% SLVT
+     - 2.443 mW
+     - 19.701 mW
+     - 12.4%
+   * - Grade at 15% SLVT (estimate)
+     - 2.50 mW
+     - 19.75 mW
+     - 12.7%
+   * - Grade at 35% SLVT (estimate)
+     - 2.68 mW
+     - 19.90 mW
+     - 13.5%
 
-Dynamic power is 1.53 mW at idle and 14.1 mW at full load in the release, and both grow by 943 / 833 = 1.13, because the free part of the clock tree toggles every cycle and the load run keeps its requests per cycle. Leakage adds 0.14 mW at idle at 10% SLVT and 0.16 mW at 35%, with 63,000 logic cells and each SLVT cell leaking 3.3 nW against 2.1 nW for LVT in the idle run. The idle share stays near 12% at any allowed mix, against the specification's 15%. More repair buffers for timing count at full load more than at idle. These figures rest on the release's activity and wires, so they are estimates, and the grade's sign-off power check on its own layout replaces them.
+The project's check reads about one point low in the share against the sign-off power check (10.8% against 11.7% on release 1.1), so 35% of SLVT would come to about 14.7% on the sign-off basis, close to the specification's 15%. The grade therefore holds SLVT to 15% of cells by its own cell check, well below the specification's 35%, and the sign-off power check on the idle run gives the figure that the hand-off quotes. These figures rest on the testbench's activity and a typical-only macro model, so they are estimates.
 
 Hold, supply and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Hold is judged at every corner with 8 ps of uncertainty, as in the release. Faster logic shortens short paths as well, so the grade keeps the release's 15 ps hold margin in every repair, and the delay cells in front of the macro inputs (about 58 ps of hold at FF) stay.
+Hold is judged at every corner with 8 ps of uncertainty, as in the release. Faster logic shortens short paths as well. The grade keeps the release's 15 ps hold margin in the repairs of the clock tree and global routing stages, and the repair on the routed layout only mends hold that is missed, as in the release, so that the crowded centre gets no more padding. The delay cells in front of the macro inputs (58 ps of hold at FF, 50 ps of the macro's hold time and 8 ps of uncertainty) stay.
 
-Static IR drop is judged with 5.7 mW in each macro, the 5 mW at 1.06 GHz scaled with the clock. The release's worst rail dropped 1.70% with 80 mW of macros and 14.2 mW of cells. With 91.2 mW and about 16 mW the current grows by 14%, so the drop is expected near 1.95%, against the specification's 3%, on the same grid.
+Static IR drop is judged with 5.7 mW in each macro, the 5 mW at 1.06 GHz scaled with the clock, on top of the macros' own Liberty power. The release's worst rail dropped 1.70% with 106.3 mW of macros and 14.2 mW of cells. With about 121 mW and 17 mW the current grows by 15%, so the drop is expected near 1.95%, and up to about 2.3% at the clock buffer where the release's worst node sits, against the specification's 3%, on the same grid.
 
-The clock tree is built as in the release, with LVT buffers and the SRAM clock pins on the register tree. The release's mean ``clk`` arrival was 463 ps at SS with 16.6 ps of skew at the port registers. Because the port budgets count from the mean arrival, the insertion delay itself does not enter them. The skew at the port registers does, and it must stay within the sign-off check's bound.
+The clock tree is built as in the release, with LVT buffers and the SRAM clock pins on the register tree. The release's mean ``clk`` arrival was 463 ps at SS with 16.6 ps of skew at the port registers. Because the port budgets count from the mean arrival, the insertion delay itself does not enter them. The skew at the port registers does, and it must stay within the sign-off check's bound of 41.65 ps (5% of 833 ps). The grade's tree is shorter than the release's (about 395 ps at SS on the first layout), so a chip that takes the grade balances its own tree to the grade's arrival, which the integration notes give, and not to the release's (R52).

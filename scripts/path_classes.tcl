@@ -14,7 +14,8 @@ if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
 # The endpoint names are the RTL's register names, as the sign-off reports give them.
 set classes {
   tracker_check {^u_(ingress|tracker)\.|^u_pipe\.(operation2|held2|valid2)}
-  macro_read_capture {u_way\.raw_word}
+  clock_gate_enables {/ENA$}
+  macro_read_capture {u_way\.raw_(word|syndrome)}
   decode_compare {u_way\.entry_}
   write_back_decision {^u_pipe\.[a-z_]+6(\[|\$|/)}
   cluster_port_inputs {^g_port}
@@ -25,7 +26,7 @@ set classes {
 
 # Take the worst endpoint of each class at the slow corner
 set worst {}
-set endpoints [concat [all_registers -data_pins] [get_pins -hierarchical */D] [all_outputs]]
+set endpoints [concat [all_registers -data_pins] [get_pins -hierarchical */D] [get_pins -hierarchical */ENA] [all_outputs]]
 set seen {}
 foreach pin $endpoints {
   set name [get_full_name $pin]

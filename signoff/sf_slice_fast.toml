@@ -136,12 +136,14 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 optional = true
 
-# In functional mode the scan pins keep 30% of their chain's clock period at each end
+# In functional mode the scan pins keep 30% of their chain's clock period at each
+# end: 249.9 ps in clk, rounded down as for the release, which is stricter than
+# the 375 ps of the fclk chains
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.25]
+input_ns = [0.0, 0.24]
+output_ns = [0.0, 0.24]
 optional = true
 
 # Reserved fields of the port words, which the interface leaves unread

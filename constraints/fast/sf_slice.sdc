@@ -3,7 +3,7 @@
 # The grade's own copy of the release's constraints. It differs in the clk
 # period (833 ps), the cluster port budgets (375 ps, 45% of the period as
 # 425 ps is at 943 ps) and the clock-crossing bound, which follows the clk
-# period (doc/spec.rst, 1.2 GHz grade). fclk, the link budgets, uncertainties,
+# period (specification, 1.2 GHz grade). fclk, the link budgets, uncertainties,
 # derates and modes are those of the release.
 
 # Pick the mode

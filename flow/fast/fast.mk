@@ -90,6 +90,10 @@ FAST_ENV = FLOW_HOME=$(FAST_KIT) FLOW_DIR=$(FAST_FLOW) FLOW_THREADS=$(FAST_THREA
 FAST_KIT_DIR = $(FAST_KIT)/platforms/asap7
 FAST_CHECK_STAGE ?= final
 
+# SLVT share that the grade's power plan allows, below the specification's 35%
+# because each SLVT logic cell adds to the idle figure (specification, 1.2 GHz grade)
+FAST_SLVT_MAX_PERCENT = 15
+
 .PHONY: fast-json fast-floorplan-check fast-power-ratio fast-clock-report fast-checks fast-handoff fast-picture fast-path-classes
 
 fast-floorplan-check: $(FAST_FLOW)/$(FAST_CHECK_STAGE).odb
@@ -115,7 +119,7 @@ fast-checks: fast-final $(FUNC_JSON)
 	  SCAN_DIR=$(FAST_CHECKS_DIR)/scan || status=1; \
 	$(MAKE) --no-print-directory check-xprop XPROP_RTL="$(FUNC_DESIGN_FILES) $(FUNC_SRC)/sim/fakeram7_2048x39.v" \
 	  XPROP_DIR=$(FAST_CHECKS_DIR)/xprop XPROP_PLUSARGS=+period_ns=$(FAST_PERIOD_NS) || status=1; \
-	$(MAKE) --no-print-directory check-cells CELLS_DESIGN=$(FAST_FLOW)/final.def BANNED_MAX=0 || status=1; \
+	$(MAKE) --no-print-directory check-cells CELLS_DESIGN=$(FAST_FLOW)/final.def BANNED_MAX=0 SLVT_MAX_PERCENT=$(FAST_SLVT_MAX_PERCENT) || status=1; \
 	$(MAKE) --no-print-directory fast-power-ratio || status=1; \
 	$(MAKE) --no-print-directory fast-clock-report || status=1; \
 	exit $$status

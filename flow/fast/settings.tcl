@@ -6,7 +6,7 @@
 
 # Bar the updated kit's banned cells in every stage
 # They are the SLVT flip-flops, latches and clock gates, and every xp33 cell
-# (doc/eco.rst, Kit update). The copy of the kit lists them; the installed kit
+# (Kit update and ECO). The copy of the kit lists them; the installed kit
 # has no list, so a grade run on it stops here.
 set banned_list $platform_dir/banned_cells.txt
 if {![file exists $banned_list]} {
