@@ -233,7 +233,7 @@ Release 1.1 changes how a read that waits over damaged ways reports its error. T
      - Software clears ``ERR_STATUS`` bit 1 in the cycle in which a waiting read reports. The report wins and bit 1 stays set, so no ``ERR`` flit is sent, and the read does not report again.
      - medium
      - None in the design, because the rule that a new error wins over a clear is kept. The interface states the order and tells software to read ``ERR_STATUS`` after a clear.
-     - Not covered. No run places a clear in the report cycle.
+     - ``+test=errors``: while bit 1 is set from an earlier error, a clear of bit 1 is taken in the P6 cycle of a read of core 2.0 over both damaged ways of cluster 2 in set 560. The clear is queued on the link behind a remote snoop that waits for a tracker entry, and the pipeline probe fails the run if it is taken in any other cycle or if the read does not report in that cycle. No ``ERR`` flit may follow, ``ERR_STATUS`` must name way 12 of set 560 with bit 1 set, and ``CNT_UNCORR`` must read 1. Tries woken by the clear and by six freed entries must then send no ``ERR`` flit and leave ``ERR_STATUS`` and ``CNT_UNCORR`` as they were, and the read completes once way 12 is recovered. A copy of the RTL in which the clear wins over the report fails there, on the ``ERR`` flit of the read's second record.
    * - R31
      - ``frst_n`` takes the link down while the ``ERR`` flit of a read's early report is in the transmit buffer. The flit is lost and the read has reported, so it waits with nothing more sent.
      - medium
@@ -248,7 +248,7 @@ Release 1.1 changes how a read that waits over damaged ways reports its error. T
      - ``WAY_DISABLE`` is written in the cycle before a waiting read's report cycle, to start the flush that will clear a damaged way. The try decided without the change, and if ingress set the read waiting after the change was seen, the read would never be tried again once the way came back.
      - medium
      - None needed. Ingress sees the change in the first cycle of the new value, and a change in the try's P6 cycle or the cycle after clears the wait, so the read is tried again. The interface gives the cycles.
-     - Not covered. ``+test=errors`` and ``+test=reset_fclk`` recover each waiting read by ``WAY_DISABLE`` writes taken while it waits, but no run places a write in those two cycles.
+     - ``+test=errors``: the ``WAY_DISABLE`` write that disables the named way to start its recovery is taken in the P5 cycle of the reporting try of a read of core 1.0 over both damaged ways of cluster 1 in set 570, and in the P6 cycle of that of core 3.0 in set 574. Each write is queued behind a waiting remote snoop. The pipeline probe fails the run if the write is taken in another cycle, if the try does not report, or if the read is not in P3 again within 9 cycles of its report (it was after 3 and 7 cycles). The report must send one ``ERR`` flit and count once, and the read must complete within 400 cycles of the way's enable without counting or recording again. A copy of ingress that keeps a request waiting when a ``WAY_DISABLE`` change comes in the cycle of its retry or the cycle after fails there.
    * - R34
      - Core 3.0 holds a line shared, both ways of cluster 2 in its set hold uncorrectable words, and core 2.2 reads it unique. The read reports at its first try, waits, and takes effect after a way is cleared. Because it must invalidate core 3.0, its ``CMP`` leaves later from a tracker entry, whose error flag the first patch took from the count of the uncorrectable error. A request that has reported does not count again, so that ``CMP`` would leave without its error bit.
      - high
@@ -280,11 +280,11 @@ The rows below come from an independent review pass of the release 1.1 patch, ma
      - Both ways of cluster 2 in set 350, of cluster 3 in set 370 and of cluster 1 in set 380 hold uncorrectable words, and scrub is off. Reads of new lines from the three clusters, taken 40 cycles apart, each report once, and ``CNT_UNCORR`` reads 3. Only the first raises bit 1, so one ERR flit is sent (``0x0015EC02``, set 350), and ``ERR_STATUS`` keeps the last report (``0x0017CA02``, way 10, set 380). You read both and clear bit 1. Set 370 has then been named nowhere, the read of cluster 3 has reported, and in the next 8,000 cycles nothing more is sent while all three reads wait. Argued from the RTL, two reports are enough when bit 1 is still set from an earlier error.
      - medium
      - Fixed in the patch at 91de731, as proposed. A read that has reported records again, without counting, at a try that meets the early-report rule while bit 1 is clear in its report cycle (one new register, ``report_again6``), and a write that clears bit 1 wakes the waiting requests as a ``WAY_DISABLE`` change does. The count stays at one per request. Which waiting read records after a clear is free, and the arbiter can name the same read after several clears until its way is cleared, so the interface tells you to recover the named way and clear bit 1 until no ``ERR`` flit follows.
-     - The review demonstrated the case in a directed run on the first patch, with the figures given here. ``+test=errors``: reads in sets 520, 500 and 360 count 3 with one ``ERR`` flit, each of two clears of bit 1 must bring one record and ``ERR`` flit that name a waiting read with ``CNT_UNCORR`` unchanged, and three rounds of recovering the named way and clearing bit 1 must let all three complete, with no flit after the last clear. Copies without the wake and the second record, and with the second record counted, fail ``errors``. The assertion in ``sf_filter_pipe`` on a repeated record fired on a copy that also repeats it when the read takes effect. No run places a clear in a report cycle.
+     - The review demonstrated the case in a directed run on the first patch, with the figures given here. ``+test=errors``: reads in sets 520, 500 and 360 count 3 with one ``ERR`` flit, each of two clears of bit 1 must bring one record and ``ERR`` flit that name a waiting read with ``CNT_UNCORR`` unchanged, and three rounds of recovering the named way and clearing bit 1 must let all three complete, with no flit after the last clear. Copies without the wake and the second record, and with the second record counted, fail ``errors``. The assertion in ``sf_filter_pipe`` on a repeated record fired on a copy that also repeats it when the read takes effect. A clear taken in a report cycle is placed by the case of R30.
    * - R42
      - Way 12 of cluster 2 in set 601 holds a line and way 13 is free. Core 2.1 reads a new line there, and a ``WAY_DISABLE`` write that disables way 13 is taken in the read's P4 cycle, two cycles before its P6. Victim choice in P3 used the old value and picked way 13. P5 sees way 13 disabled and no free way, so it takes that pick as a cluster victim although the way holds nothing. The slice writes the new line into the disabled way, counts ``CNT_CVICT``, allocates a cluster victim entry for the line with tag 0, and sends cluster 2 the ``INV`` ``0x0000000012CD0000``, which lists no core. The row on ``WAY_DISABLE`` in the interface specification (Requests over damaged ways) says that such a write is seen by the try, and release 1.0 behaves the same. Argued from the RTL only, a write taken in the P3 cycle has the same effect, and if a line with tag 0 is held in the set, the victim entry holds its global way, and the completion after the acknowledge clears the cluster's bit there while the cluster still holds the line. At the global level the same window takes a free way as a victim and counts a false ``CNT_GVICT``.
      - medium
      - Fixed in the patch at 91de731 at both levels, and reshaped at a7aff56. P5 decides the victim as release 1.0 does, and a pick that is disabled or holds no valid word in P5 makes the try retry at once through ``retry`` and ``retry_soon``. P6 then cancels its writes and invalidations as for any retry, and the try allocates, counts, reports and completes nothing. The first form put the test into the victim terms, which feed the way commands of all sixteen ways, and the functional ECO had to copy 86 changed register cones. The reshaped patch changes 26. An assertion in ``sf_filter_pipe`` checks in P6 that every victim that a read takes is valid and enabled by the value of its P5 cycle. Since 5e63652 the ports behave as at a7aff56, but the retry no longer enters the decision registers of P6, whose cones the functional ECO copied whole. The pick is masked as it is registered for P5, with the ``WAY_DISABLE`` value that will be in force in P5, so P5 finds the level without that way, and a mark of the dropped pick, registered for P6, clears the try's report and makes ingress try the read again at once. Assertions check that no read reaches P5 with a disabled pick and that a marked try neither takes effect nor reports. Release 1.0's RTL and databases keep the fault, as the specification says.
-     - The review demonstrated the case in a directed run on the first patch and on release 1.0. ``+test=way_disable``: 32 tries at each level send a write that disables the only way that a read's P3 pick can take, 0 to 3 cycles ahead of the read, with the way stepped over the eight cluster ways and the eight global ways. The victim count, the ``INV`` count and the lines kept in the set must agree, and the reference model fails an ``INV`` that lists no core. In a monitored copy of the seed 1 run, which is not kept, the write was taken in the read's P3 or P4 cycle with the pick on the disabled way in 38 of the 64 tries, 19 in each, and on every way at least once. The first patch, copies without the P5 mask at either level, and a copy with one bit of the mask stuck at 0 fail ``way_disable``.
+     - The review demonstrated the case in a directed run on the first patch and on release 1.0. ``+test=way_disable``: 32 tries at each level send a write that disables the only way that a read's P3 pick can take, with the way stepped over the eight cluster ways and the eight global ways. The write is queued behind a remote snoop that waits for a tracker entry, so that it is taken in the read's P3 cycle in half of the tries and in its P4 cycle in the other half, and the pipeline probe fails a try whose write is taken in another cycle. Every read must take exactly one victim, the victim count, the ``INV`` count and the lines kept in the set must agree, and the reference model fails an ``INV`` that lists no core. A copy of the bench that takes each write a cycle later fails on its first try, and copies without the P5 mask at either level, without it at the global level alone, and with ``disabled_next[11]`` stuck at 0 fail ``way_disable``.
 
 Smaller points that the plan carries: the kit's SRAM model ORs writes, so the project simulates the macro with its own model; cluster pins go on M6 because the outer macros block M1 to M4 along the west and east edges; supply pins run the full length of the M9 stripes, since feeding from the edges alone drops about 3.3%; each macro input needs one or two hold delay cells at the fast corner; the link budgets include the 38 ps uncertainty of ``fclk``.

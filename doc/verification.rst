@@ -3,7 +3,7 @@ Verification plan
 
 The self-checking testbench ``sf_tb`` drives every port of ``sf_slice`` and checks what comes out against a reference model written from the interface specification. Four cluster models present requests, take snoop-out words and acknowledge each ``INV``. They take every snoop-out word, ``CMP`` included, without waiting for any of their own requests, as the interface requires, and stall the snoop-out port only at random or where a test case asks for it. A link model acts as the die-to-die adapter and counts credits in both directions. The reference model ``sf_ref_model`` holds the copy of every line that each of the sixteen cores has (invalid, shared or unique), every request, ``INV`` and remote snoop in flight, and the configuration registers that software can predict. It checks every cycle. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the first failed check.
 
-The bench never reaches inside the design and overrides no parameter, so the same runs judge the RTL and the netlists. The exceptions are the gate comparison and the flush check below, whose code is compiled only with ``SF_GATE_COMPARE`` or ``SF_FLUSH_CHECK`` defined.
+The bench never reaches inside the design and overrides no parameter, so the same runs judge the RTL and the netlists. The exceptions are the gate comparison and the flush check below, whose code is compiled only with ``SF_GATE_COMPARE`` or ``SF_FLUSH_CHECK`` defined, and the pipeline probe of the release 1.1 bench, which only notes cycles and is left out of a netlist (Release 1.1 bench, Writes placed in a cycle of a read).
 
 Running the bench
 -----------------
@@ -101,6 +101,37 @@ On the release 1.1 copy (``make func-src``), built with the same checker from th
      - 4,093
      - 1
      - 1
+
+The placed writes of the release 1.1 bench add three one-way flushes to ``errors`` and change the stops of the ``way_disable`` flushes. Run again on the copy with ``FLUSH_CHECK_RUNS="errors way_disable"``, both passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 12 12 10 14 12 10
+
+   * - Run
+     - Flush operations
+     - Steps
+     - Sent back in P2
+     - Least gap (cycles)
+     - Issued when due
+     - Issued later
+     - Excused slots
+   * - ``errors``
+     - 32,768
+     - 18,432
+     - 0
+     - 6
+     - 32,758
+     - 1
+     - 1
+   * - ``way_disable``
+     - 6,748
+     - 4,697
+     - 3
+     - 4
+     - 6,026
+     - 641
+     - 644
 
 ``make sim-flush-case`` shows the flush check failing on bad inputs. Each case is a copy of the RTL with a script from ``tests/cases/`` applied to one file, and ``way_disable`` runs on it. For the first two, a second run with ``+flush_check_report`` must fail on the bench's own time for the opening one-way flush. The target fails if a run passes or gives another message.
 
@@ -209,6 +240,36 @@ Release 1.1 changes what a read over damaged ways reports (interface, Requests o
 
 The patch brings the reference model to the new rule. A ``RD_S`` or ``RD_U`` is flagged when it is taken while every way of its cluster level, or every global way, is damaged or disabled, at least one of them is known to be damaged, no core of that level holds the line and no flush is running. Such a read must report at once. If no earlier request of its cluster is waiting, the link is up, a transmit credit is held and ``ERR_STATUS`` bit 1 is clear, the model expects its ``ERR`` flit within ``ERR_REPORT_CYCLES`` (16) cycles of the take cycle, the interface's bound. The flit must name the set and the lowest damaged way of the level that blocks the read, which is the global level while that level blocks. A write that clears bit 1 while flagged reads wait is owed a record, and the next ``ERR`` flit must name one of those reads by the same rule. The runs compare the flagged count and ``CNT_UNCORR`` with what they expect. A read whose level has a way held by the tracker is never flagged. The error bit of every ``CMP`` is checked as before.
 
+Writes placed in a cycle of a read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three cases need a configuration write that the slice takes in a given cycle of a read: a clear of ``ERR_STATUS`` bit 1 in the report cycle (R30), a ``WAY_DISABLE`` write in the P5 or P6 cycle of a reporting try (R33), and a ``WAY_DISABLE`` write in the read's P3 or P4 cycle (R42). A write sent on the link is taken in ``clk`` a cycle earlier or later with the phase of ``fclk``, so the bench queues it behind a remote snoop that waits at the head of the receive buffer. The snoop's line is held by core N.0 and taken unique by core N.1, and the acknowledge of that ``INV`` is held, so the tracker entry of the ``RD_U`` stops the snoop in P2 at every try. When the bench lets the acknowledge go, the snoop issues 6 or 7 cycles later, by the phase of the issue slot, and takes effect in its P6 cycle. The flits behind it then reach the head one a cycle, because a flit of an unknown opcode is dropped in the cycle in which it reaches the head, and the write is taken in the cycle in which it reaches the head. The read is presented ``HEAD_FIRST_SLOT`` (5) or ``HEAD_SECOND_SLOT`` (8) cycles after the acknowledge is let go, a quarter cycle past the falling edge, so that it issues in the first or the second slot after the snoop for either phase. No dropped flit or one dropped flit ahead of the write then sets the cycle in which the write is taken:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 40
+
+   * - Case
+     - Read issues
+     - Dropped flits
+     - Write taken in
+   * - R30
+     - first slot after the snoop
+     - 1
+     - P6, the report cycle
+   * - R33
+     - first slot after the snoop
+     - 0 or 1
+     - P5 or P6 of the reporting try
+   * - R42
+     - second slot after the snoop
+     - 0 or 1
+     - P3 or P4
+
+These cycles follow from ``clk`` alone, so the placement holds at every ``clk`` period. The adapter model takes a flit of an unknown opcode for a read that it waits to have answered, so the bench takes each dropped flit off the model's books once it has been sent. The model also takes a write when it is sent, so while the clear of bit 1 waits behind the snoop, the bench keeps the model's copy of bit 1 as it was.
+
+The pipeline probe ``sf_pipeline_probe`` is bound into ``sf_ingress``. At every register write, it notes the stage (P2 to P6) of each cluster's request, and for each cluster it notes the cycle of its last report in P6 and of its next P3. A case fails when its write is taken in another stage, when a write queued behind the snoop is answered before the snoop has been let go, and when the read of R30 or R33 does not report in the cycle that the case needs. A netlist has no ``sf_ingress`` module, so the bind matches nothing there, and each case prints that the cycle of its write is not checked. The stimulus at the ports is the same, so a netlist that is equal to the RTL takes every write in the same cycle.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 64 22
@@ -217,8 +278,8 @@ The patch brings the reference model to the new rule. A ``RD_S`` or ``RD_U`` is 
      - Release 1.1 cases, after the run's release 1.0 sequence unless stated
      - Bounds
    * - ``errors``
-     - In the last release 1.0 case, the read of core 2.2 over both damaged ways of cluster 2 in set 350 must give its ``ERR`` flit at once, with ``ERR_STATUS`` naming way 12 of set 350, and the remote snoop that follows finds bit 1 set and sends none. The slice is then reset, which clears every damaged word. Core 3.0 holds a line of set 500, and the run damages all eight global ways of set 520, both ways of cluster 2 in set 500, and both ways of cluster 1 and global way 0 in set 360. ``RD_S`` of a new line by core 0.3 in set 520 must give its ``ERR`` flit at once, naming global way 0 of set 520, while cluster 2 goes on. ``RD_U`` of the held line by core 2.2 and ``RD_S`` of a new line by core 1.2 in set 360 then report while bit 1 is set, so ``CNT_UNCORR`` reads 3 after one ``ERR`` flit, and ``ERR_STATUS`` keeps the last report, which must name way 10 of set 360 and not global way 0 (R40). Cluster 2's next request waits behind its read while cluster 3 goes on, and tries woken by freed entries change nothing. Each of two clears of bit 1 must bring one ``ERR`` flit that names a waiting read, with ``ERR_STATUS`` equal to it and ``CNT_UNCORR`` unchanged (R41). Three times, the way that the last ``ERR`` flit names is then disabled until ``STATUS`` bit 1 falls and enabled again. The flush must add one count for each set that holds a damaged word, the named read must complete with neither a count nor a record while the others still wait, and a clear of bit 1 must bring one ``ERR`` flit while a read waits and none after the last. The ``RD_U`` must have invalidated core 3.0, and an ``EVICT`` in set 500 must then count. Last, way 0 of cluster 1 in set 510 is damaged and way 1 is held by an ``RD_U`` waiting for a held acknowledge. A read of a new line there must wait 300 cycles with no report, count or ``ERR`` flit, and must count twice (the read and its victim's completion) once the acknowledge is released.
-     - ``ERR`` flit within 16 cycles of the take. Each flush within 2048 x 8 + 1000 cycles, each read within 400 cycles of its way's enable. ``ERR`` flits are counted 40 ``fclk`` cycles after each step.
+     - In the last release 1.0 case, the read of core 2.2 over both damaged ways of cluster 2 in set 350 must give its ``ERR`` flit at once, with ``ERR_STATUS`` naming way 12 of set 350, and the remote snoop that follows finds bit 1 set and sends none. The slice is then reset, which clears every damaged word. Core 3.0 holds a line of set 500, and the run damages all eight global ways of set 520, both ways of cluster 2 in set 500, and both ways of cluster 1 and global way 0 in set 360. ``RD_S`` of a new line by core 0.3 in set 520 must give its ``ERR`` flit at once, naming global way 0 of set 520, while cluster 2 goes on. ``RD_U`` of the held line by core 2.2 and ``RD_S`` of a new line by core 1.2 in set 360 then report while bit 1 is set, so ``CNT_UNCORR`` reads 3 after one ``ERR`` flit, and ``ERR_STATUS`` keeps the last report, which must name way 10 of set 360 and not global way 0 (R40). Cluster 2's next request waits behind its read while cluster 3 goes on, and tries woken by freed entries change nothing. Each of two clears of bit 1 must bring one ``ERR`` flit that names a waiting read, with ``ERR_STATUS`` equal to it and ``CNT_UNCORR`` unchanged (R41). Three times, the way that the last ``ERR`` flit names is then disabled until ``STATUS`` bit 1 falls and enabled again. The flush must add one count for each set that holds a damaged word, the named read must complete with neither a count nor a record while the others still wait, and a clear of bit 1 must bring one ``ERR`` flit while a read waits and none after the last. The ``RD_U`` must have invalidated core 3.0, and an ``EVICT`` in set 500 must then count. Last, way 0 of cluster 1 in set 510 is damaged and way 1 is held by an ``RD_U`` waiting for a held acknowledge. A read of a new line there must wait 300 cycles with no report, count or ``ERR`` flit, and must count twice (the read and its victim's completion) once the acknowledge is released. The slice is then reset once more. Both ways of cluster 2 in set 560 are damaged, which leaves bit 1 set, and the clear of bit 1 is taken in the report cycle of the read of core 2.0 there (R30). No ``ERR`` flit may follow, ``ERR_STATUS`` must keep bit 1 with way 12 of set 560, ``CNT_UNCORR`` must read 1, and the tries woken by the clear and by six freed entries must change none of them. Way 12 is then recovered. Last, the ``WAY_DISABLE`` write that starts the recovery of the named way is taken in the P5 cycle of the reporting try of core 1.0 over both damaged ways of cluster 1 in set 570, and in the P6 cycle of that of core 3.0 in set 574 (R33). Each try must report with one ``ERR`` flit and one count, the change must send the read to P3 again, and the read must complete after the flush and the enable without counting or recording again.
+     - ``ERR`` flit within 16 cycles of the take. Each flush within 2048 x 8 + 1000 cycles, each read within 400 cycles of its way's enable. ``ERR`` flits are counted 40 ``fclk`` cycles after each step. A read woken by a ``WAY_DISABLE`` write in P5 or P6 is in P3 again within ``WAKE_RETRY_CYCLES`` (9) cycles of its report.
    * - ``reset_clk``
      - A read of cluster 2 reports at once over both damaged ways of set 530, and ``rst_n`` alone is asserted while it waits, with stale acknowledges and link flits during the reset. A read of the same line from core 0.0, presented throughout, must be taken in the first ready cycle after the start-up write and complete without the error bit. ``ERR_STATUS`` and ``CNT_UNCORR`` must read zero, no ``ERR`` flit may follow, and a read of cluster 1 in the cleared set must count nothing. Clusters 0, 1 and 3 then damage all global ways of set 531, and cluster 2's first request after the reset, a read of a new line there, must report at once and count (R32). A clear of bit 1 must then bring one record, uncounted. The run ends with that read waiting.
      - ``ERR`` flit within 16 cycles of the take. Read after the reset within 2000 cycles.
@@ -226,7 +287,7 @@ The patch brings the reference model to the new rule. A ``RD_S`` or ``RD_U`` is 
      - Both ways of cluster 2 in set 540 are damaged, and a read of cluster 2 reports while the adapter grants no transmit credit, so its ``ERR`` flit waits in the transmit buffer. ``frst_n`` alone then takes the link down. No ``ERR`` flit may arrive, ``ERR_STATUS`` must keep way 12 of set 540 and ``CNT_UNCORR`` 1, and a clear of bit 1 must bring one record and its ``ERR`` flit, uncounted (R31). A second ``frst_n`` while the read waits must change nothing. Way 12 is then recovered as in ``errors``, and the read must complete without counting. With the link down, a read of cluster 1 over both damaged ways of set 542 must send no ``ERR`` flit, and must send one once the link is up, naming way 10 of set 542, before way 10 is recovered the same way.
      - Each flush within 2048 x 8 + 1000 cycles, each read within 400 cycles of its way's enable.
    * - ``way_disable``
-     - 32 tries at each level step a ``WAY_DISABLE`` write against a read whose victim pick in P3 can only be the way that the write disables (R42). Each try fills a level of a new set in way order, empties one way by an ``EVICT``, and has every other line taken unique by another core of its cluster with the ``INV`` not acknowledged, so the tracker holds those ways. The emptied way steps over the eight cluster ways and the eight global ways, and the write is sent 0 to 3 cycles ahead of the read (``DISABLE_WINDOW``, 4). The read must either take the free way before the write, with no victim, or wait for a held entry and take its line as a victim. ``CNT_CVICT`` or ``CNT_GVICT`` must rise by at most one, by exactly the ``INV`` count of the try, and by the number of lines that the set lost. A read that took the disabled way would count a victim with no ``INV`` or with one that lists no core, and keep one line too many.
+     - 32 tries at each level send a ``WAY_DISABLE`` write that disables the only way that a read's victim pick in P3 can take (R42). Each try fills a level of a new set in way order, empties one way by an ``EVICT``, and has every other line taken unique by another core of its cluster with the ``INV`` not acknowledged, so the tracker holds those ways. The emptied way steps over the eight cluster ways and the eight global ways, four tries on each, and the write is taken in the read's P3 cycle in the first and third and in its P4 cycle in the second and fourth (``DISABLE_TRIES``, 32). The read must wait for a held entry and take its line as a victim, so ``CNT_CVICT`` or ``CNT_GVICT`` must rise by exactly one, by exactly the number of ``INV`` words that the try sends besides the snoop's, and by the number of lines that the set lost. A read that took the disabled way would count a victim with no ``INV`` or with one that lists no core, and keep one line too many.
      - Each read within 400 cycles of the acknowledges' release.
 
 Each of these checks was seen to fail on a copy of the patched RTL of commit f811038 made for it, which the repository does not keep, with the bench as committed. The copy without the P5 mask fails in the same way on the patch of commit da8def5. Where a copy breaks the choice of a victim, the assertions on a read's victim pick in ``sf_filter_pipe`` were taken out of it too, so that the bench's own checks are the ones judged.
@@ -266,7 +327,47 @@ Each of these checks was seen to fail on a copy of the patched RTL of commit f81
      - ``way_disable``
      - ``INV to cluster 1 for line 000000259d lists no core``
 
-The bench cannot see in which cycle the slice takes a ``WAY_DISABLE`` write. A copy of the bench with a monitor bound into the slice, which the repository does not keep, counted the ``way_disable`` tries of seed 1 in which the write was taken in the read's P3 or P4 cycle with the pick on the way that it disables: 38 of the 64 (19 in P3 and 19 in P4), and at least one on each of the sixteen ways. Seeds 2 and 3, whose ``fclk`` phase differs, gave 34 and 34.
+The checks of the placed writes were seen to fail on the copies below, made from the patched RTL and bench of the commit that placed them and not kept. The three copies of the P5 mask were made again on that commit, with the same assertions taken out, to show that the placed tries of ``way_disable`` still catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Copy
+     - Run
+     - First failure
+   * - RTL in which a clear of bit 1 wins over an uncorrectable error in the same cycle
+     - ``errors``
+     - ``ERR flit with status 00230c02, but ERR_STATUS bit 1 was not cleared since the last one``, the record of the read over set 560 after the clear
+   * - RTL whose ingress keeps a request waiting when a ``WAY_DISABLE`` change comes in the cycle of its retry or the cycle after
+     - ``errors``
+     - ``WAY_DISABLE write in P5 of a reporting try: the read was not tried again within 9 cycles of its report``
+   * - Bench with no dropped flit ahead of the clear of bit 1, and with two
+     - ``errors``
+     - The model's check of the ``ERR`` flit that then follows, and a cycle later ``clear of bit 1 in the report cycle: write of register 0000000c taken with the read of cluster 2 in P5, expected P6``, or ``taken with no request of cluster 2 in P2 to P6``
+   * - Bench with one dropped flit more ahead of each ``WAY_DISABLE`` write of R33, and with two more
+     - ``errors``
+     - ``WAY_DISABLE write in P5 of a reporting try: write of register 00000000 taken with the read of cluster 1 in P6, expected P5``, or ``taken with no request of cluster 1 in P2 to P6``
+   * - Bench with one dropped flit more ahead of each ``WAY_DISABLE`` write of R42
+     - ``way_disable``
+     - ``cluster try 0, way 8: write of register 00000000 taken with the read of cluster 0 in P4, expected P3``
+   * - Bench with three dropped flits more ahead of each write of R42, and no placement check
+     - ``way_disable``
+     - ``read whose pick, way 8, was disabled in its P3 took 0 victims, expected 1``
+   * - Bench whose snoop's line is not held, so that nothing stops the snoop
+     - ``errors``
+     - ``write queued behind a waiting snoop was answered before the snoop``, after the adapter model's ``CFG_RSP`` order check
+   * - RTL without the P5 mask of a disabled victim pick
+     - ``way_disable``
+     - ``INV to cluster 0 for line 0000002585 lists no core``
+   * - RTL without the P5 mask at the global level alone
+     - ``way_disable``
+     - ``read beside a write that disables way 0 in its P3: 1 victims, 0 INVs, 8 lines held in set 1400``
+   * - RTL with ``disabled_next[11]`` stuck at 0
+     - ``way_disable``
+     - ``INV to cluster 1 for line 000000259d lists no core``
+
+Before the writes were placed, the ``way_disable`` tries sent each write 0 to 3 cycles ahead of the read. A copy of the bench with a monitor bound into the slice, which the repository does not keep, counted 38 of the 64 tries of seed 1 with the write taken in the read's P3 or P4 cycle (34 and 34 for seeds 2 and 3), and the other tries passed without testing the case. The placed tries take every write in P3 or P4, and the pipeline probe checks each one.
 
 In the sign-off ``bench`` check, each ``ERR`` flit that a read owes came 12 or 13 cycles after the take, and the runs with release 1.1 cases took 4.4 s (``errors``), 1.6 s (``way_disable``), 1.1 s (``reset_fclk``) and 0.3 s (``reset_clk``) in Verilator. In ``errors`` the three rounds of recovery cleared the read over set 520, then set 360, then set 500, and in ``way_disable`` 27 of the 32 cluster tries and 30 of the 32 global tries took a victim.
 
@@ -291,6 +392,59 @@ The sign-off command was run on the patch of commit da8def5 with ``--only design
 
 This was not a sign-off of release 1.1. An earlier run of the same checks, before the ``way_disable`` window stepped over every way, left one mutant alive, ``disabled_next[11]`` stuck at 0 in the P5 pick mask, because the window then tried way 13 and global way 7 alone.
 
+The twelve runs were made on the placed writes with ``make func-sim``, at the ``clk`` period of 943 ps, and again at the 1.2 GHz grade's 833 ps, once with ``tb/run.sh`` run by hand into ``build/func/bench/logs_833`` and once with ``make func-sim BENCH_PERIOD=0.833``, which writes ``build/func/bench/logs`` like the run at 943 ps. The ``fclk`` period stays at 1250 ps. Every run passed at both periods:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - Run
+     - 943 ps
+     - 833 ps
+     - Figures at 943 ps and 833 ps
+   * - ``workload``
+     - pass
+     - pass
+     - ``requests_per_cycle`` 0.500 and 0.500
+   * - ``latency``
+     - pass
+     - pass
+     - ``hit_latency_cycles`` 8 and 8
+   * - ``idle``
+     - pass
+     - pass
+     - 
+   * - ``reset_clk``
+     - pass
+     - pass
+     - 
+   * - ``reset_fclk``
+     - pass
+     - pass
+     - 
+   * - ``victims``
+     - pass
+     - pass
+     - 
+   * - ``errors``
+     - pass
+     - pass
+     - Writes in P6 (R30), P5 and P6 (R33), each read of R33 in P3 again 3 and 7 cycles after its report
+   * - ``way_disable``
+     - pass
+     - pass
+     - 64 of 64 writes in P3 or P4, 32 of 32 reads at each level took a victim
+   * - ``random`` seeds 1 to 3
+     - pass
+     - pass
+     - 
+   * - ``protocol``
+     - pass
+     - pass
+     - 
+
+The placed cases give the same cycles at both periods, because they depend on ``clk`` alone. ``errors`` and ``way_disable`` were also run at 943 ps on a synthesized netlist of the patched RTL, made by an earlier synthesis run and not by the build of this commit, with the kit's cell models and the simulator of ``make func-sim``. The probe was left out there, each placed case printed that its cycle was not checked, and both runs passed, ending at the same time and with the same counts as on the RTL. The sign-off command's gate-level check was not run.
+
 Decisions
 ---------
 
@@ -308,6 +462,6 @@ The interface specification leaves the following open. The bench decides them as
 What is not checked
 -------------------
 
-The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. In release 1.0, a request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. The release 1.1 bench tests both levels. It does not test a global level whose only undamaged way is held by the tracker, a level in which every way is disabled or held with none damaged, a read that waits at both levels, or the races that the interface lists for the report cycle (writes of ``ERR_STATUS``, ``CNT_UNCORR`` and ``WAY_DISABLE`` there, and a scrub step in the set). A try at once after a damaged victim pick must not report early, but a report at that try and one a slot later at the next try count the same, so the ports cannot tell them apart. The ``ERR`` flit's time is checked only with the slice idle and a transmit credit held, and the flit that follows a clear of bit 1 is counted but not timed. Which ``way_disable`` tries take the write in the read's P3 or P4 cycle rests on the monitored copy described under Release 1.1 bench. A change of the pipeline's or the link's timing can move every try out of that window without failing a run, so the count should be taken again after such a change. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
+The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. In release 1.0, a request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. The release 1.1 bench tests both levels. It does not test a global level whose only undamaged way is held by the tracker, a level in which every way is disabled or held with none damaged, a read that waits at both levels, or two of the events that the interface lists for the report cycle, a write of ``CNT_UNCORR`` there and a scrub step in the set. Of the writes of ``ERR_STATUS`` and ``WAY_DISABLE``, it places a clear of bit 1 in the cycle of a read's first report and ``WAY_DISABLE`` writes in P5 and P6 of a reporting try, but not a clear in the cycle of a second record, nor a ``WAY_DISABLE`` write two or more cycles before a report. A try at once after a damaged victim pick must not report early, but a report at that try and one a slot later at the next try count the same, so the ports cannot tell them apart. The ``ERR`` flit's time is checked only with the slice idle and a transmit credit held, and the flit that follows a clear of bit 1 is counted but not timed. The cycle of each placed write is checked by the pipeline probe in RTL runs only. A netlist run drives the same ports, so a netlist whose cycles differed from the RTL's would move the writes there, and only the port checks of each case would judge it. A change of the pipeline's timing fails the placed cases until ``HEAD_FIRST_SLOT``, ``HEAD_SECOND_SLOT`` or the dropped flits are set again. Each placed case is made once, on seed 1. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
 
 The flush check is not part of the sign-off bench, because its checker reaches inside the design. No run has a flush operation tried again in P6, so that row of the interface's flush table is checked by no run, and only ``way_disable`` sends flush operations back in P2 (three times). The time from a ``WAY_DISABLE`` write to the first flush operation is not specified and not checked. No run disables a way while a flush runs, so the restart at set 0 is not checked either. The checker takes its excuses from the grant, the space check and the waiting flag of ingress, so a fault that holds the walker back for space that it has, or for an entry that it does not need, is excused and not caught.
