@@ -443,7 +443,7 @@ The twelve runs were made on the placed writes with ``make func-sim``, at the ``
      - pass
      - 
 
-The placed cases give the same cycles at both periods, because they depend on ``clk`` alone. ``errors`` and ``way_disable`` were also run at 943 ps on a synthesized netlist of the patched RTL, made by an earlier synthesis run and not by the build of this commit, with the kit's cell models and the simulator of ``make func-sim``. The probe was left out there, each placed case printed that its cycle was not checked, and both runs passed, ending at the same time and with the same counts as on the RTL. The sign-off command's gate-level check was not run.
+The placed cases give the same cycles at both periods, because they depend on ``clk`` alone. The bench with the probe was also built with plain Verilator (``SIMULATOR=verilator``), as sign-off builds it, and there ``errors`` at 943 ps and ``way_disable`` at 833 ps passed with every write in its cycle. ``errors`` and ``way_disable`` were also run at 943 ps on a synthesized netlist of the patched RTL, made by an earlier synthesis run and not by the build of this commit, with the kit's cell models and the simulator of ``make func-sim``. The probe was left out there, each placed case printed that its cycle was not checked, and both runs passed, ending at the same time and with the same counts as on the RTL. The sign-off command's gate-level check was not run.
 
 Decisions
 ---------
