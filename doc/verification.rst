@@ -3,7 +3,7 @@ Verification plan
 
 The self-checking testbench ``sf_tb`` drives every port of ``sf_slice`` and checks what comes out against a reference model written from the interface specification. Four cluster models present requests, take snoop-out words and acknowledge each ``INV``. They take every snoop-out word, ``CMP`` included, without waiting for any of their own requests, as the interface requires, and stall the snoop-out port only at random or where a test case asks for it. A link model acts as the die-to-die adapter and counts credits in both directions. The reference model ``sf_ref_model`` holds the copy of every line that each of the sixteen cores has (invalid, shared or unique), every request, ``INV`` and remote snoop in flight, and the configuration registers that software can predict. It checks every cycle. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the first failed check.
 
-The bench never reaches inside the design and overrides no parameter, so the same runs judge the RTL and the netlists. The exceptions are the gate comparison and the flush check below, whose code is compiled only with ``SF_GATE_COMPARE`` or ``SF_FLUSH_CHECK`` defined, and the pipeline probe of the release 1.1 bench, which only notes cycles and is left out of a netlist (Release 1.1 bench, Writes placed in a cycle of a read).
+The bench never reaches inside the design and overrides no parameter, so the same runs judge the RTL and the netlists. The exceptions are the gate comparison and the flush check below, whose code is compiled only with ``SF_GATE_COMPARE`` or ``SF_FLUSH_CHECK`` defined, and the pipeline probe of the release 1.1 bench, which is bound only with ``SF_PLACEMENT_CHECK`` defined, as ``make func-sim`` and CI build it (Release 1.1 bench, Writes placed in a cycle of a read).
 
 Running the bench
 -----------------
@@ -268,7 +268,7 @@ Three cases need a configuration write that the slice takes in a given cycle of 
 
 These cycles follow from ``clk`` alone, so the placement holds at every ``clk`` period. The adapter model takes a flit of an unknown opcode for a read that it waits to have answered, so the bench takes each dropped flit off the model's books once it has been sent. The model also takes a write when it is sent, so while the clear of bit 1 waits behind the snoop, the bench keeps the model's copy of bit 1 as it was.
 
-The pipeline probe ``sf_pipeline_probe`` is bound into ``sf_ingress``. At every register write, it notes the stage (P2 to P6) of each cluster's request, and for each cluster it notes the cycle of its last report in P6 and of its next P3. A case fails when its write is taken in another stage, when a write queued behind the snoop is answered before the snoop has been let go, and when the read of R30 or R33 does not report in the cycle that the case needs. A netlist has no ``sf_ingress`` module, so the bind matches nothing there, and each case prints that the cycle of its write is not checked. The stimulus at the ports is the same, so a netlist that is equal to the RTL takes every write in the same cycle.
+The pipeline probe ``sf_pipeline_probe`` is bound into ``sf_ingress`` when ``SF_PLACEMENT_CHECK`` is defined, which ``make func-sim`` and its CI step do. At every register write, it notes the stage (P2 to P6) of each cluster's request, and for each cluster it notes the cycle of its last report in P6 and of its next P3. A case fails when its write is taken in another stage, when a write queued behind the snoop is answered before the snoop has been let go, and when the read of R30 or R33 does not report in the cycle that the case needs. Without the define, as in the sign-off command's runs on the RTL and the netlists, each case prints that the cycle of its write is not checked. The sign-off command's design check fails a bench that binds into the design outside such a define, which the first form of the probe did. The stimulus at the ports is the same, so the RTL and a netlist that is equal to it take every write in the same cycle as in ``make func-sim``.
 
 .. list-table::
    :header-rows: 1

@@ -16,6 +16,9 @@ BENCH_RTL += sim/fakeram7_2048x39.v
 # One run for each entry, as sign-off runs them
 BENCH_RUNS := workload latency idle reset_clk reset_fclk victims errors way_disable random:1 random:2 random:3 protocol
 
+# Defines of a build, such as a checker that reaches inside the design
+BENCH_DEFINES ?=
+
 .PHONY: sim sim-build
 
 sim-build: $(BENCH_DIR)/$(BENCH_TOP)
@@ -26,7 +29,7 @@ $(BENCH_CELLS):
 
 $(BENCH_DIR)/$(BENCH_TOP): $(BENCH_FILES) $(BENCH_RTL) $(BENCH_CELLS)
 	mkdir -p $(BENCH_DIR)
-	$(call sim_build,$(BENCH_TOP),$(BENCH_DIR),$(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES))
+	$(call sim_build,$(BENCH_TOP),$(BENCH_DIR),$(BENCH_DEFINES) $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES))
 
 # Run one test: make sim-random SEED=2
 SEED ?= 1

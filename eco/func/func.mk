@@ -42,14 +42,15 @@ func-synth: $(FUNC_JSON)
 	@test -n "$(FUNC_DESIGN_FILES)" || { echo "func-synth: no design files in $(FUNC_JSON)"; exit 1; }
 	$(MAKE) synth DESIGN_FILES="$(FUNC_DESIGN_FILES)" SYNTH_DIR=$(FUNC_DIR)/synth SYNTH_THREADS=4
 
-# Build and run the bench on the patched copy, the added runs included
+# Build and run the bench on the patched copy, the added runs included, with
+# the probe that checks the cycle of each placed configuration write
 FUNC_BENCH_DIR := $(FUNC_DIR)/bench
 
 func-sim: $(FUNC_JSON)
 	@test -n "$(FUNC_DESIGN_FILES)" -a -n "$(FUNC_BENCH_FILES)" || { echo "func-sim: no design or bench files in $(FUNC_JSON)"; exit 1; }
 	$(MAKE) sim-build BENCH_DIR=$(FUNC_BENCH_DIR) \
 	  BENCH_RTL="$(FUNC_DESIGN_FILES) $(FUNC_SRC)/sim/fakeram7_2048x39.v" \
-	  BENCH_FILES="$(FUNC_BENCH_FILES)"
+	  BENCH_FILES="$(FUNC_BENCH_FILES)" BENCH_DEFINES=+define+SF_PLACEMENT_CHECK
 	@python3 -c 'import json; print("\n".join(json.load(open("$(FUNC_JSON)"))["bench"]["plusargs"]))' > $(FUNC_BENCH_DIR)/runs.txt
 	@set --; while IFS= read -r run; do set -- "$$@" "$$run"; done < $(FUNC_BENCH_DIR)/runs.txt; \
 	  tb/run.sh $(FUNC_BENCH_DIR)/$(BENCH_TOP) $(FUNC_BENCH_DIR)/logs $(BENCH_PERIOD) "$$@"
