@@ -458,6 +458,69 @@ Each new flip-flop takes its clock from a leaf net of the existing tree near it,
 
 Take the functional ECO database's netlist, SPEF, Liberty views and GDS in place of the ECO database's. The scan chains change as given under Scan.
 
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is a second implementation of the release 1.1 function with ``clk`` at 833 ps, built on the updated kit in the outline, pins, pin order, macro placement and grid of the functional ECO database (specification, 1.2 GHz grade). Its cells and wires are its own. You can place it where the slice goes, with the same pins and supply straps, but you must time it with its own views and balance your clock tree to its own arrival, because its tree is shorter. ``make fast-gds`` builds it into ``build/fast/flow``, and ``make handoff`` writes its views into ``build/fast/flow/handoff/`` under the file names of the table under Views, with its own constraints (``constraints/fast/``).
+
+.. image:: images/sf_slice_fast_layout.png
+   :width: 260
+   :alt: The 1.2 GHz grade's layout, with the cells of each unit coloured in the four channels, the centre column, the centre channel and the south strip
+
+The picture is drawn by ``make fast-picture``. The table gives what differs for you against the functional ECO database. The grade's figures come from the sign-off command on the grade's layout (run record *1.2 GHz grade*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Functional ECO (release 1.1)
+     - 1.2 GHz grade
+   * - ``clk`` period, uncertainty (setup, hold)
+     - 943 ps, 28 ps, 8 ps
+     - 833 ps, 28 ps, 8 ps
+   * - Cluster port budgets, outside delay max and min, left inside
+     - 425 ps, 0 ps, 490 ps
+     - 375 ps, 0 ps, 430 ps
+   * - Flit link budgets, ``fclk``, resets, scan
+     - as under Port budgets
+     - unchanged, with the reset and crossing bounds of ``clk`` at 833 ps
+   * - Mean ``clk`` arrival at the registers, SS, TT and FF
+     - 462.9 ps, 347.0 ps, 281.0 ps
+     - 400.9 ps, 304.2 ps, 249.4 ps
+   * - Mean ``fclk`` arrival, SS and FF
+     - 167.9 ps, 99.6 ps
+     - 175.7 ps, 106.9 ps
+   * - ``clk`` skew at the port registers, SS
+     - 16.6 ps
+     - 13.6 ps, against 41.65 ps allowed
+   * - Setup slack at SS, hold slack at FF (functional mode)
+     - +20.7 ps, +2.6 ps
+     - +48.7 ps, +12.4 ps
+   * - Standard-cell power at full load and idle, idle share (TT)
+     - 14.233 mW, 1.671 mW, 11.7%
+     - 17.590 mW, 2.361 mW, 13.4%
+   * - Clock network power at full load (TT)
+     - 6.2 mW
+     - 8.4 mW
+   * - Total power at full load with 5 mW or 5.7 mW a macro (estimate)
+     - 120.5 mW
+     - 138.3 mW
+   * - Static IR drop, worst rail
+     - 1.70%
+     - 1.57%
+   * - SLVT share, banned cells
+     - 2.62%, 0
+     - 8.68%, 0
+   * - Standard cells placed, flip-flops
+     - 63,041, 10,525
+     - 65,894, 10,525
+   * - Scan chains
+     - 14 of 678 and 679 in ``clk``, 2 of 510 and 511 in ``fclk``
+     - 14 of 678 and 679 in ``clk``, 2 of 510 and 511 in ``fclk``, in its own order
+
+The grade's chains hold the same flip-flops in another order, so use its own netlist's chain record for test patterns. The ``ERR`` flit of a read that reports at its first try leaves within 17 ``clk`` periods of the take in the grade, against 16 at 943 ps (interface specification, Requests over damaged ways).
+
 Open items
 ----------
 

@@ -330,3 +330,12 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 
      - 0
      - 
+   * - 1.2 GHz grade, first implementation at 833 ps on the updated kit (synthesis at high effort, flow of bb3b14f)
+     - fast_grade.rst
+     - final layout, GDS and sign-off of the grade (every check passed but one gate-level run of the bench)
+     - +48.7 (extracted, sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 0
+     - 0
+     - 9,532

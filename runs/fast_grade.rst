@@ -1,0 +1,132 @@
+1.2 GHz grade
+=============
+
+The grade's first implementation ran from the release 1.1 sources to GDS at commit bb3b14f, on eight threads, and was signed off with the grade's configuration at commit 0da03c3, whose flow and constraints equal bb3b14f's. The plan (specification, 1.2 GHz grade) was written while these stages ran, from the release's figures, and the independent review then measured this layout (design review table, R50 to R59).
+
+Synthesis at 833 ps
+-------------------
+
+Synthesis read the release 1.1 copy of the sources, the updated kit's slow corner in LVT and SLVT without the SLVT sequential cells, and the grade's functional constraints. Two efforts were tried, each taken through global routing with the same layout settings. The estimate of synthesis is pessimistic at this design, as it was for the release (it gave -92 ps at 943 ps for a layout that closed with +103 ps), so the choice was made at global routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Medium effort
+     - High effort (kept)
+   * - Cells, SLVT share
+     - 35,627, 3.9%
+     - 35,739, 3.1%
+   * - Worst estimate: tracker check, P5 decision, cluster ports, rest (ps)
+     - -86.8, -0.5, +11.7, -77.1
+     - -59.1, -21.8, -27.9, -96.6
+   * - Setup at SS after global routing (flow)
+     - +6.5 ps
+     - +22.5 ps
+   * - Hold at FF after global routing (flow)
+     - +11.8 ps
+     - +11.9 ps
+
+The high-effort netlist was kept, and ``make fast-synth`` uses it.
+
+Layout
+------
+
+Every stage ran once with the grade's settings. Placement, the tree and global routing needed no change, and no stage overflowed. Figures are the flow's, at SS for setup and FF for hold, after each stage's repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14 12 12 12
+
+   * - Stage
+     - Setup (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Violations
+     - Cells, SLVT
+   * - Placement (ideal clocks)
+     - +56.6
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - Clock tree
+     - -1.3
+     - -1.3
+     - +2.4
+     - 
+     - 
+     - 46,470, 9.4%
+   * - Global routing
+     - +22.5
+     - 0
+     - +11.9
+     - 0
+     - 
+     - 58,173, 8.0%
+   * - Detailed routing and the repair stage
+     - +51.3
+     - 0
+     - +11.8
+     - 
+     - 0
+     - 65,894, 8.7%
+
+.. code-block:: none
+
+   outline: 218.538 x 349.650 um, aspect 1.600
+   utilization: 6596.9 um2 of cells / (76411.8 - 54191.6 um2 of macros) = 29.7%
+   clock clk    slow  port_registers     795    378.2    392.1    407.0     28.9     14.9
+   clock clk    slow  registers         9504    372.0    395.6    414.7     42.6     23.6
+   router violations: 0
+   eco: 0 misses before the repair
+
+The repair stage on the routed layout found nothing to mend. The final layout's checksum is 0a345978.
+
+Sign-off
+--------
+
+``signoff run signoff/sf_slice_fast.toml -j 8`` on this layout passed every check but one:
+
+.. code-block:: none
+
+   PASS  frozen       3 of 3 items passed, 363 s
+   PASS  slack        36 of 36 items passed, 330 s
+   PASS  bench        16 of 16 items passed, 874 s
+   PASS  power        4 of 4 items passed, 1765 s
+   FAIL  gatesim      23 of 24 items passed, 1768 s
+           fail final/test=protocol: fails from seed1, ones: BENCH FAIL STATUS with every RD_U waiting: register 00000008 read 00001503, expected 00001700 under mask 00001f00
+   PASS  ir           2 of 2 items passed, 1916 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Grade
+     - Release 1.1 (functional ECO)
+   * - Setup slack at SS, hold slack at FF
+     - +48.7 ps, +12.4 ps
+     - +20.7 ps, +2.6 ps
+   * - Mean ``clk`` arrival at SS, skew at the port registers
+     - 400.9 ps, 13.6 ps
+     - 462.9 ps, 16.6 ps
+   * - Static IR drop, worst rail
+     - 1.57%
+     - 1.70%
+   * - Standard-cell power at full load (TT, load window)
+     - 17.590 mW
+     - 14.233 mW
+   * - Standard-cell power at idle, share of full load
+     - 2.361 mW, 13.4%
+     - 1.671 mW, 11.7%
+   * - SLVT share, banned cells
+     - 8.68%, 0
+     - 2.62%, 0
+
+The idle figure is the same power check on the ``idle`` run (``-D power_run=test=idle -D power_from=idle_from_ns -D power_to=idle_to_ns``, out folder ``build/signoff/fast_idle``): 95.670 mW in all, 93.310 mW of macros.
+
+``make fast-checks`` passed: the floorplan and scan check (16 chains, ``clk`` 678 to 679, ``fclk`` 510 to 511, longest hop 57.5 um), the scan shift of the final netlist, the four-state run at 833 ps, the cell check (8.68% SLVT, no banned cell) and the power ratio (2.443 against 19.701 mW, 12.4%), and the clock report. ``make fast-handoff`` wrote the views, and the abstract has the release 1.1 size (218.538 by 349.65 um).
