@@ -166,6 +166,27 @@ The RTL runs and the reduction take about 40 seconds, and OpenROAD about four
 minutes with the SPEF, of which reading the design takes one minute and each
 run's power about a minute and a half.
 
+The 1.2 GHz grade
+-----------------
+
+``make fast-checks`` runs the same checks on the grade's final layout in
+``build/fast/flow``, with the grade's inputs: the floorplan and scan check on
+the final database, the scan shift of its final netlist with its own chain
+record, the four-state run of the release 1.1 RTL with ``clk`` at 833 ps
+(``XPROP_PLUSARGS=+period_ns=0.833``), the cell check with no banned cell and
+an SLVT share of at most 15%, and the power ratio on the testbench's runs at
+833 ps with the grade's functional constraints and the updated kit. The SLVT
+cap is the grade's own, below the specification's 35%, because each SLVT logic
+cell adds to the idle figure (specification, 1.2 GHz grade). It ends with the
+clock report of the final layout on its own extraction. On the grade's first
+layout every check passed, with 8.68% SLVT and 12.4% idle (run record
+*1.2 GHz grade*).
+
+``make fast-path-classes CLASS_STAGE=STAGE`` prints the worst setup slack of
+each class of long path at a saved stage of the grade, and ``make
+path-classes`` does the same for the release's layout. It is a report for
+comparing layouts, and not a check.
+
 Results
 -------
 

@@ -8,6 +8,35 @@ The picture is the closed base layout, drawn by `make layout-picture PICTURE_STA
 
 ## Status
 
+**Release 1.2 adds a 1.2 GHz grade** of the block: the release 1.1 function with `clk` at 833 ps, built again on the updated kit in the release 1.1 outline, pins, pin order, macro placement and grid, so that it takes the slice's place on the chiplet (doc/spec.rst, 1.2 GHz grade). Everything else, `fclk`, modes, resets, OCV and uncertainties, is as before. The three released databases are built beside it and do not change: after the grade's changes to the flow, `make` rebuilt them with the DEF checksums of their records (base 34a951ba, kit-update 8e62db93, functional ECO 3862abbf).
+
+The grade is **not signed off**. `signoff run signoff/sf_slice_fast.toml` on its layout passed every check but one gate-level run: the released bench's `protocol` run fails on the final netlist from two of its four random starts, because one of its cases expects a STATUS read to come within an acknowledge delay that the cluster model's random stalls can outlast. The slice's answer is right, and the bench is locked, so the item stands in signoff/pending as a bench fault (runs/fast_grade.rst). Every other target of the grade is met, by the sign-off command and by the grade's own checks (`make fast-checks`).
+
+<img src="doc/images/sf_slice_fast_layout.png" width="260" alt="Layout of the 1.2 GHz grade: the release 1.1 outline with its sixteen macros in two tiers, and the grade's own cells coloured by unit">
+
+The picture is the grade's final layout, drawn by `make fast-picture`. The figures come from the sign-off run of the grade's first layout (runs/fast_grade.rst, flow and constraints of commit bb3b14f, configuration of 0da03c3), whose final DEF has the checksum 0a345978.
+
+| Target | Limit | 1.2 GHz grade | Functional ECO database (release 1.1) |
+| --- | --- | --- | --- |
+| `clk` setup at SS with OCV | 833 ps (943 ps for release 1.1), slack at least 0 | +48.7 ps | +20.7 ps |
+| Hold at FF | slack at least 0 | +12.4 ps | +2.6 ps |
+| Cluster port budgets | 375 ps (425 ps) at each end | met | met |
+| Mean `clk` arrival at SS, skew at the port registers | skew at most 5% of the period | 400.9 ps, 13.6 ps | 462.9 ps, 16.6 ps |
+| Static IR drop | at most 3% per rail, 5.7 mW (5 mW) per macro | 1.57% | 1.70% |
+| Idle power | at most 15% of full load | 13.4% (2.361 against 17.590 mW of standard cells); 12.4% by check-power-ratio | 11.7% (1.671 against 14.233 mW) |
+| Power at full load | (no limit) | 138.3 mW, 17.590 mW of standard cells (8.4 mW in the clock network) | 120.5 mW |
+| SLVT share, banned cells | at most 35%, none (the grade's own cap 15%) | 8.68%, 0 | 2.62%, 0 |
+| Outline, pins, pin order | those of release 1.1 | equal (sign-off frozen check) | |
+| Scan | 16 chains, domains apart, balanced | 14 chains of 678 and 679 in `clk`, 2 of 510 and 511 in `fclk`, flushed | same lengths |
+| Equivalence | proved | final netlist proved in sign-off, placed netlist in CI | proved |
+| Gate-level runs | every run, synthesized and final netlists | 23 of 24 (the `protocol` run on the final netlist, open) | 24 of 24 |
+| Hit latency, sustained rate | at most 10 cycles, at least 0.5 a cycle | 8, 0.500 | 8, 0.500 |
+| DRC, LVS, routing, slew | as for release 1.1 | met; 0 router violations, 0 judged DRC markers | met |
+
+Open, in signoff/pending with figure and cause: the grade's gate-level `protocol` run (bench fault, above); the released bench's bound of 16 cycles on the `ERR` flit of an early report, which the interface gives as 17 cycles at 833 ps (the grade's runs measure 12 to 14 and pass); and, for every database, the starting utilization of 29.5% against 53%.
+
+Release 1.2 also closes two loose ends of release 1.1. The bench patch places a clear of `ERR_STATUS` in a read's report cycle (R30), a `WAY_DISABLE` write in the two cycles before it (R33), and every R42 write in P3 or P4, with a probe that fails a write that lands elsewhere (doc/design_review.rst). The functional ECO database's idle power was measured again on its own layout (7eb380c) and is 11.7%, as stated (runs/release_1_1.rst). An independent review of the grade's plan gave the rows R50 to R59.
+
 **Release 1.1 is commit 7eb380c.** It adds a functional ECO to the two databases of release 1.0: a read that waits over damaged ways now counts and records its error at once, so an `ERR` flit reports it (doc/interface.rst, Errors). The functional ECO database is **signed off**: `signoff run signoff/sf_slice_func_eco.toml --record` on the layout that `make` built at 7eb380c gave `SIGNOFF PASS` (30 checks passed), and the own checks of the layout passed (runs/release_1_1.rst). `make signoff` from a clean clone of bbd0bd9, whose patch and flow differ from 7eb380c only in how the ECO clocks its new flip-flops, rebuilt the base and kit-update layouts with the DEF checksums of release 1.0 and gave `SIGNOFF PASS` on both again, so the release 1.0 databases still rebuild unchanged and their figures below hold. `signoff run --release` on the new configuration then gave `SIGNOFF PASS` (31 checks, lock and record included). No clean-clone run of 7eb380c was made.
 
 <img src="doc/images/sf_slice_func_eco_layout.png" width="260" alt="The functional ECO layout, with the cells that the ECO added marked in white in the centre column">
@@ -36,7 +65,7 @@ The base database is **signed off**. `make signoff` from a clean clone of commit
 
 The ECO database, the base after the kit update, is **signed off** too. The ECO swapped all 172 banned cells in place and needed no repair, and `signoff run signoff/sf_slice_eco.toml` gave `SIGNOFF PASS` (29 checks, the frozen check included) under the new wire capacitance, with the own checks passing (runs/eco_closed_base.rst).
 
-Closed: the specification, interface and review table (R1 to R35, R40 to R42); the protocol models, with damaged ways; the RTL and its testbench, which pass the sign-off command's design, bench, coverage, mutant, fault, equivalence and gate-level checks; scan, clock trees, routing, the repair stage on the routed layout, fill, GDS and the hand-off views of both databases; setup and hold in both modes at three corners; slew, load and DRC; the power grid and IR drop; the idle power target; the outline at aspect 1.6 within the specification's die area; the kit update and the ECO. Open, in signoff/pending with its figure and cause: the starting utilization, 29.5% against 53%, which the macros' outline rules out.
+Closed: the specification, interface and review table (R1 to R35, R40 to R42, R50 to R59); the protocol models, with damaged ways; the RTL and its testbench, which pass the sign-off command's design, bench, coverage, mutant, fault, equivalence and gate-level checks; scan, clock trees, routing, the repair stage on the routed layout, fill, GDS and the hand-off views of both databases; setup and hold in both modes at three corners; slew, load and DRC; the power grid and IR drop; the idle power target; the outline at aspect 1.6 within the specification's die area; the kit update and the ECO. Open, in signoff/pending with its figure and cause: the starting utilization, 29.5% against 53%, which the macros' outline rules out.
 
 | Target | Limit | Base database | ECO database (updated kit) | Run |
 | --- | --- | --- | --- | --- |
@@ -89,8 +118,10 @@ The sign-off command `signoff` is the project's sign-off; only `SIGNOFF PASS` fr
 | `make eco-db eco-gds` | the ECO on the closed layout into build/eco, and its GDS |
 | `make func-src func-sim func-synth` | the release 1.1 patches applied to a copy of rtl/, tb/ and sim/ in build/func/src, its testbench runs, and its synthesis |
 | `make func-eco-db func-eco-gds` | the functional ECO of release 1.1 on the kit-update layout into build/funceco, and its GDS |
-| `make handoff` | GDS, netlist, SPEF, constraints by mode, abstract LEF and Liberty at SS, TT and FF, of the base layout in build/flow/handoff, the ECO layout in build/eco/handoff and the functional ECO layout in build/funceco/handoff |
-| `make signoff` | all of the above from a clean checkout, then the sign-off command with `--record` on signoff/sf_slice.toml, signoff/sf_slice_eco.toml and signoff/sf_slice_func_eco.toml, and the own checks of the three layouts |
+| `make fast-synth fast-gds` | the 1.2 GHz grade: synthesis of the release 1.1 sources at 833 ps on the updated kit into build/fast/synth, and its layout to GDS into build/fast/flow (stage by stage with `fast-place`, `fast-cts`, `fast-groute`, `fast-route`, `fast-final`) |
+| `make fast-checks fast-picture fast-path-classes fast-equiv` | the grade's own checks, its picture, the worst slack of each class of long path, and the proof of its placed netlist |
+| `make handoff` | GDS, netlist, SPEF, constraints by mode, abstract LEF and Liberty at SS, TT and FF, of the base layout in build/flow/handoff, the ECO layout in build/eco/handoff, the functional ECO layout in build/funceco/handoff and the grade in build/fast/flow/handoff |
+| `make signoff` | all of the above from a clean checkout, then the sign-off command with `--record` on signoff/sf_slice.toml, signoff/sf_slice_eco.toml, signoff/sf_slice_func_eco.toml and signoff/sf_slice_fast.toml, and the own checks of the four layouts |
 | `make check-floorplan` | the floorplan and scan check |
 | `make check-scan check-xprop check-cells check-power-ratio` | the project's own checks, and `make check-cases` shows each failing on its bad input |
 | `make eco-checks eco-banned eco-power-table` | the own checks of the ECO layout, the banned cells by group in both layouts, and idle and full-load power of both |
