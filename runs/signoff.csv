@@ -37,6 +37,25 @@ sf_slice_eco,setup_slack_ns,0.076853
 sf_slice_eco,synth_cells,35559
 sf_slice_eco,timed_endpoints,43730
 sf_slice_eco,wire_length_um,730836
+sf_slice_fast,bench_hit_latency_cycles,8
+sf_slice_fast,bench_idle_from_ns,1801.6
+sf_slice_fast,bench_idle_to_ns,4553.6
+sf_slice_fast,bench_load_from_ns,1854.1
+sf_slice_fast,bench_load_to_ns,6030.3
+sf_slice_fast,bench_requests_per_cycle,0.5
+sf_slice_fast,cell_area_um2,9532.11
+sf_slice_fast,core_area_um2,76411.8
+sf_slice_fast,die_area_um2,76411.8
+sf_slice_fast,excepted_endpoints,3004
+sf_slice_fast,exceptions,12
+sf_slice_fast,hold_slack_ns,0.012438
+sf_slice_fast,max_delays_ns,12.083
+sf_slice_fast,period_ns,0.833
+sf_slice_fast,power_mw,138.252
+sf_slice_fast,setup_slack_ns,0.048703
+sf_slice_fast,synth_cells,35739
+sf_slice_fast,timed_endpoints,43849
+sf_slice_fast,wire_length_um,734263
 sf_slice_func_eco,bench_hit_latency_cycles,8
 sf_slice_func_eco,bench_idle_from_ns,2029.1
 sf_slice_func_eco,bench_idle_to_ns,5143.9
