@@ -339,3 +339,12 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 0
      - 0
      - 9,532
+   * - Release 1.2: make signoff from a clean clone of d0885bd (four databases), and signoff run --release on the grade
+     - release_1_2.rst
+     - sign-off of all four configurations (PASS, PASS, PASS, OPEN on the grade's listed gate-level run); release bar of the grade FAIL on that run
+     - +102.9 base, +76.9 ECO, +20.7 functional ECO, +48.7 grade (extracted, sign-off)
+     - 0
+     - +10.4, +9.8, +2.6, +12.4 (sign-off)
+     - 
+     - 0
+     - 

@@ -8,13 +8,13 @@ The picture is the closed base layout, drawn by `make layout-picture PICTURE_STA
 
 ## Status
 
-**Release 1.2 adds a 1.2 GHz grade** of the block: the release 1.1 function with `clk` at 833 ps, built again on the updated kit in the release 1.1 outline, pins, pin order, macro placement and grid, so that it takes the slice's place on the chiplet (doc/spec.rst, 1.2 GHz grade). Everything else, `fclk`, modes, resets, OCV and uncertainties, is as before. The three released databases are built beside it and do not change: after the grade's changes to the flow, `make` rebuilt them with the DEF checksums of their records (base 34a951ba, kit-update 8e62db93, functional ECO 3862abbf).
+**Release 1.2 is commit d0885bd.** It adds a 1.2 GHz grade of the block: the release 1.1 function with `clk` at 833 ps, built again on the updated kit in the release 1.1 outline, pins, pin order, macro placement and grid, so that it takes the slice's place on the chiplet (doc/spec.rst, 1.2 GHz grade). Everything else, `fclk`, modes, resets, OCV and uncertainties, is as before. The three released databases are built beside it and do not change. `make signoff` from a clean clone of d0885bd rebuilt all four databases, gave `SIGNOFF PASS` on the base, kit-update and functional ECO configurations with the DEF checksums of their records (base 34a951ba, kit-update 8e62db93, functional ECO 3862abbf), gave `SIGNOFF OPEN` on the grade with only its listed gate-level run open, and every own check of the four layouts passed (runs/release_1_2.rst). Later commits change documents and records only.
 
-The grade is **not signed off**. `signoff run signoff/sf_slice_fast.toml` on its layout passed every check but one gate-level run: the released bench's `protocol` run fails on the final netlist from two of its four random starts, because one of its cases expects a STATUS read to come within an acknowledge delay that the cluster model's random stalls can outlast. The slice's answer is right, and the bench is locked, so the item stands in signoff/pending as a bench fault (runs/fast_grade.rst). Every other target of the grade is met, by the sign-off command and by the grade's own checks (`make fast-checks`).
+The grade is **not signed off**. `signoff run signoff/sf_slice_fast.toml` on its layout passed every check but one gate-level run, and `signoff run --release` on it failed on that run alone (30 checks passed, lock and record included): the released bench's `protocol` run fails on the final netlist from two of its four random starts, because one of its cases expects a STATUS read to come within an acknowledge delay that the cluster model's random stalls can outlast. The slice's answer is right, and the bench is locked, so the item stands in signoff/pending as a bench fault (runs/fast_grade.rst). Every other target of the grade is met, by the sign-off command and by the grade's own checks (`make fast-checks`).
 
 <img src="doc/images/sf_slice_fast_layout.png" width="260" alt="Layout of the 1.2 GHz grade: the release 1.1 outline with its sixteen macros in two tiers, and the grade's own cells coloured by unit">
 
-The picture is the grade's final layout, drawn by `make fast-picture`. The figures come from the sign-off run of the grade's first layout (runs/fast_grade.rst, flow and constraints of commit bb3b14f, configuration of 0da03c3), whose final DEF has the checksum 0a345978.
+The picture is the grade's final layout, drawn by `make fast-picture`. The figures come from the `--record` run of `make signoff` at d0885bd on the grade's layout (final DEF checksum 0a345978), which is the layout of the grade's first run (runs/fast_grade.rst) and gave the same figures, and from the sign-off power check on its idle run.
 
 | Target | Limit | 1.2 GHz grade | Functional ECO database (release 1.1) |
 | --- | --- | --- | --- |
@@ -33,7 +33,7 @@ The picture is the grade's final layout, drawn by `make fast-picture`. The figur
 | Hit latency, sustained rate | at most 10 cycles, at least 0.5 a cycle | 8, 0.500 | 8, 0.500 |
 | DRC, LVS, routing, slew | as for release 1.1 | met; 0 router violations, 0 judged DRC markers | met |
 
-Open, in signoff/pending with figure and cause: the grade's gate-level `protocol` run (bench fault, above); the released bench's bound of 16 cycles on the `ERR` flit of an early report, which the interface gives as 17 cycles at 833 ps (the grade's runs measure 12 to 14 and pass); and, for every database, the starting utilization of 29.5% against 53%.
+Open, in signoff/pending with figure and cause: the grade's gate-level `protocol` run (bench fault, above); the released bench's bound of 16 cycles on the `ERR` flit of an early report, which the interface gives as 17 cycles at 833 ps (the grade's runs measure 12 to 14 and pass); and, for every database, the starting utilization of 29.5% against 53% (29.7% for the grade).
 
 Release 1.2 also closes two loose ends of release 1.1. The bench patch places a clear of `ERR_STATUS` in a read's report cycle (R30), a `WAY_DISABLE` write in the two cycles before it (R33), and every R42 write in P3 or P4, with a probe that fails a write that lands elsewhere (doc/design_review.rst). The functional ECO database's idle power was measured again on its own layout (7eb380c) and is 11.7%, as stated (runs/release_1_1.rst). An independent review of the grade's plan gave the rows R50 to R59.
 
