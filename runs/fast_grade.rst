@@ -129,4 +129,33 @@ Sign-off
 
 The idle figure is the same power check on the ``idle`` run (``-D power_run=test=idle -D power_from=idle_from_ns -D power_to=idle_to_ns``, out folder ``build/signoff/fast_idle``): 95.670 mW in all, 93.310 mW of macros.
 
-``make fast-checks`` passed: the floorplan and scan check (16 chains, ``clk`` 678 to 679, ``fclk`` 510 to 511, longest hop 57.5 um), the scan shift of the final netlist, the four-state run at 833 ps, the cell check (8.68% SLVT, no banned cell) and the power ratio (2.443 against 19.701 mW, 12.4%), and the clock report. ``make fast-handoff`` wrote the views, and the abstract has the release 1.1 size (218.538 by 349.65 um).
+``make fast-checks`` passed: the floorplan and scan check (16 chains, ``clk`` 678 to 679, ``fclk`` 510 to 511, longest hop 57.5 um), the scan shift of the final netlist, the four-state run at 833 ps, the cell check (8.68% SLVT, no banned cell) and the power ratio (2.443 against 19.701 mW, 12.4%), and the clock report. ``make fast-handoff`` wrote the views. The abstract has the release 1.1 size (218.538 by 349.65 um), and its 897 pins have the same shapes as in the functional ECO's abstract, line for line. Only the obstructions differ.
+
+Gate-level ``protocol`` run
+---------------------------
+
+The run fails on the final netlist from two of its four random starts (seed 1 and all ones) and passes from seeds 2 and 3, and from all four on the synthesized netlist. The same run passes on the RTL at 833 ps and 943 ps with bench seeds 1 to 12. The equivalence check proves the final netlist equal to the RTL, so the netlist and the RTL behave alike from the same state, and the difference must come from the random start.
+
+A copy of the sign-off command's gate-level build of the final netlist, with a monitor of the cluster and link ports bound into the slice, repeated the failure from seed 1 and the pass from seed 2 (``sf_tb`` with ``+verilator+rand+reset+2``). Both runs reach the case ``case_line_match_last_entry`` in a different state of the cluster models' random stalls, because the random start shifts the slice's cycles by a few before the case begins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Event in the case (ns)
+     - Seed 1 (fails)
+     - Seed 2 (passes)
+   * - 22 INVs taken by cluster 3, first to last
+     - 3578.3 to 3736.7
+     - 3568.3 to 3685.0
+   * - RD_U of line a taken at cluster 0
+     - 3738.4
+     - 3686.7
+   * - STATUS read on ``fl_rx``, answer on ``fl_tx``
+     - 3794.7, 3803.4
+     - 3742.2, 3752.2
+   * - First acknowledge from cluster 3
+     - 3787.6
+     - 3777.6
+
+Cluster 3 acknowledges each INV 250 cycles (208 ns) after it takes it. From seed 1 its snoop port stalled more often, the INVs drained in 158 ns instead of 117, and the read was taken 263 cycles after the first INV, after two acknowledges had freed their entries. The slice then reports 21 live entries, which is right. The case expects 23, so it assumes that everything up to the read takes less than the acknowledge delay. The bench is locked for the grade, so the run stays failed and is listed in ``signoff/pending``. The monitor and the traced build are not kept.
