@@ -9,8 +9,11 @@ module sf_tb;
   real clk_period;
   real fclk_period;
   real fclk_offset;
-  logic clk;
-  logic fclk;
+  // The clocks start low before any process runs. Left to a random start, a
+  // clock that began high fell at time 0, and the models then drew one more
+  // value from the shared random stream, which moved every later random choice.
+  logic clk = 1'b0;
+  logic fclk = 1'b0;
   logic rst_n;
   logic frst_n;
 
@@ -263,6 +266,19 @@ module sf_tb;
   task automatic access(int c, int k, int op, logic [39:0] line);
     int txn = request(c, k, op, line);
     wait_request(c, txn);
+  endtask
+
+  // Wait until cluster c's port has taken every request pushed so far
+  task automatic wait_taken(int c, int limit = 20000);
+    int waited = 0;
+    while (cluster_waiting(c) != 0 && errors == 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        bench_error($sformatf("cluster %0d still has %0d requests to present after %0d cycles", c, cluster_waiting(c), limit));
+        return;
+      end
+    end
   endtask
 
   // Wait until every request issued so far has completed
@@ -2225,22 +2241,33 @@ module sf_tb;
 
     // All but two tracker entries wait for acknowledges of RD_U, so the RD_U
     // of line a takes the last entry. The others are freed without a pipeline
-    // pass, and RD_S of line a must then still wait for its CMP.
+    // pass, and RD_S of line a must then still wait for its CMP. Cluster 3
+    // holds every acknowledge until STATUS has answered, and cluster 1 holds
+    // the acknowledge of line a until the RD_S of a has been taken and has
+    // waited, so that neither check depends on how fast the stimulus runs.
     $display("[%0t] case_line_match_last_entry", $time);
     a = make_line(1470, 64'h6A00);
     access(1, 0, OP_RD_S, a);
     for (int i = 0; i < TRACKER_ENTRIES - 2; i++) fillers.push_back(make_line(1440 + i, 64'h6900));
     foreach (fillers[i]) void'(request(3, 0, OP_RD_S, fillers[i]));
     quiesce("fillers placed");
-    set_acks(3, 250, 250);
-    set_acks(1, 600, 600);
+    set_acks(3, ACK_HELD, ACK_HELD);
+    set_acks(1, ACK_HELD, ACK_HELD);
     invs = u_ref.inv_total;
     foreach (fillers[i]) void'(request(2, 0, OP_RD_U, fillers[i]));
     wait_invs(invs + TRACKER_ENTRIES - 2);
     txn[0] = request(0, 0, OP_RD_U, a);
     wait_invs(invs + TRACKER_ENTRIES - 1);
     expect_register(REG_STATUS, 32'h0000_1F00, 32'(TRACKER_ENTRIES - 1) << 8, "STATUS with every RD_U waiting");
+    set_acks(3, 0, 6);
+    release_acks(3, -1);
     txn[1] = request(3, 1, OP_RD_S, a);
+    wait_taken(3);
+    cycles(LINE_MATCH_WAIT);
+    if (u_ref.request_done(3, txn[1]))
+      bench_error("case_line_match_last_entry: RD_S completed while the RD_U of the same line waited for its acknowledge");
+    set_acks(1, 0, 6);
+    release_acks(1, -1);
     wait_request(3, txn[1]);
     if (!u_ref.request_done(0, txn[0]))
       bench_error("case_line_match_last_entry: RD_S completed before the RD_U of the same line");

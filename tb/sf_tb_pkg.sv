@@ -52,6 +52,14 @@ package sf_tb_pkg;
   // Cycles that a reset pin takes to reach the logic behind it
   localparam int RESET_LATENCY = 4;
 
+  // An acknowledge delay that no run reaches: a cluster holds the
+  // acknowledges of a case until the case releases them
+  localparam int ACK_HELD = 1000000;
+
+  // Cycles that a request taken at its port is left to wait before a case
+  // checks that it has not completed, more than a pipeline pass and its CMP
+  localparam int LINE_MATCH_WAIT = 40;
+
   // Cycles beyond 2048 x 8 that a one-way flush may take in the way_disable
   // run, for its first step and the STATUS reads that see its end
   localparam int FLUSH_RATE_MARGIN = 160;
