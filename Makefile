@@ -6,6 +6,7 @@ all: flow
 
 include tools/tools.mk
 include tb/bench.mk
+include tb/cases.mk
 include model/model.mk
 include flow/flow.mk
 include flow/route.mk
