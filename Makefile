@@ -7,6 +7,7 @@ all: flow
 include tools/tools.mk
 include tb/bench.mk
 include tb/cases.mk
+include tb/starts.mk
 include model/model.mk
 include flow/flow.mk
 include flow/route.mk

@@ -2368,10 +2368,14 @@ module sf_tb;
     quiesce("sixteen RD_U");
   endtask
 
-  // Port traces, with the core clock gate open or as designed. This part
-  // reaches inside the design and writes files, so it is built only for the
-  // gate comparison and never for the runs that judge RTL and netlists.
+  // Port traces: with the core clock gate open or as designed, and from
+  // several random starts of a netlist. This part writes files, and the
+  // first build reaches inside the design, so they are built only for those
+  // comparisons and never for the runs that judge RTL and netlists.
 `ifdef SF_GATE_COMPARE
+`define SF_PORT_TRACE
+`endif
+`ifdef SF_PORT_TRACE
 
   int trace_file;
   longint fcycle;
@@ -2380,10 +2384,12 @@ module sf_tb;
     string trace_path;
     trace_file = 0;
     fcycle = 0;
+`ifdef SF_GATE_COMPARE
     if ($test$plusargs("gate_open")) begin
       $display("core clock gate forced open");
       force dut.active = 1'b1;
     end
+`endif
     if ($value$plusargs("trace=%s", trace_path)) begin
       trace_file = $fopen(trace_path, "w");
       if (trace_file == 0) bench_error($sformatf("cannot write the trace %s", trace_path));
@@ -2395,13 +2401,14 @@ module sf_tb;
   // Sample mid-cycle, after every register output has settled
   always @(negedge clk)
     if (trace_file != 0)
-      $fwrite(trace_file, "clk %0d ready %b snp %b %h %h %h %h link %b %b %b %h scan %h\n", cycle, req_ready, snp_valid,
-              snp_data[0], snp_data[1], snp_data[2], snp_data[3], fl_link_up, fl_rx_credit, fl_tx_valid, fl_tx_data,
-              scan_out);
+      $fwrite(trace_file, "clk %0d ready %b snp %b %h %h %h %h link %b %b %b %h scan %h rst %b\n", cycle, req_ready,
+              snp_valid, snp_data[0], snp_data[1], snp_data[2], snp_data[3], fl_link_up, fl_rx_credit, fl_tx_valid,
+              fl_tx_data, scan_out, rst_n);
 
   always @(negedge fclk)
     if (trace_file != 0)
-      $fwrite(trace_file, "fclk %0d link %b %b %b %h\n", fcycle, fl_link_up, fl_rx_credit, fl_tx_valid, fl_tx_data);
+      $fwrite(trace_file, "fclk %0d link %b %b %b %h rst %b\n", fcycle, fl_link_up, fl_rx_credit, fl_tx_valid, fl_tx_data,
+              frst_n);
 
   final
     if (trace_file != 0) $fclose(trace_file);
