@@ -39,6 +39,46 @@ sim-%: $(BENCH_DIR)/$(BENCH_TOP)
 sim: $(BENCH_DIR)/$(BENCH_TOP)
 	tb/run.sh $(BENCH_DIR)/$(BENCH_TOP) $(BENCH_DIR)/logs $(BENCH_PERIOD) $(foreach run,$(BENCH_RUNS),"+test=$(firstword $(subst :, ,$(run))) +seed=$(or $(word 2,$(subst :, ,$(run))),1)")
 
+# Run every run over each seed, up to four at a time. The random runs differ
+# only by their seeds, so they become one run for each seed of the list.
+SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+SEED_JOBS ?= 4
+SEED_RUN_SECONDS ?= 600
+SEEDS_BENCH ?= $(BENCH_DIR)/$(BENCH_TOP)
+SEEDS_LOGS ?= $(BENCH_DIR)/seeds/$(BENCH_PERIOD)
+
+.PHONY: sim-seeds sim-seeds-case
+
+sim-seeds: $(SEEDS_BENCH)
+	@tb/seeds.sh $(SEEDS_BENCH) $(SEEDS_LOGS) $(BENCH_PERIOD) $(SEED_JOBS) "$(SEEDS)" $(SEED_RUN_SECONDS) \
+	    $(foreach run,$(BENCH_RUNS),"+test=$(firstword $(subst :, ,$(run)))") \
+	    && echo "PASS sim-seeds" || { echo "FAIL sim-seeds"; exit 1; }
+
+# The bad case is a copy of the bench whose latency run wants every hit in
+# 7 cycles, so that a hit that waits for a slot fails it. The
+# target must list those runs and no other, and end with a failure.
+SEEDS_CASE := seeds_latency_seven
+SEEDS_CASE_DIR := $(BENCH_DIR)/seeds_case
+
+$(SEEDS_CASE_DIR)/$(BENCH_TOP): $(BENCH_FILES) $(BENCH_RTL) $(BENCH_CELLS) tests/cases/$(SEEDS_CASE).sed
+	@mkdir -p $(SEEDS_CASE_DIR)/tb
+	@for file in $(BENCH_FILES); do cp $$file $(SEEDS_CASE_DIR)/tb/; done
+	sed -f tests/cases/$(SEEDS_CASE).sed tb/sf_tb.sv > $(SEEDS_CASE_DIR)/tb/sf_tb.sv
+	@! cmp -s tb/sf_tb.sv $(SEEDS_CASE_DIR)/tb/sf_tb.sv || { echo "the case tests/cases/$(SEEDS_CASE).sed changed nothing"; exit 1; }
+	$(call sim_build,$(BENCH_TOP),$(SEEDS_CASE_DIR),$(BENCH_DEFINES) $(BENCH_RTL) $(BENCH_CELLS) $(addprefix $(SEEDS_CASE_DIR)/,$(BENCH_FILES)))
+
+sim-seeds-case: $(SEEDS_CASE_DIR)/$(BENCH_TOP)
+	@echo "bad case tests/cases/$(SEEDS_CASE).sed, expecting sim-seeds to fail latency at seeds 1 and 2"
+	@if $(MAKE) --no-print-directory sim-seeds SEEDS="1 2" BENCH_RUNS="latency idle" SEEDS_BENCH=$(SEEDS_CASE_DIR)/$(BENCH_TOP) \
+	    SEEDS_LOGS=$(SEEDS_CASE_DIR)/seeds > $(SEEDS_CASE_DIR)/seeds.log 2>&1; then \
+	  cat $(SEEDS_CASE_DIR)/seeds.log; echo "sim-seeds passed the case $(SEEDS_CASE)"; echo "FAIL sim-seeds-case"; exit 1; fi
+	@grep "^FAIL\|runs in" $(SEEDS_CASE_DIR)/seeds.log
+	@test "$$(grep -c '^FAIL latency  *seed [12] .*RD_S hit of core' $(SEEDS_CASE_DIR)/seeds.log)" = 2 \
+	    -a "$$(grep -c '^FAIL ' $(SEEDS_CASE_DIR)/seeds.log)" = 3 \
+	    -a "$$(grep -c '^FAIL sim-seeds' $(SEEDS_CASE_DIR)/seeds.log)" = 1 \
+	    || { echo "sim-seeds did not list exactly the two latency runs"; echo "FAIL sim-seeds-case"; exit 1; }
+	@echo "PASS sim-seeds-case"
+
 # Compare every run's port trace with the core clock gate as designed and
 # forced open, and stop at the first difference. The bench is built apart,
 # with the traces and the leaf gate check that reach inside the design.

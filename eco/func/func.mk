@@ -8,7 +8,7 @@ FUNC_BENCH_PATCH := $(wildcard eco/func/bench.patch)
 FUNC_RUNS := eco/func/bench_runs.txt
 FUNC_STAMP := $(FUNC_SRC)/.patched
 
-.PHONY: func-src func-synth func-sim
+.PHONY: func-src func-synth func-sim func-sim-build func-sim-seeds
 
 # Copy the sources and apply the patches. The bench patch is optional until
 # it is written, and its absence is printed.
@@ -46,11 +46,21 @@ func-synth: $(FUNC_JSON)
 # the probe that checks the cycle of each placed configuration write
 FUNC_BENCH_DIR := $(FUNC_DIR)/bench
 
-func-sim: $(FUNC_JSON)
+func-sim-build: $(FUNC_JSON)
 	@test -n "$(FUNC_DESIGN_FILES)" -a -n "$(FUNC_BENCH_FILES)" || { echo "func-sim: no design or bench files in $(FUNC_JSON)"; exit 1; }
 	$(MAKE) sim-build BENCH_DIR=$(FUNC_BENCH_DIR) \
 	  BENCH_RTL="$(FUNC_DESIGN_FILES) $(FUNC_SRC)/sim/fakeram7_2048x39.v" \
 	  BENCH_FILES="$(FUNC_BENCH_FILES)" BENCH_DEFINES=+define+SF_PLACEMENT_CHECK
 	@python3 -c 'import json; print("\n".join(json.load(open("$(FUNC_JSON)"))["bench"]["plusargs"]))' > $(FUNC_BENCH_DIR)/runs.txt
+	@test -s $(FUNC_BENCH_DIR)/runs.txt || { echo "func-sim: no runs in $(FUNC_JSON)"; exit 1; }
+
+func-sim: func-sim-build
 	@set --; while IFS= read -r run; do set -- "$$@" "$$run"; done < $(FUNC_BENCH_DIR)/runs.txt; \
 	  tb/run.sh $(FUNC_BENCH_DIR)/$(BENCH_TOP) $(FUNC_BENCH_DIR)/logs $(BENCH_PERIOD) "$$@"
+
+# Run the same over each seed of SEEDS, as sim-seeds does
+func-sim-seeds: func-sim-build
+	@set --; while IFS= read -r run; do set -- "$$@" "$$run"; done < $(FUNC_BENCH_DIR)/runs.txt; \
+	  tb/seeds.sh $(FUNC_BENCH_DIR)/$(BENCH_TOP) $(FUNC_BENCH_DIR)/seeds/$(BENCH_PERIOD) $(BENCH_PERIOD) $(SEED_JOBS) \
+	      "$(SEEDS)" $(SEED_RUN_SECONDS) "$$@" \
+	  && echo "PASS func-sim-seeds" || { echo "FAIL func-sim-seeds"; exit 1; }
