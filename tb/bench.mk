@@ -186,3 +186,47 @@ endef
 sim-flush-case:
 	$(foreach case,$(FLUSH_CASES),$(call flush_case_run,$(case)))
 	@echo "PASS sim-flush-case"
+
+# Bad copies for the protocol cases whose acknowledges are held until their
+# checks have run. Each names the file that it changes and the messages with
+# which the protocol run must fail. The first two let an acknowledge go
+# early in the bench, the third lets requests pass a waiting cluster victim.
+PROTOCOL_CASES := protocol_victim_acked protocol_unique_acked tracker_match_skips_victims
+PROTOCOL_CASE_DIR := $(BENCH_DIR)/protocol_case
+
+protocol_victim_acked_FILE := tb/sf_tb.sv
+protocol_victim_acked_CHECKS := case_victim_line_in_two_clusters: 1 INVs of line a wait, expected 2
+protocol_unique_acked_FILE := tb/sf_tb.sv
+protocol_unique_acked_CHECKS := case_waiting_entry_global_way: RD_U of v completed before the misses
+tracker_match_skips_victims_FILE := rtl/sf_tracker.sv
+tracker_match_skips_victims_CHECKS := case_victim_line_in_two_clusters: RD_U of line a completed while both INVs of a waited \
+    | case_victim_line_in_two_clusters: RSNP_RSP of line a left while both INVs of a waited
+
+# Copy the sources with the case applied, build the bench on the copy and
+# run protocol, which must fail with every message of the case
+define protocol_case_run
+	@mkdir -p $(PROTOCOL_CASE_DIR)/$(1)
+	@for file in $(BENCH_RTL) $(BENCH_FILES); do mkdir -p $(PROTOCOL_CASE_DIR)/$(1)/$$(dirname $$file); \
+	    cmp -s $$file $(PROTOCOL_CASE_DIR)/$(1)/$$file || cp $$file $(PROTOCOL_CASE_DIR)/$(1)/$$file; done
+	@sed -f tests/cases/$(1).sed $($(1)_FILE) > $(PROTOCOL_CASE_DIR)/$(1)/case.sv
+	@! cmp -s $($(1)_FILE) $(PROTOCOL_CASE_DIR)/$(1)/case.sv || { echo "the case tests/cases/$(1).sed changed nothing"; echo "FAIL sim-protocol-case"; exit 1; }
+	@cmp -s $(PROTOCOL_CASE_DIR)/$(1)/case.sv $(PROTOCOL_CASE_DIR)/$(1)/$($(1)_FILE) \
+	    || cp $(PROTOCOL_CASE_DIR)/$(1)/case.sv $(PROTOCOL_CASE_DIR)/$(1)/$($(1)_FILE)
+	@echo "bad case tests/cases/$(1).sed on $($(1)_FILE), expecting protocol to fail"
+	@test $(PROTOCOL_CASE_DIR)/$(1)/$(BENCH_TOP) -nt $(PROTOCOL_CASE_DIR)/$(1)/$($(1)_FILE) \
+	    || $(call sim_build,$(BENCH_TOP),$(PROTOCOL_CASE_DIR)/$(1),$(BENCH_DEFINES) $(addprefix $(PROTOCOL_CASE_DIR)/$(1)/,$(BENCH_RTL)) $(BENCH_CELLS) $(addprefix $(PROTOCOL_CASE_DIR)/$(1)/,$(BENCH_FILES))) \
+	    > $(PROTOCOL_CASE_DIR)/$(1)/build.log 2>&1 || { tail -20 $(PROTOCOL_CASE_DIR)/$(1)/build.log; echo "FAIL sim-protocol-case"; exit 1; }
+	@if tb/run.sh $(PROTOCOL_CASE_DIR)/$(1)/$(BENCH_TOP) $(PROTOCOL_CASE_DIR)/$(1)/logs $(BENCH_PERIOD) "+test=protocol +seed=1"; then \
+	  echo "protocol passed the case $(1)"; echo "FAIL sim-protocol-case"; exit 1; fi
+	@echo "$($(1)_CHECKS)" | tr '|' '\n' | sed 's/^ *//; s/ *$$//' | while IFS= read -r check; do \
+	  grep -q "CHECK FAILED: $$check" $(PROTOCOL_CASE_DIR)/$(1)/logs/test=protocol,seed=1.log \
+	      || { echo "protocol did not fail the case $(1) with '$$check'"; echo "FAIL sim-protocol-case"; exit 1; }; \
+	done
+
+endef
+
+.PHONY: sim-protocol-case
+
+sim-protocol-case: $(BENCH_CELLS)
+	$(foreach case,$(PROTOCOL_CASES),$(call protocol_case_run,$(case)))
+	@echo "PASS sim-protocol-case"

@@ -2094,10 +2094,10 @@ module sf_tb;
   endfunction
 
   // Cluster 0 takes line v unique from cluster 1, whose acknowledge is held
-  // back, while misses in v's set need victims. The waiting entry must keep
-  // v's global way from the misses of other clusters (global_half) and v's
-  // cluster way from the misses of cluster 0. The reference model fails any
-  // INV of v to core 0.0 before its CMP.
+  // until the misses in v's set, which need victims, have completed. The
+  // waiting entry must keep v's global way from the misses of other clusters
+  // (global_half) and v's cluster way from the misses of cluster 0. The
+  // reference model fails any INV of v to core 0.0 before its CMP.
   task automatic waiting_read_unique(string label, int set, longint tag, bit global_half);
     logic [39:0] v = make_line(set, tag);
     longint invs;
@@ -2107,7 +2107,7 @@ module sf_tb;
     $display("[%0t] %s", $time, label);
     access(1, 0, OP_RD_S, v);
     if (!global_half) access(0, 2, OP_RD_S, make_line(set, tag + 1));
-    set_acks(1, 400, 400);
+    set_acks(1, ACK_HELD, ACK_HELD);
     invs = u_ref.inv_total;
     txn = request(0, 0, OP_RD_U, v);
     wait_invs(invs + 1);
@@ -2121,6 +2121,8 @@ module sf_tb;
       bench_error($sformatf("%s: RD_U of v completed before the misses, so they never met its entry", label));
 
     // Check that v ends unique in core 0.0 with its filter entries
+    set_acks(1, 0, 6);
+    release_acks(1, -1);
     wait_request(0, txn);
     if (u_ref.copy_state(v, 0, 0) != 2) bench_error($sformatf("%s: core 0.0 does not hold v unique", label));
     rsnp(v, hit);
@@ -2147,12 +2149,15 @@ module sf_tb;
 
     // Two live cluster victims of line a. A remote snoop and an RD_U of a
     // from a third cluster arrive while both wait, and must both finish.
+    // Clusters 0 and 1 hold their acknowledges until the snoop and the RD_U
+    // have been tried against the victims, so that the case never depends
+    // on how fast the stimulus runs.
     $display("[%0t] case_victim_line_in_two_clusters", $time);
     a = make_line(1400, 64'h6100);
     access(1, 0, OP_RD_S, a);
     access(0, 0, OP_RD_S, a);
-    set_acks(0, 120, 120);
-    set_acks(1, 120, 120);
+    set_acks(0, ACK_HELD, ACK_HELD);
+    set_acks(1, ACK_HELD, ACK_HELD);
     txn[0] = request(0, 1, OP_RD_S, make_line(1400, 64'h6101));
     cycles(4);
     txn[1] = request(1, 1, OP_RD_S, make_line(1400, 64'h6102));
@@ -2162,7 +2167,18 @@ module sf_tb;
       bench_error($sformatf("case_victim_line_in_two_clusters: %0d INVs of line a wait, expected 2", invs_waiting_for(a)));
     id = rsnp_issue(a);
     txn[2] = request(2, 0, OP_RD_U, a);
+
+    // Let both reach the slice and wait, then check that neither finished
+    wait_taken(2);
+    while (u_link.waiting_id(id) && errors == 0) @(negedge fclk);
+    cycles(LINE_MATCH_WAIT);
+    if (u_ref.request_done(2, txn[2]))
+      bench_error("case_victim_line_in_two_clusters: RD_U of line a completed while both INVs of a waited");
+    if (u_link.response_done.exists(id) && u_link.response_done[id])
+      bench_error("case_victim_line_in_two_clusters: RSNP_RSP of line a left while both INVs of a waited");
     set_all_acks(0, 6);
+    release_acks(0, -1);
+    release_acks(1, -1);
     wait_response(id);
     wait_request(2, txn[2]);
     if (u_ref.copy_state(a, 2, 0) == 2) begin

@@ -56,8 +56,9 @@ package sf_tb_pkg;
   // acknowledges of a case until the case releases them
   localparam int ACK_HELD = 1000000;
 
-  // Cycles that a request taken at its port is left to wait before a case
-  // checks that it has not completed, more than a pipeline pass and its CMP
+  // Cycles that a request taken at its port, or a remote snoop sent on the
+  // link, is left to wait before a case checks that it has not completed,
+  // more than the link crossing, a pipeline pass and its response
   localparam int LINE_MATCH_WAIT = 40;
 
   // Cycles beyond 2048 x 8 that a one-way flush may take in the way_disable
