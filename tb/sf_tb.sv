@@ -1339,7 +1339,7 @@ module sf_tb;
     void'(request(3, 0, OP_RD_S, full[2]));
     wait_all_requests();
     quiesce("tracker boundary set up");
-    set_acks(3, 1000000, 1000000);
+    set_acks(3, ACK_HELD, ACK_HELD);
     boundary_live = 0;
 
     // Three allocating operations need six free entries, two need four
@@ -1382,7 +1382,7 @@ module sf_tb;
     boundary_live--;
 
     // Fill the last two entries with one RD_U that also takes a cluster victim
-    set_acks(0, 1000000, 1000000);
+    set_acks(0, ACK_HELD, ACK_HELD);
     begin
       longint invs = u_ref.inv_total;
       void'(request(0, 2, OP_RD_U, full[2]));
