@@ -10,13 +10,31 @@ Running the bench
 
 You run all twelve runs with ``make sim`` and one run with ``make sim-NAME`` (add ``SEED=N`` for another seed). The build and the logs are kept in ``build/bench/``. The simulator and its options are set in ``tools/mk/sim.mk``, where ``SIMULATOR=verilator`` selects plain Verilator, as sign-off uses. Each run takes ``+test=NAME``, ``+seed=N`` and ``+period_ns=P`` (the ``clk`` period, 0.943 by default). ``fclk`` runs at 1.25 ns, with a start offset that depends on the seed. ``+verbose`` prints every transfer at the cluster ports and on the link.
 
+You run every run over bench seeds 1 to 12 with ``make sim-seeds``, and on the release 1.1 copy with ``make func-sim-seeds``, which builds the bench as ``make func-sim`` does. ``SEEDS`` sets the seeds and ``BENCH_PERIOD`` the ``clk`` period. The seed sets the bench's random choices and the start offset of ``fclk``, which takes seven values. The three ``random`` runs differ only by their seed, so each target makes one ``random`` run for each seed, 120 runs in all, four at a time. Each run is judged as in ``make sim`` and has its log in ``seeds/PERIOD/`` under the bench's build folder. The target prints one line for each failing run with its seed, period and first failed check, and fails. A run that has no result after ``SEED_RUN_SECONDS`` (600) fails too. ``make sim-seeds-case`` shows the target failing: on a copy of the bench whose ``latency`` run accepts only 7 cycles, ``sim-seeds`` must list exactly the ``latency`` runs of seeds 1 and 2 and fail.
+
+Every run passed at every seed, before and after the protocol cases below were changed to hold their acknowledges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Target
+     - 943 ps
+     - 833 ps
+   * - ``make sim-seeds``
+     - 120 of 120
+     - 120 of 120
+   * - ``make func-sim-seeds``
+     - 120 of 120
+     - 120 of 120
+
 The clock gate model is taken from the PDK at build time, and the macro model is ``sim/fakeram7_2048x39.v``, whose writes replace the stored word.
 
 You check the block-level clock gate with ``make sim-gate-compare``. It builds the bench with ``SF_GATE_COMPARE`` into ``build/bench/gate_compare/`` and runs each of the twelve runs twice, once as designed and once with ``+gate_open``, which forces ``active`` high. Each run writes every output port at every ``clk`` and every ``fclk`` falling edge to a trace, and the target fails at the first line where the two traces differ, printing both lines. In the same build, a checker bound into every ``sf_clock_gate`` fails the run when a gate under ``core_clk`` is enabled at a ``clk`` edge for which ``u_active_gate`` is closed, outside reset and scan shift. The target also fails when either run does not pass. A copy of the RTL with ``clN_req_valid`` left out of ``active`` fails it in the ``workload`` run: the checker reports ``u_pipe.u_stage2_gate`` enabled at 2094.0 ns, and the traces first differ at ``clk`` cycle 2224, where ``cl0_req_ready`` and ``cl0_snp_valid`` stay low in the gated run. The bench's own checks pass on that copy, because the request is only served a slot later, so the comparison is the check that catches such a fault.
 
 You check the flush rate with ``make sim-flush-check``. It builds the bench with ``SF_FLUSH_CHECK`` into ``build/bench/flush_check/``, which binds a checker into ``sf_slice``, and runs ``reset_clk``, ``errors``, ``way_disable`` and ``protocol``, the four runs that flush. The checker follows every operation of the walker, scrub steps included, and sets the slot in which the next one is due by the table of the interface specification (Scrub and flush). An issue that is sent back in P2 counts as an operation of its own. The checker fails the run when a flush operation issues before its due slot, or while the walker's operation before it is still in the pipeline. While a flush runs, it also fails the run at a due slot in which the walker issues nothing, unless a completion issued there, the walker lacked tracker or snoop-out space, or it waited for a freed tracker entry. Such a slot is counted as excused, and the next slot is then due. For every step, the checker requires one flush operation for each of the step's ways, lowest way first, all on the step's set, and each way taking effect exactly once before the step ends. A step must take the set after that of the step before, or set 0. A run in which no flush operation was judged against its due slot fails. With ``+flush_check_report`` the checker prints each miss and lets the run go on. Each run prints its counts.
 
-The target passes on the released RTL. The table gives the runs of commit ff70f65. The operations that are judged are those that follow another operation of the walker while a flush runs, so the first of each flush is not judged, and neither are the four of ``protocol`` that are left of a step after its ways were enabled again.
+The target passes on the released RTL. The table gives the runs of commit ff70f65. The ``protocol`` run flushes less in later commits, because its cases end sooner. Since its acknowledges are held and released by the cases, it gives 430 flush operations in 43 steps, 420 issued when due and 3 later after 15 excused slots, and passes. The operations that are judged are those that follow another operation of the walker while a flush runs, so the first of each flush is not judged, and neither are the four of ``protocol`` that are left of a step after its ways were enabled again.
 
 .. list-table::
    :header-rows: 1
@@ -230,8 +248,27 @@ Runs
      - Seeds 1, 2 and 3. Random requests over a small pool of lines, remote snoops, configuration reads and writes, random acknowledge delays, snoop-out stalls, link gaps and transmit depths.
      - R9
    * - ``protocol``
-     - Every counterexample case of the protocol models, all but the last with the filters cut to one way in each cluster and two global ways: ``case_victim_line_in_two_clusters``, ``case_r2_completion_race``, ``case_r3_victim_of_waiting_line``, ``case_r4_tracker_space``, ``case_cluster_victim_global_way``, ``case_cmp_then_inv_order``, ``case_rsnp_waits_for_acks``, ``case_line_match_last_entry``, ``case_waiting_entry_global_way`` and ``case_waiting_entry_cluster_way``. In the first, a remote snoop and an ``RD_U`` of the line arrive while both cluster victims of it wait, and both must finish. In ``case_line_match_last_entry``, twenty-two ``RD_U`` wait for acknowledges, so an ``RD_U`` of line A takes the last entry that a request may take (``STATUS`` must show 23 live entries). ``RD_S`` of line A can issue once the other twenty-two have completed, and must still wait for that ``CMP``. Then message races: ``EVICT`` against ``RD_U`` and against a remote snoop, two upgrades at once, ``RD_S`` against a unique copy, a reserved opcode and an ``EVICT`` of nothing, a remote snoop against ``RD_S``, and ``RD_U`` from all sixteen cores at once.
+     - Every counterexample case of the protocol models, all but the last with the filters cut to one way in each cluster and two global ways: ``case_victim_line_in_two_clusters``, ``case_r2_completion_race``, ``case_r3_victim_of_waiting_line``, ``case_r4_tracker_space``, ``case_cluster_victim_global_way``, ``case_cmp_then_inv_order``, ``case_rsnp_waits_for_acks``, ``case_line_match_last_entry``, ``case_waiting_entry_global_way`` and ``case_waiting_entry_cluster_way``. In the first, clusters 0 and 1 hold the acknowledges of both cluster victims of the line, a remote snoop and an ``RD_U`` of the line arrive and must not finish while the victims wait, and both must finish once the acknowledges are released. In ``case_line_match_last_entry``, twenty-two ``RD_U`` wait for acknowledges, so an ``RD_U`` of line A takes the last entry that a request may take (``STATUS`` must show 23 live entries). ``RD_S`` of line A can issue once the other twenty-two have completed, and must still wait for that ``CMP``. Then message races: ``EVICT`` against ``RD_U`` and against a remote snoop, two upgrades at once, ``RD_S`` against a unique copy, a reserved opcode and an ``EVICT`` of nothing, a remote snoop against ``RD_S``, and ``RD_U`` from all sixteen cores at once.
      - R2, R3, R4, R11, R12, R14
+
+A case that checks that something has not happened yet while an acknowledge is outstanding holds that acknowledge (``ACK_HELD``) until its check has run, and then releases it, so no such check depends on how fast the stimulus runs. This applies to ``case_victim_line_in_two_clusters``, ``case_line_match_last_entry`` and both ``case_waiting_entry`` cases, and to the tracker boundary of ``victims``. Before, the first and the last two used acknowledge delays of 120 and 400 cycles, and over seeds 1 to 12 at both periods their checks ran at least 114 and 357 cycles before those acknowledges. ``make sim-protocol-case`` shows the held checks failing. Each case is a copy of the bench or of the RTL with a script from ``tests/cases/`` applied, and ``protocol`` must fail with the given messages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Change
+     - First failure
+   * - ``protocol_victim_acked.sed``
+     - The bench lets cluster 1 acknowledge the ``INV`` of the line before the victims are counted.
+     - ``case_victim_line_in_two_clusters: 1 INVs of line a wait, expected 2`` at 2049 ns
+   * - ``protocol_unique_acked.sed``
+     - The bench acknowledges the ``INV`` of line v at once.
+     - ``case_waiting_entry_global_way: RD_U of v completed before the misses, so they never met its entry`` at 4393 ns
+   * - ``tracker_match_skips_victims.sed``
+     - The tracker leaves cluster victims out of its line match.
+     - ``case_victim_line_in_two_clusters: RD_U of line a completed while both INVs of a waited`` and the same for the ``RSNP_RSP``, at 2082 ns. With its delays of 120 cycles, the case passed this copy, and the run failed only in ``case_r2_completion_race``.
 
 Release 1.1 bench
 -----------------
@@ -462,6 +499,6 @@ The interface specification leaves the following open. The bench decides them as
 What is not checked
 -------------------
 
-The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. In release 1.0, a request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. The release 1.1 bench tests both levels. It does not test a global level whose only undamaged way is held by the tracker, a level in which every way is disabled or held with none damaged, a read that waits at both levels, or two of the events that the interface lists for the report cycle, a write of ``CNT_UNCORR`` there and a scrub step in the set. Of the writes of ``ERR_STATUS`` and ``WAY_DISABLE``, it places a clear of bit 1 in the cycle of a read's first report and ``WAY_DISABLE`` writes in P5 and P6 of a reporting try, but not a clear in the cycle of a second record, nor a ``WAY_DISABLE`` write two or more cycles before a report. A try at once after a damaged victim pick must not report early, but a report at that try and one a slot later at the next try count the same, so the ports cannot tell them apart. The ``ERR`` flit's time is checked only with the slice idle and a transmit credit held, and the flit that follows a clear of bit 1 is counted but not timed. The cycle of each placed write is checked by the pipeline probe in RTL runs only. A netlist run drives the same ports, so a netlist whose cycles differed from the RTL's would move the writes there, and only the port checks of each case would judge it. A change of the pipeline's timing fails the placed cases until ``HEAD_FIRST_SLOT``, ``HEAD_SECOND_SLOT`` or the dropped flits are set again. Each placed case is made once, on seed 1. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
+The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. In release 1.0, a request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. The release 1.1 bench tests both levels. It does not test a global level whose only undamaged way is held by the tracker, a level in which every way is disabled or held with none damaged, a read that waits at both levels, or two of the events that the interface lists for the report cycle, a write of ``CNT_UNCORR`` there and a scrub step in the set. Of the writes of ``ERR_STATUS`` and ``WAY_DISABLE``, it places a clear of bit 1 in the cycle of a read's first report and ``WAY_DISABLE`` writes in P5 and P6 of a reporting try, but not a clear in the cycle of a second record, nor a ``WAY_DISABLE`` write two or more cycles before a report. A try at once after a damaged victim pick must not report early, but a report at that try and one a slot later at the next try count the same, so the ports cannot tell them apart. The ``ERR`` flit's time is checked only with the slice idle and a transmit credit held, and the flit that follows a clear of bit 1 is counted but not timed. The cycle of each placed write is checked by the pipeline probe in RTL runs only. A netlist run drives the same ports, so a netlist whose cycles differed from the RTL's would move the writes there, and only the port checks of each case would judge it. A change of the pipeline's timing fails the placed cases until ``HEAD_FIRST_SLOT``, ``HEAD_SECOND_SLOT`` or the dropped flits are set again. Each placed case was set up on seed 1. ``make func-sim-seeds`` found every placed write in its cycle at seeds 1 to 12, at 943 and at 833 ps, and a copy of the bench that printed the issue slot at each release of the snoop, which the repository does not keep, saw both slot phases in every case. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
 
 The flush check is not part of the sign-off bench, because its checker reaches inside the design. No run has a flush operation tried again in P6, so that row of the interface's flush table is checked by no run, and only ``way_disable`` sends flush operations back in P2 (three times). The time from a ``WAY_DISABLE`` write to the first flush operation is not specified and not checked. No run disables a way while a flush runs, so the restart at set 0 is not checked either. The checker takes its excuses from the grant, the space check and the waiting flag of ingress, so a fault that holds the walker back for space that it has, or for an entry that it does not need, is excused and not caught.
