@@ -39,6 +39,46 @@ sim-%: $(BENCH_DIR)/$(BENCH_TOP)
 sim: $(BENCH_DIR)/$(BENCH_TOP)
 	tb/run.sh $(BENCH_DIR)/$(BENCH_TOP) $(BENCH_DIR)/logs $(BENCH_PERIOD) $(foreach run,$(BENCH_RUNS),"+test=$(firstword $(subst :, ,$(run))) +seed=$(or $(word 2,$(subst :, ,$(run))),1)")
 
+# Run every run over each seed, up to four at a time. The random runs differ
+# only by their seeds, so they become one run for each seed of the list.
+SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+SEED_JOBS ?= 4
+SEED_RUN_SECONDS ?= 600
+SEEDS_BENCH ?= $(BENCH_DIR)/$(BENCH_TOP)
+SEEDS_LOGS ?= $(BENCH_DIR)/seeds/$(BENCH_PERIOD)
+
+.PHONY: sim-seeds sim-seeds-case
+
+sim-seeds: $(SEEDS_BENCH)
+	@tb/seeds.sh $(SEEDS_BENCH) $(SEEDS_LOGS) $(BENCH_PERIOD) $(SEED_JOBS) "$(SEEDS)" $(SEED_RUN_SECONDS) \
+	    $(foreach run,$(BENCH_RUNS),"+test=$(firstword $(subst :, ,$(run)))") \
+	    && echo "PASS sim-seeds" || { echo "FAIL sim-seeds"; exit 1; }
+
+# The bad case is a copy of the bench whose latency run wants every hit in
+# 7 cycles, so that a hit that waits for a slot fails it. The
+# target must list those runs and no other, and end with a failure.
+SEEDS_CASE := seeds_latency_seven
+SEEDS_CASE_DIR := $(BENCH_DIR)/seeds_case
+
+$(SEEDS_CASE_DIR)/$(BENCH_TOP): $(BENCH_FILES) $(BENCH_RTL) $(BENCH_CELLS) tests/cases/$(SEEDS_CASE).sed
+	@mkdir -p $(SEEDS_CASE_DIR)/tb
+	@for file in $(BENCH_FILES); do cp $$file $(SEEDS_CASE_DIR)/tb/; done
+	sed -f tests/cases/$(SEEDS_CASE).sed tb/sf_tb.sv > $(SEEDS_CASE_DIR)/tb/sf_tb.sv
+	@! cmp -s tb/sf_tb.sv $(SEEDS_CASE_DIR)/tb/sf_tb.sv || { echo "the case tests/cases/$(SEEDS_CASE).sed changed nothing"; exit 1; }
+	$(call sim_build,$(BENCH_TOP),$(SEEDS_CASE_DIR),$(BENCH_DEFINES) $(BENCH_RTL) $(BENCH_CELLS) $(addprefix $(SEEDS_CASE_DIR)/,$(BENCH_FILES)))
+
+sim-seeds-case: $(SEEDS_CASE_DIR)/$(BENCH_TOP)
+	@echo "bad case tests/cases/$(SEEDS_CASE).sed, expecting sim-seeds to fail latency at seeds 1 and 2"
+	@if $(MAKE) --no-print-directory sim-seeds SEEDS="1 2" BENCH_RUNS="latency idle" SEEDS_BENCH=$(SEEDS_CASE_DIR)/$(BENCH_TOP) \
+	    SEEDS_LOGS=$(SEEDS_CASE_DIR)/seeds > $(SEEDS_CASE_DIR)/seeds.log 2>&1; then \
+	  cat $(SEEDS_CASE_DIR)/seeds.log; echo "sim-seeds passed the case $(SEEDS_CASE)"; echo "FAIL sim-seeds-case"; exit 1; fi
+	@grep "^FAIL\|runs in" $(SEEDS_CASE_DIR)/seeds.log
+	@test "$$(grep -c '^FAIL latency  *seed [12] .*RD_S hit of core' $(SEEDS_CASE_DIR)/seeds.log)" = 2 \
+	    -a "$$(grep -c '^FAIL ' $(SEEDS_CASE_DIR)/seeds.log)" = 3 \
+	    -a "$$(grep -c '^FAIL sim-seeds' $(SEEDS_CASE_DIR)/seeds.log)" = 1 \
+	    || { echo "sim-seeds did not list exactly the two latency runs"; echo "FAIL sim-seeds-case"; exit 1; }
+	@echo "PASS sim-seeds-case"
+
 # Compare every run's port trace with the core clock gate as designed and
 # forced open, and stop at the first difference. The bench is built apart,
 # with the traces and the leaf gate check that reach inside the design.
@@ -146,3 +186,47 @@ endef
 sim-flush-case:
 	$(foreach case,$(FLUSH_CASES),$(call flush_case_run,$(case)))
 	@echo "PASS sim-flush-case"
+
+# Bad copies for the protocol cases whose acknowledges are held until their
+# checks have run. Each names the file that it changes and the messages with
+# which the protocol run must fail. The first two let an acknowledge go
+# early in the bench, the third lets requests pass a waiting cluster victim.
+PROTOCOL_CASES := protocol_victim_acked protocol_unique_acked tracker_match_skips_victims
+PROTOCOL_CASE_DIR := $(BENCH_DIR)/protocol_case
+
+protocol_victim_acked_FILE := tb/sf_tb.sv
+protocol_victim_acked_CHECKS := case_victim_line_in_two_clusters: 1 INVs of line a wait, expected 2
+protocol_unique_acked_FILE := tb/sf_tb.sv
+protocol_unique_acked_CHECKS := case_waiting_entry_global_way: RD_U of v completed before the misses
+tracker_match_skips_victims_FILE := rtl/sf_tracker.sv
+tracker_match_skips_victims_CHECKS := case_victim_line_in_two_clusters: RD_U of line a completed while both INVs of a waited \
+    | case_victim_line_in_two_clusters: RSNP_RSP of line a left while both INVs of a waited
+
+# Copy the sources with the case applied, build the bench on the copy and
+# run protocol, which must fail with every message of the case
+define protocol_case_run
+	@mkdir -p $(PROTOCOL_CASE_DIR)/$(1)
+	@for file in $(BENCH_RTL) $(BENCH_FILES); do mkdir -p $(PROTOCOL_CASE_DIR)/$(1)/$$(dirname $$file); \
+	    cmp -s $$file $(PROTOCOL_CASE_DIR)/$(1)/$$file || cp $$file $(PROTOCOL_CASE_DIR)/$(1)/$$file; done
+	@sed -f tests/cases/$(1).sed $($(1)_FILE) > $(PROTOCOL_CASE_DIR)/$(1)/case.sv
+	@! cmp -s $($(1)_FILE) $(PROTOCOL_CASE_DIR)/$(1)/case.sv || { echo "the case tests/cases/$(1).sed changed nothing"; echo "FAIL sim-protocol-case"; exit 1; }
+	@cmp -s $(PROTOCOL_CASE_DIR)/$(1)/case.sv $(PROTOCOL_CASE_DIR)/$(1)/$($(1)_FILE) \
+	    || cp $(PROTOCOL_CASE_DIR)/$(1)/case.sv $(PROTOCOL_CASE_DIR)/$(1)/$($(1)_FILE)
+	@echo "bad case tests/cases/$(1).sed on $($(1)_FILE), expecting protocol to fail"
+	@test $(PROTOCOL_CASE_DIR)/$(1)/$(BENCH_TOP) -nt $(PROTOCOL_CASE_DIR)/$(1)/$($(1)_FILE) \
+	    || $(call sim_build,$(BENCH_TOP),$(PROTOCOL_CASE_DIR)/$(1),$(BENCH_DEFINES) $(addprefix $(PROTOCOL_CASE_DIR)/$(1)/,$(BENCH_RTL)) $(BENCH_CELLS) $(addprefix $(PROTOCOL_CASE_DIR)/$(1)/,$(BENCH_FILES))) \
+	    > $(PROTOCOL_CASE_DIR)/$(1)/build.log 2>&1 || { tail -20 $(PROTOCOL_CASE_DIR)/$(1)/build.log; echo "FAIL sim-protocol-case"; exit 1; }
+	@if tb/run.sh $(PROTOCOL_CASE_DIR)/$(1)/$(BENCH_TOP) $(PROTOCOL_CASE_DIR)/$(1)/logs $(BENCH_PERIOD) "+test=protocol +seed=1"; then \
+	  echo "protocol passed the case $(1)"; echo "FAIL sim-protocol-case"; exit 1; fi
+	@echo "$($(1)_CHECKS)" | tr '|' '\n' | sed 's/^ *//; s/ *$$//' | while IFS= read -r check; do \
+	  grep -q "CHECK FAILED: $$check" $(PROTOCOL_CASE_DIR)/$(1)/logs/test=protocol,seed=1.log \
+	      || { echo "protocol did not fail the case $(1) with '$$check'"; echo "FAIL sim-protocol-case"; exit 1; }; \
+	done
+
+endef
+
+.PHONY: sim-protocol-case
+
+sim-protocol-case: $(BENCH_CELLS)
+	$(foreach case,$(PROTOCOL_CASES),$(call protocol_case_run,$(case)))
+	@echo "PASS sim-protocol-case"
