@@ -349,4 +349,36 @@ The rows below come from an independent review of the 1.2 GHz grade's plan (spec
      - The interface gives the grade's clock and ``ERR`` bound, the integration notes have a section on the grade, and the plan's sentence is corrected.
      - Reading of the documents.
 
+The rows below come from the trace of the grade's failing gate-level ``protocol`` run (run record, Random starts and races in the bench) and from a reading of the bench, and its release 1.1 patch, for expectations that race the stimulus. Each is a fault of the bench, not of the slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R60
+     - The bench declared ``clk`` and ``fclk`` without a value and set them low at time 0. A gate-level run from a random start gave them a random first level, and a clock that began high fell at time 0. Every model then ran one more falling edge and drew more values from the shared random stream, so every later random acknowledge delay and stall moved. On the grade's final netlist at 833 ps, in the sign-off command's gate-level build, seed 1 began with ``clk`` high and seed 2 low, and the port traces first differ after the reset at ``clk`` cycle 2337, the ``RSNP_RSP`` of ``case_victim_line_in_two_clusters``. The ``protocol`` run then failed from seed 1 and all ones (R61). Measured.
+     - medium
+     - The clocks are declared low. With that, the twelve runs give the same port traces from all four starts on each of the four final netlists, so the slice's outputs after the reset do not depend on power-up contents in these runs, and no line of the interface changes.
+     - ``make gate-start-compare`` on the four final netlists, and in CI on the grade's placed netlist; ``make gate-start-case`` sees the comparison fail with the clocks left to the random start.
+   * - R61
+     - ``case_line_match_last_entry`` expected ``STATUS`` to show 23 live entries, which holds only while the 22 ``INV`` messages to cluster 3, the ``RD_U`` of line a and the ``STATUS`` read all come within cluster 3's fixed acknowledge delay of 250 cycles, and ordered the ``RD_S`` of line a against cluster 1's fixed 600 cycles. From seed 1 of the grade's final netlist the read came 263 cycles after the first ``INV`` and ``STATUS`` read 21. Measured (release 1.2 run record, Gate-level ``protocol`` run).
+     - medium
+     - Cluster 3 holds its acknowledges until ``STATUS`` has answered, and cluster 1 holds the acknowledge of line a until the ``RD_S`` of a has been taken and has waited 40 cycles, which must not complete it. Both checks are kept.
+     - The ``protocol`` run; ``make sim-bench-cases``, whose copies with ``STATUS`` one entry short at 16 or more live, and with a line match that leaves out the last two entries, fail inside the case.
+   * - R62
+     - The release 1.1 bench bounded the ``ERR`` flit of an early report by 16 ``clk`` periods, where the interface's sum of 9 ``clk`` and 5 ``fclk`` periods gives 17 at 833 ps.
+     - low
+     - The bound is that sum in whole ``clk`` periods at the run's own periods: 16 at 943 ps, 17 at 833 ps.
+     - ``make sim-err-bound-case`` at both periods.
+   * - R63
+     - The timed read's wait stopped at the first falling edge past the bound and then took a flit that had come in that last half period, and the reference model's countdown let one more cycle pass, so a flit 17 cycles after its read passed a bound of 16. Found when the bad copy of R62 with 4 cycles of delay passed at 943 ps.
+     - medium
+     - The wait counts rising edges from the one that begins the cycle of the take and fails a flit not seen by the edge that ends the bound. The model fails a flit still owed at the falling edge in the bound's last cycle, half a period after that edge.
+     - ``make sim-err-bound-case``: at 943 ps the timed flit comes 15 cycles after its read with 2 cycles of delay and fails with 3; at 833 ps it comes 17 cycles after with 4 cycles of delay and fails with 5.
+
 Smaller points that the plan carries: the kit's SRAM model ORs writes, so the project simulates the macro with its own model; cluster pins go on M6 because the outer macros block M1 to M4 along the west and east edges; supply pins run the full length of the M9 stripes, since feeding from the edges alone drops about 3.3%; each macro input needs one or two hold delay cells at the fast corner; the link budgets include the 38 ps uncertainty of ``fclk``.

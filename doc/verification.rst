@@ -270,12 +270,56 @@ A case that checks that something has not happened yet while an acknowledge is o
      - The tracker leaves cluster victims out of its line match.
      - ``case_victim_line_in_two_clusters: RD_U of line a completed while both INVs of a waited`` and the same for the ``RSNP_RSP``, at 2082 ns. With its delays of 120 cycles, the case passed this copy, and the run failed only in ``case_r2_completion_race``.
 
+Random starts and the stimulus
+------------------------------
+
+The bench declares ``clk`` and ``fclk`` low. Before release 1.2.1 they were set low only by an initial block, so a gate-level run from a random start could begin with a clock high, which then fell at time 0. Each cluster model draws its snoop-port stall from the bench's one random stream at every falling edge, so that extra edge moved every later random choice of the run, and the grade's ``protocol`` run failed from two of the sign-off command's four starts (design review, R60 and R61; run record, Random starts and races in the bench). The stimulus now depends on the bench seed alone.
+
+You compare a netlist's runs from several random starts with ``make gate-start-compare``. It builds the bench with ``SF_PORT_TRACE`` on the netlist (``START_NETLIST``, the grade's final netlist by default) with the kit's cell models and registers, memories and four-state variables filled at random, and runs each run of a design description (``START_JSON``, or the plusargs in ``START_RUNS``) at ``START_PERIOD`` from seeds 1, 2 and 3 and from all ones. ``scripts/trace_compare.py`` compares the traces with seed 1's from the first line of each clock with its reset input high, with snoop words and transmitted flits only while valid, and without ``scan_out``, and fails at the first cycle that differs, printing both lines. Every run must also pass. Equal traces mean that the slice's outputs after a reset do not depend on what its registers without reset and its memories held at power-up, in that run. ``make gate-start-case`` leaves the bench's clocks to the random start and must see the comparison fail. The four final netlists gave equal traces in all twelve runs (run record, Random starts and races in the bench), and CI compares the ``protocol`` run on the grade's placed netlist.
+
+``case_line_match_last_entry`` now holds cluster 3's acknowledges until ``STATUS`` has answered, and cluster 1's acknowledge of line a until the ``RD_S`` of line a has been taken at its port and has waited ``LINE_MATCH_WAIT`` (40) cycles. It guarantees at every timing that ``STATUS`` reads ``TRACKER_ENTRIES - 1`` live entries with every ``RD_U`` waiting, that the ``RD_S`` of line a has not completed while the ``RD_U`` of a waits for its acknowledge, and, as before, that the ``RD_S`` completes only after the ``CMP`` of the ``RD_U``. ``make sim-bench-cases`` runs ``protocol`` on two copies of the RTL, and each must fail after the case has begun:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Change
+     - First failure
+   * - ``bench_status_off_by_one.sed``
+     - ``STATUS`` shows one live entry less whenever 16 or more are live.
+     - ``STATUS with every RD_U waiting: register 00000008 read 00001603, expected 00001700``
+   * - ``bench_line_match_short.sed``
+     - The tracker's line match leaves out the last two entries, so the ``RD_S`` of line a does not wait for the entry of its ``RD_U``.
+     - ``INV 1 names core 0.0 for line 001a802df5, which neither holds it nor has an EVICT in flight``: the ``RD_S`` goes ahead and invalidates core 0.0 before the ``CMP`` of its ``RD_U``, so the reference model fails the run before the ``RD_S`` can complete.
+
+The timed reads of the release 1.1 bench count rising edges of ``clk`` from the one that begins the take cycle and fail a flit that has not been seen by the edge that ends the bound. Before, the wait stopped at the first falling edge past the bound and then took a flit that had come in that last half period, and the model's countdown ran one cycle more, so a flit 17 cycles after its read passed a bound of 16 (R63). ``make sim-err-bound-case`` times the first read of ``errors`` on the release 1.1 copy, then delays the ``ERR`` flits of that read's set by one ``clk`` cycle more at each try (``bench_err_flit_late.sed``, on ``sf_slice``), and requires the timed flit to stay within the bound until a copy fails on it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ``clk``
+     - Good run
+     - Last copy within the bound
+     - First copy past it
+   * - 943 ps
+     - 14 cycles, bound 16
+     - 2 cycles of delay: 15 cycles
+     - 3 cycles of delay: ``no ERR flit within 16 clk periods``
+   * - 833 ps
+     - 14 cycles, bound 17
+     - 4 cycles of delay: 17 cycles
+     - 5 cycles of delay: ``no ERR flit within 17 clk periods``
+
+The flit crosses into ``fclk``, so a cycle of delay moves it by zero, one or two ``clk`` cycles.
+
 Release 1.1 bench
 -----------------
 
 Release 1.1 changes what a read over damaged ways reports (interface, Requests over damaged ways). Its bench is ``eco/func/bench.patch``, which ``make func-src`` applies to the copy of ``tb/`` after the RTL patch, so ``tb/`` keeps the behaviour of release 1.0. The patch adds its cases to four of the twelve runs and adds no run, because the sign-off command takes at most twelve runs in ``design.json``, and a run kept outside them would be neither run by the ``bench`` check nor counted at ``--release``. ``eco/func/bench_runs.txt`` lists the runs that a patch adds, and it is empty for release 1.1. ``make func-sim`` runs the twelve on the copy.
 
-The patch brings the reference model to the new rule. A ``RD_S`` or ``RD_U`` is flagged when it is taken while every way of its cluster level, or every global way, is damaged or disabled, at least one of them is known to be damaged, no core of that level holds the line and no flush is running. Such a read must report at once. If no earlier request of its cluster is waiting, the link is up, a transmit credit is held and ``ERR_STATUS`` bit 1 is clear, the model expects its ``ERR`` flit within ``ERR_REPORT_CYCLES`` (16) cycles of the take cycle, the interface's bound. The flit must name the set and the lowest damaged way of the level that blocks the read, which is the global level while that level blocks. A write that clears bit 1 while flagged reads wait is owed a record, and the next ``ERR`` flit must name one of those reads by the same rule. The runs compare the flagged count and ``CNT_UNCORR`` with what they expect. A read whose level has a way held by the tracker is never flagged. The error bit of every ``CMP`` is checked as before.
+The patch brings the reference model to the new rule. A ``RD_S`` or ``RD_U`` is flagged when it is taken while every way of its cluster level, or every global way, is damaged or disabled, at least one of them is known to be damaged, no core of that level holds the line and no flush is running. Such a read must report at once. If no earlier request of its cluster is waiting, the link is up, a transmit credit is held and ``ERR_STATUS`` bit 1 is clear, the model expects its ``ERR`` flit within ``err_report_cycles`` ``clk`` periods of the edge that begins the take cycle, the interface's bound: its 9 ``clk`` and 5 ``fclk`` periods in whole ``clk`` periods at the run's own periods, 16 at 943 ps and 17 at 833 ps (interface, Requests over damaged ways). The model judges at each falling edge, so it fails a flit that is still owed at the falling edge in the bound's last cycle, and the timed reads below are judged at the rising edge that ends the bound. The flit must name the set and the lowest damaged way of the level that blocks the read, which is the global level while that level blocks. A write that clears bit 1 while flagged reads wait is owed a record, and the next ``ERR`` flit must name one of those reads by the same rule. The runs compare the flagged count and ``CNT_UNCORR`` with what they expect. A read whose level has a way held by the tracker is never flagged. The error bit of every ``CMP`` is checked as before.
 
 Writes placed in a cycle of a read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -316,10 +360,10 @@ The pipeline probe ``sf_pipeline_probe`` is bound into ``sf_ingress`` when ``SF_
      - Bounds
    * - ``errors``
      - In the last release 1.0 case, the read of core 2.2 over both damaged ways of cluster 2 in set 350 must give its ``ERR`` flit at once, with ``ERR_STATUS`` naming way 12 of set 350, and the remote snoop that follows finds bit 1 set and sends none. The slice is then reset, which clears every damaged word. Core 3.0 holds a line of set 500, and the run damages all eight global ways of set 520, both ways of cluster 2 in set 500, and both ways of cluster 1 and global way 0 in set 360. ``RD_S`` of a new line by core 0.3 in set 520 must give its ``ERR`` flit at once, naming global way 0 of set 520, while cluster 2 goes on. ``RD_U`` of the held line by core 2.2 and ``RD_S`` of a new line by core 1.2 in set 360 then report while bit 1 is set, so ``CNT_UNCORR`` reads 3 after one ``ERR`` flit, and ``ERR_STATUS`` keeps the last report, which must name way 10 of set 360 and not global way 0 (R40). Cluster 2's next request waits behind its read while cluster 3 goes on, and tries woken by freed entries change nothing. Each of two clears of bit 1 must bring one ``ERR`` flit that names a waiting read, with ``ERR_STATUS`` equal to it and ``CNT_UNCORR`` unchanged (R41). Three times, the way that the last ``ERR`` flit names is then disabled until ``STATUS`` bit 1 falls and enabled again. The flush must add one count for each set that holds a damaged word, the named read must complete with neither a count nor a record while the others still wait, and a clear of bit 1 must bring one ``ERR`` flit while a read waits and none after the last. The ``RD_U`` must have invalidated core 3.0, and an ``EVICT`` in set 500 must then count. Last, way 0 of cluster 1 in set 510 is damaged and way 1 is held by an ``RD_U`` waiting for a held acknowledge. A read of a new line there must wait 300 cycles with no report, count or ``ERR`` flit, and must count twice (the read and its victim's completion) once the acknowledge is released. The slice is then reset once more. Both ways of cluster 2 in set 560 are damaged, which leaves bit 1 set, and the clear of bit 1 is taken in the report cycle of the read of core 2.0 there (R30). No ``ERR`` flit may follow, ``ERR_STATUS`` must keep bit 1 with way 12 of set 560, ``CNT_UNCORR`` must read 1, and the tries woken by the clear and by six freed entries must change none of them. Way 12 is then recovered. Last, the ``WAY_DISABLE`` write that starts the recovery of the named way is taken in the P5 cycle of the reporting try of core 1.0 over both damaged ways of cluster 1 in set 570, and in the P6 cycle of that of core 3.0 in set 574 (R33). Each try must report with one ``ERR`` flit and one count, the change must send the read to P3 again, and the read must complete after the flush and the enable without counting or recording again.
-     - ``ERR`` flit within 16 cycles of the take. Each flush within 2048 x 8 + 1000 cycles, each read within 400 cycles of its way's enable. ``ERR`` flits are counted 40 ``fclk`` cycles after each step. A read woken by a ``WAY_DISABLE`` write in P5 or P6 is in P3 again within ``WAKE_RETRY_CYCLES`` (9) cycles of its report.
+     - ``ERR`` flit within 16 ``clk`` periods of the take at 943 ps, 17 at 833 ps. Each flush within 2048 x 8 + 1000 cycles, each read within 400 cycles of its way's enable. ``ERR`` flits are counted 40 ``fclk`` cycles after each step. A read woken by a ``WAY_DISABLE`` write in P5 or P6 is in P3 again within ``WAKE_RETRY_CYCLES`` (9) cycles of its report.
    * - ``reset_clk``
      - A read of cluster 2 reports at once over both damaged ways of set 530, and ``rst_n`` alone is asserted while it waits, with stale acknowledges and link flits during the reset. A read of the same line from core 0.0, presented throughout, must be taken in the first ready cycle after the start-up write and complete without the error bit. ``ERR_STATUS`` and ``CNT_UNCORR`` must read zero, no ``ERR`` flit may follow, and a read of cluster 1 in the cleared set must count nothing. Clusters 0, 1 and 3 then damage all global ways of set 531, and cluster 2's first request after the reset, a read of a new line there, must report at once and count (R32). A clear of bit 1 must then bring one record, uncounted. The run ends with that read waiting.
-     - ``ERR`` flit within 16 cycles of the take. Read after the reset within 2000 cycles.
+     - ``ERR`` flit within 16 ``clk`` periods of the take at 943 ps, 17 at 833 ps. Read after the reset within 2000 cycles.
    * - ``reset_fclk``
      - Both ways of cluster 2 in set 540 are damaged, and a read of cluster 2 reports while the adapter grants no transmit credit, so its ``ERR`` flit waits in the transmit buffer. ``frst_n`` alone then takes the link down. No ``ERR`` flit may arrive, ``ERR_STATUS`` must keep way 12 of set 540 and ``CNT_UNCORR`` 1, and a clear of bit 1 must bring one record and its ``ERR`` flit, uncounted (R31). A second ``frst_n`` while the read waits must change nothing. Way 12 is then recovered as in ``errors``, and the read must complete without counting. With the link down, a read of cluster 1 over both damaged ways of set 542 must send no ``ERR`` flit, and must send one once the link is up, naming way 10 of set 542, before way 10 is recovered the same way.
      - Each flush within 2048 x 8 + 1000 cycles, each read within 400 cycles of its way's enable.
