@@ -380,5 +380,20 @@ The rows below come from the trace of the grade's failing gate-level ``protocol`
      - medium
      - The wait counts rising edges from the one that begins the cycle of the take and fails a flit not seen by the edge that ends the bound. The model fails a flit still owed at the falling edge in the bound's last cycle, half a period after that edge.
      - ``make sim-err-bound-case``: at 943 ps the timed flit comes 15 cycles after its read with 2 cycles of delay and fails with 3; at 833 ps it comes 17 cycles after with 4 cycles of delay and fails with 5.
+   * - R64
+     - ``case_victim_line_in_two_clusters`` counted the two waiting ``INV`` messages of line a, and sent a remote snoop and an ``RD_U`` of a that had to arrive while both waited, against acknowledges due 120 cycles after each ``INV``. Over seeds 1 to 12 at 943 and 833 ps the checks ran at least 114 cycles before the acknowledges, so no run failed, but the case raced a fixed delay. A copy of the RTL whose line match leaves out cluster victims passed the case and failed the run only in the next case. Found by reading the bench.
+     - low
+     - Clusters 0 and 1 hold their acknowledges until the ``RD_U`` has been taken, the snoop has been sent and ``LINE_MATCH_WAIT`` cycles have passed, and the case then checks that neither has finished before it releases them.
+     - ``make sim-protocol-case``: a bench that lets cluster 1 acknowledge early fails with ``1 INVs of line a wait, expected 2``, and the copy whose line match leaves out cluster victims fails inside the case.
+   * - R65
+     - Both ``case_waiting_entry`` cases checked that the ``RD_U`` of line v had not completed after misses whose victims take random acknowledge delays, against a fixed acknowledge delay of 400 cycles for v. The margin was at least 357 cycles over seeds 1 to 12. Found by reading the bench.
+     - low
+     - Cluster 1 holds the acknowledge of v until the check has run.
+     - ``make sim-protocol-case``: a bench that acknowledges v at once fails ``RD_U of v completed before the misses``.
+   * - R66
+     - The release 1.1 bench's wake case expects a read woken by a ``WAY_DISABLE`` write in its P6 cycle to be in P3 again within ``WAKE_RETRY_CYCLES`` (9) cycles. Every seed from 1 to 12 at both periods gave 7 cycles, so one issue slot is spare, and that slot rests on when the first flush operation of the write issues, which the interface does not specify. Found by the seed runs.
+     - low
+     - Not changed: the bound is the bench's, and a change of the flush start that takes the slot fails the case, which then needs the bound set again. Listed under what is not checked in the verification plan.
+     - ``make func-sim-seeds`` at 943 and 833 ps.
 
 Smaller points that the plan carries: the kit's SRAM model ORs writes, so the project simulates the macro with its own model; cluster pins go on M6 because the outer macros block M1 to M4 along the west and east edges; supply pins run the full length of the M9 stripes, since feeding from the edges alone drops about 3.3%; each macro input needs one or two hold delay cells at the fast corner; the link budgets include the 38 ps uncertainty of ``fclk``.

@@ -543,6 +543,6 @@ The interface specification leaves the following open. The bench decides them as
 What is not checked
 -------------------
 
-The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. In release 1.0, a request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. The release 1.1 bench tests both levels. It does not test a global level whose only undamaged way is held by the tracker, a level in which every way is disabled or held with none damaged, a read that waits at both levels, or two of the events that the interface lists for the report cycle, a write of ``CNT_UNCORR`` there and a scrub step in the set. Of the writes of ``ERR_STATUS`` and ``WAY_DISABLE``, it places a clear of bit 1 in the cycle of a read's first report and ``WAY_DISABLE`` writes in P5 and P6 of a reporting try, but not a clear in the cycle of a second record, nor a ``WAY_DISABLE`` write two or more cycles before a report. A try at once after a damaged victim pick must not report early, but a report at that try and one a slot later at the next try count the same, so the ports cannot tell them apart. The ``ERR`` flit's time is checked only with the slice idle and a transmit credit held, and the flit that follows a clear of bit 1 is counted but not timed. The cycle of each placed write is checked by the pipeline probe in RTL runs only. A netlist run drives the same ports, so a netlist whose cycles differed from the RTL's would move the writes there, and only the port checks of each case would judge it. A change of the pipeline's timing fails the placed cases until ``HEAD_FIRST_SLOT``, ``HEAD_SECOND_SLOT`` or the dropped flits are set again. Each placed case was set up on seed 1. ``make func-sim-seeds`` found every placed write in its cycle at seeds 1 to 12, at 943 and at 833 ps, and a copy of the bench that printed the issue slot at each release of the snoop, which the repository does not keep, saw both slot phases in every case. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
+The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. In release 1.0, a request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. The release 1.1 bench tests both levels. It does not test a global level whose only undamaged way is held by the tracker, a level in which every way is disabled or held with none damaged, a read that waits at both levels, or two of the events that the interface lists for the report cycle, a write of ``CNT_UNCORR`` there and a scrub step in the set. Of the writes of ``ERR_STATUS`` and ``WAY_DISABLE``, it places a clear of bit 1 in the cycle of a read's first report and ``WAY_DISABLE`` writes in P5 and P6 of a reporting try, but not a clear in the cycle of a second record, nor a ``WAY_DISABLE`` write two or more cycles before a report. A try at once after a damaged victim pick must not report early, but a report at that try and one a slot later at the next try count the same, so the ports cannot tell them apart. The ``ERR`` flit's time is checked only with the slice idle and a transmit credit held, and the flit that follows a clear of bit 1 is counted but not timed. The cycle of each placed write is checked by the pipeline probe in RTL runs only. A netlist run drives the same ports, so a netlist whose cycles differed from the RTL's would move the writes there, and only the port checks of each case would judge it. A change of the pipeline's timing fails the placed cases until ``HEAD_FIRST_SLOT``, ``HEAD_SECOND_SLOT`` or the dropped flits are set again. The wake case's bound of 9 cycles leaves one issue slot over the 7 that every seed gave, and that slot rests on when the first flush operation issues, which the interface does not specify (R66). Each placed case was set up on seed 1. ``make func-sim-seeds`` found every placed write in its cycle at seeds 1 to 12, at 943 and at 833 ps, and a copy of the bench that printed the issue slot at each release of the snoop, which the repository does not keep, saw both slot phases in every case. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
 
 The flush check is not part of the sign-off bench, because its checker reaches inside the design. No run has a flush operation tried again in P6, so that row of the interface's flush table is checked by no run, and only ``way_disable`` sends flush operations back in P2 (three times). The time from a ``WAY_DISABLE`` write to the first flush operation is not specified and not checked. No run disables a way while a flush runs, so the restart at set 0 is not checked either. The checker takes its excuses from the grant, the space check and the waiting flag of ingress, so a fault that holds the walker back for space that it has, or for an entry that it does not need, is excused and not caught.
