@@ -61,7 +61,8 @@ gate-start-compare: func-src $(START_JSON)
 	  echo "$$run:"; \
 	  python3 scripts/trace_compare.py $(START_DIR)/runs/$$number.seed1.trace \
 	      $(addprefix $(START_DIR)/runs/$$number.,$(addsuffix .trace,$(filter-out seed1,$(START_SEEDS)))) \
-	    | sed 's|^$(START_DIR)/runs/|  |' || status=1; \
+	      > $(START_DIR)/runs/$$number.compare.txt || status=1; \
+	  sed 's|^$(START_DIR)/runs/|  |' $(START_DIR)/runs/$$number.compare.txt; \
 	done < $(START_DIR)/runs.txt; \
 	[ $$status = 0 ] && echo "PASS gate-start-compare $(START_NETLIST)" || { echo "FAIL gate-start-compare $(START_NETLIST)"; exit 1; }
 
