@@ -75,3 +75,5 @@ Runs over bench seeds
      - 120 of 120
 
 The failing case of release 1.2 came from the random start alone: on the RTL, whose clocks always began low, its fixed delay held at every seed. A reading of the bench and its patch found two more cases that raced fixed acknowledge delays against the stimulus by wide margins, at least 114 and 357 cycles over these seeds (design review, R64 and R65), and one bound with a single issue slot to spare (R66). The placed writes of R30, R33 and R42 landed in their cycles at every seed and both periods: 804 placements in the 48 ``errors`` and ``way_disable`` runs of ``func-sim-seeds``, each checked by the pipeline probe.
+
+The first form of ``make gate-start-compare`` piped each comparison through ``sed`` and lost its exit status, so it could pass a run whose traces differed. CI's ``gate-start-case`` step found this on the grade's placed netlist, where the comparison printed ``FAIL trace compare`` and the target passed. The target now keeps the status. The logs of the four rows above print ``PASS trace compare`` for each of their twelve runs, so the rows stand. They were run again at commit a1a4603, with the mended target and the bench of release 1.2.1, which adds the held acknowledges of R64 and R65: on each of the four final netlists, every one of the twelve runs passed from all four starts, and every comparison printed ``PASS trace compare`` (logs of ``make gate-start-compare``, not kept in the repository).

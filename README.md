@@ -108,6 +108,8 @@ The sign-off command `signoff` is the project's sign-off; only `SIGNOFF PASS` fr
 | `bash .ci/run` | the test command: the CI steps, ending in a pass and fail count |
 | `make sim` | the twelve testbench runs |
 | `make sim-seeds`, `make func-sim-seeds` | every testbench run over seeds 1 to 12 (`SEEDS`), four at a time, on the RTL and on the release 1.1 copy, at `BENCH_PERIOD`; `make sim-seeds-case` and `make sim-protocol-case` show the target and the protocol cases' held checks failing on bad copies |
+| `make sim-bench-cases`, `make sim-err-bound-case` | the protocol run on two bad copies that `case_line_match_last_entry` must fail, and the `ERR` flit delayed one `clk` cycle more at each try until the release 1.1 bench's bound fails it, at 943 and 833 ps |
+| `make gate-start-compare`, `make gate-start-case` | every run of a netlist (`START_NETLIST`, `START_JSON`, `START_PERIOD`) from three random starts and all ones, port traces compared after the reset, and the comparison failing on a bench whose clocks start at random |
 | `make sim-gate-compare` | every run with the block clock gate working and forced open, port traces compared |
 | `make sim-flush-check` | the cycle-by-cycle check of the flush rate that the interface states, on the four runs that flush (passes on the released RTL), and `make sim-flush-case` shows it failing on a slowed walker, a fast walker and an ingress that ends a step early |
 | `make model` | the protocol models, and the pipeline model with damaged ways (outside CI) |
