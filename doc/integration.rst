@@ -3,7 +3,7 @@ Integration notes
 
 ``sf_slice`` is a hard block of the compute chiplet, one flat level on ASAP7 with sixteen ``fakeram7_2048x39`` macros. The chiplet places eight of them. Each slice talks to the four clusters over its west and east edges and to the die-to-die adapter over its south edge, and it takes its supply from M9. The interface specification gives the behaviour at the ports.
 
-Four databases are handed off. The three of releases 1.0 and 1.1 are signed off, and the 1.2 GHz grade of release 1.2 is not (see 1.2 GHz grade). The base database is the closed base layout, with 24 tracker entries. The ECO database is the same layout after the kit update. The sign-off command gave ``SIGNOFF PASS`` on the base with 28 checks (run record *Closing sign-off of the base layout*) and on the ECO with 29 checks (run record *Kit-update ECO on the closed base layout*), and ``make signoff`` from a clean clone of commit bbd0bd9 rebuilt both with the same DEF checksums and gave ``SIGNOFF PASS`` on both again. The functional ECO database is the ECO database after the functional change of release 1.1, which makes a read that waits over damaged ways report its error at once (interface specification, Errors). The sign-off command gave ``SIGNOFF PASS`` on it at commit 7eb380c (run record *Release 1.1*). Figures marked *base*, *ECO* and *functional ECO* come from those runs. Both ECOs keep the outline, pins, supply straps, macros and the place of every cell of the layout that they start from, so the outline, pins and supply straps below hold for all three databases. The functional ECO adds flip-flops to the scan chains (see Scan).
+Four databases are handed off, and all four are signed off: the three of releases 1.0 and 1.1, and the 1.2 GHz grade of release 1.2, signed off in release 1.2.1 with a mended bench on the same layout (see 1.2 GHz grade; run record *Release 1.2.1*). The base database is the closed base layout, with 24 tracker entries. The ECO database is the same layout after the kit update. The sign-off command gave ``SIGNOFF PASS`` on the base with 28 checks (run record *Closing sign-off of the base layout*) and on the ECO with 29 checks (run record *Kit-update ECO on the closed base layout*), and ``make signoff`` from a clean clone of commit bbd0bd9 rebuilt both with the same DEF checksums and gave ``SIGNOFF PASS`` on both again. The functional ECO database is the ECO database after the functional change of release 1.1, which makes a read that waits over damaged ways report its error at once (interface specification, Errors). The sign-off command gave ``SIGNOFF PASS`` on it at commit 7eb380c (run record *Release 1.1*). Figures marked *base*, *ECO* and *functional ECO* come from those runs. Both ECOs keep the outline, pins, supply straps, macros and the place of every cell of the layout that they start from, so the outline, pins and supply straps below hold for all three databases. The functional ECO adds flip-flops to the scan chains (see Scan).
 
 Views
 -----
@@ -524,7 +524,7 @@ The grade's chains hold the same flip-flops in another order, so use its own net
 Open items
 ----------
 
-The three databases of releases 1.0 and 1.1 are signed off. The 1.2 GHz grade is not. The items below stay listed in ``signoff/pending``.
+All four databases are signed off. The item below stays listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -532,12 +532,10 @@ The three databases of releases 1.0 and 1.1 are signed off. The 1.2 GHz grade is
 
    * - Item
      - State
-   * - Gate-level ``protocol`` run of the grade's final netlist
-     - Fails from two of its four random starts. A case of the released bench expects a STATUS read to come within cluster 3's acknowledge delay of 250 cycles, and the cluster model's random stalls on its snoop port delay the read to 263 cycles, after two entries were freed. The slice's answer is right. The bench is locked for the grade, so the run stays failed and the grade is not signed off (run record *1.2 GHz grade*).
-   * - ``ERR`` bound in the released bench, at 833 ps
-     - The bench checks 16 ``clk`` periods, and the interface gives 17 at 833 ps. The grade's runs measure 12 to 14 and pass.
    * - Starting utilization
-     - 29.5% against 53%, by the floorplan check in the closing sign-off run. The two tiers of macros set the outline, and the netlist cannot fill any outline that the aspect limit of 1.6 allows.
+     - 29.5% against 53%, by the floorplan check in the closing sign-off run (29.7% for the grade). The two tiers of macros set the outline, and the netlist cannot fill any outline that the aspect limit of 1.6 allows.
+
+Release 1.2 left two more items open, both faults of the bench and not of the slice, and release 1.2.1 mended them (design review table, R60 to R63). The grade's gate-level ``protocol`` run failed from two of the sign-off command's four random starts, because the bench's clocks began at a random level and moved its random stimulus, against which one case raced a fixed acknowledge delay. The bench's bound on the ``ERR`` flit was 16 ``clk`` periods where the interface gives 17 at 833 ps. With the mended bench the twelve runs give the same port traces from four random starts on each of the four final netlists, so the slice's outputs after a reset do not depend on the contents of its registers and memories at power-up in those runs (run record *Random starts and races in the bench*).
 
 Note also the following:
 

@@ -159,3 +159,5 @@ A copy of the sign-off command's gate-level build of the final netlist, with a m
      - 3777.6
 
 Cluster 3 acknowledges each INV 250 cycles (208 ns) after it takes it. From seed 1 its snoop port stalled more often, the INVs drained in 158 ns instead of 117, and the read was taken 263 cycles after the first INV, after two acknowledges had freed their entries. The slice then reports 21 live entries, which is right. The case expects 23, so it assumes that everything up to the read takes less than the acknowledge delay. The bench is locked for the grade, so the run stays failed and is listed in ``signoff/pending``. The monitor and the traced build are not kept.
+
+Release 1.2.1 traced the failure further (run record *Random starts and races in the bench*). The stalls named above were not the cause: the ``protocol`` run sets no random snoop stalls, and only ``case_cmp_then_inv_order`` stalls one port, cluster 1's, for a fixed time. The random start gave the bench's ``clk`` a random first level, seed 1 began with it high, and the extra falling edge at time 0 moved the bench's random stream, so the acknowledge delays of the earlier cases, and with them the time at which this case ran, differed from seed 2's. The mended bench passes this run from every start.
