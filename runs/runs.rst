@@ -359,7 +359,7 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 
    * - Release 1.2.1: make signoff from a clean clone of 0e86723 (four databases, mended bench), and signoff run --release on the grade
      - release_1_2_1.rst
-     - sign-off of all four configurations (PASS on all four, the grade's gate-level runs 24 of 24)
+     - sign-off of all four configurations (PASS on all four, the grade's gate-level runs 24 of 24); release bar of the grade PASS
      - +102.9 base, +76.9 ECO, +20.7 functional ECO, +48.7 grade (extracted, sign-off)
      - 0
      - +10.4, +9.8, +2.6, +12.4 (sign-off)

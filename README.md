@@ -8,13 +8,15 @@ The picture is the closed base layout, drawn by `make layout-picture PICTURE_STA
 
 ## Status
 
-**Release 1.2 is commit d0885bd.** It adds a 1.2 GHz grade of the block: the release 1.1 function with `clk` at 833 ps, built again on the updated kit in the release 1.1 outline, pins, pin order, macro placement and grid, so that it takes the slice's place on the chiplet (doc/spec.rst, 1.2 GHz grade). Everything else, `fclk`, modes, resets, OCV and uncertainties, is as before. The three released databases are built beside it and do not change. `make signoff` from a clean clone of d0885bd rebuilt all four databases, gave `SIGNOFF PASS` on the base, kit-update and functional ECO configurations with the DEF checksums of their records (base 34a951ba, kit-update 8e62db93, functional ECO 3862abbf), gave `SIGNOFF OPEN` on the grade with only its listed gate-level run open, and every own check of the four layouts passed (runs/release_1_2.rst). Later commits change documents and records only.
+**Release 1.2.1 is commit 0e86723.** It mends the two faults of the bench that held the 1.2 GHz grade open, and changes nothing else: the RTL, the release 1.1 patch of the design, the flow, the constraints and the four layouts are those of release 1.2. `make signoff` from a clean clone of 0e86723 rebuilt the four databases with the DEF checksums of their records (base 34a951ba, kit-update 8e62db93, functional ECO 3862abbf, grade 0a345978), gave `SIGNOFF PASS` on all four configurations with the changed bench, its mutants and coverage included, and every own check of the four layouts passed. `signoff run --release` on the grade then gave `SIGNOFF PASS` (31 checks, lock and record included) (runs/release_1_2_1.rst). Later commits change documents and records only.
 
-The grade is **not signed off**. `signoff run signoff/sf_slice_fast.toml` on its layout passed every check but one gate-level run, and `signoff run --release` on it failed on that run alone (30 checks passed, lock and record included): the released bench's `protocol` run fails on the final netlist from two of its four random starts, because one of its cases expects a STATUS read to come within an acknowledge delay that the cluster model's random stalls can outlast. The slice's answer is right, and the bench is locked, so the item stands in signoff/pending as a bench fault (runs/fast_grade.rst). Every other target of the grade is met, by the sign-off command and by the grade's own checks (`make fast-checks`).
+The grade is **signed off**. Its gate-level `protocol` run had failed because the bench's clocks began at a random level under the sign-off command's random starts: a clock that began high fell at time 0, the models drew more values from the bench's random stream, every later random delay moved, and one case raced a fixed acknowledge delay against the moved stimulus (doc/design_review.rst, R60 and R61; runs/bench_starts.rst). The clocks are now declared low, and the twelve runs give the same port traces from four random starts on each of the four final netlists (`make gate-start-compare`), so the slice's outputs after a reset do not depend on power-up contents in those runs. `case_line_match_last_entry` and two more protocol cases hold their acknowledges until their checks have run (R61, R64, R65). The release 1.1 bench's bound on the `ERR` flit is the interface's sum at the run's own periods, 16 `clk` periods at 943 ps and 17 at 833 ps (R62), judged at the edge that ends it, where before a flit one cycle late passed (R63). Every run passes over bench seeds 1 to 12 at 943 and 833 ps, on the RTL and on the release 1.1 copy (`make sim-seeds`, `make func-sim-seeds`).
+
+**Release 1.2 is commit d0885bd.** It adds a 1.2 GHz grade of the block: the release 1.1 function with `clk` at 833 ps, built again on the updated kit in the release 1.1 outline, pins, pin order, macro placement and grid, so that it takes the slice's place on the chiplet (doc/spec.rst, 1.2 GHz grade). Everything else, `fclk`, modes, resets, OCV and uncertainties, is as before. The three released databases are built beside it and do not change. `make signoff` from a clean clone of d0885bd gave `SIGNOFF PASS` on the base, kit-update and functional ECO configurations and `SIGNOFF OPEN` on the grade, whose gate-level `protocol` run failed from two of its four random starts, a fault of the bench that release 1.2.1 mends (runs/release_1_2.rst).
 
 <img src="doc/images/sf_slice_fast_layout.png" width="260" alt="Layout of the 1.2 GHz grade: the release 1.1 outline with its sixteen macros in two tiers, and the grade's own cells coloured by unit">
 
-The picture is the grade's final layout, drawn by `make fast-picture`. The figures come from the `--record` run of `make signoff` at d0885bd on the grade's layout (final DEF checksum 0a345978), which is the layout of the grade's first run (runs/fast_grade.rst) and gave the same figures, and from the sign-off power check on its idle run.
+The picture is the grade's final layout, drawn by `make fast-picture`. The figures come from the `--record` run of `make signoff` at 0e86723 on the grade's layout (final DEF checksum 0a345978), which is the layout of the grade's first run (runs/fast_grade.rst) and of release 1.2 and gave the same figures, and from the sign-off power check on its idle run at d0885bd.
 
 | Target | Limit | 1.2 GHz grade | Functional ECO database (release 1.1) |
 | --- | --- | --- | --- |
@@ -29,11 +31,11 @@ The picture is the grade's final layout, drawn by `make fast-picture`. The figur
 | Outline, pins, pin order | those of release 1.1 | equal (sign-off frozen check) | |
 | Scan | 16 chains, domains apart, balanced | 14 chains of 678 and 679 in `clk`, 2 of 510 and 511 in `fclk`, flushed | same lengths |
 | Equivalence | proved | final netlist proved in sign-off, placed netlist in CI | proved |
-| Gate-level runs | every run, synthesized and final netlists | 23 of 24 (the `protocol` run on the final netlist, open) | 24 of 24 |
+| Gate-level runs | every run, synthesized and final netlists | 24 of 24 | 24 of 24 |
 | Hit latency, sustained rate | at most 10 cycles, at least 0.5 a cycle | 8, 0.500 | 8, 0.500 |
 | DRC, LVS, routing, slew | as for release 1.1 | met; 0 router violations, 0 judged DRC markers | met |
 
-Open, in signoff/pending with figure and cause: the grade's gate-level `protocol` run (bench fault, above); the released bench's bound of 16 cycles on the `ERR` flit of an early report, which the interface gives as 17 cycles at 833 ps (the grade's runs measure 12 to 14 and pass); and, for every database, the starting utilization of 29.5% against 53% (29.7% for the grade).
+Open, in signoff/pending with figure and cause: for every database, the starting utilization of 29.5% against 53% (29.7% for the grade).
 
 Release 1.2 also closes two loose ends of release 1.1. The bench patch places a clear of `ERR_STATUS` in a read's report cycle (R30), a `WAY_DISABLE` write in the two cycles before it (R33), and every R42 write in P3 or P4, with a probe that fails a write that lands elsewhere (doc/design_review.rst). The functional ECO database's idle power was measured again on its own layout (7eb380c) and is 11.7%, as stated (runs/release_1_1.rst). An independent review of the grade's plan gave the rows R50 to R59.
 
@@ -65,7 +67,7 @@ The base database is **signed off**. `make signoff` from a clean clone of commit
 
 The ECO database, the base after the kit update, is **signed off** too. The ECO swapped all 172 banned cells in place and needed no repair, and `signoff run signoff/sf_slice_eco.toml` gave `SIGNOFF PASS` (29 checks, the frozen check included) under the new wire capacitance, with the own checks passing (runs/eco_closed_base.rst).
 
-Closed: the specification, interface and review table (R1 to R35, R40 to R42, R50 to R59); the protocol models, with damaged ways; the RTL and its testbench, which pass the sign-off command's design, bench, coverage, mutant, fault, equivalence and gate-level checks; scan, clock trees, routing, the repair stage on the routed layout, fill, GDS and the hand-off views of both databases; setup and hold in both modes at three corners; slew, load and DRC; the power grid and IR drop; the idle power target; the outline at aspect 1.6 within the specification's die area; the kit update and the ECO. Open, in signoff/pending with its figure and cause: the starting utilization, 29.5% against 53%, which the macros' outline rules out.
+Closed: the specification, interface and review table (R1 to R35, R40 to R42, R50 to R66); the protocol models, with damaged ways; the RTL and its testbench, which pass the sign-off command's design, bench, coverage, mutant, fault, equivalence and gate-level checks; scan, clock trees, routing, the repair stage on the routed layout, fill, GDS and the hand-off views of both databases; setup and hold in both modes at three corners; slew, load and DRC; the power grid and IR drop; the idle power target; the outline at aspect 1.6 within the specification's die area; the kit update and the ECO. Open, in signoff/pending with its figure and cause: the starting utilization, 29.5% against 53%, which the macros' outline rules out.
 
 | Target | Limit | Base database | ECO database (updated kit) | Run |
 | --- | --- | --- | --- | --- |
