@@ -8,7 +8,7 @@ The picture is the closed base layout, drawn by `make layout-picture PICTURE_STA
 
 ## Status
 
-**Release 1.2.1 is commit 0e86723.** It mends the two faults of the bench that held the 1.2 GHz grade open and adds the bench targets that check the mends; the RTL, the release 1.1 patch of the design, the flow, the constraints and the four layouts are those of release 1.2. `make signoff` from a clean clone of 0e86723 rebuilt the four databases with the DEF checksums of their records (base 34a951ba, kit-update 8e62db93, functional ECO 3862abbf, grade 0a345978), gave `SIGNOFF PASS` on all four configurations with the changed bench, its mutants and coverage included, and every own check of the four layouts passed. `signoff run --release` on the grade then gave `SIGNOFF PASS` (31 checks, lock and record included) (runs/release_1_2_1.rst). Later commits change documents and records only.
+**Release 1.2.1 is commit 0e86723.** It mends the two faults of the bench that held the 1.2 GHz grade open and adds the bench targets that check the mends; the RTL, the release 1.1 patch of the design, the flow, the constraints and the four layouts are those of release 1.2. `make signoff` from a clean clone of 0e86723 rebuilt the four databases with the DEF checksums of their records (base 34a951ba, kit-update 8e62db93, functional ECO 3862abbf, grade 0a345978), gave `SIGNOFF PASS` on all four configurations with the changed bench, its mutants and coverage included, and every own check of the four layouts passed. `signoff run --release` on the grade then gave `SIGNOFF PASS` (31 checks, lock and record included) (runs/release_1_2_1.rst). Later commits change documents and records, and mend the project's own random-start comparison (`make gate-start-compare`, a1a4603), which had passed a run whose comparison failed; CI found it, and CI passed 29 of 29 steps with the mend.
 
 The grade is **signed off**. Its gate-level `protocol` run had failed because the bench's clocks began at a random level under the sign-off command's random starts: a clock that began high fell at time 0, the models drew more values from the bench's random stream, every later random delay moved, and one case raced a fixed acknowledge delay against the moved stimulus (doc/design_review.rst, R60 and R61; runs/bench_starts.rst). The clocks are now declared low, and the twelve runs give the same port traces from four random starts on each of the four final netlists (`make gate-start-compare`), so the slice's outputs after a reset do not depend on power-up contents in those runs. `case_line_match_last_entry` and two more protocol cases hold their acknowledges until their checks have run (R61, R64, R65). The release 1.1 bench's bound on the `ERR` flit is the interface's sum at the run's own periods, 16 `clk` periods at 943 ps and 17 at 833 ps (R62), judged at the edge that ends it, where before a flit one cycle late passed (R63). Every run passes over bench seeds 1 to 12 at 943 and 833 ps, on the RTL and on the release 1.1 copy (`make sim-seeds`, `make func-sim-seeds`).
 
