@@ -16,6 +16,7 @@ include eco/eco.mk
 include eco/func/func.mk
 include eco/func/layout.mk
 include flow/fast/fast.mk
+include flow/spare/spare.mk
 
 clean:
 	rm -rf build/*

@@ -6,8 +6,10 @@ FLOW_NETLIST ?= build/synth/sf_slice.v
 FLOW_SDC ?= constraints/sf_slice.sdc
 FLOW_STAMPS := $(FLOW_DIR)/stamps
 PICTURE_TOOL ?= openroad
-# A grade's settings file, read over flow/settings.tcl; the release has none
+# A grade's settings files, read over flow/settings.tcl, and the further scripts
+# that they source; the release has none
 FLOW_SETTINGS_EXTRA ?=
+FLOW_EXTRA_INPUTS ?=
 
 export FLOW_DIR FLOW_THREADS FLOW_NETLIST FLOW_SDC FLOW_SETTINGS_EXTRA
 
@@ -32,7 +34,7 @@ $(FLOW_STAMPS)/$(FLOW_DIR)/%.odb.md5: $(FLOW_DIR)/%.odb FORCE
 
 stamp = $(addprefix $(FLOW_STAMPS)/,$(addsuffix .md5,$(1)))
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/flow.mk tools/mk/layout.mk $(FLOW_SDC) $(FLOW_SETTINGS_EXTRA)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/flow.mk tools/mk/layout.mk $(FLOW_SDC) $(FLOW_SETTINGS_EXTRA) $(FLOW_EXTRA_INPUTS)
 
 # Run one stage script into its log
 define run_stage

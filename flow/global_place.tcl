@@ -10,6 +10,11 @@ if {$place_routability} {
 }
 global_placement {*}$place_options
 
+# Add the spare-cell islands, where a variant plans them
+if {[info exists spare_script]} {
+  source $spare_script
+}
+
 # Stitch the chains on the first placement, then legalize
 source [file dirname [info script]]/scan_stitch.tcl
 detailed_placement

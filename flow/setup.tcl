@@ -2,9 +2,11 @@
 
 source [file dirname [info script]]/settings.tcl
 
-# Read a grade's own settings over the release's, where FLOW_SETTINGS_EXTRA names them
-if {[info exists ::env(FLOW_SETTINGS_EXTRA)] && $::env(FLOW_SETTINGS_EXTRA) ne ""} {
-  source $::env(FLOW_SETTINGS_EXTRA)
+# Read a grade's own settings over the release's, in the order that FLOW_SETTINGS_EXTRA names them
+if {[info exists ::env(FLOW_SETTINGS_EXTRA)]} {
+  foreach extra $::env(FLOW_SETTINGS_EXTRA) {
+    source $extra
+  }
 }
 
 set flow_dir $::env(FLOW_DIR)

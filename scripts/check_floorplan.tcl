@@ -443,6 +443,182 @@ if {$stitched == 0} {
   result chain_balance $balanced [join $spread ", "]
 }
 
+# Check the spare islands against their plan, where one is given
+if {[info exists ::env(CHECK_SPARES)]} {
+  source $::env(CHECK_SPARES)
+  set spare_cells {}
+  foreach inst $cells {
+    if {[string match ${spare_prefix}* [$inst getName]]} { lappend spare_cells $inst }
+  }
+  puts [format "spare cells: %d, %.1f um2 beside the functional cells, %.2f%% of the free core" \
+    [llength $spare_cells] [cell_area $spare_cells] [expr {100.0 * [cell_area $spare_cells] / $free_area}]]
+
+  # Return the centre of a cell in um
+  proc centre_of {inst} {
+    global dbu
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+
+  # Gather the registers and each island's cells
+  set register_points {}
+  foreach inst $scan_flops {
+    if {[string match ${spare_prefix}* [$inst getName]]} continue
+    lappend register_points [list [string map {\\ {}} [$inst getName]] {*}[centre_of $inst]]
+  }
+  set mix_faults {}
+  set place_faults {}
+  set tie_faults {}
+  set chain_faults {}
+  set island_points {}
+  set island_kinds {}
+  foreach island $spare_islands {
+    lassign $island name mix pattern flop_clocks
+    set members {}
+    foreach inst $spare_cells {
+      if {[string match ${spare_prefix}${name}_* [$inst getName]]} { lappend members $inst }
+    }
+
+    # Count the island's masters against its mix, and its ties against its inputs
+    set counts {}
+    set ties {}
+    foreach inst $members {
+      set master_name [[$inst getMaster] getName]
+      if {$master_name eq $spare_tie_master} {
+        lappend ties $inst
+      } else {
+        dict incr counts $master_name
+      }
+    }
+    set planned [dict get $spare_mixes $mix]
+    dict for {master_name count} $planned {
+      set found [expr {[dict exists $counts $master_name] ? [dict get $counts $master_name] : 0}]
+      if {$found != $count} { lappend mix_faults "$name has $found $master_name, planned $count" }
+    }
+    dict for {master_name count} $counts {
+      if {![dict exists $planned $master_name]} { lappend mix_faults "$name has $count $master_name, not in its mix" }
+    }
+
+    # Hold the island's cells around its point, and its point near its unit's registers
+    set xs {}
+    set ys {}
+    foreach inst $members {
+      lassign [centre_of $inst] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $members] == 0} {
+      lappend place_faults "$name has no cells"
+      continue
+    }
+    set island_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set island_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    foreach inst $members x $xs y $ys {
+      if {hypot($x - $island_x, $y - $island_y) > $spare_island_radius} {
+        lappend place_faults [format "%s lies %.1f um from its island" [$inst getName] [expr {hypot($x - $island_x, $y - $island_y)}]]
+      }
+    }
+    set unit_xs {}
+    set unit_ys {}
+    foreach register $register_points {
+      lassign $register register_name x y
+      if {[regexp $pattern $register_name]} {
+        lappend unit_xs $x
+        lappend unit_ys $y
+      }
+    }
+    if {[llength $unit_xs] == 0} {
+      lappend place_faults "$name: no register matches $pattern"
+    } else {
+      set unit_x [lindex [lsort -real $unit_xs] [expr {[llength $unit_xs] / 2}]]
+      set unit_y [lindex [lsort -real $unit_ys] [expr {[llength $unit_ys] / 2}]]
+      set offset [expr {abs($unit_x - $island_x) + abs($unit_y - $island_y)}]
+      if {$offset > $spare_unit_distance} {
+        lappend place_faults [format "%s lies %.1f um from its unit's registers" $name $offset]
+      }
+    }
+    dict set island_points $name [list $island_x $island_y]
+    dict set island_kinds $name [dict keys $counts]
+
+    # Check that every spare input is tied low by a tie of the island, and every gate output is open
+    foreach inst $members {
+      set master_name [[$inst getMaster] getName]
+      if {$master_name eq $spare_tie_master} {
+        set net [[$inst findITerm L] getNet]
+        set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+        if {$loads > $spare_tie_fanout} { lappend tie_faults "[$inst getName] ties $loads inputs" }
+        continue
+      }
+      set is_flop [regexp {^SDF} $master_name]
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} {
+          if {!$is_flop && $net ne "NULL" && [llength [$net getITerms]] > 1} { lappend tie_faults "[$inst getName]/$pin drives a load" }
+          continue
+        }
+        if {$is_flop && $pin in {SI SE CLK}} continue
+        lassign [expr {$net eq "NULL" ? {} : [net_driver $net]}] kind driver
+        if {$kind ne "pin" || [[[$driver getInst] getMaster] getName] ne $spare_tie_master
+            || ![string match ${spare_prefix}${name}_* [[$driver getInst] getName]]} {
+          lappend tie_faults "[$inst getName]/$pin is not tied by its island"
+        }
+      }
+
+      # Check that each spare flop is clocked from its domain's port and sits in a chain
+      if {$is_flop} {
+        lassign [trace_source [[$inst findITerm CLK] getNet]] kind object
+        if {$kind ne "port" || $object ni $flop_clocks} { lappend chain_faults "[$inst getName] is clocked from $kind $object" }
+        set enable [[$inst findITerm SE] getNet]
+        if {$enable eq "NULL" || [lindex [trace_source $enable] 1] ne "scan_en"} { lappend chain_faults "[$inst getName] has no scan enable" }
+        set scan_input [[$inst findITerm SI] getNet]
+        set scan_output [[$inst findITerm QN] getNet]
+        if {$scan_input eq "NULL" || $scan_output eq "NULL" || [llength [scan_loads $scan_output]] != 1} {
+          lappend chain_faults "[$inst getName] is not stitched"
+        }
+      }
+    }
+  }
+  result spare_mix [expr {[llength $mix_faults] == 0}] \
+    "[llength $spare_islands] islands, [llength $mix_faults] faults [lrange $mix_faults 0 3]"
+  result spare_places [expr {[llength $place_faults] == 0}] "[llength $place_faults] faults [lrange $place_faults 0 3]"
+  result spare_ties [expr {[llength $tie_faults] == 0}] "[llength $tie_faults] faults [lrange $tie_faults 0 3]"
+  result spare_chains [expr {[llength $chain_faults] == 0}] "[llength $chain_faults] faults [lrange $chain_faults 0 3]"
+
+  # Measure the reach: each register to the nearest island with a spare flop, each cell to the nearest island with each gate
+  set reach_kinds [lsort -unique [concat {*}[dict values $island_kinds]]]
+  set reach_faults {}
+  foreach kind $reach_kinds {
+    set points {}
+    dict for {name kinds} $island_kinds {
+      if {$kind in $kinds} { lappend points [dict get $island_points $name] }
+    }
+    set targets [expr {[regexp {^SDF} $kind] ? $scan_flops : $cells}]
+    set furthest 0.0
+    set furthest_at {}
+    foreach inst $targets {
+      if {[string match ${spare_prefix}* [$inst getName]]} continue
+      lassign [centre_of $inst] x y
+      set nearest {}
+      foreach point $points {
+        lassign $point island_x island_y
+        set distance [expr {abs($x - $island_x) + abs($y - $island_y)}]
+        if {$nearest eq {} || $distance < $nearest} { set nearest $distance }
+      }
+      if {$nearest > $furthest} {
+        set furthest $nearest
+        set furthest_at [$inst getName]
+      }
+    }
+    puts [format "spare reach %-22s %2d islands, furthest %s %.1f um" $kind [llength $points] \
+      [expr {[regexp {^SDF} $kind] ? "register" : "cell"}] $furthest]
+    if {$furthest > $spare_reach_max} { lappend reach_faults [format "%s %.1f um at %s" $kind $furthest $furthest_at] }
+  }
+  result spare_reach [expr {[llength $reach_kinds] > 0 && [llength $reach_faults] == 0}] \
+    "[llength $reach_kinds] spare types, at most $spare_reach_max um, [llength $reach_faults] faults [lrange $reach_faults 0 2]"
+}
+
 if {$failures > 0} {
   puts "FLOORPLAN CHECK FAIL: $failures checks failed"
   exit 1
