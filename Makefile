@@ -17,6 +17,7 @@ include eco/func/func.mk
 include eco/func/layout.mk
 include flow/fast/fast.mk
 include flow/spare/spare.mk
+include eco/metal/layout.mk
 
 clean:
 	rm -rf build/*

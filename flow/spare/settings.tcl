@@ -30,11 +30,23 @@ set spare_mixes {
     BUFx2_ASAP7_75t_L 2
     NAND2x1_ASAP7_75t_L 6
     NOR2x1_ASAP7_75t_L 6
-    AO21x1_ASAP7_75t_L 10
+    AO21x1_ASAP7_75t_L 16
     OA21x2_ASAP7_75t_L 4
-    AO22x1_ASAP7_75t_L 8
+    AO22x1_ASAP7_75t_L 4
     XOR2x1_ASAP7_75t_L 2
     TIEHIx1_ASAP7_75t_L 2
+  }
+  way {
+    SDFHx1_ASAP7_75t_L 4
+    INVx1_ASAP7_75t_L 4
+    BUFx2_ASAP7_75t_L 2
+    NAND2x1_ASAP7_75t_L 4
+    NOR2x1_ASAP7_75t_L 4
+    AO21x1_ASAP7_75t_L 16
+    OA21x2_ASAP7_75t_L 16
+    AO22x1_ASAP7_75t_L 2
+    XOR2x1_ASAP7_75t_L 2
+    TIEHIx1_ASAP7_75t_L 1
   }
 }
 
@@ -52,7 +64,7 @@ set spare_islands {
   {cluster_port_1 unit {^g_port\[1\]\.} clk}
   {cluster_port_2 unit {^g_port\[2\]\.} clk}
   {cluster_port_3 unit {^g_port\[3\]\.} clk}
-  {pipeline unit {^u_pipe\.(?!g_way\[)} clk}
+  {pipeline way {^u_pipe\.(?!g_way\[)} clk}
   {ingress unit {^u_ingress\.} clk}
   {tracker unit {^u_tracker\.} clk}
   {configuration register {^u_config\.} clk}

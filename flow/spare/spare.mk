@@ -3,7 +3,7 @@
 # The grade's netlist, constraints, outline, pins, macros and grid, with spare
 # islands placed after global placement. The grade's own folder is untouched.
 
-SPARE_DIR := build/spare
+SPARE_DIR ?= build/spare
 SPARE_FLOW := $(SPARE_DIR)/flow
 SPARE_SETTINGS := flow/fast/settings.tcl flow/spare/settings.tcl
 SPARE_THREADS ?= 8

@@ -1,0 +1,57 @@
+# Metal-only ECO on the spare-cell layout
+
+METAL_ECO_DIR ?= build/metal_eco
+METAL_ECO_START ?= $(SPARE_FLOW)
+METAL_PLAN ?= eco/metal/plan.txt
+METAL_ECO_THREADS ?= 8
+METAL_ECO_STAMPS = $(METAL_ECO_DIR)/stamps
+METAL_KIT = $(FAST_KIT)/platforms/asap7
+METAL_ECO_ENV = FLOW_HOME=$(FAST_KIT) FLOW_DIR=$(METAL_ECO_DIR) FLOW_THREADS=$(METAL_ECO_THREADS) FLOW_SDC=$(FAST_SDC) \
+  FLOW_SETTINGS_EXTRA="$(SPARE_SETTINGS)" FLOW_TRACKS_KIT=$(FAST_TRACKS_KIT) METAL_PLAN=$(METAL_PLAN)
+
+.PHONY: metal-eco metal-eco-gds metal-eco-masks metal-eco-checks metal-eco-handoff metal-eco-picture
+
+$(METAL_ECO_STAMPS)/%.md5: FORCE
+	@mkdir -p $(dir $@)
+	@test -f $* || { echo "missing input $*"; exit 1; }
+	@md5sum $* | cmp -s - $@ || md5sum $* > $@
+
+metal_eco_stamp = $(addprefix $(METAL_ECO_STAMPS)/,$(addsuffix .md5,$(1)))
+
+# Take the routed spare-cell layout with its scan record
+$(METAL_ECO_DIR)/0_start.odb: $(call metal_eco_stamp,$(METAL_ECO_START)/final.odb $(METAL_ECO_START)/final.def $(METAL_ECO_START)/final.spef $(METAL_ECO_START)/final.gds)
+	@mkdir -p $(METAL_ECO_DIR)/reports
+	cp $(METAL_ECO_START)/final.odb $@
+	cp $(METAL_ECO_START)/final.def $(METAL_ECO_DIR)/0_start.def
+	cp $(METAL_ECO_START)/final.v $(METAL_ECO_DIR)/0_start.v
+	cp $(METAL_ECO_START)/final.spef $(METAL_ECO_DIR)/0_start.spef
+	cp $(METAL_ECO_START)/final.gds $(METAL_ECO_DIR)/0_start.gds
+	cp $(METAL_ECO_START)/reports/scan_chains.txt $(METAL_ECO_DIR)/reports/scan_chains.txt
+
+# Reconnect the spare cells of the plan and route their nets again
+metal-eco: $(METAL_ECO_DIR)/final.odb
+$(METAL_ECO_DIR)/final.odb: $(METAL_ECO_DIR)/0_start.odb $(call metal_eco_stamp,eco/metal/eco.tcl eco/metal/layout.mk $(METAL_PLAN) \
+  flow/setup.tcl flow/settings.tcl flow/corners.tcl $(SPARE_SETTINGS) $(FAST_SDC))
+	@mkdir -p $(METAL_ECO_DIR)/logs
+	@echo "metal eco on $(METAL_ECO_START)/final.odb with $(METAL_PLAN), log $(METAL_ECO_DIR)/logs/eco.log"
+	@$(METAL_ECO_ENV) $(ROUTER_RUN) eco/metal/eco.tcl > $(METAL_ECO_DIR)/logs/eco.log 2>&1 \
+	  || { tail -30 $(METAL_ECO_DIR)/logs/eco.log; echo "metal eco failed, log $(METAL_ECO_DIR)/logs/eco.log"; rm -f $@; exit 1; }
+	@grep -h "^metal eco: [0-9]\|^WNS\|^TNS\|^cells:\|^router violations\|^antenna\|^supply" $(METAL_ECO_DIR)/logs/eco.log
+
+# Merge the cells' layouts into the ECO's DEF
+metal-eco-gds: $(METAL_ECO_DIR)/final.gds
+$(METAL_ECO_DIR)/final.gds: $(METAL_ECO_DIR)/final.odb scripts/gds_merge.py
+	@echo "GDS merge of $(METAL_ECO_DIR)/final.def"
+	@$(GDS_MERGE) -rd design=$(METAL_ECO_DIR)/final.def -rd out=$@ -rd tech=$(METAL_KIT)/KLayout/asap7.lyt \
+	  -rd lefs="$(METAL_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(METAL_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(METAL_KIT)/lef/fakeram7_2048x39.lef" \
+	  -rd cells="$(foreach vt,R L SL,$(METAL_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  > $(METAL_ECO_DIR)/logs/gds.log 2>&1 || { tail -20 $(METAL_ECO_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@grep -h "^vias\|^cells\|^pins\|^wrote" $(METAL_ECO_DIR)/logs/gds.log
+
+# List the mask layers that the ECO changes, which may only be metal and via layers
+metal-eco-masks: $(METAL_ECO_DIR)/final.gds
+	@echo "comparing $(METAL_ECO_DIR)/0_start.gds with $(METAL_ECO_DIR)/final.gds layer by layer"
+	@klayout -zz -r scripts/gds_mask_diff.py -rd before=$(METAL_ECO_DIR)/0_start.gds -rd after=$(METAL_ECO_DIR)/final.gds \
+	  -rd layers=$(METAL_KIT)/KLayout/asap7.lyp -rd report=$(METAL_ECO_DIR)/reports/mask_layers.txt -rd allowed='^(M[1-9]|V[1-8]) ' \
+	  | tee $(METAL_ECO_DIR)/logs/mask_layers.log | tail -25
+	@grep -q "^gds_mask_diff: PASS" $(METAL_ECO_DIR)/logs/mask_layers.log || { echo "FAIL metal-eco-masks"; exit 1; }
