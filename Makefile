@@ -16,6 +16,7 @@ include eco/eco.mk
 include eco/func/func.mk
 include eco/func/layout.mk
 include flow/fast/fast.mk
+include eco/metal/metal.mk
 
 clean:
 	rm -rf build/*
