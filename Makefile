@@ -23,19 +23,29 @@ include eco/metal/layout.mk
 clean:
 	rm -rf build/*
 
-# Rebuild every result to the GDS, both ECOs and the 1.2 GHz grade included,
-# then run the sign-off command on the four layouts and the own checks
+# Rebuild every result to the GDS, the ECOs, the 1.2 GHz grade, its spare-cell
+# variant and the metal-only ECO included, then run the sign-off command on
+# the six layouts and the own checks
+# SIGNOFF_JOBS runs that many configurations side by side, each on
+# SIGNOFF_CORES cores; every run's verdict is kept in build/signoff/NAME.status.
 SIGNOFF_CORES ?= 8
+SIGNOFF_JOBS ?= 1
+SIGNOFF_CONFIGS = sf_slice sf_slice_eco sf_slice_func_eco sf_slice_fast sf_slice_spare sf_slice_metal_eco
+
+.PHONY: signoff-runs $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds handoff
 	$(MAKE) func-eco-gds func-eco-banned
 	$(MAKE) fast-json fast-gds
+	$(MAKE) spare-gds metal-json metal-synth metal-eco-gds
 	@status=0; \
-	signoff run signoff/sf_slice.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	signoff run signoff/sf_slice_eco.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	signoff run signoff/sf_slice_func_eco.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	signoff run signoff/sf_slice_fast.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(MAKE) -j $(SIGNOFF_JOBS) signoff-runs || status=1; \
+	for name in $(SIGNOFF_CONFIGS); do \
+	  echo "$$name: $$(cat build/signoff/$$name.status 2>/dev/null || echo 'no verdict')"; \
+	  grep -qx "exit 0" build/signoff/$$name.status 2>/dev/null || status=1; \
+	done; \
 	$(MAKE) check-floorplan CHECK_STAGE=9_eco || status=1; \
 	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) check-xprop || status=1; \
@@ -45,4 +55,15 @@ signoff:
 	$(MAKE) eco-checks eco-banned eco-power-table || status=1; \
 	$(MAKE) func-eco-checks || status=1; \
 	$(MAKE) fast-checks || status=1; \
+	$(MAKE) spare-checks || status=1; \
+	$(MAKE) metal-eco-checks || status=1; \
 	exit $$status
+
+# Run the sign-off command on one configuration with --record, its log and exit status kept
+signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+$(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
+	@mkdir -p build/signoff
+	@rm -f build/signoff/$*.status
+	@echo "signoff run signoff/$*.toml, log build/signoff/$*.log"
+	@signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --record > build/signoff/$*.log 2>&1; \
+	  echo "exit $$?" > build/signoff/$*.status; tail -1 build/signoff/$*.log

@@ -177,6 +177,94 @@ Barred cells
 ------------
 
 Every stage marks as not to be used the drives below 1x (``*x1p*`` and ``*xp*``), which the stock flow bars, and RVT logic (taps and fill aside), which timing-driven placement otherwise brought in. The floorplan check fails if one is placed. The base layout is built on the installed kit, so SLVT flip-flops, latches and clock gates are allowed there. The kit update bans them, and every ``xp33`` cell, later, and the ECO replaces what the base layout holds.
+Spare cells
+-----------
+
+The spare-cell variant of the 1.2 GHz grade (``sf_slice_spare``) carries islands of unused cells, so that a late functional fix costs metal masks only. Its sources, constraints, outline, pins, macros and grid are the grade's. ``flow/spare/settings.tcl`` holds the plan and ``flow/spare/islands.tcl`` places it after global placement, before the scan chains are stitched.
+
+Each island serves the unit whose registers it sits beside. The script finds a unit's registers by name (``u_config.*`` for the configuration block, ``u_pipe.g_way[8]`` and ``[9]`` for the cluster-0 way bank, and so on), takes the median of their places as the island's point, and moves the point out of any macro's halo to the nearer side. The cells are set down around the point eight to a row and legalized with the rest. The way-bank islands follow ``channel_ways``, one for each channel and tier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Unit
+     - Mix
+   * - ``cluster_port_0`` to ``cluster_port_3``
+     - the four cluster ports (``g_port[N]``)
+     - unit
+   * - ``way_bank_1_north`` to ``way_bank_4_south``
+     - the way banks of each channel and tier, eight islands
+     - unit
+   * - ``pipeline``
+     - the filter pipeline's shared registers (``u_pipe`` outside the way banks)
+     - way
+   * - ``ingress``, ``tracker``, ``back_invalidation``
+     - ingress, the tracker and the back-invalidation unit
+     - unit
+   * - ``configuration``, ``scrub``
+     - the configuration registers and the scrub and flush walker
+     - register
+   * - ``link``
+     - the flit link in the south strip, with two spare flops on ``fclk`` and two on ``clk``
+     - unit
+
+The mix follows the late fixes that a unit can need. A register bit with its enable and read-back takes a scan flop, a hold multiplexer and a term in the read multiplexer. A changed decode or compare term takes a NAND2 or NOR2 for each added literal, an XOR2 for each compared bit, or an AO21 or OA21 to OR or AND a term into an existing signal. A polarity takes an inverter. A buffer isolates a tap on a critical net from a long wire to the island. The library has no two-input multiplexer, so AO22 with an inverter on the select stands in for one. The unit mix covers a register of up to four bits, or a changed term of up to four literals, with a polarity and a buffer beside it. The configuration and scrub registers are fields of up to 24 bits, and a changed write rule of a 16-bit field costs a gate a bit, so the register mix has 16 AO21. The pipeline's way vectors from P4 to P6 are 16 bits wide, and a changed term in one of them costs a gate a way in either sense, so the way mix has 16 AO21 and 16 OA21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (all LVT)
+     - Unit mix
+     - Register mix
+     - Way mix
+   * - ``SDFHx1`` scan flip-flop
+     - 4
+     - 8
+     - 4
+   * - ``INVx1``
+     - 4
+     - 6
+     - 4
+   * - ``BUFx2``
+     - 2
+     - 2
+     - 2
+   * - ``NAND2x1``, ``NOR2x1``
+     - 4 each
+     - 6 each
+     - 4 each
+   * - ``AO21x1``
+     - 4
+     - 16
+     - 16
+   * - ``OA21x2``
+     - 2
+     - 4
+     - 16
+   * - ``AO22x1``
+     - 2
+     - 4
+     - 2
+   * - ``XOR2x1``
+     - 2
+     - 2
+     - 2
+   * - ``TIEHIx1``
+     - 1
+     - 2
+     - 1
+   * - Cells, ties aside
+     - 29
+     - 56
+     - 55
+
+Every input of a spare is tied low by a ``TIELOx1`` of its island, twelve inputs at most to a tie, and every output is left open. The ties count as the island's spare constants, and a ``TIEHIx1`` gives a constant one. The 16 unit islands, two register islands and one way island hold 631 spares and 112 ties, 743 cells and 84.4 um2 in all, 0.38% of the free core. The starting utilization miss is still the figure of the functional cells (29.7%), and the spares are reported beside it.
+
+Spare flip-flops are ``SDFHx1`` on their domain's clock port, ahead of the tree, with ``SE`` on the ``scan_en`` leaf net of the unit's nearest register. They are stitched into the chains of their domain with the other flops, so the chains stay within one flop of each other, and a flop that a later fix takes stays in full scan. The spare gates and ties, and the tie nets, are kept out of optimization (``setDoNotTouch``). The spare flops stay free, because the tree builder stops on a flop that may not be touched, and the floorplan check shows that repair left every one of them at its master.
+
+The floorplan check holds the islands to the plan when ``CHECK_SPARES`` names it: each island's mix, every cell within 8 um of its island's middle and the middle within 12 um of the median of its unit's registers, every input tied by its island and every gate output open, each spare flop clocked from its domain's port with a scan enable and stitched, and the reach. The reach is measured from every register to the nearest island with a spare flop, and from every cell to the nearest island with each spare gate type, as the distance along x and y. On the layout of the spare-cell variant the furthest register is 119.4 um from a spare flop and the furthest cell, a port buffer at the north-west corner, 130.6 um from each gate type. The check holds both at 135 um, so that a layout that loses or moves an island fails. ``make spare-floorplan-cases`` shows it failing on a plan with one NAND2 more an island than the layout holds, and on a reach of 10 um.
+
 Running the flow
 ----------------
 

@@ -446,6 +446,19 @@ if {$stitched == 0} {
 # Check the spare islands against their plan, where one is given
 if {[info exists ::env(CHECK_SPARES)]} {
   source $::env(CHECK_SPARES)
+
+  # Read the spares that an ECO plan takes, the first field of each line
+  set taken {}
+  if {[info exists ::env(CHECK_SPARES_TAKEN)]} {
+    set handle [open $::env(CHECK_SPARES_TAKEN)]
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^\s*(#|$)} $line]} continue
+      regexp {^\s*(\S+)} $line -> cell_name
+      dict set taken $cell_name 1
+    }
+    close $handle
+    puts "spare cells taken by $::env(CHECK_SPARES_TAKEN): [dict size $taken]"
+  }
   set spare_cells {}
   foreach inst $cells {
     if {[string match ${spare_prefix}* [$inst getName]]} { lappend spare_cells $inst }
@@ -541,8 +554,10 @@ if {[info exists ::env(CHECK_SPARES)]} {
     dict set island_kinds $name [dict keys $counts]
 
     # Check that every spare input is tied low by a tie of the island, and every gate output is open
+    # A spare that an ECO took keeps only its chain.
     foreach inst $members {
       set master_name [[$inst getMaster] getName]
+      set is_taken [dict exists $taken [string map {\\ {}} [$inst getName]]]
       if {$master_name eq $spare_tie_master} {
         set net [[$inst findITerm L] getNet]
         set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
@@ -554,6 +569,7 @@ if {[info exists ::env(CHECK_SPARES)]} {
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {$is_taken && !($is_flop && $pin in {SI SE CLK QN})} continue
         if {[$iterm isOutputSignal]} {
           if {!$is_flop && $net ne "NULL" && [llength [$net getITerms]] > 1} { lappend tie_faults "[$inst getName]/$pin drives a load" }
           continue

@@ -2,6 +2,10 @@
 #
 # Usage: klayout -zz -r scripts/gds_mask_diff.py -rd before=A.gds -rd after=B.gds
 #          -rd layers=KIT.lyp -rd report=OUT.txt -rd allowed=REGEX
+#
+# The layouts are compared by hierarchy: the top cell's own shapes layer by
+# layer, its instances by cell and placement, and every cell's own shapes.
+# A changed instance counts against every layer that its cell draws.
 
 import re
 import sys
@@ -26,45 +30,102 @@ def load(path):
     layout.read(path)
     tops = layout.top_cells()
     if len(tops) != 1:
-        sys.exit(f"gds_mask_diff: {path} has {len(tops)} top cells")
+        sys.exit(f"gds_mask_diff: FAIL {path} has {len(tops)} top cells")
     return layout, tops[0]
+
+
+def own_shapes(layout, cell):
+    shapes = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        region = db.Region(cell.shapes(index))
+        if not region.is_empty():
+            shapes[(info.layer, info.datatype)] = region
+    return shapes
+
+
+def drawn_layers(layout, cell, memo):
+    if cell.cell_index() in memo:
+        return memo[cell.cell_index()]
+    layers = set(own_shapes(layout, cell).keys())
+    for child in cell.each_child_cell():
+        layers |= drawn_layers(layout, layout.cell(child), memo)
+    memo[cell.cell_index()] = layers
+    return layers
+
+
+def instances(layout, top):
+    placed = {}
+    for inst in top.each_inst():
+        key = (inst.cell.name, str(inst.dcplx_trans), inst.na, inst.nb)
+        placed[key] = placed.get(key, 0) + 1
+    return placed
 
 
 before, before_top = load(before_path)
 after, after_top = load(after_path)
 print(f"gds_mask_diff: {before_path} ({before_top.name}) against {after_path} ({after_top.name})")
 if before.dbu != after.dbu:
-    sys.exit(f"gds_mask_diff: database units differ ({before.dbu}, {after.dbu})")
+    sys.exit(f"gds_mask_diff: FAIL database units differ ({before.dbu}, {after.dbu})")
+differences = {}
 
-# Compare every layer that either layout draws, flattened
-keys = set()
-for layout in (before, after):
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        keys.add((info.layer, info.datatype))
+# Compare the top cell's own shapes layer by layer
+before_shapes = own_shapes(before, before_top)
+after_shapes = own_shapes(after, after_top)
+for key in sorted(set(before_shapes) | set(after_shapes)):
+    difference = before_shapes.get(key, db.Region()) ^ after_shapes.get(key, db.Region())
+    if not difference.is_empty():
+        differences.setdefault(key, []).append(f"{difference.count()} polygons of the top cell")
+print(f"gds_mask_diff: top cell shapes compared on {len(set(before_shapes) | set(after_shapes))} layers")
+
+# Compare the placed instances, and charge each changed one to its cell's layers
+before_placed = instances(before, before_top)
+after_placed = instances(after, after_top)
+changed = {}
+for key in set(before_placed) | set(after_placed):
+    if before_placed.get(key, 0) != after_placed.get(key, 0):
+        changed[key[0]] = changed.get(key[0], 0) + 1
+print(f"gds_mask_diff: {sum(before_placed.values())} and {sum(after_placed.values())} instances, {sum(changed.values())} placements differ")
+memo_before = {}
+memo_after = {}
+for cell_name, count in sorted(changed.items()):
+    layers = set()
+    for layout, memo in ((before, memo_before), (after, memo_after)):
+        cell = layout.cell(cell_name)
+        if cell is not None:
+            layers |= drawn_layers(layout, cell, memo)
+    for key in layers:
+        differences.setdefault(key, []).append(f"{count} placements of {cell_name}")
+
+# Compare every cell that both layouts hold, by its own shapes
+compared = 0
+for cell in before.each_cell():
+    if cell.cell_index() == before_top.cell_index():
+        continue
+    twin = after.cell(cell.name)
+    if twin is None:
+        continue
+    compared += 1
+    one = own_shapes(before, cell)
+    two = own_shapes(after, twin)
+    for key in set(one) | set(two):
+        if not (one.get(key, db.Region()) ^ two.get(key, db.Region())).is_empty():
+            differences.setdefault(key, []).append(f"cell {cell.name}")
+print(f"gds_mask_diff: {compared} cells compared by their own shapes")
+
+# Report each layer that differs, and fail on any outside the allowed ones
 rows = []
 faults = 0
-for layer, datatype in sorted(keys):
-    regions = []
-    for layout, top in ((before, before_top), (after, after_top)):
-        index = layout.find_layer(layer, datatype)
-        region = db.Region()
-        if index is not None:
-            region = db.Region(top.begin_shapes_rec(index))
-        regions.append(region)
-    difference = regions[0] ^ regions[1]
-    name = names.get((layer, datatype), "unnamed")
-    count = difference.count()
-    if count == 0:
-        continue
+for key in sorted(differences):
+    name = names.get(key, "unnamed")
     ok = bool(allowed.match(name))
     if not ok:
         faults += 1
-    rows.append(f"{layer}/{datatype} {name}: {count} differing polygons, {regions[0].count()} before, {regions[1].count()} after{'' if ok else ' NOT ALLOWED'}")
+    causes = differences[key]
+    rows.append(f"{key[0]}/{key[1]} {name}: {'; '.join(causes[:3])}{' and more' if len(causes) > 3 else ''}{'' if ok else ' NOT ALLOWED'}")
     print(rows[-1])
-
 with open(report_path, "w") as handle:
-    handle.write(f"# layers that differ between {before_path} and {after_path}\n")
+    handle.write(f"# layers that differ between {before_path} and {after_path}, written by scripts/gds_mask_diff.py\n")
     for row in rows:
         handle.write(row + "\n")
 print(f"gds_mask_diff: {len(rows)} layers differ, {faults} outside {allowed.pattern}")

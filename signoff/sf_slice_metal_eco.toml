@@ -81,6 +81,23 @@ keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
 reason = "the lock is made by reconnecting spare cells, so that only metal and via masks change"
 
+# The ECO adds, removes, resizes and moves no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 # A locked write that clears a disable bit, which the lock run must catch
 [[fault]]
 patch = "tests/faults/no_way_lock.patch"

@@ -56,7 +56,7 @@ proc signal_tree {net} {
 # cell at wire_cost_ps_um, the cost seen on the first trial, where a
 # register's own output that took a 100 um wire lost 80 ps on its other
 # paths while a hold buffer on the same signal had 670 ps to spare.
-set wire_cost_ps_um 0.8
+set wire_cost_ps_um 1.2
 proc nearest_signal {net positive cell} {
   global wire_cost_ps_um dbu
   lassign [$cell getLocation] cell_x cell_y

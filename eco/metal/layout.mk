@@ -9,7 +9,7 @@ METAL_KIT = $(FAST_KIT)/platforms/asap7
 METAL_ECO_ENV = FLOW_HOME=$(FAST_KIT) FLOW_DIR=$(METAL_ECO_DIR) FLOW_THREADS=$(METAL_ECO_THREADS) FLOW_SDC=$(FAST_SDC) \
   FLOW_SETTINGS_EXTRA="$(SPARE_SETTINGS)" FLOW_TRACKS_KIT=$(FAST_TRACKS_KIT) METAL_PLAN=$(METAL_PLAN)
 
-.PHONY: metal-eco metal-eco-gds metal-eco-masks metal-eco-checks metal-eco-handoff metal-eco-picture
+.PHONY: metal-eco metal-eco-gds metal-eco-masks metal-eco-equiv metal-eco-checks metal-eco-handoff metal-eco-picture
 
 $(METAL_ECO_STAMPS)/%.md5: FORCE
 	@mkdir -p $(dir $@)
@@ -55,3 +55,65 @@ metal-eco-masks: $(METAL_ECO_DIR)/final.gds
 	  -rd layers=$(METAL_KIT)/KLayout/asap7.lyp -rd report=$(METAL_ECO_DIR)/reports/mask_layers.txt -rd allowed='^(M[1-9]|V[1-8]) ' \
 	  | tee $(METAL_ECO_DIR)/logs/mask_layers.log | tail -25
 	@grep -q "^gds_mask_diff: PASS" $(METAL_ECO_DIR)/logs/mask_layers.log || { echo "FAIL metal-eco-masks"; exit 1; }
+
+# Prove the ECO's netlist equal to the patched RTL
+METAL_EQUIV_WALL_S ?= 1800
+metal-eco-equiv: $(METAL_ECO_DIR)/final.odb $(METAL_SYNTH_DONE)
+	$(MAKE) equiv EQUIV_NETLIST=$(METAL_ECO_DIR)/final.v EQUIV_NAME=$(notdir $(METAL_ECO_DIR)) \
+	  EQUIV_STAGES=$(METAL_SYNTH_DIR)/stages DESIGN_FILES="$(METAL_DESIGN_FILES)" SYNTH_LIBERTY="$(FAST_SYNTH_LIBERTY)" \
+	  EQUIV_THREADS=8 EQUIV_WALL_S=$(METAL_EQUIV_WALL_S)
+
+# The ECO's own checks on its final layout
+# The floorplan check holds the islands with the plan's spares taken, and the
+# four-state run, the scan shift and the power ratio read the patched RTL and
+# bench at the grade's clock.
+METAL_CHECKS_DIR ?= $(CHECKS_DIR)/metal_eco
+METAL_ECO_ENV_CHECK = FLOW_HOME=$(FAST_KIT) FLOW_DIR=$(METAL_ECO_DIR) FLOW_THREADS=$(METAL_ECO_THREADS) FLOW_SDC=$(FAST_SDC) \
+  FLOW_SETTINGS_EXTRA="$(SPARE_SETTINGS)" FLOW_TRACKS_KIT=$(FAST_TRACKS_KIT)
+
+metal-eco-floorplan-check: $(METAL_ECO_DIR)/final.odb
+	@echo "check-floorplan on $(METAL_ECO_DIR)/final.odb with the spare plan and the spares that $(METAL_PLAN) takes"
+	@$(METAL_ECO_ENV_CHECK) CHECK_DESIGN=$(METAL_ECO_DIR)/final.odb CHECK_SETTINGS=flow/settings.tcl \
+	  CHECK_SPARES=flow/spare/settings.tcl CHECK_SPARES_TAKEN=$(METAL_PLAN) CHECK_START=$(SPARE_FLOW)/reports/outline.txt \
+	  $(ROUTER_RUN) scripts/check_floorplan.tcl
+
+metal-eco-power-ratio: $(METAL_JSON)
+	@$(MAKE) --no-print-directory check-power-ratio POWER_DIR=$(METAL_CHECKS_DIR)/power BENCH_PERIOD=$(METAL_PERIOD_NS) \
+	  BENCH_RTL="$(METAL_DESIGN_FILES) $(METAL_SRC)/sim/fakeram7_2048x39.v" BENCH_FILES="$(METAL_BENCH_FILES)" \
+	  KIT_LIBERTY=$(METAL_KIT)/lib/NLDM POWER_RC=$(METAL_KIT)/setRC.tcl POWER_SDC=$(FAST_SYNTH_SDC) \
+	  POWER_LEF="$(addprefix $(METAL_KIT)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_2048x39.lef)" \
+	  POWER_DEF=$(METAL_ECO_DIR)/final.def POWER_SPEF=$(METAL_ECO_DIR)/final.spef
+
+metal-eco-checks: $(METAL_ECO_DIR)/final.odb $(METAL_JSON)
+	@status=0; \
+	$(MAKE) --no-print-directory metal-eco-floorplan-check || status=1; \
+	$(MAKE) --no-print-directory metal-eco-masks || status=1; \
+	$(MAKE) --no-print-directory metal-eco-masks-case || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(METAL_ECO_DIR)/final.v SCAN_RECORD=$(METAL_ECO_DIR)/reports/scan_chains.txt \
+	  SCAN_DIR=$(METAL_CHECKS_DIR)/scan || status=1; \
+	$(MAKE) --no-print-directory check-xprop XPROP_RTL="$(METAL_DESIGN_FILES) $(METAL_SRC)/sim/fakeram7_2048x39.v" \
+	  XPROP_DIR=$(METAL_CHECKS_DIR)/xprop XPROP_PLUSARGS=+period_ns=$(METAL_PERIOD_NS) || status=1; \
+	$(MAKE) --no-print-directory check-cells CELLS_DESIGN=$(METAL_ECO_DIR)/final.def BANNED_MAX=0 SLVT_MAX_PERCENT=$(FAST_SLVT_MAX_PERCENT) || status=1; \
+	$(MAKE) --no-print-directory metal-eco-power-ratio || status=1; \
+	exit $$status
+
+# The ECO layout's views for chip integration, on the updated kit
+metal-eco-handoff: $(METAL_ECO_DIR)/final.gds
+	$(call handoff_views,$(METAL_ECO_DIR),$(KIT_HOME),$(METAL_ECO_DIR)/handoff,constraints/fast)
+
+metal-eco-picture: $(METAL_ECO_DIR)/final.odb
+	$(MAKE) layout-picture FLOW_DIR=$(METAL_ECO_DIR) FLOW_THREADS=$(METAL_ECO_THREADS) PICTURE_STAGE=final
+
+handoff: metal-eco-handoff
+
+# Show that the layer comparison fails on two layouts whose cells differ: the
+# grade's and the spare-cell variant's
+metal-eco-masks-case: $(METAL_ECO_DIR)/final.gds
+	@echo "bad case: $(FAST_DIR)/flow/final.gds against $(SPARE_FLOW)/final.gds, expecting FAIL"
+	@if klayout -zz -r scripts/gds_mask_diff.py -rd before=$(FAST_DIR)/flow/final.gds -rd after=$(SPARE_FLOW)/final.gds \
+	    -rd layers=$(METAL_KIT)/KLayout/asap7.lyp -rd report=$(METAL_ECO_DIR)/reports/mask_layers_case.txt -rd allowed='^(M[1-9]|V[1-8]) ' \
+	    > $(METAL_ECO_DIR)/logs/mask_layers_case.log 2>&1; then \
+	  echo "the layer comparison passed two layouts with different cells"; exit 1; fi
+	@grep "NOT ALLOWED" $(METAL_ECO_DIR)/logs/mask_layers_case.log | head -5
+	@grep -q "^gds_mask_diff: FAIL" $(METAL_ECO_DIR)/logs/mask_layers_case.log || { tail -5 $(METAL_ECO_DIR)/logs/mask_layers_case.log; exit 1; }
+	@echo "bad case caught"

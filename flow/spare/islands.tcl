@@ -25,11 +25,24 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 
 # Find the clock nets that the spare flops join
+# A domain with a block clock gate gives its spares the gate's output, where
+# its registers are clocked, so that a fix can take a flop on their clock.
 set clock_nets {}
 foreach clock $scan_clocks {
   set net [[$block findBTerm $clock] getNet]
   if {$net eq "NULL"} { flow_fail "clock port $clock has no net" }
+  if {[dict exists $spare_clock_gates $clock]} {
+    set pattern [dict get $spare_clock_gates $clock]
+    set net {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^ICG} [[$inst getMaster] getName]] && [regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+        set net [[$inst findITerm GCLK] getNet]
+      }
+    }
+    if {$net eq {} || $net eq "NULL"} { flow_fail "no clock gate matches $pattern for $clock" }
+  }
   dict set clock_nets $clock $net
+  puts "spare flops on $clock take net [$net getName]"
 }
 set tie_master [$db findMaster $spare_tie_master]
 if {$tie_master eq "NULL"} { flow_fail "no tie master $spare_tie_master" }

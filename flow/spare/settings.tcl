@@ -50,6 +50,9 @@ set spare_mixes {
   }
 }
 
+# Block clock gates whose output clocks the spare flops of a domain
+set spare_clock_gates {clk {^u_active_gate\.}}
+
 # Tie cells that hold the spare inputs low, and the loads on each
 # Each island gets as many as its inputs need at this fanout, and they count
 # as the island's spare constants.
