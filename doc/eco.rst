@@ -260,3 +260,78 @@ The patch of release 1.1 (commit bbd0bd9) changed 38 sinks of the release netlis
    * - Sign-off verdict
      - ``SIGNOFF PASS``, 29 checks
      - ``SIGNOFF PASS``, 30 checks
+
+Metal-only ECO of release 1.3
+-----------------------------
+
+Release 1.3 adds a lock to ``WAY_DISABLE`` (interface specification, Configuration registers) and takes it into the spare-cell layout of the 1.2 GHz grade (``sf_slice_spare``, see the floorplan document, Spare cells) by a metal-only ECO. The ECO reconnects spare cells and their ties and routes the touched nets again. No cell is added, removed, resized or moved, fill included, so only metal and via masks change. ``rtl/``, ``eco/func`` and the released flows stay as they are.
+
+The change is two patches in ``eco/metal`` on the release 1.1 copy of the sources: ``rtl.patch`` and ``bench.patch``. ``make metal-src`` applies them to a copy of ``build/func/src`` in ``build/metal/src``, ``make metal-sim`` runs the testbench on it, and ``make metal-synth`` synthesizes it with the grade's settings at 833 ps.
+
+The patch ahead
+~~~~~~~~~~~~~~~
+
+The patched synthesis has one new register (``u_config.way_disable_lock``) and changes the next state of 33 others: the sixteen ``WAY_DISABLE`` bits, bit 31 of the configuration response, and the sixteen victim picks that P5 registers, because a locked write must also drop a pick of a way that it keeps disabled. Every change is an OR or AND of one new term into the register's present next state, so each is made at the register's D pin, whatever form synthesis gave the present logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Function
+     - Spare cells
+     - Nets
+   * - ``LOCK`` register, next state ``!rst & (LOCK | write & data[31])``
+     - scrub island: ``sdfhx1_0``, ``invx1_0``, ``nor2x1_0``, ``oa21x2_0``
+     - the write select ``_23153_`` and reset ``_12808_`` in the other polarity, ``u_link.rx_data[103]`` QN, new ``eco_lock``, ``eco_lock_write``, ``eco_lock_next``
+   * - ``WAY_DISABLE[k]`` next state OR ``LOCK & !rst & WAY_DISABLE[k]``
+     - scrub island: ``nor2x1_1``, ``ao21x1_0`` to ``ao21x1_15``
+     - ``_12808_``, each bit's true output, its old D net, new ``eco_lock_held`` and one new D net a bit
+   * - Response bit 31 OR ``LOCK`` at address 0 on a read
+     - link island: ``nor2x1_0``, ``ao21x1_0``
+     - address 0 ``_12916_`` in the other polarity, the write bit ``_12908_``, the old D net, new ``eco_lock_read``
+   * - Victim pick of way k AND NOT (``LOCK`` & read in P4 & ``WAY_DISABLE[k]``)
+     - pipeline island: ``nand2x1_0``, ``oa21x2_0`` to ``oa21x2_15``
+     - ``_23187_`` (read in P4), each bit's QN, the old D net, new ``eco_lock_read4_n``
+   * - Isolation of four disable bits with the least slack for the wire to the pipeline
+     - scrub island ``bufx2_0`` and ``bufx2_1``, ingress island ``bufx2_0`` and ``bufx2_1``
+     - QN of bits 2, 6, 14 and 15, four new nets
+
+``eco/metal/plan.txt`` holds this as one line a spare cell, written before the run. Each spare comes from the island nearest the register that it serves. The configuration island sits at the median of all 376 configuration registers, in the south with the counters and the error status, 35 um from the ``WAY_DISABLE`` register, which sits beside the scrub island. The response register sits in the link's strip. The lock therefore takes cells of the scrub, link, ingress and pipeline islands, 44 in all, and none of the configuration island.
+
+The ECO script
+~~~~~~~~~~~~~~
+
+``eco/metal/eco.tcl`` runs on a copy of the spare-cell layout's final database with its extracted parasitics (``build/metal_eco/0_start``). It reads each field of the plan as a plain string, split on white space, never as a Tcl list, and finds instances and nets by name with and without escaped brackets. A net or a register output is matched in either polarity through the buffers and inverters that carry it. Of the copies of the right polarity it takes the one whose driver has the most setup slack once the wire to the spare is charged at 1.2 ps/um, because a register's own output that took a 100 um wire lost 80 ps on its other paths in a trial. The script frees each taken spare and its tie, reconnects the pins, and stops on a new net without exactly one driver and a load. It then compares every instance's master, place, orientation and status with the start and stops on any change, so no cell can be moved or taken back onto a neighbour. Only the touched nets lose their wires and are routed again, globally and in detail. The script stops on a router violation, on a change to any instance or to the supply shapes, and on a timing or antenna miss, and writes the database, DEF, netlist and parasitics. ``reports/metal_eco_nets.txt`` lists the nets that were routed again.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make metal-src``, ``make metal-sim``, ``make metal-sim-seeds``, ``make metal-synth``
+     - the patched copy, its testbench runs over one seed or twelve, and its synthesis at 833 ps
+   * - ``make spare-gds``
+     - the spare-cell layout in ``build/spare/flow``
+   * - ``make metal-eco``, ``make metal-eco-gds``
+     - the ECO into ``build/metal_eco/final.odb``, and its GDS
+   * - ``make metal-eco-masks``, ``make metal-eco-masks-case``
+     - the layers that differ between the two GDS files, in ``build/metal_eco/reports/mask_layers.txt``, which may only be metal and via layers, and the same comparison failing on the grade's layout against the spare-cell one
+   * - ``make metal-eco-checks``
+     - the floorplan check with the spares that the plan takes, the mask comparison and its bad case, the scan shift, the four-state run of the patched RTL, the cell check and the power ratio
+   * - ``make spare-checks``
+     - the same for the spare-cell layout, with the plan's two bad cases
+   * - ``make metal-eco-handoff``, ``make spare-handoff``
+     - the hand-off views of each layout, on the updated kit
+
+Sign-off of the metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/sf_slice_metal_eco.toml`` includes the grade's locked limits, reads the patched copy's description (``build/metal/design.json``) and synthesis netlist, and names the updated kit's corners. Its ``[frozen]`` table starts from the spare-cell layout and keeps ``base_layers`` (the same cells in the same places, fill too), pins, pin order and outline, and lists the supply layers M8, V8 and M9, whose wires, vias and fill must not change. Its goals allow no added, removed, resized or moved cell. The equivalence check proves the final netlist equal to the patched synthesis and the RTL check equal to the patched RTL, with the taken spare flop paired with the lock register. The taken flop stays in its chain, and the scan shift of ``make metal-eco-checks`` shifts it. The ``[[fault]]`` lets a locked write clear a disable bit, which the lock run must catch.
+
+Results of the metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO took 44 spare cells, created 43 nets and routed 134 nets again (33 new D nets, 10 other new nets, 17 tie nets and 74 nets of the layout that gained or lost a pin). The sign-off frozen check counts 157 nets routed again, the router having moved some neighbours. By the flow's own timing the spare-cell layout had setup +36.1 ps at SS and hold +12.8 ps at FF, and the ECO layout +36.0 ps and +12.8 ps. The layers that differ between the two GDS files are M1 to M7 and V1 to V6, 13 masks (M1 only in the landing pads of V1). The base layers, M8, M9, V7 and V8 are unchanged. The sign-off figures stand in the run record *Metal-only ECO of the WAY_DISABLE lock*.

@@ -261,7 +261,7 @@ The mix follows the late fixes that a unit can need. A register bit with its ena
 
 Every input of a spare is tied low by a ``TIELOx1`` of its island, twelve inputs at most to a tie, and every output is left open. The ties count as the island's spare constants, and a ``TIEHIx1`` gives a constant one. The 16 unit islands, two register islands and one way island hold 631 spares and 112 ties, 743 cells and 84.4 um2 in all, 0.38% of the free core. The starting utilization miss is still the figure of the functional cells (29.7%), and the spares are reported beside it.
 
-Spare flip-flops are ``SDFHx1`` on their domain's clock port, ahead of the tree, with ``SE`` on the ``scan_en`` leaf net of the unit's nearest register. They are stitched into the chains of their domain with the other flops, so the chains stay within one flop of each other, and a flop that a later fix takes stays in full scan. The spare gates and ties, and the tie nets, are kept out of optimization (``setDoNotTouch``). The spare flops stay free, because the tree builder stops on a flop that may not be touched, and the floorplan check shows that repair left every one of them at its master.
+Spare flip-flops are ``SDFHx1``. Those of the ``clk`` domain hang on the output of the block clock gate (``u_active_gate``), which clocks that domain's registers, and those of the link's ``fclk`` domain on the ``fclk`` port, ahead of the tree. ``SE`` joins the ``scan_en`` leaf net of the unit's nearest register. They are stitched into the chains of their domain with the other flops, so the chains stay within one flop of each other, and a flop that a later fix takes stays in full scan. The spare gates and ties, and the tie nets, are kept out of optimization (``setDoNotTouch``). The spare flops stay free, because the tree builder stops on a flop that may not be touched, and the floorplan check shows that repair left every one of them at its master.
 
 The floorplan check holds the islands to the plan when ``CHECK_SPARES`` names it: each island's mix, every cell within 8 um of its island's middle and the middle within 12 um of the median of its unit's registers, every input tied by its island and every gate output open, each spare flop clocked from its domain's port with a scan enable and stitched, and the reach. The reach is measured from every register to the nearest island with a spare flop, and from every cell to the nearest island with each spare gate type, as the distance along x and y. On the layout of the spare-cell variant the furthest register is 119.4 um from a spare flop and the furthest cell, a port buffer at the north-west corner, 130.6 um from each gate type. The check holds both at 135 um, so that a layout that loses or moves an island fails. ``make spare-floorplan-cases`` shows it failing on a plan with one NAND2 more an island than the layout holds, and on a reach of 10 um.
 

@@ -101,7 +101,7 @@ max = 0
 # A locked write that clears a disable bit, which the lock run must catch
 [[fault]]
 patch = "tests/faults/no_way_lock.patch"
-fails = "bench:run/test=way_lock"
+fails = "bench:run/test=way_disable"
 
 [[macro]]
 name = "fakeram7_2048x39"
