@@ -78,3 +78,362 @@ diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
        REG_SCRUB_CTRL:
          if (known && data !== expected)
            bench_error($sformatf("SCRUB_CTRL read %h, expected %h", data, expected));
+diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
+--- a/tb/sf_tb.sv
++++ b/tb/sf_tb.sv
+@@ -755,6 +755,7 @@
+     logic [39:0] held [$];
+     logic [39:0] probe [4];
+     int probe_txn [4];
++    int id_first_write;
+     int id_scrub;
+     int id_way;
+     int id_status;
+@@ -763,9 +764,14 @@
+     watchdog_ns = 24000 * clk_period;
+     start_up();
+     cfg_write(REG_SCRUB_CTRL, 32'h0000_1001);
+-    cfg_write(REG_WAY_DISABLE, 32'h0000_0100);
++    cfg_write(REG_WAY_DISABLE, 32'h8000_0100);
+     expect_register(REG_STATUS, 32'h0000_0002, 32'h0000_0002, "STATUS after a way was disabled");
+ 
++    // Lock the disable bits, so that only the reset clears them
++    cfg_write(REG_WAY_DISABLE, 32'h0000_0000);
++    expect_register(REG_WAY_DISABLE, 32'hFFFF_FFFF, 32'h8000_0100, "WAY_DISABLE after a clear under the lock");
++    expect_register(REG_STATUS, 32'h0000_0002, 32'h0000_0002, "STATUS after a clear under the lock");
++
+     // Run traffic
+     $display("[%0t] phase traffic", $time);
+     random_mix(500);
+@@ -791,6 +797,10 @@
+       probe_txn[c] = request(c, c, OP_RD_S, probe[c]);
+     end
+     while (u_link.up) @(negedge clk);
++
++    // The first flit after the link comes up is a write that would leave
++    // the disable bits alone under a lock that the reset failed to clear
++    id_first_write = cfg_write_issue(REG_WAY_DISABLE, 32'h0000_0000);
+     id_scrub = cfg_read_issue(REG_SCRUB_CTRL);
+     id_way = cfg_read_issue(REG_WAY_DISABLE);
+     id_status = cfg_read_issue(REG_STATUS);
+@@ -815,14 +825,18 @@
+       bench_error("link came up before the start-up write could end");
+     if (u_link.first_send_cycle != u_link.first_credit_cycle)
+       bench_error("first flit after the link came up was not sent with the first credit");
++    wait_response(id_first_write);
+     wait_response(id_scrub);
+     wait_response(id_way);
+     wait_response(id_status);
+     wait_response(id_count);
++    if (u_link.response_lost.exists(id_first_write) && u_link.response_lost[id_first_write])
++      bench_error("the first write after rst_n was lost");
+     if (u_link.response_data[id_scrub] !== SCRUB_CTRL_RESET)
+       bench_error($sformatf("SCRUB_CTRL reads %h after rst_n, expected its reset value", u_link.response_data[id_scrub]));
+     if (u_link.response_data[id_way] !== 32'h0)
+-      bench_error($sformatf("WAY_DISABLE reads %h after rst_n, expected zero", u_link.response_data[id_way]));
++      bench_error($sformatf("WAY_DISABLE reads %h after rst_n and a write of zero, expected zero with LOCK clear",
++                            u_link.response_data[id_way]));
+     if (u_link.response_data[id_status][1] !== 1'b0)
+       bench_error("STATUS shows a flush after rst_n");
+     if (u_link.response_data[id_count] > 4)
+@@ -938,13 +952,22 @@
+     logic [31:0] count_early;
+     logic [31:0] count_late;
+     int id_first;
++    int id_first_write;
++    int id_way;
++    int id_status;
+     int ids [16];
+     bit hit;
+     int checked;
+-    watchdog_ns = 60000 * clk_period;
++    longint flush_start;
++    watchdog_ns = 90000 * clk_period;
+     start_up();
+     cfg_write(REG_SCRUB_CTRL, 32'h0000_2001);
+ 
++    // Lock the disable bits with cluster 1 way 0 disabled, and let its flush end
++    cfg_write(REG_WAY_DISABLE, 32'h8000_0004);
++    flush_start = cycle;
++    wait_flush_end(flush_start, SETS * 16);
++
+     // Run traffic
+     $display("[%0t] phase traffic", $time);
+     random_mix(600);
+@@ -961,7 +984,13 @@
+     @(negedge fclk);
+     frst_n <= 0;
+     while (u_link.up) @(negedge fclk);
++
++    // The first flit after the link comes up is a write that would clear the
++    // locked bit
++    id_first_write = cfg_write_issue(REG_WAY_DISABLE, 32'h0000_0000);
+     id_first = cfg_read_issue(REG_SCRUB_CTRL);
++    id_way = cfg_read_issue(REG_WAY_DISABLE);
++    id_status = cfg_read_issue(REG_STATUS);
+     fcycles(12);
+     frst_n <= 1;
+     frst_rise_time = $realtime;
+@@ -971,10 +1000,20 @@
+     $display("[%0t] link up %0.1f ns after frst_n rose", $time, $realtime - frst_rise_time);
+     if (u_link.first_send_cycle != u_link.first_credit_cycle)
+       bench_error("first flit after the link came up was not sent with the first credit");
++    wait_response(id_first_write);
+     wait_response(id_first);
++    wait_response(id_way);
++    wait_response(id_status);
++    if (u_link.response_lost.exists(id_first_write) && u_link.response_lost[id_first_write])
++      bench_error("the first write after frst_n was lost");
+     if (u_link.response_data[id_first] !== 32'h0000_2001)
+       bench_error($sformatf("SCRUB_CTRL reads %h after frst_n, expected the value written before",
+                             u_link.response_data[id_first]));
++    if (u_link.response_data[id_way] !== 32'h8000_0004)
++      bench_error($sformatf("WAY_DISABLE reads %h after frst_n and a clear, expected 80000004 as locked before",
++                            u_link.response_data[id_way]));
++    if (u_link.response_data[id_status][1] !== 1'b0)
++      bench_error("STATUS shows a flush after frst_n and a write that changed nothing");
+     cycles(800);
+     cfg_read(REG_CNT_REQ, count_late);
+     if (count_late < count_early)
+@@ -2667,7 +2706,7 @@
+     logic [39:0] full_set [$];
+     int kept;
+     int flush_cycles;
+-    watchdog_ns = 130000 * clk_period;
++    watchdog_ns = 230000 * clk_period;
+ 
+     // Keep the slice bits nonzero, or a flush INV formed without them would pass
+     if (slice_bits == 3'd0) slice_bits = 3'd5;
+@@ -2769,6 +2808,196 @@
+     disable_window(0, DISABLE_TRIES);
+     disable_window(1, DISABLE_TRIES);
+ 
++    // Lock the disable bits, and write them under the lock
++    lock_and_clear();
++    flushes_under_lock();
++    lock_beside_waiting_read();
++  endtask
++
++  // WAY_DISABLE lock
++
++  // Poll STATUS until the flush that a write started at cycle start ends, and
++  // fail one that ends before shortest or runs past longest cycles
++  task automatic lock_flush_time(string label, longint start, int shortest, int longest);
++    logic [31:0] data;
++    int took;
++    data = 32'h2;
++    while (data[1] && errors == 0 && cycle - start <= longint'(longest)) cfg_read(REG_STATUS, data);
++    took = int'(cycle - start);
++    if (data[1])
++      bench_error($sformatf("%s: flush still running %0d cycles after its write, bound %0d", label, took, longest));
++    else if (took < shortest)
++      bench_error($sformatf("%s: flush ended %0d cycles after its write, expected at least %0d", label, took, shortest));
++    else
++      $display("[%0t] %s: flush seen to end %0d cycles after its write, within %0d to %0d", $time, label, took, shortest,
++               longest);
++    u_ref.flush_settled();
++  endtask
++
++  // Check that STATUS bit 1 stays low over a few hundred cycles
++  task automatic expect_no_flush(string label);
++    for (int n = 0; n < 3 && errors == 0; n++) begin
++      expect_register(REG_STATUS, 32'h0000_0002, 32'h0, label);
++      cycles(100);
++    end
++  endtask
++
++  // Lock the disable bits with cluster 0 way 0 disabled, then try to clear
++  // it. The bit must stay, no flush may start, and cluster 0 must keep one
++  // line of a set in traffic.
++  task automatic lock_and_clear();
++    longint flush_start;
++    logic [39:0] p;
++    logic [39:0] q;
++    $display("[%0t] phase lock", $time);
++    cfg_write(REG_SCRUB_CTRL, 32'h0000_1000);
++    expect_register(REG_WAY_DISABLE, 32'hFFFF_FFFF, 32'h0, "WAY_DISABLE before the lock");
++    cfg_write(REG_WAY_DISABLE, 32'h8000_0001);
++    flush_start = cycle;
++    expect_register(REG_WAY_DISABLE, 32'hFFFF_FFFF, 32'h8000_0001, "WAY_DISABLE after the locking write");
++    expect_register(REG_STATUS, 32'h0000_0002, 32'h0000_0002, "STATUS after the locking write");
++    lock_flush_time("flush of cluster 0 way 0 by the locking write", flush_start, SETS * 8 - 8, SETS * 8 + FLUSH_RATE_MARGIN);
++
++    $display("[%0t] phase clear under the lock", $time);
++    cfg_write(REG_WAY_DISABLE, 32'h0000_0000);
++    expect_register(REG_WAY_DISABLE, 32'hFFFF_FFFF, 32'h8000_0001, "WAY_DISABLE after a clear under the lock");
++    expect_no_flush("STATUS after a clear under the lock");
++    cfg_write(REG_WAY_DISABLE, 32'h8000_0000);
++    expect_register(REG_WAY_DISABLE, 32'hFFFF_FFFF, 32'h8000_0001, "WAY_DISABLE after a locking clear");
++    expect_no_flush("STATUS after a locking clear");
++
++    // Two lines of one set in cluster 0, then traffic over a few sets, which
++    // the model's capacity check holds to one cluster 0 way
++    p = make_line(1010, 64'h1400);
++    q = make_line(1010, 64'h1401);
++    access(0, 0, OP_RD_S, p);
++    access(0, 1, OP_RD_S, q);
++    quiesce("two lines in cluster 0 under the lock");
++    if (u_ref.lines_held_in_set(0, 1010) != 1)
++      bench_error("cluster 0 holds two lines of set 1010 with way 0 disabled under the lock");
++    make_pool(1020, 4, 6);
++    set_all_acks(0, 16);
++    set_stalls(5, 10);
++    traffic_on = 1;
++    cycles(800);
++    quiesce("traffic under the lock");
++    set_stalls(0, 0);
++  endtask
++
++  // Disable global way 0 under the lock at an idle slice. Halfway through
++  // its flush, writes that would clear it change nothing, so the flush runs
++  // to its end at the one-way rate. Global way 1 is then disabled, and
++  // global way 2 once that flush has passed set 900, which restarts the
++  // flush at set 0 with both ways.
++  task automatic flushes_under_lock();
++    longint flush_start;
++    $display("[%0t] phase flush under the lock", $time);
++    cfg_write(REG_WAY_DISABLE, 32'h0000_0100);
++    flush_start = cycle;
++    expect_register(REG_WAY_DISABLE, 32'hFFFF_FFFF, 32'h8000_0101, "WAY_DISABLE after a way was added under the lock");
++    while (cycle - flush_start < SETS * 4 && errors == 0) cycles(100);
++    expect_register(REG_STATUS, 32'h0000_0002, 32'h0000_0002, "STATUS halfway through the flush of global way 0");
++    cfg_write(REG_WAY_DISABLE, 32'h0000_0000);
++    cfg_write(REG_WAY_DISABLE, 32'h8000_0001);
++    expect_register(REG_WAY_DISABLE, 32'hFFFF_FFFF, 32'h8000_0101, "WAY_DISABLE after clears during the flush");
++    lock_flush_time("flush of global way 0 across clears", flush_start, SETS * 8 - 8, SETS * 8 + FLUSH_RATE_MARGIN);
++
++    $display("[%0t] phase way added during a flush under the lock", $time);
++    cfg_write(REG_WAY_DISABLE, 32'h0000_0200);
++    cycles(900 * 8);
++    expect_register(REG_STATUS, 32'h0000_0002, 32'h0000_0002, "STATUS during the flush of global way 1");
++    cfg_write(REG_WAY_DISABLE, 32'h0000_0400);
++    flush_start = cycle;
++
++    // A two-way step takes at least 12 cycles (an operation sent back in P2
++    // and the step's last), so a restarted flush takes at least 2048 x 12
++    // cycles, where one that went on from set 900 would end within 1148 x 14
++    lock_flush_time("flush of global ways 1 and 2 from the restart", flush_start, SETS * 12,
++                    SETS * 14 + 14 + FLUSH_RATE_MARGIN);
++    expect_register(REG_WAY_DISABLE, 32'hFFFF_FFFF, 32'h8000_0701, "WAY_DISABLE after the flushes under the lock");
++  endtask
++
++  // A read of core 1.0 over both damaged ways of cluster 1 in set 580 reports
++  // at its first try, with a locked write that changes nothing placed in its
++  // P5 cycle. The read decides without the write and reports in P6, and
++  // with no change nothing wakes it. Another such write does not wake it
++  // either. The freed entry of the snoop that placed the write wakes it, and
++  // so does a locked write that disables way 10, which starts its flush.
++  // The read stays waiting at the end of the run, because under the lock no
++  // way of its level can be enabled again.
++  task automatic lock_beside_waiting_read();
++    string label = "locked WAY_DISABLE write in P5 of a reporting try";
++    logic [39:0] line = make_line(580, 64'h8400);
++    logic [39:0] head_line = make_line(582, 64'h8500);
++    logic [31:0] count;
++    longint tries;
++    int snoop_id;
++    int write_id;
++    int reports;
++    int txn;
++    $display("[%0t] phase %s", $time, label);
++    damage_cluster_set(1, 580, 64'h8600);
++    reports = u_link.error_reports;
++
++    // Place the write behind a held snoop, in the read's P5 cycle
++    set_acks(0, ACK_HELD, ACK_HELD);
++    hold_head_line(0, head_line);
++    queue_behind_head(head_line, 0, REG_WAY_DISABLE, 32'h0000_0000, snoop_id, write_id);
++    release_head(0);
++    repeat (HEAD_FIRST_SLOT) off_edge();
++    txn = request(1, 0, OP_RD_S, line);
++    wait_response(write_id);
++    cycles(LOCK_WAKE_WAIT);
++    check_placement(label, REG_WAY_DISABLE, 1, 5);
++    if (probe_bound) begin
++      if (probe_report[1] != probe_write[REG_WAY_DISABLE] + 1)
++        bench_error($sformatf("%s: the read reported in cycle %0d, the write was taken in cycle %0d", label, probe_report[1],
++                              probe_write[REG_WAY_DISABLE]));
++      else if (probe_retry[1] > probe_report[1])
++        bench_error($sformatf("%s: the read was tried again %0d cycles after its report, with nothing changed", label,
++                              probe_retry[1] - probe_report[1]));
++      else
++        $display("[%0t] %s: the read reported in P6 and was not tried again in %0d cycles", $time, label, LOCK_WAKE_WAIT);
++    end
++    expect_error_reports(label, reports + 1);
++    expect_error_status(label, 1, 10, 580);
++    expect_register(REG_WAY_DISABLE, 32'hFFFF_FFFF, 32'h8000_0701, "WAY_DISABLE after the placed write");
++
++    // A write that changes nothing, away from the try
++    tries = probe_tries[1];
++    cfg_write(REG_WAY_DISABLE, 32'h8000_0700);
++    cycles(LOCK_WAKE_WAIT);
++    if (probe_bound && probe_tries[1] != tries)
++      bench_error($sformatf("a locked write that changed nothing woke the read of cluster 1, %0d tries since",
++                            probe_tries[1] - tries));
++
++    // The snoop's entry is freed, which wakes every waiting request
++    tries = probe_tries[1];
++    set_acks(0, 1, 4);
++    release_acks(0, -1);
++    wait_response(snoop_id);
++    cycles(LOCK_WAKE_WAIT);
++    if (probe_bound && probe_tries[1] == tries)
++      bench_error("the read of cluster 1 was not tried again after a tracker entry was freed");
++
++    // A locked write that disables damaged way 10 wakes it within a slot or two
++    tries = probe_tries[1];
++    cfg_write(REG_WAY_DISABLE, disable_bit(10));
++    cycles(LOCK_WAKE_WAIT);
++    if (probe_bound) begin
++      if (probe_tries[1] == tries || probe_last_try[1] <= probe_write[REG_WAY_DISABLE])
++        bench_error("the read of cluster 1 was not tried again after a locked write disabled way 10");
++      else if (probe_last_try[1] - probe_write[REG_WAY_DISABLE] > WAKE_RETRY_CYCLES + 1)
++        bench_error($sformatf("the read of cluster 1 was tried again %0d cycles after a locked write disabled way 10",
++                              probe_last_try[1] - probe_write[REG_WAY_DISABLE]));
++      else
++        $display("[%0t] the read of cluster 1 was tried again %0d cycles after a locked write disabled way 10", $time,
++                 probe_last_try[1] - probe_write[REG_WAY_DISABLE]);
++    end
++    expect_register(REG_WAY_DISABLE, 32'hFFFF_FFFF, 32'h8000_0705, "WAY_DISABLE after way 10 was disabled");
++    if (u_ref.request_done(1, txn)) bench_error("the read over set 580 completed under the lock");
++    cfg_read(REG_CNT_UNCORR, count);
++    $display("[%0t] read over set 580 left waiting, CNT_UNCORR %0d", $time, count);
+   endtask
+ 
+   // Random traffic
+@@ -3517,6 +3746,10 @@
+       for (int c = 0; c < 4; c++) begin
+         for (int stage = 2; stage <= 6; stage++)
+           if (stages[stage][c]) position[4 * c +: 4] = 4'(stage);
++        if (stages[3][c]) begin
++          probe_tries[c]++;
++          probe_last_try[c] = probe_cycle;
++        end
+         if (stages[3][c] && reported[c]) begin
+           probe_retry[c] = probe_cycle;
+           reported[c] = 0;
+diff -ruN a/tb/sf_tb_pkg.sv b/tb/sf_tb_pkg.sv
+--- a/tb/sf_tb_pkg.sv
++++ b/tb/sf_tb_pkg.sv
+@@ -95,6 +95,10 @@
+   // walker and completions
+   localparam int WAKE_RETRY_CYCLES = 9;
+ 
++  // Cycles that a waiting read is watched after a WAY_DISABLE write that
++  // changes nothing, well past WAKE_RETRY_CYCLES
++  localparam int LOCK_WAKE_WAIT = 60;
++
+   // Cycles from the walker's operation to its next, after a kill in P2, after
+   // one that reached P6 with ways left in its step, and after a step's last
+   localparam int FLUSH_AFTER_KILL = 4;
+@@ -114,6 +118,10 @@
+   longint      probe_report [4] = '{default: -1};
+   longint      probe_retry [4] = '{default: -1};
+ 
++  // For each cluster, the P3 cycles of its requests so far and the last one
++  longint      probe_tries [4] = '{default: 0};
++  longint      probe_last_try [4] = '{default: -1};
++
+   // Stage of cluster c's request at the last write of a register
+   function automatic int probe_stage_at_write(int address, int c);
+     return probe_write_stages.exists(address) ? int'(probe_write_stages[address][4 * c +: 4]) : 0;
