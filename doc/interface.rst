@@ -280,7 +280,7 @@ Registers are 32 bits, addressed by the register field of ``CFG_WR`` and ``CFG_R
    * - 0x00
      - ``WAY_DISABLE``
      - 0
-     - Bits 1:0 disable ways 1:0 of cluster 0's filter, bits 3:2 of cluster 1's, bits 5:4 of cluster 2's, bits 7:6 of cluster 3's, and bits 15:8 global ways 7:0. Setting a bit starts a flush of that way. Clearing it makes the way available again. A request in flight decides with the value in force in its P5 cycle and never takes a way that is disabled then (see Filter operation). A change wakes every waiting request.
+     - Bits 1:0 disable ways 1:0 of cluster 0's filter, bits 3:2 of cluster 1's, bits 5:4 of cluster 2's, bits 7:6 of cluster 3's, and bits 15:8 global ways 7:0. Setting a bit starts a flush of that way. Clearing it makes the way available again. A request in flight decides with the value in force in its P5 cycle and never takes a way that is disabled then (see Filter operation). A change wakes every waiting request. Bit 31 is ``LOCK`` in the metal ECO database of the 1.2 GHz grade and reserved elsewhere. While it is set, a write can set disable bits but clear none (see Way-disable lock). Bits 30:16 are reserved.
    * - 0x04
      - ``SCRUB_CTRL``
      - 0x0004_0001
@@ -484,3 +484,37 @@ The slice has two reset domains. No port accepts a transfer while the logic behi
 Each reset pin passes a two-stage synchronizer, so a reset takes effect at the third rising edge of its clock after the pin falls, and ends at the third edge after the pin rises. From the cycle in which it takes effect until the start-up write has ended, every ``clN_req_ready`` and ``clN_snp_valid`` is low and acknowledges are ignored. A transfer in the two cycles between the pin falling and the reset taking effect is lost with the reset, together with the cluster state that a ``clk`` reset clears. The same holds for ``frst_n`` and the ``fl_`` ports, counted in ``fclk`` cycles. ``rst_n`` must stay low for at least two ``clk`` cycles, because the core clock gate opens one cycle after the reset takes effect.
 
 ``fl_link_up`` is high only while both domains are out of reset and the start-up write has ended.
+
+Way-disable lock
+----------------
+
+The lock applies to the 1.2 GHz grade's metal ECO database ``sf_slice_metal_eco`` (release 1.3). In every other database, ``WAY_DISABLE`` bit 31 is reserved, and a write takes its bits 15:0 as written.
+
+Boot firmware writes the ways that manufacturing test found damaged to ``WAY_DISABLE`` with bit 31 (``LOCK``) set, so that no later write can enable them again. ``LOCK`` is 0 after reset. A write with bit 31 set takes effect as any write does and sets ``LOCK``. A write with bit 31 clear leaves ``LOCK`` as it is. Only ``rst_n`` clears ``LOCK``, together with the disable bits. ``CFG_RD`` returns ``LOCK`` in bit 31, with bits 30:16 zero.
+
+While ``LOCK`` is set, a write sets every disable bit that it writes as 1 and leaves every other bit as it was. You can still disable a way that fails in the field, and its flush starts as for any other disabled way. A write that sets no new bit, such as one that tries to clear a locked bit, leaves ``WAY_DISABLE`` unchanged. Each such write is answered by its ``CFG_RSP`` as usual.
+
+Note that the recovery of a damaged way (Errors) ends by clearing its bit, which the lock prevents. Under the lock, a way disabled for recovery stays disabled, and a request that waits over a level whose ways are all damaged or disabled waits until ``rst_n``.
+
+The lock meets the other events of the slice as follows. Cycle 0 is the cycle in which the configuration block takes the write, and the new value is in force from cycle 1, as for every write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Event
+     - Outcome
+   * - Locked write that sets a new bit
+     - Cycle 1 has the old bits with the new ones added. The flush of each new way starts and ``STATUS`` bit 1 rises, and the change wakes every waiting request, exactly as for a write without the lock.
+   * - Locked write that sets no new bit
+     - ``WAY_DISABLE`` keeps its value. No flush starts, ``STATUS`` bit 1 keeps its value, and no waiting request is woken.
+   * - Flush in progress
+     - A locked write that sets no new bit leaves the flush as it runs. A way being flushed cannot be enabled, so it stays in the flush until set 2047, and the flush takes its full time. A locked write that sets a new bit lets the running step end and restarts the flush at set 0 with the new way and the ways still being flushed, as described under Scrub and flush.
+   * - Waiting request
+     - A waiting request is tried again when a tracker entry is freed, when ``WAY_DISABLE`` changes and when a write of ``ERR_STATUS`` clears bit 1. The wake follows a change of the value, so a locked write that sets no new bit does not wake the request, which waits for the next of those events. A locked write that sets a new bit wakes it in cycle 1.
+   * - Request in its P5 cycle
+     - The request decides with the value in force in its P5 cycle. A locked write that sets a new bit meets it exactly as a write without the lock does (Filter operation, and the report cycle under Requests over damaged ways), so one taken in P4 or earlier is seen, and one taken in P5 or P6 is not seen and sends the request to be tried again. A locked write that sets no new bit changes nothing that the request decides with, in whatever cycle it is taken, and never sends it to be tried again. A request whose try then waits, or reports and waits, stays waiting until the next wake.
+   * - ``rst_n`` alone
+     - ``LOCK`` and every disable bit are 0 from the cycle in which the reset takes effect, together with the other registers. The link goes down and comes up after the start-up write. The first write after that, which can be the first flit that the adapter sends, is taken with ``LOCK`` clear.
+   * - ``frst_n`` alone
+     - ``LOCK`` and the disable bits are held in the ``clk`` domain and keep their values. A write in flight when the link goes down is either taken or lost, so read ``WAY_DISABLE`` after the link comes up. The first write after that is taken under the lock as set before the reset.

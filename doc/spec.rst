@@ -639,3 +639,10 @@ Hold is judged at every corner with 8 ps of uncertainty, as in the release. Fast
 Static IR drop is judged with 5.7 mW in each macro, the 5 mW at 1.06 GHz scaled with the clock, on top of the macros' own Liberty power. The release's worst rail dropped 1.70% with 106.3 mW of macros and 14.2 mW of cells. With about 121 mW and 17 mW the current grows by 15%, so the drop is expected near 1.95%, and up to about 2.3% at the clock buffer where the release's worst node sits, against the specification's 3%, on the same grid.
 
 The clock tree is built as in the release, with LVT buffers and the SRAM clock pins on the register tree. The release's mean ``clk`` arrival was 463 ps at SS with 16.6 ps of skew at the port registers. Because the port budgets count from the mean arrival, the insertion delay itself does not enter them. The skew at the port registers does, and it must stay within the sign-off check's bound of 41.65 ps (5% of 833 ps). The grade's tree is shorter than the release's (about 395 ps at SS on the first layout), so a chip that takes the grade balances its own tree to the grade's arrival, which the integration notes give, and not to the release's (R52).
+
+Metal ECO of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds a lock on the disable bits to the grade by a metal-only ECO, the database ``sf_slice_metal_eco``. Once boot firmware has written ``WAY_DISABLE`` with bit 31 set, a write can disable further ways but enable none, until the next ``clk`` reset (interface specification, Way-disable lock). The layout change is made with a handful of spare gates and one spare scan flip-flop, so the RTL change is kept to what those can build. The configuration block gets one register, ``way_disable_lock``, on the free-running ``clk`` rather than behind the control clock gate, cleared by the ``clk`` reset and set by a ``WAY_DISABLE`` write with bit 31 set. A ``WAY_DISABLE`` write takes the old bits ORed with its bits 15:0 while the lock is set, for the register and for the next value that the pipeline reads in P4, and bit 31 of the read data carries the lock. No other unit changes.
+
+The change is ``eco/metal/rtl.patch`` on the release 1.1 copy, and its bench is ``eco/metal/bench.patch``, both applied by ``make metal-src`` to ``build/metal/src``. The netlist of the ECO layout must be proved equal to this RTL.

@@ -124,6 +124,7 @@ The sign-off command `signoff` is the project's sign-off; only `SIGNOFF PASS` fr
 | `make func-src func-sim func-synth` | the release 1.1 patches applied to a copy of rtl/, tb/ and sim/ in build/func/src, its testbench runs, and its synthesis |
 | `make func-eco-db func-eco-gds` | the functional ECO of release 1.1 on the kit-update layout into build/funceco, and its GDS |
 | `make fast-synth fast-gds` | the 1.2 GHz grade: synthesis of the release 1.1 sources at 833 ps on the updated kit into build/fast/synth, and its layout to GDS into build/fast/flow (stage by stage with `fast-place`, `fast-cts`, `fast-groute`, `fast-route`, `fast-final`) |
+| `make metal-src metal-sim metal-sim-seeds metal-synth` | release 1.3: the way-disable lock of the grade's metal ECO, its patches applied to a copy of the release 1.1 sources in build/metal/src, its testbench runs at 833 ps (`BENCH_PERIOD` on the command line for another period), and its synthesis with the grade's settings |
 | `make fast-checks fast-picture fast-path-classes fast-equiv` | the grade's own checks, its picture, the worst slack of each class of long path, and the proof of its placed netlist |
 | `make handoff` | GDS, netlist, SPEF, constraints by mode, abstract LEF and Liberty at SS, TT and FF, of the base layout in build/flow/handoff, the ECO layout in build/eco/handoff, the functional ECO layout in build/funceco/handoff and the grade in build/fast/flow/handoff |
 | `make signoff` | all of the above from a clean checkout, then the sign-off command with `--record` on signoff/sf_slice.toml, signoff/sf_slice_eco.toml, signoff/sf_slice_func_eco.toml and signoff/sf_slice_fast.toml, and the own checks of the four layouts |
