@@ -569,6 +569,21 @@ The checks of the ``way_disable`` case that watch the read's tries use the pipel
 
 The other nine runs passed. The run named for the fault is ``way_disable``, which holds the lock cases.
 
+Three more copies of the patched ``sf_config``, made for this and not kept, were run on ``reset_clk``, ``reset_fclk`` and ``way_disable`` at 833 ps, and each failed at least two of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Copy
+     - First failures
+   * - ``LOCK`` without its reset
+     - ``reset_clk``: ``WAY_DISABLE read 80000000, expected 00000000``, the read behind the first write after ``rst_n``. ``reset_fclk`` fails later, on a read that the way left disabled keeps waiting. ``way_disable`` passes, because no ``rst_n`` comes after its lock.
+   * - Bit 31 of the read data stuck at 0
+     - ``WAY_DISABLE read 00000100, expected 80000100`` in ``reset_clk``, and the same in the other two runs
+   * - ``LOCK`` set by every ``WAY_DISABLE`` write
+     - ``reset_clk`` as for the lost reset, and ``way_disable``: ``a line was victimized although an enabled way of its set was free``
+
 The twelve runs passed at 833 ps with ``make metal-sim``, and at 943 ps with ``make metal-sim BENCH_PERIOD=0.943``, in 22.9 and 22.3 s. ``way_disable`` took 6.3 s, and ``reset_fclk`` 2.4 s. At 833 ps, every read of the placed case was tried again 4 cycles after the locked write that disabled way 10, and the restarted flush took 28,677 to 28,690 cycles. ``make metal-sim-seeds`` passed 120 of 120 runs at 833 ps. At 943 ps it passed 114 of 120, and ``way_disable`` failed at seeds 2, 3, 4, 6, 8 and 10:
 
 .. code-block:: text
@@ -577,6 +592,25 @@ The twelve runs passed at 833 ps with ``make metal-sim``, and at 943 ps with ``m
         flush ended 16029 cycles after its write, expected at least 24576
 
 At those seeds the write that adds global way 2 is taken in the cycle in which the walker starts a flush operation. ``sf_scrub`` then sets the walk back to set 0, but the operation that starts in that cycle keeps the set that it read, and because it does not mark itself as restarted, its completion moves the walk on to the set after its own. The flush goes on from set 900 with both ways, so global way 2 is never flushed in sets 0 to 899, and a walk at set 2047 would drop the new way altogether. The fault is in the release 1.0 walker, which the metal ECO does not change, and the restart case is the first run that disables a way while a flush runs. A copy of the release 1.1 bench that restarted a flush in the same way, without the lock and not kept, failed in the same way on the release 1.1 copy at seed 2 and 943 ps with the second write 4 cycles later (16,041 cycles), and passed at the other seven delays. The failing seeds are kept as they are.
+
+The sign-off command was run on the patched copy with a configuration made for the run and not kept, the grade's with ``build/metal/design.json`` and ``build/metal/synth/sf_slice.v``, as ``--only design,bench,coverage,mutants`` at 833 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - ``design``
+     - 14 of 14 items, the twelve runs of ``build/metal/design.json``
+   * - ``bench``
+     - the twelve runs passed, 296 s with the build
+   * - ``coverage``
+     - lines 99.4% (948 of 954), branches 98.6% (349 of 354), no exclusion. Every line and branch of the lock is reached.
+   * - ``mutants``
+     - 30 of 30, and 20 of 20 in control logic, caught. None of the 50 fell on the lock's lines.
+
+A second configuration of the same kind, with ``tests/faults/no_way_lock.patch`` as its one fault and ``fails = "bench:run/test=way_disable"``, was run as ``--only faults`` and gave ``caught by bench:run/test=way_disable: BENCH FAIL WAY_DISABLE read 80000000, expected 80000001``. The gate-level and equivalence checks were not run. A description with one more run, ``+test=way_lock``, failed the ``design`` check with ``bench/runs: 13 runs (at most 12)``.
 
 Decisions
 ---------
