@@ -1,3 +1,15 @@
+diff -ruN a/tb/sf_link_model.sv b/tb/sf_link_model.sv
+--- a/tb/sf_link_model.sv
++++ b/tb/sf_link_model.sv
+@@ -122,7 +122,7 @@
+     foreach (in_flight[id]) begin
+       case (int'(in_flight[id][3:0]))
+         FL_RSNP: sf_tb.u_ref.rsnp_cancel(id);
+-        FL_CFG_WR: sf_tb.u_ref.cfg_write_lost(int'(in_flight[id][71:64]));
++        FL_CFG_WR: sf_tb.u_ref.cfg_write_lost(int'(in_flight[id][71:64]), in_flight[id][103:72]);
+         default: ;
+       endcase
+       response_lost[id] = 1;
 diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
 --- a/tb/sf_ref_model.sv
 +++ b/tb/sf_ref_model.sv
@@ -22,11 +34,15 @@ diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
    endfunction
  
    function automatic void clear_latency();
-@@ -598,9 +605,16 @@
+@@ -598,9 +605,20 @@
    function automatic void cfg_write_sent(int address, logic [31:0] data);
      case (address)
        REG_WAY_DISABLE: begin
 -        way_disable = data & 32'h0000_FFFF;
++        // Keep the reset values for a write sent after rst_n fell. The
++        // design takes it before the reset acts or drops it with the link.
++        if (!rst_n) return;
++
 +        // A write under the lock sets the bits that it writes as 1 and
 +        // clears none. With the lock unknown, the value is unknown too.
 +        if (!lock_known) way_disable_known = 0;
@@ -41,19 +57,23 @@ diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
        end
        REG_SCRUB_CTRL: begin
          scrub_ctrl = data & 32'hFFFF_FF01;
-@@ -624,7 +638,10 @@
+@@ -623,8 +641,13 @@
+       if (way_disabled(key % 16)) damage[key] = 2;
    endfunction
  
-   function automatic void cfg_write_lost(int address);
+-  function automatic void cfg_write_lost(int address);
 -    if (address == REG_WAY_DISABLE) way_disable_known = 0;
-+    if (address == REG_WAY_DISABLE) begin
++  // Lose a write with the link. With rst_n low the registers keep their
++  // reset values, whether or not the write landed before the reset acted.
++  function automatic void cfg_write_lost(int address, logic [31:0] data);
++    if (address == REG_WAY_DISABLE && rst_n) begin
 +      way_disable_known = 0;
-+      if (!way_disable_lock) lock_known = 0;
++      if (data[31] && !way_disable_lock) lock_known = 0;
 +    end
      if (address == REG_SCRUB_CTRL) scrub_ctrl_known = 0;
    endfunction
  
-@@ -811,8 +828,8 @@
+@@ -811,8 +834,8 @@
      read_known[id] = 0;
      read_expected[id] = '0;
      if (address == REG_WAY_DISABLE) begin
@@ -64,7 +84,7 @@ diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
      end
      if (address == REG_SCRUB_CTRL) begin
        read_known[id] = scrub_ctrl_known;
-@@ -826,9 +843,12 @@
+@@ -826,9 +849,12 @@
      read_known.delete(id);
      read_expected.delete(id);
      case (address)
@@ -81,15 +101,16 @@ diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
 diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 --- a/tb/sf_tb.sv
 +++ b/tb/sf_tb.sv
-@@ -755,6 +755,7 @@
+@@ -755,6 +755,8 @@
      logic [39:0] held [$];
      logic [39:0] probe [4];
      int probe_txn [4];
++    int id_lock;
 +    int id_first_write;
      int id_scrub;
      int id_way;
      int id_status;
-@@ -763,9 +764,14 @@
+@@ -763,9 +765,14 @@
      watchdog_ns = 24000 * clk_period;
      start_up();
      cfg_write(REG_SCRUB_CTRL, 32'h0000_1001);
@@ -105,7 +126,25 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
      // Run traffic
      $display("[%0t] phase traffic", $time);
      random_mix(500);
-@@ -791,6 +797,10 @@
+@@ -783,7 +790,16 @@
+     set_stale_acks(1);
+     rst_n <= 0;
+     cluster_clear();
+-    cycles(RESET_LATENCY + 2);
++
++    // Send a locking write after rst_n fell, which the reset discards
++    cycles(2);
++    id_lock = cfg_write_issue(REG_WAY_DISABLE, 32'h8000_0001);
++    while (u_link.up && u_link.waiting_id(id_lock)) @(negedge fclk);
++    if (!u_link.up)
++      bench_error("the locking write after rst_n fell was not sent before the link went down");
++    else
++      $display("[%0t] locking write sent %0d cycles after rst_n fell", $time, u_ref.since_fall);
++    cycles(RESET_LATENCY);
+ 
+     // Present a request at every port for the first cycle after the start-up write
+     for (int c = 0; c < 4; c++) begin
+@@ -791,6 +807,10 @@
        probe_txn[c] = request(c, c, OP_RD_S, probe[c]);
      end
      while (u_link.up) @(negedge clk);
@@ -116,7 +155,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
      id_scrub = cfg_read_issue(REG_SCRUB_CTRL);
      id_way = cfg_read_issue(REG_WAY_DISABLE);
      id_status = cfg_read_issue(REG_STATUS);
-@@ -815,14 +825,18 @@
+@@ -815,19 +835,32 @@
        bench_error("link came up before the start-up write could end");
      if (u_link.first_send_cycle != u_link.first_credit_cycle)
        bench_error("first flit after the link came up was not sent with the first credit");
@@ -135,12 +174,44 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +                            u_link.response_data[id_way]));
      if (u_link.response_data[id_status][1] !== 1'b0)
        bench_error("STATUS shows a flush after rst_n");
++    expect_way_disable_checked("after rst_n and a locking write sent as it fell");
++    if (u_ref.way_disable_lock)
++      bench_error("the model holds LOCK after rst_n discarded the locking write");
      if (u_link.response_data[id_count] > 4)
-@@ -938,13 +952,22 @@
+       bench_error($sformatf("CNT_REQ reads %0d after rst_n, only 4 requests were sent since", u_link.response_data[id_count]));
+ 
++    // Hold two lines of one set in cluster 0, whose two ways are enabled again
++    u_ref.flush_settled();
++    access(0, 0, OP_RD_S, make_line(700, 64'h7000));
++    access(0, 1, OP_RD_S, make_line(700, 64'h7001));
++    quiesce("two lines of set 700 in cluster 0 after rst_n");
++
+     // Check that the filters were emptied
+     $display("[%0t] phase probe %0d lines held before the reset", $time, held.size());
+     foreach (held[i]) begin
+@@ -873,6 +906,16 @@
+     wait_link_up(400);
+   endtask
+ 
++  // Fail when the model has lost track of WAY_DISABLE, so that it would
++  // leave the next read unchecked
++  task automatic expect_way_disable_checked(string label);
++    if (!u_ref.way_disable_known || !u_ref.lock_known)
++      bench_error($sformatf("%s: the model leaves WAY_DISABLE reads unchecked (value known %b, LOCK known %b)", label,
++                            u_ref.way_disable_known, u_ref.lock_known));
++    else
++      $display("[%0t] %s: the model checks WAY_DISABLE reads", $time, label);
++  endtask
++
+   // An ERR flit waits while the link is down, is lost with the link from the
+   // transmit buffer, and takes the transmit entry kept for it when
+   // responses fill the rest. Global way 0 of set 660 holds an uncorrectable
+@@ -938,13 +981,39 @@
      logic [31:0] count_early;
      logic [31:0] count_late;
      int id_first;
 +    int id_first_write;
++    int id_lost;
 +    int id_way;
 +    int id_status;
      int ids [16];
@@ -152,6 +223,22 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
      start_up();
      cfg_write(REG_SCRUB_CTRL, 32'h0000_2001);
  
++    // Lose an unlocked write with the link, which leaves LOCK clear. The next
++    // write makes WAY_DISABLE known, so its read is checked.
++    $display("[%0t] phase unlocked write lost with the link", $time);
++    id_lost = cfg_write_issue(REG_WAY_DISABLE, 32'h0000_0000);
++    while (u_link.waiting_id(id_lost)) @(negedge fclk);
++    frst_n <= 0;
++    while (u_link.up) @(negedge fclk);
++    fcycles(12);
++    frst_n <= 1;
++    wait_link_up(400);
++    if (!(u_link.response_lost.exists(id_lost) && u_link.response_lost[id_lost]))
++      bench_error("the write in flight at frst_n was answered, so no write was lost with the link");
++    cfg_write(REG_WAY_DISABLE, 32'h0000_0000);
++    expect_way_disable_checked("after an unlocked write lost with the link and another write");
++    expect_register(REG_WAY_DISABLE, 32'hFFFF_FFFF, 32'h0, "WAY_DISABLE after a write lost with the link");
++
 +    // Lock the disable bits with cluster 1 way 0 disabled, and let its flush end
 +    cfg_write(REG_WAY_DISABLE, 32'h8000_0004);
 +    flush_start = cycle;
@@ -160,7 +247,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
      // Run traffic
      $display("[%0t] phase traffic", $time);
      random_mix(600);
-@@ -961,7 +984,13 @@
+@@ -961,7 +1030,13 @@
      @(negedge fclk);
      frst_n <= 0;
      while (u_link.up) @(negedge fclk);
@@ -174,7 +261,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
      fcycles(12);
      frst_n <= 1;
      frst_rise_time = $realtime;
-@@ -971,10 +1000,20 @@
+@@ -971,10 +1046,20 @@
      $display("[%0t] link up %0.1f ns after frst_n rose", $time, $realtime - frst_rise_time);
      if (u_link.first_send_cycle != u_link.first_credit_cycle)
        bench_error("first flit after the link came up was not sent with the first credit");
@@ -195,16 +282,16 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
      cycles(800);
      cfg_read(REG_CNT_REQ, count_late);
      if (count_late < count_early)
-@@ -2667,7 +2706,7 @@
+@@ -2667,7 +2752,7 @@
      logic [39:0] full_set [$];
      int kept;
      int flush_cycles;
 -    watchdog_ns = 130000 * clk_period;
-+    watchdog_ns = 230000 * clk_period;
++    watchdog_ns = 270000 * clk_period;
  
      // Keep the slice bits nonzero, or a flush INV formed without them would pass
      if (slice_bits == 3'd0) slice_bits = 3'd5;
-@@ -2769,6 +2808,196 @@
+@@ -2769,6 +2854,258 @@
      disable_window(0, DISABLE_TRIES);
      disable_window(1, DISABLE_TRIES);
  
@@ -212,6 +299,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +    lock_and_clear();
 +    flushes_under_lock();
 +    lock_beside_waiting_read();
++    lock_level_disabled();
 +  endtask
 +
 +  // WAY_DISABLE lock
@@ -398,10 +486,71 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +    if (u_ref.request_done(1, txn)) bench_error("the read over set 580 completed under the lock");
 +    cfg_read(REG_CNT_UNCORR, count);
 +    $display("[%0t] read over set 580 left waiting, CNT_UNCORR %0d", $time, count);
++  endtask
++
++  // Disable the second way of cluster 0 under the lock, so that its level has
++  // no enabled way. A read of core 0.0 that needs a new entry then waits with
++  // nothing to report, and a later hit of core 0.1 waits behind it. A locked
++  // write that changes nothing leaves the read waiting, and one that adds a
++  // way wakes it, after which it waits again. The flushes are left to end
++  // first, because their victims free tracker entries, which also wake it.
++  task automatic lock_level_disabled();
++    logic [39:0] held = make_line(1240, 64'h9400);
++    logic [39:0] line = make_line(1250, 64'h9500);
++    longint flush_start;
++    longint tries;
++    int txn;
++    int behind;
++    $display("[%0t] phase cluster 0 level disabled under the lock", $time);
++    wait_flush_end(cycle, SETS * 8 + FLUSH_RATE_MARGIN);
++    access(0, 1, OP_RD_S, held);
++    cfg_write(REG_WAY_DISABLE, 32'h0000_0002);
++    flush_start = cycle;
++    expect_register(REG_WAY_DISABLE, 32'hFFFF_FFFF, 32'h8000_0707, "WAY_DISABLE with both ways of cluster 0 disabled");
++    lock_flush_time("flush of cluster 0 way 1 under the lock", flush_start, SETS * 8 - 8, SETS * 8 + FLUSH_RATE_MARGIN);
++
++    // A read that needs a cluster 0 entry, and a hit behind it
++    txn = request(0, 0, OP_RD_S, line);
++    cycles(LOCK_WAKE_WAIT);
++    behind = request(0, 1, OP_RD_S, held);
++    cycles(LOCK_WAKE_WAIT);
++    if (u_ref.request_done(0, txn))
++      bench_error("a read completed with both ways of cluster 0 disabled under the lock");
++    if (u_ref.request_done(0, behind))
++      bench_error("a hit of cluster 0 completed ahead of the read that waits under the lock");
++
++    // A locked write that changes nothing
++    tries = probe_tries[0];
++    cfg_write(REG_WAY_DISABLE, 32'h0000_0003);
++    cycles(LOCK_WAKE_WAIT);
++    if (probe_bound && probe_tries[0] != tries)
++      bench_error($sformatf("a locked write that changed nothing woke the read of cluster 0, %0d tries since",
++                            probe_tries[0] - tries));
++
++    // A locked write that disables cluster 3 way 0 wakes it, and it waits again
++    tries = probe_tries[0];
++    cfg_write(REG_WAY_DISABLE, 32'h0000_0040);
++    cycles(LOCK_WAKE_WAIT);
++    if (probe_bound) begin
++      if (probe_tries[0] == tries || probe_last_try[0] <= probe_write[REG_WAY_DISABLE])
++        bench_error("the read of cluster 0 was not tried again after a locked write disabled cluster 3 way 0");
++      else if (probe_last_try[0] - probe_write[REG_WAY_DISABLE] > WAKE_RETRY_CYCLES + 1)
++        bench_error($sformatf("the read of cluster 0 was tried again %0d cycles after a locked write added a way",
++                              probe_last_try[0] - probe_write[REG_WAY_DISABLE]));
++      else
++        $display("[%0t] the read of cluster 0 was tried again %0d cycles after a locked write added a way", $time,
++                 probe_last_try[0] - probe_write[REG_WAY_DISABLE]);
++    end
++    else
++      $display("[%0t] placement probe not bound, so the wake of the read of cluster 0 is not checked", $time);
++    expect_register(REG_WAY_DISABLE, 32'hFFFF_FFFF, 32'h8000_0747, "WAY_DISABLE after cluster 3 way 0 was disabled");
++    if (u_ref.request_done(0, txn) || u_ref.request_done(0, behind))
++      bench_error("a request of cluster 0 completed with both its ways disabled under the lock");
++    $display("[%0t] read of cluster 0 over set 1250 left waiting with the hit behind it", $time);
    endtask
  
    // Random traffic
-@@ -3517,6 +3746,10 @@
+@@ -3517,6 +3854,10 @@
        for (int c = 0; c < 4; c++) begin
          for (int stage = 2; stage <= 6; stage++)
            if (stages[stage][c]) position[4 * c +: 4] = 4'(stage);

@@ -23,12 +23,13 @@ diff -ruN a/rtl/sf_config.sv b/rtl/sf_config.sv
        end
        if (write_scrub) begin
          scrub_enable <= access_data[0];
-@@ -94,6 +98,17 @@
+@@ -94,6 +98,18 @@
      end
    end
  
-+  // Lock the disable bits. The lock is on the free-running clock, not the
-+  // control gate, because the metal ECO makes it from a spare scan flip-flop.
++  // Lock the disable bits. The lock is clocked by clk, the slice's core
++  // clock from u_active_gate, and not by the control gate, because the metal
++  // ECO makes it from a spare scan flip-flop on the core clock.
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      way_disable_lock <= 1'b0;
@@ -41,7 +42,7 @@ diff -ruN a/rtl/sf_config.sv b/rtl/sf_config.sv
    // Error injection
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -260,7 +275,7 @@
+@@ -260,7 +276,7 @@
  
    always_comb begin
      case (access_address)
