@@ -371,7 +371,7 @@ Every operation whose set read finds an uncorrectable word in any of the sixteen
 
 When ``ERR_STATUS`` bit 1 goes from 0 to 1, the slice sends one ``ERR`` flit with id 0 and the new value of ``ERR_STATUS`` in the data field. Another ``ERR`` follows only after software has cleared bit 1 and a new uncorrectable error sets it again. If bit 1 is set again before the first ``ERR`` has entered the transmit buffer, that flit carries the newer value and no second one is sent. An ``ERR`` waits while the link is down and is sent after it comes up, but one already in the transmit buffer is lost when the link goes down. Software must treat an uncorrectable error as fatal to coherence.
 
-A damaged word is cleared in two ways. The flush step of a disabled way reports the error like any other operation and writes the word invalid, so you can clear a damaged way by setting its ``WAY_DISABLE`` bit, waiting for ``STATUS`` bit 1 to fall, and clearing the bit again. A ``clk`` reset clears every word with its start-up write.
+A damaged word is cleared in two ways. The flush step of a disabled way reports the error like any other operation and writes the word invalid, so you can clear a damaged way by setting its ``WAY_DISABLE`` bit, waiting for ``STATUS`` bit 1 to fall, and clearing the bit again. This recovery needs ``LOCK`` clear in a database that has the way-disable lock, because the lock keeps the bit set (see Way-disable lock). A ``clk`` reset clears every word with its start-up write.
 
 Requests over damaged ways
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -389,7 +389,7 @@ A try does not report early in these cases, and the request reports when it take
 * a way of the level is held by the tracker, so the request waits for that entry,
 * every way of the level is disabled or held and none holds an uncorrectable word.
 
-The wait lasts until software clears a damaged way of the level, which the ``ERR`` flit names. The later requests of the cluster wait behind the request, and the other clusters go on. To let it complete, you set the ``WAY_DISABLE`` bit of the named way, wait for ``STATUS`` bit 1 to fall, and clear the bit. The request then takes the cleared way, and its ``CMP`` has the error bit set while a damaged word remains in the set. A request that waits at both levels is named first at the global level. Once that way is cleared, it waits at its cluster level and records again, naming the cluster way, at its next try in which bit 1 is clear.
+The wait lasts until software clears a damaged way of the level, which the ``ERR`` flit names. The later requests of the cluster wait behind the request, and the other clusters go on. To let it complete, you set the ``WAY_DISABLE`` bit of the named way, wait for ``STATUS`` bit 1 to fall, and clear the bit. The request then takes the cleared way, and its ``CMP`` has the error bit set while a damaged word remains in the set. A request that waits at both levels is named first at the global level. Once that way is cleared, it waits at its cluster level and records again, naming the cluster way, at its next try in which bit 1 is clear. While ``LOCK`` is set, the clear is ignored, so the request waits until ``rst_n`` (see Way-disable lock).
 
 Several requests can wait over damaged ways at once. After each recovery, read ``ERR_STATUS`` and write a 1 to bit 1. If a request still waits over damaged ways, it records and an ``ERR`` flit follows, and you repeat the recovery for the way that it names. When no ``ERR`` flit follows the clear, no request waits over damaged ways. At an idle slice whose transmit buffer has emptied since the last ``ERR`` flit, the flit follows by the path in the table below, with the cycle in which the configuration block takes the write as cycle 0.
 
@@ -479,7 +479,7 @@ The slice has two reset domains. No port accepts a transfer while the logic behi
    * - ``rst_n`` alone
      - Both filter levels are emptied, every waiting ``CMP`` and ``INV`` is dropped, configuration registers return to their reset values, and acknowledges are ignored. After ``rst_n`` rises, the slice writes every set of every way invalid (2048 cycles) before any ``clN_req_ready`` rises. The link goes down and comes up again after the start-up write. A ``clk`` reset is part of a reset of the chiplet's coherence domain, so the clusters' caches are reset with it.
    * - ``frst_n`` alone
-     - The link goes down: ``fl_link_up`` falls, both link buffers are emptied, and the credits of both directions return to zero. Remote snoops and configuration reads in flight still finish their local work, and their responses are dropped. The filters and the cluster traffic are not touched.
+     - The link goes down: ``fl_link_up`` falls, both link buffers are emptied, and the credits of both directions return to zero. Remote snoops and configuration reads in flight still finish their local work, and their responses are dropped. A ``CFG_WR`` in flight can take effect or be dropped, and its ``CFG_RSP`` is lost in both cases. After the link comes up, read back every register that you wrote while the link went down, including ``WAY_DISABLE`` with its ``LOCK`` bit. The filters and the cluster traffic are not touched.
 
 Each reset pin passes a two-stage synchronizer, so a reset takes effect at the third rising edge of its clock after the pin falls, and ends at the third edge after the pin rises. From the cycle in which it takes effect until the start-up write has ended, every ``clN_req_ready`` and ``clN_snp_valid`` is low and acknowledges are ignored. A transfer in the two cycles between the pin falling and the reset taking effect is lost with the reset, together with the cluster state that a ``clk`` reset clears. The same holds for ``frst_n`` and the ``fl_`` ports, counted in ``fclk`` cycles. ``rst_n`` must stay low for at least two ``clk`` cycles, because the core clock gate opens one cycle after the reset takes effect.
 
@@ -490,11 +490,11 @@ Way-disable lock
 
 The lock applies to the 1.2 GHz grade's metal ECO database ``sf_slice_metal_eco`` (release 1.3). In every other database, ``WAY_DISABLE`` bit 31 is reserved, and a write takes its bits 15:0 as written.
 
-Boot firmware writes the ways that manufacturing test found damaged to ``WAY_DISABLE`` with bit 31 (``LOCK``) set, so that no later write can enable them again. ``LOCK`` is 0 after reset. A write with bit 31 set takes effect as any write does and sets ``LOCK``. A write with bit 31 clear leaves ``LOCK`` as it is. Only ``rst_n`` clears ``LOCK``, together with the disable bits. ``CFG_RD`` returns ``LOCK`` in bit 31, with bits 30:16 zero.
+Boot firmware writes the ways that manufacturing test found damaged to ``WAY_DISABLE`` with bit 31 (``LOCK``) set, so that no later write can enable them again. ``LOCK`` is 0 after reset. A write with bit 31 set takes effect as any write does and sets ``LOCK``. The write that sets ``LOCK`` is not yet under the lock, so it replaces bits 15:0 as an unlocked write does, and a way that it leaves out is enabled again, as by any write (see Scrub and flush). To lock the ways that are disabled now, write their bits with bit 31 set. A write with bit 31 clear leaves ``LOCK`` as it is. Only ``rst_n`` clears ``LOCK``, together with the disable bits. ``CFG_RD`` returns ``LOCK`` in bit 31, with bits 30:16 zero.
 
 While ``LOCK`` is set, a write sets every disable bit that it writes as 1 and leaves every other bit as it was. You can still disable a way that fails in the field, and its flush starts as for any other disabled way. A write that sets no new bit, such as one that tries to clear a locked bit, leaves ``WAY_DISABLE`` unchanged. Each such write is answered by its ``CFG_RSP`` as usual.
 
-Note that the recovery of a damaged way (Errors) ends by clearing its bit, which the lock prevents. Under the lock, a way disabled for recovery stays disabled, and a request that waits over a level whose ways are all damaged or disabled waits until ``rst_n``.
+Note that the recovery of a damaged way (Errors) sets the way's bit, waits for ``STATUS`` bit 1 to fall and clears the bit, and while ``LOCK`` is set the clear is ignored. The way then stays disabled until ``rst_n``. A request whose level has no enabled way left waits until ``rst_n``, and the later requests of its cluster wait behind it. Before you disable a way under the lock, check that its level keeps an enabled way.
 
 The lock meets the other events of the slice as follows. Cycle 0 is the cycle in which the configuration block takes the write, and the new value is in force from cycle 1, as for every write.
 
