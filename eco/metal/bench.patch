@@ -206,7 +206,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
    // An ERR flit waits while the link is down, is lost with the link from the
    // transmit buffer, and takes the transmit entry kept for it when
    // responses fill the rest. Global way 0 of set 660 holds an uncorrectable
-@@ -938,13 +981,39 @@
+@@ -938,13 +981,45 @@
      logic [31:0] count_early;
      logic [31:0] count_late;
      int id_first;
@@ -219,7 +219,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
      int checked;
 -    watchdog_ns = 60000 * clk_period;
 +    longint flush_start;
-+    watchdog_ns = 90000 * clk_period;
++    watchdog_ns = 120000 * clk_period;
      start_up();
      cfg_write(REG_SCRUB_CTRL, 32'h0000_2001);
  
@@ -239,15 +239,21 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +    expect_way_disable_checked("after an unlocked write lost with the link and another write");
 +    expect_register(REG_WAY_DISABLE, 32'hFFFF_FFFF, 32'h0, "WAY_DISABLE after a write lost with the link");
 +
-+    // Lock the disable bits with cluster 1 way 0 disabled, and let its flush end
++    // Disable cluster 2 way 0 and let its flush end. The locking write then
++    // replaces the bits, which enables that way again, and the flush of
++    // cluster 1 way 0 ends before the traffic.
++    cfg_write(REG_WAY_DISABLE, 32'h0000_0010);
++    flush_start = cycle;
++    wait_flush_end(flush_start, SETS * 16);
 +    cfg_write(REG_WAY_DISABLE, 32'h8000_0004);
 +    flush_start = cycle;
++    expect_register(REG_WAY_DISABLE, 32'hFFFF_FFFF, 32'h8000_0004, "WAY_DISABLE after the locking write over cluster 2 way 0");
 +    wait_flush_end(flush_start, SETS * 16);
 +
      // Run traffic
      $display("[%0t] phase traffic", $time);
      random_mix(600);
-@@ -961,7 +1030,13 @@
+@@ -961,7 +1036,13 @@
      @(negedge fclk);
      frst_n <= 0;
      while (u_link.up) @(negedge fclk);
@@ -261,7 +267,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
      fcycles(12);
      frst_n <= 1;
      frst_rise_time = $realtime;
-@@ -971,10 +1046,20 @@
+@@ -971,10 +1052,20 @@
      $display("[%0t] link up %0.1f ns after frst_n rose", $time, $realtime - frst_rise_time);
      if (u_link.first_send_cycle != u_link.first_credit_cycle)
        bench_error("first flit after the link came up was not sent with the first credit");
@@ -282,7 +288,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
      cycles(800);
      cfg_read(REG_CNT_REQ, count_late);
      if (count_late < count_early)
-@@ -2667,7 +2752,7 @@
+@@ -2667,7 +2758,7 @@
      logic [39:0] full_set [$];
      int kept;
      int flush_cycles;
@@ -291,7 +297,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
  
      // Keep the slice bits nonzero, or a flush INV formed without them would pass
      if (slice_bits == 3'd0) slice_bits = 3'd5;
-@@ -2769,6 +2854,258 @@
+@@ -2769,6 +2860,258 @@
      disable_window(0, DISABLE_TRIES);
      disable_window(1, DISABLE_TRIES);
  
@@ -550,7 +556,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
    endtask
  
    // Random traffic
-@@ -3517,6 +3854,10 @@
+@@ -3517,6 +3860,10 @@
        for (int c = 0; c < 4; c++) begin
          for (int stage = 2; stage <= 6; stage++)
            if (stages[stage][c]) position[4 * c +: 4] = 4'(stage);
