@@ -395,5 +395,55 @@ The rows below come from the trace of the grade's failing gate-level ``protocol`
      - low
      - Not changed: the bound is the bench's, and a change of the flush start that takes the slot fails the case, which then needs the bound set again. Listed under what is not checked in the verification plan.
      - ``make func-sim-seeds`` at 943 and 833 ps.
+   * - R67
+     - The release 1.3 change gave the interface no ``LOCK`` text. Its ``WAY_DISABLE`` row still said that clearing a bit makes the way available again and that bits 31:16 are reserved, and no outcome was given against a flush, a waiting request, a read in P5 or either reset. A locked write of 0 then left ``0x8000_0010``. Found by an independent review of the change.
+     - high
+     - The ``WAY_DISABLE`` row gives bit 31, and the interface's Way-disable lock section gives the register and its outcome against each of those events, cycle by cycle from the cycle in which the write is taken.
+     - The release 1.3 cases of the ``way_disable``, ``reset_clk`` and ``reset_fclk`` runs (``make metal-sim``).
+   * - R68
+     - With ``LOCK`` set and cluster 0 way 0 disabled, way 1 of cluster 0 holds an uncorrectable word in set 600, and a ``RD_S`` of a second line of the set reports and names way 9. The recovery that the interface gave (set the bit, wait for ``STATUS`` bit 1 to fall, clear the bit) left ``0x8000_0003``, and 2000 cycles after the clear the read had not completed. A level with no enabled way holds its request, and the later requests of its cluster, until ``rst_n``. Found by an independent review of the change.
+     - high
+     - No RTL change, because the lock exists to keep a disabled way disabled. Both recovery procedures of the interface state that the clear is ignored under ``LOCK``, and the Way-disable lock section says that such a request and the requests behind it wait until ``rst_n``, and that software must check that a level keeps an enabled way before it disables a way under the lock. A recovery under the lock would need a change of the requirement.
+     - The ``way_disable`` run: with both cluster 0 ways disabled under the lock, a read of core 0.0 and a hit of core 0.1 behind it must wait, a locked write that changes nothing must not send the read to P3 within 60 cycles, and one that disables cluster 3 way 0 must send it there within 10 cycles, after which both still wait. A bench copy that makes the first write change a bit fails with ``a locked write that changed nothing woke the read of cluster 0``, and one that makes the second change nothing fails with ``was not tried again``.
+   * - R69
+     - No run wrote bit 31. ``eco/metal/bench_runs.txt`` added no run, the random stimulus writes only ``SCRUB_CTRL``, and the twelve runs and 60 seed runs passed with ``LOCK`` never set, so neither reset was tested with the lock. Found by an independent review of the change.
+     - high
+     - The lock cases extend ``way_disable``, ``reset_clk`` and ``reset_fclk``, because the sign-off command's design check takes at most twelve runs. ``tests/faults/no_way_lock.patch`` makes a locked write take its data as it is.
+     - ``make metal-sim`` and ``make metal-sim-seeds``. With the fault patch applied to a copy, ``reset_clk``, ``reset_fclk`` and ``way_disable`` fail.
+   * - R70
+     - The reference model cleared its copy of ``WAY_DISABLE`` and ``LOCK`` when it saw ``rst_n`` fall, but the adapter model kept sending until the link went down. A write of ``0x8000_0001`` sent two cycles after ``rst_n`` fell set the model's lock, which the reset had discarded in the design. The model then added every later write to its copy, and two reads in set 700 of cluster 0 failed ``cluster 0 holds 1 lines of set 700, its filter has 0 enabled ways``. The design was right. Found by an independent review of the change.
+     - medium
+     - The model ignores a ``WAY_DISABLE`` write sent while ``rst_n`` is low, and a write lost with the link while ``rst_n`` is low leaves the reset values known, because the reset clears the register whether or not the write landed.
+     - The ``reset_clk`` run sends ``0x8000_0001`` two cycles after ``rst_n`` falls, fails when the model cannot check ``WAY_DISABLE`` after the reset or still holds ``LOCK``, and reads two lines of set 700 into cluster 0. The previous model fails the run with ``the model leaves WAY_DISABLE reads unchecked (value known 0, LOCK known 1)``, and without that check with ``cluster 0 holds 2 lines of set 700, its filter has 1 enabled ways``.
+   * - R71
+     - The model's handling of a write lost with the link took only the address. A lost ``WAY_DISABLE`` write marked ``LOCK`` unknown whenever it was clear, even for data without bit 31, and a write with ``LOCK`` unknown kept the value unknown. After a write of ``0x1`` in flight at ``frst_n`` and two more writes without bit 31, every later ``WAY_DISABLE`` read went unchecked until ``rst_n``. Found by an independent review of the change.
+     - medium
+     - The adapter model passes the lost flit's data. ``LOCK`` becomes unknown only when bit 31 of that data was set and ``LOCK`` was clear, so the next write without the lock makes the value known again, as in release 1.1.
+     - The ``reset_fclk`` run loses a ``WAY_DISABLE`` write without bit 31 at ``frst_n``, fails when the write was answered, writes the register again, and fails when the model cannot check the read that follows. The previous model fails with ``the model leaves WAY_DISABLE reads unchecked (value known 0, LOCK known 0)``.
+   * - R72
+     - The comment above the lock register said that it is on the free-running clock. It is on the clock of ``sf_config``, which is the slice's core clock from the block clock gate (``u_active_gate``), and not on the control gate. A copy on the free clock clears one cycle earlier when ``rst_n`` falls at an idle slice, which no port shows but an equivalence proof that pairs the two registers reports. Found by an independent review of the change.
+     - medium
+     - The comment is corrected. The logic is not changed, and the layout's spare flop hangs on the same core clock (floorplan document, Spare cells).
+     - The equivalence check of the metal ECO's sign-off configuration, which pairs the spare flop with the lock register. It was not run for this row.
+   * - R73
+     - The write that sets ``LOCK`` is taken with the lock still clear and replaces bits 15:0. After ``0x104``, a write of ``0x8000_0010`` enables ways 2 and 8 again and drops them from the running flush, so software that locks by writing ``0x8000_0000`` enables every disabled way. Found by an independent review of the change.
+     - medium
+     - No RTL change, because the write takes effect as any write does. The interface states that the locking write replaces the bits and that software locks the ways disabled now by writing their bits with bit 31 set.
+     - The ``reset_fclk`` run disables cluster 2 way 0, lets its flush end, and then locks with ``0x8000_0004``, which must read back as ``0x8000_0004``. The model checks the read, and its capacity check then counts cluster 2 way 0 as enabled.
+   * - R74
+     - A ``CFG_WR`` in flight when ``frst_n`` falls can be taken before the link stops and take effect, with its ``CFG_RSP`` lost. A write of ``0x1`` in flight left ``WAY_DISABLE`` at ``0x0001``, and a locking write can set ``LOCK`` in the same way. The ``frst_n`` row of the interface spoke only of reads. Found by an independent review of the change.
+     - medium
+     - The ``frst_n`` row of the interface's reset table states that a ``CFG_WR`` in flight can take effect or be dropped with its ``CFG_RSP`` lost, and that software reads back every register that it wrote while the link went down, ``LOCK`` included.
+     - The ``reset_fclk`` run, whose model leaves the register unknown after a lost write and checks it again after the next write (R71).
+   * - R75
+     - No document of the project described release 1.3: the specification, the README, the ECO document and the verification plan had no lock, and this table had no row for the change. Found by an independent review of the change.
+     - low
+     - The specification's Metal ECO of the grade section, the README's target table, the ECO document's Metal-only ECO of release 1.3 and the verification plan's Release 1.3 bench describe the change, and this table carries the review's rows.
+     - None, because these are documents.
+   * - R76
+     - A ``WAY_DISABLE`` write that disables another way during a flush, taken in the cycle in which ``sf_scrub`` starts a flush operation, sets the walk back to set 0, but that operation keeps the set that it read and its completion moves the walk to the set after its own. The flush goes on from there with both ways, so the added way is not flushed in the sets below, and a walk at set 2047 would drop it altogether, while ``STATUS`` bit 1 falls as for a finished flush. The ``way_disable`` run at 943 ps failed at seeds 2, 3, 4, 6, 8 and 10 with ``flush ended 16029 cycles after its write, expected at least 24576`` (seed 2), and a copy of the release 1.1 bench without the lock failed in the same way on the release 1.1 copy at seed 2. Found by the seed runs.
+     - high
+     - None in release 1.3, because the fault is in the walker of the released RTL and the metal ECO changes only the lock. The walker must restart the operation that starts in the cycle of the write, or mark it as restarted, in the next release that changes the RTL. Until then, software should wait for ``STATUS`` bit 1 to fall before it disables another way.
+     - The ``way_disable`` run at 943 ps (``make metal-sim-seeds BENCH_PERIOD=0.943``), which keeps failing at those seeds and is listed as a miss in the verification plan.
 
 Smaller points that the plan carries: the kit's SRAM model ORs writes, so the project simulates the macro with its own model; cluster pins go on M6 because the outer macros block M1 to M4 along the west and east edges; supply pins run the full length of the M9 stripes, since feeding from the edges alone drops about 3.3%; each macro input needs one or two hold delay cells at the fast corner; the link budgets include the 38 ps uncertainty of ``fclk``.

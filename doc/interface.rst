@@ -465,6 +465,8 @@ A flush of N ways therefore takes 6N + 2 cycles per set at an otherwise idle sli
 
 A ``WAY_DISABLE`` write that disables another way during a flush lets the running step end and restarts the flush at set 0, with the new way and the ways that were still being flushed. A way that is enabled again during a flush is still flushed by the running step and is dropped from the next step on.
 
+Note that up to release 1.3 a write that disables another way and is taken in the cycle in which the walker starts a flush operation does not restart the flush. The flush goes on from that operation's set with the new way, so the new way is not flushed in the sets below it (case R76 of the design review). To avoid this, wait for ``STATUS`` bit 1 to fall before you disable another way.
+
 Reset
 -----
 
