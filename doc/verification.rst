@@ -531,7 +531,7 @@ Release 1.3 bench
 
 Release 1.3 adds the way-disable lock to the 1.2 GHz grade by a metal ECO (interface, Way-disable lock). Its bench is ``eco/metal/bench.patch``, which ``make metal-src`` applies to a copy of the release 1.1 sources in ``build/metal/src`` after ``eco/metal/rtl.patch``. ``make metal-sim`` runs the twelve runs on that copy at 833 ps, and ``make metal-sim-seeds`` runs them over seeds 1 to 12. ``BENCH_PERIOD`` on the command line sets another ``clk`` period. As for release 1.1, the patch adds its cases to three of the twelve runs and adds no run, because the sign-off command's design check fails a description with more than twelve (``bench/runs: 13 runs (at most 12)``). ``eco/metal/bench_runs.txt`` is therefore empty.
 
-The reference model keeps ``LOCK`` beside its copy of ``WAY_DISABLE``. A write sent with the lock set adds its bits 15:0 to the copy, and one with bit 31 sets the lock. A ``clk`` reset clears both. A ``WAY_DISABLE`` write lost with the link leaves the register unknown, and the lock too while it was clear, so a write sent while the lock is unknown leaves the register unknown until the next ``clk`` reset. Every ``CFG_RSP`` of a ``WAY_DISABLE`` read is checked against the copy with its bit 31, and bits 30:16 must read zero. The capacity check at rest holds every cluster and the global level to the ways that the copy leaves enabled.
+The reference model keeps ``LOCK`` beside its copy of ``WAY_DISABLE``. A write sent with the lock set adds its bits 15:0 to the copy, and one with bit 31 sets the lock. A ``clk`` reset clears both. A write sent while ``rst_n`` is low is ignored, and a write lost with the link then leaves the reset values known, because the reset clears the register whether the write lands before the reset acts or is dropped. Otherwise a ``WAY_DISABLE`` write lost with the link leaves the register unknown until the next write without the lock, and leaves the lock unknown only when the lost write had bit 31 set and the lock was clear. A write sent while the lock is unknown leaves the register unknown until the next ``clk`` reset. Every ``CFG_RSP`` of a ``WAY_DISABLE`` read is checked against the copy with its bit 31, and bits 30:16 must read zero. The capacity check at rest holds every cluster and the global level to the ways that the copy leaves enabled.
 
 .. list-table::
    :header-rows: 1
@@ -541,14 +541,14 @@ The reference model keeps ``LOCK`` beside its copy of ``WAY_DISABLE``. A write s
      - Release 1.3 cases, after the run's earlier sequence unless stated
      - Bounds
    * - ``way_disable``
-     - ``WAY_DISABLE`` reads zero, then a write of ``0x8000_0001`` locks the bits with way 0 of cluster 0 disabled, and its flush is timed as in the flush rate phase. Writes of 0 and of ``0x8000_0000`` must leave ``0x8000_0001`` and keep ``STATUS`` bit 1 low over 300 cycles, and two lines of one set in cluster 0 and 800 cycles of traffic must leave one line of the set in cluster 0. Global way 0 is added by a write without bit 31, its flush is timed at an idle slice, and halfway through, writes of 0 and of ``0x8000_0001`` must change neither the value nor the flush. Global way 1 is then added, and global way 2 once that flush has passed set 900, which must restart the flush at set 0 with both ways. Last, both ways of cluster 1 in set 580 are damaged, and a locked write of 0 is placed in the P5 cycle of the first try of a read of core 1.0 there, with the write held behind a snoop whose entry stays held. The read must report in P6 with one ``ERR`` flit naming way 10, and must not be tried again over the next 60 cycles (``LOCK_WAKE_WAIT``), nor after a second locked write that sets no new bit. The freed entry of the snoop must then send it to P3, and so must a locked write that disables way 10, within ``WAKE_RETRY_CYCLES`` (9) + 1 cycles of the write. The run ends with the read waiting, because no way of its level can be enabled under the lock.
+     - ``WAY_DISABLE`` reads zero, then a write of ``0x8000_0001`` locks the bits with way 0 of cluster 0 disabled, and its flush is timed as in the flush rate phase. Writes of 0 and of ``0x8000_0000`` must leave ``0x8000_0001`` and keep ``STATUS`` bit 1 low over 300 cycles, and two lines of one set in cluster 0 and 800 cycles of traffic must leave one line of the set in cluster 0. Global way 0 is added by a write without bit 31, its flush is timed at an idle slice, and halfway through, writes of 0 and of ``0x8000_0001`` must change neither the value nor the flush. Global way 1 is then added, and global way 2 once that flush has passed set 900, which must restart the flush at set 0 with both ways. Last, both ways of cluster 1 in set 580 are damaged, and a locked write of 0 is placed in the P5 cycle of the first try of a read of core 1.0 there, with the write held behind a snoop whose entry stays held. The read must report in P6 with one ``ERR`` flit naming way 10, and must not be tried again over the next 60 cycles (``LOCK_WAKE_WAIT``), nor after a second locked write that sets no new bit. The freed entry of the snoop must then send it to P3, and so must a locked write that disables way 10, within ``WAKE_RETRY_CYCLES`` (9) + 1 cycles of the write. Once that flush has ended, cluster 0 way 1 is added and its flush is timed, so both ways of cluster 0 are disabled. A read of core 0.0 that needs a cluster 0 entry and a hit of core 0.1 behind it must both wait. A locked write of ``0x3`` must not send the read to P3 within 60 cycles, and a locked write that disables cluster 3 way 0 must send it there within 10 cycles, after which both requests still wait. The run ends with the reads of clusters 0 and 1 waiting, because no way of their levels can be enabled under the lock.
      - One-way flushes between 2048 x 8 - 8 and 2048 x 8 + 160 cycles of the write's response. The restarted two-way flush between 2048 x 12 and 2048 x 14 + 14 + 160 cycles of the write that adds the second way. A flush that went on from set 900 would end within 1148 x 14 cycles.
    * - ``reset_clk``
-     - The way disabled before the traffic is written with bit 31, and a write of 0 must leave ``0x8000_0100`` with the flush running. ``rst_n`` alone then comes in mid-traffic, with the lock set and the flush running. The first flit after the link comes up is a write of 0 to ``WAY_DISABLE``, which must be answered, and the read of ``WAY_DISABLE`` behind it must return zero, with ``LOCK`` clear. Under a lock that the reset failed to clear, the write would leave the way disabled.
+     - The way disabled before the traffic is written with bit 31, and a write of 0 must leave ``0x8000_0100`` with the flush running. ``rst_n`` alone then comes in mid-traffic, with the lock set and the flush running. Two cycles after ``rst_n`` falls, a write of ``0x8000_0001`` is sent, which must leave the adapter model before the link goes down, and which the reset discards. The first flit after the link comes up is a write of 0 to ``WAY_DISABLE``, which must be answered, and the read of ``WAY_DISABLE`` behind it must return zero, with ``LOCK`` clear. Under a lock that the reset failed to clear, the write would leave the way disabled. The model must then be able to check ``WAY_DISABLE`` reads with its lock clear, and two lines of set 700 must fit in cluster 0.
      - As in release 1.1
    * - ``reset_fclk``
-     - After the start-up write, a write of ``0x8000_0004`` locks the bits with way 0 of cluster 1 disabled, and its flush ends before the traffic. ``frst_n`` alone then comes in mid-traffic. The first flit after the link comes up is a write of 0 to ``WAY_DISABLE``, and the reads behind it must return ``0x8000_0004`` and ``STATUS`` bit 1 low. The lock stays set through the ``ERR`` cases of the run, until the test-mode ``rst_n`` clears it.
-     - The locking write's flush within 2048 x 16 cycles, with scrub on
+     - After the start-up write, a write of 0 without bit 31 is sent, and ``frst_n`` falls as soon as it leaves the adapter model, so that its response is lost. After the link comes up and another write of 0, the model must be able to check ``WAY_DISABLE``, and the read must return zero. Cluster 2 way 0 is then disabled and flushed, and a write of ``0x8000_0004`` locks the bits with way 0 of cluster 1 disabled, enables cluster 2 way 0 again and must read back as ``0x8000_0004``. Its flush ends before the traffic. ``frst_n`` alone then comes in mid-traffic. The first flit after the link comes up is a write of 0 to ``WAY_DISABLE``, and the reads behind it must return ``0x8000_0004`` and ``STATUS`` bit 1 low. The lock stays set through the ``ERR`` cases of the run, until the test-mode ``rst_n`` clears it.
+     - Each flush within 2048 x 16 cycles, with scrub on
 
 The checks of the ``way_disable`` case that watch the read's tries use the pipeline probe, which now also counts each cluster's P3 cycles. Without ``SF_PLACEMENT_CHECK`` they print that the cycle of the write is not checked, and the port checks of the case remain.
 
@@ -563,7 +563,7 @@ The checks of the ``way_disable`` case that watch the read's tries use the pipel
    * - ``reset_clk``
      - ``WAY_DISABLE read 80000000, expected 80000100`` at 1800 ns, the write of 0 under the lock
    * - ``reset_fclk``
-     - ``WAY_DISABLE read 80000000, expected 80000004`` at 21,312 ns
+     - ``WAY_DISABLE read 80000000, expected 80000004`` at 39,758 ns, the read behind the first write after ``frst_n``
    * - ``way_disable``
      - ``WAY_DISABLE read 80000000, expected 80000001`` at 76,880 ns, the first clear under the lock
 
@@ -584,14 +584,49 @@ Three more copies of the patched ``sf_config``, made for this and not kept, were
    * - ``LOCK`` set by every ``WAY_DISABLE`` write
      - ``reset_clk`` as for the lost reset, and ``way_disable``: ``a line was victimized although an enabled way of its set was free``
 
-The twelve runs passed at 833 ps with ``make metal-sim``, and at 943 ps with ``make metal-sim BENCH_PERIOD=0.943``, in 22.9 and 22.3 s. ``way_disable`` took 6.3 s, and ``reset_fclk`` 2.4 s. At 833 ps, every read of the placed case was tried again 4 cycles after the locked write that disabled way 10, and the restarted flush took 28,677 to 28,690 cycles. ``make metal-sim-seeds`` passed 120 of 120 runs at 833 ps. At 943 ps it passed 114 of 120, and ``way_disable`` failed at seeds 2, 3, 4, 6, 8 and 10:
+The checks added for cases R70 and R71 of the design review fail on the previous model. With the release 1.3 bench of this commit and the previous model (``sf_ref_model.sv`` and the one-argument call in ``sf_link_model.sv`` of the bench before), ``reset_clk`` and ``reset_fclk`` at 833 ps gave:
+
+.. code-block:: text
+
+   test=reset_clk   FAIL  [4664.0 ns] CHECK FAILED: after rst_n and a locking write sent as it fell: the model leaves
+                          WAY_DISABLE reads unchecked (value known 0, LOCK known 1)
+   test=reset_fclk  FAIL  [1809.0 ns] CHECK FAILED: after an unlocked write lost with the link and another write: the
+                          model leaves WAY_DISABLE reads unchecked (value known 0, LOCK known 0)
+
+With those two checks taken out of ``reset_clk``, the previous model failed the lines of set 700 with ``cluster 0 holds 2 lines of set 700, its filter has 1 enabled ways`` at 4753 ns. The checks of the waiting read of cluster 0 in ``way_disable`` were seen to fail on two bench copies, which were not kept: one whose first write sets bit 4 fails with ``a locked write that changed nothing woke the read of cluster 0, 1 tries since``, and one whose second write changes nothing fails with ``the read of cluster 0 was not tried again after a locked write disabled cluster 3 way 0``.
+
+The twelve runs passed at 833 ps with ``make metal-sim``, and at 943 ps with ``make metal-sim BENCH_PERIOD=0.943``, in 32.7 and 31.9 s. ``way_disable`` took 9.8 and 10.1 s, and ``reset_fclk`` 3.9 and 4.0 s. ``make metal-sim-seeds`` passed 120 of 120 runs at 833 ps, and at 943 ps it passed 114 of 120. Over the seeds that reached them, the cases gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Case
+     - 833 ps, seeds 1 to 12
+     - 943 ps, 6 seeds
+   * - Locking write sent after ``rst_n`` fell (``reset_clk``)
+     - 3 or 4 cycles
+     - 3 or 4 cycles
+   * - Read of cluster 1 in P3 after the locked write that disables way 10
+     - 4 cycles
+     - 4 or 7 cycles
+   * - Read of cluster 0 in P3 after the locked write that adds a way (bound 10)
+     - 8 or 9 cycles
+     - 8 or 9 cycles
+   * - Restarted two-way flush
+     - 28,677 to 28,690 cycles
+     - 28,685 cycles
+
+The read of cluster 0 comes within one cycle of its bound of ``WAKE_RETRY_CYCLES`` + 1 at both periods, as thin a margin as that of R66 of the design review. The write that wakes it also starts a flush, and the slot of the flush's first operation is not specified, so a change there can fail the case.
+
+At 943 ps, ``way_disable`` failed at seeds 2, 3, 4, 6, 8 and 10, before the cases of the waiting read of cluster 0:
 
 .. code-block:: text
 
    FAIL way_disable  seed 2   0.943 ns  [125324.0 ns] CHECK FAILED: flush of global ways 1 and 2 from the restart:
         flush ended 16029 cycles after its write, expected at least 24576
 
-At those seeds the write that adds global way 2 is taken in the cycle in which the walker starts a flush operation. ``sf_scrub`` then sets the walk back to set 0, but the operation that starts in that cycle keeps the set that it read, and because it does not mark itself as restarted, its completion moves the walk on to the set after its own. The flush goes on from set 900 with both ways, so global way 2 is never flushed in sets 0 to 899, and a walk at set 2047 would drop the new way altogether. The fault is in the release 1.0 walker, which the metal ECO does not change, and the restart case is the first run that disables a way while a flush runs. A copy of the release 1.1 bench that restarted a flush in the same way, without the lock and not kept, failed in the same way on the release 1.1 copy at seed 2 and 943 ps with the second write 4 cycles later (16,041 cycles), and passed at the other seven delays. The failing seeds are kept as they are.
+At those seeds the write that adds global way 2 is taken in the cycle in which the walker starts a flush operation. ``sf_scrub`` then sets the walk back to set 0, but the operation that starts in that cycle keeps the set that it read, and because it does not mark itself as restarted, its completion moves the walk on to the set after its own. The flush goes on from set 900 with both ways, so global way 2 is never flushed in sets 0 to 899, and a walk at set 2047 would drop the new way altogether. The fault is in the release 1.0 walker, which the metal ECO does not change, and the restart case is the first run that disables a way while a flush runs (case R76 of the design review). A copy of the release 1.1 bench that restarted a flush in the same way, without the lock and not kept, failed in the same way on the release 1.1 copy at seed 2 and 943 ps with the second write 4 cycles later (16,041 cycles), and passed at the other seven delays. The failing seeds are kept as they are.
 
 The sign-off command was run on the patched copy with a configuration made for the run and not kept, the grade's with ``build/metal/design.json`` and ``build/metal/synth/sf_slice.v``, as ``--only design,bench,coverage,mutants`` at 833 ps:
 
@@ -629,6 +664,6 @@ The interface specification leaves the following open. The bench decides them as
 What is not checked
 -------------------
 
-The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. In release 1.0, a request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. The release 1.1 bench tests both levels. It does not test a global level whose only undamaged way is held by the tracker, a level in which every way is disabled or held with none damaged, a read that waits at both levels, or two of the events that the interface lists for the report cycle, a write of ``CNT_UNCORR`` there and a scrub step in the set. Of the writes of ``ERR_STATUS`` and ``WAY_DISABLE``, it places a clear of bit 1 in the cycle of a read's first report and ``WAY_DISABLE`` writes in P5 and P6 of a reporting try, but not a clear in the cycle of a second record, nor a ``WAY_DISABLE`` write two or more cycles before a report. A try at once after a damaged victim pick must not report early, but a report at that try and one a slot later at the next try count the same, so the ports cannot tell them apart. The ``ERR`` flit's time is checked only with the slice idle and a transmit credit held, and the flit that follows a clear of bit 1 is counted but not timed. The cycle of each placed write is checked by the pipeline probe in RTL runs only. A netlist run drives the same ports, so a netlist whose cycles differed from the RTL's would move the writes there, and only the port checks of each case would judge it. A change of the pipeline's timing fails the placed cases until ``HEAD_FIRST_SLOT``, ``HEAD_SECOND_SLOT`` or the dropped flits are set again. The wake case's bound of 9 cycles leaves one issue slot over the 7 that every seed gave, and that slot rests on when the first flush operation issues, which the interface does not specify (R66). Each placed case was set up on seed 1. ``make func-sim-seeds`` found every placed write in its cycle at seeds 1 to 12, at 943 and at 833 ps, and a copy of the bench that printed the issue slot at each release of the snoop, which the repository does not keep, saw both slot phases in every case. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
+The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. In release 1.0, a request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. The release 1.1 bench tests both levels. It does not test a global level whose only undamaged way is held by the tracker, a level in which every way is disabled or held with none damaged, a read that waits at both levels, or two of the events that the interface lists for the report cycle, a write of ``CNT_UNCORR`` there and a scrub step in the set. The release 1.3 bench tests a cluster level with both ways disabled and none damaged, under the lock. Of the writes of ``ERR_STATUS`` and ``WAY_DISABLE``, it places a clear of bit 1 in the cycle of a read's first report and ``WAY_DISABLE`` writes in P5 and P6 of a reporting try, but not a clear in the cycle of a second record, nor a ``WAY_DISABLE`` write two or more cycles before a report. A try at once after a damaged victim pick must not report early, but a report at that try and one a slot later at the next try count the same, so the ports cannot tell them apart. The ``ERR`` flit's time is checked only with the slice idle and a transmit credit held, and the flit that follows a clear of bit 1 is counted but not timed. The cycle of each placed write is checked by the pipeline probe in RTL runs only. A netlist run drives the same ports, so a netlist whose cycles differed from the RTL's would move the writes there, and only the port checks of each case would judge it. A change of the pipeline's timing fails the placed cases until ``HEAD_FIRST_SLOT``, ``HEAD_SECOND_SLOT`` or the dropped flits are set again. The wake case's bound of 9 cycles leaves one issue slot over the 7 that every seed gave, and that slot rests on when the first flush operation issues, which the interface does not specify (R66). Each placed case was set up on seed 1. ``make func-sim-seeds`` found every placed write in its cycle at seeds 1 to 12, at 943 and at 833 ps, and a copy of the bench that printed the issue slot at each release of the snoop, which the repository does not keep, saw both slot phases in every case. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
 
 The flush check is not part of the sign-off bench, because its checker reaches inside the design. No run has a flush operation tried again in P6, so that row of the interface's flush table is checked by no run, and only ``way_disable`` sends flush operations back in P2 (three times). The time from a ``WAY_DISABLE`` write to the first flush operation is not specified and not checked. In the release 1.1 bench no run disables a way while a flush runs, so the restart at set 0 is not checked there. The release 1.3 bench restarts one flush, and the walker was seen to miss the restart (Release 1.3 bench). The checker takes its excuses from the grant, the space check and the waiting flag of ingress, so a fault that holds the walker back for space that it has, or for an entry that it does not need, is excused and not caught.
