@@ -517,6 +517,6 @@ The lock meets the other events of the slice as follows. Cycle 0 is the cycle in
    * - Request in its P5 cycle
      - The request decides with the value in force in its P5 cycle. A locked write that sets a new bit meets it exactly as a write without the lock does (Filter operation, and the report cycle under Requests over damaged ways), so one taken in P4 or earlier is seen, and one taken in P5 or P6 is not seen and sends the request to be tried again. A locked write that sets no new bit changes nothing that the request decides with, in whatever cycle it is taken, and never sends it to be tried again. A request whose try then waits, or reports and waits, stays waiting until the next wake.
    * - ``rst_n`` alone
-     - ``LOCK`` and every disable bit are 0 from the cycle in which the reset takes effect, together with the other registers. The link goes down and comes up after the start-up write. The first write after that, which can be the first flit that the adapter sends, is taken with ``LOCK`` clear.
+     - ``LOCK`` and every disable bit are 0 from the cycle in which the reset takes effect, together with the other registers. A write in flight when ``rst_n`` falls, or sent after it fell, is either taken before the reset takes effect and cleared by it, or lost with its ``CFG_RSP``, so it never sets ``LOCK``. The link goes down and comes up after the start-up write. The first write after that, which can be the first flit that the adapter sends, is taken with ``LOCK`` clear.
    * - ``frst_n`` alone
      - ``LOCK`` and the disable bits are held in the ``clk`` domain and keep their values. A write in flight when the link goes down is either taken or lost, so read ``WAY_DISABLE`` after the link comes up. The first write after that is taken under the lock as set before the reset.
