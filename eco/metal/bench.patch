@@ -548,7 +548,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +                 probe_last_try[0] - probe_write[REG_WAY_DISABLE]);
 +    end
 +    else
-+      $display("[%0t] placement probe not bound, so the wake of the read of cluster 0 is not checked", $time);
++      $display("[%0t] placement probe not bound, so the tries of the read of cluster 0 are not checked", $time);
 +    expect_register(REG_WAY_DISABLE, 32'hFFFF_FFFF, 32'h8000_0747, "WAY_DISABLE after cluster 3 way 0 was disabled");
 +    if (u_ref.request_done(0, txn) || u_ref.request_done(0, behind))
 +      bench_error("a request of cluster 0 completed with both its ways disabled under the lock");
