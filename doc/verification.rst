@@ -550,7 +550,7 @@ The reference model keeps ``LOCK`` beside its copy of ``WAY_DISABLE``. A write s
      - After the start-up write, a write of 0 without bit 31 is sent, and ``frst_n`` falls as soon as it leaves the adapter model, so that its response is lost. After the link comes up and another write of 0, the model must be able to check ``WAY_DISABLE``, and the read must return zero. Cluster 2 way 0 is then disabled and flushed, and a write of ``0x8000_0004`` locks the bits with way 0 of cluster 1 disabled, enables cluster 2 way 0 again and must read back as ``0x8000_0004``. Its flush ends before the traffic. ``frst_n`` alone then comes in mid-traffic. The first flit after the link comes up is a write of 0 to ``WAY_DISABLE``, and the reads behind it must return ``0x8000_0004`` and ``STATUS`` bit 1 low. The lock stays set through the ``ERR`` cases of the run, until the test-mode ``rst_n`` clears it.
      - Each flush within 2048 x 16 cycles, with scrub on
 
-The checks of the ``way_disable`` case that watch the read's tries use the pipeline probe, which now also counts each cluster's P3 cycles. Without ``SF_PLACEMENT_CHECK`` they print that the cycle of the write is not checked, and the port checks of the case remain.
+The checks of the ``way_disable`` case that watch the read's tries use the pipeline probe, which now also counts each cluster's P3 cycles. Without ``SF_PLACEMENT_CHECK`` they print that the cycle of the write is not checked, and the port checks of the case remain. The same holds for the waiting read of cluster 0, so the sign-off command's build of the bench, which has no probe, checks only that both requests of cluster 0 still wait and that ``WAY_DISABLE`` reads as expected.
 
 ``tests/faults/no_way_lock.patch`` is a copy of the patched ``sf_config`` whose writes take their data as it is under the lock. On a copy of ``build/metal/src`` with it applied, the twelve runs at 833 ps gave:
 
@@ -595,7 +595,7 @@ The checks added for cases R70 and R71 of the design review fail on the previous
 
 With those two checks taken out of ``reset_clk``, the previous model failed the lines of set 700 with ``cluster 0 holds 2 lines of set 700, its filter has 1 enabled ways`` at 4753 ns. The checks of the waiting read of cluster 0 in ``way_disable`` were seen to fail on two bench copies, which were not kept: one whose first write sets bit 4 fails with ``a locked write that changed nothing woke the read of cluster 0, 1 tries since``, and one whose second write changes nothing fails with ``the read of cluster 0 was not tried again after a locked write disabled cluster 3 way 0``.
 
-The twelve runs passed at 833 ps with ``make metal-sim``, and at 943 ps with ``make metal-sim BENCH_PERIOD=0.943``, in 32.7 and 31.9 s. ``way_disable`` took 9.8 and 10.1 s, and ``reset_fclk`` 3.9 and 4.0 s. ``make metal-sim-seeds`` passed 120 of 120 runs at 833 ps, and at 943 ps it passed 114 of 120. Over the seeds that reached them, the cases gave:
+The twelve runs passed at 833 ps with ``make metal-sim``, and at 943 ps with ``make metal-sim BENCH_PERIOD=0.943``, in 38.5 and 33.3 s on a shared machine. ``way_disable`` took 12.1 and 8.8 s, and ``reset_fclk`` 5.1 and 4.0 s. ``make metal-sim-seeds`` passed 120 of 120 runs at 833 ps, and at 943 ps it passed 114 of 120. Over the seeds that reached them, the cases gave:
 
 .. list-table::
    :header-rows: 1
@@ -646,6 +646,8 @@ The sign-off command was run on the patched copy with a configuration made for t
      - 30 of 30, and 20 of 20 in control logic, caught. None of the 50 fell on the lock's lines.
 
 A second configuration of the same kind, with ``tests/faults/no_way_lock.patch`` as its one fault and ``fails = "bench:run/test=way_disable"``, was run as ``--only faults`` and gave ``caught by bench:run/test=way_disable: BENCH FAIL WAY_DISABLE read 80000000, expected 80000001``. The gate-level and equivalence checks were not run. A description with one more run, ``+test=way_lock``, failed the ``design`` check with ``bench/runs: 13 runs (at most 12)``.
+
+For the bench of this commit, a copy of ``signoff/sf_slice_metal_eco.toml`` with its own output folder was run as ``--only design,bench`` at 833 ps. It gave ``PASS design 14 of 14 items passed`` and ``PASS bench 16 of 16 items passed, 358 s``, and ``way_disable`` printed there that the tries of the read of cluster 0 are not checked. Coverage, mutants and the ``[[fault]]`` were not run again for this commit.
 
 Decisions
 ---------
