@@ -366,3 +366,12 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 
      - 0
      - 
+   * - Spare-cell variant of the grade, first layout (unit mix, spare flops on the clock ports) and final layout (way and register mixes, spare flops on the block clock gate), at 7dbe292
+     - spare_cells.rst
+     - sign-off: first layout PASS but for the record row; final layout ``SIGNOFF PASS`` (30 checks), own checks passed
+     - +44.1 first, +38.3 final (extracted, sign-off)
+     - 0
+     - +9.0, +12.8 (sign-off)
+     - 0
+     - 0
+     - 9,636

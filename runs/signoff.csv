@@ -75,3 +75,22 @@ sf_slice_func_eco,setup_slack_ns,0.020716
 sf_slice_func_eco,synth_cells,35685
 sf_slice_func_eco,timed_endpoints,43846
 sf_slice_func_eco,wire_length_um,740269
+sf_slice_spare,bench_hit_latency_cycles,8
+sf_slice_spare,bench_idle_from_ns,1801.6
+sf_slice_spare,bench_idle_to_ns,4553.6
+sf_slice_spare,bench_load_from_ns,1854.1
+sf_slice_spare,bench_load_to_ns,6030.3
+sf_slice_spare,bench_requests_per_cycle,0.5
+sf_slice_spare,cell_area_um2,9636.27
+sf_slice_spare,core_area_um2,76411.8
+sf_slice_spare,die_area_um2,76411.8
+sf_slice_spare,excepted_endpoints,3004
+sf_slice_spare,exceptions,12
+sf_slice_spare,hold_slack_ns,0.01283
+sf_slice_spare,max_delays_ns,12.083
+sf_slice_spare,period_ns,0.833
+sf_slice_spare,power_mw,138.803
+sf_slice_spare,setup_slack_ns,0.038272
+sf_slice_spare,synth_cells,35739
+sf_slice_spare,timed_endpoints,44017
+sf_slice_spare,wire_length_um,736208

@@ -101,8 +101,11 @@ metal-eco-checks: $(METAL_ECO_DIR)/final.odb $(METAL_JSON)
 metal-eco-handoff: $(METAL_ECO_DIR)/final.gds
 	$(call handoff_views,$(METAL_ECO_DIR),$(KIT_HOME),$(METAL_ECO_DIR)/handoff,constraints/fast)
 
+# Draw the ECO layout with the spare cells that it took marked in white
 metal-eco-picture: $(METAL_ECO_DIR)/final.odb
-	$(MAKE) layout-picture FLOW_DIR=$(METAL_ECO_DIR) FLOW_THREADS=$(METAL_ECO_THREADS) PICTURE_STAGE=final
+	@grep -v '^\s*#' $(METAL_PLAN) | awk 'NF {print $$1}' > $(METAL_ECO_DIR)/reports/taken_cells.txt
+	$(MAKE) layout-picture FLOW_DIR=$(METAL_ECO_DIR) FLOW_THREADS=$(METAL_ECO_THREADS) PICTURE_STAGE=final \
+	  PICTURE_MARK=$(METAL_ECO_DIR)/reports/taken_cells.txt
 
 handoff: metal-eco-handoff
 

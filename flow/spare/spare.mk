@@ -83,8 +83,11 @@ spare-checks: $(FUNC_JSON)
 spare-handoff: spare-gds
 	$(call handoff_views,$(SPARE_FLOW),$(KIT_HOME),$(SPARE_FLOW)/handoff,constraints/fast)
 
+# Draw the variant's layout with its spare cells marked in white
 spare-picture: spare-final
-	$(MAKE) layout-picture $(SPARE_FLOW_VARS) PICTURE_STAGE=final
+	@awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} inside && $$1 == "-" && $$2 ~ /^spare_/ {print $$2}' \
+	  $(SPARE_FLOW)/final.def > $(SPARE_FLOW)/reports/spare_cells.txt
+	$(MAKE) layout-picture $(SPARE_FLOW_VARS) PICTURE_STAGE=final PICTURE_MARK=$(SPARE_FLOW)/reports/spare_cells.txt
 
 # Prove a saved stage's netlist equal to the release 1.1 RTL
 spare-equiv: $(FAST_SYNTH_DONE)
