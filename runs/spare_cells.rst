@@ -37,4 +37,4 @@ The grade's column is the ``--record`` run of release 1.2.1 on its layout (DEF c
 
 .. include:: tables/spare_cost.rst
 
-The spares add 84 flip-flops on the clock tree and 743 cells of leakage, 0.55 mW at full load, and 1.1% to the standard-cell area. Setup slack is 10.4 ps lower than the grade's, because placement and repair ran on a different netlist; the flow's own figure after routing was +36.1 ps for the variant against +35.5 ps for the grade's run in the same session. The idle share and the SLVT share are lower than the grade's. The starting utilization is the functional cells' figure, 29.7%, and stays open in ``signoff/pending``.
+The spares add 84 flip-flops on the clock tree and 743 cells of leakage, 0.55 mW at full load (0.52 mW of it in the clock network), and 1.1% to the standard-cell area. The worst static IR drop rose from 1.57% to 1.91%, still within the 3% limit; the run did not locate the rail and place, so the cause is not known (the extra clock load is one candidate). Setup slack is 10.4 ps lower than the grade's, because placement and repair ran on a different netlist; the flow's own figure after routing was +36.1 ps for the variant against +35.5 ps for the grade's run in the same session. The idle share and the SLVT share are lower than the grade's. The starting utilization is the functional cells' figure, 29.7%, and stays open in ``signoff/pending``.

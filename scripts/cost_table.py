@@ -63,6 +63,8 @@ for name, load, idle, cells in ((name_a, load_a, idle_a, cells_a), (name_b, load
         "full": full,
         "idle": quiet,
         "share": 100.0 * quiet / full,
+        "ir": required(table, "ir_drop_pct", load),
+        "clock": required(table, "clock_power_mw", load),
         "cells": required(table, "placed_cells", load),
         "area": required(table, "cell_area_um2", load),
         "start": plan["start_pct"],
@@ -95,6 +97,8 @@ row("Hold slack at FF, functional mode (ps)", "hold", "{:+.1f}")
 row("Standard-cell power at full load, TT (mW)", "full", "{:.3f}")
 row("Standard-cell power idle, TT (mW)", "idle", "{:.3f}")
 row("Idle share of full load (%)", "share", "{:.1f}")
+row("Clock network power at full load, TT (mW)", "clock", "{:.2f}")
+row("Static IR drop, worst rail (%)", "ir", "{:.2f}")
 row("SLVT share of the cells (%)", "slvt", "{:.2f}")
 row("Placed cells, taps and fill aside", "cells", "{:,}")
 row("Standard-cell area (um2)", "area", "{:,.1f}")

@@ -102,10 +102,14 @@ metal-eco-handoff: $(METAL_ECO_DIR)/final.gds
 	$(call handoff_views,$(METAL_ECO_DIR),$(KIT_HOME),$(METAL_ECO_DIR)/handoff,constraints/fast)
 
 # Draw the ECO layout with the spare cells that it took marked in white
+# The drawing script is called here, not through layout-picture, whose final
+# database rule belongs to the flow's stages.
 metal-eco-picture: $(METAL_ECO_DIR)/final.odb
 	@grep -v '^\s*#' $(METAL_PLAN) | awk 'NF {print $$1}' > $(METAL_ECO_DIR)/reports/taken_cells.txt
-	$(MAKE) layout-picture FLOW_DIR=$(METAL_ECO_DIR) FLOW_THREADS=$(METAL_ECO_THREADS) PICTURE_STAGE=final \
-	  PICTURE_MARK=$(METAL_ECO_DIR)/reports/taken_cells.txt
+	PICTURE_DESIGN=$(METAL_ECO_DIR)/final.def PICTURE_BOXES=$(METAL_ECO_DIR)/reports/final_boxes.txt \
+	  PICTURE_MARK=$(METAL_ECO_DIR)/reports/taken_cells.txt FLOW_HOME=$(FAST_KIT) \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init -threads $(METAL_ECO_THREADS) scripts/layout_picture.tcl
+	python3 scripts/draw_layout.py $(METAL_ECO_DIR)/reports/final_boxes.txt $(METAL_ECO_DIR)/reports/final.png $(PICTURE_WIDTH)
 
 handoff: metal-eco-handoff
 
