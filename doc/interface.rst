@@ -427,7 +427,7 @@ The report meets other events as follows. The report cycle is the P6 cycle of th
    * - Write of ``CNT_UNCORR``
      - The write wins over the count in the same cycle, as for every counter, and the request does not count again.
    * - Write of ``WAY_DISABLE``
-     - The try decides with the ``WAY_DISABLE`` value in force in its P5 cycle, the cycle before the report cycle, for its victim as well as for its wait. A write that takes effect two or more cycles before the report cycle is seen by the try and has decided it, unless it disables the way that the try had already chosen as victim. That try is tried again at once without a report, and the next try decides. A way that the write has disabled is never taken. A write in the cycle before or in the report cycle is not seen, and the change sends the request to be tried again. The request keeps the fact that it has reported in both cases. Setting the bit of a damaged way also starts its flush.
+     - The try decides with the ``WAY_DISABLE`` value in force in its P5 cycle, the cycle before the report cycle, for its victim as well as for its wait. A write that takes effect two or more cycles before the report cycle is seen by the try and has decided it, unless it disables the way that the try had already chosen as victim. That try is tried again at once without a report, and the next try decides. A way that the write has disabled is never taken. A write in the cycle before or in the report cycle is not seen, and the change sends the request to be tried again, in the first issue slot from the second cycle after the write. At an otherwise idle slice, a request woken by a write in its P5 cycle is therefore in P3 again 3 cycles after its report cycle. A write in the report cycle that disables a way, as the recovery of a damaged way does, has its first flush operation in the slot 3 cycles later, ahead of the request, which is then in P3 again 7 cycles after its report cycle. The request keeps the fact that it has reported in both cases. Setting the bit of a damaged way also starts its flush.
    * - Flush step in the set
      - A flush step counts and records its own error, as every operation does, and writes the damaged word of its way invalid. If it comes first, the way is still disabled, so the request still has no eligible way. It reports at its next try if an uncorrectable word is left in its level and it has not reported, or records again if it has reported and bit 1 is clear then. Otherwise it waits with nothing to report until the bit is cleared. If the request reports first, the flush step counts and records again. The second report sends no ``ERR`` flit unless bit 1 was cleared between them.
    * - Scrub step in the set
@@ -442,7 +442,7 @@ Scrub and flush
 
 While scrub is enabled, the slice reads and writes back one set per scrub interval, in increasing set order, and corrects single-bit errors in every way of that set. A flush victimizes every valid entry of a disabled way, with the same ``INV`` messages as a victim. ``STATUS`` bit 1 is high until it ends.
 
-A flush takes one flush step per set, from set 0 upwards. A step has one flush operation for each way that the flush clears, in increasing way number (the numbering of ``ERR_STATUS``), and every operation of the step reads and writes back the step's set. The walker that issues scrub and flush steps has one operation in the pipeline at a time. While a flush runs, the walker's next operation is due in the operation slot given below, counted from the issue (P1) of its last one. The time from the ``WAY_DISABLE`` write to the first flush operation is not specified.
+A flush takes one flush step per set, from set 0 upwards. A step has one flush operation for each way that the flush clears, in increasing way number (the numbering of ``ERR_STATUS``), and every operation of the step reads and writes back the step's set. The walker that issues scrub and flush steps has one operation in the pipeline at a time. While a flush runs, the walker's next operation is due in the operation slot given below, counted from the issue (P1) of its last one. The first flush operation of a ``WAY_DISABLE`` write that finds the walker idle is due in the first issue slot from cycle 3, with the cycle in which the configuration block takes the write as cycle 0. The register takes the new value at the end of cycle 0, the walker sees the newly disabled way in cycle 1 and offers its first step from cycle 2, and ingress issues it from cycle 3, so at an otherwise idle slice the operation issues in cycle 3 or 4 by the phase of the slot. It issues ahead of requests and remote snoops that wait for the same slot. A scrub step that the walker has in the pipeline, or that falls due by cycle 2, goes first, and the flush operation is then due in the later of that slot and the slot 8 cycles after the scrub step's issue.
 
 .. list-table::
    :header-rows: 1
@@ -459,7 +459,7 @@ A flush takes one flush step per set, from set 0 upwards. A step has one flush o
    * - Sent back in P2, because its set was in P3 to P6
      - 4 cycles after
 
-The next operation issues in the slot in which it is due. It issues in a later slot only when, in every slot from the due one on, a completion issued, or the walker lacked tracker or snoop-out space, which a flush operation reserves as a request does, or an operation that was tried again waited for a freed tracker entry. A scrub step that falls due while a flush runs is issued between two flush steps as one operation of its own. The operation that is sent back in P2 has used its slot, and it is issued again, so flush operations can issue 4 cycles apart. Otherwise they are at least 6 cycles apart within a step and 8 cycles apart between steps.
+The next operation, and the first one, issues in the slot in which it is due. It issues in a later slot only when, in every slot from the due one on, a completion issued, or the walker lacked tracker or snoop-out space, which a flush operation reserves as a request does, or an operation that was tried again waited for a freed tracker entry. A scrub step that falls due while a flush runs is issued between two flush steps as one operation of its own. The operation that is sent back in P2 has used its slot, and it is issued again, so flush operations can issue 4 cycles apart. Otherwise they are at least 6 cycles apart within a step and 8 cycles apart between steps.
 
 A flush of N ways therefore takes 6N + 2 cycles per set at an otherwise idle slice, 2048 x (6N + 2) cycles in all (16,384 cycles for one way, 28,672 for two and 102,400 for eight), and each scrub step adds 8 cycles. It uses N of every 3N + 1 operation slots, so requests keep the other 2N + 1 (3 in 4 for one way, 5 in 7 for two and 17 in 25 for eight).
 

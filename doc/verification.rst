@@ -32,9 +32,9 @@ The clock gate model is taken from the PDK at build time, and the macro model is
 
 You check the block-level clock gate with ``make sim-gate-compare``. It builds the bench with ``SF_GATE_COMPARE`` into ``build/bench/gate_compare/`` and runs each of the twelve runs twice, once as designed and once with ``+gate_open``, which forces ``active`` high. Each run writes every output port at every ``clk`` and every ``fclk`` falling edge to a trace, and the target fails at the first line where the two traces differ, printing both lines. In the same build, a checker bound into every ``sf_clock_gate`` fails the run when a gate under ``core_clk`` is enabled at a ``clk`` edge for which ``u_active_gate`` is closed, outside reset and scan shift. The target also fails when either run does not pass. A copy of the RTL with ``clN_req_valid`` left out of ``active`` fails it in the ``workload`` run: the checker reports ``u_pipe.u_stage2_gate`` enabled at 2094.0 ns, and the traces first differ at ``clk`` cycle 2224, where ``cl0_req_ready`` and ``cl0_snp_valid`` stay low in the gated run. The bench's own checks pass on that copy, because the request is only served a slot later, so the comparison is the check that catches such a fault.
 
-You check the flush rate with ``make sim-flush-check``. It builds the bench with ``SF_FLUSH_CHECK`` into ``build/bench/flush_check/``, which binds a checker into ``sf_slice``, and runs ``reset_clk``, ``errors``, ``way_disable`` and ``protocol``, the four runs that flush. The checker follows every operation of the walker, scrub steps included, and sets the slot in which the next one is due by the table of the interface specification (Scrub and flush). An issue that is sent back in P2 counts as an operation of its own. The checker fails the run when a flush operation issues before its due slot, or while the walker's operation before it is still in the pipeline. While a flush runs, it also fails the run at a due slot in which the walker issues nothing, unless a completion issued there, the walker lacked tracker or snoop-out space, or it waited for a freed tracker entry. Such a slot is counted as excused, and the next slot is then due. For every step, the checker requires one flush operation for each of the step's ways, lowest way first, all on the step's set, and each way taking effect exactly once before the step ends. A step must take the set after that of the step before, or set 0. A run in which no flush operation was judged against its due slot fails. With ``+flush_check_report`` the checker prints each miss and lets the run go on. Each run prints its counts.
+You check the flush rate with ``make sim-flush-check``. It builds the bench with ``SF_FLUSH_CHECK`` into ``build/bench/flush_check/``, which binds a checker into ``sf_slice``, and runs ``reset_clk``, ``errors``, ``way_disable`` and ``protocol``, the four runs that flush. The checker follows every operation of the walker, scrub steps included, and sets the slot in which the next one is due by the table of the interface specification (Scrub and flush). An issue that is sent back in P2 counts as an operation of its own. A ``WAY_DISABLE`` write that starts a flush while the walker is idle, with no scrub step pending, sets the first flush operation due in the first slot from the write's cycle 3, as the interface states. The checker fails the run when a flush operation issues before its due slot, or while the walker's operation before it is still in the pipeline. While a flush runs, it also fails the run at a due slot in which the walker issues nothing, unless a completion issued there, the walker lacked tracker or snoop-out space, or it waited for a freed tracker entry. Such a slot is counted as excused, and the next slot is then due. For every step, the checker requires one flush operation for each of the step's ways, lowest way first, all on the step's set, and each way taking effect exactly once before the step ends. A step must take the set after that of the step before, or set 0. A run in which no flush operation was judged against its due slot fails. With ``+flush_check_report`` the checker prints each miss and lets the run go on. Each run prints its counts.
 
-The target passes on the released RTL. The table gives the runs of commit ff70f65. The ``protocol`` run flushes less in later commits, because its cases end sooner. Since its acknowledges are held and released by the cases, it gives 430 flush operations in 43 steps, 420 issued when due and 3 later after 15 excused slots, and passes. The operations that are judged are those that follow another operation of the walker while a flush runs, so the first of each flush is not judged, and neither are the four of ``protocol`` that are left of a step after its ways were enabled again.
+The target passes on the released RTL. The table gives the runs of commit ff70f65. The ``protocol`` run flushes less in later commits, because its cases end sooner. Since its acknowledges are held and released by the cases, it gives 430 flush operations in 43 steps, 420 issued when due and 3 later after 15 excused slots, and passes. The operations that are judged are those that follow another operation of the walker while a flush runs, and the first operation of a flush that a write starts at an idle walker. The first operation of a flush that starts behind a scrub step, or that a write adds to a running flush, is judged only against the walker's operation before, and the four of ``protocol`` that are left of a step after its ways were enabled again are not judged. At commit ff70f65 no first operation was judged. With the check of the first operation, the four runs judged 3 (``errors``), 2 (``way_disable``), 1 (``reset_clk``) and 1 (``protocol``) first operations, every one issued in its due slot, and the other counts did not change. On the release 1.1 copy, built the same way from the copy's files and run with ``reset_fclk`` as well, the five runs judged 9 (``errors``), 66 (``way_disable``), 2 (``reset_fclk``), 1 (``reset_clk``) and 1 (``protocol``) first operations, every one in its due slot, with the other counts of the last table below.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +172,10 @@ The placed writes of the release 1.1 bench add three one-way flushes to ``errors
    * - ``flush_step_ends_early.sed``
      - Ingress ends the walker's step when the step's first operation takes effect.
      - ``flush step of set 0 ended with ways 0004 of 0204`` at 18500 ns, in the two-way flush
+     - not run
+   * - ``flush_first_late.sed``
+     - The walker loads its spacing counter with 2 as a write disables a way at an idle walker, so the first flush operation comes one slot late.
+     - ``first flush operation of the WAY_DISABLE write of free-clock cycle 2114 due at cycle 2117 not started at cycle 2117, with nothing else waiting`` at 1998 ns
      - not run
 
 The walker's own spacing counter does not set the rate. Two copies in which it was loaded with 3 and with 0 in place of 7 gave logs identical to those of the released RTL in the four runs. The walker's next step cannot start before its last operation has left P6, and the first slot after that comes 8 cycles after that operation's issue.
@@ -545,4 +549,4 @@ What is not checked
 
 The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. In release 1.0, a request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. The release 1.1 bench tests both levels. It does not test a global level whose only undamaged way is held by the tracker, a level in which every way is disabled or held with none damaged, a read that waits at both levels, or two of the events that the interface lists for the report cycle, a write of ``CNT_UNCORR`` there and a scrub step in the set. Of the writes of ``ERR_STATUS`` and ``WAY_DISABLE``, it places a clear of bit 1 in the cycle of a read's first report and ``WAY_DISABLE`` writes in P5 and P6 of a reporting try, but not a clear in the cycle of a second record, nor a ``WAY_DISABLE`` write two or more cycles before a report. A try at once after a damaged victim pick must not report early, but a report at that try and one a slot later at the next try count the same, so the ports cannot tell them apart. The ``ERR`` flit's time is checked only with the slice idle and a transmit credit held, and the flit that follows a clear of bit 1 is counted but not timed. The cycle of each placed write is checked by the pipeline probe in RTL runs only. A netlist run drives the same ports, so a netlist whose cycles differed from the RTL's would move the writes there, and only the port checks of each case would judge it. A change of the pipeline's timing fails the placed cases until ``HEAD_FIRST_SLOT``, ``HEAD_SECOND_SLOT`` or the dropped flits are set again. The wake case's bound of 9 cycles leaves one issue slot over the 7 that every seed gave, and that slot rests on when the first flush operation issues, which the interface does not specify (R66). Each placed case was set up on seed 1. ``make func-sim-seeds`` found every placed write in its cycle at seeds 1 to 12, at 943 and at 833 ps, and a copy of the bench that printed the issue slot at each release of the snoop, which the repository does not keep, saw both slot phases in every case. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
 
-The flush check is not part of the sign-off bench, because its checker reaches inside the design. No run has a flush operation tried again in P6, so that row of the interface's flush table is checked by no run, and only ``way_disable`` sends flush operations back in P2 (three times). The time from a ``WAY_DISABLE`` write to the first flush operation is not specified and not checked. No run disables a way while a flush runs, so the restart at set 0 is not checked either. The checker takes its excuses from the grant, the space check and the waiting flag of ingress, so a fault that holds the walker back for space that it has, or for an entry that it does not need, is excused and not caught.
+The flush check is not part of the sign-off bench, because its checker reaches inside the design. No run has a flush operation tried again in P6, so that row of the interface's flush table is checked by no run, and only ``way_disable`` sends flush operations back in P2 (three times). The first flush operation of a write that finds the walker busy or a scrub step pending is judged only against the walker's operation before it. No run disables a way while a flush runs, so the restart at set 0 is not checked either. The checker takes its excuses from the grant, the space check and the waiting flag of ingress, so a fault that holds the walker back for space that it has, or for an entry that it does not need, is excused and not caught.

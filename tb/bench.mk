@@ -143,11 +143,11 @@ sim-flush-check: $(FLUSH_CHECK_DIR)/$(BENCH_TOP)
 	tb/run.sh $(FLUSH_CHECK_DIR)/$(BENCH_TOP) $(FLUSH_CHECK_DIR)/logs $(BENCH_PERIOD) $(foreach run,$(FLUSH_CHECK_RUNS),"+test=$(run) +seed=1")
 
 # The bad cases are copies of the RTL whose walker starts its steps too late
-# or too early, or whose ingress ends a step after its first way. Each names
-# the file that it changes and the message with which the flush check must
-# fail way_disable. The first two also name the message with which the bench's
+# or too early, or its first operation a slot late, or whose ingress ends a
+# step after its first way. Each names the file that it changes and the
+# message with which the flush check must fail way_disable. The first two also name the message with which the bench's
 # own one-way flush time must fail the run when the check only reports.
-FLUSH_CASES := flush_spacing_sixteen flush_step_at_once flush_step_ends_early
+FLUSH_CASES := flush_spacing_sixteen flush_step_at_once flush_step_ends_early flush_first_late
 FLUSH_CASE_DIR := $(BENCH_DIR)/flush_case
 
 flush_spacing_sixteen_FILE := rtl/sf_scrub.sv
@@ -158,6 +158,8 @@ flush_step_at_once_CHECK := flush operation of set [0-9]* started 6 cycles after
 flush_step_at_once_BENCH := one-way flush ended [0-9]* cycles after the way-disable write, faster than one set every eight cycles
 flush_step_ends_early_FILE := rtl/sf_ingress.sv
 flush_step_ends_early_CHECK := flush step of set [0-9]* ended with ways [0-9a-f]* of [0-9a-f]*
+flush_first_late_FILE := rtl/sf_scrub.sv
+flush_first_late_CHECK := first flush operation of the WAY_DISABLE write of free-clock cycle [0-9]* due at cycle [0-9]* not started at cycle [0-9]*, with nothing else waiting
 
 # Copy the RTL with the case applied, keeping the copy's dates while it
 # stays the same, then build the bench on it and run way_disable

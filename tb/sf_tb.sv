@@ -2530,8 +2530,10 @@ bind sf_clock_gate sf_gate_check u_gate_check (
 
 // Bound into the slice. Every operation of the walker, scrub steps included,
 // sets the cycle at which the next one is due, and each flush operation is
-// judged against it. A due slot counts as excused when a completion took it,
-// or the walker lacked space or waited for a freed tracker entry.
+// judged against it. A WAY_DISABLE write that starts a flush at an idle
+// walker sets the first operation due in the first slot from its cycle 3. A
+// due slot counts as excused when a completion took it, or the walker lacked
+// space or waited for a freed tracker entry.
 module sf_flush_check
   import sf_tb_pkg::*;
 (
@@ -2552,7 +2554,10 @@ module sf_flush_check
   input logic        flush_pending,
   input logic        completion_issue,
   input logic        walker_held,
-  input logic        walker_waiting
+  input logic        walker_waiting,
+  input logic        disable_write,
+  input logic        disable_new,
+  input logic        walker_idle
 );
 
   longint cycle;
@@ -2561,6 +2566,10 @@ module sf_flush_check
   bit     in_flight;
   bit     armed;
   int     gap;
+
+  // First operation of a flush, due from a WAY_DISABLE write
+  bit     first_due;
+  longint write_cycle;
 
   // Step being followed
   bit          step_open;
@@ -2581,6 +2590,9 @@ module sf_flush_check
   longint excused;
   longint misses;
   int     least_gap;
+  longint firsts;
+  longint firsts_on_time;
+  longint firsts_delayed;
 
   // Report and go on with +flush_check_report, so that a run gives its
   // whole count
@@ -2599,6 +2611,7 @@ module sf_flush_check
     due = -1;
     in_flight = 0;
     armed = 0;
+    first_due = 0;
     step_open = 0;
     step_before = 0;
   endfunction
@@ -2615,6 +2628,9 @@ module sf_flush_check
     excused = 0;
     misses = 0;
     least_gap = 1 << 30;
+    firsts = 0;
+    firsts_on_time = 0;
+    firsts_delayed = 0;
     clear();
   end
 
@@ -2632,6 +2648,11 @@ module sf_flush_check
         if (completion_issue || walker_held || walker_waiting) begin
           excused++;
         end
+        else if (first_due) begin
+          complain($sformatf("first flush operation of the WAY_DISABLE write of free-clock cycle %0d due at cycle %0d not started at cycle %0d, with nothing else waiting",
+                             write_cycle, due, cycle));
+          armed = 0;
+        end
         else begin
           complain($sformatf("flush operation due at free-clock cycle %0d not started at cycle %0d, with nothing else waiting",
                              due, cycle));
@@ -2645,6 +2666,15 @@ module sf_flush_check
         if (in_flight) begin
           complain($sformatf("flush operation of set %0d started at free-clock cycle %0d while the walker's operation of cycle %0d was in flight",
                              walker_set, cycle, last_issue));
+        end
+        else if (first_due) begin
+          if (cycle < due)
+            complain($sformatf("first flush operation started %0d cycles after its WAY_DISABLE write, least %0d",
+                               int'(cycle - write_cycle), int'(due - write_cycle)));
+          else if (armed && cycle == due)
+            firsts_on_time++;
+          else if (armed)
+            firsts_delayed++;
         end
         else if (last_issue >= 0) begin
           gap = int'(cycle - last_issue);
@@ -2685,6 +2715,7 @@ module sf_flush_check
         last_issue = cycle;
         in_flight = 1;
         armed = 0;
+        first_due = 0;
       end
 
       // Set the next due cycle by how the operation ended
@@ -2714,6 +2745,16 @@ module sf_flush_check
           last_step_set = step_set;
         end
       end
+
+      // Set the first operation due after a write that starts a flush at an
+      // idle walker. The slot alternates, so its value now gives the phase.
+      if (disable_write && disable_new && walker_idle && !in_flight) begin
+        firsts++;
+        write_cycle = cycle;
+        due = cycle + (slot ? 4 : 3);
+        armed = 1;
+        first_due = 1;
+      end
     end
   end
 
@@ -2723,6 +2764,8 @@ module sf_flush_check
              starts, steps, kills, retries, starts > 1 ? least_gap : 0);
     $display("flush check: %0d issued when due, %0d later after %0d excused slots, %0d misses", on_time, delayed, excused,
              misses);
+    $display("flush check: %0d first operations after a WAY_DISABLE write, %0d issued when due, %0d later", firsts,
+             firsts_on_time, firsts_delayed);
     if (starts == 0 || on_time == 0)
       bench_error("flush check: no flush operation was judged against its due cycle");
   endfunction
@@ -2744,10 +2787,13 @@ bind sf_slice sf_flush_check u_flush_check (
   .step_done       (u_ingress.walker_done),
   .finished_flush  (u_ingress.stage_operation[6].kind == sf_pkg::OP_FLUSH),
   .finished_way    (u_ingress.stage_operation[6].flush_way),
-  .flush_pending   (u_scrub.flush_ways != '0),
+  .flush_pending   (u_scrub.flush_ways != '0 || u_scrub.newly_disabled != '0),
   .completion_issue(u_ingress.grant[sf_pkg::SOURCE_COMPLETE]),
   .walker_held     (u_ingress.walker_valid && !u_ingress.ready[sf_pkg::SOURCE_WALKER]),
-  .walker_waiting  (u_ingress.waiting[sf_pkg::SOURCE_WALKER])
+  .walker_waiting  (u_ingress.waiting[sf_pkg::SOURCE_WALKER]),
+  .disable_write   (u_config.write_way_disable),
+  .disable_new     ((u_config.access_data[15:0] & ~u_config.way_disable) != '0),
+  .walker_idle     (!u_scrub.request_valid && u_scrub.flush_ways == '0 && !u_scrub.scrub_pending)
 );
 
 `endif
