@@ -393,7 +393,12 @@ The rows below come from the trace of the grade's failing gate-level ``protocol`
    * - R66
      - The release 1.1 bench's wake case expects a read woken by a ``WAY_DISABLE`` write in its P6 cycle to be in P3 again within ``WAKE_RETRY_CYCLES`` (9) cycles. Every seed from 1 to 12 at both periods gave 7 cycles, so one issue slot is spare, and that slot rests on when the first flush operation of the write issues, which the interface does not specify. Found by the seed runs.
      - low
-     - Not changed: the bound is the bench's, and a change of the flush start that takes the slot fails the case, which then needs the bound set again. Listed under what is not checked in the verification plan.
-     - ``make func-sim-seeds`` at 943 and 833 ps.
+     - The interface now states that the first flush operation of a write at an idle walker is due in the first issue slot from the write's cycle 3, ahead of requests, and that the change wakes the read for the first slot from cycle 2. With the report cycle as P6 that gives exactly 3 cycles for a write in P5 and 7 for one in P6, and the case now wants those figures. A bound of 9 passed a slice whose first flush operation came a slot late, because the read then went ahead of the flush and came back in 5 cycles. The flush check also judges the first operation of a flush at an idle walker.
+     - ``make sim-wake-case``: the copy ``flush_first_late.sed`` fails ``errors`` at 943 and 833 ps with ``the read was in P3 again 5 cycles after its report, expected 7``; ``make sim-flush-case`` with the same copy on the release 1.0 RTL; ``make func-sim-seeds`` at 943 and 833 ps.
+   * - R67
+     - The release 1.1 reference model counted an owed ``ERR`` flit down at the falling edges of ``clk`` and failed it at the falling edge half a period after the edge that ends the bound, so a flit that came in that half period passed the model and only the timed read failed it. On the release 1.1 copy at 943 ps with the flits of set 350 delayed 3 cycles, the flit came 0.198 ns after the edge that ends the bound of 16 and the model passed it. Measured with copies of the bench that printed the times to the picosecond, not kept.
+     - low
+     - The model fails a flit still owed at the rising edge of ``clk`` that ends the bound, the edge at which the timed read fails it.
+     - ``make sim-err-bound-case``: on the first copy past the bound, the model's ``no ERR flit within 16 cycles of a read over the damaged ways of set 350`` (17 at 833 ps) must come at the same edge as the timed read's failure and before the late flit.
 
 Smaller points that the plan carries: the kit's SRAM model ORs writes, so the project simulates the macro with its own model; cluster pins go on M6 because the outer macros block M1 to M4 along the west and east edges; supply pins run the full length of the M9 stripes, since feeding from the edges alone drops about 3.3%; each macro input needs one or two hold delay cells at the fast corner; the link budgets include the 38 ps uncertainty of ``fclk``.

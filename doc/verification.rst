@@ -318,12 +318,14 @@ The timed reads of the release 1.1 bench count rising edges of ``clk`` from the 
 
 The flit crosses into ``fclk``, so a cycle of delay moves it by zero, one or two ``clk`` cycles.
 
+On the first copy past the bound, the reference model's own check of the owed flit must fail too, with ``no ERR flit within 16 cycles of a read over the damaged ways of set 350`` (17 at 833 ps), at the same edge as the timed read and before the late flit comes. The model used to count the owed flit down at falling edges and fail it half a period after the edge that ends the bound (R67). At 943 ps the flit of the copy with 3 cycles of delay comes 0.198 ns after that edge, so the model passed it and only the timed read failed the run. A copy of the bench that printed the times to the picosecond, which the repository does not keep, gave that edge at 124256.360 ns and the flit at 124256.558 ns. At 833 ps the flit of the copy with 5 cycles of delay comes 1.153 ns after the edge, which the earlier model failed as well.
+
 Release 1.1 bench
 -----------------
 
 Release 1.1 changes what a read over damaged ways reports (interface, Requests over damaged ways). Its bench is ``eco/func/bench.patch``, which ``make func-src`` applies to the copy of ``tb/`` after the RTL patch, so ``tb/`` keeps the behaviour of release 1.0. The patch adds its cases to four of the twelve runs and adds no run, because the sign-off command takes at most twelve runs in ``design.json``, and a run kept outside them would be neither run by the ``bench`` check nor counted at ``--release``. ``eco/func/bench_runs.txt`` lists the runs that a patch adds, and it is empty for release 1.1. ``make func-sim`` runs the twelve on the copy.
 
-The patch brings the reference model to the new rule. A ``RD_S`` or ``RD_U`` is flagged when it is taken while every way of its cluster level, or every global way, is damaged or disabled, at least one of them is known to be damaged, no core of that level holds the line and no flush is running. Such a read must report at once. If no earlier request of its cluster is waiting, the link is up, a transmit credit is held and ``ERR_STATUS`` bit 1 is clear, the model expects its ``ERR`` flit within ``err_report_cycles`` ``clk`` periods of the edge that begins the take cycle, the interface's bound: its 9 ``clk`` and 5 ``fclk`` periods in whole ``clk`` periods at the run's own periods, 16 at 943 ps and 17 at 833 ps (interface, Requests over damaged ways). The model judges at each falling edge, so it fails a flit that is still owed at the falling edge in the bound's last cycle, and the timed reads below are judged at the rising edge that ends the bound. The flit must name the set and the lowest damaged way of the level that blocks the read, which is the global level while that level blocks. A write that clears bit 1 while flagged reads wait is owed a record, and the next ``ERR`` flit must name one of those reads by the same rule. The runs compare the flagged count and ``CNT_UNCORR`` with what they expect. A read whose level has a way held by the tracker is never flagged. The error bit of every ``CMP`` is checked as before.
+The patch brings the reference model to the new rule. A ``RD_S`` or ``RD_U`` is flagged when it is taken while every way of its cluster level, or every global way, is damaged or disabled, at least one of them is known to be damaged, no core of that level holds the line and no flush is running. Such a read must report at once. If no earlier request of its cluster is waiting, the link is up, a transmit credit is held and ``ERR_STATUS`` bit 1 is clear, the model expects its ``ERR`` flit within ``err_report_cycles`` ``clk`` periods of the edge that begins the take cycle, the interface's bound: its 9 ``clk`` and 5 ``fclk`` periods in whole ``clk`` periods at the run's own periods, 16 at 943 ps and 17 at 833 ps (interface, Requests over damaged ways). The model, like the timed reads below, fails a flit that is still owed at the rising edge of ``clk`` that ends the bound. The flit must name the set and the lowest damaged way of the level that blocks the read, which is the global level while that level blocks. A write that clears bit 1 while flagged reads wait is owed a record, and the next ``ERR`` flit must name one of those reads by the same rule. The runs compare the flagged count and ``CNT_UNCORR`` with what they expect. A read whose level has a way held by the tracker is never flagged. The error bit of every ``CMP`` is checked as before.
 
 Writes placed in a cycle of a read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -355,6 +357,8 @@ These cycles follow from ``clk`` alone, so the placement holds at every ``clk`` 
 
 The pipeline probe ``sf_pipeline_probe`` is bound into ``sf_ingress`` when ``SF_PLACEMENT_CHECK`` is defined, which ``make func-sim`` and its CI step do. At every register write, it notes the stage (P2 to P6) of each cluster's request, and for each cluster it notes the cycle of its last report in P6 and of its next P3. A case fails when its write is taken in another stage, when a write queued behind the snoop is answered before the snoop has been let go, and when the read of R30 or R33 does not report in the cycle that the case needs. Without the define, as in the sign-off command's runs on the RTL and the netlists, each case prints that the cycle of its write is not checked. The sign-off command's design check fails a bench that binds into the design outside such a define, which the first form of the probe did. The stimulus at the ports is the same, so the RTL and a netlist that is equal to it take every write in the same cycle as in ``make func-sim``.
 
+The R33 case also requires the read to be in P3 again exactly ``WAKE_RETRY_CYCLES`` after its report cycle R, which is P6 of the try, so the issue slots fall on R + 1, R + 3 and R + 5. The interface wakes the read for the first slot from the write's cycle 2, and sets the first flush operation of the write due in the first slot from its cycle 3, ahead of requests (Scrub and flush). A write in P5 is taken in R - 1, so the read issues in R + 1 ahead of the flush and is in P3 in R + 3. A write in P6 is taken in R, so the flush takes the slot of R + 3 and the read issues in R + 5, in P3 in R + 7. The case therefore wants 3 and 7 cycles, where before it took anything up to 9. ``make sim-wake-case`` runs ``errors`` on a copy of the release 1.1 RTL with ``flush_first_late.sed`` applied to ``sf_scrub``, whose first flush operation comes one slot late. The read woken by the write in its report cycle then takes the slot of R + 3, and at 943 and 833 ps the run fails first with ``WAY_DISABLE write in P6 of a reporting try: the read was in P3 again 5 cycles after its report, expected 7``, while the read woken in P5 keeps its 3 cycles. A bound of 9 cycles, or any upper bound, passes that copy.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 64 22
@@ -364,7 +368,7 @@ The pipeline probe ``sf_pipeline_probe`` is bound into ``sf_ingress`` when ``SF_
      - Bounds
    * - ``errors``
      - In the last release 1.0 case, the read of core 2.2 over both damaged ways of cluster 2 in set 350 must give its ``ERR`` flit at once, with ``ERR_STATUS`` naming way 12 of set 350, and the remote snoop that follows finds bit 1 set and sends none. The slice is then reset, which clears every damaged word. Core 3.0 holds a line of set 500, and the run damages all eight global ways of set 520, both ways of cluster 2 in set 500, and both ways of cluster 1 and global way 0 in set 360. ``RD_S`` of a new line by core 0.3 in set 520 must give its ``ERR`` flit at once, naming global way 0 of set 520, while cluster 2 goes on. ``RD_U`` of the held line by core 2.2 and ``RD_S`` of a new line by core 1.2 in set 360 then report while bit 1 is set, so ``CNT_UNCORR`` reads 3 after one ``ERR`` flit, and ``ERR_STATUS`` keeps the last report, which must name way 10 of set 360 and not global way 0 (R40). Cluster 2's next request waits behind its read while cluster 3 goes on, and tries woken by freed entries change nothing. Each of two clears of bit 1 must bring one ``ERR`` flit that names a waiting read, with ``ERR_STATUS`` equal to it and ``CNT_UNCORR`` unchanged (R41). Three times, the way that the last ``ERR`` flit names is then disabled until ``STATUS`` bit 1 falls and enabled again. The flush must add one count for each set that holds a damaged word, the named read must complete with neither a count nor a record while the others still wait, and a clear of bit 1 must bring one ``ERR`` flit while a read waits and none after the last. The ``RD_U`` must have invalidated core 3.0, and an ``EVICT`` in set 500 must then count. Last, way 0 of cluster 1 in set 510 is damaged and way 1 is held by an ``RD_U`` waiting for a held acknowledge. A read of a new line there must wait 300 cycles with no report, count or ``ERR`` flit, and must count twice (the read and its victim's completion) once the acknowledge is released. The slice is then reset once more. Both ways of cluster 2 in set 560 are damaged, which leaves bit 1 set, and the clear of bit 1 is taken in the report cycle of the read of core 2.0 there (R30). No ``ERR`` flit may follow, ``ERR_STATUS`` must keep bit 1 with way 12 of set 560, ``CNT_UNCORR`` must read 1, and the tries woken by the clear and by six freed entries must change none of them. Way 12 is then recovered. Last, the ``WAY_DISABLE`` write that starts the recovery of the named way is taken in the P5 cycle of the reporting try of core 1.0 over both damaged ways of cluster 1 in set 570, and in the P6 cycle of that of core 3.0 in set 574 (R33). Each try must report with one ``ERR`` flit and one count, the change must send the read to P3 again, and the read must complete after the flush and the enable without counting or recording again.
-     - ``ERR`` flit within 16 ``clk`` periods of the take at 943 ps, 17 at 833 ps. Each flush within 2048 x 8 + 1000 cycles, each read within 400 cycles of its way's enable. ``ERR`` flits are counted 40 ``fclk`` cycles after each step. A read woken by a ``WAY_DISABLE`` write in P5 or P6 is in P3 again within ``WAKE_RETRY_CYCLES`` (9) cycles of its report.
+     - ``ERR`` flit within 16 ``clk`` periods of the take at 943 ps, 17 at 833 ps. Each flush within 2048 x 8 + 1000 cycles, each read within 400 cycles of its way's enable. ``ERR`` flits are counted 40 ``fclk`` cycles after each step. A read woken by a ``WAY_DISABLE`` write in P5 or P6 is in P3 again exactly ``WAKE_RETRY_CYCLES`` after its report, 3 cycles for a write in P5 and 7 for one in P6.
    * - ``reset_clk``
      - A read of cluster 2 reports at once over both damaged ways of set 530, and ``rst_n`` alone is asserted while it waits, with stale acknowledges and link flits during the reset. A read of the same line from core 0.0, presented throughout, must be taken in the first ready cycle after the start-up write and complete without the error bit. ``ERR_STATUS`` and ``CNT_UNCORR`` must read zero, no ``ERR`` flit may follow, and a read of cluster 1 in the cleared set must count nothing. Clusters 0, 1 and 3 then damage all global ways of set 531, and cluster 2's first request after the reset, a read of a new line there, must report at once and count (R32). A clear of bit 1 must then bring one record, uncounted. The run ends with that read waiting.
      - ``ERR`` flit within 16 ``clk`` periods of the take at 943 ps, 17 at 833 ps. Read after the reset within 2000 cycles.
@@ -547,6 +551,6 @@ The interface specification leaves the following open. The bench decides them as
 What is not checked
 -------------------
 
-The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. In release 1.0, a request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. The release 1.1 bench tests both levels. It does not test a global level whose only undamaged way is held by the tracker, a level in which every way is disabled or held with none damaged, a read that waits at both levels, or two of the events that the interface lists for the report cycle, a write of ``CNT_UNCORR`` there and a scrub step in the set. Of the writes of ``ERR_STATUS`` and ``WAY_DISABLE``, it places a clear of bit 1 in the cycle of a read's first report and ``WAY_DISABLE`` writes in P5 and P6 of a reporting try, but not a clear in the cycle of a second record, nor a ``WAY_DISABLE`` write two or more cycles before a report. A try at once after a damaged victim pick must not report early, but a report at that try and one a slot later at the next try count the same, so the ports cannot tell them apart. The ``ERR`` flit's time is checked only with the slice idle and a transmit credit held, and the flit that follows a clear of bit 1 is counted but not timed. The cycle of each placed write is checked by the pipeline probe in RTL runs only. A netlist run drives the same ports, so a netlist whose cycles differed from the RTL's would move the writes there, and only the port checks of each case would judge it. A change of the pipeline's timing fails the placed cases until ``HEAD_FIRST_SLOT``, ``HEAD_SECOND_SLOT`` or the dropped flits are set again. The wake case's bound of 9 cycles leaves one issue slot over the 7 that every seed gave, and that slot rests on when the first flush operation issues, which the interface does not specify (R66). Each placed case was set up on seed 1. ``make func-sim-seeds`` found every placed write in its cycle at seeds 1 to 12, at 943 and at 833 ps, and a copy of the bench that printed the issue slot at each release of the snoop, which the repository does not keep, saw both slot phases in every case. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
+The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. In release 1.0, a request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. The release 1.1 bench tests both levels. It does not test a global level whose only undamaged way is held by the tracker, a level in which every way is disabled or held with none damaged, a read that waits at both levels, or two of the events that the interface lists for the report cycle, a write of ``CNT_UNCORR`` there and a scrub step in the set. Of the writes of ``ERR_STATUS`` and ``WAY_DISABLE``, it places a clear of bit 1 in the cycle of a read's first report and ``WAY_DISABLE`` writes in P5 and P6 of a reporting try, but not a clear in the cycle of a second record, nor a ``WAY_DISABLE`` write two or more cycles before a report. A try at once after a damaged victim pick must not report early, but a report at that try and one a slot later at the next try count the same, so the ports cannot tell them apart. The ``ERR`` flit's time is checked only with the slice idle and a transmit credit held, and the flit that follows a clear of bit 1 is counted but not timed. The cycle of each placed write is checked by the pipeline probe in RTL runs only. A netlist run drives the same ports, so a netlist whose cycles differed from the RTL's would move the writes there, and only the port checks of each case would judge it. A change of the pipeline's timing fails the placed cases until ``HEAD_FIRST_SLOT``, ``HEAD_SECOND_SLOT`` or the dropped flits are set again. The wake case's 3 and 7 cycles hold at an otherwise idle slice only, which the case keeps. Each placed case was set up on seed 1. ``make func-sim-seeds`` found every placed write in its cycle at seeds 1 to 12, at 943 and at 833 ps, and a copy of the bench that printed the issue slot at each release of the snoop, which the repository does not keep, saw both slot phases in every case. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
 
 The flush check is not part of the sign-off bench, because its checker reaches inside the design. No run has a flush operation tried again in P6, so that row of the interface's flush table is checked by no run, and only ``way_disable`` sends flush operations back in P2 (three times). The first flush operation of a write that finds the walker busy or a scrub step pending is judged only against the walker's operation before it. No run disables a way while a flush runs, so the restart at set 0 is not checked either. The checker takes its excuses from the grant, the space check and the waiting flag of ingress, so a fault that holds the walker back for space that it has, or for an entry that it does not need, is excused and not caught.

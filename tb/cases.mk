@@ -21,7 +21,8 @@ bench_line_match_short_MESSAGE := BENCH FAIL \(case_line_match_last_entry: RD_S 
 
 # Copy the RTL files $(2) into folder $(1), apply the case $(3) (a sed file) to
 # the file $(4), keeping the copy's dates while it stays the same, and build
-# the bench $(5) on the copy. The case must change the file.
+# the bench $(5) on the copy, with the defines $(6). The case must change the
+# file.
 define bench_case_build
 	@mkdir -p $(1)/rtl
 	@for file in $(2); do cmp -s $$file $(1)/rtl/$${file##*/} || cp $$file $(1)/rtl/; done
@@ -29,7 +30,7 @@ define bench_case_build
 	@! cmp -s $(4) $(1)/case.sv || { echo "the case $(3) changed nothing in $(4)"; echo "FAIL sim-bench-cases"; exit 1; }
 	@cmp -s $(1)/case.sv $(1)/rtl/$(notdir $(4)) || cp $(1)/case.sv $(1)/rtl/$(notdir $(4))
 	@test -x $(1)/$(BENCH_TOP) -a -z "$$(find $(1)/rtl $(5) -newer $(1)/$(BENCH_TOP) 2>/dev/null)" \
-	    || $(call sim_build,$(BENCH_TOP),$(1),$(addprefix $(1)/rtl/,$(notdir $(2))) $(BENCH_CELLS) $(5)) > $(1)/build.log 2>&1 \
+	    || $(call sim_build,$(BENCH_TOP),$(1),$(6) $(addprefix $(1)/rtl/,$(notdir $(2))) $(BENCH_CELLS) $(5)) > $(1)/build.log 2>&1 \
 	    || { tail -20 $(1)/build.log; echo "the bench did not build on the case $(3)"; echo "FAIL sim-bench-cases"; exit 1; }
 endef
 
@@ -54,7 +55,9 @@ sim-bench-cases: $(BENCH_CELLS)
 # whose flits of that set come later, by one clk cycle more at each try, must
 # keep the timed flit within the bound until it fails on the bound, so that the
 # last copy within the bound and the first past it differ by one clk period of
-# delay. Both at each period.
+# delay. On the first copy past the bound, the reference model's owed-flit
+# check must fail too, at the same edge as the timed read and before the late
+# flit comes. Both at each period.
 ERR_CASE_PERIODS ?= 0.943 0.833
 ERR_CASE_DIR = $(FUNC_DIR)/bench_case
 
@@ -90,6 +93,13 @@ define err_case_run
 	        || { echo "a flit $$late cycles late failed the run without the bound at $(1) ns: $$(grep -m 1 'CHECK FAILED\|BENCH' $$log)"; echo "FAIL sim-err-bound-case"; exit 1; }; \
 	      test -n "$$landed" || { echo "the first copy tried, $$late cycles late, already failed the bound"; echo "FAIL sim-err-bound-case"; exit 1; }; \
 	      echo "  $$late cycles late: $$(grep -m 1 'BENCH FAIL' $$log)"; \
+	      model=$$(grep -m 1 "CHECK FAILED: no ERR flit within $$bound cycles of a read over the damaged ways of set $$set_index$$" $$log | sed -n 's/^\[\([0-9.]*\) ns\].*/\1/p'); \
+	      timed=$$(grep -m 1 "CHECK FAILED: no ERR flit within $$bound clk periods of the cycle in which the read of line $$line_address" $$log | sed -n 's/^\[\([0-9.]*\) ns\].*/\1/p'); \
+	      test -n "$$model" || { echo "the model's owed-flit check did not fail the flit $$late cycles late at $(1) ns"; echo "FAIL sim-err-bound-case"; exit 1; }; \
+	      test "$$model" = "$$timed" || { echo "the model failed the owed flit at $$model ns, the timed read at $$timed ns"; echo "FAIL sim-err-bound-case"; exit 1; }; \
+	      sed -n "/CHECK FAILED: no ERR flit within $$bound cycles of a read/,\$$p" $$log | grep -q "ERR flit with status" \
+	        || { echo "no late ERR flit came after the model's check at $(1) ns"; echo "FAIL sim-err-bound-case"; exit 1; }; \
+	      echo "  $$late cycles late: the model's owed-flit check failed it at the edge that ends the bound, $$model ns, before the flit came"; \
 	      break; \
 	    fi; \
 	    late=$$((late + 1)); \
@@ -115,3 +125,35 @@ sim-err-bound-case:
 	@$(MAKE) --no-print-directory err-case-build
 	$(foreach period,$(ERR_CASE_PERIODS),$(call err_case_run,$(period)))
 	@echo "PASS sim-err-bound-case"
+
+# The wake case of the release 1.1 bench, on a copy of its RTL whose first
+# flush operation after a WAY_DISABLE write comes one slot late. The read
+# woken by a write in its report cycle then takes the slot ahead of the
+# flush and is in P3 again 2 cycles early, which the case must fail at each
+# period, while the read woken by a write in its P5 keeps its 3 cycles.
+WAKE_CASE := flush_first_late
+WAKE_CASE_DIR = $(FUNC_DIR)/wake_case
+WAKE_CASE_PERIODS ?= 0.943 0.833
+WAKE_CASE_MESSAGE := WAY_DISABLE write in P6 of a reporting try: the read was in P3 again 5 cycles after its report, expected 7
+WAKE_CASE_KEPT := WAY_DISABLE write in P5 of a reporting try: the read was tried again 3 cycles after its report
+
+.PHONY: sim-wake-case
+
+# Run: $(1) period
+define wake_case_run
+	@echo "bad case tests/cases/$(WAKE_CASE).sed on the release 1.1 copy of rtl/sf_scrub.sv, expecting errors to fail at $(1) ns"
+	@if tb/run.sh $(WAKE_CASE_DIR)/$(BENCH_TOP) $(WAKE_CASE_DIR)/logs_$(1) $(1) "+test=errors +seed=1"; then \
+	  echo "errors passed the case $(WAKE_CASE) at $(1) ns"; echo "FAIL sim-wake-case"; exit 1; fi
+	@test "$$(grep -m 1 'CHECK FAILED' $(WAKE_CASE_DIR)/logs_$(1)/test=errors,seed=1.log | sed 's/.*CHECK FAILED: //')" = "$(WAKE_CASE_MESSAGE)" \
+	    || { echo "errors failed the case $(WAKE_CASE) at $(1) ns without '$(WAKE_CASE_MESSAGE)' first"; echo "FAIL sim-wake-case"; exit 1; }
+	@grep -q "$(WAKE_CASE_KEPT)" $(WAKE_CASE_DIR)/logs_$(1)/test=errors,seed=1.log \
+	    || { echo "the read woken by a write in its P5 did not keep its 3 cycles at $(1) ns"; echo "FAIL sim-wake-case"; exit 1; }
+	@echo "errors failed the case $(WAKE_CASE) at $(1) ns as expected"
+
+endef
+
+sim-wake-case: $(FUNC_JSON) $(BENCH_CELLS)
+	@test -n "$(FUNC_DESIGN_FILES)" -a -n "$(FUNC_BENCH_FILES)" || { echo "no design or bench files in $(FUNC_JSON)"; echo "FAIL sim-wake-case"; exit 1; }
+	$(call bench_case_build,$(WAKE_CASE_DIR),$(FUNC_DESIGN_FILES) $(FUNC_SRC)/sim/fakeram7_2048x39.v,tests/cases/$(WAKE_CASE).sed,$(FUNC_SRC)/rtl/sf_scrub.sv,$(FUNC_BENCH_FILES),+define+SF_PLACEMENT_CHECK)
+	$(foreach period,$(WAKE_CASE_PERIODS),$(call wake_case_run,$(period)))
+	@echo "PASS sim-wake-case"
