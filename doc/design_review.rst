@@ -248,7 +248,7 @@ Release 1.1 changes how a read that waits over damaged ways reports its error. T
      - ``WAY_DISABLE`` is written in the cycle before a waiting read's report cycle, to start the flush that will clear a damaged way. The try decided without the change, and if ingress set the read waiting after the change was seen, the read would never be tried again once the way came back.
      - medium
      - None needed. Ingress sees the change in the first cycle of the new value, and a change in the try's P6 cycle or the cycle after clears the wait, so the read is tried again. The interface gives the cycles.
-     - ``+test=errors``: the ``WAY_DISABLE`` write that disables the named way to start its recovery is taken in the P5 cycle of the reporting try of a read of core 1.0 over both damaged ways of cluster 1 in set 570, and in the P6 cycle of that of core 3.0 in set 574. Each write is queued behind a waiting remote snoop. The pipeline probe fails the run if the write is taken in another cycle, if the try does not report, or if the read is not in P3 again within 9 cycles of its report (it was after 3 and 7 cycles). The report must send one ``ERR`` flit and count once, and the read must complete within 400 cycles of the way's enable without counting or recording again. A copy of ingress that keeps a request waiting when a ``WAY_DISABLE`` change comes in the cycle of its retry or the cycle after fails there.
+     - ``+test=errors``: the ``WAY_DISABLE`` write that disables the named way to start its recovery is taken in the P5 cycle of the reporting try of a read of core 1.0 over both damaged ways of cluster 1 in set 570, and in the P6 cycle of that of core 3.0 in set 574. Each write is queued behind a waiting remote snoop. The pipeline probe fails the run if the write is taken in another cycle, if the try does not report, or if the read is not in P3 again exactly 3 cycles (write in P5) or 7 cycles (write in P6) after its report (R66). The report must send one ``ERR`` flit and count once, and the read must complete within 400 cycles of the way's enable without counting or recording again. A copy of ingress that keeps a request waiting when a ``WAY_DISABLE`` change comes in the cycle of its retry or the cycle after fails there.
    * - R34
      - Core 3.0 holds a line shared, both ways of cluster 2 in its set hold uncorrectable words, and core 2.2 reads it unique. The read reports at its first try, waits, and takes effect after a way is cleared. Because it must invalidate core 3.0, its ``CMP`` leaves later from a tracker entry, whose error flag the first patch took from the count of the uncorrectable error. A request that has reported does not count again, so that ``CMP`` would leave without its error bit.
      - high
