@@ -366,3 +366,12 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 
      - 0
      - 
+   * - CI in six lanes side by side, timed once on a clean clone of bdda885 held to 12 cores
+     - ci_lanes.rst
+     - CI only: 30 of 30 steps passed in 680 s, against about 22 minutes one step at a time at release 1.2.1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
