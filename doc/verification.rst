@@ -12,7 +12,7 @@ You run all twelve runs with ``make sim`` and one run with ``make sim-NAME`` (ad
 
 You run every run over bench seeds 1 to 12 with ``make sim-seeds``, and on the release 1.1 copy with ``make func-sim-seeds``, which builds the bench as ``make func-sim`` does. ``SEEDS`` sets the seeds and ``BENCH_PERIOD`` the ``clk`` period. The seed sets the bench's random choices and the start offset of ``fclk``, which takes seven values. The three ``random`` runs differ only by their seed, so each target makes one ``random`` run for each seed, 120 runs in all, four at a time. Each run is judged as in ``make sim`` and has its log in ``seeds/PERIOD/`` under the bench's build folder. The target prints one line for each failing run with its seed, period and first failed check, and fails. A run that has no result after ``SEED_RUN_SECONDS`` (600) fails too. ``make sim-seeds-case`` shows the target failing: on a copy of the bench whose ``latency`` run accepts only 7 cycles, ``sim-seeds`` must list exactly the ``latency`` runs of seeds 1 and 2 and fail.
 
-Every run passed at every seed, before and after the protocol cases below were changed to hold their acknowledges:
+Every run passed at every seed, before and after the protocol cases below were changed to hold their acknowledges, and again at commit a6633dd, where the wake case wants exactly 3 and 7 cycles and the model judges an owed ``ERR`` flit at the rising edge that ends its bound. There ``make func-sim-seeds`` gave 3 and 7 cycles at all twelve seeds at both periods, and ``make sim-seeds`` was run at 943 ps only:
 
 .. list-table::
    :header-rows: 1
