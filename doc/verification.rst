@@ -34,7 +34,7 @@ You check the block-level clock gate with ``make sim-gate-compare``. It builds t
 
 You check the flush rate with ``make sim-flush-check``. It builds the bench with ``SF_FLUSH_CHECK`` into ``build/bench/flush_check/``, which binds a checker into ``sf_slice``, and runs ``reset_clk``, ``errors``, ``way_disable`` and ``protocol``, the four runs that flush. The checker follows every operation of the walker, scrub steps included, and sets the slot in which the next one is due by the table of the interface specification (Scrub and flush). An issue that is sent back in P2 counts as an operation of its own. A ``WAY_DISABLE`` write that starts a flush while the walker is idle, with no scrub step pending, sets the first flush operation due in the first slot from the write's cycle 3, as the interface states. The checker fails the run when a flush operation issues before its due slot, or while the walker's operation before it is still in the pipeline. While a flush runs, it also fails the run at a due slot in which the walker issues nothing, unless a completion issued there, the walker lacked tracker or snoop-out space, or it waited for a freed tracker entry. Such a slot is counted as excused, and the next slot is then due. For every step, the checker requires one flush operation for each of the step's ways, lowest way first, all on the step's set, and each way taking effect exactly once before the step ends. A step must take the set after that of the step before, or set 0. A run in which no flush operation was judged against its due slot fails. With ``+flush_check_report`` the checker prints each miss and lets the run go on. Each run prints its counts.
 
-The target passes on the released RTL. The table gives the runs of commit ff70f65. The ``protocol`` run flushes less in later commits, because its cases end sooner. Since its acknowledges are held and released by the cases, it gives 430 flush operations in 43 steps, 420 issued when due and 3 later after 15 excused slots, and passes. The operations that are judged are those that follow another operation of the walker while a flush runs, and the first operation of a flush that a write starts at an idle walker. The first operation of a flush that starts behind a scrub step, or that a write adds to a running flush, is judged only against the walker's operation before, and the four of ``protocol`` that are left of a step after its ways were enabled again are not judged. At commit ff70f65 no first operation was judged. With the check of the first operation, the four runs judged 3 (``errors``), 2 (``way_disable``), 1 (``reset_clk``) and 1 (``protocol``) first operations, every one issued in its due slot, and the other counts did not change. On the release 1.1 copy, built the same way from the copy's files and run with ``reset_fclk`` as well, the five runs judged 9 (``errors``), 66 (``way_disable``), 2 (``reset_fclk``), 1 (``reset_clk``) and 1 (``protocol``) first operations, every one in its due slot, with the other counts of the last table below.
+The target passes on the released RTL. The table gives the runs of commit ff70f65. The ``protocol`` run flushes less in later commits, because its cases end sooner. Since its acknowledges are held and released by the cases, it gives 430 flush operations in 43 steps, 420 issued when due and 3 later after 15 excused slots, and passes. The operations that are judged are those that follow another operation of the walker while a flush runs, and the first operation of a flush that a write starts at an idle walker. The first operation of a flush that starts behind a scrub step, or that a write adds to a running flush, is judged only against the walker's operation before, and the four of ``protocol`` that are left of a step after its ways were enabled again are not judged. At commit ff70f65 no first operation was judged. With the check of the first operation, the four runs judged 3 (``errors``), 2 (``way_disable``), 1 (``reset_clk``) and 1 (``protocol``) first operations, every one issued in its due slot, and the other counts did not change. On the release 1.1 copy, built the same way from the copy's files and run with ``reset_fclk`` as well, the five runs judged 9 (``errors``), 66 (``way_disable``), 2 (``reset_fclk``), 1 (``reset_clk``) and 1 (``protocol``) first operations, every one in its due slot, with the other counts of the last table below. Both gave the same first operations at 833 ps (``BENCH_PERIOD=0.833``), and ``make sim-flush-case`` passed there too, with ``flush_first_late.sed`` failing the first operation due at cycle 2121.
 
 .. list-table::
    :header-rows: 1
