@@ -248,7 +248,7 @@ Release 1.1 changes how a read that waits over damaged ways reports its error. T
      - ``WAY_DISABLE`` is written in the cycle before a waiting read's report cycle, to start the flush that will clear a damaged way. The try decided without the change, and if ingress set the read waiting after the change was seen, the read would never be tried again once the way came back.
      - medium
      - None needed. Ingress sees the change in the first cycle of the new value, and a change in the try's P6 cycle or the cycle after clears the wait, so the read is tried again. The interface gives the cycles.
-     - ``+test=errors``: the ``WAY_DISABLE`` write that disables the named way to start its recovery is taken in the P5 cycle of the reporting try of a read of core 1.0 over both damaged ways of cluster 1 in set 570, and in the P6 cycle of that of core 3.0 in set 574. Each write is queued behind a waiting remote snoop. The pipeline probe fails the run if the write is taken in another cycle, if the try does not report, or if the read is not in P3 again within 9 cycles of its report (it was after 3 and 7 cycles). The report must send one ``ERR`` flit and count once, and the read must complete within 400 cycles of the way's enable without counting or recording again. A copy of ingress that keeps a request waiting when a ``WAY_DISABLE`` change comes in the cycle of its retry or the cycle after fails there.
+     - ``+test=errors``: the ``WAY_DISABLE`` write that disables the named way to start its recovery is taken in the P5 cycle of the reporting try of a read of core 1.0 over both damaged ways of cluster 1 in set 570, and in the P6 cycle of that of core 3.0 in set 574. Each write is queued behind a waiting remote snoop. The pipeline probe fails the run if the write is taken in another cycle, if the try does not report, or if the read is not in P3 again exactly 3 cycles (write in P5) or 7 cycles (write in P6) after its report (R66). The report must send one ``ERR`` flit and count once, and the read must complete within 400 cycles of the way's enable without counting or recording again. A copy of ingress that keeps a request waiting when a ``WAY_DISABLE`` change comes in the cycle of its retry or the cycle after fails there.
    * - R34
      - Core 3.0 holds a line shared, both ways of cluster 2 in its set hold uncorrectable words, and core 2.2 reads it unique. The read reports at its first try, waits, and takes effect after a way is cleared. Because it must invalidate core 3.0, its ``CMP`` leaves later from a tracker entry, whose error flag the first patch took from the count of the uncorrectable error. A request that has reported does not count again, so that ``CMP`` would leave without its error bit.
      - high
@@ -393,7 +393,12 @@ The rows below come from the trace of the grade's failing gate-level ``protocol`
    * - R66
      - The release 1.1 bench's wake case expects a read woken by a ``WAY_DISABLE`` write in its P6 cycle to be in P3 again within ``WAKE_RETRY_CYCLES`` (9) cycles. Every seed from 1 to 12 at both periods gave 7 cycles, so one issue slot is spare, and that slot rests on when the first flush operation of the write issues, which the interface does not specify. Found by the seed runs.
      - low
-     - Not changed: the bound is the bench's, and a change of the flush start that takes the slot fails the case, which then needs the bound set again. Listed under what is not checked in the verification plan.
-     - ``make func-sim-seeds`` at 943 and 833 ps.
+     - The interface now states that the first flush operation of a write at an idle walker is due in the first issue slot from the write's cycle 3, ahead of requests, and that the change wakes the read for the first slot from cycle 2. With the report cycle as P6 that gives exactly 3 cycles for a write in P5 and 7 for one in P6, and the case now wants those figures. A bound of 9 passed a slice whose first flush operation came a slot late, because the read then went ahead of the flush and came back in 5 cycles. The flush check also judges the first operation of a flush at an idle walker.
+     - ``make sim-wake-case``: the copy ``flush_first_late.sed`` fails ``errors`` at 943 and 833 ps with ``the read was in P3 again 5 cycles after its report, expected 7``; ``make sim-flush-case`` with the same copy on the release 1.0 RTL; ``make func-sim-seeds`` at 943 and 833 ps.
+   * - R67
+     - The release 1.1 reference model counted an owed ``ERR`` flit down at the falling edges of ``clk`` and failed it at the falling edge half a period after the edge that ends the bound, so a flit that came in that half period passed the model and only the timed read failed it. On the release 1.1 copy at 943 ps with the flits of set 350 delayed 3 cycles, the flit came 0.198 ns after the edge that ends the bound of 16 and the model passed it. Measured with copies of the bench that printed the times to the picosecond, not kept.
+     - low
+     - The model fails a flit still owed at the rising edge of ``clk`` that ends the bound, the edge at which the timed read fails it.
+     - ``make sim-err-bound-case``: on the first copy past the bound, the model's ``no ERR flit within 16 cycles of a read over the damaged ways of set 350`` (17 at 833 ps) must come at the same edge as the timed read's failure and before the late flit.
 
 Smaller points that the plan carries: the kit's SRAM model ORs writes, so the project simulates the macro with its own model; cluster pins go on M6 because the outer macros block M1 to M4 along the west and east edges; supply pins run the full length of the M9 stripes, since feeding from the edges alone drops about 3.3%; each macro input needs one or two hold delay cells at the fast corner; the link budgets include the 38 ps uncertainty of ``fclk``.

@@ -12,7 +12,7 @@ You run all twelve runs with ``make sim`` and one run with ``make sim-NAME`` (ad
 
 You run every run over bench seeds 1 to 12 with ``make sim-seeds``, and on the release 1.1 copy with ``make func-sim-seeds``, which builds the bench as ``make func-sim`` does. ``SEEDS`` sets the seeds and ``BENCH_PERIOD`` the ``clk`` period. The seed sets the bench's random choices and the start offset of ``fclk``, which takes seven values. The three ``random`` runs differ only by their seed, so each target makes one ``random`` run for each seed, 120 runs in all, four at a time. Each run is judged as in ``make sim`` and has its log in ``seeds/PERIOD/`` under the bench's build folder. The target prints one line for each failing run with its seed, period and first failed check, and fails. A run that has no result after ``SEED_RUN_SECONDS`` (600) fails too. ``make sim-seeds-case`` shows the target failing: on a copy of the bench whose ``latency`` run accepts only 7 cycles, ``sim-seeds`` must list exactly the ``latency`` runs of seeds 1 and 2 and fail.
 
-Every run passed at every seed, before and after the protocol cases below were changed to hold their acknowledges:
+Every run passed at every seed, before and after the protocol cases below were changed to hold their acknowledges, and again at commit a6633dd, where the wake case wants exactly 3 and 7 cycles and the model judges an owed ``ERR`` flit at the rising edge that ends its bound. There ``make func-sim-seeds`` gave 3 and 7 cycles at all twelve seeds at both periods, and ``make sim-seeds`` was run at 943 ps only:
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +32,9 @@ The clock gate model is taken from the PDK at build time, and the macro model is
 
 You check the block-level clock gate with ``make sim-gate-compare``. It builds the bench with ``SF_GATE_COMPARE`` into ``build/bench/gate_compare/`` and runs each of the twelve runs twice, once as designed and once with ``+gate_open``, which forces ``active`` high. Each run writes every output port at every ``clk`` and every ``fclk`` falling edge to a trace, and the target fails at the first line where the two traces differ, printing both lines. In the same build, a checker bound into every ``sf_clock_gate`` fails the run when a gate under ``core_clk`` is enabled at a ``clk`` edge for which ``u_active_gate`` is closed, outside reset and scan shift. The target also fails when either run does not pass. A copy of the RTL with ``clN_req_valid`` left out of ``active`` fails it in the ``workload`` run: the checker reports ``u_pipe.u_stage2_gate`` enabled at 2094.0 ns, and the traces first differ at ``clk`` cycle 2224, where ``cl0_req_ready`` and ``cl0_snp_valid`` stay low in the gated run. The bench's own checks pass on that copy, because the request is only served a slot later, so the comparison is the check that catches such a fault.
 
-You check the flush rate with ``make sim-flush-check``. It builds the bench with ``SF_FLUSH_CHECK`` into ``build/bench/flush_check/``, which binds a checker into ``sf_slice``, and runs ``reset_clk``, ``errors``, ``way_disable`` and ``protocol``, the four runs that flush. The checker follows every operation of the walker, scrub steps included, and sets the slot in which the next one is due by the table of the interface specification (Scrub and flush). An issue that is sent back in P2 counts as an operation of its own. The checker fails the run when a flush operation issues before its due slot, or while the walker's operation before it is still in the pipeline. While a flush runs, it also fails the run at a due slot in which the walker issues nothing, unless a completion issued there, the walker lacked tracker or snoop-out space, or it waited for a freed tracker entry. Such a slot is counted as excused, and the next slot is then due. For every step, the checker requires one flush operation for each of the step's ways, lowest way first, all on the step's set, and each way taking effect exactly once before the step ends. A step must take the set after that of the step before, or set 0. A run in which no flush operation was judged against its due slot fails. With ``+flush_check_report`` the checker prints each miss and lets the run go on. Each run prints its counts.
+You check the flush rate with ``make sim-flush-check``. It builds the bench with ``SF_FLUSH_CHECK`` into ``build/bench/flush_check/``, which binds a checker into ``sf_slice``, and runs ``reset_clk``, ``errors``, ``way_disable`` and ``protocol``, the four runs that flush. The checker follows every operation of the walker, scrub steps included, and sets the slot in which the next one is due by the table of the interface specification (Scrub and flush). An issue that is sent back in P2 counts as an operation of its own. A ``WAY_DISABLE`` write that starts a flush while the walker is idle, with no scrub step pending, sets the first flush operation due in the first slot from the write's cycle 3, as the interface states. The checker fails the run when a flush operation issues before its due slot, or while the walker's operation before it is still in the pipeline. While a flush runs, it also fails the run at a due slot in which the walker issues nothing, unless a completion issued there, the walker lacked tracker or snoop-out space, or it waited for a freed tracker entry. Such a slot is counted as excused, and the next slot is then due. For every step, the checker requires one flush operation for each of the step's ways, lowest way first, all on the step's set, and each way taking effect exactly once before the step ends. A step must take the set after that of the step before, or set 0. A run in which no flush operation was judged against its due slot fails. With ``+flush_check_report`` the checker prints each miss and lets the run go on. Each run prints its counts.
 
-The target passes on the released RTL. The table gives the runs of commit ff70f65. The ``protocol`` run flushes less in later commits, because its cases end sooner. Since its acknowledges are held and released by the cases, it gives 430 flush operations in 43 steps, 420 issued when due and 3 later after 15 excused slots, and passes. The operations that are judged are those that follow another operation of the walker while a flush runs, so the first of each flush is not judged, and neither are the four of ``protocol`` that are left of a step after its ways were enabled again.
+The target passes on the released RTL. The table gives the runs of commit ff70f65. The ``protocol`` run flushes less in later commits, because its cases end sooner. Since its acknowledges are held and released by the cases, it gives 430 flush operations in 43 steps, 420 issued when due and 3 later after 15 excused slots, and passes. The operations that are judged are those that follow another operation of the walker while a flush runs, and the first operation of a flush that a write starts at an idle walker. The first operation of a flush that starts behind a scrub step, or that a write adds to a running flush, is judged only against the walker's operation before, and the four of ``protocol`` that are left of a step after its ways were enabled again are not judged. At commit ff70f65 no first operation was judged. With the check of the first operation, the four runs judged 3 (``errors``), 2 (``way_disable``), 1 (``reset_clk``) and 1 (``protocol``) first operations, every one issued in its due slot, and the other counts did not change. On the release 1.1 copy, built the same way from the copy's files and run with ``reset_fclk`` as well, the five runs judged 9 (``errors``), 66 (``way_disable``), 2 (``reset_fclk``), 1 (``reset_clk``) and 1 (``protocol``) first operations, every one in its due slot, with the other counts of the last table below. Both gave the same first operations at 833 ps (``BENCH_PERIOD=0.833``), and ``make sim-flush-case`` passed there too, with ``flush_first_late.sed`` failing the first operation due at cycle 2121.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +172,10 @@ The placed writes of the release 1.1 bench add three one-way flushes to ``errors
    * - ``flush_step_ends_early.sed``
      - Ingress ends the walker's step when the step's first operation takes effect.
      - ``flush step of set 0 ended with ways 0004 of 0204`` at 18500 ns, in the two-way flush
+     - not run
+   * - ``flush_first_late.sed``
+     - The walker loads its spacing counter with 2 as a write disables a way at an idle walker, so the first flush operation comes one slot late.
+     - ``first flush operation of the WAY_DISABLE write of free-clock cycle 2114 due at cycle 2117 not started at cycle 2117, with nothing else waiting`` at 1998 ns
      - not run
 
 The walker's own spacing counter does not set the rate. Two copies in which it was loaded with 3 and with 0 in place of 7 gave logs identical to those of the released RTL in the four runs. The walker's next step cannot start before its last operation has left P6, and the first slot after that comes 8 cycles after that operation's issue.
@@ -314,12 +318,14 @@ The timed reads of the release 1.1 bench count rising edges of ``clk`` from the 
 
 The flit crosses into ``fclk``, so a cycle of delay moves it by zero, one or two ``clk`` cycles.
 
+On the first copy past the bound, the reference model's own check of the owed flit must fail too, with ``no ERR flit within 16 cycles of a read over the damaged ways of set 350`` (17 at 833 ps), at the same edge as the timed read and before the late flit comes. The model used to count the owed flit down at falling edges and fail it half a period after the edge that ends the bound (R67). At 943 ps the flit of the copy with 3 cycles of delay comes 0.198 ns after that edge, so the model passed it and only the timed read failed the run. A copy of the bench that printed the times to the picosecond, which the repository does not keep, gave that edge at 124256.360 ns and the flit at 124256.558 ns. At 833 ps the flit of the copy with 5 cycles of delay comes 1.153 ns after the edge, which the earlier model failed as well.
+
 Release 1.1 bench
 -----------------
 
 Release 1.1 changes what a read over damaged ways reports (interface, Requests over damaged ways). Its bench is ``eco/func/bench.patch``, which ``make func-src`` applies to the copy of ``tb/`` after the RTL patch, so ``tb/`` keeps the behaviour of release 1.0. The patch adds its cases to four of the twelve runs and adds no run, because the sign-off command takes at most twelve runs in ``design.json``, and a run kept outside them would be neither run by the ``bench`` check nor counted at ``--release``. ``eco/func/bench_runs.txt`` lists the runs that a patch adds, and it is empty for release 1.1. ``make func-sim`` runs the twelve on the copy.
 
-The patch brings the reference model to the new rule. A ``RD_S`` or ``RD_U`` is flagged when it is taken while every way of its cluster level, or every global way, is damaged or disabled, at least one of them is known to be damaged, no core of that level holds the line and no flush is running. Such a read must report at once. If no earlier request of its cluster is waiting, the link is up, a transmit credit is held and ``ERR_STATUS`` bit 1 is clear, the model expects its ``ERR`` flit within ``err_report_cycles`` ``clk`` periods of the edge that begins the take cycle, the interface's bound: its 9 ``clk`` and 5 ``fclk`` periods in whole ``clk`` periods at the run's own periods, 16 at 943 ps and 17 at 833 ps (interface, Requests over damaged ways). The model judges at each falling edge, so it fails a flit that is still owed at the falling edge in the bound's last cycle, and the timed reads below are judged at the rising edge that ends the bound. The flit must name the set and the lowest damaged way of the level that blocks the read, which is the global level while that level blocks. A write that clears bit 1 while flagged reads wait is owed a record, and the next ``ERR`` flit must name one of those reads by the same rule. The runs compare the flagged count and ``CNT_UNCORR`` with what they expect. A read whose level has a way held by the tracker is never flagged. The error bit of every ``CMP`` is checked as before.
+The patch brings the reference model to the new rule. A ``RD_S`` or ``RD_U`` is flagged when it is taken while every way of its cluster level, or every global way, is damaged or disabled, at least one of them is known to be damaged, no core of that level holds the line and no flush is running. Such a read must report at once. If no earlier request of its cluster is waiting, the link is up, a transmit credit is held and ``ERR_STATUS`` bit 1 is clear, the model expects its ``ERR`` flit within ``err_report_cycles`` ``clk`` periods of the edge that begins the take cycle, the interface's bound: its 9 ``clk`` and 5 ``fclk`` periods in whole ``clk`` periods at the run's own periods, 16 at 943 ps and 17 at 833 ps (interface, Requests over damaged ways). The model, like the timed reads below, fails a flit that is still owed at the rising edge of ``clk`` that ends the bound. The flit must name the set and the lowest damaged way of the level that blocks the read, which is the global level while that level blocks. A write that clears bit 1 while flagged reads wait is owed a record, and the next ``ERR`` flit must name one of those reads by the same rule. The runs compare the flagged count and ``CNT_UNCORR`` with what they expect. A read whose level has a way held by the tracker is never flagged. The error bit of every ``CMP`` is checked as before.
 
 Writes placed in a cycle of a read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -351,6 +357,8 @@ These cycles follow from ``clk`` alone, so the placement holds at every ``clk`` 
 
 The pipeline probe ``sf_pipeline_probe`` is bound into ``sf_ingress`` when ``SF_PLACEMENT_CHECK`` is defined, which ``make func-sim`` and its CI step do. At every register write, it notes the stage (P2 to P6) of each cluster's request, and for each cluster it notes the cycle of its last report in P6 and of its next P3. A case fails when its write is taken in another stage, when a write queued behind the snoop is answered before the snoop has been let go, and when the read of R30 or R33 does not report in the cycle that the case needs. Without the define, as in the sign-off command's runs on the RTL and the netlists, each case prints that the cycle of its write is not checked. The sign-off command's design check fails a bench that binds into the design outside such a define, which the first form of the probe did. The stimulus at the ports is the same, so the RTL and a netlist that is equal to it take every write in the same cycle as in ``make func-sim``.
 
+The R33 case also requires the read to be in P3 again exactly ``WAKE_RETRY_CYCLES`` after its report cycle R, which is P6 of the try, so the issue slots fall on R + 1, R + 3 and R + 5. The interface wakes the read for the first slot from the write's cycle 2, and sets the first flush operation of the write due in the first slot from its cycle 3, ahead of requests (Scrub and flush). A write in P5 is taken in R - 1, so the read issues in R + 1 ahead of the flush and is in P3 in R + 3. A write in P6 is taken in R, so the flush takes the slot of R + 3 and the read issues in R + 5, in P3 in R + 7. The case therefore wants 3 and 7 cycles, where before it took anything up to 9. ``make sim-wake-case`` runs ``errors`` on a copy of the release 1.1 RTL with ``flush_first_late.sed`` applied to ``sf_scrub``, whose first flush operation comes one slot late. The read woken by the write in its report cycle then takes the slot of R + 3, and at 943 and 833 ps the run fails first with ``WAY_DISABLE write in P6 of a reporting try: the read was in P3 again 5 cycles after its report, expected 7``, while the read woken in P5 keeps its 3 cycles. A bound of 9 cycles, or any upper bound, passes that copy.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 64 22
@@ -360,7 +368,7 @@ The pipeline probe ``sf_pipeline_probe`` is bound into ``sf_ingress`` when ``SF_
      - Bounds
    * - ``errors``
      - In the last release 1.0 case, the read of core 2.2 over both damaged ways of cluster 2 in set 350 must give its ``ERR`` flit at once, with ``ERR_STATUS`` naming way 12 of set 350, and the remote snoop that follows finds bit 1 set and sends none. The slice is then reset, which clears every damaged word. Core 3.0 holds a line of set 500, and the run damages all eight global ways of set 520, both ways of cluster 2 in set 500, and both ways of cluster 1 and global way 0 in set 360. ``RD_S`` of a new line by core 0.3 in set 520 must give its ``ERR`` flit at once, naming global way 0 of set 520, while cluster 2 goes on. ``RD_U`` of the held line by core 2.2 and ``RD_S`` of a new line by core 1.2 in set 360 then report while bit 1 is set, so ``CNT_UNCORR`` reads 3 after one ``ERR`` flit, and ``ERR_STATUS`` keeps the last report, which must name way 10 of set 360 and not global way 0 (R40). Cluster 2's next request waits behind its read while cluster 3 goes on, and tries woken by freed entries change nothing. Each of two clears of bit 1 must bring one ``ERR`` flit that names a waiting read, with ``ERR_STATUS`` equal to it and ``CNT_UNCORR`` unchanged (R41). Three times, the way that the last ``ERR`` flit names is then disabled until ``STATUS`` bit 1 falls and enabled again. The flush must add one count for each set that holds a damaged word, the named read must complete with neither a count nor a record while the others still wait, and a clear of bit 1 must bring one ``ERR`` flit while a read waits and none after the last. The ``RD_U`` must have invalidated core 3.0, and an ``EVICT`` in set 500 must then count. Last, way 0 of cluster 1 in set 510 is damaged and way 1 is held by an ``RD_U`` waiting for a held acknowledge. A read of a new line there must wait 300 cycles with no report, count or ``ERR`` flit, and must count twice (the read and its victim's completion) once the acknowledge is released. The slice is then reset once more. Both ways of cluster 2 in set 560 are damaged, which leaves bit 1 set, and the clear of bit 1 is taken in the report cycle of the read of core 2.0 there (R30). No ``ERR`` flit may follow, ``ERR_STATUS`` must keep bit 1 with way 12 of set 560, ``CNT_UNCORR`` must read 1, and the tries woken by the clear and by six freed entries must change none of them. Way 12 is then recovered. Last, the ``WAY_DISABLE`` write that starts the recovery of the named way is taken in the P5 cycle of the reporting try of core 1.0 over both damaged ways of cluster 1 in set 570, and in the P6 cycle of that of core 3.0 in set 574 (R33). Each try must report with one ``ERR`` flit and one count, the change must send the read to P3 again, and the read must complete after the flush and the enable without counting or recording again.
-     - ``ERR`` flit within 16 ``clk`` periods of the take at 943 ps, 17 at 833 ps. Each flush within 2048 x 8 + 1000 cycles, each read within 400 cycles of its way's enable. ``ERR`` flits are counted 40 ``fclk`` cycles after each step. A read woken by a ``WAY_DISABLE`` write in P5 or P6 is in P3 again within ``WAKE_RETRY_CYCLES`` (9) cycles of its report.
+     - ``ERR`` flit within 16 ``clk`` periods of the take at 943 ps, 17 at 833 ps. Each flush within 2048 x 8 + 1000 cycles, each read within 400 cycles of its way's enable. ``ERR`` flits are counted 40 ``fclk`` cycles after each step. A read woken by a ``WAY_DISABLE`` write in P5 or P6 is in P3 again exactly ``WAKE_RETRY_CYCLES`` after its report, 3 cycles for a write in P5 and 7 for one in P6.
    * - ``reset_clk``
      - A read of cluster 2 reports at once over both damaged ways of set 530, and ``rst_n`` alone is asserted while it waits, with stale acknowledges and link flits during the reset. A read of the same line from core 0.0, presented throughout, must be taken in the first ready cycle after the start-up write and complete without the error bit. ``ERR_STATUS`` and ``CNT_UNCORR`` must read zero, no ``ERR`` flit may follow, and a read of cluster 1 in the cleared set must count nothing. Clusters 0, 1 and 3 then damage all global ways of set 531, and cluster 2's first request after the reset, a read of a new line there, must report at once and count (R32). A clear of bit 1 must then bring one record, uncounted. The run ends with that read waiting.
      - ``ERR`` flit within 16 ``clk`` periods of the take at 943 ps, 17 at 833 ps. Read after the reset within 2000 cycles.
@@ -629,6 +637,6 @@ The interface specification leaves the following open. The bench decides them as
 What is not checked
 -------------------
 
-The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. In release 1.0, a request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. The release 1.1 bench tests both levels. It does not test a global level whose only undamaged way is held by the tracker, a level in which every way is disabled or held with none damaged, a read that waits at both levels, or two of the events that the interface lists for the report cycle, a write of ``CNT_UNCORR`` there and a scrub step in the set. Of the writes of ``ERR_STATUS`` and ``WAY_DISABLE``, it places a clear of bit 1 in the cycle of a read's first report and ``WAY_DISABLE`` writes in P5 and P6 of a reporting try, but not a clear in the cycle of a second record, nor a ``WAY_DISABLE`` write two or more cycles before a report. A try at once after a damaged victim pick must not report early, but a report at that try and one a slot later at the next try count the same, so the ports cannot tell them apart. The ``ERR`` flit's time is checked only with the slice idle and a transmit credit held, and the flit that follows a clear of bit 1 is counted but not timed. The cycle of each placed write is checked by the pipeline probe in RTL runs only. A netlist run drives the same ports, so a netlist whose cycles differed from the RTL's would move the writes there, and only the port checks of each case would judge it. A change of the pipeline's timing fails the placed cases until ``HEAD_FIRST_SLOT``, ``HEAD_SECOND_SLOT`` or the dropped flits are set again. The wake case's bound of 9 cycles leaves one issue slot over the 7 that every seed gave, and that slot rests on when the first flush operation issues, which the interface does not specify (R66). Each placed case was set up on seed 1. ``make func-sim-seeds`` found every placed write in its cycle at seeds 1 to 12, at 943 and at 833 ps, and a copy of the bench that printed the issue slot at each release of the snoop, which the repository does not keep, saw both slot phases in every case. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
+The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. In release 1.0, a request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. The release 1.1 bench tests both levels. It does not test a global level whose only undamaged way is held by the tracker, a level in which every way is disabled or held with none damaged, a read that waits at both levels, or two of the events that the interface lists for the report cycle, a write of ``CNT_UNCORR`` there and a scrub step in the set. Of the writes of ``ERR_STATUS`` and ``WAY_DISABLE``, it places a clear of bit 1 in the cycle of a read's first report and ``WAY_DISABLE`` writes in P5 and P6 of a reporting try, but not a clear in the cycle of a second record, nor a ``WAY_DISABLE`` write two or more cycles before a report. A try at once after a damaged victim pick must not report early, but a report at that try and one a slot later at the next try count the same, so the ports cannot tell them apart. The ``ERR`` flit's time is checked only with the slice idle and a transmit credit held, and the flit that follows a clear of bit 1 is counted but not timed. The cycle of each placed write is checked by the pipeline probe in RTL runs only. A netlist run drives the same ports, so a netlist whose cycles differed from the RTL's would move the writes there, and only the port checks of each case would judge it. A change of the pipeline's timing fails the placed cases until ``HEAD_FIRST_SLOT``, ``HEAD_SECOND_SLOT`` or the dropped flits are set again. The wake case's 3 and 7 cycles hold at an otherwise idle slice only, which the case keeps. Each placed case was set up on seed 1. ``make func-sim-seeds`` found every placed write in its cycle at seeds 1 to 12, at 943 and at 833 ps, and a copy of the bench that printed the issue slot at each release of the snoop, which the repository does not keep, saw both slot phases in every case. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. The hit bit of a remote snoop is judged exactly only where its set was quiet.
 
-The flush check is not part of the sign-off bench, because its checker reaches inside the design. No run has a flush operation tried again in P6, so that row of the interface's flush table is checked by no run, and only ``way_disable`` sends flush operations back in P2 (three times). The time from a ``WAY_DISABLE`` write to the first flush operation is not specified and not checked. In the release 1.1 bench no run disables a way while a flush runs, so the restart at set 0 is not checked there. The release 1.3 bench restarts one flush, and the walker was seen to miss the restart (Release 1.3 bench). The checker takes its excuses from the grant, the space check and the waiting flag of ingress, so a fault that holds the walker back for space that it has, or for an entry that it does not need, is excused and not caught.
+The flush check is not part of the sign-off bench, because its checker reaches inside the design. No run has a flush operation tried again in P6, so that row of the interface's flush table is checked by no run, and only ``way_disable`` sends flush operations back in P2 (three times). The first flush operation of a write that finds the walker busy or a scrub step pending is judged only against the walker's operation before it. In the release 1.1 bench no run disables a way while a flush runs, so the restart at set 0 is not checked there. The release 1.3 bench restarts one flush, and the walker was seen to miss the restart (Release 1.3 bench). The checker takes its excuses from the grant, the space check and the waiting flag of ingress, so a fault that holds the walker back for space that it has, or for an entry that it does not need, is excused and not caught.
