@@ -248,7 +248,7 @@ Release 1.1 changes how a read that waits over damaged ways reports its error. T
      - ``WAY_DISABLE`` is written in the cycle before a waiting read's report cycle, to start the flush that will clear a damaged way. The try decided without the change, and if ingress set the read waiting after the change was seen, the read would never be tried again once the way came back.
      - medium
      - None needed. Ingress sees the change in the first cycle of the new value, and a change in the try's P6 cycle or the cycle after clears the wait, so the read is tried again. The interface gives the cycles.
-     - ``+test=errors``: the ``WAY_DISABLE`` write that disables the named way to start its recovery is taken in the P5 cycle of the reporting try of a read of core 1.0 over both damaged ways of cluster 1 in set 570, and in the P6 cycle of that of core 3.0 in set 574. Each write is queued behind a waiting remote snoop. The pipeline probe fails the run if the write is taken in another cycle, if the try does not report, or if the read is not in P3 again within 9 cycles of its report (it was after 3 and 7 cycles). The report must send one ``ERR`` flit and count once, and the read must complete within 400 cycles of the way's enable without counting or recording again. A copy of ingress that keeps a request waiting when a ``WAY_DISABLE`` change comes in the cycle of its retry or the cycle after fails there.
+     - ``+test=errors``: the ``WAY_DISABLE`` write that disables the named way to start its recovery is taken in the P5 cycle of the reporting try of a read of core 1.0 over both damaged ways of cluster 1 in set 570, and in the P6 cycle of that of core 3.0 in set 574. Each write is queued behind a waiting remote snoop. The pipeline probe fails the run if the write is taken in another cycle, if the try does not report, or if the read is not in P3 again exactly 3 cycles (write in P5) or 7 cycles (write in P6) after its report (R66). The report must send one ``ERR`` flit and count once, and the read must complete within 400 cycles of the way's enable without counting or recording again. A copy of ingress that keeps a request waiting when a ``WAY_DISABLE`` change comes in the cycle of its retry or the cycle after fails there.
    * - R34
      - Core 3.0 holds a line shared, both ways of cluster 2 in its set hold uncorrectable words, and core 2.2 reads it unique. The read reports at its first try, waits, and takes effect after a way is cleared. Because it must invalidate core 3.0, its ``CMP`` leaves later from a tracker entry, whose error flag the first patch took from the count of the uncorrectable error. A request that has reported does not count again, so that ``CMP`` would leave without its error bit.
      - high
@@ -393,54 +393,59 @@ The rows below come from the trace of the grade's failing gate-level ``protocol`
    * - R66
      - The release 1.1 bench's wake case expects a read woken by a ``WAY_DISABLE`` write in its P6 cycle to be in P3 again within ``WAKE_RETRY_CYCLES`` (9) cycles. Every seed from 1 to 12 at both periods gave 7 cycles, so one issue slot is spare, and that slot rests on when the first flush operation of the write issues, which the interface does not specify. Found by the seed runs.
      - low
-     - Not changed: the bound is the bench's, and a change of the flush start that takes the slot fails the case, which then needs the bound set again. Listed under what is not checked in the verification plan.
-     - ``make func-sim-seeds`` at 943 and 833 ps.
+     - The interface now states that the first flush operation of a write at an idle walker is due in the first issue slot from the write's cycle 3, ahead of requests, and that the change wakes the read for the first slot from cycle 2. With the report cycle as P6 that gives exactly 3 cycles for a write in P5 and 7 for one in P6, and the case now wants those figures. A bound of 9 passed a slice whose first flush operation came a slot late, because the read then went ahead of the flush and came back in 5 cycles. The flush check also judges the first operation of a flush at an idle walker.
+     - ``make sim-wake-case``: the copy ``flush_first_late.sed`` fails ``errors`` at 943 and 833 ps with ``the read was in P3 again 5 cycles after its report, expected 7``; ``make sim-flush-case`` with the same copy on the release 1.0 RTL; ``make func-sim-seeds`` at 943 and 833 ps.
    * - R67
+     - The release 1.1 reference model counted an owed ``ERR`` flit down at the falling edges of ``clk`` and failed it at the falling edge half a period after the edge that ends the bound, so a flit that came in that half period passed the model and only the timed read failed it. On the release 1.1 copy at 943 ps with the flits of set 350 delayed 3 cycles, the flit came 0.198 ns after the edge that ends the bound of 16 and the model passed it. Measured with copies of the bench that printed the times to the picosecond, not kept.
+     - low
+     - The model fails a flit still owed at the rising edge of ``clk`` that ends the bound, the edge at which the timed read fails it.
+     - ``make sim-err-bound-case``: on the first copy past the bound, the model's ``no ERR flit within 16 cycles of a read over the damaged ways of set 350`` (17 at 833 ps) must come at the same edge as the timed read's failure and before the late flit.
+   * - R68
      - The release 1.3 change gave the interface no ``LOCK`` text. Its ``WAY_DISABLE`` row still said that clearing a bit makes the way available again and that bits 31:16 are reserved, and no outcome was given against a flush, a waiting request, a read in P5 or either reset. A locked write of 0 then left ``0x8000_0010``. Found by an independent review of the change.
      - high
      - The ``WAY_DISABLE`` row gives bit 31, and the interface's Way-disable lock section gives the register and its outcome against each of those events, cycle by cycle from the cycle in which the write is taken.
      - The release 1.3 cases of the ``way_disable``, ``reset_clk`` and ``reset_fclk`` runs (``make metal-sim``).
-   * - R68
+   * - R69
      - With ``LOCK`` set and cluster 0 way 0 disabled, way 1 of cluster 0 holds an uncorrectable word in set 600, and a ``RD_S`` of a second line of the set reports and names way 9. The recovery that the interface gave (set the bit, wait for ``STATUS`` bit 1 to fall, clear the bit) left ``0x8000_0003``, and 2000 cycles after the clear the read had not completed. A level with no enabled way holds its request, and the later requests of its cluster, until ``rst_n``. Found by an independent review of the change.
      - high
      - No RTL change, because the lock exists to keep a disabled way disabled. Both recovery procedures of the interface state that the clear is ignored under ``LOCK``, and the Way-disable lock section says that such a request and the requests behind it wait until ``rst_n``, and that software must check that a level keeps an enabled way before it disables a way under the lock. A recovery under the lock would need a change of the requirement.
      - The ``way_disable`` run of ``make metal-sim``, whose pipeline probe watches the read's tries: with both cluster 0 ways disabled under the lock, a read of core 0.0 and a hit of core 0.1 behind it must wait, a locked write that changes nothing must not send the read to P3 within 60 cycles, and one that disables cluster 3 way 0 must send it there within 10 cycles, after which both still wait. A bench copy that makes the first write change a bit fails with ``a locked write that changed nothing woke the read of cluster 0``, and one that makes the second change nothing fails with ``was not tried again``.
-   * - R69
+   * - R70
      - No run wrote bit 31. ``eco/metal/bench_runs.txt`` added no run, the random stimulus writes only ``SCRUB_CTRL``, and the twelve runs and 60 seed runs passed with ``LOCK`` never set, so neither reset was tested with the lock. Found by an independent review of the change.
      - high
      - The lock cases extend ``way_disable``, ``reset_clk`` and ``reset_fclk``, because the sign-off command's design check takes at most twelve runs. ``tests/faults/no_way_lock.patch`` makes a locked write take its data as it is.
      - ``make metal-sim`` and ``make metal-sim-seeds``. With the fault patch applied to a copy, ``reset_clk``, ``reset_fclk`` and ``way_disable`` fail.
-   * - R70
+   * - R71
      - The reference model cleared its copy of ``WAY_DISABLE`` and ``LOCK`` when it saw ``rst_n`` fall, but the adapter model kept sending until the link went down. A write of ``0x8000_0001`` sent two cycles after ``rst_n`` fell set the model's lock, which the reset had discarded in the design. The model then added every later write to its copy, and two reads in set 700 of cluster 0 failed ``cluster 0 holds 1 lines of set 700, its filter has 0 enabled ways``. The design was right. Found by an independent review of the change.
      - medium
      - The model ignores a ``WAY_DISABLE`` write sent while ``rst_n`` is low, and a write lost with the link while ``rst_n`` is low leaves the reset values known, because the reset clears the register whether or not the write landed.
      - The ``reset_clk`` run sends ``0x8000_0001`` two cycles after ``rst_n`` falls, fails when the model cannot check ``WAY_DISABLE`` after the reset or still holds ``LOCK``, and reads two lines of set 700 into cluster 0. The previous model fails the run with ``the model leaves WAY_DISABLE reads unchecked (value known 0, LOCK known 1)``, and without that check with ``cluster 0 holds 2 lines of set 700, its filter has 1 enabled ways``.
-   * - R71
+   * - R72
      - The model's handling of a write lost with the link took only the address. A lost ``WAY_DISABLE`` write marked ``LOCK`` unknown whenever it was clear, even for data without bit 31, and a write with ``LOCK`` unknown kept the value unknown. After a write of ``0x1`` in flight at ``frst_n`` and two more writes without bit 31, every later ``WAY_DISABLE`` read went unchecked until ``rst_n``. Found by an independent review of the change.
      - medium
      - The adapter model passes the lost flit's data. ``LOCK`` becomes unknown only when bit 31 of that data was set and ``LOCK`` was clear, so the next write without the lock makes the value known again, as in release 1.1.
      - The ``reset_fclk`` run loses a ``WAY_DISABLE`` write without bit 31 at ``frst_n``, fails when the write was answered, writes the register again, and fails when the model cannot check the read that follows. The previous model fails with ``the model leaves WAY_DISABLE reads unchecked (value known 0, LOCK known 0)``.
-   * - R72
+   * - R73
      - The comment above the lock register said that it is on the free-running clock. It is on the clock of ``sf_config``, which is the slice's core clock from the block clock gate (``u_active_gate``), and not on the control gate. A copy on the free clock clears one cycle earlier when ``rst_n`` falls at an idle slice, which no port shows but an equivalence proof that pairs the two registers reports. Found by an independent review of the change.
      - medium
      - The comment is corrected. The logic is not changed, and the layout's spare flop hangs on the same core clock (floorplan document, Spare cells).
      - The equivalence check of the metal ECO's sign-off configuration, which pairs the spare flop with the lock register. It was not run for this row.
-   * - R73
+   * - R74
      - The write that sets ``LOCK`` is taken with the lock still clear and replaces bits 15:0. After ``0x104``, a write of ``0x8000_0010`` enables ways 2 and 8 again and drops them from the running flush, so software that locks by writing ``0x8000_0000`` enables every disabled way. Found by an independent review of the change.
      - medium
      - No RTL change, because the write takes effect as any write does. The interface states that the locking write replaces the bits and that software locks the ways disabled now by writing their bits with bit 31 set.
      - The ``reset_fclk`` run disables cluster 2 way 0, lets its flush end, and then locks with ``0x8000_0004``, which must read back as ``0x8000_0004``. The model checks the read, and its capacity check then counts cluster 2 way 0 as enabled.
-   * - R74
+   * - R75
      - A ``CFG_WR`` in flight when ``frst_n`` falls can be taken before the link stops and take effect, with its ``CFG_RSP`` lost. A write of ``0x1`` in flight left ``WAY_DISABLE`` at ``0x0001``, and a locking write can set ``LOCK`` in the same way. The ``frst_n`` row of the interface spoke only of reads. Found by an independent review of the change.
      - medium
      - The ``frst_n`` row of the interface's reset table states that a ``CFG_WR`` in flight can take effect or be dropped with its ``CFG_RSP`` lost, and that software reads back every register that it wrote while the link went down, ``LOCK`` included.
-     - The ``reset_fclk`` run, whose model leaves the register unknown after a lost write and checks it again after the next write (R71).
-   * - R75
+     - The ``reset_fclk`` run, whose model leaves the register unknown after a lost write and checks it again after the next write (R72).
+   * - R76
      - No document of the project described release 1.3: the specification, the README, the ECO document and the verification plan had no lock, and this table had no row for the change. Found by an independent review of the change.
      - low
      - The specification's Metal ECO of the grade section, the README's target table, the ECO document's Metal-only ECO of release 1.3 and the verification plan's Release 1.3 bench describe the change, and this table carries the review's rows.
      - None, because these are documents.
-   * - R76
+   * - R77
      - A ``WAY_DISABLE`` write that disables another way during a flush, taken in the cycle in which ``sf_scrub`` starts a flush operation, sets the walk back to set 0, but that operation keeps the set that it read and its completion moves the walk to the set after its own. The flush goes on from there with both ways, so the added way is not flushed in the sets below, and a walk at set 2047 would drop it altogether, while ``STATUS`` bit 1 falls as for a finished flush. The ``way_disable`` run at 943 ps failed at seeds 2, 3, 4, 6, 8 and 10 with ``flush ended 16029 cycles after its write, expected at least 24576`` (seed 2), and a copy of the release 1.1 bench without the lock failed in the same way on the release 1.1 copy at seed 2. Found by the seed runs.
      - high
      - None in release 1.3, because the fault is in the walker of the released RTL and the metal ECO changes only the lock. The walker must restart the operation that starts in the cycle of the write, or mark it as restarted, in the next release that changes the RTL. Until then, software should wait for ``STATUS`` bit 1 to fall before it disables another way.
