@@ -409,7 +409,7 @@ The rows below come from the trace of the grade's failing gate-level ``protocol`
      - With ``LOCK`` set and cluster 0 way 0 disabled, way 1 of cluster 0 holds an uncorrectable word in set 600, and a ``RD_S`` of a second line of the set reports and names way 9. The recovery that the interface gave (set the bit, wait for ``STATUS`` bit 1 to fall, clear the bit) left ``0x8000_0003``, and 2000 cycles after the clear the read had not completed. A level with no enabled way holds its request, and the later requests of its cluster, until ``rst_n``. Found by an independent review of the change.
      - high
      - No RTL change, because the lock exists to keep a disabled way disabled. Both recovery procedures of the interface state that the clear is ignored under ``LOCK``, and the Way-disable lock section says that such a request and the requests behind it wait until ``rst_n``, and that software must check that a level keeps an enabled way before it disables a way under the lock. A recovery under the lock would need a change of the requirement.
-     - The ``way_disable`` run of ``make metal-sim``, whose pipeline probe watches the read's tries: with both cluster 0 ways disabled under the lock, a read of core 0.0 and a hit of core 0.1 behind it must wait, a locked write that changes nothing must not send the read to P3 within 60 cycles, and one that disables cluster 3 way 0 must send it there within 10 cycles, after which both still wait. A bench copy that makes the first write change a bit fails with ``a locked write that changed nothing woke the read of cluster 0``, and one that makes the second change nothing fails with ``was not tried again``.
+     - The ``way_disable`` run of ``make metal-sim``, whose pipeline probe watches the read's tries: with both cluster 0 ways disabled under the lock, a read of core 0.0 and a hit of core 0.1 behind it must wait, a locked write that changes nothing must not send the read to P3 within 60 cycles, and one that disables cluster 3 way 0 must send it there within 9 cycles (``LOCK_WAKE_LIMIT``), after which both still wait. A bench copy that makes the first write change a bit fails with ``a locked write that changed nothing woke the read of cluster 0``, and one that makes the second change nothing fails with ``was not tried again``.
    * - R70
      - No run wrote bit 31. ``eco/metal/bench_runs.txt`` added no run, the random stimulus writes only ``SCRUB_CTRL``, and the twelve runs and 60 seed runs passed with ``LOCK`` never set, so neither reset was tested with the lock. Found by an independent review of the change.
      - high

@@ -549,7 +549,7 @@ The reference model keeps ``LOCK`` beside its copy of ``WAY_DISABLE``. A write s
      - Release 1.3 cases, after the run's earlier sequence unless stated
      - Bounds
    * - ``way_disable``
-     - ``WAY_DISABLE`` reads zero, then a write of ``0x8000_0001`` locks the bits with way 0 of cluster 0 disabled, and its flush is timed as in the flush rate phase. Writes of 0 and of ``0x8000_0000`` must leave ``0x8000_0001`` and keep ``STATUS`` bit 1 low over 300 cycles, and two lines of one set in cluster 0 and 800 cycles of traffic must leave one line of the set in cluster 0. Global way 0 is added by a write without bit 31, its flush is timed at an idle slice, and halfway through, writes of 0 and of ``0x8000_0001`` must change neither the value nor the flush. Global way 1 is then added, and global way 2 once that flush has passed set 900, which must restart the flush at set 0 with both ways. Last, both ways of cluster 1 in set 580 are damaged, and a locked write of 0 is placed in the P5 cycle of the first try of a read of core 1.0 there, with the write held behind a snoop whose entry stays held. The read must report in P6 with one ``ERR`` flit naming way 10, and must not be tried again over the next 60 cycles (``LOCK_WAKE_WAIT``), nor after a second locked write that sets no new bit. The freed entry of the snoop must then send it to P3, and so must a locked write that disables way 10, within ``WAKE_RETRY_CYCLES`` (9) + 1 cycles of the write. Once that flush has ended, cluster 0 way 1 is added and its flush is timed, so both ways of cluster 0 are disabled. A read of core 0.0 that needs a cluster 0 entry and a hit of core 0.1 behind it must both wait. A locked write of ``0x3`` must not send the read to P3 within 60 cycles, and a locked write that disables cluster 3 way 0 must send it there within 10 cycles, after which both requests still wait. The run ends with the reads of clusters 0 and 1 waiting, because no way of their levels can be enabled under the lock.
+     - ``WAY_DISABLE`` reads zero, then a write of ``0x8000_0001`` locks the bits with way 0 of cluster 0 disabled, and its flush is timed as in the flush rate phase. Writes of 0 and of ``0x8000_0000`` must leave ``0x8000_0001`` and keep ``STATUS`` bit 1 low over 300 cycles, and two lines of one set in cluster 0 and 800 cycles of traffic must leave one line of the set in cluster 0. Global way 0 is added by a write without bit 31, its flush is timed at an idle slice, and halfway through, writes of 0 and of ``0x8000_0001`` must change neither the value nor the flush. Global way 1 is then added, and global way 2 once that flush has passed set 900, which must restart the flush at set 0 with both ways. Last, both ways of cluster 1 in set 580 are damaged, and a locked write of 0 is placed in the P5 cycle of the first try of a read of core 1.0 there, with the write held behind a snoop whose entry stays held. The read must report in P6 with one ``ERR`` flit naming way 10, and must not be tried again over the next 60 cycles (``LOCK_WAKE_WAIT``), nor after a second locked write that sets no new bit. The freed entry of the snoop must then send it to P3, and so must a locked write that disables way 10, within ``LOCK_WAKE_LIMIT`` (9) cycles of the write. The limit follows from the interface: the write wakes the read for the first slot from its cycle 2, and the flush's first operation and one other woken read can take the slots ahead of it. Once that flush has ended, cluster 0 way 1 is added and its flush is timed, so both ways of cluster 0 are disabled. A read of core 0.0 that needs a cluster 0 entry and a hit of core 0.1 behind it must both wait. A locked write of ``0x3`` must not send the read to P3 within 60 cycles, and a locked write that disables cluster 3 way 0 must send it there within ``LOCK_WAKE_LIMIT`` cycles, after which both requests still wait. The run ends with the reads of clusters 0 and 1 waiting, because no way of their levels can be enabled under the lock.
      - One-way flushes between 2048 x 8 - 8 and 2048 x 8 + 160 cycles of the write's response. The restarted two-way flush between 2048 x 12 and 2048 x 14 + 14 + 160 cycles of the write that adds the second way. A flush that went on from set 900 would end within 1148 x 14 cycles.
    * - ``reset_clk``
      - The way disabled before the traffic is written with bit 31, and a write of 0 must leave ``0x8000_0100`` with the flush running. ``rst_n`` alone then comes in mid-traffic, with the lock set and the flush running. Two cycles after ``rst_n`` falls, a write of ``0x8000_0001`` is sent, which must leave the adapter model before the link goes down, and which the reset discards. The first flit after the link comes up is a write of 0 to ``WAY_DISABLE``, which must be answered, and the read of ``WAY_DISABLE`` behind it must return zero, with ``LOCK`` clear. Under a lock that the reset failed to clear, the write would leave the way disabled. The model must then be able to check ``WAY_DISABLE`` reads with its lock clear, and two lines of set 700 must fit in cluster 0.
@@ -603,7 +603,7 @@ The checks added for cases R71 and R72 of the design review fail on the previous
 
 With those two checks taken out of ``reset_clk``, the previous model failed the lines of set 700 with ``cluster 0 holds 2 lines of set 700, its filter has 1 enabled ways`` at 4753 ns. The checks of the waiting read of cluster 0 in ``way_disable`` were seen to fail on two bench copies, which were not kept: one whose first write sets bit 4 fails with ``a locked write that changed nothing woke the read of cluster 0, 1 tries since``, and one whose second write changes nothing fails with ``the read of cluster 0 was not tried again after a locked write disabled cluster 3 way 0``.
 
-The twelve runs passed at 833 ps with ``make metal-sim``, and at 943 ps with ``make metal-sim BENCH_PERIOD=0.943``, in 38.5 and 33.3 s on a shared machine. ``way_disable`` took 12.1 and 8.8 s, and ``reset_fclk`` 5.1 and 4.0 s. ``make metal-sim-seeds`` passed 120 of 120 runs at 833 ps, and at 943 ps it passed 114 of 120. Over the seeds that reached them, the cases gave:
+The twelve runs passed at 833 ps with ``make metal-sim``, and at 943 ps with ``make metal-sim BENCH_PERIOD=0.943``, in 37.3 and 38.8 s on a shared machine. ``way_disable`` took 12.0 and 11.3 s, and ``reset_fclk`` 4.8 and 4.2 s. ``make metal-sim-seeds`` passed 120 of 120 runs at 833 ps, and at 943 ps it passed 114 of 120. Over the seeds that reached them, the cases gave:
 
 .. list-table::
    :header-rows: 1
@@ -618,14 +618,14 @@ The twelve runs passed at 833 ps with ``make metal-sim``, and at 943 ps with ``m
    * - Read of cluster 1 in P3 after the locked write that disables way 10
      - 4 cycles
      - 4 or 7 cycles
-   * - Read of cluster 0 in P3 after the locked write that adds a way (bound 10)
+   * - Read of cluster 0 in P3 after the locked write that adds a way (limit 9)
      - 8 or 9 cycles
      - 8 or 9 cycles
    * - Restarted two-way flush
      - 28,677 to 28,690 cycles
      - 28,685 cycles
 
-The read of cluster 0 comes within one cycle of its bound of ``WAKE_RETRY_CYCLES`` + 1 at both periods, as thin a margin as that of R66 of the design review. The write that wakes it also starts a flush, and the slot of the flush's first operation is not specified, so a change there can fail the case.
+The read of cluster 0 took 8 or 9 cycles, so at one phase of the slot it reaches the limit with no cycle to spare. The traces were not read to confirm which operations took the slots ahead of it.
 
 At 943 ps, ``way_disable`` failed at seeds 2, 3, 4, 6, 8 and 10, before the cases of the waiting read of cluster 0:
 

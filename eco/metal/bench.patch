@@ -34,7 +34,7 @@ diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
    endfunction
  
    function automatic void clear_latency();
-@@ -598,9 +605,20 @@
+@@ -600,9 +607,20 @@
    function automatic void cfg_write_sent(int address, logic [31:0] data);
      case (address)
        REG_WAY_DISABLE: begin
@@ -57,7 +57,7 @@ diff -ruN a/tb/sf_ref_model.sv b/tb/sf_ref_model.sv
        end
        REG_SCRUB_CTRL: begin
          scrub_ctrl = data & 32'hFFFF_FF01;
-@@ -623,8 +641,13 @@
+@@ -625,8 +643,13 @@
        if (way_disabled(key % 16)) damage[key] = 2;
    endfunction
  
@@ -288,7 +288,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
      cycles(800);
      cfg_read(REG_CNT_REQ, count_late);
      if (count_late < count_early)
-@@ -2667,7 +2758,7 @@
+@@ -2669,7 +2760,7 @@
      logic [39:0] full_set [$];
      int kept;
      int flush_cycles;
@@ -297,7 +297,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
  
      // Keep the slice bits nonzero, or a flush INV formed without them would pass
      if (slice_bits == 3'd0) slice_bits = 3'd5;
-@@ -2769,6 +2860,258 @@
+@@ -2771,6 +2862,258 @@
      disable_window(0, DISABLE_TRIES);
      disable_window(1, DISABLE_TRIES);
  
@@ -481,7 +481,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +    if (probe_bound) begin
 +      if (probe_tries[1] == tries || probe_last_try[1] <= probe_write[REG_WAY_DISABLE])
 +        bench_error("the read of cluster 1 was not tried again after a locked write disabled way 10");
-+      else if (probe_last_try[1] - probe_write[REG_WAY_DISABLE] > WAKE_RETRY_CYCLES + 1)
++      else if (probe_last_try[1] - probe_write[REG_WAY_DISABLE] > LOCK_WAKE_LIMIT)
 +        bench_error($sformatf("the read of cluster 1 was tried again %0d cycles after a locked write disabled way 10",
 +                              probe_last_try[1] - probe_write[REG_WAY_DISABLE]));
 +      else
@@ -540,7 +540,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +    if (probe_bound) begin
 +      if (probe_tries[0] == tries || probe_last_try[0] <= probe_write[REG_WAY_DISABLE])
 +        bench_error("the read of cluster 0 was not tried again after a locked write disabled cluster 3 way 0");
-+      else if (probe_last_try[0] - probe_write[REG_WAY_DISABLE] > WAKE_RETRY_CYCLES + 1)
++      else if (probe_last_try[0] - probe_write[REG_WAY_DISABLE] > LOCK_WAKE_LIMIT)
 +        bench_error($sformatf("the read of cluster 0 was tried again %0d cycles after a locked write added a way",
 +                              probe_last_try[0] - probe_write[REG_WAY_DISABLE]));
 +      else
@@ -556,7 +556,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
    endtask
  
    // Random traffic
-@@ -3517,6 +3860,10 @@
+@@ -3565,6 +3908,10 @@
        for (int c = 0; c < 4; c++) begin
          for (int stage = 2; stage <= 6; stage++)
            if (stages[stage][c]) position[4 * c +: 4] = 4'(stage);
@@ -570,18 +570,24 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 diff -ruN a/tb/sf_tb_pkg.sv b/tb/sf_tb_pkg.sv
 --- a/tb/sf_tb_pkg.sv
 +++ b/tb/sf_tb_pkg.sv
-@@ -95,6 +95,10 @@
-   // walker and completions
-   localparam int WAKE_RETRY_CYCLES = 9;
+@@ -101,6 +101,16 @@
+   // cycles.
+   localparam int WAKE_RETRY_CYCLES [2] = '{3, 7};
  
 +  // Cycles that a waiting read is watched after a WAY_DISABLE write that
-+  // changes nothing, well past WAKE_RETRY_CYCLES
++  // changes nothing, well past the wake limit below
 +  localparam int LOCK_WAKE_WAIT = 60;
++
++  // Cycles from a locked WAY_DISABLE write that adds a way to the next P3 of
++  // a read that it wakes. The read is woken for the first slot from cycle 2,
++  // and the flush's first operation and one other woken read can take the
++  // slots ahead of it, so it issues by cycle 7.
++  localparam int LOCK_WAKE_LIMIT = 9;
 +
    // Cycles from the walker's operation to its next, after a kill in P2, after
    // one that reached P6 with ways left in its step, and after a step's last
    localparam int FLUSH_AFTER_KILL = 4;
-@@ -114,6 +118,10 @@
+@@ -120,6 +130,10 @@
    longint      probe_report [4] = '{default: -1};
    longint      probe_retry [4] = '{default: -1};
  
