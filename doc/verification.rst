@@ -601,7 +601,7 @@ The checks added for cases R71 and R72 of the design review fail on the previous
    test=reset_fclk  FAIL  [1809.0 ns] CHECK FAILED: after an unlocked write lost with the link and another write: the
                           model leaves WAY_DISABLE reads unchecked (value known 0, LOCK known 0)
 
-With those two checks taken out of ``reset_clk``, the previous model failed the lines of set 700 with ``cluster 0 holds 2 lines of set 700, its filter has 1 enabled ways`` at 4753 ns. The checks of the waiting read of cluster 0 in ``way_disable`` were seen to fail on two bench copies, which were not kept: one whose first write sets bit 4 fails with ``a locked write that changed nothing woke the read of cluster 0, 1 tries since``, and one whose second write changes nothing fails with ``the read of cluster 0 was not tried again after a locked write disabled cluster 3 way 0``.
+With those two checks taken out of ``reset_clk``, the previous model failed the lines of set 700 with ``cluster 0 holds 2 lines of set 700, its filter has 1 enabled ways`` at 4753 ns. The checks of the waiting read of cluster 0 in ``way_disable`` were seen to fail on two bench copies, which were not kept: one whose first write sets bit 4 fails with ``a locked write that changed nothing woke the read of cluster 0, 1 tries since``, and one whose second write changes nothing fails with ``the read of cluster 0 was not tried again after a locked write disabled cluster 3 way 0``. A third copy with ``LOCK_WAKE_LIMIT`` at 7 fails with ``the read of cluster 0 was tried again 8 cycles after a locked write added a way``.
 
 The twelve runs passed at 833 ps with ``make metal-sim``, and at 943 ps with ``make metal-sim BENCH_PERIOD=0.943``, in 37.3 and 38.8 s on a shared machine. ``way_disable`` took 12.0 and 11.3 s, and ``reset_fclk`` 4.8 and 4.2 s. ``make metal-sim-seeds`` passed 120 of 120 runs at 833 ps, and at 943 ps it passed 114 of 120. Over the seeds that reached them, the cases gave:
 
@@ -655,7 +655,7 @@ The sign-off command was run on the patched copy with a configuration made for t
 
 A second configuration of the same kind, with ``tests/faults/no_way_lock.patch`` as its one fault and ``fails = "bench:run/test=way_disable"``, was run as ``--only faults`` and gave ``caught by bench:run/test=way_disable: BENCH FAIL WAY_DISABLE read 80000000, expected 80000001``. The gate-level and equivalence checks were not run. A description with one more run, ``+test=way_lock``, failed the ``design`` check with ``bench/runs: 13 runs (at most 12)``.
 
-For the bench of this commit, a copy of ``signoff/sf_slice_metal_eco.toml`` with its own output folder was run as ``--only design,bench`` at 833 ps. It gave ``PASS design 14 of 14 items passed`` and ``PASS bench 16 of 16 items passed, 358 s``, and ``way_disable`` printed there that the tries of the read of cluster 0 are not checked. Coverage, mutants and the ``[[fault]]`` were not run again for this commit.
+For the bench of this commit, a copy of ``signoff/sf_slice_metal_eco.toml`` with its own output folder was run as ``--only design,bench`` at 833 ps. It gave ``PASS design 14 of 14 items passed`` and ``PASS bench 16 of 16 items passed, 330 s``, and ``way_disable`` printed there that the tries of the read of cluster 0 are not checked. Coverage, mutants and the ``[[fault]]`` were not run again for this commit.
 
 Decisions
 ---------
