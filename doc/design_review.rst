@@ -429,7 +429,7 @@ The rows below come from the trace of the grade's failing gate-level ``protocol`
      - The comment above the lock register said that it is on the free-running clock. It is on the clock of ``sf_config``, which is the slice's core clock from the block clock gate (``u_active_gate``), and not on the control gate. A copy on the free clock clears one cycle earlier when ``rst_n`` falls at an idle slice, which no port shows but an equivalence proof that pairs the two registers reports. Found by an independent review of the change.
      - medium
      - The comment is corrected. The logic is not changed, and the layout's spare flop hangs on the same core clock (floorplan document, Spare cells).
-     - The equivalence check of the metal ECO's sign-off configuration, which pairs the spare flop with the lock register. It was not run for this row.
+     - The equivalence and RTL checks of the metal ECO's sign-off configuration, which pair the spare flop with the lock register. A trial with the spare flop on the free clock failed both on 33 registers, and with the flop on the core clock both passed (run record *Metal-only ECO of the WAY_DISABLE lock*).
    * - R74
      - The write that sets ``LOCK`` is taken with the lock still clear and replaces bits 15:0. After ``0x104``, a write of ``0x8000_0010`` enables ways 2 and 8 again and drops them from the running flush, so software that locks by writing ``0x8000_0000`` enables every disabled way. Found by an independent review of the change.
      - medium
