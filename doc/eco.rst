@@ -281,8 +281,8 @@ The patched synthesis has one new register (``u_config.way_disable_lock``) and c
      - Spare cells
      - Nets
    * - ``LOCK`` register, next state ``!rst & (LOCK | write & data[31])``
-     - scrub island: ``sdfhx1_0``, ``invx1_0``, ``nor2x1_0``, ``oa21x2_0``
-     - the write select ``_23153_`` and reset ``_12808_`` in the other polarity, ``u_link.rx_data[103]`` QN, new ``eco_lock``, ``eco_lock_write``, ``eco_lock_next``
+     - scrub island: ``sdfhx1_0``, ``invx1_0`` to ``invx1_2``, ``nor2x1_0``, ``oa21x2_0``
+     - the write select ``_23153_`` and reset ``_12808_`` in the other polarity, ``u_link.rx_data[103]`` QN, new ``eco_lock``, ``eco_lock_write``, ``eco_lock_next``, and ``eco_lock_pipeline`` and ``eco_lock_link``, the lock driven to the pipeline and the link's strip by an inverter each
    * - ``WAY_DISABLE[k]`` next state OR ``LOCK & !rst & WAY_DISABLE[k]``
      - scrub island: ``nor2x1_1``, ``ao21x1_0`` to ``ao21x1_15``
      - ``_12808_``, each bit's true output, its old D net, new ``eco_lock_held`` and one new D net a bit
@@ -296,7 +296,7 @@ The patched synthesis has one new register (``u_config.way_disable_lock``) and c
      - scrub island ``bufx2_0`` and ``bufx2_1``, ingress island ``bufx2_0`` and ``bufx2_1``
      - QN of bits 2, 6, 14 and 15, four new nets
 
-``eco/metal/plan.txt`` holds this as one line a spare cell, written before the run. Each spare comes from the island nearest the register that it serves. The configuration island sits at the median of all 376 configuration registers, in the south with the counters and the error status, 35 um from the ``WAY_DISABLE`` register, which sits beside the scrub island. The response register sits in the link's strip. The lock therefore takes cells of the scrub, link, ingress and pipeline islands, 44 in all, and none of the configuration island.
+``eco/metal/plan.txt`` holds this as one line a spare cell, written before the run. Each spare comes from the island nearest the register that it serves. The configuration island sits at the median of all 376 configuration registers, in the south with the counters and the error status, 35 um from the ``WAY_DISABLE`` register, which sits beside the scrub island. The response register sits in the link's strip. The lock therefore takes cells of the scrub, link, ingress and pipeline islands, 46 in all, and none of the configuration island.
 
 The ECO script
 ~~~~~~~~~~~~~~
@@ -334,4 +334,4 @@ Sign-off of the metal-only ECO
 Results of the metal-only ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO took 44 spare cells, created 43 nets and routed 134 nets again (33 new D nets, 10 other new nets, 17 tie nets and 74 nets of the layout that gained or lost a pin). The sign-off frozen check counts 157 nets routed again, the router having moved some neighbours. By the flow's own timing the spare-cell layout had setup +36.1 ps at SS and hold +12.8 ps at FF, and the ECO layout +36.0 ps and +12.8 ps. The layers that differ between the two GDS files are M1 to M7 and V1 to V6, 13 masks (M1 only in the landing pads of V1). The base layers, M8, M9, V7 and V8 are unchanged. The sign-off figures stand in the run record *Metal-only ECO of the WAY_DISABLE lock*.
+The ECO took 46 spare cells, created 45 nets and routed 136 nets again (33 new D nets, 12 other new nets, 17 tie nets and 74 nets of the layout that gained or lost a pin). By the flow's own timing the spare-cell layout had setup +36.1 ps at SS and hold +12.8 ps at FF, and the ECO layout +35.9 ps and +12.8 ps. The script also stops on a slew or load miss by its own timing: the plan's first form drove the lock to the pipeline and the link's strip from one ``INVx1`` and left 347 ps of slew at SS on four pins against 320 ps, which the sign-off electrical check found, and the lock now has an inverter for each of those wires. The layers that differ between the two GDS files are M1 to M7 and V1 to V6, 13 masks (M1 only in the landing pads of V1). The base layers, M8, M9, V7 and V8 are unchanged. The sign-off figures stand in the run record *Metal-only ECO of the WAY_DISABLE lock*.

@@ -302,12 +302,14 @@ read_spef $flow_dir/final.spef
 report_corners metal_eco_timing.rpt
 set antenna_violations [check_antennas -report_file $report_dir/antenna_metal_eco.rpt]
 puts "antenna violations: $antenna_violations"
-set timing_misses 0
+set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "slew and load misses: $electrical_misses"
+set timing_misses $electrical_misses
 foreach scene $scenes {
   if {[sta::worst_slack -max -scene $scene] < 0} { incr timing_misses }
   if {[sta::worst_slack -min -scene $scene] < 0} { incr timing_misses }
 }
 if {$timing_misses > 0 || $antenna_violations > 0} {
-  flow_fail "the ECO layout misses timing ($timing_misses corners) or has $antenna_violations antenna violations"
+  flow_fail "the ECO layout misses timing, slew or load ($timing_misses misses) or has $antenna_violations antenna violations"
 }
 puts "saved stage final"

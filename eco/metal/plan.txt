@@ -21,6 +21,12 @@
 # LOCK register and its next state: set by a WAY_DISABLE write with bit 31, cleared by reset
 spare_scrub_sdfhx1_0 D=new:eco_lock_next
 spare_scrub_invx1_0 A=qn:spare_scrub_sdfhx1_0 Y=new:eco_lock
+
+# Drive the lock to the link's strip and the pipeline from inverters of their own
+# One inverter that drove both wires, about 150 um, left 347 ps of slew at SS
+# against the 320 ps limit.
+spare_scrub_invx1_1 A=qn:spare_scrub_sdfhx1_0 Y=new:eco_lock_pipeline
+spare_scrub_invx1_2 A=qn:spare_scrub_sdfhx1_0 Y=new:eco_lock_link
 spare_scrub_nor2x1_0 A=inv:_23153_ B=qn:u_link.rx_data[103]$_DFF_P_ Y=new:eco_lock_write
 spare_scrub_oa21x2_0 A1=new:eco_lock A2=new:eco_lock_write B=inv:_12808_ Y=new:eco_lock_next
 
@@ -45,7 +51,7 @@ spare_scrub_ao21x1_15 A1=new:eco_lock_held A2=q:u_config.way_disable[15]$_DFFE_P
 
 # LOCK reads back in bit 31 of WAY_DISABLE
 spare_link_nor2x1_0 A=inv:_12916_ B=net:_12908_ Y=new:eco_lock_read
-spare_link_ao21x1_0 A1=new:eco_lock A2=new:eco_lock_read B=d:u_config.response_data[31]$_DFF_P_ Y=d:u_config.response_data[31]$_DFF_P_
+spare_link_ao21x1_0 A1=new:eco_lock_link A2=new:eco_lock_read B=d:u_config.response_data[31]$_DFF_P_ Y=d:u_config.response_data[31]$_DFF_P_
 
 # Buffer the disable bits whose outputs have too little slack to take the wire to the pipeline
 spare_scrub_bufx2_0 A=qn:u_config.way_disable[2]$_DFFE_PP_ Y=new:eco_way_disable_2_n
@@ -54,7 +60,7 @@ spare_ingress_bufx2_0 A=qn:u_config.way_disable[14]$_DFFE_PP_ Y=new:eco_way_disa
 spare_ingress_bufx2_1 A=qn:u_config.way_disable[15]$_DFFE_PP_ Y=new:eco_way_disable_15_n
 
 # A read in P4 drops a victim pick in a way that a locked write keeps disabled
-spare_pipeline_nand2x1_0 A=new:eco_lock B=net:_23187_ Y=new:eco_lock_read4_n
+spare_pipeline_nand2x1_0 A=new:eco_lock_pipeline B=net:_23187_ Y=new:eco_lock_read4_n
 spare_pipeline_oa21x2_0 A1=new:eco_lock_read4_n A2=qn:u_config.way_disable[8]$_DFFE_PP_ B=d:u_pipe.victim_global5[0]$_DFF_P_ Y=d:u_pipe.victim_global5[0]$_DFF_P_
 spare_pipeline_oa21x2_1 A1=new:eco_lock_read4_n A2=qn:u_config.way_disable[9]$_DFFE_PP_ B=d:u_pipe.victim_global5[1]$_DFF_P_ Y=d:u_pipe.victim_global5[1]$_DFF_P_
 spare_pipeline_oa21x2_2 A1=new:eco_lock_read4_n A2=qn:u_config.way_disable[10]$_DFFE_PP_ B=d:u_pipe.victim_global5[2]$_DFF_P_ Y=d:u_pipe.victim_global5[2]$_DFF_P_
