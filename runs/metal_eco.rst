@@ -38,13 +38,16 @@ On the final spare-cell layout
 
 The first run on the final layout (``make spare-gds`` at eight threads) took the 16 write gates from the configuration island and missed setup by 7.7 ps, on the reset path into ``way_disable[5]``: the gate added 88 ps and a round trip of wire. The configuration island sits at the median of all 376 configuration registers, at y = 62.7 um with the counters, while the ``WAY_DISABLE`` register sits at y = 95 to 108 um beside the scrub island (y = 96.6 um), and the response register at y = 11.6 um beside the link's island. The plan now takes each spare from the island nearest the register that it serves: the lock and its 16 write gates from the scrub island, the read-back from the link's island, two of the four buffers from the ingress island on the way to the pipeline, and the victim terms from the pipeline island. The wire charge was raised from 0.8 to 1.2 ps/um, the figure that the trial of -29.0 ps showed.
 
+The sign-off command then passed every check of that layout but one. Its electrical check found 347 ps of slew at SS on four pins of ``eco_lock``, against 320 ps: one ``INVx1`` in the scrub island drove the lock over about 150 um of wire to the pipeline and link islands. Two more spare inverters of the scrub island now take one wire each, and the script stops on any slew or load miss by its own timing. That check was not seen failing on a bad layout; its limit is the same 320 ps, and its worst pin on the final layout is 236.6 ps.
+
 ::
 
-    metal eco: 44 spare cells taken, 10 new nets, 134 nets routed again
+    metal eco: 46 spare cells taken, 12 new nets, 136 nets routed again
     router violations: 0
     supply shapes unchanged: M5 338 via 96168 M6 2263 M8 57 M9 28 M2 6276 M1 6276 M4 16203 M3 16203
-    WNS slow setup 36.0 ps, hold 32.4 ps
-    WNS fast setup 204.3 ps, hold 12.8 ps
+    WNS slow setup 35.9 ps, hold 32.4 ps
+    WNS fast setup 204.4 ps, hold 12.8 ps
+    slew and load misses: 0
     antenna violations: 0
 
 The layer comparison of the two GDS files (``make metal-eco-masks``) found 13 layers changed, all metal and via:
@@ -62,4 +65,4 @@ The layer comparison of the two GDS files (``make metal-eco-masks``) found 13 la
 
 The masks that the ECO changes are therefore M1 (the landing pads of V1 only), V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7. The base layers, V7, M8, V8 and M9 are unchanged. ``make metal-eco-masks-case`` shows the comparison failing on the grade's layout against the spare-cell one, where every base layer differs.
 
-``make metal-eco-checks`` passed: the floorplan check with the 44 taken spares (mix, places and reach held, the untaken spares still tied), the layer comparison and its bad case, the scan shift through the 16 chains with the lock flop in its chain, the four-state run of the patched RTL, the cell check (SLVT 7.44%, no banned cell) and the power ratio (idle 11.7% of full load).
+``make metal-eco-checks`` passed: the floorplan check with the taken spares (mix, places and reach held, the untaken spares still tied), the layer comparison and its bad case, the scan shift through the 16 chains with the lock flop in its chain, the four-state run of the patched RTL, the cell check (SLVT 7.44%, no banned cell) and the power ratio (idle 11.7% of full load).
