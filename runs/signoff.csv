@@ -75,6 +75,25 @@ sf_slice_func_eco,setup_slack_ns,0.020716
 sf_slice_func_eco,synth_cells,35685
 sf_slice_func_eco,timed_endpoints,43846
 sf_slice_func_eco,wire_length_um,740269
+sf_slice_metal_eco,bench_hit_latency_cycles,8
+sf_slice_metal_eco,bench_idle_from_ns,1801.6
+sf_slice_metal_eco,bench_idle_to_ns,4553.6
+sf_slice_metal_eco,bench_load_from_ns,1854.1
+sf_slice_metal_eco,bench_load_to_ns,6030.3
+sf_slice_metal_eco,bench_requests_per_cycle,0.5
+sf_slice_metal_eco,cell_area_um2,9636.27
+sf_slice_metal_eco,core_area_um2,76411.8
+sf_slice_metal_eco,die_area_um2,76411.8
+sf_slice_metal_eco,excepted_endpoints,3006
+sf_slice_metal_eco,exceptions,12
+sf_slice_metal_eco,hold_slack_ns,0.01283
+sf_slice_metal_eco,max_delays_ns,12.083
+sf_slice_metal_eco,period_ns,0.833
+sf_slice_metal_eco,power_mw,138.811
+sf_slice_metal_eco,setup_slack_ns,0.038153
+sf_slice_metal_eco,synth_cells,35558
+sf_slice_metal_eco,timed_endpoints,44019
+sf_slice_metal_eco,wire_length_um,738407
 sf_slice_spare,bench_hit_latency_cycles,8
 sf_slice_spare,bench_idle_from_ns,1801.6
 sf_slice_spare,bench_idle_to_ns,4553.6
