@@ -3,12 +3,12 @@ Integration notes
 
 ``sf_slice`` is a hard block of the compute chiplet, one flat level on ASAP7 with sixteen ``fakeram7_2048x39`` macros. The chiplet places eight of them. Each slice talks to the four clusters over its west and east edges and to the die-to-die adapter over its south edge, and it takes its supply from M9. The interface specification gives the behaviour at the ports.
 
-Four databases are handed off, and all four are signed off: the three of releases 1.0 and 1.1, and the 1.2 GHz grade of release 1.2, signed off in release 1.2.1 with a mended bench on the same layout (see 1.2 GHz grade; run record *Release 1.2.1*). The base database is the closed base layout, with 24 tracker entries. The ECO database is the same layout after the kit update. The sign-off command gave ``SIGNOFF PASS`` on the base with 28 checks (run record *Closing sign-off of the base layout*) and on the ECO with 29 checks (run record *Kit-update ECO on the closed base layout*), and ``make signoff`` from a clean clone of commit bbd0bd9 rebuilt both with the same DEF checksums and gave ``SIGNOFF PASS`` on both again. The functional ECO database is the ECO database after the functional change of release 1.1, which makes a read that waits over damaged ways report its error at once (interface specification, Errors). The sign-off command gave ``SIGNOFF PASS`` on it at commit 7eb380c (run record *Release 1.1*). Figures marked *base*, *ECO* and *functional ECO* come from those runs. Both ECOs keep the outline, pins, supply straps, macros and the place of every cell of the layout that they start from, so the outline, pins and supply straps below hold for all three databases. The functional ECO adds flip-flops to the scan chains (see Scan).
+Six databases are handed off, and all six are signed off: the three of releases 1.0 and 1.1, the 1.2 GHz grade of release 1.2, signed off in release 1.2.1 with a mended bench on the same layout (see 1.2 GHz grade; run record *Release 1.2.1*), and the grade's spare-cell variant and its metal-only ECO of release 1.3 (see Spare-cell variant and metal-only ECO; run record *Release 1.3*). The base database is the closed base layout, with 24 tracker entries. The ECO database is the same layout after the kit update. The sign-off command gave ``SIGNOFF PASS`` on the base with 28 checks (run record *Closing sign-off of the base layout*) and on the ECO with 29 checks (run record *Kit-update ECO on the closed base layout*), and ``make signoff`` from a clean clone of commit bbd0bd9 rebuilt both with the same DEF checksums and gave ``SIGNOFF PASS`` on both again. The functional ECO database is the ECO database after the functional change of release 1.1, which makes a read that waits over damaged ways report its error at once (interface specification, Errors). The sign-off command gave ``SIGNOFF PASS`` on it at commit 7eb380c (run record *Release 1.1*). Figures marked *base*, *ECO* and *functional ECO* come from those runs. Both ECOs keep the outline, pins, supply straps, macros and the place of every cell of the layout that they start from, so the outline, pins and supply straps below hold for all three databases. The functional ECO adds flip-flops to the scan chains (see Scan).
 
 Views
 -----
 
-``make handoff`` writes the views of the base layout into ``build/flow/handoff/``, those of the ECO layout into ``build/eco/handoff/``, those of the functional ECO layout into ``build/funceco/handoff/`` and those of the 1.2 GHz grade into ``build/fast/flow/handoff/``, under the same file names. Each Liberty view is written from the final layout with its extracted wires and propagated clocks, in the functional mode, in a session that reads only its own corner's libraries. The views of both ECO layouts and of the grade are written on the updated kit, the grade's from its own constraints.
+``make handoff`` writes the views of the base layout into ``build/flow/handoff/``, those of the ECO layout into ``build/eco/handoff/``, those of the functional ECO layout into ``build/funceco/handoff/``, those of the 1.2 GHz grade into ``build/fast/flow/handoff/``, and those of the spare-cell variant and the metal-only ECO into ``build/spare/flow/handoff/`` and ``build/metal_eco/handoff/``, under the same file names. Each Liberty view is written from the final layout with its extracted wires and propagated clocks, in the functional mode, in a session that reads only its own corner's libraries. The views of the ECO layouts, the grade and its spare-cell variant are written on the updated kit, the last four from the grade's own constraints.
 
 .. list-table::
    :header-rows: 1
@@ -521,10 +521,54 @@ The picture is drawn by ``make fast-picture``. The table gives what differs for 
 
 The grade's chains hold the same flip-flops in another order, so use its own netlist's chain record for test patterns. The ``ERR`` flit of a read that reports at its first try leaves within 17 ``clk`` periods of the take in the grade, against 16 at 943 ps (interface specification, Requests over damaged ways).
 
+Spare-cell variant and metal-only ECO
+-------------------------------------
+
+Release 1.3 adds two databases of the 1.2 GHz grade. The spare-cell variant (``sf_slice_spare``) is the grade's netlist laid out again with 19 islands of spare cells, 743 cells in all, in the grade's outline, pins, pin order, macros and grid (floorplan document, Spare cells). The metal-only ECO (``sf_slice_metal_eco``) is that layout after the lock of ``WAY_DISABLE`` was made from 46 of its spares, with every cell in its place and only the M1 to M7 and V1 to V6 masks changed (ECO document, Metal-only ECO of release 1.3). Both take the grade's place on the chiplet with the grade's pins and supply straps, and you time each with its own views. ``make handoff`` writes their views into ``build/spare/flow/handoff/`` and ``build/metal_eco/handoff/`` under the file names of the table under Views, from the grade's constraints (``constraints/fast/``).
+
+The figures below are the sign-off command's on each layout (run records *Spare-cell variant of the 1.2 GHz grade* and *Metal-only ECO of the WAY_DISABLE lock*). What is not listed is as for the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Spare-cell variant
+     - Metal-only ECO
+   * - Mean ``clk`` arrival at the registers, SS, TT and FF
+     - 404.9 ps, 306.7 ps, 251.0 ps
+     - 404.9 ps, 306.8 ps, 251.0 ps
+   * - Mean ``fclk`` arrival, SS and FF
+     - 173.7 ps, 105.7 ps
+     - 173.7 ps, 105.7 ps
+   * - ``clk`` skew at the port registers, SS
+     - 16.8 ps, against 41.65 ps allowed
+     - 16.8 ps
+   * - Setup slack at SS, hold slack at FF (functional mode)
+     - +38.3 ps, +12.8 ps
+     - +38.2 ps, +12.8 ps
+   * - Standard-cell power at full load and idle, idle share (TT)
+     - 18.139 mW, 2.234 mW, 12.3%
+     - 18.147 mW, 2.234 mW, 12.3%
+   * - Static IR drop, worst rail
+     - 1.91%
+     - 1.92%
+   * - SLVT share, banned cells
+     - 7.44%, 0
+     - 7.44%, 0
+   * - Standard cells placed, flip-flops, spare cells
+     - 66,962, 10,525 and 84 spare flops, 743
+     - 66,962, 10,526 with the lock, 697 spares left untaken
+   * - Scan chains
+     - 14 of 684 and 685 in ``clk``, 2 of 511 and 512 in ``fclk``
+     - the same chains, with the lock register in the place of its spare flop
+
+The spare flops are scan flops in the chains, so the chain lengths above count them, and a test program for either database must shift the longer chains. In the metal-only ECO the lock register (``spare_scrub_sdfhx1_0``) keeps the name of its spare, and its scan cell captures the lock in capture mode. The disable bits set while ``LOCK`` is set stay set until ``rst_n`` (interface specification, Way-disable lock), and the database keeps the released flush walker's fault that a ``WAY_DISABLE`` write taken in the cycle in which the walker starts a flush operation does not restart the flush (design review table, R77). Until a later release changes the walker, wait for ``STATUS`` bit 1 to fall before you disable another way.
+
 Open items
 ----------
 
-All four databases are signed off. The item below stays listed in ``signoff/pending``.
+All six databases are signed off. The item below stays listed in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

@@ -50,19 +50,50 @@ The sign-off command then passed every check of that layout but one. Its electri
     slew and load misses: 0
     antenna violations: 0
 
-The layer comparison of the two GDS files (``make metal-eco-masks``) found 13 layers changed, all metal and via:
+The layer comparison of the two GDS files (``make metal-eco-masks``, in the release run) found 13 layers changed, all metal and via:
 
 ::
 
-    19/0 M1 drawing: 271 placements of VIA_VIA12
-    20/0 M2 drawing: 438 polygons of the top cell; 271 placements of VIA_VIA12; 626 placements of VIA_VIA23
-    30/0 M3 drawing: 613 polygons of the top cell; 626 placements of VIA_VIA23; 601 placements of VIA_VIA34
-    40/0 M4 drawing: 429 polygons of the top cell; 601 placements of VIA_VIA34; 259 placements of VIA_VIA45
-    50/0 M5 drawing: 321 polygons of the top cell; 259 placements of VIA_VIA45; 132 placements of VIA_VIA56
-    60/0 M6 drawing: 137 polygons of the top cell; 132 placements of VIA_VIA56; 144 placements of VIA_VIA67
-    70/0 M7 drawing: 72 polygons of the top cell; 144 placements of VIA_VIA67
+    gds_mask_diff: 1095037 and 1096156 instances, 1965 placements differ
+    19/0 M1 drawing: 269 placements of VIA_VIA12
+    20/0 M2 drawing: 408 polygons of the top cell; 269 placements of VIA_VIA12; 584 placements of VIA_VIA23
+    30/0 M3 drawing: 565 polygons of the top cell; 584 placements of VIA_VIA23; 558 placements of VIA_VIA34
+    40/0 M4 drawing: 416 polygons of the top cell; 558 placements of VIA_VIA34; 279 placements of VIA_VIA45
+    50/0 M5 drawing: 313 polygons of the top cell; 279 placements of VIA_VIA45; 119 placements of VIA_VIA56
+    60/0 M6 drawing: 137 polygons of the top cell; 119 placements of VIA_VIA56; 156 placements of VIA_VIA67
+    70/0 M7 drawing: 78 polygons of the top cell; 156 placements of VIA_VIA67
     gds_mask_diff: 13 layers differ, 0 outside ^(M[1-9]|V[1-8])
 
 The masks that the ECO changes are therefore M1 (the landing pads of V1 only), V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7. The base layers, V7, M8, V8 and M9 are unchanged. ``make metal-eco-masks-case`` shows the comparison failing on the grade's layout against the spare-cell one, where every base layer differs.
 
-``make metal-eco-checks`` passed: the floorplan check with the taken spares (mix, places and reach held, the untaken spares still tied), the layer comparison and its bad case, the scan shift through the 16 chains with the lock flop in its chain, the four-state run of the patched RTL, the cell check (SLVT 7.44%, no banned cell) and the power ratio (idle 11.7% of full load).
+``make metal-eco-checks`` passed: the floorplan check with the taken spares (mix, places and reach held, the untaken spares still tied), the layer comparison and its bad case, the scan shift through the 16 chains with the lock flop in its chain, the four-state run of the patched RTL, the cell check (SLVT 7.44%, no banned cell) and the power ratio (idle 11.7% of full load), on the 44-spare layout and again in the release run on the final one.
+
+Sign-off
+--------
+
+The release run of ``make signoff`` (run record *Release 1.3*) rebuilt the ECO layout with the DEF checksum d2144708 of the final run above and gave ``SIGNOFF PASS`` with 29 checks. The frozen check found the base layers, the pins, their order, the outline and the M8, V8 and M9 wires unchanged, and its goals 0 cells added, removed, resized or moved, with 150 nets routed again. The equivalence check proved the final netlist equal to the patched synthesis and the RTL check equal to the patched RTL, with the spare flop paired with the lock register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Spare-cell variant
+     - Metal-only ECO
+   * - Setup slack at SS, hold slack at FF, functional mode
+     - +38.3 ps, +12.8 ps
+     - +38.2 ps, +12.8 ps
+   * - Setup slack at SS, shift mode
+     - +533.9 ps
+     - +533.9 ps
+   * - Mean ``clk`` arrival at SS, skew at the port registers
+     - 404.9 ps, 16.8 ps
+     - 404.9 ps, 16.8 ps
+   * - Standard-cell power at full load, idle share (TT)
+     - 18.139 mW, 12.3%
+     - 18.147 mW, 12.3%
+   * - Static IR drop, worst rail
+     - 1.91%
+     - 1.92%
+   * - Gate-level runs, coverage of lines and branches, mutants
+     - 24 of 24, 99.4% and 98.6%, 100%
+     - 24 of 24, 99.4% and 98.6%, 100%

@@ -384,3 +384,21 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 0
      - 0
      - 9,636
+   * - Metal-only ECO of the WAY_DISABLE lock: trials on a second build of the spare-cell layout, and the final ECO of 46 spares at a8e2e66
+     - metal_eco.rst
+     - sign-off: a trial failed equivalence on 33 registers (spare flop on the free clock) and one electrical on four pins (347 ps of slew); final ``SIGNOFF PASS`` (29 checks), masks changed M1 to M7 and V1 to V6
+     - +38.2 (extracted, sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - 0
+     - 0
+     - 9,636
+   * - Release 1.3: make signoff from a clean clone of a8e2e66 (six databases), and signoff run --release on the two new ones
+     - release_1_3.rst
+     - sign-off of all six configurations PASS; release bars of the spare-cell variant PASS, of the metal-only ECO FAIL on a stale GDS of the working checkout, then repeated
+     - +102.9 base, +76.9 ECO, +20.7 functional ECO, +48.7 grade, +38.3 spare-cell variant, +38.2 metal-only ECO (extracted, sign-off)
+     - 0
+     - +10.4, +9.8, +2.6, +12.4, +12.8, +12.8 (sign-off)
+     - 
+     - 0
+     - 

@@ -8,6 +8,31 @@ The picture is the closed base layout, drawn by `make layout-picture PICTURE_STA
 
 ## Status
 
+**Release 1.3 is commit a8e2e66.** It adds two databases of the 1.2 GHz grade. `sf_slice_spare` is the grade with 19 islands of spare cells (743 cells, 84.4 um2), placed beside each unit's registers and stitched into the scan chains, so that a late fix costs metal masks only (doc/floorplan.rst, Spare cells). `sf_slice_metal_eco` proves that path: a metal-only ECO on it makes the `WAY_DISABLE` disables set-only once bit 31 (`LOCK`) is written (doc/interface.rst; doc/eco.rst, Metal-only ECO of release 1.3). The ECO took 46 spare cells, added, removed, resized and moved no cell, and changed only the M1 to M7 and V1 to V6 masks. `make signoff SIGNOFF_JOBS=3 SIGNOFF_CORES=5` from a clean clone of a8e2e66 rebuilt all six databases, the four released ones with the DEF checksums of their records (base 34a951ba, kit-update 8e62db93, functional ECO 3862abbf, grade 0a345978) and the new ones as 3459caa1 and d2144708, gave `SIGNOFF PASS` on all six configurations, and every own check of the six layouts passed (runs/release_1_3.rst). `signoff run --release` gave `SIGNOFF PASS` on the spare-cell variant (31 checks, lock and record included). A first `--release` run on the metal-only ECO, in the working checkout, failed DRC and LVS because that checkout's GDS was older than its DEF (it lacked the plan's last two inverters); the clean-clone run's GDS was built fresh and passed both. The `--release` run is repeated with the working GDS rebuilt, and its verdict is in runs/release_1_3.rst. Later commits change documents and records, and split one CI lane.
+
+<img src="doc/images/sf_slice_metal_eco_layout.png" width="260" alt="Layout of the metal-only ECO on the spare-cell variant of the 1.2 GHz grade, with the 44 spare cells that it took marked in white">
+
+The picture is the metal-only ECO's layout, drawn by `make metal-eco-picture`, with the 46 spare cells that it took in white (doc/images/sf_slice_spare_layout.png marks all 743 spares). The figures come from the `--record` runs of the release run below on the two layouts, from the sign-off power check on each layout's idle run, and from their own checks.
+
+| Target | Limit | Spare-cell variant | Metal-only ECO |
+| --- | --- | --- | --- |
+| `clk` setup at SS with OCV | 833 ps, slack at least 0 | +38.3 ps | +38.2 ps |
+| Hold at FF | slack at least 0 | +12.8 ps | +12.8 ps |
+| Idle power | at most 15% of full load | 12.3% (2.234 against 18.139 mW of standard cells); 11.8% by check-power-ratio | 12.3% (2.234 against 18.147 mW of standard cells); 11.7% by check-power-ratio |
+| Static IR drop | at most 3% per rail | 1.91% | 1.92% |
+| SLVT share, banned cells | at most 35%, none (the grade's own cap 15%) | 7.44%, 0 | 7.44%, 0 |
+| Outline, pins, pin order | those of release 1.1 | equal (sign-off frozen check) | equal |
+| Base layers, supply layers M8, V8, M9 | unchanged by the ECO | | equal (sign-off frozen check); masks changed: M1 to M7, V1 to V6 |
+| Cells added, removed, resized, moved | none | | 0, 0, 0, 0 (sign-off goals) |
+| Equivalence | proved | final netlist proved in sign-off | final netlist proved equal to the patched synthesis and RTL |
+| Scan | 16 chains, domains apart, balanced | 14 chains of 684 and 685 in `clk`, 2 of 511 and 512 in `fclk`, flushed | same chains, the lock flop in its chain, flushed |
+| Gate-level runs | every run | 24 of 24 | 24 of 24 |
+| Spares | plan held by the floorplan check | 743 cells, a spare flop within 119.4 um of every register, each gate type within 130.5 um of every cell | 46 taken, the rest still tied |
+
+Open, in signoff/pending with figure and cause: for every database, the starting utilization of 29.5% against 53% (29.7% for the grade and both new databases). The release 1.3 bench found a fault of the released flush walker, which the release does not change: a `WAY_DISABLE` write that adds a way during a flush, in the cycle in which the walker starts a flush operation, does not restart the flush at set 0, so the added way is not flushed in the sets below (doc/design_review.rst, R77). It shows at 943 ps in 6 of 12 seeds of `way_disable` on the release 1.3 copy, and at seed 2 on a copy of the release 1.1 bench given the same restart, and in no run at the grade's 833 ps. The released benches never placed such a write, so the four released databases carry the fault too. Until a release changes the walker, wait for `STATUS` bit 1 to fall before you disable another way.
+
+Release 1.3 also closes the loose ends of release 1.2.1. The interface states when the first flush operation of a `WAY_DISABLE` write issues, and the wake case wants its exact 3 and 7 cycles (R66). The release 1.1 bench's model fails an owed `ERR` flit at the `clk` edge that ends its bound, where before it could pass one up to half a period late (R67). CI runs its steps in seven lanes side by side and took 680 s before the release 1.3 steps were added (runs/ci_lanes.rst).
+
 **Release 1.2.1 is commit 0e86723.** It mends the two faults of the bench that held the 1.2 GHz grade open and adds the bench targets that check the mends; the RTL, the release 1.1 patch of the design, the flow, the constraints and the four layouts are those of release 1.2. `make signoff` from a clean clone of 0e86723 rebuilt the four databases with the DEF checksums of their records (base 34a951ba, kit-update 8e62db93, functional ECO 3862abbf, grade 0a345978), gave `SIGNOFF PASS` on all four configurations with the changed bench, its mutants and coverage included, and every own check of the four layouts passed. `signoff run --release` on the grade then gave `SIGNOFF PASS` (31 checks, lock and record included) (runs/release_1_2_1.rst). Later commits change documents and records, and mend the project's own random-start comparison (`make gate-start-compare`, a1a4603), which had passed a run whose comparison failed; CI found it, and CI passed 29 of 29 steps with the mend.
 
 The grade is **signed off**. Its gate-level `protocol` run had failed because the bench's clocks began at a random level under the sign-off command's random starts: a clock that began high fell at time 0, the models drew more values from the bench's random stream, every later random delay moved, and one case raced a fixed acknowledge delay against the moved stimulus (doc/design_review.rst, R60 and R61; runs/bench_starts.rst). The clocks are now declared low, and the twelve runs give the same port traces from four random starts on each of the four final netlists (`make gate-start-compare`), so the slice's outputs after a reset do not depend on power-up contents in those runs. `case_line_match_last_entry` and two more protocol cases hold their acknowledges until their checks have run (R61, R64, R65). The release 1.1 bench's bound on the `ERR` flit is the interface's sum at the run's own periods, 16 `clk` periods at 943 ps and 17 at 833 ps (R62), judged at the edge that ends it, where before a flit one cycle late passed (R63). Every run passes over bench seeds 1 to 12 at 943 and 833 ps, on the RTL and on the release 1.1 copy (`make sim-seeds`, `make func-sim-seeds`).
@@ -67,7 +92,7 @@ The base database is **signed off**. `make signoff` from a clean clone of commit
 
 The ECO database, the base after the kit update, is **signed off** too. The ECO swapped all 172 banned cells in place and needed no repair, and `signoff run signoff/sf_slice_eco.toml` gave `SIGNOFF PASS` (29 checks, the frozen check included) under the new wire capacitance, with the own checks passing (runs/eco_closed_base.rst).
 
-Closed: the specification, interface and review table (R1 to R35, R40 to R42, R50 to R66); the protocol models, with damaged ways; the RTL and its testbench, which pass the sign-off command's design, bench, coverage, mutant, fault, equivalence and gate-level checks; scan, clock trees, routing, the repair stage on the routed layout, fill, GDS and the hand-off views of both databases; setup and hold in both modes at three corners; slew, load and DRC; the power grid and IR drop; the idle power target; the outline at aspect 1.6 within the specification's die area; the kit update and the ECO. Open, in signoff/pending with its figure and cause: the starting utilization, 29.5% against 53%, which the macros' outline rules out.
+Closed: the specification, interface and review table (R1 to R35, R40 to R42, R50 to R77); the protocol models, with damaged ways; the RTL and its testbench, which pass the sign-off command's design, bench, coverage, mutant, fault, equivalence and gate-level checks; scan, clock trees, routing, the repair stage on the routed layout, fill, GDS and the hand-off views of both databases; setup and hold in both modes at three corners; slew, load and DRC; the power grid and IR drop; the idle power target; the outline at aspect 1.6 within the specification's die area; the kit update and the ECO. Open, in signoff/pending with its figure and cause: the starting utilization, 29.5% against 53%, which the macros' outline rules out.
 
 | Target | Limit | Base database | ECO database (updated kit) | Run |
 | --- | --- | --- | --- | --- |
@@ -110,7 +135,7 @@ The sign-off command `signoff` is the project's sign-off; only `SIGNOFF PASS` fr
 | `bash .ci/run` | the test command: the CI steps, ending in a pass and fail count |
 | `make sim` | the twelve testbench runs |
 | `make sim-seeds`, `make func-sim-seeds` | every testbench run over seeds 1 to 12 (`SEEDS`), four at a time, on the RTL and on the release 1.1 copy, at `BENCH_PERIOD`; `make sim-seeds-case` and `make sim-protocol-case` show the target and the protocol cases' held checks failing on bad copies |
-| `make sim-bench-cases`, `make sim-err-bound-case` | the protocol run on two bad copies that `case_line_match_last_entry` must fail, and the `ERR` flit delayed one `clk` cycle more at each try until the release 1.1 bench's bound fails it, at 943 and 833 ps |
+| `make sim-bench-cases`, `make sim-err-bound-case`, `make sim-wake-case` | the protocol run on two bad copies that `case_line_match_last_entry` must fail, the `ERR` flit delayed one `clk` cycle more at each try until the release 1.1 bench's bound and its model's owed-flit check fail it, at 943 and 833 ps, and the wake case on a copy whose first flush operation comes a slot late |
 | `make gate-start-compare`, `make gate-start-case` | every run of a netlist (`START_NETLIST`, `START_JSON`, `START_PERIOD`) from three random starts and all ones, port traces compared after the reset, and the comparison failing on a bench whose clocks start at random |
 | `make sim-gate-compare` | every run with the block clock gate working and forced open, port traces compared |
 | `make sim-flush-check` | the cycle-by-cycle check of the flush rate that the interface states, on the four runs that flush (passes on the released RTL), and `make sim-flush-case` shows it failing on a slowed walker, a fast walker and an ingress that ends a step early |
@@ -125,9 +150,11 @@ The sign-off command `signoff` is the project's sign-off; only `SIGNOFF PASS` fr
 | `make func-eco-db func-eco-gds` | the functional ECO of release 1.1 on the kit-update layout into build/funceco, and its GDS |
 | `make fast-synth fast-gds` | the 1.2 GHz grade: synthesis of the release 1.1 sources at 833 ps on the updated kit into build/fast/synth, and its layout to GDS into build/fast/flow (stage by stage with `fast-place`, `fast-cts`, `fast-groute`, `fast-route`, `fast-final`) |
 | `make metal-src metal-sim metal-sim-seeds metal-synth` | release 1.3: the way-disable lock of the grade's metal ECO, its patches applied to a copy of the release 1.1 sources in build/metal/src, its testbench runs at 833 ps (`BENCH_PERIOD` on the command line for another period), and its synthesis with the grade's settings |
+| `make spare-gds spare-checks spare-picture` | release 1.3: the grade's spare-cell variant to GDS into build/spare/flow (stage by stage with `spare-gplace`, `spare-place` and the rest), its own checks with the spare plan's bad cases (`spare-floorplan-cases`), and its picture with the spares marked |
+| `make metal-eco metal-eco-gds metal-eco-checks metal-eco-masks metal-eco-picture` | release 1.3: the metal-only ECO of eco/metal/plan.txt on the spare-cell layout into build/metal_eco, its GDS, its own checks, the mask layers that differ between the two GDS files (`metal-eco-masks-case` shows the comparison failing on the grade against the variant), and its picture with the taken spares marked |
 | `make fast-checks fast-picture fast-path-classes fast-equiv` | the grade's own checks, its picture, the worst slack of each class of long path, and the proof of its placed netlist |
-| `make handoff` | GDS, netlist, SPEF, constraints by mode, abstract LEF and Liberty at SS, TT and FF, of the base layout in build/flow/handoff, the ECO layout in build/eco/handoff, the functional ECO layout in build/funceco/handoff and the grade in build/fast/flow/handoff |
-| `make signoff` | all of the above from a clean checkout, then the sign-off command with `--record` on signoff/sf_slice.toml, signoff/sf_slice_eco.toml, signoff/sf_slice_func_eco.toml and signoff/sf_slice_fast.toml, and the own checks of the four layouts |
+| `make handoff` | GDS, netlist, SPEF, constraints by mode, abstract LEF and Liberty at SS, TT and FF, of the base layout in build/flow/handoff, the ECO layout in build/eco/handoff, the functional ECO layout in build/funceco/handoff, the grade in build/fast/flow/handoff, the spare-cell variant in build/spare/flow/handoff and the metal-only ECO in build/metal_eco/handoff |
+| `make signoff` | all of the above from a clean checkout, then the sign-off command with `--record` on the six configurations (signoff/sf_slice.toml, sf_slice_eco.toml, sf_slice_func_eco.toml, sf_slice_fast.toml, sf_slice_spare.toml and sf_slice_metal_eco.toml), `SIGNOFF_JOBS` of them side by side on `SIGNOFF_CORES` cores each, and the own checks of the six layouts |
 | `make check-floorplan` | the floorplan and scan check |
 | `make check-scan check-xprop check-cells check-power-ratio` | the project's own checks, and `make check-cases` shows each failing on its bad input |
 | `make eco-checks eco-banned eco-power-table` | the own checks of the ECO layout, the banned cells by group in both layouts, and idle and full-load power of both |
@@ -141,7 +168,7 @@ The sign-off command `signoff` is the project's sign-off; only `SIGNOFF PASS` fr
 - doc/spec.rst: the specification, with its sizes, budgets, clocking, power and the RTL freeze.
 - doc/interface.rst: ports, messages, registers, ordering, errors and reset, complete enough to verify from.
 - doc/floorplan.rst: the floorplan, pins, grid and scan chains, with their arithmetic.
-- doc/eco.rst: the kit update and the ECO, and the functional ECO of release 1.1, with their targets and sign-off.
+- doc/eco.rst: the kit update and the ECO, the functional ECO of release 1.1 and the metal-only ECO of release 1.3, with their targets and sign-off.
 - doc/integration.rst: how you place, connect and time the block, with the hand-off views, outline, pins, supply, clocks, resets, scan, port budgets, power and open items.
 - doc/design_review.rst: the review findings and the tests or runs that cover them.
 - doc/protocol_model.rst: the protocol models, their findings and the cases they gave the testbench.
