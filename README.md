@@ -10,7 +10,7 @@ The picture is the closed base layout, drawn by `make layout-picture PICTURE_STA
 
 **Release 1.3 is commit a8e2e66.** It adds two databases of the 1.2 GHz grade. `sf_slice_spare` is the grade with 19 islands of spare cells (743 cells, 84.4 um2), placed beside each unit's registers and stitched into the scan chains, so that a late fix costs metal masks only (doc/floorplan.rst, Spare cells). `sf_slice_metal_eco` proves that path: a metal-only ECO on it makes the `WAY_DISABLE` disables set-only once bit 31 (`LOCK`) is written (doc/interface.rst; doc/eco.rst, Metal-only ECO of release 1.3). The ECO took 46 spare cells, added, removed, resized and moved no cell, and changed only the M1 to M7 and V1 to V6 masks. `make signoff SIGNOFF_JOBS=3 SIGNOFF_CORES=5` from a clean clone of a8e2e66 rebuilt all six databases, the four released ones with the DEF checksums of their records (base 34a951ba, kit-update 8e62db93, functional ECO 3862abbf, grade 0a345978) and the new ones as 3459caa1 and d2144708, gave `SIGNOFF PASS` on all six configurations, and every own check of the six layouts passed (runs/release_1_3.rst). `signoff run --release` gave `SIGNOFF PASS` on the spare-cell variant (31 checks, lock and record included). A first `--release` run on the metal-only ECO, in the working checkout, failed DRC and LVS because that checkout's GDS was older than its DEF (it lacked the plan's last two inverters); the clean-clone run's GDS was built fresh and passed both. The `--release` run is repeated with the working GDS rebuilt, and its verdict is in runs/release_1_3.rst. Later commits change documents and records, and split one CI lane.
 
-<img src="doc/images/sf_slice_metal_eco_layout.png" width="260" alt="Layout of the metal-only ECO on the spare-cell variant of the 1.2 GHz grade, with the 44 spare cells that it took marked in white">
+<img src="doc/images/sf_slice_metal_eco_layout.png" width="260" alt="Layout of the metal-only ECO on the spare-cell variant of the 1.2 GHz grade, with the 46 spare cells that it took marked in white">
 
 The picture is the metal-only ECO's layout, drawn by `make metal-eco-picture`, with the 46 spare cells that it took in white (doc/images/sf_slice_spare_layout.png marks all 743 spares). The figures come from the `--record` runs of the release run below on the two layouts, from the sign-off power check on each layout's idle run, and from their own checks.
 
@@ -31,7 +31,7 @@ The picture is the metal-only ECO's layout, drawn by `make metal-eco-picture`, w
 
 Open, in signoff/pending with figure and cause: for every database, the starting utilization of 29.5% against 53% (29.7% for the grade and both new databases). The release 1.3 bench found a fault of the released flush walker, which the release does not change: a `WAY_DISABLE` write that adds a way during a flush, in the cycle in which the walker starts a flush operation, does not restart the flush at set 0, so the added way is not flushed in the sets below (doc/design_review.rst, R77). It shows at 943 ps in 6 of 12 seeds of `way_disable` on the release 1.3 copy, and at seed 2 on a copy of the release 1.1 bench given the same restart, and in no run at the grade's 833 ps. The released benches never placed such a write, so the four released databases carry the fault too. Until a release changes the walker, wait for `STATUS` bit 1 to fall before you disable another way.
 
-Release 1.3 also closes the loose ends of release 1.2.1. The interface states when the first flush operation of a `WAY_DISABLE` write issues, and the wake case wants its exact 3 and 7 cycles (R66). The release 1.1 bench's model fails an owed `ERR` flit at the `clk` edge that ends its bound, where before it could pass one up to half a period late (R67). CI runs its steps in seven lanes side by side and took 680 s before the release 1.3 steps were added (runs/ci_lanes.rst).
+Release 1.3 also closes the loose ends of release 1.2.1. The interface states when the first flush operation of a `WAY_DISABLE` write issues, and the wake case wants its exact 3 and 7 cycles (R66). The release 1.1 bench's model fails an owed `ERR` flit at the `clk` edge that ends its bound, where before it could pass one up to half a period late (R67). CI runs its steps in lanes side by side: 680 s before the release 1.3 steps were added (runs/ci_lanes.rst), and 1291 s with them on a clean clone of a8e2e66 on ten cores beside the release run, after which the two longest release 1.3 steps were given lanes of their own.
 
 **Release 1.2.1 is commit 0e86723.** It mends the two faults of the bench that held the 1.2 GHz grade open and adds the bench targets that check the mends; the RTL, the release 1.1 patch of the design, the flow, the constraints and the four layouts are those of release 1.2. `make signoff` from a clean clone of 0e86723 rebuilt the four databases with the DEF checksums of their records (base 34a951ba, kit-update 8e62db93, functional ECO 3862abbf, grade 0a345978), gave `SIGNOFF PASS` on all four configurations with the changed bench, its mutants and coverage included, and every own check of the four layouts passed. `signoff run --release` on the grade then gave `SIGNOFF PASS` (31 checks, lock and record included) (runs/release_1_2_1.rst). Later commits change documents and records, and mend the project's own random-start comparison (`make gate-start-compare`, a1a4603), which had passed a run whose comparison failed; CI found it, and CI passed 29 of 29 steps with the mend.
 
