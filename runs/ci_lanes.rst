@@ -175,3 +175,27 @@ What is left
 ------------
 
 The wall time is set by the function checks of the patched copy, 343 s alone and 636 s beside the other lanes, and their bench check alone spends about two minutes building the bench. The four steps of the next release were not run, so their share is an estimate: 6 to 8 minutes of work spread over the lanes that end early, or one lane of their own, should keep CI near 20 minutes on 12 to 15 cores, since the machine was already loaded to about 20 runnable jobs. A full CI run was timed once, on this clone only.
+
+Release 1.3 steps
+-----------------
+
+Release 1.3 adds a lane for the function checks of its patched copy and one for its seed runs, and takes the spare-cell variant through global placement with its floorplan check and bad plans in the grade's lane. On a clean clone of a8e2e66, with the function check and the seed runs one after the other in one lane, CI passed 36 of 36 steps in 1291 s on ten cores, beside ``make signoff``. With the two in lanes of their own, on a clean clone of 0c8da1e, it passed 36 of 36 steps in 637 s on twelve cores, beside a sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - One lane (s)
+     - Two lanes (s)
+   * - signoff-function-1.3
+     - 866
+     - 605
+   * - seeds-1.3-833
+     - 386
+     - 113
+   * - spare-place, spare-floorplan, spare-floorplan-cases
+     - 44, 2, 4
+     - 28, 2, 2
+   * - Wall time
+     - 1291
+     - 637

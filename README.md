@@ -31,7 +31,7 @@ The picture is the metal-only ECO's layout, drawn by `make metal-eco-picture`, w
 
 Open, in signoff/pending with figure and cause: for every database, the starting utilization of 29.5% against 53% (29.7% for the grade and both new databases). The release 1.3 bench found a fault of the released flush walker, which the release does not change: a `WAY_DISABLE` write that adds a way during a flush, in the cycle in which the walker starts a flush operation, does not restart the flush at set 0, so the added way is not flushed in the sets below (doc/design_review.rst, R77). It shows at 943 ps in 6 of 12 seeds of `way_disable` on the release 1.3 copy, and at seed 2 on a copy of the release 1.1 bench given the same restart, and in no run at the grade's 833 ps. The released benches never placed such a write, so the four released databases carry the fault too. Until a release changes the walker, wait for `STATUS` bit 1 to fall before you disable another way.
 
-Release 1.3 also closes the loose ends of release 1.2.1. The interface states when the first flush operation of a `WAY_DISABLE` write issues, and the wake case wants its exact 3 and 7 cycles (R66). The release 1.1 bench's model fails an owed `ERR` flit at the `clk` edge that ends its bound, where before it could pass one up to half a period late (R67). CI runs its steps in lanes side by side: 680 s before the release 1.3 steps were added (runs/ci_lanes.rst), and 1291 s with them on a clean clone of a8e2e66 on ten cores beside the release run, after which the two longest release 1.3 steps were given lanes of their own.
+Release 1.3 also closes the loose ends of release 1.2.1. The interface states when the first flush operation of a `WAY_DISABLE` write issues, and the wake case wants its exact 3 and 7 cycles (R66). The release 1.1 bench's model fails an owed `ERR` flit at the `clk` edge that ends its bound, where before it could pass one up to half a period late (R67). CI runs its steps in lanes side by side: 680 s before the release 1.3 steps were added (runs/ci_lanes.rst), 1291 s with them on a clean clone of a8e2e66 on ten cores beside the release run, and 637 s (36 of 36 steps) on twelve cores once the two longest release 1.3 steps had lanes of their own (clean clone of 0c8da1e).
 
 **Release 1.2.1 is commit 0e86723.** It mends the two faults of the bench that held the 1.2 GHz grade open and adds the bench targets that check the mends; the RTL, the release 1.1 patch of the design, the flow, the constraints and the four layouts are those of release 1.2. `make signoff` from a clean clone of 0e86723 rebuilt the four databases with the DEF checksums of their records (base 34a951ba, kit-update 8e62db93, functional ECO 3862abbf, grade 0a345978), gave `SIGNOFF PASS` on all four configurations with the changed bench, its mutants and coverage included, and every own check of the four layouts passed. `signoff run --release` on the grade then gave `SIGNOFF PASS` (31 checks, lock and record included) (runs/release_1_2_1.rst). Later commits change documents and records, and mend the project's own random-start comparison (`make gate-start-compare`, a1a4603), which had passed a run whose comparison failed; CI found it, and CI passed 29 of 29 steps with the mend.
 
