@@ -50,6 +50,6 @@ Lock is not applicable in a clone, which has no locked copy beside it.
 
 Every gate-level run passed (24 of 24 on each configuration), and coverage and mutants kept the locked bars on the release 1.3 copy (lines 99.4%, branches 98.6%, mutants 100%). Every own check of the six layouts passed, and ``make signoff`` ended with exit 0. Among them, the spare-cell variant's floorplan check with the spare plan and its two bad plans, and the metal-only ECO's floorplan check with its taken spares, its layer comparison (13 layers, all metal and via) and the comparison failing on the grade's layout against the variant's; the scan shift of both new layouts; the power ratio, idle 11.8% of full load on the variant and 11.7% on the ECO.
 
-The new databases' ``--release`` runs were made in the working checkout, whose layouts and sources are those of the clone (the same DEF checksums, and the metal copy's sources and synthesis compared equal), with the lock beside it and the records of this run committed: the spare-cell variant gave ``SIGNOFF PASS`` with 31 checks, lock and record included. The first ``--release`` run of the metal-only ECO failed its DRC and LVS checks on 2,033 wires, vias and pins of the database missing from the GDS, with two shorts and three opens at the taken spares: the working checkout's GDS dated from the plan's first form, before the two inverters that drive the lock to the pipeline and the link's strip, while its DEF was the final one. The clean clone built its GDS from the final DEF and passed both checks. ``make metal-eco-gds`` rebuilt the working GDS, and the ``--release`` run was repeated (METAL_SECOND).
+The new databases' ``--release`` runs were made in the working checkout, whose layouts and sources are those of the clone (the same DEF checksums, and the metal copy's sources and synthesis compared equal), with the lock beside it and the records of this run committed: the spare-cell variant gave ``SIGNOFF PASS`` with 31 checks, lock and record included. The first ``--release`` run of the metal-only ECO failed its DRC and LVS checks on 2,033 wires, vias and pins of the database missing from the GDS, with two shorts and three opens at the taken spares: the working checkout's GDS dated from the plan's first form, before the two inverters that drive the lock to the pipeline and the link's strip, while its DEF was the final one. The clean clone built its GDS from the final DEF and passed both checks. ``make metal-eco-gds`` rebuilt the working GDS, and the repeated ``--release`` run gave ``SIGNOFF PASS`` with 31 checks, lock and record included.
 
 CI passed 36 of 36 steps in 1291 s on a clean clone of a8e2e66, on ten cores at low priority beside this run, with the release 1.3 function check (866 s) and its seed runs (386 s) one after the other in its longest lane. With those two split into lanes of their own (65d561e), CI passed 36 of 36 steps in 637 s on a clean clone of 0c8da1e, on twelve cores at low priority beside the metal-only ECO's ``--release`` run; the release 1.3 function check was then the longest step (605 s).

@@ -395,7 +395,7 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 9,636
    * - Release 1.3: make signoff from a clean clone of a8e2e66 (six databases), and signoff run --release on the two new ones
      - release_1_3.rst
-     - sign-off of all six configurations PASS; release bars of the spare-cell variant PASS, of the metal-only ECO FAIL on a stale GDS of the working checkout, then repeated
+     - sign-off of all six configurations PASS; release bars of the spare-cell variant PASS, of the metal-only ECO FAIL on a stale GDS of the working checkout, then PASS with the GDS rebuilt
      - +102.9 base, +76.9 ECO, +20.7 functional ECO, +48.7 grade, +38.3 spare-cell variant, +38.2 metal-only ECO (extracted, sign-off)
      - 0
      - +10.4, +9.8, +2.6, +12.4, +12.8, +12.8 (sign-off)

@@ -8,7 +8,7 @@ The picture is the closed base layout, drawn by `make layout-picture PICTURE_STA
 
 ## Status
 
-**Release 1.3 is commit a8e2e66.** It adds two databases of the 1.2 GHz grade. `sf_slice_spare` is the grade with 19 islands of spare cells (743 cells, 84.4 um2), placed beside each unit's registers and stitched into the scan chains, so that a late fix costs metal masks only (doc/floorplan.rst, Spare cells). `sf_slice_metal_eco` proves that path: a metal-only ECO on it makes the `WAY_DISABLE` disables set-only once bit 31 (`LOCK`) is written (doc/interface.rst; doc/eco.rst, Metal-only ECO of release 1.3). The ECO took 46 spare cells, added, removed, resized and moved no cell, and changed only the M1 to M7 and V1 to V6 masks. `make signoff SIGNOFF_JOBS=3 SIGNOFF_CORES=5` from a clean clone of a8e2e66 rebuilt all six databases, the four released ones with the DEF checksums of their records (base 34a951ba, kit-update 8e62db93, functional ECO 3862abbf, grade 0a345978) and the new ones as 3459caa1 and d2144708, gave `SIGNOFF PASS` on all six configurations, and every own check of the six layouts passed (runs/release_1_3.rst). `signoff run --release` gave `SIGNOFF PASS` on the spare-cell variant (31 checks, lock and record included). A first `--release` run on the metal-only ECO, in the working checkout, failed DRC and LVS because that checkout's GDS was older than its DEF (it lacked the plan's last two inverters); the clean-clone run's GDS was built fresh and passed both. The `--release` run is repeated with the working GDS rebuilt, and its verdict is in runs/release_1_3.rst. Later commits change documents and records, and split one CI lane.
+**Release 1.3 is commit a8e2e66.** It adds two databases of the 1.2 GHz grade. `sf_slice_spare` is the grade with 19 islands of spare cells (743 cells, 84.4 um2), placed beside each unit's registers and stitched into the scan chains, so that a late fix costs metal masks only (doc/floorplan.rst, Spare cells). `sf_slice_metal_eco` proves that path: a metal-only ECO on it makes the `WAY_DISABLE` disables set-only once bit 31 (`LOCK`) is written (doc/interface.rst; doc/eco.rst, Metal-only ECO of release 1.3). The ECO took 46 spare cells, added, removed, resized and moved no cell, and changed only the M1 to M7 and V1 to V6 masks. `make signoff SIGNOFF_JOBS=3 SIGNOFF_CORES=5` from a clean clone of a8e2e66 rebuilt all six databases, the four released ones with the DEF checksums of their records (base 34a951ba, kit-update 8e62db93, functional ECO 3862abbf, grade 0a345978) and the new ones as 3459caa1 and d2144708, gave `SIGNOFF PASS` on all six configurations, and every own check of the six layouts passed (runs/release_1_3.rst). `signoff run --release` gave `SIGNOFF PASS` on the spare-cell variant (31 checks, lock and record included). On the metal-only ECO it gave `SIGNOFF PASS` (31 checks) once the working checkout's GDS had been rebuilt; a first run there failed DRC and LVS because that GDS was older than its DEF (it lacked the plan's last two inverters), while the clean-clone run had built its GDS fresh and passed both. Later commits change documents and records, and split one CI lane.
 
 <img src="doc/images/sf_slice_metal_eco_layout.png" width="260" alt="Layout of the metal-only ECO on the spare-cell variant of the 1.2 GHz grade, with the 46 spare cells that it took marked in white">
 
