@@ -2,6 +2,7 @@
 
 module sf_sram_2048x39 (
   input  logic        clk,
+  input  logic        rst,
   input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
@@ -33,14 +34,26 @@ module sf_sram_2048x39 (
 
   // Check edge parity. Reads and writes of one operation are five edges apart,
   // so a write two or four edges after a read means both kinds have met on one
-  // parity and a later pair can collide on the single port.
-  logic read_edge;
-  logic write_edge;
+  // parity and a later pair can collide on the single port. Reads at and
+  // before a reset belong to no operation, and the start-up write after it
+  // writes on every edge, so the history starts again after each reset.
+  logic       read_edge;
+  logic       write_edge;
+  logic [3:0] read_history;
 
   assign read_edge = enable && !write;
   assign write_edge = enable && write;
 
-  assert property (@(posedge clk) !(write_edge && ($past(read_edge, 2) || $past(read_edge, 4))))
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_history <= '0;
+    end
+    else begin
+      read_history <= {read_history[2:0], read_edge};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) !(write_edge && (read_history[1] || read_history[3])))
     else $error("sf_sram_2048x39: write on the read parity");
 
 endmodule

@@ -114,10 +114,11 @@ module sf_way
   // Instance the macro
   logic [38:0] read_data;
 
-  // The macro takes the free clock, because layout hangs every macro clock
-  // pin on the ungated tree. Its own enable keeps it still at idle.
+  // The wrapper gates the way bank's clock with the macro's own enable, so
+  // the macro is clocked only on its access edges.
   sf_sram_2048x39 u_sram (
     .clk        (clk),
+    .rst        (rst),
     .test_enable(test_enable),
     .enable     (macro_enable),
     .write      (macro_write),
