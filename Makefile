@@ -19,6 +19,7 @@ include flow/fast/fast.mk
 include eco/metal/metal.mk
 include flow/spare/spare.mk
 include eco/metal/layout.mk
+include eco/fix/fix.mk
 
 clean:
 	rm -rf build/*

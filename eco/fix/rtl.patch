@@ -1,0 +1,192 @@
+diff -ruN a/rtl/sf_backinv.sv b/rtl/sf_backinv.sv
+--- a/rtl/sf_backinv.sv
++++ b/rtl/sf_backinv.sv
+@@ -14,6 +14,8 @@
+   input  logic [ENTRIES-1:0]     action_ready,
+   output logic [INDEX_WIDTH-1:0] read_index,
+   input  track_entry_t           read_entry,
++  input  logic                   read_link_lost,
++  input  logic                   link_up,
+   output logic                   complete_valid,
+   output logic [INDEX_WIDTH-1:0] complete_index,
+   output logic [39:0]            complete_line,
+@@ -24,6 +26,7 @@
+   output logic [1:0]             cmp_cluster,
+   output logic [63:0]            cmp_word,
+   output logic                   link_push,
++  output logic                   link_drop,
+   output logic [127:0]           link_flit,
+   output logic                   release_valid,
+   output logic [INDEX_WIDTH-1:0] release_index,
+@@ -93,6 +96,7 @@
+   logic [1:0]             action_core;
+   logic [7:0]             action_id;
+   logic                   action_flag;
++  logic                   action_link_lost;
+   logic                   action_done;
+   logic                   action_clk;
+ 
+@@ -125,12 +129,14 @@
+     action_core <= read_entry.core;
+     action_id <= read_entry.id;
+     action_flag <= read_entry.flag;
++    action_link_lost <= read_link_lost || !link_up;
+   end
+ 
+   assign cmp_push = action_valid && action_kind == TRACK_WAIT_CMP;
+   assign cmp_cluster = action_cluster;
+   assign cmp_word = snoop_word(SNOOP_CMP, action_flag, 4'b0001 << action_core, action_id, action_line);
+   assign link_push = action_valid && action_kind == TRACK_SNOOP;
++  assign link_drop = action_link_lost;
+   assign link_flit = {71'd0, action_flag, action_line, action_id, 4'd0, FLIT_RSNP_RSP};
+   assign release_valid = action_done;
+   assign release_index = action_index;
+diff -ruN a/rtl/sf_link.sv b/rtl/sf_link.sv
+--- a/rtl/sf_link.sv
++++ b/rtl/sf_link.sv
+@@ -184,7 +184,15 @@
+     if (!rst) begin
+       assert (!rx_pop || rx_valid)
+         else $error("sf_link: pop with no flit held");
++      assert (!rx_valid || link_up)
++        else $error("sf_link: flit held while the link is down");
+     end
+   end
+ 
++  // Check that the link stays down for at least five cycles. A snoop that is
++  // in the pipeline when the link goes down reaches the tracker within five
++  // cycles, and must find the link still down there.
++  assert property (@(posedge clk) disable iff (rst) $rose(link_up) |-> !($past(link_up, 2) || $past(link_up, 3) || $past(link_up, 4) || $past(link_up, 5)))
++    else $error("sf_link: link down for fewer than five cycles");
++
+ endmodule
+diff -ruN a/rtl/sf_scrub.sv b/rtl/sf_scrub.sv
+--- a/rtl/sf_scrub.sv
++++ b/rtl/sf_scrub.sv
+@@ -39,7 +39,9 @@
+   end
+ 
+   // Track flushed ways. A newly disabled way restarts the walk at set 0 with
+-  // the ways already being flushed, and a way enabled again leaves it.
++  // the ways already being flushed, and a way enabled again leaves it. An
++  // operation that starts in the cycle of the change still carries the old
++  // set, so it counts as restarted too.
+   logic [15:0] disable_before;
+   logic [15:0] newly_disabled;
+   logic [15:0] flush_ways;
+@@ -84,7 +86,7 @@
+       if (newly_disabled != '0) begin
+         flush_ways <= (flush_ways | newly_disabled) & way_disable;
+         flush_set <= '0;
+-        restarted <= request_valid && request_flush && !request_done;
++        restarted <= (request_valid && request_flush && !request_done) || start_flush;
+       end
+       else if (flush_done && !restarted && request_set == 11'd2047) begin
+         flush_ways <= '0;
+diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
+--- a/rtl/sf_slice.sv
++++ b/rtl/sf_slice.sv
+@@ -215,6 +215,9 @@
+   logic [63:0]                     cmp_word;
+   logic [3:0]                      action_push;
+   logic                            link_push;
++  logic                            link_drop;
++  logic                            link_up;
++  logic                            read_link_lost;
+   logic [127:0]                    link_flit;
+   logic                            rx_waiting;
+   logic                            walker_busy;
+@@ -352,11 +355,13 @@
+     .report_data (report_flit),
+     .report_taken(report_taken),
+     .rx_waiting  (rx_waiting),
+-    .link_up     ()
++    .link_up     (link_up)
+   );
+ 
+-  // Configuration responses go first, and a snoop response waits a cycle
+-  assign tx_push = response_valid || link_push;
++  // Configuration responses go first, and a snoop response waits a cycle. A
++  // snoop taken before the link last went down sends no response, though it
++  // still frees its link reservation.
++  assign tx_push = response_valid || (link_push && !link_drop);
+   assign tx_data = response_valid ? response_flit : link_flit | (128'(action_error) << FLIT_ERROR_BIT);
+ 
+   // Configuration registers
+@@ -510,7 +515,9 @@
+     .complete_ready       (complete_ready),
+     .action_ready         (action_ready),
+     .read_index           (read_index),
+-    .read_entry           (read_entry)
++    .read_entry           (read_entry),
++    .link_up              (link_up),
++    .read_link_lost       (read_link_lost)
+   );
+ 
+   // Back-invalidation engine
+@@ -525,6 +532,8 @@
+     .action_ready    (action_ready),
+     .read_index      (read_index),
+     .read_entry      (read_entry),
++    .read_link_lost  (read_link_lost),
++    .link_up         (link_up),
+     .complete_valid  (complete_valid),
+     .complete_index  (complete_index),
+     .complete_line   (complete_line),
+@@ -535,6 +544,7 @@
+     .cmp_cluster     (cmp_cluster),
+     .cmp_word        (cmp_word),
+     .link_push       (link_push),
++    .link_drop       (link_drop),
+     .link_flit       (link_flit),
+     .release_valid   (action_release),
+     .release_index   (action_release_index),
+diff -ruN a/rtl/sf_tracker.sv b/rtl/sf_tracker.sv
+--- a/rtl/sf_tracker.sv
++++ b/rtl/sf_tracker.sv
+@@ -35,7 +35,9 @@
+   output logic [ENTRIES-1:0]          complete_ready,
+   output logic [ENTRIES-1:0]          action_ready,
+   input  logic [INDEX_WIDTH-1:0]      read_index,
+-  output track_entry_t                read_entry
++  output track_entry_t                read_entry,
++  input  logic                        link_up,
++  output logic                        read_link_lost
+ );
+ 
+   logic [ENTRIES-1:0] live;
+@@ -44,6 +46,7 @@
+   logic [ENTRIES-1:0] completing;
+   logic [3:0]         pending [ENTRIES];
+   track_entry_t       entry [ENTRIES];
++  logic [ENTRIES-1:0] link_lost;
+ 
+   // Store entries
+   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
+@@ -107,6 +110,13 @@
+       end
+     end
+ 
++    // Mark the entry once the link is down. Its snoop response is then owed
++    // to no one, because the adapter may give the snoop's id to a new snoop
++    // once the link is up again.
++    always_ff @(posedge clk) begin
++      link_lost[index] <= !link_up || (link_lost[index] && !written[index]);
++    end
++
+     // Offer entries whose acknowledges are all back
+     always_comb begin
+       complete_ready[index] = 1'b0;
+@@ -195,10 +205,12 @@
+   // values past the end, which a plain array read leaves undefined.
+   always_comb begin
+     read_entry = '0;
++    read_link_lost = 1'b0;
+     for (int index = 0; index < ENTRIES; index++) begin
+       if (read_index == INDEX_WIDTH'(index)) begin
+         read_entry = entry[index];
+         read_entry.pending = pending[index];
++        read_link_lost = link_lost[index];
+       end
+     end
+   end
