@@ -214,14 +214,14 @@ Each reset pin is active low and passes a two-stage synchronizer in its own cloc
      - Effect of this reset alone
    * - ``rst_n``
      - ``clk``
-     - 2 ``clk`` cycles
+     - 3 ``clk`` cycles
      - Both filter levels are emptied, waiting ``CMP`` and ``INV`` words are dropped, the configuration registers return to their reset values and acknowledges are ignored. After the pin rises, the slice writes every set invalid for 2048 cycles before any ``clN_req_ready`` rises. The link goes down and comes up after that write.
    * - ``frst_n``
      - ``fclk``
      - not specified (see below)
      - The link goes down: ``fl_link_up`` falls, both link buffers empty and the credits of both directions return to zero. Remote snoops and configuration reads in flight finish their local work, and their responses are dropped. The filters and the cluster traffic are not touched.
 
-``rst_n`` must stay low for at least two ``clk`` cycles, because the core clock gate opens one cycle after the reset takes effect. The interface specification gives no shortest pulse for ``frst_n``. The testbench's ``reset_fclk`` run holds it low until ``fl_link_up`` has fallen and for 12 ``fclk`` cycles more, so hold it at least that long. No port accepts a transfer while the logic behind it is in reset, and a transfer in the two cycles between the pin falling and the reset taking effect is lost with the reset.
+``rst_n`` must stay low for at least three ``clk`` cycles, because the pin is asynchronous and the core clock gate opens one cycle after the reset takes effect. The interface specification gives no shortest pulse for ``frst_n``. The testbench's ``reset_fclk`` run holds it low until ``fl_link_up`` has fallen and for 12 ``fclk`` cycles more, so hold it at least that long. No port accepts a transfer while the logic behind it is in reset, and a transfer in the two cycles between the pin falling and the reset taking effect is lost with the reset.
 
 You can release the two resets in either order. ``fl_link_up`` rises only once both domains are out of reset and the start-up write has ended, so the adapter sees the link come up about 2048 ``clk`` cycles after ``rst_n`` rises. While ``fl_link_up`` is low, the adapter must hold its own end of the link in reset and send no flits. A ``clk`` reset is part of a reset of the chiplet's coherence domain, so reset the clusters' caches together with ``rst_n``. In test mode (``test_mode`` high) the raw reset pins reach the registers directly, bypassing the synchronizers.
 

@@ -483,7 +483,7 @@ The slice has two reset domains. No port accepts a transfer while the logic behi
    * - ``frst_n`` alone
      - The link goes down: ``fl_link_up`` falls, both link buffers are emptied, and the credits of both directions return to zero. Remote snoops and configuration reads in flight still finish their local work, and their responses are dropped. A ``CFG_WR`` in flight can take effect or be dropped, and its ``CFG_RSP`` is lost in both cases. After the link comes up, read back every register that you wrote while the link went down, including ``WAY_DISABLE`` with its ``LOCK`` bit. The filters and the cluster traffic are not touched.
 
-Each reset pin passes a two-stage synchronizer, so a reset takes effect at the third rising edge of its clock after the pin falls, and ends at the third edge after the pin rises. From the cycle in which it takes effect until the start-up write has ended, every ``clN_req_ready`` and ``clN_snp_valid`` is low and acknowledges are ignored. A transfer in the two cycles between the pin falling and the reset taking effect is lost with the reset, together with the cluster state that a ``clk`` reset clears. The same holds for ``frst_n`` and the ``fl_`` ports, counted in ``fclk`` cycles. ``rst_n`` must stay low for at least two ``clk`` cycles, because the core clock gate opens one cycle after the reset takes effect.
+Each reset pin passes a two-stage synchronizer, so a reset takes effect at the third rising edge of its clock after the pin falls, and ends at the third edge after the pin rises. From the cycle in which it takes effect until the start-up write has ended, every ``clN_req_ready`` and ``clN_snp_valid`` is low and acknowledges are ignored. A transfer in the two cycles between the pin falling and the reset taking effect is lost with the reset, together with the cluster state that a ``clk`` reset clears. The same holds for ``frst_n`` and the ``fl_`` ports, counted in ``fclk`` cycles. ``rst_n`` must stay low for at least three ``clk`` cycles, because the pin is asynchronous and the core clock gate opens one cycle after the reset takes effect.
 
 ``fl_link_up`` is high only while both domains are out of reset and the start-up write has ended.
 

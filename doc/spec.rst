@@ -308,7 +308,7 @@ Inside the slice ``clk`` has two branches. The free branch drives the SRAM macro
    * - SRAM macro clock pins
      - The layout flow requires it.
 
-Because ``core_clk`` opens one cycle after a reset begins, the core registers see the reset from its second cycle on. ``rst_n`` must therefore be held low for at least two ``clk`` cycles.
+``rst_n`` must stay low for at least three ``clk`` cycles, because the pin is asynchronous and the core clock gate opens one cycle after the reset takes effect.
 
 Modes
 ~~~~~
