@@ -283,7 +283,7 @@ Clocks and resets
 
 The two clocks are asynchronous. Only the Gray pointers of the two link FIFOs and the reset and status synchronizers cross between them. Each reset pin passes a two-stage synchronizer in its own domain, and every flip-flop uses a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. In test mode (``test_mode`` high) the raw reset pins reach the flip-flops directly.
 
-Inside the slice ``clk`` has two branches. The free branch drives the SRAM macros' clock pins and the registers that must watch for new work or count time. Everything else runs on ``core_clk``, which the block-level gate ``u_active_gate`` stops while the slice is idle (see "Power"). The gate's test enable is ``scan_en``, like that of every leaf gate, so every flip-flop is clocked during shift. The macros take the free clock because the layout flow hangs each macro clock pin on the ungated tree, and a macro's own enable keeps it still at idle.
+Inside the slice ``clk`` has two branches. The free branch drives the registers that must watch for new work or count time. Everything else runs on ``core_clk``, which the block-level gate ``u_active_gate`` stops while the slice is idle (see "Power"). The gate's test enable is ``scan_en``, like that of every leaf gate, so every flip-flop is clocked during shift. Each SRAM macro is clocked through its own gate in ``sf_sram_2048x39``, enabled by the macro's chip enable, from the clock of its way bank, which is ``core_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -305,8 +305,6 @@ Inside the slice ``clk`` has two branches. The free branch drives the SRAM macro
      - They follow the other domain, whose changes cannot be seen a cycle ahead.
    * - ``clk`` ends of both link FIFOs, the received flit register and the transmit count
      - Arrivals and the drain of the transmit buffer are seen only through the pointer synchronizers.
-   * - SRAM macro clock pins
-     - The layout flow requires it.
 
 ``rst_n`` must stay low for at least three ``clk`` cycles, because the pin is asynchronous and the core clock gate opens one cycle after the reset takes effect.
 
