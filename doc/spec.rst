@@ -641,6 +641,6 @@ The clock tree is built as in the release, with LVT buffers and the SRAM clock p
 Metal ECO of the grade
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 adds a lock on the disable bits to the grade by a metal-only ECO, the database ``sf_slice_metal_eco``. Once boot firmware has written ``WAY_DISABLE`` with bit 31 set, a write can disable further ways but enable none, until the next ``clk`` reset (interface specification, Way-disable lock). The layout change is made with a handful of spare gates and one spare scan flip-flop, so the RTL change is kept to what those can build. The configuration block gets one register, ``way_disable_lock``, on the free-running ``clk`` rather than behind the control clock gate, cleared by the ``clk`` reset and set by a ``WAY_DISABLE`` write with bit 31 set. A ``WAY_DISABLE`` write takes the old bits ORed with its bits 15:0 while the lock is set, for the register and for the next value that the pipeline reads in P4, and bit 31 of the read data carries the lock. No other unit changes.
+Release 1.3 adds a lock on the disable bits to the grade by a metal-only ECO, the database ``sf_slice_metal_eco``. Once boot firmware has written ``WAY_DISABLE`` with bit 31 set, a write can disable further ways but enable none, until the next ``clk`` reset (interface specification, Way-disable lock). The layout change is made with a handful of spare gates and one spare scan flip-flop, so the RTL change is kept to what those can build. The configuration block gets one register, ``way_disable_lock``, on its clock, ``core_clk``, rather than behind the control clock gate, cleared by the ``clk`` reset and set by a ``WAY_DISABLE`` write with bit 31 set. A ``WAY_DISABLE`` write takes the old bits ORed with its bits 15:0 while the lock is set, for the register and for the next value that the pipeline reads in P4, and bit 31 of the read data carries the lock. No other unit changes.
 
 The change is ``eco/metal/rtl.patch`` on the release 1.1 copy, and its bench is ``eco/metal/bench.patch``, both applied by ``make metal-src`` to ``build/metal/src``. The netlist of the ECO layout must be proved equal to this RTL. Synthesis of the patched copy at 833 ps with the grade's settings (``make metal-synth``) maps 10,526 registers, one more than the release 1.1 copy's 10,525 under ``make fast-synth``.
