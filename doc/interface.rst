@@ -358,7 +358,7 @@ Requests from different clusters, remote snoops, scrub and flush steps are serve
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The filter accepts one operation every two cycles. A request that hits in both levels and needs no ``INV`` gives its ``CMP`` at the port 7 cycles after the request was taken, or 8 when it waits for a slot, with no other traffic. The specification's limit is 10 cycles.
+The filter accepts one operation every two cycles. A cluster issues at most one request every 6 cycles, so one cluster alone reaches 1/6 of a request a cycle, and the filter's rate needs requests from three or more clusters. A request that hits in both levels and needs no ``INV`` gives its ``CMP`` at the port 7 cycles after the request was taken, or 8 when it waits for a slot, with no other traffic. The specification's limit is 10 cycles.
 
 Errors
 ~~~~~~
