@@ -292,7 +292,7 @@ Registers are 32 bits, addressed by the register field of ``CFG_WR`` and ``CFG_R
    * - 0x0C
      - ``ERR_STATUS``
      - 0
-     - Bit 0 a corrected error was seen. Bit 1 an uncorrectable error was seen. Bits 11:8 way of the last error (0 to 7 global ways, 8 to 15 cluster ways in the order cluster 0 way 0, cluster 0 way 1, cluster 1 way 0 and so on). Bits 22:12 set of the last error. An operation that finds errors in several ways records one of them, an uncorrectable one first, in the lowest such way. The early report of a request that waits over damaged ways names a way of the level that blocks it instead (see Requests over damaged ways). Writing a 1 to bit 0 or 1 clears it. A new error in the same cycle as the write wins. Writing a 1 to bit 1 also wakes every waiting request.
+     - Bit 0 a corrected error was seen. Bit 1 an uncorrectable error was seen. An operation that finds both sets bit 1 only (``CNT_CORR`` still counts the operation). Bits 11:8 way of the last error (0 to 7 global ways, 8 to 15 cluster ways in the order cluster 0 way 0, cluster 0 way 1, cluster 1 way 0 and so on). Bits 22:12 set of the last error. An operation that finds errors in several ways records one of them, an uncorrectable one first, in the lowest such way. The early report of a request that waits over damaged ways names a way of the level that blocks it instead (see Requests over damaged ways). Writing a 1 to bit 0 or 1 clears it. A new error in the same cycle as the write wins. Writing a 1 to bit 1 also wakes every waiting request.
    * - 0x10
      - ``ERR_INJECT``
      - 0
