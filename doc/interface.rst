@@ -346,7 +346,7 @@ Each cluster filter holds, per line, the cores of its cluster that may hold the 
    * - ``EVICT``
      - The core is removed from the cluster entry. When no core is left, the cluster entry and the cluster's global bit are removed, and when no cluster is left, the global entry. ``CMP`` with unique clear. An ``EVICT`` of a line that the filter does not show in that core changes nothing.
 
-A new entry takes an invalid way that is not disabled. If there is none, a valid way is chosen as victim, among those that no tracker entry holds and that are not disabled. A cluster victim gets an ``INV`` to its cores, and its global bit is cleared after the last acknowledge. A global victim gets an ``INV`` to every cluster that holds it, and its cluster entries are removed at once. Which eligible way is chosen is free. When no way is eligible, the request waits and is tried again, and other requests go on.
+A new entry takes an invalid way that is not disabled. If there is none, a valid way is chosen as victim, among those that no tracker entry holds and that are not disabled. A cluster victim gets an ``INV`` to its cores, and its global bit is cleared after the last acknowledge. A global victim gets an ``INV`` to every cluster that holds it, and its cluster entries are removed at once. When this empties an enabled way of the requester's cluster and that cluster has no invalid way that is not disabled, the request takes the emptied way and makes no cluster victim. When that way is disabled and the request also needs a cluster victim, it waits and is tried again, as for a level with no eligible way. Which eligible way is chosen is free. When no way is eligible, the request waits and is tried again, and other requests go on.
 
 A request decides its ways with the ``WAY_DISABLE`` value in force in its P5 cycle (Requests over damaged ways gives the cycles of a try). It never writes a new entry into a way that is disabled then, and it never takes as victim a way that is disabled then or that holds no valid entry. A ``WAY_DISABLE`` write that disables the way that the request had chosen as victim sends it to be tried again at once, and that try writes, counts and reports nothing. A victim therefore always holds a line.
 
