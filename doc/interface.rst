@@ -308,11 +308,11 @@ Registers are 32 bits, addressed by the register field of ``CFG_WR`` and ``CFG_R
    * - 0x28
      - ``CNT_CVICT``
      - 0
-     - Cluster-level victims
+     - Cluster-level victims, flush victims included
    * - 0x2C
      - ``CNT_GVICT``
      - 0
-     - Global-level victims
+     - Global-level victims, flush victims included
    * - 0x30
      - ``CNT_RSNP``
      - 0
