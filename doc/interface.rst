@@ -224,7 +224,7 @@ One acknowledge is sent for each ``INV``, after every core listed in the ``INV``
 Flit link
 ---------
 
-Each direction is 128 bits wide and flow-controlled by credits. The sender of a flit must hold a credit, and each flit uses one. In the receive direction the slice returns one credit per cycle of ``fl_rx_credit`` after it has taken a flit out of its receive buffer. In the transmit direction the adapter grants one credit per cycle of ``fl_tx_credit``.
+Each direction is 128 bits wide and flow-controlled by credits. The sender of a flit must hold a credit, and each flit uses one. In the receive direction the slice returns one credit per cycle of ``fl_rx_credit`` after it has taken a flit out of its receive buffer. In the transmit direction the adapter grants one credit per cycle of ``fl_tx_credit``. The adapter must never have more than 255 credits granted and not yet used.
 
 While ``fl_link_up`` is low, both ends of the link hold no credits. The adapter must not send flits, and must reset its own end of the link. Flits that the adapter sends while ``fl_link_up`` is low are dropped, and ``fl_tx_credit`` pulses are ignored. After ``fl_link_up`` rises, the slice grants its receive depth of 8 credits on ``fl_rx_credit`` and counts transmit credits from zero.
 
