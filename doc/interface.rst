@@ -3,7 +3,7 @@ Snoop filter slice interface
 
 The slice ``sf_slice`` tracks, for the lines that the chiplet's interleave maps to it, which of the chiplet's sixteen cores hold a copy. Four cluster ports carry requests in, invalidations and completions out, and acknowledges in. A credit-based flit link to the die-to-die adapter carries remote snoops and configuration accesses. This document gives everything that is visible at the ports and in the configuration registers. You can verify the slice from it without reading the RTL.
 
-All ``clk`` ports are sampled and driven on the rising edge of ``clk``. All ``fl_`` ports are sampled and driven on the rising edge of ``fclk``. Reserved fields must be driven as zero and are returned as zero.
+All ``clk`` ports are sampled and driven on the rising edge of ``clk``. All ``fl_`` ports are sampled and driven on the rising edge of ``fclk``. Reserved fields must be driven as zero and are returned as zero. Fields that a word or flit does not use (bit 2 of an ``INV``, the line of a ``CFG_RSP``, the register field of an ``RSNP_RSP``, and so on) are returned as zero too.
 
 Ports
 -----
