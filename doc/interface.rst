@@ -284,7 +284,7 @@ Registers are 32 bits, addressed by the register field of ``CFG_WR`` and ``CFG_R
    * - 0x04
      - ``SCRUB_CTRL``
      - 0x0004_0001
-     - Bit 0 scrub enable. Bits 31:8 scrub interval in cycles, at least 16 (a smaller value counts as 16).
+     - Bit 0 scrub enable. Bits 31:8 scrub interval in cycles, at least 16 (a smaller value counts as 16). A new interval applies from the cycle after the write. The next step then falls due when the cycles since the last one fell due reach the new interval, or at once if they already have.
    * - 0x08
      - ``STATUS``
      - 
