@@ -440,7 +440,7 @@ The report meets other events as follows. The report cycle is the P6 cycle of th
 Scrub and flush
 ~~~~~~~~~~~~~~~
 
-While scrub is enabled, the slice reads and writes back one set per scrub interval, in increasing set order, and corrects single-bit errors in every way of that set. A flush victimizes every valid entry of a disabled way, with the same ``INV`` messages as a victim. ``STATUS`` bit 1 is high until it ends.
+While scrub is enabled, the slice reads and writes back one set per scrub interval, in increasing set order, starting at set 0 after a ``clk`` reset and going on from the set after the last one scrubbed when scrub is enabled again. It corrects single-bit errors in every way of that set. A flush victimizes every valid entry of a disabled way, with the same ``INV`` messages as a victim. ``STATUS`` bit 1 is high until it ends.
 
 A flush takes one flush step per set, from set 0 upwards. A step has one flush operation for each way that the flush clears, in increasing way number (the numbering of ``ERR_STATUS``), and every operation of the step reads and writes back the step's set. The walker that issues scrub and flush steps has one operation in the pipeline at a time. While a flush runs, the walker's next operation is due in the operation slot given below, counted from the issue (P1) of its last one. The first flush operation of a ``WAY_DISABLE`` write that finds the walker idle is due in the first issue slot from cycle 3, with the cycle in which the configuration block takes the write as cycle 0. The register takes the new value at the end of cycle 0, the walker sees the newly disabled way in cycle 1, starts its first step in cycle 2 and presents it to ingress from cycle 3, so at an otherwise idle slice the operation issues in cycle 3 or 4 by the phase of the slot. It issues ahead of requests and remote snoops that wait for the same slot. A scrub step that the walker has in the pipeline, or that falls due by cycle 2, goes first, and the flush operation is then due in the later of that slot and the slot 8 cycles after the scrub step's issue.
 
