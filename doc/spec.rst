@@ -283,7 +283,7 @@ Clocks and resets
 
 The two clocks are asynchronous. Only the Gray pointers of the two link FIFOs and the reset and status synchronizers cross between them. Each reset pin passes a two-stage synchronizer in its own domain, and every flip-flop uses a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. In test mode (``test_mode`` high) the raw reset pins reach the flip-flops directly.
 
-Inside the slice ``clk`` has two branches. The free branch drives the SRAM macros' clock pins and the registers that must watch for new work or count time. Everything else runs on ``core_clk``, which the block-level gate ``u_active_gate`` stops while the slice is idle (see "Power"). The gate's test enable is ``scan_en``, like that of every leaf gate, so every flip-flop is clocked during shift. The macros take the free clock because the layout flow hangs each macro clock pin on the ungated tree, and a macro's own enable keeps it still at idle.
+Inside the slice ``clk`` has two branches. The free branch drives the registers that must watch for new work or count time. Everything else runs on ``core_clk``, which the block-level gate ``u_active_gate`` stops while the slice is idle (see "Power"). The gate's test enable is ``scan_en``, like that of every leaf gate, so every flip-flop is clocked during shift. Each SRAM macro is clocked through its own gate in ``sf_sram_2048x39``, enabled by the macro's chip enable, from the clock of its way bank, which is ``core_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -305,10 +305,8 @@ Inside the slice ``clk`` has two branches. The free branch drives the SRAM macro
      - They follow the other domain, whose changes cannot be seen a cycle ahead.
    * - ``clk`` ends of both link FIFOs, the received flit register and the transmit count
      - Arrivals and the drain of the transmit buffer are seen only through the pointer synchronizers.
-   * - SRAM macro clock pins
-     - The layout flow requires it.
 
-Because ``core_clk`` opens one cycle after a reset begins, the core registers see the reset from its second cycle on. ``rst_n`` must therefore be held low for at least two ``clk`` cycles.
+``rst_n`` must stay low for at least three ``clk`` cycles, because the pin is asynchronous and the core clock gate opens one cycle after the reset takes effect.
 
 Modes
 ~~~~~
@@ -643,6 +641,6 @@ The clock tree is built as in the release, with LVT buffers and the SRAM clock p
 Metal ECO of the grade
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 adds a lock on the disable bits to the grade by a metal-only ECO, the database ``sf_slice_metal_eco``. Once boot firmware has written ``WAY_DISABLE`` with bit 31 set, a write can disable further ways but enable none, until the next ``clk`` reset (interface specification, Way-disable lock). The layout change is made with a handful of spare gates and one spare scan flip-flop, so the RTL change is kept to what those can build. The configuration block gets one register, ``way_disable_lock``, on the free-running ``clk`` rather than behind the control clock gate, cleared by the ``clk`` reset and set by a ``WAY_DISABLE`` write with bit 31 set. A ``WAY_DISABLE`` write takes the old bits ORed with its bits 15:0 while the lock is set, for the register and for the next value that the pipeline reads in P4, and bit 31 of the read data carries the lock. No other unit changes.
+Release 1.3 adds a lock on the disable bits to the grade by a metal-only ECO, the database ``sf_slice_metal_eco``. Once boot firmware has written ``WAY_DISABLE`` with bit 31 set, a write can disable further ways but enable none, until the next ``clk`` reset (interface specification, Way-disable lock). The layout change is made with a handful of spare gates and one spare scan flip-flop, so the RTL change is kept to what those can build. The configuration block gets one register, ``way_disable_lock``, on its clock, ``core_clk``, rather than behind the control clock gate, cleared by the ``clk`` reset and set by a ``WAY_DISABLE`` write with bit 31 set. A ``WAY_DISABLE`` write takes the old bits ORed with its bits 15:0 while the lock is set, for the register and for the next value that the pipeline reads in P4, and bit 31 of the read data carries the lock. No other unit changes.
 
 The change is ``eco/metal/rtl.patch`` on the release 1.1 copy, and its bench is ``eco/metal/bench.patch``, both applied by ``make metal-src`` to ``build/metal/src``. The netlist of the ECO layout must be proved equal to this RTL. Synthesis of the patched copy at 833 ps with the grade's settings (``make metal-synth``) maps 10,526 registers, one more than the release 1.1 copy's 10,525 under ``make fast-synth``.
