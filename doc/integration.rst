@@ -282,7 +282,7 @@ The lengths are from the chain record of the base, 10,496 flip-flops in all, and
      - 679
      - inverted
 
- ``make check-scan`` shifted every chain of each database's final netlist with its length and polarity, the functional ECO's through ``make func-eco-checks``. To shift, hold ``scan_en`` and ``test_mode`` high and run both clocks at 10 ns (100 MHz). Every clock gate takes ``scan_en`` as its test enable, so every flip-flop is clocked during shift. The shift constraints give the tester 3 ns, 30% of the period, at each end of a chain. In functional mode hold ``scan_en`` and ``test_mode`` low, and the scan inputs are ignored.
+``make check-scan`` shifted every chain of each database's final netlist with its length and polarity, the functional ECO's through ``make func-eco-checks``. To shift, hold ``scan_en`` and ``test_mode`` high and run both clocks at 10 ns (100 MHz). Every clock gate takes ``scan_en`` as its test enable, so every flip-flop is clocked during shift. The shift constraints give the tester 3 ns, 30% of the period, at each end of a chain. In functional mode hold ``scan_en`` and ``test_mode`` low, and the scan inputs are ignored.
 
 Port budgets
 ------------
