@@ -86,6 +86,7 @@ module sf_ref_model
   bit verbose;
   int since_fall;
   int since_rise;
+  int since_pin_fall;
 
   // Samples of the cycle before
   logic [3:0] ready_before;
@@ -120,6 +121,7 @@ module sf_ref_model
     verbose = $test$plusargs("verbose");
     since_fall = 0;
     since_rise = 0;
+    since_pin_fall = 0;
     ready_before = '0;
     snp_valid_before = '0;
     snp_data_before = '0;
@@ -288,11 +290,14 @@ module sf_ref_model
     bit process;
 
     // Track the clk reset
+    // A pulse as short as two cycles rises before the reset takes effect, so
+    // the cycles from the fall are counted through the rise as well.
     if (!rst_n) begin
       since_rise = 0;
       if (since_fall == 0) begin
         reset_clusters();
         reset_registers();
+        since_pin_fall = 0;
       end
       if (since_fall < 1000000) since_fall++;
       if (since_fall >= RESET_LATENCY) reset_acted = 1;
@@ -307,7 +312,8 @@ module sf_ref_model
       since_fall = 0;
       if (since_rise < 1000000) since_rise++;
     end
-    process = rst_n && since_rise > 1;
+    if (since_pin_fall < 1000000) since_pin_fall++;
+    process = rst_n && since_rise > 1 && since_pin_fall > RESET_LATENCY;
 
     // Check outputs for unknown values
     if (reset_acted)
@@ -319,7 +325,8 @@ module sf_ref_model
       end
 
     // Check that nothing moves while the clk domain is in reset or starting up
-    if ((!rst_n && since_fall > RESET_LATENCY) || (rst_n && reset_acted && since_rise <= STARTUP_CYCLES))
+    if ((!rst_n && since_fall > RESET_LATENCY)
+        || (rst_n && reset_acted && since_rise <= STARTUP_CYCLES && since_pin_fall > RESET_LATENCY))
       for (int c = 0; c < 4; c++) begin
         if (req_ready[c])
           bench_error($sformatf("cl%0d_req_ready high %s", c,

@@ -750,6 +750,77 @@ module sf_tb;
     set_stalls(10, 10);
   endfunction
 
+  // Pulse rst_n low for exactly length clk periods, in mid-traffic from all
+  // four clusters. Both edges fall a quarter period after a rising edge of
+  // clk, or a quarter period before one, so the synchronizer samples the pin
+  // low at exactly length edges either way.
+  task automatic short_reset(int length, bit late_edges);
+    string label;
+    logic [39:0] held [$];
+    logic [31:0] data;
+    int txn;
+    bit hit;
+    int waited;
+    label = $sformatf("rst_n low for %0d cycles, edges a quarter period %s a rising edge", length,
+                      late_edges ? string'("before") : string'("after"));
+    $display("[%0t] phase %s", $time, label);
+
+    // Keep every port busy with back-to-back requests
+    random_mix(560 + 8 * length + 4 * int'(late_edges));
+    issue_percent = 100;
+    set_stalls(0, 0);
+    traffic_on = 1;
+    cycles(300 + random_below(40));
+    foreach (pool[i])
+      if (u_ref.holders(pool[i]) != 0) held.push_back(pool[i]);
+    $display("[%0t] %0d lines held, %0d requests and %0d INVs in flight, ready %b", $time, held.size(),
+             u_ref.requests_outstanding(), u_ref.invs_unacked(), req_ready);
+
+    // Pulse the pin with the clusters reset alongside
+    @(posedge clk);
+    #(clk_period * (late_edges ? 0.75 : 0.25));
+    traffic_on = 0;
+    rst_n = 0;
+    cluster_clear();
+    #(clk_period * length);
+    rst_n = 1;
+    rst_rise_time = $realtime;
+
+    // Wait for the link to go down with the reset and come up after the start-up write
+    waited = 0;
+    while (u_link.up && waited < 40 && errors == 0) begin
+      @(negedge fclk);
+      waited++;
+    end
+    if (u_link.up) bench_error($sformatf("%s: link still up %0d fclk cycles after the reset", label, waited));
+    wait_link_up(STARTUP_CYCLES + 400);
+    if ($realtime - rst_rise_time < STARTUP_CYCLES * clk_period)
+      bench_error($sformatf("%s: link came up before the start-up write could end", label));
+
+    // Check that the filters came back empty and without errors
+    foreach (held[i]) begin
+      if (i >= 8) break;
+      rsnp(held[i], hit);
+      if (hit) bench_error($sformatf("%s: RSNP of line %h found a copy after the reset", label, held[i]));
+    end
+    expect_register(REG_WAY_DISABLE, 32'hFFFF_FFFF, 32'h0, $sformatf("WAY_DISABLE after %s", label));
+    txn = request(1, 3, OP_RD_U, make_line(590 + length, 64'h7300 + int'(late_edges)));
+    wait_request(1, txn, 400);
+
+    // Run traffic again, and check that no word was damaged
+    random_mix(600 + 8 * length + 4 * int'(late_edges));
+    traffic_on = 1;
+    cycles(400);
+    quiesce(label);
+    cfg_read(REG_ERR_STATUS, data);
+    if (data !== 32'h0) bench_error($sformatf("%s: ERR_STATUS reads %h after traffic, expected zero", label, data));
+    cfg_read(REG_CNT_CORR, data);
+    if (data !== 32'h0) bench_error($sformatf("%s: CNT_CORR reads %0d after traffic, expected zero", label, data));
+    cfg_read(REG_CNT_UNCORR, data);
+    if (data !== 32'h0) bench_error($sformatf("%s: CNT_UNCORR reads %0d after traffic, expected zero", label, data));
+    $display("[%0t] %s: %0d held lines missed, traffic drained with no error", $time, label, held.size() < 8 ? held.size() : 8);
+  endtask
+
   task automatic test_reset_clk();
     logic [39:0] held [$];
     logic [39:0] probe [4];
@@ -839,6 +910,13 @@ module sf_tb;
       access(i % 4, (i / 4) % 4, OP_RD_U, held[i]);
     end
     quiesce("after rst_n");
+
+    // Pulse rst_n for the least time, two and three cycles, with both edge placements
+    watchdog_ns += 4 * (STARTUP_CYCLES + 1200) * clk_period;
+    for (int length = 2; length <= 3; length++) begin
+      short_reset(length, 0);
+      short_reset(length, 1);
+    end
 
     // Run traffic again
     random_mix(520);
