@@ -20,6 +20,7 @@ include eco/metal/metal.mk
 include flow/spare/spare.mk
 include eco/metal/layout.mk
 include eco/fix/fix.mk
+include eco/fix/cases.mk
 
 clean:
 	rm -rf build/*
