@@ -79,35 +79,39 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
    endtask
  
    // Victims with slow acknowledges
-@@ -2571,6 +2572,101 @@
+@@ -2571,6 +2572,122 @@
      quiesce("reads over damaged ways and frst_n");
    endtask
  
 +  // Remote snoops across frst_n
 +
-+  // Send a remote snoop and take the link down at an offset from the fclk
-+  // edge that drives it on fl_rx, in fclk cycles, or once its INV has been
-+  // taken for an offset of -1. The snoop's line is held by core 0.1, except
-+  // in the miss case:
++  // Send a remote snoop and let frst_n fall at an offset from the fclk edge
++  // that drives the snoop on fl_rx, in fclk cycles, or once its INV has been
++  // taken. A negative offset sends the snoop while the reset has not yet
++  // taken the link down. The snoop's line is held by core 0.1, except in the
++  // miss case:
 +  //   0  the snoop misses
 +  //   1  cluster 0 acknowledges 2 to 6 cycles after the INV
 +  //   2  cluster 0 holds the acknowledge until the link is up again
 +  //   3  cluster 0 stalls its snoop-out port until the link is up again
 +  // Once the link is up, the snoop's id is sent again for a line that core
 +  // 2.0 holds, and cluster 2 holds that acknowledge until well after
-+  // cluster 0 has let its own go. The old snoop still finishes its local
-+  // work, but the slice must not answer it, and the new one must get exactly
-+  // one response with its own line and hit set.
-+  task automatic snoop_frst_case(int kind, int offset, int index);
++  // cluster 0 has let its own go. The slice must not answer the old snoop,
++  // whether it took it or not, and must answer the new one exactly once with
++  // its own line and hit set.
++  task automatic snoop_frst_case(int kind, int offset, bit after_inv, int index);
 +    string label;
 +    logic [39:0] line = make_line(1100 + index, 64'h7D00 + index);
 +    logic [39:0] other = make_line(1300 + index, 64'h7E00 + index);
 +    int id;
 +    int waited;
-+    label = $sformatf("snoop %0d across frst_n, %s, link down %s", index,
-+                      kind == 0 ? string'("miss") : kind == 1 ? string'("acknowledged at once")
++    longint flits;
++    label = $sformatf("snoop %0d across frst_n, %s, frst_n fell %s", index,
++                      kind == 0 ? string'("miss") : kind == 1 ? string'("acknowledge in 2 to 6 cycles")
 +                    : kind == 2 ? string'("acknowledge held") : string'("snoop-out stalled"),
-+                      offset < 0 ? string'("after its INV was taken") : $sformatf("%0d fclk cycles after it was sent", offset));
++                      after_inv ? string'("after its INV was taken")
++                    : $sformatf("%0d fclk cycles %s it was sent", offset < 0 ? -offset : offset,
++                                offset < 0 ? string'("before") : string'("after")));
 +
 +    // Hold the lines, and set up the acknowledges of the snoop's INV
 +    access(2, 0, OP_RD_S, other);
@@ -117,20 +121,37 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +    set_acks(2, ACK_HELD, ACK_HELD);
 +    if (kind == 3) cluster[0].u_model.stall_percent = 100;
 +
-+    // Send the snoop and take the link down behind it
-+    id = rsnp_issue(line);
-+    while (u_link.waiting_id(id) && errors == 0) @(negedge fclk);
++    // Send the snoop and let frst_n fall around it. Both are placed a quarter
++    // period past a falling edge of fclk, so that the adapter model acts at
++    // the next one in every simulator.
++    id = u_link.allocate_id();
++    @(negedge fclk);
++    #(fclk_period / 4.0);
 +    if (offset < 0) begin
-+      waited = 0;
-+      while (u_ref.copy_state(line, 0, 1) != 0 && waited < 400 && errors == 0) begin
-+        @(negedge fclk);
-+        waited++;
-+      end
-+      if (u_ref.copy_state(line, 0, 1) != 0) bench_error($sformatf("%s: no INV of line %h taken by cluster 0", label, line));
++      frst_n <= 0;
++      repeat (-offset - 1) @(negedge fclk);
++      #(fclk_period / 4.0);
++      flits = u_link.flits_sent;
++      if (u_link.up) u_link.push(make_rsnp(id, line));
++      @(negedge fclk);
++      #(fclk_period / 4.0);
++      if (u_link.flits_sent == flits) $display("[%0t] %s: the link went down before the snoop was sent", $time, label);
 +    end else begin
-+      fcycles(offset);
++      u_link.push(make_rsnp(id, line));
++      @(negedge fclk);
++      if (after_inv) begin
++        waited = 0;
++        while (u_ref.copy_state(line, 0, 1) != 0 && waited < 400 && errors == 0) begin
++          @(negedge fclk);
++          waited++;
++        end
++        if (u_ref.copy_state(line, 0, 1) != 0) bench_error($sformatf("%s: no INV of line %h taken by cluster 0", label, line));
++      end else begin
++        fcycles(offset);
++      end
++      #(fclk_period / 4.0);
++      frst_n <= 0;
 +    end
-+    frst_n <= 0;
 +    while (u_link.up && errors == 0) @(negedge fclk);
 +    fcycles(16);
 +    frst_n <= 1;
@@ -170,9 +191,9 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
 +    watchdog_ns += 100 * 800 * clk_period;
 +    cfg_write(REG_SCRUB_CTRL, 32'h0000_1000);
 +    set_stalls(0, 0);
-+    snoop_frst_case(2, -1, index++);
++    snoop_frst_case(2, 0, 1, index++);
 +    for (int kind = 0; kind < 4; kind++)
-+      for (int offset = 0; offset < 24 && errors == 0; offset++) snoop_frst_case(kind, offset, index++);
++      for (int offset = -2; offset < 22 && errors == 0; offset++) snoop_frst_case(kind, offset, 0, index++);
 +    set_all_acks(0, 16);
 +    quiesce("remote snoops across frst_n");
 +    $display("[%0t] %0d remote snoops taken across frst_n", $time, index);
@@ -181,7 +202,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
    // A WAY_DISABLE write that disables the only way that a read's victim
    // choice in P3 can pick. The level's other ways hold lines that another
    // core of their cluster takes unique, with the INV not yet acknowledged,
-@@ -2737,6 +2833,106 @@
+@@ -2737,6 +2854,106 @@
      wait_response(snoop_id);
    endtask
  
@@ -288,7 +309,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
    // Ways disabled under traffic
  
    task automatic test_way_disable();
-@@ -2843,6 +3039,8 @@
+@@ -2843,6 +3060,8 @@
      cycles(1000);
      quiesce("traffic after enable");
  
