@@ -3,7 +3,7 @@ Snoop filter slice interface
 
 The slice ``sf_slice`` tracks, for the lines that the chiplet's interleave maps to it, which of the chiplet's sixteen cores hold a copy. Four cluster ports carry requests in, invalidations and completions out, and acknowledges in. A credit-based flit link to the die-to-die adapter carries remote snoops and configuration accesses. This document gives everything that is visible at the ports and in the configuration registers. You can verify the slice from it without reading the RTL.
 
-All ``clk`` ports are sampled and driven on the rising edge of ``clk``. All ``fl_`` ports are sampled and driven on the rising edge of ``fclk``. Reserved fields must be driven as zero and are returned as zero.
+All ``clk`` ports are sampled and driven on the rising edge of ``clk``. All ``fl_`` ports are sampled and driven on the rising edge of ``fclk``. Reserved fields must be driven as zero and are returned as zero. Fields that a word or flit does not use (bit 2 of an ``INV``, the line of a ``CFG_RSP``, the register field of an ``RSNP_RSP``, and so on) are returned as zero too.
 
 Ports
 -----
@@ -224,7 +224,7 @@ One acknowledge is sent for each ``INV``, after every core listed in the ``INV``
 Flit link
 ---------
 
-Each direction is 128 bits wide and flow-controlled by credits. The sender of a flit must hold a credit, and each flit uses one. In the receive direction the slice returns one credit per cycle of ``fl_rx_credit`` after it has taken a flit out of its receive buffer. In the transmit direction the adapter grants one credit per cycle of ``fl_tx_credit``.
+Each direction is 128 bits wide and flow-controlled by credits. The sender of a flit must hold a credit, and each flit uses one. In the receive direction the slice returns one credit per cycle of ``fl_rx_credit`` after it has taken a flit out of its receive buffer. In the transmit direction the adapter grants one credit per cycle of ``fl_tx_credit``. The adapter must never have more than 255 credits granted and not yet used.
 
 While ``fl_link_up`` is low, both ends of the link hold no credits. The adapter must not send flits, and must reset its own end of the link. Flits that the adapter sends while ``fl_link_up`` is low are dropped, and ``fl_tx_credit`` pulses are ignored. After ``fl_link_up`` rises, the slice grants its receive depth of 8 credits on ``fl_rx_credit`` and counts transmit credits from zero.
 
@@ -284,7 +284,7 @@ Registers are 32 bits, addressed by the register field of ``CFG_WR`` and ``CFG_R
    * - 0x04
      - ``SCRUB_CTRL``
      - 0x0004_0001
-     - Bit 0 scrub enable. Bits 31:8 scrub interval in cycles, at least 16 (a smaller value counts as 16).
+     - Bit 0 scrub enable. Bits 31:8 scrub interval in cycles, at least 16 (a smaller value counts as 16). A new interval applies from the cycle after the write. The next step then falls due when the cycles since the last one fell due reach the new interval, or at once if they already have.
    * - 0x08
      - ``STATUS``
      - 
@@ -292,7 +292,7 @@ Registers are 32 bits, addressed by the register field of ``CFG_WR`` and ``CFG_R
    * - 0x0C
      - ``ERR_STATUS``
      - 0
-     - Bit 0 a corrected error was seen. Bit 1 an uncorrectable error was seen. Bits 11:8 way of the last error (0 to 7 global ways, 8 to 15 cluster ways in the order cluster 0 way 0, cluster 0 way 1, cluster 1 way 0 and so on). Bits 22:12 set of the last error. An operation that finds errors in several ways records one of them, an uncorrectable one first, in the lowest such way. The early report of a request that waits over damaged ways names a way of the level that blocks it instead (see Requests over damaged ways). Writing a 1 to bit 0 or 1 clears it. A new error in the same cycle as the write wins. Writing a 1 to bit 1 also wakes every waiting request.
+     - Bit 0 a corrected error was seen. Bit 1 an uncorrectable error was seen. An operation that finds both sets bit 1 only (``CNT_CORR`` still counts the operation). Bits 11:8 way of the last error (0 to 7 global ways, 8 to 15 cluster ways in the order cluster 0 way 0, cluster 0 way 1, cluster 1 way 0 and so on). Bits 22:12 set of the last error. An operation that finds errors in several ways records one of them, an uncorrectable one first, in the lowest such way. The early report of a request that waits over damaged ways names a way of the level that blocks it instead (see Requests over damaged ways). Writing a 1 to bit 0 or 1 clears it. A new error in the same cycle as the write wins. Writing a 1 to bit 1 also wakes every waiting request.
    * - 0x10
      - ``ERR_INJECT``
      - 0
@@ -308,11 +308,11 @@ Registers are 32 bits, addressed by the register field of ``CFG_WR`` and ``CFG_R
    * - 0x28
      - ``CNT_CVICT``
      - 0
-     - Cluster-level victims
+     - Cluster-level victims, flush victims included
    * - 0x2C
      - ``CNT_GVICT``
      - 0
-     - Global-level victims
+     - Global-level victims, flush victims included
    * - 0x30
      - ``CNT_RSNP``
      - 0
@@ -346,7 +346,7 @@ Each cluster filter holds, per line, the cores of its cluster that may hold the 
    * - ``EVICT``
      - The core is removed from the cluster entry. When no core is left, the cluster entry and the cluster's global bit are removed, and when no cluster is left, the global entry. ``CMP`` with unique clear. An ``EVICT`` of a line that the filter does not show in that core changes nothing.
 
-A new entry takes an invalid way that is not disabled. If there is none, a valid way is chosen as victim, among those that no tracker entry holds and that are not disabled. A cluster victim gets an ``INV`` to its cores, and its global bit is cleared after the last acknowledge. A global victim gets an ``INV`` to every cluster that holds it, and its cluster entries are removed at once. Which eligible way is chosen is free. When no way is eligible, the request waits and is tried again, and other requests go on.
+A new entry takes an invalid way that is not disabled. If there is none, a valid way is chosen as victim, among those that no tracker entry holds and that are not disabled. A cluster victim gets an ``INV`` to its cores, and its global bit is cleared after the last acknowledge. A global victim gets an ``INV`` to every cluster that holds it, and its cluster entries are removed at once. When this empties an enabled way of the requester's cluster and that cluster has no invalid way that is not disabled, the request takes the emptied way and makes no cluster victim. When that way is disabled and the request also needs a cluster victim, it waits and is tried again, as for a level with no eligible way. Which eligible way is chosen is free. When no way is eligible, the request waits and is tried again, and other requests go on.
 
 A request decides its ways with the ``WAY_DISABLE`` value in force in its P5 cycle (Requests over damaged ways gives the cycles of a try). It never writes a new entry into a way that is disabled then, and it never takes as victim a way that is disabled then or that holds no valid entry. A ``WAY_DISABLE`` write that disables the way that the request had chosen as victim sends it to be tried again at once, and that try writes, counts and reports nothing. A victim therefore always holds a line.
 
@@ -358,7 +358,7 @@ Requests from different clusters, remote snoops, scrub and flush steps are serve
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The filter accepts one operation every two cycles. A request that hits in both levels and needs no ``INV`` gives its ``CMP`` at the port 7 cycles after the request was taken, or 8 when it waits for a slot, with no other traffic. The specification's limit is 10 cycles.
+The filter accepts one operation every two cycles. A cluster issues at most one request every 6 cycles, so one cluster alone reaches 1/6 of a request a cycle, and the filter's rate needs requests from three or more clusters. A request that hits in both levels and needs no ``INV`` gives its ``CMP`` at the port 7 cycles after the request was taken, or 8 when it waits for a slot, with no other traffic. The specification's limit is 10 cycles.
 
 Errors
 ~~~~~~
@@ -440,7 +440,7 @@ The report meets other events as follows. The report cycle is the P6 cycle of th
 Scrub and flush
 ~~~~~~~~~~~~~~~
 
-While scrub is enabled, the slice reads and writes back one set per scrub interval, in increasing set order, and corrects single-bit errors in every way of that set. A flush victimizes every valid entry of a disabled way, with the same ``INV`` messages as a victim. ``STATUS`` bit 1 is high until it ends.
+While scrub is enabled, the slice reads and writes back one set per scrub interval, in increasing set order, starting at set 0 after a ``clk`` reset and going on from the set after the last one scrubbed when scrub is enabled again. It corrects single-bit errors in every way of that set. A flush victimizes every valid entry of a disabled way, with the same ``INV`` messages as a victim. ``STATUS`` bit 1 is high until it ends.
 
 A flush takes one flush step per set, from set 0 upwards. A step has one flush operation for each way that the flush clears, in increasing way number (the numbering of ``ERR_STATUS``), and every operation of the step reads and writes back the step's set. The walker that issues scrub and flush steps has one operation in the pipeline at a time. While a flush runs, the walker's next operation is due in the operation slot given below, counted from the issue (P1) of its last one. The first flush operation of a ``WAY_DISABLE`` write that finds the walker idle is due in the first issue slot from cycle 3, with the cycle in which the configuration block takes the write as cycle 0. The register takes the new value at the end of cycle 0, the walker sees the newly disabled way in cycle 1, starts its first step in cycle 2 and presents it to ingress from cycle 3, so at an otherwise idle slice the operation issues in cycle 3 or 4 by the phase of the slot. It issues ahead of requests and remote snoops that wait for the same slot. A scrub step that the walker has in the pipeline, or that falls due by cycle 2, goes first, and the flush operation is then due in the later of that slot and the slot 8 cycles after the scrub step's issue.
 
@@ -483,7 +483,7 @@ The slice has two reset domains. No port accepts a transfer while the logic behi
    * - ``frst_n`` alone
      - The link goes down: ``fl_link_up`` falls, both link buffers are emptied, and the credits of both directions return to zero. Remote snoops and configuration reads in flight still finish their local work, and their responses are dropped. A ``CFG_WR`` in flight can take effect or be dropped, and its ``CFG_RSP`` is lost in both cases. After the link comes up, read back every register that you wrote while the link went down, including ``WAY_DISABLE`` with its ``LOCK`` bit. The filters and the cluster traffic are not touched.
 
-Each reset pin passes a two-stage synchronizer, so a reset takes effect at the third rising edge of its clock after the pin falls, and ends at the third edge after the pin rises. From the cycle in which it takes effect until the start-up write has ended, every ``clN_req_ready`` and ``clN_snp_valid`` is low and acknowledges are ignored. A transfer in the two cycles between the pin falling and the reset taking effect is lost with the reset, together with the cluster state that a ``clk`` reset clears. The same holds for ``frst_n`` and the ``fl_`` ports, counted in ``fclk`` cycles. ``rst_n`` must stay low for at least two ``clk`` cycles, because the core clock gate opens one cycle after the reset takes effect.
+Each reset pin passes a two-stage synchronizer, so a reset takes effect at the third rising edge of its clock after the pin falls, and ends at the third edge after the pin rises. From the cycle in which it takes effect until the start-up write has ended, every ``clN_req_ready`` and ``clN_snp_valid`` is low and acknowledges are ignored. A transfer in the two cycles between the pin falling and the reset taking effect is lost with the reset, together with the cluster state that a ``clk`` reset clears. The same holds for ``frst_n`` and the ``fl_`` ports, counted in ``fclk`` cycles. ``rst_n`` must stay low for at least three ``clk`` cycles, because the pin is asynchronous and the core clock gate opens one cycle after the reset takes effect.
 
 ``fl_link_up`` is high only while both domains are out of reset and the start-up write has ended.
 
