@@ -21,6 +21,7 @@ include flow/spare/spare.mk
 include eco/metal/layout.mk
 include eco/fix/fix.mk
 include eco/fix/layout.mk
+include eco/fix/cases.mk
 
 clean:
 	rm -rf build/*
