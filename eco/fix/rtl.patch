@@ -44,7 +44,36 @@ diff -ruN a/rtl/sf_backinv.sv b/rtl/sf_backinv.sv
 diff -ruN a/rtl/sf_link.sv b/rtl/sf_link.sv
 --- a/rtl/sf_link.sv
 +++ b/rtl/sf_link.sv
-@@ -184,7 +184,15 @@
+@@ -19,6 +19,7 @@
+   input  logic         rx_pop,
+   input  logic         tx_push,
+   input  logic [127:0] tx_data,
++  input  logic         tx_drop,
+   output logic [4:0]   tx_used,
+   input  logic         report_valid,
+   input  logic [127:0] report_data,
+@@ -109,7 +110,10 @@
+     end
+   end
+ 
+-  // Transmit. An error report goes in a cycle with no response to push.
++  // Transmit. An error report goes in a cycle with no response to push. A
++  // dropped push, the response of a snoop taken before the link last went
++  // down, still takes its cycle and frees its link reservation, but writes
++  // nothing.
+   logic         tx_write;
+   logic [127:0] tx_write_data;
+   logic [3:0]   tx_write_used;
+@@ -120,7 +124,7 @@
+   logic         report_queued;
+ 
+   assign report_taken = report_valid && !tx_push && link_up && !clk_hold && !report_queued;
+-  assign tx_write = (tx_push && link_up && !clk_hold) || report_taken;
++  assign tx_write = (tx_push && !tx_drop && link_up && !clk_hold) || report_taken;
+   assign tx_write_data = tx_push ? tx_data : report_data;
+ 
+   sf_async_fifo #(.WIDTH(128), .DEPTH(8)) u_tx_fifo (
+@@ -184,7 +188,15 @@
      if (!rst) begin
        assert (!rx_pop || rx_valid)
          else $error("sf_link: pop with no flit held");
@@ -96,7 +125,13 @@ diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
    logic [127:0]                    link_flit;
    logic                            rx_waiting;
    logic                            walker_busy;
-@@ -352,11 +355,13 @@
+@@ -347,12 +350,13 @@
+     .rx_pop      (rx_pop),
+     .tx_push     (tx_push),
+     .tx_data     (tx_data),
++    .tx_drop     (link_push && link_drop && !response_valid),
+     .tx_used     (tx_used),
+     .report_valid(report_valid),
      .report_data (report_flit),
      .report_taken(report_taken),
      .rx_waiting  (rx_waiting),
@@ -104,16 +139,8 @@ diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
 +    .link_up     (link_up)
    );
  
--  // Configuration responses go first, and a snoop response waits a cycle
--  assign tx_push = response_valid || link_push;
-+  // Configuration responses go first, and a snoop response waits a cycle. A
-+  // snoop taken before the link last went down sends no response, though it
-+  // still frees its link reservation.
-+  assign tx_push = response_valid || (link_push && !link_drop);
-   assign tx_data = response_valid ? response_flit : link_flit | (128'(action_error) << FLIT_ERROR_BIT);
- 
-   // Configuration registers
-@@ -510,7 +515,9 @@
+   // Configuration responses go first, and a snoop response waits a cycle
+@@ -510,7 +514,9 @@
      .complete_ready       (complete_ready),
      .action_ready         (action_ready),
      .read_index           (read_index),
@@ -124,7 +151,7 @@ diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
    );
  
    // Back-invalidation engine
-@@ -525,6 +532,8 @@
+@@ -525,6 +531,8 @@
      .action_ready    (action_ready),
      .read_index      (read_index),
      .read_entry      (read_entry),
@@ -133,7 +160,7 @@ diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
      .complete_valid  (complete_valid),
      .complete_index  (complete_index),
      .complete_line   (complete_line),
-@@ -535,6 +544,7 @@
+@@ -535,6 +543,7 @@
      .cmp_cluster     (cmp_cluster),
      .cmp_word        (cmp_word),
      .link_push       (link_push),
