@@ -116,9 +116,11 @@ proc keep_start_places {masters_before} {
     set box [$row getBBox]
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
   }
+  # Every placed cell is an obstacle, the cells that the patch or an earlier
+  # round added included
   set cells {}
   foreach inst [$block getInsts] {
-    if {![dict exists $start_places [$inst getName]] || [$inst getPlacementStatus] ni {PLACED LOCKED}} continue
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} continue
     set box [$inst getBBox]
     dict lappend cells [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
   }
@@ -140,6 +142,12 @@ proc keep_start_places {masters_before} {
     if {!$fits} {
       $inst swapMaster [[ord::get_db] findMaster $old]
       $inst setDoNotTouch 1
+
+      # Put the cell back on its start place again, because the swap keeps a
+      # flipped cell's far edge and so shifts its origin
+      lassign [dict get $start_places $name] x y orient
+      $inst setOrient $orient
+      $inst setLocation $x $y
       puts "eco: $name keeps $old, because its new size does not fit in place"
       incr taken_back
     }
@@ -183,13 +191,15 @@ for {set round 1} {$misses > 0 && $round <= $eco_rounds} {incr round} {
     {*}$repair_tool_options {*}$vt_options
   keep_start_places $masters_before
 
-  # Place new and resized cells only
+  # Place new and resized cells only. A resized cell of the closed layout
+  # fits in its place by now and is held there too, so that the legalizer
+  # moves a new cell out of its way rather than the cell itself.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     if {![dict exists $masters_before $name]} continue
-    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+    if {[dict get $masters_before $name] ne [[$inst getMaster] getName] && ![dict exists $start_places $name]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -429,10 +429,17 @@ set tier_bands [list \
   [list [expr {[tcl::mathfunc::min {*}$south] + $scan_crossing_reach}] [expr {[tcl::mathfunc::max {*}$south] - $scan_crossing_reach}]] \
   [list [expr {[tcl::mathfunc::min {*}$north] + $scan_crossing_reach}] [tcl::mathfunc::max {*}$north]]]
 
+# Cells keep their places from here on, so each centre is worked out once
+set centres {}
 proc centre {inst} {
-  global dbu
+  global dbu centres
+  if {[dict exists $centres $inst]} {
+    return [dict get $centres $inst]
+  }
   set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  dict set centres $inst $point
+  return $point
 }
 
 # Measure a hop, or return nothing for one that the floorplan check forbids
@@ -522,8 +529,27 @@ proc may_take {chain clock waiting} {
   return [expr {$long <= [dict get $extras $clock] && $short <= $waiting - 1}]
 }
 
-# Put each new flop where it adds the least wire, cheapest first
+# Hand the input of a chain's stage after the given one to a flop, and the
+# stage's output to the flop's input
+proc join_chain {inst chain index} {
+  global chains chain_of
+  set members [dict get $chains $chain]
+  set next [lindex $members [expr {$index + 1}]]
+  set next_input [$next findITerm SI]
+  set driver_net [$next_input getNet]
+  $next_input disconnect
+  $next_input connect [[$inst findITerm QN] getNet]
+  [$inst findITerm SI] connect $driver_net
+  dict set chains $chain [linsert $members [expr {$index + 1}] $inst]
+  dict set chain_of [$inst getName] $chain
+}
+
+# Put each new flop where it adds the least wire, cheapest first, in a chain
+# that keeps the chains of its clock within one flop of each other. When the
+# chains that may take a flop are all too far from it, the remaining flops
+# join the nearest chains and the chains are balanced after.
 # No hop crosses a macro column inside a tier or passes the longest hop.
+set unbalanced 0
 set waiting [lmap item $new_registers {lindex $item 0}]
 while {[llength $waiting] > 0} {
   set best {}
@@ -531,13 +557,18 @@ while {[llength $waiting] > 0} {
     set clock [dict get $clock_of [$inst getName]]
     dict for {chain members} $chains {
       if {[dict get $chain_clock $chain] ne $clock} continue
-      if {![may_take $chain $clock [llength $waiting]]} continue
+      if {!$unbalanced && ![may_take $chain $clock [llength $waiting]]} continue
       set place [best_place $inst $members]
       if {$place eq {}} continue
       if {$best eq {} || [lindex $place 1] < [lindex $best 3]} {
         set best [list $inst $chain {*}$place]
       }
     }
+  }
+  if {$best eq {} && !$unbalanced} {
+    puts "eco: no chain that keeps the balance can take [[lindex $waiting 0] getName] without a long or crossing hop, so the rest join the nearest chain and the chains are balanced after"
+    set unbalanced 1
+    continue
   }
   if {$best eq {}} {
     flow_fail "no chain can take [[lindex $waiting 0] getName] without a long or crossing hop"
@@ -546,17 +577,87 @@ while {[llength $waiting] > 0} {
   set members [dict get $chains $chain]
   set member [lindex $members $index]
   set next [lindex $members [expr {$index + 1}]]
-
-  # Hand the next stage's input to the new flop
-  set next_input [$next findITerm SI]
-  set driver_net [$next_input getNet]
-  $next_input disconnect
-  $next_input connect [[$inst findITerm QN] getNet]
-  [$inst findITerm SI] connect $driver_net
-  dict set chains $chain [linsert $members [expr {$index + 1}] $inst]
-  dict set chain_of [$inst getName] $chain
+  join_chain $inst $chain $index
   set waiting [lsearch -all -inline -not -exact $waiting $inst]
   puts [format "eco: %s joins chain %d between %s and %s, %.1f um more" [$inst getName] $chain [$member getName] [$next getName] $cost]
+}
+
+# Balance the chains of each clock again by moving flops from the longest
+# chains to the shortest, where the move adds the least wire
+# A flop moves only when its next stage reads its output directly, so that
+# no buffer of the chain is left without a load.
+proc leave_cost {members index} {
+  set flop [lindex $members $index]
+  set previous [lindex $members [expr {$index - 1}]]
+  set next [lindex $members [expr {$index + 1}]]
+  if {[[$next findITerm SI] getNet] ne [[$flop findITerm QN] getNet]} { return {} }
+  set across [hop_length $previous $next]
+  if {$across eq {}} { return {} }
+  lassign [centre $previous] x1 y1
+  lassign [centre $flop] x2 y2
+  lassign [centre $next] x3 y3
+  return [expr {$across - abs($x2 - $x1) - abs($y2 - $y1) - abs($x3 - $x2) - abs($y3 - $y2)}]
+}
+
+proc leave_chain {chain index} {
+  global chains
+  set members [dict get $chains $chain]
+  set flop [lindex $members $index]
+  set next [lindex $members [expr {$index + 1}]]
+  set driver_net [[$flop findITerm SI] getNet]
+  [$next findITerm SI] disconnect
+  [$flop findITerm SI] disconnect
+  [$next findITerm SI] connect $driver_net
+  dict set chains $chain [lreplace $members $index $index]
+}
+
+set moves 0
+while {$unbalanced} {
+  set lengths {}
+  dict for {chain members} $chains {
+    dict lappend lengths [dict get $chain_clock $chain] [llength $members]
+  }
+  set spread_clock {}
+  dict for {clock counts} $lengths {
+    if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1} {
+      set spread_clock $clock
+      break
+    }
+  }
+  if {$spread_clock eq {}} break
+  set counts [dict get $lengths $spread_clock]
+  set longest [tcl::mathfunc::max {*}$counts]
+  set shortest [tcl::mathfunc::min {*}$counts]
+  set best {}
+  dict for {from members} $chains {
+    if {[dict get $chain_clock $from] ne $spread_clock || [llength $members] != $longest} continue
+    for {set index 1} {$index < [llength $members] - 1} {incr index} {
+      set saving [leave_cost $members $index]
+      if {$saving eq {}} continue
+      set flop [lindex $members $index]
+      dict for {to others} $chains {
+        if {[dict get $chain_clock $to] ne $spread_clock || [llength $others] != $shortest} continue
+        set place [best_place $flop $others]
+        if {$place eq {}} continue
+        set cost [expr {$saving + [lindex $place 1]}]
+        if {$best eq {} || $cost < [lindex $best 4]} {
+          set best [list $from $index $to [lindex $place 0] $cost]
+        }
+      }
+    }
+  }
+  if {$best eq {}} {
+    flow_fail "no flop of a $longest-flop $spread_clock chain can move to a $shortest-flop chain without a long or crossing hop"
+  }
+  lassign $best from index to place cost
+  set flop [lindex [dict get $chains $from] $index]
+  leave_chain $from $index
+  join_chain $flop $to $place
+  incr moves
+  puts [format "eco: %s moves from chain %d to chain %d, %.1f um more" [$flop getName] $from $to $cost]
+}
+if {$unbalanced} {
+  puts "eco: $moves flops moved between chains to balance them"
 }
 
 # Write the chain record of the patched layout

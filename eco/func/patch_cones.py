@@ -508,6 +508,7 @@ def main():
     parser.add_argument("--out", required=True, help="patch file for the layout session")
     parser.add_argument("--report", required=True)
     parser.add_argument("--proof", required=True, help="folder for the equivalence proof")
+    parser.add_argument("--prefix", default="eco", help="name prefix of the new cells and nets, one for each ECO")
     arguments = parser.parse_args()
 
     print(f"patch: reading {arguments.old}, {arguments.new} and {arguments.layout}")
@@ -608,7 +609,7 @@ def main():
 
     def reference(net):
         if net in created_nets:
-            return ["new", f"eco_net_{net}"]
+            return ["new", f"{arguments.prefix}_net_{net}"]
         if net in reused:
             return ["net", reused[net]]
         if net in boundary:
@@ -640,10 +641,10 @@ def main():
                 nets = instance["pins"].get(output_pin)
                 if nets:
                     created_nets.add(nets[0])
-                    connections[output_pin] = ["new", f"eco_net_{nets[0]}"]
+                    connections[output_pin] = ["new", f"{arguments.prefix}_net_{nets[0]}"]
             created[name] = {"cell": instance["cell"], "pins": connections}
             order.append(name)
-        return ["new", f"eco_net_{net}"]
+        return ["new", f"{arguments.prefix}_net_{net}"]
 
     sys.setrecursionlimit(100000)
     rewires = []
@@ -664,33 +665,33 @@ def main():
             fail(f"no register of the layout shares the clock of {name}")
         outputs = {pin: nets[0] for pin, nets in instance["pins"].items() if pin in cells[instance["cell"]]["outputs"]}
         registers.append({"name": name, "cell": instance["cell"], "pins": connections,
-                          "siblings": siblings, "outputs": {pin: f"eco_net_{net}" for pin, net in outputs.items()}})
+                          "siblings": siblings, "outputs": {pin: f"{arguments.prefix}_net_{net}" for pin, net in outputs.items()}})
         for net in outputs.values():
             created_nets.add(net)
 
     # Name the new register outputs that the patch reads
     for net, item in list(boundary.items()):
         if item[0] == "pin" and item[1] in new_registers:
-            boundary[net] = ["new", f"eco_net_{net}"]
+            boundary[net] = ["new", f"{arguments.prefix}_net_{net}"]
     for name in order:
         for pin, item in created[name]["pins"].items():
             if item[0] == "pin" and item[1] in new_registers:
-                created[name]["pins"][pin] = ["new", f"eco_net_{new.instances[item[1]]['pins'][item[2]][0]}"]
+                created[name]["pins"][pin] = ["new", f"{arguments.prefix}_net_{new.instances[item[1]]['pins'][item[2]][0]}"]
     for register in registers:
         for pin, item in register["pins"].items():
             if item[0] == "pin" and item[1] in new_registers:
-                register["pins"][pin] = ["new", f"eco_net_{new.instances[item[1]]['pins'][item[2]][0]}"]
+                register["pins"][pin] = ["new", f"{arguments.prefix}_net_{new.instances[item[1]]['pins'][item[2]][0]}"]
     for rewire in rewires:
         item = rewire[2]
         if item[0] == "pin" and item[1] in new_registers:
-            rewire[2] = ["new", f"eco_net_{new.instances[item[1]]['pins'][item[2]][0]}"]
+            rewire[2] = ["new", f"{arguments.prefix}_net_{new.instances[item[1]]['pins'][item[2]][0]}"]
 
     # Write the patch for the layout session
     with open(arguments.out, "w") as handle:
         handle.write("# Functional patch, written by eco/func/patch_cones.py\n")
         for name in order:
             item = created[name]
-            handle.write(f"lappend patch_cells [list {{eco_{name}}} {item['cell']} {{{tcl_pins(item['pins'])}}}]\n")
+            handle.write(f"lappend patch_cells [list {{{arguments.prefix}_{name}}} {item['cell']} {{{tcl_pins(item['pins'])}}}]\n")
         for register in registers:
             handle.write(f"lappend patch_registers [list {{{db_name(register['name'])}}} {register['cell']} "
                          f"{{{tcl_pins(register['pins'])}}} {{{tcl_pins({pin: ['new', net] for pin, net in register['outputs'].items()})}}} "
