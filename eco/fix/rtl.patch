@@ -1,46 +1,3 @@
-diff -ruN a/rtl/sf_backinv.sv b/rtl/sf_backinv.sv
---- a/rtl/sf_backinv.sv
-+++ b/rtl/sf_backinv.sv
-@@ -14,6 +14,8 @@
-   input  logic [ENTRIES-1:0]     action_ready,
-   output logic [INDEX_WIDTH-1:0] read_index,
-   input  track_entry_t           read_entry,
-+  input  logic                   read_link_lost,
-+  input  logic                   link_up,
-   output logic                   complete_valid,
-   output logic [INDEX_WIDTH-1:0] complete_index,
-   output logic [39:0]            complete_line,
-@@ -24,6 +26,7 @@
-   output logic [1:0]             cmp_cluster,
-   output logic [63:0]            cmp_word,
-   output logic                   link_push,
-+  output logic                   link_drop,
-   output logic [127:0]           link_flit,
-   output logic                   release_valid,
-   output logic [INDEX_WIDTH-1:0] release_index,
-@@ -93,6 +96,7 @@
-   logic [1:0]             action_core;
-   logic [7:0]             action_id;
-   logic                   action_flag;
-+  logic                   action_link_lost;
-   logic                   action_done;
-   logic                   action_clk;
- 
-@@ -125,12 +129,14 @@
-     action_core <= read_entry.core;
-     action_id <= read_entry.id;
-     action_flag <= read_entry.flag;
-+    action_link_lost <= read_link_lost || !link_up;
-   end
- 
-   assign cmp_push = action_valid && action_kind == TRACK_WAIT_CMP;
-   assign cmp_cluster = action_cluster;
-   assign cmp_word = snoop_word(SNOOP_CMP, action_flag, 4'b0001 << action_core, action_id, action_line);
-   assign link_push = action_valid && action_kind == TRACK_SNOOP;
-+  assign link_drop = action_link_lost;
-   assign link_flit = {71'd0, action_flag, action_line, action_id, 4'd0, FLIT_RSNP_RSP};
-   assign release_valid = action_done;
-   assign release_index = action_index;
 diff -ruN a/rtl/sf_link.sv b/rtl/sf_link.sv
 --- a/rtl/sf_link.sv
 +++ b/rtl/sf_link.sv
@@ -115,21 +72,20 @@ diff -ruN a/rtl/sf_scrub.sv b/rtl/sf_scrub.sv
 diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
 --- a/rtl/sf_slice.sv
 +++ b/rtl/sf_slice.sv
-@@ -215,6 +215,9 @@
+@@ -215,6 +215,8 @@
    logic [63:0]                     cmp_word;
    logic [3:0]                      action_push;
    logic                            link_push;
-+  logic                            link_drop;
 +  logic                            link_up;
-+  logic                            read_link_lost;
++  logic                            action_link_lost;
    logic [127:0]                    link_flit;
    logic                            rx_waiting;
    logic                            walker_busy;
-@@ -347,12 +350,13 @@
+@@ -347,12 +349,13 @@
      .rx_pop      (rx_pop),
      .tx_push     (tx_push),
      .tx_data     (tx_data),
-+    .tx_drop     (link_push && link_drop && !response_valid),
++    .tx_drop     (link_push && action_link_lost && !response_valid),
      .tx_used     (tx_used),
      .report_valid(report_valid),
      .report_data (report_flit),
@@ -140,34 +96,17 @@ diff -ruN a/rtl/sf_slice.sv b/rtl/sf_slice.sv
    );
  
    // Configuration responses go first, and a snoop response waits a cycle
-@@ -510,7 +514,9 @@
+@@ -510,7 +513,9 @@
      .complete_ready       (complete_ready),
      .action_ready         (action_ready),
      .read_index           (read_index),
 -    .read_entry           (read_entry)
 +    .read_entry           (read_entry),
 +    .link_up              (link_up),
-+    .read_link_lost       (read_link_lost)
++    .action_link_lost     (action_link_lost)
    );
  
    // Back-invalidation engine
-@@ -525,6 +531,8 @@
-     .action_ready    (action_ready),
-     .read_index      (read_index),
-     .read_entry      (read_entry),
-+    .read_link_lost  (read_link_lost),
-+    .link_up         (link_up),
-     .complete_valid  (complete_valid),
-     .complete_index  (complete_index),
-     .complete_line   (complete_line),
-@@ -535,6 +543,7 @@
-     .cmp_cluster     (cmp_cluster),
-     .cmp_word        (cmp_word),
-     .link_push       (link_push),
-+    .link_drop       (link_drop),
-     .link_flit       (link_flit),
-     .release_valid   (action_release),
-     .release_index   (action_release_index),
 diff -ruN a/rtl/sf_tracker.sv b/rtl/sf_tracker.sv
 --- a/rtl/sf_tracker.sv
 +++ b/rtl/sf_tracker.sv
@@ -178,7 +117,7 @@ diff -ruN a/rtl/sf_tracker.sv b/rtl/sf_tracker.sv
 -  output track_entry_t                read_entry
 +  output track_entry_t                read_entry,
 +  input  logic                        link_up,
-+  output logic                        read_link_lost
++  output logic                        action_link_lost
  );
  
    logic [ENTRIES-1:0] live;
@@ -204,16 +143,22 @@ diff -ruN a/rtl/sf_tracker.sv b/rtl/sf_tracker.sv
      // Offer entries whose acknowledges are all back
      always_comb begin
        complete_ready[index] = 1'b0;
-@@ -195,10 +205,12 @@
-   // values past the end, which a plain array read leaves undefined.
-   always_comb begin
-     read_entry = '0;
-+    read_link_lost = 1'b0;
-     for (int index = 0; index < ENTRIES; index++) begin
-       if (read_index == INDEX_WIDTH'(index)) begin
-         read_entry = entry[index];
-         read_entry.pending = pending[index];
-+        read_link_lost = link_lost[index];
+@@ -202,6 +212,18 @@
        end
      end
    end
++
++  // Read the mark of the entry in the engine's action register, by the
++  // registered index, because the pick of the action comes too late in its
++  // cycle for one more read
++  always_comb begin
++    action_link_lost = 1'b0;
++    for (int index = 0; index < ENTRIES; index++) begin
++      if (action_release_index == INDEX_WIDTH'(index)) begin
++        action_link_lost = link_lost[index];
++      end
++    end
++  end
+ 
+   // Check allocation
+   always_ff @(posedge clk) begin
