@@ -26,40 +26,34 @@ include eco/fix/cases.mk
 clean:
 	rm -rf build/*
 
-# Rebuild every result to the GDS, the ECOs, the 1.2 GHz grade, its spare-cell
-# variant and the metal-only ECO included, then run the sign-off command on
-# the six layouts and the own checks
+# Rebuild every result to the GDS, the released layouts that the release 1.4
+# ECOs start from included, then run the sign-off command on the two release
+# 1.4 layouts and their own checks
 # SIGNOFF_JOBS runs that many configurations side by side, each on
 # SIGNOFF_CORES cores; every run's verdict is kept in build/signoff/NAME.status.
 SIGNOFF_CORES ?= 8
 SIGNOFF_JOBS ?= 1
-SIGNOFF_CONFIGS = sf_slice sf_slice_eco sf_slice_func_eco sf_slice_fast sf_slice_spare sf_slice_metal_eco
+SIGNOFF_CONFIGS = sf_slice_fix sf_slice_fastfix
 
 .PHONY: signoff-runs $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 
 signoff:
 	$(MAKE) synth
-	$(MAKE) gds handoff
-	$(MAKE) func-eco-gds func-eco-banned
+	$(MAKE) gds
+	$(MAKE) func-eco-gds
 	$(MAKE) fast-json fast-gds
 	$(MAKE) spare-gds metal-json metal-synth metal-eco-gds
+	$(MAKE) fix-json fix-synth fastfix-json fastfix-synth
+	$(MAKE) fix-eco-gds fastfix-eco-gds handoff
 	@status=0; \
 	$(MAKE) -j $(SIGNOFF_JOBS) signoff-runs || status=1; \
 	for name in $(SIGNOFF_CONFIGS); do \
 	  echo "$$name: $$(cat build/signoff/$$name.status 2>/dev/null || echo 'no verdict')"; \
 	  grep -qx "exit 0" build/signoff/$$name.status 2>/dev/null || status=1; \
 	done; \
-	$(MAKE) check-floorplan CHECK_STAGE=9_eco || status=1; \
-	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
-	$(MAKE) check-xprop || status=1; \
-	$(MAKE) check-cells || status=1; \
-	$(MAKE) check-power-ratio || status=1; \
+	$(MAKE) fix-eco-checks || status=1; \
+	$(MAKE) fastfix-eco-checks || status=1; \
 	$(MAKE) check-cases || status=1; \
-	$(MAKE) eco-checks eco-banned eco-power-table || status=1; \
-	$(MAKE) func-eco-checks || status=1; \
-	$(MAKE) fast-checks || status=1; \
-	$(MAKE) spare-checks || status=1; \
-	$(MAKE) metal-eco-checks || status=1; \
 	exit $$status
 
 # Run the sign-off command on one configuration with --record, its log and exit status kept

@@ -55,9 +55,9 @@ $(FLOW_DIR)/final.gds: $(call stamp,scripts/gds_merge.py $(FLOW_DIR)/final.odb)
 	  > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; rm -f $@; exit 1; }
 	@grep -h "^vias\|^cells\|^pins\|^wrote" $(FLOW_DIR)/logs/gds.log
 
-# Gather the views that chip integration takes, of the base layout and of the ECO's
-# The recipes stand in eco/eco.mk, which writes both sets the same way.
-handoff: base-handoff eco-handoff
+# The views of the base layout and of the ECO's stand in eco/eco.mk, which
+# writes both sets the same way. Chip integration takes those of the release
+# 1.4 layouts (make handoff, eco/fix/layout.mk).
 
 # Report skew and insertion delay of any saved stage, on its own wires or on CLOCK_SPEF
 clock-report:

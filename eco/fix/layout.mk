@@ -55,7 +55,7 @@ $(1)-eco-patch: $(2)/patch_cells.tcl
 $(2)/patch_cells.tcl: eco/func/patch_cones.py $(4) $(5) $(2)/0_start.odb
 	@mkdir -p $(2)/reports
 	python3 eco/func/patch_cones.py --old $(4) --new $(firstword $(5)) --layout $(2)/0_start.v \
-	  --liberty $$(EQUIV_LIBERTY) --out $$@.tmp --report $(2)/reports/patch.json --proof $(2)/proof
+	  --liberty $$(EQUIV_LIBERTY) --prefix $(1) --out $$@.tmp --report $(2)/reports/patch.json --proof $(2)/proof
 	mv $$@.tmp $$@
 
 $(2)/1_patch.odb: $(addprefix $(2)/stamps/,$(addsuffix .md5,$(FIX_ECO_COMMON) $(7) eco/func/patch.tcl $(2)/patch_cells.tcl $(2)/0_start.odb))
@@ -117,8 +117,67 @@ fix-eco-handoff: $(FIX_ECO_DIR)/final.gds
 fastfix-eco-handoff: $(FASTFIX_ECO_DIR)/final.gds
 	$(call handoff_views,$(FASTFIX_ECO_DIR),$(KIT_HOME),$(FASTFIX_ECO_DIR)/handoff,constraints/fast)
 
+# The views that chip integration takes: those of the two release 1.4 layouts
+.PHONY: handoff
 handoff: fix-eco-handoff fastfix-eco-handoff
 
 FIX_ECO_LAYOUT_TARGETS = $(addprefix $(FIX_ECO_DIR)/,1_patch.odb 2_repair.odb final.odb) \
   $(addprefix $(FASTFIX_ECO_DIR)/,1_patch.odb 2_repair.odb final.odb) fix-eco-handoff fastfix-eco-handoff
 $(FIX_ECO_LAYOUT_TARGETS): private FLOW_THREADS = $(ECO_THREADS)
+
+# The own checks on each ECO's final layout
+# The four-state run, the scan shift and the power ratio read the patched RTL
+# and bench of each copy, and the ECO's own chain record. The grade's layout
+# keeps its spare islands with the spares that the metal-only ECO took.
+FIX_CHECKS_DIR ?= $(CHECKS_DIR)/fixeco
+FASTFIX_CHECKS_DIR ?= $(CHECKS_DIR)/fastfixeco
+
+fix-eco-floorplan: $(FIX_ECO_DIR)/final.odb
+	@echo "check-floorplan on $(FIX_ECO_DIR)/final.odb"
+	@$(FIX_ECO_ENV) FLOW_DIR=$(FIX_ECO_DIR) CHECK_DESIGN=$(FIX_ECO_DIR)/final.odb CHECK_SETTINGS=flow/settings.tcl \
+	  CHECK_START=$(ECO_DIR)/reports/base_outline.txt $(ROUTER_RUN) scripts/check_floorplan.tcl
+
+fastfix-eco-floorplan: $(FASTFIX_ECO_DIR)/final.odb
+	@echo "check-floorplan on $(FASTFIX_ECO_DIR)/final.odb with the spare plan and the spares that $(METAL_PLAN) takes"
+	@$(FASTFIX_ECO_ENV) FLOW_DIR=$(FASTFIX_ECO_DIR) CHECK_DESIGN=$(FASTFIX_ECO_DIR)/final.odb CHECK_SETTINGS=flow/settings.tcl \
+	  CHECK_SPARES=flow/spare/settings.tcl CHECK_SPARES_TAKEN=$(METAL_PLAN) CHECK_START=$(SPARE_FLOW)/reports/outline.txt \
+	  $(ROUTER_RUN) scripts/check_floorplan.tcl
+
+fix-eco-power-ratio: $(FIX_ECO_DIR)/final.odb $(FIX_JSON)
+	@$(MAKE) --no-print-directory check-power-ratio POWER_DIR=$(FIX_CHECKS_DIR)/power \
+	  BENCH_RTL="$(FIX_DESIGN_FILES) $(FIX_SRC)/sim/fakeram7_2048x39.v" BENCH_FILES="$(FIX_BENCH_FILES)" \
+	  KIT_LIBERTY=$(KIT_DIR)/lib/NLDM POWER_RC=$(KIT_DIR)/setRC.tcl \
+	  POWER_LEF="$(addprefix $(KIT_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_2048x39.lef)" \
+	  POWER_DEF=$(FIX_ECO_DIR)/final.def POWER_SPEF=$(FIX_ECO_DIR)/final.spef
+
+fastfix-eco-power-ratio: $(FASTFIX_ECO_DIR)/final.odb $(FASTFIX_JSON)
+	@$(MAKE) --no-print-directory check-power-ratio POWER_DIR=$(FASTFIX_CHECKS_DIR)/power BENCH_PERIOD=$(METAL_PERIOD_NS) \
+	  BENCH_RTL="$(FASTFIX_DESIGN_FILES) $(FASTFIX_SRC)/sim/fakeram7_2048x39.v" BENCH_FILES="$(FASTFIX_BENCH_FILES)" \
+	  KIT_LIBERTY=$(KIT_DIR)/lib/NLDM POWER_RC=$(KIT_DIR)/setRC.tcl POWER_SDC=$(FAST_SYNTH_SDC) \
+	  POWER_LEF="$(addprefix $(KIT_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_2048x39.lef)" \
+	  POWER_DEF=$(FASTFIX_ECO_DIR)/final.def POWER_SPEF=$(FASTFIX_ECO_DIR)/final.spef
+
+fix-eco-checks: $(FIX_ECO_DIR)/final.odb $(FIX_JSON)
+	@status=0; \
+	$(MAKE) --no-print-directory fix-eco-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FIX_ECO_DIR)/final.v SCAN_RECORD=$(FIX_ECO_DIR)/reports/scan_chains.txt \
+	  SCAN_DIR=$(FIX_CHECKS_DIR)/scan || status=1; \
+	$(MAKE) --no-print-directory check-xprop XPROP_RTL="$(FIX_DESIGN_FILES) $(FIX_SRC)/sim/fakeram7_2048x39.v" \
+	  XPROP_DIR=$(FIX_CHECKS_DIR)/xprop || status=1; \
+	$(MAKE) --no-print-directory check-cells CELLS_DESIGN=$(FIX_ECO_DIR)/final.def BANNED_MAX=0 || status=1; \
+	$(MAKE) --no-print-directory fix-eco-power-ratio || status=1; \
+	exit $$status
+
+fastfix-eco-checks: $(FASTFIX_ECO_DIR)/final.odb $(FASTFIX_JSON)
+	@status=0; \
+	$(MAKE) --no-print-directory fastfix-eco-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FASTFIX_ECO_DIR)/final.v SCAN_RECORD=$(FASTFIX_ECO_DIR)/reports/scan_chains.txt \
+	  SCAN_DIR=$(FASTFIX_CHECKS_DIR)/scan || status=1; \
+	$(MAKE) --no-print-directory check-xprop XPROP_RTL="$(FASTFIX_DESIGN_FILES) $(FASTFIX_SRC)/sim/fakeram7_2048x39.v" \
+	  XPROP_DIR=$(FASTFIX_CHECKS_DIR)/xprop XPROP_PLUSARGS=+period_ns=$(METAL_PERIOD_NS) || status=1; \
+	$(MAKE) --no-print-directory check-cells CELLS_DESIGN=$(FASTFIX_ECO_DIR)/final.def BANNED_MAX=0 SLVT_MAX_PERCENT=$(FAST_SLVT_MAX_PERCENT) || status=1; \
+	$(MAKE) --no-print-directory fastfix-eco-power-ratio || status=1; \
+	exit $$status
+
+.PHONY: fix-eco-floorplan fastfix-eco-floorplan fix-eco-power-ratio fastfix-eco-power-ratio fix-eco-checks fastfix-eco-checks
+fix-eco-floorplan fastfix-eco-floorplan fix-eco-checks fastfix-eco-checks: private FLOW_THREADS = $(ECO_THREADS)

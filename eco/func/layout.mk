@@ -134,9 +134,6 @@ func-eco-checks: $(FUNC_ECO_DIR)/final.odb $(FUNC_JSON)
 .PHONY: func-eco-floorplan func-eco-power-ratio
 func-eco-floorplan func-eco-checks: private FLOW_THREADS = $(ECO_THREADS)
 
-# Write the functional ECO's views with the other two
-handoff: func-eco-handoff
-
 # Draw the functional ECO layout with the cells that the patch and its repair
 # added marked in white
 func-eco-picture: $(FUNC_ECO_DIR)/final.odb

@@ -111,8 +111,6 @@ metal-eco-picture: $(METAL_ECO_DIR)/final.odb
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_init -threads $(METAL_ECO_THREADS) scripts/layout_picture.tcl
 	python3 scripts/draw_layout.py $(METAL_ECO_DIR)/reports/final_boxes.txt $(METAL_ECO_DIR)/reports/final.png $(PICTURE_WIDTH)
 
-handoff: metal-eco-handoff
-
 # Show that the layer comparison fails on two layouts whose cells differ: the
 # grade's and the spare-cell variant's
 metal-eco-masks-case: $(METAL_ECO_DIR)/final.gds

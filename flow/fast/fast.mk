@@ -140,6 +140,3 @@ fast-equiv: $(FAST_SYNTH_DONE)
 	$(MAKE) equiv EQUIV_NETLIST=$(FAST_FLOW)/$(FAST_EQUIV_STAGE).v EQUIV_NAME=fast_$(FAST_EQUIV_STAGE) \
 	  EQUIV_STAGES=$(FAST_DIR)/synth/stages DESIGN_FILES="$(FUNC_DESIGN_FILES)" SYNTH_LIBERTY="$(FAST_SYNTH_LIBERTY)" \
 	  EQUIV_THREADS=$(FAST_EQUIV_THREADS) EQUIV_WALL_S=$(FAST_EQUIV_WALL_S)
-
-# Write the grade's views with the released ones
-handoff: fast-handoff

@@ -94,6 +94,3 @@ spare-equiv: $(FAST_SYNTH_DONE)
 	$(MAKE) equiv EQUIV_NETLIST=$(SPARE_FLOW)/$(FAST_EQUIV_STAGE).v EQUIV_NAME=spare_$(FAST_EQUIV_STAGE) \
 	  EQUIV_STAGES=$(FAST_DIR)/synth/stages DESIGN_FILES="$(FUNC_DESIGN_FILES)" SYNTH_LIBERTY="$(FAST_SYNTH_LIBERTY)" \
 	  EQUIV_THREADS=$(FAST_EQUIV_THREADS) EQUIV_WALL_S=$(FAST_EQUIV_WALL_S)
-
-# Write the variant's views with the released ones
-handoff: spare-handoff
