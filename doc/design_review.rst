@@ -448,7 +448,17 @@ The rows below come from the trace of the grade's failing gate-level ``protocol`
    * - R77
      - A ``WAY_DISABLE`` write that disables another way during a flush, taken in the cycle in which ``sf_scrub`` starts a flush operation, sets the walk back to set 0, but that operation keeps the set that it read and its completion moves the walk to the set after its own. The flush goes on from there with both ways, so the added way is not flushed in the sets below, and a walk at set 2047 would drop it altogether, while ``STATUS`` bit 1 falls as for a finished flush. The ``way_disable`` run at 943 ps failed at seeds 2, 3, 4, 6, 8 and 10 with ``flush ended 16029 cycles after its write, expected at least 24576`` (seed 2), and a copy of the release 1.1 bench without the lock failed in the same way on the release 1.1 copy at seed 2. Found by the seed runs.
      - high
-     - None in release 1.3, because the fault is in the walker of the released RTL and the metal ECO changes only the lock. The walker must restart the operation that starts in the cycle of the write, or mark it as restarted, in the next release that changes the RTL. Until then, software should wait for ``STATUS`` bit 1 to fall before it disables another way.
-     - The ``way_disable`` run at 943 ps (``make metal-sim-seeds BENCH_PERIOD=0.943``), which keeps failing at those seeds and is listed as a miss in the verification plan.
+     - Release 1.4 (eco/fix) marks the operation that starts in the cycle of the change as restarted, so its completion leaves the walk at set 0. No other term of the walker samples the change in that window: a change in the cycle of an operation's completion already leaves the walk at set 0, and the running step's ways are those it started with, as the interface states.
+     - The ``way_disable`` run of the release 1.4 bench: 24 tries that each add a way 0 to 23 cycles after the flush ``INV`` of set 30, on 48 full sets, and fail when a set below 31 still holds a line of the added way. It fails at every seed at 943 and 833 ps without the mend (``make fix-before-cases``) and passes at every seed with it (``make fix-sim-seeds``, ``make fastfix-sim-seeds``), and the sign-off fault ``no_flush_restart`` must fail it.
+   * - R78
+     - A remote snoop taken before ``frst_n`` whose acknowledge comes after the link is up again sends its ``RSNP_RSP``: the tracker entry lives on to finish the local work, and the link writes every push while it is up. The adapter may have given the id to a new snoop by then, takes the stale flit as that snoop's answer with the other line's hit, and later gets a second response to one id. Seen with ``RSNP`` id 59 for line 0x6e85bbda92, held acknowledge, ``frst_n`` low for 12 to 31 ``fclk`` cycles: the response came 14 ``fclk`` cycles after the link came up, every time.
+     - high
+     - Release 1.4 (eco/fix) marks every tracker entry while the link is down, reads the mark of the entry in the engine's action register by its registered index, and clears the transmit buffer's write of that entry's push, which keeps its cycle and frees its link reservation. Configuration responses leave one cycle after their take, within the link's hold, and an ``ERR`` flit waits for the link by design, so no other response outlives the reset. Two assertions of the link hold what the mark relies on: a flit is held only while the link is up, and the link stays down for at least five cycles.
+     - The ``reset_fclk`` run of the release 1.4 bench: 97 snoops across ``frst_n``, the reported case among them, with ``frst_n`` falling from 2 ``fclk`` cycles before the snoop's flit to 21 after it and the old id sent again after the link is up. The adapter model fails any response to a flit sent before the link last went down. It fails at every seed without the mend and passes with it, and the sign-off fault ``no_link_drop`` must fail it.
+   * - R79
+     - The SRAM wrapper's parity assertion fires on a legal short ``rst_n`` in mid-traffic: it compares each write with the reads two and four edges before it across the reset, and the start-up write writes on every edge. With all four clusters reading and ``rst_n`` low for two or three cycles, a read of the last operation lay four edges before the second start-up write.
+     - low
+     - The wrapper takes ``rst``, clears its read history in reset and checks no write in reset, so the history starts again with the start-up write. The way bank's single-port check is unchanged. The netlist does not change.
+     - The ``reset_clk`` run: pulses of exactly two and three cycles, with edges on both sides of the clock, while all four clusters send, then checks that the slice works. It fails at every seed with the release 1.3 wrapper check (``make fix-before-cases``).
 
 Smaller points that the plan carries: the kit's SRAM model ORs writes, so the project simulates the macro with its own model; cluster pins go on M6 because the outer macros block M1 to M4 along the west and east edges; supply pins run the full length of the M9 stripes, since feeding from the edges alone drops about 3.3%; each macro input needs one or two hold delay cells at the fast corner; the link budgets include the 38 ps uncertainty of ``fclk``.

@@ -3,12 +3,12 @@ Integration notes
 
 ``sf_slice`` is a hard block of the compute chiplet, one flat level on ASAP7 with sixteen ``fakeram7_2048x39`` macros. The chiplet places eight of them. Each slice talks to the four clusters over its west and east edges and to the die-to-die adapter over its south edge, and it takes its supply from M9. The interface specification gives the behaviour at the ports.
 
-Six databases are handed off, and all six are signed off: the three of releases 1.0 and 1.1, the 1.2 GHz grade of release 1.2, signed off in release 1.2.1 with a mended bench on the same layout (see 1.2 GHz grade; run record *Release 1.2.1*), and the grade's spare-cell variant and its metal-only ECO of release 1.3 (see Spare-cell variant and metal-only ECO; run record *Release 1.3*). The base database is the closed base layout, with 24 tracker entries. The ECO database is the same layout after the kit update. The sign-off command gave ``SIGNOFF PASS`` on the base with 28 checks (run record *Closing sign-off of the base layout*) and on the ECO with 29 checks (run record *Kit-update ECO on the closed base layout*), and ``make signoff`` from a clean clone of commit bbd0bd9 rebuilt both with the same DEF checksums and gave ``SIGNOFF PASS`` on both again. The functional ECO database is the ECO database after the functional change of release 1.1, which makes a read that waits over damaged ways report its error at once (interface specification, Errors). The sign-off command gave ``SIGNOFF PASS`` on it at commit 7eb380c (run record *Release 1.1*). Figures marked *base*, *ECO* and *functional ECO* come from those runs. Both ECOs keep the outline, pins, supply straps, macros and the place of every cell of the layout that they start from, so the outline, pins and supply straps below hold for all three databases. The functional ECO adds flip-flops to the scan chains (see Scan).
+Two databases are handed off, both from release 1.4 (see Release 1.4 databases; run record *Release 1.4*). ``sf_slice_fix`` is the 943 ps slice: the functional ECO layout of release 1.1 on the updated kit after the release 1.4 ECO, which drops the response of a remote snoop taken before the link last went down and restarts a flush that a way joins in the walker's start cycle (design review table, R77 and R78). ``sf_slice_fastfix`` is the 1.2 GHz grade with its spare islands and the way-disable lock, the metal-only ECO layout of release 1.3 after the same ECO. Each keeps the outline, pins, supply straps, macros and the place of every cell of the layout that it starts from, so the outline, pins and supply straps below hold for both, as for the layouts of earlier releases. The six databases of releases 1.0 to 1.3 (base, kit-update ECO, functional ECO, grade, spare-cell variant and metal-only ECO) are withdrawn, because they carry both faults. Their layouts are still built, since the two ECOs start from them, and the sections below that describe them describe the start of each release 1.4 database. Figures marked *base*, *ECO* and *functional ECO* come from the sign-off runs of those layouts (run records *Closing sign-off of the base layout*, *Kit-update ECO on the closed base layout* and *Release 1.1*).
 
 Views
 -----
 
-``make handoff`` writes the views of the base layout into ``build/flow/handoff/``, those of the ECO layout into ``build/eco/handoff/``, those of the functional ECO layout into ``build/funceco/handoff/``, those of the 1.2 GHz grade into ``build/fast/flow/handoff/``, and those of the spare-cell variant and the metal-only ECO into ``build/spare/flow/handoff/`` and ``build/metal_eco/handoff/``, under the same file names. Each Liberty view is written from the final layout with its extracted wires and propagated clocks, in the functional mode, in a session that reads only its own corner's libraries. The views of the ECO layouts, the grade and its spare-cell variant are written on the updated kit, the last four from the grade's own constraints.
+``make handoff`` writes the views of ``sf_slice_fix`` into ``build/fixeco/handoff/`` and those of ``sf_slice_fastfix`` into ``build/fastfixeco/handoff/``, under the same file names. The targets ``base-handoff``, ``eco-handoff``, ``func-eco-handoff``, ``fast-handoff``, ``spare-handoff`` and ``metal-eco-handoff`` still write the views of the withdrawn layouts. Each Liberty view is written from the final layout with its extracted wires and propagated clocks, in the functional mode, in a session that reads only its own corner's libraries. The views of both release 1.4 databases are written on the updated kit, those of ``sf_slice_fastfix`` from the grade's own constraints (``constraints/fast/``).
 
 .. list-table::
    :header-rows: 1
@@ -563,7 +563,7 @@ The figures below are the sign-off command's on each layout (run records *Spare-
      - 14 of 684 and 685 in ``clk``, 2 of 511 and 512 in ``fclk``
      - the same chains, with the lock register in the place of its spare flop
 
-The spare flops are scan flops in the chains, so the chain lengths above count them, and a test program for either database must shift the longer chains. In the metal-only ECO the lock register (``spare_scrub_sdfhx1_0``) keeps the name of its spare, and its scan cell captures the lock in capture mode. The disable bits set while ``LOCK`` is set stay set until ``rst_n`` (interface specification, Way-disable lock), and the database keeps the released flush walker's fault that a ``WAY_DISABLE`` write taken in the cycle in which the walker starts a flush operation does not restart the flush (design review table, R77). Until a later release changes the walker, wait for ``STATUS`` bit 1 to fall before you disable another way.
+The spare flops are scan flops in the chains, so the chain lengths above count them, and a test program for either database must shift the longer chains. In the metal-only ECO the lock register (``spare_scrub_sdfhx1_0``) keeps the name of its spare, and its scan cell captures the lock in capture mode. The disable bits set while ``LOCK`` is set stay set until ``rst_n`` (interface specification, Way-disable lock).
 
 Open items
 ----------

@@ -465,8 +465,6 @@ A flush of N ways therefore takes 6N + 2 cycles per set at an otherwise idle sli
 
 A ``WAY_DISABLE`` write that disables another way during a flush lets the running step end and restarts the flush at set 0, with the new way and the ways that were still being flushed. A way that is enabled again during a flush is still flushed by the running step and is dropped from the next step on.
 
-Note that up to release 1.3 a write that disables another way and is taken in the cycle in which the walker starts a flush operation does not restart the flush. The flush goes on from that operation's set with the new way, so the new way is not flushed in the sets below it (case R77 of the design review). To avoid this, wait for ``STATUS`` bit 1 to fall before you disable another way.
-
 Reset
 -----
 
@@ -481,7 +479,7 @@ The slice has two reset domains. No port accepts a transfer while the logic behi
    * - ``rst_n`` alone
      - Both filter levels are emptied, every waiting ``CMP`` and ``INV`` is dropped, configuration registers return to their reset values, and acknowledges are ignored. After ``rst_n`` rises, the slice writes every set of every way invalid (2048 cycles) before any ``clN_req_ready`` rises. The link goes down and comes up again after the start-up write. A ``clk`` reset is part of a reset of the chiplet's coherence domain, so the clusters' caches are reset with it.
    * - ``frst_n`` alone
-     - The link goes down: ``fl_link_up`` falls, both link buffers are emptied, and the credits of both directions return to zero. Remote snoops and configuration reads in flight still finish their local work, and their responses are dropped. A ``CFG_WR`` in flight can take effect or be dropped, and its ``CFG_RSP`` is lost in both cases. After the link comes up, read back every register that you wrote while the link went down, including ``WAY_DISABLE`` with its ``LOCK`` bit. The filters and the cluster traffic are not touched.
+     - The link goes down: ``fl_link_up`` falls, both link buffers are emptied, and the credits of both directions return to zero. Remote snoops and configuration reads in flight still finish their local work, and their responses are dropped, so every ``RSNP_RSP`` and ``CFG_RSP`` answers a flit sent since ``fl_link_up`` last rose. A ``CFG_WR`` in flight can take effect or be dropped, and its ``CFG_RSP`` is lost in both cases. After the link comes up, read back every register that you wrote while the link went down, including ``WAY_DISABLE`` with its ``LOCK`` bit. The filters and the cluster traffic are not touched.
 
 Each reset pin passes a two-stage synchronizer, so a reset takes effect at the third rising edge of its clock after the pin falls, and ends at the third edge after the pin rises. From the cycle in which it takes effect until the start-up write has ended, every ``clN_req_ready`` and ``clN_snp_valid`` is low and acknowledges are ignored. A transfer in the two cycles between the pin falling and the reset taking effect is lost with the reset, together with the cluster state that a ``clk`` reset clears. The same holds for ``frst_n`` and the ``fl_`` ports, counted in ``fclk`` cycles. ``rst_n`` must stay low for at least three ``clk`` cycles, because the pin is asynchronous and the core clock gate opens one cycle after the reset takes effect.
 
@@ -490,7 +488,7 @@ Each reset pin passes a two-stage synchronizer, so a reset takes effect at the t
 Way-disable lock
 ----------------
 
-The lock applies to the 1.2 GHz grade's metal ECO database ``sf_slice_metal_eco`` (release 1.3). In every other database, ``WAY_DISABLE`` bit 31 is reserved, and a write takes its bits 15:0 as written.
+The lock applies to the 1.2 GHz grade's database ``sf_slice_fastfix``. In ``sf_slice_fix``, ``WAY_DISABLE`` bit 31 is reserved, and a write takes its bits 15:0 as written.
 
 Boot firmware writes the ways that manufacturing test found damaged to ``WAY_DISABLE`` with bit 31 (``LOCK``) set, so that no later write can enable them again. ``LOCK`` is 0 after reset. A write with bit 31 set takes effect as any write does and sets ``LOCK``. The write that sets ``LOCK`` is not yet under the lock, so it replaces bits 15:0 as an unlocked write does, and a way that it leaves out is enabled again, as by any write (see Scrub and flush). To lock the ways that are disabled now, write their bits with bit 31 set. A write with bit 31 clear leaves ``LOCK`` as it is. Only ``rst_n`` clears ``LOCK``, together with the disable bits. ``CFG_RD`` returns ``LOCK`` in bit 31, with bits 30:16 zero.
 

@@ -143,7 +143,7 @@ RTL freeze
 
 The RTL is frozen at commit 77d3ade. The last changes before it came from the sign-off reports, the second review of the plan and the power check: the request buffer's clock-gate enables (a setup miss at a port), the handling of uncorrectable words (review case R15), and the block-level clock gate with a gate on each macro's clock (the idle power check). A later change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit.
 
-Three changes came after the freeze.
+Four changes came after the freeze. The last changes only an assertion, and synthesis of the changed sources gives a netlist equal byte for byte to that of the release 1.3 sources, so every layout rebuilds with its recorded checksum.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +161,9 @@ Three changes came after the freeze.
    * - d3dd5a1
      - The tracker entry read and the entry error flag select by index compare
      - At 24 entries the 5-bit index has values past the last entry, where the array reads were undefined and the equivalence check found no proof (case R18)
+   * - 0e220ee
+     - The SRAM wrapper's parity assertion forgets the reads at and before a reset
+     - A legal short ``rst_n`` in mid-traffic fired the assertion, though no edge carried a read and a write (case R79)
 
 Release 1.1 adds the early report of a read that waits over damaged ways (cases R27 to R31 of the design review) and fixes the three faults of its first patch that cases R40 to R42 show. It is a functional ECO, so ``rtl/`` stays as released and still rebuilds the release 1.0 databases. Case R42 is also a fault of release 1.0, and its RTL and databases keep it: a ``WAY_DISABLE`` write taken in a read's P3 or P4 cycle can let the read take an empty or newly disabled way as victim. The change is the patch ``eco/func/rtl.patch``, which ``make func-src`` applies to a copy of the sources in ``build/func/src``. ``make func-sim`` runs the testbench on that copy and ``make func-synth`` synthesizes it. The patch adds 29 registers to the netlist: the four reported flags in ingress, the flag carried in P2 to P5, the picks as made in P5 (eight for each level), and in P6 the report decision, the repeated record's decision, the mark of a dropped pick, the flag that the cluster level alone blocks the read and the way of the requester's pair that the record then names. The flag in P6, a copy of the P5 ``WAY_DISABLE`` value in P6 and the mark's copy for the count of damaged picks serve only assertions, so synthesis removes them. Synthesis of the patched copy at 91de731, run on two threads, gives 10,506 registers and 35,642 instances, against 10,505 and 35,511 for the first patch on two threads. The table in Size and outline keeps the four-thread figures.
 
