@@ -40,6 +40,7 @@ SIGNOFF_CONFIGS = sf_slice_fix sf_slice_fastfix
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds
+	$(MAKE) kit-update eco-gds
 	$(MAKE) func-eco-gds
 	$(MAKE) fast-json fast-gds
 	$(MAKE) spare-gds metal-json metal-synth metal-eco-gds

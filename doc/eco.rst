@@ -335,3 +335,69 @@ Results of the metal-only ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO took 46 spare cells, created 45 nets and routed 136 nets again (33 new D nets, 12 other new nets, 17 tie nets and 74 nets of the layout that gained or lost a pin). By the flow's own timing the spare-cell layout had setup +36.1 ps at SS and hold +12.8 ps at FF, and the ECO layout +35.9 ps and +12.8 ps. The script also stops on a slew or load miss by its own timing: the plan's first form drove the lock to the pipeline and the link's strip from one ``INVx1`` and left 347 ps of slew at SS on four pins against 320 ps, which the sign-off electrical check found, and the lock now has an inverter for each of those wires. The layers that differ between the two GDS files are M1 to M7 and V1 to V6, 13 masks (M1 only in the landing pads of V1). The base layers, M8, M9, V7 and V8 are unchanged. The sign-off figures stand in the run record *Metal-only ECO of the WAY_DISABLE lock*.
+
+Functional ECO of release 1.4
+-----------------------------
+
+Release 1.4 mends two faults that every earlier database carries (design review, R77 and R78). A remote snoop taken before ``frst_n`` no longer answers after the link is up again, and a ``WAY_DISABLE`` write that adds a way in the cycle in which the walker starts a flush operation restarts the flush at set 0. The mends are one RTL patch, ``eco/fix/rtl.patch``, with its bench ``eco/fix/bench.patch``, both against the release 1.1 copy of the sources. The release 1.3 patch changes none of their lines, so ``make fix-src`` applies them to ``build/func/src`` in ``build/fix/src`` and ``make fastfix-src`` to ``build/metal/src`` in ``build/fastfix/src``. Each copy is synthesized with its release's settings (``make fix-synth`` at 943 ps, ``make fastfix-synth`` with the grade's at 833 ps) and taken into its release's last layout by the stages of the functional ECO of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - 
+     - ``sf_slice_fix``
+     - ``sf_slice_fastfix``
+   * - Start layout
+     - the functional ECO layout of release 1.1 (``build/funceco``, DEF 3862abbf)
+     - the metal-only ECO layout of release 1.3 (``build/metal_eco``, DEF d2144708)
+   * - Netlists compared
+     - ``build/func/synth`` against ``build/fix/synth``
+     - ``build/metal/synth`` against ``build/fastfix/synth``
+   * - Constraints, kit
+     - ``constraints/``, the updated kit
+     - ``constraints/fast/``, the updated kit, with the spare settings
+   * - Folder, targets
+     - ``build/fixeco``, ``make fix-eco-db fix-eco-gds fix-eco-checks fix-eco-picture``
+     - ``build/fastfixeco``, ``make fastfix-eco-db fastfix-eco-gds fastfix-eco-checks fastfix-eco-picture``
+
+The tracker marks each entry while the link is down (``link_lost``, 24 new flip-flops), and the link clears the transmit buffer's write of a push whose entry is marked. The push keeps its cycle, its data select and its link reservation, so only the buffer's write pointer, entry enables and count change. The mark is read by the registered index of the engine's action register in the push cycle. The walker's restart term takes one more term, the start of an operation in the cycle of the change.
+
+The patch was shaped for the ECO twice. Its first form cleared the push itself, which changed the select of the transmit data and so 664 data bits of the transmit buffer in the comparison. Its second form loaded the mark into the action register with the action's pick, and on the grade the copied 24-way read behind that late pick missed setup by 415 ps after repair. The form above changes 22 sinks.
+
+Three changes to the release 1.1 scripts let them take a second ECO on a patched layout. Release 1.0 and release 1.1 take none of the new paths, and ``make signoff`` rebuilt their layouts with their recorded checksums:
+
+* ``eco/func/patch_cones.py`` takes a name prefix for the new cells and nets (``fix``, ``fastfix``), because the new patch's cells took the names of the release 1.1 patch's cells, which the layout already has.
+* The patch stage stitches each new flop into the chain of its clock where it adds the least wire and keeps the chains within one flop of each other. When no chain that keeps the balance lies within a legal hop of a waiting flop, the remaining flops join the nearest chains, and flops whose next stage reads them directly then move from the longest chains to the shortest, again where they add the least wire. On the grade's lock layout chains 12 and 13 have no member near the tracker, and three flops moved.
+* The repair stage puts a cell whose new size does not fit back on its start place, because the swap of a rotated cell kept its far edge and shifted it onto its neighbour (the ``DPL-0033`` stop of earlier runs). It judges a new size against every placed cell, the patch's included, and holds a resized cell of the start layout in place while the new cells are legalized.
+
+Results of the release 1.4 ECOs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``sf_slice_fix``
+     - ``sf_slice_fastfix``
+   * - Sinks compared, changed, registers added
+     - 12,173, 22, 24
+     - 12,173, 22, 24
+   * - Cells of the patch (logic and flip-flops), cells swept
+     - 112 (88 and 24), 36
+     - 107 (83 and 24), 37
+   * - Cells added by repair, rounds
+     - 5, 1
+     - 78, 3
+   * - Cells added and removed against the start, moved
+     - 117, 36, 0
+     - 185, 37, 0
+   * - Flops moved between chains, chains after
+     - 0; 14 of 680 and 681 in ``clk``, 2 of 510 and 511 in ``fclk``
+     - 3; 14 of 686 and 687 in ``clk``, 2 of 511 and 512 in ``fclk``
+   * - Setup at SS and hold at FF, flow after repair
+     - +5.4 ps, +4.9 ps
+     - +28.2 ps, +8.2 ps
+
+The sign-off configurations ``signoff/sf_slice_fix.toml`` and ``signoff/sf_slice_fastfix.toml`` include the limits of release 1.1 and of the grade. Their ``[frozen]`` tables keep the start layout's pins, pin order, outline and the place of every cell, except the swept ones, which they list, and their goals allow no moved cell and at most the patch's cells and a stated number of repair buffers. Each plants the two mends as faults, with the early report of release 1.1 and, on the grade, the lock of release 1.3. The run record *Release 1.4* gives their sign-off.
