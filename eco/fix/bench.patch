@@ -79,7 +79,104 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
    endtask
  
    // Victims with slow acknowledges
-@@ -2571,6 +2572,122 @@
+@@ -1488,6 +1489,88 @@
+     expect_register(REG_STATUS, 32'h0000_1F00, 32'h0, "STATUS after the tracker drained");
+   endtask
+ 
++  // Remote snoops over live tracker entries
++
++  // Hold k entries with RD_U fillers of cluster 2, as the tracker boundary
++  // does, and send a remote snoop of a line that core 1.0 holds at each k. A
++  // snoop issues only with two free entries, so k stops at TRACKER_ENTRIES - 2.
++  // The snoop's INV to cluster 1 carries the index of the entry that it takes.
++  localparam int SNOOP_ENTRY_WAIT = 400;
++
++  task automatic snoops_over_live_entries();
++    logic [39:0] fillers [$];
++    logic [39:0] lines [$];
++    int live;
++    int reached [$];
++    string text;
++    $display("[%0t] phase remote snoops over live tracker entries", $time);
++    watchdog_ns += (TRACKER_ENTRIES - 1) * SNOOP_ENTRY_WAIT * clk_period;
++    set_all_acks(1, 4);
++    for (int i = 0; i < TRACKER_ENTRIES - 2; i++) begin
++      fillers.push_back(make_line(1900 + i, 64'h7900));
++      void'(request(3, 0, OP_RD_S, fillers[i]));
++    end
++    for (int k = 0; k <= TRACKER_ENTRIES - 2; k++) begin
++      lines.push_back(make_line(1930 + k, 64'h7910));
++      void'(request(1, 0, OP_RD_S, lines[k]));
++    end
++    wait_all_requests();
++    quiesce("remote snoops over live tracker entries set up");
++    set_acks(3, ACK_HELD, ACK_HELD);
++
++    live = 0;
++    for (int k = 0; k <= TRACKER_ENTRIES - 2 && errors == 0; k++) begin
++      int id;
++      int index;
++      int waited;
++
++      // Hold one more entry
++      while (live < k && errors == 0) begin
++        longint invs = u_ref.inv_total;
++        void'(request(2, 0, OP_RD_U, fillers[live]));
++        wait_invs(invs + 1);
++        live++;
++      end
++      cycles(20);
++      expect_register(REG_STATUS, 32'h0000_1F00, 32'(live) << 8, $sformatf("STATUS with %0d fillers waiting", live));
++
++      // Snoop the line of core 1.0, and take the entry from its INV
++      id = rsnp_issue(lines[k]);
++      index = -1;
++      waited = 0;
++      while (!(u_link.response_done.exists(id) && u_link.response_done[id]) && waited < SNOOP_ENTRY_WAIT && errors == 0) begin
++        @(negedge clk);
++        waited++;
++        if (snp_valid[1] && snp_ready[1] && snp_data[1][1:0] == 2'(SNP_INV) && snp_data[1][55:16] == lines[k])
++          index = int'(snp_data[1][15:8]);
++      end
++      if (!(u_link.response_done.exists(id) && u_link.response_done[id]))
++        bench_error($sformatf("remote snoop of line %h with %0d live tracker entries, INV id %0d, not answered in %0d cycles",
++                              lines[k], live, index, waited));
++      else if (index < 0)
++        bench_error($sformatf("remote snoop of line %h with %0d live tracker entries sent no INV to cluster 1", lines[k], live));
++      else if (!(u_link.response_hit.exists(id) && u_link.response_hit[id]))
++        bench_error($sformatf("remote snoop of line %h with %0d live tracker entries missed the line of core 1.0", lines[k],
++                              live));
++      if (errors == 0) begin
++        $display("[%0t] %0d live entries: remote snoop of line %h took entry %0d and was answered with hit after %0d cycles",
++                 $time, live, lines[k], index, waited);
++        reached.push_back(index);
++      end
++    end
++
++    // Leave time for a second response, then let the fillers go
++    fcycles(60);
++    text = "";
++    foreach (reached[i]) text = {text, i == 0 ? "" : " ", $sformatf("%0d", reached[i])};
++    $display("[%0t] remote snoops took tracker entries %s", $time, text);
++    release_acks(3, -1);
++    set_all_acks(1, 4);
++    wait_all_requests(4000);
++    quiesce("remote snoops over live tracker entries");
++    expect_register(REG_STATUS, 32'h0000_1F00, 32'h0, "STATUS after the snoops over live entries");
++  endtask
++
+   task automatic test_victims();
+     logic [31:0] data;
+     watchdog_ns = 40000 * clk_period;
+@@ -1497,6 +1580,7 @@
+     released_global_entries();
+     high_tag_victims();
+     tracker_boundary();
++    snoops_over_live_entries();
+ 
+     // Cluster victim, its last acknowledge and a new request for it
+     $display("[%0t] phase cluster victims", $time);
+@@ -2571,6 +2655,122 @@
      quiesce("reads over damaged ways and frst_n");
    endtask
  
@@ -202,7 +299,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
    // A WAY_DISABLE write that disables the only way that a read's victim
    // choice in P3 can pick. The level's other ways hold lines that another
    // core of their cluster takes unique, with the INV not yet acknowledged,
-@@ -2737,6 +2854,106 @@
+@@ -2737,6 +2937,106 @@
      wait_response(snoop_id);
    endtask
  
@@ -309,7 +406,7 @@ diff -ruN a/tb/sf_tb.sv b/tb/sf_tb.sv
    // Ways disabled under traffic
  
    task automatic test_way_disable();
-@@ -2843,6 +3060,8 @@
+@@ -2843,6 +3143,8 @@
      cycles(1000);
      quiesce("traffic after enable");
  

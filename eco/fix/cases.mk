@@ -78,3 +78,55 @@ fix-before-cases: fix-before-build
 	  $(call fix_before_run,$(FIX_BEFORE_DIR)/$(copy),$(period),$(FIX_STALE_RUN),$(FIX_STALE_MESSAGE))\
 	  $(call fix_before_run,$(FIX_BEFORE_DIR)/$(copy),$(period),$(FIX_RESTART_RUN),$(FIX_RESTART_MESSAGE))))
 	@echo "PASS fix-before-cases"
+
+# Release 1.4 link-down mark held on one tracker entry
+#
+# Each case is a copy of a release 1.4 copy's RTL in which the mark of one
+# tracker entry stays at 1 once the link is up (tests/cases/tracker_mark_stuck.sed
+# with the entry for @ENTRY@). The victims run, seed 1, must fail on the snoop
+# over live entries whose INV names that entry, as its first failure.
+#   make fix-mark-cases FIX_MARK_ENTRIES=22
+
+FIX_MARK_DIR := build/fix_mark
+FIX_MARK_CASE := tracker_mark_stuck
+FIX_MARK_ENTRIES ?= 3 22 23
+FIX_MARK_RUN := victims
+fix_mark_message = CHECK FAILED: remote snoop of line [0-9a-f]* with [0-9]* live tracker entries, INV id $(1), not answered
+
+.PHONY: fix-mark-cases
+
+# Build the bench on a copy with the mark of one entry held, and run it
+# $(1) copy name, $(2) copy folder, $(3) design files, $(4) bench files,
+# $(5) period, $(6) entry
+define fix_mark_run
+	@mkdir -p $(FIX_MARK_DIR)/$(1)_$(6)/rtl
+	@sed 's/@ENTRY@/$(6)/g' tests/cases/$(FIX_MARK_CASE).sed > $(FIX_MARK_DIR)/$(1)_$(6)/case.sed
+	@for file in $(3) $(2)/src/sim/fakeram7_2048x39.v; do \
+	  cmp -s $$file $(FIX_MARK_DIR)/$(1)_$(6)/rtl/$${file##*/} || cp $$file $(FIX_MARK_DIR)/$(1)_$(6)/rtl/; done
+	@sed -f $(FIX_MARK_DIR)/$(1)_$(6)/case.sed $(2)/src/rtl/sf_tracker.sv > $(FIX_MARK_DIR)/$(1)_$(6)/case.sv
+	@! cmp -s $(2)/src/rtl/sf_tracker.sv $(FIX_MARK_DIR)/$(1)_$(6)/case.sv \
+	    || { echo "the case tests/cases/$(FIX_MARK_CASE).sed changed nothing in $(2)/src/rtl/sf_tracker.sv"; echo "FAIL fix-mark-cases"; exit 1; }
+	@cmp -s $(FIX_MARK_DIR)/$(1)_$(6)/case.sv $(FIX_MARK_DIR)/$(1)_$(6)/rtl/sf_tracker.sv \
+	    || cp $(FIX_MARK_DIR)/$(1)_$(6)/case.sv $(FIX_MARK_DIR)/$(1)_$(6)/rtl/sf_tracker.sv
+	@test -x $(FIX_MARK_DIR)/$(1)_$(6)/$(BENCH_TOP) -a -z "$$(find $(FIX_MARK_DIR)/$(1)_$(6)/rtl $(4) -newer $(FIX_MARK_DIR)/$(1)_$(6)/$(BENCH_TOP) 2>/dev/null)" \
+	    || $(call sim_build,$(BENCH_TOP),$(FIX_MARK_DIR)/$(1)_$(6),+define+SF_PLACEMENT_CHECK \
+	         $(addprefix $(FIX_MARK_DIR)/$(1)_$(6)/rtl/,$(notdir $(3) $(2)/src/sim/fakeram7_2048x39.v)) $(BENCH_CELLS) $(4)) \
+	         > $(FIX_MARK_DIR)/$(1)_$(6)/build.log 2>&1 \
+	    || { tail -20 $(FIX_MARK_DIR)/$(1)_$(6)/build.log; echo "fix-mark: the bench did not build on the $(1) copy with entry $(6) held"; echo "FAIL fix-mark-cases"; exit 1; }
+	@echo "fix-mark: mark of tracker entry $(6) held on the $(1) copy, expecting $(FIX_MARK_RUN) to fail at $(5) ns"
+	@if tb/run.sh $(FIX_MARK_DIR)/$(1)_$(6)/$(BENCH_TOP) $(FIX_MARK_DIR)/$(1)_$(6)/logs $(5) "+test=$(FIX_MARK_RUN) +seed=1"; then \
+	  echo "$(FIX_MARK_RUN) passed on the $(1) copy with entry $(6) held"; echo "FAIL fix-mark-cases"; exit 1; fi
+	@grep -m 1 "CHECK FAILED" $(FIX_MARK_DIR)/$(1)_$(6)/logs/test=$(FIX_MARK_RUN),seed=1.log \
+	    | grep -q "$(call fix_mark_message,$(6))" \
+	    || { echo "$(FIX_MARK_RUN) on the $(1) copy with entry $(6) held did not fail first with '$(call fix_mark_message,$(6))'"; \
+	         echo "FAIL fix-mark-cases"; exit 1; }
+
+endef
+
+fix-mark-cases: $(FIX_JSON) $(FASTFIX_JSON) $(BENCH_CELLS)
+	@test -n "$(FIX_DESIGN_FILES)" -a -n "$(FIX_BENCH_FILES)" || { echo "fix-mark: no design or bench files in $(FIX_JSON)"; echo "FAIL fix-mark-cases"; exit 1; }
+	@test -n "$(FASTFIX_DESIGN_FILES)" -a -n "$(FASTFIX_BENCH_FILES)" || { echo "fix-mark: no design or bench files in $(FASTFIX_JSON)"; echo "FAIL fix-mark-cases"; exit 1; }
+	$(foreach entry,$(FIX_MARK_ENTRIES),\
+	  $(call fix_mark_run,fix,$(FIX_DIR),$(FIX_DESIGN_FILES),$(FIX_BENCH_FILES),$(BENCH_PERIOD),$(entry))\
+	  $(call fix_mark_run,fastfix,$(FASTFIX_DIR),$(FASTFIX_DESIGN_FILES),$(FASTFIX_BENCH_FILES),$(FASTFIX_BENCH_PERIOD),$(entry)))
+	@echo "PASS fix-mark-cases"
