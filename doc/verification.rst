@@ -660,11 +660,12 @@ For the bench of this commit, a copy of ``signoff/sf_slice_metal_eco.toml`` with
 Release 1.4 bench
 -----------------
 
-Release 1.4 mends two faults of the RTL that every earlier database carries and a false assertion of the SRAM wrapper (design review, R77 to R79). The bench of the mends is ``eco/fix/bench.patch``, which ``make fix-src`` and ``make fastfix-src`` apply to copies of the release 1.1 and release 1.3 sources after ``eco/fix/rtl.patch``. ``make fix-sim`` runs the twelve runs on the first at 943 ps and ``make fastfix-sim`` on the second at 833 ps, and ``make fix-sim-seeds`` and ``make fastfix-sim-seeds`` run them over seeds 1 to 12. The wrapper's mend is in ``rtl/`` itself, because it changes no netlist, so its case is in ``tb/``. The cases extend three runs and add none:
+Release 1.4 mends two faults of the RTL that every earlier database carries and a false assertion of the SRAM wrapper (design review, R77 to R79). The bench of the mends is ``eco/fix/bench.patch``, which ``make fix-src`` and ``make fastfix-src`` apply to copies of the release 1.1 and release 1.3 sources after ``eco/fix/rtl.patch``. ``make fix-sim`` runs the twelve runs on the first at 943 ps and ``make fastfix-sim`` on the second at 833 ps, and ``make fix-sim-seeds`` and ``make fastfix-sim-seeds`` run them over seeds 1 to 12. The wrapper's mend is in ``rtl/`` itself, because it changes no netlist, so its case is in ``tb/``. The cases extend four runs and add none:
 
 * ``reset_clk`` pulses ``rst_n`` low for exactly two and exactly three ``clk`` cycles, with both edges a quarter period after a rising edge or a quarter period before one, while all four clusters send back to back. After each reset the link must go down and come up after the start-up write, snoops of up to 8 lines held before the reset must miss, ``WAY_DISABLE`` must read 0, a ``RD_U`` must complete, and after traffic ``ERR_STATUS``, ``CNT_CORR`` and ``CNT_UNCORR`` must read 0. The reference model counts its window without transfers from the pin's fall through its rise, since a two-cycle pulse has risen before the reset takes effect.
 * ``reset_fclk`` sends 97 snoops across ``frst_n``: the reported case, with ``frst_n`` falling right after the ``INV`` of a held line is taken, and four kinds (a miss, an acknowledge after 2 to 6 cycles, a held acknowledge, a stalled snoop-out port) with ``frst_n`` falling from 2 ``fclk`` cycles before the snoop's flit to 21 after it, which covers the snoop in the receive buffer, the pipeline, the tracker and the engine. Once the link is up, the old id is sent again for a line held by core 2.0 with its acknowledge held, and that snoop must be answered exactly once, with its own line and hit. The adapter model notes every access in flight when the link goes down, and in every run fails a response to one of them, even when the id stands for a new access.
 * ``way_disable`` makes 24 tries. Each fills every way of sets 0 to 47, disables one global way, and 0 to 23 cycles after the flush ``INV`` of set 30 sends a write that adds a second global way. Every set 0 to 47 must then hold 6 lines within 48 x 16 + 200 cycles, so a flush that goes on from set 31 fails. The sets are emptied after the tries, so the disable window that follows counts as before.
+* ``victims`` sends remote snoops over live tracker entries after its tracker boundary. ``RD_U`` requests of core 2.0 that wait for held acknowledges of cluster 3 hold k entries, and at each k from 0 to 22 the adapter model snoops a line that core 1.0 holds. Each snoop must send its ``INV`` to cluster 1 and be answered within 400 cycles, once, with its own line and hit set. A snoop issues only with two free entries, so 22 live entries is the most over which one can be sent.
 
 ``make fix-before-cases`` shows each case failing before its mend: ``reset_clk`` on ``rtl/`` with ``tests/cases/sram_parity_across_reset.sed``, which puts back the release 1.3 wrapper check, and ``reset_fclk`` and ``way_disable`` on the release 1.1 and release 1.3 copies with the bench patch and without ``eco/fix/rtl.patch``. Each run must fail at every seed of ``FIX_BEFORE_SEEDS`` (1 to 12) and both periods with its named message first. At commit 00002aa every one did:
 
@@ -681,7 +682,28 @@ Release 1.4 mends two faults of the RTL that every earlier database carries and 
    * - ``way_disable``
      - ``flush of global way 1 restarted by way 2, 1 cycles after the INV of set 30: set 0 holds 7 lines``, expected 6, at 53339 ns (943 ps)
 
-With the mends, ``make sim-seeds`` passed 120 of 120 runs at 943 and 833 ps, and ``make fix-sim-seeds`` and ``make fastfix-sim-seeds`` passed 120 of 120 at both periods. A copy that reported instead of stopping, not kept, counted on seeds 1 to 3 that 22 or 23 of the 25 held-acknowledge snoops and 21 or 22 of the 24 stalled ones were answered after the link came up without the mend, while misses and quick acknowledges never were, and that 3 to 6 of the 24 tries missed the restart. The extended runs take 0.8 s (``reset_clk``), 1.9 and 3.5 s (``reset_fclk`` on the two copies) and 5.2 and 8.9 s (``way_disable``) in RTL runs at 943 ps.
+``make fix-mark-cases`` shows the snoop case failing on copies of both release 1.4 copies in which one tracker entry keeps its link-down mark once the link is up, so that the ``RSNP_RSP`` of every snoop that takes the entry is dropped. ``tests/cases/tracker_mark_stuck.sed`` holds the mark of the entry given in ``FIX_MARK_ENTRIES`` (3, 22 and 23), and ``victims`` at seed 1 must fail first on the snoop whose ``INV`` names that entry. The interface gives the ``INV`` id as the tracker index, so the case prints the entry that each snoop took. Over 0 to 22 live entries the snoops took entries 1 to 23, one above the count of live entries, at every seed on both copies. No snoop took entry 0, and a copy that holds the mark of entry 0 passed all twelve runs on the release 1.1 copy. At commit b7d06e4 the target gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Entry
+     - Release 1.1 copy, 943 ps
+     - Release 1.3 copy, 833 ps
+   * - 3
+     - ``remote snoop of line 001e443c65 with 2 live tracker entries, INV id 3, not answered in 400 cycles`` at 9100 ns
+     - the same at 8093 ns
+   * - 22
+     - ``remote snoop of line 001e443cfd with 21 live tracker entries, INV id 22, not answered in 400 cycles`` at 10268 ns
+     - the same at 9156 ns
+   * - 23
+     - ``remote snoop of line 001e443d05 with 22 live tracker entries, INV id 23, not answered in 400 cycles`` at 10327 ns
+     - the same at 9211 ns
+
+The case's two other checks were seen to fail once on copies that the repository does not keep. A bench that looked for the ``INV`` at cluster 0 failed with ``sent no INV to cluster 1``, and an RTL copy whose ``RSNP_RSP`` has hit clear in sets 1930 to 1952 failed with ``missed the line of core 1.0``, after the reference model's check of the hit bit.
+
+With the mends, ``make sim-seeds`` passed 120 of 120 runs at 943 and 833 ps, and ``make fix-sim-seeds`` and ``make fastfix-sim-seeds`` passed 120 of 120 at both periods. With the snoops over live entries, ``make fix-sim-seeds`` at 943 ps and ``make fastfix-sim-seeds`` at 833 ps passed 120 of 120 again, and were not run at the other period. A copy that reported instead of stopping, not kept, counted on seeds 1 to 3 that 22 or 23 of the 25 held-acknowledge snoops and 21 or 22 of the 24 stalled ones were answered after the link came up without the mend, while misses and quick acknowledges never were, and that 3 to 6 of the 24 tries missed the restart. The extended runs take 0.8 s (``reset_clk``), 1.9 and 3.5 s (``reset_fclk`` on the two copies) and 5.2 and 8.9 s (``way_disable``) in RTL runs at 943 ps. ``victims`` at seed 1 took 1.0 s on the release 1.1 copy at 943 ps and 1.0 s on the release 1.3 copy at 833 ps with the snoops over live entries, against 0.9 and 0.8 s before (the middle of three RTL runs each).
 
 The two mends are also planted as faults in the sign-off configurations of the two databases: ``tests/faults/no_link_drop_*.patch`` writes every push, and ``reset_fclk`` must fail; ``tests/faults/no_flush_restart_*.patch`` takes back the walker's restart term, and ``way_disable`` must fail.
 
@@ -696,13 +718,13 @@ The interface specification leaves the following open. The bench decides them as
 * The expected value of a register read is taken when the read is sent, because accesses are served in order.
 * A configuration write in flight when the link goes down leaves the register unknown to the bench until the next write.
 * In test mode a reset pin acts without its synchronizer, so the bench expects the ports held within two cycles of the pin falling.
-* The tracker has 24 entries, and an ``RD_U`` that waits for acknowledges holds one of them. The tracker boundary of the ``victims`` run and ``case_line_match_last_entry`` take the size from ``TRACKER_ENTRIES`` in ``tb/sf_tb_pkg.sv``.
+* The tracker has 24 entries, and an ``RD_U`` that waits for acknowledges holds one of them. The tracker boundary and the snoops over live entries of the ``victims`` run, and ``case_line_match_last_entry``, take the size from ``TRACKER_ENTRIES`` in ``tb/sf_tb_pkg.sv``.
 * ``CNT_HIT`` counts a read whose own cluster filter and the global filter both have an entry for the line, whichever core of the cluster holds it.
 * ``CNT_RSNP`` counts every remote snoop, hit or miss, and ``CNT_CORR`` counts one for each operation that corrects a word.
 
 What is not checked
 -------------------
 
-The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. In release 1.0, a request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. The release 1.1 bench tests both levels. It does not test a global level whose only undamaged way is held by the tracker, a level in which every way is disabled or held with none damaged, a read that waits at both levels, or two of the events that the interface lists for the report cycle, a write of ``CNT_UNCORR`` there and a scrub step in the set. The release 1.3 bench tests a cluster level with both ways disabled and none damaged, under the lock. Of the writes of ``ERR_STATUS`` and ``WAY_DISABLE``, it places a clear of bit 1 in the cycle of a read's first report and ``WAY_DISABLE`` writes in P5 and P6 of a reporting try, but not a clear in the cycle of a second record, nor a ``WAY_DISABLE`` write two or more cycles before a report. A try at once after a damaged victim pick must not report early, but a report at that try and one a slot later at the next try count the same, so the ports cannot tell them apart. The ``ERR`` flit's time is checked only with the slice idle and a transmit credit held, and the flit that follows a clear of bit 1 is counted but not timed. The cycle of each placed write is checked by the pipeline probe in RTL runs only. A netlist run drives the same ports, so a netlist whose cycles differed from the RTL's would move the writes there, and only the port checks of each case would judge it. A change of the pipeline's timing fails the placed cases until ``HEAD_FIRST_SLOT``, ``HEAD_SECOND_SLOT`` or the dropped flits are set again. The wake case's 3 and 7 cycles hold at an otherwise idle slice only, which the case keeps. Each placed case was set up on seed 1. ``make func-sim-seeds`` found every placed write in its cycle at seeds 1 to 12, at 943 and at 833 ps, and a copy of the bench that printed the issue slot at each release of the snoop, which the repository does not keep, saw both slot phases in every case. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. Of the checks inside the release 1.4 cases, only the two first failures above were seen to fail on a bad input. The held-line misses, the zero ``ERR_STATUS`` and counters after a short reset, the single answer to the reused id and the fill check of the restart tries were not. No ``rst_n`` pulse shorter than two cycles, and no ``frst_n`` pulse shorter than the bench's, is driven. The hit bit of a remote snoop is judged exactly only where its set was quiet.
+The bench cannot see which eligible way a victim takes, so the victim cases probe the line afterwards instead. It cannot count retries either, so the bound on retries after a damaged victim pick is checked by the assertion in ``sf_ingress``, and the bench checks only the time that each read takes. In release 1.0, a request with every way damaged is tested at the cluster level only. The global level, which would need eight planted words in one set, waits by the same rule. The release 1.1 bench tests both levels. It does not test a global level whose only undamaged way is held by the tracker, a level in which every way is disabled or held with none damaged, a read that waits at both levels, or two of the events that the interface lists for the report cycle, a write of ``CNT_UNCORR`` there and a scrub step in the set. The release 1.3 bench tests a cluster level with both ways disabled and none damaged, under the lock. Of the writes of ``ERR_STATUS`` and ``WAY_DISABLE``, it places a clear of bit 1 in the cycle of a read's first report and ``WAY_DISABLE`` writes in P5 and P6 of a reporting try, but not a clear in the cycle of a second record, nor a ``WAY_DISABLE`` write two or more cycles before a report. A try at once after a damaged victim pick must not report early, but a report at that try and one a slot later at the next try count the same, so the ports cannot tell them apart. The ``ERR`` flit's time is checked only with the slice idle and a transmit credit held, and the flit that follows a clear of bit 1 is counted but not timed. The cycle of each placed write is checked by the pipeline probe in RTL runs only. A netlist run drives the same ports, so a netlist whose cycles differed from the RTL's would move the writes there, and only the port checks of each case would judge it. A change of the pipeline's timing fails the placed cases until ``HEAD_FIRST_SLOT``, ``HEAD_SECOND_SLOT`` or the dropped flits are set again. The wake case's 3 and 7 cycles hold at an otherwise idle slice only, which the case keeps. Each placed case was set up on seed 1. ``make func-sim-seeds`` found every placed write in its cycle at seeds 1 to 12, at 943 and at 833 ps, and a copy of the bench that printed the issue slot at each release of the snoop, which the repository does not keep, saw both slot phases in every case. Counter saturation is not reached. ``ERR_INJECT`` can flip only adjacent bit pairs, so a double-bit error is never planted at two distant positions. ``scan_out`` is not checked, because it carries the chains in a netlist. Of the checks inside the release 1.4 cases, only the two first failures above and the three checks of the snoops over live entries were seen to fail on a bad input. The held-line misses, the zero ``ERR_STATUS`` and counters after a short reset, the single answer to the reused id and the fill check of the restart tries were not. A remote snoop never takes tracker entry 0, so the link-down mark of that entry is checked by no run. No ``rst_n`` pulse shorter than two cycles, and no ``frst_n`` pulse shorter than the bench's, is driven. The hit bit of a remote snoop is judged exactly only where its set was quiet.
 
 The flush check is not part of the sign-off bench, because its checker reaches inside the design. No run has a flush operation tried again in P6, so that row of the interface's flush table is checked by no run, and only ``way_disable`` sends flush operations back in P2 (three times). The first flush operation of a write that finds the walker busy or a scrub step pending is judged only against the walker's operation before it. In the release 1.1 bench no run disables a way while a flush runs, so the restart at set 0 is not checked there. The release 1.3 bench restarts one flush, and the walker was seen to miss the restart (Release 1.3 bench). The release 1.4 bench restarts 24 flushes at every delay of the walker's start cycle and checks the result in the filters, not the rate of the restarted walk. The checker takes its excuses from the grant, the space check and the waiting flag of ingress, so a fault that holds the walker back for space that it has, or for an entry that it does not need, is excused and not caught.
