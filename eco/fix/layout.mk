@@ -132,7 +132,7 @@ $(FIX_ECO_LAYOUT_TARGETS): private FLOW_THREADS = $(ECO_THREADS)
 FIX_CHECKS_DIR ?= $(CHECKS_DIR)/fixeco
 FASTFIX_CHECKS_DIR ?= $(CHECKS_DIR)/fastfixeco
 
-fix-eco-floorplan: $(FIX_ECO_DIR)/final.odb
+fix-eco-floorplan: $(FIX_ECO_DIR)/final.odb $(ECO_DIR)/reports/base_outline.txt
 	@echo "check-floorplan on $(FIX_ECO_DIR)/final.odb"
 	@$(FIX_ECO_ENV) FLOW_DIR=$(FIX_ECO_DIR) CHECK_DESIGN=$(FIX_ECO_DIR)/final.odb CHECK_SETTINGS=flow/settings.tcl \
 	  CHECK_START=$(ECO_DIR)/reports/base_outline.txt $(ROUTER_RUN) scripts/check_floorplan.tcl
