@@ -56,6 +56,44 @@ sf_slice_fast,setup_slack_ns,0.048703
 sf_slice_fast,synth_cells,35739
 sf_slice_fast,timed_endpoints,43849
 sf_slice_fast,wire_length_um,734263
+sf_slice_fastfix,bench_hit_latency_cycles,8
+sf_slice_fastfix,bench_idle_from_ns,1801.6
+sf_slice_fastfix,bench_idle_to_ns,4553.6
+sf_slice_fastfix,bench_load_from_ns,1854.1
+sf_slice_fastfix,bench_load_to_ns,6030.3
+sf_slice_fastfix,bench_requests_per_cycle,0.5
+sf_slice_fastfix,cell_area_um2,9659.51
+sf_slice_fastfix,core_area_um2,76411.8
+sf_slice_fastfix,die_area_um2,76411.8
+sf_slice_fastfix,excepted_endpoints,3006
+sf_slice_fastfix,exceptions,12
+sf_slice_fastfix,hold_slack_ns,0.005857
+sf_slice_fastfix,max_delays_ns,12.083
+sf_slice_fastfix,period_ns,0.833
+sf_slice_fastfix,power_mw,138.889
+sf_slice_fastfix,setup_slack_ns,0.028942
+sf_slice_fastfix,synth_cells,35000
+sf_slice_fastfix,timed_endpoints,44115
+sf_slice_fastfix,wire_length_um,743850
+sf_slice_fix,bench_hit_latency_cycles,8
+sf_slice_fix,bench_idle_from_ns,2029.1
+sf_slice_fix,bench_idle_to_ns,5143.9
+sf_slice_fix,bench_load_from_ns,2092.8
+sf_slice_fix,bench_load_to_ns,6831.6
+sf_slice_fix,bench_requests_per_cycle,0.5
+sf_slice_fix,cell_area_um2,9235.21
+sf_slice_fix,core_area_um2,76411.8
+sf_slice_fix,die_area_um2,76411.8
+sf_slice_fix,excepted_endpoints,3000
+sf_slice_fix,exceptions,12
+sf_slice_fix,hold_slack_ns,0.002743
+sf_slice_fix,max_delays_ns,12.193
+sf_slice_fix,period_ns,0.943
+sf_slice_fix,power_mw,120.615
+sf_slice_fix,setup_slack_ns,0.02085
+sf_slice_fix,synth_cells,35566
+sf_slice_fix,timed_endpoints,43942
+sf_slice_fix,wire_length_um,743562
 sf_slice_func_eco,bench_hit_latency_cycles,8
 sf_slice_func_eco,bench_idle_from_ns,2029.1
 sf_slice_func_eco,bench_idle_to_ns,5143.9
