@@ -570,7 +570,7 @@ Release 1.4 databases
 
 Release 1.4 takes two mends into the last layout of each clock by a functional ECO (ECO document, Functional ECO of release 1.4). ``sf_slice_fix`` starts from the functional ECO layout of release 1.1 and ``sf_slice_fastfix`` from the grade's metal-only ECO layout of release 1.3. Each keeps its start's outline, pins, pin order, supply straps, macros and the place of every cell, so you place and connect each as its start, with the grade's constraints for ``sf_slice_fastfix``. The ECO adds cells and changes the scan chains, so you time each database with its own views and shift its own chains.
 
-The figures below are the sign-off command's on each layout in the release run (run record *Release 1.4*), and the idle figures its power check on the idle run. What is not listed is as for the start layout.
+The figures below are the sign-off command's on each layout in the release run (run record *Release 1.4*), and the idle figures its power check on each layout's idle run. What is not listed is as for the start layout.
 
 .. list-table::
    :header-rows: 1
@@ -583,23 +583,23 @@ The figures below are the sign-off command's on each layout in the release run (
      - 943 ps
      - 833 ps
    * - Mean ``clk`` arrival at the registers at SS, skew at the port registers
-     - @FIX_ARRIVAL@ ps, @FIX_SKEW@ ps
-     - @FAST_ARRIVAL@ ps, @FAST_SKEW@ ps
+     - 463.0 ps, 19.5 ps
+     - 405.1 ps, 15.5 ps
    * - Setup slack at SS, hold slack at FF (functional mode)
-     - @FIX_SETUP@ ps, @FIX_HOLD@ ps
-     - @FAST_SETUP@ ps, @FAST_HOLD@ ps
+     - +20.9 ps, +2.7 ps
+     - +28.9 ps, +5.9 ps
    * - Standard-cell power at full load and idle, idle share (TT)
-     - @FIX_POWER@
-     - @FAST_POWER@
+     - 14.308 mW, 1.672 mW, 11.7%
+     - 18.225 mW, 2.239 mW, 12.3%
    * - Static IR drop, worst rail
-     - @FIX_IR@
-     - @FAST_IR@
+     - 1.83%
+     - 1.92%
    * - Standard cells placed, flip-flops
-     - @FIX_CELLS@
-     - @FAST_CELLS@
+     - 63,122, 10,549
+     - 67,110, 10,550 and 84 spare flops
    * - Cells added, removed and resized against the start layout
-     - @FIX_CHANGED@
-     - @FAST_CHANGED@
+     - 117, 36, 3
+     - 185, 37, 21
 
 The scan chains of each database are in its chain record (``build/fixeco/reports/scan_chains.txt``, ``build/fastfixeco/reports/scan_chains.txt``), and every chain still runs from ``scan_in[N]`` to ``scan_out[N]``. ``sf_slice_fix`` has 14 chains of 680 and 681 flops in ``clk`` and 2 of 510 and 511 in ``fclk``. ``sf_slice_fastfix`` has 14 of 686 and 687 in ``clk`` and 2 of 511 and 512 in ``fclk``, and three of its flops sit in other chains than in the start layout (``u_backinv.complete_line[37]`` and ``u_tracker.g_entry[23].stored[40]`` in chain 13, ``u_backinv.complete_line[19]`` in chain 12). The polarity of each chain's output follows from its flops and inverters, as ``make check-scan`` traces it, and a test program must take it from the database's own netlist. ``sf_slice_fastfix`` keeps the lock of release 1.3 and the 697 spares that its metal-only ECO left, tied, in their islands.
 

@@ -8,7 +8,34 @@ The picture is the 943 ps database `sf_slice_fix`, drawn by `make fix-eco-pictur
 
 ## Status
 
-@STATUS@
+**Release 1.4 is commit ce410cb.** It mends two faults of the RTL that every earlier database carried. A remote snoop taken before `frst_n` answered after the link was up again, when the adapter may already have given its id to a new snoop (doc/design_review.rst, R78). A `WAY_DISABLE` write that added a way in the cycle in which the walker started a flush operation did not restart the flush, so the added way kept its lines in the sets below (R77). The mends are a patch in eco/fix that `make` applies to copies of the release 1.1 and release 1.3 sources, taken into the last layout of each clock by a functional ECO that adds cells and moves none (doc/eco.rst, Functional ECO of release 1.4). Release 1.4 also mends the SRAM wrapper's parity assertion, which fired on a legal short `rst_n` in mid-traffic (R79). That change is in rtl/ and leaves every netlist as it was. Each mend has a testbench case that fails without it at every seed (`make fix-before-cases`, doc/verification.rst, Release 1.4 bench).
+
+Two databases are handed over, and both are **signed off**. `sf_slice_fix` is the 943 ps slice, the functional ECO layout of release 1.1 after the release 1.4 ECO. `sf_slice_fastfix` is the 1.2 GHz grade with its spare islands and the way-disable lock, the metal-only ECO layout of release 1.3 after the same ECO. `make signoff SIGNOFF_JOBS=2 SIGNOFF_CORES=6` from a clean clone of ce410cb rebuilt every layout, the six released ones with the DEF checksums of their records, and gave `SIGNOFF PASS` on both configurations (29 checks each, gate-level runs 24 of 24). Its own checks passed on `sf_slice_fastfix` and stopped on `sf_slice_fix` at a missing outline record that the floorplan check reads. Commit 5a0a4f9 makes that record first, and `make fix-eco-checks` then passed in the same clone on the same layout (runs/release_1_4.rst). The figures below come from that run, and the idle figures from the sign-off power check on each layout's idle run.
+
+| Target | Limit | `sf_slice_fix` (943 ps) | `sf_slice_fastfix` (833 ps) |
+| --- | --- | --- | --- |
+| `clk` setup at SS with OCV | slack at least 0 | +20.9 ps | +28.9 ps |
+| Hold at FF | slack at least 0 | +2.7 ps | +5.9 ps |
+| Scan shift at 100 MHz | met | +675 ps setup at SS | +534 ps setup at SS |
+| Port budgets, skew at port registers | as specified, skew at most 5% of the period | met; 19.5 ps | met; 15.5 ps |
+| Slew, load, routing, DRC, LVS | Liberty limits, M2 to M7, no class beyond a stock block's, clean | met; 0 router violations, 0 judged DRC markers | met; 0 router violations, 0 judged DRC markers |
+| Static IR drop | at most 3% per rail | 1.83% | 1.92% |
+| Idle power | at most 15% of full load | 11.7% (1.672 against 14.308 mW of standard cells); 10.7% by check-power-ratio | 12.3% (2.239 against 18.225 mW); 11.7% by check-power-ratio |
+| Power at full load | (no limit) | 120.6 mW, 14.3 mW of standard cells (6.3 mW in the clock network) | 138.9 mW, 18.2 mW of standard cells (9.0 mW in the clock network) |
+| SLVT share, banned cells | at most 35%, none (the grade's own cap 15%) | 2.63%, 0 | 7.57%, 0 |
+| Die area, outline, pins, pin order | at most 76,500 um2; those of the start layout | 76,412 um2 (218.538 x 349.650 um); kept (sign-off frozen check) | the same |
+| Cells added, removed, resized, moved against the start layout | moved none, added at most 128 and 187 | 117, 36, 3, 0 | 185, 37, 21, 0 |
+| Scan | 16 chains, domains apart, balanced | 14 chains of 680 and 681 in `clk`, 2 of 510 and 511 in `fclk`, flushed | 14 of 686 and 687 in `clk`, 2 of 511 and 512 in `fclk`, flushed |
+| Equivalence | proved | final netlist proved equal to the patched synthesis and RTL | the same |
+| Gate-level runs | every run, synthesized and final netlists | 24 of 24 | 24 of 24 |
+| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 in control | 99.4%, 98.6%; 100%, 100% | 99.4%, 98.6%; 100%, 100% |
+| Hit latency, sustained rate | at most 10 cycles, at least 0.5 a cycle | 8, 0.500 | 8, 0.500 |
+
+Open, in signoff/pending with figure and cause: the starting utilization of 29.5% against 53% (29.7% for the grade), which the two tiers of macros set.
+
+Withdrawn: the six databases of earlier releases, which carry R77 and R78. They are `sf_slice` (the base layout of release 1.0, on the installed kit), `sf_slice_eco` (its kit-update ECO, release 1.0), `sf_slice_func_eco` (release 1.1), `sf_slice_fast` (the 1.2 GHz grade, release 1.2), and `sf_slice_spare` and `sf_slice_metal_eco` (release 1.3). `make` still builds them, since the release 1.4 ECOs start from them, and the release run rebuilt each with its recorded checksum. Their sign-off configurations stay in signoff/, and their records in runs/: release 1.0 is commit fca1e31, 1.1 is 7eb380c, 1.2 is d0885bd, 1.2.1 is 0e86723 and 1.3 is a8e2e66 (runs/release_1_0.rst to runs/release_1_3.rst).
+
+Every run that decided something is in runs/runs.rst with its record, and runs/signoff.csv holds the figures of the last recorded sign-off run of each configuration. The design is one flat level, so flat timing across a hierarchy does not apply. Timing through a macro rests on the kit's typical-only SRAM view, derated by 10%, and the macros' power on their Liberty and the specification's 5 mW each, so those figures are estimates.
 
 ## What you need
 
