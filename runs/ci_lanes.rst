@@ -199,3 +199,8 @@ Release 1.3 adds a lane for the function checks of its patched copy and one for 
    * - Wall time
      - 1291
      - 637
+
+Release 1.4 lanes
+-----------------
+
+Release 1.4 moves the function checks and the seed runs of the release 1.1 and release 1.3 copies to the release 1.4 copies of both (``signoff-function-1.4``, ``signoff-function-1.4-grade``, ``seeds-1.4-943``, ``seeds-1.4-833``), and adds ``fix-copy``, ``fix-before-cases`` and ``fix-mark-cases``. On a clean clone of 61a1a0c, ``bash .ci/run`` passed 39 of 39 steps in 582 s. The longest lane was the grade copy's function checks (``signoff-function-1.4-grade``, 542 s), ahead of those of the 943 ps copy (317 s) and the base's (285 s). ``fix-before-cases`` took 142 s and ``fix-mark-cases`` 9 s.

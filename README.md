@@ -35,6 +35,8 @@ Open, in signoff/pending with figure and cause: the starting utilization of 29.5
 
 Withdrawn: the six databases of earlier releases, which carry R77 and R78. They are `sf_slice` (the base layout of release 1.0, on the installed kit), `sf_slice_eco` (its kit-update ECO, release 1.0), `sf_slice_func_eco` (release 1.1), `sf_slice_fast` (the 1.2 GHz grade, release 1.2), and `sf_slice_spare` and `sf_slice_metal_eco` (release 1.3). `make` still builds them, since the release 1.4 ECOs start from them, and the release run rebuilt each with its recorded checksum. Their sign-off configurations stay in signoff/, and their records in runs/: release 1.0 is commit fca1e31, 1.1 is 7eb380c, 1.2 is d0885bd, 1.2.1 is 0e86723 and 1.3 is a8e2e66 (runs/release_1_0.rst to runs/release_1_3.rst).
 
+CI (`bash .ci/run`) passed 39 of 39 steps in 582 s on a clean clone of 61a1a0c, with the function checks and seed runs of both release 1.4 copies and the cases that must fail without the mends (runs/ci_lanes.rst).
+
 Every run that decided something is in runs/runs.rst with its record, and runs/signoff.csv holds the figures of the last recorded sign-off run of each configuration. The design is one flat level, so flat timing across a hierarchy does not apply. Timing through a macro rests on the kit's typical-only SRAM view, derated by 10%, and the macros' power on their Liberty and the specification's 5 mW each, so those figures are estimates.
 
 ## What you need
