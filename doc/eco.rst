@@ -71,7 +71,7 @@ Targets
    * - ``make eco-gds``
      - merges the GDS with the updated kit's LEFs, so a banned instance stops it
    * - ``make eco-handoff``, ``make base-handoff``
-     - GDS, abstract LEF, Liberty at SS, TT and FF, netlist, parasitics and constraints by mode, of the ECO layout in ``build/eco/handoff`` and of the closed layout in ``build/flow/handoff``. ``make handoff`` runs both.
+     - GDS, abstract LEF, Liberty at SS, TT and FF, netlist, parasitics and constraints by mode, of the ECO layout in ``build/eco/handoff`` and of the closed layout in ``build/flow/handoff`` (``make eco-handoff``, ``make base-handoff``).
    * - ``make eco-banned``
      - counts banned instances by group in both layouts
    * - ``make eco-power-table``
@@ -209,7 +209,7 @@ Targets
    * - ``make func-eco-timing``
      - times the final layout in the functional and shift modes at SS, TT and FF
    * - ``make func-eco-handoff``
-     - the hand-off views of the functional ECO layout in ``build/funceco/handoff``, as for the other two layouts. ``make handoff`` writes all three.
+     - the hand-off views of the functional ECO layout in ``build/funceco/handoff``, as for the other two layouts.
    * - ``make func-eco-banned``
      - banned instances by group in the kit-update layout and the functional ECO layout
    * - ``make func-eco-checks``

@@ -461,7 +461,7 @@ Take the functional ECO database's netlist, SPEF, Liberty views and GDS in place
 1.2 GHz grade
 -------------
 
-The 1.2 GHz grade is a second implementation of the release 1.1 function with ``clk`` at 833 ps, built on the updated kit in the outline, pins, pin order, macro placement and grid of the functional ECO database (specification, 1.2 GHz grade). Its cells and wires are its own. You can place it where the slice goes, with the same pins and supply straps, but you must time it with its own views and balance your clock tree to its own arrival, because its tree is shorter. ``make fast-gds`` builds it into ``build/fast/flow``, and ``make handoff`` writes its views into ``build/fast/flow/handoff/`` under the file names of the table under Views, with its own constraints (``constraints/fast/``).
+The 1.2 GHz grade is a second implementation of the release 1.1 function with ``clk`` at 833 ps, built on the updated kit in the outline, pins, pin order, macro placement and grid of the functional ECO database (specification, 1.2 GHz grade). Its cells and wires are its own. You can place it where the slice goes, with the same pins and supply straps, but you must time it with its own views and balance your clock tree to its own arrival, because its tree is shorter. ``make fast-gds`` builds it into ``build/fast/flow``, and ``make fast-handoff`` writes its views into ``build/fast/flow/handoff/`` under the file names of the table under Views, with its own constraints (``constraints/fast/``).
 
 .. image:: images/sf_slice_fast_layout.png
    :width: 260
@@ -524,7 +524,7 @@ The grade's chains hold the same flip-flops in another order, so use its own net
 Spare-cell variant and metal-only ECO
 -------------------------------------
 
-Release 1.3 adds two databases of the 1.2 GHz grade. The spare-cell variant (``sf_slice_spare``) is the grade's netlist laid out again with 19 islands of spare cells, 743 cells in all, in the grade's outline, pins, pin order, macros and grid (floorplan document, Spare cells). The metal-only ECO (``sf_slice_metal_eco``) is that layout after the lock of ``WAY_DISABLE`` was made from 46 of its spares, with every cell in its place and only the M1 to M7 and V1 to V6 masks changed (ECO document, Metal-only ECO of release 1.3). Both take the grade's place on the chiplet with the grade's pins and supply straps, and you time each with its own views. ``make handoff`` writes their views into ``build/spare/flow/handoff/`` and ``build/metal_eco/handoff/`` under the file names of the table under Views, from the grade's constraints (``constraints/fast/``).
+Release 1.3 adds two databases of the 1.2 GHz grade. The spare-cell variant (``sf_slice_spare``) is the grade's netlist laid out again with 19 islands of spare cells, 743 cells in all, in the grade's outline, pins, pin order, macros and grid (floorplan document, Spare cells). The metal-only ECO (``sf_slice_metal_eco``) is that layout after the lock of ``WAY_DISABLE`` was made from 46 of its spares, with every cell in its place and only the M1 to M7 and V1 to V6 masks changed (ECO document, Metal-only ECO of release 1.3). Both take the grade's place on the chiplet with the grade's pins and supply straps, and you time each with its own views. ``make spare-handoff`` and ``make metal-eco-handoff`` write their views into ``build/spare/flow/handoff/`` and ``build/metal_eco/handoff/`` under the file names of the table under Views, from the grade's constraints (``constraints/fast/``).
 
 The figures below are the sign-off command's on each layout (run records *Spare-cell variant of the 1.2 GHz grade* and *Metal-only ECO of the WAY_DISABLE lock*). What is not listed is as for the grade.
 
