@@ -71,7 +71,7 @@ Targets
    * - ``make eco-gds``
      - merges the GDS with the updated kit's LEFs, so a banned instance stops it
    * - ``make eco-handoff``, ``make base-handoff``
-     - GDS, abstract LEF, Liberty at SS, TT and FF, netlist, parasitics and constraints by mode, of the ECO layout in ``build/eco/handoff`` and of the closed layout in ``build/flow/handoff`` (``make eco-handoff``, ``make base-handoff``).
+     - GDS, abstract LEF, Liberty at SS, TT and FF, netlist, parasitics and constraints by mode, of the ECO layout in ``build/eco/handoff`` and of the closed layout in ``build/flow/handoff``.
    * - ``make eco-banned``
      - counts banned instances by group in both layouts
    * - ``make eco-power-table``
