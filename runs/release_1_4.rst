@@ -87,7 +87,19 @@ The own checks passed on ``sf_slice_fastfix`` (floorplan with the spare plan and
 
    Error: check_floorplan.tcl, 141 couldn't open "build/eco/reports/base_outline.txt": no such file or directory
 
-The record of the base outline was made by the own checks of the kit-update layout, which ``make signoff`` no longer runs. Commit 5a0a4f9 makes it a prerequisite of the check. In the same clone, moved to 5a0a4f9 with the same layouts, ``make fix-eco-checks`` passed: floorplan check with the longest chain hop 136.5 um and the chains 680 to 681 in ``clk``, scan shift of all 16 chains, four-state run, 2.63% SLVT and no banned cell, and the power ratio at 10.7%. A whole ``make signoff`` of 5a0a4f9 was not run.
+The record of the base outline was made by the own checks of the kit-update layout, which ``make signoff`` no longer runs. Commit 5a0a4f9 makes it a prerequisite of the check. In the same clone, moved to 5a0a4f9 with the same layouts, ``make fix-eco-checks`` passed: floorplan check with the longest chain hop 136.5 um and the chains 680 to 681 in ``clk``, scan shift of all 16 chains, four-state run, 2.63% SLVT and no banned cell, and the power ratio at 10.7%.
+
+Release run of 03bd69a
+----------------------
+
+``make signoff SIGNOFF_JOBS=2 SIGNOFF_CORES=4`` then ran from a clean clone of commit 03bd69a, which adds the outline record and later records to ce410cb, beside the two ``--release`` runs below. All eight layouts came out with the same DEF checksums (the six released ones, c92d33ed and 2212a845), both configurations gave ``SIGNOFF PASS`` with 29 checks and the same figures, ``runs/signoff.csv`` was written again without a change, and every own check passed, the floorplan check of ``sf_slice_fix`` included (exit 0).
+
+``signoff run --release`` ran on both configurations in the working checkout, with the lock beside it, on the same layouts:
+
+.. code-block:: none
+
+   SIGNOFF PASS sf_slice_fix: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS sf_slice_fastfix: 31 passed; not applicable: antenna, rebuilt, levels
 
 Before and after
 ----------------
@@ -128,8 +140,6 @@ The grade lost 9.3 ps of setup and 6.9 ps of hold against its start. Its worst p
 Not checked
 -----------
 
-* A whole ``make signoff`` of the release commit after the outline record was added, as above.
 * The mark of tracker entry 0: no snoop takes entry 0, so no run checks it (verification plan, Release 1.4 bench).
 * The release 1.4 ECO adds cells, so the grade's spares are not used for it. The spare plan still holds on the new layout, but whether the mends could have been made by metal only was not tried.
-* ``signoff run --release`` was not run on either configuration.
 

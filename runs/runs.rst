@@ -404,7 +404,7 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
      - 
    * - Release 1.4: functional ECOs of the two mends on the release 1.1 and release 1.3 layouts, their development runs, and make signoff from a clean clone of ce410cb
      - release_1_4.rst
-     - sign-off of sf_slice_fix and sf_slice_fastfix PASS; own checks PASS on sf_slice_fastfix, and on sf_slice_fix after the outline record was added (5a0a4f9)
+     - sign-off of sf_slice_fix and sf_slice_fastfix PASS; own checks PASS on sf_slice_fastfix, and on sf_slice_fix after the outline record was added (5a0a4f9); make signoff from a clean clone of 03bd69a PASS with every own check; signoff run --release PASS on both (31 checks)
      - +20.9 sf_slice_fix, +28.9 sf_slice_fastfix (extracted, sign-off)
      - 0
      - +2.7, +5.9 (sign-off)

@@ -8,9 +8,9 @@ The picture is the 943 ps database `sf_slice_fix`, drawn by `make fix-eco-pictur
 
 ## Status
 
-**Release 1.4 is commit ce410cb.** It mends two faults of the RTL that every earlier database carried. A remote snoop taken before `frst_n` answered after the link was up again, when the adapter may already have given its id to a new snoop (doc/design_review.rst, R78). A `WAY_DISABLE` write that added a way in the cycle in which the walker started a flush operation did not restart the flush, so the added way kept its lines in the sets below (R77). The mends are a patch in eco/fix that `make` applies to copies of the release 1.1 and release 1.3 sources, taken into the last layout of each clock by a functional ECO that adds cells and moves none (doc/eco.rst, Functional ECO of release 1.4). Release 1.4 also mends the SRAM wrapper's parity assertion, which fired on a legal short `rst_n` in mid-traffic (R79). That change is in rtl/ and leaves every netlist as it was. Each mend has a testbench case that fails without it at every seed (`make fix-before-cases`, doc/verification.rst, Release 1.4 bench).
+**Release 1.4 is commit 03bd69a.** It mends two faults of the RTL that every earlier database carried. A remote snoop taken before `frst_n` answered after the link was up again, when the adapter may already have given its id to a new snoop (doc/design_review.rst, R78). A `WAY_DISABLE` write that added a way in the cycle in which the walker started a flush operation did not restart the flush, so the added way kept its lines in the sets below (R77). The mends are a patch in eco/fix that `make` applies to copies of the release 1.1 and release 1.3 sources, taken into the last layout of each clock by a functional ECO that adds cells and moves none (doc/eco.rst, Functional ECO of release 1.4). Release 1.4 also mends the SRAM wrapper's parity assertion, which fired on a legal short `rst_n` in mid-traffic (R79). That change is in rtl/ and leaves every netlist as it was. Each mend has a testbench case that fails without it at every seed (`make fix-before-cases`, doc/verification.rst, Release 1.4 bench).
 
-Two databases are handed over, and both are **signed off**. `sf_slice_fix` is the 943 ps slice, the functional ECO layout of release 1.1 after the release 1.4 ECO. `sf_slice_fastfix` is the 1.2 GHz grade with its spare islands and the way-disable lock, the metal-only ECO layout of release 1.3 after the same ECO. `make signoff SIGNOFF_JOBS=2 SIGNOFF_CORES=6` from a clean clone of ce410cb rebuilt every layout, the six released ones with the DEF checksums of their records, and gave `SIGNOFF PASS` on both configurations (29 checks each, gate-level runs 24 of 24). Its own checks passed on `sf_slice_fastfix` and stopped on `sf_slice_fix` at a missing outline record that the floorplan check reads. Commit 5a0a4f9 makes that record first, and `make fix-eco-checks` then passed in the same clone on the same layout (runs/release_1_4.rst). The figures below come from that run, and the idle figures from the sign-off power check on each layout's idle run.
+Two databases are handed over, and both are **signed off**. `sf_slice_fix` is the 943 ps slice, the functional ECO layout of release 1.1 after the release 1.4 ECO. `sf_slice_fastfix` is the 1.2 GHz grade with its spare islands and the way-disable lock, the metal-only ECO layout of release 1.3 after the same ECO. `make signoff SIGNOFF_JOBS=2 SIGNOFF_CORES=4` from a clean clone of 03bd69a rebuilt every layout, the six released ones with the DEF checksums of their records, gave `SIGNOFF PASS` on both configurations (29 checks each, gate-level runs 24 of 24), and every own check of both layouts passed. `signoff run --release` then gave `SIGNOFF PASS` on both in the working checkout (31 checks each, lock and record included). A first run from ce410cb had built the same layouts and given the same sign-off, with the own checks of `sf_slice_fix` stopped at a missing outline record that 5a0a4f9 adds (runs/release_1_4.rst). The figures below come from those runs, which gave the same figures, and the idle figures from the sign-off power check on each layout's idle run.
 
 | Target | Limit | `sf_slice_fix` (943 ps) | `sf_slice_fastfix` (833 ps) |
 | --- | --- | --- | --- |
