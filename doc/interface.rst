@@ -292,7 +292,7 @@ Registers are 32 bits, addressed by the register field of ``CFG_WR`` and ``CFG_R
    * - 0x0C
      - ``ERR_STATUS``
      - 0
-     - Bit 0 a corrected error was seen. Bit 1 an uncorrectable error was seen. An operation that finds both sets bit 1 only (``CNT_CORR`` still counts the operation). Bits 11:8 way of the last error (0 to 7 global ways, 8 to 15 cluster ways in the order cluster 0 way 0, cluster 0 way 1, cluster 1 way 0 and so on). Bits 22:12 set of the last error. An operation that finds errors in several ways records one of them, an uncorrectable one first, in the lowest such way. The early report of a request that waits over damaged ways names a way of the level that blocks it instead (see Requests over damaged ways). Writing a 1 to bit 0 or 1 clears it. A new error in the same cycle as the write wins. Writing a 1 to bit 1 also wakes every waiting request.
+     - Bit 0 a corrected error was seen. Bit 1 an uncorrectable error was seen. An operation that finds both sets bit 1 only (it still counts in ``CNT_CORR``). Bits 11:8 way of the last error (0 to 7 global ways, 8 to 15 cluster ways in the order cluster 0 way 0, cluster 0 way 1, cluster 1 way 0 and so on). Bits 22:12 set of the last error. An operation that finds errors in several ways records one of them, an uncorrectable one first, in the lowest such way. The early report of a request that waits over damaged ways names a way of the level that blocks it instead (see Requests over damaged ways). Writing a 1 to bit 0 or 1 clears it. A new error in the same cycle as the write wins. Writing a 1 to bit 1 also wakes every waiting request.
    * - 0x10
      - ``ERR_INJECT``
      - 0
@@ -320,7 +320,7 @@ Registers are 32 bits, addressed by the register field of ``CFG_WR`` and ``CFG_R
    * - 0x34
      - ``CNT_CORR``
      - 0
-     - Corrected errors
+     - Operations that corrected a word, each counted once
    * - 0x38
      - ``CNT_UNCORR``
      - 0
@@ -363,7 +363,7 @@ The filter accepts one operation every two cycles. A cluster issues at most one 
 Errors
 ~~~~~~
 
-Every stored word carries a (39,32) Hsiao SEC-DED code. A single-bit error is corrected, counted in ``CNT_CORR`` and written back corrected.
+Every stored word carries a (39,32) Hsiao SEC-DED code. A single-bit error is corrected and written back corrected, and the operation that found it counts once in ``CNT_CORR``, however many words it corrects.
 
 A word with an uncorrectable error is never a hit, never a free way and never a victim, and no request, completion, remote snoop or scrub step writes it. It stays as stored, so every later read of the set finds it again. For the choice of a new entry's way it counts as a way that is not eligible, so a request whose level then has no eligible way waits and is tried again, as for held or disabled ways.
 
@@ -380,7 +380,7 @@ A ``RD_S`` or ``RD_U`` that needs a new entry takes it in the requester's cluste
 
 A request counts at most once, however many times it is tried, but it can record more than once. A request that has reported records again, without counting, at every later try that meets the rule above in a report cycle in which ``ERR_STATUS`` bit 1 is clear. The record names the way by the same rule, sets bit 1 and so sends an ``ERR`` flit. Because a clear of bit 1 wakes every waiting request, each clear of bit 1 while requests wait over damaged ways is followed by one record and one ``ERR`` flit that name one of them. Which of them records is free, and the same request can be named after several clears until its way is cleared. ``ERR_STATUS`` keeps only the last record, so a request that reports while bit 1 is set sends no ``ERR`` flit of its own and is named after a later clear.
 
-When a request that has reported later takes effect, it neither counts in ``CNT_UNCORR`` nor writes ``ERR_STATUS`` if its read finds an uncorrectable word, and its ``CMP`` has the error bit set in that case. Corrected words that this read finds are counted in ``CNT_CORR`` as usual. If the read finds corrected words and no uncorrectable one, the request records the corrected error in ``ERR_STATUS`` like any other operation.
+When a request that has reported later takes effect, it neither counts in ``CNT_UNCORR`` nor writes ``ERR_STATUS`` if its read finds an uncorrectable word, and its ``CMP`` has the error bit set in that case. If this read corrects a word, it counts once in ``CNT_CORR`` as usual. If the read finds corrected words and no uncorrectable one, the request records the corrected error in ``ERR_STATUS`` like any other operation.
 
 A try does not report early in these cases, and the request reports when it takes effect, or at a later try that meets the rule above:
 
